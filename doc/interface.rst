@@ -39,7 +39,7 @@ Port                          Dir    Width  Clock        Function
 ``ring_in_data``              in     8      clk_ring     Ring byte, from upstream
 ``ring_out_valid``            out    1      clk_ring     Ring byte valid, to downstream
 ``ring_out_data``             out    8      clk_ring     Ring byte, to downstream
-``scan_en``                   in     1      --           Scan shift enable
+``scan_en``                   in     1      --           Scan shift enable; opens the clock gates
 ``scan_mode``                 in     1      --           Test mode: clock gates open, resets from pins
 ``scan_in``                   in     8      --           Scan chain inputs
 ``scan_out``                  out    8      --           Scan chain outputs
@@ -149,25 +149,25 @@ The outcome of a request depends on the entry that matches its line, as the
 table shows. P is the presence vector and c the requesting core. Where a probe
 is sent, the grant follows only after every probed core has acknowledged.
 
-==============  ===================  ====================  ==========================  ===================
-Request         Entry found          Probe                 Grant (kind, source)        Entry afterwards
-==============  ===================  ====================  ==========================  ===================
-READ_SHARED     none                 victim, see below     EXCLUSIVE, 0                exclusive, {c}
-READ_SHARED     shared, c not in P   --                    SHARED, 0                   shared, P + {c}
-READ_SHARED     shared, c in P       --                    SHARED, 1                   unchanged
-READ_SHARED     exclusive, owner o   DOWNGRADE to {o}      SHARED, 0                   shared, {o, c}
-READ_SHARED     exclusive, owner c   --                    EXCLUSIVE, 1                unchanged
-READ_UNIQUE     none                 victim, see below     EXCLUSIVE, 0                exclusive, {c}
-READ_UNIQUE     shared, c not in P   INVALIDATE to P       EXCLUSIVE, 0                exclusive, {c}
-READ_UNIQUE     shared, c in P       INVALIDATE to P - {c} EXCLUSIVE, 1                exclusive, {c}
+==============  ===================  =====================  ==========================  ===================
+Request         Entry found          Probe                  Grant (kind, source)        Entry afterwards
+==============  ===================  =====================  ==========================  ===================
+READ_SHARED     none                 victim, see below      EXCLUSIVE, 0                exclusive, {c}
+READ_SHARED     shared, c not in P   --                     SHARED, 0                   shared, P + {c}
+READ_SHARED     shared, c in P       --                     SHARED, 1                   unchanged
+READ_SHARED     exclusive, owner o   DOWNGRADE to {o}       SHARED, 0                   shared, {o, c}
+READ_SHARED     exclusive, owner c   --                     EXCLUSIVE, 1                unchanged
+READ_UNIQUE     none                 victim, see below      EXCLUSIVE, 0                exclusive, {c}
+READ_UNIQUE     shared, c not in P   INVALIDATE to P        EXCLUSIVE, 0                exclusive, {c}
+READ_UNIQUE     shared, c in P       INVALIDATE to P - {c}  EXCLUSIVE, 1                exclusive, {c}
                                      (none if P = {c})
-READ_UNIQUE     exclusive, owner o   INVALIDATE to {o}     EXCLUSIVE, 0                exclusive, {c}
-READ_UNIQUE     exclusive, owner c   --                    EXCLUSIVE, 1                unchanged
-EVICT           none, or c not in P  --                    EVICT_DONE, 0               unchanged
-EVICT           c in P, P = {c}      --                    EVICT_DONE, 0               invalid
-EVICT           c in P, others too   --                    EVICT_DONE, 0               shared, P - {c}
-reserved        any                  --                    ERROR, 0                    unchanged
-==============  ===================  ====================  ==========================  ===================
+READ_UNIQUE     exclusive, owner o   INVALIDATE to {o}      EXCLUSIVE, 0                exclusive, {c}
+READ_UNIQUE     exclusive, owner c   --                     EXCLUSIVE, 1                unchanged
+EVICT           none, or c not in P  --                     EVICT_DONE, 0               unchanged
+EVICT           c in P, P = {c}      --                     EVICT_DONE, 0               invalid
+EVICT           c in P, others too   --                     EVICT_DONE, 0               shared, P - {c}
+reserved        any                  --                     ERROR, 0                    unchanged
+==============  ===================  =====================  ==========================  ===================
 
 A request that finds no entry for a READ takes an invalid way of its set, the
 lowest-numbered one. With no invalid way it takes a victim: a valid way whose
@@ -178,7 +178,7 @@ is chosen is free. With no way available, the request waits until a line of
 the set finishes and then tries again.
 
 A reserved opcode gets an ERROR grant and is logged as a protocol error
-(section 6.3).
+(section 6.2).
 
 4 Ordering and throughput
 =========================
@@ -208,11 +208,13 @@ full
 low
 A reply for an entry that waits for none     Dropped and logged (protocol error 1).
 A REPORT for no set under recovery           Dropped and logged (protocol error 2).
-Reply and request for one entry in one cycle Both are handled.
+A reply and a request meet on one entry      Both are handled in that cycle.
 ===========================================  ==================================================
 
 A transaction ends when every acknowledge is in and its grant has been
-transferred on the L2 link. Its line stays busy until then.
+transferred on the L2 link. Its line stays busy until then. The
+back-invalidation of a victim has no grant and ends with its last
+acknowledge.
 
 4.2 Throughput and latency
 --------------------------
@@ -234,13 +236,20 @@ An entry that SEC-DED cannot correct has lost its tag, so the slice rebuilds
 its whole set. An entry whose state reads 3 after correction is treated the
 same way. The steps below are visible at the ports.
 
-1. Requests to the set that are accepted from then on are held. Requests
-   whose transactions had begun in that set finish normally.
+1. Every request to the set that has not yet been decided is held: the
+   request that found the entry, the requests behind it, and those queued on
+   busy lines of the set. Requests to the set that were decided before it
+   finish normally. Which requests in flight were decided first cannot be
+   seen at the ports, so either outcome is correct for them, but the order
+   of requests to each line always holds.
 2. When every such transaction has ended, the slice sends one RECOVER probe
    with mask 0xFF, naming the set.
 3. Each core sends one REPORT for every line of that set that it holds, with
    its state (1 shared, 2 exclusive), and flags the last one. A core that
-   holds none sends one REPORT with state 0 and last set.
+   holds none sends one REPORT with state 0 and last set. Every REPORT
+   carries the entry field of the RECOVER probe. A REPORT with any other
+   entry field, or one that follows its core's last, is dropped and logged
+   (protocol error 2).
 4. When every core's last report is in, the slice rewrites all eight ways.
    Each reported tag gets an entry: exclusive with that core if one core
    reported it exclusive, else shared with every reporting core. The other
@@ -303,7 +312,9 @@ Address  Name                    Access  Reset       Fields
 0x00     ID                      RO      0x44495231  Constant
 0x01     CONTROL                 RW      0x00000001  0: write back corrected entries
 0x02     STATUS                  RO      0           0: initialization done; 1: recovery active;
-                                                     13:8: busy lines; 23:16: pending requests
+                                                     13:8: busy-line entries in use, victims
+                                                     and set holds included; 23:16: pending
+                                                     requests
 0x03     CORRECTED_COUNT         RC      0           15:0: reads that corrected an entry
 0x04     UNCORRECTABLE_COUNT     RC      0           15:0: uncorrectable entries found
 0x05     RECOVERY_COUNT          RC      0           15:0: set recoveries completed
