@@ -1,0 +1,166 @@
+==============================
+Directory slice design review
+==============================
+
+The plan of the directory slice was reviewed from the requirements and the
+plan alone, by working concrete cases through it, and was reviewed again after
+it changed. This table keeps each fault that was shown with a failing case,
+its severity, the fix made to the plan, and the test or run that covers it.
+
+Faults R1 to R7 come from the first review and R8 to R13 from the second. The
+section numbers refer to *Directory slice specification* unless another
+document is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``l2_grant_ready`` captured in a flop, the output register decides
+       its next value from the ready of the previous cycle, so a grant is lost
+       or sent twice unless grants go out only every other cycle (500 requests
+       per 1000 cycles). The same holds for probes, where a repeated
+       invalidation corrupts the acknowledge count.
+     - High
+     - ``l2_grant_ready`` and ``net_probe_ready`` drive only the load enable
+       of the output register and the pop of the queue beside the pins
+       (section 4.2). Data and valid inputs are still captured first.
+     - Bench run with every ready toggling at random in each cycle, no grant
+       or probe lost or repeated. Workload figure ``requests_per_kcycle``
+       with ready high.
+   * - R2
+     - With four-entry probe and grant queues reserved at MATCH, the requests
+       in MATCH, READ, CHECK and DECIDE already hold every entry. Writes to
+       distinct shared lines, each with one invalidation, run at 570 to 670
+       requests per 1000 cycles.
+     - High
+     - Eight-entry probe and grant queues, reserved at MATCH and released at
+       DECIDE when unused (section 4.2).
+     - Workload with no probes, one probe in four and a probe for every
+       request, each at 1000 requests per 1000 cycles. Pipeline model.
+   * - R3
+     - A miss to a full set evicts line V while a request for V, accepted one
+       cycle later, has already passed MATCH and found V idle. The younger
+       request then misses and grants V exclusive while another core still
+       holds it. The reverse order evicts a line whose own transaction still
+       waits for acknowledges.
+     - High
+     - DECIDE never chooses a busy way. It masks the ways recorded in the BLT
+       for the set, the ways taken by the requests ahead, and the ways whose
+       tags match the three requests behind (section 8).
+     - Bench run of a miss with eviction followed one, two and three cycles
+       later by a request for the victim, and of an eviction with every way
+       of the set busy. Pipeline model.
+   * - R4
+     - With all but one BLT entry waiting under grant back-pressure, a miss
+       takes the last entry at MATCH and then needs a second one at DECIDE
+       for its victim or a set hold. None is free, and the transactions that
+       would free one are behind it.
+     - High
+     - Every request holds a spare entry from MATCH to DECIDE, and MATCH and
+       DECIDE may allocate in one cycle (section 5.2).
+     - Bench run that fills the BLT under grant back-pressure, then sends a
+       miss with eviction and an injected uncorrectable error, with a
+       watchdog. Pipeline model deadlock check.
+   * - R5
+     - Two requests to one set take entries and find an uncorrectable entry
+       at DECIDE, and a third request waits on the first one's line. Recovery
+       waits for both entries to finish, while their transactions wait for
+       recovery.
+     - High
+     - A request parked on a set hold frees its own entry, and the requests
+       queued on it move to the set-hold list in order. Recovery waits only
+       for entries that have passed DECIDE (section 9.1).
+     - Bench run of an uncorrectable error found by a request whose line has
+       a queued follower, and while other lines of the set wait for
+       acknowledges. Message and pipeline models.
+   * - R6
+     - In one cycle a finished line reads its next request from one PRT
+       macro, MATCH enqueues a request and DECIDE parks one, which is three
+       accesses to two single-port macros. With one macro full and the other
+       being read, an enqueue has no macro at all.
+     - Medium
+     - A four-entry staging queue in flops in front of the macros, reads
+       first, writes drained into any macro that is not being read, and
+       MATCH held while the queue could overflow (section 6).
+     - Bench run of a replay, an enqueue and a park in one cycle, of one
+       macro full, and of all 128 entries full. Pipeline model.
+   * - R7
+     - With the PRT macros at the west end of the bar, the BLT, PRT control
+       and intake need about 130% of the room left there. The BLT spills and
+       lengthens the one-cycle match, whose budget is about 6.1 ns.
+     - High
+     - PRT macros moved to the east half of the bar, bar widened to about
+       440 um and lane channels narrowed to about 80 um, every region
+       budgeted at no more than 65% density, recovery engine moved to the
+       south corridor (sections 13.2 and 14.3).
+     - First placement run, with each region's density and the slack of the
+       BLT path in its record. Floorplan check in CI.
+   * - R8
+     - A grant is not acknowledged, and only probes and replies are kept in
+       order. A probe for the same line, sent after the grant, can reach the
+       core first, and the core then keeps a stale line. Recovery has the
+       same race, where a RECOVER probe overtakes a grant and the report
+       misses the line.
+     - High
+     - The system must deliver a grant transferred on the L2 link to its
+       core before any probe that the slice sends later (*Directory slice
+       interface and behaviour*, section 8).
+     - *Directory slice interface and behaviour*, section 8 rule. Message
+       model.
+   * - R9
+     - Every BLT entry holds a line with a queued request. Each replay needs a
+       free spare entry at MATCH, none is free, and only a replay could free
+       one, so the slice hangs.
+     - High
+     - One entry is kept for the spares of replays, and a new request that
+       would need it waits in the intake. At least ``BLT_ENTRIES`` - 5 lines
+       can be busy from new requests (section 5.2).
+     - Bench run that fills the BLT with queued lines and replays. Pipeline
+       model deadlock check.
+   * - R10
+     - Handing a BLT entry over to the next request of its list assumes one
+       line per list. After a recovery the set-hold list holds requests for
+       several lines, and a miss without a way that joins another line's list
+       mixes two lines, so a handed-over entry can carry the wrong line.
+     - High
+     - A request released from a set-hold list is matched against line
+       entries only and takes its own entry, and the set hold stays until its
+       list is empty. A miss without a way keeps its own entry and retries
+       (sections 8 and 9.2).
+     - Bench runs of a recovery with requests for several lines held, and
+       of a miss to a set with every way busy. Pipeline model.
+   * - R11
+     - A ring reset in the middle of a register write clears the crossing
+       while its data are being taken, and the register can keep a mix of
+       old and new bits.
+     - Medium
+     - The payload registers of the crossing are not reset. Only the request
+       and acknowledge flags are, and no new request starts until the far
+       end has cleared (section 12.2).
+     - Bench run resets, with a ring reset in each cycle of a register
+       write.
+   * - R12
+     - A reset of ``clk_mem`` alone empties the directory while the L1s
+       still hold lines, and acknowledges of old transactions can match new
+       ones.
+     - Medium
+     - The system asserts ``rst_mem_n`` only together with a reset that
+       invalidates every L1 and empties the L2 and network queues toward the
+       slice (*Directory slice interface and behaviour*,
+       section 8).
+     - *Directory slice interface and behaviour*, section 8 rule. Bench run
+       resets.
+   * - R13
+     - The node sends a response while a packet from upstream arrives, and
+       one of them is lost.
+     - Medium
+     - The ring master keeps one request outstanding, and a request cut by
+       ``rst_mem_n`` still gets a response with an error status
+       (*Directory slice interface and behaviour*, sections 6.1 and 8).
+     - Bench run ring, with ``rst_mem_n`` during a request.

@@ -1,0 +1,325 @@
+=========================================
+Directory slice protocol models
+=========================================
+
+The slice's coherence protocol and its request pipeline are checked by two
+Murphi models with the explicit-state checker rumur, before the RTL of the
+units that they cover is written. Both models are in ``model/`` and run with
+``make -C model all``. The message model checks the exchange of requests,
+grants, probes and replies between the slice and the cores. The pipeline
+model checks the intake tables and the directory pipeline cycle by cycle.
+Each verifier is compiled with ``gcc -O2 -mcx16`` and runs on two threads.
+Fields that a state does not use are left undefined, so that equal states
+compare equal.
+
+1 Results
+=========
+
+The table gives the size and outcome of each run. The figures are those of
+the last run of ``make -C model all`` and ``make -C model race``.
+
+=====================  ==================================  ==========  =========  ==============================
+Run                    Configuration                       States      Time (s)   Result
+=====================  ==================================  ==========  =========  ==============================
+``message``            2 cores, 2 lines, 1 way             5,823,646   121        No error, liveness holds
+``message_race``       as above, grant not ordered         26,559      1          Inclusion error, as expected
+``pipeline``           2 lines, 1 way, 6 BLT, 4 PRT        5,610,909   180        No error
+``pipeline_liveness``  as above with 2 PRT entries         58,965      3          No error, liveness holds
+=====================  ==================================  ==========  =========  ==============================
+
+Every property below held in the runs marked "No error". The coverage points
+listed in each section were all reached, and a point that is not reached
+fails the run.
+
+2 Message model
+===============
+
+2.1 Scope
+---------
+
+Two cores share two lines of one set, and the directory has one way, so a
+miss to one line must evict the other. The L2 link carries requests in one
+queue of two entries. Each core has one ordered channel from the slice,
+which carries grants and probes (three entries), and one ordered reply
+channel (three entries). A core keeps at most one request outstanding for
+each line. It reads shared from invalid, reads unique from invalid or
+shared, and drops a line at any time, after which it sends EVICT.
+
+The directory is modelled as one transaction step per request, with a
+busy-line entry for each line. A request to a busy line waits on that line's
+list and is replayed, in order, when the line ends. A transaction ends when
+its grant is sent. A victim's entry ends when every back-invalidation
+acknowledge is in. An uncorrectable error can strike any way at any time
+while no recovery is active, and the next request that reads the set starts
+set recovery as the Directory slice interface and behaviour, section 5,
+describes.
+
+2.2 Properties
+--------------
+
+The model checks the following properties.
+
+=============================  ==============================================================
+Property                       Check
+=============================  ==============================================================
+Unexpected message             A grant without a request, a grant of the wrong kind, a
+                               DOWNGRADE at a sharer, an acknowledge for an entry that waits
+                               for none, and a report outside recovery are errors.
+Single writer                  At most one core holds a line exclusive, and then no other
+                               core holds it.
+Inclusion                      A core holds a line only if its entry lists the core, or the
+                               line's entry still waits for that core's acknowledge.
+Exclusive holder recorded      A core holds a line exclusive only if the entry is exclusive
+                               with that core, or the entry waits for its acknowledge.
+Data source                    A grant with source 1 reaches only a core that holds the line.
+Rebuild                        After a rebuild each entry lists every holder, and lists no
+                               core that neither holds the line nor has an EVICT in flight.
+                               At most one tag per way, and no conflicting reports.
+Line order                     Grants of one line leave in the order that the requests
+                               were accepted.
+Progress                       From every state, a state without outstanding requests can
+                               be reached (rumur liveness), and no state is stuck.
+=============================  ==============================================================
+
+Coverage points: victim back-invalidation, a miss that waits for a way,
+recovery that waits for a busy line, a released request queued behind a
+busy line, and the rebuild of an exclusive line.
+
+2.3 Grant and probe order
+-------------------------
+
+The model has a switch that sends grants on a channel of their own, so that a
+later probe can overtake a grant on its way to the core. ``make -C model
+race`` builds this variant and passes only when the checker finds the error.
+It finds the following trace in 11 steps, run on one thread.
+
+1. Core 0 sends READ_SHARED for line A, then READ_SHARED for line B.
+2. The slice grants A exclusive (the only way now holds A).
+3. B misses and evicts A, so BACK_INVALIDATE A goes to core 0.
+4. The probe reaches core 0 before the grant. Core 0 holds nothing and
+   acknowledges.
+5. The grant then arrives, and core 0 holds A exclusive.
+6. The acknowledge ends A's victim entry. Core 0 holds A, and no entry lists
+   it.
+
+With a DOWNGRADE instead of the back-invalidation, the same reordering gives
+two exclusive holders. The system requirement that a grant reaches its core
+before any later probe removes both traces, and the ordered model shows no
+error.
+
+2.4 Decisions
+-------------
+
+The following rules had to be decided while the model was written.
+
+- The directory keeps at most one busy-line entry per line. A request to a
+  victim line waits on the victim's entry and, once the acknowledges are in,
+  finds no entry.
+- A read miss that finds no way keeps its own entry, so later requests to
+  its line queue behind it, and it tries again when a way can be taken. It
+  never joins another line's list, which would let a later request to its
+  own line pass it.
+- When recovery starts, the held list receives the request that found the
+  error, then its own followers, then every request that had not passed
+  DECIDE (with its followers), then the lists of lines still in flight, and
+  last any requests still held from an earlier recovery. Order within each
+  line is kept, and the order between lines is free.
+- Released requests match line entries only. Each takes its own entry or
+  queues behind its line. The set stays held until the held list is empty,
+  and requests that arrive meanwhile join the held list.
+- A core reports the lines that it holds when the RECOVER probe arrives.
+  Grants of the set have all reached it by then, because recovery waits for
+  every transaction of the set and the grant precedes the probe on the
+  core's channel. A line whose EVICT is still in flight is not reported.
+- A DOWNGRADE can find its core exclusive or invalid (dropped, EVICT in
+  flight), never shared.
+- A core takes a message only when its reply channel has room for two
+  replies, since RECOVER can need one report per line.
+
+2.5 Limits
+----------
+
+The model leaves out more than one set (and so the order between recoveries
+of different sets), more than one outstanding request per core and line,
+back-pressure of the L2 grant queue apart from channel capacity, reserved
+opcodes and reply kinds, correctable errors, resets and all timing. A grant
+is taken to reach the core's channel when it is transferred on the L2 link.
+
+3 Pipeline model
+================
+
+3.1 Scope
+---------
+
+The model advances the whole slice by one clock cycle per step. Two lines
+share one set with one way. The pipeline has the stages IN, MATCH, READ,
+CHECK, DECIDE and OUT of the Directory slice specification, section 5. The
+tables are at the smallest size at which requests collide, as the table
+lists.
+
+=================  ==============  =====================================================
+Table              Model           Note
+=================  ==============  =====================================================
+Busy-line table    6 entries       Entries are counted, one per line and one set hold
+Pending table      2 macros x 2    Explicit entries with next pointers and a free list
+Staging queue      4 entries       As planned
+Grant queue        3 entries       Reserved at MATCH, filled from grant-pending entries
+Probe queue        --              The probe port is held ready
+=================  ==============  =====================================================
+
+In each cycle the environment may send one request (read or evict, to either
+line) and one further event: an acknowledge group for a line, the last
+recovery report, a grant taken by the L2, or an uncorrectable error in way 0.
+A read that hits always probes, and an evict that hits empties the entry, so
+that both short and long transactions occur. The way array is written at
+OUT, and a read of the way being written in the same cycle gives undefined
+data.
+
+3.2 Properties
+--------------
+
+The model checks the following properties.
+
+=============================  ==============================================================
+Property                       Check
+=============================  ==============================================================
+Forwarding                     The entry that DECIDE uses equals the architectural entry,
+                               and undefined read data never reach DECIDE.
+Line order                     Each request counts the open requests to its line ahead of
+                               it. A grant is sent only with a count of 0.
+One transaction per line       An entry is allocated only for a line that has none.
+Victim never busy              A victim's entry is allocated from a free line, so a busy
+                               line, or one in MATCH, READ or CHECK, is never evicted.
+Table consistency              Free busy-line entries plus used entries equal the table
+                               size. Every used pending entry is on exactly one list, and
+                               no free entry is. No list hangs on a free entry.
+Spare entries                  Free busy-line entries are never fewer than the spares held
+                               by requests between MATCH and DECIDE.
+Progress                       No state is stuck. From every state a state with empty
+                               tables can be reached (liveness, on the smaller pending
+                               table).
+=============================  ==============================================================
+
+Coverage points: two new lines in flight, a read that collides with a
+write, a victim back-invalidation, a miss that waits for a way, a replay, a
+set hold with a line in flight, a release queued behind a busy line, a full
+pending table, and the busy-line table at its admission limit.
+
+3.3 Counterexamples
+-------------------
+
+The first versions of the model failed four times on rules of the plan. Each
+case is given with its trace and the rule that now stands.
+
+**Retry passes its own follower.** Line A waits for a way (the only way holds
+B, whose grant is held by ``l2_grant_ready`` low), and the miss was written
+to the head of A's list through the staging queue. An EVICT of A that had
+queued earlier was already linked in the pending table. B's grant is taken,
+A's retry reads the head of its list and gets the EVICT, which is granted
+before the read. Rule: a request that finds no way stays in its own
+busy-line entry, which already holds kind, requester and L2 tag, and retries
+from there. A pending-table entry is taken and linked at enqueue, and only
+its payload passes through the staging queue. A replay waits until the
+payload of the head entry is written.
+
+**Held request blocks its own relief.** The pending table is full with
+requests for line A, and a new request for A waits in MATCH for a free
+pending entry. A's transaction ends, and its replay, which would free an
+entry, cannot enter MATCH. Nothing moves again. Rule: a new request or a
+release enters MATCH only when the counts would admit a new line (pending
+and staging room, free entries, grant queue). Until then it stays in IN, and
+replays enter first.
+
+**Park without a pending entry.** A request that waits for a way retries,
+and its DECIDE finds an uncorrectable entry. It must park on the set hold,
+but every pending entry holds followers of its line. Rule: every request
+between MATCH and DECIDE, and every request that waits for a way, holds a
+claim on one staging entry and one pending entry. A new request or release
+is admitted only with room for all claims and its own. A release counts the
+pending entry that its read frees.
+
+**Set hold overtaken at MATCH.** B's DECIDE finds an uncorrectable entry and
+starts the set hold. A replay of line A is in CHECK, one cycle behind. In the
+next cycle a new EVICT of A meets the set hold in MATCH and joins the held
+list, and in the same cycle the older replay parks at DECIDE, behind it. The
+EVICT is granted first. The case needs six busy-line entries, since with
+five the admission rule never lets the new request in. Rule: while a set is
+held, a new request stays in IN until no request is between READ and DECIDE,
+so that the requests that are still to park join the held list first.
+
+3.4 Decisions
+-------------
+
+The following rules had to be decided while the model was written, in
+addition to those of section 3.3.
+
+- MATCH sees the tables as they stand at the start of the cycle. An entry
+  allocated at DECIDE is seen by MATCH in the next cycle. A transaction that
+  ends in the cycle in which MATCH queues a request on its line sees that
+  request, and hands the entry over instead of freeing it.
+- A new request or a release needs free entries at least equal to the spares
+  held plus three (its own entry, its own spare and the entry kept for the
+  victims of replays). A replay needs the spares held plus one.
+- A lane corrects the data read one cycle earlier with the write of the
+  previous cycle and then with the write at OUT. DECIDE applies the write at
+  OUT, which is the update of the request one stage ahead. Older writes have
+  reached the array before the read.
+- At a set hold, lines past DECIDE keep their entries and their lists move to
+  the held list. Entries that wait for a way or for a replay are freed, and
+  their requests move first. Requests still before DECIDE park at DECIDE,
+  each followed by its own list.
+- The RECOVER probe enters the pipeline when no line entry is in use and no
+  request is between READ and DECIDE. The rebuild writes pass through the
+  DECIDE update path, one way per cycle, and the release starts after the
+  last one.
+
+3.5 Limits
+----------
+
+The model has one way, so the three-request mask of victim choice is met
+only by the lines of one or two requests in flight; with six entries the
+admission rule lets at most two new lines be in flight. Coherence states,
+presence and acknowledge counts are reduced to one acknowledge group per
+entry, the probe port is always ready, the recovery reports come as one
+event and rebuild the architectural entries, and errors are injected only
+into way 0 while it is valid and no recovery is active. With two lines at
+most three of the six entries are used, so the case in which every entry has
+a queued request and only the entry kept for replays' victims is free is not
+reached; the admission rule that keeps it is in the model. Correctable
+errors, write-back of corrected entries, initialization and resets are left
+out. Liveness is proved with two pending entries, because the proof on the
+full model does not finish within five minutes.
+
+4 Directed tests
+================
+
+Each counterexample, and the race of section 2.3, gives a directed test of
+the testbench. The table gives the sequence at the ports. Lines A, B and X
+lie in one set S. Where a case needs an exact cycle alignment that depends on
+the RTL's latencies, the test sweeps the named request over the cycles given.
+
+===================================  ===========================================================================
+Case                                 Sequence at the ports and expected outcome
+===================================  ===========================================================================
+Victim probe after the fill grant    ``l2_grant_ready`` low. Fill the eight ways of S with lines whose grants
+                                     are held, the last one A for core 0. READ_SHARED B from core 1 misses.
+                                     No BACK_INVALIDATE of A may appear on ``net_probe`` before A's grant is
+                                     taken. Raise ``l2_grant_ready``: A's grant, then BACK_INVALIDATE A to
+                                     core 0, then B's grant.
+Retry passes its own follower        ``l2_grant_ready`` low. Eight lines of S granted and held. READ_SHARED X
+                                     (no way), then EVICT X and READ_SHARED X. Raise ``l2_grant_ready``.
+                                     Grants of X in acceptance order: EXCLUSIVE, EVICT_DONE, EXCLUSIVE.
+Held request blocks its own relief   ``l2_grant_ready`` low. READ_UNIQUE A, then 128 further requests to A
+                                     and one more. Raise ``l2_grant_ready``. Every request is granted in
+                                     order, under a watchdog.
+Park without a pending entry         ``l2_grant_ready`` low. Eight lines of S held, READ_SHARED X waits for a
+                                     way, the pending table is filled with requests to X and to the held
+                                     lines, and an uncorrectable error is armed on a way of S. Raise
+                                     ``l2_grant_ready``. Recovery completes, every request is granted in
+                                     order, under a watchdog.
+Set hold overtaken at MATCH          Arm a two-bit error on S, way 0. ``l2_grant_ready`` low. READ_SHARED A
+                                     (fills way 0 with the error), READ_SHARED A from another core (queued).
+                                     Take A's grant so that the replay of the second A follows READ_SHARED B
+                                     by one cycle. Send EVICT A from 0 to 4 cycles after B. In every run the
+                                     grants of A follow acceptance order.
+===================================  ===========================================================================

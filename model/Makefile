@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------------
+# Makefile  Protocol model checks with rumur
+# ----------------------------------------------------------------------------
+
+MODEL_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+BUILD     := $(abspath $(MODEL_DIR)/../build/model)
+
+THREADS   := 2
+LIMIT     := 300
+RUMUR     := rumur --pack-state off
+CC        := gcc
+CFLAGS    := -O2 -mcx16
+LDLIBS    := -lpthread
+
+.PHONY: all message pipeline race tools clean
+
+all: message pipeline
+
+tools:
+	@command -v rumur > /dev/null || { echo "rumur not found: apt-get install -y rumur"; exit 1; }
+	@mkdir -p $(BUILD)
+
+# Build and run one verifier. A run fails on any error, deadlock, coverage
+# point not reached, or on reaching the time limit.
+define verify
+	$(RUMUR) --threads $(THREADS) --output $(BUILD)/$(1).c $(BUILD)/$(1).m
+	$(CC) $(CFLAGS) -o $(BUILD)/$(1) $(BUILD)/$(1).c $(LDLIBS)
+	@timeout $(LIMIT) $(BUILD)/$(1) > $(BUILD)/$(1).log 2>&1; \
+	status=$$?; \
+	echo "$(1): $$(grep -A2 '^State Space Explored' $(BUILD)/$(1).log | tail -1 | sed 's/^\s*//')"; \
+	if [ $$status -eq 124 ]; then echo "$(1): did not finish within $(LIMIT) s"; exit 1; fi; \
+	grep -q 'No error found' $(BUILD)/$(1).log && [ $$status -eq 0 ] || { grep -A3 'error trace for' $(BUILD)/$(1).log; echo "$(1): FAILED, see $(BUILD)/$(1).log"; exit 1; }
+endef
+
+message: tools
+	cp $(MODEL_DIR)/message.m $(BUILD)/message.m
+	$(call verify,message)
+
+# Full-size tables for safety, then a smaller pending table for liveness
+pipeline: tools
+	cp $(MODEL_DIR)/pipeline.m $(BUILD)/pipeline.m
+	$(call verify,pipeline)
+	sed -e 's/^  MACRO_DEPTH  : 2;/  MACRO_DEPTH  : 1;/' \
+	    -e 's/^  CHECK_LIVENESS : false;/  CHECK_LIVENESS : true;/' \
+	    $(MODEL_DIR)/pipeline.m > $(BUILD)/pipeline_liveness.m
+	[ $$(grep -c -e '^  MACRO_DEPTH  : 1;' -e '^  CHECK_LIVENESS : true;' $(BUILD)/pipeline_liveness.m) -eq 2 ]
+	$(call verify,pipeline_liveness)
+
+# The grant may be overtaken by a later probe. This run passes only when the
+# checker finds the ownership error that the ordering rule prevents.
+race: tools
+	sed 's/^  GRANT_ORDERED : true;/  GRANT_ORDERED : false;/' $(MODEL_DIR)/message.m > $(BUILD)/message_race.m
+	grep -q '^  GRANT_ORDERED : false;' $(BUILD)/message_race.m
+	$(RUMUR) --threads 1 --output $(BUILD)/message_race.c $(BUILD)/message_race.m
+	$(CC) $(CFLAGS) -o $(BUILD)/message_race $(BUILD)/message_race.c $(LDLIBS)
+	timeout $(LIMIT) $(BUILD)/message_race > $(BUILD)/message_race.log 2>&1; [ $$? -eq 1 ]
+	grep -E -A2 'error trace for' $(BUILD)/message_race.log
+	grep -q -E 'invariant "(single writer|exclusive holder recorded|inclusion)" failed' $(BUILD)/message_race.log
+	grep '^Rule' $(BUILD)/message_race.log
+
+clean:
+	rm -rf $(BUILD)
