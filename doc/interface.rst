@@ -363,10 +363,12 @@ Reset              Effect
                    writes an invalid entry to every set of every way (256 cycles)
                    and then raises ``l2_req_ready`` and ``net_reply_ready``.
 ``rst_ring_n``     Clears the ring node alone. ``ring_out_valid`` is low from assertion
-                   until one cycle after release, and bytes received meanwhile are
-                   dropped. Registers, counters and logs keep their values. A register
-                   write whose request had reached the clk_mem domain is completed,
-                   and none is done with mixed old and new bits.
+                   until one cycle after release. The node samples ``ring_in`` again
+                   from the third rising edge of ``clk_ring`` at which ``rst_ring_n``
+                   is high, and bytes received before then are dropped, so no packet
+                   may start earlier. Registers, counters and logs keep their values.
+                   A register write whose request had reached the clk_mem domain is
+                   completed, and none is done with mixed old and new bits.
 =================  ==================================================================
 
 Each reset must stay asserted for at least 320 ns, 8 clk_ring periods. The far

@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------------------
+# config.mk  Flow settings by stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+DESIGN_NAME      ?= dir_slice
+RTL_FILE_LIST    ?= rtl/files.f
+FLOW_DIR         ?= build/flow
+NUM_THREADS      ?= 4
+BLT_ENTRIES      ?=
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+KIT_REF          ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_DIR       = $(KIT_REF)/sg13g2_stdcell
+SRAM_DIR          = $(KIT_REF)/sg13g2_sram
+SRAM_CELLS        = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+TECH_LEF          = $(STDCELL_DIR)/lef/sg13g2_tech.lef
+STDCELL_LEF       = $(STDCELL_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEFS         = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
+SLOW_CORNER       = slow_1p08V_125C
+STDCELL_SLOW_LIB  = $(STDCELL_DIR)/lib/sg13g2_stdcell_$(SLOW_CORNER).lib
+SRAM_SLOW_LIBS    = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_$(SLOW_CORNER).lib)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Cells that ABC must not pick: clock gates, keepers, fillers, antenna diodes
+DONT_USE_CELLS    = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+                    sg13g2_antennanp sg13g2_decap_4 sg13g2_decap_8 \
+                    sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+ABC_DELAY_PS      = 7500
+SCAN_FLOP         = sg13g2_sdfrbpq_1
+PLAIN_FLOP        = sg13g2_dfrbpq_1
+SCAN_ENABLE_PORT  = scan_en
+# Modules whose flops are synchronizer stages and stay out of the chains
+SYNC_MODULES      = dir_sync dir_reset_sync
+TIE_HIGH          = sg13g2_tiehi L_HI
+TIE_LOW           = sg13g2_tielo L_LO
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+FLOW_SDC          = constraints/flow.sdc
+MODE_SDCS         = constraints/func.sdc constraints/shift.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+CORE_UTILIZATION  = 0.50
+CORE_ASPECT       = 1.5
+# No core ring: the top reaches the TopMetal1 straps from TopMetal2, so the
+# margin only holds the edge pins and keeps the edge macros off the boundary.
+DIE_MARGIN        = 7.56
+LANE_CHANNEL      = 80.0
+MACRO_HALO        = 5.0
+MIN_BAR_HEIGHT    = 300.0
+MIN_CORRIDOR      = 150.0
+WAY_PATTERN       = g_lane[^0-9]*([0-9]+)
+WAY_MASTER        = RM_IHPSG13_2P_256x32_c2_bm_bist
+PRT_MASTER        = RM_IHPSG13_1P_64x64_c2_bm_bist
+PIN_LAYER_SIDES   = Metal3
+PIN_LAYER_TOP     = Metal4
+PIN_MIN_DISTANCE  = 2.0
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+SIGNAL_LAYERS     = Metal2-Metal5
+CLOCK_LAYERS      = Metal2-Metal5
+LAYER_ADJUSTMENT  = 0.3
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+RAIL_WIDTH        = 0.44
+# Metal5 straps over the SRAMs
+STRAP5_WIDTH      = 2.0
+STRAP5_PITCH      = 16.0
+TOP1_WIDTH        = 4.0
+TOP1_PITCH        = 75.6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+PLACE_DENSITY     = 0.60
+REGION_DENSITY    = 0.65
+SETUP_MARGIN      = 0.0

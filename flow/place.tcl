@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------------------
+# place.tcl  Timing-driven global placement and repair
+# ----------------------------------------------------------------------------
+
+set out $::env(FLOW_DIR)
+
+source flow/platform.tcl
+source flow/regions.tcl
+source flow/scan.tcl
+read_db $out/3_pdn.odb
+flow_layers
+read_sdc $::env(FLOW_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+set lengths [stitch_chains [ord::get_db_block] $::env(SCAN_FLOP)]
+puts "Scan chains: $lengths"
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format summary > $out/4_place_paths.txt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack \
+    -fields {slew cap fanout} -digits 3 >> $out/4_place_paths.txt
+
+set report [open $out/4_place.txt w]
+puts $report [format "setup_wns_ns         %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $report [format "setup_tns_ns         %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $report [format "hold_wns_ns          %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $report [format "hold_tns_ns          %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    incr cells
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set core [$block getCoreArea]
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} { set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}] }
+}
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+puts $report [format "cells                %d" $cells]
+puts $report [format "cell_area_um2        %.1f" $cell_area]
+puts $report [format "utilization_pct      %.2f" [expr {100 * $cell_area / ($core_area - $macro_area)}]]
+
+puts $report "\nregion               cells_um2   free_um2  density"
+set dense {}
+foreach {name figures} [region_density $block [plan_regions $block $::env(WAY_MASTER)]] {
+    lassign $figures used free
+    set density [expr {$free > 0 ? $used / $free : 0.0}]
+    puts $report [format "%-20s %10.0f %10.0f  %6.1f%%" $name $used $free [expr {100 * $density}]]
+    if {$density > $::env(REGION_DENSITY)} { lappend dense $name }
+}
+if {[llength $dense]} {
+    puts $report "regions above [expr {100 * $::env(REGION_DENSITY)}]%: $dense"
+}
+close $report
+report_design_area
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+
+global_connect
+write_db $out/4_place.odb
+write_verilog $out/4_place.v
+write_sdc $out/4_place.sdc

@@ -1,0 +1,130 @@
+# ----------------------------------------------------------------------------
+# synth.tcl  Flat synthesis for the slow corner
+# ----------------------------------------------------------------------------
+
+yosys -import
+
+set out      $::env(FLOW_DIR)
+set top      $::env(DESIGN_NAME)
+set lib      $::env(STDCELL_SLOW_LIB)
+set dont_use {}
+foreach cell $::env(DONT_USE_CELLS) { lappend dont_use -dont_use $cell }
+
+proc selected {pattern} {
+    set file $::out/selection.txt
+    tee -q -o $file select -list {*}$pattern
+    set handle [open $file]
+    set names [lsearch -all -inline -not [split [read $handle] "\n"] {}]
+    close $handle
+    file delete $file
+    return $names
+}
+
+# ----------------------------------------------------------------------------
+# Kit cells and macros as black boxes
+# ----------------------------------------------------------------------------
+
+read_liberty -lib $lib
+foreach sram $::env(SRAM_SLOW_LIBS) { read_liberty -lib $sram }
+
+# ----------------------------------------------------------------------------
+# RTL
+# ----------------------------------------------------------------------------
+
+set overrides {}
+if {$::env(BLT_ENTRIES) ne ""} { lappend overrides -G BLT_ENTRIES=$::env(BLT_ENTRIES) }
+read_slang --threads $::env(NUM_THREADS) --top $top {*}$overrides -f $::env(RTL_FILE_LIST)
+hierarchy -check -top $top
+
+# ----------------------------------------------------------------------------
+# Synchronizer stages: plain flops, mapped before flattening
+# ----------------------------------------------------------------------------
+
+# The front end flattens the design, so a stage is found by the source file
+# of its module (one module per file).
+foreach module $::env(SYNC_MODULES) {
+    setattr -set sync_stage 1 "$top/a:src=*$module.sv:*"
+}
+opt_dff a:sync_stage
+simplemap a:sync_stage
+splitnets
+yosys rename -wire a:sync_stage t:\$_*DFF* %i
+dfflegalize -cell {$_DFF_PN0_} 01 a:sync_stage
+techmap -map flow/flop_map.v a:sync_stage
+set sync_flops [selected "$top/a:sync_stage $top/t:$::env(PLAIN_FLOP) %i"]
+if {![llength $sync_flops]} { error "no flop from a synchronizer module ($::env(SYNC_MODULES))" }
+log "Synchronizer stages: [llength $sync_flops]"
+
+# ----------------------------------------------------------------------------
+# Generic synthesis
+# ----------------------------------------------------------------------------
+
+synth -top $top -flatten
+opt_clean -purge
+
+# ----------------------------------------------------------------------------
+# Register names and flops
+# ----------------------------------------------------------------------------
+
+# Every kit flop has an asynchronous reset, so flops without one get a tied
+# reset, and set flops an inverted reset flop.
+splitnets
+yosys rename -wire t:\$_*DFF*
+dfflegalize -cell {$_DFF_PN0_} 01
+techmap -D SCAN -map flow/flop_map.v
+opt_clean -purge
+
+# ----------------------------------------------------------------------------
+# Logic mapping
+# ----------------------------------------------------------------------------
+
+set constraints [open $out/abc.constr w]
+puts $constraints "set_driving_cell sg13g2_buf_4"
+puts $constraints "set_load 0.006"
+close $constraints
+setundef -zero
+abc -liberty $lib {*}$dont_use -D $::env(ABC_DELAY_PS) -constr $out/abc.constr
+splitnets
+opt_clean -purge
+hilomap -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
+opt_clean -purge
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+set enable $::env(SCAN_ENABLE_PORT)
+if {![llength [selected $top/w:$enable]]} { error "no $enable port in $top" }
+foreach flop [selected $top/t:$::env(SCAN_FLOP)] {
+    connect -port [lindex [split $flop /] 1] SCE $enable
+}
+
+# ----------------------------------------------------------------------------
+# Netlist and reports
+# ----------------------------------------------------------------------------
+
+check -assert
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
+tee -q -o $out/1_synth_stat.txt stat -liberty $lib {*}[concat {*}[lmap sram $::env(SRAM_SLOW_LIBS) {list -liberty $sram}]]
+
+
+# Cell counts: synthesis buffers and tie cells are set apart from logic
+set counts [dict create all 0 buffers 0 ties 0 macros 0 scan_flops 0 plain_flops 0 clock_gates 0]
+set handle [open $out/1_synth_stat.txt]
+foreach line [split [read $handle] "\n"] {
+    if {![regexp {^\s+(\d+)\s+\S+\s+((?:sg13g2|RM)_\w+)$} $line -> count type]} continue
+    dict incr counts all $count
+    switch -glob -- $type {
+        sg13g2_buf_*     { dict incr counts buffers $count }
+        sg13g2_tie*      { dict incr counts ties $count }
+        RM_*             { dict incr counts macros $count }
+        sg13g2_sdf*      { dict incr counts scan_flops $count }
+        sg13g2_df*       { dict incr counts plain_flops $count }
+        sg13g2_*lgcp*    { dict incr counts clock_gates $count }
+    }
+}
+close $handle
+dict set counts logic [expr {[dict get $counts all] - [dict get $counts buffers] - [dict get $counts ties] - [dict get $counts macros]}]
+set report [open $out/1_synth_cells.txt w]
+dict for {name count} $counts { puts $report [format "%-12s %8d" $name $count] }
+close $report

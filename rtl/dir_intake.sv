@@ -1,0 +1,78 @@
+// ----------------------------------------------------------------------------
+// dir_intake.sv  Request skid buffer at the west edge
+// ----------------------------------------------------------------------------
+
+module dir_intake
+  import dir_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        init_done,
+
+  // West edge
+  input  logic        l2_req_valid,
+  input  logic [63:0] l2_req_data,
+  output logic        l2_req_ready,
+
+  // MATCH
+  output logic        new_valid,
+  output request_t    new_request,
+  input  logic        new_taken,
+  output logic        request_accepted
+);
+
+  request_t   entry [2];
+  logic       write_pointer;
+  logic       read_pointer;
+  logic [1:0] count;
+  logic [1:0] count_next;
+  logic       push;
+
+  // The registered ready promises room for one request in the next cycle,
+  // so it stays high while at most one entry is held after this edge.
+  assign push       = l2_req_valid && l2_req_ready;
+  assign count_next = count + 2'(push) - 2'(new_taken);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      l2_req_ready     <= 1'b0;
+      write_pointer    <= 1'b0;
+      read_pointer     <= 1'b0;
+      count            <= 2'd0;
+      request_accepted <= 1'b0;
+    end else begin
+      l2_req_ready     <= init_done && count_next <= 2'd1;
+      write_pointer    <= write_pointer ^ push;
+      read_pointer     <= read_pointer ^ new_taken;
+      count            <= count_next;
+      request_accepted <= push;
+    end
+  end
+
+  // Capture flops at the pins; the free entry loads whenever ready is high
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic     entry_clk;
+    request_t captured;
+
+    dir_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (l2_req_ready && write_pointer == 1'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      captured.opcode <= l2_req_data[1:0];
+      captured.core   <= l2_req_data[4:2];
+      captured.l2_tag <= l2_req_data[23:8];
+      captured.line   <= l2_req_data[47:24];
+    end
+
+    assign entry[i] = captured;
+  end
+
+  assign new_valid   = count != 2'd0;
+  assign new_request = entry[read_pointer];
+
+endmodule

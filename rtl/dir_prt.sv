@@ -1,0 +1,164 @@
+// ----------------------------------------------------------------------------
+// dir_prt.sv  Pending-request table: links, free slots, payload RAMs
+// ----------------------------------------------------------------------------
+
+module dir_prt
+  import dir_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // Slot allocation and release at MATCH
+  output logic                  slot_available,
+  output logic [SLOT_WIDTH-1:0] free_slot,
+  input  logic                  slot_take,
+  input  request_t              slot_payload,
+  input  logic                  slot_release,
+  input  logic [SLOT_WIDTH-1:0] slot_release_index,
+
+  // Links
+  input  logic                  link_valid,
+  input  logic [SLOT_WIDTH-1:0] link_from,
+  input  logic [SLOT_WIDTH-1:0] link_to,
+  input  logic [SLOT_WIDTH-1:0] next_query,
+  output logic [SLOT_WIDTH-1:0] next_of_query,
+
+  // Payload read for replays
+  output logic                  write_busy,
+  output logic                  write_ram,
+  input  logic                  read_valid,
+  input  logic [SLOT_WIDTH-1:0] read_slot,
+  output request_t              read_payload,
+
+  // Status
+  output logic [7:0]            pending_count
+);
+
+  localparam int PAD_WIDTH = 64 - REQUEST_WIDTH;
+
+  logic [SLOTS-1:0]      slot_free;
+  logic [SLOT_WIDTH-1:0] next_slot [SLOTS];
+  logic                  prefer_ram;
+  logic                  free_in_ram [2];
+  logic [5:0]            lowest_free [2];
+  logic                  chosen_ram;
+  logic                  write_valid_q;
+  logic [SLOT_WIDTH-1:0] write_slot_q;
+  request_t              write_payload_q;
+  logic                  read_ram_q;
+  logic [63:0]           ram_read_data [2];
+  logic [7:0]            used_count;
+  logic                  link_valid_q;
+  logic [SLOT_WIDTH-1:0] link_from_q;
+  logic [SLOT_WIDTH-1:0] link_to_q;
+
+  // Free slot choice, alternating between the RAMs so that a replay read
+  // rarely waits for a write
+  always_comb begin
+    for (int ram = 0; ram < 2; ram++) begin
+      free_in_ram[ram] = |slot_free[ram*SLOTS_PER_RAM +: SLOTS_PER_RAM];
+      lowest_free[ram] = '0;
+      for (int slot = SLOTS_PER_RAM - 1; slot >= 0; slot--) begin
+        if (slot_free[ram*SLOTS_PER_RAM + slot]) begin
+          lowest_free[ram] = 6'(slot);
+        end
+      end
+    end
+  end
+
+  assign chosen_ram     = free_in_ram[prefer_ram] ? prefer_ram : !prefer_ram;
+  assign free_slot      = {chosen_ram, lowest_free[chosen_ram]};
+  assign slot_available = free_in_ram[0] || free_in_ram[1];
+
+  // Free list
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_free  <= '1;
+      prefer_ram <= 1'b0;
+      used_count <= 8'd0;
+    end else begin
+      if (slot_take) begin
+        slot_free[free_slot] <= 1'b0;
+        prefer_ram           <= !chosen_ram;
+      end
+      if (slot_release) begin
+        slot_free[slot_release_index] <= 1'b1;
+      end
+      if (slot_take && !slot_release) begin
+        used_count <= used_count + 8'd1;
+      end
+      if (slot_release && !slot_take) begin
+        used_count <= used_count - 8'd1;
+      end
+    end
+  end
+
+  assign pending_count = used_count;
+
+  // Next links. The link decided at MATCH is written one cycle later, off
+  // the match path, and a pop in that cycle takes it from the register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_valid_q <= 1'b0;
+    end else begin
+      link_valid_q <= link_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_from_q <= link_from;
+    link_to_q   <= link_to;
+    if (link_valid_q) begin
+      next_slot[link_from_q] <= link_to_q;
+    end
+  end
+
+  assign next_of_query = (link_valid_q && link_from_q == next_query) ? link_to_q : next_slot[next_query];
+
+  // Payload write, one cycle after MATCH. The write has the RAM first; the
+  // replay unit reads only the other RAM in that cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid_q <= 1'b0;
+    end else begin
+      write_valid_q <= slot_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_take) begin
+      write_slot_q    <= free_slot;
+      write_payload_q <= slot_payload;
+    end
+  end
+
+  assign write_busy = write_valid_q;
+  assign write_ram  = write_slot_q[SLOT_WIDTH-1];
+
+  for (genvar ram = 0; ram < 2; ram++) begin : g_ram
+    logic       write_here;
+    logic       read_here;
+    logic [5:0] address;
+
+    assign write_here = write_valid_q && write_slot_q[SLOT_WIDTH-1] == 1'(ram);
+    assign read_here  = read_valid && read_slot[SLOT_WIDTH-1] == 1'(ram);
+    assign address    = write_here ? write_slot_q[5:0] : read_slot[5:0];
+
+    dir_prt_ram u_ram (
+      .clk          (clk),
+      .enable       (write_here || read_here),
+      .write_enable (write_here),
+      .address      (address),
+      .write_data   ({{PAD_WIDTH{1'b0}}, write_payload_q}),
+      .read_data    (ram_read_data[ram])
+    );
+  end
+
+  // Read data straight from the RAM pins into the replay register
+  always_ff @(posedge clk) begin
+    read_ram_q <= read_slot[SLOT_WIDTH-1];
+  end
+
+  assign read_payload = read_ram_q ? ram_read_data[1][REQUEST_WIDTH-1:0] : ram_read_data[0][REQUEST_WIDTH-1:0];
+
+endmodule

@@ -1,0 +1,139 @@
+// ----------------------------------------------------------------------------
+// dir_replay.sv  Replay selection and replay register
+// ----------------------------------------------------------------------------
+
+module dir_replay
+  import dir_pkg::*;
+#(
+  parameter int ENTRIES = 32
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // Busy-line table
+  input  logic [ENTRIES-1:0]     candidate,
+  input  logic [ENTRIES-1:0]     self_pending,
+  input  logic [ENTRIES-1:0]     head_ram,
+  input  logic [ENTRIES-1:0]     hold,
+  output logic                   select_valid,
+  output logic [ENTRIES-1:0]     select,
+  input  logic [SLOT_WIDTH-1:0]  head,
+  output logic                   self_read_valid,
+  output logic [ENTRY_WIDTH-1:0] self_read_entry,
+  input  request_t               self_read_request,
+
+  // Pending-request table
+  input  logic                   write_busy,
+  input  logic                   write_ram,
+  output logic                   read_valid,
+  output logic [SLOT_WIDTH-1:0]  read_slot,
+  input  request_t               read_payload,
+
+  // Replay register at MATCH
+  output logic                   replay_valid,
+  output logic [ENTRY_WIDTH-1:0] replay_entry,
+  output logic                   replay_hold,
+  output logic                   replay_from_list,
+  output logic [SLOT_WIDTH-1:0]  replay_slot,
+  output request_t               replay_request
+);
+
+  logic [ENTRIES-1:0]     eligible;
+  logic [ENTRIES-1:0]     upper;
+  logic [ENTRIES-1:0]     upper_first;
+  logic [ENTRIES-1:0]     any_first;
+  logic [ENTRIES-1:0]     above;
+  logic [ENTRIES-1:0]     above_q;
+  logic                   upper_valid;
+  logic [ENTRY_WIDTH-1:0] index;
+  logic                   selected_self;
+  logic                   selected_hold;
+  logic                   issue_valid_q;
+  logic [ENTRY_WIDTH-1:0] issue_entry_q;
+  logic                   issue_hold_q;
+  logic                   issue_from_list_q;
+  logic [SLOT_WIDTH-1:0]  issue_slot_q;
+
+  // A list head in the RAM that is being written waits a cycle
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      eligible[e] = candidate[e] && (self_pending[e] || !(write_busy && head_ram[e] == write_ram));
+      upper[e]    = eligible[e] && above_q[e];
+    end
+  end
+
+  // Round robin from the entry after the last one served, one-hot
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      upper_first[e] = upper[e];
+      any_first[e]   = eligible[e];
+      for (int lower = 0; lower < e; lower++) begin
+        upper_first[e] = upper_first[e] && !upper[lower];
+        any_first[e]   = any_first[e] && !eligible[lower];
+      end
+    end
+  end
+
+  assign upper_valid  = |upper;
+  assign select       = upper_valid ? upper_first : any_first;
+  assign select_valid = |eligible;
+
+  // Issue: RAM read of the list head, or the entry's own request
+  always_comb begin
+    index         = '0;
+    selected_self = 1'b0;
+    selected_hold = 1'b0;
+    above         = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      index         = index | (ENTRY_WIDTH'(e) & {ENTRY_WIDTH{select[e]}});
+      selected_self = selected_self || (select[e] && self_pending[e]);
+      selected_hold = selected_hold || (select[e] && hold[e]);
+      if (e > 0) begin
+        above[e] = above[e-1] || select[e-1];
+      end
+    end
+  end
+
+  assign read_valid = select_valid && !selected_self;
+  assign read_slot  = head;
+
+  // An entry's own request is read from the table one cycle after selection,
+  // when the RAM data of a list head arrive
+  assign self_read_valid = issue_valid_q && !issue_from_list_q;
+  assign self_read_entry = issue_entry_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      above_q       <= '0;
+      issue_valid_q <= 1'b0;
+      replay_valid  <= 1'b0;
+    end else begin
+      if (select_valid) begin
+        above_q <= above;
+      end
+      issue_valid_q <= select_valid;
+      replay_valid  <= issue_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select_valid) begin
+      issue_entry_q     <= index;
+      issue_hold_q      <= selected_hold;
+      issue_from_list_q <= !selected_self;
+      issue_slot_q      <= head;
+    end
+  end
+
+  // Replay register
+  always_ff @(posedge clk) begin
+    if (issue_valid_q) begin
+      replay_entry     <= issue_entry_q;
+      replay_hold      <= issue_hold_q;
+      replay_from_list <= issue_from_list_q;
+      replay_slot      <= issue_slot_q;
+      replay_request   <= issue_from_list_q ? read_payload : self_read_request;
+    end
+  end
+
+endmodule

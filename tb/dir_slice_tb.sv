@@ -1,0 +1,1704 @@
+// ----------------------------------------------------------------------------
+// dir_slice_tb.sv  Self-checking testbench of the directory slice
+// ----------------------------------------------------------------------------
+
+module dir_slice_tb;
+
+  import dir_tb_pkg::*;
+  import dir_model_pkg::*;
+  import dir_env_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Clocks, resets and ports
+  // ---------------------------------------------------------------------------
+
+  real         period_ns      = 7.5;
+  real         ring_period_ns = 40.0;
+  logic        clk_mem        = 0;
+  logic        clk_ring       = 0;
+  logic        rst_mem_n      = 0;
+  logic        rst_ring_n     = 0;
+
+  logic        l2_req_valid   = 0;
+  logic [63:0] l2_req_data    = 0;
+  logic        l2_req_ready;
+  logic        l2_grant_valid;
+  logic [47:0] l2_grant_data;
+  logic        l2_grant_ready = 0;
+
+  logic        net_probe_valid;
+  logic [47:0] net_probe_data;
+  logic        net_probe_ready = 0;
+  logic        net_reply_valid = 0;
+  logic [31:0] net_reply_data  = 0;
+  logic        net_reply_ready;
+
+  logic        ring_in_valid;
+  logic [7:0]  ring_in_data;
+  logic        ring_out_valid;
+  logic [7:0]  ring_out_data;
+
+  logic        scan_en   = 0;
+  logic        scan_mode = 0;
+  logic [7:0]  scan_in   = 0;
+  logic [7:0]  scan_out;
+
+  dir_slice dut (
+    .clk_mem         (clk_mem),
+    .rst_mem_n       (rst_mem_n),
+    .l2_req_valid    (l2_req_valid),
+    .l2_req_data     (l2_req_data),
+    .l2_req_ready    (l2_req_ready),
+    .l2_grant_valid  (l2_grant_valid),
+    .l2_grant_data   (l2_grant_data),
+    .l2_grant_ready  (l2_grant_ready),
+    .net_probe_valid (net_probe_valid),
+    .net_probe_data  (net_probe_data),
+    .net_probe_ready (net_probe_ready),
+    .net_reply_valid (net_reply_valid),
+    .net_reply_data  (net_reply_data),
+    .net_reply_ready (net_reply_ready),
+    .clk_ring        (clk_ring),
+    .rst_ring_n      (rst_ring_n),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  dir_ring_master ring (
+    .clk_ring       (clk_ring),
+    .rst_ring_n     (rst_ring_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  dir_env          env;
+  xorshift         rng;
+  string           test_name      = "workload";
+  longint unsigned seed           = 1;
+  event            cycle_done;
+  bit              engine_on      = 0;
+  bit              mem_reset_seen = 0;
+  bit              background_on  = 0;
+  bit              background_busy = 0;
+  real             watchdog_us    = 2000.0;
+
+  // ---------------------------------------------------------------------------
+  // clk_mem engine: sample outputs after the edge, then drive the next inputs
+  // ---------------------------------------------------------------------------
+
+  always @(posedge clk_mem) begin
+    if (engine_on) begin
+      port_out_t now;
+      #(period_ns / 8.0);
+      now.l2_req_ready    = l2_req_ready;
+      now.l2_grant_valid  = l2_grant_valid;
+      now.l2_grant_data   = l2_grant_data;
+      now.net_probe_valid = net_probe_valid;
+      now.net_probe_data  = net_probe_data;
+      now.net_reply_ready = net_reply_ready;
+      env.step(now, !rst_mem_n || mem_reset_seen);
+      mem_reset_seen  = 0;
+      l2_req_valid    = env.driven.l2_req_valid;
+      l2_req_data     = env.driven.l2_req_data;
+      l2_grant_ready  = env.driven.l2_grant_ready;
+      net_probe_ready = env.driven.net_probe_ready;
+      net_reply_valid = env.driven.net_reply_valid;
+      net_reply_data  = env.driven.net_reply_data;
+      -> cycle_done;
+    end
+  end
+
+  // Outputs fall as soon as the reset is asserted
+  always @(negedge rst_mem_n) begin
+    mem_reset_seen = 1;
+    #0.2;
+    if (engine_on && (l2_req_ready || l2_grant_valid || net_probe_valid || net_reply_ready)) begin
+      env.fail("an L2 or network output stayed high after rst_mem_n was asserted");
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Helpers
+  // ---------------------------------------------------------------------------
+
+  task automatic cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  // Everything answered, and nothing more appears in the next 40 cycles
+  task automatic settle(string what, int limit = 40000);
+    int waited;
+    waited = 0;
+    forever begin
+      while (!env.idle() && waited < limit) begin
+        @(cycle_done);
+        waited++;
+      end
+      if (waited >= limit) begin
+        env.fail($sformatf("%s did not settle in %0d cycles: %s", what, limit, env.describe()));
+        return;
+      end
+      cycles(40);
+      waited += 40;
+      if (env.idle()) begin
+        return;
+      end
+    end
+  endtask
+
+  function automatic int push(int op, int core, int line, int gap = 0);
+    return env.push_request(op, core, line, gap);
+  endfunction
+
+  function automatic bit done(int tag);
+    return !env.requests.exists(tag) && !env.tag_queued(tag);
+  endfunction
+
+  task automatic wait_done(int tag, string what, int limit = 5000);
+    int waited;
+    waited = 0;
+    while (!done(tag) && waited < limit) begin
+      @(cycle_done);
+      waited++;
+    end
+    if (!done(tag)) begin
+      env.fail($sformatf("%s: l2_tag %04h not granted in %0d cycles: %s", what, tag, limit, env.describe()));
+    end
+  endtask
+
+  task automatic wait_accepted(int tag, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (env.tag_queued(tag) && waited < limit) begin
+      @(cycle_done);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_probes(longint target, string what, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (env.probes_total < target && waited < limit) begin
+      @(cycle_done);
+      waited++;
+    end
+    if (env.probes_total < target) begin
+      env.fail($sformatf("%s: %0d probes seen, expected %0d", what, env.probes_total, target));
+    end
+  endtask
+
+  task automatic wait_ready(string what);
+    int waited;
+    waited = 0;
+    while ((env.in_reset || env.init_wait || !rst_mem_n) && waited < 2000) begin
+      @(cycle_done);
+      waited++;
+    end
+    if (env.init_wait) begin
+      env.fail({what, ": initialization did not end"});
+    end
+  endtask
+
+  // Waits until the L2 link has taken nothing for the given number of cycles
+  task automatic wait_stall(int quiet, output longint accepted);
+    longint last;
+    int     still;
+    still = 0;
+    last  = env.accepted_total;
+    while (still < quiet) begin
+      @(cycle_done);
+      if (env.accepted_total != last) begin
+        last  = env.accepted_total;
+        still = 0;
+      end else begin
+        still++;
+      end
+    end
+    accepted = env.accepted_total;
+  endtask
+
+  function automatic void set_delays(int low, int high);
+    for (int c = 0; c < CORES; c++) begin
+      env.core_delay_min[c] = low;
+      env.core_delay_max[c] = high;
+    end
+  endfunction
+
+  // Every core drops what it holds
+  task automatic evict_all(string what);
+    int keys[$];
+    foreach (env.core_line[k]) begin
+      keys.push_back(k);
+    end
+    foreach (keys[i]) begin
+      void'(push(OP_EVICT, keys[i] >> 24, keys[i] & 'hFFFFFF));
+    end
+    settle(what);
+  endtask
+
+  // Arms the one-shot error injection
+  task automatic inject(int set, int way, logic [31:0] mask);
+    ring.write(REG_INJECT_MASK, mask);
+    ring.write(REG_INJECT_TARGET, 32'h8000_0000 | (way << 8) | set);
+  endtask
+
+  task automatic expect_fired(string what);
+    logic [31:0] target;
+    ring.read(REG_INJECT_TARGET, target);
+    if (target[31]) begin
+      env.fail({what, ": INJECT_TARGET bit 31 still set, the injection did not fire"});
+    end
+  endtask
+
+  task automatic expect_reg(int address, logic [31:0] value, logic [31:0] mask = 32'hFFFF_FFFF);
+    ring.expect_value(address, value, mask);
+  endtask
+
+  // Protocol error log as the scoreboard expects it
+  task automatic expect_protocol_log();
+    logic [31:0] value;
+    logic [31:0] mask;
+    expect_reg(REG_PROTOCOL_ERROR_COUNT, env.model.protocol_error_count, 32'h0000_FFFF);
+    if (env.last_error_code == 0) begin
+      expect_reg(REG_LAST_PROTOCOL_ERROR, 0, 32'h8000_0000);
+    end else begin
+      value = 32'h8000_0000 | env.last_error_code;
+      mask  = 32'h8000_000F;
+      if (env.last_error_entry >= 0) begin
+        value |= env.last_error_entry << 4;
+        mask  |= 32'h0000_03F0;
+      end
+      if (env.last_error_core >= 0) begin
+        value |= env.last_error_core << 10;
+        mask  |= 32'h0000_1C00;
+      end
+      expect_reg(REG_LAST_PROTOCOL_ERROR, value, mask);
+    end
+  endtask
+
+  // Registers that every run checks at its end
+  task automatic final_checks();
+    stop_background();
+    settle("final drain");
+    expect_reg(REG_STATUS, 32'h0000_0001, 32'h00FF_3F03);
+    expect_reg(REG_REQUEST_COUNT, env.model.request_count);
+    expect_reg(REG_RECOVERY_COUNT, env.model.recovery_count, 32'h0000_FFFF);
+    expect_protocol_log();
+    env.check_settled();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Background ring traffic: register reads and packets of other nodes
+  // ---------------------------------------------------------------------------
+
+  task automatic background();
+    logic [31:0] data;
+    xorshift     local_rng;
+    local_rng = new(seed + 77);
+    background_busy = 1;
+    while (background_on) begin
+      case (local_rng.range(0, 4))
+        0, 1: begin
+          ring.read(REG_STATUS, data);
+          if (rst_mem_n && !env.init_wait && !env.in_reset && (!data[0] || data[13:8] > 40 || data[23:16] > 128)) begin
+            env.fail($sformatf("STATUS %08h: initialization not done or counts out of range", data));
+          end
+        end
+        2: begin
+          ring.expect_value(REG_ID, ID_VALUE);
+        end
+        default: begin
+          ring.foreign(ring.random_foreign(local_rng.range(2, 8), local_rng.chance(50)));
+        end
+      endcase
+      ring.idle_cycles(local_rng.range(1, 6));
+    end
+    background_busy = 0;
+  endtask
+
+  task automatic start_background();
+    background_on = 1;
+    fork
+      background();
+    join_none
+  endtask
+
+  task automatic stop_background();
+    background_on = 0;
+    while (background_busy) begin
+      @(posedge clk_ring);
+    end
+    ring.idle_cycles(4);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  task automatic mem_reset(real length_ns);
+    #(period_ns * rng.range(0, 99) / 100.0);
+    rst_mem_n = 0;
+    #(length_ns);
+    rst_mem_n = 1;
+  endtask
+
+  task automatic ring_reset(real length_ns);
+    rst_ring_n = 0;
+    #(length_ns);
+    rst_ring_n = 1;
+  endtask
+
+  // A write under way during reset: the register afterwards must be one whole value
+  task automatic check_write_outcome(string what, int mode, int status, bit answered, logic [31:0] old_value,
+                                     logic [31:0] new_value);
+    logic [31:0] seen;
+    int          reply_status;
+    bit          reply_answered;
+    ring.transact(0, REG_INJECT_MASK, 0, reply_status, seen, reply_answered);
+    if (!reply_answered) begin
+      ring.transact(0, REG_INJECT_MASK, 0, reply_status, seen, reply_answered);
+    end
+    if (!reply_answered || reply_status != 0) begin
+      env.fail($sformatf("%s: INJECT_MASK could not be read after the reset", what));
+      return;
+    end
+    case (mode)
+      0: begin
+        if (seen !== old_value && seen !== new_value) begin
+          env.fail($sformatf("%s: INJECT_MASK %08h after a ring reset, expected old %08h or new %08h",
+                             what, seen, old_value, new_value));
+        end
+        if (answered && status == 0 && seen !== new_value) begin
+          env.fail($sformatf("%s: write answered done, INJECT_MASK reads %08h", what, seen));
+        end
+        if (answered && status != 0) begin
+          env.fail($sformatf("%s: write answered with status %0d, and rst_mem_n was never asserted", what, status));
+        end
+      end
+      1: begin
+        if (seen !== 0 && seen !== new_value) begin
+          env.fail($sformatf("%s: INJECT_MASK %08h after rst_mem_n, expected 0 or %08h", what, seen, new_value));
+        end
+        if (answered && status == 1 && seen !== 0) begin
+          env.fail($sformatf("%s: write answered with status 1, yet INJECT_MASK reads %08h", what, seen));
+        end
+      end
+      default: begin
+        if (seen !== 0) begin
+          env.fail($sformatf("%s: INJECT_MASK %08h after both resets, expected 0", what, seen));
+        end
+      end
+    endcase
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Workload: throughput and latency windows, then a sustained mix
+  // ---------------------------------------------------------------------------
+
+  // share 0: no probes, 1: one request in four probes, 2: every request probes
+  task automatic workload_window(int share, output int accepted);
+    int     total;
+    int     first;
+    int     lines[$];
+    int     cores[$];
+    int     ops[$];
+    int     line;
+    int     core;
+    int     owner;
+    bit     probing;
+    longint start;
+    total = 1100;
+    first = 50;
+    for (int i = 0; i < total; i++) begin
+      line    = make_line('h1000 + share * 'h800 + i, i % SETS);
+      core    = i % CORES;
+      owner   = (core + 1 + (i / CORES) % (CORES - 1)) % CORES;
+      probing = share == 2 || (share == 1 && i % 4 == 0);
+      lines.push_back(line);
+      cores.push_back(core);
+      if (probing) begin
+        void'(push(OP_READ_SHARED, owner, line));
+        ops.push_back(i % 2 == 0 ? OP_READ_SHARED : OP_READ_UNIQUE);
+      end else begin
+        ops.push_back(i % 3 == 0 ? OP_READ_UNIQUE : OP_READ_SHARED);
+      end
+    end
+    settle("workload preload");
+
+    env.accept_log.delete();
+    env.log_accepts     = 1;
+    env.measure_latency = 1;
+    foreach (lines[i]) begin
+      void'(push(ops[i], cores[i], lines[i]));
+    end
+    settle("workload window");
+    env.log_accepts     = 0;
+    env.measure_latency = 0;
+
+    start    = env.accept_log[first];
+    accepted = 0;
+    foreach (env.accept_log[i]) begin
+      if (env.accept_log[i] >= start && env.accept_log[i] < start + 1000) begin
+        accepted++;
+      end
+    end
+    $display("workload window with %s probing: %0d requests accepted in 1000 cycles",
+             share == 0 ? "no" : share == 1 ? "one in four" : "every request", accepted);
+    evict_all("workload evictions");
+  endtask
+
+  task automatic test_workload();
+    int accepted[3];
+    int lowest;
+    env.grant_ready_mode = READY_HIGH;
+    env.probe_ready_mode = READY_HIGH;
+    set_delays(1, 3);
+    env.latency_max   = 0;
+    env.latency_count = 0;
+    for (int share = 0; share < 3; share++) begin
+      workload_window(share, accepted[share]);
+    end
+    lowest = accepted[0];
+    for (int share = 1; share < 3; share++) begin
+      if (accepted[share] < lowest) begin
+        lowest = accepted[share];
+      end
+    end
+
+    // Sustained mix for the power estimate
+    for (int s = 0; s < SETS; s++) begin
+      env.traffic_sets.push_back(s);
+    end
+    env.traffic_tags     = 6;
+    env.traffic_rate     = 90;
+    env.traffic_evict    = 30;
+    env.traffic_unique   = 35;
+    env.core_limit       = 6;
+    env.grant_ready_mode = READY_RANDOM;
+    env.probe_ready_mode = READY_RANDOM;
+    env.ready_chance     = 95;
+    set_delays(2, 10);
+    env.junk_reserved = 1;
+    env.traffic_on    = 1;
+    cycles(3000);
+    env.traffic_on = 0;
+    settle("workload mix");
+
+    $display("uncontended requests measured: %0d", env.latency_count);
+    $display("FIGURE requests_per_kcycle %0d", lowest);
+    $display("FIGURE uncontended_latency_cycles %0d", env.latency_max);
+    if (lowest < 1000) begin
+      env.fail($sformatf("throughput %0d requests per 1000 cycles, goal 1000", lowest));
+    end
+    if (env.latency_count == 0) begin
+      env.fail("no uncontended request was measured");
+    end else if (env.latency_max > 6) begin
+      env.fail($sformatf("uncontended latency %0d cycles, goal at most 6", env.latency_max));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random traffic with ready toggling in every cycle
+  // ---------------------------------------------------------------------------
+
+  // Repeats the injection until the log shows it, since a write close behind can hide a flipped entry
+  task automatic random_injection(bit uncorrectable);
+    int          set;
+    int          way;
+    int          tries;
+    int          recoveries;
+    logic [31:0] log_value;
+    logic [31:0] target;
+    bit          seen;
+    seen = 0;
+    for (tries = 0; tries < 6 && !seen; tries++) begin
+      set        = env.traffic_sets[0];
+      way        = rng.range(0, WAYS - 1);
+      recoveries = env.model.recovery_count;
+      if (uncorrectable) begin
+        inject(set, way, 32'h3 << rng.range(0, 30));
+      end else begin
+        inject(set, way, 32'h1 << rng.range(0, 31));
+      end
+      for (int wait_round = 0; wait_round < 40; wait_round++) begin
+        ring.read(REG_INJECT_TARGET, target);
+        if (!target[31]) begin
+          break;
+        end
+        ring.idle_cycles(10);
+      end
+      if (target[31]) begin
+        env.fail($sformatf("injection into set %02h way %0d never fired", set, way));
+        ring.write(REG_INJECT_TARGET, 0);
+        return;
+      end
+      cycles(600);
+      ring.read(uncorrectable ? REG_LAST_UNCORRECTABLE : REG_LAST_CORRECTED, log_value);
+      if (log_value[31]) begin
+        seen = 1;
+        if (log_value[7:0] != set || log_value[10:8] != way) begin
+          env.fail($sformatf("LAST_%s %08h, injected set %02h way %0d", uncorrectable ? "UNCORRECTABLE" : "CORRECTED",
+                             log_value, set, way));
+        end
+        if (uncorrectable && env.model.recovery_count == recoveries && !env.recovery_active) begin
+          env.fail("uncorrectable entry logged, and no set recovery followed");
+        end
+      end
+    end
+    if (!seen) begin
+      env.fail($sformatf("%s injection never reached the log", uncorrectable ? "double-bit" : "single-bit"));
+    end
+  endtask
+
+  task automatic test_random();
+    int          chances[4] = '{50, 20, 80, 50};
+    logic [31:0] count;
+    if (seed == 3) begin
+      env.traffic_sets = '{'h08, 'h09, 'h0A, 'h0B, 'h08, 'h09, 'h0A, 'h0B};
+      for (int s = 'h80; s < 'h88; s++) begin
+        env.traffic_sets.push_back(s);
+      end
+      env.traffic_tags  = 14;
+      env.traffic_evict = 15;
+    end else if (seed == 2) begin
+      for (int s = 'h20; s < 'h50; s++) begin
+        env.traffic_sets.push_back(s);
+      end
+      for (int k = 0; k < 8; k++) begin
+        env.traffic_sets.push_back('h20);
+      end
+      env.traffic_tags  = 10;
+      env.traffic_evict = 30;
+    end else begin
+      env.traffic_sets = '{'h05, 'h06, 'h07, 'hC8};
+      for (int s = 'h10; s < 'h1C; s++) begin
+        env.traffic_sets.push_back(s);
+      end
+      env.traffic_tags  = 12;
+      env.traffic_evict = 20;
+    end
+    env.traffic_rate     = 70;
+    env.traffic_unique   = 40;
+    env.junk_reserved    = 1;
+    env.core_limit       = 4;
+    env.l2_gap_rate      = 20;
+    env.grant_ready_mode = READY_RANDOM;
+    env.probe_ready_mode = READY_RANDOM;
+    set_delays(1, 12);
+
+    // Slow cores and a busy request stream keep most busy-line entries in use
+    if (seed == 3) begin
+      env.traffic_rate = 95;
+      env.core_limit   = 8;
+      env.l2_gap_rate  = 0;
+      set_delays(10, 60);
+    end
+    if (seed == 1) begin
+      start_background();
+    end
+
+    for (int phase = 0; phase < 4; phase++) begin
+      env.ready_chance = chances[phase];
+      env.traffic_on   = 1;
+      if (seed == 2 && phase == 1) begin
+        random_injection(0);
+      end else if (seed >= 2 && phase == 2) begin
+        random_injection(1);
+      end else begin
+        cycles(5000);
+      end
+      env.traffic_on = 0;
+      settle($sformatf("random phase %0d", phase));
+    end
+    stop_background();
+    $display("random traffic: %0d requests, %0d grants, %0d replies; probes: %0d INVALIDATE, %0d DOWNGRADE, %0d BACK_INVALIDATE, %0d RECOVER",
+             env.accepted_total, env.grants_total, env.replies_total, env.probe_kind_count[PROBE_INVALIDATE],
+             env.probe_kind_count[PROBE_DOWNGRADE], env.probe_kind_count[PROBE_BACK_INVALIDATE],
+             env.probe_kind_count[PROBE_RECOVER]);
+    for (int kind = PROBE_INVALIDATE; kind <= PROBE_BACK_INVALIDATE; kind++) begin
+      if (env.probe_kind_count[kind] == 0) begin
+        env.fail($sformatf("random traffic sent no %s probe", probe_name(kind)));
+      end
+    end
+    if (seed == 2) begin
+      ring.read(REG_CORRECTED_COUNT, count);
+      if (count[15:0] == 0) begin
+        env.fail("CORRECTED_COUNT is 0 after a single-bit injection that was logged");
+      end
+    end
+    if (seed >= 2) begin
+      ring.read(REG_UNCORRECTABLE_COUNT, count);
+      if (count[15:0] == 0) begin
+        env.fail("UNCORRECTABLE_COUNT is 0 after a double-bit injection that was logged");
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ECC: correction, recovery, conflicting and excess reports
+  // ---------------------------------------------------------------------------
+
+  task automatic test_ecc();
+    int          line_a;
+    int          line_b;
+    int          line_c;
+    int          line_d;
+    int          line_e;
+    int          line_f;
+    int          line_g;
+    int          lines[8];
+    int          tag_w;
+    int          tag_y;
+    int          tag_f;
+    int          line_h;
+    int          line_i;
+    int          order;
+    int          tags[$];
+    int          found;
+    longint      recovered;
+    logic [31:0] data;
+    set_delays(1, 4);
+
+    // Ways fill from way 0 upward and an emptied way is filled first; an empty mask shows which way is written
+    for (int w = 0; w < 6; w++) begin
+      void'(push(OP_READ_SHARED, w, make_line('h150 + w, 'h70)));
+      settle("fill set 70");
+    end
+    inject('h70, 2, 0);
+    void'(push(OP_EVICT, 2, make_line('h152, 'h70)));
+    settle("evict from way 2");
+    expect_fired("evict from way 2");
+    inject('h70, 4, 0);
+    void'(push(OP_EVICT, 4, make_line('h154, 'h70)));
+    settle("evict from way 4");
+    expect_fired("evict from way 4");
+    for (int k = 0; k < 3; k++) begin
+      inject('h70, 2 + 2 * k, 0);
+      void'(push(OP_READ_UNIQUE, 6 + k % 2, make_line('h160 + k, 'h70)));
+      settle("refill set 70");
+      expect_fired($sformatf("miss expected in way %0d", 2 + 2 * k));
+    end
+
+    // Single-bit error with and without write-back
+    ring.write(REG_CONTROL, 0);
+    expect_reg(REG_CONTROL, 0, 1);
+    line_a = make_line('h100, 'h10);
+    inject('h10, 0, 32'h0000_0001);
+    void'(push(OP_READ_SHARED, 0, line_a));
+    settle("single-bit fill");
+    expect_fired("single-bit");
+    for (int i = 0; i < 3; i++) begin
+      void'(push(OP_EVICT, 5, make_line('h200, 'h10)));
+      settle("stray evict");
+    end
+    expect_reg(REG_CORRECTED_COUNT, 3, 32'h0000_FFFF);
+    expect_reg(REG_LAST_CORRECTED, 32'h8000_0010, 32'h8000_07FF);
+    ring.write(REG_CONTROL, 1);
+    void'(push(OP_EVICT, 5, make_line('h200, 'h10)));
+    settle("stray evict with write-back");
+    void'(push(OP_EVICT, 6, make_line('h201, 'h10)));
+    settle("stray evict after write-back");
+    expect_reg(REG_CORRECTED_COUNT, 4, 32'h0000_FFFF);
+    void'(push(OP_READ_SHARED, 1, line_a));
+    settle("read of corrected line");
+    ring.write(REG_CORRECTED_COUNT, 32'hFFFF_FFFF);
+    ring.write(REG_LAST_CORRECTED, 0);
+    expect_reg(REG_CORRECTED_COUNT, 0);
+    expect_reg(REG_LAST_CORRECTED, 0);
+    expect_reg(REG_UNCORRECTABLE_COUNT, 0);
+
+    // Uncorrectable entry found by a request with a queued follower, while another line waits for acknowledges
+    line_a = make_line('h101, 'h20);
+    line_b = make_line('h102, 'h20);
+    line_c = make_line('h103, 'h20);
+    void'(push(OP_READ_SHARED, 0, line_a));
+    settle("fill way 0");
+    void'(push(OP_READ_SHARED, 2, line_b));
+    settle("fill way 1");
+    if (env.model.way_of(line_a) != 0 || env.model.way_of(line_b) != 1) begin
+      env.fail("testbench: ways of set 20 not as planned");
+    end
+    env.core_hold[2] = 1;
+    tag_y = push(OP_READ_UNIQUE, 3, line_b);
+    wait_probes(env.probes_total + 1, "invalidation of line b");
+    tag_f = push(OP_READ_SHARED, 7, line_b);
+    cycles(20);
+    inject('h20, 0, 32'h0000_0003);
+    tag_w = push(OP_READ_SHARED, 1, line_a);
+    wait_done(tag_w, "downgrade that writes the flipped entry");
+    expect_fired("double-bit");
+    recovered = env.recover_probes;
+    tags.delete();
+    tags.push_back(tag_f);
+    tags.push_back(push(OP_READ_SHARED, 4, line_a));
+    tags.push_back(push(OP_READ_UNIQUE, 5, line_a));
+    tags.push_back(push(OP_READ_UNIQUE, 0, line_b, 3));
+    tags.push_back(push(OP_READ_SHARED, 6, line_c, 10));
+    cycles(150);
+    if (env.recover_probes != recovered) begin
+      env.fail("RECOVER sent while line b still waited for its acknowledge");
+    end
+    foreach (tags[i]) begin
+      if (env.request_first_output.exists(tags[i])) begin
+        env.fail($sformatf("held request l2_tag %04h answered before the recovery", tags[i]));
+      end
+    end
+    env.core_hold[7] = 1;
+    env.core_hold[2] = 0;
+    wait_done(tag_y, "line b after its acknowledge");
+    wait_probes(env.probes_total + 1, "RECOVER probe");
+    cycles(30);
+    if (env.recover_probes != recovered + 1) begin
+      env.fail("no RECOVER after the uncorrectable entry");
+    end
+    expect_reg(REG_STATUS, 32'h0000_0003, 32'h0000_0003);
+    env.core_hold[7] = 0;
+    settle("recovery of set 20");
+    foreach (tags[i]) begin
+      if (!env.request_first_output.exists(tags[i]) || env.request_first_output[tags[i]] <= env.rebuild_cycle) begin
+        env.fail($sformatf("held request l2_tag %04h not answered after the rebuild", tags[i]));
+      end
+    end
+    expect_reg(REG_UNCORRECTABLE_COUNT, 1, 32'h0000_FFFF);
+    expect_reg(REG_LAST_UNCORRECTABLE, 32'h8000_0020, 32'h8000_07FF);
+    expect_reg(REG_RECOVERY_COUNT, 1, 32'h0000_FFFF);
+    expect_reg(REG_STATUS, 32'h0000_0001, 32'h00FF_3F03);
+
+    // Held requests for two lines of one set keep each line's order
+    line_d = make_line('h111, 'h30);
+    line_e = make_line('h112, 'h30);
+    void'(push(OP_READ_SHARED, 0, line_d));
+    settle("fill way 0 of set 30");
+    void'(push(OP_READ_SHARED, 1, line_e));
+    settle("fill way 1 of set 30");
+    inject('h30, 1, 32'h0000_0300);
+    void'(push(OP_READ_SHARED, 2, line_e));
+    settle("flip way 1 of set 30");
+    expect_fired("set 30");
+    recovered = env.recover_probes;
+    tags.delete();
+    tags.push_back(push(OP_READ_SHARED, 3, line_d));
+    tags.push_back(push(OP_READ_UNIQUE, 4, line_e));
+    tags.push_back(push(OP_READ_SHARED, 5, line_d));
+    tags.push_back(push(OP_EVICT, 2, line_e));
+    tags.push_back(push(OP_READ_UNIQUE, 6, line_d));
+    tags.push_back(push(OP_READ_SHARED, 7, line_e));
+    settle("recovery of set 30");
+    if (env.recover_probes != recovered + 1) begin
+      env.fail("no RECOVER for set 30");
+    end
+    foreach (tags[i]) begin
+      if (env.request_first_output[tags[i]] <= env.rebuild_cycle) begin
+        env.fail($sformatf("request l2_tag %04h to the held set answered before the rebuild", tags[i]));
+      end
+    end
+
+    // Requests right behind the finder may count the same entry again
+    ring.read(REG_UNCORRECTABLE_COUNT, data);
+    found = data[15:0];
+    if (found < 2) begin
+      env.fail($sformatf("UNCORRECTABLE_COUNT %0d after two uncorrectable entries", found));
+    end
+
+    // Conflicting reports: one core claims a line that another holds exclusive
+    line_f = make_line('h121, 'h40);
+    line_g = make_line('h122, 'h40);
+    void'(push(OP_READ_SHARED, 0, line_f));
+    settle("fill way 0 of set 40");
+    void'(push(OP_READ_SHARED, 1, line_g));
+    settle("fill way 1 of set 40");
+    inject('h40, 1, 32'h0000_0030);
+    void'(push(OP_READ_SHARED, 2, line_g));
+    settle("flip way 1 of set 40");
+    env.core_extra_reports[6].push_back('{core: 6, tag: 'h121, state: STATE_SHARED});
+    void'(push(OP_READ_SHARED, 3, line_g));
+    settle("recovery of set 40");
+    env.set_core_state(0, line_f, STATE_SHARED);
+    env.tainted[line_f] = 1;
+    expect_protocol_log();
+    if (env.last_error_code != PERR_CONFLICT) begin
+      env.fail("testbench: conflicting reports expected to log error 5");
+    end
+    void'(push(OP_READ_SHARED, 4, line_f));
+    void'(push(OP_READ_UNIQUE, 5, line_f));
+    settle("requests after the conflicting reports");
+
+    // Nine tags reported for one set: the first eight are kept
+    for (int w = 0; w < WAYS; w++) begin
+      lines[w] = make_line('h131 + w, 'h50);
+      void'(push(OP_READ_SHARED, w, lines[w]));
+      settle("fill set 50");
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      if (w != 3) begin
+        void'(push(OP_READ_SHARED, (w + 1) % CORES, lines[w]));
+      end
+    end
+    settle("share every line of set 50");
+    inject('h50, 3, 32'h0001_0001);
+    void'(push(OP_READ_SHARED, 4, lines[3]));
+    settle("flip way 3 of set 50");
+    env.core_extra_reports[6].push_back('{core: 6, tag: 'h1FF, state: STATE_SHARED});
+    env.core_hold[6] = 1;
+    recovered = env.recover_probes;
+    void'(push(OP_READ_SHARED, 0, lines[5]));
+    wait_probes(env.probes_total + 1, "RECOVER for set 50");
+    cycles(60);
+    env.core_hold[6] = 0;
+    settle("recovery of set 50");
+    if (env.recover_probes != recovered + 1) begin
+      env.fail("no RECOVER for set 50");
+    end
+    expect_protocol_log();
+    if (env.last_error_code != PERR_TOO_MANY_TAGS) begin
+      env.fail("testbench: nine tags expected to log error 3");
+    end
+    void'(push(OP_READ_SHARED, 1, make_line('h1FF, 'h50)));
+    for (int w = 0; w < WAYS; w++) begin
+      void'(push(OP_READ_UNIQUE, (w + 2) % CORES, lines[w]));
+    end
+    settle("requests after the excess report");
+
+    // A line shared by every core is rebuilt with every core present
+    line_h = make_line('h171, 'h71);
+    line_i = make_line('h172, 'h71);
+    for (int c = 0; c < CORES; c++) begin
+      void'(push(OP_READ_SHARED, (c + 3) % CORES, line_h));
+      settle("share a line with every core");
+    end
+    void'(push(OP_READ_SHARED, 3, line_i));
+    settle("second line of set 71");
+    inject('h71, 1, 32'h0000_0C00);
+    void'(push(OP_READ_SHARED, 5, line_i));
+    settle("flip way 1 of set 71");
+    expect_fired("set 71");
+    set_delays(1, 30);
+    void'(push(OP_READ_UNIQUE, 0, line_h));
+    settle("recovery of set 71");
+    set_delays(1, 4);
+
+    // Two sets found uncorrectable back to back recover one after the other, in that order
+    line_h = make_line('h141, 'h60);
+    line_i = make_line('h142, 'h61);
+    inject('h60, 0, 32'h0000_0005);
+    void'(push(OP_READ_SHARED, 0, line_h));
+    settle("flip way 0 of set 60");
+    expect_fired("set 60");
+    inject('h61, 0, 32'h0000_0006);
+    void'(push(OP_READ_SHARED, 1, line_i));
+    settle("flip way 0 of set 61");
+    expect_fired("set 61");
+    env.core_hold[5] = 1;
+    order = env.recover_sets.size();
+    void'(push(OP_READ_SHARED, 2, line_h));
+    void'(push(OP_READ_SHARED, 3, line_i));
+    wait_probes(env.probes_total + 1, "first of two recoveries");
+    cycles(100);
+    if (env.recover_sets.size() != order + 1 || env.recover_sets[order] != 'h60) begin
+      env.fail("set 60, found first, was not the only set in recovery while its reports were held");
+    end
+    env.core_hold[5] = 0;
+    settle("two recoveries");
+    if (env.recover_sets.size() != order + 2 || env.recover_sets[order + 1] != 'h61) begin
+      env.fail("set 61 did not recover after set 60");
+    end
+    expect_reg(REG_UNCORRECTABLE_COUNT, found + 5, 32'h0000_FFFF);
+    expect_reg(REG_RECOVERY_COUNT, 7, 32'h0000_FFFF);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Conflicts: one line, one set, victims, busy sets and the pending table's three accesses
+  // ---------------------------------------------------------------------------
+
+  task automatic test_conflicts();
+    int     order[8];
+    int     line;
+    int     set;
+    int     held;
+    int     op;
+    int     tag_m;
+    int     tag_r;
+    int     lines[8];
+    int     spacing;
+    bit     reached[7];
+    longint accept_m;
+    longint accept_r;
+    longint release_cycle;
+    set_delays(1, 8);
+    foreach (reached[k]) begin
+      reached[k] = 0;
+    end
+    env.grant_ready_mode = READY_RANDOM;
+    env.probe_ready_mode = READY_RANDOM;
+    env.ready_chance     = 70;
+
+    // Back-to-back requests to one line, each from another core
+    for (int round = 0; round < 12; round++) begin
+      line = make_line('h300 + round % 3, 'h60 + round % 4);
+      foreach (order[i]) begin
+        order[i] = i;
+      end
+      for (int i = CORES - 1; i > 0; i--) begin
+        int j;
+        int swap;
+        j        = rng.range(0, i);
+        swap     = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+      foreach (order[i]) begin
+        held = env.core_state(order[i], line);
+        if (held != STATE_INVALID && rng.chance(30)) begin
+          op = OP_EVICT;
+        end else begin
+          op = rng.chance(50) ? OP_READ_UNIQUE : OP_READ_SHARED;
+        end
+        void'(push(op, order[i], line));
+      end
+      settle("one-line burst");
+    end
+
+    // Back-to-back requests to one set, filling it and then evicting from it
+    for (int round = 0; round < 4; round++) begin
+      set = 'h68 + round % 2;
+      for (int i = 0; i < 8; i++) begin
+        void'(push(rng.chance(40) ? OP_READ_UNIQUE : OP_READ_SHARED, rng.range(0, 7),
+                   make_line('h320 + round * 8 + i, set)));
+      end
+      settle("one-set burst");
+    end
+    env.grant_ready_mode = READY_HIGH;
+    env.probe_ready_mode = READY_HIGH;
+
+    // A miss that needs a victim, and a request for the only idle line 1 to 6 cycles later
+    for (int k = 1; k <= 6; k++) begin
+      set = 'h70 + k;
+      for (int w = 0; w < WAYS; w++) begin
+        lines[w] = make_line('h400 + w, set);
+        void'(push(OP_READ_SHARED, w == 0 ? 7 : 0, lines[w]));
+        settle("fill for the victim test");
+      end
+      env.core_hold[0] = 1;
+      for (int w = 1; w < WAYS; w++) begin
+        void'(push(OP_READ_UNIQUE, 1, lines[w]));
+      end
+      wait_probes(env.probes_total + 7, "busy lines of the victim test");
+      cycles(5);
+      tag_m = push(OP_READ_SHARED, 2, make_line('h4FF, set));
+      tag_r = push(OP_READ_SHARED, 3, lines[0], k - 1);
+      wait_accepted(tag_r);
+      accept_m = env.accept_of[tag_m];
+      accept_r = env.accept_of[tag_r];
+      spacing  = int'(accept_r - accept_m);
+      if (spacing == k) begin
+        reached[k] = 1;
+      end else begin
+        env.note($sformatf("victim test: request for the victim accepted %0d cycles after the miss, planned %0d",
+                           spacing, k));
+      end
+      cycles(100);
+      env.core_hold[0] = 0;
+      settle("victim test");
+    end
+    for (int k = 1; k <= 3; k++) begin
+      if (!reached[k]) begin
+        env.fail($sformatf("victim test at distance %0d was never reached", k));
+      end
+    end
+
+    // A miss while every way of its set is busy
+    set = 'h7A;
+    for (int w = 0; w < WAYS; w++) begin
+      lines[w] = make_line('h440 + w, set);
+      void'(push(OP_READ_SHARED, 0, lines[w]));
+      settle("fill for the busy-set test");
+    end
+    env.core_hold[0] = 1;
+    for (int w = 0; w < WAYS; w++) begin
+      void'(push(OP_READ_UNIQUE, 1, lines[w]));
+    end
+    wait_probes(env.probes_total + 8, "busy set");
+    tag_m = push(OP_READ_SHARED, 2, make_line('h4FE, set));
+    cycles(150);
+    if (env.request_first_output.exists(tag_m)) begin
+      env.fail("miss to a set with every way busy was answered before any way was free");
+    end
+    release_cycle = env.cycle;
+    env.core_hold[0] = 0;
+    settle("busy-set test");
+    if (!env.request_first_output.exists(tag_m) || env.request_first_output[tag_m] <= release_cycle) begin
+      env.fail("miss to the busy set not answered after the release");
+    end
+
+    // A replay, an enqueue and a park in one cycle, swept over the replay's timing
+    for (int step = 0; step < 15; step++) begin
+      int     delay;
+      int     line_q;
+      int     tag_p;
+      int     tag_e;
+      longint pushed;
+      delay  = step - 12;
+      set    = 'h90 + step;
+      line_q = make_line('h5F0, 'hB0 + step);
+      for (int w = 0; w < WAYS; w++) begin
+        lines[w] = make_line('h500 + w, set);
+        void'(push(OP_READ_SHARED, 0, lines[w]));
+      end
+      void'(push(OP_READ_SHARED, 4, line_q));
+      settle("fill for the three-access test");
+      env.core_hold[0] = 1;
+      env.core_hold[4] = 1;
+      for (int w = 0; w < WAYS; w++) begin
+        void'(push(OP_READ_UNIQUE, 1, lines[w]));
+      end
+      void'(push(OP_READ_UNIQUE, 5, line_q));
+      void'(push(OP_READ_SHARED, 6, line_q));
+      wait_probes(env.probes_total + 9, "busy lines of the three-access test");
+      cycles(20);
+      pushed = env.cycle;
+      tag_p  = push(OP_READ_SHARED, 2, make_line('h5EE, set), 10);
+      tag_e  = push(OP_READ_SHARED, 3, lines[1], 2);
+      while (env.cycle < pushed + 12 + delay) begin
+        @(cycle_done);
+      end
+      release_cycle = env.cycle;
+      env.release_core(4);
+      env.core_hold[4] = 0;
+      cycles(60);
+      if (env.accept_of.exists(tag_p)) begin
+        env.note($sformatf("three-access test: core 4 released %0d cycles after the parked request was accepted",
+                           int'(release_cycle - env.accept_of[tag_p])));
+      end
+      env.core_hold[0] = 0;
+      settle("three-access test");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tables: busy-line table full under grant back-pressure, every entry with a follower, pending table full
+  // ---------------------------------------------------------------------------
+
+  task automatic test_tables();
+    int          lines[60];
+    int          line_e;
+    int          tag_m;
+    int          tag_x;
+    int          leaders;
+    int          followers;
+    longint      accepted;
+    longint      accepted_before;
+    longint      victims;
+    longint      recoveries;
+    logic [31:0] status;
+    set_delays(1, 3);
+    for (int k = 0; k < 60; k++) begin
+      lines[k] = make_line('h600 + k, 'h10 + k);
+      void'(push(OP_READ_SHARED, 1, lines[k]));
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      void'(push(OP_READ_SHARED, 2, make_line('h680 + w, 'hC0)));
+    end
+    settle("table preload");
+    line_e = make_line('h700, 'hC1);
+    inject('hC1, 0, 32'h0000_0011);
+    void'(push(OP_READ_SHARED, 3, line_e));
+    settle("flipped entry in set C1");
+    expect_fired("set C1");
+
+    // Fill the busy-line table: acknowledges and grants both held back, since a full grant queue alone stops intake
+    env.grant_ready_mode = READY_LOW;
+    env.core_hold[1]     = 1;
+    accepted_before = env.accepted_total;
+    for (int k = 0; k < 60; k++) begin
+      void'(push(OP_READ_UNIQUE, 4, lines[k]));
+    end
+    wait_stall(150, accepted);
+    leaders = int'(accepted - accepted_before);
+    ring.read(REG_STATUS, status);
+    $display("busy-line table: %0d lines accepted with acknowledges and grants held back; STATUS %08h", leaders, status);
+    if (leaders < 19 || leaders > 42) begin
+      env.fail($sformatf("%0d lines accepted before intake stopped, expected BLT_ENTRIES - 5 or more (24 to 40 entries)",
+                         leaders));
+    end
+
+    // Free one entry at a time, so that a miss with eviction and a request that finds the flipped entry
+    // enter with the table at its limit
+    victims    = env.victims_total;
+    recoveries = env.recover_probes;
+    tag_m = push(OP_READ_SHARED, 5, make_line('h7FF, 'hC0));
+    tag_x = push(OP_READ_SHARED, 6, line_e);
+    for (int pulse = 0; pulse < 80 && (env.victims_total == victims || env.recover_probes == recoveries); pulse++) begin
+      env.release_core(1);
+      cycles(10);
+      env.grant_ready_mode = READY_HIGH;
+      cycles(1);
+      env.grant_ready_mode = READY_LOW;
+      cycles(20);
+    end
+    if (env.tag_queued(tag_x)) begin
+      env.fail("the miss and the flipped-entry request were not accepted while entries were freed one at a time");
+    end
+    if (env.victims_total == victims) begin
+      env.fail("miss with eviction sent no back-invalidation with the busy-line table at its limit");
+    end
+    if (env.recover_probes == recoveries) begin
+      env.fail("uncorrectable entry found with the busy-line table at its limit led to no RECOVER");
+    end
+    cycles(200);
+    env.core_hold[1]     = 0;
+    env.grant_ready_mode = READY_HIGH;
+    settle("busy-line table drain");
+
+    // Every busy line with a queued follower
+    env.core_hold[4] = 1;
+    accepted_before = env.accepted_total;
+    for (int k = 0; k < 60; k++) begin
+      void'(push(OP_READ_SHARED, 5, lines[k]));
+      void'(push(OP_READ_SHARED, 6, lines[k]));
+    end
+    wait_stall(150, accepted);
+    leaders   = int'((accepted - accepted_before + 1) / 2);
+    followers = int'((accepted - accepted_before) / 2);
+    ring.read(REG_STATUS, status);
+    $display("busy-line table with followers: %0d lines and %0d followers accepted; STATUS %08h", leaders, followers,
+             status);
+
+    // Up to the skid buffer's requests may not have reached the tables yet
+    if (status[13:8] > leaders || status[23:16] > followers || status[13:8] < 19 ||
+        leaders - status[13:8] + followers - status[23:16] > 4) begin
+      env.fail($sformatf("STATUS shows %0d busy-line entries and %0d pending requests after %0d lines and %0d followers",
+                         status[13:8], status[23:16], leaders, followers));
+    end
+    if (status[23:16] + 1 < status[13:8]) begin
+      env.fail("busy lines without a queued follower although every line had one");
+    end
+    env.core_hold[4] = 0;
+    settle("busy lines with followers");
+
+    // Pending-request table full
+    for (int k = 0; k < 18; k++) begin
+      void'(push(OP_READ_UNIQUE, 7, lines[k]));
+    end
+    env.core_hold[4] = 1;
+    wait_probes(env.probes_total + 18, "busy lines for the pending table");
+    accepted_before = env.accepted_total;
+    for (int round = 0; round < 8; round++) begin
+      for (int k = 0; k < 18; k++) begin
+        void'(push(rng.chance(50) ? OP_READ_UNIQUE : OP_READ_SHARED, round, lines[k]));
+      end
+    end
+    wait_stall(150, accepted);
+    followers = int'(accepted - accepted_before);
+    ring.read(REG_STATUS, status);
+    $display("pending table: %0d requests accepted behind busy lines; STATUS %08h", followers, status);
+    if (status[23:16] != 128) begin
+      env.fail($sformatf("STATUS shows %0d pending requests with the table full, expected 128", status[23:16]));
+    end
+    if (followers < 128 || followers > 132) begin
+      env.fail($sformatf("%0d requests accepted behind busy lines, expected the 128 of the pending table", followers));
+    end
+    env.core_hold[4] = 0;
+    settle("pending table drain");
+
+    // Recovery with most of the table in use, so that the lines of the held set sit in high entries
+    for (int k = 0; k < 20; k++) begin
+      void'(push(OP_READ_SHARED, 1, make_line('h900 + k, 'h50 + k)));
+    end
+    for (int t = 1; t <= 4; t++) begin
+      void'(push(OP_READ_SHARED, 3, make_line(t, 'hC8)));
+    end
+    settle("preload for the crowded recovery");
+    env.core_hold[1] = 1;
+    env.core_hold[3] = 1;
+    for (int k = 0; k < 20; k++) begin
+      void'(push(OP_READ_UNIQUE, 2, make_line('h900 + k, 'h50 + k)));
+    end
+    for (int t = 1; t <= 4; t++) begin
+      void'(push(OP_READ_UNIQUE, 5, make_line(t, 'hC8)));
+      void'(push(OP_READ_SHARED, 6, make_line(t, 'hC8)));
+    end
+    wait_probes(env.probes_total + 24, "crowded table");
+    inject('hC8, 4, 32'h0000_0041);
+    tag_m = push(OP_READ_SHARED, 7, make_line(5, 'hC8));
+    wait_done(tag_m, "miss that writes the flipped entry");
+    expect_fired("set C8");
+    recoveries = env.recover_probes;
+    tag_x = push(OP_READ_SHARED, 0, make_line(5, 'hC8));
+    void'(push(OP_READ_UNIQUE, 4, make_line(2, 'hC8), 2));
+    cycles(100);
+    env.core_hold[3] = 0;
+    wait_probes(env.probes_total + 1, "RECOVER of the crowded set");
+    cycles(300);
+    if (env.recover_probes != recoveries + 1 || !done(tag_x)) begin
+      env.fail("recovery of set C8 with the table crowded did not finish");
+    end
+    env.core_hold[1] = 0;
+    settle("crowded recovery");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Protocol errors, registers and the ring
+  // ---------------------------------------------------------------------------
+
+  task automatic test_protocol();
+    int                line;
+    int                tag_u;
+    int                tag_x;
+    logic [31:0]       data;
+    packet_t           packet;
+    int                status;
+    bit                answered;
+    longint            first_cycle;
+
+    // Registers after reset
+    expect_reg(REG_ID, ID_VALUE);
+    expect_reg(REG_CONTROL, 1, 1);
+    expect_reg(REG_STATUS, 1, 32'h00FF_3F03);
+    for (int address = REG_CORRECTED_COUNT; address <= REG_LAST_PROTOCOL_ERROR; address++) begin
+      expect_reg(address, 0);
+    end
+    expect_reg(REG_INJECT_TARGET, 0);
+    expect_reg(REG_INJECT_MASK, 0);
+    expect_reg(REG_REQUEST_COUNT, 0);
+    expect_reg('h0D, 0);
+    expect_reg('h3F, 0);
+    expect_reg('h7F, 0);
+    ring.write('h0D, 32'hFFFF_FFFF);
+    expect_reg('h0D, 0);
+
+    // Read-only and read-write registers
+    ring.write(REG_ID, 0);
+    ring.write(REG_STATUS, 32'hFFFF_FFFF);
+    ring.write(REG_REQUEST_COUNT, 32'h0001_2345);
+    expect_reg(REG_ID, ID_VALUE);
+    expect_reg(REG_STATUS, 1, 32'h00FF_3F03);
+    expect_reg(REG_REQUEST_COUNT, 0);
+    ring.write(REG_INJECT_MASK, 32'hA5A5_5A5A);
+    expect_reg(REG_INJECT_MASK, 32'hA5A5_5A5A);
+    ring.write(REG_INJECT_MASK, 32'h0000_0000);
+    expect_reg(REG_INJECT_MASK, 0);
+    ring.write(REG_INJECT_TARGET, 32'h0000_07FF);
+    expect_reg(REG_INJECT_TARGET, 32'h0000_07FF, 32'h8000_07FF);
+    ring.write(REG_INJECT_TARGET, 0);
+    expect_reg(REG_INJECT_TARGET, 0, 32'h8000_07FF);
+    ring.write(REG_CONTROL, 0);
+    expect_reg(REG_CONTROL, 0, 1);
+    ring.write(REG_CONTROL, 1);
+    expect_reg(REG_CONTROL, 1, 1);
+
+    // Reserved opcode, alone and behind a busy request to its line
+    line = make_line('h800, 'h05);
+    void'(push(OP_RESERVED, 3, line));
+    settle("reserved opcode");
+    expect_protocol_log();
+    line = make_line('h801, 'h05);
+    void'(push(OP_READ_SHARED, 1, line));
+    settle("line for the ordered reserved opcode");
+    env.core_hold[1] = 1;
+    tag_u = push(OP_READ_UNIQUE, 2, line);
+    tag_x = push(OP_RESERVED, 4, line);
+    cycles(100);
+    if (!done(tag_u) && done(tag_x)) begin
+      env.fail("reserved opcode answered ahead of an older request to its line");
+    end
+    env.core_hold[1] = 0;
+    settle("ordered reserved opcode");
+    expect_protocol_log();
+
+    // Replies that nothing waits for
+    env.reply_queue.push_back(reply_word(5, REPLY_ACK, 3, 0, 0, 0));
+    settle("stray acknowledge");
+    expect_protocol_log();
+    for (int e = 0; e < 64; e++) begin
+      env.reply_queue.push_back(reply_word(e % CORES, REPLY_ACK, e, 0, 0, 0));
+    end
+    settle("stray acknowledges for every entry");
+    expect_protocol_log();
+    for (int e = 0; e < 64; e += 9) begin
+      env.reply_queue.push_back(reply_word(e % CORES, REPLY_REPORT, e, e, STATE_EXCLUSIVE, e % 2));
+    end
+    settle("stray reports");
+    expect_protocol_log();
+    env.reply_queue.push_back(reply_word(2, REPLY_REPORT, 7, 'h55, STATE_SHARED, 1));
+    settle("stray report");
+    expect_protocol_log();
+    env.reply_queue.push_back(reply_word(6, 2, 9, 0, 0, 0));
+    settle("reply kind 2");
+    expect_protocol_log();
+    env.reply_queue.push_back(reply_word(1, 3, 12, 'h1234, 3, 1));
+    settle("reply kind 3");
+    expect_protocol_log();
+
+    // Read-clear registers
+    ring.write(REG_PROTOCOL_ERROR_COUNT, 32'h0000_0001);
+    ring.write(REG_LAST_PROTOCOL_ERROR, 32'h8000_0000);
+    env.model.protocol_error_count = 0;
+    env.last_error_code = 0;
+    expect_protocol_log();
+    expect_reg(REG_LAST_PROTOCOL_ERROR, 0);
+    expect_reg(REG_REQUEST_COUNT, env.model.request_count);
+
+    // Packets of other nodes, back to back
+    for (int i = 0; i < 24; i++) begin
+      ring.foreign(ring.random_foreign(rng.range(2, 8), rng.chance(50)));
+    end
+    packet = ring.random_foreign(2, 0);
+    packet.bytes[0] = 8'h01;
+    ring.foreign(packet);
+    packet.bytes[0] = 8'h7F;
+    ring.foreign(packet);
+    ring.idle_cycles(10);
+
+    // A response waits while a long packet passes
+    fork
+      begin
+        ring.transact(0, REG_ID, 0, status, data, answered);
+      end
+      begin
+        ring.idle_cycles(3);
+        ring.foreign(ring.random_foreign(30, 1));
+      end
+    join
+    if (!answered || status != 0 || data != ID_VALUE) begin
+      env.fail($sformatf("read of ID beside a long packet: answered %0d status %0d data %08h", answered, status, data));
+    end
+    ring.idle_cycles(10);
+
+    // Bytes that arrive while the node sends its response are dropped
+    fork
+      begin
+        ring.transact(0, REG_ID, 0, status, data, answered);
+      end
+      begin
+        @(posedge clk_ring);
+        #1.5;
+        while (!(ring_out_valid && ring_out_data[7])) begin
+          @(posedge clk_ring);
+          #1.5;
+        end
+        packet = ring.random_foreign(2, 0);
+        ring.foreign(packet, 1);
+      end
+    join
+    ring.idle_cycles(10);
+    if (!answered || data != ID_VALUE) begin
+      env.fail("read of ID with a packet arriving during the response failed");
+    end
+    if (ring.dropped == 0) begin
+      env.fail("a packet that arrived while the node sent its response was forwarded");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // rst_mem_n alone in mid-traffic
+  // ---------------------------------------------------------------------------
+
+  task automatic test_reset_mem();
+    int          status;
+    bit          answered;
+    logic [31:0] data;
+    longint      ready_cycle;
+    env.traffic_sets = '{'h05, 'h06, 'h40, 'h41, 'h42, 'h43};
+    env.traffic_tags     = 10;
+    env.traffic_rate     = 60;
+    env.grant_ready_mode = READY_RANDOM;
+    env.probe_ready_mode = READY_RANDOM;
+    env.ready_chance     = 60;
+    set_delays(1, 10);
+    env.first_request_after_reset = 1;
+    for (int round = 0; round < 3; round++) begin
+      ring.write(REG_CONTROL, 0);
+      ring.write(REG_INJECT_MASK, 32'h1234_5678);
+      env.traffic_on = 1;
+      cycles(1200 + rng.range(0, 300));
+      fork
+        begin
+          mem_reset(round == 0 ? 320.0 : 1500.0 + rng.range(0, 400));
+        end
+        begin
+          ring.idle_cycles(10);
+          if (round != 0) begin
+            ring.transact(0, REG_ID, 0, status, data, answered);
+            if (!answered || status != 1) begin
+              env.fail($sformatf("ring read during rst_mem_n: answered %0d status %0d, expected status 1",
+                                 answered, status));
+            end
+          end
+        end
+      join
+      ring.transact(0, REG_STATUS, 0, status, data, answered);
+      if (answered && status == 0 && env.init_wait && data[0]) begin
+        env.fail($sformatf("STATUS %08h during initialization shows it done", data));
+      end
+      wait_ready("rst_mem_n");
+      ready_cycle = env.ready_rise_cycle;
+      cycles(3);
+      if (env.accepted_total == 0 || env.first_accept_cycle != ready_cycle + 1) begin
+        env.fail($sformatf("request held during reset accepted at cycle %0d, ready rose at cycle %0d",
+                           env.first_accept_cycle, ready_cycle));
+      end
+      env.first_accept_cycle = -1;
+      cycles(600);
+      env.traffic_on = 0;
+      settle("traffic after rst_mem_n");
+      expect_reg(REG_CONTROL, 1, 1);
+      expect_reg(REG_INJECT_MASK, 0);
+      expect_reg(REG_INJECT_TARGET, 0);
+      expect_reg(REG_CORRECTED_COUNT, 0);
+      expect_reg(REG_PROTOCOL_ERROR_COUNT, 0);
+      expect_reg(REG_REQUEST_COUNT, env.model.request_count);
+    end
+    env.first_request_after_reset = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // rst_ring_n alone in mid-traffic
+  // ---------------------------------------------------------------------------
+
+  task automatic test_reset_ring();
+    int          status;
+    bit          answered;
+    logic [31:0] data;
+    packet_t           packet;
+    env.traffic_sets = '{'h05, 'h06, 'h07, 'h50, 'h51};
+    env.traffic_tags     = 10;
+    env.traffic_rate     = 60;
+    env.grant_ready_mode = READY_RANDOM;
+    env.probe_ready_mode = READY_RANDOM;
+    env.ready_chance     = 60;
+    set_delays(1, 10);
+    ring.write(REG_CONTROL, 0);
+    ring.write(REG_INJECT_MASK, 32'hCAFE_F00D);
+    env.reply_queue.push_back(reply_word(3, REPLY_ACK, 5, 0, 0, 0));
+    env.traffic_on = 1;
+
+    for (int round = 0; round < 4; round++) begin
+      start_background();
+      cycles(800 + rng.range(0, 200));
+      stop_background();
+
+      // Reset in the middle of a register access or a forwarded packet
+      fork
+        begin
+          if (round % 2 == 0) begin
+            ring.transact(0, REG_STATUS, 0, status, data, answered);
+          end else begin
+            ring.foreign(ring.random_foreign(8, 0), 1);
+          end
+        end
+        begin
+          #(ring_period_ns * rng.range(2, 9) + rng.range(0, 39));
+          rst_ring_n = 0;
+        end
+      join
+      while (ring.sending) begin
+        @(posedge clk_ring);
+      end
+
+      // Nothing sent during the reset is taken or forwarded
+      ring.idle_cycles(1);
+      packet = ring.random_foreign(4, 0);
+      ring.foreign(packet, 1, 0);
+      ring.transact(0, REG_ID, 0, status, data, answered, 6, 1);
+      if (answered) begin
+        env.fail("a ring request sent during rst_ring_n was answered");
+      end
+      #(ring_period_ns * rng.range(0, 10) + rng.range(0, 39));
+      rst_ring_n = 1;
+
+      // Access in the first cycle after the release, and in the next three in later rounds: the node drops
+      // bytes only until one cycle after the release, and the clk_mem domain was never in reset
+      if (round > 0) begin
+        ring.idle_cycles(round);
+      end
+      ring.transact(0, REG_INJECT_MASK, 0, status, data, answered, 60);
+      if (!answered || status != 0 || data != 32'hCAFE_F00D) begin
+        env.fail($sformatf("read of INJECT_MASK starting in ring cycle %0d after the release of rst_ring_n: answered %0d status %0d data %08h, expected status 0 and CAFEF00D",
+                           round + 1, answered, status, data));
+        ring.idle_cycles(20);
+      end
+      expect_reg(REG_CONTROL, 0, 1);
+      expect_protocol_log();
+    end
+    env.traffic_on = 0;
+    settle("traffic across ring resets");
+    ring.write(REG_CONTROL, 1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Both resets at the minimum length, alone and together, in each cycle of a ring write
+  // ---------------------------------------------------------------------------
+
+  task automatic test_reset_sweep();
+    int          status;
+    bit          answered;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    real         reset_time;
+    string       what;
+    env.traffic_sets = '{'h05, 'h06, 'h30, 'h31, 'h32};
+    env.traffic_tags     = 10;
+    env.traffic_rate     = 40;
+    env.grant_ready_mode = READY_RANDOM;
+    env.probe_ready_mode = READY_RANDOM;
+    env.ready_chance     = 70;
+    set_delays(1, 8);
+    for (int mode = 0; mode < 3; mode++) begin
+      for (int offset = 0; offset < 20; offset++) begin
+        what      = $sformatf("%s reset at ring cycle %0d of a write", mode == 0 ? "ring" : mode == 1 ? "memory" : "both",
+                              offset);
+        old_value = rng.next();
+        new_value = rng.next();
+        env.traffic_on = 1;
+        ring.write(REG_INJECT_MASK, old_value);
+        expect_reg(REG_INJECT_MASK, old_value);
+        fork
+          begin
+            ring.transact(1, REG_INJECT_MASK, new_value, status, data, answered, 60);
+          end
+          begin
+            @(posedge clk_ring);
+            #(1.0 + ring_period_ns * offset + rng.range(0, 38));
+            reset_time = $realtime;
+            case (mode)
+              0: ring_reset(320.0);
+              1: begin
+                rst_mem_n = 0;
+                #320.0;
+                rst_mem_n = 1;
+              end
+              default: begin
+                if (offset % 2 == 0) begin
+                  rst_ring_n = 0;
+                  #(rng.range(0, 20));
+                  rst_mem_n = 0;
+                end else begin
+                  rst_mem_n = 0;
+                  #(rng.range(0, 20));
+                  rst_ring_n = 0;
+                end
+                #320.0;
+                if (offset % 4 < 2) begin
+                  rst_mem_n  = 1;
+                  rst_ring_n = 1;
+                end else begin
+                  rst_ring_n = 1;
+                  #(rng.range(0, 20));
+                  rst_mem_n = 1;
+                end
+              end
+            endcase
+          end
+        join
+        env.traffic_on = 0;
+
+        // A request in progress when rst_mem_n is asserted is answered with status 1. The last five ring cycles
+        // before the response are left free: the write may have completed, with its acknowledge still on its way back.
+        if (mode == 1 && answered && status != 1 && reset_time > ring.request_time &&
+            reset_time < ring.response_time - 1.0 - 5.0 * ring_period_ns) begin
+          env.fail($sformatf("%s: rst_mem_n asserted %0.1f ns after the request began and %0.1f ns before its response, answered with status %0d",
+                             what, reset_time - ring.request_time, ring.response_time - reset_time, status));
+        end
+        env.note($sformatf("%s: answered %0d, status %0d", what, answered, status));
+        ring.idle_cycles(4);
+        if (mode != 0) begin
+          wait_ready(what);
+        end
+        check_write_outcome(what, mode, status, answered, old_value, new_value);
+        if (mode != 0) begin
+          expect_reg(REG_CONTROL, 1, 1);
+          expect_reg(REG_PROTOCOL_ERROR_COUNT, 0);
+        end
+      end
+    end
+    settle("traffic across the reset sweep");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    real ring_offset;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    env = new(seed * 1000 + 17);
+    rng = new(seed * 7919 + 3);
+    ring.seed(seed);
+    case (test_name)
+      "workload":    watchdog_us = 400.0;
+      "reset_sweep": watchdog_us = 700.0;
+      default:       watchdog_us = 300.0;
+    endcase
+
+    // clk_ring: 40 ns with a slow drift against clk_mem and a random start
+    ring_period_ns = 40.0 + rng.range(11, 97) / 1000.0;
+    ring_offset    = rng.range(0, 39999) / 1000.0;
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        clk_mem = ~clk_mem;
+      end
+      begin
+        #(ring_offset);
+        forever begin
+          #(ring_period_ns / 2.0);
+          clk_ring = ~clk_ring;
+        end
+      end
+    join_none
+
+    // Both resets from time zero
+    #(period_ns * 4);
+    engine_on = 1;
+    #(400.0 + rng.range(0, 40));
+    rst_ring_n = 1;
+    #(rng.range(0, 20));
+    rst_mem_n = 1;
+    ring.idle_cycles(3);
+    ring.monitor_on = 1;
+    wait_ready("power-on reset");
+
+    case (test_name)
+      "workload":    test_workload();
+      "random":      test_random();
+      "ecc":         test_ecc();
+      "conflicts":   test_conflicts();
+      "tables":      test_tables();
+      "protocol":    test_protocol();
+      "reset_mem":   test_reset_mem();
+      "reset_ring":  test_reset_ring();
+      "reset_sweep": test_reset_sweep();
+      default:       env.fail({"unknown test ", test_name});
+    endcase
+    final_checks();
+
+    $display("%0d requests, %0d grants, %0d probes, %0d replies, %0d ring responses, %0d packets forwarded",
+             env.accepted_total, env.grants_total, env.probes_total, env.replies_total, ring.answers, ring.passed);
+    if (env.errors == 0 && ring.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d scoreboard and %0d ring errors", env.errors, ring.errors);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    $display("BENCH FAIL: watchdog, test %s did not finish in %0.0f us", test_name, watchdog_us);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,239 @@
+# ----------------------------------------------------------------------------
+# floorplan_check.tcl  Floorplan and scan targets on the placed design
+# ----------------------------------------------------------------------------
+
+set out $::env(FLOW_DIR)
+source flow/regions.tcl
+
+# ----------------------------------------------------------------------------
+# Settings: the flow's own, then any file named in SETTINGS on top
+# ----------------------------------------------------------------------------
+
+set settings [dict create]
+set files    [list flow/config.mk]
+if {[info exists ::env(SETTINGS)] && $::env(SETTINGS) ne ""} { lappend files $::env(SETTINGS) }
+foreach file $files {
+    set handle [open $file]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*(\w+)\s*\??=\s*([^#]*)} $line -> name value]} { dict set settings $name [string trim $value] }
+    }
+    close $handle
+}
+proc setting {name} { return [dict get $::settings $name] }
+
+set failures {}
+proc check {condition message} {
+    if {![uplevel 1 [list expr $condition]]} { lappend ::failures $message }
+}
+
+# ----------------------------------------------------------------------------
+# Starting utilization and outline, from the floorplan checkpoint
+# ----------------------------------------------------------------------------
+
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $out/2_floorplan.odb
+set floorplan [[$floorplan_db getChip] getBlock]
+set dbu [[$floorplan_db getTech] getDbUnitsPerMicron]
+proc um2 {area} { return [expr {double($area) / $::dbu / $::dbu}] }
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$floorplan getInsts] {
+    set master [$inst getMaster]
+    set area [um2 [expr {double([$master getWidth]) * [$master getHeight]}]]
+    if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+}
+set core   [$floorplan getCoreArea]
+set width  [expr {double([$core dx]) / $dbu}]
+set height [expr {double([$core dy]) / $dbu}]
+set utilization [expr {100 * $cell_area / ($width * $height - $macro_area)}]
+puts [format "starting utilization %.2f%%, core %.2f x %.2f um" $utilization $width $height]
+check {abs($utilization - 50.0) <= 2.0} [format "starting utilization %.2f%% is not 50%% +-2" $utilization]
+check {abs(100 * [setting CORE_UTILIZATION] - 50.0) <= 2.0} "CORE_UTILIZATION [setting CORE_UTILIZATION] is not 0.50 +-0.02"
+check {abs($width / $height / 1.5 - 1.0) <= 0.05} [format "aspect %.3f is not 3:2 +-5%%" [expr {$width / $height}]]
+
+# ----------------------------------------------------------------------------
+# Placed design
+# ----------------------------------------------------------------------------
+
+read_db $out/4_place.odb
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set halo  [expr {int(round([setting MACRO_HALO] * $dbu))}]
+check {$halo > 0} "MACRO_HALO is not positive"
+
+# Keep-outs: no row and no cell within a halo of a macro, and a blockage over it
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+check {[llength $macros] == 10} "expected ten macros, found [llength $macros]"
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+proc box {rect} { return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] }
+set blockages [lmap blockage [$block getBlockages] { box [$blockage getBBox] }]
+foreach macro $macros {
+    lassign [box [$macro getBBox]] x0 y0 x1 y1
+    set keepout [list [expr {max($x0 - $halo, [$core xMin])}] [expr {max($y0 - $halo, [$core yMin])}] \
+                      [expr {min($x1 + $halo, [$core xMax])}] [expr {min($y1 + $halo, [$core yMax])}]]
+    set inner [list [expr {[lindex $keepout 0] + 1}] [expr {[lindex $keepout 1] + 1}] \
+                    [expr {[lindex $keepout 2] - 1}] [expr {[lindex $keepout 3] - 1}]]
+    foreach row [$block getRows] {
+        if {[overlaps [box [$row getBBox]] $inner]} { lappend failures "row [$row getName] enters the keep-out of [$macro getName]"; break }
+    }
+    set covered 0
+    foreach blockage $blockages {
+        lassign $blockage bx0 by0 bx1 by1
+        if {$bx0 <= [lindex $keepout 0] && $by0 <= [lindex $keepout 1] &&
+            $bx1 >= [lindex $keepout 2] && $by1 >= [lindex $keepout 3]} { set covered 1 }
+    }
+    check $covered "no placement blockage covers the keep-out of [$macro getName]"
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set cell [box [$inst getBBox]]
+    foreach macro $macros {
+        lassign [box [$macro getBBox]] x0 y0 x1 y1
+        if {[overlaps $cell [list [expr {$x0 - $halo + 1}] [expr {$y0 - $halo + 1}] [expr {$x1 + $halo - 1}] [expr {$y1 + $halo - 1}]]]} {
+            lappend failures "cell [$inst getName] lies in the keep-out of [$macro getName]"
+        }
+    }
+}
+
+# Orientation: each way's pins face its pair across the lane channel, and
+# each table macro's pins face into the bar.
+proc pin_edge {inst} {
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set pin [$iterm getBBox]
+        return [expr {abs([$pin yMin] - [$box yMin]) < abs([$pin yMax] - [$box yMax]) ? "south" : "north"}]
+    }
+    return none
+}
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set channel  [expr {[setting LANE_CHANNEL] * $dbu}]
+foreach macro $macros {
+    set box  [$macro getBBox]
+    set edge [pin_edge $macro]
+    if {[[$macro getMaster] getName] eq [setting WAY_MASTER]} {
+        set facing {}
+        foreach other $macros {
+            if {$other eq $macro || [[$other getMaster] getName] ne [setting WAY_MASTER]} continue
+            set obox [$other getBBox]
+            if {[$obox xMin] != [$box xMin]} continue
+            if {$edge eq "north" && [$obox yMin] >= [$box yMax]} { lappend facing [expr {[$obox yMin] - [$box yMax]}] }
+            if {$edge eq "south" && [$obox yMax] <= [$box yMin]} { lappend facing [expr {[$box yMin] - [$obox yMax]}] }
+        }
+        set gap [expr {[llength $facing] ? [tcl::mathfunc::min {*}$facing] : -1}]
+        check {$gap >= 0.8 * $channel && $gap <= 1.2 * $channel} \
+            "way [$macro getName] ($edge pins) does not face its pair across a lane channel"
+    } else {
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        check {($centre < $middle_y) == ($edge eq "north")} "table macro [$macro getName] has its pins facing away from the bar"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Pins and layers
+# ----------------------------------------------------------------------------
+
+set regions  [plan_regions $block [setting WAY_MASTER]]
+lassign [lindex [dict get $regions centre] 0] corridor_x0 bar_y0 corridor_x1 bar_y1
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer Metal5] getRoutingLevel]
+proc level {name} {
+    set layer [$::tech findLayer $name]
+    if {$layer eq "NULL"} { return 99 }
+    return [$layer getRoutingLevel]
+}
+foreach name {SIGNAL_LAYERS CLOCK_LAYERS} {
+    lassign [split [setting $name] -] low high
+    check {[level $low] >= 1 && [level $high] <= $top_level} "$name [setting $name] leaves Metal1 to Metal5"
+}
+foreach name {PIN_LAYER_SIDES PIN_LAYER_TOP} {
+    check {[level [setting $name]] <= $top_level} "$name [setting $name] is above Metal5"
+}
+
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set pins [$bterm getBPins]
+    if {![llength $pins]} { lappend failures "port $name has no pin"; continue }
+    set shape [lindex [[lindex $pins 0] getBoxes] 0]
+    set layer [[$shape getTechLayer] getName]
+    set cx [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    set cy [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    set side [expr {[$shape xMin] <= [$die xMin] ? "west" : [$shape xMax] >= [$die xMax] ? "east" :
+                    [$shape yMax] >= [$die yMax] ? "north" : [$shape yMin] <= [$die yMin] ? "south" : "inside"}]
+    switch -glob -- $name {
+        l2_* - clk_mem - rst_mem_n { set want west }
+        net_*                      { set want east }
+        default                    { set want north }
+    }
+    check {$side eq $want} "port $name is on the $side edge, not $want"
+    check {[level $layer] <= $top_level} "port $name is on $layer"
+    if {$want ne "north"} {
+        check {$cy >= $bar_y0 && $cy <= $bar_y1} "port $name lies outside the bar"
+        check {$layer eq [setting PIN_LAYER_SIDES]} "port $name is on $layer"
+    } else {
+        check {$cx >= $corridor_x0 && $cx <= $corridor_x1} "port $name lies outside the corridor"
+        check {$layer eq [setting PIN_LAYER_TOP]} "port $name is on $layer"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Every flop is a scan flop, stitched, except the stages of a synchronizer: a
+# plain flop whose output feeds only the next plain flop on the same clock
+# net, or whose input comes only from such a first stage.
+proc flop_kind {inst} {
+    set name [[$inst getMaster] getName]
+    if {$name eq [setting SCAN_FLOP] || [string match sg13g2_sdf* $name]} { return scan }
+    if {[string match sg13g2_df* $name]} { return plain }
+    return other
+}
+proc first_stage {inst} {
+    set q [[$inst findITerm Q] getNet]
+    if {$q eq "NULL" || [llength [$q getBTerms]]} { return 0 }
+    set loads [lmap iterm [$q getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+    if {[llength $loads] != 1} { return 0 }
+    set next [[lindex $loads 0] getInst]
+    return [expr {[flop_kind $next] eq "plain" && [[[lindex $loads 0] getMTerm] getName] eq "D" &&
+                  [[$next findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]}]
+}
+set scan 0
+set stages 0
+foreach inst [$block getInsts] {
+    switch [flop_kind $inst] {
+        scan {
+            incr scan
+            check {[[$inst findITerm SCD] getNet] ne "NULL"} "scan flop [$inst getName] has no scan input"
+            check {[[$inst findITerm SCE] getNet] ne "NULL"} "scan flop [$inst getName] has no scan enable"
+        }
+        plain {
+            incr stages
+            set ok [first_stage $inst]
+            if {!$ok} {
+                set d [[$inst findITerm D] getNet]
+                foreach iterm [$d getITerms] {
+                    if {[$iterm isOutputSignal] && [flop_kind [$iterm getInst]] eq "plain" && [first_stage [$iterm getInst]]} { set ok 1 }
+                }
+            }
+            check $ok "plain flop [$inst getName] is no synchronizer stage"
+        }
+    }
+}
+puts "scan flops $scan, synchronizer stages $stages"
+check {$scan > 0} "no scan flop in the design"
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+foreach failure [lrange $failures 0 49] { puts "FAIL $failure" }
+if {[llength $failures]} { error "floorplan check: [llength $failures] failure(s)" }
+puts "floorplan check passed"
