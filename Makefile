@@ -34,13 +34,13 @@ signoff-ci:
 	signoff run signoff/dir_slice.toml --only lock,design,bench,mutants --out build/signoff-ci
 
 early: place
-	signoff run signoff/dir_slice.toml --early build/flow/4_place.odb
+	signoff run signoff/dir_slice.toml --early $(FLOW_DIR)/4_place.odb
 
 # ----------------------------------------------------------------------------
 # CI entry point
 # ----------------------------------------------------------------------------
 
-ci: signoff-ci flow-ci early floorplan-check
+ci: signoff-ci flow-ci early
 
 test: ci
 

@@ -14,10 +14,10 @@ set_case_analysis 0 [get_ports scan_mode]
 source constraints/environment.sdc
 source /opt/signoff/sdc.tcl
 
-# Scan ports are not observed in this mode, so they get the whole period.
-set scan_budget 0.0
 source constraints/l2_link.sdc
 source constraints/net_link.sdc
 source constraints/ring.sdc
+# Scan ports carry no function in this mode; half a clk_mem period
+set scan_budget 3.75
 source constraints/scan.sdc
 source constraints/crossings.sdc

@@ -14,9 +14,10 @@ set_case_analysis 1 [get_ports scan_mode]
 source constraints/environment.sdc
 source /opt/signoff/sdc.tcl
 
-set scan_budget 18.0
 source constraints/l2_link.sdc
 source constraints/net_link.sdc
+
+set scan_budget 18.0
 source constraints/ring.sdc
 source constraints/scan.sdc
 source constraints/crossings.sdc

@@ -31,3 +31,33 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets in the modes that the specification's limits leave open
+# ----------------------------------------------------------------------------
+
+# The link budgets hold in shift mode too, so every port keeps a delay there.
+[[timing.port]]
+name      = "l2_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.9]
+output_ns = [0.0, 4.9]
+driver    = "sg13g2_buf_4"
+load_ff   = 30
+
+[[timing.port]]
+name      = "net_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver    = "sg13g2_buf_4"
+load_ff   = 30
+
+# Scan ports carry no function in func mode; they get half a clk_mem period.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+driver    = "sg13g2_buf_4"
+load_ff   = 30
