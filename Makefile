@@ -5,7 +5,7 @@
 SHELL        := /bin/bash
 .SHELLFLAGS  := -eo pipefail -c
 NUM_THREADS  ?= 4
-BLT_ENTRIES  ?= 32
+BLT_ENTRIES  ?= 24
 export NUM_THREADS BLT_ENTRIES
 
 .PHONY: all ci test model bench signoff-ci early clean

@@ -296,8 +296,10 @@ Every request that a node takes is answered by one response, which the node
 sends once its input has been idle for at least one cycle. The ring master
 sends nothing more until the response has come back round the ring. A byte
 that reaches a node while it is sending its own response is dropped. A
-request taken while the clk_mem domain is in reset, or one that was in
-progress when ``rst_mem_n`` was asserted, is answered with status 1.
+request taken while the clk_mem domain is in reset, or one whose register
+access had not been made when ``rst_mem_n`` was asserted, is answered with
+status 1. A request whose access was made less than three clk_ring cycles
+before the assertion may be answered with either status.
 
 6.2 Registers
 -------------

@@ -57,7 +57,9 @@ module dir_ring_node (
     .q     (acknowledge_synced)
   );
 
-  dir_sync #(.RESET_VALUE(1'b0)) u_ready_sync (
+  // Resets to ready, so a ring reset alone does not answer the next request
+  // with status 1; a clk_mem reset still reaches it two cycles later.
+  dir_sync #(.RESET_VALUE(1'b1)) u_ready_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (mem_ready),

@@ -5,7 +5,7 @@
 module dir_slice
   import dir_pkg::*;
 #(
-  parameter int BLT_ENTRIES = 32
+  parameter int BLT_ENTRIES = 24
 ) (
   // West edge
   input  logic        clk_mem,

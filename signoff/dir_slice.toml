@@ -61,3 +61,13 @@ input_ns  = [0.0, 3.75]
 output_ns = [0.0, 3.75]
 driver    = "sg13g2_buf_4"
 load_ff   = 30
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"

@@ -867,23 +867,32 @@ module dir_slice_tb;
     end
     settle("requests after the excess report");
 
-    // A line shared by every core is rebuilt with every core present
-    line_h = make_line('h171, 'h71);
-    line_i = make_line('h172, 'h71);
-    for (int c = 0; c < CORES; c++) begin
-      void'(push(OP_READ_SHARED, (c + 3) % CORES, line_h));
-      settle("share a line with every core");
+    // A line shared by every core is rebuilt with every core present; the first report comes from core 0, then
+    // from core 7, so that every other core's report merges into the kept entry
+    for (int round = 0; round < 2; round++) begin
+      int first;
+      int set;
+      first  = round == 0 ? 0 : 7;
+      set    = 'h71 + round;
+      line_h = make_line('h171, set);
+      line_i = make_line('h172, set);
+      for (int c = 0; c < CORES; c++) begin
+        void'(push(OP_READ_SHARED, (first + c) % CORES, line_h));
+        settle("share a line with every core");
+      end
+      void'(push(OP_READ_SHARED, 3, line_i));
+      settle("second line of the set");
+      inject(set, 1, 32'h0000_0C00);
+      void'(push(OP_READ_SHARED, 5, line_i));
+      settle("flip way 1");
+      expect_fired("line shared by every core");
+      set_delays(20, 40);
+      env.core_delay_min[first] = 1;
+      env.core_delay_max[first] = 1;
+      void'(push(OP_READ_UNIQUE, (first + 1) % CORES, line_h));
+      settle("recovery of a line shared by every core");
+      set_delays(1, 4);
     end
-    void'(push(OP_READ_SHARED, 3, line_i));
-    settle("second line of set 71");
-    inject('h71, 1, 32'h0000_0C00);
-    void'(push(OP_READ_SHARED, 5, line_i));
-    settle("flip way 1 of set 71");
-    expect_fired("set 71");
-    set_delays(1, 30);
-    void'(push(OP_READ_UNIQUE, 0, line_h));
-    settle("recovery of set 71");
-    set_delays(1, 4);
 
     // Two sets found uncorrectable back to back recover one after the other, in that order
     line_h = make_line('h141, 'h60);
@@ -910,8 +919,8 @@ module dir_slice_tb;
     if (env.recover_sets.size() != order + 2 || env.recover_sets[order + 1] != 'h61) begin
       env.fail("set 61 did not recover after set 60");
     end
-    expect_reg(REG_UNCORRECTABLE_COUNT, found + 5, 32'h0000_FFFF);
-    expect_reg(REG_RECOVERY_COUNT, 7, 32'h0000_FFFF);
+    expect_reg(REG_UNCORRECTABLE_COUNT, found + 6, 32'h0000_FFFF);
+    expect_reg(REG_RECOVERY_COUNT, 8, 32'h0000_FFFF);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1208,8 +1217,9 @@ module dir_slice_tb;
     env.core_hold[4] = 0;
     settle("pending table drain");
 
-    // Recovery with most of the table in use, so that the lines of the held set sit in high entries
-    for (int k = 0; k < 20; k++) begin
+    // Recovery with most of the table in use (18 lines busy, within the 19 that the smallest table allows),
+    // so that the lines of the held set sit in high entries
+    for (int k = 0; k < 14; k++) begin
       void'(push(OP_READ_SHARED, 1, make_line('h900 + k, 'h50 + k)));
     end
     for (int t = 1; t <= 4; t++) begin
@@ -1218,14 +1228,14 @@ module dir_slice_tb;
     settle("preload for the crowded recovery");
     env.core_hold[1] = 1;
     env.core_hold[3] = 1;
-    for (int k = 0; k < 20; k++) begin
+    for (int k = 0; k < 14; k++) begin
       void'(push(OP_READ_UNIQUE, 2, make_line('h900 + k, 'h50 + k)));
     end
     for (int t = 1; t <= 4; t++) begin
       void'(push(OP_READ_UNIQUE, 5, make_line(t, 'hC8)));
       void'(push(OP_READ_SHARED, 6, make_line(t, 'hC8)));
     end
-    wait_probes(env.probes_total + 24, "crowded table");
+    wait_probes(env.probes_total + 18, "crowded table");
     inject('hC8, 4, 32'h0000_0041);
     tag_m = push(OP_READ_SHARED, 7, make_line(5, 'hC8));
     wait_done(tag_m, "miss that writes the flipped entry");
@@ -1236,12 +1246,14 @@ module dir_slice_tb;
     cycles(100);
     env.core_hold[3] = 0;
     wait_probes(env.probes_total + 1, "RECOVER of the crowded set");
-    cycles(300);
-    if (env.recover_probes != recoveries + 1 || !done(tag_x)) begin
-      env.fail("recovery of set C8 with the table crowded did not finish");
-    end
+
+    // Core 1 answers the RECOVER after its 14 acknowledges, so the rebuild meets those entries still busy
+    cycles(20);
     env.core_hold[1] = 0;
     settle("crowded recovery");
+    if (env.recover_probes != recoveries + 1 || env.request_first_output[tag_x] <= env.rebuild_cycle) begin
+      env.fail("set C8 was not recovered before the request that found its flipped entry");
+    end
   endtask
 
   // ---------------------------------------------------------------------------
