@@ -7,9 +7,13 @@ plan alone, by working concrete cases through it, and was reviewed again after
 it changed. This table keeps each fault that was shown with a failing case,
 its severity, the fix made to the plan, and the test or run that covers it.
 
-Faults R1 to R7 come from the first review and R8 to R13 from the second. The
-section numbers refer to *Directory slice specification* unless another
-document is named.
+Faults R1 to R7 come from the first review and R8 to R13 from the second.
+Rows R14 to R19 compare the RTL as built with those fixes and with the rules
+of *Directory slice protocol models*. Each gives the case that a rule
+covered, the rule as built, and whether the built rule still covers the
+case, reasoned from the RTL. Rows R20 to R22 are faults of the RTL that
+remain open. The section numbers refer to *Directory slice
+specification* unless another document is named.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +79,8 @@ document is named.
      - High
      - A request parked on a set hold frees its own entry, and the requests
        queued on it move to the set-hold list in order. Recovery waits only
-       for entries that have passed DECIDE (section 9.1).
+       for entries that have passed DECIDE. The RTL keeps the last rule and
+       replaces the others (R15).
      - Bench run of an uncorrectable error found by a request whose line has
        a queued follower, and while other lines of the set wait for
        acknowledges. Message and pipeline models.
@@ -87,7 +92,8 @@ document is named.
      - Medium
      - A four-entry staging queue in flops in front of the macros, reads
        first, writes drained into any macro that is not being read, and
-       MATCH held while the queue could overflow (section 6).
+       MATCH held while the queue could overflow. The RTL replaces this
+       rule (R14).
      - Bench run of a replay, an enqueue and a park in one cycle, of one
        macro full, and of all 128 entries full. Pipeline model.
    * - R7
@@ -164,3 +170,120 @@ document is named.
        ``rst_mem_n`` still gets a response with an error status
        (*Directory slice interface and behaviour*, sections 6.1 and 8).
      - Bench run ring, with ``rst_mem_n`` during a request.
+   * - R14
+     - The case of R6: a replay read, an enqueue and a park in one cycle, and
+       an enqueue with one PRT macro full and the other being read. The RTL
+       has no staging queue and never holds MATCH for the PRT.
+     - Medium
+     - A parked request, a miss without a way and the request that starts a
+       set hold stay in their own BLT entry, and a released held request is
+       relinked, so only an enqueue writes a macro, one cycle after MATCH
+       from a write register. The write has its macro first, and a replay
+       whose list head lies there waits one cycle (section 6).
+     - Covered: at most one write and one read fall in a cycle, and an
+       enqueue takes a slot in either macro. Slots alternate between the
+       macros, so a replay read waits one cycle, or while enqueues fill the
+       only macro with free slots. Bench runs of R6.
+   * - R15
+     - The case of R5: X (line A) and Y (line B) of set S hold entries e0 and
+       e1, Z waits on e0, and X and Y find an uncorrectable entry, so a
+       recovery that waits for e0 and e1 waits for itself. The fix and both
+       models freed the entries of parked requests and moved every queue of
+       the set onto the set-hold list. In the RTL, X turns e0 into the set
+       hold, so Z is on the held list, Y parks in e1 and keeps it, and the
+       queues of other lines stay on their entries, marked held.
+     - High
+     - Recovery waits only for entries that have passed DECIDE. A set hold
+       takes no spare, so spares serve only victims. Parked entries keep
+       their BLT space until the release (sections 5.2 and 9.1).
+     - Covered: e0 is a set hold and e1 has not passed DECIDE, so the probe
+       goes out once the lines in flight end, and once the set is held no
+       request of it passes DECIDE. Line order is kept by R16. Bench run of
+       R5. The models check the rule of the plan, not this one.
+   * - R16
+     - The counterexample "Set hold overtaken at MATCH" of *Directory slice
+       protocol models*, section 3.3: a replay of line A one stage behind
+       the request that starts the hold parks after a new EVICT A has joined
+       the held list, and the EVICT is granted first. The model kept new
+       requests of a held set in the intake until no request was between
+       READ and DECIDE. In the RTL a new request joins the set hold at once.
+     - High
+     - The replay of A parks in its own entry, which stays busy. A request
+       released from the set hold is matched against line entries only (the
+       fix of R10), finds that entry and is relinked behind it
+       (section 9.2).
+     - Covered: every older request of a line waits on that line's entry,
+       which stays busy until they are done, or ahead of it in the held list,
+       so a released request always lands behind them. Directed test "Set
+       hold overtaken at MATCH".
+   * - R17
+     - A request for line V arrives while V's back-invalidation is in
+       flight. Granted before the acknowledges are in, it would leave a core
+       holding V with no entry that lists it. The message model queued the
+       request on the victim's entry. In the RTL nothing queues on a victim
+       entry.
+     - High
+     - A new request for V waits in the skid buffer until the victim's entry
+       has ended, and a request released from a set hold for V stays at the
+       head of its held list and is tried again (section 8).
+     - Covered: the request enters MATCH only after the last acknowledge and
+       then finds no entry. Since a victim entry always ends with its last
+       acknowledge, the entry kept for the victims of replays always frees
+       (R9). Bench run of a miss with eviction followed by a request for the
+       victim. The cost is R21.
+   * - R18
+     - R4 and R9: an allocation at DECIDE must find a free entry, and a
+       replay its spare. The pipeline model counted free entries exactly. In
+       the RTL the free count learns of a freed entry and of a victim taken
+       at DECIDE one cycle late, the acknowledge count is loaded one cycle
+       after DECIDE, and a probe or grant place returns one cycle after its
+       transfer at the port.
+     - High
+     - A victim taken in the previous cycle is counted as a spare, so the
+       free count never exceeds the entries that are free. The acknowledge
+       count is loaded before the probe reaches its port (sections 4.1 and
+       5.2).
+     - Covered: each late count is at most the true one, so the admission
+       rules stay safe and only wait a cycle longer, and no acknowledge can
+       arrive before its count. Bench runs of R4 and R9.
+   * - R19
+     - A miss that finds every way of its set busy must try again once a way
+       can be freed without losing that wake-up, and its followers must not
+       pass it (counterexample "Retry passes its own follower"). The RTL
+       retries after any transaction of the slice ends, not only one of its
+       set.
+     - High
+     - The miss keeps its own entry and is replayed from it ahead of its
+       list. The wake-up is any grant transferred or any victim's last
+       acknowledge, one in the cycle of the retry decision included
+       (section 8). A request that finds the hold queue full retries in the
+       same way.
+     - Covered: the ends of its set are among those that wake it. An end in
+       the cycle before DECIDE can be missed, but at most two transactions
+       end in a cycle, so the other masked ways belong to transactions that
+       end later. Directed test "Retry passes its own follower". Starvation
+       is R22.
+   * - R20
+     - A stray acknowledge and a reserved opcode are reported in one cycle,
+       and again in the next. The error merge logs one error per cycle and
+       keeps one waiting, so the second error of DECIDE is neither counted
+       nor logged, against the counting of *Directory slice interface and
+       behaviour*, section 6.2.
+     - Low
+     - None in the RTL (section 4.3).
+     - Open.
+   * - R21
+     - A new request for a victim line waits in the skid buffer, so every
+       request behind it waits too, unrelated lines included, for as long as
+       the back-invalidation takes.
+     - Medium
+     - None in Rev A (section 8).
+     - Open. The order of unrelated lines is free, so only throughput is
+       lost.
+   * - R22
+     - A miss to a full set retries after each transaction end, while a
+       continuous stream of requests to the other lines of the set keeps
+       every way busy. The miss can wait without bound.
+     - Medium
+     - None in Rev A (section 8).
+     - Open.

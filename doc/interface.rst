@@ -13,8 +13,8 @@ of every field.
 
 The slice has the ports listed below. Every data and valid input is captured
 in a register before it drives logic, and every output comes from a register.
-A ready input drives only the load enable of its output register and the pop
-of its queue.
+A ready input drives only the load enable of its output register, the pop of
+its queue and a register that records the transfer.
 
 ============================  =====  =====  ===========  ==========================================
 Port                          Dir    Width  Clock        Function
@@ -174,8 +174,9 @@ lowest-numbered one. With no invalid way it takes a victim: a valid way whose
 line is not busy and is not the line of another request in the pipeline. The
 victim's line gets a BACK_INVALIDATE to every core in its presence vector,
 and the request's grant does not wait for those acknowledges. Which valid way
-is chosen is free. With no way available, the request waits until a line of
-the set finishes and then tries again.
+is chosen is free. With no way available, the request tries again after the
+next transaction of the slice ends, and it can wait without bound while other
+requests keep every way of its set busy.
 
 A reserved opcode gets an ERROR grant and is logged as a protocol error
 (section 6.2).
@@ -317,8 +318,8 @@ Address  Name                    Access  Reset       Fields
                                                      13:8: busy-line entries in use, victims
                                                      and set holds included; 23:16: pending
                                                      requests
-0x03     CORRECTED_COUNT         RC      0           15:0: reads that corrected an entry
-0x04     UNCORRECTABLE_COUNT     RC      0           15:0: uncorrectable entries found
+0x03     CORRECTED_COUNT         RC      0           15:0: passes that corrected an entry
+0x04     UNCORRECTABLE_COUNT     RC      0           15:0: recoveries started or re-armed
 0x05     RECOVERY_COUNT          RC      0           15:0: set recoveries completed
 0x06     PROTOCOL_ERROR_COUNT    RC      0           15:0: protocol errors
 0x07     LAST_CORRECTED          RC      0           7:0 set; 10:8 way; 31 valid
@@ -333,13 +334,20 @@ RC registers are read-only, and a write of any value clears them. Counters
 stop at 0xFFFF. A LAST register is overwritten by each new event.
 
 With CONTROL bit 0 set, a request that corrected an entry and writes no other
-way of its set writes the corrected entry back. CORRECTED_COUNT counts
-requests that found at least one corrected entry.
+way of its set writes the corrected entry back. CORRECTED_COUNT counts each
+pass of a request through the pipeline that found at least one corrected
+entry, so a request that passes again after waiting for a way or being held
+can count more than once. UNCORRECTABLE_COUNT and LAST_UNCORRECTABLE are
+written when a recovery of a set starts, or when a further uncorrectable
+entry re-arms the recovery of a set whose held requests are still being
+released.
 
 While INJECT_TARGET bit 31 is set, the next write of any kind (update, write
 back, initialization or rebuild) to that set and way stores the entry with
 the bits of INJECT_MASK inverted, and bit 31 then clears. One inverted bit is
-corrected on every later read, two or more are uncorrectable. Ways are
+corrected on every later read, two or more are uncorrectable. The request
+exactly one stage behind the write still uses the entry as computed before the
+inversion. Ways are
 filled from way 0 upward after initialization, so a read miss to an empty set
 writes way 0.
 

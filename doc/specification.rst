@@ -23,8 +23,12 @@ Within the slice a line address is 24 bits. A 32-bit address of 64-byte lines
 has 26 line bits, and two of them select the slice. The set index is bits 7:0
 of the line address and the tag is bits 23:8. Each directory entry is 32 bits
 wide and holds a 16-bit tag, a 2-bit state, an 8-bit presence vector and six
-SEC-DED check bits over the other 26. Five Hamming bits cover 31 positions
-(26 data and 5 check), and the sixth detects double errors. Every read
+check bits of a Hsiao SEC-DED code over the other 26. In the check matrix the
+26 data bits take the 20 columns of weight 3 and the 6 columns of weight 5,
+and the check bits the 6 columns of weight 1. Each check bit is then the XOR
+of 15 data bits, so each syndrome bit is a 16-input XOR. An odd syndrome
+names the flipped bit, and an even nonzero one marks a double error. All-zero
+data encode to the all-zero word, which is an invalid entry. Every read
 corrects one flipped bit in each entry. An entry that cannot be corrected has
 lost its tag, so the slice rebuilds its whole set from the reports of the
 cores (section 9).
@@ -51,7 +55,7 @@ Directory pipeline               Eight way lanes beside the way macros, central 
 Probe generator                  Invalidations, downgrades, back-invalidations, recovery         4.2
                                  probes, probe queue
 Reply collector                  Acknowledge counts, grant arbiter, grant queue                  4.3
-Set-recovery engine              Set hold, rebuild buffer, rewrite of the set                    9
+Set-recovery engine              Hold queue, rebuild buffer, rewrite of the set                  9
 Ring registers                   Ring node, configuration, counters, logs, error injection       12.1
 Initialization walker            Writes every entry invalid after reset                          10
 ===============================  ==============================================================  =========
@@ -59,8 +63,7 @@ Initialization walker            Writes every entry invalid after reset         
 1.2 Main figures
 ----------------
 
-The main figures of Rev A are the following. Figures marked as estimates are
-replaced by the results of the runs as they become available.
+The main figures of Rev A are the following.
 
 ==========================================  ==============================================
 Figure                                      Value
@@ -69,11 +72,11 @@ Clock ``clk_mem``                           133 MHz (7.5 ns)
 Throughput, non-conflicting lines           1 request per cycle
 Latency, accepted to probe or grant port    6 cycles
 Directory                                   256 sets, 8 ways, 32-bit entries
-Busy-line table                             ``BLT_ENTRIES`` entries, 24 to 40, planned 32
+Busy-line table                             ``BLT_ENTRIES`` = 24 entries (24 to 40 accepted)
 Pending-request table                       128 requests
 SRAM macros                                 10 (8 ways, 2 PRT)
-Standard cells                              about 31,000 (estimate)
-Core outline                                about 1720 x 1150 um (estimate, section 14.1)
+Standard cells                              31,852 logic cells at synthesis (section 14.2)
+Core outline                                3:2 at 50% starting utilization (section 14.1)
 ==========================================  ==============================================
 
 2 Targets
@@ -147,7 +150,7 @@ Cycle  Stage   Work
 2      READ    SRAM read, 256 bits captured by flops at the pins of the ways
 3      CHECK   Forwarding, SEC-DED correction and tag compare in each lane
 4      DECIDE  Hit, miss or victim, next state, probe or grant, updates, errors
-5      OUT     Update written on port B by its lane, probe or grant to the edge
+5      OUT     Update written on port B, acknowledge count loaded, probe or grant sent
 6      PORT    Probe or grant valid at its port
 =====  ======  =====================================================================
 
@@ -157,15 +160,16 @@ cycle after the intake decides to stop, and a two-entry skid buffer takes the
 requests that arrive in that cycle and the next.
 
 **MATCH.** One operation enters the pipeline per cycle. Replays have
-priority, then recovery and initialization operations, then new requests
-from the skid buffer. The line address of the operation is compared with
-every BLT entry in this cycle. A request that matches a busy line is appended
-to that line's list in the PRT and leaves the pipeline. Any other request
-takes a BLT entry for its line (section 5). The set index is sent to the read
-port of all eight ways in the same cycle, before the match is known, so that
-the read can start at the end of MATCH. A read for a request that then joins
-a list is discarded. A request that enters the pipeline also reserves one
-entry of the probe queue and one of the grant queue.
+priority, then the recovery probe and rebuild writes, then new requests from
+the skid buffer. The line address of the operation is compared with every
+BLT entry in this cycle. A new request that matches a busy line or a set hold
+is appended to that list in the PRT and leaves the pipeline, and one that
+matches a victim line waits in the skid buffer (section 8). Any other new
+request takes a BLT entry for its line (section 5). The set index is sent to
+the read port of all eight ways in the same cycle, before the match is known,
+so that the read can start at the end of MATCH. A read for a request that
+then joins a list is discarded. A request that enters the pipeline also
+reserves one place in the probe queue and one in the grant queue.
 
 **READ.** The ways read the set. Each way's 32 read bits are captured by
 flops at its pins and drive nothing else, because the read data arrive late
@@ -174,34 +178,46 @@ in the cycle (section 11).
 **CHECK.** Each of the eight lanes replaces its read data with any newer
 update of the same set and way (section 7), corrects the entry, classifies the
 error as none, corrected or uncorrectable, and compares the tag. An entry
-whose state reads 3 after correction counts as uncorrectable. Each lane sends
-30 bits to DECIDE: valid, hit, state, presence vector, tag and error class.
+whose state reads 3 after correction counts as uncorrectable. Each lane
+registers 29 bits for DECIDE: hit, corrected, uncorrectable, and the
+corrected tag, state and presence vector.
 
-**DECIDE.** The central logic picks the hit way, or for a miss the way to fill
+**DECIDE.** The central logic first replaces the lane result of the way that
+the request one stage ahead is writing with that request's update
+(section 7). It then picks the hit way, or for a miss the way to fill
 (section 8), and computes the next state of the entry and the probe or grant
 from the outcome table of *Directory slice interface and behaviour*,
 section 3. It broadcasts one update entry with its way number, writes the BLT
-entry (way, acknowledge count, kind), and releases the queue reservations and
-the spare BLT entry that the request does not use. It also counts and logs
-corrected entries, and starts set recovery on an uncorrectable one
-(section 9). With the write-back of corrected entries enabled, a request that
-found a corrected entry and updates no other way of the set writes the
-corrected entry back.
+entry (way, grant kind and source, outcome), and releases the queue places
+and the spare BLT entry that the request does not use. With the write-back of
+corrected entries enabled, a request that found a corrected entry and writes
+no way of the set writes the lowest corrected way back.
+
+Each pass of a request through DECIDE that finds a corrected entry counts
+once in CORRECTED_COUNT and logs its set and lowest corrected way, so a
+request that passes twice (after waiting for a way, or parked by a
+recovery) can count twice. An uncorrectable entry starts or re-arms set
+recovery (section 9).
 
 **OUT.** The lane of the updated way encodes the check bits and writes the
 entry on port B. The probe or grant is written into its queue at the edge, and
-with the queue empty it passes straight to the output register.
+with the queue empty it passes straight to the output register. The number
+of acknowledges to expect is counted from the registered probe and loaded
+into the BLT entry in this cycle, before the probe can reach its port.
 
 4.2 Link queues and ready
 -------------------------
 
 The probe queue at the east edge and the grant queue at the west edge have
-eight entries each. A request needs at most one of each, reserves both at
-MATCH and releases what it does not use at DECIDE. A reservation lives from
-MATCH until the probe or grant leaves the queue for the output register, which
-is at most six cycles at one request per cycle with ready high. Eight entries
-therefore cover every reservation in flight, and non-conflicting traffic runs
-at one request per cycle whatever share of it sends probes.
+eight entries each, which with the output register makes nine places. A
+request needs at most one of each, reserves both at MATCH and returns what it
+does not use at OUT. A used place returns one cycle after its transfer at the
+port. At one request per cycle with ready high, a reservation is therefore
+counted for at most six cycles, so nine places cover every reservation in
+flight, and
+non-conflicting traffic runs at one request per cycle whatever share of it
+sends probes. MATCH reserves at most eight of the nine grant places, so a
+grant whose acknowledges are complete always finds one.
 
 ``l2_grant_ready`` and ``net_probe_ready`` drive only the load enable of their
 output register and the pop of their queue, which are placed beside the pins.
@@ -216,8 +232,18 @@ Every reply carries the BLT index of its transaction, so the reply collector
 counts an acknowledge without a search and takes one reply in every cycle.
 ``net_reply_ready`` is low only in reset and during initialization. When the
 count of a transaction reaches zero, its entry raises grant-pending, and a
-grant arbiter moves those grants into the unreserved entries of the grant
-queue. Replies never wait for grant space.
+grant arbiter moves those grants into the unreserved places of the grant
+queue. The arbiter reads the request from the BLT entry through a read port
+that a replay of an entry's own request uses first. Replies never wait for
+grant space.
+
+Protocol errors of the replies (codes 1, 2, 3, 5 and 6) and of DECIDE
+(code 4) are merged into one logged error per cycle, and one error can wait
+a cycle. When an error is waiting and both sources report in the same cycle,
+the error of DECIDE is lost, neither counted nor logged. A loss therefore
+needs two cycles in which both sources report, with an error in every cycle
+between them, for example a stray acknowledge and a reserved opcode in two
+consecutive cycles.
 
 5 Busy-line table
 =================
@@ -225,94 +251,122 @@ queue. Replies never wait for grant space.
 5.1 Entries and match
 ---------------------
 
-The BLT has ``BLT_ENTRIES`` entries in flops. The fields of an entry are
-listed in the table.
+The BLT has ``BLT_ENTRIES`` entries in flops, 24 in Rev A. The fields of an
+entry are listed in the table.
 
 =======================  ====================================================================
 Field                    Use
 =======================  ====================================================================
 Valid                    Entry in use
-Line address             24 bits, compared in the match
-Set hold                 Masks the tag in the match, so the entry matches its whole set
-Kind                     Request opcode, victim or set hold
-Requester, L2 tag        For the grant
+Kind                     Line, victim or set hold. A set hold masks the tag in the match, so
+                         it matches its whole set.
+Request                  Line address (24 bits, compared in the match), opcode, requester and
+                         L2 tag, for the grant and for a replay of the entry's own request
 Way                      Way that the line occupies, for victim masking
 Acknowledge count        Acknowledges still expected, 0 to 8
-Grant pending            Acknowledges complete, grant waiting for the grant queue
-Waiting for a way        Miss that found no way, retried when a line of its set ends
-PRT head and tail        Requests waiting on the line
+Grant                    Kind and source, waiting for acknowledges, or ready for the grant
+                         queue
+Decided                  Transaction has passed DECIDE and not yet ended
+Own request              The entry's own request waits to be replayed: a parked request, a
+                         miss without a way, or the request that started a set hold
+Waiting for an end       Own request retried after the next transaction end (section 8)
+Held                     Set under recovery, nothing is replayed (section 9)
+Replay                   Replay pending, and a replay on its way to MATCH
+PRT list                 Head, tail and valid of the requests waiting on the entry
 =======================  ====================================================================
 
 The match and allocate take one cycle, so that back-to-back requests to one
 line see each other. Every request address fans out to all entries. A set-hold
-entry wins over a line entry of its set in the match. A free entry is chosen
-one-hot.
+entry wins over a line entry of its set in the match. Free entries are chosen
+one-hot, the lowest for MATCH and the highest for a victim at DECIDE, so both
+can allocate in one cycle.
 
-When a transaction ends and its list is not empty, the first request of the
-list is read from the PRT and replayed with the BLT entry handed over, so the
-line stays busy. Otherwise the entry is freed.
+When a transaction ends with its grant transferred and its list is not empty,
+the first request of the list is read from the PRT and replayed with the
+entry handed over, so the line stays busy. Otherwise the entry is freed. An
+entry's own request is replayed before its list. A victim entry has no list
+and is freed with its last acknowledge (section 8).
 
 5.2 Admission
 -------------
 
-Entries are taken in three places: by a request at MATCH for its own line, by
-a request at DECIDE for a victim line or a set hold, and by a request released
-from a set-hold list (section 9.2). An allocation at DECIDE must never fail,
-so every operation that enters the pipeline holds one spare entry from MATCH
-to DECIDE, where it either uses the spare or returns it. A replay brings its
-line's entry but still needs a spare, because a replayed miss can evict.
+Entries are taken in two places. At MATCH a new request, or a request released
+from a set hold, takes one for its own line, and at DECIDE a miss takes one
+for its victim line. A set hold reuses the entry of the request that found the
+error, and a parked request keeps its own entry (section 9.1). An allocation
+at DECIDE must never fail, so every request that enters the pipeline holds one
+spare entry from MATCH to DECIDE, where it either uses the spare for a victim
+or returns it. A replay on its own entry still needs a spare, because a
+replayed miss can evict.
 
-One entry is kept for the spares of replays and is never given to a new
-request. Without it, every entry could hold a line with a queued request, and
-each replay would wait for a spare that only a replay can free.
+One entry is kept for the victims of replays and is never given to a new
+line. Without it, every entry could hold a line with queued requests, and
+each replay would wait for a spare that only a replay can free. The kept
+entry always frees again, because a victim entry ends with its last
+acknowledge and no request queues on it.
 
-Let F be the number of entries that are neither in use nor held as spares. An
-operation is admitted at MATCH under the following rules.
+Let F be the count of free entries and S the number of spares held by the
+requests in READ, CHECK and DECIDE. A request is admitted at MATCH under the
+following rules, and only with a probe place and a grant place free.
 
-- A new request, or a request released from a set-hold list, that needs an
-  entry for its line is admitted while F is at least 3: its own entry, its
+- A new request, or a request released from a set hold, that needs an entry
+  for its line is admitted while F is at least S + 3: its own entry, its
   spare and the entry kept for replays.
-- A replay is admitted while F is at least 1, since it needs only its spare.
-- A new request that matches a busy line needs no entry and joins that
-  line's list.
+- A replay on its own entry is admitted while F is at least S + 1, since it
+  needs only its spare.
+- A new request that matches a busy line or a set hold needs no entry and
+  joins that list while the PRT has a free slot.
+- A new request that matches a victim line waits (section 8).
 
-Spares are held by the operations in READ, CHECK and DECIDE, at most three,
-and the one being admitted takes a fourth. Before a new line is admitted, F
-at least 3 means that at most ``BLT_ENTRIES`` - 3 - 3 entries are in use. The
-new line makes it ``BLT_ENTRIES`` - 5, which leaves four spares and the entry
-for replays. At least ``BLT_ENTRIES`` - 5 lines can therefore be busy from new
-requests at once (27 for 32 entries), and more while the pipeline is not full.
-A request that is not admitted waits in the skid buffer, and ``l2_req_ready``
-falls.
+F learns of a freed entry one cycle late, which can only delay an admission.
+A victim entry taken at DECIDE also reaches F one cycle late, and is counted
+in S for that cycle.
+
+The requests in READ, CHECK and DECIDE hold at most three spares, and the
+request being admitted takes a fourth.
+Before a new line is admitted, at most ``BLT_ENTRIES`` - 3 - 3 entries are in
+use. The new line makes it ``BLT_ENTRIES`` - 5, which leaves four spares and
+the entry for replays. At least ``BLT_ENTRIES`` - 5 lines can therefore be
+busy from new requests at once (19 for 24 entries), and more while the
+pipeline is not full. During a recovery the parked requests of the held set
+keep their entries, which other lines then cannot use. A request that is not
+admitted waits in the skid buffer, and ``l2_req_ready`` falls.
 
 6 Pending-request table
 =======================
 
 The PRT holds 128 requests that wait on busy lines or set holds. The payloads
 lie in two single-port 64x64 macros of 64 entries each. The next-pointer
-links and the free list are flops, so that lists can be spliced and entries
-allocated in one cycle.
+links and the free list are flops, so that a slot is taken and linked at
+MATCH in the cycle of the enqueue.
 
-Up to three accesses can fall in one cycle: a replay read, an enqueue from
-MATCH and a request parked at DECIDE (on a set hold, or on its own entry when
-it found no way). Writes therefore pass through a four-entry staging queue in
-flops. The entry index is taken from the free list when a write is staged, so
-the links are correct at once. The replay read has its macro first, and a
-staged write drains into a macro that is not being read. A replay that reads
-an entry still in the staging queue takes it from there.
+A request that has entered the pipeline never moves into the PRT. A parked
+request, a miss without a way and the request that starts a set hold stay in
+their own BLT entry, and a request released from a set hold moves to its
+line's list by relinking its slot. In one cycle the macros therefore see at
+most one write, the payload of a request enqueued at MATCH, and one read, the
+list head of a replay.
 
-MATCH admits an operation only while the staging queue and the free list have
-room for one write from each operation from MATCH to DECIDE, so a park at
-DECIDE always finds room. A full PRT holds MATCH, and ``l2_req_ready`` falls.
-No request is dropped.
+The payload is written one cycle after MATCH from a write register, and the
+link one cycle after MATCH from a link register, which a list read in that
+cycle bypasses. Free slots are taken from the two macros in turn. The write
+has its macro first. A replay whose list head lies in the macro being written
+waits one cycle, and any other replay reads in the same cycle. The read data
+go straight from the macro pins into the replay register, and a replay
+reaches MATCH two cycles after it was selected. A slot is freed when its
+request leaves the list at MATCH.
+
+A full PRT keeps a new request that would be enqueued in the skid buffer, and
+``l2_req_ready`` falls. Replays take MATCH first and free slots, so no request
+is dropped and a full table drains.
 
 7 Forwarding
 ============
 
 A read and a write of the same address in one cycle give undefined read data
 (section 11), and an update is written at the end of cycle 5, after the four
-requests behind it have read. Forwarding replaces the stale data, so every request sees the updates of
-the four requests before it without a stall.
+requests behind it have read. Forwarding replaces the stale data, so every
+request sees the updates of the four requests before it without a stall.
 
 The table gives the source of the newest data for a request j, counted from
 the request i that made the update. Request i writes port B at the end of its
@@ -333,6 +387,11 @@ cycles before, with their set index, and a match on the set replaces the read
 data before correction. Updates, write-backs and rebuild writes all pass
 through the same path, so the forwarding covers them all.
 
+A lane forwards the word as written, with any injected error, so every later
+read sees that error. DECIDE instead forwards the update of the request one
+stage ahead as computed, before encoding, so that the request exactly one
+behind a write does not see an error injected into it (section 10).
+
 8 Evictions
 ===========
 
@@ -346,14 +405,24 @@ of its set. With no invalid way it takes a victim, under three rules.
    ahead of it, and the ways whose tags match the lines of the three requests
    behind it (in CHECK, READ and MATCH).
 3. The victim line gets its own BLT entry at DECIDE from the spare, and its
-   BACK_INVALIDATE is sent to every core in its presence vector. Requests for
-   the victim line match that entry and wait until its acknowledges are in.
+   BACK_INVALIDATE is sent to every core in its presence vector. No request
+   queues on a victim entry, so it always ends with its last acknowledge. A
+   new request for the victim line waits in the skid buffer until then, and
+   the requests behind it wait too. A request released from a set hold for
+   the victim line stays at the head of the held list and is tried again
+   later.
 
 A miss that finds no way, because every way of the set is masked, keeps its
-own BLT entry, so its line stays busy. The request is parked at the head of
-its own list and its entry is marked as waiting for a way. When a transaction
-in the same set ends, the waiting entries of the set replay their requests,
-which then try again. A miss never joins the list of another line.
+own BLT entry, so its line stays busy. The request stays in the entry, which
+is marked as waiting for an end. After the next transaction of the slice
+ends (a grant transferred or a victim's last acknowledge), the entry replays
+its own request ahead of its list, and the miss tries again. A miss never
+joins the list of another line.
+
+Note that a new request for a victim line holds up every request behind it,
+unrelated lines included, for as long as the back-invalidation takes. A miss
+to a full set can also retry without bound while other requests keep every
+way of the set busy.
 
 9 Set recovery
 ==============
@@ -364,61 +433,81 @@ which then try again. A miss never joins the list of another line.
 An uncorrectable entry has lost its tag, so the whole set is rebuilt from the
 reports of the cores. The sequence is as follows.
 
-1. The request whose DECIDE finds the uncorrectable entry allocates a set-hold
-   entry for its set from its spare and parks on that entry's list. The
-   requests behind it for the same set park on the list too when they reach
-   DECIDE. Each of them frees its own BLT entry, and the requests queued on
-   that entry move onto the set-hold list behind it, in the order they were
-   accepted. New requests for the set join the set-hold list, which wins over a
-   line entry in the match.
-2. Lines of the set that have passed DECIDE keep their entries until their
-   transactions end, but their queued requests move to the set-hold list at
-   once, so no replay enters the held set. The engine waits until every one
-   of these transactions has ended, acknowledges collected and grant
-   transferred. Lines in flight therefore settle before any core is asked,
-   and no entry waits on a held request.
-3. The engine sends one RECOVER probe naming the set to all eight cores.
-4. Each core reports every line of the set that it holds, one reply each, and
+1. The request whose DECIDE finds the uncorrectable entry turns its own BLT
+   entry into the set hold of its set. Its request stays in the entry, and
+   the requests queued on it become the held list. The set is written into
+   the hold queue, four deep, in the order found. If the queue is full, the
+   request instead waits for the next transaction end like a miss without a
+   way (section 8) and tries again.
+2. In the same cycle every other entry of the set is marked held, and a held
+   entry replays nothing. Requests of the set between MATCH and DECIDE park
+   when they reach DECIDE: each stays in its own entry, with its list, and
+   the entry is held. Lines of the set that have passed DECIDE finish their
+   transactions, and their lists stay on their entries, held. New requests
+   for the set join the end of the held list, because the set hold wins over
+   a line entry in the match.
+3. When the set reaches the head of the hold queue, the engine waits until no
+   entry of the set has passed DECIDE without ending, victims included, so
+   every acknowledge is in and every grant transferred. Parked entries, and
+   held entries whose transaction has ended, do not count, so no entry that
+   the engine waits for waits on a held request.
+4. The engine sends one RECOVER probe naming the set to all eight cores, with
+   the index of the set hold's entry.
+5. Each core reports every line of the set that it holds, one reply each, and
    flags the last one. The engine merges the reports by tag into an
    eight-entry rebuild buffer of tag, state and presence.
-5. When the last flags of all eight cores are in, the engine writes all eight
-   ways, one per cycle, through the DECIDE update path. It then counts and
-   logs the recovery and releases the held requests (section 9.2).
+6. When the last flags of all eight cores are in, the engine writes all eight
+   ways, one per cycle, through the pipeline and the DECIDE update path. It
+   then counts the recovery, clears the held marks of the set, and takes the
+   set off the hold queue (section 9.2).
 
-A rebuild must not race an invalidation in flight into a stale entry. Step 2
-ends every transaction of the set before the probe is sent, and the system
-keeps a grant ahead of any later probe to its core and keeps each core's
-probes and replies in order (*Directory slice interface and behaviour*,
-section 8). Every report therefore shows the result of every grant and
-invalidation that came before it. A core that dropped a line but whose EVICT
-is still on its way does not report the line, and the later EVICT finds no
-entry. The rules of the reports for lines in transit are checked in the
-message model (*Directory slice protocol models*).
+A rebuild must not race an invalidation in flight into a stale entry. Step 3
+ends every transaction of the set before the probe is sent, no request of
+the set can pass DECIDE once the set is held, and the system keeps a grant
+ahead of any later probe to its core and keeps each core's probes and
+replies in order (*Directory slice interface and behaviour*, section 8).
+Every report therefore shows the result of every grant and invalidation that
+came before it. A core that dropped a line but whose EVICT is still on its
+way does not report the line, and the later EVICT finds no entry. The rules
+of the reports for lines in transit are checked in the message model
+(*Directory slice protocol models*).
 
-Recoveries of different sets are handled one at a time, in the order that
-they were found. A second set found meanwhile gets its own set hold and
-waits.
+Recoveries of different sets are handled one at a time, in the order of the
+hold queue. The parked requests keep their BLT entries until they are
+released.
 
 9.2 Release of held requests
 ----------------------------
 
-The held requests are replayed from the set-hold list in order. A released
-request is matched against line entries only, since the set hold would
-otherwise match it again. If its line is busy, for example by an earlier
-released request, it joins that line's list. Otherwise it takes its own BLT
-entry under the admission rule of section 5.2, ahead of new requests.
+After the release the set hold replays its own request first and then its
+list, one request at a time, and the held line entries replay as usual. A
+request released from the set hold is matched against line entries only, since
+the set hold would otherwise match it again. If its line has an entry, the
+request's PRT slot is relinked to the end of that entry's list. Every older
+request for the line is on that entry or ahead in the held list, so the order
+of each line is kept. Otherwise the request takes its own BLT entry under the
+admission rule of section 5.2, ahead of new requests. If its line is a victim
+in flight, it stays at the head of the held list and is tried again later.
 
 The set hold stays in place until its list is empty. New requests for the set
 keep joining the end of the list until then, so the requests to each line are
 handled in the order they were accepted.
 
+A request of the set that passes DECIDE while its set hold still drains, and
+finds an uncorrectable entry, re-arms the hold. The hold and every entry of
+the set are marked held again, the set is queued again, and the request
+parks in its own entry.
+
 9.3 Errors
 ----------
 
-A REPORT for a set that is not under recovery, more than eight distinct tags
-in one rebuild, and conflicting reports of one tag are protocol errors. They
-are counted and logged, and are resolved as *Directory slice interface and
-behaviour*, section 5, states.
+UNCORRECTABLE_COUNT counts each set hold started or re-armed, and
+LAST_UNCORRECTABLE logs its set and lowest uncorrectable way. A request that
+is parked on an existing hold is not counted. A REPORT for a set that is not
+under recovery, more than eight distinct tags in one rebuild, and
+conflicting reports of one tag are protocol errors. They are counted and
+logged, and are resolved as *Directory slice interface and behaviour*,
+section 5, states.
 
 10 Initialization and error injection
 =====================================
@@ -428,13 +517,17 @@ released, the initialization walker writes an invalid entry with correct
 check bits to one set of all eight ways per cycle, through the encoders of
 the lanes, in 256 cycles. ``l2_req_ready`` and ``net_reply_ready`` stay low
 until it has finished, and the STATUS register then shows initialization
-done.
+done. While ``rst_mem_n`` is asserted the walker stands at set 0 with the
+write enable of the ways high, so every way rewrites set 0 with the all-zero
+word, an invalid entry, in each cycle of the reset.
 
 The ring registers hold a one-shot error-injection target and mask. The next
 write to the chosen set and way, of any kind, stores the entry with the
-masked bits inverted. One inverted bit is corrected on every later read, and
-two or more make the entry uncorrectable. The testbench and the field use it
-to exercise correction and recovery without reaching into the design.
+masked bits inverted. One inverted bit is corrected on later reads, and two
+or more make the entry uncorrectable. The exception is the request exactly
+one stage behind the write, which uses the update as computed (section 7).
+The testbench and the field use the injection to exercise correction and
+recovery without reaching into the design.
 
 11 Memories
 ===========
@@ -556,9 +649,9 @@ inserted.
 13.1 Outline and pins
 ---------------------
 
-The core is a rectangle of about 3:2 with its long side east-west, about
-1720 x 1150 um (estimate, section 14.1). The pins are placed by edge as the
-table shows, each group beside the logic that it serves.
+The core is a 3:2 rectangle with its long side east-west, sized from the
+cell area at 50% starting utilization (section 14.1). The pins are placed by
+edge as the table shows, each group beside the logic that it serves.
 
 =====  ====  ================================================================
 Edge   Pins  Ports
@@ -575,20 +668,24 @@ signal layers, and the supply pins on TopMetal1 (section 13.4).
 13.2 Regions
 ------------
 
-The logic forms a cross. A horizontal bar about 440 um high runs from the
-west edge to the east edge through the middle, and a vertical corridor about
-310 um wide runs down the middle. The ways fill the four quadrants, two per
-quadrant. In each quadrant one way lies on the die edge (south or north) and
-the other faces it across a lane channel about 80 um high, with both pin
-edges facing the channel. A way whose pins face north is mirrored about its x
-axis. A quadrant is then about 705 x 355 um, and its two ways and the channel
-take 2 x 136.97 + 80 = 354 um of its height.
+The logic forms a cross. A horizontal bar runs from the west edge to the
+east edge through the middle, and a vertical corridor runs down the middle.
+The ways fill the four quadrants, two per quadrant. In each quadrant one way
+lies on the core edge (south or north) and the other faces it across a lane
+channel 80 um high, with both pin edges facing the channel. A way whose pins
+face north is mirrored about its x axis. A quadrant is therefore one way wide
+(702.83 um) and 2 x 136.97 + 80 = 353.94 um high. The bar takes the core
+height less two quadrants, and the corridor the core width less two ways. In
+the first floorplan (section 14.1) the bar is 1285.20 - 2 x 353.94 =
+577.32 um high and the corridor 1927.68 - 2 x 702.83 = 522.02 um wide. The
+floorplan script stops if the bar is under 300 um or the corridor under
+150 um.
 
 The lane channels hold the eight lanes, each along the pins of its own way,
 and open into the corridor toward DECIDE in the centre. The two PRT macros lie
-along the south and north edges of the east half of the bar, with their pins
-facing in, so that the west half is left to the intake and the BLT. At
-784.48 um they reach about 80 um into the centre.
+along the south and north edges of the east half of the bar, 5 um off the
+ways, with their pins facing in, so that the west half is left to the intake
+and the BLT. At 784.48 um they reach 81.65 um into the centre.
 
 Each region has a budget of cell area at no more than 65% local density. The
 contents are listed below, and the budgets are derived in section 14.3.
@@ -598,8 +695,8 @@ Region               Contents
 ===================  ==============================================================================
 West half of bar     L2 input registers and grant queue at the pins, skid buffer, arbitration, BLT
 Centre               DECIDE, forwarding, victim choice, update broadcast
-East half of bar     PRT control and staging beside its macros, probe queue and reply input at the
-                     pins, probe generator, reply collector
+East half of bar     PRT control beside its macros, probe queue and reply input at the pins, probe
+                     generator, reply collector
 Lane channels        Eight way lanes, each along its own macro's pins
 South corridor       Set-recovery engine, initialization walker
 North corridor       Ring node, configuration and logs, crossings, scan ports
@@ -619,18 +716,31 @@ feeds only the ring node and its synchronizers.
 13.4 Power grid
 ---------------
 
-The grid has three layers.
+The grid has three layers, as the table shows.
 
-- Metal1 rails along the standard-cell rows.
-- Metal5 horizontal straps over the logic and the macros, crossing the Metal4
-  supply stripes of the SRAMs.
-- TopMetal1 vertical straps, which carry the supply pins of the block
-  (``VDD`` and ``VSS``).
+=========  ==================================================  =================================
+Layer      Straps                                              Joined to
+=========  ==================================================  =================================
+Metal1     Followpin rails along the standard-cell rows,       TopMetal1, by via stacks
+           0.44 um
+Metal5     Horizontal, 2 um wide at 16 um pitch, over the      Metal4 supply pins of the SRAMs,
+           SRAMs only                                          TopMetal1
+TopMetal1  Vertical, 4 um wide at 75.6 um pitch, carrying      Metal1 rails, Metal5 straps
+           the block pins ``VDD`` and ``VSS``
+=========  ==================================================  =================================
 
-TopMetal2 is left to the top. Static IR drop must stay within 3% of the
-supply on each rail (36 mV at the nominal 1.20 V), measured from the TopMetal1
-pins. In the chip this is the slice's share only, because the drop of the top
-grid to those pins adds to it.
+Over the logic the rails reach TopMetal1 directly. Metal5 straps there would
+run east-west, parallel to the Metal1 rails, and could not connect to them
+(the grid generator stops with PDN-0179), so Metal5 carries supply only over
+the SRAMs, where it crosses their upright Metal4 supply pins. The SRAM array
+supply ``VDDARRAY`` is joined to ``VDD``. The block has no core ring, because
+the top joins the TopMetal1 straps from TopMetal2. TopMetal2 is left to the
+top.
+
+Static IR drop must stay within 3% of the supply on each rail (36 mV at the
+nominal 1.20 V), measured from the TopMetal1 pins. In the chip this is the
+slice's share only, because the drop of the top grid to those pins adds to
+it.
 
 14 Budgets
 ==========
@@ -639,31 +749,36 @@ grid to those pins adds to it.
 ---------------------
 
 The starting utilization is the standard-cell area of the netlist at
-floorplan, scan flops included, over the core area less the macros. The
-outline follows from the estimates below at 50% for Rev A.
+floorplan, over the core area less the macros. The area counts scan flops and
+tie cells, and not the synthesis buffers, which the floorplan removes so that
+the nets are sized again after placement. The floorplan script derives the
+outline from it at 50% for Rev A. The table gives the derivation for the
+first placement run (run synth-blt32/place, ``BLT_ENTRIES`` = 32).
 
-========================================  ==========================================  ==============
-Item                                      Derivation                                  Value
-========================================  ==========================================  ==============
-Cell area (estimate)                      31,000 cells x 17.8 um2                     551,800 um2
-Area for cells at 50%                     551,800 / 0.50                              1,103,600 um2
-Way macros                                8 x 702.83 x 136.97                         770,133 um2
-PRT macros                                2 x 784.48 x 64.36                          100,978 um2
-Core area                                 1,103,600 + 770,133 + 100,978               1,974,711 um2
-Outline at 3:2                            sqrt(1,974,711 x 1.5) x sqrt(1,974,711 /    1721 x 1147 um
-                                          1.5)
-Chosen core (estimate)                    Rounded                                     1720 x 1150 um
-========================================  ==========================================  ==============
+========================================  ============================================  ==============
+Item                                      Derivation                                    Value
+========================================  ============================================  ==============
+Cell area at floorplan                    Netlist less buffers                          802,957 um2
+Area for cells at 50%                     802,957 / 0.50                                1,605,914 um2
+Way macros                                8 x 702.83 x 136.97                           770,133 um2
+PRT macros                                2 x 784.48 x 64.36                            100,978 um2
+Core area                                 1,605,914 + 770,133 + 100,978                 2,477,025 um2
+Core width                                sqrt(2,477,025 x 1.5), to the 0.48 um site    1927.68 um
+Core height                               2,477,025 / 1927.68, to the 3.78 um row       1285.20 um
+Die                                       Core and a 7.56 um margin on each side, on    1943.04 x
+                                          the site and row grid (7.68 and 7.56 um)      1300.32 um
+========================================  ============================================  ==============
 
-The first synthesis gives the cell area that fixes the outline. [Outline to be
-filled from the first synthesis: cell area ______ um2, core ______ x ______ um
-(run ______).]
+The margin only holds the edge pins and keeps the edge macros off the
+boundary, since the block has no core ring (section 13.4). Rev A has ``BLT_ENTRIES`` = 24 and fewer cells, so its
+outline is smaller. The floorplan script derives it in the same way, and its
+figures are those of the placement run recorded in runs/.
 
-14.2 Cell estimate and BLT_ENTRIES
-----------------------------------
+14.2 Cells and BLT_ENTRIES
+--------------------------
 
-The cell estimate by unit, with 32 BLT entries, is given in the table. All
-figures are estimates.
+The estimate of cells by unit, made with 32 BLT entries, is given in the
+table.
 
 ===============================================  =======
 Unit                                             Cells
@@ -671,7 +786,7 @@ Unit                                             Cells
 Busy-line table (32 entries)                     9,000
 Way lanes                                        4,500
 DECIDE, forwarding and victim choice             4,500
-PRT control and staging                          3,500
+PRT control                                      3,500
 Intake and grant queue                           2,300
 Reply collector                                  2,000
 Set-recovery engine                              2,000
@@ -681,44 +796,54 @@ Other (walker, synchronizers, clock gates)       700
 Total                                            31,800
 ===============================================  =======
 
-About 5,200 of the cells are flops (estimate). The BLT sets most of the
-variable area, at about 9,000 / 32 = 281 cells an entry. ``BLT_ENTRIES`` may
-range from 24 to 40, which moves the total by about 8 x 281 = 2,250 cells
-either way and changes only how many lines can be in flight. It is chosen at
-the first synthesis to bring the count nearest 31,000. On this estimate that
-would be about three entries fewer than 32.
+``BLT_ENTRIES`` may range from 24 to 40 and changes only how many lines can
+be in flight. It is chosen to bring the count nearest the 31,000 cells of the
+estimate. The table gives the figures of two syntheses. The total includes
+the 10 SRAMs.
 
-[To be filled from the first synthesis: The first synthesis gave ______ cells
-with ``BLT_ENTRIES`` = ______ (run ______).]
+=======================================  ===============  ===============
+Figure                                   synth-blt32      synth-blt24
+=======================================  ===============  ===============
+``BLT_ENTRIES``                          32               24
+All cells, 10 SRAMs included             47,565           42,124
+Buffers                                  2,930            2,435
+Tie cells                                8,392            7,827
+Logic cells                              36,233           31,852
+Flops, among the logic cells             6,967            6,268
+=======================================  ===============  ===============
+
+The figure compared with the estimate is the count of logic cells, without
+buffers and tie cells. The kit has no flop without a reset, so every flop
+that the RTL leaves without a reset gets a tie cell on its reset pin, which
+the estimate did not foresee, and the buffers are removed at floorplan.
+Eight entries cost 36,233 - 31,852 = 4,381 logic cells, about 548 an entry
+against 9,000 / 32 = 281 in the estimate.
+``BLT_ENTRIES`` = 24 comes nearest 31,000 and is the value of Rev A.
 
 14.3 Region density
 -------------------
 
-The table gives each region's free area, from the geometry of section 13.2,
-and its cell area from the unit estimate of section 14.2 at about 17.8 um2 a
-cell. The 700 other cells spread over the regions and are left out. All
-figures are estimates.
+Each region of section 13.2 must stay at no more than 65% cell density. The
+placement script measures each region's cell area over its free row area,
+the macros and their 5 um halos left out, and reports any region above the
+limit. The densities of each placement are in its record in runs/. The table
+gives the regions' areas before the halos in the first floorplan
+(section 14.1). They tile the core less the macros, 1,606,343 um2.
 
-===================  ====================================  ==============  ============  =======
-Region               Free area (derivation)                Free (um2)      Cells (um2)   Density
-===================  ====================================  ==============  ============  =======
-West half of bar     705 x 440                             310,200         201,140       65%
-Centre               310 x 440, less 2 x 79.5 x 64.36      126,170         80,100        63%
-East half of bar     705 x 440, less 2 x 705 x 64.36       219,450         124,600       57%
-Lane channels        4 x 705 x 80                          225,600         80,100        36%
-South corridor       310 x 355                             110,050         35,600        32%
-North corridor       310 x 355                             110,050         32,040        29%
-===================  ====================================  ==============  ============  =======
+===================  ==============================================  ============
+Region               Area (derivation)                               Area (um2)
+===================  ==============================================  ============
+West half of bar     702.83 x 577.32                                 405,758
+Centre               522.02 x 577.32, less 2 x 81.65 x 64.36         290,863
+East half of bar     702.83 x 577.32, less 2 x 702.83 x 64.36        315,290
+Lane channels        4 x 702.83 x 80                                 224,906
+South corridor       522.02 x 353.94                                 184,764
+North corridor       522.02 x 353.94                                 184,764
+===================  ==============================================  ============
 
-The west half holds the intake and the BLT (11,300 cells), the east half the
-PRT control, reply collector and probe generator (7,000 cells). The regions
-add up to 1,101,520 um2 against 1,106,889 um2 of core less macros, the rest
-being gaps beside the ways. At 31,800 cells the starting utilization of the
-1720 x 1150 um core would be 566,040 / 1,106,889 = 51%, which the choice of
-``BLT_ENTRIES`` brings back to 50%.
-
-[Region densities to be filled from the first placement run: ______ (run
-______).]
+At 50% utilization the cells fill half of this area on average. The west
+half holds the intake and the BLT, whose cost per entry is about twice the
+estimate (section 14.2).
 
 14.4 Timing paths
 -----------------
@@ -761,8 +886,8 @@ and 5% OCV. At the fast corner the read data of a way appear 1.91 ns after
 the clock, so the capture flops at the pins have no hold risk even with the
 SRAM clock 0.3 ns early.
 
-[Worst slack of each path to be filled from the first routed run: ______
-(run ______).]
+The slack of each path is measured in the placement and routed runs and
+given in their records in runs/.
 
 15 Verification
 ===============
@@ -771,9 +896,12 @@ The specification and a reference model come before the RTL. The protocol is
 model-checked before the RTL of the units that it covers, in two small Murphi
 models: one of the messages, with two cores and two lines in one set,
 including recovery, and one of the pipeline, cycle by cycle, with the BLT and
-its spares, the PRT and its staging queue, the forwarding, the eviction rules
-and recovery. What they check, what they leave out and what they decided is
-given in *Directory slice protocol models*.
+its spares, the PRT with a four-entry staging queue that the RTL does not
+have, the forwarding, the eviction rules and recovery. What they check, what they leave out and what
+they decided is given in *Directory slice protocol models*. Where the RTL
+differs from a rule that a model decided, *Directory slice design review*
+gives the case that the rule covered and whether the built rule still
+covers it.
 
 The self-checking testbench is written from *Directory slice interface and
 behaviour* alone and is driven by the reference model. Its sustained workload
@@ -788,9 +916,11 @@ Rev B adds a background scrubber of about 8% more logic. In idle cycles it
 issues a scrub operation for the next set, at an interval set over the ring,
 and walks every set in turn. The operation passes through the same pipeline
 and forwarding as a request, and like a request it holds a spare BLT entry
-from MATCH to DECIDE, because it can start set recovery. It rewrites a
-corrected entry, starts set recovery on an uncorrectable one, and logs the
-addresses of the last errors that it found. Its registers are new addresses on the existing ring node.
+from MATCH to DECIDE. Having no entry of its own, it uses the spare as the
+set hold when it finds an uncorrectable entry. It rewrites a corrected entry,
+starts set recovery on an uncorrectable one, and logs the addresses of the
+last errors that it found. Its registers are new addresses on the existing
+ring node.
 
 Rev B is built from the frozen RTL of Rev A with a patch, and closes in the
 outline and pin placement of Rev A. Its cells are about 31,000 x 1.08 =
