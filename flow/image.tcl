@@ -10,4 +10,4 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 1.0 [file normalize $out/4_place.png]
+save_image -resolution 2.5 [file normalize $out/4_place.png]

@@ -16,7 +16,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Global placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# No cell padding: with it the target density could not be met, and the
+# placer fell back to a uniform padded density that let regions of large
+# flops pass the region budget.
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -24,7 +27,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_
 
 set lengths [stitch_chains [ord::get_db_block] $::env(SCAN_FLOP)]
 puts "Scan chains: $lengths"
-global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -34,7 +37,10 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
+# Setup repair sizes and swaps only. Its rebuffering grew chains of thirty
+# and more single-strength buffers in one spot on the worst paths, so the
+# buffering is left to repair_design, which places repeaters along the wire.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "unbuffer,sizeup,swap"
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

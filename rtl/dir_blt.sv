@@ -426,13 +426,15 @@ module dir_blt
       .gated_clk   (payload_clk)
     );
 
+    // The victim is the one load left when the gate opens without an
+    // allocation or an admit, so the late victim strobe reaches only the gate.
     always_ff @(posedge payload_clk) begin
       if (alloc_here[e]) begin
         payload <= alloc_request;
-      end else if (victim_here[e]) begin
-        payload.line <= victim_line;
-      end else begin
+      end else if (admit_here) begin
         payload <= admit_request;
+      end else begin
+        payload.line <= victim_line;
       end
     end
 

@@ -51,6 +51,7 @@ module dir_decide
 
   // OUT stage
   output update_t                update,
+  output logic                   update_check_set,
   output logic                   out_probe_valid,
   output probe_t                 out_probe,
   output logic                   out_grant_valid,
@@ -106,8 +107,8 @@ module dir_decide
   logic [2:0]           update_way_q;
   dir_entry_t           update_entry_q;
   logic                 ahead_valid_q;
-  logic [SET_WIDTH-1:0] ahead_set_q;
   logic [2:0]           ahead_way_q;
+  logic                 same_set_q;
 
   logic                 hold_alive;
   logic                 hold_held;
@@ -149,7 +150,7 @@ module dir_decide
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       way_result[w] = lane_result[w];
-      if (update.valid && update.set == set && update.way == 3'(w)) begin
+      if (update.valid && same_set_q && update.way == 3'(w)) begin
         way_result[w].entry         = update.entry;
         way_result[w].hit           = update.entry.state != STATE_INVALID && update.entry.tag == tag;
         way_result[w].corrected     = 1'b0;
@@ -182,7 +183,7 @@ module dir_decide
   // Way taken by the item one stage ahead
   always_comb begin
     ahead_ways = '0;
-    if (ahead_valid_q && ahead_set_q == set) begin
+    if (ahead_valid_q && same_set_q) begin
       ahead_ways[ahead_way_q] = 1'b1;
     end
   end
@@ -416,8 +417,12 @@ module dir_decide
       update_way_q   <= update_way;
       update_entry_q <= update_entry;
     end
-    ahead_set_q <= set;
     ahead_way_q <= take_way;
+
+    // Set compares of the next cycle, made here from the stage registers so
+    // that DECIDE and the lanes start their forwarding from a flop
+    same_set_q       <= check_line[SET_WIDTH-1:0] == set;
+    update_check_set <= read_line[SET_WIDTH-1:0] == set;
 
     out_probe.line  <= is_probe_item ? {{TAG_WIDTH{1'b0}}, set} : (evict_victim ? victim_line : request.line);
     out_probe.entry <= (evict_victim && !is_probe_item) ? free_high : stage_decide.entry;

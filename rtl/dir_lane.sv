@@ -15,19 +15,23 @@ module dir_lane
   input  logic [SET_WIDTH-1:0]  read_set,
   input  logic                  capture_enable,
 
-  // CHECK
-  input  logic [SET_WIDTH-1:0]  check_set,
+  // CHECK, and the set that enters CHECK next
+  input  logic [SET_WIDTH-1:0]  next_check_set,
   input  logic [TAG_WIDTH-1:0]  check_tag,
   output lane_result_t          result,
 
   // Writes
   input  update_t               update,
+  input  logic                  update_check_set,
   input  logic                  init_active,
   input  logic [SET_WIDTH-1:0]  init_set,
   input  logic                  inject_armed,
   input  logic [SET_WIDTH-1:0]  inject_set,
   input  logic [2:0]            inject_way,
   input  logic [WORD_WIDTH-1:0] inject_mask,
+  input  dir_entry_t            inject_flip,
+  input  logic                  inject_corrected,
+  input  logic                  inject_uncorrectable,
   output logic                  inject_hit
 );
 
@@ -41,13 +45,18 @@ module dir_lane
   logic [WORD_WIDTH-1:0] update_word;
   logic [WORD_WIDTH-1:0] init_word;
   logic [WORD_WIDTH-1:0] write_word;
-  logic                  recent_valid [2];
-  logic [SET_WIDTH-1:0]  recent_set   [2];
+  logic                  recent_valid;
+  logic [SET_WIDTH-1:0]  recent_set;
   logic [WORD_WIDTH-1:0] recent_word  [2];
+  logic                  last_hit;
+  logic                  older_hit;
   logic                  forward_now;
   logic                  forward_last;
   logic                  forward_older;
   logic [WORD_WIDTH-1:0] checked_word;
+  dir_entry_t            read_entry;
+  logic                  read_corrected;
+  logic                  read_uncorrectable;
   dir_entry_t            corrected_entry;
   logic                  corrected;
   logic                  uncorrectable;
@@ -92,33 +101,33 @@ module dir_lane
     end
   end
 
-  // Writes of the last two cycles, which the RAM read may have missed
+  // Writes of the last two cycles, which the RAM read may have missed. Their
+  // set compares are made a cycle early against the set entering CHECK.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      recent_valid[0] <= 1'b0;
-      recent_valid[1] <= 1'b0;
+      recent_valid <= 1'b0;
+      last_hit     <= 1'b0;
+      older_hit    <= 1'b0;
     end else begin
-      recent_valid[0] <= write_now;
-      recent_valid[1] <= recent_valid[0];
+      recent_valid <= write_now;
+      last_hit     <= write_now && write_set == next_check_set;
+      older_hit    <= recent_valid && recent_set == next_check_set;
     end
   end
 
   always_ff @(posedge clk) begin
-    recent_set[0]  <= write_set;
+    recent_set     <= write_set;
     recent_word[0] <= write_word;
-    recent_set[1]  <= recent_set[0];
     recent_word[1] <= recent_word[0];
   end
 
   // Forwarding, newest first
-  assign forward_now   = update_write && update.set == check_set;
-  assign forward_last  = recent_valid[0] && recent_set[0] == check_set;
-  assign forward_older = recent_valid[1] && recent_set[1] == check_set;
+  assign forward_now   = update_write && update_check_set;
+  assign forward_last  = last_hit;
+  assign forward_older = older_hit;
 
   always_comb begin
-    if (forward_now) begin
-      checked_word = update_word;
-    end else if (forward_last) begin
+    if (forward_last) begin
       checked_word = recent_word[0];
     end else if (forward_older) begin
       checked_word = recent_word[1];
@@ -130,10 +139,25 @@ module dir_lane
   // Correction and compare
   dir_ecc_decode u_decode (
     .word          (checked_word),
-    .data          (corrected_entry),
-    .corrected     (corrected),
-    .uncorrectable (uncorrectable)
+    .data          (read_entry),
+    .corrected     (read_corrected),
+    .uncorrectable (read_uncorrectable)
   );
+
+  // The update of this cycle bypasses the decoder. Its encoded part has a
+  // zero syndrome, so it decodes to its own entry with the bits and flags
+  // that the injection mask alone decodes to.
+  always_comb begin
+    if (forward_now) begin
+      corrected_entry = inject_hit ? update.entry ^ inject_flip : update.entry;
+      corrected       = inject_hit && inject_corrected;
+      uncorrectable   = inject_hit && inject_uncorrectable;
+    end else begin
+      corrected_entry = read_entry;
+      corrected       = read_corrected;
+      uncorrectable   = read_uncorrectable;
+    end
+  end
 
   assign bad_entry = uncorrectable || corrected_entry.state == STATE_UNUSED;
 

@@ -164,6 +164,7 @@ module dir_slice
   logic [SET_WIDTH-1:0]   mark_set;
   logic [ENTRY_WIDTH-1:0] mark_hold_entry;
   update_t                update;
+  logic                   update_check_set;
   logic                   out_probe_valid;
   probe_t                 out_probe;
   logic                   out_grant_valid;
@@ -240,6 +241,9 @@ module dir_slice
   logic [SET_WIDTH-1:0]   inject_set;
   logic [2:0]             inject_way;
   logic [WORD_WIDTH-1:0]  inject_mask;
+  dir_entry_t             inject_flip;
+  logic                   inject_corrected;
+  logic                   inject_uncorrectable;
 
   // ----------------------------------------------------------------------------
   // Resets and initialization
@@ -505,24 +509,36 @@ module dir_slice
     .spares           (spares)
   );
 
+  // What an injected word decodes to, beyond its own entry: the mask alone
+  dir_ecc_decode u_inject_decode (
+    .word          (inject_mask),
+    .data          (inject_flip),
+    .corrected     (inject_corrected),
+    .uncorrectable (inject_uncorrectable)
+  );
+
   for (genvar w = 0; w < WAYS; w++) begin : g_lane
     dir_lane #(.WAY(3'(w))) u_lane (
-      .clk            (clk_mem),
-      .rst_n          (rst_n),
-      .read_enable    (read_enable),
-      .read_set       (read_set),
-      .capture_enable (read_valid),
-      .check_set      (check_line[SET_WIDTH-1:0]),
-      .check_tag      (check_line[LINE_WIDTH-1:SET_WIDTH]),
-      .result         (lane_result[w]),
-      .update         (update),
-      .init_active    (init_active),
-      .init_set       (init_set),
-      .inject_armed   (inject_armed),
-      .inject_set     (inject_set),
-      .inject_way     (inject_way),
-      .inject_mask    (inject_mask),
-      .inject_hit     (inject_hit[w])
+      .clk                  (clk_mem),
+      .rst_n                (rst_n),
+      .read_enable          (read_enable),
+      .read_set             (read_set),
+      .capture_enable       (read_valid),
+      .next_check_set       (read_line[SET_WIDTH-1:0]),
+      .check_tag            (check_line[LINE_WIDTH-1:SET_WIDTH]),
+      .result               (lane_result[w]),
+      .update               (update),
+      .update_check_set     (update_check_set),
+      .init_active          (init_active),
+      .init_set             (init_set),
+      .inject_armed         (inject_armed),
+      .inject_set           (inject_set),
+      .inject_way           (inject_way),
+      .inject_mask          (inject_mask),
+      .inject_flip          (inject_flip),
+      .inject_corrected     (inject_corrected),
+      .inject_uncorrectable (inject_uncorrectable),
+      .inject_hit           (inject_hit[w])
     );
   end
 
@@ -563,6 +579,7 @@ module dir_slice
     .mark_set            (mark_set),
     .mark_hold_entry     (mark_hold_entry),
     .update              (update),
+    .update_check_set    (update_check_set),
     .out_probe_valid     (out_probe_valid),
     .out_probe           (out_probe),
     .out_grant_valid     (out_grant_valid),
