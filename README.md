@@ -1,0 +1,84 @@
+# Sandfly-DIR directory slice
+
+The directory slice is one of four coherence directory slices of a
+radiation-tolerant eight-core processor. It tracks every L1 line that the
+cores hold in its quarter of the address space, as an inclusive 8-way,
+256-set directory of 64-byte lines with SEC-DED on every entry, and rebuilds a
+set from the cores' reports when an entry cannot be corrected. It is
+implemented in IHP SG13G2 at 133 MHz (`clk_mem`, 7.5 ns), with eight two-port
+way macros, two pending-table macros and a register ring at 25 MHz. Rev A is
+level `dir_slice`; Rev B, which adds a background scrubber in the same
+outline, is level `dir_slice_revb` and is not built yet.
+
+![Placed Rev A, run place-r2](runs/place-r2.png)
+
+The picture shows run place-r2: the cross-shaped floorplan with the ways in
+the four quadrants, the pending-table macros in the east half of the central
+bar and the TopMetal1 straps.
+
+## Targets and results
+
+Each figure names the run and commit that gave it. Runs are listed in
+[runs/README.rst](runs/README.rst).
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Throughput, non-conflicting requests | 1000 per 1000 cycles | 1000 | bench run workload, RESULT_COMMIT |
+| Latency to probe or grant | at most 6 cycles | 6 | bench run workload, RESULT_COMMIT |
+| clk_mem setup at the slow corner, placed | slack >= 0 (placement bar -0.375 ns) | -1.225 ns, not met | place-r2, bf87455 |
+| Busy-line match path, placed | one cycle | -0.560 ns, not met | place-r2, bf87455 |
+| Cell count | about 31,000 | 31,852 logic cells (42,124 with buffers and ties) | synth-blt24, 412cb2c |
+| Starting utilization | 50% | 50.05% | place-r2, bf87455 |
+| Outline, core | about 3:2, long side east-west | 1872.00 x 1247.40 um (1.50) | place-r2, bf87455 |
+| Region density | at most 65% | 61.9% at most | place-r2, bf87455 |
+| Hold, slow and fast corners | slack >= 0 | not measured (no clock tree) | -- |
+| Clock insertion delay and skew | at most 3.0 ns, within 0.6 ns | not measured (no clock tree) | -- |
+| Static IR drop | within 3% per rail | not measured | -- |
+| Signal layers | Metal1 to Metal5 | set in the flow; not routed | -- |
+
+## Status
+
+Closed at RESULT_COMMIT:
+
+- The specification, the interface document, the design review table and
+  the protocol models (`make model`: message model 5.8 million states in
+  121 s, pipeline model 5.6 million states in 180 s, no error).
+- The whole RTL of Rev A and a self-checking testbench of twelve runs, all
+  passing (`signoff run ... --only lock,design,bench`).
+- Constraints by mode, and the flow from synthesis through timing-driven
+  global placement on the planned floorplan. `signoff run --early` passes on
+  the placed database.
+
+Open:
+
+- Placed timing misses the 5% bar: -1.225 ns against -0.375 ns (run
+  place-r2). The remaining paths are listed in its record.
+- MUTANT_STATUS
+- Clock trees, routing, GDS, the full sign-off and the hand-off views are
+  not built. Rev B and the miter proof are not started.
+- The open rows of the design review table (R20 to R22).
+
+The design is not signed off.
+
+## Using the repository
+
+The tools are those of the machine image: `yosys` (with `read_slang`),
+`openroad`, `verilator`, the IHP SG13G2 kit under `$PDK_ROOT`, and the
+sign-off command `signoff`, which the project needs and does not contain.
+`make model` also needs Debian's `rumur` package.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: sign-off groups lock, design, bench and mutants, the flow through placement with its checks, and `signoff run --early` on the placed database |
+| `make bench` | All bench runs under Verilator |
+| `make synth`, `floorplan`, `pdn`, `place` | One flow stage each, from the previous stage's database |
+| `make model` | Both Murphi models (outside CI, about 5.5 minutes) |
+
+`.ci/run` runs `make ci`. `BLT_ENTRIES` (24 to 40) sets the busy-line table
+and defaults to 24. Build results go to `build/`.
+
+## Documents
+
+The documents are in `doc/`: the specification, the interface (ports,
+formats, outcomes, ordering, registers and resets), the integration notes,
+the design review table and the protocol models record.
