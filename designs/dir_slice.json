@@ -75,7 +75,8 @@
       "+test=protocol",
       "+test=reset_mem",
       "+test=reset_ring",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -342,10 +342,15 @@ written when a recovery of a set starts, or when a further uncorrectable
 entry re-arms the recovery of a set whose held requests are still being
 released.
 
+A stored entry holds the tag in bits 15:0, the state in bits 17:16, the
+presence vector in bits 25:18 and six check bits in bits 31:26, so
+INJECT_MASK bit positions name those fields.
+
 While INJECT_TARGET bit 31 is set, the next write of any kind (update, write
 back, initialization or rebuild) to that set and way stores the entry with
 the bits of INJECT_MASK inverted, and bit 31 then clears. One inverted bit is
-corrected on every later read, two or more are uncorrectable. The request
+corrected on every later read and two are uncorrectable. Three or more may
+be corrected to a wrong entry or found uncorrectable, as SEC-DED allows. The request
 exactly one stage behind the write still uses the entry as computed before the
 inversion. Ways are
 filled from way 0 upward after initialization, so a read miss to an empty set

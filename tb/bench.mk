@@ -28,7 +28,8 @@ BENCH_RUNS    := +test=workload \
                  +test=protocol \
                  +test=reset_mem \
                  +test=reset_ring \
-                 +test=reset_sweep
+                 +test=reset_sweep \
+                 +test=model_cases
 
 BENCH_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
                  -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique

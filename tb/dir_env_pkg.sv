@@ -164,6 +164,9 @@ package dir_env_pkg;
     longint      latency_count;
     longint      request_first_output[int];
     longint      accept_of[int];
+    longint      grant_cycle_of[int];
+    int          grant_kind_of[int];
+    longint      victim_cycle_of[int];
     bit          log_accepts;
     bit          measure_latency;
     longint      accept_log[$];
@@ -255,6 +258,9 @@ package dir_env_pkg;
       victim_entry_of.delete();
       tainted.delete();
       request_first_output.delete();
+      grant_cycle_of.delete();
+      grant_kind_of.delete();
+      victim_cycle_of.delete();
       first_accept_cycle = -1;
       ready_rise_cycle   = -1;
       for (int s = 0; s < SETS; s++) begin
@@ -646,6 +652,8 @@ package dir_env_pkg;
       line_free[line] = cycle;
       requests.delete(tag);
       set_inflight[set_of(line)]--;
+      grant_cycle_of[tag] = cycle;
+      grant_kind_of[tag]  = kind;
 
       // The core takes the grant at the transfer, before any later probe
       core_outstanding[request.core]--;
@@ -659,6 +667,9 @@ package dir_env_pkg;
         set_core_state(request.core, line, STATE_SHARED);
       end else if (kind == GRANT_EXCLUSIVE) begin
         set_core_state(request.core, line, STATE_EXCLUSIVE);
+      end else if (kind == GRANT_EVICT_DONE) begin
+        // An EVICT sent before the grant of an older read of the core leaves the core without the line
+        set_core_state(request.core, line, STATE_INVALID);
       end
       check_coherence(line);
     endfunction
@@ -784,6 +795,7 @@ package dir_env_pkg;
             model.evict_victim(line);
           end
           victim_entry_of[line] = entry;
+          victim_cycle_of[line] = cycle;
           set_inflight[set]++;
           take_entry(entry, kind, line, -1, mask);
           deliver(mask, kind, entry, line);

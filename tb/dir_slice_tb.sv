@@ -687,6 +687,53 @@ module dir_slice_tb;
       expect_fired($sformatf("miss expected in way %0d", 2 + 2 * k));
     end
 
+    // Every way in turn: a fill of an empty set, then a refill after its line is evicted
+    for (int w = 0; w < WAYS; w++) begin
+      inject('h74, w, 0);
+      void'(push(OP_READ_SHARED, w, make_line('h180 + w, 'h74)));
+      settle("fill set 74");
+      expect_fired($sformatf("fill expected in way %0d", w));
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      void'(push(OP_EVICT, w, make_line('h180 + w, 'h74)));
+      settle("evict from set 74");
+      inject('h74, w, 0);
+      void'(push(OP_READ_SHARED, (w + 3) % CORES, make_line('h190 + w, 'h74)));
+      settle("refill set 74");
+      expect_fired($sformatf("refill expected in way %0d", w));
+    end
+
+    // A line read again after its eviction takes the lowest invalid way, not the way that it left
+    for (int w = 1; w < WAYS; w++) begin
+      int line_w;
+      int line_0;
+      line_w = make_line('h190 + w, 'h74);
+      line_0 = w == 1 ? make_line('h190, 'h74) : make_line('h190 + w - 1, 'h74);
+      void'(push(OP_EVICT, (w + 3) % CORES, line_w));
+      void'(push(OP_EVICT, w == 1 ? 3 : (w + 2) % CORES, line_0));
+      settle("evict a way and way 0");
+      inject('h74, 0, 0);
+      void'(push(OP_READ_SHARED, (w + 3) % CORES, line_w));
+      settle("line read again after its eviction");
+      expect_fired($sformatf("line evicted from way %0d expected in way 0", w));
+      void'(push(OP_READ_SHARED, (w + 2) % CORES, make_line('h1A0 + w, 'h74)));
+      settle("refill of the emptied way");
+    end
+
+    // Tag 0 in an empty set, where every invalid entry may hold tag 0
+    inject('h75, 0, 0);
+    void'(push(OP_READ_SHARED, 1, make_line(0, 'h75)));
+    settle("tag 0 in an empty set");
+    expect_fired("tag 0 expected in way 0");
+
+    // A read by the exclusive owner leaves its entry unchanged and writes nothing, so the injection stays armed
+    inject('h74, 5, 32'h0000_0001);
+    void'(push(OP_READ_SHARED, 7, make_line('h1A5, 'h74)));
+    void'(push(OP_READ_UNIQUE, 7, make_line('h1A5, 'h74)));
+    settle("reads by the owner");
+    expect_reg(REG_INJECT_TARGET, 32'h8000_0574, 32'h8000_07FF);
+    ring.write(REG_INJECT_TARGET, 0);
+
     // Single-bit error with and without write-back
     ring.write(REG_CONTROL, 0);
     expect_reg(REG_CONTROL, 0, 1);
@@ -760,8 +807,13 @@ module dir_slice_tb;
       env.fail("no RECOVER after the uncorrectable entry");
     end
     expect_reg(REG_STATUS, 32'h0000_0003, 32'h0000_0003);
+
+    // One bit flipped in the rebuild write of way 5 is corrected by the held requests that read the set
+    inject('h20, 5, 32'h0000_0100);
     env.core_hold[7] = 0;
     settle("recovery of set 20");
+    expect_fired("rebuild write of set 20 way 5");
+    expect_reg(REG_LAST_CORRECTED, 32'h8000_0520, 32'h8000_07FF);
     foreach (tags[i]) begin
       if (!env.request_first_output.exists(tags[i]) || env.request_first_output[tags[i]] <= env.rebuild_cycle) begin
         env.fail($sformatf("held request l2_tag %04h not answered after the rebuild", tags[i]));
@@ -1089,6 +1141,48 @@ module dir_slice_tb;
       env.core_hold[0] = 0;
       settle("three-access test");
     end
+
+    victim_late_acknowledges();
+  endtask
+
+  // Victims shared by cores 0 and 1, with core 1 answering late, so that they fill the BLT from its highest entry down
+  task automatic victim_late_acknowledges();
+    int line;
+    int set;
+    int victim;
+    int tag_v;
+    for (int k = 0; k < 18; k++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        line = make_line('h700 + w, 'hC0 + k);
+        void'(push(OP_READ_SHARED, 0, line));
+        void'(push(OP_READ_SHARED, 1, line));
+      end
+    end
+    settle("lines shared by cores 0 and 1");
+    env.core_hold[1] = 1;
+    for (int k = 0; k < 18; k++) begin
+      void'(push(OP_READ_SHARED, 2, make_line('h7F0, 'hC0 + k)));
+      wait_probes(env.probes_total + 1, "back-invalidation of a shared line");
+      cycles(12);
+    end
+    victim = -1;
+    foreach (env.victim_entry_of[v]) begin
+      if (set_of(v) == 'hC0 + 17) begin
+        victim = v;
+      end
+    end
+    if (victim < 0) begin
+      env.fail("testbench: no victim in flight for set D1");
+    end else begin
+      tag_v = push(OP_READ_SHARED, 3, victim);
+      cycles(60);
+      if (env.request_first_output.exists(tag_v)) begin
+        env.fail($sformatf("request for victim line %06h answered while core 1 still owed its acknowledge", victim));
+      end
+    end
+    env.core_hold[1] = 0;
+    settle("victims with a late acknowledge");
+    expect_protocol_log();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1254,6 +1348,71 @@ module dir_slice_tb;
     if (env.recover_probes != recoveries + 1 || env.request_first_output[tag_x] <= env.rebuild_cycle) begin
       env.fail("set C8 was not recovered before the request that found its flipped entry");
     end
+
+    recovery_sweep();
+  endtask
+
+  // Recovery with the set hold in BLT entry k, victims of the released misses kept busy, and new requests to the set
+  // arriving while the held ones are released
+  task automatic recovery_sweep();
+    int     lines[8];
+    int     busy_lines[$];
+    int     set;
+    int     tag_w;
+    longint recoveries;
+    for (int k = 0; k < 20; k++) begin
+      set = 'h80 + k;
+      busy_lines.delete();
+      for (int w = 0; w < WAYS; w++) begin
+        lines[w] = make_line('hB00 + w, set);
+        void'(push(OP_READ_SHARED, 4, lines[w]));
+      end
+      for (int j = 0; j < k; j++) begin
+        busy_lines.push_back(make_line('hC00 + 32 * k + j, 'hA0 + j));
+        void'(push(OP_READ_SHARED, 7, busy_lines[j]));
+      end
+      settle("preload of the recovery sweep");
+      env.core_hold[7] = 1;
+      foreach (busy_lines[j]) begin
+        void'(push(OP_READ_UNIQUE, 6, busy_lines[j]));
+      end
+      wait_probes(env.probes_total + k, "busy lines of the recovery sweep");
+      inject(set, 0, 32'h0000_0003 << (k % 30));
+      tag_w = push(OP_READ_UNIQUE, 3, lines[0]);
+      wait_done(tag_w, "write of the flipped entry");
+      expect_fired("recovery sweep");
+
+      // The first miss finds the entry and holds the set in the lowest free BLT entry
+      recoveries = env.recover_probes;
+      void'(push(OP_READ_SHARED, 2, make_line('hB10, set)));
+      void'(push(OP_READ_SHARED, 2, make_line('hB11, set)));
+      for (int w = 0; w < WAYS; w++) begin
+        void'(push(OP_READ_SHARED, 5, lines[w]));
+      end
+      while (env.recover_probes == recoveries) begin
+        @(cycle_done);
+      end
+      env.core_hold[7] = 0;
+      while (env.core_probes[3].size() != 0 || env.core_probes[4].size() != 0) begin
+        @(cycle_done);
+      end
+      env.core_hold[3] = 1;
+      env.core_hold[4] = 1;
+      while (env.recovery_active) begin
+        @(cycle_done);
+      end
+      for (int w = 0; w < WAYS; w++) begin
+        void'(push(OP_READ_UNIQUE, 6, lines[w]));
+      end
+      cycles(100);
+      env.core_hold[3] = 0;
+      env.core_hold[4] = 0;
+      settle("recovery sweep");
+      if (env.recover_probes != recoveries + 1) begin
+        env.fail($sformatf("recovery sweep with %0d busy lines: %0d RECOVER probes, expected 1", k,
+                           env.recover_probes - recoveries));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1347,6 +1506,13 @@ module dir_slice_tb;
     expect_protocol_log();
     env.reply_queue.push_back(reply_word(1, 3, 12, 'h1234, 3, 1));
     settle("reply kind 3");
+    expect_protocol_log();
+
+    // The counter stops at 0xFFFF: one stray acknowledge in every cycle
+    for (int i = 0; i < 'h10004; i++) begin
+      env.reply_queue.push_back(reply_word(i % CORES, REPLY_ACK, i % 64, 0, 0, 0));
+    end
+    settle("65540 stray acknowledges", 80000);
     expect_protocol_log();
 
     // Read-clear registers
@@ -1492,7 +1658,7 @@ module dir_slice_tb;
     env.reply_queue.push_back(reply_word(3, REPLY_ACK, 5, 0, 0, 0));
     env.traffic_on = 1;
 
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 6; round++) begin
       start_background();
       cycles(800 + rng.range(0, 200));
       stop_background();
@@ -1526,15 +1692,13 @@ module dir_slice_tb;
       #(ring_period_ns * rng.range(0, 10) + rng.range(0, 39));
       rst_ring_n = 1;
 
-      // Access in the first cycle after the release, and in the next three in later rounds: the node drops
-      // bytes only until one cycle after the release, and the clk_mem domain was never in reset
-      if (round > 0) begin
-        ring.idle_cycles(round);
-      end
+      // The node samples ring_in again from the third clk_ring edge with rst_ring_n high. After the first edge
+      // the sender drives the first byte at the second, so that the third samples it. Later rounds start later.
+      ring.idle_cycles(1 + round);
       ring.transact(0, REG_INJECT_MASK, 0, status, data, answered, 60);
       if (!answered || status != 0 || data != 32'hCAFE_F00D) begin
-        env.fail($sformatf("read of INJECT_MASK starting in ring cycle %0d after the release of rst_ring_n: answered %0d status %0d data %08h, expected status 0 and CAFEF00D",
-                           round + 1, answered, status, data));
+        env.fail($sformatf("read of INJECT_MASK whose first byte is sampled at clk_ring edge %0d after the release of rst_ring_n: answered %0d status %0d data %08h, expected status 0 and CAFEF00D",
+                           3 + round, answered, status, data));
         ring.idle_cycles(20);
       end
       expect_reg(REG_CONTROL, 0, 1);
@@ -1556,6 +1720,7 @@ module dir_slice_tb;
     logic [31:0] old_value;
     logic [31:0] new_value;
     real         reset_time;
+    real         last_byte_time;
     string       what;
     env.traffic_sets = '{'h05, 'h06, 'h30, 'h31, 'h32};
     env.traffic_tags     = 10;
@@ -1613,12 +1778,20 @@ module dir_slice_tb;
         join
         env.traffic_on = 0;
 
-        // A request in progress when rst_mem_n is asserted is answered with status 1. The last five ring cycles
-        // before the response are left free: the write may have completed, with its acknowledge still on its way back.
-        if (mode == 1 && answered && status != 1 && reset_time > ring.request_time &&
-            reset_time < ring.response_time - 1.0 - 5.0 * ring_period_ns) begin
-          env.fail($sformatf("%s: rst_mem_n asserted %0.1f ns after the request began and %0.1f ns before its response, answered with status %0d",
-                             what, reset_time - ring.request_time, ring.response_time - reset_time, status));
+        // Status rule for rst_mem_n alone. The access cannot be made before the last request byte is sampled, so
+        // an earlier assertion must give status 1. The access is made before the response starts, so an assertion
+        // three or more clk_ring cycles after that start must give status 0. Between the two either is correct.
+        if (mode == 1) begin
+          last_byte_time = ring.request_time - 1.0 + 6.0 * ring_period_ns;
+          if (!answered) begin
+            env.fail($sformatf("%s: no response, and only rst_mem_n was asserted", what));
+          end else if (reset_time < last_byte_time - 1.0 && status != 1) begin
+            env.fail($sformatf("%s: rst_mem_n asserted %0.1f ns before the last request byte was sampled, answered with status %0d",
+                               what, last_byte_time - reset_time, status));
+          end else if (reset_time >= ring.response_time + 3.0 * ring_period_ns && status != 0) begin
+            env.fail($sformatf("%s: rst_mem_n asserted %0.1f ns after the response started, answered with status %0d",
+                               what, reset_time - ring.response_time, status));
+          end
         end
         env.note($sformatf("%s: answered %0d, status %0d", what, answered, status));
         ring.idle_cycles(4);
@@ -1636,6 +1809,265 @@ module dir_slice_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Directed cases from the counterexamples of the protocol models
+  // ---------------------------------------------------------------------------
+
+  // Fills a set with lines of core 7, then keeps the first count of them busy with invalidations that core 7 holds
+  task automatic hold_lines(int set, int base, int count, output int lines[8]);
+    for (int w = 0; w < WAYS; w++) begin
+      lines[w] = make_line(base + w, set);
+    end
+    for (int w = 0; w < count; w++) begin
+      void'(push(OP_READ_SHARED, 7, lines[w]));
+    end
+    settle("fill of the held lines");
+    env.core_hold[7] = 1;
+    for (int w = 0; w < count; w++) begin
+      void'(push(OP_READ_UNIQUE, 6, lines[w]));
+    end
+    wait_probes(env.probes_total + count, "invalidations that keep the lines busy");
+  endtask
+
+  // Grants of one line in acceptance order, with the kinds given (-1: any)
+  task automatic expect_grant_order(string what, int tags[$], int kinds[$]);
+    longint last;
+    last = -1;
+    foreach (tags[i]) begin
+      if (!env.grant_cycle_of.exists(tags[i])) begin
+        env.fail($sformatf("%s: request %0d (l2_tag %04h) got no grant", what, i, tags[i]));
+        return;
+      end
+      if (env.grant_cycle_of[tags[i]] <= last) begin
+        env.fail($sformatf("%s: grant of request %0d (l2_tag %04h) at cycle %0d, not after the one before at cycle %0d",
+                           what, i, tags[i], env.grant_cycle_of[tags[i]], last));
+      end
+      last = env.grant_cycle_of[tags[i]];
+      if (i < kinds.size() && kinds[i] >= 0 && env.grant_kind_of[tags[i]] != kinds[i]) begin
+        env.fail($sformatf("%s: request %0d got %s, expected %s", what, i, grant_name(env.grant_kind_of[tags[i]]),
+                           grant_name(kinds[i])));
+      end
+    end
+  endtask
+
+  // A victim is chosen only after the grant that filled its way has been taken
+  task automatic case_victim_after_fill();
+    int     lines[8];
+    int     tags[8];
+    int     line_a;
+    int     tag_a;
+    int     tag_b;
+    int     set;
+    longint victims;
+
+    // Every grant of the set held, A last; B can be decided only after a grant is taken
+    set = 'hD0;
+    env.grant_ready_mode = READY_LOW;
+    for (int w = 0; w < WAYS; w++) begin
+      lines[w] = make_line('hA00 + w, set);
+      tags[w]  = push(OP_READ_SHARED, w == WAYS - 1 ? 0 : 2 + w % 5, lines[w]);
+    end
+    tag_b   = push(OP_READ_SHARED, 1, make_line('hA10, set));
+    victims = env.victims_total;
+    cycles(150);
+    if (env.victims_total != victims) begin
+      env.fail("back-invalidation sent while every grant of the set was held");
+    end
+    env.grant_ready_mode = READY_HIGH;
+    wait_done(tag_b, "miss behind eight held fills");
+    settle("victim after held fills");
+    foreach (lines[w]) begin
+      if (env.victim_cycle_of.exists(lines[w]) && env.victim_cycle_of[lines[w]] <= env.grant_cycle_of[tags[w]]) begin
+        env.fail($sformatf("back-invalidation of line %06h at cycle %0d, its fill granted at cycle %0d", lines[w],
+                           env.victim_cycle_of[lines[w]], env.grant_cycle_of[tags[w]]));
+      end
+    end
+
+    // Seven lines busy on acknowledges and A busy on its held grant, so A is the only victim once its grant is taken
+    set = 'hD1;
+    hold_lines(set, 'hA20, WAYS - 1, lines);
+    env.grant_ready_mode = READY_LOW;
+    line_a = lines[WAYS - 1];
+    tag_a  = push(OP_READ_SHARED, 0, line_a);
+    tag_b  = push(OP_READ_SHARED, 1, make_line('hA30, set));
+    wait_accepted(tag_b);
+    victims = env.victims_total;
+    cycles(100);
+    if (env.victims_total != victims) begin
+      env.fail("back-invalidation sent while every line of the set was busy");
+    end
+    env.grant_ready_mode = READY_HIGH;
+    wait_done(tag_b, "miss that waits for the grant of A");
+    if (!env.victim_cycle_of.exists(line_a)) begin
+      env.fail("line A, the only line of the set that was not busy, was not the victim");
+    end else if (env.victim_cycle_of[line_a] <= env.grant_cycle_of[tag_a] ||
+                 env.grant_cycle_of[tag_b] <= env.grant_cycle_of[tag_a]) begin
+      env.fail($sformatf("grant of A at cycle %0d, back-invalidation of A at %0d, grant of B at %0d",
+                         env.grant_cycle_of[tag_a], env.victim_cycle_of[line_a], env.grant_cycle_of[tag_b]));
+    end
+    env.core_hold[7] = 0;
+    settle("victim after the fill grant");
+  endtask
+
+  // A miss that waits for a way is granted before the requests queued behind it, over their spacing
+  task automatic case_retry_follower();
+    int lines[8];
+    int tags[$];
+    int line_x;
+    int set;
+    for (int step = 0; step < 8; step++) begin
+      set = 'hD8 + step;
+      hold_lines(set, 'hB00, WAYS, lines);
+      env.grant_ready_mode = READY_LOW;
+      line_x = make_line('hB10, set);
+      tags.delete();
+      tags.push_back(push(OP_READ_SHARED, 3, line_x));
+      tags.push_back(push(OP_EVICT, 3, line_x, step % 4));
+      tags.push_back(push(OP_READ_SHARED, 3, line_x, step / 4));
+      wait_accepted(tags[2]);
+      cycles(20);
+      if (env.request_first_output.exists(tags[0])) begin
+        env.fail("miss answered while every way of its set was busy");
+      end
+      env.grant_ready_mode = READY_HIGH;
+      env.core_hold[7]     = 0;
+      wait_done(tags[2], "retry with its followers");
+      expect_grant_order($sformatf("retry with followers %0d and %0d cycles apart", step % 4, step / 4), tags,
+                         '{GRANT_EXCLUSIVE, GRANT_EVICT_DONE, GRANT_EXCLUSIVE});
+      settle("retry with its followers");
+    end
+  endtask
+
+  // 130 requests to one line behind a held grant: the pending table fills and drains in order
+  task automatic case_full_pending_line();
+    int          tags[$];
+    int          line;
+    longint      accepted;
+    longint      accepted_before;
+    logic [31:0] status;
+    line = make_line('hC00, 'hE0);
+    accepted_before = env.accepted_total;
+    env.grant_ready_mode = READY_LOW;
+    tags.push_back(push(OP_READ_UNIQUE, 0, line));
+    for (int i = 1; i < 130; i++) begin
+      tags.push_back(push(i % 3 == 0 ? OP_READ_SHARED : OP_READ_UNIQUE, i % CORES, line));
+    end
+    wait_stall(150, accepted);
+    ring.read(REG_STATUS, status);
+    $display("one line: %0d of 130 requests accepted with its grant held; STATUS %08h", accepted - accepted_before,
+             status);
+    if (status[23:16] != 128) begin
+      env.fail($sformatf("STATUS shows %0d pending requests behind one line, expected 128", status[23:16]));
+    end
+    env.grant_ready_mode = READY_HIGH;
+    wait_done(tags[tags.size() - 1], "130 requests to one line", 20000);
+    expect_grant_order("130 requests to one line", tags, '{});
+    settle("130 requests to one line");
+  endtask
+
+  // A miss that waits for a way with the pending table full finds an uncorrectable entry when it retries
+  task automatic case_park_full_table();
+    int          lines[8];
+    int          line_x;
+    int          set;
+    int          target;
+    longint      accepted;
+    longint      recoveries;
+    logic [31:0] status;
+    for (int step = 0; step < 4; step++) begin
+      set = 'hE8 + step;
+      hold_lines(set, 'hD00, WAYS, lines);
+      env.grant_ready_mode = READY_LOW;
+      line_x = make_line('hD10, set);
+      void'(push(OP_READ_SHARED, 5, line_x));
+      for (int i = 0; i < 140; i++) begin
+        target = i % 3 == 0 ? line_x : lines[(i + step) % WAYS];
+        void'(push(i % 2 == 0 ? OP_READ_SHARED : OP_READ_UNIQUE, i % 6, target));
+      end
+      wait_stall(150, accepted);
+      ring.read(REG_STATUS, status);
+      $display("park with the pending table full, way %0d: STATUS %08h", 2 * step + 1, status);
+      inject(set, 2 * step + 1, 32'h0000_0003 << (5 * step));
+      recoveries = env.recover_probes;
+      env.grant_ready_mode = READY_HIGH;
+      env.core_hold[7]     = 0;
+      settle("park with the pending table full");
+      expect_fired("park with the pending table full");
+      if (env.recover_probes == recoveries) begin
+        env.fail($sformatf("no RECOVER for set %02h after an uncorrectable entry was written", set));
+      end
+    end
+  endtask
+
+  // A set hold found by B while a replay of A follows one cycle behind, with EVICT A swept behind B
+  task automatic case_set_hold_overtaken();
+    int tags[$];
+    int busy_lines[$];
+    int line_a;
+    int line_b;
+    int set;
+    int index;
+    index = 0;
+    for (int offset = -2; offset <= 7; offset++) begin
+      for (int spacing = 0; spacing <= 4; spacing++) begin
+        set    = index;
+        line_a = make_line('hE00, set);
+        line_b = make_line('hE01, set);
+
+        // Lines of other sets kept busy move A's BLT entry up by one in each run
+        busy_lines.delete();
+        for (int j = 0; j < index % 16; j++) begin
+          busy_lines.push_back(make_line('h2000 + 16 * index + j, 'h60 + j));
+          void'(push(OP_READ_SHARED, 7, busy_lines[j]));
+        end
+        settle("lines that move the BLT entry of A");
+        env.core_hold[7] = 1;
+        foreach (busy_lines[j]) begin
+          void'(push(OP_READ_UNIQUE, 6, busy_lines[j]));
+        end
+        wait_probes(env.probes_total + busy_lines.size(), "lines that move the BLT entry of A");
+        inject(set, 0, 32'h0000_0003 << (index % 30));
+        env.grant_ready_mode = READY_LOW;
+        tags.delete();
+        tags.push_back(push(OP_READ_SHARED, 0, line_a));
+        while (!env.previous.l2_grant_valid) begin
+          @(cycle_done);
+        end
+        tags.push_back(push(OP_READ_SHARED, 1, line_a));
+        wait_accepted(tags[1]);
+        cycles(5);
+
+        // B is accepted offset cycles after the grant of A is taken, EVICT A spacing cycles after B
+        void'(push(OP_READ_SHARED, 2, line_b, 4 + offset));
+        tags.push_back(push(OP_EVICT, 0, line_a, spacing));
+        cycles(4);
+        env.grant_ready_mode = READY_HIGH;
+        cycles(1);
+        env.grant_ready_mode = READY_LOW;
+        wait_accepted(tags[2]);
+        cycles(30);
+        env.grant_ready_mode = READY_HIGH;
+        env.core_hold[7]     = 0;
+        settle("set hold overtaken");
+        expect_fired("set hold overtaken");
+        expect_grant_order($sformatf("line A with B %0d cycles after the grant and EVICT %0d after B", offset, spacing),
+                           tags, '{GRANT_EXCLUSIVE, -1, GRANT_EVICT_DONE});
+        index++;
+      end
+    end
+  endtask
+
+  task automatic test_model_cases();
+    set_delays(1, 4);
+    env.grant_ready_mode = READY_HIGH;
+    env.probe_ready_mode = READY_HIGH;
+    case_victim_after_fill();
+    case_retry_follower();
+    case_full_pending_line();
+    case_park_full_table();
+    case_set_hold_overtaken();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
 
@@ -1650,6 +2082,9 @@ module dir_slice_tb;
     case (test_name)
       "workload":    watchdog_us = 400.0;
       "reset_sweep": watchdog_us = 700.0;
+      "protocol":    watchdog_us = 1000.0;
+      "tables":      watchdog_us = 800.0;
+      "model_cases": watchdog_us = 1000.0;
       default:       watchdog_us = 300.0;
     endcase
 
@@ -1691,6 +2126,7 @@ module dir_slice_tb;
       "reset_mem":   test_reset_mem();
       "reset_ring":  test_reset_ring();
       "reset_sweep": test_reset_sweep();
+      "model_cases": test_model_cases();
       default:       env.fail({"unknown test ", test_name});
     endcase
     final_checks();
