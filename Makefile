@@ -31,7 +31,7 @@ model:
 # ----------------------------------------------------------------------------
 
 signoff-ci:
-	signoff run signoff/dir_slice.toml --only lock,design,bench,mutants --out build/signoff-ci -j $(NUM_THREADS)
+	signoff run signoff/dir_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(NUM_THREADS)
 
 early: place
 	signoff run signoff/dir_slice.toml --early $(FLOW_DIR)/4_place.odb
