@@ -34,9 +34,9 @@ specification* unless another document is named.
      - ``l2_grant_ready`` and ``net_probe_ready`` drive only the load enable
        of the output register and the pop of the queue beside the pins
        (section 4.2). Data and valid inputs are still captured first.
-     - Bench run with every ready toggling at random in each cycle, no grant
-       or probe lost or repeated. Workload figure ``requests_per_kcycle``
-       with ready high.
+     - Bench runs random (seeds 1 to 3), with both readies toggling at random
+       in every cycle and no grant or probe lost or repeated. Bench run
+       workload, with ready high.
    * - R2
      - With four-entry probe and grant queues reserved at MATCH, the requests
        in MATCH, READ, CHECK and DECIDE already hold every entry. Writes to
@@ -45,8 +45,9 @@ specification* unless another document is named.
      - High
      - Eight-entry probe and grant queues, reserved at MATCH and released at
        DECIDE when unused (section 4.2).
-     - Workload with no probes, one probe in four and a probe for every
-       request, each at 1000 requests per 1000 cycles. Pipeline model.
+     - Bench run workload: windows with no probes, one probe in four and a
+       probe for every request, each at 1000 requests per 1000 cycles.
+       Pipeline model.
    * - R3
      - A miss to a full set evicts line V while a request for V, accepted one
        cycle later, has already passed MATCH and found V idle. The younger
@@ -57,9 +58,9 @@ specification* unless another document is named.
      - DECIDE never chooses a busy way. It masks the ways recorded in the BLT
        for the set, the ways taken by the requests ahead, and the ways whose
        tags match the three requests behind (section 8).
-     - Bench run of a miss with eviction followed one, two and three cycles
-       later by a request for the victim, and of an eviction with every way
-       of the set busy. Pipeline model.
+     - Bench run conflicts: a request for the victim one to six cycles after
+       the miss, and a miss with every way of the set busy. Pipeline
+       model.
    * - R4
      - With all but one BLT entry waiting under grant back-pressure, a miss
        takes the last entry at MATCH and then needs a second one at DECIDE
@@ -68,9 +69,9 @@ specification* unless another document is named.
      - High
      - Every request holds a spare entry from MATCH to DECIDE, and MATCH and
        DECIDE may allocate in one cycle (section 5.2).
-     - Bench run that fills the BLT under grant back-pressure, then sends a
-       miss with eviction and an injected uncorrectable error, with a
-       watchdog. Pipeline model deadlock check.
+     - Bench run tables: the BLT filled under grant back-pressure, then a miss
+       with eviction and an injected uncorrectable error, under a
+       watchdog. Pipeline model.
    * - R5
      - Two requests to one set take entries and find an uncorrectable entry
        at DECIDE, and a third request waits on the first one's line. Recovery
@@ -81,9 +82,7 @@ specification* unless another document is named.
        queued on it move to the set-hold list in order. Recovery waits only
        for entries that have passed DECIDE. The RTL keeps the last rule and
        replaces the others (R15).
-     - Bench run of an uncorrectable error found by a request whose line has
-       a queued follower, and while other lines of the set wait for
-       acknowledges. Message and pipeline models.
+     - Bench runs ecc and random (seed 2). Message and pipeline models.
    * - R6
      - In one cycle a finished line reads its next request from one PRT
        macro, MATCH enqueues a request and DECIDE parks one, which is three
@@ -94,8 +93,8 @@ specification* unless another document is named.
        first, writes drained into any macro that is not being read, and
        MATCH held while the queue could overflow. The RTL replaces this
        rule (R14).
-     - Bench run of a replay, an enqueue and a park in one cycle, of one
-       macro full, and of all 128 entries full. Pipeline model.
+     - Bench runs conflicts (replay, enqueue and park swept over 15 offsets),
+       tables and model_cases (128 pending requests). Pipeline model.
    * - R7
      - With the PRT macros at the west end of the bar, the BLT, PRT control
        and intake need about 130% of the room left there. The BLT spills and
@@ -105,8 +104,8 @@ specification* unless another document is named.
        440 um and lane channels narrowed to about 80 um, every region
        budgeted at no more than 65% density, recovery engine moved to the
        south corridor (sections 13.2 and 14.3).
-     - First placement run, with each region's density and the slack of the
-       BLT path in its record. Floorplan check in CI.
+     - Runs place-blt32 and place-r2, with the region densities and the slack
+       of the BLT path in their records. Floorplan check in CI.
    * - R8
      - A grant is not acknowledged, and only probes and replies are kept in
        order. A probe for the same line, sent after the grant, can reach the
@@ -117,8 +116,9 @@ specification* unless another document is named.
      - The system must deliver a grant transferred on the L2 link to its
        core before any probe that the slice sends later (*Directory slice
        interface and behaviour*, section 8).
-     - *Directory slice interface and behaviour*, section 8 rule. Message
-       model.
+     - *Directory slice interface and behaviour*, section 8. Message model,
+       whose race variant (``make -C model race``) shows the failure
+       without the rule.
    * - R9
      - Every BLT entry holds a line with a queued request. Each replay needs a
        free spare entry at MATCH, none is free, and only a replay could free
@@ -127,8 +127,8 @@ specification* unless another document is named.
      - One entry is kept for the spares of replays, and a new request that
        would need it waits in the intake. At least ``BLT_ENTRIES`` - 5 lines
        can be busy from new requests (section 5.2).
-     - Bench run that fills the BLT with queued lines and replays. Pipeline
-       model deadlock check.
+     - Bench run tables, with a follower queued on every busy line. Pipeline
+       model.
    * - R10
      - Handing a BLT entry over to the next request of its list assumes one
        line per list. After a recovery the set-hold list holds requests for
@@ -139,8 +139,8 @@ specification* unless another document is named.
        entries only and takes its own entry, and the set hold stays until its
        list is empty. A miss without a way keeps its own entry and retries
        (sections 8 and 9.2).
-     - Bench runs of a recovery with requests for several lines held, and
-       of a miss to a set with every way busy. Pipeline model.
+     - Bench runs ecc and model_cases, with requests for several lines held
+       and released in order. Pipeline model.
    * - R11
      - A ring reset in the middle of a register write clears the crossing
        while its data are being taken, and the register can keep a mix of
@@ -149,7 +149,7 @@ specification* unless another document is named.
      - The payload registers of the crossing are not reset. Only the request
        and acknowledge flags are, and no new request starts until the far
        end has cleared (section 12.2).
-     - Bench run resets, with a ring reset in each cycle of a register
+     - Bench run reset_sweep, with a ring reset in each cycle of a register
        write.
    * - R12
      - A reset of ``clk_mem`` alone empties the directory while the L1s
@@ -160,8 +160,8 @@ specification* unless another document is named.
        invalidates every L1 and empties the L2 and network queues toward the
        slice (*Directory slice interface and behaviour*,
        section 8).
-     - *Directory slice interface and behaviour*, section 8 rule. Bench run
-       resets.
+     - *Directory slice interface and behaviour*, section 8. Bench run
+       reset_mem, which resets the core models too.
    * - R13
      - The node sends a response while a packet from upstream arrives, and
        one of them is lost.
@@ -169,7 +169,8 @@ specification* unless another document is named.
      - The ring master keeps one request outstanding, and a request cut by
        ``rst_mem_n`` still gets a response with an error status
        (*Directory slice interface and behaviour*, sections 6.1 and 8).
-     - Bench run ring, with ``rst_mem_n`` during a request.
+     - Bench runs protocol (bytes that meet a response are dropped) and
+       reset_mem and reset_sweep (status 1 after ``rst_mem_n``).
    * - R14
      - The case of R6: a replay read, an enqueue and a park in one cycle, and
        an enqueue with one PRT macro full and the other being read. The RTL
@@ -180,10 +181,10 @@ specification* unless another document is named.
        relinked, so only an enqueue writes a macro, one cycle after MATCH
        from a write register. The write has its macro first, and a replay
        whose list head lies there waits one cycle (section 6).
-     - Covered: at most one write and one read fall in a cycle, and an
-       enqueue takes a slot in either macro. Slots alternate between the
-       macros, so a replay read waits one cycle, or while enqueues fill the
-       only macro with free slots. Bench runs of R6.
+     - Covered: at most one write and one read fall in a cycle, and an enqueue
+       takes a slot in either macro. Slots alternate between the
+       macros, so a replay read waits one cycle, or while enqueues fill
+       the only macro with free slots. Bench runs conflicts and tables.
    * - R15
      - The case of R5: X (line A) and Y (line B) of set S hold entries e0 and
        e1, Z waits on e0, and X and Y find an uncorrectable entry, so a
@@ -197,9 +198,9 @@ specification* unless another document is named.
        takes no spare, so spares serve only victims. Parked entries keep
        their BLT space until the release (sections 5.2 and 9.1).
      - Covered: e0 is a set hold and e1 has not passed DECIDE, so the probe
-       goes out once the lines in flight end, and once the set is held no
-       request of it passes DECIDE. Line order is kept by R16. Bench run of
-       R5. The models check the rule of the plan, not this one.
+       goes out once the lines in flight end, and once the set is held
+       no request of it passes DECIDE. Line order is kept by R16. Bench
+       run ecc. The models check the rule of the plan, not this one.
    * - R16
      - The counterexample "Set hold overtaken at MATCH" of *Directory slice
        protocol models*, section 3.3: a replay of line A one stage behind
@@ -213,9 +214,9 @@ specification* unless another document is named.
        fix of R10), finds that entry and is relinked behind it
        (section 9.2).
      - Covered: every older request of a line waits on that line's entry,
-       which stays busy until they are done, or ahead of it in the held list,
-       so a released request always lands behind them. Directed test "Set
-       hold overtaken at MATCH".
+       which stays busy until they are done, or ahead of it in the held
+       list, so a released request always lands behind them. Bench run
+       model_cases.
    * - R17
      - A request for line V arrives while V's back-invalidation is in
        flight. Granted before the acknowledges are in, it would leave a core
@@ -227,10 +228,9 @@ specification* unless another document is named.
        has ended, and a request released from a set hold for V stays at the
        head of its held list and is tried again (section 8).
      - Covered: the request enters MATCH only after the last acknowledge and
-       then finds no entry. Since a victim entry always ends with its last
-       acknowledge, the entry kept for the victims of replays always frees
-       (R9). Bench run of a miss with eviction followed by a request for the
-       victim. The cost is R21.
+       then finds no entry. Since a victim entry always ends with its
+       last acknowledge, the entry kept for the victims of replays
+       always frees (R9). Bench run conflicts. The cost is R21.
    * - R18
      - R4 and R9: an allocation at DECIDE must find a free entry, and a
        replay its spare. The pipeline model counted free entries exactly. In
@@ -244,8 +244,8 @@ specification* unless another document is named.
        count is loaded before the probe reaches its port (sections 4.1 and
        5.2).
      - Covered: each late count is at most the true one, so the admission
-       rules stay safe and only wait a cycle longer, and no acknowledge can
-       arrive before its count. Bench runs of R4 and R9.
+       rules stay safe and only wait a cycle longer, and no acknowledge
+       can arrive before its count. Bench run tables.
    * - R19
      - A miss that finds every way of its set busy must try again once a way
        can be freed without losing that wake-up, and its followers must not
@@ -259,9 +259,9 @@ specification* unless another document is named.
        (section 8). A request that finds the hold queue full retries in the
        same way.
      - Covered: the ends of its set are among those that wake it. An end in
-       the cycle before DECIDE can be missed, but at most two transactions
-       end in a cycle, so the other masked ways belong to transactions that
-       end later. Directed test "Retry passes its own follower". Starvation
+       the cycle before DECIDE can be missed, but at most two
+       transactions end in a cycle, so the other masked ways belong to
+       transactions that end later. Bench run model_cases. Starvation
        is R22.
    * - R20
      - A stray acknowledge and a reserved opcode are reported in one cycle,

@@ -23,8 +23,8 @@ Each figure names the run and commit that gave it. Runs are listed in
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, non-conflicting requests | 1000 per 1000 cycles | 1000 | bench run workload, RESULT_COMMIT |
-| Latency to probe or grant | at most 6 cycles | 6 | bench run workload, RESULT_COMMIT |
+| Throughput, non-conflicting requests | 1000 per 1000 cycles | 1000 | bench run workload, e90bef1 |
+| Latency to probe or grant | at most 6 cycles | 6 | bench run workload, e90bef1 |
 | clk_mem setup at the slow corner, placed | slack >= 0 (placement bar -0.375 ns) | -1.225 ns, not met | place-r2, bf87455 |
 | Busy-line match path, placed | one cycle | -0.560 ns, not met | place-r2, bf87455 |
 | Cell count | about 31,000 | 31,852 logic cells (42,124 with buffers and ties) | synth-blt24, 412cb2c |
@@ -38,13 +38,15 @@ Each figure names the run and commit that gave it. Runs are listed in
 
 ## Status
 
-Closed at RESULT_COMMIT:
+Closed at e90bef1:
 
 - The specification, the interface document, the design review table and
   the protocol models (`make model`: message model 5.8 million states in
   121 s, pipeline model 5.6 million states in 180 s, no error).
 - The whole RTL of Rev A and a self-checking testbench of twelve runs, all
-  passing (`signoff run ... --only lock,design,bench`).
+  passing. `signoff run signoff/dir_slice.toml --only
+  lock,design,bench,coverage,mutants` passes: coverage 98.68% of lines and
+  96.98% of branches, mutants 27 of 30 and 18 of 20 in control logic.
 - Constraints by mode, and the flow from synthesis through timing-driven
   global placement on the planned floorplan. `signoff run --early` passes on
   the placed database.
@@ -53,7 +55,6 @@ Open:
 
 - Placed timing misses the 5% bar: -1.225 ns against -0.375 ns (run
   place-r2). The remaining paths are listed in its record.
-- MUTANT_STATUS
 - Clock trees, routing, GDS, the full sign-off and the hand-off views are
   not built. Rev B and the miter proof are not started.
 - The open rows of the design review table (R20 to R22).
