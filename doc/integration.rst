@@ -137,16 +137,19 @@ Both clocks run at 25 MHz (40 ns) in shift mode, with ``scan_en`` and
 ``scan_mode`` high. The clock gates are open while the chains shift. The
 SRAMs are not on the chains, and their BIST ports are tied off.
 
-[Chain lengths to be filled from the scan insertion run: ______ (run
-______).]
+In run place-r2 the chains held 882 flops each for chains 0 to 5, 877 for
+chain 6 and 91 for chain 7. They are stitched by placed location after
+global placement, with no lockup latch, since each chain stays in one clock
+domain.
 
 8 Power
 =======
 
 The block has one supply, ``VDD`` and ``VSS``, which also feeds the SRAM
 arrays. Its supply pins are the TopMetal1 vertical straps of its grid. The
-grid inside the block uses Metal1 rails, Metal5 horizontal straps and the
-TopMetal1 straps. TopMetal2 is left to the top, for its grid and for signals
+grid inside the block uses Metal1 rails joined to the TopMetal1 straps, and
+Metal5 straps over the SRAMs that join their Metal4 supply pins to
+TopMetal1. TopMetal2 is left to the top, for its grid and for signals
 that cross the block. Signals of the block stay on Metal1 to Metal5.
 
 The static IR drop of the block stays within 3% of the supply on each rail,
