@@ -94,6 +94,11 @@ TOP1_PITCH        = 75.6
 # Placement
 # ----------------------------------------------------------------------------
 
-PLACE_DENSITY     = 0.60
+PLACE_DENSITY     = 0.56
 REGION_DENSITY    = 0.65
 SETUP_MARGIN      = 0.0
+# Percent of the library's 2.5 ns slew limit that repair holds back, and the
+# longest wire in um that it leaves without a repeater
+SLEW_MARGIN       = 70
+MAX_WIRE_LENGTH   = 500
+export SLEW_MARGIN MAX_WIRE_LENGTH

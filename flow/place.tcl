@@ -34,7 +34,10 @@ global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+# The library allows 2.5 ns of slew, so a small gate could drive a long wire
+# to a macro pin and still pass. The slew margin holds slews near 0.75 ns,
+# and the wire length limit puts repeaters on every long net.
+repair_design -slew_margin $::env(SLEW_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)
 detailed_placement
 estimate_parasitics -placement
 # Setup repair sizes and swaps only. Its rebuffering grew chains of thirty

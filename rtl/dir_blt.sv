@@ -38,7 +38,6 @@ module dir_blt
   input  logic [SLOT_WIDTH-1:0]  pop_next,
   input  logic                   admit_valid,
   input  logic [ENTRY_WIDTH-1:0] admit_entry,
-  input  request_t               admit_request,
   input  logic                   hold_self_valid,
   input  logic [ENTRY_WIDTH-1:0] hold_self_entry,
   input  logic                   replay_done_valid,
@@ -67,6 +66,7 @@ module dir_blt
 
   // Set marking for recovery
   input  logic [SET_WIDTH-1:0]   compare_set,
+  input  logic [SET_WIDTH-1:0]   recovery_set,
   input  logic                   mark_held,
   input  logic                   release_held,
   output logic                   set_active,
@@ -77,12 +77,12 @@ module dir_blt
   output logic [ENTRIES-1:0]     waits_ack,
   output logic [ENTRIES-1:0]     grant_pending,
   input  logic                   grant_push_valid,
-  input  logic [ENTRY_WIDTH-1:0] grant_push_entry,
+  input  logic [ENTRIES-1:0]     grant_push_select,
   input  logic                   transfer_valid,
   input  logic [ENTRY_WIDTH-1:0] transfer_entry,
 
   // Read port
-  input  logic [ENTRY_WIDTH-1:0] read_entry,
+  input  logic [ENTRIES-1:0]     read_select,
   output request_t               read_request,
   output logic [1:0]             read_grant_kind,
   output logic                   read_grant_source,
@@ -125,6 +125,7 @@ module dir_blt
   // Per-entry events
   logic [ENTRIES-1:0]     set_equal;
   logic [ENTRIES-1:0]     compare_equal;
+  logic [ENTRIES-1:0]     recovery_equal;
   logic [ENTRIES-1:0]     low_first;
   logic [ENTRIES-1:0]     high_first;
   logic [ENTRIES-1:0]     alloc_here;
@@ -147,6 +148,14 @@ module dir_blt
       line_match[e]    = busy[e] && !is_hold[e] && set_equal[e] && request[e].line[LINE_WIDTH-1:SET_WIDTH] == match_line[LINE_WIDTH-1:SET_WIDTH];
       hold_match[e]    = busy[e] && is_hold[e] && set_equal[e];
       compare_equal[e] = request[e].line[SET_WIDTH-1:0] == compare_set;
+    end
+  end
+
+  // The recovery engine tests its set only while DECIDE does not mark, so
+  // its own compares keep DECIDE's late mark strobe off the engine's state
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      recovery_equal[e] = request[e].line[SET_WIDTH-1:0] == recovery_set;
     end
   end
 
@@ -361,7 +370,7 @@ module dir_blt
         end
 
         // Grant issue and transfer
-        if (grant_push_valid && grant_push_entry == ENTRY_WIDTH'(e)) begin
+        if (grant_push_valid && grant_push_select[e]) begin
           grant_ready[e] <= 1'b0;
         end
         if (line_end[e]) begin
@@ -426,15 +435,15 @@ module dir_blt
       .gated_clk   (payload_clk)
     );
 
-    // The victim is the one load left when the gate opens without an
-    // allocation or an admit, so the late victim strobe reaches only the gate.
+    // The late strobes reach only the gate. A victim goes to the highest
+    // free entry, which MATCH never takes, because it allocates only while
+    // three or more entries are free. An admit carries the replay request,
+    // which is then also the allocation request.
     always_ff @(posedge payload_clk) begin
-      if (alloc_here[e]) begin
-        payload <= alloc_request;
-      end else if (admit_here) begin
-        payload <= admit_request;
-      end else begin
+      if (high_first[e]) begin
         payload.line <= victim_line;
+      end else begin
+        payload <= alloc_request;
       end
     end
 
@@ -484,17 +493,16 @@ module dir_blt
     end
   end
 
-  // Read port
+  // Read port, selected one-hot so that the arbiter's choice is not encoded
+  // and decoded again
   always_comb begin
     read_request      = '0;
     read_grant_kind   = '0;
     read_grant_source = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (read_entry == ENTRY_WIDTH'(e)) begin
-        read_request      = request[e];
-        read_grant_kind   = grant_kind[e];
-        read_grant_source = grant_source[e];
-      end
+      read_request      = read_request | (request[e] & {$bits(request_t){read_select[e]}});
+      read_grant_kind   = read_grant_kind | (grant_kind[e] & {2{read_select[e]}});
+      read_grant_source = read_grant_source | (grant_source[e] && read_select[e]);
     end
   end
 
@@ -517,7 +525,7 @@ module dir_blt
       if (busy[e] && way_valid[e] && request[e].line[SET_WIDTH-1:0] == scan_set) begin
         busy_ways[way[e]] = 1'b1;
       end
-      if (busy[e] && !is_hold[e] && decided[e] && compare_equal[e]) begin
+      if (busy[e] && !is_hold[e] && decided[e] && recovery_equal[e]) begin
         set_active = 1'b1;
       end
     end

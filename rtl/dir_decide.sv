@@ -22,7 +22,8 @@ module dir_decide
   input  logic                   read_is_request,
   input  logic [LINE_WIDTH-1:0]  read_line,
   input  logic                   match_candidate,
-  input  logic [LINE_WIDTH-1:0]  match_line,
+  input  logic [2:0]             match_select,
+  input  logic [LINE_WIDTH-1:0]  match_lines [3],
 
   // Busy-line table
   input  logic [ENTRY_WIDTH-1:0] free_high,
@@ -83,6 +84,19 @@ module dir_decide
   logic                 is_write_item;
 
   lane_result_t         way_result [WAYS];
+  logic [WAYS-1:0]      forwarded;
+  logic                 update_hit;
+  logic                 update_live;
+  logic                 update_behind;
+  logic                 update_owned;
+  logic [WAYS-1:0]      lane_live;
+  logic [WAYS-1:0]      lane_behind;
+  logic [WAYS-1:0]      lane_owned;
+  logic [2:0]           update_matches;
+  logic [2:0]           lane_matches [WAYS];
+  logic [WAYS-1:0]      owned_ways;
+  logic [WAYS-1:0]      victim_first;
+  logic [WAYS-1:0]      hit_first;
   logic [WAYS-1:0]      hit_ways;
   logic [WAYS-1:0]      valid_ways;
   logic [WAYS-1:0]      invalid_ways;
@@ -149,34 +163,64 @@ module dir_decide
   // Forward the update of the item one stage ahead
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
+      forwarded[w]  = update.valid && same_set_q && update.way == 3'(w);
       way_result[w] = lane_result[w];
-      if (update.valid && same_set_q && update.way == 3'(w)) begin
+      if (forwarded[w]) begin
         way_result[w].entry         = update.entry;
-        way_result[w].hit           = update.entry.state != STATE_INVALID && update.entry.tag == tag;
         way_result[w].corrected     = 1'b0;
         way_result[w].uncorrectable = 1'b0;
       end
     end
   end
 
+  // The classes of the lane entries and of the forwarded update are found
+  // side by side, and the forwarding select comes last, so that the tag
+  // compares do not wait for it.
+  assign update_live   = update.entry.state != STATE_INVALID;
+  assign update_hit    = update_live && update.entry.tag == tag;
+  assign update_owned  = |update.entry.presence;
+
+  // The line at MATCH is compared with each of its three sources, and the
+  // source select comes after the compare
+  always_comb begin
+    for (int source = 0; source < 3; source++) begin
+      update_matches[source] = match_lines[source] == {update.entry.tag, set};
+      for (int w = 0; w < WAYS; w++) begin
+        lane_matches[w][source] = match_lines[source] == {lane_result[w].entry.tag, set};
+      end
+    end
+  end
+
+  assign update_behind = (check_is_request && check_line == {update.entry.tag, set}) ||
+                         (read_is_request && read_line == {update.entry.tag, set}) ||
+                         (match_candidate && |(match_select & update_matches));
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      lane_live[w]   = !lane_result[w].uncorrectable && lane_result[w].entry.state != STATE_INVALID;
+      lane_owned[w]  = |lane_result[w].entry.presence;
+      lane_behind[w] = (check_is_request && check_line == {lane_result[w].entry.tag, set}) ||
+                       (read_is_request && read_line == {lane_result[w].entry.tag, set}) ||
+                       (match_candidate && |(match_select & lane_matches[w]));
+    end
+  end
+
   // Way classes
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      hit_ways[w]       = way_result[w].hit;
-      bad_ways[w]       = way_result[w].uncorrectable;
-      corrected_ways[w] = way_result[w].corrected;
-      valid_ways[w]     = !way_result[w].uncorrectable && way_result[w].entry.state != STATE_INVALID;
-      invalid_ways[w]   = !way_result[w].uncorrectable && way_result[w].entry.state == STATE_INVALID;
+      hit_ways[w]       = forwarded[w] ? update_hit : lane_result[w].hit;
+      bad_ways[w]       = !forwarded[w] && lane_result[w].uncorrectable;
+      corrected_ways[w] = !forwarded[w] && lane_result[w].corrected;
+      valid_ways[w]     = forwarded[w] ? update_live : lane_live[w];
+      invalid_ways[w]   = forwarded[w] ? !update_live : !lane_result[w].uncorrectable && !lane_live[w];
+      owned_ways[w]     = forwarded[w] ? update_owned : lane_owned[w];
     end
   end
 
   // Ways that hold the lines of the requests behind
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      behind_ways[w] = valid_ways[w] && (
-        (check_is_request && check_line == {way_result[w].entry.tag, set}) ||
-        (read_is_request && read_line == {way_result[w].entry.tag, set}) ||
-        (match_candidate && match_line == {way_result[w].entry.tag, set}));
+      behind_ways[w] = forwarded[w] ? update_live && update_behind : lane_live[w] && lane_behind[w];
     end
   end
 
@@ -189,6 +233,27 @@ module dir_decide
   end
 
   assign victim_ways = valid_ways & ~busy_ways & ~behind_ways & ~ahead_ways;
+
+  // Lowest hit and victim ways, one-hot, so that the entry found and the
+  // victim's presence test need no encoded mux
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      hit_first[w]    = hit_ways[w];
+      victim_first[w] = victim_ways[w];
+      for (int lower = 0; lower < w; lower++) begin
+        hit_first[w]    = hit_first[w] && !hit_ways[lower];
+        victim_first[w] = victim_first[w] && !victim_ways[lower];
+      end
+    end
+  end
+
+  // The entry found is all zeros on a miss, where no outcome uses it
+  always_comb begin
+    found = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      found = found | (way_result[w].entry & {$bits(dir_entry_t){hit_first[w]}});
+    end
+  end
 
   // Lowest way of each class
   always_comb begin
@@ -217,7 +282,6 @@ module dir_decide
   end
 
   assign hit       = |hit_ways;
-  assign found     = way_result[hit_way].entry;
   assign presence  = found.presence;
   assign present   = |(presence & core_bit);
   assign exclusive = found.state == STATE_EXCLUSIVE;
@@ -336,7 +400,7 @@ module dir_decide
         update_way     = free_victim_way;
         take_way_valid = 1'b1;
         take_way       = free_victim_way;
-        evict_victim   = |way_result[free_victim_way].entry.presence;
+        evict_victim   = |(victim_first & owned_ways);
         probe_valid    = evict_victim;
         probe_kind     = PROBE_BACK_INVALIDATE;
         probe_mask     = way_result[free_victim_way].entry.presence;

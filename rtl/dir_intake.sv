@@ -5,26 +5,31 @@
 module dir_intake
   import dir_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        init_done,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  init_done,
 
   // West edge
-  input  logic        l2_req_valid,
-  input  logic [63:0] l2_req_data,
-  output logic        l2_req_ready,
+  input  logic                  l2_req_valid,
+  input  logic [63:0]           l2_req_data,
+  output logic                  l2_req_ready,
 
   // MATCH
-  output logic        new_valid,
-  output request_t    new_request,
-  input  logic        new_taken,
-  output logic        request_accepted
+  input  logic                  replay_next,
+  output logic                  new_valid,
+  output request_t              new_request,
+  output logic [LINE_WIDTH-1:0] stored_line [2],
+  output logic [1:0]            stored_select,
+  input  logic                  new_taken,
+  output logic                  request_accepted
 );
 
   request_t   entry [2];
   logic       write_pointer;
   logic       read_pointer;
+  logic       read_first;
+  logic       read_second;
   logic [1:0] count;
   logic [1:0] count_next;
   logic       push;
@@ -39,12 +44,16 @@ module dir_intake
       l2_req_ready     <= 1'b0;
       write_pointer    <= 1'b0;
       read_pointer     <= 1'b0;
+      read_first       <= 1'b1;
+      read_second      <= 1'b0;
       count            <= 2'd0;
       request_accepted <= 1'b0;
     end else begin
       l2_req_ready     <= init_done && count_next <= 2'd1;
       write_pointer    <= write_pointer ^ push;
       read_pointer     <= read_pointer ^ new_taken;
+      read_first       <= !replay_next && read_pointer == new_taken;
+      read_second      <= !replay_next && read_pointer != new_taken;
       count            <= count_next;
       request_accepted <= push;
     end
@@ -72,7 +81,17 @@ module dir_intake
     assign entry[i] = captured;
   end
 
-  assign new_valid   = count != 2'd0;
-  assign new_request = entry[read_pointer];
+  assign new_valid = count != 2'd0;
+
+  // The read pointer is kept again as two one-hot selects, so that the
+  // request mux does not wait for a decode and its fan-out tree. Both are
+  // low while a replay holds MATCH, so that MATCH merges the two sources
+  // with an OR.
+  assign new_request = (entry[0] & {$bits(request_t){read_first}}) | (entry[1] & {$bits(request_t){read_second}});
+
+  // Both lines and their selects, for compares made ahead of the mux
+  assign stored_line[0] = entry[0].line;
+  assign stored_line[1] = entry[1].line;
+  assign stored_select  = {read_second, read_first};
 
 endmodule

@@ -45,15 +45,18 @@ module dir_lane
   logic [WORD_WIDTH-1:0] update_word;
   logic [WORD_WIDTH-1:0] init_word;
   logic [WORD_WIDTH-1:0] write_word;
+  dir_entry_t            write_entry;
+  dir_entry_t            stored_entry;
   logic                  recent_valid;
   logic [SET_WIDTH-1:0]  recent_set;
-  logic [WORD_WIDTH-1:0] recent_word  [2];
+  dir_entry_t            recent_entry         [2];
+  logic [1:0]            recent_corrected;
+  logic [1:0]            recent_uncorrectable;
   logic                  last_hit;
   logic                  older_hit;
   logic                  forward_now;
   logic                  forward_last;
   logic                  forward_older;
-  logic [WORD_WIDTH-1:0] checked_word;
   dir_entry_t            read_entry;
   logic                  read_corrected;
   logic                  read_uncorrectable;
@@ -115,11 +118,30 @@ module dir_lane
     end
   end
 
+  // Writes bypass the decoder. The encoded part of a write has a zero
+  // syndrome, so it decodes to its own entry with the bits and flags that
+  // the injection mask alone decodes to, and the recent writes are kept in
+  // that decoded form.
+  assign write_entry  = init_active ? '0 : update.entry;
+  assign stored_entry = inject_hit ? write_entry ^ inject_flip : write_entry;
+
   always_ff @(posedge clk) begin
-    recent_set     <= write_set;
-    recent_word[0] <= write_word;
-    recent_word[1] <= recent_word[0];
+    recent_set              <= write_set;
+    recent_entry[0]         <= stored_entry;
+    recent_corrected[0]     <= inject_hit && inject_corrected;
+    recent_uncorrectable[0] <= inject_hit && inject_uncorrectable;
+    recent_entry[1]         <= recent_entry[0];
+    recent_corrected[1]     <= recent_corrected[0];
+    recent_uncorrectable[1] <= recent_uncorrectable[0];
   end
+
+  // Correction of the RAM word
+  dir_ecc_decode u_decode (
+    .word          (captured),
+    .data          (read_entry),
+    .corrected     (read_corrected),
+    .uncorrectable (read_uncorrectable)
+  );
 
   // Forwarding, newest first
   assign forward_now   = update_write && update_check_set;
@@ -127,31 +149,18 @@ module dir_lane
   assign forward_older = older_hit;
 
   always_comb begin
-    if (forward_last) begin
-      checked_word = recent_word[0];
-    end else if (forward_older) begin
-      checked_word = recent_word[1];
-    end else begin
-      checked_word = captured;
-    end
-  end
-
-  // Correction and compare
-  dir_ecc_decode u_decode (
-    .word          (checked_word),
-    .data          (read_entry),
-    .corrected     (read_corrected),
-    .uncorrectable (read_uncorrectable)
-  );
-
-  // The update of this cycle bypasses the decoder. Its encoded part has a
-  // zero syndrome, so it decodes to its own entry with the bits and flags
-  // that the injection mask alone decodes to.
-  always_comb begin
     if (forward_now) begin
       corrected_entry = inject_hit ? update.entry ^ inject_flip : update.entry;
       corrected       = inject_hit && inject_corrected;
       uncorrectable   = inject_hit && inject_uncorrectable;
+    end else if (forward_last) begin
+      corrected_entry = recent_entry[0];
+      corrected       = recent_corrected[0];
+      uncorrectable   = recent_uncorrectable[0];
+    end else if (forward_older) begin
+      corrected_entry = recent_entry[1];
+      corrected       = recent_corrected[1];
+      uncorrectable   = recent_uncorrectable[1];
     end else begin
       corrected_entry = read_entry;
       corrected       = read_corrected;

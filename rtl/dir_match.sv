@@ -25,7 +25,7 @@ module dir_match
   input  logic [ENTRY_WIDTH-1:0] operation_entry,
   output logic                   operation_taken,
 
-  // New requests from the skid buffer
+  // New requests from the skid buffer, all zeros while a replay is valid
   input  logic                   new_valid,
   input  request_t               new_request,
   output logic                   new_taken,
@@ -51,7 +51,6 @@ module dir_match
   output logic [ENTRY_WIDTH-1:0] pop_entry,
   output logic                   admit_valid,
   output logic [ENTRY_WIDTH-1:0] admit_entry,
-  output request_t               admit_request,
   output logic                   hold_self_valid,
   output logic [ENTRY_WIDTH-1:0] hold_self_entry,
   output logic                   replay_done_valid,
@@ -120,7 +119,7 @@ module dir_match
   assign select_replay    = replay_valid;
   assign select_operation = !replay_valid && operation_valid;
   assign select_new       = !replay_valid && !operation_valid && new_valid;
-  assign match_line       = replay_valid ? replay_request.line : new_request.line;
+  assign match_line       = (replay_request.line & {LINE_WIDTH{replay_valid}}) | new_request.line;
   assign read_enable      = replay_valid || (!operation_valid && new_valid);
   assign read_set         = match_line[SET_WIDTH-1:0];
 
@@ -170,7 +169,7 @@ module dir_match
 
   // Busy-line table commands
   assign alloc_valid       = new_allocate || hold_allocate;
-  assign alloc_request     = replay_valid ? replay_request : new_request;
+  assign alloc_request     = (replay_request & {$bits(request_t){replay_valid}}) | new_request;
   assign append_valid      = new_enqueue || hold_relink;
   assign append_target     = new_enqueue_hold ? hold_match : line_match;
   assign append_slot       = hold_relink ? replay_slot : free_slot;
@@ -178,7 +177,6 @@ module dir_match
   assign pop_entry         = replay_entry;
   assign admit_valid       = own_admit;
   assign admit_entry       = replay_entry;
-  assign admit_request     = replay_request;
   assign hold_self_valid   = hold_allocate && !replay_from_list;
   assign hold_self_entry   = replay_entry;
   assign replay_done_valid = replay_valid;

@@ -48,6 +48,7 @@ module dir_prt
   logic                  read_ram_q;
   logic [63:0]           ram_read_data [2];
   logic [7:0]            used_count;
+  logic                  release_q;
   logic                  link_valid_q;
   logic [SLOT_WIDTH-1:0] link_from_q;
   logic [SLOT_WIDTH-1:0] link_to_q;
@@ -75,7 +76,6 @@ module dir_prt
     if (!rst_n) begin
       slot_free  <= '1;
       prefer_ram <= 1'b0;
-      used_count <= 8'd0;
     end else begin
       if (slot_take) begin
         slot_free[free_slot] <= 1'b0;
@@ -84,10 +84,21 @@ module dir_prt
       if (slot_release) begin
         slot_free[slot_release_index] <= 1'b1;
       end
-      if (slot_take && !slot_release) begin
+    end
+  end
+
+  // Status count, one cycle behind the free list to keep the adder off the
+  // MATCH path
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_q  <= 1'b0;
+      used_count <= 8'd0;
+    end else begin
+      release_q <= slot_release;
+      if (write_valid_q && !release_q) begin
         used_count <= used_count + 8'd1;
       end
-      if (slot_release && !slot_take) begin
+      if (release_q && !write_valid_q) begin
         used_count <= used_count - 8'd1;
       end
     end

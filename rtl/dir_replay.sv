@@ -31,6 +31,7 @@ module dir_replay
 
   // Replay register at MATCH
   output logic                   replay_valid,
+  output logic                   replay_next,
   output logic [ENTRY_WIDTH-1:0] replay_entry,
   output logic                   replay_hold,
   output logic                   replay_from_list,
@@ -38,7 +39,11 @@ module dir_replay
   output request_t               replay_request
 );
 
+  localparam int LEVELS = $clog2(ENTRIES);
+
   logic [ENTRIES-1:0]     eligible;
+  logic [ENTRIES-1:0]     upper_below [LEVELS+1];
+  logic [ENTRIES-1:0]     any_below   [LEVELS+1];
   logic [ENTRIES-1:0]     upper;
   logic [ENTRIES-1:0]     upper_first;
   logic [ENTRIES-1:0]     any_first;
@@ -62,35 +67,36 @@ module dir_replay
     end
   end
 
-  // Round robin from the entry after the last one served, one-hot
+  // Round robin from the entry after the last one served, one-hot. Whether
+  // a lower entry is pending is a prefix OR in log2(ENTRIES) levels, not a
+  // chain through every entry.
   always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      upper_first[e] = upper[e];
-      any_first[e]   = eligible[e];
-      for (int lower = 0; lower < e; lower++) begin
-        upper_first[e] = upper_first[e] && !upper[lower];
-        any_first[e]   = any_first[e] && !eligible[lower];
-      end
+    upper_below[0] = upper << 1;
+    any_below[0]   = eligible << 1;
+    for (int level = 1; level <= LEVELS; level++) begin
+      upper_below[level] = upper_below[level-1] | (upper_below[level-1] << (1 << (level - 1)));
+      any_below[level]   = any_below[level-1] | (any_below[level-1] << (1 << (level - 1)));
     end
   end
 
+  assign upper_first  = upper & ~upper_below[LEVELS];
+  assign any_first    = eligible & ~any_below[LEVELS];
   assign upper_valid  = |upper;
   assign select       = upper_valid ? upper_first : any_first;
   assign select_valid = |eligible;
+
+  // Entries above the one selected, the start of the next round
+  assign above = upper_valid ? upper_below[LEVELS] : any_below[LEVELS];
 
   // Issue: RAM read of the list head, or the entry's own request
   always_comb begin
     index         = '0;
     selected_self = 1'b0;
     selected_hold = 1'b0;
-    above         = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       index         = index | (ENTRY_WIDTH'(e) & {ENTRY_WIDTH{select[e]}});
       selected_self = selected_self || (select[e] && self_pending[e]);
       selected_hold = selected_hold || (select[e] && hold[e]);
-      if (e > 0) begin
-        above[e] = above[e-1] || select[e-1];
-      end
     end
   end
 
@@ -125,7 +131,9 @@ module dir_replay
     end
   end
 
-  // Replay register
+  // Replay register, valid in the next cycle when an issue is made now
+  assign replay_next = issue_valid_q;
+
   always_ff @(posedge clk) begin
     if (issue_valid_q) begin
       replay_entry     <= issue_entry_q;

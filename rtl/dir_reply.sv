@@ -43,6 +43,7 @@ module dir_reply
   input  logic                   read_port_busy,
   input  logic                   grant_space,
   output logic                   grant_take,
+  output logic [ENTRIES-1:0]     grant_select,
   output logic [ENTRY_WIDTH-1:0] grant_entry,
   input  logic [LINE_WIDTH-1:0]  read_line,
   input  logic [15:0]            read_l2_tag,
@@ -52,6 +53,8 @@ module dir_reply
   output logic                   arbiter_grant_valid,
   output grant_t                 arbiter_grant
 );
+
+  localparam int LEVELS = $clog2(ENTRIES);
 
   logic                   captured_valid;
   logic [31:0]            captured;
@@ -65,6 +68,8 @@ module dir_reply
   logic                   stray_report;
   logic                   reserved_kind;
   logic [ENTRIES-1:0]     upper;
+  logic [ENTRIES-1:0]     upper_below [LEVELS+1];
+  logic [ENTRIES-1:0]     any_below   [LEVELS+1];
   logic [ENTRIES-1:0]     upper_first;
   logic [ENTRIES-1:0]     any_first;
   logic [ENTRIES-1:0]     chosen;
@@ -133,29 +138,29 @@ module dir_reply
   end
 
   // Grant arbiter: round robin over finished transactions, using the table's
-  // read port when no replay needs it
+  // read port when no replay needs it. Whether a lower entry is pending is a
+  // prefix OR in log2(ENTRIES) levels, not a chain through every entry.
+  assign upper = grant_pending & above_q;
+
   always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      upper[e]       = grant_pending[e] && above_q[e];
-      upper_first[e] = upper[e];
-      any_first[e]   = grant_pending[e];
-      for (int lower = 0; lower < e; lower++) begin
-        upper_first[e] = upper_first[e] && !(grant_pending[lower] && above_q[lower]);
-        any_first[e]   = any_first[e] && !grant_pending[lower];
-      end
+    upper_below[0] = upper << 1;
+    any_below[0]   = grant_pending << 1;
+    for (int level = 1; level <= LEVELS; level++) begin
+      upper_below[level] = upper_below[level-1] | (upper_below[level-1] << (1 << (level - 1)));
+      any_below[level]   = any_below[level-1] | (any_below[level-1] << (1 << (level - 1)));
     end
   end
 
-  assign chosen = |upper ? upper_first : any_first;
+  assign upper_first  = upper & ~upper_below[LEVELS];
+  assign any_first    = grant_pending & ~any_below[LEVELS];
+  assign chosen       = |upper ? upper_first : any_first;
+  assign grant_select = chosen;
+  assign above        = |upper ? upper_below[LEVELS] : any_below[LEVELS];
 
   always_comb begin
     grant_entry = '0;
-    above       = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       grant_entry = grant_entry | (ENTRY_WIDTH'(e) & {ENTRY_WIDTH{chosen[e]}});
-      if (e > 0) begin
-        above[e] = above[e-1] || chosen[e-1];
-      end
     end
   end
 

@@ -65,6 +65,7 @@ module dir_slice
   logic [SLOT_WIDTH-1:0]  prt_read_slot;
   request_t               prt_read_payload;
   logic                   replay_valid;
+  logic                   replay_next;
   logic [ENTRY_WIDTH-1:0] replay_entry;
   logic                   replay_hold;
   logic                   replay_from_list;
@@ -73,6 +74,10 @@ module dir_slice
 
   // Busy-line table
   logic [LINE_WIDTH-1:0]  match_line;
+  logic [LINE_WIDTH-1:0]  stored_line [2];
+  logic [1:0]             stored_select;
+  logic [LINE_WIDTH-1:0]  match_lines [3];
+  logic [2:0]             match_select;
   logic [ENTRIES-1:0]     line_match;
   logic [ENTRIES-1:0]     hold_match;
   logic [ENTRIES-1:0]     victim;
@@ -95,7 +100,6 @@ module dir_slice
   logic [ENTRY_WIDTH-1:0] pop_entry;
   logic                   admit_valid;
   logic [ENTRY_WIDTH-1:0] admit_entry;
-  request_t               admit_request;
   logic                   hold_self_valid;
   logic [ENTRY_WIDTH-1:0] hold_self_entry;
   logic                   replay_done_valid;
@@ -104,7 +108,7 @@ module dir_slice
   logic                   set_active;
   logic [ENTRIES-1:0]     waits_ack;
   logic [ENTRIES-1:0]     grant_pending;
-  logic [ENTRY_WIDTH-1:0] read_entry;
+  logic [ENTRIES-1:0]     read_select;
   request_t               read_request;
   logic [1:0]             read_grant_kind;
   logic                   read_grant_source;
@@ -213,6 +217,7 @@ module dir_slice
   logic [ENTRY_WIDTH-1:0] reply_error_entry;
   logic [2:0]             reply_error_core;
   logic                   grant_take;
+  logic [ENTRIES-1:0]     grant_select;
   logic [ENTRY_WIDTH-1:0] grant_entry;
   logic                   grant_space;
   logic                   arbiter_grant_valid;
@@ -283,11 +288,24 @@ module dir_slice
     .l2_req_valid     (l2_req_valid),
     .l2_req_data      (l2_req_data),
     .l2_req_ready     (l2_req_ready),
+    .replay_next      (replay_next),
     .new_valid        (new_valid),
     .new_request      (new_request),
+    .stored_line      (stored_line),
+    .stored_select    (stored_select),
     .new_taken        (new_taken),
     .request_accepted (request_accepted)
   );
+
+  // MATCH line sources for DECIDE's compares: the replay register, else the
+  // skid buffer entry at the read pointer, whose select is low during a
+  // replay
+  assign match_lines[0]  = replay_request.line;
+  assign match_lines[1]  = stored_line[0];
+  assign match_lines[2]  = stored_line[1];
+  assign match_select[0] = replay_valid;
+  assign match_select[1] = stored_select[0];
+  assign match_select[2] = stored_select[1];
 
   dir_replay #(.ENTRIES(ENTRIES)) u_replay (
     .clk               (clk_mem),
@@ -308,6 +326,7 @@ module dir_slice
     .read_slot         (prt_read_slot),
     .read_payload      (prt_read_payload),
     .replay_valid      (replay_valid),
+    .replay_next       (replay_next),
     .replay_entry      (replay_entry),
     .replay_hold       (replay_hold),
     .replay_from_list  (replay_from_list),
@@ -352,7 +371,6 @@ module dir_slice
     .pop_entry           (pop_entry),
     .admit_valid         (admit_valid),
     .admit_entry         (admit_entry),
-    .admit_request       (admit_request),
     .hold_self_valid     (hold_self_valid),
     .hold_self_entry     (hold_self_entry),
     .replay_done_valid   (replay_done_valid),
@@ -385,7 +403,11 @@ module dir_slice
   assign compare_set = mark_valid ? mark_set : recovery_set;
 
   // The read port serves replays of an entry's own request first
-  assign read_entry = self_read_valid ? self_read_entry : grant_entry;
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      read_select[e] = self_read_valid ? self_read_entry == ENTRY_WIDTH'(e) : grant_select[e];
+    end
+  end
 
   dir_blt #(.ENTRIES(ENTRIES)) u_blt (
     .clk                 (clk_mem),
@@ -415,7 +437,6 @@ module dir_slice
     .pop_next            (pop_next),
     .admit_valid         (admit_valid),
     .admit_entry         (admit_entry),
-    .admit_request       (admit_request),
     .hold_self_valid     (hold_self_valid),
     .hold_self_entry     (hold_self_entry),
     .replay_done_valid   (replay_done_valid),
@@ -440,6 +461,7 @@ module dir_slice
     .rehold_valid        (rehold_valid),
     .rehold_entry        (rehold_entry),
     .compare_set         (compare_set),
+    .recovery_set        (recovery_set),
     .mark_held           (mark_valid),
     .release_held        (release_held),
     .set_active          (set_active),
@@ -448,10 +470,10 @@ module dir_slice
     .waits_ack           (waits_ack),
     .grant_pending       (grant_pending),
     .grant_push_valid    (grant_take),
-    .grant_push_entry    (grant_entry),
+    .grant_push_select   (grant_select),
     .transfer_valid      (grant_transfer),
     .transfer_entry      (grant_transfer_data.entry),
-    .read_entry          (read_entry),
+    .read_select         (read_select),
     .read_request        (read_request),
     .read_grant_kind     (read_grant_kind),
     .read_grant_source   (read_grant_source),
@@ -554,7 +576,8 @@ module dir_slice
     .read_is_request     (read_is_request),
     .read_line           (read_line),
     .match_candidate     (read_enable),
-    .match_line          (match_line),
+    .match_select        (match_select),
+    .match_lines         (match_lines),
     .free_high           (free_high),
     .held                (held),
     .hold                (hold),
@@ -661,6 +684,7 @@ module dir_slice
     .read_port_busy      (self_read_valid),
     .grant_space         (grant_space),
     .grant_take          (grant_take),
+    .grant_select        (grant_select),
     .grant_entry         (grant_entry),
     .read_line           (read_request.line),
     .read_l2_tag         (read_request.l2_tag),

@@ -18,8 +18,8 @@ bar and the TopMetal1 straps.
 
 ## Targets and results
 
-Each figure names the run and commit that gave it. Runs are listed in
-[runs/README.rst](runs/README.rst).
+Each figure names the run and commit that gave it. The runs and their
+records are in the *Run table* under `runs/`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
