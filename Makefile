@@ -5,6 +5,7 @@
 SHELL        := /bin/bash
 .SHELLFLAGS  := -eo pipefail -c
 NUM_THREADS  ?= 4
+SIGNOFF_JOBS ?= 8
 BLT_ENTRIES  ?= 24
 export NUM_THREADS BLT_ENTRIES
 
@@ -31,7 +32,7 @@ model:
 # ----------------------------------------------------------------------------
 
 signoff-ci:
-	signoff run signoff/dir_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(NUM_THREADS)
+	signoff run signoff/dir_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(SIGNOFF_JOBS)
 
 early: place
 	signoff run signoff/dir_slice.toml --early $(FLOW_DIR)/4_place.odb

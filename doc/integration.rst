@@ -137,7 +137,7 @@ Both clocks run at 25 MHz (40 ns) in shift mode, with ``scan_en`` and
 ``scan_mode`` high. The clock gates are open while the chains shift. The
 SRAMs are not on the chains, and their BIST ports are tied off.
 
-In run place-r2 the chains held 882 flops each for chains 0 to 5, 877 for
+In run place-r9 the chains held 873 flops each for chains 0 to 5, 870 for
 chain 6 and 91 for chain 7. They are stitched by placed location after
 global placement, with no lockup latch, since each chain stays in one clock
 domain.

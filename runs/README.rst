@@ -16,6 +16,9 @@ synth-blt24    079bbe2  synthesis    --        --         --       n/m       n/m
 place-r0       412cb2c  placement    -1.926    -3206.9    -0.356   n/m       n/m    --              place-r2.rst
 place-r1       --       placement    -1.039    -417.4     -0.391   n/m       n/m    --              place-r2.rst
 place-r2       bf87455  placement    -1.225    -348.8     -0.380   n/m       n/m    841,412         place-r2.rst
+place-r3..r8   --       placement    --        --         --       n/m       n/m    --              place-r9.rst
+place-r9       7d2057c  placement    -0.315    -12.6      -0.462   n/m       n/m    840,994         place-r9.rst
 =============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
-Run place-r1 was an intermediate state of the RTL that was not committed.
+Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
+that were not committed; run place-r9 has the logic of place-r8.

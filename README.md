@@ -10,9 +10,9 @@ way macros, two pending-table macros and a register ring at 25 MHz. Rev A is
 level `dir_slice`; Rev B, which adds a background scrubber in the same
 outline, is level `dir_slice_revb` and is not built yet.
 
-![Placed Rev A, run place-r2](runs/place-r2.png)
+![Placed Rev A, run place-r9](runs/place-r9.png)
 
-The picture shows run place-r2: the cross-shaped floorplan with the ways in
+The picture shows run place-r9: the cross-shaped floorplan with the ways in
 the four quadrants, the pending-table macros in the east half of the central
 bar and the TopMetal1 straps.
 
@@ -25,12 +25,13 @@ records are in the *Run table* under `runs/`.
 |---|---|---|---|
 | Throughput, non-conflicting requests | 1000 per 1000 cycles | 1000 | bench run workload, e90bef1 |
 | Latency to probe or grant | at most 6 cycles | 6 | bench run workload, e90bef1 |
-| clk_mem setup at the slow corner, placed | slack >= 0 (placement bar -0.375 ns) | -1.225 ns, not met | place-r2, bf87455 |
-| Busy-line match path, placed | one cycle | -0.560 ns, not met | place-r2, bf87455 |
-| Cell count | about 31,000 | 31,852 logic cells (42,124 with buffers and ties) | synth-blt24, 412cb2c |
-| Starting utilization | 50% | 50.05% | place-r2, bf87455 |
-| Outline, core | about 3:2, long side east-west | 1872.00 x 1247.40 um (1.50) | place-r2, bf87455 |
-| Region density | at most 65% | 61.9% at most | place-r2, bf87455 |
+| clk_mem setup at the slow corner, placed | within 5% of the period at placement (-0.375 ns) | -0.315 ns, met | place-r9, 7d2057c |
+| clk_mem setup at the slow corner, signed off | slack >= 0, extracted, every mode | not measured (not routed) | -- |
+| Busy-line match path, placed | one cycle | -0.19 ns (inside the placement bar) | place-r9, 7d2057c |
+| Cell count | about 31,000 | 32,271 logic cells (42,464 with 2,426 buffers and 7,757 ties) | place-r9, 7d2057c |
+| Starting utilization | 50% | 49.88% | place-r9, 7d2057c |
+| Outline, core | about 3:2, long side east-west | 1862.40 x 1243.62 um (1.50) | place-r9, 7d2057c |
+| Region density | at most 65% | 63.0% at most | place-r9, 7d2057c |
 | Hold, slow and fast corners | slack >= 0 | not measured (no clock tree) | -- |
 | Clock insertion delay and skew | at most 3.0 ns, within 0.6 ns | not measured (no clock tree) | -- |
 | Static IR drop | within 3% per rail | not measured | -- |
@@ -53,11 +54,20 @@ Closed at e90bef1:
 
 Open:
 
-- Placed timing misses the 5% bar: -1.225 ns against -0.375 ns (run
-  place-r2). The remaining paths are listed in its record.
+- Placed timing is 60 ps inside the 5% bar (run place-r9), against a
+  spread of about 0.2 ns between runs; the worst paths are in its record.
+  Hold at the pending-table macro pins misses by up to 0.46 ns before the
+  clock tree.
 - Clock trees, routing, GDS, the full sign-off and the hand-off views are
   not built. Rev B and the miter proof are not started.
 - The open rows of the design review table (R20 to R22).
+- Four mutants survive, within the bars: an inverted write clock of one way
+  macro, an inverted pin reset in the scan bypass of the ring reset, and two
+  stuck terms of the replay and release logic of single BLT entries (entries
+  that ordinary traffic does not reach). The last two change behaviour that
+  the interface fixes, so they need directed tests.
+- The locked limits give a planned size of 62,000 cells, twice the estimate
+  of 31,000; this is listed in `signoff/pending`.
 
 The design is not signed off.
 
@@ -70,7 +80,7 @@ sign-off command `signoff`, which the project needs and does not contain.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off groups lock, design, bench and mutants, the flow through placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | The test command: sign-off groups lock, design, bench, coverage and mutants, the flow through placement with its checks, and `signoff run --early` on the placed database |
 | `make bench` | All bench runs under Verilator |
 | `make synth`, `floorplan`, `pdn`, `place` | One flow stage each, from the previous stage's database |
 | `make model` | Both Murphi models (outside CI, about 5.5 minutes) |
