@@ -71,3 +71,39 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["access_request"]
+reason = "ring node request level of the four-phase handshake into the clk_mem register block"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["access_acknowledge", "mem_ready"]
+reason = "register block acknowledge and its out-of-reset flag into the clk_ring ring node"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["access_write", "access_address", "access_write_data"]
+reason = "held by the ring node while its request is high; taken by the register block after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["access_read_data"]
+reason = "held by the register block while its acknowledge is high; taken by the ring node after the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_mem_n", "rst_ring_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each released through its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_mem_n", "rst_ring_n"]
+modes  = ["shift"]
+reason = "scan_mode selects the reset pin past the reset synchronizer, so the tester controls reset in test"
