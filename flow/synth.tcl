@@ -33,7 +33,9 @@ foreach sram $::env(SRAM_SLOW_LIBS) { read_liberty -lib $sram }
 
 set overrides {}
 if {$::env(BLT_ENTRIES) ne ""} { lappend overrides -G BLT_ENTRIES=$::env(BLT_ENTRIES) }
-read_slang --threads $::env(NUM_THREADS) --top $top {*}$overrides -f $::env(RTL_FILE_LIST)
+# Parsed on one thread: parallel parsing changes the order of names and so
+# the netlist from run to run.
+read_slang --threads 1 --top $top {*}$overrides -f $::env(RTL_FILE_LIST)
 hierarchy -check -top $top
 
 # ----------------------------------------------------------------------------
