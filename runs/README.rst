@@ -18,6 +18,7 @@ place-r1       --       placement    -1.039    -417.4     -0.391   n/m       n/m
 place-r2       bf87455  placement    -1.225    -348.8     -0.380   n/m       n/m    841,412         place-r2.rst
 place-r3..r8   --       placement    --        --         --       n/m       n/m    --              place-r9.rst
 place-r9       7d2057c  placement    -0.315    -12.6      -0.462   n/m       n/m    840,994         place-r9.rst
+place-r10      8ee967d  placement    -0.286    -0.8       -0.485   n/m       n/m    841,319         place-r9.rst
 =============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL

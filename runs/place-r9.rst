@@ -1,6 +1,6 @@
-====================================
-Runs place-r3 to place-r9: timing
-====================================
+=====================================
+Runs place-r3 to place-r10: timing
+=====================================
 
 Seven more placement runs took the placed worst slack from -1.225 ns (run
 place-r2) to -0.315 ns, inside the bar of -0.375 ns (5% of the period). All
@@ -61,3 +61,31 @@ small against the spread seen between place-r8 and place-r9, so the clock
 tree and routing may uncover more. Hold before the clock tree misses by up
 to 0.46 ns at the PRT macro's data and address pins, which need 0.741 ns of
 hold at the slow corner; this waits for hold repair after the tree.
+
+Run place-r10
+=============
+
+A CI trial of the same commit synthesized 41,946 cells where run place-r9
+had 42,464, and placed at -0.460 ns. Three syntheses of one commit gave three
+netlists: read_slang parsed on several threads, which changed the order of
+names and so the techmap order and ABC's result. Synthesis now parses on one
+thread, and two runs gave the same netlist. Run place-r10 (commit 8ee967d, four
+threads) is the first placement of that repeatable netlist:
+
+::
+
+    setup_wns_ns         -0.286
+    setup_tns_ns         -0.844
+    hold_wns_ns          -0.485
+    cells                50484
+    utilization_pct      58.56
+    west_bar 60.6%  centre 59.9%  east_bar 61.4%  lane_channels 64.0%
+    south_corridor 63.2%  north_corridor 61.0%
+
+Synthesis gave 42,184 cells, 32,029 of them logic cells (2,388 buffers,
+7,757 ties). The core is 1861.44 x 1239.84 um and the die 1876.80 x
+1254.96 um, at a starting utilization of 50.09%. The worst paths end at the
+PRT macros' ``A_MEN`` pins (-0.29 ns) and at the replay issue registers
+(-0.06 ns). No path of the busy-line match is among the twenty worst, so its
+slack is better than -0.01 ns. The lane channels are at 64.0%, close to
+their budget.
