@@ -89,3 +89,8 @@ PRT macros' ``A_MEN`` pins (-0.29 ns) and at the replay issue registers
 (-0.06 ns). No path of the busy-line match is among the twenty worst, so its
 slack is better than -0.01 ns. The lane channels are at 64.0%, close to
 their budget.
+
+A CI trial of commit 8ee967d on a clean clone in another folder, with an
+empty environment, synthesized 42,018 cells (31,867 logic cells) and placed
+at -0.114 ns. Synthesis thus repeats within one checkout but not yet across
+checkouts or environments; the cause is still open.

@@ -57,7 +57,9 @@ Closed:
 Open:
 
 - Placed timing is 89 ps inside the 5% bar (run place-r10); the worst
-  paths are in its record. Hold at the pending-table macro pins misses by
+  paths are in its record. Synthesis repeats within one checkout, but a
+  clean clone elsewhere gave another netlist (42,018 cells, -0.114 ns), so
+  the figures move by a few tenths of a nanosecond between checkouts. Hold at the pending-table macro pins misses by
   up to 0.49 ns before the clock tree.
 - Clock trees, routing, GDS, the full sign-off and the hand-off views are
   not built. Rev B and the miter proof are not started.
