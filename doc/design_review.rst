@@ -11,7 +11,7 @@ Faults R1 to R7 come from the first review and R8 to R13 from the second.
 Rows R14 to R19 compare the RTL as built with those fixes and with the rules
 of *Directory slice protocol models*. Each gives the case that a rule
 covered, the rule as built, and whether the built rule still covers the
-case, reasoned from the RTL. Rows R20 to R22 are faults of the RTL that
+case, reasoned from the RTL. Rows R21 and R22 are faults of the RTL that
 remain open. The section numbers refer to *Directory slice
 specification* unless another document is named.
 
@@ -270,8 +270,11 @@ specification* unless another document is named.
        nor logged, against the counting of *Directory slice interface and
        behaviour*, section 6.2.
      - Low
-     - None in the RTL (section 4.3).
-     - Open.
+     - Both errors of a cycle go to the register block, which adds two to
+       PROTOCOL_ERROR_COUNT and logs the reserved opcode (*Directory slice
+       interface and behaviour*, section 6.2). Nothing waits, so no error
+       is lost.
+     - Fixed in the RTL. Bench run protocol.
    * - R21
      - A new request for a victim line waits in the skid buffer, so every
        request behind it waits too, unrelated lines included, for as long as

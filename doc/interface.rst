@@ -331,7 +331,9 @@ Address  Name                    Access  Reset       Fields
 =======  ======================  ======  ==========  =============================================
 
 RC registers are read-only, and a write of any value clears them. Counters
-stop at 0xFFFF. A LAST register is overwritten by each new event.
+stop at 0xFFFF. A LAST register is overwritten by each new event. A reply
+error and a reserved opcode in the same cycle count as two protocol errors,
+and LAST_PROTOCOL_ERROR then holds the reserved opcode.
 
 With CONTROL bit 0 set, a request that corrected an entry and writes no other
 way of its set writes the corrected entry back. CORRECTED_COUNT counts each

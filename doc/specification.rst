@@ -238,12 +238,9 @@ that a replay of an entry's own request uses first. Replies never wait for
 grant space.
 
 Protocol errors of the replies (codes 1, 2, 3, 5 and 6) and of DECIDE
-(code 4) are merged into one logged error per cycle, and one error can wait
-a cycle. When an error is waiting and both sources report in the same cycle,
-the error of DECIDE is lost, neither counted nor logged. A loss therefore
-needs two cycles in which both sources report, with an error in every cycle
-between them, for example a stray acknowledge and a reserved opcode in two
-consecutive cycles.
+(code 4) reach the register block together, one cycle after they occur.
+When both sources report in the same cycle, PROTOCOL_ERROR_COUNT advances by
+two and LAST_PROTOCOL_ERROR takes the error of DECIDE.
 
 5 Busy-line table
 =================

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// dir_error_merge.sv  Protocol errors merged to one per cycle
+// dir_error_merge.sv  Protocol errors of one cycle for the log
 // ----------------------------------------------------------------------------
 
 module dir_error_merge
@@ -20,6 +20,7 @@ module dir_error_merge
   input  logic [2:0]             opcode_error_core,
 
   output logic                   error_event,
+  output logic                   error_pair,
   output logic [3:0]             error_code,
   output logic [ENTRY_WIDTH-1:0] error_entry,
   output logic [2:0]             error_core
@@ -33,49 +34,28 @@ module dir_error_merge
 
   error_t reply_item;
   error_t opcode_item;
-  error_t waiting;
-  logic   waiting_valid;
-  error_t emitted;
-  logic   emit;
-  logic   keep_valid;
-  error_t kept;
+  error_t logged;
 
   assign reply_item  = '{code: reply_error_code, entry: reply_error_entry, core: reply_error_core};
   assign opcode_item = '{code: ERROR_RESERVED_OPCODE, entry: opcode_error_entry, core: opcode_error_core};
 
-  // Oldest first: the waiting error, then the reply, then DECIDE. One error
-  // waits; a third error in one cycle is lost, which needs two error
-  // sources firing in consecutive cycles.
-  always_comb begin
-    emit       = waiting_valid || reply_error || opcode_error;
-    emitted    = opcode_item;
-    keep_valid = 1'b0;
-    kept       = opcode_item;
-    if (waiting_valid) begin
-      emitted    = waiting;
-      keep_valid = reply_error || opcode_error;
-      kept       = reply_error ? reply_item : opcode_item;
-    end else if (reply_error) begin
-      emitted    = reply_item;
-      keep_valid = opcode_error;
-    end
-  end
+  // Both errors of one cycle are counted; the reserved opcode is logged.
+  assign logged = opcode_error ? opcode_item : reply_item;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      waiting_valid <= 1'b0;
-      error_event   <= 1'b0;
+      error_event <= 1'b0;
+      error_pair  <= 1'b0;
     end else begin
-      waiting_valid <= keep_valid;
-      error_event   <= emit;
+      error_event <= reply_error || opcode_error;
+      error_pair  <= reply_error && opcode_error;
     end
   end
 
   always_ff @(posedge clk) begin
-    waiting     <= kept;
-    error_code  <= emitted.code;
-    error_entry <= emitted.entry;
-    error_core  <= emitted.core;
+    error_code  <= logged.code;
+    error_entry <= logged.entry;
+    error_core  <= logged.core;
   end
 
 endmodule

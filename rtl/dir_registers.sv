@@ -25,6 +25,7 @@ module dir_registers (
   input  logic [2:0]  uncorrectable_way,
   input  logic        recovery_done_event,
   input  logic        protocol_error_event,
+  input  logic        protocol_error_pair,
   input  logic [3:0]  protocol_error_code,
   input  logic [5:0]  protocol_error_entry,
   input  logic [2:0]  protocol_error_core,
@@ -59,7 +60,7 @@ module dir_registers (
   logic        register_write;
   logic        register_read;
   logic [31:0] read_value;
-  logic [3:0]  count_event;
+  logic [1:0]  count_step [4];
   logic [3:0]  count_clear;
   logic [15:0] error_count [4];
   logic [11:0] last_corrected;
@@ -103,14 +104,17 @@ module dir_registers (
   end
 
   // Error counters
-  assign count_event = {protocol_error_event, recovery_done_event, uncorrectable_event, corrected_event};
-
   assign count_clear[0] = register_write && (access_address == ADDRESS_CORRECTED_COUNT);
   assign count_clear[1] = register_write && (access_address == ADDRESS_UNCORRECTABLE_COUNT);
   assign count_clear[2] = register_write && (access_address == ADDRESS_RECOVERY_COUNT);
   assign count_clear[3] = register_write && (access_address == ADDRESS_PROTOCOL_ERROR_COUNT);
 
   // An event in the cycle of a clearing write counts as the first after it
+  assign count_step[0] = {1'b0, corrected_event};
+  assign count_step[1] = {1'b0, uncorrectable_event};
+  assign count_step[2] = {1'b0, recovery_done_event};
+  assign count_step[3] = protocol_error_pair ? 2'd2 : {1'b0, protocol_error_event};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < 4; index++) begin
@@ -119,9 +123,11 @@ module dir_registers (
     end else begin
       for (int index = 0; index < 4; index++) begin
         if (count_clear[index]) begin
-          error_count[index] <= {15'd0, count_event[index]};
-        end else if (count_event[index] && (error_count[index] != COUNT_LIMIT)) begin
-          error_count[index] <= error_count[index] + 16'd1;
+          error_count[index] <= {14'd0, count_step[index]};
+        end else if (error_count[index] > COUNT_LIMIT - {14'd0, count_step[index]}) begin
+          error_count[index] <= COUNT_LIMIT;
+        end else begin
+          error_count[index] <= error_count[index] + {14'd0, count_step[index]};
         end
       end
     end

@@ -229,6 +229,7 @@ module dir_slice
   probe_t                 probe_transfer_data;
   logic                   probe_transfer;
   logic                   error_event;
+  logic                   error_pair;
   logic [3:0]             error_code;
   logic [ENTRY_WIDTH-1:0] error_entry;
   logic [2:0]             error_core;
@@ -706,6 +707,7 @@ module dir_slice
     .opcode_error_entry (opcode_error_entry),
     .opcode_error_core  (opcode_error_core),
     .error_event        (error_event),
+    .error_pair         (error_pair),
     .error_code         (error_code),
     .error_entry        (error_entry),
     .error_core         (error_core)
@@ -788,6 +790,7 @@ module dir_slice
     .uncorrectable_way    (uncorrectable_way),
     .recovery_done_event  (recovery_done),
     .protocol_error_event (error_event),
+    .protocol_error_pair  (error_pair),
     .protocol_error_code  (error_code),
     .protocol_error_entry (error_entry),
     .protocol_error_core  (error_core),

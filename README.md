@@ -63,7 +63,7 @@ Open:
   up to 0.49 ns before the clock tree.
 - Clock trees, routing, GDS, the full sign-off and the hand-off views are
   not built. Rev B and the miter proof are not started.
-- The open rows of the design review table (R20 to R22).
+- The open rows of the design review table (R21 and R22).
 - Four mutants survive, within the bars: an inverted write clock of one way
   macro, an inverted pin reset in the scan bypass of the ring reset, and two
   stuck terms of the replay and release logic of single BLT entries (entries
