@@ -177,8 +177,7 @@ module dir_blt
     end
   end
 
-  // Free entries, one-hot so that the late allocate strobes need one gate:
-  // the lowest for MATCH, the highest for DECIDE
+  // Free entries, one-hot: the lowest for MATCH, the highest for DECIDE
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       low_first[e]  = !busy[e];
@@ -242,7 +241,9 @@ module dir_blt
     assign pop_here     = pop_valid && pop_entry == ENTRY_WIDTH'(e);
     assign append_here  = append_valid && append_target[e];
     assign ack_here     = ack_valid && ack_entry == ENTRY_WIDTH'(e) && acks[e] != 4'd0;
-    assign payload_load = alloc_here[e] || admit_here || victim_here[e];
+    // A free entry's payload is never read, so the first free entries load
+    // in every cycle and the late allocate strobes stay off the clock gate.
+    assign payload_load = low_first[e] || high_first[e] || admit_here;
 
     // Control flags
     always_ff @(posedge clk or negedge rst_n) begin
@@ -435,10 +436,10 @@ module dir_blt
       .gated_clk   (payload_clk)
     );
 
-    // The late strobes reach only the gate. A victim goes to the highest
-    // free entry, which MATCH never takes, because it allocates only while
-    // three or more entries are free. An admit carries the replay request,
-    // which is then also the allocation request.
+    // A victim goes to the highest free entry, which MATCH never takes,
+    // because it allocates only while three or more entries are free. An
+    // admit carries the replay request, which is then also the allocation
+    // request.
     always_ff @(posedge payload_clk) begin
       if (high_first[e]) begin
         payload.line <= victim_line;
