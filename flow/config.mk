@@ -23,9 +23,16 @@ SRAM_CELLS        = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bi
 TECH_LEF          = $(STDCELL_DIR)/lef/sg13g2_tech.lef
 STDCELL_LEF       = $(STDCELL_DIR)/lef/sg13g2_stdcell.lef
 SRAM_LEFS         = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
+STDCELL_GDS       = $(STDCELL_DIR)/gds/sg13g2_stdcell.gds
+SRAM_GDS          = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
 SLOW_CORNER       = slow_1p08V_125C
 STDCELL_SLOW_LIB  = $(STDCELL_DIR)/lib/sg13g2_stdcell_$(SLOW_CORNER).lib
 SRAM_SLOW_LIBS    = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_$(SLOW_CORNER).lib)
+# The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
+FAST_CORNER       = fast_1p32V_m40C
+SRAM_FAST_CORNER  = fast_1p32V_m55C
+STDCELL_FAST_LIB  = $(STDCELL_DIR)/lib/sg13g2_stdcell_$(FAST_CORNER).lib
+SRAM_FAST_LIBS    = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_$(SRAM_FAST_CORNER).lib)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -102,3 +109,40 @@ SETUP_MARGIN      = 0.0
 SLEW_MARGIN       = 70
 MAX_WIRE_LENGTH   = 500
 export SLEW_MARGIN MAX_WIRE_LENGTH
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The cells' fanout limit of 8 binds the tree too, so leaf clusters hold
+# at most eight sinks.
+CTS_BUFFERS       = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_ROOT_BUFFER   = sg13g2_buf_16
+CTS_CLUSTER_SIZE  = 8
+CTS_CLUSTER_DIAMETER = 60
+CTS_BUFFER_DISTANCE  = 300
+# SRAM clock pins join the tree this much ahead of the registers' mean
+SRAM_CLOCK_ADVANCE = 0.20
+HOLD_MARGIN       = 0.05
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+       CTS_BUFFER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Metal2 and Metal3 carry pin access, so they are held back most
+ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+ANTENNA_DIODE     = sg13g2_antennanp
+ANTENNA_MARGIN    = 30
+RCX_RULES         = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+export ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN RCX_RULES
+
+# ----------------------------------------------------------------------------
+# Fill and GDS
+# ----------------------------------------------------------------------------
+
+# The kit's decap cells break rule M1.b, so fill uses plain fill cells.
+FILL_CELLS        = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+GDS_ALLOW_EMPTY   = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+export FILL_CELLS

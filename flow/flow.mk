@@ -6,6 +6,7 @@ include flow/config.mk
 
 FLOW_EXPORTS = DESIGN_NAME RTL_FILE_LIST FLOW_DIR NUM_THREADS BLT_ENTRIES \
                TECH_LEF STDCELL_LEF SRAM_LEFS STDCELL_SLOW_LIB SRAM_SLOW_LIBS \
+               STDCELL_FAST_LIB SRAM_FAST_LIBS \
                DONT_USE_CELLS ABC_DELAY_PS SCAN_FLOP PLAIN_FLOP SCAN_ENABLE_PORT \
                SYNC_MODULES TIE_HIGH TIE_LOW FLOW_SDC MODE_SDCS \
                CORE_UTILIZATION CORE_ASPECT DIE_MARGIN LANE_CHANNEL MACRO_HALO \
@@ -21,31 +22,57 @@ YOSYS        = yosys -q
 RTL_SOURCES  = $(shell cat $(RTL_FILE_LIST) 2>/dev/null)
 CONSTRAINTS  = $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan pdn place flow-ci flow-checks floorplan-check floorplan-check-bad FORCE
+.PHONY: synth floorplan pdn place cts grt route final gds flow-ci flow-checks floorplan-check floorplan-check-bad FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
 
 # A stamp is rewritten only when the hash of its inputs and settings changes,
-# so that a touched but unchanged file rebuilds nothing.
+# so that a touched but unchanged file rebuilds nothing. Each stage hashes
+# its own scripts and the values of its own settings; a change upstream
+# reaches it through the newer checkpoint.
 define stamp
 	@mkdir -p $(FLOW_DIR)
-	@{ cat $(1) | md5sum; echo '$(2)'; } > $@.new
+	@{ cat $(1) | md5sum; echo '$(foreach name,$(2),$(name)=$($(name)))'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+SYNTH_SETTINGS     = DESIGN_NAME RTL_FILE_LIST BLT_ENTRIES STDCELL_SLOW_LIB SRAM_SLOW_LIBS DONT_USE_CELLS \
+                     ABC_DELAY_PS SCAN_FLOP PLAIN_FLOP SCAN_ENABLE_PORT SYNC_MODULES TIE_HIGH TIE_LOW
+FLOORPLAN_SETTINGS = TECH_LEF STDCELL_LEF SRAM_LEFS FLOW_SDC CORE_UTILIZATION CORE_ASPECT DIE_MARGIN \
+                     LANE_CHANNEL MACRO_HALO MIN_BAR_HEIGHT MIN_CORRIDOR WAY_PATTERN WAY_MASTER PRT_MASTER \
+                     PIN_LAYER_SIDES PIN_LAYER_TOP PIN_MIN_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT
+PDN_SETTINGS       = RAIL_WIDTH STRAP5_WIDTH STRAP5_PITCH TOP1_WIDTH TOP1_PITCH
+PLACE_SETTINGS     = PLACE_DENSITY REGION_DENSITY SETUP_MARGIN SLEW_MARGIN MAX_WIRE_LENGTH
+CTS_SETTINGS       = STDCELL_FAST_LIB SRAM_FAST_LIBS CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE \
+                     CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN
+GRT_SETTINGS       = ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS
+FINAL_SETTINGS     = RCX_RULES
+
 $(FLOW_DIR)/synth.stamp: FORCE
-	$(call stamp,flow/config.mk flow/synth.tcl flow/flop_map.v $(RTL_FILE_LIST) $(RTL_SOURCES),$(BLT_ENTRIES) $(RTL_FILE_LIST))
+	$(call stamp,flow/synth.tcl flow/flop_map.v $(RTL_FILE_LIST) $(RTL_SOURCES),$(SYNTH_SETTINGS))
 
 $(FLOW_DIR)/floorplan.stamp: FORCE
-	$(call stamp,flow/config.mk flow/platform.tcl flow/floorplan.tcl $(CONSTRAINTS),)
+	$(call stamp,flow/platform.tcl flow/floorplan.tcl $(CONSTRAINTS),$(FLOORPLAN_SETTINGS))
 
 $(FLOW_DIR)/pdn.stamp: FORCE
-	$(call stamp,flow/config.mk flow/platform.tcl flow/pdn.tcl,)
+	$(call stamp,flow/platform.tcl flow/pdn.tcl,$(PDN_SETTINGS))
 
 $(FLOW_DIR)/place.stamp: FORCE
-	$(call stamp,flow/config.mk flow/platform.tcl flow/regions.tcl flow/place.tcl flow/image.tcl $(CONSTRAINTS),)
+	$(call stamp,flow/platform.tcl flow/regions.tcl flow/place.tcl flow/scan.tcl flow/image.tcl $(CONSTRAINTS),$(PLACE_SETTINGS))
+
+$(FLOW_DIR)/cts.stamp: FORCE
+	$(call stamp,flow/platform.tcl flow/cts.tcl $(CONSTRAINTS),$(CTS_SETTINGS))
+
+$(FLOW_DIR)/grt.stamp: FORCE
+	$(call stamp,flow/platform.tcl flow/global_route.tcl,$(GRT_SETTINGS))
+
+$(FLOW_DIR)/route.stamp: FORCE
+	$(call stamp,flow/platform.tcl flow/detail_route.tcl,)
+
+$(FLOW_DIR)/final.stamp: FORCE
+	$(call stamp,flow/platform.tcl flow/final.tcl flow/image.tcl,$(FINAL_SETTINGS))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -74,6 +101,44 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb $(FLOW_DIR)/place.stamp
 	  $(OPENROAD) -log $(FLOW_DIR)/4_place.log flow/place.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) \
 	  -log $(FLOW_DIR)/4_place_image.log flow/image.tcl
+
+cts: $(FLOW_DIR)/5_cts.odb
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/cts.stamp
+	/usr/bin/time -f "cts %e s" -o $(FLOW_DIR)/5_cts.time \
+	  env STAGE_CORNERS="slow fast" $(OPENROAD) -log $(FLOW_DIR)/5_cts.log flow/cts.tcl
+
+grt: $(FLOW_DIR)/6_1_grt.odb
+$(FLOW_DIR)/6_1_grt.odb: $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/grt.stamp
+	/usr/bin/time -f "grt %e s" -o $(FLOW_DIR)/6_1_grt.time \
+	  env STAGE_CORNERS="slow fast" $(OPENROAD) -log $(FLOW_DIR)/6_1_grt.log flow/global_route.tcl
+
+route: $(FLOW_DIR)/6_2_route.odb
+$(FLOW_DIR)/6_2_route.odb: $(FLOW_DIR)/6_1_grt.odb $(FLOW_DIR)/route.stamp
+	/usr/bin/time -f "route %e s" -o $(FLOW_DIR)/6_2_route.time \
+	  $(OPENROAD) -log $(FLOW_DIR)/6_2_route.log flow/detail_route.tcl
+
+final: $(FLOW_DIR)/6_final.odb
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_2_route.odb $(FLOW_DIR)/final.stamp
+	/usr/bin/time -f "final %e s" -o $(FLOW_DIR)/6_final.time \
+	  env STAGE_CORNERS="slow fast" $(OPENROAD) -log $(FLOW_DIR)/6_final.log flow/final.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final $(OPENROAD) \
+	  -log $(FLOW_DIR)/6_final_image.log flow/image.tcl
+
+# The layer map and LEF paths come from the kit's KLayout technology, made
+# again for this folder, because the technology file finds its LEFs from
+# the DEF's folder.
+gds: $(FLOW_DIR)/6_final.gds
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt --output $(FLOW_DIR)/klayout.lyt \
+	  --lef-files $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS) --reference-dir $(FLOW_DIR) \
+	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FLOW_DIR)/6_final.def \
+	  -rd in_files="$(STDCELL_GDS) $(SRAM_GDS)" -rd seal_file="" -rd out_file=$(FLOW_DIR)/6_final.gds \
+	  -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/6_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/6_gds.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -1,13 +1,14 @@
 # ----------------------------------------------------------------------------
-# image.tcl  Picture of the placed design
+# image.tcl  Picture of a placed or routed checkpoint
 # ----------------------------------------------------------------------------
 
 # Rendered without a display: openroad -gui fails to write the file offscreen.
-set out $::env(FLOW_DIR)
+set out   $::env(FLOW_DIR)
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "4_place"}]
 
-read_db $out/4_place.odb
+read_db $out/$stage.odb
 gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/*" visible [expr {$stage ne "4_place"}]
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 2.5 [file normalize $out/4_place.png]
+save_image -resolution 2.5 [file normalize $out/$stage.png]

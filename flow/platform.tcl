@@ -4,9 +4,19 @@
 
 set_thread_count $::env(NUM_THREADS)
 
-# Slow corner only: placement repairs setup.
-read_liberty $::env(STDCELL_SLOW_LIB)
-foreach sram $::env(SRAM_SLOW_LIBS) { read_liberty $sram }
+# Placement repairs setup at the slow corner alone. From the clock tree on,
+# a stage sets STAGE_CORNERS to "slow fast" so that hold is repaired at the
+# fast corner in the same session.
+set stage_corners [expr {[info exists ::env(STAGE_CORNERS)] ? $::env(STAGE_CORNERS) : "slow"}]
+if {[llength $stage_corners] > 1} {
+    define_corners {*}$stage_corners
+}
+foreach corner $stage_corners {
+    set corner_option [expr {[llength $stage_corners] > 1 ? [list -corner $corner] : {}}]
+    set views [string toupper $corner]
+    read_liberty {*}$corner_option $::env(STDCELL_${views}_LIB)
+    foreach sram $::env(SRAM_${views}_LIBS) { read_liberty {*}$corner_option $sram }
+}
 
 # Parasitics of the kit's flow and the signal layers, once a design is linked
 proc flow_layers {} {

@@ -1,0 +1,156 @@
+# ----------------------------------------------------------------------------
+# cts.tcl  Clock trees, early SRAM clocks and repair
+# ----------------------------------------------------------------------------
+
+set out $::env(FLOW_DIR)
+
+source flow/platform.tcl
+read_db $out/4_place.odb
+flow_layers
+read_sdc $::env(FLOW_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+    -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -balance_levels
+set_propagated_clock [all_clocks]
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Early SRAM clocks
+# ----------------------------------------------------------------------------
+
+# The tree balances the SRAM clock pins with the registers. Each pin is
+# moved up its branch, one buffer at a time, until it arrives at least
+# SRAM_CLOCK_ADVANCE before the registers' mean, so that the read path
+# gains that margin. A move that would overshoot by more than a tenth of
+# a period's skew budget, or load a net past the fanout limit, is undone.
+proc clk_mem_latency {pin} {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrivals clk_mem]} { return "" }
+    return [lindex [dict get $arrivals clk_mem] 1]
+}
+
+proc register_mean {} {
+    set total 0.0
+    set count 0
+    foreach pin [sta::all_registers -clock_pins -clock clk_mem] {
+        set latency [clk_mem_latency $pin]
+        if {$latency eq ""} continue
+        set total [expr {$total + $latency}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend sram_pins $iterm
+        }
+    }
+}
+
+sta::worst_slack_cmd max
+set target [expr {[register_mean] - $::env(SRAM_CLOCK_ADVANCE) * 1e-9}]
+set floor  [expr {$target - 0.1e-9}]
+for {set round 0} {$round < 6} {incr round} {
+    set moved {}
+    foreach iterm $sram_pins {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[clk_mem_latency $pin] <= $target} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $::env(CTS_BUFFERS)} continue
+        set parent [[[$driver getInst] findITerm A] getNet]
+        if {[llength [$parent getITerms]] > 8} continue
+        lappend moved [list $iterm [$iterm getNet]]
+        $iterm disconnect
+        $iterm connect $parent
+    }
+    if {![llength $moved]} break
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    foreach item $moved {
+        lassign $item iterm previous
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[clk_mem_latency $pin] < $floor} {
+            $iterm disconnect
+            $iterm connect $previous
+        }
+    }
+    estimate_parasitics -placement
+}
+
+# Branches that lost every load to the moves are removed.
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the built tree's mean arrival once the SDC is
+# read again.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "unbuffer,sizeup,swap"
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format summary > $out/5_cts_paths.txt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format summary >> $out/5_cts_paths.txt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $out/5_cts_paths.txt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $out/5_cts_paths.txt
+
+set report [open $out/5_cts.txt w]
+foreach corner $stage_corners {
+    puts $report [format "setup_wns_ns_%-6s   %.3f" $corner [sta::worst_slack -corner $corner -max]]
+    puts $report [format "hold_wns_ns_%-6s    %.3f" $corner [sta::worst_slack -corner $corner -min]]
+}
+puts $report [format "setup_tns_ns         %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $report [format "hold_tns_ns          %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+set mean [register_mean]
+puts $report [format "register_mean_ns     %.3f" [expr {$mean * 1e9}]]
+foreach iterm $sram_pins {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    puts $report [format "%-44s %.3f" $name [expr {([clk_mem_latency [sta::find_pin $name]] - $mean) * 1e9}]]
+}
+close $report
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+
+global_connect
+write_db $out/5_cts.odb
+write_sdc $out/5_cts.sdc

@@ -1,0 +1,31 @@
+# ----------------------------------------------------------------------------
+# detail_route.tcl  Detailed routing and antenna check
+# ----------------------------------------------------------------------------
+
+set out $::env(FLOW_DIR)
+
+source flow/platform.tcl
+read_db $out/6_1_grt.odb
+flow_layers
+read_sdc $out/6_1_grt.sdc
+read_guides $out/6_1_grt.guide
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+lassign [split $::env(SIGNAL_LAYERS) -] bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+    -output_drc $out/6_2_route_drc.rpt -save_guide_updates -verbose 1
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+check_antennas -report_file $out/6_2_antenna.rpt
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+
+write_db $out/6_2_route.odb
