@@ -41,6 +41,9 @@ module dir_prt
   logic                  prefer_ram;
   logic                  free_in_ram [2];
   logic [5:0]            lowest_free [2];
+  logic [7:0]            group_free [2];
+  logic [2:0]            group_lowest [2][8];
+  logic [2:0]            first_group [2];
   logic                  chosen_ram;
   logic                  write_valid_q;
   logic [SLOT_WIDTH-1:0] write_slot_q;
@@ -54,16 +57,27 @@ module dir_prt
   logic [SLOT_WIDTH-1:0] link_to_q;
 
   // Free slot choice, alternating between the RAMs so that a replay read
-  // rarely waits for a write
+  // rarely waits for a write. The lowest free slot of a RAM is found in
+  // groups of eight and then among the groups, so that the search is two
+  // short priority chains rather than one through all 64 slots.
+  function automatic logic [2:0] lowest_of_eight(input logic [7:0] bits);
+    lowest_of_eight = 3'd0;
+    for (int index = 7; index >= 0; index--) begin
+      if (bits[index]) begin
+        lowest_of_eight = 3'(index);
+      end
+    end
+  endfunction
+
   always_comb begin
     for (int ram = 0; ram < 2; ram++) begin
-      free_in_ram[ram] = |slot_free[ram*SLOTS_PER_RAM +: SLOTS_PER_RAM];
-      lowest_free[ram] = '0;
-      for (int slot = SLOTS_PER_RAM - 1; slot >= 0; slot--) begin
-        if (slot_free[ram*SLOTS_PER_RAM + slot]) begin
-          lowest_free[ram] = 6'(slot);
-        end
+      for (int group = 0; group < 8; group++) begin
+        group_free[ram][group]   = |slot_free[ram*SLOTS_PER_RAM + group*8 +: 8];
+        group_lowest[ram][group] = lowest_of_eight(slot_free[ram*SLOTS_PER_RAM + group*8 +: 8]);
       end
+      free_in_ram[ram] = |group_free[ram];
+      first_group[ram] = lowest_of_eight(group_free[ram]);
+      lowest_free[ram] = {first_group[ram], group_lowest[ram][first_group[ram]]};
     end
   end
 
