@@ -55,6 +55,9 @@ package dir_env_pkg;
     int     entry;
     bit     clean;
     longint first_output;
+    int     window_code;
+    int     window_entry;
+    int     window_core;
   } request_t;
 
   // Ready drive modes
@@ -135,6 +138,7 @@ package dir_env_pkg;
     longint      entry_last_ack[64];
     longint      grant_last_transfer;
     longint      probe_last_transfer;
+    longint      reply_last_transfer;
     bit          tainted[int];
 
     // Set recovery
@@ -148,10 +152,14 @@ package dir_env_pkg;
     int          recover_probes;
     int          recover_sets[$];
 
-    // Expected last protocol error: code, entry and core, or -1 where free
+    // Expected last protocol error: code, entry and core, or -1 where free. A reply error logged while a reserved
+    // opcode waited for its grant may also be the last one, since the ports do not show when the opcode was decided.
     int          last_error_code;
     int          last_error_entry;
     int          last_error_core;
+    int          other_error_code;
+    int          other_error_entry;
+    int          other_error_core;
 
     // Statistics
     longint      accepted_total;
@@ -281,10 +289,14 @@ package dir_env_pkg;
       probe_last_transfer  = -1;
       grant_ready_low_cycle = -1;
       probe_ready_low_cycle = -1;
-      last_error_code  = 0;
-      last_error_entry = 0;
-      last_error_core  = 0;
-      progress_cycle   = cycle;
+      last_error_code   = 0;
+      last_error_entry  = 0;
+      last_error_core   = 0;
+      other_error_code  = 0;
+      other_error_entry = 0;
+      other_error_core  = 0;
+      reply_last_transfer = -1;
+      progress_cycle    = cycle;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -504,6 +516,9 @@ package dir_env_pkg;
       request.expect_source = 0;
       request.entry         = -1;
       request.first_output  = -1;
+      request.window_code   = 0;
+      request.window_entry  = 0;
+      request.window_core   = 0;
       request.clean         = set_inflight[set] == 0 && !(recovery_active && recovery_set == set);
       requests[item.tag] = request;
       line_queue[item.line].push_back(item.tag);
@@ -627,9 +642,12 @@ package dir_env_pkg;
       end
       if (request.op == OP_RESERVED) begin
         model.log_protocol_error(PERR_OPCODE);
-        last_error_code  = PERR_OPCODE;
-        last_error_entry = -1;
-        last_error_core  = -1;
+        last_error_code   = PERR_OPCODE;
+        last_error_entry  = -1;
+        last_error_core   = -1;
+        other_error_code  = request.window_code;
+        other_error_entry = request.window_entry;
+        other_error_core  = request.window_core;
       end
 
       if (line_queue[line].size() > 0 && line_queue[line][0] == tag) begin
@@ -881,7 +899,7 @@ package dir_env_pkg;
             fail($sformatf("testbench: core %0d acknowledged entry %0d, which waits for cores %02h",
                            core, entry, entry_remaining[entry]));
           end else begin
-            log_reply_error(PERR_IDLE_ACK, entry, core);
+            log_error(PERR_IDLE_ACK, entry, core);
           end
         end
 
@@ -898,21 +916,30 @@ package dir_env_pkg;
               rebuild();
             end
           end else begin
-            log_reply_error(PERR_STRAY_REPORT, entry, core);
+            log_error(PERR_STRAY_REPORT, entry, core);
           end
         end
 
         default: begin
-          log_reply_error(PERR_REPLY_KIND, entry, core);
+          log_error(PERR_REPLY_KIND, entry, core);
         end
       endcase
     endfunction
 
-    function void log_reply_error(int code, int entry, int core);
+    // Reply errors, noted by every reserved opcode that still waits for its grant
+    function void log_error(int code, int entry, int core);
       model.log_protocol_error(code);
       last_error_code  = code;
       last_error_entry = entry;
       last_error_core  = core;
+      other_error_code = 0;
+      foreach (requests[t]) begin
+        if (requests[t].op == OP_RESERVED) begin
+          requests[t].window_code  = code;
+          requests[t].window_entry = entry;
+          requests[t].window_core  = core;
+        end
+      end
     endfunction
 
     function void rebuild();
@@ -920,16 +947,10 @@ package dir_env_pkg;
       bit conflict;
       model.rebuild(recovery_set, recovery_reports, too_many, conflict);
       if (too_many) begin
-        model.log_protocol_error(PERR_TOO_MANY_TAGS);
-        last_error_code  = PERR_TOO_MANY_TAGS;
-        last_error_entry = -1;
-        last_error_core  = -1;
+        log_error(PERR_TOO_MANY_TAGS, -1, -1);
       end
       if (conflict) begin
-        model.log_protocol_error(PERR_CONFLICT);
-        last_error_code  = PERR_CONFLICT;
-        last_error_entry = -1;
-        last_error_core  = -1;
+        log_error(PERR_CONFLICT, -1, -1);
       end
       model.recovery_count++;
       entry_active[recovery_entry] = 0;
@@ -1002,6 +1023,7 @@ package dir_env_pkg;
       request_moved = driven.l2_req_valid && previous.l2_req_ready;
       if (reply_moved) begin
         void'(reply_queue.pop_front());
+        reply_last_transfer = cycle;
         on_reply(driven.net_reply_data);
       end
       if (grant_moved) begin

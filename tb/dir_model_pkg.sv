@@ -93,11 +93,27 @@ package dir_model_pkg;
       return -1;
     endfunction
 
-    function void log_protocol_error(int code);
-      if (protocol_error_count < 'hFFFF) begin
-        protocol_error_count++;
+    // A reply error (code 0 for none) and a reserved opcode in one cycle count as two, and the log keeps the opcode
+    function void log_protocol_errors(int reply_code, bit opcode);
+      int events;
+      events = (reply_code != 0 ? 1 : 0) + (opcode ? 1 : 0);
+      protocol_error_count += events;
+      if (protocol_error_count > 'hFFFF) begin
+        protocol_error_count = 'hFFFF;
       end
-      last_protocol_error = code;
+      if (opcode) begin
+        last_protocol_error = PERR_OPCODE;
+      end else if (reply_code != 0) begin
+        last_protocol_error = reply_code;
+      end
+    endfunction
+
+    function void log_protocol_error(int code);
+      if (code == PERR_OPCODE) begin
+        log_protocol_errors(0, 1);
+      end else begin
+        log_protocol_errors(code, 0);
+      end
     endfunction
 
     // ------------------------------------------------------------------------

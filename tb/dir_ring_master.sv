@@ -241,9 +241,9 @@ module dir_ring_master (
   // ---------------------------------------------------------------------------
 
   // A ring reset ends the wait unless the request is sent during the reset on purpose
-  task automatic transact(input bit write, input int address, input logic [31:0] data,
-                          output int status, output logic [31:0] read_data, output bit answered,
-                          input int timeout_cycles = 300, input bit during_reset = 0);
+  task automatic serve(input bit write, input int address, input logic [31:0] data,
+                       output int status, output logic [31:0] read_data, output bit answered,
+                       input int timeout_cycles, input bit during_reset);
     packet_t request;
     packet_t response;
     longint  first_cycle;
@@ -295,6 +295,66 @@ module dir_ring_master (
     end else if (response.length != 2 && response.length != 6) begin
       fail($sformatf("status-1 response has %0d bytes", response.length));
     end
+  endtask
+
+  // Every access is made by one process, in the order asked. The simulator copies a task into each place that
+  // calls it, so this keeps one copy of the access code. The process takes a request in the time step in which it
+  // is asked, which leaves the timing on the ring unchanged.
+  typedef struct {
+    bit          write;
+    int          address;
+    logic [31:0] data;
+    int          timeout_cycles;
+    bit          during_reset;
+  } access_t;
+
+  typedef struct {
+    int          status;
+    logic [31:0] read_data;
+    bit          answered;
+  } outcome_t;
+
+  access_t  access_queue[$];
+  outcome_t access_outcome[int];
+  int       access_asked  = 0;
+  int       access_served = 0;
+  event     access_posted;
+  event     access_finished;
+
+  initial begin
+    access_t  access;
+    outcome_t outcome;
+    forever begin
+      while (access_asked == access_served) begin
+        @(access_posted);
+      end
+      access = access_queue.pop_front();
+      serve(access.write, access.address, access.data, outcome.status, outcome.read_data, outcome.answered,
+            access.timeout_cycles, access.during_reset);
+      access_outcome[access_served + 1] = outcome;
+      access_served++;
+      -> access_finished;
+    end
+  end
+
+  task automatic transact(input bit write, input int address, input logic [31:0] data,
+                          output int status, output logic [31:0] read_data, output bit answered,
+                          input int timeout_cycles = 300, input bit during_reset = 0);
+    int       ticket;
+    outcome_t outcome;
+    access_queue.push_back('{write: write, address: address, data: data, timeout_cycles: timeout_cycles,
+                             during_reset: during_reset});
+    access_asked++;
+    ticket = access_asked;
+    -> access_posted;
+    while (access_served < ticket) begin
+      @(access_finished);
+    end
+    outcome = access_outcome[ticket];
+    access_outcome.delete(ticket);
+    status    = outcome.status;
+    read_data = outcome.read_data;
+    answered  = outcome.answered;
   endtask
 
   task automatic read(input int address, output logic [31:0] data);

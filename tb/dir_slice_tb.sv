@@ -263,24 +263,37 @@ module dir_slice_tb;
   endtask
 
   // Protocol error log as the scoreboard expects it
-  task automatic expect_protocol_log();
+  function automatic bit error_log_matches(logic [31:0] seen, int code, int entry, int core);
     logic [31:0] value;
     logic [31:0] mask;
+    if (code == 0) begin
+      return !seen[31];
+    end
+    value = 32'h8000_0000 | code;
+    mask  = 32'h8000_000F;
+    if (entry >= 0) begin
+      value |= entry << 4;
+      mask  |= 32'h0000_03F0;
+    end
+    if (core >= 0) begin
+      value |= core << 10;
+      mask  |= 32'h0000_1C00;
+    end
+    return (seen & mask) == (value & mask);
+  endfunction
+
+  task automatic expect_protocol_log();
+    logic [31:0] seen;
     expect_reg(REG_PROTOCOL_ERROR_COUNT, env.model.protocol_error_count, 32'h0000_FFFF);
-    if (env.last_error_code == 0) begin
-      expect_reg(REG_LAST_PROTOCOL_ERROR, 0, 32'h8000_0000);
-    end else begin
-      value = 32'h8000_0000 | env.last_error_code;
-      mask  = 32'h8000_000F;
-      if (env.last_error_entry >= 0) begin
-        value |= env.last_error_entry << 4;
-        mask  |= 32'h0000_03F0;
-      end
-      if (env.last_error_core >= 0) begin
-        value |= env.last_error_core << 10;
-        mask  |= 32'h0000_1C00;
-      end
-      expect_reg(REG_LAST_PROTOCOL_ERROR, value, mask);
+    ring.read(REG_LAST_PROTOCOL_ERROR, seen);
+    if (!error_log_matches(seen, env.last_error_code, env.last_error_entry, env.last_error_core) &&
+        !(env.other_error_code != 0 &&
+          error_log_matches(seen, env.other_error_code, env.other_error_entry, env.other_error_core))) begin
+      env.fail($sformatf("LAST_PROTOCOL_ERROR reads %08h, expected code %0d entry %0d core %0d%s", seen,
+                         env.last_error_code, env.last_error_entry, env.last_error_core,
+                         env.other_error_code == 0 ? "" :
+                         $sformatf(" or code %0d entry %0d core %0d", env.other_error_code, env.other_error_entry,
+                                   env.other_error_core)));
     end
   endtask
 
@@ -662,6 +675,7 @@ module dir_slice_tb;
     int          line_i;
     int          order;
     int          tags[$];
+    int          patterns[$];
     int          found;
     longint      recovered;
     logic [31:0] data;
@@ -973,6 +987,37 @@ module dir_slice_tb;
     end
     expect_reg(REG_UNCORRECTABLE_COUNT, found + 6, 32'h0000_FFFF);
     expect_reg(REG_RECOVERY_COUNT, 8, 32'h0000_FFFF);
+
+    // State 3 after correction. Bit 17 turns a shared entry into state 3, and the check bits flipped with it either
+    // equal its column of the check matrix, which leaves a valid word that reads state 3, or leave an even syndrome,
+    // an uncorrectable entry. Data columns have weight 3 or 5, so one of the 26 patterns below is the column, and
+    // every one of them must recover the set.
+    ring.read(REG_UNCORRECTABLE_COUNT, data);
+    found = data[15:0];
+    patterns.delete();
+    for (int pattern = 1; pattern < 64; pattern++) begin
+      if (popcount8(pattern) == 3 || popcount8(pattern) == 5) begin
+        patterns.push_back(pattern);
+      end
+    end
+    foreach (patterns[k]) begin
+      line_h = make_line('h1C0, 'hA0 + k);
+      void'(push(OP_READ_SHARED, 0, line_h));
+      settle("exclusive entry for state 3");
+      inject('hA0 + k, 0, (32'(patterns[k]) << 26) | 32'h0002_0000);
+      void'(push(OP_READ_SHARED, 1, line_h));
+      settle("shared entry written with state 3");
+      expect_fired($sformatf("state 3 with check bits %02h", patterns[k]));
+      recovered = env.recover_probes;
+      void'(push(OP_READ_SHARED, 2, line_h));
+      settle("read of the entry with state 3");
+      if (env.recover_probes != recovered + 1) begin
+        env.fail($sformatf("state bit 17 flipped with check bits %02h: %0d RECOVER probes, expected 1", patterns[k],
+                           env.recover_probes - recovered));
+      end
+      expect_reg(REG_LAST_UNCORRECTABLE, 32'h8000_00A0 + k, 32'h8000_07FF);
+    end
+    expect_reg(REG_UNCORRECTABLE_COUNT, found + patterns.size(), 32'h0000_FFFF);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1419,10 +1464,84 @@ module dir_slice_tb;
   // Protocol errors, registers and the ring
   // ---------------------------------------------------------------------------
 
+  // A reply transferred distance cycles after a reserved opcode is examined in the cycle after its transfer. The
+  // opcode is found in DECIDE, cycle 4 of the pipeline with cycle 0 ending at its transfer, and its error leaves
+  // DECIDE registered, a cycle later. At distance 4 both errors therefore occur in one cycle, and the log must
+  // then hold the opcode. The count advances by two at every distance.
+  localparam int PAIR_DISTANCE = 4;
+
+  // Count and log after a reply error of the given code and a reserved opcode, in the order that the reference
+  // model takes for their distance
+  task automatic check_error_pair(string what, int distance, int tag, int count_before, int reply_code);
+    dir_model order;
+    order = new();
+    order.protocol_error_count = count_before;
+    if (distance < PAIR_DISTANCE) begin
+      order.log_protocol_error(reply_code);
+      order.log_protocol_error(PERR_OPCODE);
+    end else if (distance == PAIR_DISTANCE) begin
+      order.log_protocol_errors(reply_code, 1);
+    end else begin
+      order.log_protocol_error(PERR_OPCODE);
+      order.log_protocol_error(reply_code);
+    end
+    if (env.reply_last_transfer - env.accept_of[tag] != distance) begin
+      env.fail($sformatf("testbench: %s: reply transferred %0d cycles after the reserved opcode, planned %0d", what,
+                         env.reply_last_transfer - env.accept_of[tag], distance));
+    end
+    if (env.model.protocol_error_count != order.protocol_error_count) begin
+      env.fail($sformatf("testbench: %s: scoreboard counts %0d protocol errors, the model %0d", what,
+                         env.model.protocol_error_count, order.protocol_error_count));
+    end
+
+    // The scoreboard keeps both candidates for the last error, and the model's order picks one
+    if (order.last_protocol_error != PERR_OPCODE && env.other_error_code != 0) begin
+      env.last_error_code  = env.other_error_code;
+      env.last_error_entry = env.other_error_entry;
+      env.last_error_core  = env.other_error_core;
+    end
+    env.other_error_code = 0;
+    if (env.last_error_code != order.last_protocol_error) begin
+      env.fail($sformatf("testbench: %s: scoreboard logs code %0d, the model %0d", what, env.last_error_code,
+                         order.last_protocol_error));
+    end
+    expect_protocol_log();
+  endtask
+
+  // A stray reply and a reserved opcode, the reply first at a negative distance
+  task automatic error_pair(string what, int distance, logic [31:0] reply, int line);
+    int tag;
+    int count_before;
+    int code;
+    case (reply[4:3])
+      REPLY_ACK:    code = PERR_IDLE_ACK;
+      REPLY_REPORT: code = PERR_STRAY_REPORT;
+      default:      code = PERR_REPLY_KIND;
+    endcase
+    cycles(1);
+    count_before = env.model.protocol_error_count;
+    if (distance < 0) begin
+      env.reply_queue.push_back(reply);
+      tag = push(OP_RESERVED, 6, line, -distance);
+    end else begin
+      tag = push(OP_RESERVED, 6, line);
+      cycles(distance);
+      env.reply_queue.push_back(reply);
+    end
+    settle(what);
+    check_error_pair($sformatf("%s at distance %0d", what, distance), distance, tag, count_before, code);
+  endtask
+
   task automatic test_protocol();
     int                line;
+    int                line_f;
+    int                line_g;
     int                tag_u;
     int                tag_x;
+    int                count;
+    dir_model          order;
+    longint            recovered;
+    logic [31:0]       reply;
     logic [31:0]       data;
     packet_t           packet;
     int                status;
@@ -1508,12 +1627,91 @@ module dir_slice_tb;
     settle("reply kind 3");
     expect_protocol_log();
 
-    // The counter stops at 0xFFFF: one stray acknowledge in every cycle
-    for (int i = 0; i < 'h10004; i++) begin
+    // Reply errors of each kind swept past a reserved opcode, through the cycle that they share
+    for (int distance = -2; distance <= 7; distance++) begin
+      case ((distance + 3) % 3)
+        0:       reply = reply_word(distance + 3, REPLY_ACK, 20 + distance, 0, 0, 0);
+        1:       reply = reply_word(distance + 3, REPLY_REPORT, 30 + distance, 'h77, STATE_SHARED, 1);
+        default: reply = reply_word(distance + 3, 2 + (distance & 1), 40 + distance, 0, 0, 0);
+      endcase
+      error_pair("reply error and reserved opcode", distance, reply, make_line('h830 + distance, 'h06));
+    end
+
+    // Two pairs in consecutive cycles
+    cycles(1);
+    count = env.model.protocol_error_count;
+    tag_u = push(OP_RESERVED, 1, make_line('h840, 'h06));
+    tag_x = push(OP_RESERVED, 2, make_line('h841, 'h06));
+    cycles(PAIR_DISTANCE);
+    env.reply_queue.push_back(reply_word(3, REPLY_ACK, 50, 0, 0, 0));
+    env.reply_queue.push_back(reply_word(4, 3, 51, 0, 0, 0));
+    settle("two pairs in consecutive cycles");
+    if (env.accept_of[tag_x] != env.accept_of[tag_u] + 1 ||
+        env.reply_last_transfer != env.accept_of[tag_x] + PAIR_DISTANCE) begin
+      env.fail($sformatf("testbench: reserved opcodes accepted at cycles %0d and %0d, last reply at cycle %0d",
+                         env.accept_of[tag_u], env.accept_of[tag_x], env.reply_last_transfer));
+    end
+    order = new();
+    order.protocol_error_count = count;
+    order.log_protocol_errors(PERR_IDLE_ACK, 1);
+    order.log_protocol_errors(PERR_REPLY_KIND, 1);
+    env.other_error_code = 0;
+    if (env.model.protocol_error_count != order.protocol_error_count ||
+        env.last_error_code != order.last_protocol_error) begin
+      env.fail("testbench: scoreboard and model differ on two pairs in consecutive cycles");
+    end
+    expect_protocol_log();
+
+    // Conflicting reports (error 5) in the cycle of a reserved opcode. Core 6 answers the RECOVER last, with a report
+    // that conflicts with the exclusive copy of core 0.
+    line_f = make_line('h851, 'h44);
+    line_g = make_line('h852, 'h44);
+    void'(push(OP_READ_SHARED, 0, line_f));
+    settle("fill way 0 of set 44");
+    void'(push(OP_READ_SHARED, 1, line_g));
+    settle("fill way 1 of set 44");
+    inject('h44, 1, 32'h0000_0030);
+    void'(push(OP_READ_SHARED, 2, line_g));
+    settle("flip way 1 of set 44");
+    expect_fired("set 44");
+    env.core_extra_reports[6].push_back('{core: 6, tag: tag_of(line_f), state: STATE_SHARED});
+    env.core_hold[6] = 1;
+    recovered = env.recover_probes;
+    void'(push(OP_READ_SHARED, 3, line_g));
+    while (env.recover_probes == recovered || env.reply_queue.size() != 0 ||
+           (env.recovery_last_mask & 'hBF) != 'hBF) begin
+      @(cycle_done);
+    end
+    count = env.model.protocol_error_count;
+    tag_x = push(OP_RESERVED, 5, make_line('h853, 'h45));
+    cycles(PAIR_DISTANCE);
+    env.release_core(6);
+    settle("conflicting report and reserved opcode");
+    env.core_hold[6] = 0;
+    env.set_core_state(0, line_f, STATE_SHARED);
+    env.tainted[line_f] = 1;
+    check_error_pair("conflicting report and reserved opcode", PAIR_DISTANCE, tag_x, count, PERR_CONFLICT);
+    void'(push(OP_READ_UNIQUE, 4, line_f));
+    settle("line after the conflicting reports");
+
+    // The counter stops at 0xFFFF, also when a pair arrives at 0xFFFE
+    count = env.model.protocol_error_count;
+    for (int i = count; i < 'hFFFE; i++) begin
       env.reply_queue.push_back(reply_word(i % CORES, REPLY_ACK, i % 64, 0, 0, 0));
     end
-    settle("65540 stray acknowledges", 80000);
+    settle("stray acknowledges up to 0xFFFE", 80000);
     expect_protocol_log();
+    expect_reg(REG_PROTOCOL_ERROR_COUNT, 'hFFFE);
+    for (int i = 0; i < 2; i++) begin
+      error_pair("reply error and reserved opcode at the counter's limit", PAIR_DISTANCE,
+                 reply_word(i, REPLY_ACK, 60 + i, 0, 0, 0), make_line('h860 + i, 'h06));
+    end
+    for (int i = 0; i < 4; i++) begin
+      env.reply_queue.push_back(reply_word(i % CORES, REPLY_ACK, i, 0, 0, 0));
+    end
+    settle("stray acknowledges at the counter's limit");
+    expect_protocol_log();
+    expect_reg(REG_PROTOCOL_ERROR_COUNT, 'hFFFF);
 
     // Read-clear registers
     ring.write(REG_PROTOCOL_ERROR_COUNT, 32'h0000_0001);
@@ -1635,6 +1833,49 @@ module dir_slice_tb;
       expect_reg(REG_REQUEST_COUNT, env.model.request_count);
     end
     env.first_request_after_reset = 0;
+
+    // Injection into the initialization write, armed over the ring right after the release. The walker writes set s
+    // in cycle s of the initialization, so the target sets are reached well after the arming write has been made.
+    for (int round = 0; round < 2; round++) begin
+      int          set;
+      int          way;
+      real         release_time;
+      logic [31:0] mask;
+      set  = round == 0 ? 'hF8 : 'hFC;
+      way  = round == 0 ? 5 : 2;
+      mask = round == 0 ? 32'h0000_0008 : 32'h0000_0300;
+      mem_reset(320.0);
+      release_time = $realtime;
+      ring.idle_cycles(4);
+      ring.write(REG_INJECT_MASK, mask);
+      ring.write(REG_INJECT_TARGET, 32'h8000_0000 | (way << 8) | set);
+      if (ring.response_time > release_time + period_ns * (set - 16)) begin
+        env.fail($sformatf("testbench: injection armed %0.1f ns after the release of rst_mem_n, too close to set %02h",
+                           ring.response_time - release_time, set));
+      end
+      wait_ready("rst_mem_n before an injection into initialization");
+      expect_fired($sformatf("initialization write of set %02h way %0d", set, way));
+      if (round == 0) begin
+
+        // One flipped bit, corrected and written back by a stray EVICT
+        for (int i = 0; i < 2; i++) begin
+          void'(push(OP_EVICT, 2, make_line('h123 + i, set)));
+          settle("stray EVICT to the injected set");
+        end
+        expect_reg(REG_CORRECTED_COUNT, 1, 32'h0000_FFFF);
+        expect_reg(REG_LAST_CORRECTED, 32'h8000_0000 | (way << 8) | set, 32'h8000_07FF);
+        expect_reg(REG_UNCORRECTABLE_COUNT, 0);
+      end else begin
+
+        // Two flipped bits, so the first request recovers the set
+        void'(push(OP_READ_SHARED, 3, make_line('h124, set)));
+        settle("request to the injected set");
+        expect_reg(REG_UNCORRECTABLE_COUNT, 1, 32'h0000_FFFF);
+        expect_reg(REG_LAST_UNCORRECTABLE, 32'h8000_0000 | (way << 8) | set, 32'h8000_07FF);
+        expect_reg(REG_RECOVERY_COUNT, 1, 32'h0000_FFFF);
+        expect_reg(REG_CORRECTED_COUNT, 0);
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1707,6 +1948,43 @@ module dir_slice_tb;
     env.traffic_on = 0;
     settle("traffic across ring resets");
     ring.write(REG_CONTROL, 1);
+
+    // Test mode. With scan_mode high the ring node takes its reset from the rst_ring_n pin past the synchronizer,
+    // so it works while the pin is high, and forwards and answers nothing while the pin is low.
+    scan_mode = 1;
+    ring.idle_cycles(4);
+    expect_reg(REG_INJECT_MASK, 32'hCAFE_F00D);
+    for (int round = 0; round < 2; round++) begin
+      real         reset_time;
+      logic [31:0] value;
+      value = rng.next();
+      @(posedge clk_ring);
+      #(10.0);
+      reset_time = $realtime;
+      rst_ring_n = 0;
+      ring.idle_cycles(1);
+      packet = ring.random_foreign(4, 0);
+      ring.foreign(packet, 1, 0);
+      ring.transact(0, REG_ID, 0, status, data, answered, 6, 1);
+      if (answered) begin
+        env.fail("a ring request sent during rst_ring_n with scan_mode high was answered");
+      end
+      while ($realtime < reset_time + 320.0) begin
+        @(posedge clk_ring);
+      end
+      #(10.0);
+      rst_ring_n = 1;
+      ring.idle_cycles(3);
+      ring.foreign(ring.random_foreign(5, round), 0);
+      ring.idle_cycles(2);
+      ring.write(REG_INJECT_MASK, value);
+      expect_reg(REG_INJECT_MASK, value);
+      expect_reg(REG_CONTROL, 1, 1);
+    end
+    ring.write(REG_INJECT_MASK, 32'hCAFE_F00D);
+    scan_mode = 0;
+    ring.idle_cycles(4);
+    expect_reg(REG_INJECT_MASK, 32'hCAFE_F00D);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2081,6 +2359,7 @@ module dir_slice_tb;
     ring.seed(seed);
     case (test_name)
       "workload":    watchdog_us = 400.0;
+      "ecc":         watchdog_us = 600.0;
       "reset_sweep": watchdog_us = 700.0;
       "protocol":    watchdog_us = 1000.0;
       "tables":      watchdog_us = 800.0;
