@@ -237,10 +237,10 @@ queue. The arbiter reads the request from the BLT entry through a read port
 that a replay of an entry's own request uses first. Replies never wait for
 grant space.
 
-Protocol errors of the replies (codes 1, 2, 3, 5 and 6) and of DECIDE
-(code 4) reach the register block together, one cycle after they occur.
-When both sources report in the same cycle, PROTOCOL_ERROR_COUNT advances by
-two and LAST_PROTOCOL_ERROR takes the error of DECIDE.
+Protocol errors of the replies (codes 1, 2, 3, 5 and 6) reach the register
+block one cycle after the reply, and those of DECIDE (code 4) two cycles
+after DECIDE. When both reach it in the same cycle, PROTOCOL_ERROR_COUNT
+advances by two and LAST_PROTOCOL_ERROR takes the error of DECIDE.
 
 5 Busy-line table
 =================

@@ -9,7 +9,7 @@ module dir_blt
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   scan_en,
+  input  logic                   scan_mode,
 
   // Match
   input  logic [LINE_WIDTH-1:0]  match_line,
@@ -432,7 +432,7 @@ module dir_blt
     dir_clock_gate u_payload_gate (
       .clk         (clk),
       .enable      (payload_load),
-      .test_enable (scan_en),
+      .test_enable (scan_mode),
       .gated_clk   (payload_clk)
     );
 

@@ -7,7 +7,7 @@ module dir_recovery
 (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   scan_en,
+  input  logic                   scan_mode,
 
   // Holds found at DECIDE
   input  logic                   hold_push,
@@ -222,7 +222,7 @@ module dir_recovery
     dir_clock_gate u_gate (
       .clk         (clk),
       .enable      (allocate_here || merge_here),
-      .test_enable (scan_en),
+      .test_enable (scan_mode),
       .gated_clk   (buffer_clk)
     );
 

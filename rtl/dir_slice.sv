@@ -284,7 +284,7 @@ module dir_slice
   dir_intake u_intake (
     .clk              (clk_mem),
     .rst_n            (rst_n),
-    .scan_en          (scan_en),
+    .scan_mode         (scan_mode),
     .init_done        (init_done),
     .l2_req_valid     (l2_req_valid),
     .l2_req_data      (l2_req_data),
@@ -413,7 +413,7 @@ module dir_slice
   dir_blt #(.ENTRIES(ENTRIES)) u_blt (
     .clk                 (clk_mem),
     .rst_n               (rst_n),
-    .scan_en             (scan_en),
+    .scan_mode            (scan_mode),
     .match_line          (match_line),
     .line_match          (line_match),
     .hold_match          (hold_match),
@@ -631,7 +631,7 @@ module dir_slice
   dir_recovery u_recovery (
     .clk               (clk_mem),
     .rst_n             (rst_n),
-    .scan_en           (scan_en),
+    .scan_mode          (scan_mode),
     .hold_push         (mark_valid),
     .hold_push_entry   (mark_hold_entry),
     .hold_push_set     (mark_set),
@@ -716,7 +716,7 @@ module dir_slice
   dir_out_queue #(.WIDTH($bits(probe_t))) u_probe_queue (
     .clk           (clk_mem),
     .rst_n         (rst_n),
-    .scan_en       (scan_en),
+    .scan_mode      (scan_mode),
     .first_valid   (out_probe_valid),
     .first_data    (out_probe),
     .second_valid  (1'b0),
@@ -731,7 +731,7 @@ module dir_slice
   dir_out_queue #(.WIDTH($bits(grant_t))) u_grant_queue (
     .clk           (clk_mem),
     .rst_n         (rst_n),
-    .scan_en       (scan_en),
+    .scan_mode      (scan_mode),
     .first_valid   (out_grant_valid),
     .first_data    (out_grant),
     .second_valid  (arbiter_grant_valid),
