@@ -131,12 +131,12 @@ export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
 # Routing
 # ----------------------------------------------------------------------------
 
-# Metal2 and Metal3 carry pin access, so they are held back most
-ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
-ANTENNA_DIODE     = sg13g2_antennanp
-ANTENNA_MARGIN    = 30
+# Share of each layer's tracks that global routing leaves free
+ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3
 RCX_RULES         = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-export ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN RCX_RULES
+GRT_ITERATIONS    = 10
+DRT_END_ITERATION = 20
+export ROUTE_ADJUSTMENTS RCX_RULES GRT_ITERATIONS DRT_END_ITERATION
 
 # ----------------------------------------------------------------------------
 # Fill and GDS

@@ -5,6 +5,7 @@
 set out $::env(FLOW_DIR)
 
 source flow/platform.tcl
+source flow/detour.tcl
 read_db $out/4_place.odb
 flow_layers
 read_sdc $::env(FLOW_SDC)
@@ -15,10 +16,14 @@ set block [ord::get_db_block]
 # Clock trees
 # ----------------------------------------------------------------------------
 
+# Clock nets keep the default routing rule. With the tree's wider rule the
+# global router, facing overflow at the SRAM rows, dropped the rule one net
+# at a time and began its iterations again after each.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -balance_levels
+    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -balance_levels -obstruction_aware \
+    -apply_ndr none
 set_propagated_clock [all_clocks]
 repair_clock_nets
 detailed_placement
@@ -120,6 +125,7 @@ estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "unbuffer,sizeup,swap"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+move_crossing_repeaters $block
 detailed_placement
 estimate_parasitics -placement
 
@@ -127,18 +133,9 @@ estimate_parasitics -placement
 # Reports
 # ----------------------------------------------------------------------------
 
-report_checks -path_delay max -group_path_count 20 -sort_by_slack -format summary > $out/5_cts_paths.txt
-report_checks -path_delay min -group_path_count 20 -sort_by_slack -format summary >> $out/5_cts_paths.txt
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $out/5_cts_paths.txt
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $out/5_cts_paths.txt
+report_stage 5_cts
 
-set report [open $out/5_cts.txt w]
-foreach corner $stage_corners {
-    puts $report [format "setup_wns_ns_%-6s   %.3f" $corner [sta::worst_slack -corner $corner -max]]
-    puts $report [format "hold_wns_ns_%-6s    %.3f" $corner [sta::worst_slack -corner $corner -min]]
-}
-puts $report [format "setup_tns_ns         %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $report [format "hold_tns_ns          %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+set report [open $out/5_cts.txt a]
 set mean [register_mean]
 puts $report [format "register_mean_ns     %.3f" [expr {$mean * 1e9}]]
 foreach iterm $sram_pins {

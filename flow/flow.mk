@@ -47,7 +47,7 @@ PDN_SETTINGS       = RAIL_WIDTH STRAP5_WIDTH STRAP5_PITCH TOP1_WIDTH TOP1_PITCH
 PLACE_SETTINGS     = PLACE_DENSITY REGION_DENSITY SETUP_MARGIN SLEW_MARGIN MAX_WIRE_LENGTH
 CTS_SETTINGS       = STDCELL_FAST_LIB SRAM_FAST_LIBS CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE \
                      CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN
-GRT_SETTINGS       = ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS
+GRT_SETTINGS       = ROUTE_ADJUSTMENTS FILL_CELLS GRT_ITERATIONS
 FINAL_SETTINGS     = RCX_RULES
 
 $(FLOW_DIR)/synth.stamp: FORCE
@@ -60,19 +60,19 @@ $(FLOW_DIR)/pdn.stamp: FORCE
 	$(call stamp,flow/platform.tcl flow/pdn.tcl,$(PDN_SETTINGS))
 
 $(FLOW_DIR)/place.stamp: FORCE
-	$(call stamp,flow/platform.tcl flow/regions.tcl flow/place.tcl flow/scan.tcl flow/image.tcl $(CONSTRAINTS),$(PLACE_SETTINGS))
+	$(call stamp,flow/platform.tcl flow/regions.tcl flow/place.tcl flow/scan.tcl flow/detour.tcl $(CONSTRAINTS),$(PLACE_SETTINGS))
 
 $(FLOW_DIR)/cts.stamp: FORCE
-	$(call stamp,flow/platform.tcl flow/cts.tcl $(CONSTRAINTS),$(CTS_SETTINGS))
+	$(call stamp,flow/platform.tcl flow/cts.tcl flow/detour.tcl $(CONSTRAINTS),$(CTS_SETTINGS))
 
 $(FLOW_DIR)/grt.stamp: FORCE
-	$(call stamp,flow/platform.tcl flow/global_route.tcl,$(GRT_SETTINGS))
+	$(call stamp,flow/platform.tcl flow/global_route.tcl flow/detour.tcl,$(GRT_SETTINGS))
 
 $(FLOW_DIR)/route.stamp: FORCE
-	$(call stamp,flow/platform.tcl flow/detail_route.tcl,)
+	$(call stamp,flow/platform.tcl flow/detail_route.tcl,DRT_END_ITERATION)
 
 $(FLOW_DIR)/final.stamp: FORCE
-	$(call stamp,flow/platform.tcl flow/final.tcl flow/image.tcl,$(FINAL_SETTINGS))
+	$(call stamp,flow/platform.tcl flow/final.tcl,$(FINAL_SETTINGS))
 
 # ----------------------------------------------------------------------------
 # Stages

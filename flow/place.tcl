@@ -7,6 +7,7 @@ set out $::env(FLOW_DIR)
 source flow/platform.tcl
 source flow/regions.tcl
 source flow/scan.tcl
+source flow/detour.tcl
 read_db $out/3_pdn.odb
 flow_layers
 read_sdc $::env(FLOW_SDC)
@@ -38,6 +39,7 @@ estimate_parasitics -placement
 # to a macro pin and still pass. The slew margin holds slews near 0.75 ns,
 # and the wire length limit puts repeaters on every long net.
 repair_design -slew_margin $::env(SLEW_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)
+move_crossing_repeaters [ord::get_db_block]
 detailed_placement
 estimate_parasitics -placement
 # Setup repair sizes and swaps only. Its rebuffering grew chains of thirty

@@ -24,3 +24,21 @@ proc flow_layers {} {
     set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
     set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
 }
+
+# Paths and worst slack of a stage, at each of its corners
+proc report_stage {stage} {
+    set out $::env(FLOW_DIR)
+    report_checks -path_delay max -group_path_count 20 -sort_by_slack -format summary > $out/${stage}_paths.txt
+    report_checks -path_delay min -group_path_count 20 -sort_by_slack -format summary >> $out/${stage}_paths.txt
+    report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $out/${stage}_paths.txt
+    report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $out/${stage}_paths.txt
+
+    set report [open $out/$stage.txt w]
+    foreach corner $::stage_corners {
+        puts $report [format "setup_wns_ns_%-6s   %.3f" $corner [sta::worst_slack -corner $corner -max]]
+        puts $report [format "hold_wns_ns_%-6s    %.3f" $corner [sta::worst_slack -corner $corner -min]]
+    }
+    puts $report [format "setup_tns_ns         %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    puts $report [format "hold_tns_ns          %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+    close $report
+}

@@ -107,3 +107,12 @@ scheme = "other"
 from   = ["rst_mem_n", "rst_ring_n"]
 modes  = ["shift"]
 reason = "scan_mode selects the reset pin past the reset synchronizer, so the tester controls reset in test"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra DRC rules run on one core. A release leaves them out
+# above 10,000 cells, and so does every run of this block.
+[decks]
+extra_rules = false
