@@ -906,6 +906,12 @@ prints two figures, ``requests_per_kcycle`` (goal 1000) and
 ``uncontended_latency_cycles`` (goal at most 6). Every fault of *Directory
 slice design review* has a test or a run that covers it.
 
+The RTL of Rev A is frozen at commit 3efd9a8. Its floorplan at 50%
+starting utilization has a core of 1863.84 x 1243.62 um (2,317,909 um2) and
+a die of 1879.20 x 1258.74 um (2,365,424 um2). A later change of the RTL
+needs a reason from a report, a review row or a failing test, and is
+recorded in *Directory slice design review*.
+
 16 Revision B
 =============
 

@@ -135,7 +135,7 @@ export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
 ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3
 RCX_RULES         = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 GRT_ITERATIONS    = 10
-DRT_END_ITERATION = 20
+DRT_END_ITERATION = 4
 export ROUTE_ADJUSTMENTS RCX_RULES GRT_ITERATIONS DRT_END_ITERATION
 
 # ----------------------------------------------------------------------------

@@ -14,9 +14,7 @@ read_guides $out/6_1_grt.guide
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-lassign [split $::env(SIGNAL_LAYERS) -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-    -output_drc $out/6_2_route_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -save_guide_updates -verbose 1
+detailed_route -output_drc $out/6_2_route_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -save_guide_updates -verbose 1
 
 # ----------------------------------------------------------------------------
 # Antennas
