@@ -24,6 +24,11 @@ write_sdc     $out/6_final.sdc
 # Reports on extracted parasitics
 # ----------------------------------------------------------------------------
 
+# The kit's rules hold one model, so both corners read the same SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/6_final.spef
+foreach corner $stage_corners {
+    read_spef -corner $corner $out/6_final.spef
+}
 report_stage 6_final

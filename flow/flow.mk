@@ -22,6 +22,8 @@ YOSYS        = yosys -q
 RTL_SOURCES  = $(shell cat $(RTL_FILE_LIST) 2>/dev/null)
 CONSTRAINTS  = $(wildcard constraints/*.sdc)
 
+.DELETE_ON_ERROR:
+
 .PHONY: synth floorplan pdn place cts grt route final gds flow-ci flow-checks floorplan-check floorplan-check-bad FORCE
 
 # ----------------------------------------------------------------------------
@@ -133,10 +135,9 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	  --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt --output $(FLOW_DIR)/klayout.lyt \
 	  --lef-files $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS) --reference-dir $(FLOW_DIR) \
 	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
-	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FLOW_DIR)/6_final.def \
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FLOW_DIR)/6_final.def \
 	  -rd in_files="$(STDCELL_GDS) $(SRAM_GDS)" -rd seal_file="" -rd out_file=$(FLOW_DIR)/6_final.gds \
 	  -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
-	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/6_gds.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/6_gds.log; exit 1; }
 

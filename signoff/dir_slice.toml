@@ -4,6 +4,8 @@
 
 include = "signoff/dir_slice.limits.toml"
 design  = "designs/dir_slice.json"
+# Each tool's time-out is four times the default, for 50,000 cells.
+patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
