@@ -3,10 +3,14 @@ Run table
 ==========
 
 Each run that decided something is listed below, with its record where one
-was written. Figures are from the flow's own reports at the slow corner
-(1.08 V, 125 C, 5% derates, 0.25 ns setup uncertainty) with ideal clocks,
-so hold before the clock tree is shown only for reference. No run has been
-routed yet, so overflow and DRC counts were not measured (n/m).
+was written. Figures are from the flow's own reports: setup at the slow
+corner (1.08 V, 125 C, 5% derates, 0.25 ns setup uncertainty), hold at the
+worst of the slow and fast corners from the clock tree on. Placement runs
+have ideal clocks, so their hold is shown only for reference. Clock tree
+runs use placement parasitics, global routing runs the routed estimate, and
+the routed run parasitics extracted with the kit's flow rules. Overflow is
+the global router's; DRC is the detailed router's count (n/m where not
+measured). The sign-off figures of the routed run are in its record.
 
 =============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 Run            Commit   Stage        WNS (ns)  TNS (ns)   Hold     Overflow  DRC    Cell area um2   Record
@@ -19,7 +23,19 @@ place-r2       bf87455  placement    -1.225    -348.8     -0.380   n/m       n/m
 place-r3..r8   --       placement    --        --         --       n/m       n/m    --              place-r9.rst
 place-r9       7d2057c  placement    -0.315    -12.6      -0.462   n/m       n/m    840,994         place-r9.rst
 place-r10      8ee967d  placement    -0.286    -0.8       -0.485   n/m       n/m    841,319         place-r9.rst
+cts-r0         --       clock tree   -1.543    -413.5     --       n/m       n/m    --              cts-r1.rst
+cts-r1         b993572  clock tree   -0.720    -108.2     0.050    n/m       n/m    --              cts-r1.rst
+grt-r0         b993572  global       --        --         --       10,115    n/m    --              route-r1.rst
+place-r11      34b470f  placement    -0.034    -0.1       -0.468   n/m       n/m    834,746         route-r1.rst
+cts-r2         34b470f  clock tree   -0.746    -2.4       0.050    n/m       n/m    --              cts-r1.rst
+grt-r1         34b470f  global       -5.993    -557.0     -0.266   8,262     n/m    --              route-r1.rst
+route-r1       4569ed2  detailed     -5.070    -775.5     -0.092   8,262     5,571  --              route-r1.rst
 =============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
-that were not committed; run place-r9 has the logic of place-r8.
+that were not committed; run place-r9 has the logic of place-r8. Run cts-r0
+was a trial tree on the placed database of place-r10 before the RTL change
+that it led to, with its repair stopped; its figure is the repair's start.
+Run grt-r0 is the three-iteration global route of the database of cts-r1.
+Runs place-r11 to route-r1 are one build of the frozen RTL (3efd9a8) at four
+threads, detailed routing at eight.

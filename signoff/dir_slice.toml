@@ -118,3 +118,28 @@ reason = "scan_mode selects the reset pin past the reset synchronizer, so the te
 # above 10,000 cells, and so does every run of this block.
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Reserved fields
+# ----------------------------------------------------------------------------
+
+# Reserved fields of the link formats are sent as 0 and ignored on receipt
+# (Directory slice interface and behaviour, section 2).
+[[allow]]
+what   = "constant_output"
+names  = ["l2_grant_data[6]", "l2_grant_data[7]", "net_probe_data[10]",
+          "net_probe_data[11]", "net_probe_data[42]", "net_probe_data[43]",
+          "net_probe_data[44]", "net_probe_data[45]", "net_probe_data[46]",
+          "net_probe_data[47]"]
+reason = "reserved grant bits 7:6, probe kind bits 11:10 (kinds 0 to 3 only) and reserved probe bits 47:42, sent as 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["l2_req_data[5]", "l2_req_data[6]", "l2_req_data[7]",
+          "l2_req_data[48]", "l2_req_data[49]", "l2_req_data[50]",
+          "l2_req_data[51]", "l2_req_data[52]", "l2_req_data[53]",
+          "l2_req_data[54]", "l2_req_data[55]", "l2_req_data[56]",
+          "l2_req_data[57]", "l2_req_data[58]", "l2_req_data[59]",
+          "l2_req_data[60]", "l2_req_data[61]", "l2_req_data[62]",
+          "l2_req_data[63]", "net_reply_data[30]", "net_reply_data[31]"]
+reason = "reserved request bits 7:5 and 63:48 and reserved reply bits 31:30, ignored on receipt"
