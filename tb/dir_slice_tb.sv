@@ -1018,6 +1018,91 @@ module dir_slice_tb;
       expect_reg(REG_LAST_UNCORRECTABLE, 32'h8000_00A0 + k, 32'h8000_07FF);
     end
     expect_reg(REG_UNCORRECTABLE_COUNT, found + patterns.size(), 32'h0000_FFFF);
+    rearm_sweep();
+  endtask
+
+  // The rebuild writes an uncorrectable entry, and the hold's own request finds it in the cycle in which the last
+  // request of the held list is released, so the re-armed hold has an empty list. It must stay in place until the
+  // second rebuild: a new request to the set joins its list and is not counted again. Lines of other sets kept busy
+  // put the set hold in BLT entry k.
+  task automatic rearm_sweep();
+    int          busy_lines[$];
+    int          tags[$];
+    int          line_0;
+    int          set;
+    int          tag_w;
+    longint      recovered;
+    longint      rebuilt;
+    int          waited;
+    logic [31:0] data;
+    int          found;
+    ring.read(REG_UNCORRECTABLE_COUNT, data);
+    found = data[15:0];
+    for (int k = 0; k < 22; k++) begin
+      set    = 'hC0 + k;
+      line_0 = make_line('h600, set);
+      busy_lines.delete();
+      void'(push(OP_READ_SHARED, 0, line_0));
+      for (int j = 0; j < k; j++) begin
+        busy_lines.push_back(make_line('h700 + 32 * k + j, 'hE0 + j));
+        void'(push(OP_READ_SHARED, 7, busy_lines[j]));
+      end
+      settle("preload of the re-armed hold");
+      env.core_hold[7] = 1;
+      foreach (busy_lines[j]) begin
+        void'(push(OP_READ_UNIQUE, 6, busy_lines[j]));
+      end
+      wait_probes(env.probes_total + k, "busy lines of the re-armed hold");
+      inject(set, 0, 32'h0000_0003 << (k % 30));
+      tag_w = push(OP_READ_SHARED, 1, line_0);
+      wait_done(tag_w, "write of the flipped entry");
+      expect_fired("entry that starts the re-armed hold");
+
+      // The hold's own request, then one request on its list; the reports of core 7 wait behind its acknowledges
+      recovered = env.recover_probes;
+      tags.delete();
+      tags.push_back(push(OP_READ_SHARED, 2, make_line('h601, set)));
+      wait_accepted(tags[0]);
+      cycles(10);
+      tags.push_back(push(OP_READ_SHARED, 3, make_line('h602, set)));
+      wait_accepted(tags[1]);
+      cycles(10);
+      inject(set, 3, 32'h0000_0003 << ((k + 11) % 30));
+      rebuilt = env.rebuild_cycle;
+      env.core_hold[7] = 0;
+      waited = 0;
+      while (env.rebuild_cycle == rebuilt && waited < 2000) begin
+        @(cycle_done);
+        waited++;
+      end
+      env.core_hold[5] = 1;
+      while (env.recover_probes < recovered + 2 && waited < 4000) begin
+        @(cycle_done);
+        waited++;
+      end
+      if (env.recover_probes < recovered + 2) begin
+        env.fail($sformatf("re-armed hold in BLT entry %0d: no second RECOVER after the flipped rebuild write", k));
+      end
+
+      // A new request while the re-armed set waits for the reports of core 5
+      tags.push_back(push(OP_READ_SHARED, 4, make_line('h603, set)));
+      wait_accepted(tags[2]);
+      cycles(30);
+      env.core_hold[5] = 0;
+      settle("re-armed hold");
+      expect_fired("rebuild write of the re-armed set");
+      if (env.recover_probes != recovered + 2) begin
+        env.fail($sformatf("re-armed hold in BLT entry %0d: %0d RECOVER probes, expected 2", k,
+                           env.recover_probes - recovered));
+      end
+      foreach (tags[i]) begin
+        if (!env.request_first_output.exists(tags[i]) || env.request_first_output[tags[i]] <= env.rebuild_cycle) begin
+          env.fail($sformatf("re-armed hold in BLT entry %0d: l2_tag %04h not answered after the second rebuild", k,
+                             tags[i]));
+        end
+      end
+    end
+    expect_reg(REG_UNCORRECTABLE_COUNT, found + 2 * 22, 32'h0000_FFFF);
   endtask
 
   // ---------------------------------------------------------------------------
