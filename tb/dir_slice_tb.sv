@@ -1101,6 +1101,8 @@ module dir_slice_tb;
                              tags[i]));
         end
       end
+      // The hold's entry is free once its list is empty and the recovery has ended
+      expect_reg(REG_STATUS, 32'h0000_0001, 32'h00FF_3F03);
     end
     expect_reg(REG_UNCORRECTABLE_COUNT, found + 2 * 22, 32'h0000_FFFF);
   endtask
