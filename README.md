@@ -85,11 +85,14 @@ Open:
 - clk_mem skew over all sinks is 0.768 ns at the slow corner after routing.
 - The four-state check cannot run on the RTL, which Icarus 13 does not
   compile.
-- Four mutants survive within the bars (sign-off, route-r1): the write
-  clock of one way macro inverted, which only moves a write half a cycle
-  inside the lanes' forwarding window; the release term of entry 22, which
-  only victims use; and the replay and hold-end terms of single busy-line
-  entries (survivors 96 and 108), for which no test has been written.
+- Four mutants survive within the bars (sign-off at route-r1 and again at
+  c9c74fd): the write clock of one way macro inverted, which only moves a
+  write half a cycle inside the lanes' forwarding window; the release term
+  of entry 22, which only victims use; the replay term of one busy-line
+  entry (survivor 96), for which no port-level test has been found; and the
+  hold-end term of one entry (survivor 108). A copy with that term stuck in
+  entry 9 fails three runs, so the drawn entry is probably 22 or 23, which
+  never hold a set; this is reasoned, not proved.
 - Synthesis repeats within one checkout, but two copies of the repository
   in other folders gave other netlists (32,119 to 32,573 logic cells); the
   cause is not found.
