@@ -46,7 +46,13 @@ levels, 32,000 um2 for each channel pair). Global placement with the
 fences diverged twice (GPL-0305, then GPL-0307, with the fences' overflow
 held at 1.04 from the first iteration), with fences of the channel alone
 and with 200 um of corridor added. Moving the lane cells into their
-channels after placement overfilled them (DPL-0016). Fencing is left open.
+channels after placement overfilled them (DPL-0016). Two more trials on
+the database of run route-r1, after its sign-off, failed alike: with a
+target density of 0.56 and -skip_initial_place (GPL-0305), and with 0.75
+(GPL-0307). In both the placer warned that the target density was too low
+for the fences' free area (GPL-0302), although the fenced cells fill 51% of
+each fence's box, so the placer sees less free area in the fences than the
+boxes hold; the cause is not found. Fencing is left open.
 
 Route-r1
 ========
