@@ -75,3 +75,9 @@ min = 1000
 [[goal]]
 figure = "bench_uncontended_latency_cycles"
 max = 6
+
+# Outline fixed at RTL freeze: die 1879.20 x 1258.74 um at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 2365000
+max = 2365500
