@@ -20,6 +20,21 @@ proc selected {pattern} {
     return $names
 }
 
+# splitnets numbers the new bit names in memory order, and later passes sort
+# names by that number, so the netlist changed between checkouts and runs.
+# The design is read back into an emptied name table to number the names in
+# file order.
+proc split_nets {} {
+    set file $::out/split_nets.il
+    splitnets
+    write_rtlil -sort $file
+    design -reset
+    # Cleaning the empty design makes Yosys free the unused names now
+    opt_clean
+    read_rtlil $file
+    file delete $file
+}
+
 # ----------------------------------------------------------------------------
 # Kit cells and macros as black boxes
 # ----------------------------------------------------------------------------
@@ -49,7 +64,7 @@ foreach module $::env(SYNC_MODULES) {
 }
 opt_dff a:sync_stage
 simplemap a:sync_stage
-splitnets
+split_nets
 yosys rename -wire a:sync_stage t:\$_*DFF* %i
 dfflegalize -cell {$_DFF_PN0_} 01 a:sync_stage
 techmap -map flow/flop_map.v a:sync_stage
@@ -70,7 +85,7 @@ opt_clean -purge
 
 # Every kit flop has an asynchronous reset, so flops without one get a tied
 # reset, and set flops an inverted reset flop.
-splitnets
+split_nets
 yosys rename -wire t:\$_*DFF*
 dfflegalize -cell {$_DFF_PN0_} 01
 techmap -D SCAN -map flow/flop_map.v
@@ -86,7 +101,7 @@ puts $constraints "set_load 0.006"
 close $constraints
 setundef -zero
 abc -liberty $lib {*}$dont_use -D $::env(ABC_DELAY_PS) -constr $out/abc.constr
-splitnets
+split_nets
 opt_clean -purge
 hilomap -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
 opt_clean -purge
