@@ -2,13 +2,18 @@
 Directory slice integration notes
 =================================
 
+.. |r1| replace:: (route-r1, to be updated)
+
 The directory slice is a hard block with ten SRAMs, placed four times in the
 chip, once for each quarter of the address space. It connects to its L2 bank
 on the west edge, to the network on the east edge, and to the register ring
-and the scan controller on the north edge. The south edge has no pins. These
-notes give what the chip needs to place, connect, time and power the block.
-The ports, formats and behaviour are given in *Directory slice interface and
+and the scan controller on the north edge. The south edge has no pins. The
+ports, formats and behaviour are given in *Directory slice interface and
 behaviour*, and the design in *Directory slice specification*.
+
+Figures marked |r1| were measured on run route-r1, the first routed Rev A.
+Its floorplan is being replaced, so these figures will change and must be
+taken again from the views of the final database (section 10).
 
 1 Block
 =======
@@ -24,163 +29,322 @@ Rev B     ``dir_slice_revb``  Rev A with the background scrubber, registers on t
                               ring at new addresses
 ========  ==================  ===================================================
 
-The core is planned at about 1720 x 1150 um, long side east-west (estimate,
-*Directory slice specification*, section 14.1). The LEF of each revision gives
-the final outline.
+Both revisions have the top module ``dir_slice``, so the cell of every view
+is ``dir_slice`` and the revision shows only in the library and file names.
+Since RTL freeze the outline is a constant of the floorplan script. The die
+is 1879.20 x 1258.74 um and the core 1863.84 x 1243.62 um, which leaves
+7.68 um on the west and east sides and 7.56 um on the north and south sides
+for the edge pins. The block has no core ring.
 
-2 Pins and timing budgets
-=========================
+2 Pins
+======
+
+Every signal pin is a rectangle 0.20 um wide on the die edge, reaching
+0.72 um into the die. The edge and layer of each group are fixed. The
+positions along the edges come from route-r1 and will move with the new
+floorplan. The table gives the pins of each edge.
+
+=====  ====  ================================  =========  =========  ====================================
+Edge   Pins  Ports                             Layer      Pitch      Position along the edge |r1|
+=====  ====  ================================  =========  =========  ====================================
+West   118   ``clk_mem``, ``rst_mem_n``,       Metal3     2.10 um    y = 532.98 to 778.68 um
+             ``l2_*``
+East   84    ``net_*``                         Metal3     2.10 um    y = 522.48 to 696.78 um
+North  38    ``clk_ring``, ``rst_ring_n``,     Metal4     2.40 um    x = 899.52 to 988.32 um
+             ``ring_*``, ``scan_*``
+South  0     None
+=====  ====  ================================  =========  =========  ====================================
+
+On the west edge the order from south to north is ``l2_req_data``,
+``l2_req_ready``, ``l2_req_valid``, ``clk_mem`` (y = 671.58 um), ``rst_mem_n``,
+``l2_grant_data``, ``l2_grant_ready`` and ``l2_grant_valid``. On the east
+edge it is ``net_probe_data``, ``net_probe_ready``, ``net_probe_valid``,
+``net_reply_data``, ``net_reply_ready`` and ``net_reply_valid``. On the north
+edge the ring pins lie west of the scan pins, with ``clk_ring`` at
+x = 921.12 um. Buses run from bit 0 upward |r1|.
+
+The pin table of each revision is generated from its final database by
+``flow/pin_table.tcl`` as ``build/handoff/LEVEL/pins.rst``, with a row for
+each group and a row for each pin (edge, layer, centre and size). The LEF
+of the same build carries the same shapes, which the hand-off check compares
+with the database.
+
+3 Timing budgets
+================
 
 Every data and valid input is captured in a flop before it drives logic, and
 every output comes from a flop. The ready inputs ``l2_grant_ready`` and
 ``net_probe_ready`` drive only the load enable of an output register and the
 pop of a queue beside the pins. No path runs from an input to an output
-within one cycle. The table gives the pins by edge and the external delays
-with which the block is timed. The chip side must meet the same figures.
+within one cycle. The block is timed with the external delays in the table,
+with a minimum of 0 ns on every port, a driver of ``sg13g2_buf_4`` and a load
+of 30 fF. The chip side must meet the same figures.
 
-=====  ====  ================================  ============  ===========  ===========  ============
-Edge   Pins  Ports                             Clock         Mode         Input delay  Output delay
-=====  ====  ================================  ============  ===========  ===========  ============
-West   118   ``clk_mem``, ``rst_mem_n``,       ``clk_mem``   func         4.9 ns       4.9 ns
-             ``l2_*``
-East   84    ``net_*``                         ``clk_mem``   func         3.8 ns       3.8 ns
-North  20    ``clk_ring``, ``rst_ring_n``,     ``clk_ring``  func, shift  18 ns        18 ns
-             ``ring_*``
-North  18    ``scan_*``                        Both          shift        18 ns        18 ns
-=====  ====  ================================  ============  ===========  ===========  ============
+==========================  ============  =====================  ======================
+Ports                       Clock         func, in and out       shift, in and out
+==========================  ============  =====================  ======================
+``l2_*``                    ``clk_mem``   4.9 ns                 4.9 ns
+``net_*``                   ``clk_mem``   3.8 ns                 3.8 ns
+``ring_*``                  ``clk_ring``  18 ns                  18 ns
+``scan_in``, ``scan_out``   Both          3.75 ns                18 ns
+==========================  ============  =====================  ======================
 
-Inside the block, the L2 link keeps 7.5 - 4.9 = 2.6 ns for its first and
-last stages, the network link 7.5 - 3.8 = 3.7 ns, and the ring and scan
-ports 40 - 18 = 22 ns. The budgets assume that the top balances the clock
-insertion delay of the slice against that of the L2 bank and the network
-interface, so that the external delays count from the clock at the flops on
-both sides.
+Scan bits 0 to 6 are timed on ``clk_mem`` and bit 7 on ``clk_ring``. The
+external delays count from the mean arrival of the clock at the block's
+registers, not from its pin. Inside the block the L2 link keeps
+7.5 - 4.9 = 2.6 ns for its first and last stages, the network link
+7.5 - 3.8 = 3.7 ns, and the ring ports 40 - 18 = 22 ns.
 
-3 Clocks
+4 Clocks
 ========
 
 The block has two clocks, which are asynchronous to each other. The table
 gives their figures.
 
-=============  ======  ============  ===========================================
-Clock          Period  Entry         Sinks
-=============  ======  ============  ===========================================
-``clk_mem``    7.5 ns  West, middle  Everything but the ring node, 10 SRAMs
-``clk_ring``   40 ns   North         Ring node and its synchronizers
-=============  ======  ============  ===========================================
+=============  ======  ========================  ===========================================
+Clock          Period  Pin                       Sinks
+=============  ======  ========================  ===========================================
+``clk_mem``    7.5 ns  West, y = 671.58 |r1|     Everything but the ring node, 10 SRAMs
+``clk_ring``   40 ns   North, x = 921.12 |r1|    Ring node and its synchronizers
+=============  ======  ========================  ===========================================
 
-The clock tree of ``clk_mem`` keeps the insertion delay at most 3.0 ns and
-the skew within 0.6 ns over all sinks at every corner. The SRAM clock pins
-are scheduled up to 0.3 ns early, inside that window. The top balances the
-insertion delay against the L2 bank. The Liberty timing model of each
-revision carries the insertion delay measured on the routed block.
+The clock tree of ``clk_mem`` must keep the insertion delay at most 3.0 ns
+and the skew within 0.6 ns over all sinks at every corner. The SRAM clock
+pins are scheduled up to 0.3 ns early, inside that window. The top must
+clock the L2 bank's link registers at the mean arrival of ``clk_mem`` at the
+block's registers, at each corner, because the L2 link's external delays
+count from it, and it balances the network interface in the same way. The
+table gives the tree as measured by ``make measure`` and the mean arrival
+given by sign-off, both with the 5% derates and the port driver of the
+constraints. The range of the tree in the Liberty models leaves both out |r1|.
 
-4 Resets
+====================  ==========  ==========  ============  =============  ===================
+Corner                Insertion   Skew        SRAM lead     Mean arrival   Model tree range
+====================  ==========  ==========  ============  =============  ===================
+Limit                 3.0 ns      0.6 ns      up to 0.3 ns
+``slow_1p08V_125C``   2.358 ns    0.768 ns    0.296 ns      1.960 ns       1.198 to 1.988 ns
+``typ_1p20V_25C``     1.665 ns    0.620 ns    0.199 ns      1.245 ns       0.817 to 1.459 ns
+``fast_1p32V_m40C``   1.262 ns    0.525 ns    0.136 ns      0.841 ns       0.604 to 1.154 ns
+====================  ==========  ==========  ============  =============  ===================
+
+Each sink's latency is taken midway between its early and late arrival.
+Insertion is the latest latency, skew the spread over all sinks with the
+SRAM pins included, and the SRAM lead the mean over the registers less the
+earliest SRAM pin. The skew misses the limit at the slow and typical
+corners in route-r1, which is an open item of the block. The
+``clk_ring`` tree spans 0.334 to 0.373 ns at the slow corner and 0.145 to
+0.180 ns at the fast corner in the models, with a mean arrival of 0.496 ns
+at the slow corner |r1|. The ring ports have 22 ns inside the block, so
+``clk_ring`` needs no balancing beyond that.
+
+The Liberty model of each corner carries the tree in its arcs, so the
+setup, hold and clock-to-output figures at the ports already include the
+insertion delay. The tree range is given as the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of ``clk_mem`` and ``clk_ring``.
+
+5 Resets
 ========
 
 ``rst_mem_n`` and ``rst_ring_n`` are active low. Each is asserted
-asynchronously and released through a synchronizer inside the block, so they
-need no timing relation to the clocks. Each must stay asserted for at least
-320 ns (8 ``clk_ring`` periods), as *Directory slice interface and
-behaviour*, section 7, requires. They may be asserted alone or together, in
-either order.
+asynchronously and released through a reset synchronizer inside the block,
+so it needs no timing relation to either clock. The table gives the use of
+each reset, from *Directory slice interface and behaviour*, sections 7
+and 8.
 
-After ``rst_mem_n`` is released, the slice initializes its directory in 256
-``clk_mem`` cycles (1.92 us) and then raises ``l2_req_ready`` and
-``net_reply_ready``. ``rst_mem_n`` may be asserted only under the rule of
-section 5. ``rst_ring_n`` alone resets only the ring node, and every
-register keeps its value.
+=================  ========================================================================
+Reset              Use
+=================  ========================================================================
+``rst_mem_n``      Asserted only together with a reset that invalidates every L1 line of
+                   the slice's addresses and empties the L2's and the network's queues
+                   toward the slice. That reset must end before the first request.
+                   ``l2_req_ready``, ``l2_grant_valid``, ``net_probe_valid`` and
+                   ``net_reply_ready`` are low from assertion. After release the slice
+                   writes every entry in 256 ``clk_mem`` cycles (1.92 us) and then raises
+                   ``l2_req_ready`` and ``net_reply_ready``. A ring request in progress is
+                   answered with status 1.
+``rst_ring_n``     Resets the ring node alone, and every register keeps its value.
+                   ``ring_out_valid`` is low from assertion until one cycle after release.
+                   No packet may start before the third rising edge of ``clk_ring`` at
+                   which ``rst_ring_n`` is high, because bytes received before it are
+                   dropped.
+=================  ========================================================================
 
-In test mode (``scan_mode`` high) both resets come straight from their pins.
+Each reset must stay asserted for at least 320 ns (8 ``clk_ring`` periods).
+The far domain sees each reset through a two-stage synchronizer, so both
+clocks must run while a reset is asserted. The figure covers ring clocks
+down to 9.4 MHz during bring-up. The resets may be asserted alone or
+together, in either order, at any time. In test mode (``scan_mode`` high)
+both resets come straight from their pins.
 
-5 Rules on the system
+6 Rules on the system
 =====================
 
 The slice relies on the chip for the rules in *Directory slice interface and
 behaviour*, section 8. They concern the order of grants and probes toward
 each core, the order kept by the network, evictions by the cores, the use of
-``rst_mem_n``, and the ring master. The slice does not check them. A
-chip that breaks one can leave a core with a stale line or lose a ring
-response.
+``rst_mem_n`` (section 5), and the ring master. The slice does not check
+them. A chip that breaks one can leave a core with a stale line or lose a
+ring response.
 
-6 Register ring
+7 Register ring
 ===============
 
-The ring is addressed by position. A request carries a hop count, each node
-that passes it on lowers the count by one, and the node that receives it
-with count 0 takes it. The hop count of a slice is therefore the number of
+The ring carries bytes on ``ring_in_data`` and ``ring_out_data`` with their
+valid signals, and is addressed by position. A request carries a hop count,
+each node that passes it on lowers the count by one, and the node that
+receives it with count 0 takes it. The hop count of a slice is the number of
 ring nodes between the ring master and the slice, counted from 0 for the
 first node after the master. The block has no address pins, so the four
 slices are identical and differ only in their position on the ring.
 
 Each node passes a byte on one ``clk_ring`` cycle later. The ring master
-must keep one request outstanding at a time and wait for its response to come
-round the ring. A request that meets a slice in reset is answered with status
-1. Software can find a slice by reading its ID register (0x44495231) at each
-hop count. The packet formats and the register map are given in *Directory
-slice interface and behaviour*, section 6.
+must keep one request outstanding at a time and wait for its response to
+come round the ring. A request that meets a slice in reset is answered with
+status 1. The registers are 32 bits wide and lie in the ``clk_mem`` domain.
+The table summarizes them.
 
-7 Test
+=============  ======================================================  ========
+Addresses      Registers                                               Revision
+=============  ======================================================  ========
+0x00           ID, reads 0x44495231                                    A, B
+0x01, 0x02     CONTROL (write-back of corrected entries), STATUS       A, B
+0x03 to 0x09   Event counters and last-error logs, cleared by a write  A, B
+0x0A, 0x0B     Error injection target and mask                         A, B
+0x0C           Count of accepted requests                              A, B
+0x10 to 0x17   Background scrubber: control, interval, status,         B
+               counters and logs
+=============  ======================================================  ========
+
+Software finds a slice by reading the ID register at each hop count, and
+tells the revisions apart by SCRUB_INTERVAL, which reads 0 in Rev A. The
+packet formats are given in *Directory slice interface and behaviour*,
+section 6.1, the registers of both revisions in section 6.2, and those of
+the scrubber in section 9.1.
+
+8 Test
 ======
 
 The block has full scan with eight chains, listed in the table. In
 functional mode ``scan_en`` and ``scan_mode`` must be held low.
 
-=======  ==============  ==============================================
-Chains   Clock in shift  Content
-=======  ==============  ==============================================
-0 to 6   ``clk_mem``     clk_mem domain
-7        ``clk_ring``    Ring node
-=======  ==============  ==============================================
+=======  ==============  ==============  ==============================
+Chains   Clock in shift  Flops |r1|      Content
+=======  ==============  ==============  ==============================
+0 to 5   ``clk_mem``     871 each        ``clk_mem`` domain
+6        ``clk_mem``     870             ``clk_mem`` domain
+7        ``clk_ring``    91              Ring node
+=======  ==============  ==============  ==============================
 
 Both clocks run at 25 MHz (40 ns) in shift mode, with ``scan_en`` and
-``scan_mode`` high. The clock gates are open while the chains shift. The
-SRAMs are not on the chains, and their BIST ports are tied off.
+``scan_mode`` high. The clock gates are open while the chains shift. Each
+chain stays in one clock domain, so no lockup latch is needed. The SRAMs
+are not on the chains, and their BIST ports are tied off.
 
-In run place-r9 the chains held 873 flops each for chains 0 to 5, 870 for
-chain 6 and 91 for chain 7. They are stitched by placed location after
-global placement, with no lockup latch, since each chain stays in one clock
-domain.
-
-8 Power
+9 Power
 =======
 
 The block has one supply, ``VDD`` and ``VSS``, which also feeds the SRAM
-arrays. Its supply pins are the TopMetal1 vertical straps of its grid. The
-grid inside the block uses Metal1 rails joined to the TopMetal1 straps, and
-Metal5 straps over the SRAMs that join their Metal4 supply pins to
-TopMetal1. TopMetal2 is left to the top, for its grid and for signals
-that cross the block. Signals of the block stay on Metal1 to Metal5.
+arrays. Its supply pins are the vertical TopMetal1 straps of its grid,
+4 um wide and running the height of the core. The table gives the grid
+inside the block.
 
-The static IR drop of the block stays within 3% of the supply on each rail,
-measured from its TopMetal1 pins. The drop of the top grid to those pins adds
-to it, so the chip's limit is shared between the two levels. The top must
-keep its own drop to the pins within the chip's budget less the share of the
-block.
+==========  ================================================  ===================================
+Layer       Use                                               Joined to
+==========  ================================================  ===================================
+Metal1      Rails along the standard-cell rows                TopMetal1
+Metal5      Straps over the SRAMs                             SRAM supply pins (Metal4), TopMetal1
+TopMetal1   Vertical straps, the block's supply pins          Metal1 rails, Metal5 straps
+TopMetal2   Nothing in the block, left to the top's grid      TopMetal1 straps, by the top
+==========  ================================================  ===================================
 
-9 Hand-off views
-================
+In route-r1 the grid had 24 ``VDD`` and 25 ``VSS`` straps, alternating
+37.8 um apart, from x = 24.58 um |r1|. The new floorplan places them by the
+supply bands of the SRAMs, and the pin table of each build gives their
+positions. Signals of the block use Metal2 to Metal5, and the LEF blocks
+Metal1 to TopMetal1 over the whole core. TopMetal2 is left to the top for
+its grid, which joins the block's straps from above, and for signals that
+cross the block.
 
-Each revision is delivered with the views in the table, built by the
-Makefile of the repository from the routed database.
+The static IR drop of the block must stay within 3% of the supply on each
+rail (36 mV at 1.20 V), measured from its TopMetal1 pins. This is the
+block's share of the chip's budget. Sign-off of route-r1 found 2.15%
+(25.8 mV) on ``VDD`` and 1.54% (18.5 mV) on ``VSS``, at 88.5 mW on the
+workload at the typical corner |r1|. It feeds every TopMetal1 strap along
+its whole length, so the drop along the straps between the top's TopMetal2
+crossings is not in the block's figure. The top must keep its own drop to
+the block's pins, that part included, within the chip's budget less the
+block's share of 3%.
 
-==========================  ==================================================
-View                        Content
-==========================  ==================================================
-GDS                         Layout of the block
-Final netlist               Verilog netlist after routing, with scan
-LEF                         Outline, pins, blockages and supply pins
-Liberty timing model        Timing model of the block at the slow and fast
-                            corners
-SDC                         Constraints of each mode, ``func`` and ``shift``
-SPEF                        Parasitics extracted from the routed block
-Note of figures             Area, utilization, timing, IR drop and sign-off
-                            result of the revision
-==========================  ==================================================
+10 Hand-off views
+=================
 
-10 Status
+``make handoff`` builds the views of both revisions from the final database
+and GDS of each flow folder (``build/flow`` for Rev A, ``build/flow-revb``
+for Rev B), and ``make handoff-dir_slice`` or ``make handoff-dir_slice_revb``
+those of one. A level and its flow folder are variables (``HANDOFF_LEVELS``
+and, for Rev A, ``HANDOFF_FLOW_dir_slice``). A missing database fails the
+target, and so does a GDS older than its database. The views are written to
+``build/handoff/LEVEL/``, as listed in the table.
+
+===========================  ===========================================================
+File                         Content
+===========================  ===========================================================
+``LEVEL.gds``                Layout, the flow's GDS
+``LEVEL.v``                  Final netlist, scan included, without supply pins
+``LEVEL_pg.v``               Final netlist with the supply pins of every cell
+``LEVEL.lef``                Abstract: outline, pins as placed, supply straps, and
+                             obstructions on Metal1 to TopMetal1 over the core
+``LEVEL_CORNER.lib``         Liberty timing model of mode func at ``slow_1p08V_125C``,
+                             ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+``LEVEL_CORNER.spef``        Parasitics extracted at each corner
+``LEVEL_func.sdc``,          Constraints of each mode as read on the final block
+``LEVEL_shift.sdc``
+``pins.rst``                 Pin table (section 2)
+``check.txt``                Result of the hand-off check
+===========================  ===========================================================
+
+Each Liberty model is written in an OpenROAD session of its own, with only
+that corner's cell and SRAM views and its SPEF loaded, because a session
+with several corners gives the fast model the slow corner's clock-to-output
+(1.88 ns for 0.85 ns at ``l2_grant_valid`` on route-r1). The model is
+written from the func constraints without the port driving cell, the
+derates and the clock uncertainty, which the top applies itself. The supply
+pins appear in it as inputs without arcs. The fast model uses the kit's
+SRAM views at 1.32 V and -55 C, the only fast ones, beside the cells at
+-40 C.
+
+The kit's extraction rules hold one model, so the three SPEF files carry the
+same parasitics. The SDC files are the constraints of the block as written by
+OpenROAD, with the port budgets referred to a register clock pin near the
+mean clock arrival. They apply to the block's own netlist, for flat timing,
+not to the Liberty model.
+
+The hand-off check ends the target. It passes only if every view exists and
+reads back, as the table shows, and ``make handoff-check-bad`` passes only
+if it rejects a fast model written with the slow corner loaded as well.
+
+===================  ========================================================================
+Row                  Passes when
+===================  ========================================================================
+files                Every view exists and is not empty
+netlist              OpenSTA links ``LEVEL.v`` to the kit's cells without a warning
+netlist_pg           Yosys reads ``LEVEL_pg.v``, and every cell touches ``VDD`` and ``VSS``
+spef/CORNER          OpenSTA reads the SPEF, and every driver with a load is annotated
+sdc/MODE             OpenSTA reads the SDC without a warning, and check_setup is clean
+liberty/CORNER       OpenSTA reads the model without a warning, with the library name,
+                     the netlist's ports and the corner's voltage and temperature
+clock_to_output      Every clock-to-output entry falls from slow to typical to fast
+lef                  OpenROAD reads the LEF, whose size, pins and supply straps equal the
+                     database's, with obstructions over the core up to TopMetal1 and
+                     nothing on TopMetal2
+gds                  KLayout reads the GDS, with the top cell ``dir_slice`` at the die size
+===================  ========================================================================
+
+11 Status
 =========
 
-The layout figures of the block come from the runs recorded in ``runs/``.
-The hand-off views are not yet built, and the figures in these notes that are
-marked as estimates have not yet been replaced by measured ones.
+The views of Rev A have been built from the database of route-r1 and pass
+the hand-off check, which rejects the mixed-corner model. That database is
+not signed off and its floorplan is being replaced, so these views serve
+only to try the integration flow. The views of Rev B are not built, because
+its flow has no final database yet.
