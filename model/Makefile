@@ -5,14 +5,14 @@
 MODEL_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 BUILD     := $(abspath $(MODEL_DIR)/../build/model)
 
-THREADS   := 2
+THREADS   := 3
 LIMIT     := 300
 RUMUR     := rumur --pack-state off
 CC        := gcc
 CFLAGS    := -O2 -mcx16
 LDLIBS    := -lpthread
 
-.PHONY: all message pipeline race tools clean
+.PHONY: all message pipeline race starve tools clean
 
 all: message pipeline
 
@@ -57,6 +57,18 @@ race: tools
 	grep -E -A2 'error trace for' $(BUILD)/message_race.log
 	grep -q -E 'invariant "(single writer|exclusive holder recorded|inclusion)" failed' $(BUILD)/message_race.log
 	grep '^Rule' $(BUILD)/message_race.log
+
+# A read that waits for a way does not close its set. This run passes only
+# when the checker finds a later request granted ahead of the waiting read.
+starve: tools
+	sed 's/^  SET_CLOSE : true;/  SET_CLOSE : false;/' $(MODEL_DIR)/pipeline.m > $(BUILD)/pipeline_starve.m
+	grep -q '^  SET_CLOSE : false;' $(BUILD)/pipeline_starve.m
+	$(RUMUR) --threads 1 --output $(BUILD)/pipeline_starve.c $(BUILD)/pipeline_starve.m
+	$(CC) $(CFLAGS) -o $(BUILD)/pipeline_starve $(BUILD)/pipeline_starve.c $(LDLIBS)
+	timeout $(LIMIT) $(BUILD)/pipeline_starve > $(BUILD)/pipeline_starve.log 2>&1; [ $$? -eq 1 ]
+	grep -E -A2 'error trace for' $(BUILD)/pipeline_starve.log
+	grep -q 'request accepted after the close granted before the waiting read' $(BUILD)/pipeline_starve.log
+	grep '^Rule' $(BUILD)/pipeline_starve.log
 
 clean:
 	rm -rf $(BUILD)

@@ -16,14 +16,19 @@ const
   -- coverage points below are not all reachable and are switched off.
   CHECK_LIVENESS : false;
 
+  -- A read that waits for a way closes the set. Without it, later requests
+  -- can pass the waiting read without bound (make starve).
+  SET_CLOSE : true;
+
   PRT_ENTRIES  : PRT_MACROS * MACRO_DEPTH;
   NIL          : PRT_ENTRIES;
   HOLD         : LINES;
+  SAVED        : LINES + 1;
   NO_LINE      : LINES;
 
 type
   line_t     : 0..LINES-1;
-  list_t     : 0..LINES;
+  list_t     : 0..LINES + 1;
   way_t      : 0..WAYS-1;
   prt_t      : 0..PRT_ENTRIES-1;
   pointer_t  : 0..PRT_ENTRIES;
@@ -33,12 +38,15 @@ type
   op_t       : enum { REQUEST, REPLAY, RELEASE, RECOVER, REBUILD };
   phase_t    : enum { FREE, OWNED, WAIT_ACK, GRANT_DUE, GRANT_QUEUED, VICTIM, WAIT_WAY, RETRY_DUE, REPLAY_DUE };
   recovery_t : enum { IDLE, DRAIN, PROBE, REPORTS, REBUILDING, WRITING, RELEASING };
+  block_t    : enum { NO_BLOCK, CLOSED, RUNNING, DRAINING };
 
-  -- ahead counts the earlier requests to the same line that are still open
+  -- ahead counts the earlier requests to the same line that are still open;
+  -- late marks a request accepted while a read waits for a way
   request_t : record
     line   : line_t;
     opcode : opcode_t;
     ahead  : ahead_t;
+    late   : boolean;
   end;
 
   value_t : record
@@ -118,6 +126,18 @@ var
     next  : way_t;
   end;
 
+  -- The set hold made from the entry of the read that closed the set: the
+  -- read waits in it, then runs its transaction on it, and the hold then
+  -- drains its list from that entry.
+  block : record
+    phase : block_t;
+    owner : line_t;
+  end;
+
+  -- A read waits for a way, and the line of that read
+  waiting : boolean;
+  waiter  : line_t;
+
 -- ----------------------------------------------------------------------------
 -- Request bookkeeping
 -- ----------------------------------------------------------------------------
@@ -176,6 +196,36 @@ begin
   end;
 end;
 
+-- The waiting read has taken its way: later requests are ordinary again
+procedure end_wait();
+begin
+  waiting := false;
+  undefine waiter;
+  if input.valid then input.request.late := false; end;
+  if holds_request(match)  then match.request.late  := false; end;
+  if holds_request(read)   then read.request.late   := false; end;
+  if holds_request(check)  then check.request.late  := false; end;
+  if holds_request(decide) then decide.request.late := false; end;
+  for m : line_t do
+    if has_request(m) then blt[m].request.late := false; end;
+  end;
+  for i : prt_t do
+    if prt[i].used then prt[i].request.late := false; end;
+  end;
+end;
+
+-- A set hold exists: new requests of the set join its list
+function set_held() : boolean;
+begin
+  return recovery.hold | block.phase != NO_BLOCK;
+end;
+
+-- A read waits for a way, and the set hold releases nothing
+function set_closed() : boolean;
+begin
+  return SET_CLOSE & waiting;
+end;
+
 -- ----------------------------------------------------------------------------
 -- Busy-line table
 -- ----------------------------------------------------------------------------
@@ -227,7 +277,18 @@ end;
 procedure end_line(l : line_t);
 begin
   undefine blt[l].request;
-  if list_busy(l) then
+  if block.phase = RUNNING & block.owner = l then
+    -- the entry stays with the block while its list or a waiting read needs it
+    assert !list_busy(l) "request queued on the line of a set hold";
+    blt[l].phase := FREE;
+    if list_busy(HOLD) | set_closed() then
+      block.phase := DRAINING;
+    else
+      block.phase := NO_BLOCK;
+      free := free + 1;
+    end;
+    undefine block.owner;
+  elsif list_busy(l) then
     blt[l].phase := REPLAY_DUE;
   else
     release_entry(l);
@@ -381,8 +442,22 @@ end;
 
 procedure start_recovery(l : line_t);
 begin
-  assert free > 0 "no busy-line entry for the set hold";
-  free := free - 1;
+  -- A block hold becomes the recovery's hold. Its list was accepted after
+  -- every other request of the set, so it is kept aside and joins the held
+  -- list once the requests before DECIDE have parked. The waiting read, if
+  -- any, moves to the held list under the rule below and waits no longer.
+  move_list(HOLD, SAVED);
+  if block.phase = DRAINING then
+    block.phase := NO_BLOCK;
+  else
+    assert free > 0 "no busy-line entry for the set hold";
+    free := free - 1;
+    block.phase := NO_BLOCK;
+  end;
+  undefine block.owner;
+  if waiting then
+    end_wait();
+  end;
   recovery.hold  := true;
   recovery.phase := DRAIN;
   for m : line_t do
@@ -412,7 +487,7 @@ begin
   blt[l].request := r;
 end;
 
-procedure run_decide(view : view_t);
+procedure run_decide(view : view_t; match_enters : boolean);
 var
   r      : request_t;
   l      : line_t;
@@ -461,6 +536,9 @@ begin
 
     if recovery.hold & recovery.phase != RELEASING then
       -- set held: park, free the entry, followers go behind
+      if waiting & waiter = l then
+        end_wait();
+      end;
       stage_write(decide.request, HOLD);
       move_list(l, HOLD);
       release_entry(l);
@@ -498,7 +576,10 @@ begin
         grant_now(l, r);
 
       else
-        -- lowest invalid way, else a way that no busy or nearby line uses
+        -- lowest invalid way, else a way that no busy or nearby line uses. A
+        -- request at MATCH counts only if it enters READ in this cycle: one
+        -- that is queued or waits meets the victim's entry when it is tried
+        -- again.
         target := WAYS;
         for w : way_t do
           if target = WAYS & !view[w].value.valid then
@@ -511,7 +592,7 @@ begin
             masked := blt[victim].phase != FREE
                       | (holds_request(check) & check.request.line = victim)
                       | (holds_request(read)  & read.request.line  = victim)
-                      | (holds_request(match) & match.request.line = victim);
+                      | (match_enters & holds_request(match) & match.request.line = victim);
             if !masked then
               target := w;
             end;
@@ -520,9 +601,20 @@ begin
 
         if target = WAYS then
           -- no way: the request stays in its entry and retries when a
-          -- line of the set ends
+          -- line of the set ends. The first wait closes the set, and with
+          -- no set hold the read's entry becomes one, taking its list.
+          assert !waiting | waiter = l "two reads wait for a way";
           blt[l].phase   := WAIT_WAY;
           blt[l].request := r;
+          if !waiting then
+            waiting := true;
+            waiter  := l;
+            if SET_CLOSE & !set_held() then
+              block.phase := CLOSED;
+              block.owner := l;
+              move_list(l, HOLD);
+            end;
+          end;
         else
           if view[target].value.valid then
             victim := view[target].value.line;
@@ -533,6 +625,12 @@ begin
           u.value.valid := true;
           u.value.line  := l;
           grant_now(l, r);
+          if waiting & waiter = l then
+            end_wait();
+            if block.phase = CLOSED then
+              block.phase := RUNNING;
+            end;
+          end;
         end;
       end;
     end;
@@ -579,6 +677,7 @@ begin
   return staging_room(1, freed)
        & !(recovery.hold & recovery.phase != RELEASING
            & (holds_request(read) | holds_request(check) | holds_request(decide)))
+       & !list_busy(SAVED)
        & free >= spares_held() + 3
        & grants.count + grant_reservations() < GRANT_DEPTH;
 end;
@@ -604,7 +703,7 @@ begin
     if !staging_room(0, 0) then
       return 0;
     end;
-    if match.op = REQUEST & recovery.hold then
+    if match.op = REQUEST & set_held() then
       return 2;
     end;
     if blt[l].phase != FREE then
@@ -635,7 +734,7 @@ begin
   -- MATCH sees the tables as they stand at the start of the cycle
   outcome := match_outcome();
   if outcome = 2 then
-    if match.op = REQUEST & recovery.hold then
+    if match.op = REQUEST & set_held() then
       stage_write(match.request, HOLD);
     else
       assert blt[match.request.line].phase != FREE "queued on a free entry";
@@ -655,6 +754,7 @@ begin
     undefine grants.line[grants.count];
     assert blt[l].phase = GRANT_QUEUED "grant for an entry that has none";
     assert blt[l].request.ahead = 0 "grant out of line order";
+    assert !blt[l].request.late "request accepted after the close granted before the waiting read";
     undefine blt[l].request;
     granted(l);
     end_line(l);
@@ -705,7 +805,7 @@ begin
   out.valid := false;
 
   if decide.valid then
-    run_decide(decide_view);
+    run_decide(decide_view, outcome = 1);
   end;
 
   -- shift
@@ -754,8 +854,8 @@ begin
       end;
     end;
   end;
-  if !match.valid & recovery.phase = RELEASING & lists[HOLD].head != NIL
-     & prt[lists[HOLD].head].written & may_enter(1) then
+  if !match.valid & (recovery.phase = RELEASING | block.phase = DRAINING) & !set_closed()
+     & lists[HOLD].head != NIL & prt[lists[HOLD].head].written & may_enter(1) then
     read_prt := lists[HOLD].head;
     match.valid   := true;
     match.op      := RELEASE;
@@ -768,6 +868,7 @@ begin
     match.valid := true;
     match.op    := RECOVER;
     recovery.phase := PROBE;
+    move_list(SAVED, HOLD);
   end;
   if !match.valid & recovery.phase = REBUILDING then
     match.valid := true;
@@ -787,10 +888,14 @@ begin
     input.valid := false;
   end;
 
-  -- set hold ends when its list is empty
-  if recovery.phase = RELEASING & !list_busy(HOLD) then
+  -- set hold ends when its list is empty and no read waits
+  if recovery.phase = RELEASING & !list_busy(HOLD) & !set_closed() then
     recovery.phase := IDLE;
     recovery.hold  := false;
+    free := free + 1;
+  end;
+  if block.phase = DRAINING & !list_busy(HOLD) & !set_closed() then
+    block.phase := NO_BLOCK;
     free := free + 1;
   end;
 
@@ -806,6 +911,7 @@ begin
       r.opcode := EVICT;
     end;
     r.ahead := open_requests(r.line);
+    r.late  := waiting;
     input.valid   := true;
     input.request := r;
   end;
@@ -890,6 +996,8 @@ begin
   recovery.phase := IDLE;
   recovery.hold  := false;
   recovery.next  := 0;
+  block.phase := NO_BLOCK;
+  waiting     := false;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -912,9 +1020,9 @@ begin
   return n;
 end;
 
-function on_lists(i : prt_t) : 0..LINES + 1;
+function on_lists(i : prt_t) : 0..LINES + 2;
 var
-  n     : 0..LINES + 1;
+  n     : 0..LINES + 2;
   p     : pointer_t;
   steps : 0..PRT_ENTRIES;
 begin
@@ -946,6 +1054,7 @@ begin
     if blt[l].phase != FREE then n := n + 1; end;
   end;
   if recovery.hold then n := n + 1; end;
+  if block.phase = DRAINING then n := n + 1; end;
   return n;
 end;
 
@@ -957,7 +1066,8 @@ invariant "busy-line table: a spare entry for every request before DECIDE"
 
 invariant "no request stranded on a free entry"
   forall l : line_t do list_busy(l) -> blt[l].phase != FREE end
-  & (list_busy(HOLD) -> recovery.hold);
+  & (list_busy(HOLD) -> set_held())
+  & (list_busy(SAVED) -> recovery.hold & recovery.phase = DRAIN);
 
 liveness "every request granted"
   !CHECK_LIVENESS
@@ -998,3 +1108,18 @@ cover "pending table full"
 
 cover "busy-line table at its admission limit"
   CHECK_LIVENESS | free = spares_held() + 1;
+
+cover "read waits with the set closed and a later request held"
+  CHECK_LIVENESS | set_closed() & exists i : prt_t do prt[i].used & prt[i].request.late end;
+
+cover "block hold drains its list"
+  CHECK_LIVENESS | block.phase = DRAINING & list_busy(HOLD);
+
+cover "draining block hold closed again"
+  CHECK_LIVENESS | set_closed() & block.phase = DRAINING;
+
+cover "releasing recovery hold closed"
+  CHECK_LIVENESS | set_closed() & recovery.phase = RELEASING;
+
+cover "block list kept behind a recovery"
+  CHECK_LIVENESS | list_busy(SAVED);

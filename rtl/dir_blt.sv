@@ -17,6 +17,7 @@ module dir_blt
   output logic [ENTRIES-1:0]     hold_match,
   output logic [ENTRIES-1:0]     victim,
   output logic [ENTRIES-1:0]     hold,
+  output logic [ENTRIES-1:0]     hold_release,
   output logic [SLOT_WIDTH-1:0]  line_tail,
   output logic                   line_list_valid,
   output logic [SLOT_WIDTH-1:0]  hold_tail,
@@ -50,6 +51,8 @@ module dir_blt
   input  logic                   decide_park,
   input  logic                   decide_retry,
   input  logic                   decide_hold,
+  input  logic                   decide_wait,
+  input  logic                   decide_block,
   input  logic                   decide_way_valid,
   input  logic [2:0]             decide_way,
   input  logic                   decide_grant_wait,
@@ -62,7 +65,8 @@ module dir_blt
   input  logic [ENTRY_WIDTH-1:0] acks_entry,
   input  logic [3:0]             acks_count,
   input  logic                   rehold_valid,
-  input  logic [ENTRY_WIDTH-1:0] rehold_entry,
+  input  logic                   set_hold_valid,
+  input  logic [ENTRY_WIDTH-1:0] set_hold_entry,
 
   // Set marking for recovery
   input  logic [SET_WIDTH-1:0]   compare_set,
@@ -112,6 +116,9 @@ module dir_blt
   logic [ENTRIES-1:0]     held_flag;
   logic [ENTRIES-1:0]     in_transit;
   logic [ENTRIES-1:0]     wait_end;
+  // Both are clear whenever an entry is free, so allocations leave them
+  logic [ENTRIES-1:0]     closed;
+  logic [ENTRIES-1:0]     way_wait;
   logic [ENTRIES-1:0]     way_valid;
   logic [ENTRIES-1:0]     list_valid;
   logic [3:0]             acks       [ENTRIES];
@@ -126,6 +133,12 @@ module dir_blt
   logic [ENTRIES-1:0]     set_equal;
   logic [ENTRIES-1:0]     compare_equal;
   logic [ENTRIES-1:0]     recovery_equal;
+  logic [ENTRIES-1:0]     scan_equal;
+  logic [ENTRIES-1:0]     decide_member;
+  logic [ENTRIES-1:0]     decide_select;
+  logic                   opening;
+  logic                   replay_done_q;
+  logic [ENTRY_WIDTH-1:0] replay_done_entry_q;
   logic [ENTRIES-1:0]     low_first;
   logic [ENTRIES-1:0]     high_first;
   logic [ENTRIES-1:0]     alloc_here;
@@ -159,9 +172,10 @@ module dir_blt
     end
   end
 
-  assign victim = is_victim;
-  assign hold   = is_hold;
-  assign held   = held_flag;
+  assign victim       = is_victim;
+  assign hold         = is_hold;
+  assign hold_release = is_hold & ~closed;
+  assign held         = held_flag;
 
   // List tails of the matching entries
   always_comb begin
@@ -213,16 +227,50 @@ module dir_blt
     for (int e = 0; e < ENTRIES; e++) begin
       line_end[e]   = transfer_valid && transfer_entry == ENTRY_WIDTH'(e);
       victim_end[e] = ack_valid && ack_entry == ENTRY_WIDTH'(e) && is_victim[e] && acks[e] == 4'd1;
-      hold_end[e]   = busy[e] && is_hold[e] && !held_flag[e] && !in_transit[e] && !self_pending[e] && !list_valid[e] && !(append_valid && append_target[e]);
-      freeing[e]    = (line_end[e] && !list_valid[e] && !(append_valid && append_target[e])) || victim_end[e] || hold_end[e];
+      hold_end[e]   = busy[e] && is_hold[e] && !held_flag[e] && !closed[e] && !decided[e] && !in_transit[e] && !self_pending[e] && !list_valid[e] && !(append_valid && append_target[e]);
+      freeing[e]    = (line_end[e] && !list_valid[e] && !(append_valid && append_target[e]) && !closed[e]) || victim_end[e] || hold_end[e];
     end
   end
 
   assign any_end = |line_end || |victim_end;
 
+  // Reads waiting for a way. A set hold stays closed until the last read of
+  // its set that waits for a way takes one. The entries of the DECIDE set are
+  // those found in CHECK one cycle earlier, since a busy entry keeps its set.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      decide_select[e] = decide_valid && decide_entry == ENTRY_WIDTH'(e);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide_member <= '0;
+    end else begin
+      decide_member <= scan_equal;
+    end
+  end
+
+  assign opening = decide_normal && set_hold_valid && |(decide_select & way_wait) && !(|(way_wait & decide_member & ~decide_select));
+
+  // An entry may replay again one cycle after its replay has left MATCH, so
+  // that a request released from a set hold is decided before the next one
+  // reaches MATCH. A released request that closes the set then keeps the
+  // rest of the list held.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replay_done_q       <= 1'b0;
+      replay_done_entry_q <= '0;
+    end else begin
+      replay_done_q       <= replay_done_valid;
+      replay_done_entry_q <= replay_done_entry;
+    end
+  end
+
   // Entries
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic                  decide_here;
+    logic                  set_hold_here;
     logic                  admit_here;
     logic                  pop_here;
     logic                  append_here;
@@ -236,14 +284,15 @@ module dir_blt
     logic [SLOT_WIDTH-1:0] entry_head;
     logic [SLOT_WIDTH-1:0] entry_tail;
 
-    assign decide_here  = decide_valid && decide_entry == ENTRY_WIDTH'(e);
-    assign admit_here   = admit_valid && admit_entry == ENTRY_WIDTH'(e);
-    assign pop_here     = pop_valid && pop_entry == ENTRY_WIDTH'(e);
-    assign append_here  = append_valid && append_target[e];
-    assign ack_here     = ack_valid && ack_entry == ENTRY_WIDTH'(e) && acks[e] != 4'd0;
+    assign decide_here   = decide_select[e];
+    assign set_hold_here = set_hold_entry == ENTRY_WIDTH'(e);
+    assign admit_here    = admit_valid && admit_entry == ENTRY_WIDTH'(e);
+    assign pop_here      = pop_valid && pop_entry == ENTRY_WIDTH'(e);
+    assign append_here   = append_valid && append_target[e];
+    assign ack_here      = ack_valid && ack_entry == ENTRY_WIDTH'(e) && acks[e] != 4'd0;
     // A free entry's payload is never read, so the first free entries load
     // in every cycle and the late allocate strobes stay off the clock gate.
-    assign payload_load = low_first[e] || high_first[e] || admit_here;
+    assign payload_load  = low_first[e] || high_first[e] || admit_here;
 
     // Control flags
     always_ff @(posedge clk or negedge rst_n) begin
@@ -259,6 +308,8 @@ module dir_blt
         held_flag[e]      <= 1'b0;
         in_transit[e]     <= 1'b0;
         wait_end[e]       <= 1'b0;
+        closed[e]         <= 1'b0;
+        way_wait[e]       <= 1'b0;
         way_valid[e]      <= 1'b0;
         list_valid[e]     <= 1'b0;
         acks[e]           <= 4'd0;
@@ -318,6 +369,13 @@ module dir_blt
           list_valid[e] <= 1'b0;
         end
 
+        // A hold entry keeps no line once the transaction run on it has
+        // ended. This comes ahead of DECIDE, which never decides an entry
+        // whose transaction ends, to keep the late outcome last.
+        if (line_end[e] && is_hold[e]) begin
+          way_valid[e] <= 1'b0;
+        end
+
         // DECIDE outcome
         if (decide_here) begin
           if (decide_normal) begin
@@ -325,6 +383,7 @@ module dir_blt
             way_valid[e]   <= decide_way_valid;
             acks[e]        <= 4'd0;
             grant_wait[e]  <= decide_grant_wait;
+            way_wait[e]    <= 1'b0;
           end
           if (decide_park || decide_retry) begin
             replay_pending[e] <= 1'b1;
@@ -340,9 +399,24 @@ module dir_blt
             held_flag[e]    <= 1'b1;
             way_valid[e]    <= 1'b0;
           end
+          if (decide_wait) begin
+            way_wait[e] <= 1'b1;
+          end
+          if (decide_block) begin
+            is_hold[e] <= 1'b1;
+            closed[e]  <= 1'b1;
+          end
         end
-        if (rehold_valid && rehold_entry == ENTRY_WIDTH'(e)) begin
+        if (rehold_valid && set_hold_here) begin
           held_flag[e] <= 1'b1;
+        end
+
+        // Set closed for reads that wait for a way
+        if (decide_wait && set_hold_valid && set_hold_here) begin
+          closed[e] <= 1'b1;
+        end
+        if (opening && set_hold_here) begin
+          closed[e] <= 1'b0;
         end
 
         // Recovery marking
@@ -376,11 +450,12 @@ module dir_blt
         end
         if (line_end[e]) begin
           decided[e] <= 1'b0;
-          if (list_valid[e] || append_here) begin
-            replay_pending[e] <= 1'b1;
+          if (list_valid[e] || append_here || closed[e]) begin
+            replay_pending[e] <= !is_hold[e];
             self_pending[e]   <= 1'b0;
           end else begin
-            busy[e] <= 1'b0;
+            busy[e]    <= 1'b0;
+            is_hold[e] <= 1'b0;
           end
         end
         if (hold_end[e]) begin
@@ -392,7 +467,7 @@ module dir_blt
         if (replay_select_valid && replay_select[e]) begin
           in_transit[e] <= 1'b1;
         end
-        if (replay_done_valid && replay_done_entry == ENTRY_WIDTH'(e)) begin
+        if (replay_done_q && replay_done_entry_q == ENTRY_WIDTH'(e)) begin
           in_transit[e] <= 1'b0;
         end
         if (any_end) begin
@@ -507,26 +582,33 @@ module dir_blt
     end
   end
 
-  // Replay candidates
+  // Replay candidates. A closed hold replays only a waiting request of its
+  // own, on its own entry, like a line entry, because a hold entry has a
+  // replay pending only for such a request. An open hold releases nothing
+  // while a request runs on its entry, since a released request for that
+  // line would take a second entry.
   always_comb begin
     replay_head = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      replay_candidate[e] = busy[e] && !held_flag[e] && !in_transit[e] && (is_hold[e] ? (self_pending[e] || list_valid[e]) : (replay_pending[e] && !wait_end[e]));
+      replay_candidate[e] = busy[e] && !held_flag[e] && !in_transit[e] && (hold_release[e] ? (self_pending[e] || list_valid[e]) && !decided[e] : replay_pending[e] && !wait_end[e]);
       replay_self[e]      = self_pending[e];
       head_ram[e]         = head[e][SLOT_WIDTH-1];
       replay_head         = replay_head | (head[e] & {SLOT_WIDTH{replay_select[e]}});
     end
   end
 
-  // Busy ways and active lines of a set
+  // Busy ways and active lines of a set. A hold entry is decided only while
+  // a read that closed its set runs its transaction on it, and recovery must
+  // wait for that transaction like any other.
   always_comb begin
     busy_ways  = '0;
     set_active = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (busy[e] && way_valid[e] && request[e].line[SET_WIDTH-1:0] == scan_set) begin
+      scan_equal[e] = request[e].line[SET_WIDTH-1:0] == scan_set;
+      if (busy[e] && way_valid[e] && scan_equal[e]) begin
         busy_ways[way[e]] = 1'b1;
       end
-      if (busy[e] && !is_hold[e] && decided[e] && recovery_equal[e]) begin
+      if (busy[e] && decided[e] && recovery_equal[e]) begin
         set_active = 1'b1;
       end
     end

@@ -36,6 +36,8 @@ module dir_decide
   output logic                   decide_park,
   output logic                   decide_retry,
   output logic                   decide_hold,
+  output logic                   decide_wait,
+  output logic                   decide_block,
   output logic                   decide_way_valid,
   output logic [2:0]             decide_way,
   output logic                   decide_grant_wait,
@@ -45,10 +47,14 @@ module dir_decide
   output logic [LINE_WIDTH-1:0]  victim_line,
   output logic [2:0]             victim_way,
   output logic                   rehold_valid,
-  output logic [ENTRY_WIDTH-1:0] rehold_entry,
+  output logic                   set_hold_valid,
+  output logic [ENTRY_WIDTH-1:0] set_hold_entry,
   output logic                   mark_valid,
   output logic [SET_WIDTH-1:0]   mark_set,
   output logic [ENTRY_WIDTH-1:0] mark_hold_entry,
+  output logic                   closed_valid,
+  output logic [SET_WIDTH-1:0]   closed_set,
+  output logic [ENTRY_WIDTH-1:0] closed_entry,
 
   // OUT stage
   output update_t                update,
@@ -125,6 +131,9 @@ module dir_decide
   logic                 same_set_q;
 
   logic                 hold_alive;
+  logic                 closed_q;
+  logic                 closed_ahead;
+  logic [ENTRY_WIDTH-1:0] item_hold_entry;
   logic                 hold_held;
   logic                 park;
   logic                 any_bad;
@@ -286,15 +295,18 @@ module dir_decide
   assign present   = |(presence & core_bit);
   assign exclusive = found.state == STATE_EXCLUSIVE;
 
-  // Hold and recovery
+  // Hold and recovery. A set closed by the item one stage ahead was not yet
+  // in this item's match, so the item takes that hold here. Such a hold is
+  // alive and not held, which keeps the table lookup off this term.
+  assign closed_ahead    = closed_q && same_set_q;
+  assign item_hold_entry = closed_ahead ? out_grant.entry : stage_decide.hold_entry;
+
   always_comb begin
-    hold_alive = 1'b0;
+    hold_alive = closed_ahead;
     hold_held  = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (stage_decide.hold_entry == ENTRY_WIDTH'(e)) begin
-        hold_alive = stage_decide.hold_hit && hold[e];
-        hold_held  = held[e];
-      end
+      hold_alive = hold_alive || (stage_decide.hold_hit && hold[e] && stage_decide.hold_entry == ENTRY_WIDTH'(e));
+      hold_held  = hold_held || (!closed_ahead && held[e] && stage_decide.hold_entry == ENTRY_WIDTH'(e));
     end
   end
 
@@ -421,6 +433,8 @@ module dir_decide
   assign decide_park         = park || rehold;
   assign decide_retry        = way_retry || bad_retry;
   assign decide_hold         = create;
+  assign decide_wait         = way_retry;
+  assign decide_block        = way_retry && !hold_alive;
   assign decide_way_valid    = take_way_valid;
   assign decide_way          = take_way;
   assign decide_grant_wait   = grant_later;
@@ -430,10 +444,17 @@ module dir_decide
   assign victim_line         = {way_result[free_victim_way].entry.tag, set};
   assign victim_way          = free_victim_way;
   assign rehold_valid        = rehold;
-  assign rehold_entry        = stage_decide.hold_entry;
+  assign set_hold_valid      = hold_alive;
+  assign set_hold_entry      = item_hold_entry;
   assign mark_valid          = create || rehold;
   assign mark_set            = set;
-  assign mark_hold_entry     = create ? stage_decide.entry : stage_decide.hold_entry;
+  assign mark_hold_entry     = create ? stage_decide.entry : item_hold_entry;
+
+  // The requests behind in READ and CHECK take a new closed hold one cycle
+  // later, off the DECIDE path
+  assign closed_valid        = closed_q;
+  assign closed_set          = update_set_q;
+  assign closed_entry        = out_grant.entry;
 
   // Acknowledges to expect, counted from the registered probe. The first
   // reply can arrive three cycles after the port, so the count is loaded one
@@ -454,6 +475,7 @@ module dir_decide
       corrected_event     <= 1'b0;
       uncorrectable_event <= 1'b0;
       opcode_error        <= 1'b0;
+      closed_q            <= 1'b0;
     end else begin
       update_valid_q      <= is_write_item || ((normal && update_valid) || writeback);
       ahead_valid_q       <= normal && take_way_valid;
@@ -464,6 +486,7 @@ module dir_decide
       corrected_event     <= is_request && |corrected_ways;
       uncorrectable_event <= create || rehold;
       opcode_error        <= normal && request.opcode == OP_RESERVED;
+      closed_q            <= decide_block;
     end
   end
 

@@ -42,6 +42,7 @@ module dir_match
   input  logic [ENTRY_WIDTH-1:0] free_low,
   input  logic [ENTRY_WIDTH:0]   free_count,
   input  logic [ENTRIES-1:0]     held,
+  input  logic [ENTRIES-1:0]     hold_release,
   output logic                   alloc_valid,
   output request_t               alloc_request,
   output logic                   append_valid,
@@ -102,6 +103,7 @@ module dir_match
   logic                   probe_ok;
   logic                   grant_ok;
   logic                   replay_held;
+  logic                   replay_open;
   logic                   own_admit;
   logic                   hold_allocate;
   logic                   hold_relink;
@@ -139,9 +141,11 @@ module dir_match
 
   always_comb begin
     replay_held = 1'b0;
+    replay_open = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (replay_entry == ENTRY_WIDTH'(e)) begin
         replay_held = held[e];
+        replay_open = hold_release[e];
       end
     end
   end
@@ -153,10 +157,11 @@ module dir_match
   assign probe_ok = probe_used < 4'(PROBE_CAPACITY);
   assign grant_ok = grant_used < 4'(GRANT_CAPACITY - 1);
 
-  // Replays
+  // Replays. A hold that was closed after its release was selected keeps
+  // the request on its list.
   assign own_admit     = select_replay && !replay_hold && !replay_held && own_ok && probe_ok && grant_ok;
-  assign hold_relink   = select_replay && replay_hold && !replay_held && line_hit && !line_victim && replay_from_list;
-  assign hold_allocate = select_replay && replay_hold && !replay_held && !line_hit && alloc_ok && probe_ok && grant_ok;
+  assign hold_relink   = select_replay && replay_hold && replay_open && !replay_held && line_hit && !line_victim && replay_from_list;
+  assign hold_allocate = select_replay && replay_hold && replay_open && !replay_held && !line_hit && alloc_ok && probe_ok && grant_ok;
 
   // New requests
   assign new_enqueue_hold = select_new && hold_hit && slot_available;

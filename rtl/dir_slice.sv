@@ -82,6 +82,7 @@ module dir_slice
   logic [ENTRIES-1:0]     hold_match;
   logic [ENTRIES-1:0]     victim;
   logic [ENTRIES-1:0]     hold;
+  logic [ENTRIES-1:0]     hold_release;
   logic [SLOT_WIDTH-1:0]  line_tail;
   logic                   line_list_valid;
   logic [SLOT_WIDTH-1:0]  hold_tail;
@@ -154,6 +155,8 @@ module dir_slice
   logic                   decide_park;
   logic                   decide_retry;
   logic                   decide_hold;
+  logic                   decide_wait;
+  logic                   decide_block;
   logic                   decide_way_valid;
   logic [2:0]             decide_way;
   logic                   decide_grant_wait;
@@ -163,10 +166,14 @@ module dir_slice
   logic [LINE_WIDTH-1:0]  victim_line;
   logic [2:0]             victim_way;
   logic                   rehold_valid;
-  logic [ENTRY_WIDTH-1:0] rehold_entry;
+  logic                   set_hold_valid;
+  logic [ENTRY_WIDTH-1:0] set_hold_entry;
   logic                   mark_valid;
   logic [SET_WIDTH-1:0]   mark_set;
   logic [ENTRY_WIDTH-1:0] mark_hold_entry;
+  logic                   closed_valid;
+  logic [SET_WIDTH-1:0]   closed_set;
+  logic [ENTRY_WIDTH-1:0] closed_entry;
   update_t                update;
   logic                   update_check_set;
   logic                   out_probe_valid;
@@ -314,7 +321,7 @@ module dir_slice
     .candidate         (replay_candidate),
     .self_pending      (replay_self),
     .head_ram          (head_ram),
-    .hold              (hold),
+    .hold              (hold_release),
     .select_valid      (replay_select_valid),
     .select            (replay_select),
     .head              (replay_head),
@@ -363,6 +370,7 @@ module dir_slice
     .free_low            (free_low),
     .free_count          (free_count),
     .held                (held),
+    .hold_release        (hold_release),
     .alloc_valid         (alloc_valid),
     .alloc_request       (alloc_request),
     .append_valid        (append_valid),
@@ -419,6 +427,7 @@ module dir_slice
     .hold_match          (hold_match),
     .victim              (victim),
     .hold                (hold),
+    .hold_release        (hold_release),
     .line_tail           (line_tail),
     .line_list_valid     (line_list_valid),
     .hold_tail           (hold_tail),
@@ -448,6 +457,8 @@ module dir_slice
     .decide_park         (decide_park),
     .decide_retry        (decide_retry),
     .decide_hold         (decide_hold),
+    .decide_wait         (decide_wait),
+    .decide_block        (decide_block),
     .decide_way_valid    (decide_way_valid),
     .decide_way          (decide_way),
     .decide_grant_wait   (decide_grant_wait),
@@ -460,7 +471,8 @@ module dir_slice
     .acks_entry          (acks_entry),
     .acks_count          (acks_count),
     .rehold_valid        (rehold_valid),
-    .rehold_entry        (rehold_entry),
+    .set_hold_valid      (set_hold_valid),
+    .set_hold_entry      (set_hold_entry),
     .compare_set         (compare_set),
     .recovery_set        (recovery_set),
     .mark_held           (mark_valid),
@@ -520,6 +532,9 @@ module dir_slice
     .match_item       (match_item),
     .mark_valid       (mark_valid),
     .mark_set         (mark_set),
+    .closed_valid     (closed_valid),
+    .closed_set       (closed_set),
+    .closed_entry     (closed_entry),
     .check_busy_ways  (check_busy_ways),
     .read_valid       (read_valid),
     .read_line        (read_line),
@@ -589,6 +604,8 @@ module dir_slice
     .decide_park         (decide_park),
     .decide_retry        (decide_retry),
     .decide_hold         (decide_hold),
+    .decide_wait         (decide_wait),
+    .decide_block        (decide_block),
     .decide_way_valid    (decide_way_valid),
     .decide_way          (decide_way),
     .decide_grant_wait   (decide_grant_wait),
@@ -598,10 +615,14 @@ module dir_slice
     .victim_line         (victim_line),
     .victim_way          (victim_way),
     .rehold_valid        (rehold_valid),
-    .rehold_entry        (rehold_entry),
+    .set_hold_valid      (set_hold_valid),
+    .set_hold_entry      (set_hold_entry),
     .mark_valid          (mark_valid),
     .mark_set            (mark_set),
     .mark_hold_entry     (mark_hold_entry),
+    .closed_valid        (closed_valid),
+    .closed_set          (closed_set),
+    .closed_entry        (closed_entry),
     .update              (update),
     .update_check_set    (update_check_set),
     .out_probe_valid     (out_probe_valid),

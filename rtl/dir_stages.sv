@@ -10,6 +10,9 @@ module dir_stages
   input  stage_t               match_item,
   input  logic                 mark_valid,
   input  logic [SET_WIDTH-1:0] mark_set,
+  input  logic                 closed_valid,
+  input  logic [SET_WIDTH-1:0] closed_set,
+  input  logic [ENTRY_WIDTH-1:0] closed_entry,
   input  logic [WAYS-1:0]      check_busy_ways,
   output logic                 read_valid,
   output logic [LINE_WIDTH-1:0] read_line,
@@ -29,10 +32,16 @@ module dir_stages
   stage_t decide_item;
   logic   read_park;
   logic   check_park;
+  logic   read_closed;
+  logic   check_closed;
 
-  // Requests of a set that DECIDE has just put on hold park when they reach DECIDE
-  assign read_park  = mark_valid && read_item.kind == ITEM_REQUEST && read_item.request.line[SET_WIDTH-1:0] == mark_set;
-  assign check_park = mark_valid && check_item.kind == ITEM_REQUEST && check_item.request.line[SET_WIDTH-1:0] == mark_set;
+  // Requests of a set that DECIDE has just put on hold park when they reach
+  // DECIDE. Those of a set that DECIDE closed in the cycle before take its
+  // new hold, which their match did not see.
+  assign read_park    = mark_valid && read_item.kind == ITEM_REQUEST && read_item.request.line[SET_WIDTH-1:0] == mark_set;
+  assign check_park   = mark_valid && check_item.kind == ITEM_REQUEST && check_item.request.line[SET_WIDTH-1:0] == mark_set;
+  assign read_closed  = closed_valid && read_item.kind == ITEM_REQUEST && read_item.request.line[SET_WIDTH-1:0] == closed_set;
+  assign check_closed = closed_valid && check_item.kind == ITEM_REQUEST && check_item.request.line[SET_WIDTH-1:0] == closed_set;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -47,12 +56,16 @@ module dir_stages
   end
 
   always_ff @(posedge clk) begin
-    read_item        <= match_item;
-    check_item       <= read_item;
-    check_item.park  <= read_item.park || read_park;
-    decide_item      <= check_item;
-    decide_item.park <= check_item.park || check_park;
-    decide_busy_ways <= check_busy_ways;
+    read_item              <= match_item;
+    check_item             <= read_item;
+    check_item.park        <= read_item.park || read_park;
+    check_item.hold_hit    <= read_item.hold_hit || read_closed;
+    check_item.hold_entry  <= read_closed ? closed_entry : read_item.hold_entry;
+    decide_item            <= check_item;
+    decide_item.park       <= check_item.park || check_park;
+    decide_item.hold_hit   <= check_item.hold_hit || check_closed;
+    decide_item.hold_entry <= check_closed ? closed_entry : check_item.hold_entry;
+    decide_busy_ways       <= check_busy_ways;
   end
 
   always_comb begin
