@@ -11,9 +11,10 @@ Faults R1 to R7 come from the first review and R8 to R13 from the second.
 Rows R14 to R19 compare the RTL as built with those fixes and with the rules
 of *Directory slice protocol models*. Each gives the case that a rule
 covered, the rule as built, and whether the built rule still covers the
-case, reasoned from the RTL. Rows R21 and R22 are faults of the RTL that
-remain open. The section numbers refer to *Directory slice
-specification* unless another document is named.
+case, reasoned from the RTL. Rows R20 to R22 are faults of the RTL. R21
+remains open, and R22 was fixed in the RTL after it had been frozen. The
+section numbers refer to *Directory slice specification* unless another
+document is named.
 
 .. list-table::
    :header-rows: 1
@@ -288,5 +289,110 @@ specification* unless another document is named.
        continuous stream of requests to the other lines of the set keeps
        every way busy. The miss can wait without bound.
      - Medium
-     - None in Rev A (section 8).
-     - Open.
+     - The miss closes its set. Its entry becomes a closed set hold, or the
+       set's hold is closed, and new requests of the set join the held list
+       until the last waiting miss of the set has taken a way. The miss
+       waits only for requests that had passed MATCH, at most
+       2 x (``BLT_ENTRIES`` + 127) transaction ends (sections 8.1 and 8.2).
+     - Bench run starvation. Pipeline model, whose variant without the
+       close (``make -C model starve``) finds a later request granted
+       ahead of the waiting read.
+
+Revised floorplan
+=================
+
+The first floorplan of Rev A failed at global routing, because its lane
+channels lay between two rows of ways (run grt-r1: 8,262 overflows, setup
+from -0.034 ns placed to -5.993 ns). The ways were then turned a quarter
+turn into a band along the north edge (section 13), and the new plan was
+reviewed in the same way, against its area, distance, grid and clock
+budgets. It replaces the layout of the fix of R7. Rows F1 to F5 give its
+faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A lane result leaves its channel, which lies between a way on the core
+       edge and an inner way, toward DECIDE in the bar. Metal2 and Metal4
+       are blocked over the inner way, so the net runs along the channel to
+       the corridor or the die edge, up to 700 um out of its way. Run grt-r1
+       kept 8,262 overflows after ten global-routing iterations.
+     - High
+     - No standard-cell region is enclosed by macros. The ways stand turned
+       a quarter turn as four pairs, each facing a lane channel that opens
+       south into the bar (section 13.2).
+     - Run grt-r2 and its record: the global-routing trial of the new
+       floorplan, with every way pin accessed, an overflow of zero, no
+       global route over a macro on Metal1 to Metal4, and setup within
+       0.2 ns of the placed figure.
+   * - F2
+     - The bar keeps about 892,700 um2 of free floor and the channels
+       501,200 um2. With only the lanes and the ring in the channels, the bar
+       takes about 556,500 um2 of cells, 62% in Rev A, and the 58,800 um2 that
+       Rev B adds take it to 66 to 69%, while about 160,000 um2 of channel
+       room stays empty.
+     - High
+     - The recovery engine, the initialization walker, the counters and logs
+       and the scrubber of Rev B stand in the channels, north of the CHECK
+       registers. Each region's budget is derived from the unit areas at the
+       54% of Rev B, which leaves the bar at 57.4% in both revisions
+       (section 14.3).
+     - The region table of section 14.3. The densities that the placement
+       script measures in each placement of Rev A and Rev B, given in the run
+       records, and the floorplan check in CI, which fails on a region above
+       65%.
+   * - F3
+     - The BLT with intake at 24 entries is about 9,050 cells, 161,000 to
+       203,000 um2, and needs 248,000 to 312,000 um2 of floor at 65%. In a bar
+       536 um high its farthest entries lie 550 to 670 um from an IN register
+       at the west pins, which adds 200 to 430 um of wire to the one-cycle
+       match.
+     - High
+     - The request capture register stands near the middle of the BLT
+       region, and the 2.0 ns input budget carries the request in from the
+       pins. With the measured unit areas the region is about 745 um wide and
+       the register about 520 um from the pins (sections 13.2, 14.3 and
+       14.4).
+     - Placed and routed timing of the L2 input paths and of the match path
+       at the slow corner, given in the run records.
+   * - F4
+     - The PRT macros are not turned, so their Metal4 supply rails, 2.81 um
+       wide every 5.62 um, run north-south like the TopMetal1 straps above
+       them. A strap can fall between rails and touch none, and a strap pitch
+       that is a multiple of 11.24 um keeps every strap at the same place
+       relative to the rails, so a PRT can be left without a supply via.
+     - High
+     - Three Metal5 straps cross each PRT, a VDD strap in its ``VDDARRAY!``
+       band, a VSS strap and a VDD strap in its ``VDD!`` band, tied up to
+       TopMetal1. Over the ways the TopMetal1 pitch divides the pair period,
+       so that VDD straps land on both supply bands of every way
+       (section 13.4).
+     - The supply-via check of the grid script, which stops the flow when a
+       Metal4 supply rail of any macro has no via. It was seen to fail with
+       the first VDD strap 62 um into way 0 (``TOP1_VDD_OFFSET`` = 62), where
+       8 of the 40 ``VDD!`` rails of each way had a via. LVS and static IR
+       drop at sign-off.
+   * - F5
+     - The plan put ``clk_mem`` at the middle of the west edge, 621.8 um up
+       the core. That is 81 um up the back of way 0, where
+       Metal1 to Metal4 are blocked, so the root net would cross the way on
+       Metal5 or run in the 7.7 um margin.
+     - Medium
+     - ``clk_mem`` and ``rst_mem_n`` enter the west edge within the bar's
+       height, between the request and grant pins (sections 13.1 and 13.3).
+     - The pin-side check of the floorplan check in CI, which fails on a west
+       or east pin above the bar, and the insertion and skew measurement
+       (``make measure``).
+
+A sixth point of this review was a test rather than a fault. The first
+wording of the routing trial, no net with pins on both sides of a macro,
+rejects every broadcast net, such as the way address, which reaches all
+eight ways through the bar and the channel mouths. The trial is stated as
+in F1.

@@ -174,9 +174,8 @@ lowest-numbered one. With no invalid way it takes a victim: a valid way whose
 line is not busy and is not the line of another request in the pipeline. The
 victim's line gets a BACK_INVALIDATE to every core in its presence vector,
 and the request's grant does not wait for those acknowledges. Which valid way
-is chosen is free. With no way available, the request tries again after the
-next transaction of the slice ends, and it can wait without bound while other
-requests keep every way of its set busy.
+is chosen is free. With no way available, the request waits for a way and
+closes its set to later requests (section 4.3).
 
 A reserved opcode gets an ERROR grant and is logged as a protocol error
 (section 6.2).
@@ -203,6 +202,10 @@ A request to a victim line                   Waits until every BACK_INVALIDATE a
                                              the victim is in, then finds no entry.
 A request to a set under recovery            Held, then handled after the rebuild, keeping
                                              the order of requests to each line.
+A request to a closed set                    Held until every read of the set that waits
+                                             for a way has taken one, then handled keeping
+                                             the order of requests to each line
+                                             (section 4.3).
 Busy-line table, pending table or a queue    ``l2_req_ready`` goes low. No request is dropped.
 full
 ``l2_grant_ready`` or ``net_probe_ready``    Queues fill, then ``l2_req_ready`` goes low.
@@ -229,6 +232,58 @@ Its grant follows its probe only after the acknowledges.
 
 At least ``BLT_ENTRIES`` - 5 distinct lines can be busy from new requests at
 once. The pending-request table holds 128 requests that wait on busy lines.
+
+4.3 Reads that wait for a way
+-----------------------------
+
+A READ_SHARED or READ_UNIQUE that finds no entry for its line and no way that
+it may take (section 3) waits for a way, and its set is closed at that
+decision. Requests to a closed set are still accepted while the
+pending-request table has room, but they are held. A held request is neither
+decided nor granted, and it takes no way, until the set opens again. Requests
+to the set that are not held finish as usual, including those queued on busy
+lines. A waiting read tries again after every transaction end of the slice,
+and takes the first way that it then finds free. Any other read of the set
+that finds no way while the set is closed waits in the same way. The set
+opens when the last read of the set that waits for a way has taken one. The held requests
+are then handled one at a time, in acceptance order for each line, as after a
+recovery (section 5, step 5), and new requests to the set join them until
+all are handled. A held request is taken from the held ones only after the
+one before it has been decided, so a held read that finds no way closes the
+set again before the next held request is handled.
+
+The table gives the rules that can be seen at the ports. Cycle 0 of the read
+is the cycle that ends with its acceptance. A transaction end is a grant
+transfer, or the acknowledge that completes a BACK_INVALIDATE.
+
+========================  ======================================================================
+Rule                      Behaviour
+========================  ======================================================================
+Close                     A read that meets no busy line, no full table and no closed set, and
+                          finds in cycle 4 all eight ways of its set valid and their lines
+                          busy, closes its set in cycle 4. Every request to the set accepted
+                          at the edge that ends cycle 4, or later, is held. A request
+                          accepted earlier is held only if it waited in the skid buffer until
+                          after cycle 4.
+Order                     A held request is granted after every read of the set that waited
+                          for a way while it was held. A held request that is taken from the
+                          held ones in the cycle in which another read closes the set again
+                          counts as handled before that read.
+Wait in transaction ends  A waiting read waits only for requests that are not held and for
+                          the BACK_INVALIDATEs that they send. Between the close and the
+                          read's grant, at most 2 x (``BLT_ENTRIES`` + 127) other transactions
+                          of its set end, 302 with 24 entries.
+Wait in cycles            Take a read that closes a set in which no request was held, while
+                          every ready is high, no request to another set is accepted or in
+                          flight and no other read of the set waits for a way. Take the last
+                          grant transfer, or acknowledge reply for a BACK_INVALIDATE, of the
+                          requests to the set accepted by the edge that ends cycle 3. If that
+                          transfer is at the edge that ends cycle t, the read's grant is valid
+                          in cycle t + 9 at the latest.
+Recovery                  An uncorrectable entry found in the set while it is closed starts a
+                          recovery (section 5), which adds its own duration but no request to
+                          wait for. The set stays closed through the recovery.
+========================  ======================================================================
 
 5 Set recovery
 ==============
@@ -363,6 +418,9 @@ none), 2 (report for no set under recovery), 3 (more than eight tags in a
 rebuild), 4 (reserved request opcode), 5 (conflicting reports of one tag) and
 6 (reserved reply kind).
 
+Rev B adds the registers of the background scrubber at 0x10 to 0x17
+(section 9).
+
 7 Resets and initialization
 ===========================
 
@@ -412,3 +470,173 @@ The slice relies on the following behaviour of the chip around it.
   L1 line of the slice's addresses and empties the L2's and the network's
   queues toward the slice, and that reset ends before the first request.
 - The ring master keeps one request outstanding at a time on the ring.
+
+9 Background scrubber (Rev B)
+=============================
+
+Rev B adds a background scrubber, which reads each set of the directory in
+turn in cycles in which the slice has nothing else to do. It rewrites an
+entry that it finds corrected, starts set recovery on an uncorrectable one,
+and logs the addresses of the last errors that it found. It is disabled at
+reset. While it is disabled, Rev B behaves exactly as Rev A at every port and
+in every register of section 6.2.
+
+9.1 Registers
+-------------
+
+The scrubber's registers are new addresses of the same ring node, listed in
+the table. They follow the rules of section 6.2: bits not listed read 0,
+writes to read-only registers or bits have no effect, a write of any value
+clears an RC register, counters stop at 0xFFFF, an event in the cycle of a
+clearing write counts as the first after it, and a LAST register is
+overwritten by each new event. Rev A reads 0 at these addresses, so
+SCRUB_INTERVAL tells the revisions apart.
+
+=======  =========================  ======  ==========  ==========================================
+Address  Name                       Access  Reset       Fields
+=======  =========================  ======  ==========  ==========================================
+0x10     SCRUB_CONTROL              RW      0           0: enable
+0x11     SCRUB_INTERVAL             RW      0x00001000  23:0: cycles of ``clk_mem`` waited before
+                                                        each scrub
+0x12     SCRUB_STATUS               RO      0           7:0: set of the next scrub, or of the one
+                                                        in the pipeline; 10:8: its first way;
+                                                        16: interval over, waiting for an idle
+                                                        cycle; 17: scrub in the pipeline
+0x13     SCRUB_CORRECTED_COUNT      RC      0           15:0: entries rewritten
+0x14     SCRUB_UNCORRECTABLE_COUNT  RC      0           15:0: recoveries started by scrubs
+0x15     SCRUB_PASS_COUNT           RC      0           15:0: passes over all 256 sets completed
+0x16     SCRUB_LAST_CORRECTED       RC      0           7:0 set; 10:8 way; 31 valid
+0x17     SCRUB_LAST_UNCORRECTABLE   RC      0           7:0 set; 10:8 way; 31 valid
+=======  =========================  ======  ==========  ==========================================
+
+9.2 Walk and interval
+---------------------
+
+The scrubber walks the sets in increasing order from set 0 and returns to
+set 0 after set 255. A pass ends when the walk moves from set 255 to set 0,
+and SCRUB_PASS_COUNT then advances. A scrub starts at a first way, which is
+0 unless the scrub before it was of the same set (section 9.3).
+
+After SCRUB_CONTROL bit 0 has been set, and again after the result of each
+scrub, the scrubber waits SCRUB_INTERVAL cycles of ``clk_mem``. It then
+issues its scrub in the first cycle in which the slice has no request
+waiting in the skid buffer, no replay of a waiting request and no step of a
+set recovery to issue, and in which the busy-line table could admit a new
+line. Only one scrub is in progress at a time. In a slice with no other
+work a scrub therefore starts every SCRUB_INTERVAL + 6 cycles, and a pass in
+which no set is scrubbed twice takes 256 x (SCRUB_INTERVAL + 6) cycles
+(7.9 ms at the reset value). Under traffic the scrubber waits for an idle
+cycle as long as it takes. A new SCRUB_INTERVAL applies from the next wait.
+
+Clearing bit 0 stops the walk. A scrub already in progress completes with
+all its effects, and the walk keeps its position, so setting bit 0 again
+resumes from it. No scrub is issued before initialization has ended, and
+SCRUB_CONTROL may be written during initialization.
+
+9.3 Outcome of a scrub
+----------------------
+
+A scrub reads all eight ways of its set, corrects each entry as a request
+does, and takes the first outcome of the table that applies. An
+entry whose state reads 3 counts as uncorrectable, as in section 5.
+
+====  ==========================  ===============================================  ====================
+Case  Set found                   Effect                                           Next scrub
+====  ==========================  ===============================================  ====================
+1     Set under recovery or       None                                             Next set
+      closed: a recovery of the
+      set is queued or in
+      progress, its held
+      requests are still being
+      released, or the set is
+      closed (section 4.3)
+2     An uncorrectable entry,     Set recovery of the set, as in section 5.        Next set
+      with fewer than four sets   UNCORRECTABLE_COUNT and
+      queued for recovery, the    SCRUB_UNCORRECTABLE_COUNT advance, and
+      one in progress included    LAST_UNCORRECTABLE and SCRUB_LAST_UNCORRECTABLE
+                                  log the set and the lowest uncorrectable way
+3     An uncorrectable entry,     None                                             Same set, same first
+      with four sets already                                                       way
+      queued
+4     A corrected entry in a way  The lowest such way is rewritten with the same   Same set from the
+      at or above the first way   tag, state and presence and new check bits.      next way if a
+                                  SCRUB_CORRECTED_COUNT advances, and              corrected way lies
+                                  SCRUB_LAST_CORRECTED logs the set and way        above it, else next
+                                                                                   set
+5     None of these               None                                             Next set
+====  ==========================  ===============================================  ====================
+
+A scrub never changes the tag, state or presence of an entry, and never
+sends a probe or a grant itself. Its only effects at the ports come through
+a recovery that it starts. CORRECTED_COUNT and LAST_CORRECTED count requests
+only, and CONTROL bit 0 does not affect the scrubber. An armed error
+injection (INJECT_TARGET) applies to a scrub's rewrite of its set and way
+as to any other write, and bit 31 then clears.
+
+A recovery started by a scrub follows section 5 from step 1. Every request
+to the set that has not been decided when the scrub finds the entry is
+held. The RECOVER probe (mask 0xFF) carries in its entry field an index of
+the busy-line table chosen by the slice, which every REPORT must carry back.
+The set then holds one busy-line entry, counted in STATUS bits 13:8, until
+its held requests have been released. RECOVERY_COUNT advances when the
+rebuild is done.
+
+A set whose lines are busy (transactions waiting for acknowledges or for
+their grant transfer) is scrubbed like any other. A rewrite stores the entry
+that the last request left, and a recovery waits for those transactions to
+end (section 5, step 2).
+
+9.4 Order
+---------
+
+The table gives the order of a scrub against the requests and recoveries
+that it can meet. Where it says free, a testbench must accept any order.
+
+===========================================  ==================================================
+Scrub meets                                  Outcome
+===========================================  ==================================================
+A request to its set                         A rewrite changes no outcome, so the order is
+                                             not seen, except that whether a request around
+                                             the rewrite finds the entry corrected, and so
+                                             counts in CORRECTED_COUNT, is free.
+A request held by the scrub's recovery       Held and handled after the rebuild, as in section
+                                             5. Which of the requests in flight were decided
+                                             before the scrub is free.
+A set recovery                               The RECOVER probe and the rebuild take the
+                                             pipeline first. A scrub of a held set is skipped.
+A closed set                                 The scrub is skipped (section 4.3).
+New requests                                 A request never waits for a scrub to enter the
+                                             pipeline. While the busy-line table is nearly
+                                             full, the spare entry that a scrub holds can keep
+                                             a new line in the skid buffer for up to four
+                                             cycles.
+Initialization                               No scrub is issued before it has ended.
+===========================================  ==================================================
+
+The throughput and latency of section 4.2 hold with the scrubber enabled,
+because a scrub takes only cycles in which no request waits.
+
+9.5 Resets
+----------
+
+The table gives the effect of each reset on the scrubber.
+
+=================  ==================================================================
+Reset              Effect
+=================  ==================================================================
+``rst_mem_n``      Every scrubber register returns to its reset value, so the
+                   scrubber is disabled and the walk stands at set 0, way 0. A scrub
+                   in progress is discarded with the pipeline, and a recovery that it
+                   started is cleared with the rest of the directory.
+``rst_ring_n``     None. The scrubber keeps running and its registers keep their
+                   values. A register write cut by the ring reset is completed or not
+                   made, as section 7 states.
+=================  ==================================================================
+
+9.6 Revision check
+------------------
+
+With no ring access to addresses 0x10 to 0x17, SCRUB_CONTROL keeps its reset
+value 0 and Rev B equals Rev A at every port from reset, for every input
+sequence. A sequential miter proves this (*Directory slice specification*,
+sections 16 and 17.4).

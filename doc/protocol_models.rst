@@ -8,7 +8,7 @@ units that they cover is written. Both models are in ``model/`` and run with
 ``make -C model all``. The message model checks the exchange of requests,
 grants, probes and replies between the slice and the cores. The pipeline
 model checks the intake tables and the directory pipeline cycle by cycle.
-Each verifier is compiled with ``gcc -O2 -mcx16`` and runs on two threads.
+Each verifier is compiled with ``gcc -O2 -mcx16`` and runs on three threads.
 Fields that a state does not use are left undefined, so that equal states
 compare equal.
 
@@ -16,15 +16,16 @@ compare equal.
 =========
 
 The table gives the size and outcome of each run. The figures are those of
-the last run of ``make -C model all`` and ``make -C model race``.
+the last run of ``make -C model all race starve``.
 
 =====================  ==================================  ==========  =========  ==============================
 Run                    Configuration                       States      Time (s)   Result
 =====================  ==================================  ==========  =========  ==============================
-``message``            2 cores, 2 lines, 1 way             5,823,646   121        No error, liveness holds
+``message``            2 cores, 2 lines, 1 way             5,823,646   116        No error, liveness holds
 ``message_race``       as above, grant not ordered         26,559      1          Inclusion error, as expected
-``pipeline``           2 lines, 1 way, 6 BLT, 4 PRT        5,610,909   180        No error
-``pipeline_liveness``  as above with 2 PRT entries         58,965      3          No error, liveness holds
+``pipeline``           2 lines, 1 way, 6 BLT, 4 PRT        11,584,187  258        No error
+``pipeline_liveness``  as above with 2 PRT entries         77,295      5          No error, liveness holds
+``pipeline_starve``    as ``pipeline``, set not closed     684,502     27         Order error, as expected
 =====================  ==================================  ==========  =========  ==============================
 
 Every property below held in the runs marked "No error". The coverage points
@@ -167,6 +168,9 @@ Grant queue        3 entries       Reserved at MATCH, filled from grant-pending 
 Probe queue        --              The probe port is held ready
 =================  ==============  =====================================================
 
+A read that finds no way closes the set, as the Directory slice
+specification, section 8.1, describes, and both lines are in that set.
+
 In each cycle the environment may send one request (read or evict, to either
 line) and one further event: an acknowledge group for a line, the last
 recovery report, a grant taken by the L2, or an uncorrectable error in way 0.
@@ -198,18 +202,33 @@ Spare entries                  Free busy-line entries are never fewer than the s
 Progress                       No state is stuck. From every state a state with empty
                                tables can be reached (liveness, on the smaller pending
                                table).
+Wait for a way                 No request accepted while a read waits for a way is granted
+                               before that read has taken its way. Together with progress,
+                               this bounds the wait by the requests accepted before.
 =============================  ==============================================================
 
 Coverage points: two new lines in flight, a read that collides with a
 write, a victim back-invalidation, a miss that waits for a way, a replay, a
 set hold with a line in flight, a release queued behind a busy line, a full
-pending table, and the busy-line table at its admission limit.
+pending table, the busy-line table at its admission limit, a waiting read
+with a later request held, a closed hold that drains its list, a draining
+hold closed again, a releasing recovery hold closed, and the list of a closed
+hold kept aside at a recovery.
+
+The variant ``make -C model starve`` builds the model with the set left open
+and passes only when the checker finds the order error. It finds it in 15
+steps, on one thread. A read of A takes the only way, and a read of B then
+waits for it, with two more reads of B queued on B's entry. A's grant is
+taken, and B tries again, but an EVICT of A that was accepted while B waited
+has entered the pipeline ahead of the retry and keeps A busy, so it is
+granted while B still waits. The environment can repeat this without end.
 
 3.3 Counterexamples
 -------------------
 
-The first versions of the model failed four times on rules of the plan. Each
-case is given with its trace and the rule that now stands.
+The first versions of the model failed four times on rules of the plan, and
+twice more when the close of a set for a waiting read was added (review row
+R22). Each case is given with its trace and the rule that now stands.
 
 **Retry passes its own follower.** Line A waits for a way (the only way holds
 B, whose grant is held by ``l2_grant_ready`` low), and the miss was written
@@ -247,6 +266,29 @@ five the admission rule never lets the new request in. Rule: while a set is
 held, a new request stays in IN until no request is between READ and DECIDE,
 so that the requests that are still to park join the held list first.
 
+**Waiting read masked by a held request.** A read of A waits for the only
+way, which holds B, and the set is closed. B's grant is taken while A's
+retry is between MATCH and DECIDE, and a new read of B is in MATCH, where it
+joins the held list. A's retry finds the way masked by that read, so A waits
+again. No transaction is left to end and wake it, and the held read cannot
+be released while A waits. Rule: a request at MATCH masks a victim only if it
+enters READ in that cycle. One that is queued, or waits in MATCH, meets the
+victim's entry when it is tried again. The RTL masks every request at MATCH.
+With eight ways, at most three masks of a waiting read are ones that no later
+end clears (Directory slice specification, section 8.2), so the RTL is always
+woken again, but the model with one way would not be.
+
+**Closed list overtaken at a recovery.** A read of B waits for the way, which
+holds A, and B's entry has become the closed hold. A replay of EVICT A is in
+the pipeline, and a new EVICT A joins the held list. The replay then finds an
+uncorrectable entry, and the recovery of the plan parks it at the end of the
+held list, behind the newer EVICT, which is granted first. Rule: when a
+recovery starts while a closed hold holds requests, they are kept aside and
+join the held list once the requests of the set before DECIDE have parked,
+and new requests stay in IN until then. The RTL keeps a parked request in its
+own entry and relinks released requests behind it (review row R16), so the
+order of its held list does not matter there.
+
 3.4 Decisions
 -------------
 
@@ -272,6 +314,14 @@ addition to those of section 3.3.
   request is between READ and DECIDE. The rebuild writes pass through the
   DECIDE update path, one way per cycle, and the release starts after the
   last one.
+- A read that finds no way closes the set. Without a set hold, its own entry
+  becomes one and its list moves to the held list. The read waits in the
+  entry, then runs its transaction on it, and after its grant the entry
+  releases the held list until it is empty. With a set hold being released,
+  that hold is closed instead. A closed hold takes new requests and releases
+  none, and it opens when the waiting read takes its way.
+- A recovery that starts while a read waits moves the read to the held list
+  by the plan's rule, so the read no longer waits and the set opens.
 
 3.5 Limits
 ----------
@@ -289,6 +339,14 @@ reached; the admission rule that keeps it is in the model. Correctable
 errors, write-back of corrected entries, initialization and resets are left
 out. Liveness is proved with two pending entries, because the proof on the
 full model does not finish within five minutes.
+
+With one way and two lines, at most one read waits for a way at a time, so
+the rule that the set opens only when the last waiting read has a way is met
+with a single read. The wait is checked as an order, not as a count of
+transaction ends, which the specification derives (section 8.2). The
+recovery of a closed set follows the plan's rule, so the RTL's recovery of a
+closed set, in which the waiting reads stay in their entries and the hold
+stays closed, is reasoned in the specification and not checked here.
 
 4 Directed tests
 ================
@@ -322,4 +380,13 @@ Set hold overtaken at MATCH          Arm a two-bit error on S, way 0. ``l2_grant
                                      Take A's grant so that the replay of the second A follows READ_SHARED B
                                      by one cycle. Send EVICT A from 0 to 4 cycles after B. In every run the
                                      grants of A follow acceptance order.
+Waiting read masked by a held        Eight lines of S busy, each with a transaction that waits for an
+request                              acknowledge. READ_SHARED X waits. Acknowledge the lines one at a time,
+                                     each in the cycle in which a new request to that line is accepted.
+                                     X is granted before every request accepted from its cycle 4 on, and
+                                     within the bound of the interface, section 4.3.
+Closed list overtaken at a           Arm a two-bit error on a way of S. Eight lines of S busy, READ_SHARED X
+recovery                             waits, then EVICT A with a request of A still queued on A's line.
+                                     Recovery completes, X and every request are granted, and the grants of
+                                     A follow acceptance order.
 ===================================  ===========================================================================

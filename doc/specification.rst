@@ -154,8 +154,9 @@ Cycle  Stage   Work
 6      PORT    Probe or grant valid at its port
 =====  ======  =====================================================================
 
-**IN.** The request is captured in a register at the west pins before it
-drives any logic. ``l2_req_ready`` is driven from a register, so it falls one
+**IN.** The request is captured in a register before it drives any logic.
+The register stands near the middle of the BLT region, not at the west pins
+(section 13.2). ``l2_req_ready`` is driven from a register, so it falls one
 cycle after the intake decides to stop, and a two-entry skid buffer takes the
 requests that arrive in that cycle and the next.
 
@@ -267,6 +268,9 @@ Decided                  Transaction has passed DECIDE and not yet ended
 Own request              The entry's own request waits to be replayed: a parked request, a
                          miss without a way, or the request that started a set hold
 Waiting for an end       Own request retried after the next transaction end (section 8)
+Waiting for a way        Own request is a miss that found no way, until it takes one
+                         (section 8)
+Closed                   Set hold of a set in which a miss waits for a way (section 8)
 Held                     Set under recovery, nothing is replayed (section 9)
 Replay                   Replay pending, and a replay on its way to MATCH
 PRT list                 Head, tail and valid of the requests waiting on the entry
@@ -409,17 +413,104 @@ of its set. With no invalid way it takes a victim, under three rules.
    the victim line stays at the head of the held list and is tried again
    later.
 
-A miss that finds no way, because every way of the set is masked, keeps its
-own BLT entry, so its line stays busy. The request stays in the entry, which
-is marked as waiting for an end. After the next transaction of the slice
-ends (a grant transferred or a victim's last acknowledge), the entry replays
-its own request ahead of its list, and the miss tries again. A miss never
-joins the list of another line.
+A miss that finds no way, because every way of the set is masked, waits for
+a way. It keeps its own BLT entry, so its line stays busy, and the request
+stays in the entry, which is marked as waiting for an end and waiting for a
+way. After the next transaction of the slice ends (a grant transferred or a
+victim's last acknowledge), the entry replays its own request ahead of its
+list, and the miss tries again. A miss never joins the list of another line.
 
-Note that a new request for a victim line holds up every request behind it,
-unrelated lines included, for as long as the back-invalidation takes. A miss
-to a full set can also retry without bound while other requests keep every
-way of the set busy.
+Note that a new request for a victim line of a set that is not closed holds
+up every request behind it, unrelated lines included, for as long as the
+back-invalidation takes.
+
+8.1 Closed sets
+---------------
+
+A miss that waits for a way closes its set, so that later requests cannot
+keep the ways of the set busy. If the set has no set hold, the miss turns its
+own entry into a closed set hold. Its request stays in the entry and its list
+becomes the held list, as in step 1 of section 9.1, but nothing is marked
+held and nothing is queued for recovery. If the set already has a set hold,
+as while the held requests of a recovery or of an earlier close are
+released, that hold is closed. A closed set hold behaves as follows.
+
+- New requests of the set match it and join its list (section 5.1), so they
+  take no way and are not decided.
+- It releases nothing and does not end. A release already selected when the
+  hold closes is dropped at MATCH and stays on the list.
+- When it is the entry of a waiting miss, it replays that request on itself,
+  as a line entry would, and the transaction of the miss then runs on it.
+- Requests of the set already in line entries, in their lists or in the
+  pipeline finish as usual, and so do victims.
+
+The requests of the set that were in MATCH, READ and CHECK in the cycle of
+the close did not see the new hold in their match. They take it one cycle
+later from registers, in READ, CHECK and DECIDE, so that a second miss of the
+set cannot start another hold. Every other miss of the set that finds no way
+while the set is closed waits in the same way. The set hold opens at the
+DECIDE at which the last miss of its set that waits for a way takes one, and
+then releases its list as after a recovery (section 9.2). The other waiting
+misses of the set are found among the entries that the busy-way comparators
+matched to the set in CHECK one cycle earlier, since a busy entry keeps its
+set. A request released from a set hold is matched against line entries
+only, so a hold that is the entry of a miss releases nothing until the
+transaction of that miss has ended, and the entry then keeps no way.
+
+8.2 Bound of the wait
+---------------------
+
+Once the set is closed, the requests of the set that can be decided before
+the waiting misses have ways are those that had passed MATCH: the own
+requests of BLT entries, the lists of busy lines and the requests in the
+pipeline. An entry replays again at the earliest one cycle after its replay
+has left MATCH, so a request released from a set hold is decided before the
+next release reaches MATCH, and a released miss that closes the set keeps
+the rest of the list held. Only when another miss closes the set can one
+more request, released in the cycle of the close, pass MATCH.
+None of these can grow while the set is closed. Each of them ends once, and
+once more for a victim that it evicts. They occupy at most ``BLT_ENTRIES`` - 1
+entries besides the miss's own and 128 list slots, so at most
+2 x (``BLT_ENTRIES`` + 127) transactions of the set end before the last
+waiting miss is granted, 302 for 24 entries.
+
+Every end wakes a waiting miss. A miss that finds all eight ways masked has
+at most three masks that no later end clears. Two may come from transactions
+that end in its CHECK cycle, which the busy ways taken in CHECK do not yet
+show, since at most one grant transfer and one last acknowledge end
+transactions in a cycle. One may come from a held request at MATCH. At least
+five masks therefore belong to transactions that end later, so the miss is
+always woken again, and after the last end it finds a free way. A miss that is the only
+waiting one, with every ready high and no other traffic, has its grant at
+the port 9 cycles after that last end. The end reaches the BLT one cycle
+after its transfer, the replay is selected in the next cycle and reaches
+MATCH two cycles later, and MATCH to the port takes five. The figures at the
+ports are given in *Directory slice interface and behaviour*, section 4.3.
+
+The close keeps the rules of the slice, as the table shows.
+
+======================  ==========================================================================
+Rule                    Effect of a closed set
+======================  ==========================================================================
+One-cycle match         No new term. A closed hold matches as any set hold, and the check that drops
+                        a release reads a flag by the replay's entry beside the held check. The
+                        stage marking comes from registers one cycle after the close.
+Throughput, latency     Unchanged for lines that are neither busy nor in a set with a busy line.
+Spare entries           No entry is taken. The hold is the miss's own entry, and a retry is a replay
+                        on its own entry, which needs only its spare (section 5.2).
+Set recovery            An uncorrectable entry found in a closed set re-arms its hold for recovery
+                        (section 9.1). Waiting misses have not passed DECIDE and are not waited for.
+                        A miss whose transaction runs on the hold entry has passed DECIDE and is
+                        waited for like any other. The hold stays closed through the recovery.
+Set hold                One hold per set. A miss closes the existing hold, and the stage marking
+                        covers the requests that matched before the close.
+Pending-request table   Held requests take list slots like queued ones. A full table stops new
+                        requests in the skid buffer, while the set drains by replays, which free
+                        slots. Only an enqueue writes a macro, as before (section 6).
+Victims                 A held request for a victim line waits in the held list instead of the skid
+                        buffer, and after the release it follows rule 3. A held request at MATCH
+                        still masks its way, which is safe and is counted in the bound.
+======================  ==========================================================================
 
 9 Set recovery
 ==============
@@ -488,7 +579,8 @@ in flight, it stays at the head of the held list and is tried again later.
 
 The set hold stays in place until its list is empty. New requests for the set
 keep joining the end of the list until then, so the requests to each line are
-handled in the order they were accepted.
+handled in the order they were accepted. A set hold that a waiting miss has
+closed (section 8.1) releases nothing until it opens, also after a recovery.
 
 A request of the set that passes DECIDE while its set hold still drains, and
 finds an uncorrectable entry, re-arms the hold. The hold and every entry of
@@ -646,93 +738,194 @@ inserted.
 13.1 Outline and pins
 ---------------------
 
-The core is a 3:2 rectangle with its long side east-west, sized from the
-cell area at 50% starting utilization (section 14.1). The pins are placed by
-edge as the table shows, each group beside the logic that it serves.
+The core is 1863.84 x 1243.62 um and the die 1879.20 x 1258.74 um, a 3:2
+rectangle with its long side east-west (section 14.1). Both are constants of
+the floorplan from RTL freeze on, so Rev B has the outline and the pins of
+Rev A. Coordinates in this section are in um from the lower left corner of
+the core.
 
-=====  ====  ================================================================
-Edge   Pins  Ports
-=====  ====  ================================================================
-West   118   ``clk_mem``, ``rst_mem_n``, ``l2_req_*`` (66), ``l2_grant_*`` (50)
-East   84    ``net_probe_*`` (50), ``net_reply_*`` (34)
-North  38    ``clk_ring``, ``rst_ring_n``, ``ring_*`` (18), ``scan_*`` (18)
+The pins of each edge form one group in the order of the table, at least
+2 um apart, in a window centred on the logic that they serve. The floorplan
+script stops if a group does not fit its window. Each window is 2.5 um per
+pin wide, with 2 um added at each end.
+
+=====  ====  ==================================================  ===========================
+Edge   Pins  Ports, in order                                     Window
+=====  ====  ==================================================  ===========================
+West   118   ``l2_req_*`` (66), ``clk_mem``, ``rst_mem_n``,      y 118.40 to 417.40, centred
+             ``l2_grant_*`` (50)                                 on the bar, Metal3
+East   84    ``net_probe_*`` (50), ``net_reply_*`` (34)          y 195.58 to 409.58, centred
+                                                                 on the bar above the PRT
+                                                                 halo, Metal3
+North  38    ``ring_in_*`` (9), ``clk_ring``, ``rst_ring_n``,    x 648.82 to 747.82, centred
+             ``ring_out_*`` (9), ``scan_*`` (18)                 on lane channel 1, Metal4
 South  0     None
-=====  ====  ================================================================
+=====  ====  ==================================================  ===========================
 
-``clk_mem`` enters at the middle of the west edge. Signal pins lie on the
-signal layers, and the supply pins on TopMetal1 (section 13.4).
+Every signal pin on the west and east edges lies within the height of the
+bar, below the way band, and every north pin lies within lane channel 1.
+The supply pins are the TopMetal1 straps (section 13.4).
 
 13.2 Regions
 ------------
 
-The logic forms a cross. A horizontal bar runs from the west edge to the
-east edge through the middle, and a vertical corridor runs down the middle.
-The ways fill the four quadrants, two per quadrant. In each quadrant one way
-lies on the core edge (south or north) and the other faces it across a lane
-channel 80 um high, with both pin edges facing the channel. A way whose pins
-face north is mirrored about its x axis. A quadrant is therefore one way wide
-(702.83 um) and 2 x 136.97 + 80 = 353.94 um high. The bar takes the core
-height less two quadrants, and the corridor the core width less two ways. In
-the first floorplan (section 14.1) the bar is 1285.20 - 2 x 353.94 =
-577.32 um high and the corridor 1927.68 - 2 x 702.83 = 522.02 um wide. The
-floorplan script stops if the bar is under 300 um or the corridor under
-150 um.
+The eight ways stand turned a quarter turn in one band along the north edge
+of the core, each 136.97 um wide and 702.83 um tall, with its pins on a long
+side. They form four pairs. The two ways of a pair face each other across a
+lane channel, way 2p in R90 with its pins east and way 2p + 1 in R270 with
+its pins west, and adjacent pairs stand back to back, one halo apart. Each
+channel opens at its south end into the logic bar, which fills the core
+below the band. No standard-cell region is therefore enclosed by macros,
+and a net from a way pin reaches its logic without crossing a macro, over
+which Metal1 to Metal4 are blocked. Metal5 runs east-west over the ways.
 
-The lane channels hold the eight lanes, each along the pins of its own way,
-and open into the corridor toward DECIDE in the centre. The two PRT macros lie
-along the south and north edges of the east half of the bar, 5 um off the
-ways, with their pins facing in, so that the west half is left to the intake
-and the BLT. At 784.48 um they reach 81.65 um into the centre.
+The two PRT macros lie side by side on the south edge of the core, under the
+middle and east of the bar, the eastern one against the east edge.
+They are mirrored (MX), so that their pins face north into the bar. Every
+macro has a halo of 5 um, with no rows and a placement blockage. The table
+gives the sizes that follow from the outline.
 
-Each region has a budget of cell area at no more than 65% local density. The
-contents are listed below, and the budgets are derived in section 14.3.
+=========================  ===============================================  ==========
+Item                       Derivation                                       Value (um)
+=========================  ===============================================  ==========
+Lane channel width         (1863.84 - 8 x 136.97 - 3 x 5) / 4               188.27
+Pair period                2 x 136.97 + 188.27 + 5                          467.21
+Way band                   y 540.79 to 1243.62                              702.83
+Bar height                 1243.62 - 702.83 - 5                             535.79
+PRT macros                 x 289.88 to 1074.36 and 1079.36 to 1863.84,      64.36
+                           y 0 to 64.36
+Bar above the PRT halo     535.79 - 64.36 - 5                               466.43
+=========================  ===============================================  ==========
 
-===================  ==============================================================================
-Region               Contents
-===================  ==============================================================================
-West half of bar     L2 input registers and grant queue at the pins, skid buffer, arbitration, BLT
-Centre               DECIDE, forwarding, victim choice, update broadcast
-East half of bar     PRT control beside its macros, probe queue and reply input at the pins, probe
-                     generator, reply collector
-Lane channels        Eight way lanes, each along its own macro's pins
-South corridor       Set-recovery engine, initialization walker
-North corridor       Ring node, configuration and logs, crossings, scan ports
-===================  ==============================================================================
+The floorplan script stops if a channel is narrower than 150 um or the bar
+lower than 450 um.
+
+Each lane stands along the pin edge of its own way in the channel that the
+way faces. Its capture flops lie at the read pins, along the whole edge, and
+its CHECK registers at the mouth of the channel, from which the lane results
+run to DECIDE. The units whose links to DECIDE are few and registered stand
+in the channels, north of the CHECK registers. The bar holds the rest, from
+west to east in the order of the table. The extents of the bar's parts are
+derived from their cell area in section 14.3.
+
+=================  ===============================  ==================================================
+Region             Extent                           Contents
+=================  ===============================  ==================================================
+Bar, west end      x 0 to 145                       Grant queue and output register at the west pins,
+                                                    reset synchronizers
+Bar, BLT region    x 145 to 890                     Request capture register and skid buffer near the
+                                                    middle (x 520), MATCH, BLT
+Bar, middle        x 890 to 1070                    DECIDE with the probe generator, stage registers,
+                                                    update broadcast, injection decode
+Bar, over PRT      x 1070 to 1475                   PRT control, links and replay register
+Bar, east end      x 1695 to 1864                   Probe queue and output register at the east pins,
+                                                    reply input, reply collector and grant arbiter
+Channel 0          x 136.97 to 325.24, y 540.79 up  Lanes 0 and 1, initialization walker, error merge
+Channel 1          x 604.18 to 792.45               Lanes 2 and 3, and at the north end, under the ring
+                                                    and scan pins, the ring node, configuration,
+                                                    counters, logs, error injection and crossings
+Channel 2          x 1071.39 to 1259.66             Lanes 4 and 5, set-recovery engine with its rebuild
+                                                    buffer
+Channel 3          x 1538.60 to 1726.87             Lanes 6 and 7
+=================  ===============================  ==================================================
+
+DECIDE lies between the mouths of channels 1 and 2, with its middle
+(x 980) near that of the four mouths (x 932), so that the lane results of
+the outer channels travel 650 to 750 um. The part of the bar from x 1475 to
+1695 is left free, and channels 0 and 3 keep room for Rev B's scrubber
+(section 14.3). The placement script fences every other cell into the bar,
+an exclusive region of the core less the channels, so that the lanes and the
+channel units keep the channels to themselves. Where a cell stands within
+the bar or among the channels is left to the placer.
 
 13.3 Clock tree
 ---------------
 
-``clk_mem`` enters at the middle of the west edge, which puts the bar, with
-the intake, the BLT and DECIDE, nearest to the root. The tree keeps the
-insertion delay at most 3.0 ns and the skew within 0.6 ns over all sinks at
-every corner. The top balances these against the L2 bank. The clock pins of
-the SRAMs are scheduled up to 0.3 ns early, inside that window, to give the
-read path margin (section 14.4). ``clk_ring`` enters on the north edge and
-feeds only the ring node and its synchronizers.
+``clk_mem`` and ``rst_mem_n`` enter the west edge within the bar's height,
+between the request and grant pins, since a pin higher up the edge would lie
+behind way 0. The tree keeps the insertion delay at most 3.0 ns and the skew
+within 0.6 ns over all ``clk_mem`` sinks at every corner. The top balances
+these against the L2 bank.
+
+The clock pins of each SRAM lie at the middle of its pin edge, 337 to 367 um
+north of the channel mouth for a way and 386.5 um from the west end of a PRT.
+They are scheduled up to 0.3 ns before the mean arrival at the registers,
+inside the skew window, to give the read path margin (section 14.4). The
+clock tree script moves each SRAM clock pin up its branch, one buffer at a
+time, until it arrives at least 0.2 ns before that mean, and undoes a move
+that brings it more than 0.3 ns ahead.
+
+``clk_ring`` enters on the north edge among the ring pins and feeds only the
+ring node and its synchronizers at the north end of channel 1.
 
 13.4 Power grid
 ---------------
 
 The grid has three layers, as the table shows.
 
-=========  ==================================================  =================================
-Layer      Straps                                              Joined to
-=========  ==================================================  =================================
-Metal1     Followpin rails along the standard-cell rows,       TopMetal1, by via stacks
-           0.44 um
-Metal5     Horizontal, 2 um wide at 16 um pitch, over the      Metal4 supply pins of the SRAMs,
-           SRAMs only                                          TopMetal1
-TopMetal1  Vertical, 4 um wide at 75.6 um pitch, carrying      Metal1 rails, Metal5 straps
-           the block pins ``VDD`` and ``VSS``
-=========  ==================================================  =================================
+=========  ======================================================  ================================
+Layer      Straps                                                  Joined to
+=========  ======================================================  ================================
+Metal1     Followpin rails along the standard-cell rows, 0.44 um   TopMetal1, by via stacks
+Metal5     Three horizontal straps over each PRT macro, 4 um wide  Metal4 rails of the PRT,
+                                                                   TopMetal1
+TopMetal1  Vertical straps over the whole core, 4 um wide, VDD     Metal1 rails, Metal4 rails of
+           and VSS each at a pitch of 77.87 um, VSS half a         the ways, Metal5 straps
+           pitch east of VDD. They carry the block pins ``VDD``
+           and ``VSS``.
+=========  ======================================================  ================================
 
 Over the logic the rails reach TopMetal1 directly. Metal5 straps there would
 run east-west, parallel to the Metal1 rails, and could not connect to them
-(the grid generator stops with PDN-0179), so Metal5 carries supply only over
-the SRAMs, where it crosses their upright Metal4 supply pins. The SRAM array
-supply ``VDDARRAY`` is joined to ``VDD``. The block has no core ring, because
-the top joins the TopMetal1 straps from TopMetal2. TopMetal2 is left to the
-top.
+(the grid generator stops with PDN-0179). The supply pins ``VDD!`` and
+``VDDARRAY!`` of the SRAMs are joined to ``VDD`` and ``VSS!`` to ``VSS`` by
+name. The block has no core ring, because the top joins the TopMetal1 straps
+from TopMetal2, which is left to the top.
+
+The supply pins of a way are Metal4 rails across its short side, which the
+quarter turn lays east-west under the TopMetal1 straps, so a strap drops
+onto every rail that it crosses through a via stack. The rails form two
+``VDD`` bands. ``VDD!`` (32 rails, and 8 across the full width) covers the
+47.045 um next to the pin edge, ``VDDARRAY!`` (32 rails) the part from
+53.41 um to 136.97 um from it, and ``VSS!`` (40 rails) the full width. A
+``VDD`` strap must therefore land on each band of every way. The strap pitch
+is one sixth of the pair period, 467.21 / 6 = 77.87 um on the 5 nm grid,
+so that every pair sees the straps at the same places (6 x 77.87 =
+467.22 um, 0.01 um over the period). The first ``VDD`` strap is centred
+34 um into way 0. The table gives the straps of pair 0, in um from the west
+edge of way 0.
+
+============  =====  ===================================================  ===========================
+Strap centre  Net    Over                                                 Band
+============  =====  ===================================================  ===========================
+34.000        VDD    Way 0 (R90, pin edge at 136.97)                      ``VDDARRAY!``, 0 to 83.56
+72.935        VSS    Way 0                                                ``VSS!``
+111.870       VDD    Way 0                                                ``VDD!``, 89.925 to 136.97
+150.805 to    both   Lane channel 0, five straps                          Metal1 rails
+306.545
+345.480       VDD    Way 1 (R270, pin edge at 325.24)                     ``VDD!``, 325.24 to 372.285
+384.415       VSS    Way 1                                                ``VSS!``
+423.350       VDD    Way 1                                                ``VDDARRAY!``, 378.65 to
+                                                                          462.21
+462.285       VSS    Halo between way 1 and way 2                         None
+============  =====  ===================================================  ===========================
+
+Each ``VDD`` strap over a way lies at least 16 um inside its band, and the
+other pairs repeat the pattern.
+
+The PRT macros are not turned, so their Metal4 rails run north-south beside
+the TopMetal1 straps, and a strap would cover a rail only by chance. Metal5
+straps therefore cross each PRT and are tied up to TopMetal1. Mirrored, a PRT
+has its ``VDDARRAY!`` band in the south 18.9 um (64 rails) and its ``VDD!``
+band in the north 38.8 um (64 rails, and 4 across the full height), with
+``VSS!`` over the full height (68 rails). The straps are centred 9.45 um
+(``VDD``, in the ``VDDARRAY!`` band), 30.0 um (``VSS``) and 48.0 um (``VDD``,
+in the ``VDD!`` band) above the PRT's south edge.
+
+After the grid is built, the grid script counts for every macro the Metal4
+rails of ``VDD!``, ``VDDARRAY!`` and ``VSS!`` that hold a via from the grid,
+writes the counts to its report and stops the flow if any rail has none. A
+way has 40, 32 and 40 such rails and a PRT 68, 64 and 68.
 
 Static IR drop must stay within 3% of the supply on each rail (36 mV at the
 nominal 1.20 V), measured from the TopMetal1 pins. In the chip this is the
@@ -748,28 +941,30 @@ it.
 The starting utilization is the standard-cell area of the netlist at
 floorplan, over the core area less the macros. The area counts scan flops and
 tie cells, and not the synthesis buffers, which the floorplan removes so that
-the nets are sized again after placement. The floorplan script derives the
-outline from it at 50% for Rev A. The table gives the derivation for the
-first placement run (run synth-blt32/place, ``BLT_ENTRIES`` = 32).
+the nets are sized again after placement. The outline was derived once, from
+the netlist of Rev A's frozen RTL at 50%, and is a constant of the floorplan
+script from then on. The script measures the utilization of every netlist in
+that outline. The table gives the derivation.
 
-========================================  ============================================  ==============
-Item                                      Derivation                                    Value
-========================================  ============================================  ==============
-Cell area at floorplan                    Netlist less buffers                          802,957 um2
-Area for cells at 50%                     802,957 / 0.50                                1,605,914 um2
-Way macros                                8 x 702.83 x 136.97                           770,133 um2
-PRT macros                                2 x 784.48 x 64.36                            100,978 um2
-Core area                                 1,605,914 + 770,133 + 100,978                 2,477,025 um2
-Core width                                sqrt(2,477,025 x 1.5), to the 0.48 um site    1927.68 um
-Core height                               2,477,025 / 1927.68, to the 3.78 um row       1285.20 um
-Die                                       Core and a 7.56 um margin on each side, on    1943.04 x
-                                          the site and row grid (7.68 and 7.56 um)      1300.32 um
-========================================  ============================================  ==============
+========================  ==================================================  ====================
+Item                      Derivation                                          Value
+========================  ==================================================  ====================
+Cell area at floorplan    Frozen netlist less buffers                         722,579 um2
+Area for cells at 50%     722,579 / 0.50                                      1,445,159 um2
+Way macros                8 x 702.83 x 136.97                                 770,133 um2
+PRT macros                2 x 784.48 x 64.36                                  100,978 um2
+Core area                 1,445,159 + 770,133 + 100,978                       2,316,270 um2
+Core width                sqrt(2,316,270 x 1.5), to the 0.48 um site          1863.84 um
+Core height               2,316,270 / 1863.84, to the 3.78 um row             1243.62 um
+Margin                    7.56 um, to the site in x and the row in y          7.68 um, 7.56 um
+Die                       Core and the margin on each side                    1879.20 x 1258.74 um
+Die area                  1879.20 x 1258.74                                   2,365,424 um2
+Starting utilization      722,579 / (1863.84 x 1243.62 - 871,111)             49.94%
+Rev B cell area at 54%    0.54 x 1,446,798                                    781,271 um2
+========================  ==================================================  ====================
 
-The margin only holds the edge pins and keeps the edge macros off the
-boundary, since the block has no core ring (section 13.4). Rev A has ``BLT_ENTRIES`` = 24 and fewer cells, so its
-outline is smaller. The floorplan script derives it in the same way, and its
-figures are those of the placement run recorded in runs/.
+Rev B adds 58,692 um2 at 54%, 8.1% of Rev A. The margin only holds the edge
+pins, since the block has no core ring (section 13.4).
 
 14.2 Cells and BLT_ENTRIES
 --------------------------
@@ -820,27 +1015,102 @@ against 9,000 / 32 = 281 in the estimate.
 14.3 Region density
 -------------------
 
-Each region of section 13.2 must stay at no more than 65% cell density. The
-placement script measures each region's cell area over its free row area,
-the macros and their 5 um halos left out, and reports any region above the
-limit. The densities of each placement are in its record in runs/. The table
-gives the regions' areas before the halos in the first floorplan
-(section 14.1). They tile the core less the macros, 1,606,343 um2.
+Each region of section 13.2 must stay at no more than 65% cell density,
+counted as the cell area in the region over its free row area, which leaves
+out the macros and their 5 um halos. The placement script measures every
+region on the placed cells and reports each one above the limit. The
+budgets below are set in cell area at floorplan, at the 54% starting
+utilization of Rev B, so that Rev B fits the regions of Rev A.
 
-===================  ==============================================  ============
-Region               Area (derivation)                               Area (um2)
-===================  ==============================================  ============
-West half of bar     702.83 x 577.32                                 405,758
-Centre               522.02 x 577.32, less 2 x 81.65 x 64.36         290,863
-East half of bar     702.83 x 577.32, less 2 x 702.83 x 64.36        315,290
-Lane channels        4 x 702.83 x 80                                 224,906
-South corridor       522.02 x 353.94                                 184,764
-North corridor       522.02 x 353.94                                 184,764
-===================  ==============================================  ============
+The cell area of each unit comes from a hierarchical synthesis of the frozen
+RTL (``make unit-area``), with the liberty, flop mapping, ABC settings and
+tie cells of the flat synthesis, and without the synthesis buffers, as at
+floorplan. Without optimization across unit boundaries it gives
+776,657 um2, 7.5% more than the 722,579 um2 of the flat netlist, so every
+unit's figure is scaled by 0.930 to the flat total. Repeated runs gave the
+same figures. The table lists the units by size.
 
-At 50% utilization the cells fill half of this area on average. The west
-half holds the intake and the BLT, whose cost per entry is about twice the
-estimate (section 14.2).
+===================================================  ======================  ===============
+Unit                                                 Instance                Cell area (um2)
+===================================================  ======================  ===============
+Busy-line table                                      ``u_blt``               220,200
+Way lanes, eight (19,170 each)                       ``g_lane[*].u_lane``    153,400
+PRT control, links and macro wrappers                ``u_prt``               110,700
+Grant queue                                          ``u_grant_queue``       49,000
+Probe queue                                          ``u_probe_queue``       39,900
+DECIDE and probe generator                           ``u_decide``            39,000
+Set-recovery engine                                  ``u_recovery``          31,300
+Configuration, counters, logs and error injection    ``u_registers``         19,100
+Stage registers                                      ``u_stages``            13,200
+Replay selection                                     ``u_replay``            11,100
+Reply collector and grant arbiter                    ``u_reply``             10,400
+Ring node                                            ``u_ring_node``         8,700
+Request intake                                       ``u_intake``            7,300
+MATCH arbitration and admission                      ``u_match``             4,500
+Injection decode                                     ``u_inject_decode``     1,700
+Error merge                                          ``u_error_merge``       1,200
+Top-level logic and reset synchronizers              ``dir_slice``           1,200
+Initialization walker                                ``u_init``              800
+Total                                                                        722,579
+===================================================  ======================  ===============
+
+A channel's rows run between the halos of its two ways, 188.27 - 2 x 5 =
+178.27 um, which the 0.48 um site grid cuts to 178.08 um (channels 0 and 3)
+or 177.60 um (channels 1 and 2), over the 702.83 um of the band. The bar's
+rows are 141 rows (532.98 um) high across the core, less 19 rows
+(71.82 um) over the PRT macros and their halo from x 284.64 east, plus the
+7.81 um under each channel mouth that the halo under the ways leaves:
+1863.84 x 532.98 - 1579.20 x 71.82 + 7.81 x (2 x 178.08 + 2 x 177.60) =
+885,527 um2. The table gives the budget of each region and the units
+assigned to it (section 13.2).
+
+=========  =========  ==========  ==========================================  =======  =======  =======  =======
+Region     Free rows  Budget at   Rev A units                                 Rev A    Rev A    Rev B    Rev B
+           (um2)      65% (um2)                                               (um2)    density  (um2)    density
+=========  =========  ==========  ==========================================  =======  =======  =======  =======
+Bar        885,527    575,593     Intake, queues, MATCH, BLT, DECIDE,         508,128  57.4%    508,128  57.4%
+                                  stages, injection decode, PRT control,
+                                  replay, reply collector, top level
+Channel 0  125,160    81,354      Lanes 0 and 1, initialization walker,       40,326   32.2%    69,671   55.7%
+                                  error merge
+Channel 1  124,823    81,135      Lanes 2 and 3, ring node, registers         66,123   53.0%    66,123   53.0%
+Channel 2  124,823    81,135      Lanes 4 and 5, recovery engine              69,659   55.8%    69,659   55.8%
+Channel 3  125,160    81,354      Lanes 6 and 7                               38,344   30.6%    67,690   54.1%
+Total      1,385,492  900,570                                                 722,579  52.2%    781,271  56.4%
+=========  =========  ==========  ==========================================  =======  =======  =======  =======
+
+Rev B's 58,692 um2 are budgeted in channels 0 and 3, 29,346 um2 each, which
+keep the most room below 65% (41,028 and 43,010 um2). A scrubber of up to
+41,000 um2 fits channel 0 alone, beside the register block of channel 1.
+The bar keeps 67,465 um2 of room and stays near 57% in both revisions. Rev B
+as synthesized adds less than this budget (section 17.6).
+
+Within the bar the units stand in parts from west to east, each sized to
+hold its cells at 65%, as the table shows.
+
+===========  ================  ==================================================  =========  ===========
+Part         Extent (x, um)    Units                                               Cells      Rows at 65%
+                                                                                   (um2)      (um2)
+===========  ================  ==================================================  =========  ===========
+West end     0 to 145          ``u_grant_queue``, top level, reset synchronizers   50,200     77,200
+BLT region   145 to 890        ``u_intake``, ``u_match``, ``u_blt``                232,100    357,000
+Middle       890 to 1070       ``u_decide``, ``u_stages``, ``u_inject_decode``     53,900     82,900
+Over PRT     1070 to 1475      ``u_prt``, ``u_replay``                             121,800    187,300
+Free         1475 to 1695      None                                                0          103,800
+East end     1695 to 1864      ``u_probe_queue``, ``u_reply``                      50,200     77,300
+===========  ================  ==================================================  =========  ===========
+
+The BLT region is thus about 745 um wide, and its farthest entries lie about
+890 um from the west pins. The request capture register stands near its
+middle, about 520 um from the pins, so the address fans out over about
+370 um on each side of it within the one-cycle match, and the input budget
+of section 14.4 carries the request over the 520 um from the pins.
+
+At placement the cell area grows by the buffers and sizing of repair. Run
+place-r12, placed with halos of 10 um before they were narrowed to 5 um,
+had 845,222 um2 of cells, 17% more than its 722,579 um2 at floorplan, with
+the bar at 62.1% and the channels at 63.1% to 67.8%, three of them above
+65%. Its record gives these densities.
 
 14.4 Timing paths
 -----------------
@@ -860,16 +1130,19 @@ The table gives each critical path its budget.
 Path                          Available                                            Logic     Plan
                                                                                    and wire
 ============================  ===================================================  ========  ====================================
-L2 input to first flop        7.5 - 4.9 = 2.6, less 0.25 and 0.35 = 2.0 ns         1.9 ns    Flop within 100 um of the pin
+L2 input to first flop        7.5 - 4.9 = 2.6, less 0.25 and 0.35 = 2.0 ns         1.9 ns    Request register near the middle of
+                                                                                             the BLT region, about 520 um in,
+                                                                                             other flops within 100 um of the pin
 L2 flop to output             2.6 - 0.25 = 2.35 ns, less 5%, less 0.44             1.8 ns    Flop within 100 um of the pin
 ``l2_grant_ready`` to enable  As the L2 input                                      1.9 ns    Output register beside the pins
 Network input to first flop   7.5 - 3.8 = 3.7, less 0.25 and 0.35 = 3.1 ns         2.95 ns   Flop near the pin
 Network flop to output        3.7 - 0.25 = 3.45 ns, less 5%, less 0.44             2.85 ns   Flop near the pin
 SRAM read to capture flop     7.5 - 0.25 - 0.35 = 6.9 ns, less 5.40 x 1.05         1.2 ns    Capture flop at the pin, 1.5 ns with
                                                                                              the SRAM clock 0.3 ns early
-BLT match, allocate, write    7.5 - 0.25 - 0.44 - 0.35 = 6.46 ns, less 5%          6.1 ns    IN register at the pins, address
-                                                                                             tree to the entries within 450 um,
-                                                                                             one-hot allocate
+BLT match, allocate, write    7.5 - 0.25 - 0.44 - 0.35 = 6.46 ns, less 5%          6.1 ns    IN register near the middle of the
+                                                                                             BLT region, address tree to the
+                                                                                             entries within about 370 um, one-hot
+                                                                                             allocate
 DECIDE                        As the BLT path                                      6.1 ns    Lane results registered at CHECK
 Ring and scan ports           40 - 18 = 22 ns, less as above                       20 ns     Not critical
 ============================  ===================================================  ========  ====================================
@@ -912,6 +1185,13 @@ a die of 1879.20 x 1258.74 um (2,365,424 um2). A later change of the RTL
 needs a reason from a report, a review row or a failing test, and is
 recorded in *Directory slice design review*.
 
+The frozen RTL was changed for review row R22, so that a miss to a full set
+waits a bounded time (section 8.1). Each BLT entry gained the flags waiting
+for a way and closed. The change touches the BLT, MATCH, the stage registers
+and DECIDE, and leaves the ports, the registers and the floorplan constants
+as they were. The commit that freezes the changed RTL is named here once it
+is made.
+
 16 Revision B
 =============
 
@@ -935,3 +1215,185 @@ registers, so its enable keeps its reset value 0. The SRAMs are cut out as
 black boxes shared by the two copies, and the inputs of every SRAM are added
 to the outputs of the miter, so that the proof also covers every read and
 write of the memories.
+
+The scrubber is specified in section 17.
+
+17 Background scrubber
+======================
+
+17.1 Operation
+--------------
+
+The scrubber of Rev B reads every set of the directory in turn, in cycles in
+which the pipeline has nothing else to do, so that a flipped bit is corrected
+before a second flip in the same entry makes it uncorrectable. It is one
+small unit beside the register block (``dir_scrub``), which holds the walk
+position, the interval count, its counters and its logs. It reaches the
+directory only as an item of its own kind in MATCH, READ, CHECK and DECIDE,
+through the same read, forwarding and update paths as a request. Its
+registers are at 0x10 to 0x17 of the ring node (*Directory slice interface
+and behaviour*, section 9).
+
+While SCRUB_CONTROL bit 0 is set and initialization has ended, the scrubber
+counts SCRUB_INTERVAL cycles and then asks MATCH for a slot. MATCH gives it
+one in a cycle with no replay, no recovery operation and no request in the
+skid buffer, under the admission rule of a new line (F at least S + 3,
+section 5.2). A scrub therefore never takes MATCH from a request. Only one
+scrub is in the pipeline at a time. The count starts again from the result
+of the scrub, which reaches the scrubber one cycle after DECIDE, so in a
+slice with no other work a scrub enters MATCH every SCRUB_INTERVAL + 6
+cycles.
+
+The table gives the work of a scrub in each stage.
+
+=====  ======  ======================================================================
+Cycle  Stage   Work
+=====  ======  ======================================================================
+1      MATCH   Read of all eight ways at the scrub's set. The set-hold match of the set
+               is kept with the item. One spare BLT entry is held, and no probe or
+               grant place is reserved.
+2      READ    SRAM read and capture, as for a request
+3      CHECK   Forwarding, SEC-DED correction and error class in each lane
+4      DECIDE  DECIDE forwarding of the item one stage ahead, then the outcome below
+5      OUT     Rewrite written on port B by the owning lane, result sent to the scrubber
+=====  ======  ======================================================================
+
+The scrub item carries its set in the line field with a zero tag, and its
+first way in the core field. DECIDE takes the first of the following
+outcomes that applies.
+
+======  ==============================================  =============================================
+Order   Set found                                       Outcome
+======  ==============================================  =============================================
+1       A set hold of the set, still in place at        Skipped. Nothing is written or logged, and the
+        DECIDE: a set under recovery, one releasing     walk moves to the next set. A rebuild writes
+        its held requests, or one closed for a read     all eight ways, and a closed set is read again
+        that waits for a way. This includes a set put   by its waiting read.
+        on hold or closed while the scrub was between
+        MATCH and DECIDE.
+2       An uncorrectable entry, or one in state 3,      The spare BLT entry, the highest free one,
+        with room in the hold queue                     becomes the set hold of the set (section 17.2).
+                                                        The walk moves to the next set.
+3       An uncorrectable entry with the hold queue      Nothing is done, and the same set is scrubbed
+        full                                            again after the next interval.
+4       A corrected way at or above the first way       The lowest such way is rewritten through the
+                                                        update broadcast, as corrected and re-encoded.
+                                                        If another corrected way lies above it, the
+                                                        next scrub takes the same set from the way
+                                                        after it, else the walk moves on.
+5       None of these                                   Nothing is written, and the walk moves on.
+======  ==============================================  =============================================
+
+Corrected ways therefore take at most eight scrubs of one set in a row, and
+a way that stays corrected (a stuck bit) cannot hold up the walk. Corrected
+ways below the first way are left to the next pass.
+
+17.2 Recovery started by a scrub
+--------------------------------
+
+A scrub has no BLT entry of its own, so it uses its spare as the set hold.
+At DECIDE the highest free entry is allocated through the victim path of
+the BLT, as a set hold that is held, has no request of its own and has an
+empty list, and its index goes into the hold queue with the set. DECIDE
+raises the same mark as for a set hold found by a request, so every other
+entry of the set is marked held and the requests and scrubs of the set
+between MATCH and DECIDE park (section 9.1, step 2). The recovery then
+runs from step 3 of section 9.1, and the RECOVER probe carries the index of
+the new entry.
+
+After the rebuild the set hold releases its list like any other, and with
+an empty list it is freed in the next cycle. The recovery counts in
+UNCORRECTABLE_COUNT and LAST_UNCORRECTABLE like one started by a request,
+and also in the scrubber's own counter and log.
+
+The scrub is admitted under the rule of a new line, not of a replay, so its
+set hold never takes the entry kept for the victims of replays (section
+5.2). From the point of view of the admission rule it is a new line whose
+request becomes a set hold at DECIDE. A victim and a scrub's set hold are
+both taken at DECIDE, where one item stands, so they never meet. The free
+count learns of either one cycle late, and both are counted as a spare for
+that cycle.
+
+17.3 Hazards
+------------
+
+A rewrite stores the entry that CHECK and DECIDE found after forwarding, so
+it is the newest value of the way, and it enters the update broadcast in
+pipeline order, so the items behind see it through the same forwarding as
+any update. A way that the item one stage ahead is writing is taken from
+DECIDE's forwarding and never counts as corrected, so a scrub never writes
+over a fresh update with an older entry. A rewrite keeps the tag, state and
+presence vector, so busy lines are not skipped: their entries were written
+at their DECIDE, and the transaction that follows changes no entry until its
+next pass through DECIDE. An uncorrectable entry in a set with lines in
+flight starts the recovery, which waits for those lines as section 9.1,
+step 3, states.
+
+A scrub never re-arms a set hold, since a set with a hold is skipped, so
+there is never a second hold of one set. In a closed set the waiting read
+reads every way again when it retries, and an uncorrectable entry that it
+finds starts the recovery (*Directory slice interface and behaviour*,
+section 4.3). A scrub is not issued before
+initialization has ended, and ``rst_mem_n`` clears the enable, so a scrub
+never meets the initialization walker. A rewrite is a write of any kind for
+the error injection (section 10), which lets the testbench inject into a
+rewrite.
+
+17.4 Revision check
+-------------------
+
+The miter of section 16 needs Rev B to equal Rev A at every port, and at
+every SRAM input, as long as the ring never reaches the scrubber's
+registers. The register block of Rev B decodes those addresses into one
+signal, ``scrub_select`` (``dir_slice.u_registers.scrub_select``, high for
+addresses 0x10 to 0x17). With it tied low, a read of every address returns
+the value of Rev A (0 for 0x10 to 0x17), and no write reaches a register of
+the scrubber. The miter ties it low to express the condition.
+
+Every register of the scrubber is reset by ``rst_mem_n``, and the enable
+resets to 0. While the enable is 0 the scrubber asks for no slot, so MATCH
+never selects a scrub and no item of the scrub kind exists. Every change that
+the patch makes to a module of Rev A is a term that only a selected scrub or
+an item of the scrub kind can make true: the line and read-enable select at
+MATCH, the spare count and park of the stage registers, the outcome, rewrite
+and mark terms of DECIDE, and the set-hold flag of the BLT's victim path.
+With no scrub each of these reduces to the expression of Rev A, including
+the data that reach the SRAM pins in cycles without a write.
+
+17.5 Build
+----------
+
+The RTL of Rev A in ``rtl/`` stays frozen. Rev B is the patch
+``eco/revb.patch``, which ``make revb-rtl`` applies to a copy in
+``build/revb/rtl/``, with its file list in ``build/revb/rtl/files.f``. The
+target fails if any hunk does not apply exactly. The
+patch adds ``dir_scrub.sv`` and changes ``dir_pkg``, ``dir_match``,
+``dir_stages``, ``dir_decide``, ``dir_blt``, ``dir_registers`` and
+``dir_slice``. The top module stays ``dir_slice`` with the same ports, and
+the level ``dir_slice_revb`` is described by ``designs/dir_slice_revb.json``.
+
+17.6 Size
+---------
+
+The table gives one synthesis of each revision with the flow's synthesis
+script and ``BLT_ENTRIES`` = 24, Rev A from ``rtl/`` and Rev B from the
+patched copy. Logic cells exclude buffers and tie cells, as in section 14.2,
+and the cell area excludes the buffers, as at floorplan. The utilization is
+taken over the core of the frozen outline less the macros (1,446,797 um2).
+
+===================================  ==========  ==========  ==========
+Figure                               Rev A       Rev B       Difference
+===================================  ==========  ==========  ==========
+Logic cells                          34,002      34,803      +801
+Flops, among the logic cells         6,306       6,450       +144
+Cell area at floorplan (um2)         754,453     768,107     +13,654
+Starting utilization                 52.1%       53.1%       +0.9 points
+===================================  ==========  ==========  ==========
+
+The same two revisions synthesized from copies of the sources in other
+folders gave the same counts. The scrubber unit synthesized alone, with a
+plain script and the same library, is about 675 cells, and the rest of the
+difference lies in MATCH, DECIDE, the stage registers and the BLT. Rev B is
+about 2.4% larger than Rev A in cells and 1.8% in
+area, against the 8% (about 2,500 cells) of the estimate. No logic is added
+to reach the estimate.
