@@ -76,7 +76,9 @@
       "+test=reset_mem",
       "+test=reset_ring",
       "+test=reset_sweep",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=rearm_replay",
+      "+test=starvation"
     ]
   },
   "spec": "doc/specification.rst",

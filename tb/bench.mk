@@ -29,7 +29,9 @@ BENCH_RUNS    := +test=workload \
                  +test=reset_mem \
                  +test=reset_ring \
                  +test=reset_sweep \
-                 +test=model_cases
+                 +test=model_cases \
+                 +test=rearm_replay \
+                 +test=starvation
 
 BENCH_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
                  -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique

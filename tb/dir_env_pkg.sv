@@ -172,8 +172,11 @@ package dir_env_pkg;
     longint      latency_count;
     longint      request_first_output[int];
     longint      accept_of[int];
+    int          accept_line_of[int];
     longint      grant_cycle_of[int];
+    longint      grant_valid_of[int];
     int          grant_kind_of[int];
+    longint      transaction_ends[SETS];
     longint      victim_cycle_of[int];
     bit          log_accepts;
     bit          measure_latency;
@@ -267,12 +270,14 @@ package dir_env_pkg;
       tainted.delete();
       request_first_output.delete();
       grant_cycle_of.delete();
+      grant_valid_of.delete();
       grant_kind_of.delete();
       victim_cycle_of.delete();
       first_accept_cycle = -1;
       ready_rise_cycle   = -1;
       for (int s = 0; s < SETS; s++) begin
-        set_inflight[s] = 0;
+        set_inflight[s]     = 0;
+        transaction_ends[s] = 0;
       end
       for (int e = 0; e < 64; e++) begin
         entry_active[e]    = 0;
@@ -525,7 +530,8 @@ package dir_env_pkg;
       set_inflight[set]++;
       model.request_count++;
       accepted_total++;
-      accept_of[item.tag] = cycle;
+      accept_of[item.tag]      = cycle;
+      accept_line_of[item.tag] = item.line;
       if (log_accepts) begin
         accept_log.push_back(cycle);
       end
@@ -670,7 +676,9 @@ package dir_env_pkg;
       line_free[line] = cycle;
       requests.delete(tag);
       set_inflight[set_of(line)]--;
+      transaction_ends[set_of(line)]++;
       grant_cycle_of[tag] = cycle;
+      grant_valid_of[tag] = grant_since;
       grant_kind_of[tag]  = kind;
 
       // The core takes the grant at the transfer, before any later probe
@@ -894,6 +902,7 @@ package dir_env_pkg;
               entry_active[entry] = 0;
               line_free[line] = cycle;
               set_inflight[set_of(line)]--;
+              transaction_ends[set_of(line)]++;
             end
           end else if (entry_active[entry] && entry_remaining[entry] != 0) begin
             fail($sformatf("testbench: core %0d acknowledged entry %0d, which waits for cores %02h",

@@ -1318,6 +1318,534 @@ module dir_slice_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Re-armed hold while its next replay is on the way, and traffic to other sets during the recovery
+  // ---------------------------------------------------------------------------
+
+  // Lines of other sets kept busy put the set hold in BLT entry k, and line X, busy on core 6, then takes entry 0
+  // (entry 1 when k is 0). The rebuild writes an uncorrectable entry, so the hold's own request re-arms the recovery
+  // while the hold still has a request on its list. Core 6 acknowledges X offset cycles after the last report, which
+  // moves the replay of X's follower against the hold's next replay. While core 5 keeps the reports of the second
+  // recovery, requests to other sets must still be accepted in every cycle.
+  task automatic rearm_replay_case(int k, int offset, int set);
+    int     busy_lines[$];
+    int     busy_tags[$];
+    int     stream_tags[$];
+    int     tags[$];
+    int     line_0;
+    int     line_x;
+    int     tag_w;
+    int     tag_f;
+    int     gaps;
+    int     waited;
+    longint recovered;
+    longint rebuilt;
+    string  what;
+    what   = $sformatf("re-armed hold in entry %0d, X acknowledged %0d cycles after the rebuild", k, offset);
+    line_0 = make_line('h600, set);
+    line_x = make_line('h680, 'h30);
+    void'(push(OP_READ_SHARED, 0, line_0));
+    void'(push(OP_READ_SHARED, 6, line_x));
+    for (int j = 0; j < k; j++) begin
+      busy_lines.push_back(make_line('h700 + j, 'h50 + j));
+      void'(push(OP_READ_SHARED, j == 0 ? 4 : 7, busy_lines[j]));
+    end
+    settle("preload of the re-armed hold");
+
+    // Entries below k busy on cores 4 and 7, then the flipped entry and the hold in entry k
+    env.core_hold[4] = 1;
+    env.core_hold[7] = 1;
+    foreach (busy_lines[j]) begin
+      busy_tags.push_back(push(OP_READ_UNIQUE, 2, busy_lines[j]));
+    end
+    wait_probes(env.probes_total + k, "lines that move the hold");
+    inject(set, 0, 32'h0000_0003 << (offset % 24));
+    tag_w = push(OP_READ_SHARED, 1, line_0);
+    wait_done(tag_w, "write of the flipped entry");
+    expect_fired("entry that starts the hold");
+    recovered = env.recover_probes;
+    tags.push_back(push(OP_READ_SHARED, 2, make_line('h601, set)));
+    wait_accepted(tags[0]);
+    cycles(10);
+    tags.push_back(push(OP_READ_SHARED, 3, make_line('h602, set)));
+    wait_accepted(tags[1]);
+    waited = 0;
+    while (env.recover_probes == recovered && waited < 1000) begin
+      @(cycle_done);
+      waited++;
+    end
+    cycles(20);
+
+    // Entry 0 freed for X, with a follower queued on X
+    env.core_hold[4] = 0;
+    if (k > 0) begin
+      wait_done(busy_tags[0], "line in entry 0");
+    end
+    env.core_hold[5] = 1;
+    env.core_hold[6] = 1;
+    void'(push(OP_READ_UNIQUE, 5, line_x));
+    tag_f = push(OP_EVICT, 3, line_x);
+    wait_accepted(tag_f);
+    wait_probes(env.probes_total + 1, "invalidation of X");
+    inject(set, 3, 32'h0000_0003 << (offset % 24 + 7));
+
+    // Core 7 answers its invalidations and its reports, core 6 acknowledges X after the rebuild
+    rebuilt = env.rebuild_cycle;
+    env.core_hold[7] = 0;
+    waited = 0;
+    while (env.rebuild_cycle == rebuilt && waited < 2000) begin
+      @(cycle_done);
+      waited++;
+    end
+    cycles(offset);
+    env.release_core(6);
+    while (env.recover_probes < recovered + 2 && waited < 4000) begin
+      @(cycle_done);
+      waited++;
+    end
+    if (env.recover_probes < recovered + 2) begin
+      env.fail({what, ": no second RECOVER"});
+    end
+    wait_done(tag_f, "follower of X");
+    env.core_hold[6] = 0;
+    cycles(20);
+
+    // Requests to 100 other sets while the second recovery waits for core 5
+    env.accept_log.delete();
+    env.log_accepts = 1;
+    for (int i = 0; i < 100; i++) begin
+      stream_tags.push_back(push(OP_READ_SHARED, i % CORES, make_line('h800, 'h80 + i)));
+    end
+    wait_done(stream_tags[99], "requests to other sets during a recovery");
+    env.log_accepts = 0;
+    if (!env.recovery_active || env.recovery_set != set) begin
+      env.fail($sformatf("%s: set %02h no longer waited for its reports", what, set));
+    end
+    gaps = 0;
+    for (int i = 1; i < env.accept_log.size(); i++) begin
+      gaps += int'(env.accept_log[i] - env.accept_log[i-1]) - 1;
+    end
+    if (env.accept_log.size() != 100 || gaps != 0) begin
+      env.fail($sformatf("%s: 100 requests to other sets took %0d cycles while set %02h waited for its reports", what,
+                         env.accept_log.size() == 0 ? 0 : int'(env.accept_log[$] - env.accept_log[0]) + 1, set));
+    end
+
+    env.core_hold[5] = 0;
+    settle("re-armed hold");
+    expect_fired("rebuild write of the re-armed set");
+    if (env.recover_probes != recovered + 2) begin
+      env.fail($sformatf("%s: %0d RECOVER probes, expected 2", what, env.recover_probes - recovered));
+    end
+    foreach (tags[i]) begin
+      if (!env.request_first_output.exists(tags[i]) || env.request_first_output[tags[i]] <= env.rebuild_cycle) begin
+        env.fail($sformatf("%s: l2_tag %04h not answered after the second rebuild", what, tags[i]));
+      end
+    end
+    expect_reg(REG_STATUS, 32'h0000_0001, 32'h00FF_3F03);
+    evict_all("evictions after the re-armed hold");
+  endtask
+
+  // Every offset with the hold in entry 12, then a few offsets with the hold in each other entry that a line can take
+  task automatic test_rearm_replay();
+    int          cases;
+    int          offset_low;
+    int          offset_high;
+    logic [31:0] data;
+    set_delays(1, 4);
+    env.grant_ready_mode = READY_HIGH;
+    env.probe_ready_mode = READY_HIGH;
+    cases = 0;
+    offset_low  = 5;
+    offset_high = 9;
+    void'($value$plusargs("offset_low=%d", offset_low));
+    void'($value$plusargs("offset_high=%d", offset_high));
+    for (int offset = 0; offset < 24; offset++) begin
+      rearm_replay_case(12, offset, 'h10 + cases % 32);
+      cases++;
+    end
+    for (int k = 0; k < 22; k++) begin
+      for (int offset = offset_low; offset <= offset_high; offset++) begin
+        if (k != 12) begin
+          rearm_replay_case(k, offset, 'h10 + cases % 32);
+          cases++;
+        end
+      end
+    end
+    ring.read(REG_UNCORRECTABLE_COUNT, data);
+    if (data[15:0] != 2 * cases) begin
+      env.fail($sformatf("UNCORRECTABLE_COUNT %0d after %0d re-armed holds, expected %0d", data[15:0], cases, 2 * cases));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Starvation: a read to a full set while requests to its other lines keep every way busy
+  // ---------------------------------------------------------------------------
+
+  bit stream_on   = 0;
+  bit stream_busy = 0;
+
+  // READ_UNIQUE to the eight lines in turn, each from the core after the last owner, so that every one invalidates
+  task automatic set_stream(int lines[8], int gap);
+    int count;
+    count = 0;
+    stream_busy = 1;
+    while (stream_on) begin
+      if (env.l2_queue.size() < 2) begin
+        void'(push(OP_READ_UNIQUE, (count % WAYS + count / WAYS) % CORES, lines[count % WAYS], gap));
+        count++;
+      end
+      @(cycle_done);
+    end
+    stream_busy = 0;
+  endtask
+
+  task automatic stop_stream();
+    stream_on = 0;
+    while (stream_busy) begin
+      @(cycle_done);
+    end
+  endtask
+
+  // The read M (and in odd rounds a second read right behind it) misses in a full set while every line of the
+  // set has requests queued. M closes the set at DECIDE, so later requests to the set are held and the ways free
+  // once the requests accepted before the close have ended. M must be granted after at most
+  // 2 x (BLT_ENTRIES + 127) other transaction ends of its set, within 9 cycles of the last end that it waits for
+  // when it is the only waiting read, and before every held request.
+  task automatic test_starvation();
+    int     lines[8];
+    int     readers[$];
+    int     waiting[$];
+    int     set;
+    int     limit;
+    int     ends;
+    int     waited;
+    bit     granted;
+    longint accept_m;
+    longint ends_before;
+    longint last_end;
+    string  what;
+    set_delays(8, 12);
+    env.grant_ready_mode = READY_HIGH;
+    env.probe_ready_mode = READY_HIGH;
+    limit = 2 * (BLT_ENTRIES + 127);
+    for (int round = 0; round < 8; round++) begin
+      set  = 'hA0 + round;
+      what = $sformatf("read to full set %02h, round %0d", set, round);
+      for (int w = 0; w < WAYS; w++) begin
+        lines[w] = make_line('h900 + w, set);
+        void'(push(OP_READ_SHARED, w, lines[w]));
+      end
+      settle("fill of the starved set");
+
+      // Every line of the set busy with a queue, then M
+      stream_on = 1;
+      fork
+        set_stream(lines, 0);
+      join_none
+      cycles(60 + 3 * round);
+      readers.delete();
+      waiting.delete();
+      readers.push_back(push(round % 2 == 0 ? OP_READ_SHARED : OP_READ_UNIQUE, round % CORES, make_line('h9F0, set)));
+      if (round % 2 == 1) begin
+        readers.push_back(push(OP_READ_SHARED, (round + 3) % CORES, make_line('h9F1, set)));
+      end
+      wait_accepted(readers[0]);
+      accept_m = env.accept_of[readers[0]];
+      while (env.cycle < accept_m + 3) begin
+        @(cycle_done);
+      end
+      ends_before = env.transaction_ends[set];
+
+      // Wait for the readers' grants, counting the other transaction ends of the set
+      granted = 0;
+      waited  = 0;
+      while (!granted && waited < 20000) begin
+        @(cycle_done);
+        waited++;
+        granted = 1;
+        foreach (readers[i]) begin
+          granted &= env.grant_cycle_of.exists(readers[i]);
+        end
+        ends = int'(env.transaction_ends[set] - ends_before);
+        foreach (readers[i]) begin
+          ends -= env.grant_cycle_of.exists(readers[i]);
+        end
+        if (!granted && ends > limit) begin
+          env.fail($sformatf("%s: %0d other transactions of the set ended after the close, limit %0d, and the read still waits",
+                             what, ends, limit));
+          break;
+        end
+      end
+      if (!granted && waited >= 20000) begin
+        env.fail($sformatf("%s: no grant in %0d cycles", what, waited));
+      end
+      stop_stream();
+      settle("starved set");
+
+      if (granted) begin
+        foreach (readers[i]) begin
+          if (env.accept_of[readers[i]] <= accept_m + 3) begin
+            waiting.push_back(readers[i]);
+          end
+        end
+        $display("%s: reads waiting for a way %0d, granted after %0d other transaction ends of the set", what,
+                 waiting.size(), ends);
+        if (ends == 0) begin
+          env.fail($sformatf("testbench: %s found a way at once, so its set was not kept busy", what));
+        end
+
+        // Requests accepted from cycle 4 of M are held, so their grants follow those of the reads that waited
+        foreach (env.accept_of[t]) begin
+          if (env.accept_of[t] >= accept_m + 4 && set_of(env.accept_line_of[t]) == set && !(t inside {waiting})) begin
+            foreach (waiting[i]) begin
+              if (env.grant_cycle_of[t] <= env.grant_cycle_of[waiting[i]]) begin
+                env.fail($sformatf("%s: l2_tag %04h, accepted %0d cycles after M, granted before the waiting read %04h",
+                                   what, t, env.accept_of[t] - accept_m, waiting[i]));
+              end
+            end
+          end
+        end
+
+        // With M the only waiting read, its grant is valid within 9 cycles of the last end accepted by cycle 3
+        if (waiting.size() == 1) begin
+          last_end = -1;
+          foreach (env.accept_of[t]) begin
+            if (t != readers[0] && env.accept_of[t] <= accept_m + 3 && set_of(env.accept_line_of[t]) == set &&
+                env.grant_cycle_of[t] > last_end) begin
+              last_end = env.grant_cycle_of[t];
+            end
+          end
+          $display("%s: last end that it waited for at cycle t, grant valid in cycle t + %0d", what,
+                   env.grant_valid_of[readers[0]] - last_end + 1);
+          if (env.grant_valid_of[readers[0]] > last_end + 8) begin
+            env.fail($sformatf("%s: grant valid in cycle t + %0d after the last end t that it waited for, at most t + 9",
+                               what, env.grant_valid_of[readers[0]] - last_end + 1));
+          end
+        end
+      end
+      evict_all("evictions after the starved set");
+    end
+    busy_set_release();
+    closed_hold_sweep();
+    close_beside_recovery();
+  endtask
+
+  // Lines of other sets kept busy put M in BLT entry m, and M closes its full set, whose eight lines wait for
+  // acknowledges of core 6. EVICTs of idle lines from M's cycle 4 on, Q_M (M's line), R (a new line), Q_1 (line 1)
+  // and Q_2 (line 2) are then held. Core 6
+  // answers for line 0, M takes its way, and the set opens. Q_M keeps M's line busy on core 1, so R finds no way and
+  // closes the set again. Core 6 then answers for lines 1 and 2. R takes one of their ways, line 2 at the latest if
+  // Q_1 was released before the close and keeps line 1 busy on core 7, and Q_2 stays held until R is granted.
+  task automatic closed_hold_sweep();
+    int     lines[8];
+    int     fillers[$];
+    int     filler_tags[$];
+    int     held[$];
+    int     tag_m;
+    int     tag_r;
+    int     tag_q;
+    int     line_m;
+    int     set;
+    int     count_a;
+    int     count_b;
+    longint accept_m;
+    string  what;
+    set_delays(1, 4);
+    for (int m = 0; m < 22; m++) begin
+      set     = 'hC0 + m;
+      what    = $sformatf("closed hold in entry %0d", m);
+      count_a = m < 8 ? m : m - 8;
+      count_b = m < 8 ? 8 - m : 0;
+      line_m  = make_line('hB10, set);
+      fillers.delete();
+      filler_tags.delete();
+      held.delete();
+      for (int w = 0; w < WAYS; w++) begin
+        lines[w] = make_line('hB00 + w, set);
+        void'(push(OP_READ_SHARED, 6, lines[w]));
+      end
+      for (int j = 0; j < count_a + count_b; j++) begin
+        fillers.push_back(make_line('hB20 + j, 'h60 + j));
+        void'(push(OP_READ_SHARED, j < count_a ? 4 : 5, fillers[j]));
+      end
+      settle("preload of the closed hold");
+
+      // Fillers below the set's lines, then the eight lines busy on core 6, then the fillers from m up freed
+      env.core_hold[1] = 1;
+      env.core_hold[4] = 1;
+      env.core_hold[5] = 1;
+      env.core_hold[6] = 1;
+      env.core_hold[7] = 1;
+      foreach (fillers[j]) begin
+        filler_tags.push_back(push(OP_READ_UNIQUE, 3, fillers[j]));
+      end
+      wait_probes(env.probes_total + fillers.size(), "fillers below the closed hold");
+      foreach (lines[w]) begin
+        void'(push(OP_READ_UNIQUE, 7, lines[w]));
+      end
+      wait_probes(env.probes_total + WAYS, "busy lines of the closed set");
+      env.core_hold[5] = 0;
+      for (int j = count_a; j < fillers.size(); j++) begin
+        wait_done(filler_tags[j], "filler above the closed hold");
+      end
+
+      // M closes the set in its cycle 4, so EVICTs of idle lines accepted from then on are held
+      tag_m = push(OP_READ_SHARED, 1, line_m);
+      for (int k = 4; k < 10; k++) begin
+        held.push_back(push(OP_EVICT, k % CORES, make_line('hB30 + k, set), k == 4 ? 3 : 0));
+      end
+      wait_accepted(held[$]);
+      accept_m = env.accept_of[tag_m];
+      held.push_back(push(OP_READ_UNIQUE, 2, line_m));
+      tag_r = push(OP_READ_SHARED, 3, make_line('hB11, set));
+      held.push_back(tag_r);
+      held.push_back(push(OP_READ_UNIQUE, 0, lines[1]));
+      tag_q = push(OP_EVICT, 5, lines[2]);
+      held.push_back(tag_q);
+      wait_accepted(tag_q);
+      cycles(30);
+      if (env.request_first_output.exists(tag_m)) begin
+        env.fail($sformatf("%s: M granted while every line of its set was busy", what));
+      end
+
+      // Line 0 ends and M takes its way, then R waits
+      env.release_core(6);
+      wait_done(tag_m, {what, ": M after line 0 ended"}, 500);
+      cycles(100);
+      if (env.request_first_output.exists(tag_r)) begin
+        env.fail($sformatf("%s: R answered while every way of the set was busy", what));
+      end
+
+      // Lines 1 and 2 end, and R must take a way ahead of Q_2
+      env.release_core(6);
+      cycles(100);
+      env.release_core(6);
+      wait_done(tag_r, {what, ": R after line 2 ended"}, 500);
+      env.core_hold[1] = 0;
+      env.core_hold[4] = 0;
+      env.core_hold[6] = 0;
+      env.core_hold[7] = 0;
+      settle("closed hold");
+      foreach (held[i]) begin
+        if (env.accept_of[held[i]] < accept_m + 4) begin
+          env.fail($sformatf("testbench: %s: l2_tag %04h accepted %0d cycles after M, too early to be held", what,
+                             held[i], env.accept_of[held[i]] - accept_m));
+        end else if (env.grant_cycle_of[held[i]] <= env.grant_cycle_of[tag_m]) begin
+          env.fail($sformatf("%s: held request l2_tag %04h granted before M", what, held[i]));
+        end
+      end
+      if (env.grant_cycle_of[tag_q] <= env.grant_cycle_of[tag_r]) begin
+        env.fail($sformatf("%s: Q_2, held behind R while R waited for a way, granted first", what));
+      end
+      evict_all("evictions after the closed hold");
+    end
+  endtask
+
+  // M closes set S, and a read of set T accepted a few cycles later finds an uncorrectable entry. T must then be
+  // recovered on its own: a RECOVER for T, and a later request to T held until T is rebuilt.
+  task automatic close_beside_recovery();
+    int     lines[8];
+    int     line_t;
+    int     set_s;
+    int     set_t;
+    int     tag_m;
+    int     tag_t;
+    int     tag_u;
+    longint recovered;
+    set_delays(1, 4);
+    for (int spacing = 1; spacing <= 6; spacing++) begin
+      set_s  = 'hE0 + spacing;
+      set_t  = 'hE8 + spacing;
+      line_t = make_line('hC00, set_t);
+      void'(push(OP_READ_SHARED, 0, line_t));
+      settle("line of the recovered set");
+      inject(set_t, 0, 32'h0000_0003 << spacing);
+      void'(push(OP_READ_SHARED, 1, line_t));
+      settle("flipped entry of the recovered set");
+      expect_fired("flipped entry of the recovered set");
+      hold_lines(set_s, 'hC10, WAYS, lines);
+
+      // M closes S, the read of T follows spacing cycles behind, and core 5 keeps T's reports
+      env.core_hold[5] = 1;
+      recovered = env.recover_probes;
+      tag_m = push(OP_READ_SHARED, 2, make_line('hC20, set_s));
+      tag_t = push(OP_READ_SHARED, 3, make_line('hC01, set_t), spacing - 1);
+      wait_accepted(tag_t);
+      if (env.accept_of[tag_t] - env.accept_of[tag_m] != spacing) begin
+        env.note($sformatf("read of set %02h accepted %0d cycles after M, planned %0d", set_t,
+                           env.accept_of[tag_t] - env.accept_of[tag_m], spacing));
+      end
+      wait_probes(env.probes_total + 1, "RECOVER beside a closed set");
+      if (env.recover_probes != recovered + 1 || env.recover_sets[$] != set_t) begin
+        env.fail($sformatf("set %02h closed, uncorrectable entry in set %02h: no RECOVER for set %02h", set_s, set_t,
+                           set_t));
+      end
+      tag_u = push(OP_READ_SHARED, 4, make_line('hC02, set_t));
+      wait_accepted(tag_u);
+      cycles(60);
+      env.core_hold[5] = 0;
+      env.core_hold[7] = 0;
+      settle("close beside a recovery");
+      if (!env.request_first_output.exists(tag_u) || env.request_first_output[tag_u] <= env.rebuild_cycle) begin
+        env.fail($sformatf("request to set %02h under recovery answered before its rebuild", set_t));
+      end
+      evict_all("evictions after the close beside a recovery");
+    end
+  endtask
+
+  // Every line of a full set busy on an acknowledge of core 7, then M, then requests to the set that are held. When
+  // core 7 answers, the eight transactions end one per cycle, and M's grant is valid within 9 cycles of the last.
+  task automatic busy_set_release();
+    int     lines[8];
+    int     held_tags[$];
+    int     tag_m;
+    int     set;
+    longint accept_m;
+    longint last_end;
+    set_delays(1, 4);
+    for (int round = 0; round < 4; round++) begin
+      set = 'hB0 + round;
+      hold_lines(set, 'hA00, WAYS, lines);
+      tag_m = push(OP_READ_SHARED, 1, make_line('hA10, set));
+      wait_accepted(tag_m);
+      accept_m = env.accept_of[tag_m];
+      held_tags.delete();
+      for (int i = 0; i < round; i++) begin
+        held_tags.push_back(push(OP_READ_SHARED, 2 + i, lines[i], 4));
+      end
+      cycles(60);
+      if (env.request_first_output.exists(tag_m)) begin
+        env.fail($sformatf("set %02h: read granted while every way of its set was busy", set));
+      end
+      env.core_hold[7] = 0;
+      settle("busy set released");
+      last_end = -1;
+      foreach (lines[w]) begin
+        foreach (env.accept_of[t]) begin
+          if (env.accept_line_of[t] == lines[w] && env.accept_of[t] <= accept_m + 3 && env.grant_cycle_of[t] > last_end) begin
+            last_end = env.grant_cycle_of[t];
+          end
+        end
+      end
+      $display("set %02h: last end that the read waited for at cycle t, grant valid in cycle t + %0d", set,
+               env.grant_valid_of[tag_m] - last_end + 1);
+      if (env.grant_valid_of[tag_m] > last_end + 8) begin
+        env.fail($sformatf("set %02h: grant valid in cycle t + %0d after the last end t that it waited for, at most t + 9",
+                           set, env.grant_valid_of[tag_m] - last_end + 1));
+      end
+      foreach (held_tags[i]) begin
+        if (env.accept_of[held_tags[i]] < accept_m + 4) begin
+          env.fail($sformatf("testbench: set %02h: l2_tag %04h accepted %0d cycles after the read, too early to be held",
+                             set, held_tags[i], env.accept_of[held_tags[i]] - accept_m));
+        end else if (env.grant_cycle_of[held_tags[i]] <= env.grant_cycle_of[tag_m]) begin
+          env.fail($sformatf("set %02h: held request l2_tag %04h granted before the read that waited for a way", set,
+                             held_tags[i]));
+        end
+      end
+      evict_all("evictions after the busy set");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Tables: busy-line table full under grant back-pressure, every entry with a follower, pending table full
   // ---------------------------------------------------------------------------
 
@@ -2445,13 +2973,15 @@ module dir_slice_tb;
     rng = new(seed * 7919 + 3);
     ring.seed(seed);
     case (test_name)
-      "workload":    watchdog_us = 400.0;
-      "ecc":         watchdog_us = 600.0;
-      "reset_sweep": watchdog_us = 700.0;
-      "protocol":    watchdog_us = 1000.0;
-      "tables":      watchdog_us = 800.0;
-      "model_cases": watchdog_us = 1000.0;
-      default:       watchdog_us = 300.0;
+      "workload":     watchdog_us = 400.0;
+      "ecc":          watchdog_us = 600.0;
+      "reset_sweep":  watchdog_us = 700.0;
+      "protocol":     watchdog_us = 1000.0;
+      "tables":       watchdog_us = 800.0;
+      "model_cases":  watchdog_us = 1000.0;
+      "rearm_replay": watchdog_us = 2000.0;
+      "starvation":   watchdog_us = 600.0;
+      default:        watchdog_us = 300.0;
     endcase
 
     // clk_ring: 40 ns with a slow drift against clk_mem and a random start
@@ -2483,17 +3013,19 @@ module dir_slice_tb;
     wait_ready("power-on reset");
 
     case (test_name)
-      "workload":    test_workload();
-      "random":      test_random();
-      "ecc":         test_ecc();
-      "conflicts":   test_conflicts();
-      "tables":      test_tables();
-      "protocol":    test_protocol();
-      "reset_mem":   test_reset_mem();
-      "reset_ring":  test_reset_ring();
-      "reset_sweep": test_reset_sweep();
-      "model_cases": test_model_cases();
-      default:       env.fail({"unknown test ", test_name});
+      "workload":     test_workload();
+      "random":       test_random();
+      "ecc":          test_ecc();
+      "conflicts":    test_conflicts();
+      "tables":       test_tables();
+      "protocol":     test_protocol();
+      "reset_mem":    test_reset_mem();
+      "reset_ring":   test_reset_ring();
+      "reset_sweep":  test_reset_sweep();
+      "model_cases":  test_model_cases();
+      "rearm_replay": test_rearm_replay();
+      "starvation":   test_starvation();
+      default:        env.fail({"unknown test ", test_name});
     endcase
     final_checks();
 

@@ -4,10 +4,11 @@
 
 package dir_tb_pkg;
 
-  // Sizes
-  localparam int CORES = 8;
-  localparam int SETS  = 256;
-  localparam int WAYS  = 8;
+  // Sizes, with the busy-line table of Rev A
+  localparam int CORES       = 8;
+  localparam int SETS        = 256;
+  localparam int WAYS        = 8;
+  localparam int BLT_ENTRIES = 24;
 
   // Request opcodes
   localparam int OP_READ_SHARED = 0;
