@@ -20,6 +20,7 @@ all: ci
 include tb/bench.mk
 include flow/flow.mk flow/handoff.mk flow/unit_area.mk
 include tests/scan.mk tests/xcheck.mk tests/measure.mk
+include eco/revb.mk eco/revb_flow.mk tests/miter.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)

@@ -46,6 +46,9 @@ ABC_DELAY_PS      = 7500
 SCAN_FLOP         = sg13g2_sdfrbpq_1
 PLAIN_FLOP        = sg13g2_dfrbpq_1
 SCAN_ENABLE_PORT  = scan_en
+# Units of the lane channels, mapped on their own so that their cells keep
+# the unit's name for the fences
+SYNTH_UNITS       = dir_lane dir_recovery dir_registers dir_ring_node dir_init dir_error_merge
 # Modules whose flops are synchronizer stages and stay out of the chains
 SYNC_MODULES      = dir_sync dir_reset_sync
 TIE_HIGH          = sg13g2_tiehi L_HI
@@ -62,21 +65,28 @@ MODE_SDCS         = constraints/func.sdc constraints/shift.sdc
 # Floorplan
 # ----------------------------------------------------------------------------
 
-CORE_UTILIZATION  = 0.50
-CORE_ASPECT       = 1.5
+# Outline fixed at RTL freeze (50% starting utilization of the frozen
+# netlist); the floorplan measures the utilization and no longer derives it.
+PLAN_UTILIZATION  = 0.50
+CORE_WIDTH        = 1863.84
+CORE_HEIGHT       = 1243.62
 # No core ring: the top reaches the TopMetal1 straps from TopMetal2, so the
-# margin only holds the edge pins and keeps the edge macros off the boundary.
-DIE_MARGIN        = 7.56
-LANE_CHANNEL      = 80.0
+# margin only holds the edge pins. It is a whole number of sites and rows.
+DIE_MARGIN_X      = 7.68
+DIE_MARGIN_Y      = 7.56
 MACRO_HALO        = 5.0
-MIN_BAR_HEIGHT    = 300.0
-MIN_CORRIDOR      = 150.0
+MIN_BAR_HEIGHT    = 450.0
+MIN_CHANNEL       = 150.0
+# Lane channel under the ring and scan pins, counted from the west
+RING_CHANNEL      = 1
 WAY_PATTERN       = g_lane[^0-9]*([0-9]+)
 WAY_MASTER        = RM_IHPSG13_2P_256x32_c2_bm_bist
 PRT_MASTER        = RM_IHPSG13_1P_64x64_c2_bm_bist
 PIN_LAYER_SIDES   = Metal3
 PIN_LAYER_TOP     = Metal4
 PIN_MIN_DISTANCE  = 2.0
+# Final database whose pins a revision keeps; empty places them afresh
+PIN_SOURCE        ?=
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -91,18 +101,23 @@ LAYER_ADJUSTMENT  = 0.3
 # ----------------------------------------------------------------------------
 
 RAIL_WIDTH        = 0.44
-# Metal5 straps over the SRAMs
-STRAP5_WIDTH      = 2.0
-STRAP5_PITCH      = 16.0
 TOP1_WIDTH        = 4.0
-TOP1_PITCH        = 75.6
+TOP1_STRAPS_PER_PAIR = 6
+# First VDD strap centre from the west edge of the westmost way
+TOP1_VDD_OFFSET   = 34.0
+# Metal5 straps over each table macro: net and centre above its south edge
+STRAP5_WIDTH      = 4.0
+STRAP5_OFFSETS    = VDD 9.45 VSS 30.0 VDD 48.0
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-PLACE_DENSITY     = 0.56
+PLACE_DENSITY     = 0.68
 REGION_DENSITY    = 0.65
+# Units placed in a lane channel beside its two lanes, by channel from the
+# west (section 13.2 of the specification)
+CHANNEL_UNITS     = u_init 0 u_error_merge 0 u_ring_node 1 u_registers 1 u_recovery 2
 SETUP_MARGIN      = 0.0
 # Percent of the library's 2.5 ns slew limit that repair holds back, and the
 # longest wire in um that it leaves without a repeater

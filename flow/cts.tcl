@@ -5,7 +5,8 @@
 set out $::env(FLOW_DIR)
 
 source flow/platform.tcl
-source flow/detour.tcl
+source flow/regions.tcl
+source flow/fences.tcl
 read_db $out/4_place.odb
 flow_layers
 read_sdc $::env(FLOW_SDC)
@@ -26,6 +27,7 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
     -apply_ndr none
 set_propagated_clock [all_clocks]
 repair_clock_nets
+move_off_ways [ord::get_db_block] [plan_regions [ord::get_db_block] $::env(WAY_MASTER)] $::env(WAY_MASTER)
 detailed_placement
 estimate_parasitics -placement
 
@@ -125,7 +127,7 @@ estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "unbuffer,sizeup,swap"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-move_crossing_repeaters $block
+move_off_ways $block [plan_regions $block $::env(WAY_MASTER)] $::env(WAY_MASTER)
 detailed_placement
 estimate_parasitics -placement
 

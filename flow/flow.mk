@@ -8,13 +8,13 @@ FLOW_EXPORTS = DESIGN_NAME RTL_FILE_LIST FLOW_DIR NUM_THREADS BLT_ENTRIES \
                TECH_LEF STDCELL_LEF SRAM_LEFS STDCELL_SLOW_LIB SRAM_SLOW_LIBS \
                STDCELL_FAST_LIB SRAM_FAST_LIBS \
                DONT_USE_CELLS ABC_DELAY_PS SCAN_FLOP PLAIN_FLOP SCAN_ENABLE_PORT \
-               SYNC_MODULES TIE_HIGH TIE_LOW FLOW_SDC MODE_SDCS \
-               CORE_UTILIZATION CORE_ASPECT DIE_MARGIN LANE_CHANNEL MACRO_HALO \
-               MIN_BAR_HEIGHT MIN_CORRIDOR WAY_PATTERN WAY_MASTER PRT_MASTER \
-               PIN_LAYER_SIDES PIN_LAYER_TOP PIN_MIN_DISTANCE \
+               SYNTH_UNITS SYNC_MODULES TIE_HIGH TIE_LOW FLOW_SDC MODE_SDCS \
+               CORE_WIDTH CORE_HEIGHT DIE_MARGIN_X DIE_MARGIN_Y MACRO_HALO \
+               MIN_BAR_HEIGHT MIN_CHANNEL RING_CHANNEL WAY_PATTERN WAY_MASTER PRT_MASTER \
+               PIN_LAYER_SIDES PIN_LAYER_TOP PIN_MIN_DISTANCE PIN_SOURCE \
                SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT \
-               RAIL_WIDTH STRAP5_WIDTH STRAP5_PITCH TOP1_WIDTH TOP1_PITCH \
-               PLACE_DENSITY REGION_DENSITY SETUP_MARGIN
+               RAIL_WIDTH TOP1_WIDTH TOP1_STRAPS_PER_PAIR TOP1_VDD_OFFSET STRAP5_WIDTH STRAP5_OFFSETS \
+               PLACE_DENSITY REGION_DENSITY CHANNEL_UNITS SETUP_MARGIN
 export $(FLOW_EXPORTS)
 
 OPENROAD     = openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
@@ -24,7 +24,7 @@ CONSTRAINTS  = $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn place cts grt route final gds flow-ci flow-checks floorplan-check floorplan-check-bad FORCE
+.PHONY: synth floorplan pdn place cts grt route final gds flow-ci flow-checks floorplan-check floorplan-check-bad pdn-check-bad FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -41,12 +41,12 @@ define stamp
 endef
 
 SYNTH_SETTINGS     = DESIGN_NAME RTL_FILE_LIST BLT_ENTRIES STDCELL_SLOW_LIB SRAM_SLOW_LIBS DONT_USE_CELLS \
-                     ABC_DELAY_PS SCAN_FLOP PLAIN_FLOP SCAN_ENABLE_PORT SYNC_MODULES TIE_HIGH TIE_LOW
-FLOORPLAN_SETTINGS = TECH_LEF STDCELL_LEF SRAM_LEFS FLOW_SDC CORE_UTILIZATION CORE_ASPECT DIE_MARGIN \
-                     LANE_CHANNEL MACRO_HALO MIN_BAR_HEIGHT MIN_CORRIDOR WAY_PATTERN WAY_MASTER PRT_MASTER \
-                     PIN_LAYER_SIDES PIN_LAYER_TOP PIN_MIN_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT
-PDN_SETTINGS       = RAIL_WIDTH STRAP5_WIDTH STRAP5_PITCH TOP1_WIDTH TOP1_PITCH
-PLACE_SETTINGS     = PLACE_DENSITY REGION_DENSITY SETUP_MARGIN SLEW_MARGIN MAX_WIRE_LENGTH
+                     ABC_DELAY_PS SCAN_FLOP PLAIN_FLOP SCAN_ENABLE_PORT SYNTH_UNITS SYNC_MODULES TIE_HIGH TIE_LOW
+FLOORPLAN_SETTINGS = TECH_LEF STDCELL_LEF SRAM_LEFS FLOW_SDC CORE_WIDTH CORE_HEIGHT DIE_MARGIN_X DIE_MARGIN_Y \
+                     MACRO_HALO MIN_BAR_HEIGHT MIN_CHANNEL RING_CHANNEL WAY_PATTERN WAY_MASTER PRT_MASTER \
+                     PIN_LAYER_SIDES PIN_LAYER_TOP PIN_MIN_DISTANCE PIN_SOURCE SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT
+PDN_SETTINGS       = RAIL_WIDTH TOP1_WIDTH TOP1_STRAPS_PER_PAIR TOP1_VDD_OFFSET STRAP5_WIDTH STRAP5_OFFSETS
+PLACE_SETTINGS     = PLACE_DENSITY REGION_DENSITY CHANNEL_UNITS SETUP_MARGIN SLEW_MARGIN MAX_WIRE_LENGTH
 CTS_SETTINGS       = STDCELL_FAST_LIB SRAM_FAST_LIBS CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE \
                      CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN
 GRT_SETTINGS       = ROUTE_ADJUSTMENTS FILL_CELLS GRT_ITERATIONS
@@ -55,20 +55,20 @@ FINAL_SETTINGS     = RCX_RULES
 $(FLOW_DIR)/synth.stamp: FORCE
 	$(call stamp,flow/synth.tcl flow/flop_map.v $(RTL_FILE_LIST) $(RTL_SOURCES),$(SYNTH_SETTINGS))
 
-$(FLOW_DIR)/floorplan.stamp: FORCE
-	$(call stamp,flow/platform.tcl flow/floorplan.tcl $(CONSTRAINTS),$(FLOORPLAN_SETTINGS))
+$(FLOW_DIR)/floorplan.stamp: FORCE $(PIN_SOURCE)
+	$(call stamp,flow/platform.tcl flow/floorplan.tcl $(CONSTRAINTS) $(PIN_SOURCE),$(FLOORPLAN_SETTINGS))
 
 $(FLOW_DIR)/pdn.stamp: FORCE
 	$(call stamp,flow/platform.tcl flow/pdn.tcl,$(PDN_SETTINGS))
 
 $(FLOW_DIR)/place.stamp: FORCE
-	$(call stamp,flow/platform.tcl flow/regions.tcl flow/place.tcl flow/scan.tcl flow/detour.tcl $(CONSTRAINTS),$(PLACE_SETTINGS))
+	$(call stamp,flow/platform.tcl flow/regions.tcl flow/place.tcl flow/scan.tcl flow/fences.tcl $(CONSTRAINTS),$(PLACE_SETTINGS))
 
 $(FLOW_DIR)/cts.stamp: FORCE
-	$(call stamp,flow/platform.tcl flow/cts.tcl flow/detour.tcl $(CONSTRAINTS),$(CTS_SETTINGS))
+	$(call stamp,flow/platform.tcl flow/cts.tcl flow/fences.tcl $(CONSTRAINTS),$(CTS_SETTINGS))
 
 $(FLOW_DIR)/grt.stamp: FORCE
-	$(call stamp,flow/platform.tcl flow/global_route.tcl flow/detour.tcl,$(GRT_SETTINGS))
+	$(call stamp,flow/platform.tcl flow/global_route.tcl flow/fences.tcl,$(GRT_SETTINGS))
 
 $(FLOW_DIR)/route.stamp: FORCE
 	$(call stamp,flow/platform.tcl flow/detail_route.tcl,DRT_END_ITERATION)
@@ -162,4 +162,17 @@ floorplan-check-bad: $(FLOW_DIR)/4_place.odb
 	  echo "floorplan check rejected the bad input, as it must"; \
 	fi
 
-flow-ci: flow-checks floorplan-check floorplan-check-bad
+# The grid's supply-via check must reject a strap offset that leaves the
+# ways' VDD! rails without vias.
+pdn-check-bad: $(FLOW_DIR)/2_floorplan.odb
+	@mkdir -p $(FLOW_DIR)/pdn_bad
+	@cp $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/pdn_bad/
+	@if FLOW_DIR=$(FLOW_DIR)/pdn_bad TOP1_VDD_OFFSET=62 \
+	    $(OPENROAD) -log $(FLOW_DIR)/pdn_bad/3_pdn.log flow/pdn.tcl > $(FLOW_DIR)/pdn_bad/3_pdn.out 2>&1; then \
+	  echo "grid check passed a bad strap offset"; exit 1; \
+	fi
+	@grep -q "supply pins without a via" $(FLOW_DIR)/pdn_bad/3_pdn.out \
+	  || { echo "grid check failed for another reason ($(FLOW_DIR)/pdn_bad/3_pdn.out)"; exit 1; }
+	@echo "grid check rejected the bad strap offset, as it must"
+
+flow-ci: flow-checks floorplan-check floorplan-check-bad pdn-check-bad

@@ -5,7 +5,8 @@
 set out $::env(FLOW_DIR)
 
 source flow/platform.tcl
-source flow/detour.tcl
+source flow/regions.tcl
+source flow/fences.tcl
 read_db $out/5_cts.odb
 flow_layers
 read_sdc $out/5_cts.sdc
@@ -20,10 +21,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-# Nets that cross an SRAM row still overflow after the repeaters move, and
-# the router's extra iterations remove them too slowly to wait for, so the
-# route is kept with its overflow and the congestion report lists it.
-move_crossing_repeaters [ord::get_db_block]
+move_off_ways [ord::get_db_block] [plan_regions [ord::get_db_block] $::env(WAY_MASTER)] $::env(WAY_MASTER)
 detailed_placement
 global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
     -congestion_report_file $out/6_1_congestion.rpt -verbose

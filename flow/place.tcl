@@ -7,7 +7,7 @@ set out $::env(FLOW_DIR)
 source flow/platform.tcl
 source flow/regions.tcl
 source flow/scan.tcl
-source flow/detour.tcl
+source flow/fences.tcl
 read_db $out/3_pdn.odb
 flow_layers
 read_sdc $::env(FLOW_SDC)
@@ -28,7 +28,17 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 set lengths [stitch_chains [ord::get_db_block] $::env(SCAN_FLOP)]
 puts "Scan chains: $lengths"
-global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+
+# ----------------------------------------------------------------------------
+# Channel fences
+# ----------------------------------------------------------------------------
+
+# Lanes and the units of the channels stay in the channels (section 13.2 of
+# the specification), and the rest in the bar.
+set regions [plan_regions [ord::get_db_block] $::env(WAY_MASTER)]
+place_sides [ord::get_db_block] $regions $::env(WAY_MASTER) $::env(CHANNEL_UNITS) \
+    $::env(FILL_CELLS) $::env(PLACE_DENSITY)
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -39,13 +49,14 @@ estimate_parasitics -placement
 # to a macro pin and still pass. The slew margin holds slews near 0.75 ns,
 # and the wire length limit puts repeaters on every long net.
 repair_design -slew_margin $::env(SLEW_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)
-move_crossing_repeaters [ord::get_db_block]
+move_off_ways [ord::get_db_block] $regions $::env(WAY_MASTER)
 detailed_placement
 estimate_parasitics -placement
 # Setup repair sizes and swaps only. Its rebuffering grew chains of thirty
 # and more single-strength buffers in one spot on the worst paths, so the
 # buffering is left to repair_design, which places repeaters along the wire.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "unbuffer,sizeup,swap"
+move_off_ways [ord::get_db_block] $regions $::env(WAY_MASTER)
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

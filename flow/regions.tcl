@@ -2,53 +2,25 @@
 # regions.tcl  Floorplan regions of the plan, found from the macros
 # ----------------------------------------------------------------------------
 
-# Returns {name {x0 y0 x1 y1} ...} in DBU: the bar runs between the inner
-# ways, the corridor between the west and east ways.
+# Returns {name {{x0 y0 x1 y1} ...} ...} in DBU: the bar under the way
+# band, and each lane channel between the two ways of a pair.
 proc plan_regions {block way_master} {
     set core [$block getCoreArea]
-    set cx0 [$core xMin]
-    set cy0 [$core yMin]
-    set cx1 [$core xMax]
-    set cy1 [$core yMax]
-    set middle_y [expr {($cy0 + $cy1) / 2}]
-    set middle_x [expr {($cx0 + $cx1) / 2}]
-    set bar_y0 $cy0
-    set bar_y1 $cy1
-    set corridor_x0 $cx0
-    set corridor_x1 $cx1
     set ways {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $way_master} continue
-        set box [$inst getBBox]
-        lappend ways $box
-        if {[$box yMax] <= $middle_y} { set bar_y0 [expr {max($bar_y0, [$box yMax])}] }
-        if {[$box yMin] >= $middle_y} { set bar_y1 [expr {min($bar_y1, [$box yMin])}] }
-        if {[$box xMax] <= $middle_x} { set corridor_x0 [expr {max($corridor_x0, [$box xMax])}] }
-        if {[$box xMin] >= $middle_x} { set corridor_x1 [expr {min($corridor_x1, [$box xMin])}] }
+        if {[[$inst getMaster] getName] eq $way_master} { lappend ways [$inst getBBox] }
     }
     if {[llength $ways] != 8} { error "expected eight ways of $way_master, found [llength $ways]" }
+    set ways [lsort -command {apply {{a b} { expr {[$a xMin] - [$b xMin]} }}} $ways]
 
-    # Lane channels: the gap between the two ways of each quadrant
-    set channels {}
-    foreach {x0 x1} [list $cx0 $corridor_x0 $corridor_x1 $cx1] {
-        foreach side {south north} {
-            set boxes [lmap box $ways {
-                expr {[$box xMin] >= $x0 && [$box xMax] <= $x1 &&
-                      (($side eq "south") == ([$box yMax] <= $middle_y)) ? $box : [continue]}
-            }]
-            set bottoms [lsort -integer [lmap box $boxes { $box yMin }]]
-            set tops    [lsort -integer [lmap box $boxes { $box yMax }]]
-            lappend channels [list $x0 [lindex $tops 0] $x1 [lindex $bottoms end]]
-        }
+    set band_y0 [tcl::mathfunc::min {*}[lmap box $ways { $box yMin }]]
+    set regions [list bar [list [list [$core xMin] [$core yMin] [$core xMax] $band_y0]]]
+    for {set pair 0} {$pair < 4} {incr pair} {
+        set west [lindex $ways [expr {2 * $pair}]]
+        set east [lindex $ways [expr {2 * $pair + 1}]]
+        lappend regions channel_$pair [list [list [$west xMax] $band_y0 [$east xMin] [$core yMax]]]
     }
-
-    return [list \
-        west_bar       [list [list $cx0 $bar_y0 $corridor_x0 $bar_y1]] \
-        centre         [list [list $corridor_x0 $bar_y0 $corridor_x1 $bar_y1]] \
-        east_bar       [list [list $corridor_x1 $bar_y0 $cx1 $bar_y1]] \
-        lane_channels  $channels \
-        south_corridor [list [list $corridor_x0 $cy0 $corridor_x1 $bar_y0]] \
-        north_corridor [list [list $corridor_x0 $bar_y1 $corridor_x1 $cy1]]]
+    return $regions
 }
 
 # Cell area and free row area inside each region, in um2

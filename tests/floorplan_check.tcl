@@ -47,9 +47,11 @@ set core   [$floorplan getCoreArea]
 set width  [expr {double([$core dx]) / $dbu}]
 set height [expr {double([$core dy]) / $dbu}]
 set utilization [expr {100 * $cell_area / ($width * $height - $macro_area)}]
+set planned [expr {100 * [setting PLAN_UTILIZATION]}]
 puts [format "starting utilization %.2f%%, core %.2f x %.2f um" $utilization $width $height]
-check {abs($utilization - 50.0) <= 2.0} [format "starting utilization %.2f%% is not 50%% +-2" $utilization]
-check {abs(100 * [setting CORE_UTILIZATION] - 50.0) <= 2.0} "CORE_UTILIZATION [setting CORE_UTILIZATION] is not 0.50 +-0.02"
+check {abs($utilization - $planned) <= 2.0} [format "starting utilization %.2f%% is not %.0f%% +-2" $utilization $planned]
+check {abs($width - [setting CORE_WIDTH]) < 0.01 && abs($height - [setting CORE_HEIGHT]) < 0.01} \
+    [format "core %.2f x %.2f um is not the fixed outline" $width $height]
 check {abs($width / $height / 1.5 - 1.0) <= 0.05} [format "aspect %.3f is not 3:2 +-5%%" [expr {$width / $height}]]
 
 # ----------------------------------------------------------------------------
@@ -101,46 +103,82 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Orientation: each way's pins face its pair across the lane channel, and
-# each table macro's pins face into the bar.
+# Orientation: the ways stand turned in a band along the north edge, each
+# with its pins facing its pair across a lane channel that opens into the
+# bar; the table macros lie on the south edge with their pins north.
 proc pin_edge {inst} {
     set box [$inst getBBox]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
         set pin [$iterm getBBox]
-        return [expr {abs([$pin yMin] - [$box yMin]) < abs([$pin yMax] - [$box yMax]) ? "south" : "north"}]
+        set sum_x [expr {$sum_x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$pin yMin] + [$pin yMax]) / 2.0}]
+        incr count
     }
+    if {!$count} { return none }
+    set dx [expr {($sum_x / $count - ([$box xMin] + [$box xMax]) / 2.0) / ([$box xMax] - [$box xMin])}]
+    set dy [expr {($sum_y / $count - ([$box yMin] + [$box yMax]) / 2.0) / ([$box yMax] - [$box yMin])}]
+    if {$dx > 0.4} { return east }
+    if {$dx < -0.4} { return west }
+    if {$dy > 0.4} { return north }
+    if {$dy < -0.4} { return south }
     return none
 }
-set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set channel  [expr {[setting LANE_CHANNEL] * $dbu}]
+set channel_min [expr {[setting MIN_CHANNEL] * $dbu}]
+set ways [lmap macro $macros { expr {[[$macro getMaster] getName] eq [setting WAY_MASTER] ? $macro : [continue]} }]
+check {[llength $ways] == 8} "expected eight ways, found [llength $ways]"
+set band_y0 [tcl::mathfunc::min {*}[lmap way $ways { [$way getBBox] yMin }]]
 foreach macro $macros {
     set box  [$macro getBBox]
     set edge [pin_edge $macro]
-    if {[[$macro getMaster] getName] eq [setting WAY_MASTER]} {
+    if {$macro in $ways} {
+        check {[$macro getOrient] in {R90 R270}} "way [$macro getName] is not turned ([$macro getOrient])"
+        check {[$box yMax] == [$core yMax] && [$box yMin] == $band_y0} "way [$macro getName] is not in the band along the north edge"
         set facing {}
-        foreach other $macros {
-            if {$other eq $macro || [[$other getMaster] getName] ne [setting WAY_MASTER]} continue
+        foreach other $ways {
+            if {$other eq $macro} continue
             set obox [$other getBBox]
-            if {[$obox xMin] != [$box xMin]} continue
-            if {$edge eq "north" && [$obox yMin] >= [$box yMax]} { lappend facing [expr {[$obox yMin] - [$box yMax]}] }
-            if {$edge eq "south" && [$obox yMax] <= [$box yMin]} { lappend facing [expr {[$box yMin] - [$obox yMax]}] }
+            if {$edge eq "east" && [$obox xMin] >= [$box xMax]} { lappend facing $other [expr {[$obox xMin] - [$box xMax]}] }
+            if {$edge eq "west" && [$obox xMax] <= [$box xMin]} { lappend facing $other [expr {[$box xMin] - [$obox xMax]}] }
         }
-        set gap [expr {[llength $facing] ? [tcl::mathfunc::min {*}$facing] : -1}]
-        check {$gap >= 0.8 * $channel && $gap <= 1.2 * $channel} \
+        set nearest {}
+        set gap -1
+        foreach {other distance} $facing {
+            if {$gap < 0 || $distance < $gap} { set gap $distance; set nearest $other }
+        }
+        check {$gap >= $channel_min && $nearest ne "" && [pin_edge $nearest] eq [expr {$edge eq "east" ? "west" : "east"}]} \
             "way [$macro getName] ($edge pins) does not face its pair across a lane channel"
     } else {
-        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-        check {($centre < $middle_y) == ($edge eq "north")} "table macro [$macro getName] has its pins facing away from the bar"
+        check {$edge eq "north" && [$box yMin] == [$core yMin]} "table macro [$macro getName] is not on the south edge with its pins north"
+        check {[$box yMax] + 2 * $halo < $band_y0} "table macro [$macro getName] closes the bar"
     }
+}
+
+# No cell region is enclosed: every lane channel reaches the bar at its
+# south end, and the bar is one rectangle above the table macros.
+set regions [plan_regions $block [setting WAY_MASTER]]
+foreach {name boxes} $regions {
+    if {![string match channel_* $name]} continue
+    lassign [lindex $boxes 0] cx0 cy0 cx1 cy1
+    check {$cy0 == $band_y0 && $cx1 - $cx0 >= $channel_min} "lane channel $name does not open into the bar"
+}
+
+# Region densities at placement are printed here; make measure holds them
+# to their budget.
+foreach {name figures} [region_density $block $regions] {
+    lassign $figures used free
+    puts [format "region %-10s density %.1f%%" $name [expr {$free > 0 ? 100 * $used / $free : 0.0}]]
 }
 
 # ----------------------------------------------------------------------------
 # Pins and layers
 # ----------------------------------------------------------------------------
 
-set regions  [plan_regions $block [setting WAY_MASTER]]
-lassign [lindex [dict get $regions centre] 0] corridor_x0 bar_y0 corridor_x1 bar_y1
+set ring_channel [lindex [dict get $regions channel_[setting RING_CHANNEL]] 0]
+lassign $ring_channel channel_x0 - channel_x1 -
 set tech [ord::get_db_tech]
 set top_level [[$tech findLayer Metal5] getRoutingLevel]
 proc level {name} {
@@ -175,10 +213,10 @@ foreach bterm [$block getBTerms] {
     check {$side eq $want} "port $name is on the $side edge, not $want"
     check {[level $layer] <= $top_level} "port $name is on $layer"
     if {$want ne "north"} {
-        check {$cy >= $bar_y0 && $cy <= $bar_y1} "port $name lies outside the bar"
+        check {$cy < $band_y0} "port $name lies outside the bar's height"
         check {$layer eq [setting PIN_LAYER_SIDES]} "port $name is on $layer"
     } else {
-        check {$cx >= $corridor_x0 && $cx <= $corridor_x1} "port $name lies outside the corridor"
+        check {$cx >= $channel_x0 && $cx <= $channel_x1} "port $name lies outside the ring channel"
         check {$layer eq [setting PIN_LAYER_TOP]} "port $name is on $layer"
     }
 }

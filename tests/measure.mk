@@ -6,6 +6,7 @@ FLOW_DIR         ?= build/flow
 MEASURE_DIR      ?= build/measure
 FLOORPLAN_DB     ?= $(FLOW_DIR)/2_floorplan.odb
 FINAL_DB         ?= $(FLOW_DIR)/6_final.odb
+PLACE_DB         ?= $(FLOW_DIR)/4_place.odb
 # A SPEF name may hold {corner}, for one file a corner; without one the
 # routed wires are extracted.
 FINAL_SPEF       ?=
@@ -18,7 +19,7 @@ MEASURE_OPENROAD  = openroad -no_init -no_splash -exit -threads $(MEASURE_THREAD
 # rather than starting the flow.
 measure:
 	@mkdir -p $(MEASURE_DIR)
-	MEASURE_DIR=$(MEASURE_DIR) FLOORPLAN_DB=$(FLOORPLAN_DB) FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(FINAL_SPEF) \
+	MEASURE_DIR=$(MEASURE_DIR) FLOORPLAN_DB=$(FLOORPLAN_DB) PLACE_DB=$(PLACE_DB) FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(FINAL_SPEF) \
 	NUM_THREADS=$(MEASURE_THREADS) SETTINGS= \
 	  $(MEASURE_OPENROAD) -log $(MEASURE_DIR)/measure.log tests/measure_targets.tcl
 
@@ -26,7 +27,7 @@ measure:
 # the skew row of every corner.
 measure-bad:
 	@mkdir -p $(MEASURE_DIR)/bad
-	@if MEASURE_DIR=$(MEASURE_DIR)/bad FLOORPLAN_DB=$(FLOORPLAN_DB) FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(FINAL_SPEF) \
+	@if MEASURE_DIR=$(MEASURE_DIR)/bad FLOORPLAN_DB=$(FLOORPLAN_DB) PLACE_DB=$(PLACE_DB) FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(FINAL_SPEF) \
 	    NUM_THREADS=$(MEASURE_THREADS) SETTINGS=tests/cases/measure_tight_skew.mk \
 	    $(MEASURE_OPENROAD) -log $(MEASURE_DIR)/bad/measure.log tests/measure_targets.tcl; then \
 	  echo "target measurement passed a bad input"; exit 1; \

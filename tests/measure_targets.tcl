@@ -183,22 +183,27 @@ part "power grid" {
 # Region density
 # ----------------------------------------------------------------------------
 
-# Filler and decap cells are no logic and stay out of the density.
+# The budget holds at placement, before the tree and repair add their
+# cells, so the placed database is measured. Filler and decap cells are no
+# logic and stay out of the density.
 part "region density" {
+    set placed_db [odb::dbDatabase_create]
+    odb::read_db $placed_db $::env(PLACE_DB)
+    set placed [[$placed_db getChip] getBlock]
     set cells {}
-    foreach inst [$block getInsts] {
+    foreach inst [$placed getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || ![$inst isPlaced]} continue
         set bbox [$inst getBBox]
         lappend cells [expr {([$bbox xMin] + [$bbox xMax]) / 2}] [expr {([$bbox yMin] + [$bbox yMax]) / 2}] \
             [expr {double([$master getWidth]) * [$master getHeight]}]
     }
-    foreach {name boxes} [plan_regions $block [setting WAY_MASTER]] {
+    foreach {name boxes} [plan_regions $placed [setting WAY_MASTER]] {
         set free 0.0
         set used 0.0
         foreach box $boxes {
             lassign $box x0 y0 x1 y1
-            foreach site_row [$block getRows] {
+            foreach site_row [$placed getRows] {
                 set rect [$site_row getBBox]
                 set width  [expr {min($x1, [$rect xMax]) - max($x0, [$rect xMin])}]
                 set height [expr {min($y1, [$rect yMax]) - max($y0, [$rect yMin])}]

@@ -10,6 +10,7 @@ XCHECK_RTL      ?= rtl/files.f
 XCHECK_TOP_FILE ?= rtl/dir_slice.sv
 XCHECK_DOC      ?= doc/interface.rst
 XCHECK_NETLIST  ?= $(FLOW_DIR)/1_synth.v
+XCHECK_FINAL    ?= $(FLOW_DIR)/6_final.v
 XCHECK_CYCLES   ?= 300
 XCHECK_BAD_PORT ?= ring_out_valid
 
@@ -21,7 +22,7 @@ XCHECK_MODELS   ?= $(XCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                    $(XCHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
                    $(XCHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: x-check x-check-rtl x-check-netlist x-check-forced x-check-bad
+.PHONY: x-check x-check-rtl x-check-netlist x-check-final x-check-forced x-check-bad
 
 # ----------------------------------------------------------------------------
 # One run: port list, Icarus build, simulation
@@ -56,8 +57,8 @@ endef
 # Checks
 # ----------------------------------------------------------------------------
 
-x-check: x-check-netlist x-check-rtl
-	@echo "X CHECK PASS synthesized netlist and RTL"
+x-check: x-check-netlist x-check-final x-check-rtl
+	@echo "X CHECK PASS synthesized netlist, final netlist and RTL"
 
 x-check-rtl:
 	@test -s $(XCHECK_RTL) || { echo "X CHECK FAIL rtl: no file list $(XCHECK_RTL)"; exit 1; }
@@ -68,6 +69,12 @@ x-check-rtl:
 x-check-netlist:
 	@test -s $(XCHECK_NETLIST) || { echo "X CHECK FAIL netlist: no netlist $(XCHECK_NETLIST)"; exit 1; }
 	$(call xcheck_run,netlist,$(XCHECK_NETLIST),,)
+
+# The routed netlist, with scan chains, repair buffers, the clock tree and
+# fill cells
+x-check-final:
+	@test -s $(XCHECK_FINAL) || { echo "X CHECK FAIL final: no netlist $(XCHECK_FINAL)"; exit 1; }
+	$(call xcheck_run,final,$(XCHECK_FINAL),,)
 
 # ----------------------------------------------------------------------------
 # Bad input

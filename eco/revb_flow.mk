@@ -1,0 +1,21 @@
+# ----------------------------------------------------------------------------
+# revb_flow.mk  Rev B layout in Rev A's outline and pins
+# ----------------------------------------------------------------------------
+
+REVB_FLOW_DIR ?= build/flow-revb
+
+# Rev A's final database gives the pins; the outline and grid are the same
+# settings. The scrubber joins the units of lane channel 3.
+REVB_SETTINGS  = FLOW_DIR=$(REVB_FLOW_DIR) RTL_FILE_LIST=$(REVB_DIR)/rtl/files.f \
+                 PIN_SOURCE=$(FLOW_DIR)/6_final.odb PLAN_UTILIZATION=0.54 \
+                 SYNTH_UNITS="$(SYNTH_UNITS) dir_scrub" CHANNEL_UNITS="$(CHANNEL_UNITS) u_scrub 3"
+
+REVB_STAGES    = synth floorplan pdn place cts grt route final gds flow-checks floorplan-check
+
+.PHONY: $(addprefix revb-,$(REVB_STAGES))
+
+revb-synth: revb-rtl
+	$(MAKE) --no-print-directory synth $(REVB_SETTINGS)
+
+$(addprefix revb-,$(filter-out synth,$(REVB_STAGES))): revb-%: revb-rtl $(FLOW_DIR)/6_final.odb
+	$(MAKE) --no-print-directory $* $(REVB_SETTINGS)
