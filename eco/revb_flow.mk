@@ -5,10 +5,9 @@
 REVB_FLOW_DIR ?= build/flow-revb
 
 # Rev A's final database gives the pins; the outline and grid are the same
-# settings. The scrubber joins the units of lane channel 3.
+# settings.
 REVB_SETTINGS  = FLOW_DIR=$(REVB_FLOW_DIR) RTL_FILE_LIST=$(REVB_DIR)/rtl/files.f \
-                 PIN_SOURCE=$(FLOW_DIR)/6_final.odb PLAN_UTILIZATION=0.54 \
-                 SYNTH_UNITS="$(SYNTH_UNITS) dir_scrub" CHANNEL_UNITS="$(CHANNEL_UNITS) u_scrub 3"
+                 PIN_SOURCE=$(FLOW_DIR)/6_final.odb PLAN_UTILIZATION=0.54
 
 REVB_STAGES    = synth floorplan pdn place cts grt route final gds flow-checks floorplan-check
 

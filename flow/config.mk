@@ -46,9 +46,6 @@ ABC_DELAY_PS      = 7500
 SCAN_FLOP         = sg13g2_sdfrbpq_1
 PLAIN_FLOP        = sg13g2_dfrbpq_1
 SCAN_ENABLE_PORT  = scan_en
-# Units of the lane channels, mapped on their own so that their cells keep
-# the unit's name for the fences
-SYNTH_UNITS       = dir_lane dir_recovery dir_registers dir_ring_node dir_init dir_error_merge
 # Modules whose flops are synchronizer stages and stay out of the chains
 SYNC_MODULES      = dir_sync dir_reset_sync
 TIE_HIGH          = sg13g2_tiehi L_HI
@@ -115,9 +112,6 @@ STRAP5_OFFSETS    = VDD 9.45 VSS 30.0 VDD 48.0
 
 PLACE_DENSITY     = 0.68
 REGION_DENSITY    = 0.65
-# Units placed in a lane channel beside its two lanes, by channel from the
-# west (section 13.2 of the specification)
-CHANNEL_UNITS     = u_init 0 u_error_merge 0 u_ring_node 1 u_registers 1 u_recovery 2
 SETUP_MARGIN      = 0.0
 # Percent of the library's 2.5 ns slew limit that repair holds back, and the
 # longest wire in um that it leaves without a repeater

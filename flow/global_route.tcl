@@ -6,7 +6,7 @@ set out $::env(FLOW_DIR)
 
 source flow/platform.tcl
 source flow/regions.tcl
-source flow/fences.tcl
+source flow/ways.tcl
 read_db $out/5_cts.odb
 flow_layers
 read_sdc $out/5_cts.sdc

@@ -7,7 +7,7 @@ set out $::env(FLOW_DIR)
 source flow/platform.tcl
 source flow/regions.tcl
 source flow/scan.tcl
-source flow/fences.tcl
+source flow/ways.tcl
 read_db $out/3_pdn.odb
 flow_layers
 read_sdc $::env(FLOW_SDC)
@@ -29,16 +29,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 set lengths [stitch_chains [ord::get_db_block] $::env(SCAN_FLOP)]
 puts "Scan chains: $lengths"
 
-# ----------------------------------------------------------------------------
-# Channel fences
-# ----------------------------------------------------------------------------
-
-# Lanes and the units of the channels stay in the channels (section 13.2 of
-# the specification), and the rest in the bar.
 set regions [plan_regions [ord::get_db_block] $::env(WAY_MASTER)]
-place_sides [ord::get_db_block] $regions $::env(WAY_MASTER) $::env(CHANNEL_UNITS) \
-    $::env(FILL_CELLS) $::env(PLACE_DENSITY)
-detailed_placement
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -50,23 +50,17 @@ set overrides {}
 if {$::env(BLT_ENTRIES) ne ""} { lappend overrides -G BLT_ENTRIES=$::env(BLT_ENTRIES) }
 # Parsed on one thread: parallel parsing changes the order of names and so
 # the netlist from run to run.
-read_slang --threads 1 --keep-hierarchy --top $top {*}$overrides -f $::env(RTL_FILE_LIST)
+read_slang --threads 1 --top $top {*}$overrides -f $::env(RTL_FILE_LIST)
 hierarchy -check -top $top
-
-# Each unit is mapped on its own and flattened after mapping, so that every
-# cell carries its unit's instance name and the floorplan can fence units
-# into their regions by name.
-foreach unit $::env(SYNTH_UNITS) {
-    setattr -mod -set keep_hierarchy 1 $unit*
-}
 
 # ----------------------------------------------------------------------------
 # Synchronizer stages: plain flops, mapped before flattening
 # ----------------------------------------------------------------------------
 
-# A stage is found by the source file of its module (one module per file).
+# The front end flattens the design, so a stage is found by the source file
+# of its module (one module per file).
 foreach module $::env(SYNC_MODULES) {
-    setattr -set sync_stage 1 "a:src=*$module.sv:*"
+    setattr -set sync_stage 1 "$top/a:src=*$module.sv:*"
 }
 opt_dff a:sync_stage
 simplemap a:sync_stage
@@ -74,7 +68,7 @@ split_nets
 yosys rename -wire a:sync_stage t:\$_*DFF* %i
 dfflegalize -cell {$_DFF_PN0_} 01 a:sync_stage
 techmap -map flow/flop_map.v a:sync_stage
-set sync_flops [selected "a:sync_stage t:$::env(PLAIN_FLOP) %i"]
+set sync_flops [selected "$top/a:sync_stage $top/t:$::env(PLAIN_FLOP) %i"]
 if {![llength $sync_flops]} { error "no flop from a synchronizer module ($::env(SYNC_MODULES))" }
 log "Synchronizer stages: [llength $sync_flops]"
 
@@ -110,15 +104,6 @@ abc -liberty $lib {*}$dont_use -D $::env(ABC_DELAY_PS) -constr $out/abc.constr
 split_nets
 opt_clean -purge
 hilomap -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
-opt_clean -purge
-
-# ----------------------------------------------------------------------------
-# Flat netlist with unit names
-# ----------------------------------------------------------------------------
-
-yosys rename -enumerate -pattern _%_ t:*
-setattr -mod -unset keep_hierarchy
-flatten
 opt_clean -purge
 
 # ----------------------------------------------------------------------------
