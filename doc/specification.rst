@@ -1330,7 +1330,13 @@ flight starts the recovery, which waits for those lines as section 9.1,
 step 3, states.
 
 A scrub never re-arms a set hold, since a set with a hold is skipped, so
-there is never a second hold of one set. In a closed set the waiting read
+there is never a second hold of one set. This covers a set that a read
+closes at DECIDE while the scrub of the set is in MATCH, READ or CHECK. Like
+a request, the scrub takes the new hold one cycle after the close
+(section 8.1), in DECIDE from the registered close and in READ and CHECK
+from the stage registers, and is then skipped. A scrub that went on would
+start a second hold of the set if it found an uncorrectable entry. In a
+closed set the waiting read
 reads every way again when it retries, and an uncorrectable entry that it
 finds starts the recovery (*Directory slice interface and behaviour*,
 section 4.3). A scrub is not issued before
@@ -1338,6 +1344,19 @@ initialization has ended, and ``rst_mem_n`` clears the enable, so a scrub
 never meets the initialization walker. A rewrite is a write of any kind for
 the error injection (section 10), which lets the testbench inject into a
 rewrite.
+
+The pipeline model with the scrubber (*Directory slice protocol models*,
+section 4) checks these rules with scrubs mixed with requests, flipped bits,
+uncorrectable errors, recoveries and closed sets, and finds no error. Two of
+the rules fail there when switched off. Without DECIDE's forwarding a scrub
+rewrites an older entry over the update of the item one stage ahead, and a
+scrub that skips only a hold that it matched at MATCH starts a second hold
+of a set that a read closed one stage ahead of it. The hold in place at
+DECIDE is enough on its own, so the match kept from MATCH only adds skips.
+In the model a scrub takes MATCH in any cycle that the arbitration leaves
+empty, also one in which a due replay still waits for its pending-table
+entry, and the RECOVER probe does not wait for a scrub in flight, which is
+then skipped.
 
 17.4 Revision check
 -------------------
@@ -1355,7 +1374,8 @@ resets to 0. While the enable is 0 the scrubber asks for no slot, so MATCH
 never selects a scrub and no item of the scrub kind exists. Every change that
 the patch makes to a module of Rev A is a term that only a selected scrub or
 an item of the scrub kind can make true: the line and read-enable select at
-MATCH, the spare count and park of the stage registers, the outcome, rewrite
+MATCH, the spare count, park and closed-hold marking of the stage
+registers, the outcome, rewrite
 and mark terms of DECIDE, and the set-hold flag of the BLT's victim path.
 With no scrub each of these reduces to the expression of Rev A, including
 the data that reach the SRAM pins in cycles without a write.
@@ -1377,23 +1397,24 @@ the level ``dir_slice_revb`` is described by ``designs/dir_slice_revb.json``.
 
 The table gives one synthesis of each revision with the flow's synthesis
 script and ``BLT_ENTRIES`` = 24, Rev A from ``rtl/`` and Rev B from the
-patched copy. Logic cells exclude buffers and tie cells, as in section 14.2,
+patched copy, with ``dir_scrub`` added to the units that are mapped on their
+own. Logic cells exclude buffers and tie cells, as in section 14.2,
 and the cell area excludes the buffers, as at floorplan. The utilization is
 taken over the core of the frozen outline less the macros (1,446,797 um2).
 
 ===================================  ==========  ==========  ==========
 Figure                               Rev A       Rev B       Difference
 ===================================  ==========  ==========  ==========
-Logic cells                          34,002      34,803      +801
-Flops, among the logic cells         6,306       6,450       +144
-Cell area at floorplan (um2)         754,453     768,107     +13,654
-Starting utilization                 52.1%       53.1%       +0.9 points
+Logic cells                          33,780      34,649      +869
+Flops, among the logic cells         6,336       6,480       +144
+Cell area at floorplan (um2)         753,718     770,538     +16,820
+Starting utilization                 52.1%       53.3%       +1.2 points
 ===================================  ==========  ==========  ==========
 
 The same two revisions synthesized from copies of the sources in other
 folders gave the same counts. The scrubber unit synthesized alone, with a
 plain script and the same library, is about 675 cells, and the rest of the
 difference lies in MATCH, DECIDE, the stage registers and the BLT. Rev B is
-about 2.4% larger than Rev A in cells and 1.8% in
-area, against the 8% (about 2,500 cells) of the estimate. No logic is added
-to reach the estimate.
+about 2.6% larger than Rev A in cells and 2.2% in area, against the 8%
+(about 2,500 cells) of the estimate. No logic is added to reach the
+estimate.
