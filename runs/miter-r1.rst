@@ -116,6 +116,13 @@ against the Rev A that the patch had been written for, rebuilt by reversing
 the patch on the Rev B copy of 07:11 (its blob hashes matched the patch's
 index lines). It held in 431 s, and the bad patch was rejected in cycle 16.
 
+After the patch was rebased on the bound of R22 (commit db1912d), the bad
+patch was made again with ``tests/miter/bad_patch.sh`` and both targets
+were run once more::
+
+    MITER BAD PASS the proof rejected tests/cases/revb_bad_miter.patch: counterexample from ABC dprove after 2 s, cycle 16: ring_out_data differs in bit 4 (Rev A 0x00, Rev B 0x10)
+    MITER PASS proof: Rev B equals Rev A at every port and SRAM pin, proved by ABC dprove in 387 s
+
 5 Not checked
 =============
 
