@@ -8,7 +8,9 @@ units that they cover is written. Both models are in ``model/`` and run with
 ``make -C model all``. The message model checks the exchange of requests,
 grants, probes and replies between the slice and the cores. The pipeline
 model checks the intake tables and the directory pipeline cycle by cycle.
-Each verifier is compiled with ``gcc -O2 -mcx16`` and runs on three threads.
+For Rev B the pipeline model gains the background scrubber through a patch,
+as the RTL of Rev B is made from that of Rev A, so the runs of Rev A stay as
+they were. Each verifier is compiled with ``gcc -O2 -mcx16`` and runs on three threads.
 Fields that a state does not use are left undefined, so that equal states
 compare equal.
 
@@ -16,17 +18,22 @@ compare equal.
 =========
 
 The table gives the size and outcome of each run. The figures are those of
-the last run of ``make -C model all race starve``.
+the last run of ``make -C model all race starve stale rehold``.
 
-=====================  ==================================  ==========  =========  ==============================
-Run                    Configuration                       States      Time (s)   Result
-=====================  ==================================  ==========  =========  ==============================
-``message``            2 cores, 2 lines, 1 way             5,823,646   116        No error, liveness holds
-``message_race``       as above, grant not ordered         26,559      1          Inclusion error, as expected
-``pipeline``           2 lines, 1 way, 6 BLT, 4 PRT        11,584,187  258        No error
-``pipeline_liveness``  as above with 2 PRT entries         77,295      5          No error, liveness holds
-``pipeline_starve``    as ``pipeline``, set not closed     684,502     27         Order error, as expected
-=====================  ==================================  ==========  =========  ==============================
+=========================  ==================================  ==========  =========  ==============================
+Run                        Configuration                       States      Time (s)   Result
+=========================  ==================================  ==========  =========  ==============================
+``message``                2 cores, 2 lines, 1 way             5,823,646   107        No error, liveness holds
+``message_race``           as above, grant not ordered         26,559      0          Inclusion error, as expected
+``pipeline``               2 lines, 1 way, 6 BLT, 4 PRT        11,584,187  236        No error
+``pipeline_liveness``      as above with 2 PRT entries         77,295      4          No error, liveness holds
+``pipeline_starve``        as ``pipeline``, set not closed     684,502     25         Order error, as expected
+``pipeline_scrub``         as ``pipeline`` with scrubs and     921,718     73         No error, liveness holds
+                           flipped bits, 2 PRT entries
+``pipeline_scrub_ways``    2 ways, flipped bits only           3,410,517   85         No error
+``pipeline_scrub_stale``   scrub without DECIDE forwarding     162,719     5          Data error, as expected
+``pipeline_scrub_rehold``  scrub skip decided at MATCH only    127,183     4          Second set hold, as expected
+=========================  ==================================  ==========  =========  ==============================
 
 Every property below held in the runs marked "No error". The coverage points
 listed in each section were all reached, and a point that is not reached
@@ -348,8 +355,169 @@ recovery of a closed set follows the plan's rule, so the RTL's recovery of a
 closed set, in which the waiting reads stay in their entries and the hold
 stays closed, is reasoned in the specification and not checked here.
 
-4 Directed tests
+4 Pipeline model with the scrubber
+==================================
+
+4.1 Scope
+---------
+
+The scrubber of Rev B is added to the pipeline model by the patch
+``model/pipeline_scrub.patch``, which ``make -C model scrub`` applies to
+``pipeline.m`` without fuzz. A hunk that no longer applies stops the target,
+so a change of the model without scrubs must be carried into the patch.
+
+A scrub is an item of its own kind in MATCH, READ, CHECK and DECIDE, through
+the same read, forwarding and update paths as a request, as the Directory
+slice specification, section 17, describes. After the result of its last
+scrub, which reaches it one cycle after DECIDE, the scrubber waits an
+interval of any length, zero included. It then takes MATCH in the first
+cycle that replays, releases, recovery operations and new requests leave
+empty, under the admission rule of a new line. The scrub holds a spare
+entry from MATCH to DECIDE and no grant place. At DECIDE it takes the first
+outcome that applies.
+
+1. A set with a hold, matched at MATCH or in place at DECIDE, is skipped.
+2. An uncorrectable entry turns the spare into the set hold and starts the
+   recovery, which then runs as one started by a request.
+3. The lowest corrected way from the first way on is rewritten through the
+   update broadcast, and the next scrub starts after it if another
+   corrected way lies above.
+4. Otherwise nothing is written.
+
+The model without scrubs has uncorrectable errors only. This one adds a
+flipped bit, which a lane corrects. In any cycle one valid way can take a
+flipped bit, or while no recovery is active an uncorrectable error, which
+can also strike a way that already has a flipped bit. Every write stores a
+re-encoded entry and clears both. A request that is decided and writes no way writes the
+lowest corrected way back, as with CONTROL bit 0 at its reset value.
+
+The table gives the two configurations. The other sizes are those of
+section 3.1.
+
+=========================  ==================================================================
+Run                        Configuration
+=========================  ==================================================================
+``pipeline_scrub``         One way, pending table of 2 macros x 1 entry, every event,
+                           safety and liveness in one run
+``pipeline_scrub_ways``    Two ways, the same pending table, flipped bits only, safety only
+=========================  ==================================================================
+
+With four pending entries the one-way run does not finish within five
+minutes: stopped at 300 s, it had explored 16.3 million states, with 1.8
+million more queued and no error found. With uncorrectable errors, the
+two-way run had explored 11.2 million states after 296 s without finishing.
+
+4.2 Properties
+--------------
+
+The properties of section 3.2 are checked as before, with scrubs mixed in,
+and the table gives those added for the scrubber.
+
+=============================  ==============================================================
+Property                       Check
+=============================  ==============================================================
+Rewrite                        A way that a scrub rewrites carries the architectural entry,
+                               the newest update of that way, as its corrected value.
+Array                          Once its write is in, every way holds the architectural entry
+                               or an uncorrectable one, so no write has put back an older
+                               entry.
+One set hold                   A scrub starts a hold only in a set that has none.
+One scrub                      At most one scrub is between MATCH and its result.
+Admission                      A scrub in MATCH meets the rule of a new line.
+Progress                       From every state a state with empty tables can be reached,
+                               with the scrubber still running.
+=============================  ==============================================================
+
+Coverage points of the one-way run, besides those of section 3.2: a request
+that decides on a corrected entry, a rewrite, a scrub whose corrected way is
+written by the item one stage ahead, a recovery started by a scrub, one
+started with a line in flight, a request that parks behind it, a scrub
+skipped in a closed set and in a recovery, a scrub that meets a hold made
+after its MATCH, and a new line kept in IN by a scrub's spare. The two-way
+run adds a rewrite beside the way that the item ahead writes and a scrub
+that takes its set again from the next way. Three points of section 3.2
+need four pending entries and are left to the run ``pipeline``: a release
+queued behind a busy line, a draining block hold closed again, and a
+releasing recovery hold closed.
+
+4.3 Counterexamples
+-------------------
+
+With the rules of the specification the model finds no error. Each of the
+two rules below was switched off in turn, and ``make -C model stale`` and
+``make -C model rehold`` pass only when the checker finds the error. Both
+traces take 11 steps, run on one thread.
+
+**Rewrite over the update ahead.** A read of A fills the only way, and its
+grant is queued. A read of B follows, and the scrub enters MATCH one cycle
+behind it. One bit of A's entry flips after B has read the way and before
+the scrub reads it. A's grant is taken, so B evicts A and fills the way with
+B, one stage ahead of the scrub. A scrub that takes its corrected ways from
+the lane results, without DECIDE's forwarding, finds A corrected and writes
+A over B. Rule: a way that the item one stage ahead writes is taken from
+DECIDE's forwarding and never counts as corrected (see the specification,
+section 17.3).
+
+**Second hold behind a close.** A read of A fills the only way and its grant
+is held, and a second read of A queues on A's entry. A read of B follows,
+and the scrub enters MATCH one cycle behind it. An uncorrectable error hits
+the way after B has read it and before the scrub reads it. B finds the only
+way busy, waits for a way and closes the set. One cycle later the scrub,
+which matched no hold at MATCH, finds the uncorrectable entry and would turn
+its spare into a second hold of the closed set. Rule: a scrub skips a set
+whose hold is in place at DECIDE, one made while the scrub was between MATCH
+and DECIDE included (specification, section 17.1).
+
+In the RTL an error reaches an entry only with a write. The upset between
+the two reads of each trace is then the error injected into the write of the
+item one stage ahead of the first read, which that read does not see and the
+scrub does (section 5.2).
+
+A third variant, in which only the hold in place at DECIDE skips a scrub,
+was run once and found no error (925,164 states, 79 s). The match kept from
+MATCH therefore adds skips, which are safe, and no safety.
+
+4.4 Decisions
+-------------
+
+The following rules had to be decided while the scrubber was added.
+
+- A scrub takes MATCH in any cycle that the arbitration leaves empty,
+  including one in which a replay is due but its payload is not yet written,
+  or a release is not admitted. The replay then enters one cycle later.
+- A scrub between READ and DECIDE does not hold up the RECOVER probe, which
+  waits for requests only. The scrub then meets the hold and is skipped.
+- The set hold of a scrub is its spare, taken at DECIDE through the same
+  recovery start as a request's, which has no request of its own to park.
+  The recovery then follows the rule of the plan, as in section 3.4.
+- Only a request that is decided writes a corrected way back: a hit, an
+  evict, a fill, or a miss that waits for a way. A request that parks or
+  starts a recovery writes nothing.
+- Errors strike a valid way in any cycle, not only with a write. This
+  includes the injection of the RTL, whose effect at the lanes is an error
+  that the item one stage behind the write does not see.
+
+4.5 Limits
+----------
+
+The limits of section 3.5 apply. The pending table has two entries, so the
+three coverage points named in section 4.2 are reached only without scrubs.
+The model has one set, so the walk over the sets, a full hold queue
+(outcome 3 of the specification's table) and scrubs of other sets are left
+out, and every scrub is of the same set. The first-way walk, and a rewrite
+beside the way that the item ahead writes, are reached only in the two-way
+run, which has no full set and so no victims, waits, closes, uncorrectable
+errors or recoveries. A re-armed hold is not reached, because uncorrectable
+errors come only while no recovery is active. The scrubber's registers,
+counters, logs, enable and reset are left out, CONTROL bit 0 stays set, and
+state 3 is not modelled. A new line that a scrub's spare keeps in IN is
+reached, but the bound of four cycles is not counted.
+
+5 Directed tests
 ================
+
+5.1 Rev A
+---------
 
 Each counterexample, and the race of section 2.3, gives a directed test of
 the testbench. The table gives the sequence at the ports. Lines A, B and X
@@ -390,3 +558,161 @@ recovery                             waits, then EVICT A with a request of A sti
                                      Recovery completes, X and every request are granted, and the grants of
                                      A follow acceptance order.
 ===================================  ===========================================================================
+
+5.2 Scrubber
+------------
+
+Each counterexample of section 4.3 gives a directed test of the Rev B
+testbench, and a recovery started by a request just ahead of the scrub is
+the plainer form of the second. All three use set 0, since the walk stands
+at set 0 after ``rst_mem_n``, and prepare it with the scrubber disabled.
+Lines are named by their 24-bit line address, with the tag in bits 23:8 and
+the set in bits 7:0.
+
+The scrub is brought behind a chosen request in the same way in each test.
+The L2 sends a stream of READ_SHARED requests from core 4, one accepted at
+every edge, to the lines of tag 1 in sets 1 to 255 in turn, so that each
+line is idle again when it comes back. During the stream SCRUB_INTERVAL is
+written with 1024 and SCRUB_CONTROL with 1, and SCRUB_STATUS is read until
+bit 16 is set and bits 7:0 read 0. The stream then ends with the named
+request, accepted at the edge that ends cycle 0, followed by k further
+stream requests, after which ``l2_req_valid`` stays low. With every ready
+high no MATCH cycle is free before, so the scrub is in MATCH in cycle
+k + 2. Each test runs every k given and expects the same outcome for each.
+SCRUB_STATUS is read back within 1024 cycles of the scrub, before the next
+one.
+
+The tests fit the runs of the Rev B testbench as further tests joined by
+"+": ``scrub_forward`` to the run of ``scrub_correct``, and
+``scrub_rehold`` and ``scrub_close`` to the run of ``scrub_recovery``. The
+model runs ``pipeline_scrub`` check the rules that they test, and the runs
+``pipeline_scrub_stale`` and ``pipeline_scrub_rehold`` give the traces.
+
+**scrub_forward: rewrite over the update ahead.** The set is prepared as
+follows.
+
+1. READ_SHARED 0x000100 (A) from core 0 is granted EXCLUSIVE, source 0, and
+   fills way 0.
+2. INJECT_MASK is written with 0x00000001 and INJECT_TARGET with 0x80000000
+   (set 0, way 0, armed).
+3. READ_SHARED A from core 1 sends a DOWNGRADE to core 0, which
+   acknowledges, and is granted SHARED, source 0. Its update, shared by
+   cores 0 and 1, is stored with tag bit 0 inverted.
+
+The named request is W, READ_SHARED A from core 2, and k runs from 0 to 4.
+The table gives the cycles for k = 0.
+
+=====  ======================================  ====================================================
+Cycle  Ports                                   Pipeline
+=====  ======================================  ====================================================
+0      W accepted                              --
+1      ``l2_req_valid`` low from here on       W in MATCH
+2      --                                      Scrub of set 0 in MATCH
+4      --                                      W at DECIDE finds A corrected in way 0, entry shared
+                                               by cores 0, 1 and 2
+5      --                                      Scrub at DECIDE takes way 0 from DECIDE's forwarding,
+                                               finds nothing corrected and writes nothing. W's
+                                               update is written on port B
+6      W's grant valid: SHARED, source 0       --
+=====  ======================================  ====================================================
+
+With k from 1 to 3 the scrub takes way 0 from the lane forwarding of W's
+write, and with k = 4 from the SRAM, both clean. W sends no probe.
+Afterwards CORRECTED_COUNT reads 1, LAST_CORRECTED 0x80000000,
+SCRUB_CORRECTED_COUNT 0, and SCRUB_STATUS bits 7:0 read 1 with bits 17:16
+clear. SCRUB_CONTROL is then written with 0, and READ_UNIQUE A from core 3
+sends one INVALIDATE with mask 0x07 and, after three acknowledges, is
+granted EXCLUSIVE, source 0. A rewrite of the older entry shows as
+SCRUB_CORRECTED_COUNT 1 and an INVALIDATE with mask 0x03.
+
+**scrub_rehold: scrub behind a request that starts a recovery.** The set is
+prepared as follows.
+
+1. INJECT_MASK is written with 0x00000003 and INJECT_TARGET with 0x80000000.
+2. READ_SHARED 0x000100 (A) from core 0 is granted EXCLUSIVE, source 0, and
+   way 0 is stored with tag bits 0 and 1 inverted, so it is uncorrectable.
+
+The named request is R, READ_SHARED 0x000200 (B) from core 1, and k runs
+from 0 to 4. The table gives the cycles for k = 0.
+
+=====  ======================================  ====================================================
+Cycle  Ports                                   Pipeline
+=====  ======================================  ====================================================
+0      R accepted                              --
+1      ``l2_req_valid`` low from here on       R in MATCH
+2      --                                      Scrub of set 0 in MATCH, no hold of set 0
+4      --                                      R at DECIDE finds way 0 uncorrectable, and its entry
+                                               becomes the set hold of set 0
+5      --                                      Scrub at DECIDE finds way 0 uncorrectable and set 0
+                                               held, and is skipped
+=====  ======================================  ====================================================
+
+With k = 1 or 2 the scrub is still between MATCH and DECIDE when the hold
+is made, and with k = 3 or 4 it matches the hold at MATCH. In every case one
+RECOVER probe for set 0 follows, with mask 0xFF and an entry e. Core 0
+reports tag 1 in state 2 and the other cores report none, each with entry e
+and the last flag. After the rebuild R is released, takes an invalid way
+and is granted EXCLUSIVE, source 0. Afterwards UNCORRECTABLE_COUNT and
+RECOVERY_COUNT read 1, LAST_UNCORRECTABLE 0x80000000,
+SCRUB_UNCORRECTABLE_COUNT 0, SCRUB_LAST_UNCORRECTABLE 0, and SCRUB_STATUS
+bits 7:0 read 1. A second hold shows as a second RECOVER probe or as a
+recovery that never ends, which the watchdog reports.
+
+**scrub_close: scrub behind a read that closes its set.** This is the trace
+of ``pipeline_scrub_rehold``, with the error injected into the write just
+ahead of the closing read. The set is prepared as follows.
+
+1. READ_SHARED of 0x000100 to 0x000700 (L0 to L6) and of 0x000800 (C), each
+   from core 0, fill ways 0 to 7, each granted EXCLUSIVE, source 0.
+2. Core 0 holds its acknowledges from here until step 5.
+3. READ_UNIQUE of L0 to L6 from core 1 each send an INVALIDATE to core 0, so
+   seven transactions of set 0 wait for an acknowledge.
+4. INJECT_MASK is written with 0x00000003 and INJECT_TARGET with 0x80000700
+   (set 0, way 7, armed).
+
+The named requests are W, READ_UNIQUE C from core 2, accepted at the edge
+that ends cycle -1, and X, READ_SHARED 0x000900 from core 3, accepted at the
+edge that ends cycle 0. The k further requests follow X, so X stays exactly
+one stage behind W, and k runs from 0 to 3. The table gives the cycles for
+k = 0.
+
+=====  ======================================  ====================================================
+Cycle  Ports                                   Pipeline
+=====  ======================================  ====================================================
+-1     W accepted                              --
+0      X accepted                              W in MATCH
+1      ``l2_req_valid`` low from here on       X in MATCH
+2      --                                      Scrub of set 0 in MATCH, no hold of set 0
+3      --                                      W at DECIDE hits C in way 7, entry exclusive with
+                                               core 2, INVALIDATE to core 0
+4      --                                      W's update written on port B with tag bits 0 and 1
+                                               inverted, and INJECT_TARGET bit 31 clears. X at
+                                               DECIDE takes way 7 from DECIDE's forwarding, clean,
+                                               finds all eight ways busy, waits for a way and
+                                               closes set 0
+5      --                                      Scrub at DECIDE takes way 7 from the lane forwarding
+                                               of W's write, uncorrectable, finds set 0 closed and
+                                               is skipped
+6      W's INVALIDATE valid, mask 0x01         --
+=====  ======================================  ====================================================
+
+With k = 1 or 2 the scrub takes way 7 from the lane forwarding as well, and
+with k = 3 it reads it from the SRAM and matches the closed hold at MATCH.
+While core 0 holds its acknowledges no RECOVER probe is sent, SCRUB_STATUS
+bits 7:0 read 1, and UNCORRECTABLE_COUNT and SCRUB_UNCORRECTABLE_COUNT read 0.
+The test then continues as follows.
+
+5. Core 0 sends its eight acknowledges, one every 20 cycles. After the first
+   grant transfer X tries again, finds way 7 uncorrectable and starts the
+   recovery of set 0, so UNCORRECTABLE_COUNT reads 1 and LAST_UNCORRECTABLE
+   0x80000700.
+6. After the last of the eight transactions of set 0 has ended, one RECOVER
+   probe for set 0 is sent. Core 1 reports L0 to L6 in state 2, core 2
+   reports C in state 2, and the other cores report none.
+7. After the rebuild X is tried again, takes a victim way, whose line gets
+   a BACK_INVALIDATE to its owner, and is granted EXCLUSIVE, source 0.
+
+Every request is granted, the grants of each line follow acceptance order,
+exactly one RECOVER probe is sent, and SCRUB_UNCORRECTABLE_COUNT reads 0 to
+the end. A second hold shows as a second RECOVER probe or as a recovery
+that never ends.

@@ -12,9 +12,9 @@ CC        := gcc
 CFLAGS    := -O2 -mcx16
 LDLIBS    := -lpthread
 
-.PHONY: all message pipeline race starve tools clean
+.PHONY: all message pipeline race starve scrub scrub-model stale rehold tools clean
 
-all: message pipeline
+all: message pipeline scrub
 
 tools:
 	@command -v rumur > /dev/null || { echo "rumur not found: apt-get install -y rumur"; exit 1; }
@@ -69,6 +69,48 @@ starve: tools
 	grep -E -A2 'error trace for' $(BUILD)/pipeline_starve.log
 	grep -q 'request accepted after the close granted before the waiting read' $(BUILD)/pipeline_starve.log
 	grep '^Rule' $(BUILD)/pipeline_starve.log
+
+# ----------------------------------------------------------------------------
+# Rev B scrubber
+# ----------------------------------------------------------------------------
+
+# The scrub model is pipeline.m with a patch. A hunk that no longer applies
+# exactly fails the build, so a change of pipeline.m is carried over by hand.
+scrub-model: tools
+	patch --quiet --no-backup-if-mismatch -F 0 -o $(BUILD)/pipeline_scrub.m \
+	    $(MODEL_DIR)/pipeline.m $(MODEL_DIR)/pipeline_scrub.patch
+
+# One way with liveness, then two ways with correctable errors only
+scrub: scrub-model
+	$(call verify,pipeline_scrub)
+	sed -e 's/^  WAYS         : 1;/  WAYS         : 2;/' \
+	    -e 's/^  UNCORRECTABLE : true;/  UNCORRECTABLE : false;/' \
+	    -e 's/^  CHECK_LIVENESS : true;/  CHECK_LIVENESS : false;/' \
+	    $(BUILD)/pipeline_scrub.m > $(BUILD)/pipeline_scrub_ways.m
+	[ $$(grep -c -e '^  WAYS         : 2;' -e '^  UNCORRECTABLE : false;' \
+	    -e '^  CHECK_LIVENESS : false;' $(BUILD)/pipeline_scrub_ways.m) -eq 3 ]
+	$(call verify,pipeline_scrub_ways)
+
+# Build a variant with one rule switched off, run it on one thread, and
+# pass only when the checker fails on the expected assertion.
+define refute
+	sed 's/^  $(2) : true;/  $(2) : false;/' $(BUILD)/pipeline_scrub.m > $(BUILD)/$(1).m
+	grep -q '^  $(2) : false;' $(BUILD)/$(1).m
+	$(RUMUR) --threads 1 --output $(BUILD)/$(1).c $(BUILD)/$(1).m
+	$(CC) $(CFLAGS) -o $(BUILD)/$(1) $(BUILD)/$(1).c $(LDLIBS)
+	timeout $(LIMIT) $(BUILD)/$(1) > $(BUILD)/$(1).log 2>&1; [ $$? -eq 1 ]
+	grep -E -A2 'error trace for' $(BUILD)/$(1).log
+	grep -q 'Assertion failed: .*$(3)' $(BUILD)/$(1).log
+	grep '^Rule' $(BUILD)/$(1).log
+endef
+
+# The scrub decides without DECIDE's forwarding of the item ahead
+stale: scrub-model
+	$(call refute,pipeline_scrub_stale,SCRUB_FORWARD,scrub rewrite is not the newest entry)
+
+# The scrub skips only a set whose hold it matched at MATCH
+rehold: scrub-model
+	$(call refute,pipeline_scrub_rehold,SCRUB_SKIP_LATE,second set hold of one set)
 
 clean:
 	rm -rf $(BUILD)
