@@ -69,16 +69,14 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=ecc",
-      "+test=conflicts",
+      "+test=ecc+rearm_replay",
+      "+test=conflicts+starvation",
       "+test=tables",
       "+test=protocol",
       "+test=reset_mem",
       "+test=reset_ring",
       "+test=reset_sweep",
-      "+test=model_cases",
-      "+test=rearm_replay",
-      "+test=starvation"
+      "+test=model_cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -71,11 +71,11 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=ecc",
-      "+test=conflicts+tables",
+      "+test=ecc+rearm_replay",
+      "+test=conflicts+starvation+tables",
       "+test=protocol",
       "+test=reset_mem+reset_ring+reset_sweep",
-      "+test=model_cases+rearm_replay+starvation",
+      "+test=model_cases",
       "+test=scrub_correct+scrub_interval+scrub_logs",
       "+test=scrub_recovery+scrub_reset+scrub_traffic"
     ]

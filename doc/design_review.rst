@@ -294,7 +294,8 @@ document is named.
        until the last waiting miss of the set has taken a way. The miss
        waits only for requests that had passed MATCH, at most
        2 x (``BLT_ENTRIES`` + 127) transaction ends (sections 8.1 and 8.2).
-     - Bench run starvation. Pipeline model, whose variant without the
+     - Test starvation, in bench run conflicts+starvation. Pipeline
+       model, whose variant without the
        close (``make -C model starve``) finds a later request granted
        ahead of the waiting read.
 

@@ -17,21 +17,21 @@ BENCH_MODELS  := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
                  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-# One run a word; a comma separates the plusargs of one run
+# One run a word; a comma separates the plusargs of one run. Tests joined by
+# "+" share a run and each starts from a reset of both domains, because the
+# bench may have twelve runs at most.
 BENCH_RUNS    := +test=workload \
                  +test=random,+seed=1 \
                  +test=random,+seed=2 \
                  +test=random,+seed=3 \
-                 +test=ecc \
-                 +test=conflicts \
+                 +test=ecc+rearm_replay \
+                 +test=conflicts+starvation \
                  +test=tables \
                  +test=protocol \
                  +test=reset_mem \
                  +test=reset_ring \
                  +test=reset_sweep \
-                 +test=model_cases \
-                 +test=rearm_replay \
-                 +test=starvation
+                 +test=model_cases
 
 BENCH_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
                  -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique
@@ -51,7 +51,8 @@ bench: bench-build
 	failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  args="$${run//,/ }"; \
-	  name="$${run//+/}"; \
+	  name="$${run#+}"; \
+	  name="$${name//,+/,}"; \
 	  log="$(BENCH_DIR)/run.$${name}.log"; \
 	  $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD) +verilator+seed+1 > $$log 2>&1 || true; \
 	  last=$$(grep -v -E '^(FIGURE |- |$$)' $$log | tail -1); \

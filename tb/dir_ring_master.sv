@@ -56,6 +56,13 @@ module dir_ring_master (
     random_state = value ^ 64'h5DEE_CE66_D1CE_4E5B;
   endfunction
 
+  // Ring input and monitor as at time zero, for the next test of a run
+  function automatic void restart();
+    monitor_on    = 0;
+    ring_in_valid = 0;
+    ring_in_data  = 0;
+  endfunction
+
   function automatic void fail(string message);
     errors++;
     $display("BENCH FAIL at %0t (ring cycle %0d): %s", $time, cycle, message);

@@ -2964,55 +2964,40 @@ module dir_slice_tb;
   // Main
   // ---------------------------------------------------------------------------
 
-  initial begin
-    real ring_offset;
-    void'($value$plusargs("period_ns=%f", period_ns));
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    env = new(seed * 1000 + 17);
-    rng = new(seed * 7919 + 3);
-    ring.seed(seed);
-    case (test_name)
-      "workload":     watchdog_us = 400.0;
-      "ecc":          watchdog_us = 600.0;
-      "reset_sweep":  watchdog_us = 700.0;
-      "protocol":     watchdog_us = 1000.0;
-      "tables":       watchdog_us = 800.0;
-      "model_cases":  watchdog_us = 1000.0;
-      "rearm_replay": watchdog_us = 2000.0;
-      "starvation":   watchdog_us = 600.0;
-      default:        watchdog_us = 300.0;
+  real   ring_offset      = 0.0;
+  int    clock_generation = 0;
+  string running_test     = "";
+
+  // Watchdog time of each test
+  function automatic real test_watchdog_us(string name);
+    case (name)
+      "workload":     return 400.0;
+      "ecc":          return 600.0;
+      "reset_sweep":  return 700.0;
+      "protocol":     return 1000.0;
+      "tables":       return 800.0;
+      "model_cases":  return 1000.0;
+      "rearm_replay": return 2000.0;
+      "starvation":   return 600.0;
+      default:        return 300.0;
     endcase
+  endfunction
 
-    // clk_ring: 40 ns with a slow drift against clk_mem and a random start
-    ring_period_ns = 40.0 + rng.range(11, 97) / 1000.0;
-    ring_offset    = rng.range(0, 39999) / 1000.0;
-    fork
-      forever begin
-        #(period_ns / 2.0);
-        clk_mem = ~clk_mem;
+  // Tests joined by "+" share one run
+  function automatic void split_tests(string name, output string tests[$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= name.len(); i++) begin
+      if (i == name.len() || name[i] == "+") begin
+        tests.push_back(name.substr(start, i - 1));
+        start = i + 1;
       end
-      begin
-        #(ring_offset);
-        forever begin
-          #(ring_period_ns / 2.0);
-          clk_ring = ~clk_ring;
-        end
-      end
-    join_none
+    end
+  endfunction
 
-    // Both resets from time zero
-    #(period_ns * 4);
-    engine_on = 1;
-    #(400.0 + rng.range(0, 40));
-    rst_ring_n = 1;
-    #(rng.range(0, 20));
-    rst_mem_n = 1;
-    ring.idle_cycles(3);
-    ring.monitor_on = 1;
-    wait_ready("power-on reset");
-
-    case (test_name)
+  task automatic run_test(string name);
+    running_test = name;
+    case (name)
       "workload":     test_workload();
       "random":       test_random();
       "ecc":          test_ecc();
@@ -3025,12 +3010,105 @@ module dir_slice_tb;
       "model_cases":  test_model_cases();
       "rearm_replay": test_rearm_replay();
       "starvation":   test_starvation();
-      default:        env.fail({"unknown test ", test_name});
+      default:        env.fail({"unknown test ", name});
     endcase
     final_checks();
+    $display("test %s: %0d requests, %0d grants, %0d probes, %0d replies", name, env.accepted_total,
+             env.grants_total, env.probes_total, env.replies_total);
+  endtask
 
-    $display("%0d requests, %0d grants, %0d probes, %0d replies, %0d ring responses, %0d packets forwarded",
-             env.accepted_total, env.grants_total, env.probes_total, env.replies_total, ring.answers, ring.passed);
+  // Scoreboard and random sources, all drawn from +seed
+  function automatic void seed_run();
+    env = new(seed * 1000 + 17);
+    rng = new(seed * 7919 + 3);
+    ring.seed(seed);
+    ring_period_ns = 40.0 + rng.range(11, 97) / 1000.0;
+    ring_offset    = rng.range(0, 39999) / 1000.0;
+  endfunction
+
+  // clk_ring: 40 ns with a slow drift against clk_mem and a random start. A new start stops the clocks of the last
+  // one, so that each test of a run sees the clock phases of time zero.
+  task automatic start_clocks();
+    int generation;
+    clock_generation++;
+    generation = clock_generation;
+    clk_mem    = 0;
+    clk_ring   = 0;
+    fork
+      while (generation == clock_generation) begin
+        #(period_ns / 2.0);
+        if (generation == clock_generation) begin
+          clk_mem = ~clk_mem;
+        end
+      end
+      begin
+        #(ring_offset);
+        while (generation == clock_generation) begin
+          #(ring_period_ns / 2.0);
+          if (generation == clock_generation) begin
+            clk_ring = ~clk_ring;
+          end
+        end
+      end
+    join_none
+  endtask
+
+  // Resets released in the order and at the lengths of power-on
+  task automatic release_resets(string what);
+    #(period_ns * 4);
+    engine_on = 1;
+    #(400.0 + rng.range(0, 40));
+    rst_ring_n = 1;
+    #(rng.range(0, 20));
+    rst_mem_n = 1;
+    ring.idle_cycles(3);
+    ring.monitor_on = 1;
+    wait_ready(what);
+  endtask
+
+  // A later test of a run starts as from power-on: both resets, the clocks from their first phase, a new
+  // scoreboard and the same seeds. The reset is first asserted with the clocks running, and the engine stops a
+  // cycle later, after the checks of the outputs in reset and the last step of the old scoreboard.
+  task automatic restart(string name);
+    int errors;
+    rst_ring_n = 0;
+    rst_mem_n  = 0;
+    #(period_ns);
+    engine_on = 0;
+    #(period_ns);
+    ring.restart();
+    errors = env.errors;
+    seed_run();
+    env.errors = errors;
+    start_clocks();
+    release_resets({"reset before test ", name});
+  endtask
+
+  initial begin
+    string tests[$];
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    split_tests(test_name, tests);
+    watchdog_us = 0.0;
+    foreach (tests[i]) begin
+      watchdog_us += test_watchdog_us(tests[i]) + (i > 0 ? 10.0 : 0.0);
+    end
+    running_test = test_name;
+    seed_run();
+    start_clocks();
+
+    // Both resets from time zero
+    release_resets("power-on reset");
+
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        restart(tests[i]);
+      end
+      run_test(tests[i]);
+    end
+
+    $display("%0d ring responses, %0d packets forwarded", ring.answers, ring.passed);
     if (env.errors == 0 && ring.errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -3043,7 +3121,7 @@ module dir_slice_tb;
   initial begin
     #1;
     #(watchdog_us * 1000.0);
-    $display("BENCH FAIL: watchdog, test %s did not finish in %0.0f us", test_name, watchdog_us);
+    $display("BENCH FAIL: watchdog, test %s did not finish in %0.0f us", running_test, watchdog_us);
     $finish;
   end
 
