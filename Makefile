@@ -9,7 +9,7 @@ SIGNOFF_JOBS ?= 8
 BLT_ENTRIES  ?= 24
 export NUM_THREADS BLT_ENTRIES
 
-.PHONY: all ci test model bench signoff-ci early signoff own-checks clean
+.PHONY: all ci test model bench signoff-ci signoff-ci-revb early signoff own-checks clean
 
 all: ci
 
@@ -33,11 +33,17 @@ model:
 # Sign-off groups run on every landing
 # ----------------------------------------------------------------------------
 
-signoff-ci:
+signoff-ci: signoff-ci-revb
 	signoff run signoff/dir_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(SIGNOFF_JOBS)
 
-early: place
+signoff-ci-revb: revb-rtl revb-tb
+	signoff run signoff/dir_slice_revb.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-revb -j $(SIGNOFF_JOBS)
+
+# Rev B is placed only in Rev A's final outline and pins, so CI holds its
+# constraints on its synthesized netlist.
+early: place revb-synth
 	signoff run signoff/dir_slice.toml --early $(FLOW_DIR)/4_place.odb
+	signoff run signoff/dir_slice_revb.toml --early $(REVB_FLOW_DIR)/1_synth.v
 
 # ----------------------------------------------------------------------------
 # Full sign-off: every result rebuilt, then the command and the own checks
@@ -47,23 +53,30 @@ early: place
 # own checks each have a bad input that they must reject.
 OWN_CHECKS = scan-check scan-check-bad x-check x-check-bad measure measure-bad
 
-signoff: gds
+signoff: gds revb-gds
 	status=0; \
 	signoff run signoff/dir_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/dir_slice_revb.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks $(REVB_SETTINGS) OWN_LOG=build/own-checks-revb \
+	  XCHECK_RTL=$(REVB_DIR)/rtl/files.f XCHECK_TOP_FILE=$(REVB_DIR)/rtl/dir_slice.sv \
+	  XCHECK_DIR=build/simcheck/xcheck-revb MEASURE_SETTINGS=tests/measure/targets_revb.mk || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
+
+OWN_LOG ?= build/own-checks
 
 own-checks: final
 	@mkdir -p build
-	@rm -f build/own-checks.txt
+	@rm -f $(OWN_LOG).txt
 	@for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > build/own-checks-$$check.log 2>&1; then \
-	    echo "PASS  $$check" | tee -a build/own-checks.txt; \
+	  if $(MAKE) --no-print-directory $$check > $(OWN_LOG)-$$check.log 2>&1; then \
+	    echo "PASS  $$check" | tee -a $(OWN_LOG).txt; \
 	  else \
-	    echo "FAIL  $$check  $$(tail -n1 build/own-checks-$$check.log)" | tee -a build/own-checks.txt; \
+	    echo "FAIL  $$check  $$(tail -n1 $(OWN_LOG)-$$check.log)" | tee -a $(OWN_LOG).txt; \
 	  fi; \
 	done
-	@! grep -q '^FAIL' build/own-checks.txt
+	@! grep -q '^FAIL' $(OWN_LOG).txt
 
 # ----------------------------------------------------------------------------
 # CI entry point

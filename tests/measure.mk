@@ -7,6 +7,8 @@ MEASURE_DIR      ?= build/measure
 FLOORPLAN_DB     ?= $(FLOW_DIR)/2_floorplan.odb
 FINAL_DB         ?= $(FLOW_DIR)/6_final.odb
 PLACE_DB         ?= $(FLOW_DIR)/4_place.odb
+# A level's own targets on top of tests/measure/targets.mk
+MEASURE_SETTINGS ?=
 # A SPEF name may hold {corner}, for one file a corner; without one the
 # routed wires are extracted.
 FINAL_SPEF       ?=
@@ -20,7 +22,7 @@ MEASURE_OPENROAD  = openroad -no_init -no_splash -exit -threads $(MEASURE_THREAD
 measure:
 	@mkdir -p $(MEASURE_DIR)
 	MEASURE_DIR=$(MEASURE_DIR) FLOORPLAN_DB=$(FLOORPLAN_DB) PLACE_DB=$(PLACE_DB) FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(FINAL_SPEF) \
-	NUM_THREADS=$(MEASURE_THREADS) SETTINGS= \
+	NUM_THREADS=$(MEASURE_THREADS) SETTINGS=$(MEASURE_SETTINGS) \
 	  $(MEASURE_OPENROAD) -log $(MEASURE_DIR)/measure.log tests/measure_targets.tcl
 
 # The measurement must reject a skew limit that no tree meets, and say so in

@@ -139,13 +139,20 @@ part "pin sides" {
     row "ports off their planned edge" [llength $stray] 0 [expr {![llength $stray]}]
     foreach port [lrange $stray 0 9] { puts "off plan: $port" }
 
-    # Clock entry at the middle of the west edge
-    set clock_pin [$block findBTerm [setting CLOCK_PIN]]
-    if {$clock_pin eq "NULL"} { error "no port [setting CLOCK_PIN]" }
-    set shape  [lindex [[lindex [$clock_pin getBPins] 0] getBoxes] 0]
-    set offset [expr {100.0 * abs(([$shape yMin] + [$shape yMax]) / 2.0 - ([$die yMin] + [$die yMax]) / 2.0) / [$die dy]}]
-    row "[setting CLOCK_PIN] off the west edge's middle" [format "%.1f%% of the edge" $offset] \
-        "[setting CLOCK_PIN_OFFSET_PCT]%" [expr {$offset <= [setting CLOCK_PIN_OFFSET_PCT]}]
+    # The clock enters within the bar's height: below the lowest way
+    set bar_top [$die yMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq [setting WAY_MASTER]} { set bar_top [expr {min($bar_top, [[$inst getBBox] yMin])}] }
+    }
+    foreach name [setting CLOCK_PINS] {
+        set clock_pin [$block findBTerm $name]
+        if {$clock_pin eq "NULL"} { error "no port $name" }
+        set shape [lindex [[lindex [$clock_pin getBPins] 0] getBoxes] 0]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        set units [[ord::get_db_tech] getDbUnitsPerMicron]
+        row "$name height on the west edge" [format "%.1f um" [expr {double($y) / $units}]] \
+            [format "below %.1f um" [expr {double($bar_top) / $units}]] [expr {$y < $bar_top && [$shape xMin] <= [$die xMin]}]
+    }
 }
 
 # ----------------------------------------------------------------------------

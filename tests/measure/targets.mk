@@ -6,13 +6,13 @@
 # Area and outline (Directory slice specification, sections 13.1 to 14.3)
 # ----------------------------------------------------------------------------
 
-UTILIZATION_PCT           = 50.0
+UTILIZATION_PCT           ?= 50.0
 # Rounding the core to the site and row grid moves the figure by a few tenths.
 UTILIZATION_TOLERANCE     = 1.0
 ASPECT_RATIO              = 1.5
 ASPECT_TOLERANCE_PCT      = 5
 # The cell count is an estimate of about 31,000; within 10% is taken as about.
-LOGIC_CELLS               = 31000
+LOGIC_CELLS               ?= 31000
 LOGIC_CELLS_TOLERANCE_PCT = 10
 MACROS                    = 10
 REGION_DENSITY_PCT        = 65
@@ -29,10 +29,8 @@ PIN_COUNT_WEST            = 118
 PIN_COUNT_EAST            = 84
 PIN_COUNT_NORTH           = 38
 PIN_COUNT_SOUTH           = 0
-# clk_mem enters at the middle of the west edge, taken as within 5% of the
-# edge's length from its centre.
-CLOCK_PIN                 = clk_mem
-CLOCK_PIN_OFFSET_PCT      = 5
+# clk_mem and rst_mem_n enter the west edge within the bar's height.
+CLOCK_PINS                = clk_mem rst_mem_n
 
 # ----------------------------------------------------------------------------
 # Power grid (section 13.4)
