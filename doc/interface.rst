@@ -260,11 +260,15 @@ transfer, or the acknowledge that completes a BACK_INVALIDATE.
 Rule                      Behaviour
 ========================  ======================================================================
 Close                     A read that meets no busy line, no full table and no closed set, and
-                          finds in cycle 4 all eight ways of its set valid and their lines
-                          busy, closes its set in cycle 4. Every request to the set accepted
-                          at the edge that ends cycle 4, or later, is held. A request
+                          finds all eight ways of its set valid and their lines busy, closes
+                          its set in cycle 4 + d. Here d is the number of cycles for which
+                          replays of queued requests, which take MATCH ahead of new requests,
+                          keep the read or a request accepted before it out of MATCH, and d
+                          is 0 when no replay is due. Every request to the set accepted after
+                          three other requests that follow the read is held, as is every one
+                          accepted at the edge that ends cycle 4 + d or later. A request
                           accepted earlier is held only if it waited in the skid buffer until
-                          after cycle 4.
+                          after the close.
 Order                     A held request is granted after every read of the set that waited
                           for a way while it was held. A held request that is taken from the
                           held ones in the cycle in which another read closes the set again
@@ -277,7 +281,7 @@ Wait in cycles            Take a read that closes a set in which no request was 
                           every ready is high, no request to another set is accepted or in
                           flight and no other read of the set waits for a way. Take the last
                           grant transfer, or acknowledge reply for a BACK_INVALIDATE, of the
-                          requests to the set accepted by the edge that ends cycle 3. If that
+                          requests to the set accepted by the edge that ends cycle 3 + d. If that
                           transfer is at the edge that ends cycle t, the read's grant is valid
                           in cycle t + 9 at the latest.
 Recovery                  An uncorrectable entry found in the set while it is closed starts a

@@ -1522,6 +1522,8 @@ module dir_slice_tb;
     longint accept_m;
     longint ends_before;
     longint last_end;
+    longint accepts[$];
+    int     behind_m[longint];
     string  what;
     set_delays(8, 12);
     env.grant_ready_mode = READY_HIGH;
@@ -1582,8 +1584,22 @@ module dir_slice_tb;
       settle("starved set");
 
       if (granted) begin
+        // Replays take MATCH ahead of the skid buffer, so M can reach DECIDE later than cycle 4. A request with
+        // three others accepted between M and itself still reaches MATCH after that DECIDE and is held; one
+        // with fewer may have joined a line list before the close.
+        accepts.delete();
+        behind_m.delete();
+        foreach (env.accept_of[t]) begin
+          if (env.accept_of[t] > accept_m) begin
+            accepts.push_back(env.accept_of[t]);
+          end
+        end
+        accepts.sort();
+        foreach (accepts[i]) begin
+          behind_m[accepts[i]] = i;
+        end
         foreach (readers[i]) begin
-          if (env.accept_of[readers[i]] <= accept_m + 3) begin
+          if (i == 0 || behind_m[env.accept_of[readers[i]]] < 3) begin
             waiting.push_back(readers[i]);
           end
         end
@@ -1593,23 +1609,25 @@ module dir_slice_tb;
           env.fail($sformatf("testbench: %s found a way at once, so its set was not kept busy", what));
         end
 
-        // Requests accepted from cycle 4 of M are held, so their grants follow those of the reads that waited
+        // Held requests are granted after the reads that waited
         foreach (env.accept_of[t]) begin
-          if (env.accept_of[t] >= accept_m + 4 && set_of(env.accept_line_of[t]) == set && !(t inside {waiting})) begin
+          if (env.accept_of[t] > accept_m && behind_m[env.accept_of[t]] >= 3 && set_of(env.accept_line_of[t]) == set &&
+              !(t inside {waiting})) begin
             foreach (waiting[i]) begin
               if (env.grant_cycle_of[t] <= env.grant_cycle_of[waiting[i]]) begin
-                env.fail($sformatf("%s: l2_tag %04h, accepted %0d cycles after M, granted before the waiting read %04h",
-                                   what, t, env.accept_of[t] - accept_m, waiting[i]));
+                env.fail($sformatf("%s: l2_tag %04h, accepted %0d cycles and %0d requests after M, granted before the waiting read %04h",
+                                   what, t, env.accept_of[t] - accept_m, behind_m[env.accept_of[t]], waiting[i]));
               end
             end
           end
         end
 
-        // With M the only waiting read, its grant is valid within 9 cycles of the last end accepted by cycle 3
+        // With M the only waiting read, its grant is valid within 9 cycles of the last end of a request that is not held
         if (waiting.size() == 1) begin
           last_end = -1;
           foreach (env.accept_of[t]) begin
-            if (t != readers[0] && env.accept_of[t] <= accept_m + 3 && set_of(env.accept_line_of[t]) == set &&
+            if (t != readers[0] && (env.accept_of[t] < accept_m || behind_m[env.accept_of[t]] < 3) &&
+                set_of(env.accept_line_of[t]) == set &&
                 env.grant_cycle_of[t] > last_end) begin
               last_end = env.grant_cycle_of[t];
             end
