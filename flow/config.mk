@@ -46,6 +46,9 @@ ABC_DELAY_PS      = 7500
 SCAN_FLOP         = sg13g2_sdfrbpq_1
 PLAIN_FLOP        = sg13g2_dfrbpq_1
 SCAN_ENABLE_PORT  = scan_en
+# Units mapped on their own, so that their cells keep the unit's name;
+# empty maps the design flat
+SYNTH_UNITS       ?=
 # Modules whose flops are synchronizer stages and stay out of the chains
 SYNC_MODULES      = dir_sync dir_reset_sync
 TIE_HIGH          = sg13g2_tiehi L_HI
@@ -105,6 +108,8 @@ TOP1_VDD_OFFSET   = 34.0
 # Metal5 straps over each table macro: net and centre above its south edge
 STRAP5_WIDTH      = 4.0
 STRAP5_OFFSETS    = VDD 9.45 VSS 30.0 VDD 48.0
+# Rows of cuts where a TopMetal1 strap crosses a way's rail
+WAY_VIA_ROWS      = 1
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -112,6 +117,14 @@ STRAP5_OFFSETS    = VDD 9.45 VSS 30.0 VDD 48.0
 
 PLACE_DENSITY     = 0.68
 REGION_DENSITY    = 0.65
+# Units placed in a lane channel beside its two lanes, by channel from the
+# west (section 13.2 of the specification), for a start of global placement
+# with every unit on its side; empty places every cell freely
+CHANNEL_UNITS     ?=
+# Initial density penalty of the spreading from the seeded start. At the
+# placer's default, wirelength moved whole lanes across a pair of ways into
+# the next channel before density held them.
+SEED_DENSITY_PENALTY = 0.1
 SETUP_MARGIN      = 0.0
 # Percent of the library's 2.5 ns slew limit that repair holds back, and the
 # longest wire in um that it leaves without a repeater
@@ -142,10 +155,14 @@ export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
 
 # Share of each layer's tracks that global routing leaves free
 ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3
+# Layer above the signal layers that global routing is given with no capacity
+GRT_TOP_LAYER     = TopMetal1
+# Capacity held back over the ways, by layer; empty keeps the values above
+WAY_ROUTE_ADJUSTMENTS ?=
 RCX_RULES         = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 GRT_ITERATIONS    = 10
 DRT_END_ITERATION = 4
-export ROUTE_ADJUSTMENTS RCX_RULES GRT_ITERATIONS DRT_END_ITERATION
+export ROUTE_ADJUSTMENTS GRT_TOP_LAYER WAY_ROUTE_ADJUSTMENTS RCX_RULES GRT_ITERATIONS DRT_END_ITERATION
 
 # ----------------------------------------------------------------------------
 # Fill and GDS

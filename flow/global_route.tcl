@@ -21,6 +21,28 @@ set_dont_use $::env(DONT_USE_CELLS)
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# The global router counts its top routing layer as blocked over every
+# macro, although the ways leave Metal5 free but for the grid's via pads.
+# With Metal5 on top, no net could cross the band of ways east-west (run
+# grt-r5). TopMetal1 is therefore given to the router as the top layer with
+# no capacity, so that Metal5 counts as an inner layer, and no guide may
+# use it (checked below).
+set_routing_layers -signal [lindex [split $::env(SIGNAL_LAYERS) -] 0]-$::env(GRT_TOP_LAYER) \
+    -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(GRT_TOP_LAYER) 1.0
+
+# Capacity held back over the ways, by layer
+if {[llength $::env(WAY_ROUTE_ADJUSTMENTS)]} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(WAY_MASTER)} continue
+        set box [$inst getBBox]
+        set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]
+        foreach {layer adjustment} $::env(WAY_ROUTE_ADJUSTMENTS) {
+            set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+        }
+    }
+}
 move_off_ways [ord::get_db_block] [plan_regions [ord::get_db_block] $::env(WAY_MASTER)] $::env(WAY_MASTER)
 detailed_placement
 global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
@@ -56,5 +78,9 @@ report_stage 6_1_grt
 # ----------------------------------------------------------------------------
 
 write_guides $out/6_1_grt.guide
+set guides [open $out/6_1_grt.guide]
+set above [regexp -all -line " $::env(GRT_TOP_LAYER)\$" [read $guides]]
+close $guides
+if {$above} { error "$above route guides on $::env(GRT_TOP_LAYER), which carries no signals" }
 write_db $out/6_1_grt.odb
 write_sdc $out/6_1_grt.sdc

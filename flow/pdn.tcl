@@ -68,7 +68,11 @@ set halo [list $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(M
 # The core straps cross the turned ways' rails and drop onto them.
 define_pdn_grid -macro -name ways -cells $::env(WAY_MASTER) -orient {R90 R270} \
     -voltage_domains CORE -halo $halo
-add_pdn_connect -grid ways -layers {Metal4 TopMetal1}
+# Each crossing takes one row of cuts along the rail. Full via arrays left
+# Metal5 pads 4.04 um tall on every rail under every strap, so only about a
+# quarter of Metal5's tracks could cross a way (run grt-r4); one row leaves
+# pads 0.62 um tall.
+add_pdn_connect -grid ways -layers {Metal4 TopMetal1} -max_rows $::env(WAY_VIA_ROWS)
 
 # The table macros are not turned: their Metal4 rails run north-south
 # beside the TopMetal1 straps, so Metal5 straps cross them, one VDD strap

@@ -8,6 +8,7 @@ source flow/platform.tcl
 source flow/regions.tcl
 source flow/scan.tcl
 source flow/ways.tcl
+source flow/sides.tcl
 read_db $out/3_pdn.odb
 flow_layers
 read_sdc $::env(FLOW_SDC)
@@ -20,7 +21,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 # No cell padding: with it the target density could not be met, and the
 # placer fell back to a uniform padded density that let regions of large
 # flops pass the region budget.
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+if {[llength $::env(CHANNEL_UNITS)]} {
+    global_placement -skip_nesterov_place -density $::env(PLACE_DENSITY)
+    seed_sides [ord::get_db_block] [plan_regions [ord::get_db_block] $::env(WAY_MASTER)] \
+        $::env(WAY_MASTER) $::env(CHANNEL_UNITS)
+    global_placement -skip_initial_place -timing_driven -density $::env(PLACE_DENSITY) \
+        -init_density_penalty $::env(SEED_DENSITY_PENALTY)
+} else {
+    global_placement -timing_driven -density $::env(PLACE_DENSITY)
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains

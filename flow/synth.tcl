@@ -50,17 +50,29 @@ set overrides {}
 if {$::env(BLT_ENTRIES) ne ""} { lappend overrides -G BLT_ENTRIES=$::env(BLT_ENTRIES) }
 # Parsed on one thread: parallel parsing changes the order of names and so
 # the netlist from run to run.
-read_slang --threads 1 --top $top {*}$overrides -f $::env(RTL_FILE_LIST)
-hierarchy -check -top $top
+# Units named in SYNTH_UNITS are mapped on their own and flattened after
+# mapping, so that their cells carry the unit's instance name and placement
+# can put each unit on its side of the floorplan. Synthesis also cannot
+# merge equal registers of two lanes then.
+set units $::env(SYNTH_UNITS)
+if {[llength $units]} {
+    read_slang --threads 1 --keep-hierarchy --top $top {*}$overrides -f $::env(RTL_FILE_LIST)
+    hierarchy -check -top $top
+    foreach unit $units { setattr -mod -set keep_hierarchy 1 $unit* }
+    set scope ""
+} else {
+    read_slang --threads 1 --top $top {*}$overrides -f $::env(RTL_FILE_LIST)
+    hierarchy -check -top $top
+    set scope $top/
+}
 
 # ----------------------------------------------------------------------------
 # Synchronizer stages: plain flops, mapped before flattening
 # ----------------------------------------------------------------------------
 
-# The front end flattens the design, so a stage is found by the source file
-# of its module (one module per file).
+# A stage is found by the source file of its module (one module per file).
 foreach module $::env(SYNC_MODULES) {
-    setattr -set sync_stage 1 "$top/a:src=*$module.sv:*"
+    setattr -set sync_stage 1 "${scope}a:src=*$module.sv:*"
 }
 opt_dff a:sync_stage
 simplemap a:sync_stage
@@ -68,7 +80,7 @@ split_nets
 yosys rename -wire a:sync_stage t:\$_*DFF* %i
 dfflegalize -cell {$_DFF_PN0_} 01 a:sync_stage
 techmap -map flow/flop_map.v a:sync_stage
-set sync_flops [selected "$top/a:sync_stage $top/t:$::env(PLAIN_FLOP) %i"]
+set sync_flops [selected "${scope}a:sync_stage ${scope}t:$::env(PLAIN_FLOP) %i"]
 if {![llength $sync_flops]} { error "no flop from a synchronizer module ($::env(SYNC_MODULES))" }
 log "Synchronizer stages: [llength $sync_flops]"
 
@@ -105,6 +117,13 @@ split_nets
 opt_clean -purge
 hilomap -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
 opt_clean -purge
+
+if {[llength $units]} {
+    yosys rename -enumerate -pattern _%_ t:*
+    setattr -mod -unset keep_hierarchy
+    flatten
+    opt_clean -purge
+}
 
 # ----------------------------------------------------------------------------
 # Scan enable
