@@ -68,7 +68,7 @@ $(FLOW_DIR)/cts.stamp: FORCE
 	$(call stamp,flow/platform.tcl flow/cts.tcl flow/ways.tcl $(CONSTRAINTS),$(CTS_SETTINGS))
 
 $(FLOW_DIR)/grt.stamp: FORCE
-	$(call stamp,flow/platform.tcl flow/global_route.tcl flow/ways.tcl,$(GRT_SETTINGS))
+	$(call stamp,flow/platform.tcl flow/global_route.tcl flow/ways.tcl flow/congestion_bins.py,$(GRT_SETTINGS))
 
 $(FLOW_DIR)/route.stamp: FORCE
 	$(call stamp,flow/platform.tcl flow/detail_route.tcl,DRT_END_ITERATION)
@@ -113,6 +113,8 @@ grt: $(FLOW_DIR)/6_1_grt.odb
 $(FLOW_DIR)/6_1_grt.odb: $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/grt.stamp
 	/usr/bin/time -f "grt %e s" -o $(FLOW_DIR)/6_1_grt.time \
 	  env STAGE_CORNERS="slow fast" $(OPENROAD) -log $(FLOW_DIR)/6_1_grt.log flow/global_route.tcl
+	python3 flow/congestion_bins.py $(FLOW_DIR)/6_1_congestion.rpt $(FLOW_DIR)/6_1_regions.txt \
+	  > $(FLOW_DIR)/6_1_congestion_bins.txt
 
 route: $(FLOW_DIR)/6_2_route.odb
 $(FLOW_DIR)/6_2_route.odb: $(FLOW_DIR)/6_1_grt.odb $(FLOW_DIR)/route.stamp

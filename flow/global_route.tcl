@@ -45,6 +45,8 @@ if {[llength $::env(WAY_ROUTE_ADJUSTMENTS)]} {
 }
 move_off_ways [ord::get_db_block] [plan_regions [ord::get_db_block] $::env(WAY_MASTER)] $::env(WAY_MASTER)
 detailed_placement
+# The router writes the congestion report only when it leaves overflow.
+close [open $out/6_1_congestion.rpt w]
 global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
     -congestion_report_file $out/6_1_congestion.rpt -verbose
 
@@ -71,6 +73,14 @@ check_placement
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+
+# Regions in um, for the overflow binned by region
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set report [open $out/6_1_regions.txt w]
+foreach {name boxes} [plan_regions [ord::get_db_block] $::env(WAY_MASTER)] {
+    foreach box $boxes { puts $report "$name [lmap value $box { expr {double($value) / $dbu} }]" }
+}
+close $report
 report_stage 6_1_grt
 
 # ----------------------------------------------------------------------------
