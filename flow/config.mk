@@ -153,15 +153,17 @@ export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
 # Routing
 # ----------------------------------------------------------------------------
 
-# Share of each layer's tracks that global routing leaves free
-ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3
+# Share of each layer's tracks that global routing leaves free. Metal4 and
+# Metal5 carry the long vertical and horizontal runs between the bar and
+# the channels, and hold back less (run grt-r7).
+ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15
 # Layer above the signal layers that global routing is given with no capacity
 GRT_TOP_LAYER     = TopMetal1
 # Capacity held back over the ways, by layer; empty keeps the values above
 WAY_ROUTE_ADJUSTMENTS ?=
 RCX_RULES         = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 GRT_ITERATIONS    = 10
-DRT_END_ITERATION = 4
+DRT_END_ITERATION = 64
 export ROUTE_ADJUSTMENTS GRT_TOP_LAYER WAY_ROUTE_ADJUSTMENTS RCX_RULES GRT_ITERATIONS DRT_END_ITERATION
 
 # ----------------------------------------------------------------------------

@@ -54,9 +54,8 @@ global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
 # Antennas
 # ----------------------------------------------------------------------------
 
-# Antenna repair reroutes the nets that it touches, and with the SRAM
-# crossings still overflowing each reroute ran for minutes without end, so
-# the antennas are left to the check after detailed routing.
+# Diodes beside the gates of long nets, rerouted incrementally
+repair_antennas -iterations 5 -ratio_margin 30
 check_placement
 
 # ----------------------------------------------------------------------------

@@ -40,6 +40,13 @@ puts "Scan chains: $lengths"
 
 set regions [plan_regions [ord::get_db_block] $::env(WAY_MASTER)]
 
+# The global placer left tie cells of the ways' constant inputs up to
+# 400 um from their pins, so that their nets crossed the ways (2,038 loads
+# farther than 50 um after run cts-r7). Each load gets a tie cell beside it.
+foreach tie [list $::env(TIE_LOW) $::env(TIE_HIGH)] {
+    repair_tie_fanout -separation 1 [get_lib_pins */[join $tie /]]
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

@@ -30,6 +30,30 @@ place-r11      34b470f  placement    -0.034    -0.1       -0.468   n/m       n/m
 cts-r2         34b470f  clock tree   -0.746    -2.4       0.050    n/m       n/m    --              cts-r1.rst
 grt-r1         34b470f  global       -5.993    -557.0     -0.266   8,262     n/m    --              route-r1.rst
 route-r1       4569ed2  detailed     -5.070    -775.5     -0.092   8,262     5,571  --              route-r1.rst
+place-r12      --       placement    +0.010    0.0        --       n/m       n/m    845,222         grt-r2.rst
+cts-r3         --       clock tree   -0.226    -3.6       0.050    n/m       n/m    --              grt-r2.rst
+grt-r2         --       global       -1.642    --         --       51,064    n/m    --              grt-r2.rst
+place-r13      816ad00  placement    -3.873    -966.3     --       n/m       n/m    --              grt-r3.rst
+cts-r4         816ad00  clock tree   -4.848    --         --       n/m       n/m    --              grt-r3.rst
+grt-r3         816ad00  global       -6.022    -4647.0    --       225,558   n/m    --              grt-r3.rst
+grt-r3b        --       global       -1.866    --         --       37,488    n/m    --              grt-r3.rst
+place-r14      95ed5fd  placement    -0.231    -0.3       -0.595   n/m       n/m    848,423         grt-r4.rst
+cts-r5         95ed5fd  clock tree   -0.352    -12.7      0.050    n/m       n/m    --              grt-r4.rst
+grt-r4         95ed5fd  global       -1.746    -906.6     -0.239   39,344    n/m    --              grt-r4.rst
+place-r15a     12ebaa2  placement    -0.013    -0.0       -0.573   n/m       n/m    865,369         grt-r5.rst
+grt-r5a        12ebaa2  global       -1.339    -1154.8    -0.674   38,142    n/m    --              grt-r5.rst
+place-r15b     12ebaa2  placement    -2.569    -1904.5    -0.495   n/m       n/m    925,865         grt-r5.rst
+grt-r5b        12ebaa2  global       -2.772    -2825.6    -0.148   113,768   n/m    --              grt-r5.rst
+grt-r5c        12ebaa2  global       -2.075    -1207.6    -0.888   53,546    n/m    --              grt-r5.rst
+grt-r5d        12ebaa2  global       -3.030    -2799.2    -1.192   75,762    n/m    --              grt-r5.rst
+grt-r5e        12ebaa2  global       -2.775    -1913.7    -0.900   85,670    n/m    --              grt-r5.rst
+place-r16      12ebaa2  placement    -0.231    -0.3       -0.595   n/m       n/m    848,423         grt-r5.rst
+cts-r7         12ebaa2  clock tree   -0.352    -12.7      0.050    n/m       n/m    --              grt-r5.rst
+grt-r6         12ebaa2  global       -1.834    -1019.6    -0.480   38,130    n/m    --              grt-r5.rst
+grt-r6u        12ebaa2  global       -1.866    -819.3     -0.511   37,488    n/m    --              grt-r5.rst
+grt-r7         925c89f  global       -1.471    -1370.4    -0.111   6,715     n/m    --              grt-r5.rst
+grt-r7c        925c89f  global       -0.960    -614.6     -0.111   2,624     n/m    --              grt-r5.rst
+grt-r7d        925c89f  global       -0.741    -346.3     -0.042   0         n/m    --              grt-r5.rst
 =============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
@@ -38,4 +62,8 @@ was a trial tree on the placed database of place-r10 before the RTL change
 that it led to, with its repair stopped; its figure is the repair's start.
 Run grt-r0 is the three-iteration global route of the database of cts-r1.
 Runs place-r11 to route-r1 are one build of the frozen RTL (3efd9a8) at four
-threads, detailed routing at eight.
+threads, detailed routing at eight. Runs place-r12 to grt-r2 and grt-r3b
+used scripts that were committed later, in 816ad00 and 95ed5fd. Runs
+place-r14 to grt-r4 were made again on another machine from a clean build
+folder and gave the same figures. The runs of record grt-r5 on the tree of
+cts-r5 or cts-r7 ran the global routing stage alone.
