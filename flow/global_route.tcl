@@ -51,6 +51,23 @@ global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
     -congestion_report_file $out/6_1_congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Timing is reported before antenna repair, after which the router's
+# parasitics can no longer be estimated (EST-0005).
+estimate_parasitics -global_routing
+
+# Regions in um, for the overflow binned by region
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set report [open $out/6_1_regions.txt w]
+foreach {name boxes} [plan_regions [ord::get_db_block] $::env(WAY_MASTER)] {
+    foreach box $boxes { puts $report "$name [lmap value $box { expr {double($value) / $dbu} }]" }
+}
+close $report
+report_stage 6_1_grt
+
+# ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 
@@ -66,21 +83,6 @@ check_placement
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-
-estimate_parasitics -global_routing
-
-# Regions in um, for the overflow binned by region
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set report [open $out/6_1_regions.txt w]
-foreach {name boxes} [plan_regions [ord::get_db_block] $::env(WAY_MASTER)] {
-    foreach box $boxes { puts $report "$name [lmap value $box { expr {double($value) / $dbu} }]" }
-}
-close $report
-report_stage 6_1_grt
 
 # ----------------------------------------------------------------------------
 # Checkpoint
