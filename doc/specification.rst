@@ -833,10 +833,11 @@ DECIDE lies between the mouths of channels 1 and 2, with its middle
 (x 980) near that of the four mouths (x 932), so that the lane results of
 the outer channels travel 650 to 750 um. The part of the bar from x 1475 to
 1695 is left free, and channels 0 and 3 keep room for Rev B's scrubber
-(section 14.3). The placement script fences every other cell into the bar,
-an exclusive region of the core less the channels, so that the lanes and the
-channel units keep the channels to themselves. Where a cell stands within
-the bar or among the channels is left to the placer.
+(section 14.3). The global placer places every cell freely. Fences of the
+channels failed in it, and a start with every unit on its side raised the
+bar above its budget and cost 2.6 ns on the paths through the lanes, so the
+regions are budgets that the placement script measures, not fences. Each
+constant input of a macro gets a tie cell of its own beside its pin.
 
 13.3 Clock tree
 ---------------
@@ -911,7 +912,10 @@ Strap centre  Net    Over                                                 Band
 ============  =====  ===================================================  ===========================
 
 Each ``VDD`` strap over a way lies at least 16 um inside its band, and the
-other pairs repeat the pattern.
+other pairs repeat the pattern. Each crossing of a strap and a rail takes
+one row of cuts along the rail (ten Via4 and four TopVia1 cuts), so that
+the Metal5 pads are 0.62 um tall and Metal5 keeps most of its tracks over
+the ways.
 
 The PRT macros are not turned, so their Metal4 rails run north-south beside
 the TopMetal1 straps, and a strap would cover a rail only by chance. Metal5

@@ -129,8 +129,12 @@ SETUP_MARGIN      = 0.0
 # Percent of the library's 2.5 ns slew limit that repair holds back, and the
 # longest wire in um that it leaves without a repeater
 SLEW_MARGIN       = 70
+# Percent of each pin's capacitance limit that repair holds back. Without
+# it the ways' read data nets, sized on placement estimates, reached
+# 146 fF of the macros' 64 fF once routed (run route-r2).
+CAP_MARGIN        = 40
 MAX_WIRE_LENGTH   = 500
-export SLEW_MARGIN MAX_WIRE_LENGTH
+export SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -164,7 +168,8 @@ WAY_ROUTE_ADJUSTMENTS ?=
 RCX_RULES         = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 GRT_ITERATIONS    = 10
 DRT_END_ITERATION = 64
-export ROUTE_ADJUSTMENTS GRT_TOP_LAYER WAY_ROUTE_ADJUSTMENTS RCX_RULES GRT_ITERATIONS DRT_END_ITERATION
+ANTENNA_ROUNDS    = 3
+export ROUTE_ADJUSTMENTS GRT_TOP_LAYER WAY_ROUTE_ADJUSTMENTS RCX_RULES GRT_ITERATIONS DRT_END_ITERATION ANTENNA_ROUNDS
 
 # ----------------------------------------------------------------------------
 # Fill and GDS

@@ -14,12 +14,20 @@ read_guides $out/6_1_grt.guide
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $out/6_2_route_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -save_guide_updates -verbose 1
+set route_options [list -output_drc $out/6_2_route_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
+detailed_route {*}$route_options -save_guide_updates
 
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 
+# Repair at global routing leaves a few nets just over the ratio once
+# routed (ten nets up to 234 against 200 in run route-r2), so each round
+# adds diodes and routes the changed nets again.
+for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
+    repair_antennas -ratio_margin 10
+    detailed_route {*}$route_options
+}
 check_antennas -report_file $out/6_2_antenna.rpt
 
 # ----------------------------------------------------------------------------

@@ -51,11 +51,15 @@ foreach tie [list $::env(TIE_LOW) $::env(TIE_HIGH)] {
 # Repair
 # ----------------------------------------------------------------------------
 
+# A buffer at every data port, as the integration expects
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 # The library allows 2.5 ns of slew, so a small gate could drive a long wire
 # to a macro pin and still pass. The slew margin holds slews near 0.75 ns,
 # and the wire length limit puts repeaters on every long net.
-repair_design -slew_margin $::env(SLEW_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+    -max_wire_length $::env(MAX_WIRE_LENGTH)
 move_off_ways [ord::get_db_block] $regions $::env(WAY_MASTER)
 detailed_placement
 estimate_parasitics -placement
