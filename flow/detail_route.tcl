@@ -23,9 +23,13 @@ detailed_route {*}$route_options -save_guide_updates
 
 # Repair at global routing leaves a few nets just over the ratio once
 # routed (ten nets up to 234 against 200 in run route-r2), so each round
-# adds diodes and routes the changed nets again.
+# adds diodes and routes the changed nets again. The fill comes out first,
+# since the diodes found no free site beside it (DPL-0036 in run route-r3).
 for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
+    remove_fillers
     repair_antennas -ratio_margin 10
+    filler_placement $::env(FILL_CELLS)
+    global_connect
     detailed_route {*}$route_options
 }
 check_antennas -report_file $out/6_2_antenna.rpt

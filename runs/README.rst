@@ -54,6 +54,16 @@ grt-r6u        12ebaa2  global       -1.866    -819.3     -0.511   37,488    n/m
 grt-r7         925c89f  global       -1.471    -1370.4    -0.111   6,715     n/m    --              grt-r5.rst
 grt-r7c        925c89f  global       -0.960    -614.6     -0.111   2,624     n/m    --              grt-r5.rst
 grt-r7d        925c89f  global       -0.741    -346.3     -0.042   0         n/m    --              grt-r5.rst
+place-r17      34972c5  placement    -0.232    -0.3       -0.595   n/m       n/m    848,424         route-r2.rst
+cts-r8         34972c5  clock tree   -0.366    -9.4       0.050    n/m       n/m    --              route-r2.rst
+grt-r8         ac57095  global       -1.048    -313.1     -0.079   1         n/m    --              route-r2.rst
+route-r2       ac57095  detailed     -1.037    -702.9     0.023    1         0      924,734         route-r2.rst
+place-r18      b36c100  placement    -0.232    -0.3       -0.598   n/m       n/m    850,818         route-r2.rst
+cts-r9         b36c100  clock tree   -0.344    -6.8       0.050    n/m       n/m    --              route-r2.rst
+grt-r9         b36c100  global       -1.004    -331.1     -0.032   0         n/m    --              route-r2.rst
+route-r3       b36c100  detailed     --        --         --       0         0      --              route-r2.rst
+place-revb-r2  b36c100  placement    -0.155    -1.4       -0.557   n/m       n/m    871,901         --
+grt-revb-r2    b36c100  global       -0.613    --         0.013    2         n/m    --              --
 =============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
@@ -66,4 +76,8 @@ threads, detailed routing at eight. Runs place-r12 to grt-r2 and grt-r3b
 used scripts that were committed later, in 816ad00 and 95ed5fd. Runs
 place-r14 to grt-r4 were made again on another machine from a clean build
 folder and gave the same figures. The runs of record grt-r5 on the tree of
-cts-r5 or cts-r7 ran the global routing stage alone.
+cts-r5 or cts-r7 ran the global routing stage alone. Route-r2's figures
+are sign-off's (slow corner setup, fast corner hold, extracted). Route-r3
+reached no router violation and stopped in its antenna repair
+(DPL-0036), so it has no database. Rev B's runs took the pins of
+route-r2; its detailed routing was stopped.

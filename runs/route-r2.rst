@@ -83,3 +83,17 @@ cross from the channels' mouths to the BLT region. Neither is fixed here.
 
 The kit's extra DRC rules and density were not run by sign-off on a design
 of this size. The SRAMs are black boxes in DRC and LVS.
+
+5 Run route-r3
+==============
+
+Runs place-r18 to route-r3 are the flow of commit b36c100. Placement had
+51,399 cells (setup -0.232 ns), the tree -0.344 ns, and global routing no
+overflow (-1.004 ns, hold -0.032 ns at the fast corner, one antenna
+violation repaired). Detailed routing reached no violation, and the
+antenna check found 12 nets over the ratio. The first round of repair then
+stopped with ``DPL-0036 Detailed placement failed``: the fill placed after
+global routing left the diodes no free site. The routing stage now removes
+the fill before each round and places it again after. The same loop, run
+on route-r2's database in a scratch session, inserted 13 diodes and placed
+the fill again; its result was not read before this record was written.
