@@ -46,9 +46,13 @@ ABC_DELAY_PS      = 7500
 SCAN_FLOP         = sg13g2_sdfrbpq_1
 PLAIN_FLOP        = sg13g2_dfrbpq_1
 SCAN_ENABLE_PORT  = scan_en
-# Units mapped on their own, so that their cells keep the unit's name;
-# empty maps the design flat
-SYNTH_UNITS       ?=
+# Units mapped on their own, so that their cells keep the unit's name and
+# no register is shared between two instances; empty maps the design flat.
+# Flat mapping merged the lanes' equal pipeline registers into lane 0's
+# (221 flops in lane 0, 120 in each other lane), whose outputs then crossed
+# the die to every lane: setup -1.004 ns at global routing in run grt-r9,
+# -0.132 ns with the lanes mapped on their own in run grt-r10.
+SYNTH_UNITS       ?= dir_lane
 # Modules whose flops are synchronizer stages and stay out of the chains
 SYNC_MODULES      = dir_sync dir_reset_sync
 TIE_HIGH          = sg13g2_tiehi L_HI
@@ -169,6 +173,19 @@ RCX_RULES         = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 GRT_ITERATIONS    = 10
 DRT_END_ITERATION = 64
 ANTENNA_ROUNDS    = 3
+# Repair on the global routes: on (1) or off (0), its setup margin in ns and
+# the options of its setup repair
+GRT_REPAIR        = 1
+GRT_SETUP_MARGIN  = 0.1
+GRT_SETUP_OPTIONS = -max_buffer_percent 5
+export GRT_REPAIR GRT_SETUP_MARGIN GRT_SETUP_OPTIONS
+# Timing repair on the extracted routed database: the most rounds, the
+# setup and hold margins in ns that end them, and the setup repair's options
+ECO_ROUNDS        = 2
+ECO_SETUP_MARGIN  = 0.05
+ECO_HOLD_MARGIN   = 0.02
+ECO_SETUP_OPTIONS = -max_buffer_percent 2
+export ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_OPTIONS
 export ROUTE_ADJUSTMENTS GRT_TOP_LAYER WAY_ROUTE_ADJUSTMENTS RCX_RULES GRT_ITERATIONS DRT_END_ITERATION ANTENNA_ROUNDS
 
 # ----------------------------------------------------------------------------

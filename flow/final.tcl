@@ -5,7 +5,7 @@
 set out $::env(FLOW_DIR)
 
 source flow/platform.tcl
-read_db $out/6_2_route.odb
+read_db $out/6_3_eco.odb
 flow_layers
 read_sdc $out/6_1_grt.sdc
 set_propagated_clock [all_clocks]

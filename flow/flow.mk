@@ -24,7 +24,7 @@ CONSTRAINTS  = $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn place cts grt route final gds flow-ci flow-checks floorplan-check floorplan-check-bad pdn-check-bad FORCE
+.PHONY: synth floorplan pdn place cts grt route eco final gds flow-ci flow-checks floorplan-check floorplan-check-bad pdn-check-bad FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -49,7 +49,10 @@ PDN_SETTINGS       = RAIL_WIDTH TOP1_WIDTH TOP1_STRAPS_PER_PAIR TOP1_VDD_OFFSET 
 PLACE_SETTINGS     = PLACE_DENSITY REGION_DENSITY CHANNEL_UNITS SEED_DENSITY_PENALTY SETUP_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH TIE_HIGH TIE_LOW
 CTS_SETTINGS       = STDCELL_FAST_LIB SRAM_FAST_LIBS CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE \
                      CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH
-GRT_SETTINGS       = ROUTE_ADJUSTMENTS GRT_TOP_LAYER WAY_ROUTE_ADJUSTMENTS FILL_CELLS GRT_ITERATIONS
+GRT_SETTINGS       = ROUTE_ADJUSTMENTS GRT_TOP_LAYER WAY_ROUTE_ADJUSTMENTS FILL_CELLS GRT_ITERATIONS \
+                     GRT_REPAIR GRT_SETUP_MARGIN GRT_SETUP_OPTIONS HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH
+ECO_SETTINGS       = ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_OPTIONS DONT_USE_CELLS RCX_RULES \
+                     DRT_END_ITERATION ANTENNA_ROUNDS FILL_CELLS
 FINAL_SETTINGS     = RCX_RULES
 
 $(FLOW_DIR)/synth.stamp: FORCE
@@ -71,7 +74,10 @@ $(FLOW_DIR)/grt.stamp: FORCE
 	$(call stamp,flow/platform.tcl flow/global_route.tcl flow/ways.tcl flow/congestion_bins.py,$(GRT_SETTINGS))
 
 $(FLOW_DIR)/route.stamp: FORCE
-	$(call stamp,flow/platform.tcl flow/detail_route.tcl,DRT_END_ITERATION ANTENNA_ROUNDS)
+	$(call stamp,flow/platform.tcl flow/routing.tcl flow/detail_route.tcl,DRT_END_ITERATION ANTENNA_ROUNDS FILL_CELLS)
+
+$(FLOW_DIR)/eco.stamp: FORCE
+	$(call stamp,flow/platform.tcl flow/routing.tcl flow/eco.tcl flow/ways.tcl flow/regions.tcl,$(ECO_SETTINGS))
 
 $(FLOW_DIR)/final.stamp: FORCE
 	$(call stamp,flow/platform.tcl flow/final.tcl,$(FINAL_SETTINGS))
@@ -121,8 +127,14 @@ $(FLOW_DIR)/6_2_route.odb: $(FLOW_DIR)/6_1_grt.odb $(FLOW_DIR)/route.stamp
 	/usr/bin/time -f "route %e s" -o $(FLOW_DIR)/6_2_route.time \
 	  $(OPENROAD) -log $(FLOW_DIR)/6_2_route.log flow/detail_route.tcl
 
+eco: $(FLOW_DIR)/6_3_eco.odb
+$(FLOW_DIR)/6_3_eco.odb: $(FLOW_DIR)/6_2_route.odb $(FLOW_DIR)/eco.stamp
+	/usr/bin/time -f "eco %e s" -o $(FLOW_DIR)/6_3_eco.time \
+	  env STAGE_CORNERS="slow fast" $(OPENROAD) -log $(FLOW_DIR)/6_3_eco.log flow/eco.tcl
+	@cat $(FLOW_DIR)/6_3_eco_rounds.txt
+
 final: $(FLOW_DIR)/6_final.odb
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_2_route.odb $(FLOW_DIR)/final.stamp
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_3_eco.odb $(FLOW_DIR)/final.stamp
 	/usr/bin/time -f "final %e s" -o $(FLOW_DIR)/6_final.time \
 	  env STAGE_CORNERS="slow fast" $(OPENROAD) -log $(FLOW_DIR)/6_final.log flow/final.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final $(OPENROAD) \

@@ -51,6 +51,33 @@ global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
     -congestion_report_file $out/6_1_congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
+# Repair on global routing parasitics
+# ----------------------------------------------------------------------------
+
+# Setup reads about 0.7 ns worse on the routed wires than on placement's
+# estimates (run grt-r9: -1.004 ns against -0.344 after the tree), so slew,
+# capacitance and timing are repaired again on the global routes. The
+# resizer routes the nets that it changes; the cells that legalisation
+# moves are routed again between start and end of an incremental route.
+proc legalise_incremental {} {
+    global_route -start_incremental
+    move_off_ways [ord::get_db_block] [plan_regions [ord::get_db_block] $::env(WAY_MASTER)] $::env(WAY_MASTER)
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/6_1_congestion_repair.rpt
+}
+estimate_parasitics -global_routing
+report_stage 6_1_grt_unrepaired
+if {$::env(GRT_REPAIR)} {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+        -max_wire_length $::env(MAX_WIRE_LENGTH)
+    legalise_incremental
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) {*}$::env(GRT_SETUP_OPTIONS)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    legalise_incremental
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
