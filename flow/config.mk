@@ -179,13 +179,15 @@ GRT_REPAIR        = 1
 GRT_SETUP_MARGIN  = 0.1
 GRT_SETUP_OPTIONS = -max_buffer_percent 5
 export GRT_REPAIR GRT_SETUP_MARGIN GRT_SETUP_OPTIONS
-# Timing repair on the extracted routed database: the most rounds, the
-# setup and hold margins in ns that end them, and the setup repair's options
-ECO_ROUNDS        = 2
-ECO_SETUP_MARGIN  = 0.05
+# Timing repair on the extracted routed database: the setup and hold margins
+# in ns below which it runs and that it aims at, and the setup repair's
+# options (sizing and pin swaps, which leave every wire standing).
+# The setup margin covers sign-off's extraction, which read route-r2 0.176 ns
+# worse than the flow's (-1.037 ns against -0.861 ns).
+ECO_SETUP_MARGIN  = 0.2
 ECO_HOLD_MARGIN   = 0.02
-ECO_SETUP_OPTIONS = -max_buffer_percent 2
-export ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_OPTIONS
+ECO_SETUP_OPTIONS = -sequence sizeup,swap
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_OPTIONS
 export ROUTE_ADJUSTMENTS GRT_TOP_LAYER WAY_ROUTE_ADJUSTMENTS RCX_RULES GRT_ITERATIONS DRT_END_ITERATION ANTENNA_ROUNDS
 
 # ----------------------------------------------------------------------------

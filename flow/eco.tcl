@@ -2,32 +2,34 @@
 # eco.tcl  Timing repair on extracted parasitics of the routed database
 # ----------------------------------------------------------------------------
 
-# Each round extracts the routed database, repairs setup and hold on those
-# parasitics, legalises the new and resized cells alone, removes the wires
-# of every net whose pins changed or moved, and routes those nets again
-# (global routing incremental, then detailed routing with antenna rounds).
-# A round runs only while the extracted slack misses a margin.
+# The stage reads the routed database with the parasitics that
+# flow/eco_extract.tcl extracted from it in a session of its own (with the
+# extraction in this session, the resizer crashed in the global router's
+# callbacks in run route-r5). Where the extracted slack misses a margin, it
+# repairs setup and hold, legalises the new and resized cells alone, removes
+# the wires of every net whose pins changed or moved, and routes those nets
+# again (global routing of every net, then detailed routing of the nets
+# without wires, with antenna rounds).
 
 set out $::env(FLOW_DIR)
 
 source flow/platform.tcl
 source flow/routing.tcl
-source flow/ways.tcl
-source flow/regions.tcl
 read_db $out/6_2_route.odb
 flow_layers
 read_sdc $out/6_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-define_process_corner -ext_model_index 0 X
 
-proc extract {name} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(FLOW_DIR)/$name.spef
-    foreach corner $::stage_corners {
-        read_spef -corner $corner $::env(FLOW_DIR)/$name.spef
+# The global routing stage's layers and capacities (flow/global_route.tcl)
+proc global_route_layers {} {
+    foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
     }
+    set_routing_layers -signal [lindex [split $::env(SIGNAL_LAYERS) -] 0]-$::env(GRT_TOP_LAYER) \
+        -clock $::env(CLOCK_LAYERS)
+    set_global_routing_layer_adjustment $::env(GRT_TOP_LAYER) 1.0
 }
 
 # Placement and pins of every instance, and the pins of every signal net
@@ -69,45 +71,74 @@ proc changed_nets {block before} {
 }
 
 set report [open $out/6_3_eco_rounds.txt w]
-set rounds 0
-extract 6_3_eco_0
-report_stage 6_3_eco_before
-while {$rounds < $::env(ECO_ROUNDS) &&
-       ([sta::worst_slack -corner slow -max] < $::env(ECO_SETUP_MARGIN) * 1e-9 ||
-        [sta::worst_slack -corner fast -min] < 0)} {
-    incr rounds
-    puts $report [format "round %d start: setup %.3f ns, hold %.3f ns" $rounds \
-        [expr {[sta::worst_slack -corner slow -max] * 1e9}] [expr {[sta::worst_slack -corner fast -min] * 1e9}]]
-    remove_fillers
+foreach corner $stage_corners {
+    read_spef -corner $corner $out/6_3_eco_0.spef
+}
+# Slacks in ns, the SDC's unit
+set repaired [expr {[sta::worst_slack -corner slow -max] < $::env(ECO_SETUP_MARGIN) ||
+                    [sta::worst_slack -corner fast -min] < $::env(ECO_HOLD_MARGIN)}]
+puts $report [format "start: setup %.3f ns, hold %.3f ns" \
+    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+if {$repaired} {
     set before [snapshot $block]
-    # Cells already placed stay where they are; only new and resized cells move.
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    }
-    global_route -start_incremental
+    # Repair sizes cells and swaps pins, so that every wire of the routed
+    # database stands, and the extracted parasitics stay valid but for the
+    # pins' loads. The resizer's buffering builds its trees from the global
+    # routes that the router derives from the detailed wires, and stopped on
+    # nets whose pins share a routing cell (RSZ-0074).
+    # The global router follows each edit of the resizer, and crashed on
+    # the first one (signal 11 in addDirtyNet, run route-r5) unless it had
+    # loaded its nets from the guides that the database keeps: asking it
+    # whether it has routes loads them. The guides are then cleared, and
+    # made again for every net after the repair.
+    if {![grt::have_routes]} { error "the routed database has no route guides" }
+    grt::clear_route_guides
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_SETUP_OPTIONS)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-    detailed_placement
+    puts $report [format "repaired: setup %.3f ns, hold %.3f ns before routing" \
+        [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+    flush $report
+    remove_fillers
+    # Cells that kept their master stay where they are; only new and resized
+    # cells are legalised.
+    set held {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+        set key [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before inst $key] &&
+            [lindex [dict get $before inst $key] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
     }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
     set nets [changed_nets $block $before]
     foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    global_route -end_incremental
-    puts $report "round $rounds: [llength $nets] nets routed again"
+    puts $report "[llength $nets] nets routed again"
+    # Guides for every net; the detailed router keeps the wires that stand
+    # and routes the nets that have none.
+    global_route_layers
+    global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
+    write_guides $out/6_3_eco.guide
+    set guides [open $out/6_3_eco.guide]
+    set above [regexp -all -line " $::env(GRT_TOP_LAYER)\$" [read $guides]]
+    close $guides
+    if {$above} { error "$above route guides on $::env(GRT_TOP_LAYER), which carries no signals" }
     filler_placement $::env(FILL_CELLS)
     global_connect
+    # The detailed router takes its layers from the global router's, which
+    # reach TopMetal1 here: left so, it put 41 um of signal wire on
+    # TopMetal1 (run route-r5). The signal layers are set back first.
+    flow_layers
     set route_options [list -output_drc $out/6_3_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
     route_with_antenna_rounds $route_options $::env(ANTENNA_ROUNDS) $out/6_3_antenna.rpt
-    extract 6_3_eco_$rounds
+} else {
+    puts $report "no repair: the margins are met"
 }
-puts $report [format "end after %d rounds: setup %.3f ns, hold %.3f ns" $rounds \
-    [expr {[sta::worst_slack -corner slow -max] * 1e9}] [expr {[sta::worst_slack -corner fast -min] * 1e9}]]
 close $report
-report_stage 6_3_eco
 check_placement
 
 write_db $out/6_3_eco.odb

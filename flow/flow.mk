@@ -51,15 +51,27 @@ CTS_SETTINGS       = STDCELL_FAST_LIB SRAM_FAST_LIBS CTS_BUFFERS CTS_ROOT_BUFFER
                      CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH
 GRT_SETTINGS       = ROUTE_ADJUSTMENTS GRT_TOP_LAYER WAY_ROUTE_ADJUSTMENTS FILL_CELLS GRT_ITERATIONS \
                      GRT_REPAIR GRT_SETUP_MARGIN GRT_SETUP_OPTIONS HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH
-ECO_SETTINGS       = ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_OPTIONS DONT_USE_CELLS RCX_RULES \
-                     DRT_END_ITERATION ANTENNA_ROUNDS FILL_CELLS
+ECO_SETTINGS       = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_OPTIONS DONT_USE_CELLS RCX_RULES \
+                     DRT_END_ITERATION ANTENNA_ROUNDS FILL_CELLS ROUTE_ADJUSTMENTS GRT_TOP_LAYER GRT_ITERATIONS SIGNAL_LAYERS CLOCK_LAYERS
 FINAL_SETTINGS     = RCX_RULES
 
 $(FLOW_DIR)/synth.stamp: FORCE
 	$(call stamp,flow/synth.tcl flow/flop_map.v $(RTL_FILE_LIST) $(RTL_SOURCES),$(SYNTH_SETTINGS))
 
-$(FLOW_DIR)/floorplan.stamp: FORCE $(PIN_SOURCE)
-	$(call stamp,flow/platform.tcl flow/floorplan.tcl $(CONSTRAINTS) $(PIN_SOURCE),$(FLOORPLAN_SETTINGS))
+# The signal pins of PIN_SOURCE, the only part of it that the floorplan reads
+$(FLOW_DIR)/pin_source.txt: FORCE $(PIN_SOURCE)
+	@mkdir -p $(FLOW_DIR)
+	@if [ -n "$(PIN_SOURCE)" ]; then \
+	  PIN_LIST=$@.new $(OPENROAD) flow/pin_source.tcl > $(FLOW_DIR)/pin_source.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/pin_source.log; exit 1; }; \
+	else : > $@.new; fi
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# With PIN_SOURCE empty the stamp's inputs are the floorplan's alone; with
+# it set they are its pin listing, whatever the database's path.
+PIN_STAMP = $(if $(PIN_SOURCE),flow/pin_source.tcl $(FLOW_DIR)/pin_source.txt)
+$(FLOW_DIR)/floorplan.stamp: FORCE $(PIN_STAMP)
+	$(call stamp,flow/platform.tcl flow/floorplan.tcl $(CONSTRAINTS) $(PIN_STAMP),$(if $(PIN_SOURCE),$(filter-out PIN_SOURCE,$(FLOORPLAN_SETTINGS)),$(FLOORPLAN_SETTINGS)))
 
 $(FLOW_DIR)/pdn.stamp: FORCE
 	$(call stamp,flow/platform.tcl flow/pdn.tcl,$(PDN_SETTINGS))
@@ -77,7 +89,7 @@ $(FLOW_DIR)/route.stamp: FORCE
 	$(call stamp,flow/platform.tcl flow/routing.tcl flow/detail_route.tcl,DRT_END_ITERATION ANTENNA_ROUNDS FILL_CELLS)
 
 $(FLOW_DIR)/eco.stamp: FORCE
-	$(call stamp,flow/platform.tcl flow/routing.tcl flow/eco.tcl flow/ways.tcl flow/regions.tcl,$(ECO_SETTINGS))
+	$(call stamp,flow/platform.tcl flow/routing.tcl flow/eco_extract.tcl flow/eco.tcl,$(ECO_SETTINGS))
 
 $(FLOW_DIR)/final.stamp: FORCE
 	$(call stamp,flow/platform.tcl flow/final.tcl,$(FINAL_SETTINGS))
@@ -129,6 +141,7 @@ $(FLOW_DIR)/6_2_route.odb: $(FLOW_DIR)/6_1_grt.odb $(FLOW_DIR)/route.stamp
 
 eco: $(FLOW_DIR)/6_3_eco.odb
 $(FLOW_DIR)/6_3_eco.odb: $(FLOW_DIR)/6_2_route.odb $(FLOW_DIR)/eco.stamp
+	env STAGE_CORNERS="slow fast" $(OPENROAD) -log $(FLOW_DIR)/6_3_eco_extract.log flow/eco_extract.tcl
 	/usr/bin/time -f "eco %e s" -o $(FLOW_DIR)/6_3_eco.time \
 	  env STAGE_CORNERS="slow fast" $(OPENROAD) -log $(FLOW_DIR)/6_3_eco.log flow/eco.tcl
 	@cat $(FLOW_DIR)/6_3_eco_rounds.txt
