@@ -64,6 +64,16 @@ grt-r9         b36c100  global       -1.004    -331.1     -0.032   0         n/m
 route-r3       b36c100  detailed     --        --         --       0         0      --              route-r2.rst
 place-revb-r2  b36c100  placement    -0.155    -1.4       -0.557   n/m       n/m    871,901         --
 grt-revb-r2    b36c100  global       -0.613    --         0.013    2         n/m    --              --
+cts-r9x        56159cf  clock tree   -0.279    -14.5      --       n/m       n/m    --              grt-r10.rst
+grt-r9a        56159cf  global       -0.406    -21.0      0.050    0         n/m    --              grt-r10.rst
+route-r4       b36c100  detailed     --        --         --       0         0      --              route-r5.rst
+place-s1       56159cf  placement    -0.110    -0.1       -0.550   n/m       n/m    848,898         grt-r10.rst
+place-r19      56159cf  placement    -0.005    -0.005     -0.566   n/m       n/m    867,534         grt-r10.rst
+cts-r10        56159cf  clock tree   -0.111    -0.8       0.048    n/m       n/m    --              grt-r10.rst
+grt-r10        56159cf  global       -0.132    -0.6       0.044    0         n/m    --              grt-r10.rst
+place-revb-r3  56159cf  placement    -0.182    -6.7       -0.586   n/m       n/m    888,568         route-r5.rst
+cts-revb-r3    56159cf  clock tree   -0.439    -93.3      0.045    n/m       n/m    --              route-r5.rst
+grt-revb-r3    56159cf  global       -0.397    -69.4      0.049    0         n/m    --              route-r5.rst
 =============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL

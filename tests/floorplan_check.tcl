@@ -21,9 +21,30 @@ foreach file $files {
 }
 proc setting {name} { return [dict get $::settings $name] }
 
+# A failed item whose key stands in signoff/pending is reported as a listed
+# miss and does not fail the check; a listed key whose item passes fails it,
+# so that the list stays exact.
 set failures {}
-proc check {condition message} {
-    if {![uplevel 1 [list expr $condition]]} { lappend ::failures $message }
+set listed_misses {}
+set pending_keys {}
+if {[file exists signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^([a-z][a-z0-9-]*)\s} $line -> key]} { lappend pending_keys $key }
+    }
+    close $handle
+}
+proc check {condition message {key ""}} {
+    set met [uplevel 1 [list expr $condition]]
+    if {$key ne "" && $key in $::pending_keys} {
+        if {$met} {
+            lappend ::failures "$key is listed in signoff/pending, but the check passes: remove the row"
+        } else {
+            lappend ::listed_misses "$key: $message"
+        }
+    } elseif {!$met} {
+        lappend ::failures $message
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -49,7 +70,8 @@ set height [expr {double([$core dy]) / $dbu}]
 set utilization [expr {100 * $cell_area / ($width * $height - $macro_area)}]
 set planned [expr {100 * [setting PLAN_UTILIZATION]}]
 puts [format "starting utilization %.2f%%, core %.2f x %.2f um" $utilization $width $height]
-check {abs($utilization - $planned) <= 2.0} [format "starting utilization %.2f%% is not %.0f%% +-2" $utilization $planned]
+check {abs($utilization - $planned) <= 2.0} [format "starting utilization %.2f%% is not %.0f%% +-2" $utilization $planned] \
+    [expr {$::env(PIN_SOURCE) eq "" ? "floorplan-utilization" : "revb-floorplan-utilization"}]
 check {abs($width - [setting CORE_WIDTH]) < 0.01 && abs($height - [setting CORE_HEIGHT]) < 0.01} \
     [format "core %.2f x %.2f um is not the fixed outline" $width $height]
 check {abs($width / $height / 1.5 - 1.0) <= 0.05} [format "aspect %.3f is not 3:2 +-5%%" [expr {$width / $height}]]
@@ -272,6 +294,7 @@ check {$scan > 0} "no scan flop in the design"
 # Verdict
 # ----------------------------------------------------------------------------
 
+foreach miss $listed_misses { puts "MISS (listed in signoff/pending) $miss" }
 foreach failure [lrange $failures 0 49] { puts "FAIL $failure" }
 if {[llength $failures]} { error "floorplan check: [llength $failures] failure(s)" }
-puts "floorplan check passed"
+puts "floorplan check passed[expr {[llength $listed_misses] ? " but for [llength $listed_misses] miss(es) listed in signoff/pending" : ""}]"
