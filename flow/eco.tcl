@@ -88,11 +88,14 @@ if {$repaired} {
     # nets whose pins share a routing cell (RSZ-0074).
     # The global router follows each edit of the resizer, and crashed on
     # the first one (signal 11 in addDirtyNet, run route-r5) unless it had
-    # loaded its nets from the guides that the database keeps: asking it
-    # whether it has routes loads them. The guides are then cleared, and
-    # made again for every net after the repair.
+    # loaded its routes from the guides that the database keeps: asking it
+    # whether it has routes loads them. The changed nets alone are then
+    # routed again: a global route of every net counted the detailed wires
+    # twice, left overflow, and the detailed router refused its guides after
+    # an antenna round (DRT-0352, run route-r5).
     if {![grt::have_routes]} { error "the routed database has no route guides" }
-    grt::clear_route_guides
+    global_route_layers
+    global_route -start_incremental
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_SETUP_OPTIONS)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
     puts $report [format "repaired: setup %.3f ns, hold %.3f ns before routing" \
@@ -118,10 +121,9 @@ if {$repaired} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     puts $report "[llength $nets] nets routed again"
-    # Guides for every net; the detailed router keeps the wires that stand
-    # and routes the nets that have none.
-    global_route_layers
-    global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
+    # Guides for the changed nets; the detailed router keeps the wires that
+    # stand and routes the nets that have none.
+    global_route -end_incremental -congestion_report_file $out/6_3_eco_congestion.rpt
     write_guides $out/6_3_eco.guide
     set guides [open $out/6_3_eco.guide]
     set above [regexp -all -line " $::env(GRT_TOP_LAYER)\$" [read $guides]]
