@@ -10,9 +10,9 @@ way macros, two pending-table macros and a register ring at 25 MHz. Rev A is
 level `dir_slice`; Rev B, which adds a background scrubber in the same
 outline, is level `dir_slice_revb`.
 
-![Routed Rev A on the turned-way floorplan, run route-r2](runs/route-r2.png)
+![Routed Rev A on the turned-way floorplan, run route-r5](runs/route-r5.png)
 
-The picture shows run route-r2: the eight ways turned a quarter in a band
+The picture shows run route-r5: the eight ways turned a quarter in a band
 along the north edge, two ways around each of four lane channels that open
 into the bar of logic below, the pending-table macros on the south edge,
 the TopMetal1 straps, and the Metal5 wiring that crosses the ways.
@@ -20,85 +20,81 @@ the TopMetal1 straps, and the Metal5 wiring that crosses the ways.
 ## Targets and results
 
 Each figure names the run that gave it; the runs and their records are in
-the *Run table* under `runs/`. Rev A's figures come from run route-r2, made
-by `make gds` at commit ac57095 on the RTL of ad91d07, and from
-`signoff run signoff/dir_slice.toml` on its final database. Rev B is that
-RTL with `eco/revb.patch`; its layout figures come from run place-revb-r2 in Rev A's
-outline and pins.
+the *Run table* under `runs/`. Rev A's layout figures come from run
+route-r5 and Rev B's from run route-revb-r3, both made by the flow of
+commit abbd2cc (records `runs/grt-r10.rst`, `runs/route-r5.rst`), and from
+`signoff run` on their final databases at that commit (Rev A with
+`--record`, `runs/signoff.csv`). Rev B is Rev A's RTL with `eco/revb.patch`,
+laid out in Rev A's outline and pins. The builds ran in the build folder,
+stage by stage, not from a clean checkout.
 
 | Target | Specification | Rev A | Rev B | Run |
 |---|---|---|---|---|
 | Throughput, non-conflicting requests | 1000 per 1000 cycles | 1000 | 1000, and 1000 with the fastest scrubbing | sign-off bench |
 | Latency to probe or grant | at most 6 cycles | 6 | 6 | sign-off bench |
-| Cell count | about 31,000 (Rev B about 33,500) | 32,861 logic cells | 33,801 logic cells | synthesis, place-r17; place-revb-r2 |
-| Starting utilization | 50% (Rev B about 54%) | 50.61% | 51.82% | place-r17; place-revb-r2 |
+| Cell count | about 31,000 (Rev B about 33,500) | 34,082 logic cells | 35,135 logic cells | synthesis, place-r19; place-revb-r3 |
+| Starting utilization | 50% (Rev B about 54%) | 52.06% | 53.22% | place-r19; place-revb-r3 |
 | Outline | about 3:2, long side east-west, fixed at RTL freeze | die 1879.20 x 1258.74 um (2,365,424 um2), core 1863.84 x 1243.62 um | the same | floorplan |
-| Region density at placement | at most 65% | bar 65.8%, channels 31.7% to 67.7% | bar 66.2%, channels 33.9% to 73.9% | place-r17; place-revb-r2 |
-| Global routing | no overflow | 1 overflow | 2 overflows | grt-r8; grt-revb-r2 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS clean | not routed | sign-off, route-r2 |
-| Antennas | none over the ratio | 10 nets, worst 233.79 against 200 | not routed | sign-off, route-r2 |
-| Setup, slow corner, extracted, 5% OCV | slack >= 0 | -1.037 ns (1,744 endpoints) | -0.613 ns at global routing | sign-off, route-r2; grt-revb-r2 |
-| Hold, every corner | slack >= 0 | +0.023 ns (fast corner) | not routed | sign-off, route-r2 |
-| Capacitance, slew, fanout, port buffers | within the limits | 27 pins over their capacitance limit, 104 ports without a buffer | not routed | sign-off, route-r2 |
-| Clock insertion, skew | at most 3.0 ns, within 0.6 ns | 2.095 ns, 0.282 ns (slow corner) | not routed | make measure, route-r2 |
-| Static IR drop | within 3% on each rail | 0.09% | not routed | sign-off, route-r2 |
-| Power, workload | | 87.9 mW | not routed | sign-off, route-r2 |
-| Sequential miter, scrubber disabled | proved | | proved (ABC dprove, 443 s) | make miter, miter-r1 |
+| Region density at placement | at most 65% | bar 65.7%, channels 36.2% to 72.0% | bar 66.5%, channels 37.1% to 71.3% | place-r19; place-revb-r3 |
+| Global routing | no overflow | 0 | 0 | grt-r10; grt-revb-r3 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | sign-off, route-r5; route-revb-r3 |
+| Antennas | none over the ratio | none | none | sign-off, route-r5; route-revb-r3 |
+| Setup, slow corner, extracted, 5% OCV | slack >= 0 | -0.665 ns (662 endpoints, TNS -56.2 ns) | -0.565 ns at the flow's final extraction (TNS -192.9 ns); sign-off run not finished | sign-off, route-r5; route-revb-r3 |
+| Hold, every corner | slack >= 0 | met | +0.037 ns at the fast corner, flow's figure | sign-off, route-r5; route-revb-r3 |
+| Capacitance, slew, fanout, port buffers | within the limits | 3 way read-data pins over 64 fF (up to 81.8 fF); ports buffered | sign-off run not finished | sign-off, route-r5; route-revb-r3 |
+| Clock insertion, skew | at most 3.0 ns, within 0.6 ns | not measured on route-r5 (route-r2: 2.095 ns, 0.282 ns) | not measured | make measure |
+| Static IR drop | within 3% on each rail | sign-off run not finished | sign-off run not finished | sign-off, route-r5; route-revb-r3 |
+| Sequential miter, scrubber disabled | proved | | proved (ABC dprove, 411 s, at commit 9e57bf0) | make miter |
 | Coverage | 90% of lines and branches | 99.34%, 98.46% | 99.56%, 98.85% | sign-off |
 | Mutants | within the bars | 29 of 30, 19 of 20 in control logic | 29 of 30, 20 of 20 | sign-off |
 
 ## Status
 
-The design is not signed off. Every miss of Rev A's sign-off on route-r2
-and of the project's own checks stands in `signoff/pending`.
+The design is not signed off: both levels miss setup at the slow corner,
+and a few way read-data pins exceed their capacitance limit. Every miss of
+the sign-off runs and of the project's own checks stands in
+`signoff/pending`. Release 1.0 is not marked.
 
 Closed:
 
 - The specification, the interface document, the design review table and
   the protocol models, including the scrubber of Rev B (`make model`).
 - Review row R22: a miss to a full set closes the set and is served after
-  at most 2 x (`BLT_ENTRIES` + 127) other transaction ends of its set. The
-  test starvation counts held requests by the requests accepted after the
-  read, since replays can delay the close (interface, section 4.3); it
-  failed on four seeds when it counted cycles.
+  at most 2 x (`BLT_ENTRIES` + 127) other transaction ends of its set
+  (interface, section 4.3).
 - Synthesis repeats in every folder and on another machine (records
   `runs/synth-repeat.rst`, `runs/grt-r4.rst`).
-- The floorplan with the ways turned along the north edge routes: no
-  overflow, no router violation, no DRC marker, LVS clean, the grid and
-  IR drop, clocks, hold at every corner and the tree's skew (0.3 ns against
-  0.6 ns). The global router counted its top layer, Metal5, as blocked over
-  every macro; it now gets TopMetal1 at zero capacity as its top layer, and
-  the tie cells of the ways' constant inputs, which the placer had left
-  hundreds of microns from their pins, stand beside them (records
-  `runs/grt-r5.rst`, `runs/route-r2.rst`).
+- The floorplan with the ways turned along the north edge routes with no
+  overflow, no router violation, no DRC marker, LVS clean and no antenna
+  violation, for both levels (record `runs/route-r5.rst`).
+- The flow repairs on the global routes and has an ECO stage on extracted
+  parasitics (sizing, pin swaps and hold cells, then the changed nets routed
+  again). The lanes are mapped on their own, since flat synthesis merged
+  their registers into lane 0's; setup at global routing went from
+  -1.004 ns to -0.132 ns (record `runs/grt-r10.rst`).
 - Rev B: the scrubber as a patch in `eco/`, its testbench patch, twelve
-  bench runs covering every test of both revisions, coverage and mutants.
+  bench runs covering every test of both revisions, coverage and mutants,
+  and its layout in Rev A's outline and pins (sign-off's frozen check
+  passes against route-r5).
 - `make miter` proves Rev B with the scrubber disabled equal to Rev A at
   every port and SRAM input, from reset, for every input sequence, and
   `make miter-bad` sees a counterexample for a bad patch (record
-  `runs/miter-r1.rst`).
-- `make handoff` builds and checks each revision's views; it last ran on
-  route-r1.
+  `runs/miter-r1.rst`; run again at commit 9e57bf0 with the same results,
+  411 s of engine time).
 
 Open:
 
-- Setup misses by 1.037 ns at the slow corner on paths from the BLT into
-  the PRT macros' enables and from the lane results into the BLT, and no
-  repair runs on routed parasitics nor an ECO stage yet.
-- The ways' read data exceed the macros' 64 fF limit (up to 146 fF), the
-  data ports have no buffers, and 10 nets break the antenna ratio on
-  route-r2. The flow of commit b36c100 buffers the ports, holds back 40% of
-  each capacitance limit and repairs antennas after detailed routing; its
-  first build (run route-r3) stopped when the diodes found no free site
-  beside the fill, and the routing stage now removes the fill before each
-  round. That build has not been repeated.
-- Region density at placement is 65.8% in the bar and 67.7% in lane
-  channel 0, against 65%.
-- Rev B is placed and globally routed in Rev A's outline and pins but not
-  routed in detail or signed off, and it starts at 51.82% against about
-  54%, since the scrubber added 2.9% of logic, not 8%.
-- The hand-off views have not been built from route-r2, and release 1.0 is
-  not marked.
+- Setup at the slow corner: Rev A -0.665 ns, worst into the enables of the
+  BLT payloads' clock gates, whose clock comes 0.77 ns before the launching
+  registers'; Rev B -0.565 ns on the flow's final extraction, worst from the recovery engine's state into the BLT entries' head fields; its ECO estimate (+0.034 ns) did not hold once 995 nets were routed again, for a cause not yet found. The ECO stage sizes and swaps pins
+  only, since the resizer's buffering fails on a routed database here.
+- Three way read-data pins of Rev A over 64 fF (up to 81.8 fF).
+- Starting utilization of Rev A 52.06% against 50% +-2: the floorplan check
+  in CI reports it as a miss listed in `signoff/pending`.
+- Region density at placement over 65% in the bar and lane channel 0.
+- The own checks (`make own-checks`: scan, four-state, measure) and the
+  hand-off views were not run on route-r5 or route-revb-r3; `make signoff`
+  has not run from a clean checkout with this flow.
 - The four-state check cannot run on the RTL, which Icarus 13 does not
   compile.
 - Mutants that survive: the write clock of way 3 inverted, and a release
@@ -124,7 +120,7 @@ four-state check Icarus Verilog (`iverilog`).
 | `make revb-place` and the other `revb-` stages | Rev B's flow in Rev A's outline and pins |
 | `make own-checks` | `scan-check`, `x-check` and `measure` with their `-bad` cases, on the final database |
 | `make bench` | All bench runs under Verilator |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final`, `gds` | One flow stage each, from the previous stage's database |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | One flow stage each, from the previous stage's database |
 | `make model` | The Murphi models (outside CI, about 9 minutes) |
 
 `.ci/run` runs `make ci` (about 20 minutes). `BLT_ENTRIES` (24 to 40) sets
