@@ -74,6 +74,8 @@ grt-r10        56159cf  global       -0.132    -0.6       0.044    0         n/m
 place-revb-r3  56159cf  placement    -0.182    -6.7       -0.586   n/m       n/m    888,568         route-r5.rst
 cts-revb-r3    56159cf  clock tree   -0.439    -93.3      0.045    n/m       n/m    --              route-r5.rst
 grt-revb-r3    56159cf  global       -0.397    -69.4      0.049    0         n/m    --              route-r5.rst
+route-r5       abbd2cc  detailed     -0.665    -56.2      0.045    0         0      953,366         route-r5.rst
+route-revb-r3  abbd2cc  detailed     -0.639    -322.8     0.067    0         0      --              route-r5.rst
 =============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
@@ -91,3 +93,10 @@ are sign-off's (slow corner setup, fast corner hold, extracted). Route-r3
 reached no router violation and stopped in its antenna repair
 (DPL-0036), so it has no database. Rev B's runs took the pins of
 route-r2; its detailed routing was stopped.
+Runs place-r19 to grt-r10 were built in a folder of their own by the flow
+of 56159cf with ``SYNTH_UNITS = dir_lane`` given on the command line, the
+setting that commit made the default; route-r5 continued from them in the
+build folder, with stamps that match commit abbd2cc. Route-r4 routed
+grt-r9's database to test the antenna rounds. The figures of route-r5 and
+route-revb-r3 are sign-off's (slow corner setup, fast corner hold,
+extracted).

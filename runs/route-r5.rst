@@ -91,18 +91,28 @@ the capture clock 0.28 ns before the launch.
 ==========
 
 ``signoff run signoff/dir_slice.toml -j 8 --record`` on route-r5 (commit
-abbd2cc, with the pending list as it stood before this record) reported,
-before this record was written: setup -0.665 ns at the slow corner (662 of 13,231
-endpoints, TNS -56.2 ns), 0.215 ns worse than the flow's extraction; three
-read-data pins of ways 1 and 5 over the macro's 64 fF (81.8 fF worst); the
-antenna check clean, so the pending row for antennas had to go; placement,
-parasitics, corners, crossings, routing, clocks, constraints and
-exceptions passed. Rev B's run (``--out build/signoff-revb-r3``, every
-check but frozen and record) passed lock, design, size, structure,
-crossings, placement, equivalence, grid, DRC, LVS, antenna, bench and
-coverage; the frozen check, run alone against route-r5, passed. The rest
-of both runs had not ended when this record was written. The own checks
-and the hand-off views were not run on these databases.
+abbd2cc, with the pending list as it stood before this record) gave
+SIGNOFF FAIL: 26 checks passed, among them routing (0 router violations),
+DRC, LVS, grid, IR drop (0.16%), power (88.7 mW), clocks, crossings,
+equivalence and gate-level simulation. Setup missed by 0.665 ns at the
+slow corner (662 of 13,231 endpoints, TNS -56.2 ns), 0.215 ns worse than
+the flow's extraction; hold met (+0.045 ns fast); three read-data pins of
+ways 1 and 5 were over the macro's 64 fF (81.8 fF worst); the antenna
+check was clean, so its pending row failed and was removed.
+
+Rev B's run (``--out build/signoff-revb-r3``, every check but frozen and
+record) gave SIGNOFF FAIL on slack alone: setup -0.639 ns (1,398 of 13,519
+endpoints, TNS -322.8 ns), hold +0.067 ns; electrical, DRC, LVS, antenna,
+IR drop (0.11%) and the rest passed. Its frozen check, run alone against
+route-r5, passed (pins, pin order, outline). Rev B's figures are not in
+``runs/signoff.csv``, which records Rev A's run.
+
+``make own-checks`` on route-r5: scan-check passed; x-check failed on the
+RTL (Icarus) as listed; measure failed 4 of 33 figures (starting
+utilization 52.06%, the bar's and channel 0's density, and the SRAM
+clocks' lead of 0.381 ns at the slow corner against 0.3 ns), with the
+tree's insertion at 2.201 ns and skew 0.509 ns. The own checks were not
+run on route-revb-r3, and the hand-off views were not built.
 
 6 Next
 ======

@@ -23,8 +23,11 @@ Each figure names the run that gave it; the runs and their records are in
 the *Run table* under `runs/`. Rev A's layout figures come from run
 route-r5 and Rev B's from run route-revb-r3, both made by the flow of
 commit abbd2cc (records `runs/grt-r10.rst`, `runs/route-r5.rst`), and from
-`signoff run` on their final databases at that commit (Rev A with
-`--record`, `runs/signoff.csv`). Rev B is Rev A's RTL with `eco/revb.patch`,
+`signoff run` on their final databases at that commit: Rev A's full run
+with `--record` (`runs/signoff.csv`, SIGNOFF FAIL: open slack and
+electrical, and the antenna row that the pending list then still held),
+Rev B's with every check but frozen and record (SIGNOFF FAIL on slack
+alone), and Rev B's frozen check alone, which passed against route-r5. Rev B is Rev A's RTL with `eco/revb.patch`,
 laid out in Rev A's outline and pins. The builds ran in the build folder,
 stage by stage, not from a clean checkout.
 
@@ -39,11 +42,12 @@ stage by stage, not from a clean checkout.
 | Global routing | no overflow | 0 | 0 | grt-r10; grt-revb-r3 |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | sign-off, route-r5; route-revb-r3 |
 | Antennas | none over the ratio | none | none | sign-off, route-r5; route-revb-r3 |
-| Setup, slow corner, extracted, 5% OCV | slack >= 0 | -0.665 ns (662 endpoints, TNS -56.2 ns) | -0.565 ns at the flow's final extraction (TNS -192.9 ns); sign-off run not finished | sign-off, route-r5; route-revb-r3 |
-| Hold, every corner | slack >= 0 | met | +0.037 ns at the fast corner, flow's figure | sign-off, route-r5; route-revb-r3 |
-| Capacitance, slew, fanout, port buffers | within the limits | 3 way read-data pins over 64 fF (up to 81.8 fF); ports buffered | sign-off run not finished | sign-off, route-r5; route-revb-r3 |
-| Clock insertion, skew | at most 3.0 ns, within 0.6 ns | not measured on route-r5 (route-r2: 2.095 ns, 0.282 ns) | not measured | make measure |
-| Static IR drop | within 3% on each rail | sign-off run not finished | sign-off run not finished | sign-off, route-r5; route-revb-r3 |
+| Setup, slow corner, extracted, 5% OCV | slack >= 0 | -0.665 ns (662 endpoints, TNS -56.2 ns) | -0.639 ns (1,398 endpoints, TNS -322.8 ns) | sign-off, route-r5; route-revb-r3 |
+| Hold, every corner | slack >= 0 | +0.045 ns (fast corner) | +0.067 ns (fast corner) | sign-off, route-r5; route-revb-r3 |
+| Capacitance, slew, fanout, port buffers | within the limits | 3 way read-data pins over 64 fF (up to 81.8 fF); ports buffered | within the limits | sign-off, route-r5; route-revb-r3 |
+| Clock insertion, skew | at most 3.0 ns, within 0.6 ns | 2.201 ns, 0.509 ns (slow corner); SRAM clocks 0.381 ns early against a window of 0.3 ns | not measured | make measure, route-r5 |
+| Power, workload | | 88.7 mW | 89.6 mW | sign-off, route-r5; route-revb-r3 |
+| Static IR drop | within 3% on each rail | 0.16% | 0.11% | sign-off, route-r5; route-revb-r3 |
 | Sequential miter, scrubber disabled | proved | | proved (ABC dprove, 411 s, at commit 9e57bf0) | make miter |
 | Coverage | 90% of lines and branches | 99.34%, 98.46% | 99.56%, 98.85% | sign-off |
 | Mutants | within the bars | 29 of 30, 19 of 20 in control logic | 29 of 30, 20 of 20 | sign-off |
@@ -86,15 +90,22 @@ Open:
 
 - Setup at the slow corner: Rev A -0.665 ns, worst into the enables of the
   BLT payloads' clock gates, whose clock comes 0.77 ns before the launching
-  registers'; Rev B -0.565 ns on the flow's final extraction, worst from the recovery engine's state into the BLT entries' head fields; its ECO estimate (+0.034 ns) did not hold once 995 nets were routed again, for a cause not yet found. The ECO stage sizes and swaps pins
-  only, since the resizer's buffering fails on a routed database here.
+  registers'; Rev B -0.639 ns, worst from the recovery engine's state into
+  the BLT entries' head fields, where its ECO estimate (+0.034 ns) did not
+  hold once 995 nets were routed again, for a cause not yet found. The ECO
+  stage sizes and swaps pins only, since the resizer's buffering fails on a
+  routed database here.
 - Three way read-data pins of Rev A over 64 fF (up to 81.8 fF).
 - Starting utilization of Rev A 52.06% against 50% +-2: the floorplan check
   in CI reports it as a miss listed in `signoff/pending`.
 - Region density at placement over 65% in the bar and lane channel 0.
-- The own checks (`make own-checks`: scan, four-state, measure) and the
-  hand-off views were not run on route-r5 or route-revb-r3; `make signoff`
-  has not run from a clean checkout with this flow.
+- `make own-checks` on route-r5: scan-check and the bad inputs pass;
+  x-check fails on the RTL (below); measure fails on the starting
+  utilization (52.06% against its 50% +-1), the densities of the bar and
+  channel 0, and the SRAM clocks' lead at the slow corner (0.381 ns against
+  at most 0.3 ns). The own checks were not run on route-revb-r3, the
+  hand-off views were not built from either, and `make signoff` has not
+  run from a clean checkout with this flow.
 - The four-state check cannot run on the RTL, which Icarus 13 does not
   compile.
 - Mutants that survive: the write clock of way 3 inverted, and a release
