@@ -68,7 +68,9 @@ set core   [$floorplan getCoreArea]
 set width  [expr {double([$core dx]) / $dbu}]
 set height [expr {double([$core dy]) / $dbu}]
 set utilization [expr {100 * $cell_area / ($width * $height - $macro_area)}]
-set planned [expr {100 * [setting PLAN_UTILIZATION]}]
+# A revision built in another's outline sets its own plan on make's command
+# line, which reaches the check through the environment.
+set planned [expr {100 * ([info exists ::env(PLAN_UTILIZATION)] ? $::env(PLAN_UTILIZATION) : [setting PLAN_UTILIZATION])}]
 puts [format "starting utilization %.2f%%, core %.2f x %.2f um" $utilization $width $height]
 check {abs($utilization - $planned) <= 2.0} [format "starting utilization %.2f%% is not %.0f%% +-2" $utilization $planned] \
     [expr {$::env(PIN_SOURCE) eq "" ? "floorplan-utilization" : "revb-floorplan-utilization"}]
