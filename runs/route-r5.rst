@@ -104,8 +104,12 @@ Rev B's run (``--out build/signoff-revb-r3``, every check but frozen and
 record) gave SIGNOFF FAIL on slack alone: setup -0.639 ns (1,398 of 13,519
 endpoints, TNS -322.8 ns), hold +0.067 ns; electrical, DRC, LVS, antenna,
 IR drop (0.11%) and the rest passed. Its frozen check, run alone against
-route-r5, passed (pins, pin order, outline). Rev B's figures are not in
-``runs/signoff.csv``, which records Rev A's run.
+route-r5, passed (pins, pin order, outline). With the pending list of commit
+6c35760, Rev A's full run (``--out build/signoff-r5b``) gave SIGNOFF OPEN:
+28 checks passed, slack and electrical open, record within its 2%. Rev B's
+full run (``--out build/signoff-revb-r3b``) passed 29 checks with slack
+open, and failed record, since ``runs/signoff.csv`` held no row for
+``dir_slice_revb``.
 
 ``make own-checks`` on route-r5: scan-check passed; x-check failed on the
 RTL (Icarus) as listed; measure failed 4 of 33 figures (starting

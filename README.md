@@ -24,10 +24,11 @@ the *Run table* under `runs/`. Rev A's layout figures come from run
 route-r5 and Rev B's from run route-revb-r3, both made by the flow of
 commit abbd2cc (records `runs/grt-r10.rst`, `runs/route-r5.rst`), and from
 `signoff run` on their final databases at that commit: Rev A's full run
-with `--record` (`runs/signoff.csv`, SIGNOFF FAIL: open slack and
-electrical, and the antenna row that the pending list then still held),
-Rev B's with every check but frozen and record (SIGNOFF FAIL on slack
-alone), and Rev B's frozen check alone, which passed against route-r5. Rev B is Rev A's RTL with `eco/revb.patch`,
+with `--record` (`runs/signoff.csv`), and again with this pending list:
+SIGNOFF OPEN, 28 checks passed, slack and electrical open. Rev B's full
+run (frozen included, against route-r5): 29 checks passed, slack open,
+and record failed since `runs/signoff.csv` held no Rev B row; a run with
+`--record` for Rev B was started to add it. Rev B is Rev A's RTL with `eco/revb.patch`,
 laid out in Rev A's outline and pins. The builds ran in the build folder,
 stage by stage, not from a clean checkout.
 
