@@ -109,7 +109,9 @@ route-r5, passed (pins, pin order, outline). With the pending list of commit
 28 checks passed, slack and electrical open, record within its 2%. Rev B's
 full run (``--out build/signoff-revb-r3b``) passed 29 checks with slack
 open, and failed record, since ``runs/signoff.csv`` held no row for
-``dir_slice_revb``.
+``dir_slice_revb``; its run with ``--record`` (``--out
+build/signoff-revb-r3c``) gave SIGNOFF OPEN, 29 checks passed, slack open,
+and wrote Rev B's rows.
 
 ``make own-checks`` on route-r5: scan-check passed; x-check failed on the
 RTL (Icarus) as listed; measure failed 4 of 33 figures (starting

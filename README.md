@@ -27,8 +27,9 @@ commit abbd2cc (records `runs/grt-r10.rst`, `runs/route-r5.rst`), and from
 with `--record` (`runs/signoff.csv`), and again with this pending list:
 SIGNOFF OPEN, 28 checks passed, slack and electrical open. Rev B's full
 run (frozen included, against route-r5): 29 checks passed, slack open,
-and record failed since `runs/signoff.csv` held no Rev B row; a run with
-`--record` for Rev B was started to add it. Rev B is Rev A's RTL with `eco/revb.patch`,
+and record failed since `runs/signoff.csv` held no Rev B row; its run
+with `--record` then gave SIGNOFF OPEN, 29 checks passed, slack open, and
+wrote Rev B's rows. Rev B is Rev A's RTL with `eco/revb.patch`,
 laid out in Rev A's outline and pins. The builds ran in the build folder,
 stage by stage, not from a clean checkout.
 
