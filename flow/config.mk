@@ -170,6 +170,10 @@ GRT_TOP_LAYER     = TopMetal1
 # Capacity held back over the ways, by layer; empty keeps the values above
 WAY_ROUTE_ADJUSTMENTS ?=
 RCX_RULES         = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+# Factor on the extracted resistance and capacitances of each corner, as
+# sign-off's slow (maximum RC) and fast (minimum RC) corners take them, about
+# 11% either side of the kit's nominal rules (flow/extraction.tcl)
+RC_SCALE          = slow 1.11 fast 0.89
 GRT_ITERATIONS    = 10
 DRT_END_ITERATION = 64
 ANTENNA_ROUNDS    = 3
@@ -179,15 +183,20 @@ GRT_REPAIR        = 1
 GRT_SETUP_MARGIN  = 0.1
 GRT_SETUP_OPTIONS = -max_buffer_percent 5
 export GRT_REPAIR GRT_SETUP_MARGIN GRT_SETUP_OPTIONS
-# Timing repair on the extracted routed database: the setup and hold margins
-# in ns below which it runs and that it aims at, and the setup repair's
-# options (sizing and pin swaps, which leave every wire standing).
-# The setup margin covers sign-off's extraction, which read route-r2 0.176 ns
-# worse than the flow's (-1.037 ns against -0.861 ns).
+# Timing repair on the extracted routed database: the number of rounds, the
+# setup and hold margins in ns below which a round runs and that it aims at,
+# and the setup repair's options (sizing and pin swaps, which leave every
+# wire standing). The setup margin covers the wires that a round routes
+# again, which cost route-r5 0.4 ns against the round's estimate.
+ECO_ROUNDS        = 2
 ECO_SETUP_MARGIN  = 0.2
 ECO_HOLD_MARGIN   = 0.02
 ECO_SETUP_OPTIONS = -sequence sizeup,swap
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_OPTIONS
+# Macro outputs whose net exceeds this capacitance in fF at the slow corner
+# get a buffer at the pin (the macros' limit is 64 fF), and its cell
+ECO_MACRO_OUTPUT_CAP    = 54
+ECO_MACRO_OUTPUT_BUFFER = sg13g2_buf_8
+export ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_OPTIONS ECO_MACRO_OUTPUT_CAP ECO_MACRO_OUTPUT_BUFFER RC_SCALE
 export ROUTE_ADJUSTMENTS GRT_TOP_LAYER WAY_ROUTE_ADJUSTMENTS RCX_RULES GRT_ITERATIONS DRT_END_ITERATION ANTENNA_ROUNDS
 
 # ----------------------------------------------------------------------------

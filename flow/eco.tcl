@@ -1,21 +1,26 @@
 # ----------------------------------------------------------------------------
-# eco.tcl  Timing repair on extracted parasitics of the routed database
+# eco.tcl  One round of timing repair on extracted parasitics
 # ----------------------------------------------------------------------------
 
-# The stage reads the routed database with the parasitics that
-# flow/eco_extract.tcl extracted from it in a session of its own (with the
-# extraction in this session, the resizer crashed in the global router's
-# callbacks in run route-r5). Where the extracted slack misses a margin, it
-# repairs setup and hold, legalises the new and resized cells alone, removes
-# the wires of every net whose pins changed or moved, and routes those nets
-# again (global routing of every net, then detailed routing of the nets
-# without wires, with antenna rounds).
+# Round ECO_ROUND reads ECO_IN (the routed database, or the previous round's)
+# with the parasitics that flow/eco_extract.tcl extracted from it in a
+# session of its own (with the extraction in this session, the resizer
+# crashed in the global router's callbacks in run route-r5), and writes
+# ECO_OUT. Where the extracted slack misses a margin, it repairs setup and
+# hold, buffers the outputs of macros whose load nears their capacitance
+# limit, legalises the new and resized cells alone, removes the wires of
+# every net whose pins changed or moved, and routes those nets again (an
+# incremental global route, then detailed routing of the nets without
+# wires, with antenna rounds). The next round reads the result with new
+# parasitics, so what the rerouting changed is seen and repaired again.
 
 set out $::env(FLOW_DIR)
+set round $::env(ECO_ROUND)
 
 source flow/platform.tcl
 source flow/routing.tcl
-read_db $out/6_2_route.odb
+source flow/extraction.tcl
+read_db $::env(ECO_IN)
 flow_layers
 read_sdc $out/6_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -70,15 +75,51 @@ proc changed_nets {block before} {
     return $changed
 }
 
-set report [open $out/6_3_eco_rounds.txt w]
-foreach corner $stage_corners {
-    read_spef -corner $corner $out/6_3_eco_0.spef
+# A buffer at each such pin, which then drives the net's loads. The
+# resizer's insert_buffer stopped on its own legalisation here (signal 8 in
+# Opendp::pointOffMacro), so the buffer is made and connected in the
+# database, left at the pin, and legalised with the resized cells.
+proc buffer_macro_outputs {block loaded report} {
+    set master [[ord::get_db] findMaster $::env(ECO_MACRO_OUTPUT_BUFFER)]
+    set count 0
+    foreach entry $loaded {
+        lassign $entry iterm cap
+        lassign [$iterm getAvgXY] found x y
+        set net [$iterm getNet]
+        set buffer [odb::dbInst_create $block $master eco_macro_out_${::round}_$count]
+        set pin_net [odb::dbNet_create $block eco_macro_out_net_${::round}_$count]
+        $iterm disconnect
+        $iterm connect $pin_net
+        [$buffer findITerm A] connect $pin_net
+        [$buffer findITerm X] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts $report [format "  buffered %s/%s (%.1f fF)" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $cap]
+        incr count
+    }
+    return $count
 }
-# Slacks in ns, the SDC's unit
-set repaired [expr {[sta::worst_slack -corner slow -max] < $::env(ECO_SETUP_MARGIN) ||
-                    [sta::worst_slack -corner fast -min] < $::env(ECO_HOLD_MARGIN)}]
-puts $report [format "start: setup %.3f ns, hold %.3f ns" \
-    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+
+# The plan that flow/eco_extract.tcl wrote: the slacks at the start of the
+# round, in ns, and the macro outputs to buffer
+set setup_start 0.0
+set hold_start 0.0
+set loaded {}
+set plan [open $out/6_3_eco_${round}_plan.txt]
+foreach line [split [read $plan] "\n"] {
+    switch -- [lindex $line 0] {
+        setup  { set setup_start [lindex $line 1] }
+        hold   { set hold_start [lindex $line 1] }
+        output { lappend loaded [list [[$block findInst [lindex $line 1]] findITerm [lindex $line 2]] [lindex $line 3]] }
+    }
+}
+close $plan
+
+set report [open $out/6_3_eco_rounds.txt a]
+puts $report "round $round"
+set repaired [expr {$setup_start < $::env(ECO_SETUP_MARGIN) || $hold_start < $::env(ECO_HOLD_MARGIN) || [llength $loaded]}]
+puts $report [format "start: setup %.3f ns, hold %.3f ns, %d macro outputs over %s fF" \
+    $setup_start $hold_start [llength $loaded] $::env(ECO_MACRO_OUTPUT_CAP)]
 if {$repaired} {
     set before [snapshot $block]
     # Repair sizes cells and swaps pins, so that every wire of the routed
@@ -96,11 +137,17 @@ if {$repaired} {
     if {![grt::have_routes]} { error "the routed database has no route guides" }
     global_route_layers
     global_route -start_incremental
+    # The macro outputs are buffered before the parasitics are read, so
+    # that the new nets simply have none until the next extraction.
+    puts $report "  [buffer_macro_outputs $block $loaded $report] macro outputs buffered"
+    read_corner_spefs [lmap corner $stage_corners { string cat $out/6_3_eco_${round}_$corner.spef }]
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_SETUP_OPTIONS)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
     puts $report [format "repaired: setup %.3f ns, hold %.3f ns before routing" \
         [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
     flush $report
+    # The estimate, for comparison with the next extraction
+    report_stage 6_3_eco_${round}_estimate
     remove_fillers
     # Cells that kept their master stay where they are; only new and resized
     # cells are legalised.
@@ -113,19 +160,22 @@ if {$repaired} {
             lappend held $inst
         }
     }
-    detailed_placement
+    detailed_placement -report_file_name $out/6_3_eco_${round}_placement.json
     foreach inst $held { $inst setPlacementStatus PLACED }
     set nets [changed_nets $block $before]
+    set length_before 0
     foreach net $nets {
         set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        if {$wire ne "NULL"} {
+            incr length_before [$wire getLength]
+            odb::dbWire_destroy $wire
+        }
     }
-    puts $report "[llength $nets] nets routed again"
     # Guides for the changed nets; the detailed router keeps the wires that
     # stand and routes the nets that have none.
-    global_route -end_incremental -congestion_report_file $out/6_3_eco_congestion.rpt
-    write_guides $out/6_3_eco.guide
-    set guides [open $out/6_3_eco.guide]
+    global_route -end_incremental -congestion_report_file $out/6_3_eco_${round}_congestion.rpt
+    write_guides $out/6_3_eco_$round.guide
+    set guides [open $out/6_3_eco_$round.guide]
     set above [regexp -all -line " $::env(GRT_TOP_LAYER)\$" [read $guides]]
     close $guides
     if {$above} { error "$above route guides on $::env(GRT_TOP_LAYER), which carries no signals" }
@@ -135,12 +185,22 @@ if {$repaired} {
     # reach TopMetal1 here: left so, it put 41 um of signal wire on
     # TopMetal1 (run route-r5). The signal layers are set back first.
     flow_layers
-    set route_options [list -output_drc $out/6_3_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
-    route_with_antenna_rounds $route_options $::env(ANTENNA_ROUNDS) $out/6_3_antenna.rpt
+    set route_options [list -output_drc $out/6_3_eco_${round}_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
+    route_with_antenna_rounds $route_options $::env(ANTENNA_ROUNDS) $out/6_3_eco_${round}_antenna.rpt
+
+    # Wire of the changed nets before and after, to see detours
+    set length_after 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { incr length_after [$wire getLength] }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    puts $report [format "%d nets routed again, their wire %.0f um before and %.0f um after" \
+        [llength $nets] [expr {$length_before / double($dbu)}] [expr {$length_after / double($dbu)}]]
 } else {
     puts $report "no repair: the margins are met"
 }
 close $report
 check_placement
 
-write_db $out/6_3_eco.odb
+write_db $::env(ECO_OUT)

@@ -5,6 +5,7 @@
 set out $::env(FLOW_DIR)
 
 source flow/platform.tcl
+source flow/extraction.tcl
 read_db $out/6_3_eco.odb
 flow_layers
 read_sdc $out/6_1_grt.sdc
@@ -24,11 +25,6 @@ write_sdc     $out/6_final.sdc
 # Reports on extracted parasitics
 # ----------------------------------------------------------------------------
 
-# The kit's rules hold one model, so both corners read the same SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/6_final.spef
-foreach corner $stage_corners {
-    read_spef -corner $corner $out/6_final.spef
-}
+# One SPEF for each corner, 6_final_CORNER.spef (flow/extraction.tcl)
+read_corner_spefs [write_corner_spefs $out/6_final $stage_corners]
 report_stage 6_final

@@ -51,9 +51,10 @@ CTS_SETTINGS       = STDCELL_FAST_LIB SRAM_FAST_LIBS CTS_BUFFERS CTS_ROOT_BUFFER
                      CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH
 GRT_SETTINGS       = ROUTE_ADJUSTMENTS GRT_TOP_LAYER WAY_ROUTE_ADJUSTMENTS FILL_CELLS GRT_ITERATIONS \
                      GRT_REPAIR GRT_SETUP_MARGIN GRT_SETUP_OPTIONS HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH
-ECO_SETTINGS       = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_OPTIONS DONT_USE_CELLS RCX_RULES \
+ECO_SETTINGS       = ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_OPTIONS ECO_MACRO_OUTPUT_CAP ECO_MACRO_OUTPUT_BUFFER \
+                     DONT_USE_CELLS RCX_RULES RC_SCALE \
                      DRT_END_ITERATION ANTENNA_ROUNDS FILL_CELLS ROUTE_ADJUSTMENTS GRT_TOP_LAYER GRT_ITERATIONS SIGNAL_LAYERS CLOCK_LAYERS
-FINAL_SETTINGS     = RCX_RULES
+FINAL_SETTINGS     = RCX_RULES RC_SCALE
 
 $(FLOW_DIR)/synth.stamp: FORCE
 	$(call stamp,flow/synth.tcl flow/flop_map.v $(RTL_FILE_LIST) $(RTL_SOURCES),$(SYNTH_SETTINGS))
@@ -89,10 +90,10 @@ $(FLOW_DIR)/route.stamp: FORCE
 	$(call stamp,flow/platform.tcl flow/routing.tcl flow/detail_route.tcl,DRT_END_ITERATION ANTENNA_ROUNDS FILL_CELLS)
 
 $(FLOW_DIR)/eco.stamp: FORCE
-	$(call stamp,flow/platform.tcl flow/routing.tcl flow/eco_extract.tcl flow/eco.tcl,$(ECO_SETTINGS))
+	$(call stamp,flow/platform.tcl flow/routing.tcl flow/extraction.tcl flow/eco_extract.tcl flow/eco.tcl,$(ECO_SETTINGS))
 
 $(FLOW_DIR)/final.stamp: FORCE
-	$(call stamp,flow/platform.tcl flow/final.tcl,$(FINAL_SETTINGS))
+	$(call stamp,flow/platform.tcl flow/extraction.tcl flow/final.tcl,$(FINAL_SETTINGS))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -139,11 +140,22 @@ $(FLOW_DIR)/6_2_route.odb: $(FLOW_DIR)/6_1_grt.odb $(FLOW_DIR)/route.stamp
 	/usr/bin/time -f "route %e s" -o $(FLOW_DIR)/6_2_route.time \
 	  $(OPENROAD) -log $(FLOW_DIR)/6_2_route.log flow/detail_route.tcl
 
+# ECO_ROUNDS rounds, each extracting its input in a session of its own and
+# repairing it; a round that finds the margins met ends the stage.
 eco: $(FLOW_DIR)/6_3_eco.odb
 $(FLOW_DIR)/6_3_eco.odb: $(FLOW_DIR)/6_2_route.odb $(FLOW_DIR)/eco.stamp
-	env STAGE_CORNERS="slow fast" $(OPENROAD) -log $(FLOW_DIR)/6_3_eco_extract.log flow/eco_extract.tcl
-	/usr/bin/time -f "eco %e s" -o $(FLOW_DIR)/6_3_eco.time \
-	  env STAGE_CORNERS="slow fast" $(OPENROAD) -log $(FLOW_DIR)/6_3_eco.log flow/eco.tcl
+	@rm -f $(FLOW_DIR)/6_3_eco_rounds.txt $(FLOW_DIR)/6_3_eco_*.odb
+	in=$(FLOW_DIR)/6_2_route.odb; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  ECO_IN=$$in ECO_ROUND=$$round STAGE_CORNERS="slow fast" \
+	    $(OPENROAD) -log $(FLOW_DIR)/6_3_eco_$${round}_extract.log flow/eco_extract.tcl || exit 1; \
+	  ECO_IN=$$in ECO_ROUND=$$round ECO_OUT=$(FLOW_DIR)/6_3_eco_$$round.odb STAGE_CORNERS="slow fast" \
+	    /usr/bin/time -f "eco round $$round %e s" -a -o $(FLOW_DIR)/6_3_eco.time \
+	    $(OPENROAD) -log $(FLOW_DIR)/6_3_eco_$$round.log flow/eco.tcl || exit 1; \
+	  in=$(FLOW_DIR)/6_3_eco_$$round.odb; \
+	  if tail -n1 $(FLOW_DIR)/6_3_eco_rounds.txt | grep -q '^no repair'; then break; fi; \
+	done; \
+	cp $$in $@
 	@cat $(FLOW_DIR)/6_3_eco_rounds.txt
 
 final: $(FLOW_DIR)/6_final.odb

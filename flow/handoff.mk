@@ -68,8 +68,8 @@ $(HANDOFF_DIR)/$(1)/$(1).lef: $(HANDOFF_DIR)/$(1)/log/source.stamp flow/handoff_
 	  $(HANDOFF_TIME) $(HANDOFF_DIR)/$(1)/log/lef.time \
 	  $(HANDOFF_OPENROAD) -log $(HANDOFF_DIR)/$(1)/log/lef.log flow/handoff_lef.tcl
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(HANDOFF_DIR)/$(1)/log/source.stamp flow/handoff_spef.tcl
-	HANDOFF_DB=$(2)/6_final.odb HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_SPEF=$$@ \
+$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(HANDOFF_DIR)/$(1)/log/source.stamp flow/handoff_spef.tcl flow/extraction.tcl
+	HANDOFF_DB=$(2)/6_final.odb HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_CORNER=$$* HANDOFF_SPEF=$$@ \
 	  $(HANDOFF_TIME) $(HANDOFF_DIR)/$(1)/log/spef_$$*.time \
 	  $(HANDOFF_OPENROAD) -log $(HANDOFF_DIR)/$(1)/log/spef_$$*.log flow/handoff_spef.tcl
 
