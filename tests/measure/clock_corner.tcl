@@ -46,11 +46,16 @@ if {[info exists ::env(FINAL_SPEF)] && $::env(FINAL_SPEF) ne ""} {
     read_spef $spef
     set parasitics "read from $spef"
 } elseif {$routed} {
+    # Maximum RC at the slow corner and minimum at the fast one, as the
+    # flow's extraction scales them (flow/extraction.tcl)
+    source flow/extraction.tcl
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+    set factor [rc_scale $corner]
+    if {$factor != 1.0} { adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor }
     write_spef $out/$corner.spef
     read_spef $out/$corner.spef
-    set parasitics "extracted from the routed wires"
+    set parasitics "extracted from the routed wires, RC x $factor"
 } else {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     estimate_parasitics -placement
