@@ -170,10 +170,12 @@ GRT_TOP_LAYER     = TopMetal1
 # Capacity held back over the ways, by layer; empty keeps the values above
 WAY_ROUTE_ADJUSTMENTS ?=
 RCX_RULES         = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-# Factor on the extracted resistance and capacitances of each corner, as
-# sign-off's slow (maximum RC) and fast (minimum RC) corners take them, about
-# 11% either side of the kit's nominal rules (flow/extraction.tcl)
-RC_SCALE          = slow 1.11 fast 0.89
+# Factor on the extracted resistance and capacitances of each corner, for
+# sign-off's maximum RC at the slow corner and minimum at the fast one
+# (flow/extraction.tcl). On route-r6's routed database sign-off read setup
+# -0.803 ns; the flow read -0.587 ns at 1.0, -0.774 at 1.06, -0.805 at 1.07
+# and -0.932 at 1.11.
+RC_SCALE          = slow 1.07 fast 0.93
 GRT_ITERATIONS    = 10
 DRT_END_ITERATION = 64
 ANTENNA_ROUNDS    = 3

@@ -3,13 +3,13 @@
 # ----------------------------------------------------------------------------
 
 # The kit's extraction rules hold one, nominal model. Sign-off extracts the
-# slow corner with the maximum RC and the fast one with the minimum, about
-# 11% either side of nominal (signoff's timing guide, item "corners,
-# parasitics"); with one nominal SPEF for both corners the flow read setup
-# 0.176 ns (route-r2) and 0.215 ns (route-r5) better than sign-off. So each
-# corner's SPEF here is the nominal extraction with its resistance and
-# capacitances scaled by that corner's factor in RC_SCALE ("corner factor"
-# pairs; a corner that is not listed keeps the nominal values).
+# slow corner with the maximum RC and the fast one with the minimum (its
+# timing guide, item "corners, parasitics"); with one nominal SPEF for both
+# corners the flow read setup 0.176 ns (route-r2) and 0.215 ns (route-r5)
+# better than sign-off. So each corner's SPEF here is the nominal
+# extraction with its resistance and capacitances scaled by that corner's
+# factor in RC_SCALE ("corner factor" pairs; a corner that is not listed
+# keeps the nominal values).
 
 # The factor of a corner, by the first word of its name
 proc rc_scale {corner} {
@@ -25,17 +25,12 @@ proc rc_scale {corner} {
 proc write_corner_spefs {stem corners} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set applied 1.0
     set files {}
     foreach corner $corners {
-        # adjust_rc scales the values that the extraction left, so each step
-        # takes the database from the factor applied so far to this corner's.
+        # adjust_rc scales the values of the extraction itself, not those of
+        # an earlier adjustment, so each corner takes its own factor.
         set factor [rc_scale $corner]
-        set step [expr {$factor / $applied}]
-        if {abs($step - 1.0) > 1e-9} {
-            adjust_rc -res_factor $step -cc_factor $step -gndc_factor $step
-            set applied $factor
-        }
+        adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
         set file ${stem}_$corner.spef
         write_spef $file
         lappend files $file
