@@ -160,14 +160,14 @@ if {$repaired} {
             lappend held $inst
         }
     }
-    detailed_placement -report_file_name $out/6_3_eco_${round}_placement.json
+    detailed_placement
     foreach inst $held { $inst setPlacementStatus PLACED }
     set nets [changed_nets $block $before]
     set length_before 0
     foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
-            incr length_before [$wire getLength]
+            incr length_before [$wire length]
             odb::dbWire_destroy $wire
         }
     }
@@ -192,7 +192,7 @@ if {$repaired} {
     set length_after 0
     foreach net $nets {
         set wire [$net getWire]
-        if {$wire ne "NULL"} { incr length_after [$wire getLength] }
+        if {$wire ne "NULL"} { incr length_after [$wire length] }
     }
     set dbu [$block getDbUnitsPerMicron]
     puts $report [format "%d nets routed again, their wire %.0f um before and %.0f um after" \
