@@ -50,17 +50,21 @@ early: place revb-synth
 # ----------------------------------------------------------------------------
 
 # Both parts run to the end, so that every miss of one run is known. The
-# own checks each have a bad input that they must reject.
+# levels' sign-off runs go side by side, each with its own log. The own
+# checks each have a bad input that they must reject.
 OWN_CHECKS = scan-check scan-check-bad x-check x-check-bad measure measure-bad
 
 signoff: gds revb-gds
 	status=0; \
-	signoff run signoff/dir_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/dir_slice_revb.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/dir_slice.toml -j $(SIGNOFF_JOBS) > build/signoff-dir_slice.log 2>&1 & rev_a=$$!; \
+	signoff run signoff/dir_slice_revb.toml -j $(SIGNOFF_JOBS) > build/signoff-dir_slice_revb.log 2>&1 & rev_b=$$!; \
+	wait $$rev_a || status=1; wait $$rev_b || status=1; \
+	cat build/signoff-dir_slice.log build/signoff-dir_slice_revb.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks $(REVB_SETTINGS) OWN_LOG=build/own-checks-revb \
 	  XCHECK_RTL=$(REVB_DIR)/rtl/files.f XCHECK_TOP_FILE=$(REVB_DIR)/rtl/dir_slice.sv \
-	  XCHECK_DIR=build/simcheck/xcheck-revb MEASURE_SETTINGS=tests/measure/targets_revb.mk || status=1; \
+	  XCHECK_DIR=build/simcheck/xcheck-revb SCAN_DIR=build/simcheck/scan-revb MEASURE_DIR=build/measure-revb \
+	  MEASURE_SETTINGS=tests/measure/targets_revb.mk || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
