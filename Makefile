@@ -54,7 +54,7 @@ early: place revb-synth
 # checks each have a bad input that they must reject.
 OWN_CHECKS = scan-check scan-check-bad x-check x-check-bad measure measure-bad
 
-signoff: gds revb-gds
+signoff: gds revb-gds revb-tb
 	status=0; \
 	signoff run signoff/dir_slice.toml -j $(SIGNOFF_JOBS) > build/signoff-dir_slice.log 2>&1 & rev_a=$$!; \
 	signoff run signoff/dir_slice_revb.toml -j $(SIGNOFF_JOBS) > build/signoff-dir_slice_revb.log 2>&1 & rev_b=$$!; \
