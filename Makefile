@@ -49,9 +49,10 @@ early: place revb-synth
 # Full sign-off: every result rebuilt, then the command and the own checks
 # ----------------------------------------------------------------------------
 
-# Both parts run to the end, so that every miss of one run is known. The
-# levels' sign-off runs go side by side, each with its own log. The own
-# checks each have a bad input that they must reject.
+# Every part runs to the end, so that every miss of one run is known. The
+# levels' sign-off runs go side by side, and then their own checks and the
+# hand-off views, each with its own log and folders. The own checks each
+# have a bad input that they must reject.
 OWN_CHECKS = scan-check scan-check-bad x-check x-check-bad measure measure-bad
 
 signoff: gds revb-gds revb-tb
@@ -60,12 +61,14 @@ signoff: gds revb-gds revb-tb
 	signoff run signoff/dir_slice_revb.toml -j $(SIGNOFF_JOBS) > build/signoff-dir_slice_revb.log 2>&1 & rev_b=$$!; \
 	wait $$rev_a || status=1; wait $$rev_b || status=1; \
 	cat build/signoff-dir_slice.log build/signoff-dir_slice_revb.log; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks > build/own-checks.out 2>&1 & own_a=$$!; \
 	$(MAKE) --no-print-directory own-checks $(REVB_SETTINGS) OWN_LOG=build/own-checks-revb \
 	  XCHECK_RTL=$(REVB_DIR)/rtl/files.f XCHECK_TOP_FILE=$(REVB_DIR)/rtl/dir_slice.sv \
 	  XCHECK_DIR=build/simcheck/xcheck-revb SCAN_DIR=build/simcheck/scan-revb MEASURE_DIR=build/measure-revb \
-	  MEASURE_SETTINGS=tests/measure/targets_revb.mk || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	  MEASURE_SETTINGS=tests/measure/targets_revb.mk > build/own-checks-revb.out 2>&1 & own_b=$$!; \
+	$(MAKE) --no-print-directory -j 3 handoff > build/handoff.out 2>&1 & views=$$!; \
+	wait $$own_a || status=1; wait $$own_b || status=1; wait $$views || status=1; \
+	cat build/own-checks.out build/own-checks-revb.out build/handoff.out; \
 	exit $$status
 
 OWN_LOG ?= build/own-checks
