@@ -189,8 +189,9 @@ export GRT_REPAIR GRT_SETUP_MARGIN GRT_SETUP_OPTIONS
 # setup and hold margins in ns below which a round runs and that it aims at,
 # and the setup repair's options (sizing and pin swaps, which leave every
 # wire standing). The setup margin covers the wires that a round routes
-# again, which cost route-r5 0.4 ns against the round's estimate.
-ECO_ROUNDS        = 2
+# again, which cost route-r5 0.4 ns against the round's estimate. A round
+# took about 50 minutes in route-r6.
+ECO_ROUNDS        = 1
 ECO_SETUP_MARGIN  = 0.2
 ECO_HOLD_MARGIN   = 0.02
 ECO_SETUP_OPTIONS = -sequence sizeup,swap
