@@ -188,11 +188,12 @@ export GRT_REPAIR GRT_SETUP_MARGIN GRT_SETUP_OPTIONS
 # Timing repair on the extracted routed database: the number of rounds, the
 # setup and hold margins in ns below which a round runs and that it aims at,
 # and the setup repair's options (sizing and pin swaps, which leave every
-# wire standing). The setup margin covers the wires that a round routes
-# again, which cost route-r5 0.4 ns against the round's estimate. A round
-# took about 50 minutes in route-r6.
+# wire standing). On the slow corner's RC the repair with a margin of
+# 0.2 ns changed 3 times the cells of route-r5 (Rev B 808), more than the
+# incremental global route could place without overflow, so the margin is
+# 0. A round took about 50 minutes in route-r6.
 ECO_ROUNDS        = 1
-ECO_SETUP_MARGIN  = 0.2
+ECO_SETUP_MARGIN  = 0.0
 ECO_HOLD_MARGIN   = 0.02
 ECO_SETUP_OPTIONS = -sequence sizeup,swap
 # Macro outputs whose net exceeds this capacitance in fF at the slow corner

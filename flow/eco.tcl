@@ -173,9 +173,10 @@ if {$repaired} {
     }
     # Guides for the changed nets; the detailed router keeps the wires that
     # stand and routes the nets that have none. The incremental route has no
-    # congestion iterations, and stopped Rev B's first round (GRT-0116) on
-    # a little overflow that the detailed router can resolve.
-    global_route -end_incremental -allow_congestion -congestion_report_file $out/6_3_eco_${round}_congestion.rpt
+    # congestion iterations: with 808 changed cells it stopped Rev B on
+    # overflow (GRT-0116), and allowed to leave it, both levels' antenna
+    # rounds then stopped in the detailed router (DRT-0352).
+    global_route -end_incremental -congestion_report_file $out/6_3_eco_${round}_congestion.rpt
     write_guides $out/6_3_eco_$round.guide
     set guides [open $out/6_3_eco_$round.guide]
     set above [regexp -all -line " $::env(GRT_TOP_LAYER)\$" [read $guides]]
