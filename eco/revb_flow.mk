@@ -5,11 +5,9 @@
 REVB_FLOW_DIR ?= build/flow-revb
 
 # Rev A's final database gives the pins; the outline and grid are the same
-# settings. Rev B's ECO round stopped twice in its incremental global route
-# on overflow (GRT-0116, run route-revb-r4, 808 and fewer changed cells),
-# so Rev B takes its routed database as it is.
+# settings.
 REVB_SETTINGS  = FLOW_DIR=$(REVB_FLOW_DIR) RTL_FILE_LIST=$(REVB_DIR)/rtl/files.f \
-                 PIN_SOURCE=$(FLOW_DIR)/6_final.odb PLAN_UTILIZATION=0.54 ECO_ROUNDS=0
+                 PIN_SOURCE=$(FLOW_DIR)/6_final.odb PLAN_UTILIZATION=0.54
 
 REVB_STAGES    = synth floorplan pdn place cts grt route eco final gds flow-checks floorplan-check
 

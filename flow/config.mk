@@ -191,8 +191,10 @@ export GRT_REPAIR GRT_SETUP_MARGIN GRT_SETUP_OPTIONS
 # wire standing). On the slow corner's RC the repair with a margin of
 # 0.2 ns changed 3 times the cells of route-r5 (Rev B 808), more than the
 # incremental global route could place without overflow, so the margin is
-# 0. A round took about 50 minutes in route-r6.
-ECO_ROUNDS        = 1
+# 0. Rev B's round still stopped there (GRT-0116), and Rev A's detailed
+# route then stayed above 130 violations after 40 minutes (route-r6), so
+# no round runs and the stage passes the routed database on.
+ECO_ROUNDS        = 0
 ECO_SETUP_MARGIN  = 0.0
 ECO_HOLD_MARGIN   = 0.02
 ECO_SETUP_OPTIONS = -sequence sizeup,swap
