@@ -16,16 +16,16 @@ dir_slice,timed_endpoints,28734
 dir_slice,wire_length_um,3.8018e+06
 dir_slice_revb,bench_requests_per_kcycle,1000
 dir_slice_revb,bench_uncontended_latency_cycles,6
-dir_slice_revb,cell_area_um2,983082
+dir_slice_revb,cell_area_um2,981659
 dir_slice_revb,core_area_um2,2.31791e+06
 dir_slice_revb,die_area_um2,2.36542e+06
 dir_slice_revb,excepted_endpoints,3582
 dir_slice_revb,exceptions,10
-dir_slice_revb,hold_slack_ns,0.066817
+dir_slice_revb,hold_slack_ns,0.0583
 dir_slice_revb,max_delays_ns,7.5
 dir_slice_revb,period_ns,7.5
-dir_slice_revb,power_mw,89.6406
-dir_slice_revb,setup_slack_ns,-0.639291
+dir_slice_revb,power_mw,89.5752
+dir_slice_revb,setup_slack_ns,-1.05993
 dir_slice_revb,synth_cells,45280
 dir_slice_revb,timed_endpoints,29580
-dir_slice_revb,wire_length_um,3.93587e+06
+dir_slice_revb,wire_length_um,3.93074e+06
