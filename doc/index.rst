@@ -18,6 +18,8 @@ are the following.
   fixes and the tests that cover them.
 - *Directory slice integration notes* gives the pins, budgets, clocks, resets,
   power and hand-off views for the chip.
+- *Directory slice figures* gives the measured figures of both revisions
+  against their targets, with their runs.
 - *Directory slice revision miter* gives the formulation and results of the
   sequential proof that Rev B with its scrubber disabled equals Rev A at the
   ports.

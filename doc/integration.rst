@@ -2,8 +2,6 @@
 Directory slice integration notes
 =================================
 
-.. |r1| replace:: (route-r1, to be updated)
-
 The directory slice is a hard block with ten SRAMs, placed four times in the
 chip, once for each quarter of the address space. It connects to its L2 bank
 on the west edge, to the network on the east edge, and to the register ring
@@ -11,9 +9,14 @@ and the scan controller on the north edge. The south edge has no pins. The
 ports, formats and behaviour are given in *Directory slice interface and
 behaviour*, and the design in *Directory slice specification*.
 
-Figures marked |r1| were measured on run route-r1, the first routed Rev A.
-Its floorplan is being replaced, so these figures will change and must be
-taken again from the views of the final database (section 10).
+Inside the block the eight way SRAMs stand turned a quarter turn in a band
+along the north edge, as four pairs that face four lane channels, and the
+two PRT macros lie on the south edge. The logic fills the channels and the
+bar below the band. The figures of the routed block are those of runs
+route-r6 (Rev A) and route-revb-r4 (Rev B), which ``make signoff`` built
+and signed off from a clean checkout. Neither run is signed off, because
+both miss setup at the slow corner, as the README and *Directory slice
+figures* state.
 
 1 Block
 =======
@@ -40,28 +43,61 @@ for the edge pins. The block has no core ring.
 ======
 
 Every signal pin is a rectangle 0.20 um wide on the die edge, reaching
-0.72 um into the die. The edge and layer of each group are fixed. The
-positions along the edges come from route-r1 and will move with the new
-floorplan. The table gives the pins of each edge.
+0.72 um into the die. The floorplan places the pins, and no later stage
+moves them. Rev B's floorplan copies every signal pin of Rev A's final
+database, with the same layer, shape and position, so Rev B has exactly
+Rev A's pins. Sign-off's frozen check of Rev B compares its pins, their
+order and its outline with Rev A's final database.
 
-=====  ====  ================================  =========  =========  ====================================
-Edge   Pins  Ports                             Layer      Pitch      Position along the edge |r1|
-=====  ====  ================================  =========  =========  ====================================
-West   118   ``clk_mem``, ``rst_mem_n``,       Metal3     2.10 um    y = 532.98 to 778.68 um
+Positions are pin centres in um from the lower left corner of the die. They
+were measured on the floorplan database of Rev A (``2_floorplan.odb``), and
+the grid and placement databases of both revisions hold the same pins. The
+table gives the pins of each edge.
+
+=====  ====  =============================  ======  =======  =======================  =========================
+Edge   Pins  Ports                          Layer   Pitch    Position along the edge  Within
+=====  ====  =============================  ======  =======  =======================  =========================
+West   118   ``clk_mem``, ``rst_mem_n``,    Metal3  2.10 um  y = 178.08 to 423.78     The bar, y 7.56 to 543.35
              ``l2_*``
-East   84    ``net_*``                         Metal3     2.10 um    y = 522.48 to 696.78 um
-North  38    ``clk_ring``, ``rst_ring_n``,     Metal4     2.40 um    x = 899.52 to 988.32 um
-             ``ring_*``, ``scan_*``
+East   84    ``net_*``                      Metal3  2.10 um  y = 203.28 to 377.58     The bar above the PRT
+                                                                                      halo, y 76.92 to 543.35
+North  38    ``clk_ring``, ``rst_ring_n``,  Metal4  2.40 um  x = 664.32 to 753.12     Lane channel 1,
+             ``ring_*``, ``scan_*``                                                   x 611.86 to 800.13
 South  0     None
-=====  ====  ================================  =========  =========  ====================================
+=====  ====  =============================  ======  =======  =======================  =========================
 
-On the west edge the order from south to north is ``l2_req_data``,
-``l2_req_ready``, ``l2_req_valid``, ``clk_mem`` (y = 671.58 um), ``rst_mem_n``,
-``l2_grant_data``, ``l2_grant_ready`` and ``l2_grant_valid``. On the east
-edge it is ``net_probe_data``, ``net_probe_ready``, ``net_probe_valid``,
-``net_reply_data``, ``net_reply_ready`` and ``net_reply_valid``. On the north
-edge the ring pins lie west of the scan pins, with ``clk_ring`` at
-x = 921.12 um. Buses run from bit 0 upward |r1|.
+The next table gives the groups in their order along each edge, from south
+to north on the west and east edges and from west to east on the north
+edge. Every bus runs from bit 0 upward in that direction.
+
+=====  ===================  ====  ========================
+Edge   Group                Pins  Position along the edge
+=====  ===================  ====  ========================
+West   ``l2_req_data``      64    y = 178.08 to 310.38
+West   ``l2_req_ready``     1     y = 312.48
+West   ``l2_req_valid``     1     y = 314.58
+West   ``clk_mem``          1     y = 316.68
+West   ``rst_mem_n``        1     y = 318.78
+West   ``l2_grant_data``    48    y = 320.88 to 419.58
+West   ``l2_grant_ready``   1     y = 421.68
+West   ``l2_grant_valid``   1     y = 423.78
+East   ``net_probe_data``   48    y = 203.28 to 301.98
+East   ``net_probe_ready``  1     y = 304.08
+East   ``net_probe_valid``  1     y = 306.18
+East   ``net_reply_data``   32    y = 308.28 to 373.38
+East   ``net_reply_ready``  1     y = 375.48
+East   ``net_reply_valid``  1     y = 377.58
+North  ``ring_in_data``     8     x = 664.32 to 681.12
+North  ``ring_in_valid``    1     x = 683.52
+North  ``clk_ring``         1     x = 685.92
+North  ``rst_ring_n``       1     x = 688.32
+North  ``ring_out_data``    8     x = 690.72 to 707.52
+North  ``ring_out_valid``   1     x = 709.92
+North  ``scan_en``          1     x = 712.32
+North  ``scan_in``          8     x = 714.72 to 731.52
+North  ``scan_mode``        1     x = 733.92
+North  ``scan_out``         8     x = 736.32 to 753.12
+=====  ===================  ====  ========================
 
 The pin table of each revision is generated from its final database by
 ``flow/pin_table.tcl`` as ``build/handoff/LEVEL/pins.rst``, with a row for
@@ -104,8 +140,8 @@ gives their figures.
 =============  ======  ========================  ===========================================
 Clock          Period  Pin                       Sinks
 =============  ======  ========================  ===========================================
-``clk_mem``    7.5 ns  West, y = 671.58 |r1|     Everything but the ring node, 10 SRAMs
-``clk_ring``   40 ns   North, x = 921.12 |r1|    Ring node and its synchronizers
+``clk_mem``    7.5 ns  West, y = 316.68 um       Everything but the ring node, 10 SRAMs
+``clk_ring``   40 ns   North, x = 685.92 um      Ring node and its synchronizers
 =============  ======  ========================  ===========================================
 
 The clock tree of ``clk_mem`` must keep the insertion delay at most 3.0 ns
@@ -116,26 +152,31 @@ block's registers, at each corner, because the L2 link's external delays
 count from it, and it balances the network interface in the same way. The
 table gives the tree as measured by ``make measure`` and the mean arrival
 given by sign-off, both with the 5% derates and the port driver of the
-constraints. The range of the tree in the Liberty models leaves both out |r1|.
+constraints. The range of the tree in the Liberty models leaves both out.
 
-====================  ==========  ==========  ============  =============  ===================
-Corner                Insertion   Skew        SRAM lead     Mean arrival   Model tree range
-====================  ==========  ==========  ============  =============  ===================
-Limit                 3.0 ns      0.6 ns      up to 0.3 ns
-``slow_1p08V_125C``   2.358 ns    0.768 ns    0.296 ns      1.960 ns       1.198 to 1.988 ns
-``typ_1p20V_25C``     1.665 ns    0.620 ns    0.199 ns      1.245 ns       0.817 to 1.459 ns
-``fast_1p32V_m40C``   1.262 ns    0.525 ns    0.136 ns      0.841 ns       0.604 to 1.154 ns
-====================  ==========  ==========  ============  =============  ===================
+====================  ==============  ==============  ==============  ==============  ================
+Corner                Insertion       Skew            SRAM lead       Mean arrival    Model tree range
+====================  ==============  ==============  ==============  ==============  ================
+Limit                 3.0 ns          0.6 ns          up to 0.3 ns
+``slow_1p08V_125C``   2.269 ns        0.525 ns        0.388 ns        2.158 ns        1.265 to 1.897 ns
+``typ_1p20V_25C``     1.463 ns        0.340 ns        0.240 ns        1.364 ns        0.864 to 1.267 ns
+``fast_1p32V_m40C``   0.999 ns        0.232 ns        0.152 ns        0.919 ns        0.612 to 0.901 ns
+====================  ==============  ==============  ==============  ==============  ================
 
 Each sink's latency is taken midway between its early and late arrival.
 Insertion is the latest latency, skew the spread over all sinks with the
 SRAM pins included, and the SRAM lead the mean over the registers less the
-earliest SRAM pin. The skew misses the limit at the slow and typical
-corners in route-r1, which is an open item of the block. The
-``clk_ring`` tree spans 0.334 to 0.373 ns at the slow corner and 0.145 to
-0.180 ns at the fast corner in the models, with a mean arrival of 0.496 ns
-at the slow corner |r1|. The ring ports have 22 ns inside the block, so
-``clk_ring`` needs no balancing beyond that.
+earliest SRAM pin. The table gives Rev A (route-r6). The SRAM lead misses
+its window at the slow corner, which is an open item of the block. Rev B
+(route-revb-r4) differs by at most 0.08 ns: at the slow corner its
+insertion is 2.225 ns, its skew 0.483 ns, its SRAM lead 0.319 ns, its mean
+arrival 2.086 ns and its model tree range 1.301 to 1.818 ns. In Rev A's
+models the ``clk_ring`` tree spans 0.407 to 0.492 ns at the slow corner
+and 0.185 to 0.240 ns at the fast corner, with a mean arrival of 0.696 ns
+at the slow corner (Rev B 0.396 to 0.463 ns, 0.179 to 0.225 ns and
+0.629 ns). The ring ports
+have 22 ns inside the block, so ``clk_ring`` needs no balancing beyond
+that.
 
 The Liberty model of each corner carries the tree in its arcs, so the
 setup, hold and clock-to-output figures at the ports already include the
@@ -224,16 +265,18 @@ the scrubber in section 9.1.
 8 Test
 ======
 
-The block has full scan with eight chains, listed in the table. In
-functional mode ``scan_en`` and ``scan_mode`` must be held low.
+The block has full scan with eight chains, which are stitched at
+placement. The table gives their lengths in flops as the placement of each
+revision (``4_place.odb``) reported them. In functional mode ``scan_en`` and
+``scan_mode`` must be held low.
 
-=======  ==============  ==============  ==============================
-Chains   Clock in shift  Flops |r1|      Content
-=======  ==============  ==============  ==============================
-0 to 5   ``clk_mem``     871 each        ``clk_mem`` domain
-6        ``clk_mem``     870             ``clk_mem`` domain
-7        ``clk_ring``    91              Ring node
-=======  ==============  ==============  ==============================
+=======  ==============  ============  ============  ==============================
+Chains   Clock in shift  Rev A flops   Rev B flops   Content
+=======  ==============  ============  ============  ==============================
+0 to 5   ``clk_mem``     891 each      911 each      ``clk_mem`` domain
+6        ``clk_mem``     887           911           ``clk_mem`` domain
+7        ``clk_ring``    91            91            Ring node
+=======  ==============  ============  ============  ==============================
 
 Both clocks run at 25 MHz (40 ns) in shift mode, with ``scan_en`` and
 ``scan_mode`` high. The clock gates are open while the chains shift. Each
@@ -244,36 +287,67 @@ are not on the chains, and their BIST ports are tied off.
 =======
 
 The block has one supply, ``VDD`` and ``VSS``, which also feeds the SRAM
-arrays. Its supply pins are the vertical TopMetal1 straps of its grid,
-4 um wide and running the height of the core. The table gives the grid
-inside the block.
+arrays. Inside the block the SRAM pins ``VDD!`` and ``VDDARRAY!`` are joined
+to ``VDD`` and ``VSS!`` to ``VSS`` by name. The supply pins are the vertical
+TopMetal1 straps of the grid, 4 um wide and running the height of the core.
+The table gives the grid inside the block.
 
-==========  ================================================  ===================================
-Layer       Use                                               Joined to
-==========  ================================================  ===================================
-Metal1      Rails along the standard-cell rows                TopMetal1
-Metal5      Straps over the SRAMs                             SRAM supply pins (Metal4), TopMetal1
-TopMetal1   Vertical straps, the block's supply pins          Metal1 rails, Metal5 straps
-TopMetal2   Nothing in the block, left to the top's grid      TopMetal1 straps, by the top
-==========  ================================================  ===================================
+=========  ====================================  ==================================
+Layer      Use                                   Joined to
+=========  ====================================  ==================================
+Metal1     Rails along the standard-cell rows,   TopMetal1, by via stacks
+           0.44 um wide
+Metal4     Supply rails of the SRAMs, part of    TopMetal1 over the ways, Metal5
+           the macros                            over the PRT macros
+Metal5     Three straps across each PRT macro,   Metal4 rails of the PRT, TopMetal1
+           4 um wide
+TopMetal1  Vertical straps over the whole core,  Metal1 rails, Metal4 rails of the
+           4 um wide, the block's supply pins    ways, Metal5 straps
+TopMetal2  Nothing in the block, left to the     TopMetal1 straps, by the top
+           top's grid
+=========  ====================================  ==================================
 
-In route-r1 the grid had 24 ``VDD`` and 25 ``VSS`` straps, alternating
-37.8 um apart, from x = 24.58 um |r1|. The new floorplan places them by the
-supply bands of the SRAMs, and the pin table of each build gives their
-positions. Signals of the block use Metal2 to Metal5, and the LEF blocks
-Metal1 to TopMetal1 over the whole core. TopMetal2 is left to the top for
-its grid, which joins the block's straps from above, and for signals that
-cross the block.
+The grid has 24 ``VDD`` and 23 ``VSS`` straps on TopMetal1, alternating
+38.935 um apart, so that each net repeats every 77.87 um. The first ``VDD``
+strap is centred at x = 41.680 um and the first ``VSS`` strap at
+x = 80.615 um, from the lower left corner of the die. The pitch is one sixth
+of the spacing of the way pairs, so every pair sees the straps at the same
+places. These figures were measured on the grid database of Rev A
+(``3_pdn.odb``), and Rev B's grid is the same, strap for strap.
+
+The quarter turn lays the Metal4 supply rails of each way east-west, under
+the TopMetal1 straps, and a strap reaches every rail that it crosses through
+a via stack with one row of cuts. A way has two ``VDD`` bands, ``VDD!`` in
+the 47 um next to its pin edge and ``VDDARRAY!`` beyond, and the straps are
+placed so that a ``VDD`` strap lies over each band of every way. The PRT
+macros are not turned, so their Metal4 rails run north-south, beside the
+TopMetal1 straps. Three Metal5 straps therefore cross each PRT and are tied
+up to every TopMetal1 strap of their net that they meet. They are a ``VDD``
+strap in the ``VDDARRAY!`` band, centred 9.45 um above the macro's south
+edge, a ``VSS`` strap at 30.0 um and a ``VDD`` strap in the ``VDD!`` band at
+48.0 um. Over the logic the Metal1 rails reach TopMetal1 directly, and
+Metal5 carries no strap there.
+
+The grid script checks that every Metal4 supply rail of every SRAM takes a
+via from the grid, and stops the flow if one does not. In the grid database
+of each revision every rail is fed: 40 ``VDD!``, 32 ``VDDARRAY!`` and 40
+``VSS!`` rails on each way, and 68, 64 and 68 on each PRT.
+
+Signals of the block use Metal2 to Metal5, and the LEF blocks Metal1 to
+TopMetal1 over the whole core. TopMetal2 is left to the top for its grid,
+which joins the block's straps from above, and for signals that cross the
+block.
 
 The static IR drop of the block must stay within 3% of the supply on each
 rail (36 mV at 1.20 V), measured from its TopMetal1 pins. This is the
-block's share of the chip's budget. Sign-off of route-r1 found 2.15%
-(25.8 mV) on ``VDD`` and 1.54% (18.5 mV) on ``VSS``, at 88.5 mW on the
-workload at the typical corner |r1|. It feeds every TopMetal1 strap along
-its whole length, so the drop along the straps between the top's TopMetal2
-crossings is not in the block's figure. The top must keep its own drop to
-the block's pins, that part included, within the chip's budget less the
-block's share of 3%.
+block's share of the chip's budget, because the drop of the top's grid to
+those pins adds to it. Sign-off feeds every TopMetal1 strap along its whole
+length, so the drop along the straps between the top's TopMetal2 crossings
+is not in the block's figure. The top must keep its own drop to the block's
+pins, that part included, within the chip's budget less the block's share
+of 3%. Sign-off of route-r6 gives 0.16% (1.97 mV) on ``VDD`` and 0.09%
+(1.1 mV) on ``VSS``, with a workload power of 88.6 mW at the typical
+corner. Rev B's worst rail is at 0.11% (1.30 mV), with 89.6 mW.
 
 10 Hand-off views
 =================
@@ -296,7 +370,8 @@ File                         Content
                              obstructions on Metal1 to TopMetal1 over the core
 ``LEVEL_CORNER.lib``         Liberty timing model of mode func at ``slow_1p08V_125C``,
                              ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
-``LEVEL_CORNER.spef``        Parasitics extracted at each corner
+``LEVEL_CORNER.spef``        Parasitics of each corner, scaled from the nominal
+                             extraction
 ``LEVEL_func.sdc``,          Constraints of each mode as read on the final block
 ``LEVEL_shift.sdc``
 ``pins.rst``                 Pin table (section 2)
@@ -305,19 +380,25 @@ File                         Content
 
 Each Liberty model is written in an OpenROAD session of its own, with only
 that corner's cell and SRAM views and its SPEF loaded, because a session
-with several corners gives the fast model the slow corner's clock-to-output
-(1.88 ns for 0.85 ns at ``l2_grant_valid`` on route-r1). The model is
-written from the func constraints without the port driving cell, the
-derates and the clock uncertainty, which the top applies itself. The supply
-pins appear in it as inputs without arcs. The fast model uses the kit's
-SRAM views at 1.32 V and -55 C, the only fast ones, beside the cells at
--40 C.
+with several corners gives the fast model the slow corner's clock-to-output.
+The model is written from the func constraints without the port driving
+cell, the derates and the clock uncertainty, which the top applies itself.
+The supply pins appear in it as inputs without arcs. The fast model uses the
+kit's SRAM views at 1.32 V and -55 C, the only fast ones, beside the cells
+at -40 C.
 
-The kit's extraction rules hold one model, so the three SPEF files carry the
-same parasitics. The SDC files are the constraints of the block as written by
-OpenROAD, with the port budgets referred to a register clock pin near the
-mean clock arrival. They apply to the block's own netlist, for flat timing,
-not to the Liberty model.
+The kit's extraction rules hold one nominal model, while sign-off times the
+slow corner with maximum and the fast corner with minimum RC. Each corner's
+SPEF is therefore the nominal extraction with every resistance and every
+ground and coupling capacitance scaled by the corner's factor. The factor is
+1.07 at ``slow_1p08V_125C`` and 0.93 at ``fast_1p32V_m40C``, and
+``typ_1p20V_25C`` keeps the nominal values. The flow extracts its own
+routed database with the same factors.
+
+The SDC files are the constraints of the block as written by OpenROAD, with
+the port budgets referred to a register clock pin near the mean clock
+arrival. They apply to the block's own netlist, for flat timing, not to the
+Liberty model.
 
 The hand-off check ends the target. It passes only if every view exists and
 reads back, as the table shows, and ``make handoff-check-bad`` passes only
@@ -343,8 +424,10 @@ gds                  KLayout reads the GDS, with the top cell ``dir_slice`` at t
 11 Status
 =========
 
-The views of Rev A have been built from the database of route-r1 and pass
-the hand-off check, which rejects the mixed-corner model. That database is
-not signed off and its floorplan is being replaced, so these views serve
-only to try the integration flow. The views of Rev B are not built, because
-its flow has no final database yet.
+``make signoff`` built the views of both revisions from route-r6 and
+route-revb-r4, and every row of the hand-off check passed for both. These
+databases are not signed off: both miss setup at the slow corner (Rev A
+-0.803 ns, Rev B -1.060 ns), Rev A has three way read-data pins over their
+capacitance limit, and the SRAM clocks lead by more than 0.3 ns at the slow
+corner. The views serve to start the chip's integration, and their timing
+figures will change when those misses are closed.

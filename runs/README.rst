@@ -76,6 +76,18 @@ cts-revb-r3    56159cf  clock tree   -0.439    -93.3      0.045    n/m       n/m
 grt-revb-r3    56159cf  global       -0.397    -69.4      0.049    0         n/m    --              route-r5.rst
 route-r5       abbd2cc  detailed     -0.665    -56.2      0.045    0         0      953,366         route-r5.rst
 route-revb-r3  abbd2cc  detailed     -0.639    -322.8     0.067    0         0      --              route-r5.rst
+place-r20      13bd766  placement    -0.005    -0.005     -0.566   n/m       n/m    867,534         route-r6.rst
+cts-r11        13bd766  clock tree   -0.111    -0.8       0.048    n/m       n/m    --              route-r6.rst
+grt-r11        13bd766  global       -0.132    -0.6       0.044    0         n/m    --              route-r6.rst
+grt-r11m       13bd766  global       -0.307    -1.4       0.051    0         n/m    --              route-r6.rst
+cts-r11s       --       clock tree   -0.047    -0.1       0.050    n/m       n/m    --              route-r6.rst
+grt-r11s       --       global       -0.093    -0.4       0.050    0         n/m    --              route-r6.rst
+place-r20t     --       placement    -0.022    -0.028     -0.557   n/m       n/m    866,044         route-r6.rst
+place-revb-r4  13bd766  placement    -0.182    -6.7       -0.586   n/m       n/m    888,568         route-r6.rst
+cts-revb-r4    13bd766  clock tree   -0.439    -93.3      0.045    n/m       n/m    --              route-r6.rst
+grt-revb-r4    13bd766  global       -0.397    -69.4      0.049    0         n/m    --              route-r6.rst
+route-revb-r4  d30e1bd  detailed     -1.060    -421.4     0.058    0         0      981,659         route-r6.rst
+route-r6       b39bf87  detailed     -0.803    -87.9      0.032    0         0      952,179         route-r6.rst
 =============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
@@ -100,3 +112,11 @@ build folder, with stamps that match commit abbd2cc. Route-r4 routed
 grt-r9's database to test the antenna rounds. The figures of route-r5 and
 route-revb-r3 are sign-off's (slow corner setup, fast corner hold,
 extracted).
+Runs place-r20 to route-revb-r4 were built by make in a clean clone of
+commit 13bd766 at seven threads, and repeated the figures of place-r19,
+cts-r10, grt-r10 and of Rev B's runs to the last digit; the later stages
+ran at the commits named, pulled into the same clone, whose scripts for
+the earlier stages are unchanged. Runs grt-r11m, cts-r11s, grt-r11s and
+place-r20t were trials from those databases in folders of their own (four
+or three threads), with the flow's scripts changed as their record says.
+The figures of route-r6 and route-revb-r4 are sign-off's.
