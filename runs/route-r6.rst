@@ -158,7 +158,10 @@ script (a wire length read as a pointer), fixed in 68d2229.
 ``make signoff`` ran in the clone at commit b39bf87; its two sign-off runs
 read the pending list of 6a1106f, which changed only that list and
 ``runs/signoff.csv`` (Rev B's rows, written by its run with ``--record``
-before). Both runs gave SIGNOFF OPEN.
+before). Both runs gave SIGNOFF OPEN. Rev A's run with ``--record``
+afterwards, on the same database, gave the same figures and wrote Rev A's
+rows; Rev B's, before Rev A's final database existed, failed only its
+frozen check for want of that database.
 
 =================  ===========================================  ===========================================
 Check              Rev A, route-r6                              Rev B, route-revb-r4

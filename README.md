@@ -21,16 +21,15 @@ the TopMetal1 straps, and the Metal5 wiring that crosses the ways.
 
 Rev A's figures come from run route-r6 and Rev B's from run route-revb-r4.
 Both were built by make from a clean clone of commit 13bd766 through
-detailed routing, and the later stages ran at the commits named in the
-record `runs/route-r6.rst`, pulled into the same clone; `make signoff` then
-ran there at commit b39bf87, and its sign-off runs read the pending list
-of 6a1106f, the next commit, which changed only that list and
-`runs/signoff.csv`. It gave SIGNOFF OPEN for both levels: Rev A 27 checks
-passed, slack and electrical open; Rev B 29 passed (frozen included),
-slack open. The sign-off figures below are those runs', which agree with
-the runs with `--record` that wrote `runs/signoff.csv`. Rev B is Rev A's RTL with `eco/revb.patch`, laid out
-in Rev A's outline with Rev A's pins. Neither database went through an
-ECO round (below).
+detailed routing; the later stages ran at the commits named in the record
+`runs/route-r6.rst`, pulled into the same clone, and `make signoff` ran
+there at commit b39bf87, its sign-off runs reading the pending list of
+6a1106f, which changed only that list and `runs/signoff.csv`. It gave
+SIGNOFF OPEN for both levels: Rev A 27 checks passed, with slack and
+electrical open; Rev B 29 passed (frozen included), with slack open. The
+runs with `--record` that wrote `runs/signoff.csv` gave the same figures.
+Rev B is Rev A's RTL with `eco/revb.patch`, laid out in Rev A's outline
+with Rev A's pins. Neither database went through an ECO round (below).
 
 | Target | Specification | Rev A | Rev B | Run |
 |---|---|---|---|---|
