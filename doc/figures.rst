@@ -71,12 +71,12 @@ Miter against Rev A                  proved, scrubber disabled     proved       
 3 Runs
 ======
 
-Run place-r20 and the runs after it, route-r6 and route-revb-r4 were
-built by make from a clean clone of commit 13bd766 through detailed
-routing; the final stages, which take the routed databases with no ECO
-round, ran at commit b39bf87, and ``make signoff`` at the same commit gave
-the sign-off figures (SIGNOFF OPEN for both levels). The bench, coverage
-and mutant figures are those of the same sign-off runs. The clock figures
-come from ``make measure`` in the same ``make signoff``. The miter was
-proved at commit 9e57bf0; the RTL and the scrubber patch have not changed
-since. The record of the runs is ``runs/route-r6.rst``.
+The runs of both revisions were built by make from a clean clone of
+commit 13bd766 through detailed routing. The final stages take the routed
+databases with no ECO round, and ran at commit d30e1bd for Rev B and
+b39bf87 for Rev A, with the same stage stamps. ``make signoff`` at commit
+b39bf87 gave the sign-off figures (SIGNOFF OPEN for both levels),
+including the bench, coverage and mutant figures, and its ``make measure``
+gave the clock figures. The miter was proved at commit 9e57bf0, and the
+RTL and the scrubber patch have not changed since. The runs are described
+in the run table and in the record of runs route-r6 and route-revb-r4.
