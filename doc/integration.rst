@@ -14,9 +14,9 @@ along the north edge, as four pairs that face four lane channels, and the
 two PRT macros lie on the south edge. The logic fills the channels and the
 bar below the band. The figures of the routed block are those of runs
 route-r6 (Rev A) and route-revb-r4 (Rev B), which ``make signoff`` built
-and signed off from a clean checkout. Neither run is signed off, because
-both miss setup at the slow corner, as the README and *Directory slice
-figures* state.
+from a clean checkout and ran through sign-off. Neither run is signed off,
+because both miss setup at the slow corner, as *Directory slice figures*
+states.
 
 1 Block
 =======
