@@ -163,14 +163,11 @@ if {$repaired} {
     detailed_placement
     foreach inst $held { $inst setPlacementStatus PLACED }
     set nets [changed_nets $block $before]
-    set length_before 0
     foreach net $nets {
         set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            incr length_before [$wire length]
-            odb::dbWire_destroy $wire
-        }
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
+    puts $report "[llength $nets] nets routed again"
     # Guides for the changed nets; the detailed router keeps the wires that
     # stand and routes the nets that have none. The incremental route has no
     # congestion iterations: with 808 changed cells it stopped Rev B on
@@ -190,16 +187,6 @@ if {$repaired} {
     flow_layers
     set route_options [list -output_drc $out/6_3_eco_${round}_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
     route_with_antenna_rounds $route_options $::env(ANTENNA_ROUNDS) $out/6_3_eco_${round}_antenna.rpt
-
-    # Wire of the changed nets before and after, to see detours
-    set length_after 0
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { incr length_after [$wire length] }
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    puts $report [format "%d nets routed again, their wire %.0f um before and %.0f um after" \
-        [llength $nets] [expr {$length_before / double($dbu)}] [expr {$length_after / double($dbu)}]]
 } else {
     puts $report "no repair: the margins are met"
 }
