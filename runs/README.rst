@@ -87,6 +87,7 @@ place-revb-r4  13bd766  placement    -0.182    -6.7       -0.586   n/m       n/m
 cts-revb-r4    13bd766  clock tree   -0.439    -93.3      0.045    n/m       n/m    --              route-r6.rst
 grt-revb-r4    13bd766  global       -0.397    -69.4      0.049    0         n/m    --              route-r6.rst
 route-revb-r4  d30e1bd  detailed     -1.060    -421.4     0.058    0         0      981,659         route-r6.rst
+route-revb-r4e --       detailed     -0.704    -318.4     0.042    0         0      --              route-r6.rst
 route-r6       b39bf87  detailed     -0.803    -87.9      0.032    0         0      952,179         route-r6.rst
 =============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
@@ -119,4 +120,6 @@ ran at the commits named, pulled into the same clone, whose scripts for
 the earlier stages are unchanged. Runs grt-r11m, cts-r11s, grt-r11s and
 place-r20t were trials from those databases in folders of their own (four
 or three threads), with the flow's scripts changed as their record says.
-The figures of route-r6 and route-revb-r4 are sign-off's.
+The figures of route-r6 and route-revb-r4 are sign-off's; route-revb-r4e
+is a trial ECO round on route-revb-r4, with the flow's extraction at the
+slow corner's RC.

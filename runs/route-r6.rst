@@ -152,6 +152,18 @@ PRT read data into ``match_lines``) are not repaired by sizing. An earlier
 start of trial 1 stopped after its repair on a fault of the stage's own
 script (a wire length read as a pointer), fixed in 68d2229.
 
+A last trial ran the round with sizing alone (``-sequence sizeup``, no
+setup margin) in folders of its own, after ``make signoff``. Rev B's
+repair (501 cells resized, 38 pin swaps, estimate -0.093 ns) passed the
+incremental global route, its 1,250 changed nets routed to no violation
+and no antenna net, and the next extraction read -0.704 ns (TNS
+-318.4 ns) against -1.032 ns without the round: 0.33 ns gained, and
+0.61 ns lost against the estimate once routed (run route-revb-r4e, not
+signed off). Rev A's trial (390 cells resized, 51 swaps, estimate
+-0.142 ns) also passed the global route; its detailed route still had
+about 2,000 violations when the session's runs ended. The round is not
+in the flow at this commit.
+
 5 Sign-off
 ==========
 
@@ -226,11 +238,13 @@ measure failed.
 7 Not done, and what failed
 ===========================
 
-No ECO round reached a routed database, so the ECO stage's macro-output
-buffers and the round's sizing are untried on a signed-off layout, and
+No ECO round reached a signed-off database, so the ECO stage's
+macro-output buffers and the round's sizing are untried there, and
 route-r6 and route-revb-r4 are 0.14 ns and 0.42 ns worse in setup than
 route-r5 and route-revb-r3, whose ECO ran on nominal parasitics. Release
 1.0 is not marked. The trials of section 3 stopped at global routing or
 placement. The stage-level timing of grt-r11s was not compared on
 extracted parasitics. The miter was not run again, since neither the RTL
-nor the scrubber patch changed since commit 9e57bf0.
+nor the scrubber patch changed since commit 9e57bf0. The stage's report of
+the rerouted nets' wire length was wrong (``dbWire length`` counts entries)
+and was removed in d52e843, which changes nothing when no round runs.

@@ -106,7 +106,9 @@ Open:
   then overflowed (Rev B, GRT-0116); allowed to leave overflow, the antenna
   round's detailed route refused the guides (DRT-0352); and without setup
   margin Rev A's detailed route stayed above 130 violations after
-  40 minutes. The stage therefore runs no round (`ECO_ROUNDS = 0`). Trials
+  40 minutes. The stage therefore runs no round (`ECO_ROUNDS = 0`). A last
+  trial with sizing alone routed on Rev B and took it to -0.704 ns in the
+  flow's extraction (run route-revb-r4e); it is not yet in the flow. Trials
   of a larger margin at global routing and of split clock gates gained
   nothing (record `runs/route-r6.rst`).
 - Three way read-data pins of Rev A over 64 fF at the slow corner (up to
