@@ -30,6 +30,10 @@ electrical open; Rev B 29 passed (frozen included), with slack open. The
 runs with `--record` that wrote `runs/signoff.csv` gave the same figures.
 Rev B is Rev A's RTL with `eco/revb.patch`, laid out in Rev A's outline
 with Rev A's pins. Neither database went through an ECO round (below).
+The commits after b39bf87 change the documents, the pending list,
+`runs/signoff.csv` and a report of the ECO stage's round, which runs no
+round at this setting; a CI run of 0dbc723 from a clean clone with an
+empty HOME passed in 26 minutes.
 
 | Target | Specification | Rev A | Rev B | Run |
 |---|---|---|---|---|
