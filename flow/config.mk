@@ -187,22 +187,24 @@ GRT_SETUP_OPTIONS = -max_buffer_percent 5
 export GRT_REPAIR GRT_SETUP_MARGIN GRT_SETUP_OPTIONS
 # Timing repair on the extracted routed database: the number of rounds, the
 # setup and hold margins in ns below which a round runs and that it aims at,
-# and the setup repair's options (sizing and pin swaps, which leave every
-# wire standing). On the slow corner's RC the repair with a margin of
-# 0.2 ns changed 3 times the cells of route-r5 (Rev B 808), more than the
-# incremental global route could place without overflow, so the margin is
-# 0. Rev B's round still stopped there (GRT-0116), and Rev A's detailed
-# route then stayed above 130 violations after 40 minutes (route-r6), so
-# no round runs and the stage passes the routed database on.
-ECO_ROUNDS        = 0
+# the setup repair's options, and its passes. On the slow corner's RC the
+# repair with sizing and pin swaps and a margin of 0.2 ns changed 3 times
+# the cells of route-r5 (Rev B 808), more than the incremental global route
+# could place without overflow (GRT-0116), and with no margin Rev A's
+# detailed route stayed above 130 violations after 40 minutes (route-r6).
+# Sizing alone, no margin, routed on Rev B (route-revb-r4e); resizes that
+# have no room where they stand are undone after each pass (flow/eco.tcl),
+# and the next pass repairs around them.
+ECO_ROUNDS        = 2
 ECO_SETUP_MARGIN  = 0.0
 ECO_HOLD_MARGIN   = 0.02
-ECO_SETUP_OPTIONS = -sequence sizeup,swap
+ECO_SETUP_OPTIONS = -sequence sizeup
+ECO_REPAIR_PASSES = 2
 # Macro outputs whose net exceeds this capacitance in fF at the slow corner
 # get a buffer at the pin (the macros' limit is 64 fF), and its cell
 ECO_MACRO_OUTPUT_CAP    = 54
 ECO_MACRO_OUTPUT_BUFFER = sg13g2_buf_8
-export ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_OPTIONS ECO_MACRO_OUTPUT_CAP ECO_MACRO_OUTPUT_BUFFER RC_SCALE
+export ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_OPTIONS ECO_REPAIR_PASSES ECO_MACRO_OUTPUT_CAP ECO_MACRO_OUTPUT_BUFFER RC_SCALE
 export ROUTE_ADJUSTMENTS GRT_TOP_LAYER WAY_ROUTE_ADJUSTMENTS RCX_RULES GRT_ITERATIONS DRT_END_ITERATION ANTENNA_ROUNDS
 
 # ----------------------------------------------------------------------------

@@ -100,6 +100,89 @@ proc buffer_macro_outputs {block loaded report} {
     return $count
 }
 
+# Resized cells that cannot grow where they stand: in each row, the cells
+# that kept their master stand fixed, and the resized cells between two of
+# them must fit in the space between. Where they don't, the resizes with the
+# largest growth are undone until they fit. Returns the cells undone.
+proc undo_misfits {block before} {
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} continue
+        set name [$inst getName]
+        lassign [$inst getLocation] x y
+        set width [$master getWidth]
+        set resized 0
+        if {[dict exists $before inst $name]} {
+            set old [lindex [dict get $before inst $name] 0]
+            if {$old ne [$master getName]} {
+                set resized [expr {$width - [[[ord::get_db] findMaster $old] getWidth]}]
+            }
+        } else {
+            # A new cell takes room but is placed by the legalisation
+            continue
+        }
+        dict lappend rows $y [list $x [expr {$x + $width}] $resized $inst $width]
+    }
+    set undone {}
+    dict for {y cells} $rows {
+        set cells [lsort -integer -index 0 $cells]
+        set left -1
+        set stretch {}
+        lappend cells [list inf inf 0 {} 0]
+        foreach cell $cells {
+            lassign $cell x0 x1 growth inst width
+            if {$growth == 0} {
+                # A fixed cell closes the stretch of resized cells before it
+                if {[llength $stretch] && $left >= 0 && $x0 ne "inf"} {
+                    set need 0
+                    foreach c $stretch { incr need [lindex $c 4] }
+                    set stretch [lsort -integer -decreasing -index 2 $stretch]
+                    while {$need > $x0 - $left && [llength $stretch]} {
+                        set c [lindex $stretch 0]
+                        set stretch [lrange $stretch 1 end]
+                        set inst_c [lindex $c 3]
+                        set old [lindex [dict get $before inst [$inst_c getName]] 0]
+                        $inst_c swapMaster [[ord::get_db] findMaster $old]
+                        incr need [expr {-[lindex $c 2]}]
+                        lappend undone $inst_c
+                    }
+                }
+                set stretch {}
+                if {$x1 ne "inf"} { set left $x1 }
+            } else {
+                lappend stretch $cell
+            }
+        }
+    }
+    return $undone
+}
+
+# How far the legalisation moved the cells that it placed, in um
+proc moves_report {block before} {
+    set moves {}
+    set far_cells {}
+    foreach inst [$block getInsts] {
+        set key [$inst getName]
+        if {![dict exists $before inst $key]} continue
+        lassign [lindex [dict get $before inst $key] 1] x y
+        lassign [$inst getLocation] x2 y2
+        if {$x != $x2 || $y != $y2} {
+            set move [expr {(abs($x2 - $x) + abs($y2 - $y)) / 1000.0}]
+            lappend moves $move
+            if {$move > 10.0} {
+                lappend far_cells [format "    %s (%s) %.2f um" $key [[$inst getMaster] getName] $move]
+            }
+        }
+    }
+    set moves [lsort -real $moves]
+    if {![llength $moves]} { return "legalisation moved no cell" }
+    set far 0
+    foreach move $moves { if {$move > 10.0} { incr far } }
+    return [format "legalisation moved %d cells: median %.2f um, largest %.2f um, %d over 10 um" \
+        [llength $moves] [lindex $moves [expr {[llength $moves] / 2}]] [lindex $moves end] $far]\n[join $far_cells \n]
+}
+
 # The plan that flow/eco_extract.tcl wrote: the slacks at the start of the
 # round, in ns, and the macro outputs to buffer
 set setup_start 0.0
@@ -141,14 +224,27 @@ if {$repaired} {
     # that the new nets simply have none until the next extraction.
     puts $report "  [buffer_macro_outputs $block $loaded $report] macro outputs buffered"
     read_corner_spefs [lmap corner $stage_corners { string cat $out/6_3_eco_${round}_$corner.spef }]
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_SETUP_OPTIONS)
+    remove_fillers
+    # A resized cell that has no room where it stands was moved by the
+    # legalisation up to 198 um (Rev B's trial round: 194 of 676 resized
+    # cells more than 10 um), and its nets' new wires took back most of
+    # what the repair had gained (-0.093 ns estimated, -0.704 ns extracted).
+    # Such resizes are undone and held, and the repair goes on around them.
+    set held_masters {}
+    for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_SETUP_OPTIONS)
+        set undone [undo_misfits $block $before]
+        foreach inst $undone { $inst setDoNotTouch 1 ; lappend held_masters $inst }
+        puts $report [format "  pass %d: setup %.3f ns after undoing %d resizes without room" \
+            $pass [sta::worst_slack -corner slow -max] [llength $undone]]
+    }
+    foreach inst $held_masters { $inst setDoNotTouch 0 }
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
     puts $report [format "repaired: setup %.3f ns, hold %.3f ns before routing" \
         [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
     flush $report
     # The estimate, for comparison with the next extraction
     report_stage 6_3_eco_${round}_estimate
-    remove_fillers
     # Cells that kept their master stay where they are; only new and resized
     # cells are legalised.
     set held {}
@@ -162,6 +258,7 @@ if {$repaired} {
     }
     detailed_placement
     foreach inst $held { $inst setPlacementStatus PLACED }
+    puts $report [moves_report $block $before]
     set nets [changed_nets $block $before]
     foreach net $nets {
         set wire [$net getWire]
