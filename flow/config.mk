@@ -195,16 +195,19 @@ export GRT_REPAIR GRT_SETUP_MARGIN GRT_SETUP_OPTIONS
 # Sizing alone, no margin, routed on Rev B (route-revb-r4e); resizes that
 # have no room where they stand are undone after each pass (flow/eco.tcl),
 # and the next pass repairs around them.
-ECO_ROUNDS        = 2
+ECO_ROUNDS        = 3
 ECO_SETUP_MARGIN  = 0.0
 ECO_HOLD_MARGIN   = 0.02
 ECO_SETUP_OPTIONS = -sequence sizeup
-ECO_REPAIR_PASSES = 2
+ECO_REPAIR_PASSES = 3
+# The furthest that a cell is pushed aside to make room for a resized
+# neighbour, in um (ten sites)
+ECO_MAX_SHIFT     = 4.8
 # Macro outputs whose net exceeds this capacitance in fF at the slow corner
 # get a buffer at the pin (the macros' limit is 64 fF), and its cell
 ECO_MACRO_OUTPUT_CAP    = 54
 ECO_MACRO_OUTPUT_BUFFER = sg13g2_buf_8
-export ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_OPTIONS ECO_REPAIR_PASSES ECO_MACRO_OUTPUT_CAP ECO_MACRO_OUTPUT_BUFFER RC_SCALE
+export ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_OPTIONS ECO_REPAIR_PASSES ECO_MAX_SHIFT ECO_MACRO_OUTPUT_CAP ECO_MACRO_OUTPUT_BUFFER RC_SCALE
 export ROUTE_ADJUSTMENTS GRT_TOP_LAYER WAY_ROUTE_ADJUSTMENTS RCX_RULES GRT_ITERATIONS DRT_END_ITERATION ANTENNA_ROUNDS
 
 # ----------------------------------------------------------------------------

@@ -100,62 +100,205 @@ proc buffer_macro_outputs {block loaded report} {
     return $count
 }
 
-# Resized cells that cannot grow where they stand: in each row, the cells
-# that kept their master stand fixed, and the resized cells between two of
-# them must fit in the space between. Where they don't, the resizes with the
-# largest growth are undone until they fit. Returns the cells undone.
-proc undo_misfits {block before} {
+# Masters of every instance, by name
+proc masters {block} {
+    set state [dict create]
+    foreach inst [$block getInsts] { dict set state [$inst getName] [[$inst getMaster] getName] }
+    return $state
+}
+
+# Room for the cells that a repair pass resized (their master differs from
+# the pass's start). Each row is a list of items {x0 x1 kind inst}, where
+# kind is "wall" (row ends, blockages, macros, fixed cells and the clock
+# tree's cells), "cell" (a cell that kept its master, which may be pushed
+# up to max_shift from where it stood at the round's start) or
+# "resized". A stretch of resized cells between two other items takes the
+# space between them; where that is too short, the neighbours are pushed
+# right, or else left, each by at most max_shift and never across a wall;
+# where neither serves, the resize with the largest growth is undone and
+# the stretch tried again. Cells added by the pass are left to the
+# legalisation, as are the cells added in the round (in before, a snapshot,
+# they are missing). Returns the instances whose resize was undone.
+proc make_room {block before start max_shift} {
+    set db [ord::get_db]
+    set far 1000000000
     set rows [dict create]
+    set grid [dict create]
+    set height 0
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] x y
+        set box [$row getBBox]
+        dict lappend segments $y [list [$box xMin] [$box xMax]]
+        set site [[$row getSite] getWidth]
+        dict set grid $y [list [expr {$x % $site}] $site]
+        set height [[$row getSite] getHeight]
+    }
+    dict for {y segs} $segments {
+        set segs [lsort -integer -index 0 $segs]
+        set items [list [list -$far [lindex $segs 0 0] wall {} -$far]]
+        for {set i 1} {$i < [llength $segs]} {incr i} {
+            lappend items [list [lindex $segs [expr {$i - 1}] 1] [lindex $segs $i 0] wall {} [lindex $segs [expr {$i - 1}] 1]]
+        }
+        lappend items [list [lindex $segs end 1] $far wall {} [lindex $segs end 1]]
+        dict set rows $y $items
+    }
+    # Blockages and macros are walls in every row that they overlap
+    set boxes {}
+    foreach blockage [$block getBlockages] { lappend boxes [$blockage getBBox] }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend boxes [$inst getBBox] }
+    }
+    foreach box $boxes {
+        dict for {y items} $rows {
+            if {$y < [$box yMax] && $y + $height > [$box yMin]} {
+                dict lappend rows $y [list [$box xMin] [$box xMax] wall {} [$box xMin]]
+            }
+        }
+    }
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} continue
+        if {[$master isBlock]} continue
         set name [$inst getName]
+        if {![dict exists $before inst $name]} continue
         lassign [$inst getLocation] x y
-        set width [$master getWidth]
-        set resized 0
-        if {[dict exists $before inst $name]} {
-            set old [lindex [dict get $before inst $name] 0]
-            if {$old ne [$master getName]} {
-                set resized [expr {$width - [[[ord::get_db] findMaster $old] getWidth]}]
+        if {![dict exists $rows $y]} { error "[$inst getName] stands on no row" }
+        set kind [expr {[$inst getPlacementStatus] eq "FIRM" ? "wall" :
+                        [dict get $start $name] ne [$master getName] ? "resized" : "cell"}]
+        # The clock tree's cells stay where they are
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set kind wall
             }
-        } else {
-            # A new cell takes room but is placed by the legalisation
-            continue
         }
-        dict lappend rows $y [list $x [expr {$x + $width}] $resized $inst $width]
+        set orig [lindex [dict get $before inst $name] 1 0]
+        dict lappend rows $y [list $x [expr {$x + [$master getWidth]}] $kind $inst $orig]
     }
     set undone {}
-    dict for {y cells} $rows {
-        set cells [lsort -integer -index 0 $cells]
-        set left -1
-        set stretch {}
-        lappend cells [list inf inf 0 {} 0]
-        foreach cell $cells {
-            lassign $cell x0 x1 growth inst width
-            if {$growth == 0} {
-                # A fixed cell closes the stretch of resized cells before it
-                if {[llength $stretch] && $left >= 0 && $x0 ne "inf"} {
-                    set need 0
-                    foreach c $stretch { incr need [lindex $c 4] }
-                    set stretch [lsort -integer -decreasing -index 2 $stretch]
-                    while {$need > $x0 - $left && [llength $stretch]} {
-                        set c [lindex $stretch 0]
-                        set stretch [lrange $stretch 1 end]
-                        set inst_c [lindex $c 3]
-                        set old [lindex [dict get $before inst [$inst_c getName]] 0]
-                        $inst_c swapMaster [[ord::get_db] findMaster $old]
-                        incr need [expr {-[lindex $c 2]}]
-                        lappend undone $inst_c
-                    }
-                }
-                set stretch {}
-                if {$x1 ne "inf"} { set left $x1 }
+    dict for {y items} $rows {
+        lassign [dict get $grid $y] offset site
+        # Overlapping walls are merged
+        set walls {}
+        set others {}
+        foreach item [lsort -integer -index 0 $items] {
+            if {[lindex $item 2] ne "wall"} { lappend others $item; continue }
+            if {[llength $walls] && [lindex $item 0] <= [lindex $walls end 1]} {
+                lset walls end 1 [expr {max([lindex $walls end 1], [lindex $item 1])}]
             } else {
-                lappend stretch $cell
+                lappend walls $item
             }
+        }
+        set items [lsort -integer -index 0 [concat $walls $others]]
+        set n [llength $items]
+        set i 0
+        while {$i < $n} {
+            if {[lindex $items $i 2] ne "resized"} { incr i; continue }
+            set j $i
+            set width 0
+            while {$j < $n && [lindex $items $j 2] eq "resized"} {
+                incr width [expr {[lindex $items $j 1] - [lindex $items $j 0]}]
+                incr j
+            }
+            set left [lindex $items [expr {$i - 1}] 1]
+            set right [lindex $items $j 0]
+            set placed [room_in_row $items $i $j $left $right $width $max_shift $offset $site]
+            if {$placed eq ""} {
+                # Undo the resize with the largest growth, and try again
+                set best -1
+                set growth -1
+                for {set k $i} {$k < $j} {incr k} {
+                    set inst [lindex $items $k 3]
+                    set old [[$db findMaster [dict get $start [$inst getName]]] getWidth]
+                    set g [expr {[lindex $items $k 1] - [lindex $items $k 0] - $old}]
+                    if {$g > $growth} { set growth $g; set best $k }
+                }
+                set inst [lindex $items $best 3]
+                $inst swapMaster [$db findMaster [dict get $start [$inst getName]]]
+                lappend undone $inst
+                set x0 [lindex $items $best 0]
+                lset items $best [list $x0 [expr {$x0 + [[$inst getMaster] getWidth]}] cell $inst [lindex $items $best 4]]
+                continue
+            }
+            foreach {k x0} $placed {
+                set item [lindex $items $k]
+                set w [expr {[lindex $item 1] - [lindex $item 0]}]
+                lset items $k [list $x0 [expr {$x0 + $w}] {*}[lrange $item 2 end]]
+            }
+            set i $j
+        }
+        foreach item $items {
+            lassign $item x0 x1 kind inst orig
+            if {$inst eq ""} continue
+            lassign [$inst getLocation] x y
+            if {$x != $x0} { $inst setLocation $x0 $y }
         }
     }
     return $undone
+}
+
+# New positions {index x0 ...} for the resized cells i..j-1 of a row (total
+# width), with the neighbours pushed where needed; empty where no room is
+# found within max_shift.
+proc room_in_row {items i j left right width max_shift offset site} {
+    set n [llength $items]
+    # In place: each cell keeps its position where it can
+    if {$width <= $right - $left} {
+        set positions {}
+        set limit $left
+        for {set k $i} {$k < $j} {incr k} {
+            set x [expr {max([lindex $items $k 0], $limit)}]
+            lappend positions $x
+            set limit [expr {$x + [lindex $items $k 1] - [lindex $items $k 0]}]
+        }
+        set limit $right
+        for {set k [expr {$j - 1}]} {$k >= $i} {incr k -1} {
+            set w [expr {[lindex $items $k 1] - [lindex $items $k 0]}]
+            set x [expr {min([lindex $positions [expr {$k - $i}]], $limit - $w)}]
+            lset positions [expr {$k - $i}] $x
+            set limit $x
+        }
+        set placed {}
+        for {set k $i} {$k < $j} {incr k} { lappend placed $k [lindex $positions [expr {$k - $i}]] }
+        return $placed
+    }
+    # Packed against the left neighbour, the right neighbours pushed right
+    set start [expr {$left + (($offset - $left) % $site + $site) % $site}]
+    set placed [pack $items $i $j $start $max_shift]
+    set limit [expr {$start + $width}]
+    for {set k $j} {$k < $n && [llength $placed]} {incr k} {
+        lassign [lindex $items $k] x0 x1 kind inst orig
+        if {$x0 >= $limit} { return $placed }
+        if {$kind eq "wall" || abs($limit - $orig) > $max_shift} break
+        lappend placed $k $limit
+        set limit [expr {$limit + $x1 - $x0}]
+    }
+    # Packed against the right neighbour, the left neighbours pushed left
+    set start [expr {$right - $width}]
+    set start [expr {$start - (($start - $offset) % $site + $site) % $site}]
+    set placed [pack $items $i $j $start $max_shift]
+    if {![llength $placed]} { return "" }
+    set limit $start
+    for {set k [expr {$i - 1}]} {$k >= 0} {incr k -1} {
+        lassign [lindex $items $k] x0 x1 kind inst orig
+        if {$x1 <= $limit} { return $placed }
+        if {$kind eq "wall"} { return "" }
+        set x [expr {$limit - ($x1 - $x0)}]
+        if {abs($orig - $x) > $max_shift} { return "" }
+        lappend placed $k $x
+        set limit $x
+    }
+    return ""
+}
+
+# Cells i..j-1 side by side from x, none further than max_shift from where
+# it stood at the round's start; empty where one would be
+proc pack {items i j x max_shift} {
+    set placed {}
+    for {set k $i} {$k < $j} {incr k} {
+        if {abs($x - [lindex $items $k 4]) > $max_shift} { return "" }
+        lappend placed $k $x
+        incr x [expr {[lindex $items $k 1] - [lindex $items $k 0]}]
+    }
+    return $placed
 }
 
 # How far the legalisation moved the cells that it placed, in um
@@ -223,7 +366,15 @@ if {$repaired} {
     # The macro outputs are buffered before the parasitics are read, so
     # that the new nets simply have none until the next extraction.
     puts $report "  [buffer_macro_outputs $block $loaded $report] macro outputs buffered"
-    read_corner_spefs [lmap corner $stage_corners { string cat $out/6_3_eco_${round}_$corner.spef }]
+    # The resizer drops the parasitics of every net that a resize touches,
+    # and those nets then have no wire at all (run route-r7: a nand2_1 that
+    # drives 84 fF of extracted wire was seen to drive 9 fF, and Rev B's
+    # round estimated -0.025 ns and extracted -0.714 ns). Placement
+    # estimates cannot stand in for them (EST-0104 once parasitics are read
+    # from SPEF), so the extracted parasitics are read again after each
+    # pass, and each pass starts from the wires.
+    set spefs [lmap corner $stage_corners { string cat $out/6_3_eco_${round}_$corner.spef }]
+    read_corner_spefs $spefs
     remove_fillers
     # A resized cell that has no room where it stands was moved by the
     # legalisation up to 198 um (Rev B's trial round: 194 of 676 resized
@@ -231,9 +382,12 @@ if {$repaired} {
     # what the repair had gained (-0.093 ns estimated, -0.704 ns extracted).
     # Such resizes are undone and held, and the repair goes on around them.
     set held_masters {}
+    set max_shift [expr {round($::env(ECO_MAX_SHIFT) * [$block getDbUnitsPerMicron])}]
     for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
+        set start [masters $block]
         repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_SETUP_OPTIONS)
-        set undone [undo_misfits $block $before]
+        set undone [make_room $block $before $start $max_shift]
+        read_corner_spefs $spefs
         foreach inst $undone { $inst setDoNotTouch 1 ; lappend held_masters $inst }
         puts $report [format "  pass %d: setup %.3f ns after undoing %d resizes without room" \
             $pass [sta::worst_slack -corner slow -max] [llength $undone]]
