@@ -6,8 +6,11 @@ REVB_FLOW_DIR ?= build/flow-revb
 
 # Rev A's final database gives the pins; the outline and grid are the same
 # settings.
+# Rev B's ECO rounds push no neighbours aside: its second round with
+# pushes moved 2,486 cells, and the incremental global route overflowed
+# (GRT-0116, run route-revb-r6).
 REVB_SETTINGS  = FLOW_DIR=$(REVB_FLOW_DIR) RTL_FILE_LIST=$(REVB_DIR)/rtl/files.f \
-                 PIN_SOURCE=$(FLOW_DIR)/6_final.odb PLAN_UTILIZATION=0.54
+                 PIN_SOURCE=$(FLOW_DIR)/6_final.odb PLAN_UTILIZATION=0.54 ECO_MAX_SHIFT=0
 
 REVB_STAGES    = synth floorplan pdn place cts grt route eco final gds flow-checks floorplan-check
 

@@ -89,6 +89,8 @@ grt-revb-r4    13bd766  global       -0.397    -69.4      0.049    0         n/m
 route-revb-r4  d30e1bd  detailed     -1.060    -421.4     0.058    0         0      981,659         route-r6.rst
 route-revb-r4e --       detailed     -0.704    -318.4     0.042    0         0      --              route-r6.rst
 route-r6       b39bf87  detailed     -0.803    -87.9      0.032    0         0      952,179         route-r6.rst
+route-r7       5a47a61  ECO          -0.385    -74.8      0.020    0         0      --              route-r7.rst
+route-revb-r5  5a47a61  ECO          -0.600    -315.4     0.034    0         0      --              route-r7.rst
 =============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
@@ -123,3 +125,6 @@ or three threads), with the flow's scripts changed as their record says.
 The figures of route-r6 and route-revb-r4 are sign-off's; route-revb-r4e
 is a trial ECO round on route-revb-r4, with the flow's extraction at the
 slow corner's RC.
+Route-r7 and route-revb-r5 are the ECO stage of 5a47a61 on route-r6's and
+route-revb-r4's routed databases, in the same clone; their figures are the
+flow's extraction at the slow corner's RC, and hold is the fast corner's.
