@@ -144,7 +144,7 @@ $(FLOW_DIR)/6_2_route.odb: $(FLOW_DIR)/6_1_grt.odb $(FLOW_DIR)/route.stamp
 # repairing it; a round that finds the margins met ends the stage.
 eco: $(FLOW_DIR)/6_3_eco.odb
 $(FLOW_DIR)/6_3_eco.odb: $(FLOW_DIR)/6_2_route.odb $(FLOW_DIR)/eco.stamp
-	@rm -f $(FLOW_DIR)/6_3_eco_*.odb
+	@rm -f $(FLOW_DIR)/6_3_eco_*.odb $(FLOW_DIR)/6_3_eco.time
 	@echo "$(ECO_ROUNDS) rounds" > $(FLOW_DIR)/6_3_eco_rounds.txt
 	in=$(FLOW_DIR)/6_2_route.odb; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \

@@ -110,4 +110,69 @@ The second line pushed cells repeatedly, by up to 34 um in all, clock
 buffers among them; the stage therefore bounds each cell's displacement
 from the round's start, and holds the clock tree's cells.
 
-(Results of route-r8 and route-revb-r6 follow.)
+The table gives each round of route-r8 (Rev A): the slack at its start
+(the extraction of the previous round's routed database), the estimate
+after its passes, and what it moved and routed again.
+
+=====  ==========  ==========  ===========================================  ============  ========
+Round  Start (ns)  Estimate    Resizes undone in passes 1 to 3; cells       Nets routed   Time (s)
+                   (ns)        moved (largest)                              again
+=====  ==========  ==========  ===========================================  ============  ========
+1      -0.805      -0.374      27, 16, 9; 1,192 (7.7 um); 7 way outputs     3,536         2,795
+                               buffered
+2      -0.389      -0.361      10, 9, 8; 335 (5.8 um)                       1,028         1,719
+3      -0.277      -0.268      16, 9, 0; 97 (5.8 um)                        338           1,634
+final  -0.294      --          --                                           --            --
+=====  ==========  ==========  ===========================================  ============  ========
+
+Every round routed to no router violation and no antenna net. The
+estimates now follow the extraction within 0.03 ns, and the third round
+gained nothing: Rev A's misses are no longer repaired by sizing. Its worst
+path runs from PRT macro 1's read data to ``match_lines[58]``, and the
+macro's clock arrives 0.34 ns after the capture flop's, although the tree
+scheduled the SRAM clocks early on placement parasitics::
+
+    2.387   u_prt.g_ram[1].u_ram.u_ram/A_CLK
+    7.914 ^ u_prt.g_ram[1].u_ram.u_ram/A_DOUT[31] (RM_IHPSG13_1P_64x64_c2_bm_bist)
+    9.219 ^ match_lines[58]$_DFFE_PP_/D (sg13g2_sdfrbpq_2)
+    9.547   match_lines[58]$_DFFE_PP_/CLK (2.047 ns latency)
+           -0.294   slack (VIOLATED)
+
+The next misses run from ``match_select[2]`` into the BLT's release logic
+(-0.20 ns). The BLT payload clock gates' enables, route-r6's worst paths,
+no longer miss. The buffers at seven way outputs were routed in the first
+round, and the next extraction found no macro output over 54 fF.
+
+Rev B's first run of this stage (route-revb-r6) made room the same way.
+Its first round took -1.032 ns to -0.650 ns (6,138 nets routed again,
+2,924 s), and its second moved 2,486 cells to make room, more than the
+incremental global route could place::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Rev B's rounds therefore push no neighbours (``ECO_MAX_SHIFT=0`` in Rev B's
+settings, commit 9f39a73), and a resize without room is undone. Route-revb-r7
+ran the stage so:
+
+=====  ==========  ==========  ===========================================  ============  ========
+Round  Start (ns)  Estimate    Resizes undone in passes 1 to 3; cells       Nets routed   Time (s)
+                   (ns)        moved (largest)                              again
+=====  ==========  ==========  ===========================================  ============  ========
+1      -1.032      -0.631      258, 234, 166; 210 (5.8 um)                  1,687         1,920
+2      -0.673      -0.592      303, 247, 142; 67 (3.4 um)                   632           1,374
+3      -0.630      -0.615      327, 217, 148; 19 (5.8 um)                   430           1,096
+final  -0.622      --          --                                           --            --
+=====  ==========  ==========  ===========================================  ============  ========
+
+Rev B keeps many more resizes without room than Rev A, and it ends 0.02 ns
+behind route-revb-r5, whose repair believed more than it had and so
+resized more. Its worst paths are logic of 20 to 30 cells already at the
+largest sizes: ``closed_set[3]`` to ``g_lane[4].u_lane.result[28]``
+(-0.62 ns) and ``u_recovery.state[1]`` to the BLT entries' list heads
+(-0.58 ns), whose capture clocks arrive 0.29 ns before their launch.
+
+.. image:: route-r8.png
+   :alt: Routed Rev A after its ECO rounds, run route-r8
+
+.. image:: route-revb-r7.png
+   :alt: Routed Rev B after its ECO rounds, run route-revb-r7
