@@ -25,17 +25,17 @@ Starting utilization                 50%                           52.06%       
 Die                                  fixed at RTL freeze           1879.20 x 1258.74 um                  floorplan
 Region density at placement          at most 65%                   bar 65.7%, channels 36.2 to 72.0%     place-r20
 Global routing overflow              none                          0                                     grt-r11
-Router violations, DRC, LVS          clean                         0, pass, pass                         route-r6
-Antenna violations                   none                          0                                     route-r6
-Setup, slow corner                   slack at least 0              -0.803 ns, 807 endpoints              route-r6
-Hold, fast corner                    slack at least 0              +0.032 ns                             route-r6
-Capacitance                          macro pins at most 64 fF      3 way read-data pins over, 81.8 fF    route-r6
-Clock insertion, skew, slow corner   at most 3.0 ns, 0.6 ns        2.269 ns, 0.525 ns                    route-r6
-Power on the workload                                              88.6 mW                               route-r6
-Static IR drop                       at most 3% on each rail       0.16%                                 route-r6
+Router violations, DRC, LVS          clean                         0, pass, pass                         route-r8
+Antenna violations                   none                          0                                     route-r8
+Setup, slow corner                   slack at least 0              -0.276 ns, 31 endpoints               route-r8
+Hold, fast corner                    slack at least 0              +0.044 ns                             route-r8
+Capacitance                          macro pins at most 64 fF      within, 53.1 fF at most               route-r8
+Clock insertion, skew, slow corner   at most 3.0 ns, 0.6 ns        2.278 ns, 0.526 ns                    route-r8
+Power on the workload                                              88.7 mW                               route-r8
+Static IR drop                       at most 3% on each rail       0.17%                                 route-r8
 Line and branch coverage             at least 90%                  99.34%, 98.46%                        sign-off
 Mutants caught                       85% and 70% (control)         29 of 30, 19 of 20                    sign-off
-SRAM clock lead, slow corner         at most 0.3 ns                0.388 ns                              route-r6
+SRAM clock lead, slow corner         at most 0.3 ns                0.386 ns                              route-r8
 ===================================  ============================  ====================================  ==============
 
 2 Rev B
@@ -54,17 +54,17 @@ Starting utilization                 about 54%                     53.22%       
 Die and pins                         Rev A's                       Rev A's, frozen check passes          route-revb-r4
 Region density at placement          at most 65%                   bar 66.5%, channels 37.1 to 71.3%     place-revb-r4
 Global routing overflow              none                          0                                     grt-revb-r4
-Router violations, DRC, LVS          clean                         0, pass, pass                         route-revb-r4
-Antenna violations                   none                          0                                     route-revb-r4
-Setup, slow corner                   slack at least 0              -1.060 ns, 1,503 endpoints            route-revb-r4
-Hold, fast corner                    slack at least 0              +0.058 ns                             route-revb-r4
-Capacitance, slew, fanout            within the limits             within                                route-revb-r4
-Clock insertion, skew, slow corner   at most 3.0 ns, 0.6 ns        2.225 ns, 0.483 ns                    route-revb-r4
-Power on the workload                                              89.6 mW                               route-revb-r4
-Static IR drop                       at most 3% on each rail       0.11%                                 route-revb-r4
+Router violations, DRC, LVS          clean                         0, pass, pass                         route-revb-r7
+Antenna violations                   none                          0                                     route-revb-r7
+Setup, slow corner                   slack at least 0              -0.634 ns, 1,134 endpoints            route-revb-r7
+Hold, fast corner                    slack at least 0              +0.047 ns                             route-revb-r7
+Capacitance, slew, fanout            within the limits             within                                route-revb-r7
+Clock insertion, skew, slow corner   at most 3.0 ns, 0.6 ns        2.222 ns, 0.478 ns                    route-revb-r7
+Power on the workload                                              89.6 mW                               route-revb-r7
+Static IR drop                       at most 3% on each rail       0.11%                                 route-revb-r7
 Line and branch coverage             at least 90%                  99.56%, 98.85%                        sign-off
 Mutants caught                       85% and 70% (control)         29 of 30, 20 of 20                    sign-off
-SRAM clock lead, slow corner         at most 0.3 ns                0.319 ns                              route-revb-r4
+SRAM clock lead, slow corner         at most 0.3 ns                0.315 ns                              route-revb-r7
 Miter against Rev A                  proved, scrubber disabled     proved                                make miter
 ===================================  ============================  ====================================  ==============
 
@@ -72,11 +72,12 @@ Miter against Rev A                  proved, scrubber disabled     proved       
 ======
 
 The runs of both revisions were built by make from a clean clone of
-commit 13bd766 through detailed routing. The final stages take the routed
-databases with no ECO round, and ran at commit d30e1bd for Rev B and
-b39bf87 for Rev A, with the same stage stamps. ``make signoff`` at commit
-b39bf87 gave the sign-off figures (SIGNOFF OPEN for both levels),
-including the bench, coverage and mutant figures, and its ``make measure``
-gave the clock figures. The miter was proved at commit 9e57bf0, and the
-RTL and the scrubber patch have not changed since. The runs are described
-in the run table and in the record of runs route-r6 and route-revb-r4.
+commit 13bd766 through detailed routing, and their ECO stages ran at
+commits 38f705a (Rev A, route-r8) and 9f39a73 (Rev B, route-revb-r7) in the
+same clone. The sign-off figures come from the runs with ``--record`` on
+those databases (SIGNOFF OPEN for both, slack alone open), the clock
+figures from ``make measure`` in ``make signoff`` at 9f39a73. Placement
+figures are from place-r20 and place-revb-r4. The miter was proved at
+commit 9e57bf0, and the RTL and the scrubber patch have not changed since.
+The runs are described in the run table and in the records of runs
+route-r6 and route-r7.

@@ -13,8 +13,8 @@ Inside the block the eight way SRAMs stand turned a quarter turn in a band
 along the north edge, as four pairs that face four lane channels, and the
 two PRT macros lie on the south edge. The logic fills the channels and the
 bar below the band. The figures of the routed block are those of runs
-route-r6 (Rev A) and route-revb-r4 (Rev B), which ``make signoff`` built
-from a clean checkout and ran through sign-off. Neither run is signed off,
+route-r8 (Rev A) and route-revb-r7 (Rev B), which ``make signoff`` built
+from a clean checkout through the ECO stage and ran through sign-off. Neither run is signed off,
 because both miss setup at the slow corner, as *Directory slice figures*
 states.
 
@@ -424,10 +424,11 @@ gds                  KLayout reads the GDS, with the top cell ``dir_slice`` at t
 11 Status
 =========
 
-``make signoff`` built the views of both revisions from route-r6 and
-route-revb-r4, and every row of the hand-off check passed for both. These
-databases are not signed off: both miss setup at the slow corner (Rev A
--0.803 ns, Rev B -1.060 ns), Rev A has three way read-data pins over their
-capacitance limit, and the SRAM clocks lead by more than 0.3 ns at the slow
-corner. The views serve to start the chip's integration, and their timing
-figures will change when those misses are closed.
+``make signoff`` built the views of both revisions from route-r8 and
+route-revb-r7 (release 1.0), with no failing row in the hand-off check.
+These databases are not signed off: both miss setup at the slow corner
+(Rev A -0.276 ns on 31 endpoints, Rev B -0.634 ns), and the SRAM clocks
+lead by more than 0.3 ns at the slow corner (0.386 ns and 0.315 ns). The
+clock figures of section 5 are route-r6's, which differ from route-r8's by
+at most 0.01 ns. The views serve to start the chip's integration, and their
+timing figures will change when those misses are closed.

@@ -91,6 +91,9 @@ route-revb-r4e --       detailed     -0.704    -318.4     0.042    0         0  
 route-r6       b39bf87  detailed     -0.803    -87.9      0.032    0         0      952,179         route-r6.rst
 route-r7       5a47a61  ECO          -0.385    -74.8      0.020    0         0      --              route-r7.rst
 route-revb-r5  5a47a61  ECO          -0.600    -315.4     0.034    0         0      --              route-r7.rst
+route-r8       38f705a  ECO          -0.276    -1.9       0.044    0         0      956,620         route-r7.rst
+route-revb-r6  38f705a  ECO          --        --         --       GRT-0116  n/m    --              route-r7.rst
+route-revb-r7  9f39a73  ECO          -0.634    -201.5     0.047    0         0      984,980         route-r7.rst
 =============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
@@ -128,3 +131,5 @@ slow corner's RC.
 Route-r7 and route-revb-r5 are the ECO stage of 5a47a61 on route-r6's and
 route-revb-r4's routed databases, in the same clone; their figures are the
 flow's extraction at the slow corner's RC, and hold is the fast corner's.
+Route-r8 and route-revb-r7 are sign-off's figures (runs with ``--record``);
+route-revb-r6 stopped in its second ECO round.

@@ -176,3 +176,44 @@ largest sizes: ``closed_set[3]`` to ``g_lane[4].u_lane.result[28]``
 
 .. image:: route-revb-r7.png
    :alt: Routed Rev B after its ECO rounds, run route-revb-r7
+
+5 Sign-off
+==========
+
+``make signoff`` ran in the clone at commit 9f39a73 (1,976 s with the ECO
+stages built). Both levels' runs gave SIGNOFF FAIL for reasons of the
+lists: Rev A's pending list still held the capacitance row, which nothing
+failed under any more, and Rev B's compared its figures with route-revb-r4's
+rows of ``runs/signoff.csv``. The runs with ``--record`` on the same
+databases (Rev A at b75683f with the row removed, Rev B at 9f39a73) gave
+SIGNOFF OPEN, with slack alone open.
+
+=================  ===========================================  ===========================================
+Check              Rev A, route-r8                              Rev B, route-revb-r7
+=================  ===========================================  ===========================================
+Verdict            OPEN, 27 passed                              OPEN, 28 passed (frozen against route-r8)
+Setup, slow        -0.276 ns, 31 endpoints, TNS -1.9 ns         -0.634 ns, 1,134 endpoints, TNS -201.5 ns
+Hold               +0.044 ns                                    +0.047 ns
+Electrical         pass (way read data up to 53.1 fF of 64)     pass (46.3 fF)
+Routing, DRC, LVS  0 violations, pass, pass                     0 violations, pass, pass
+Antenna            pass                                         pass
+IR drop            0.17% VDD, 0.09% VSS                         0.11%
+Power              88.7 mW                                      89.6 mW
+=================  ===========================================  ===========================================
+
+The own checks gave what route-r6 gave: scan-check and every bad input
+pass, x-check fails only on the RTL, and measure fails on Rev A's starting
+utilization, the region densities and the SRAM clocks' lead at the slow
+corner (0.386 ns and 0.315 ns). Insertion and skew at the slow corner are
+2.278 ns and 0.526 ns (Rev B 2.222 ns and 0.478 ns). The hand-off views of
+both revisions were built, with no failing row in their check.
+
+6 Not done, and what failed
+===========================
+
+Route-revb-r6 stopped in its second round (GRT-0116). Rev A's worst path,
+a PRT macro clock late by 0.34 ns against its capture flop, is not a
+sizing problem; moving that macro's clock pin up its branch on the routed
+database was not tried. Useful skew at Rev B's list heads was not tried.
+The miter was not run again, since neither the RTL nor the scrubber patch
+changed.

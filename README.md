@@ -10,30 +10,33 @@ way macros, two pending-table macros and a register ring at 25 MHz. Rev A is
 level `dir_slice`; Rev B, which adds a background scrubber in the same
 outline, is level `dir_slice_revb`.
 
-![Routed Rev A on the turned-way floorplan, run route-r6](runs/route-r6.png)
+![Routed Rev A on the turned-way floorplan after its ECO rounds, run route-r8](runs/route-r8.png)
 
-The picture shows run route-r6: the eight ways turned a quarter in a band
+The picture shows run route-r8: the eight ways turned a quarter in a band
 along the north edge, two ways around each of four lane channels that open
 into the bar of logic below, the pending-table macros on the south edge,
 the TopMetal1 straps, and the Metal5 wiring that crosses the ways.
 
 ## Targets and results
 
-Rev A's figures come from run route-r6 and Rev B's from run route-revb-r4.
-Both were built by make from a clean clone of commit 13bd766 through
-detailed routing; the later stages ran at the commits named in the record
-`runs/route-r6.rst`, pulled into the same clone, and `make signoff` ran
-there at commit b39bf87, its sign-off runs reading the pending list of
-6a1106f, which changed only that list and `runs/signoff.csv`. It gave
-SIGNOFF OPEN for both levels: Rev A 27 checks passed, with slack and
-electrical open; Rev B 29 passed (frozen included), with slack open. The
-runs with `--record` that wrote `runs/signoff.csv` gave the same figures.
-Rev B is Rev A's RTL with `eco/revb.patch`, laid out in Rev A's outline
-with Rev A's pins. Neither database went through an ECO round (below).
-The commits after b39bf87 change the documents, the pending list,
-`runs/signoff.csv` and a report of the ECO stage's round, which runs no
-round at this setting; a CI run of 0dbc723 from a clean clone with an
-empty HOME passed in 26 minutes.
+Rev A's figures come from run route-r8 and Rev B's from run route-revb-r7:
+the ECO stage's sizing rounds (commits 38f705a and 9f39a73) on the routed
+databases of route-r6 and route-revb-r4, which were built by make from a
+clean clone of commit 13bd766 (records `runs/route-r6.rst` and
+`runs/route-r7.rst`). `make signoff` then ran in that clone at commit
+9f39a73 and gave SIGNOFF FAIL for both levels, for reasons of the lists and not the design; Rev A's
+run read a pending list that still held the capacitance row, which
+route-r8 no longer needs, and Rev B's compared its figures with the rows of
+route-revb-r4 in `runs/signoff.csv`. The runs with `--record` on the same
+databases, Rev A's at commit b75683f (with that row removed) and Rev B's at
+9f39a73, gave SIGNOFF OPEN for both, with slack alone open, and wrote
+`runs/signoff.csv`. Placement and
+routing figures not changed by the ECO stage (cell count, utilization,
+density, overflow) are from route-r6's and route-revb-r4's stages. Rev B is
+Rev A's RTL with `eco/revb.patch`, laid out in Rev A's outline with Rev A's
+pins. A CI run of ef470a3 from a clean clone with an empty HOME passed in
+21 minutes; the later commits change documents, the pending list's text
+and the run records.
 
 | Target | Specification | Rev A | Rev B | Run |
 |---|---|---|---|---|
@@ -44,29 +47,39 @@ empty HOME passed in 26 minutes.
 | Outline | about 3:2, long side east-west, fixed at RTL freeze | die 1879.20 x 1258.74 um (2,365,424 um2), core 1863.84 x 1243.62 um | the same | floorplan |
 | Region density at placement | at most 65% | bar 65.7%, channels 36.2% to 72.0% | bar 66.5%, channels 37.1% to 71.3% | place-r20; place-revb-r4 |
 | Global routing | no overflow | 0 | 0 | grt-r11; grt-revb-r4 |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | sign-off, route-r6; route-revb-r4 |
-| Antennas | none over the ratio | none | none | sign-off, route-r6; route-revb-r4 |
-| Setup, slow corner, extracted, 5% OCV | slack >= 0 | -0.803 ns (807 endpoints, TNS -87.9 ns) | -1.060 ns (1,503 endpoints, TNS -421.4 ns) | sign-off, route-r6; route-revb-r4 |
-| Hold, every corner | slack >= 0 | +0.032 ns (fast corner) | +0.058 ns (fast corner) | sign-off, route-r6; route-revb-r4 |
-| Capacitance, slew, fanout, port buffers | within the limits | 3 way read-data pins over 64 fF (up to 81.8 fF); ports buffered | within the limits | sign-off, route-r6; route-revb-r4 |
-| Clock insertion, skew | at most 3.0 ns, within 0.6 ns | 2.269 ns, 0.525 ns (slow corner); SRAM clocks 0.388 ns early against at most 0.3 ns | 2.225 ns, 0.483 ns (slow corner); SRAM clocks 0.319 ns early | make measure, route-r6; route-revb-r4 |
-| Power, workload | | 88.6 mW | 89.6 mW | sign-off, route-r6; route-revb-r4 |
-| Static IR drop | within 3% on each rail | 0.16% | 0.11% | sign-off, route-r6; route-revb-r4 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | sign-off, route-r8; route-revb-r7 |
+| Antennas | none over the ratio | none | none | sign-off, route-r8; route-revb-r7 |
+| Setup, slow corner, extracted, 5% OCV | slack >= 0 | -0.276 ns (31 endpoints, TNS -1.9 ns) | -0.634 ns (1,134 endpoints, TNS -201.5 ns) | sign-off, route-r8; route-revb-r7 |
+| Hold, every corner | slack >= 0 | +0.044 ns | +0.047 ns | sign-off, route-r8; route-revb-r7 |
+| Capacitance, slew, fanout, port buffers | within the limits | within the limits (way read data up to 53.1 fF of 64); ports buffered | within the limits | sign-off, route-r8; route-revb-r7 |
+| Clock insertion, skew | at most 3.0 ns, within 0.6 ns | 2.278 ns, 0.526 ns (slow corner); SRAM clocks 0.386 ns early against at most 0.3 ns | 2.222 ns, 0.478 ns (slow corner); SRAM clocks 0.315 ns early | make measure, route-r8; route-revb-r7 |
+| Power, workload | | 88.7 mW | 89.6 mW | sign-off, route-r8; route-revb-r7 |
+| Static IR drop | within 3% on each rail | 0.17% | 0.11% | sign-off, route-r8; route-revb-r7 |
 | Sequential miter, scrubber disabled | proved | | proved (ABC dprove, 411 s, at commit 9e57bf0; the RTL and the patch are unchanged since) | make miter |
 | Coverage | 90% of lines and branches | 99.34%, 98.46% | 99.56%, 98.85% | sign-off |
 | Mutants | within the bars | 29 of 30, 19 of 20 in control logic | 29 of 30, 20 of 20 | sign-off |
 
 ## Status
 
-The design is not signed off, and release 1.0 is not marked: both levels
-miss setup at the slow corner, and a few of Rev A's way read-data pins
-exceed their capacitance limit. The best setup figures so far, -0.665 ns
-(Rev A, route-r5) and -0.639 ns (Rev B, route-revb-r3), came from the ECO
-stage of commit abbd2cc on the kit's nominal parasitics; their databases
-were not kept, and on the slow corner's RC that stage's round did not
-route this time (below), so the release waits for an ECO round that
-routes and beats them. Every miss of the sign-off runs and of the
-project's own checks stands in `signoff/pending`.
+The design is not signed off: both levels miss setup at the slow corner,
+Rev A on 31 endpoints by at most 0.276 ns, Rev B by -0.634 ns. Every miss
+stands in `signoff/pending` with its best figure and cause. Setup, the
+starting utilization and the region density have each had at least three
+different attempts, each in a record, so release 1.0 is made from the
+best routed databases, route-r8 and route-revb-r7 (below). The SRAM
+clocks' lead at the slow corner has had one (the tree's schedule), and the
+four-state check on the RTL waits for a simulator that compiles it.
+
+### Release 1.0
+
+Release 1.0 is the commit that carries this section (tag `release-1.0`): both revisions built by
+`make signoff` from a clean checkout through the ECO stage to GDS, their
+hand-off views built by `make handoff` with the hand-off check passing
+every row (GDS, netlists with and without supplies, abstract LEF, Liberty
+at three corners each in its own session, SPEF at three corners, the SDC
+of both modes), and the sequential miter between them proved. It is not
+signed off; the integration notes give the open items that the top must
+allow for.
 
 Closed:
 
@@ -84,10 +97,15 @@ Closed:
   violation, for both levels.
 - `make signoff` from a clean checkout builds both levels to GDS, runs
   `signoff run` on each, the own checks of both levels with their bad
-  inputs, and the hand-off views of both revisions. On route-r6 and
-  route-revb-r4 it gave SIGNOFF OPEN for both levels, built every hand-off
-  view with its check passing, and exited with status 2 because x-check
-  and measure fail as listed below (29 minutes once the stages were built).
+  inputs, and the hand-off views of both revisions. On route-r8 and
+  route-revb-r7 it built every hand-off view with no failing row in the
+  hand-off check, and took 33 minutes once the ECO stages were built.
+- Capacitance: the ECO stage buffers each way output over 54 fF, and on
+  route-r8 every pin is within its limit (Rev A's worst way read data
+  53.1 fF of 64).
+- The ECO stage runs three sizing rounds on the slow corner's RC and
+  routes each one to no router violation and no antenna net; Rev A went
+  from -0.803 ns and 807 failing endpoints to -0.276 ns and 31.
 - The flow's extraction takes sign-off's corners: the slow corner's RC is
   the kit's nominal scaled by 1.07 and the fast corner's by 0.93, measured
   against sign-off on route-r6 (-0.805 ns against -0.803 ns). The final
@@ -102,21 +120,16 @@ Closed:
 
 Open:
 
-- Setup at the slow corner: Rev A -0.803 ns, worst into the enables of the
-  BLT payloads' clock gates, whose clock comes 0.77 ns before the launching
-  registers' because each gate drives 45 flops through two levels of clock
-  buffers; Rev B -1.060 ns. The ECO stage on the slow corner's RC changed
-  three times the cells of route-r5's, and its incremental global route
-  then overflowed (Rev B, GRT-0116); allowed to leave overflow, the antenna
-  round's detailed route refused the guides (DRT-0352); and without setup
-  margin Rev A's detailed route stayed above 130 violations after
-  40 minutes. The stage therefore runs no round (`ECO_ROUNDS = 0`). A last
-  trial with sizing alone routed on Rev B and took it to -0.704 ns in the
-  flow's extraction (run route-revb-r4e); it is not yet in the flow. Trials
-  of a larger margin at global routing and of split clock gates gained
-  nothing (record `runs/route-r6.rst`).
-- Three way read-data pins of Rev A over 64 fF at the slow corner (up to
-  81.8 fF); the ECO stage's buffers for them were not routed.
+- Setup at the slow corner. Rev A: -0.276 ns on 31 endpoints (TNS
+  -1.9 ns); the worst path runs from PRT macro 1's read data to
+  `match_lines[58]`, whose macro clock arrives 0.34 ns after the capture
+  flop's. Rev B: -0.634 ns; its worst paths are logic of 20 to 30 cells at
+  the largest sizes, and into the BLT list heads the capture clock
+  arrives 0.29 ns before the launch. The ECO stage now sizes in three
+  rounds on the slow corner's RC, reads the extracted parasitics again
+  after each pass (the resizer drops a resized cell's wires), and undoes
+  a resize without room, or on Rev A pushes neighbours aside by at most
+  4.8 um; both levels' rounds saturated (record `runs/route-r7.rst`).
 - Starting utilization of Rev A 52.06% against 50% +-2: the floorplan check
   in CI reports it as a miss listed in `signoff/pending`.
 - Region density at placement over 65% in the bar and lane channel 0 (and
@@ -126,7 +139,7 @@ Open:
   netlists and fails on the RTL (below); measure fails on Rev A's starting
   utilization (52.06% against its 50% +-1), the densities of the bar and
   channel 0 (Rev B: channel 2 too), and the SRAM clocks' lead at the slow
-  corner (Rev A 0.388 ns, Rev B 0.319 ns, against at most 0.3 ns). Clock
+  corner (Rev A 0.386 ns, Rev B 0.315 ns, against at most 0.3 ns). Clock
   insertion and skew meet at every corner.
 - The four-state check cannot run on the RTL, which Icarus 13 does not
   compile.
