@@ -24,7 +24,7 @@ CONSTRAINTS  = $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn place cts grt route eco final gds flow-ci flow-checks floorplan-check floorplan-check-bad pdn-check-bad FORCE
+.PHONY: synth floorplan pdn place cts grt route eco skew final gds flow-ci flow-checks floorplan-check floorplan-check-bad pdn-check-bad FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -54,6 +54,9 @@ GRT_SETTINGS       = ROUTE_ADJUSTMENTS GRT_TOP_LAYER WAY_ROUTE_ADJUSTMENTS FILL_
 ECO_SETTINGS       = ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_OPTIONS ECO_REPAIR_PASSES ECO_MAX_SHIFT ECO_MACRO_OUTPUT_CAP ECO_MACRO_OUTPUT_BUFFER \
                      DONT_USE_CELLS RCX_RULES RC_SCALE \
                      DRT_END_ITERATION ANTENNA_ROUNDS FILL_CELLS ROUTE_ADJUSTMENTS GRT_TOP_LAYER GRT_ITERATIONS SIGNAL_LAYERS CLOCK_LAYERS
+SKEW_SETTINGS      = SKEW_CLOCK SKEW_SRAM_LEAD SKEW_WINDOW SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_MIN_DELAY SKEW_MAX_STAGES SKEW_BUFFERS SKEW_OVERSHOOT \
+                     DONT_USE_CELLS RCX_RULES RC_SCALE \
+                     DRT_END_ITERATION ANTENNA_ROUNDS FILL_CELLS ROUTE_ADJUSTMENTS GRT_TOP_LAYER SIGNAL_LAYERS CLOCK_LAYERS
 FINAL_SETTINGS     = RCX_RULES RC_SCALE
 
 $(FLOW_DIR)/synth.stamp: FORCE
@@ -91,6 +94,9 @@ $(FLOW_DIR)/route.stamp: FORCE
 
 $(FLOW_DIR)/eco.stamp: FORCE
 	$(call stamp,flow/platform.tcl flow/routing.tcl flow/extraction.tcl flow/eco_extract.tcl flow/eco.tcl,$(ECO_SETTINGS))
+
+$(FLOW_DIR)/skew.stamp: FORCE
+	$(call stamp,flow/platform.tcl flow/routing.tcl flow/extraction.tcl flow/eco.tcl flow/skew_plan.tcl flow/skew.tcl,$(SKEW_SETTINGS))
 
 $(FLOW_DIR)/final.stamp: FORCE
 	$(call stamp,flow/platform.tcl flow/extraction.tcl flow/final.tcl,$(FINAL_SETTINGS))
@@ -159,8 +165,20 @@ $(FLOW_DIR)/6_3_eco.odb: $(FLOW_DIR)/6_2_route.odb $(FLOW_DIR)/eco.stamp
 	cp $$in $@
 	@cat $(FLOW_DIR)/6_3_eco_rounds.txt
 
+# The clock arrival ECO: a plan at the slow corner alone, then the edits and
+# the routing of the changed nets with both corners loaded
+skew: $(FLOW_DIR)/6_4_skew.odb
+$(FLOW_DIR)/6_4_skew.odb: $(FLOW_DIR)/6_3_eco.odb $(FLOW_DIR)/skew.stamp
+	@rm -f $(FLOW_DIR)/6_4_skew.time
+	SKEW_IN=$(FLOW_DIR)/6_3_eco.odb \
+	  $(OPENROAD) -log $(FLOW_DIR)/6_4_skew_plan.log flow/skew_plan.tcl
+	SKEW_IN=$(FLOW_DIR)/6_3_eco.odb SKEW_OUT=$@ STAGE_CORNERS="slow fast" \
+	  /usr/bin/time -f "skew %e s" -o $(FLOW_DIR)/6_4_skew.time \
+	  $(OPENROAD) -log $(FLOW_DIR)/6_4_skew.log flow/skew.tcl
+	@tail -n 12 $(FLOW_DIR)/6_4_skew.txt
+
 final: $(FLOW_DIR)/6_final.odb
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_3_eco.odb $(FLOW_DIR)/final.stamp
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_4_skew.odb $(FLOW_DIR)/final.stamp
 	/usr/bin/time -f "final %e s" -o $(FLOW_DIR)/6_final.time \
 	  env STAGE_CORNERS="slow fast" $(OPENROAD) -log $(FLOW_DIR)/6_final.log flow/final.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final $(OPENROAD) \
