@@ -211,16 +211,17 @@ export ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_OPTIONS ECO_REPAIR_
 export ROUTE_ADJUSTMENTS GRT_TOP_LAYER WAY_ROUTE_ADJUSTMENTS RCX_RULES GRT_ITERATIONS DRT_END_ITERATION ANTENNA_ROUNDS
 
 # Clock arrival ECO on the routed database (flow/skew_plan.tcl and
-# flow/skew.tcl), in ns at the slow corner: SRAMs and registers clocked
-# more than SKEW_SRAM_LEAD before the registers' mean are clocked later,
-# within the specification's SRAM lead of 0.3 ns; registers whose setup
-# misses are clocked later until it meets SKEW_SETUP_MARGIN, within
-# SKEW_WINDOW of the earliest sink (the specification's skew is 0.6 ns at
-# every corner), as far as the paths that they launch keep that margin and
-# hold at their inputs keeps SKEW_HOLD_MARGIN at the fast corner. At most
-# SKEW_MAX_STAGES buffers in front of a sink, each the slowest of
-# SKEW_BUFFERS that keeps those margins and passes the delay still wanted by
-# no more than SKEW_OVERSHOOT; entries under SKEW_MIN_DELAY are left out.
+# flow/skew.tcl), in ns at the slow corner. SRAMs and registers clocked
+# more than SKEW_SRAM_LEAD before the registers' mean are clocked later
+# (the specification's SRAM lead is 0.3 ns at most), each by buffers of
+# SKEW_BUFFERS (fastest first), the slowest that passes the delay wanted by
+# no more than SKEW_OVERSHOOT (entries under SKEW_MIN_DELAY are left out).
+# Then SKEW_PASSES passes clock the endpoints of the worst SKEW_MAX_PATHS
+# paths under SKEW_SETUP_MARGIN later and their startpoints earlier,
+# wherever that raises the worse of the slacks in and out of the sink,
+# within SKEW_WINDOW above the earliest sink (the specification's skew is
+# 0.6 ns at every corner), with hold kept at SKEW_HOLD_MARGIN at the fast
+# corner and at most SKEW_MAX_STAGES buffers in front of a sink.
 SKEW_CLOCK        = clk_mem
 SKEW_SRAM_LEAD    = 0.27
 SKEW_WINDOW       = 0.54
@@ -228,10 +229,12 @@ SKEW_SETUP_MARGIN = 0.03
 SKEW_HOLD_MARGIN  = 0.05
 SKEW_MIN_DELAY    = 0.04
 SKEW_MAX_STAGES   = 4
-SKEW_BUFFERS      = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 \
-                    sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+SKEW_BUFFERS      = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 \
+                    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 SKEW_OVERSHOOT    = 0.05
-export SKEW_CLOCK SKEW_SRAM_LEAD SKEW_WINDOW SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_MIN_DELAY SKEW_MAX_STAGES SKEW_BUFFERS SKEW_OVERSHOOT
+SKEW_PASSES       = 3
+SKEW_MAX_PATHS    = 200
+export SKEW_CLOCK SKEW_SRAM_LEAD SKEW_WINDOW SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_MIN_DELAY SKEW_MAX_STAGES SKEW_BUFFERS SKEW_OVERSHOOT SKEW_PASSES SKEW_MAX_PATHS
 
 # ----------------------------------------------------------------------------
 # Fill and GDS

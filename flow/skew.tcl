@@ -3,21 +3,24 @@
 # ----------------------------------------------------------------------------
 
 # Reads SKEW_IN (the ECO stage's database), the parasitics and the plan that
-# flow/skew_plan.tcl wrote from it, and writes SKEW_OUT. Each entry of the
-# plan clocks a sink later by buffers put in front of its clock pins, one
-# at a time, with the timing updated after each:
-#  - an SRAM or an early register gets buffers until its clock arrives the
-#    planned delay later;
-#  - a register whose setup misses gets buffers until its setup meets
-#    SKEW_SETUP_MARGIN.
-# Each buffer is the first cell of SKEW_BUFFERS (slowest first) that keeps
-# the paths that the sink launches at that margin or above, hold at each of
-# its inputs at SKEW_HOLD_MARGIN or above (with the fast corner loaded),
-# its arrival within the plan's limit, and passes the delay still wanted
-# by at most SKEW_OVERSHOOT; else the one of those that adds least; where
-# none keeps the margins, it is taken out. The new
-# cells alone are then legalised, and the changed nets routed again, as in
-# the ECO stage (flow/eco.tcl).
+# flow/skew_plan.tcl wrote from it, and writes SKEW_OUT. A sink of the
+# clock (a register or an SRAM) is clocked later by buffers put in front of
+# its clock pins, and earlier by moving its clock pins (or the first of its
+# buffers) up to the net ahead of the buffer that drives them. The timing
+# is updated after each edit.
+#  - The plan's entries come first: SRAMs and early registers get buffers
+#    until their clock arrives the planned delay later.
+#  - Then SKEW_PASSES passes over the paths whose setup slack is under
+#    SKEW_SETUP_MARGIN at the slow corner (the worst SKEW_MAX_PATHS of
+#    them, each endpoint's worst path alone): each endpoint whose own paths
+#    have more slack than those that it launches is clocked later, and each
+#    startpoint the other way earlier, one edit at a time, each kept only
+#    where it raises the worse of the two slacks (in and out) by at least
+#    5 ps. Each buffer is the cell of SKEW_BUFFERS that raises it most.
+# Every edit keeps hold at the sink's inputs and outputs at
+# SKEW_HOLD_MARGIN or above (with the fast corner loaded), and the sink's
+# arrival in the plan's window. The new cells alone are then legalised, and
+# the changed nets routed again, as in the ECO stage (flow/eco.tcl).
 
 set out $::env(FLOW_DIR)
 
@@ -74,40 +77,86 @@ proc worst {values} {
     return $worst
 }
 
-# Worst hold slack at the inputs of an instance other than its clocks, and
-# worst setup slack at its outputs (a register's Q, an SRAM's read data)
-proc hold_slack {inst} {
-    set values {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
-        if {[string match *CLK [[$iterm getMTerm] getName]]} continue
-        if {[[$iterm getNet] getSigType] in {POWER GROUND}} continue
-        lappend values [get_property [sta_pin $iterm] slack_min]
-    }
-    return [worst $values]
-}
-
-proc out_slack {inst} {
-    set values {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
-        lappend values [get_property [sta_pin $iterm] slack_max]
-    }
-    return [worst $values]
-}
-
 proc shown {slack} {
     return [expr {$slack >= 1e9 ? "-" : [format %.3f $slack]}]
 }
 
-proc setup_slack {inst} {
-    set d [$inst findITerm D]
-    if {$d eq "NULL"} { return 1e9 }
-    return [worst [list [get_property [sta_pin $d] slack_max]]]
+# Worst slack (max: setup, min: hold) at the signal inputs of an instance,
+# its clocks left out, or at its outputs
+proc pin_slack {inst direction side} {
+    set values {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne $direction || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getSigType] in {POWER GROUND}} continue
+        if {[string match *CLK [[$iterm getMTerm] getName]]} continue
+        lappend values [get_property [sta_pin $iterm] slack_$side]
+    }
+    return [worst $values]
+}
+
+# The worse of the setup slacks in and out, and whether hold keeps its
+# margin at both
+proc score {inst} {
+    return [expr {min([pin_slack $inst INPUT max], [pin_slack $inst OUTPUT max])}]
+}
+proc hold_ok {inst} {
+    return [expr {min([pin_slack $inst INPUT min], [pin_slack $inst OUTPUT min]) >= $::env(SKEW_HOLD_MARGIN)}]
+}
+
+# The clock pins of a sink: a register's CLK; an SRAM's clock pins on one
+# net, that of pin where it is named, else all of them, which must then
+# share one net (a way of Rev B has a clock net for each port)
+proc clock_pins {inst {pin ""}} {
+    if {[[$inst getMaster] isBlock]} {
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            if {[regexp {^[A-Z]_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                lappend pins $iterm
+            }
+        }
+        if {$pin ne ""} {
+            set net [[$inst findITerm $pin] getNet]
+            set pins [lmap iterm $pins { expr {[$iterm getNet] eq $net ? $iterm : [continue]} }]
+        }
+    } else {
+        set pins [list [$inst findITerm CLK]]
+    }
+    if {![llength $pins] || [lindex $pins 0] eq "NULL"} { error "no clock pin at [$inst getName]" }
+    return $pins
+}
+
+# The clock pins of a sink, or "" where they are on more than one net
+proc one_net_pins {inst} {
+    set pins [clock_pins $inst]
+    set nets [lsort -unique [lmap iterm $pins { [$iterm getNet] getName }]]
+    return [expr {[llength $nets] == 1 ? $pins : ""}]
+}
+
+# The pins that a sink's own buffers start from: its clock pins, or the
+# input of the outermost buffer of this stage that drives them alone
+proc front_of {pins} {
+    while 1 {
+        set net [[lindex $pins 0] getNet]
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match skew_buffer_* [$driver getName]]} { return $pins }
+        if {[llength [loads_of $net]] != [llength $pins]} { return $pins }
+        set pins [list [$driver findITerm A]]
+    }
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc loads_of {net} {
+    return [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 }
 
 # ----------------------------------------------------------------------------
-# Buffers
+# Edits
 # ----------------------------------------------------------------------------
 
 set masters {}
@@ -116,15 +165,14 @@ foreach name $::env(SKEW_BUFFERS) {
     if {$cell eq "NULL"} { error "no master $name" }
     lappend masters $cell
 }
-set master [lindex $masters 0]
 set count 0
 
-# A buffer in front of the clock pins iterms (all on one net), placed at
-# their mean position; returns it
+# A buffer in front of the pins iterms (all on one net), placed at their
+# mean position; returns it
 proc add_buffer {iterms} {
-    global block master count
+    global block masters count
     set net [[lindex $iterms 0] getNet]
-    set buffer [odb::dbInst_create $block $master skew_buffer_$count]
+    set buffer [odb::dbInst_create $block [lindex $masters 0] skew_buffer_$count]
     set sink_net [odb::dbNet_create $block skew_net_$count]
     $sink_net setSigType CLOCK
     incr count
@@ -155,18 +203,149 @@ proc remove_buffer {buffer iterms} {
     odb::dbNet_destroy $sink_net
 }
 
+proc move_pins {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# One buffer in front of front: the cell that gives the best score with
+# hold kept and the probe's arrival at most top; kept only where the score
+# rises by 5 ps or more. The cells are tried fastest first, and the search
+# stops at the first that scores lower than the one before it or breaks
+# hold or the window, since a slower cell only moves further. Returns the
+# buffer, or "" with nothing changed.
+proc delay_stage {inst front probe top} {
+    global masters
+    set before [score $inst]
+    set buffer [add_buffer $front]
+    set best ""
+    set best_score $before
+    set last -1e9
+    foreach cell $masters {
+        $buffer swapMaster $cell
+        if {[arrival $probe] > $top || ![hold_ok $inst]} break
+        set now [score $inst]
+        if {$now < $last} break
+        set last $now
+        if {$now > $best_score + 0.005} { set best $cell; set best_score $now }
+    }
+    if {$best eq ""} {
+        remove_buffer $buffer $front
+        return ""
+    }
+    $buffer swapMaster $best
+    return $buffer
+}
+
+# The pins moved up to the net ahead of the buffer that drives them, where
+# that is a buffer whose input net keeps the cells' fanout limit of 8; a
+# buffer left without load (one of this stage's, or a tree buffer that
+# drove these pins alone) is removed at the end. Returns the net that the
+# pins came from, or "".
+proc retap {front} {
+    set net [[lindex $front 0] getNet]
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "" }
+    set input [$driver findITerm A]
+    set output [$driver findITerm X]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set upper [$input getNet]
+    set fanout [llength [loads_of $upper]]
+    if {[llength [loads_of $net]] == [llength $front]} { incr fanout -1 }
+    if {$fanout + [llength $front] > 8} { return "" }
+    move_pins $front $upper
+    return $net
+}
+
+# ----------------------------------------------------------------------------
+# Moves of one sink
+# ----------------------------------------------------------------------------
+
+# Later: buffers in front of the sink while each raises its score
+proc move_later {inst top} {
+    set pins [clock_pins $inst]
+    set probe [lindex $pins 0]
+    set added 0
+    while {$added < $::env(SKEW_MAX_STAGES)} {
+        set buffer [delay_stage $inst [front_of $pins] $probe $top]
+        if {$buffer eq ""} break
+        incr added
+    }
+    return $added
+}
+
+# Earlier: the front moved up one net at a time (at most three), each time
+# with buffers added back where they raise the score; the best state is
+# kept, and the sink is left as it was where none raises the score by 5 ps.
+proc move_earlier {inst floor top} {
+    set pins [clock_pins $inst]
+    set probe [lindex $pins 0]
+    set start [score $inst]
+    set best $start
+    set undo {}
+    set best_undo 0
+    for {set level 1} {$level <= 3} {incr level} {
+        set from [retap $pins]
+        if {$from eq ""} break
+        lappend undo [list retap $pins $from]
+        if {[arrival $probe] < $floor || ![hold_ok $inst]} {
+            # Too early, or hold broken: buffers back first
+            set buffer [delay_stage $inst [front_of $pins] $probe $top]
+            if {$buffer ne ""} { lappend undo [list buffer $buffer] }
+        }
+        while {[llength $undo] < 3 * $::env(SKEW_MAX_STAGES)} {
+            set buffer [delay_stage $inst [front_of $pins] $probe $top]
+            if {$buffer eq ""} break
+            lappend undo [list buffer $buffer]
+        }
+        set now [score $inst]
+        if {[arrival $probe] >= $floor && [hold_ok $inst] && $now > $best + 0.005} {
+            set best $now
+            set best_undo [llength $undo]
+        }
+    }
+    # Back to the best state, undoing in reverse order
+    while {[llength $undo] > $best_undo} {
+        lassign [lindex $undo end] kind a b
+        if {$kind eq "retap"} {
+            move_pins $a $b
+        } else {
+            set sink_pins [loads_of [[$a findITerm X] getNet]]
+            remove_buffer $a $sink_pins
+        }
+        set undo [lrange $undo 0 end-1]
+    }
+    return [expr {$best_undo > 0}]
+}
+
 # ----------------------------------------------------------------------------
 # The plan
 # ----------------------------------------------------------------------------
 
 set entries {}
+set window ""
 set plan [open $out/6_4_skew_plan.txt]
 foreach line [split [read $plan] "\n"] {
     if {$line eq "" || [string index $line 0] eq "#"} continue
-    if {[lindex $line 0] ni {sram register}} { error "unparsed plan line: $line" }
-    lappend entries $line
+    switch -- [lindex $line 0] {
+        sram - register { lappend entries $line }
+        window          { set window [lrange $line 1 end] }
+        default         { error "unparsed plan line: $line" }
+    }
 }
 close $plan
+if {[llength $window] != 3} { error "the plan gives no window" }
+lassign $window earliest top ratio
+set floor_late [expr {$earliest * $ratio}]
+set top_late [expr {$top * $ratio}]
+
+# The sinks of the clock
+set sinks [dict create]
+foreach pin [all_registers -clock $::env(SKEW_CLOCK) -clock_pins] {
+    dict set sinks [[[sta::sta_to_db_pin $pin] getInst] getName] 1
+}
 
 set before [snapshot $block]
 if {![grt::have_routes]} { error "the routed database has no route guides" }
@@ -174,52 +353,38 @@ global_route_layers
 global_route -start_incremental
 
 set report [open $out/6_4_skew.txt w]
-puts $report [format "start: setup %.3f ns (slow), hold %.3f ns (fast), %d entries" \
-    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] [llength $entries]]
-set hold_margin  $::env(SKEW_HOLD_MARGIN)
+puts $report [format "start: setup %.3f ns (slow), hold %.3f ns (fast); window %.3f to %.3f ns late arrival" \
+    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] $floor_late $top_late]
 set setup_margin $::env(SKEW_SETUP_MARGIN)
 set summary [dict create]
 foreach entry $entries {
     lassign $entry kind name delay limit why
+    set pin ""
+    if {$kind eq "sram"} {
+        set pin $why
+        set why lead
+    }
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "no instance $name" }
-    # The clock pins: an SRAM's A_CLK and B_CLK, a register's CLK
-    if {$kind eq "sram"} {
-        set clock_pins {}
-        foreach iterm [$inst getITerms] {
-            if {[regexp {^[A-Z]_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-                lappend clock_pins $iterm
-            }
-        }
-    } else {
-        set clock_pins [list [$inst findITerm CLK]]
-    }
-    if {![llength $clock_pins] || [lindex $clock_pins 0] eq "NULL"} { error "no clock pin at $name" }
-    set nets [lsort -unique [lmap iterm $clock_pins { [$iterm getNet] getName }]]
-    if {[llength $nets] != 1} { error "the clock pins of $name are on [llength $nets] nets" }
-    set probe [lindex $clock_pins 0]
+    set pins [clock_pins $inst $pin]
+    set probe [lindex $pins 0]
     set base [arrival $probe]
-    set hold0 [hold_slack $inst]
-    set setup0 [setup_slack $inst]
-    # Buffers added, each with the pins that it drives
-    set stack {}
-    set front $clock_pins
+    set hold0 [expr {min([pin_slack $inst INPUT min], [pin_slack $inst OUTPUT min])}]
+    set added {}
     set stop "stages"
-    while {[llength $stack] < $::env(SKEW_MAX_STAGES)} {
-        set added [expr {[arrival $probe] - $base}]
-        if {$why in {lead early}} {
-            if {$added >= $delay - 0.01} { set stop "delay"; break }
-        } elseif {[setup_slack $inst] >= $setup_margin} { set stop "setup"; break }
-        # The slowest cell that keeps the margins and the limit, and that
-        # passes what is still wanted by no more than SKEW_OVERSHOOT; else
-        # the one that adds least
+    while {[llength $added] < $::env(SKEW_MAX_STAGES)} {
+        if {[arrival $probe] - $base >= $delay - 0.01} { set stop "delay"; break }
+        # The slowest cell that keeps hold, the launched paths' margin and
+        # the limit, and passes what is still wanted by no more than
+        # SKEW_OVERSHOOT; else the one that adds least
+        set front [front_of $pins]
         set buffer [add_buffer $front]
         set best ""
         set best_added 1e9
-        foreach cell $masters {
+        foreach cell [lreverse $masters] {
             $buffer swapMaster $cell
             set now [expr {[arrival $probe] - $base}]
-            if {[hold_slack $inst] < $hold_margin || [out_slack $inst] < $setup_margin || $now > $limit} continue
+            if {![hold_ok $inst] || [pin_slack $inst OUTPUT max] < $setup_margin || $now > $limit} continue
             if {$now <= $delay + $::env(SKEW_OVERSHOOT)} { set best $cell; break }
             if {$now < $best_added} { set best $cell; set best_added $now }
         }
@@ -229,18 +394,105 @@ foreach entry $entries {
             break
         }
         $buffer swapMaster $best
-        lappend stack [list $buffer $front]
-        set front [list [$buffer findITerm A]]
+        lappend added [$best getName]
     }
-    dict incr summary "$kind $why: $stop"
-    set cells [lmap item $stack { [[lindex $item 0] getMaster] getName }]
-    puts $report [format "%-8s %-5s %-48s planned %.3f (%.3f)  arrival +%.3f  setup %s -> %s  hold %.3f -> %.3f  (%s)  %s" \
-        $kind $why $name $delay $limit [expr {[arrival $probe] - $base}] \
-        [shown $setup0] [shown [setup_slack $inst]] $hold0 [hold_slack $inst] $stop $cells]
+    dict incr summary "plan, $kind $why: $stop"
+    puts $report [format "%-8s %-5s %-54s planned %.3f (%.3f)  arrival +%.3f  hold %.3f -> %.3f  (%s)  %s" \
+        $kind $why [string trim "$name $pin"] $delay $limit [expr {[arrival $probe] - $base}] \
+        $hold0 [expr {min([pin_slack $inst INPUT min], [pin_slack $inst OUTPUT min])}] $stop $added]
+}
+flush $report
+
+# ----------------------------------------------------------------------------
+# Passes over the failing paths
+# ----------------------------------------------------------------------------
+
+# Startpoint, endpoint and slack of the worst path to each endpoint under
+# the margin, worst first
+proc failing_paths {file} {
+    report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $::env(SKEW_SETUP_MARGIN) -fields {} -digits 4 > $file
+    set source [open $file]
+    set paths {}
+    set start ""
+    set end ""
+    foreach line [split [read $source] "\n"] {
+        if {[regexp {^Startpoint: (\S+)} $line -> start]} continue
+        if {[regexp {^Endpoint: (\S+)} $line -> end]} continue
+        if {[regexp {^\s*(-?[0-9.]+)\s+slack \((VIOLATED|MET)\)} $line -> slack]} {
+            if {$start eq "" || $end eq ""} { error "unparsed path in $file" }
+            lappend paths [list $start $end $slack]
+            set start ""
+            set end ""
+        }
+    }
+    close $source
+    return $paths
+}
+
+# The instance of a start or end point, where it is a sink of the clock
+proc sink_of {name} {
+    set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    set cells [expr {[llength $pins] ? [get_cells -of_objects $pins] : [get_cells -quiet [string map {[ \\[ ] \\]} $name]]}]
+    if {[llength $cells] != 1} { return "" }
+    set inst [sta::sta_to_db_inst [lindex $cells 0]]
+    return [expr {[dict exists $::sinks [$inst getName]] ? $inst : ""}]
+}
+
+for {set pass 1} {$pass <= $::env(SKEW_PASSES)} {incr pass} {
+    set paths [lrange [failing_paths $out/6_4_skew_pass$pass.rpt] 0 [expr {$::env(SKEW_MAX_PATHS) - 1}]]
+    set done [dict create]
+    set later 0
+    set earlier 0
+    set split 0
+    foreach path $paths {
+        lassign $path start end slack
+        foreach {point name} [list end $end start $start] {
+            set inst [sink_of $name]
+            if {$inst eq "" || [dict exists $done [$inst getName]]} continue
+            dict set done [$inst getName] 1
+            if {[one_net_pins $inst] eq ""} { incr split; continue }
+            set in [pin_slack $inst INPUT max]
+            set out_ [pin_slack $inst OUTPUT max]
+            if {min($in, $out_) >= $setup_margin} continue
+            if {$in < $out_} {
+                if {[move_later $inst $top_late]} { incr later }
+            } elseif {$out_ < $in} {
+                if {[move_earlier $inst $floor_late $top_late]} { incr earlier }
+            }
+        }
+    }
+    puts $report [format "pass %d: %d paths under the margin taken; %d sinks later, %d earlier, %d SRAMs with a clock net per port left; setup %.3f ns, hold %.3f ns" \
+        $pass [llength $paths] $later $earlier $split [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+    flush $report
+    if {$later + $earlier == 0} break
+}
+
+# Buffers of the tree or of this stage that no longer drive anything
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        if {![regexp {^(skew_buffer|clkbuf|delaybuf)_} [$inst getName]]} continue
+        if {[llength [loads_of $net]] || [llength [$net getBTerms]]} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set found 1
+    }
+}
+
+set added 0
+foreach inst [$block getInsts] {
+    if {[string match skew_buffer_* [$inst getName]]} { incr added }
 }
 dict for {key n} $summary { puts $report "$n entries, $key" }
-puts $report [format "edited: setup %.3f ns (slow), hold %.3f ns (fast), %d buffers, before routing" \
-    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] $count]
+puts $report [format "edited: setup %.3f ns (slow), hold %.3f ns (fast), %d buffers added, %d without load removed, before routing" \
+    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] $added $removed]
 flush $report
 
 # ----------------------------------------------------------------------------

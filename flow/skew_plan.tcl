@@ -4,8 +4,9 @@
 
 # Reads the ECO stage's database (SKEW_IN), extracts it, and writes for
 # flow/skew.tcl the SPEF of each corner (6_4_skew_CORNER.spef) and the plan
-# 6_4_skew_plan.txt: how much later each sink of SKEW_CLOCK should be
-# clocked, at the slow corner. The session loads the slow corner alone, so
+# 6_4_skew_plan.txt: how much later some sinks of SKEW_CLOCK should be
+# clocked at the slow corner, and the window that every sink should stay
+# in. The session loads the slow corner alone, so
 # that each sink's early and late arrivals are that corner's, and their
 # midpoint is the tree's own latency, as in the clock figures of the
 # specification's measurement (insertion, skew and SRAM lead).
@@ -16,12 +17,9 @@
 #    the mean;
 #  - register, early: a register clocked before that floor is moved up to
 #    it, as far as the paths that it launches keep SKEW_SETUP_MARGIN;
-#  - register, setup: a register whose setup misses at the slow corner is
-#    clocked later by its miss plus SKEW_SETUP_MARGIN, at most by the
-#    slack of the paths that it launches less that margin, and never past
-#    the window of SKEW_WINDOW above the earliest sink.
-# Hold is not judged here: flow/skew.tcl checks it at the fast corner
-# after each buffer that it adds.
+# The window runs from the earliest sink once these are moved to SKEW_WINDOW
+# above it. flow/skew.tcl then moves the sinks of failing paths within it,
+# and judges hold at the fast corner.
 
 set out $::env(FLOW_DIR)
 set clock_name $::env(SKEW_CLOCK)
@@ -74,16 +72,29 @@ foreach r $registers { dict set register_latency {*}$r }
 set lead_floor [expr {$mean - $::env(SKEW_SRAM_LEAD)}]
 set plan [open $out/6_4_skew_plan.txt w]
 puts $plan [format "# %s: %d registers, mean latency %.3f ns at the slow corner" $clock_name [llength $registers] $mean]
+# Each clock net of an SRAM on its own (a way of Rev B has one for each
+# port), named by its first pin
 set sram_latency [dict create]
 dict for {name pins} $srams {
-    set lat [tcl::mathfunc::min {*}[lmap p $pins { lindex $p 1 }]]
-    set delay [expr {$lead_floor - $lat}]
-    if {$delay > 0.0} {
-        # Never past the registers' mean
-        puts $plan [list sram $name [format %.3f $delay] [format %.3f [expr {$mean - $lat}]] lead [format %.3f $lat]]
-        set lat $lead_floor
+    set nets [dict create]
+    foreach p $pins {
+        lassign $p pin lat
+        set iterm [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $pin]]]
+        set net [[$iterm getNet] getName]
+        if {![dict exists $nets $net] || $lat < [lindex [dict get $nets $net] 1]} {
+            dict set nets $net [list [[$iterm getMTerm] getName] $lat]
+        }
     }
-    dict set sram_latency $name $lat
+    dict for {net first} $nets {
+        lassign $first pin lat
+        set delay [expr {$lead_floor - $lat}]
+        if {$delay > 0.0} {
+            # Never past the registers' mean
+            puts $plan [list sram $name [format %.3f $delay] [format %.3f [expr {$mean - $lat}]] $pin [format %.3f $lat]]
+            set lat $lead_floor
+        }
+        dict set sram_latency "$name $pin" $lat
+    }
 }
 
 # Slack of the paths that a register launches, at the slow corner
@@ -120,40 +131,20 @@ set earliest [tcl::mathfunc::min {*}[dict values $sram_latency] {*}[dict values 
 set top [expr {$earliest + $::env(SKEW_WINDOW)}]
 puts $plan [format "# earliest sink %.3f ns once moved; registers clocked by %.3f ns at most" $earliest $top]
 
-# ----------------------------------------------------------------------------
-# Registers whose setup misses
-# ----------------------------------------------------------------------------
-
-set report $out/6_4_skew_endpoints.rpt
-report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max $::env(SKEW_SETUP_MARGIN) -format end -digits 3 > $report
-set file [open $report]
-set lines [split [read $file] "\n"]
-close $file
-set planned 0
-set skipped [dict create]
-foreach line $lines {
-    if {[llength $line] != 6 || [lindex $line end] ni {(VIOLATED) (MET)}} continue
-    lassign $line endpoint cell required actual slack
-    if {![string is double -strict $slack]} { error "unparsed line: $line" }
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $endpoint]]
-    if {$pin eq ""} { dict incr skipped "not a pin"; continue }
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    set name [$inst getName]
-    if {![dict exists $register_latency $name]} { dict incr skipped "not a register of $clock_name"; continue }
-    set out_slack [out_slack $name]
-    if {$out_slack eq ""} { dict incr skipped "no Q"; continue }
-    if {[dict exists $delays $name]} { dict incr skipped "moved as an early register"; continue }
-    set need [expr {$margin - $slack}]
-    set room [expr {min($out_slack - $margin, $top - [dict get $register_latency $name])}]
-    set delay [expr {min($need, $room)}]
-    if {$delay < $::env(SKEW_MIN_DELAY)} { dict incr skipped "no room"; continue }
-    puts $plan [list register $name [format %.3f $delay] [format %.3f $room] setup [format %.3f $slack] [format %.3f $out_slack]]
-    incr planned
+# The window in late arrivals at the slow corner, which flow/skew.tcl reads
+# with both corners loaded: the SDC's derates make the late arrival a fixed
+# multiple of the latency, measured here over the registers.
+set late_sum 0.0
+set mid_sum 0.0
+foreach pin [all_registers -clock $clock_name -clock_pins] {
+    set late_sum [expr {$late_sum + [get_property $pin arrival_max_rise]}]
+    set mid_sum [expr {$mid_sum + [latency $pin]}]
 }
-dict for {reason count} $skipped { puts $plan "# $count endpoints skipped: $reason" }
-puts $plan "# $planned registers planned"
+set ratio [expr {$late_sum / $mid_sum}]
+puts $plan [list window [format %.4f $earliest] [format %.4f $top] [format %.5f $ratio]]
 close $plan
-set h [open $out/6_4_skew_latency.txt w]
-foreach r [lsort -real -index 1 $registers] { puts $h $r }
-close $h
+
+# Latency of each register, earliest first, for the record
+set listing [open $out/6_4_skew_latency.txt w]
+foreach r [lsort -real -index 1 $registers] { puts $listing [format "%.4f  %s" [lindex $r 1] [lindex $r 0]] }
+close $listing
