@@ -259,6 +259,91 @@ proc retap {front} {
     return $net
 }
 
+# Each cell of cells put on the free stretch of row nearest to where it
+# stands (rows within 40 of its own), in the site grid, with every other
+# placed cell, macro and blockage taken as occupied; returns a summary.
+proc place_on_free_sites {block cells} {
+    set moving [dict create]
+    foreach cell $cells { dict set moving [$cell getName] 1 }
+    # Row segments, by their lower edge
+    set segments [dict create]
+    set height 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set site [$row getSite]
+        dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [$site getWidth] [$row getOrient]]
+        set height [$site getHeight]
+    }
+    set ys [lsort -integer [dict keys $segments]]
+    # Occupied stretches of each row
+    set used [dict create]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $moving [$inst getName]] || ![$inst isPlaced]} continue
+        lappend boxes [$inst getBBox]
+    }
+    foreach blockage [$block getBlockages] { lappend boxes [$blockage getBBox] }
+    foreach box $boxes {
+        set first [lsearch -integer -bisect $ys [expr {[$box yMin] - $height + 1}]]
+        for {set i [expr {max($first, 0)}]} {$i < [llength $ys]} {incr i} {
+            set y [lindex $ys $i]
+            if {$y >= [$box yMax]} break
+            if {$y + $height <= [$box yMin]} continue
+            dict lappend used $y [list [$box xMin] [$box xMax]]
+        }
+    }
+    dict for {y stretches} $used { dict set used $y [lsort -integer -index 0 $stretches] }
+    set total 0.0
+    set worst 0.0
+    foreach cell $cells {
+        lassign [$cell getLocation] tx ty
+        set width [[$cell getMaster] getWidth]
+        set best ""
+        set best_cost 1e18
+        set row [lsearch -integer -bisect $ys $ty]
+        for {set i [expr {max($row - 40, 0)}]} {$i <= min($row + 40, [llength $ys] - 1)} {incr i} {
+            set y [lindex $ys $i]
+            set dy [expr {abs($y - $ty)}]
+            if {$dy >= $best_cost} continue
+            set stretches [expr {[dict exists $used $y] ? [dict get $used $y] : {}}]
+            foreach segment [dict get $segments $y] {
+                lassign $segment x0 x1 site orient
+                # The gaps of this segment between occupied stretches
+                set start $x0
+                foreach stretch [concat $stretches [list [list $x1 $x1]]] {
+                    lassign $stretch a b
+                    if {$b <= $start} continue
+                    set end [expr {min($a, $x1)}]
+                    # First and last site-grid positions in [start, end - width]
+                    set lo [expr {$x0 + (($start - $x0 + $site - 1) / $site) * $site}]
+                    set hi [expr {$x0 + (($end - $width - $x0) / $site) * $site}]
+                    if {$hi >= $lo} {
+                        set x [expr {min(max($tx, $lo), $hi)}]
+                        set x [expr {$x0 + (($x - $x0) / $site) * $site}]
+                        if {$x < $lo} { set x $lo }
+                        set cost [expr {abs($x - $tx) + $dy}]
+                        if {$cost < $best_cost} { set best_cost $cost; set best [list $x $y $orient] }
+                    }
+                    set start [expr {max($start, $b)}]
+                    if {$start >= $x1} break
+                }
+            }
+        }
+        if {$best eq ""} { error "no free site within 40 rows of [$cell getName]" }
+        lassign $best x y orient
+        $cell setOrient $orient
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        dict set used $y [lsort -integer -index 0 [concat [expr {[dict exists $used $y] ? [dict get $used $y] : {}}] \
+            [list [list $x [expr {$x + $width}]]]]]
+        set total [expr {$total + $best_cost}]
+        set worst [expr {max($worst, $best_cost)}]
+    }
+    set unit [$block getDbUnitsPerMicron]
+    return [format "%d cells placed on free sites: mean %.2f um, largest %.2f um from where they stood" \
+        [llength $cells] [expr {[llength $cells] ? $total / [llength $cells] / $unit : 0}] [expr {$worst / $unit}]]
+}
+
 # ----------------------------------------------------------------------------
 # Moves of one sink
 # ----------------------------------------------------------------------------
@@ -507,7 +592,18 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
-detailed_placement
+# The legaliser failed on Rev B's first run of this stage (DPL-0036: 5 of
+# 1,102 new buffers found no site within 500 sites and 100 rows, with
+# every other cell locked), so where it fails each new buffer is put on
+# the free site nearest to where it stands, and the legaliser checks that.
+if {[catch {detailed_placement} message]} {
+    puts $report "legaliser: $message; the new buffers placed on the nearest free sites"
+    set new_cells [lmap inst [$block getInsts] {
+        expr {[dict exists $before inst [$inst getName]] ? [continue] : $inst}
+    }]
+    puts $report [place_on_free_sites $block $new_cells]
+    detailed_placement
+}
 foreach inst $held { $inst setPlacementStatus PLACED }
 puts $report [moves_report $block $before]
 set nets [changed_nets $block $before]
