@@ -12,7 +12,7 @@ REVB_FLOW_DIR ?= build/flow-revb
 REVB_SETTINGS  = FLOW_DIR=$(REVB_FLOW_DIR) RTL_FILE_LIST=$(REVB_DIR)/rtl/files.f \
                  PIN_SOURCE=$(FLOW_DIR)/6_final.odb PLAN_UTILIZATION=0.54 ECO_MAX_SHIFT=0
 
-REVB_STAGES    = synth floorplan pdn place cts grt route eco skew final gds flow-checks floorplan-check
+REVB_STAGES    = synth floorplan pdn place cts grt route eco skew resize final gds flow-checks floorplan-check
 
 .PHONY: $(addprefix revb-,$(REVB_STAGES))
 

@@ -221,10 +221,12 @@ export ROUTE_ADJUSTMENTS GRT_TOP_LAYER WAY_ROUTE_ADJUSTMENTS RCX_RULES GRT_ITERA
 # wherever that raises the worse of the slacks in and out of the sink,
 # within SKEW_WINDOW above the earliest sink (the specification's skew is
 # 0.6 ns at every corner), with hold kept at SKEW_HOLD_MARGIN at the fast
-# corner and at most SKEW_MAX_STAGES buffers in front of a sink.
+# corner and at most SKEW_MAX_STAGES buffers in front of a sink. The stage
+# times its new nets without wires: with a window of 0.54 ns, Rev A's
+# routed skew at the slow corner read 0.624 ns (run route-r10).
 SKEW_CLOCK        = clk_mem
 SKEW_SRAM_LEAD    = 0.27
-SKEW_WINDOW       = 0.54
+SKEW_WINDOW       = 0.48
 SKEW_SETUP_MARGIN = 0.03
 SKEW_HOLD_MARGIN  = 0.05
 SKEW_MIN_DELAY    = 0.04
@@ -234,6 +236,8 @@ SKEW_BUFFERS      = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_
 SKEW_OVERSHOOT    = 0.05
 SKEW_PASSES       = 3
 SKEW_MAX_PATHS    = 200
+# The round number that the sizing round after the skew stage takes
+RESIZE_ROUND      = 4
 export SKEW_CLOCK SKEW_SRAM_LEAD SKEW_WINDOW SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_MIN_DELAY SKEW_MAX_STAGES SKEW_BUFFERS SKEW_OVERSHOOT SKEW_PASSES SKEW_MAX_PATHS
 
 # ----------------------------------------------------------------------------

@@ -6,7 +6,7 @@ set out $::env(FLOW_DIR)
 
 source flow/platform.tcl
 source flow/extraction.tcl
-read_db $out/6_4_skew.odb
+read_db $out/6_5_resize.odb
 flow_layers
 read_sdc $out/6_1_grt.sdc
 set_propagated_clock [all_clocks]

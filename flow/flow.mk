@@ -24,7 +24,7 @@ CONSTRAINTS  = $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn place cts grt route eco skew final gds flow-ci flow-checks floorplan-check floorplan-check-bad pdn-check-bad FORCE
+.PHONY: synth floorplan pdn place cts grt route eco skew resize final gds flow-ci flow-checks floorplan-check floorplan-check-bad pdn-check-bad FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -97,6 +97,9 @@ $(FLOW_DIR)/eco.stamp: FORCE
 
 $(FLOW_DIR)/skew.stamp: FORCE
 	$(call stamp,flow/platform.tcl flow/routing.tcl flow/extraction.tcl flow/eco.tcl flow/skew_plan.tcl flow/skew.tcl,$(SKEW_SETTINGS))
+
+$(FLOW_DIR)/resize.stamp: FORCE
+	$(call stamp,flow/platform.tcl flow/routing.tcl flow/extraction.tcl flow/eco_extract.tcl flow/eco.tcl,$(ECO_SETTINGS) RESIZE_ROUND)
 
 $(FLOW_DIR)/final.stamp: FORCE
 	$(call stamp,flow/platform.tcl flow/extraction.tcl flow/final.tcl,$(FINAL_SETTINGS))
@@ -177,8 +180,22 @@ $(FLOW_DIR)/6_4_skew.odb: $(FLOW_DIR)/6_3_eco.odb $(FLOW_DIR)/skew.stamp
 	  $(OPENROAD) -log $(FLOW_DIR)/6_4_skew.log flow/skew.tcl
 	@tail -n 12 $(FLOW_DIR)/6_4_skew.txt
 
+# One more sizing round of the ECO stage on the skew stage's database
+# (round RESIZE_ROUND of flow/eco.tcl, whose files it names): the clock
+# edits leave loops of paths balanced at a few tens of ps under zero, which
+# sizing reaches (run route-r10).
+resize: $(FLOW_DIR)/6_5_resize.odb
+$(FLOW_DIR)/6_5_resize.odb: $(FLOW_DIR)/6_4_skew.odb $(FLOW_DIR)/resize.stamp
+	@rm -f $(FLOW_DIR)/6_5_resize.time
+	ECO_IN=$(FLOW_DIR)/6_4_skew.odb ECO_ROUND=$(RESIZE_ROUND) STAGE_CORNERS="slow fast" \
+	  $(OPENROAD) -log $(FLOW_DIR)/6_5_resize_extract.log flow/eco_extract.tcl
+	ECO_IN=$(FLOW_DIR)/6_4_skew.odb ECO_ROUND=$(RESIZE_ROUND) ECO_OUT=$@ STAGE_CORNERS="slow fast" \
+	  /usr/bin/time -f "resize %e s" -o $(FLOW_DIR)/6_5_resize.time \
+	  $(OPENROAD) -log $(FLOW_DIR)/6_5_resize.log flow/eco.tcl
+	@tail -n 8 $(FLOW_DIR)/6_3_eco_rounds.txt
+
 final: $(FLOW_DIR)/6_final.odb
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_4_skew.odb $(FLOW_DIR)/final.stamp
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_5_resize.odb $(FLOW_DIR)/final.stamp
 	/usr/bin/time -f "final %e s" -o $(FLOW_DIR)/6_final.time \
 	  env STAGE_CORNERS="slow fast" $(OPENROAD) -log $(FLOW_DIR)/6_final.log flow/final.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final $(OPENROAD) \
