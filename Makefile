@@ -55,10 +55,14 @@ early: place revb-synth
 # have a bad input that they must reject.
 OWN_CHECKS = scan-check scan-check-bad x-check x-check-bad measure measure-bad
 
+# Options of both sign-off runs, such as --record after a change that moves
+# the figures of runs/signoff.csv
+SIGNOFF_OPTIONS ?=
+
 signoff: gds revb-gds revb-tb
 	status=0; \
-	signoff run signoff/dir_slice.toml -j $(SIGNOFF_JOBS) > build/signoff-dir_slice.log 2>&1 & rev_a=$$!; \
-	signoff run signoff/dir_slice_revb.toml -j $(SIGNOFF_JOBS) > build/signoff-dir_slice_revb.log 2>&1 & rev_b=$$!; \
+	signoff run signoff/dir_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) > build/signoff-dir_slice.log 2>&1 & rev_a=$$!; \
+	signoff run signoff/dir_slice_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) > build/signoff-dir_slice_revb.log 2>&1 & rev_b=$$!; \
 	wait $$rev_a || status=1; wait $$rev_b || status=1; \
 	cat build/signoff-dir_slice.log build/signoff-dir_slice_revb.log; \
 	$(MAKE) --no-print-directory own-checks > build/own-checks.out 2>&1 & own_a=$$!; \

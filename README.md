@@ -159,14 +159,14 @@ four-state check Icarus Verilog (`iverilog`).
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off groups lock, design, bench, coverage and mutants of both levels, Rev A's flow through placement with its checks, and `signoff run --early` on Rev A's placed database and Rev B's synthesized netlist |
-| `make signoff` | Every stage of both levels to GDS, the full `signoff run` of each (side by side), then the own checks of both levels with their bad inputs and the hand-off views (side by side), each with its log under `build/` |
+| `make signoff` | Every stage of both levels to GDS, the full `signoff run` of each (side by side), then the own checks of both levels with their bad inputs and the hand-off views (side by side), each with its log under `build/`; `SIGNOFF_OPTIONS=--record` records the figures in `runs/signoff.csv` |
 | `make miter` | The sequential miter of Rev B against Rev A (about 8 minutes); `make miter-bad` runs it on the bad patch |
 | `make handoff` | The hand-off views of both revisions from their final databases |
 | `make revb-rtl`, `revb-tb` | Rev B's RTL and testbench, the patches of `eco/` applied to copies |
 | `make revb-place` and the other `revb-` stages | Rev B's flow in Rev A's outline and pins |
 | `make own-checks` | `scan-check`, `x-check` and `measure` with their `-bad` cases, on the final database |
 | `make bench` | All bench runs under Verilator |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | One flow stage each, from the previous stage's database |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `skew`, `resize`, `final`, `gds` | One flow stage each, from the previous stage's database (`skew`: the clock arrival ECO; `resize`: one more sizing round after it) |
 | `make model` | The Murphi models (outside CI, about 9 minutes) |
 
 `.ci/run` runs `make ci` (about 20 minutes). `BLT_ENTRIES` (24 to 40) sets
