@@ -236,8 +236,11 @@ SKEW_BUFFERS      = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_
 SKEW_OVERSHOOT    = 0.05
 SKEW_PASSES       = 3
 SKEW_MAX_PATHS    = 200
-# The round number that the sizing round after the skew stage takes
+# The round number that the sizing round after the skew stage takes, and
+# its setup margin: with none, route-r11 read -0.002 ns in the flow's
+# extraction and -0.0008 ns at sign-off on one endpoint.
 RESIZE_ROUND      = 4
+RESIZE_SETUP_MARGIN = 0.03
 export SKEW_CLOCK SKEW_SRAM_LEAD SKEW_WINDOW SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_MIN_DELAY SKEW_MAX_STAGES SKEW_BUFFERS SKEW_OVERSHOOT SKEW_PASSES SKEW_MAX_PATHS
 
 # ----------------------------------------------------------------------------

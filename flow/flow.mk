@@ -99,7 +99,7 @@ $(FLOW_DIR)/skew.stamp: FORCE
 	$(call stamp,flow/platform.tcl flow/routing.tcl flow/extraction.tcl flow/eco.tcl flow/skew_plan.tcl flow/skew.tcl,$(SKEW_SETTINGS))
 
 $(FLOW_DIR)/resize.stamp: FORCE
-	$(call stamp,flow/platform.tcl flow/routing.tcl flow/extraction.tcl flow/eco_extract.tcl flow/eco.tcl,$(ECO_SETTINGS) RESIZE_ROUND)
+	$(call stamp,flow/platform.tcl flow/routing.tcl flow/extraction.tcl flow/eco_extract.tcl flow/eco.tcl,$(ECO_SETTINGS) RESIZE_ROUND RESIZE_SETUP_MARGIN)
 
 $(FLOW_DIR)/final.stamp: FORCE
 	$(call stamp,flow/platform.tcl flow/extraction.tcl flow/final.tcl,$(FINAL_SETTINGS))
@@ -181,15 +181,17 @@ $(FLOW_DIR)/6_4_skew.odb: $(FLOW_DIR)/6_3_eco.odb $(FLOW_DIR)/skew.stamp
 	@tail -n 12 $(FLOW_DIR)/6_4_skew.txt
 
 # One more sizing round of the ECO stage on the skew stage's database
-# (round RESIZE_ROUND of flow/eco.tcl, whose files it names): the clock
-# edits leave loops of paths balanced at a few tens of ps under zero, which
-# sizing reaches (run route-r10).
+# (round RESIZE_ROUND of flow/eco.tcl, whose files it names), with a setup
+# margin of RESIZE_SETUP_MARGIN: the clock edits leave loops of paths
+# balanced at a few tens of ps under zero, which sizing reaches (runs
+# route-r10 and route-r11).
 resize: $(FLOW_DIR)/6_5_resize.odb
 $(FLOW_DIR)/6_5_resize.odb: $(FLOW_DIR)/6_4_skew.odb $(FLOW_DIR)/resize.stamp
 	@rm -f $(FLOW_DIR)/6_5_resize.time
 	ECO_IN=$(FLOW_DIR)/6_4_skew.odb ECO_ROUND=$(RESIZE_ROUND) STAGE_CORNERS="slow fast" \
 	  $(OPENROAD) -log $(FLOW_DIR)/6_5_resize_extract.log flow/eco_extract.tcl
 	ECO_IN=$(FLOW_DIR)/6_4_skew.odb ECO_ROUND=$(RESIZE_ROUND) ECO_OUT=$@ STAGE_CORNERS="slow fast" \
+	ECO_SETUP_MARGIN=$(RESIZE_SETUP_MARGIN) \
 	  /usr/bin/time -f "resize %e s" -o $(FLOW_DIR)/6_5_resize.time \
 	  $(OPENROAD) -log $(FLOW_DIR)/6_5_resize.log flow/eco.tcl
 	@tail -n 8 $(FLOW_DIR)/6_3_eco_rounds.txt
