@@ -13,9 +13,10 @@ Inside the block the eight way SRAMs stand turned a quarter turn in a band
 along the north edge, as four pairs that face four lane channels, and the
 two PRT macros lie on the south edge. The logic fills the channels and the
 bar below the band. The figures of the routed block are those of runs
-route-r8 (Rev A) and route-revb-r7 (Rev B), which ``make signoff`` built
-from a clean checkout through the ECO stage and ran through sign-off. Neither run is signed off,
-because both miss setup at the slow corner, as *Directory slice figures*
+route-r12 (Rev A) and route-revb-r9 (Rev B), which ``make signoff`` built
+from a clean checkout through the skew and resize stages and ran through
+sign-off. Rev A is signed off; Rev B is not, because it misses setup at
+the slow corner and the clock skew limit, as *Directory slice figures*
 states.
 
 1 Block
@@ -146,7 +147,9 @@ Clock          Period  Pin                       Sinks
 
 The clock tree of ``clk_mem`` must keep the insertion delay at most 3.0 ns
 and the skew within 0.6 ns over all sinks at every corner. The SRAM clock
-pins are scheduled up to 0.3 ns early, inside that window. The top must
+pins are scheduled up to 0.3 ns early, inside that window. After routing,
+the skew stage of the flow moves single sinks within that window to
+balance the setup slack of the paths into and out of them. The top must
 clock the L2 bank's link registers at the mean arrival of ``clk_mem`` at the
 block's registers, at each corner, because the L2 link's external delays
 count from it, and it balances the network interface in the same way. The
@@ -158,22 +161,25 @@ constraints. The range of the tree in the Liberty models leaves both out.
 Corner                Insertion       Skew            SRAM lead       Mean arrival    Model tree range
 ====================  ==============  ==============  ==============  ==============  ================
 Limit                 3.0 ns          0.6 ns          up to 0.3 ns
-``slow_1p08V_125C``   2.269 ns        0.525 ns        0.388 ns        2.158 ns        1.265 to 1.897 ns
-``typ_1p20V_25C``     1.463 ns        0.340 ns        0.240 ns        1.364 ns        0.864 to 1.267 ns
-``fast_1p32V_m40C``   0.999 ns        0.232 ns        0.152 ns        0.919 ns        0.612 to 0.901 ns
+``slow_1p08V_125C``   2.401 ns        0.535 ns        0.254 ns        2.170 ns        1.382 to 2.008 ns
+``typ_1p20V_25C``     1.530 ns        0.326 ns        0.156 ns        1.371 ns        0.937 to 1.344 ns
+``fast_1p32V_m40C``   1.035 ns        0.219 ns        0.096 ns        0.924 ns        0.661 to 0.943 ns
 ====================  ==============  ==============  ==============  ==============  ================
 
 Each sink's latency is taken midway between its early and late arrival.
 Insertion is the latest latency, skew the spread over all sinks with the
 SRAM pins included, and the SRAM lead the mean over the registers less the
-earliest SRAM pin. The table gives Rev A (route-r6). The SRAM lead misses
-its window at the slow corner, which is an open item of the block. Rev B
-(route-revb-r4) differs by at most 0.08 ns: at the slow corner its
-insertion is 2.225 ns, its skew 0.483 ns, its SRAM lead 0.319 ns, its mean
-arrival 2.086 ns and its model tree range 1.301 to 1.818 ns. In Rev A's
-models the ``clk_ring`` tree spans 0.407 to 0.492 ns at the slow corner
-and 0.185 to 0.240 ns at the fast corner, with a mean arrival of 0.696 ns
-at the slow corner (Rev B 0.396 to 0.463 ns, 0.179 to 0.225 ns and
+earliest SRAM pin. The table gives Rev A (route-r12), whose skew stage
+clocked the ways that led by up to 0.386 ns, and the registers of the
+failing paths, later or earlier on the routed database. Rev B
+(route-revb-r9) misses the skew at the slow corner: its insertion is
+2.690 ns, its skew 0.803 ns against 0.6 ns, its SRAM lead 0.198 ns, its
+mean arrival 2.110 ns and its model tree range 1.425 to 2.285 ns, since
+its skew stage put some clock buffers far from their registers; this is an
+open item of Rev B. In Rev A's
+models the ``clk_ring`` tree spans 0.407 to 0.493 ns at the slow corner
+and 0.185 to 0.242 ns at the fast corner, with a mean arrival of 0.696 ns
+at the slow corner (Rev B 0.395 to 0.463 ns, 0.179 to 0.225 ns and
 0.629 ns). The ring ports
 have 22 ns inside the block, so ``clk_ring`` needs no balancing beyond
 that.
@@ -345,9 +351,11 @@ those pins adds to it. Sign-off feeds every TopMetal1 strap along its whole
 length, so the drop along the straps between the top's TopMetal2 crossings
 is not in the block's figure. The top must keep its own drop to the block's
 pins, that part included, within the chip's budget less the block's share
-of 3%. Sign-off of route-r6 gives 0.16% (1.97 mV) on ``VDD`` and 0.09%
-(1.1 mV) on ``VSS``, with a workload power of 88.6 mW at the typical
-corner. Rev B's worst rail is at 0.11% (1.30 mV), with 89.6 mW.
+of 3%. Sign-off of route-r12 gives 0.17% (2.01 mV) on ``VDD`` and 0.09%
+(1.11 mV) on ``VSS``, with a workload power of 90.6 mW at the typical
+corner. Rev B's worst rail (route-revb-r9) is ``VSS`` at 0.18% (2.17 mV),
+with 107.1 mW, against 89.6 mW before its skew and resize stages, which
+added 915 clock buffers and the resize round's hold buffers.
 
 10 Hand-off views
 =================
@@ -424,11 +432,11 @@ gds                  KLayout reads the GDS, with the top cell ``dir_slice`` at t
 11 Status
 =========
 
-``make signoff`` built the views of both revisions from route-r8 and
-route-revb-r7 (release 1.0), with no failing row in the hand-off check.
-These databases are not signed off: both miss setup at the slow corner
-(Rev A -0.276 ns on 31 endpoints, Rev B -0.634 ns), and the SRAM clocks
-lead by more than 0.3 ns at the slow corner (0.386 ns and 0.315 ns). The
-clock figures of section 5 are route-r6's, which differ from route-r8's by
-at most 0.01 ns. The views serve to start the chip's integration, and their
-timing figures will change when those misses are closed.
+``make signoff`` built the views of both revisions from route-r12 and
+route-revb-r9 (release 1.1), with no failing row in the hand-off check.
+Rev A's database is signed off (setup +0.011 ns, hold +0.044 ns at
+sign-off). Rev B's is not: it misses setup at the slow corner by 0.423 ns
+on 438 endpoints, and its clock skew at the slow corner is 0.803 ns
+against 0.6 ns. Rev B's views serve to start the integration of the second
+revision, and their timing figures will change when those misses are
+closed.

@@ -94,6 +94,12 @@ route-revb-r5  5a47a61  ECO          -0.600    -315.4     0.034    0         0  
 route-r8       38f705a  ECO          -0.276    -1.9       0.044    0         0      956,620         route-r7.rst
 route-revb-r6  38f705a  ECO          --        --         --       GRT-0116  n/m    --              route-r7.rst
 route-revb-r7  9f39a73  ECO          -0.634    -201.5     0.047    0         0      984,980         route-r7.rst
+route-r9       0817e08  skew         -0.295    -1.0       0.020    0         0      --              route-r9.rst
+route-r10      7432add  skew         -0.035    -0.3       0.020    0         0      --              route-r9.rst
+route-revb-r8  7432add  skew         --        --         --       DPL-0036  n/m    --              route-r9.rst
+route-r11      0cbe1fe  resize       -0.002    -0.003     0.020    0         0      --              route-r9.rst
+route-r12      9c1a734  resize       -0.019    -0.077     0.020    0         0      961,120         route-r9.rst
+route-revb-r9  9c1a734  resize       -0.440    -57.5      0.019    0         0      1,013,500       route-r9.rst
 =============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
@@ -133,3 +139,8 @@ route-revb-r4's routed databases, in the same clone; their figures are the
 flow's extraction at the slow corner's RC, and hold is the fast corner's.
 Route-r8 and route-revb-r7 are sign-off's figures (runs with ``--record``);
 route-revb-r6 stopped in its second ECO round.
+Route-r9 to route-r12, route-revb-r8 and route-revb-r9 are the skew stage
+(and from route-r11 the resize stage) on route-r8's and route-revb-r7's
+databases, in the same clone; their figures are the flow's extraction, and
+sign-off's are in their record (route-r12: setup +0.011 ns, SIGNOFF PASS;
+route-revb-r9: -0.423 ns). Route-revb-r8 stopped in the legaliser.

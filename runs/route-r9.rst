@@ -149,4 +149,76 @@ nearest free sites itself where the legaliser fails (a scratch test on
 route-revb-r4's database placed 420 buffers so, with a mean move of
 12.2 um, in 12 s, and the legaliser then moved none).
 
-FILLB
+Route-revb-r9 ran the stage at 0cbe1fe and the resize stage at 9c1a734:
+
+=====================================  ===========================================
+Rev B, route-revb-r9                   Figures
+=====================================  ===========================================
+Plan entries                           3 SRAM clock nets (ways 2, 3, 6, port A)
+Passes (estimate)                      -0.422, -0.422, -0.422 ns (200 paths each)
+Buffers added                          915 (1 tree buffer removed)
+Legaliser                              DPL-0036; all 915 put on the nearest free
+                                       sites, mean 9.9 um, largest 553 um
+Nets routed again                      1,112; stage 2,029 s
+Resize round                           -0.422 ns and hold -0.124 ns at its start;
+                                       estimate -0.404 ns, hold +0.020 ns; 378
+                                       nets; 1,495 s
+Final (flow)                           -0.440 ns, TNS -57.5 ns; hold +0.019 ns
+Sign-off                               -0.423 ns on 438 endpoints, TNS -32.9 ns;
+                                       hold +0.020 ns
+Clock, slow corner                     insertion 2.690 ns, skew 0.803 ns (over
+                                       0.6 ns), SRAM lead 0.198 ns
+=====================================  ===========================================
+
+The passes lifted Rev B's worst slack by 0.2 ns in the first pass and then
+stopped: the worst path became the write enable of PRT macro 0 from
+``prt_write_ram``, and that register's clock cannot move earlier, since the
+net ahead of its leaf buffer already drives eight buffers, the cells'
+fanout limit (read from the skew stage's database). The legaliser failed
+again, now on buffers by the BLT's list-head registers next to the PRT
+macros, where no free site lies near: read from the database, skew buffers
+stand up to 705 um from the register that they clock, and up to 882 um
+from the next buffer of their chain. The stage timed those nets without
+wires, so the routed database has the hold miss of -0.124 ns that the
+resize round then repaired, and a skew of 0.803 ns at the slow corner
+(typical 0.568 ns, fast 0.426 ns). Rev B's workload power rose from
+89.6 mW to 107.1 mW. The next attempt on Rev B should keep each new buffer
+within a bound of its register, or leave the register alone, and move the
+write enable's register up two levels of the tree.
+
+.. image:: route-r12.png
+   :alt: Routed Rev A after the skew and resize stages, run route-r12
+
+.. image:: route-revb-r9.png
+   :alt: Routed Rev B after the skew and resize stages, run route-revb-r9
+
+4 Sign-off
+==========
+
+``make signoff SIGNOFF_OPTIONS=--record`` ran in the clean clone at commit
+b0345eb, with every stage up to date (29 minutes), and wrote
+``runs/signoff.csv``:
+
+=================  ===========================================  ===========================================
+Check              Rev A, route-r12                             Rev B, route-revb-r9
+=================  ===========================================  ===========================================
+Verdict            SIGNOFF PASS, 28 passed                      OPEN, 28 passed (frozen against Rev A)
+Setup, slow        +0.0107 ns                                   -0.423 ns, 438 endpoints, TNS -32.9 ns
+Hold               +0.0436 ns                                   +0.0203 ns
+Electrical         pass (way read data up to 53.1 fF of 64)     pass (46.3 fF)
+Routing, DRC, LVS  0 violations, pass, pass                     0 violations, pass, pass
+Antenna            pass                                         pass
+IR drop            0.17% VDD, 0.09% VSS                         0.14% VDD, 0.18% VSS
+Power              90.6 mW                                      107.1 mW
+Cell area          961,120 um2                                  1,013,500 um2
+=================  ===========================================  ===========================================
+
+Rev A's own checks: scan-check and every bad input pass; x-check fails on
+the RTL alone (Icarus 13 cannot compile it); measure fails on the starting
+utilization and the densities of the bar and lane channel 0, and its clock
+figures meet at every corner (insertion 2.401, 1.530 and 1.035 ns, skew
+0.535, 0.326 and 0.219 ns, SRAM lead 0.254, 0.156 and 0.096 ns at the slow,
+typical and fast corners). Rev B's measure fails on the same figures, on
+channel 2's density, and on the skew at the slow corner. The hand-off
+views of both revisions were built, with no failing row in the hand-off
+check.

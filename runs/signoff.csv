@@ -1,31 +1,31 @@
 name,figure,value
 dir_slice,bench_requests_per_kcycle,1000
 dir_slice,bench_uncontended_latency_cycles,6
-dir_slice,cell_area_um2,956615
+dir_slice,cell_area_um2,961122
 dir_slice,core_area_um2,2.31791e+06
 dir_slice,die_area_um2,2.36542e+06
 dir_slice,excepted_endpoints,2924
 dir_slice,exceptions,10
-dir_slice,hold_slack_ns,0.043637
+dir_slice,hold_slack_ns,0.043639
 dir_slice,max_delays_ns,7.5
 dir_slice,period_ns,7.5
-dir_slice,power_mw,88.721
-dir_slice,setup_slack_ns,-0.27606
+dir_slice,power_mw,90.6203
+dir_slice,setup_slack_ns,0.010677
 dir_slice,synth_cells,44166
 dir_slice,timed_endpoints,28734
-dir_slice,wire_length_um,3.80524e+06
+dir_slice,wire_length_um,3.81115e+06
 dir_slice_revb,bench_requests_per_kcycle,1000
 dir_slice_revb,bench_uncontended_latency_cycles,6
-dir_slice_revb,cell_area_um2,984976
+dir_slice_revb,cell_area_um2,1.01345e+06
 dir_slice_revb,core_area_um2,2.31791e+06
 dir_slice_revb,die_area_um2,2.36542e+06
 dir_slice_revb,excepted_endpoints,3582
 dir_slice_revb,exceptions,10
-dir_slice_revb,hold_slack_ns,0.046747
+dir_slice_revb,hold_slack_ns,0.020277
 dir_slice_revb,max_delays_ns,7.5
 dir_slice_revb,period_ns,7.5
-dir_slice_revb,power_mw,89.6225
-dir_slice_revb,setup_slack_ns,-0.633991
+dir_slice_revb,power_mw,107.105
+dir_slice_revb,setup_slack_ns,-0.42318
 dir_slice_revb,synth_cells,45280
 dir_slice_revb,timed_endpoints,29580
-dir_slice_revb,wire_length_um,3.93207e+06
+dir_slice_revb,wire_length_um,4.0679e+06

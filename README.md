@@ -10,33 +10,29 @@ way macros, two pending-table macros and a register ring at 25 MHz. Rev A is
 level `dir_slice`; Rev B, which adds a background scrubber in the same
 outline, is level `dir_slice_revb`.
 
-![Routed Rev A on the turned-way floorplan after its ECO rounds, run route-r8](runs/route-r8.png)
+![Routed Rev A after its clock arrival ECO and last sizing round, run route-r12](runs/route-r12.png)
 
-The picture shows run route-r8: the eight ways turned a quarter in a band
+The picture shows run route-r12: the eight ways turned a quarter in a band
 along the north edge, two ways around each of four lane channels that open
 into the bar of logic below, the pending-table macros on the south edge,
 the TopMetal1 straps, and the Metal5 wiring that crosses the ways.
 
 ## Targets and results
 
-Rev A's figures come from run route-r8 and Rev B's from run route-revb-r7:
-the ECO stage's sizing rounds (commits 38f705a and 9f39a73) on the routed
-databases of route-r6 and route-revb-r4, which were built by make from a
-clean clone of commit 13bd766 (records `runs/route-r6.rst` and
-`runs/route-r7.rst`). `make signoff` then ran in that clone at commit
-9f39a73 and gave SIGNOFF FAIL for both levels, for reasons of the lists and not the design; Rev A's
-run read a pending list that still held the capacitance row, which
-route-r8 no longer needs, and Rev B's compared its figures with the rows of
-route-revb-r4 in `runs/signoff.csv`. The runs with `--record` on the same
-databases, Rev A's at commit b75683f (with that row removed) and Rev B's at
-9f39a73, gave SIGNOFF OPEN for both, with slack alone open, and wrote
-`runs/signoff.csv`. Placement and
-routing figures not changed by the ECO stage (cell count, utilization,
-density, overflow) are from route-r6's and route-revb-r4's stages. Rev B is
-Rev A's RTL with `eco/revb.patch`, laid out in Rev A's outline with Rev A's
-pins. A CI run of ef470a3 from a clean clone with an empty HOME passed in
-21 minutes; the later commits change documents, the pending list's text
-and the run records.
+Rev A's figures come from run route-r12 and Rev B's from run route-revb-r9
+(record `runs/route-r9.rst`): the skew stage (the clock arrival ECO) and the
+resize stage (one more sizing round) on the ECO stage's databases of
+route-r8 and route-revb-r7, whose stages up to detailed routing were built
+by make from a clean clone of commit 13bd766 (records `runs/route-r6.rst`
+and `runs/route-r7.rst`). Rev A's skew stage ran at commit 0cbe1fe and its
+resize stage at 9c1a734; Rev B's at the same commits. `make signoff
+SIGNOFF_OPTIONS=--record` then ran in that clone at commit b0345eb, with
+every stage up to date, and gave **SIGNOFF PASS for `dir_slice`** (28
+checks passed) and SIGNOFF OPEN for `dir_slice_revb` (slack alone open),
+and wrote `runs/signoff.csv`. Placement and routing figures not changed by
+the ECO stages (cell count, utilization, density, overflow) are from
+route-r6's and route-revb-r4's stages. Rev B is Rev A's RTL with
+`eco/revb.patch`, laid out in Rev A's outline with Rev A's pins.
 
 | Target | Specification | Rev A | Rev B | Run |
 |---|---|---|---|---|
@@ -47,42 +43,53 @@ and the run records.
 | Outline | about 3:2, long side east-west, fixed at RTL freeze | die 1879.20 x 1258.74 um (2,365,424 um2), core 1863.84 x 1243.62 um | the same | floorplan |
 | Region density at placement | at most 65% | bar 65.7%, channels 36.2% to 72.0% | bar 66.5%, channels 37.1% to 71.3% | place-r20; place-revb-r4 |
 | Global routing | no overflow | 0 | 0 | grt-r11; grt-revb-r4 |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | sign-off, route-r8; route-revb-r7 |
-| Antennas | none over the ratio | none | none | sign-off, route-r8; route-revb-r7 |
-| Setup, slow corner, extracted, 5% OCV | slack >= 0 | -0.276 ns (31 endpoints, TNS -1.9 ns) | -0.634 ns (1,134 endpoints, TNS -201.5 ns) | sign-off, route-r8; route-revb-r7 |
-| Hold, every corner | slack >= 0 | +0.044 ns | +0.047 ns | sign-off, route-r8; route-revb-r7 |
-| Capacitance, slew, fanout, port buffers | within the limits | within the limits (way read data up to 53.1 fF of 64); ports buffered | within the limits | sign-off, route-r8; route-revb-r7 |
-| Clock insertion, skew | at most 3.0 ns, within 0.6 ns | 2.278 ns, 0.526 ns (slow corner); SRAM clocks 0.386 ns early against at most 0.3 ns | 2.222 ns, 0.478 ns (slow corner); SRAM clocks 0.315 ns early | make measure, route-r8; route-revb-r7 |
-| Power, workload | | 88.7 mW | 89.6 mW | sign-off, route-r8; route-revb-r7 |
-| Static IR drop | within 3% on each rail | 0.17% | 0.11% | sign-off, route-r8; route-revb-r7 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | sign-off, route-r12; route-revb-r9 |
+| Antennas | none over the ratio | none | none | sign-off, route-r12; route-revb-r9 |
+| Setup, slow corner, extracted, 5% OCV | slack >= 0 | +0.011 ns | -0.423 ns (438 endpoints, TNS -32.9 ns) | sign-off, route-r12; route-revb-r9 |
+| Hold, every corner | slack >= 0 | +0.044 ns | +0.020 ns | sign-off, route-r12; route-revb-r9 |
+| Capacitance, slew, fanout, port buffers | within the limits | within the limits (way read data up to 53.1 fF of 64); ports buffered | within the limits | sign-off, route-r12; route-revb-r9 |
+| Clock insertion, skew | at most 3.0 ns, within 0.6 ns | 2.401 ns, 0.535 ns (slow corner) | 2.690 ns, 0.803 ns (slow corner, over the limit) | make measure, route-r12; route-revb-r9 |
+| SRAM clock lead | at most 0.3 ns early | 0.254 ns (slow corner) | 0.198 ns | make measure, route-r12; route-revb-r9 |
+| Power, workload | | 90.6 mW | 107.1 mW | sign-off, route-r12; route-revb-r9 |
+| Static IR drop | within 3% on each rail | 0.17% | 0.18% | sign-off, route-r12; route-revb-r9 |
 | Sequential miter, scrubber disabled | proved | | proved (ABC dprove, 411 s, at commit 9e57bf0; the RTL and the patch are unchanged since) | make miter |
 | Coverage | 90% of lines and branches | 99.34%, 98.46% | 99.56%, 98.85% | sign-off |
 | Mutants | within the bars | 29 of 30, 19 of 20 in control logic | 29 of 30, 20 of 20 | sign-off |
 
 ## Status
 
-The design is not signed off: both levels miss setup at the slow corner,
-Rev A on 31 endpoints by at most 0.276 ns, Rev B by -0.634 ns. Every miss
-stands in `signoff/pending` with its best figure and cause. Setup, the
-starting utilization and the region density have each had at least three
-different attempts, each in a record, so release 1.0 is made from the
-best routed databases, route-r8 and route-revb-r7 (below). The SRAM
-clocks' lead at the slow corner has had one (the tree's schedule), and the
-four-state check on the RTL waits for a simulator that compiles it.
+Rev A (`dir_slice`) is signed off: `make signoff` from a clean checkout
+gives SIGNOFF PASS for it (route-r12, setup +0.011 ns, hold +0.044 ns).
+Its own checks pass but for two that stand in `signoff/pending` after
+three attempts each, the starting utilization (52.06%) and the region
+density at placement, and the four-state check on the RTL, which waits for
+a simulator that compiles it. Rev B (`dir_slice_revb`) is not signed off:
+it misses setup by 0.423 ns, and its skew stage placed some clock buffers
+far from their registers, so its clock skew at the slow corner reads
+0.803 ns against 0.6 ns.
 
-### Release 1.0
+### Release 1.1
 
-Release 1.0 is the commit that carries this section (tag `release-1.0`): both revisions built by
-`make signoff` from a clean checkout through the ECO stage to GDS, their
-hand-off views built by `make handoff` with the hand-off check passing
-every row (GDS, netlists with and without supplies, abstract LEF, Liberty
-at three corners each in its own session, SPEF at three corners, the SDC
-of both modes), and the sequential miter between them proved. It is not
-signed off; the integration notes give the open items that the top must
-allow for.
+Release 1.1 is the commit that carries this section (tag `release-1.1`):
+both revisions built by `make signoff` from a clean checkout through the
+skew and resize stages to GDS, their hand-off views built by `make
+handoff` with the hand-off check passing every row (GDS, netlists with and
+without supplies, abstract LEF, Liberty at three corners each in its own
+session, SPEF at three corners, the SDC of both modes), and the sequential
+miter between them proved. Rev A is signed off; Rev B is not, and the
+integration notes give the open items that the top must allow for.
+Release 1.0 (tag `release-1.0`, route-r8 and route-revb-r7) is replaced.
 
 Closed:
 
+- Rev A's setup at the slow corner: the skew stage clocks the endpoints of
+  failing paths later and their startpoints earlier on the routed
+  database, within the skew window, and moves the early SRAMs and
+  recovery registers up; the resize stage then sizes what the balanced
+  paths leave (record `runs/route-r9.rst`). Route-r8's -0.276 ns on 31
+  endpoints became +0.011 ns.
+- The SRAM clocks' lead: at most 0.3 ns at every corner on both levels
+  (Rev A 0.254 ns at the slow corner, from 0.386 ns).
 - The specification, the interface document, the design review table and
   the protocol models, including the scrubber of Rev B (`make model`).
 - Review row R22: a miss to a full set closes the set and is served after
@@ -97,19 +104,15 @@ Closed:
   violation, for both levels.
 - `make signoff` from a clean checkout builds both levels to GDS, runs
   `signoff run` on each, the own checks of both levels with their bad
-  inputs, and the hand-off views of both revisions. On route-r8 and
-  route-revb-r7 it built every hand-off view with no failing row in the
-  hand-off check, and took 33 minutes once the ECO stages were built.
-- Capacitance: the ECO stage buffers each way output over 54 fF, and on
-  route-r8 every pin is within its limit (Rev A's worst way read data
-  53.1 fF of 64).
-- The ECO stage runs three sizing rounds on the slow corner's RC and
-  routes each one to no router violation and no antenna net; Rev A went
-  from -0.803 ns and 807 failing endpoints to -0.276 ns and 31.
+  inputs, and the hand-off views of both revisions; at b0345eb it took
+  29 minutes with every stage built.
+- Capacitance: the ECO stage buffers each way output over 54 fF, and every
+  pin is within its limit (Rev A's worst way read data 53.1 fF of 64).
 - The flow's extraction takes sign-off's corners: the slow corner's RC is
   the kit's nominal scaled by 1.07 and the fast corner's by 0.93, measured
   against sign-off on route-r6 (-0.805 ns against -0.803 ns). The final
-  reports, `make measure` and the hand-off SPEF use them.
+  reports, `make measure` and the hand-off SPEF use them. On route-r12 the
+  flow reads setup 0.03 ns more pessimistically than sign-off.
 - Rev B: the scrubber as a patch in `eco/`, its testbench patch, twelve
   bench runs covering every test of both revisions, coverage and mutants,
   and its layout in Rev A's outline and pins.
@@ -120,16 +123,20 @@ Closed:
 
 Open:
 
-- Setup at the slow corner. Rev A: -0.276 ns on 31 endpoints (TNS
-  -1.9 ns); the worst path runs from PRT macro 1's read data to
-  `match_lines[58]`, whose macro clock arrives 0.34 ns after the capture
-  flop's. Rev B: -0.634 ns; its worst paths are logic of 20 to 30 cells at
-  the largest sizes, and into the BLT list heads the capture clock
-  arrives 0.29 ns before the launch. The ECO stage now sizes in three
-  rounds on the slow corner's RC, reads the extracted parasitics again
-  after each pass (the resizer drops a resized cell's wires), and undoes
-  a resize without room, or on Rev A pushes neighbours aside by at most
-  4.8 um; both levels' rounds saturated (record `runs/route-r7.rst`).
+- Rev B's setup at the slow corner: -0.423 ns (438 endpoints, TNS
+  -32.9 ns, from -0.634 ns on 1,134). Its worst paths run from PRT
+  macro 1's read data to `match_lines`, and from `prt_write_ram` to PRT
+  macro 0's write enable, whose launching register the skew stage could
+  not clock earlier: the net ahead of its leaf buffer already drives eight
+  buffers, the cells' fanout limit.
+- Rev B's clock skew at the slow corner, 0.803 ns against 0.6 ns (typical
+  0.568 ns, fast 0.426 ns): the legaliser found no site near some of the
+  skew stage's 915 buffers in the crowded BLT region by the PRT macros,
+  and the stage then put them on the nearest free sites, some hundreds of
+  um from their registers. The stage times its new nets without wires, so
+  those wires were not seen. Rev B's workload power is 107.1 mW, against
+  89.6 mW before its skew and resize stages, which added 915 clock
+  buffers and the resize round's hold buffers.
 - Starting utilization of Rev A 52.06% against 50% +-2: the floorplan check
   in CI reports it as a miss listed in `signoff/pending`.
 - Region density at placement over 65% in the bar and lane channel 0 (and
@@ -137,16 +144,18 @@ Open:
 - `make own-checks`, run by `make signoff` on both levels: scan-check and
   every bad input pass; x-check passes on the synthesized and final
   netlists and fails on the RTL (below); measure fails on Rev A's starting
-  utilization (52.06% against its 50% +-1), the densities of the bar and
-  channel 0 (Rev B: channel 2 too), and the SRAM clocks' lead at the slow
-  corner (Rev A 0.386 ns, Rev B 0.315 ns, against at most 0.3 ns). Clock
-  insertion and skew meet at every corner.
+  utilization (52.06% against its 50% +-1) and the densities of the bar
+  and channel 0 (Rev B: channel 2 too, and its skew at the slow corner).
+  Rev A's clock insertion, skew and SRAM lead meet at every corner.
 - The four-state check cannot run on the RTL, which Icarus 13 does not
   compile.
 - Mutants that survive: the write clock of way 3 inverted, and a release
   term of BLT entry 22 that only victims use (design review table). No
   port-level test can see either.
 - Review row R21 (a request for a victim line holds the skid buffer).
+- The legalisation and rerouting block of `flow/skew.tcl` repeats that of
+  `flow/eco.tcl`; joining them changes the ECO stage's script and so
+  builds its rounds again, which this release did not do.
 
 ## Using the repository
 
