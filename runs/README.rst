@@ -12,95 +12,95 @@ the routed run parasitics extracted with the kit's flow rules. Overflow is
 the global router's; DRC is the detailed router's count (n/m where not
 measured). The sign-off figures of the routed run are in its record.
 
-=============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
-Run            Commit   Stage        WNS (ns)  TNS (ns)   Hold     Overflow  DRC    Cell area um2   Record
-=============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
-place-blt32    079bbe2  placement    -3.005    -4456.5    -0.554   n/m       n/m    950,241         place-blt32.rst
-synth-blt24    079bbe2  synthesis    --        --         --       n/m       n/m    --              place-blt32.rst
-place-r0       412cb2c  placement    -1.926    -3206.9    -0.356   n/m       n/m    --              place-r2.rst
-place-r1       --       placement    -1.039    -417.4     -0.391   n/m       n/m    --              place-r2.rst
-place-r2       bf87455  placement    -1.225    -348.8     -0.380   n/m       n/m    841,412         place-r2.rst
-place-r3..r8   --       placement    --        --         --       n/m       n/m    --              place-r9.rst
-place-r9       7d2057c  placement    -0.315    -12.6      -0.462   n/m       n/m    840,994         place-r9.rst
-place-r10      8ee967d  placement    -0.286    -0.8       -0.485   n/m       n/m    841,319         place-r9.rst
-cts-r0         --       clock tree   -1.543    -413.5     --       n/m       n/m    --              cts-r1.rst
-cts-r1         b993572  clock tree   -0.720    -108.2     0.050    n/m       n/m    --              cts-r1.rst
-grt-r0         b993572  global       --        --         --       10,115    n/m    --              route-r1.rst
-place-r11      34b470f  placement    -0.034    -0.1       -0.468   n/m       n/m    834,746         route-r1.rst
-cts-r2         34b470f  clock tree   -0.746    -2.4       0.050    n/m       n/m    --              cts-r1.rst
-grt-r1         34b470f  global       -5.993    -557.0     -0.266   8,262     n/m    --              route-r1.rst
-route-r1       4569ed2  detailed     -5.070    -775.5     -0.092   8,262     5,571  --              route-r1.rst
-place-r12      --       placement    +0.010    0.0        --       n/m       n/m    845,222         grt-r2.rst
-cts-r3         --       clock tree   -0.226    -3.6       0.050    n/m       n/m    --              grt-r2.rst
-grt-r2         --       global       -1.642    --         --       51,064    n/m    --              grt-r2.rst
-place-r13      816ad00  placement    -3.873    -966.3     --       n/m       n/m    --              grt-r3.rst
-cts-r4         816ad00  clock tree   -4.848    --         --       n/m       n/m    --              grt-r3.rst
-grt-r3         816ad00  global       -6.022    -4647.0    --       225,558   n/m    --              grt-r3.rst
-grt-r3b        --       global       -1.866    --         --       37,488    n/m    --              grt-r3.rst
-place-r14      95ed5fd  placement    -0.231    -0.3       -0.595   n/m       n/m    848,423         grt-r4.rst
-cts-r5         95ed5fd  clock tree   -0.352    -12.7      0.050    n/m       n/m    --              grt-r4.rst
-grt-r4         95ed5fd  global       -1.746    -906.6     -0.239   39,344    n/m    --              grt-r4.rst
-place-r15a     12ebaa2  placement    -0.013    -0.0       -0.573   n/m       n/m    865,369         grt-r5.rst
-grt-r5a        12ebaa2  global       -1.339    -1154.8    -0.674   38,142    n/m    --              grt-r5.rst
-place-r15b     12ebaa2  placement    -2.569    -1904.5    -0.495   n/m       n/m    925,865         grt-r5.rst
-grt-r5b        12ebaa2  global       -2.772    -2825.6    -0.148   113,768   n/m    --              grt-r5.rst
-grt-r5c        12ebaa2  global       -2.075    -1207.6    -0.888   53,546    n/m    --              grt-r5.rst
-grt-r5d        12ebaa2  global       -3.030    -2799.2    -1.192   75,762    n/m    --              grt-r5.rst
-grt-r5e        12ebaa2  global       -2.775    -1913.7    -0.900   85,670    n/m    --              grt-r5.rst
-place-r16      12ebaa2  placement    -0.231    -0.3       -0.595   n/m       n/m    848,423         grt-r5.rst
-cts-r7         12ebaa2  clock tree   -0.352    -12.7      0.050    n/m       n/m    --              grt-r5.rst
-grt-r6         12ebaa2  global       -1.834    -1019.6    -0.480   38,130    n/m    --              grt-r5.rst
-grt-r6u        12ebaa2  global       -1.866    -819.3     -0.511   37,488    n/m    --              grt-r5.rst
-grt-r7         925c89f  global       -1.471    -1370.4    -0.111   6,715     n/m    --              grt-r5.rst
-grt-r7c        925c89f  global       -0.960    -614.6     -0.111   2,624     n/m    --              grt-r5.rst
-grt-r7d        925c89f  global       -0.741    -346.3     -0.042   0         n/m    --              grt-r5.rst
-place-r17      34972c5  placement    -0.232    -0.3       -0.595   n/m       n/m    848,424         route-r2.rst
-cts-r8         34972c5  clock tree   -0.366    -9.4       0.050    n/m       n/m    --              route-r2.rst
-grt-r8         ac57095  global       -1.048    -313.1     -0.079   1         n/m    --              route-r2.rst
-route-r2       ac57095  detailed     -1.037    -702.9     0.023    1         0      924,734         route-r2.rst
-place-r18      b36c100  placement    -0.232    -0.3       -0.598   n/m       n/m    850,818         route-r2.rst
-cts-r9         b36c100  clock tree   -0.344    -6.8       0.050    n/m       n/m    --              route-r2.rst
-grt-r9         b36c100  global       -1.004    -331.1     -0.032   0         n/m    --              route-r2.rst
-route-r3       b36c100  detailed     --        --         --       0         0      --              route-r2.rst
-place-revb-r2  b36c100  placement    -0.155    -1.4       -0.557   n/m       n/m    871,901         --
-grt-revb-r2    b36c100  global       -0.613    --         0.013    2         n/m    --              --
-cts-r9x        56159cf  clock tree   -0.279    -14.5      --       n/m       n/m    --              grt-r10.rst
-grt-r9a        56159cf  global       -0.406    -21.0      0.050    0         n/m    --              grt-r10.rst
-route-r4       b36c100  detailed     --        --         --       0         0      --              route-r5.rst
-place-s1       56159cf  placement    -0.110    -0.1       -0.550   n/m       n/m    848,898         grt-r10.rst
-place-r19      56159cf  placement    -0.005    -0.005     -0.566   n/m       n/m    867,534         grt-r10.rst
-cts-r10        56159cf  clock tree   -0.111    -0.8       0.048    n/m       n/m    --              grt-r10.rst
-grt-r10        56159cf  global       -0.132    -0.6       0.044    0         n/m    --              grt-r10.rst
-place-revb-r3  56159cf  placement    -0.182    -6.7       -0.586   n/m       n/m    888,568         route-r5.rst
-cts-revb-r3    56159cf  clock tree   -0.439    -93.3      0.045    n/m       n/m    --              route-r5.rst
-grt-revb-r3    56159cf  global       -0.397    -69.4      0.049    0         n/m    --              route-r5.rst
-route-r5       abbd2cc  detailed     -0.665    -56.2      0.045    0         0      953,366         route-r5.rst
-route-revb-r3  abbd2cc  detailed     -0.639    -322.8     0.067    0         0      --              route-r5.rst
-place-r20      13bd766  placement    -0.005    -0.005     -0.566   n/m       n/m    867,534         route-r6.rst
-cts-r11        13bd766  clock tree   -0.111    -0.8       0.048    n/m       n/m    --              route-r6.rst
-grt-r11        13bd766  global       -0.132    -0.6       0.044    0         n/m    --              route-r6.rst
-grt-r11m       13bd766  global       -0.307    -1.4       0.051    0         n/m    --              route-r6.rst
-cts-r11s       --       clock tree   -0.047    -0.1       0.050    n/m       n/m    --              route-r6.rst
-grt-r11s       --       global       -0.093    -0.4       0.050    0         n/m    --              route-r6.rst
-place-r20t     --       placement    -0.022    -0.028     -0.557   n/m       n/m    866,044         route-r6.rst
-place-revb-r4  13bd766  placement    -0.182    -6.7       -0.586   n/m       n/m    888,568         route-r6.rst
-cts-revb-r4    13bd766  clock tree   -0.439    -93.3      0.045    n/m       n/m    --              route-r6.rst
-grt-revb-r4    13bd766  global       -0.397    -69.4      0.049    0         n/m    --              route-r6.rst
-route-revb-r4  d30e1bd  detailed     -1.060    -421.4     0.058    0         0      981,659         route-r6.rst
-route-revb-r4e --       detailed     -0.704    -318.4     0.042    0         0      --              route-r6.rst
-route-r6       b39bf87  detailed     -0.803    -87.9      0.032    0         0      952,179         route-r6.rst
-route-r7       5a47a61  ECO          -0.385    -74.8      0.020    0         0      --              route-r7.rst
-route-revb-r5  5a47a61  ECO          -0.600    -315.4     0.034    0         0      --              route-r7.rst
-route-r8       38f705a  ECO          -0.276    -1.9       0.044    0         0      956,620         route-r7.rst
-route-revb-r6  38f705a  ECO          --        --         --       GRT-0116  n/m    --              route-r7.rst
-route-revb-r7  9f39a73  ECO          -0.634    -201.5     0.047    0         0      984,980         route-r7.rst
-route-r9       0817e08  skew         -0.295    -1.0       0.020    0         0      --              route-r9.rst
-route-r10      7432add  skew         -0.035    -0.3       0.020    0         0      --              route-r9.rst
-route-revb-r8  7432add  skew         --        --         --       DPL-0036  n/m    --              route-r9.rst
-route-r11      0cbe1fe  resize       -0.002    -0.003     0.020    0         0      --              route-r9.rst
-route-r12      9c1a734  resize       -0.019    -0.077     0.020    0         0      961,120         route-r9.rst
-route-revb-r9  9c1a734  resize       -0.440    -57.5      0.019    0         0      1,013,500       route-r9.rst
-=============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
+==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
+Run             Commit   Stage        WNS (ns)  TNS (ns)   Hold     Overflow  DRC    Cell area um2   Record
+==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
+place-blt32     079bbe2  placement    -3.005    -4456.5    -0.554   n/m       n/m    950,241         place-blt32.rst
+synth-blt24     079bbe2  synthesis    --        --         --       n/m       n/m    --              place-blt32.rst
+place-r0        412cb2c  placement    -1.926    -3206.9    -0.356   n/m       n/m    --              place-r2.rst
+place-r1        --       placement    -1.039    -417.4     -0.391   n/m       n/m    --              place-r2.rst
+place-r2        bf87455  placement    -1.225    -348.8     -0.380   n/m       n/m    841,412         place-r2.rst
+place-r3..r8    --       placement    --        --         --       n/m       n/m    --              place-r9.rst
+place-r9        7d2057c  placement    -0.315    -12.6      -0.462   n/m       n/m    840,994         place-r9.rst
+place-r10       8ee967d  placement    -0.286    -0.8       -0.485   n/m       n/m    841,319         place-r9.rst
+cts-r0          --       clock tree   -1.543    -413.5     --       n/m       n/m    --              cts-r1.rst
+cts-r1          b993572  clock tree   -0.720    -108.2     0.050    n/m       n/m    --              cts-r1.rst
+grt-r0          b993572  global       --        --         --       10,115    n/m    --              route-r1.rst
+place-r11       34b470f  placement    -0.034    -0.1       -0.468   n/m       n/m    834,746         route-r1.rst
+cts-r2          34b470f  clock tree   -0.746    -2.4       0.050    n/m       n/m    --              cts-r1.rst
+grt-r1          34b470f  global       -5.993    -557.0     -0.266   8,262     n/m    --              route-r1.rst
+route-r1        4569ed2  detailed     -5.070    -775.5     -0.092   8,262     5,571  --              route-r1.rst
+place-r12       --       placement    +0.010    0.0        --       n/m       n/m    845,222         grt-r2.rst
+cts-r3          --       clock tree   -0.226    -3.6       0.050    n/m       n/m    --              grt-r2.rst
+grt-r2          --       global       -1.642    --         --       51,064    n/m    --              grt-r2.rst
+place-r13       816ad00  placement    -3.873    -966.3     --       n/m       n/m    --              grt-r3.rst
+cts-r4          816ad00  clock tree   -4.848    --         --       n/m       n/m    --              grt-r3.rst
+grt-r3          816ad00  global       -6.022    -4647.0    --       225,558   n/m    --              grt-r3.rst
+grt-r3b         --       global       -1.866    --         --       37,488    n/m    --              grt-r3.rst
+place-r14       95ed5fd  placement    -0.231    -0.3       -0.595   n/m       n/m    848,423         grt-r4.rst
+cts-r5          95ed5fd  clock tree   -0.352    -12.7      0.050    n/m       n/m    --              grt-r4.rst
+grt-r4          95ed5fd  global       -1.746    -906.6     -0.239   39,344    n/m    --              grt-r4.rst
+place-r15a      12ebaa2  placement    -0.013    -0.0       -0.573   n/m       n/m    865,369         grt-r5.rst
+grt-r5a         12ebaa2  global       -1.339    -1154.8    -0.674   38,142    n/m    --              grt-r5.rst
+place-r15b      12ebaa2  placement    -2.569    -1904.5    -0.495   n/m       n/m    925,865         grt-r5.rst
+grt-r5b         12ebaa2  global       -2.772    -2825.6    -0.148   113,768   n/m    --              grt-r5.rst
+grt-r5c         12ebaa2  global       -2.075    -1207.6    -0.888   53,546    n/m    --              grt-r5.rst
+grt-r5d         12ebaa2  global       -3.030    -2799.2    -1.192   75,762    n/m    --              grt-r5.rst
+grt-r5e         12ebaa2  global       -2.775    -1913.7    -0.900   85,670    n/m    --              grt-r5.rst
+place-r16       12ebaa2  placement    -0.231    -0.3       -0.595   n/m       n/m    848,423         grt-r5.rst
+cts-r7          12ebaa2  clock tree   -0.352    -12.7      0.050    n/m       n/m    --              grt-r5.rst
+grt-r6          12ebaa2  global       -1.834    -1019.6    -0.480   38,130    n/m    --              grt-r5.rst
+grt-r6u         12ebaa2  global       -1.866    -819.3     -0.511   37,488    n/m    --              grt-r5.rst
+grt-r7          925c89f  global       -1.471    -1370.4    -0.111   6,715     n/m    --              grt-r5.rst
+grt-r7c         925c89f  global       -0.960    -614.6     -0.111   2,624     n/m    --              grt-r5.rst
+grt-r7d         925c89f  global       -0.741    -346.3     -0.042   0         n/m    --              grt-r5.rst
+place-r17       34972c5  placement    -0.232    -0.3       -0.595   n/m       n/m    848,424         route-r2.rst
+cts-r8          34972c5  clock tree   -0.366    -9.4       0.050    n/m       n/m    --              route-r2.rst
+grt-r8          ac57095  global       -1.048    -313.1     -0.079   1         n/m    --              route-r2.rst
+route-r2        ac57095  detailed     -1.037    -702.9     0.023    1         0      924,734         route-r2.rst
+place-r18       b36c100  placement    -0.232    -0.3       -0.598   n/m       n/m    850,818         route-r2.rst
+cts-r9          b36c100  clock tree   -0.344    -6.8       0.050    n/m       n/m    --              route-r2.rst
+grt-r9          b36c100  global       -1.004    -331.1     -0.032   0         n/m    --              route-r2.rst
+route-r3        b36c100  detailed     --        --         --       0         0      --              route-r2.rst
+place-revb-r2   b36c100  placement    -0.155    -1.4       -0.557   n/m       n/m    871,901         --
+grt-revb-r2     b36c100  global       -0.613    --         0.013    2         n/m    --              --
+cts-r9x         56159cf  clock tree   -0.279    -14.5      --       n/m       n/m    --              grt-r10.rst
+grt-r9a         56159cf  global       -0.406    -21.0      0.050    0         n/m    --              grt-r10.rst
+route-r4        b36c100  detailed     --        --         --       0         0      --              route-r5.rst
+place-s1        56159cf  placement    -0.110    -0.1       -0.550   n/m       n/m    848,898         grt-r10.rst
+place-r19       56159cf  placement    -0.005    -0.005     -0.566   n/m       n/m    867,534         grt-r10.rst
+cts-r10         56159cf  clock tree   -0.111    -0.8       0.048    n/m       n/m    --              grt-r10.rst
+grt-r10         56159cf  global       -0.132    -0.6       0.044    0         n/m    --              grt-r10.rst
+place-revb-r3   56159cf  placement    -0.182    -6.7       -0.586   n/m       n/m    888,568         route-r5.rst
+cts-revb-r3     56159cf  clock tree   -0.439    -93.3      0.045    n/m       n/m    --              route-r5.rst
+grt-revb-r3     56159cf  global       -0.397    -69.4      0.049    0         n/m    --              route-r5.rst
+route-r5        abbd2cc  detailed     -0.665    -56.2      0.045    0         0      953,366         route-r5.rst
+route-revb-r3   abbd2cc  detailed     -0.639    -322.8     0.067    0         0      --              route-r5.rst
+place-r20       13bd766  placement    -0.005    -0.005     -0.566   n/m       n/m    867,534         route-r6.rst
+cts-r11         13bd766  clock tree   -0.111    -0.8       0.048    n/m       n/m    --              route-r6.rst
+grt-r11         13bd766  global       -0.132    -0.6       0.044    0         n/m    --              route-r6.rst
+grt-r11m        13bd766  global       -0.307    -1.4       0.051    0         n/m    --              route-r6.rst
+cts-r11s        --       clock tree   -0.047    -0.1       0.050    n/m       n/m    --              route-r6.rst
+grt-r11s        --       global       -0.093    -0.4       0.050    0         n/m    --              route-r6.rst
+place-r20t      --       placement    -0.022    -0.028     -0.557   n/m       n/m    866,044         route-r6.rst
+place-revb-r4   13bd766  placement    -0.182    -6.7       -0.586   n/m       n/m    888,568         route-r6.rst
+cts-revb-r4     13bd766  clock tree   -0.439    -93.3      0.045    n/m       n/m    --              route-r6.rst
+grt-revb-r4     13bd766  global       -0.397    -69.4      0.049    0         n/m    --              route-r6.rst
+route-revb-r4   d30e1bd  detailed     -1.060    -421.4     0.058    0         0      981,659         route-r6.rst
+route-revb-r4e  --       detailed     -0.704    -318.4     0.042    0         0      --              route-r6.rst
+route-r6        b39bf87  detailed     -0.803    -87.9      0.032    0         0      952,179         route-r6.rst
+route-r7        5a47a61  ECO          -0.385    -74.8      0.020    0         0      --              route-r7.rst
+route-revb-r5   5a47a61  ECO          -0.600    -315.4     0.034    0         0      --              route-r7.rst
+route-r8        38f705a  ECO          -0.276    -1.9       0.044    0         0      956,620         route-r7.rst
+route-revb-r6   38f705a  ECO          --        --         --       GRT-0116  n/m    --              route-r7.rst
+route-revb-r7   9f39a73  ECO          -0.634    -201.5     0.047    0         0      984,980         route-r7.rst
+route-r9        0817e08  skew         -0.295    -1.0       0.020    0         0      --              route-r9.rst
+route-r10       7432add  skew         -0.035    -0.3       0.020    0         0      --              route-r9.rst
+route-revb-r8   7432add  skew         --        --         --       DPL-0036  n/m    --              route-r9.rst
+route-r11       0cbe1fe  resize       -0.002    -0.003     0.020    0         0      --              route-r9.rst
+route-r12       9c1a734  resize       -0.019    -0.077     0.020    0         0      961,120         route-r9.rst
+route-revb-r9   9c1a734  resize       -0.440    -57.5      0.019    0         0      1,013,500       route-r9.rst
+==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
 that were not committed; run place-r9 has the logic of place-r8. Run cts-r0

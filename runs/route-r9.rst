@@ -88,7 +88,7 @@ Skew stage (s)         823                 1,194               1,120            
 Resize round           --                  --                  -0.026 to +0.005    -0.026 to +0.031
                                                                ns, 14 nets, 557 s  ns, 98 nets, 575 s
 Final setup (ns)       -0.295, TNS -0.951  -0.035, TNS -0.255  -0.002, TNS -0.003  -0.019, TNS -0.077
-Sign-off setup (ns)    --                  --                  -0.0008, 1 endpoint +0.0107
+Sign-off setup (ns)    --                  --                  -0.0008, 1 miss     +0.0107
 Final hold (ns)        +0.020              +0.020              +0.020              +0.020 (sign-off
                                                                                    +0.0436)
 Skew, slow (ns)        0.523               0.624               0.535               0.535

@@ -60,10 +60,10 @@ route-r6's and route-revb-r4's stages. Rev B is Rev A's RTL with
 
 Rev A (`dir_slice`) is signed off: `make signoff` from a clean checkout
 gives SIGNOFF PASS for it (route-r12, setup +0.011 ns, hold +0.044 ns).
-Its own checks pass but for two that stand in `signoff/pending` after
-three attempts each, the starting utilization (52.06%) and the region
-density at placement, and the four-state check on the RTL, which waits for
-a simulator that compiles it. Rev B (`dir_slice_revb`) is not signed off:
+Its own checks pass but for the measurement's starting utilization
+(52.06%) and region density at placement, which stand in
+`signoff/pending` after three attempts each, and the four-state check on
+the RTL, which waits for a simulator that compiles it. Rev B (`dir_slice_revb`) is not signed off:
 it misses setup by 0.423 ns, and its skew stage placed some clock buffers
 far from their registers, so its clock skew at the slow corner reads
 0.803 ns against 0.6 ns.
