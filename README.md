@@ -32,7 +32,9 @@ checks passed) and SIGNOFF OPEN for `dir_slice_revb` (slack alone open),
 and wrote `runs/signoff.csv`. Placement and routing figures not changed by
 the ECO stages (cell count, utilization, density, overflow) are from
 route-r6's and route-revb-r4's stages. Rev B is Rev A's RTL with
-`eco/revb.patch`, laid out in Rev A's outline with Rev A's pins.
+`eco/revb.patch`, laid out in Rev A's outline with Rev A's pins. A CI run
+of commit 144e91b from a clean clone with an empty HOME passed in 23
+minutes; the later commits change documents only.
 
 | Target | Specification | Rev A | Rev B | Run |
 |---|---|---|---|---|
