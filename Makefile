@@ -4,7 +4,7 @@
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -eo pipefail -c
-NUM_THREADS  ?= 4
+NUM_THREADS  ?= 7
 SIGNOFF_JOBS ?= 8
 BLT_ENTRIES  ?= 24
 export NUM_THREADS BLT_ENTRIES

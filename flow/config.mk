@@ -9,7 +9,7 @@
 DESIGN_NAME      ?= dir_slice
 RTL_FILE_LIST    ?= rtl/files.f
 FLOW_DIR         ?= build/flow
-NUM_THREADS      ?= 4
+NUM_THREADS      ?= 7
 BLT_ENTRIES      ?=
 
 # ----------------------------------------------------------------------------
