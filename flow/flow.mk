@@ -14,7 +14,7 @@ FLOW_EXPORTS = DESIGN_NAME RTL_FILE_LIST FLOW_DIR NUM_THREADS BLT_ENTRIES \
                PIN_LAYER_SIDES PIN_LAYER_TOP PIN_MIN_DISTANCE PIN_SOURCE \
                SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT \
                RAIL_WIDTH TOP1_WIDTH TOP1_STRAPS_PER_PAIR TOP1_VDD_OFFSET STRAP5_WIDTH STRAP5_OFFSETS WAY_VIA_ROWS \
-               PLACE_DENSITY REGION_DENSITY CHANNEL_UNITS SEED_DENSITY_PENALTY SETUP_MARGIN
+               PLACE_DENSITY REGION_DENSITY CHANNEL_UNITS SEED_DENSITY_PENALTY SETUP_MARGIN ESTIMATE_RC
 export $(FLOW_EXPORTS) PLAN_UTILIZATION
 
 OPENROAD     = openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
@@ -40,17 +40,20 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# The estimate's RC file, where one is set, counts as part of the platform.
+PLATFORM_FILES     = flow/platform.tcl $(ESTIMATE_RC)
+
 SYNTH_SETTINGS     = DESIGN_NAME RTL_FILE_LIST BLT_ENTRIES STDCELL_SLOW_LIB SRAM_SLOW_LIBS DONT_USE_CELLS \
                      ABC_DELAY_PS SCAN_FLOP PLAIN_FLOP SCAN_ENABLE_PORT SYNTH_UNITS SYNC_MODULES TIE_HIGH TIE_LOW
 FLOORPLAN_SETTINGS = TECH_LEF STDCELL_LEF SRAM_LEFS FLOW_SDC CORE_WIDTH CORE_HEIGHT DIE_MARGIN_X DIE_MARGIN_Y \
                      MACRO_HALO MIN_BAR_HEIGHT MIN_CHANNEL RING_CHANNEL WAY_PATTERN WAY_MASTER PRT_MASTER \
                      PIN_LAYER_SIDES PIN_LAYER_TOP PIN_MIN_DISTANCE PIN_SOURCE SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT
 PDN_SETTINGS       = RAIL_WIDTH TOP1_WIDTH TOP1_STRAPS_PER_PAIR TOP1_VDD_OFFSET STRAP5_WIDTH STRAP5_OFFSETS WAY_VIA_ROWS
-PLACE_SETTINGS     = PLACE_DENSITY REGION_DENSITY CHANNEL_UNITS SEED_DENSITY_PENALTY SETUP_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH TIE_HIGH TIE_LOW
+PLACE_SETTINGS     = PLACE_DENSITY REGION_DENSITY CHANNEL_UNITS SEED_DENSITY_PENALTY SETUP_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH TIE_HIGH TIE_LOW PLACE_AT_LOADS
 CTS_SETTINGS       = STDCELL_FAST_LIB SRAM_FAST_LIBS CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE \
                      CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH
 GRT_SETTINGS       = ROUTE_ADJUSTMENTS GRT_TOP_LAYER WAY_ROUTE_ADJUSTMENTS FILL_CELLS GRT_ITERATIONS \
-                     GRT_REPAIR GRT_SETUP_MARGIN GRT_SETUP_OPTIONS HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH
+                     GRT_REPAIR GRT_SETUP_MARGIN GRT_SETUP_OPTIONS GRT_CHAIN_LIMIT HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH
 ECO_SETTINGS       = ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_OPTIONS ECO_REPAIR_PASSES ECO_MAX_SHIFT ECO_MACRO_OUTPUT_CAP ECO_MACRO_OUTPUT_BUFFER \
                      DONT_USE_CELLS RCX_RULES RC_SCALE \
                      DRT_END_ITERATION ANTENNA_ROUNDS FILL_CELLS ROUTE_ADJUSTMENTS GRT_TOP_LAYER GRT_ITERATIONS SIGNAL_LAYERS CLOCK_LAYERS
@@ -75,34 +78,34 @@ $(FLOW_DIR)/pin_source.txt: FORCE $(PIN_SOURCE)
 # it set they are its pin listing, whatever the database's path.
 PIN_STAMP = $(if $(PIN_SOURCE),flow/pin_source.tcl $(FLOW_DIR)/pin_source.txt)
 $(FLOW_DIR)/floorplan.stamp: FORCE $(PIN_STAMP)
-	$(call stamp,flow/platform.tcl flow/floorplan.tcl $(CONSTRAINTS) $(PIN_STAMP),$(if $(PIN_SOURCE),$(filter-out PIN_SOURCE,$(FLOORPLAN_SETTINGS)),$(FLOORPLAN_SETTINGS)))
+	$(call stamp,$(PLATFORM_FILES) flow/floorplan.tcl $(CONSTRAINTS) $(PIN_STAMP),$(if $(PIN_SOURCE),$(filter-out PIN_SOURCE,$(FLOORPLAN_SETTINGS)),$(FLOORPLAN_SETTINGS)))
 
 $(FLOW_DIR)/pdn.stamp: FORCE
-	$(call stamp,flow/platform.tcl flow/pdn.tcl,$(PDN_SETTINGS))
+	$(call stamp,$(PLATFORM_FILES) flow/pdn.tcl,$(PDN_SETTINGS))
 
 $(FLOW_DIR)/place.stamp: FORCE
-	$(call stamp,flow/platform.tcl flow/regions.tcl flow/place.tcl flow/scan.tcl flow/ways.tcl flow/sides.tcl $(CONSTRAINTS),$(PLACE_SETTINGS))
+	$(call stamp,$(PLATFORM_FILES) flow/regions.tcl flow/place.tcl flow/scan.tcl flow/ways.tcl flow/sides.tcl $(CONSTRAINTS),$(PLACE_SETTINGS))
 
 $(FLOW_DIR)/cts.stamp: FORCE
-	$(call stamp,flow/platform.tcl flow/cts.tcl flow/ways.tcl $(CONSTRAINTS),$(CTS_SETTINGS))
+	$(call stamp,$(PLATFORM_FILES) flow/cts.tcl flow/ways.tcl $(CONSTRAINTS),$(CTS_SETTINGS))
 
 $(FLOW_DIR)/grt.stamp: FORCE
-	$(call stamp,flow/platform.tcl flow/global_route.tcl flow/ways.tcl flow/congestion_bins.py,$(GRT_SETTINGS))
+	$(call stamp,$(PLATFORM_FILES) flow/global_route.tcl flow/ways.tcl flow/chains.tcl flow/congestion_bins.py,$(GRT_SETTINGS))
 
 $(FLOW_DIR)/route.stamp: FORCE
-	$(call stamp,flow/platform.tcl flow/routing.tcl flow/detail_route.tcl,DRT_END_ITERATION ANTENNA_ROUNDS FILL_CELLS)
+	$(call stamp,$(PLATFORM_FILES) flow/routing.tcl flow/detail_route.tcl,DRT_END_ITERATION ANTENNA_ROUNDS FILL_CELLS)
 
 $(FLOW_DIR)/eco.stamp: FORCE
-	$(call stamp,flow/platform.tcl flow/routing.tcl flow/extraction.tcl flow/eco_extract.tcl flow/eco.tcl,$(ECO_SETTINGS))
+	$(call stamp,$(PLATFORM_FILES) flow/routing.tcl flow/extraction.tcl flow/eco_extract.tcl flow/eco.tcl,$(ECO_SETTINGS))
 
 $(FLOW_DIR)/skew.stamp: FORCE
-	$(call stamp,flow/platform.tcl flow/routing.tcl flow/extraction.tcl flow/eco.tcl flow/skew_plan.tcl flow/skew.tcl,$(SKEW_SETTINGS))
+	$(call stamp,$(PLATFORM_FILES) flow/routing.tcl flow/extraction.tcl flow/eco.tcl flow/skew_plan.tcl flow/skew.tcl,$(SKEW_SETTINGS))
 
 $(FLOW_DIR)/resize.stamp: FORCE
-	$(call stamp,flow/platform.tcl flow/routing.tcl flow/extraction.tcl flow/eco_extract.tcl flow/eco.tcl,$(ECO_SETTINGS) RESIZE_ROUND RESIZE_SETUP_MARGIN)
+	$(call stamp,$(PLATFORM_FILES) flow/routing.tcl flow/extraction.tcl flow/eco_extract.tcl flow/eco.tcl,$(ECO_SETTINGS) RESIZE_ROUND RESIZE_SETUP_MARGIN)
 
 $(FLOW_DIR)/final.stamp: FORCE
-	$(call stamp,flow/platform.tcl flow/extraction.tcl flow/final.tcl,$(FINAL_SETTINGS))
+	$(call stamp,$(PLATFORM_FILES) flow/extraction.tcl flow/final.tcl,$(FINAL_SETTINGS))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -253,3 +256,48 @@ pdn-check-bad: $(FLOW_DIR)/2_floorplan.odb
 	@echo "grid check rejected the bad strap offset, as it must"
 
 flow-ci: flow-checks floorplan-check floorplan-check-bad pdn-check-bad
+
+# ----------------------------------------------------------------------------
+# Estimate against extraction
+# ----------------------------------------------------------------------------
+
+# The global-route estimate of the global routing stage's database and the
+# flow's extraction of its detailed routes, each timed at the slow corner in
+# a session of its own, and their worst paths compared term by term. The
+# routed database adds only the antenna diodes of its rounds.
+COMPARE_GRT_DB ?= $(FLOW_DIR)/6_1_grt.odb
+COMPARE_RCX_DB ?= $(FLOW_DIR)/6_2_route.odb
+COMPARE_SDC   ?= $(FLOW_DIR)/6_1_grt.sdc
+COMPARE_OUT   ?= $(FLOW_DIR)/estimate
+COMPARE_PATHS ?= 300
+COMPARE_SOURCES ?= grt nominal rcx
+export COMPARE_SDC COMPARE_OUT COMPARE_PATHS
+
+.PHONY: estimate-compare
+estimate-compare:
+	@mkdir -p $(COMPARE_OUT)
+	status=0; \
+	for source in $(COMPARE_SOURCES); do \
+	  COMPARE_SOURCE=$$source STAGE_CORNERS="slow fast" \
+	  COMPARE_DB=$$([ $$source = grt ] && echo $(COMPARE_GRT_DB) || echo $(COMPARE_RCX_DB)) \
+	    $(OPENROAD) -log $(COMPARE_OUT)/$$source.log flow/estimate_compare.tcl > /dev/null & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	exit $$status
+	python3 flow/estimate_compare.py $(COMPARE_OUT) | tee $(COMPARE_OUT)/compare.txt
+
+# The layer capacitance of the estimates, fitted to the nominal extraction
+# of the long nets of one routed database, written to ESTIMATE_RC_FILE with
+# the corner factors of ESTIMATE_SCALE. At the slow corner the factor is
+# that at which the estimate of route-r13's global routes met its slow
+# extraction on average (record runs/estimate-r1.rst): delays there grow
+# more than the extraction's factor of 1.07 alone gives the estimate.
+ESTIMATE_SCALE   ?= slow 1.2 fast 0.93
+ESTIMATE_RC_FILE ?= flow/estimate_rc.tcl
+ESTIMATE_SOURCE  ?= the routed database of $(FLOW_DIR)
+
+.PHONY: estimate-rc
+estimate-rc:
+	$(MAKE) --no-print-directory estimate-compare ESTIMATE_RC= COMPARE_SOURCES="grt nominal rcx"
+	python3 flow/estimate_rc.py $(COMPARE_OUT) "$(ESTIMATE_SCALE)" $(ESTIMATE_RC_FILE) "$(ESTIMATE_SOURCE)" \
+	  | tee $(COMPARE_OUT)/fit.txt
