@@ -130,6 +130,9 @@ CHANNEL_UNITS     ?=
 # the next channel before density held them.
 SEED_DENSITY_PENALTY = 0.1
 SETUP_MARGIN      = 0.0
+# Instances, by name pattern, moved to the mean position of their loads
+# after global placement; empty moves none
+PLACE_AT_LOADS   ?=
 # Percent of the library's 2.5 ns slew limit that repair holds back, and the
 # longest wire in um that it leaves without a repeater
 SLEW_MARGIN       = 70
@@ -138,7 +141,7 @@ SLEW_MARGIN       = 70
 # 146 fF of the macros' 64 fF once routed (run route-r2).
 CAP_MARGIN        = 40
 MAX_WIRE_LENGTH   = 500
-export SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH
+export SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH PLACE_AT_LOADS
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -170,6 +173,9 @@ GRT_TOP_LAYER     = TopMetal1
 # Capacity held back over the ways, by layer; empty keeps the values above
 WAY_ROUTE_ADJUSTMENTS ?=
 RCX_RULES         = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+# Layer and wire RC by corner for the estimates before extraction, as a
+# file of set_layer_rc and set_wire_rc commands; empty keeps the kit's
+ESTIMATE_RC       ?=
 # Factor on the extracted resistance and capacitances of each corner, for
 # sign-off's maximum RC at the slow corner and minimum at the fast one
 # (flow/extraction.tcl). On route-r6's routed database sign-off read setup
@@ -184,7 +190,10 @@ ANTENNA_ROUNDS    = 3
 GRT_REPAIR        = 1
 GRT_SETUP_MARGIN  = 0.1
 GRT_SETUP_OPTIONS = -max_buffer_percent 5
-export GRT_REPAIR GRT_SETUP_MARGIN GRT_SETUP_OPTIONS
+# Chains of at least this many repair buffers that drive one another are
+# removed after the setup repair on the global routes; 0 keeps them
+GRT_CHAIN_LIMIT  ?= 0
+export GRT_REPAIR GRT_SETUP_MARGIN GRT_SETUP_OPTIONS GRT_CHAIN_LIMIT
 # Timing repair on the extracted routed database: the number of rounds, the
 # setup and hold margins in ns below which a round runs and that it aims at,
 # the setup repair's options, and its passes. On the slow corner's RC the

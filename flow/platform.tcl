@@ -18,9 +18,14 @@ foreach corner $stage_corners {
     foreach sram $::env(SRAM_${views}_LIBS) { read_liberty {*}$corner_option $sram }
 }
 
-# Parasitics of the kit's flow and the signal layers, once a design is linked
+# Parasitics of the kit's flow and the signal layers, once a design is linked.
+# ESTIMATE_RC, where set, names a file of layer and wire RC by corner that
+# replaces the kit's values in the estimates before extraction.
 proc flow_layers {} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    if {[info exists ::env(ESTIMATE_RC)] && $::env(ESTIMATE_RC) ne ""} {
+        source $::env(ESTIMATE_RC)
+    }
     set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
     set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
 }
