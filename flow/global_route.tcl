@@ -7,6 +7,7 @@ set out $::env(FLOW_DIR)
 source flow/platform.tcl
 source flow/regions.tcl
 source flow/ways.tcl
+source flow/chains.tcl
 read_db $out/5_cts.odb
 flow_layers
 read_sdc $out/5_cts.sdc
@@ -73,6 +74,19 @@ if {$::env(GRT_REPAIR)} {
     legalise_incremental
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) {*}$::env(GRT_SETUP_OPTIONS)
+    # The setup repair can string dozens of buffers in one spot on a side
+    # path, which then fails once routed (run grt-revb-r5: 39 on the way
+    # read enables, -1.0 ns). Chains of GRT_CHAIN_LIMIT or more are removed
+    # and their paths sized again.
+    if {$::env(GRT_CHAIN_LIMIT) > 0} {
+        set chained [buffer_chains [ord::get_db_block] $::env(GRT_CHAIN_LIMIT)]
+        puts "Buffer chains: [llength $chained] buffers removed"
+        if {[llength $chained]} {
+            remove_buffers {*}$chained
+            estimate_parasitics -global_routing
+            repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap"
+        }
+    }
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
     legalise_incremental
 }

@@ -32,6 +32,45 @@ if {[llength $::env(CHANNEL_UNITS)]} {
 }
 
 # ----------------------------------------------------------------------------
+# Registers at their loads
+# ----------------------------------------------------------------------------
+
+# Each instance named by PLACE_AT_LOADS is moved to the mean position of the
+# cells that its outputs drive, and legalised with the rest below. The
+# placer leaves such a register beside the logic of its inputs.
+proc place_at_loads {block patterns} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set matches [lmap pattern $patterns { expr {[string match $pattern $name] ? 1 : [continue]} }]
+        if {![llength $matches]} continue
+        set x 0.0
+        set y 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load getIoType] ne "INPUT"} continue
+                set box [[$load getInst] getBBox]
+                set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+                set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+                incr count
+            }
+        }
+        if {!$count} continue
+        $inst setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
+        incr moved
+    }
+    return $moved
+}
+
+if {[llength $::env(PLACE_AT_LOADS)]} {
+    set moved [place_at_loads [ord::get_db_block] $::env(PLACE_AT_LOADS)]
+    if {!$moved} { error "no instance matches PLACE_AT_LOADS ($::env(PLACE_AT_LOADS))" }
+    puts "Registers placed at their loads: $moved"
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
