@@ -397,3 +397,48 @@ wording of the routing trial, no net with pins on both sides of a macro,
 rejects every broadcast net, such as the way address, which reaches all
 eight ways through the bar and the channel mouths. The trial is stated as
 in F1.
+
+Rev B timing restructures
+=========================
+
+Rev B's setup paths were read class by class at global routing (run
+grt-revb-r4, repeated at seven threads in this form), and two changes of the
+scrubber patch followed. Each keeps every cycle at the ports and the SRAM
+inputs while scrubbing is disabled, which ``make miter`` proves, and was
+reviewed in the same way against the paths that it moves. Rows T1 and T2
+give them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The scrubber stands in lane channel 2, about 600 um from MATCH, and
+       its request ``scrub_valid`` was the AND of two of its registers.
+       Every arbitration path that a scrub can win starts there, and 290 of
+       Rev B's failing endpoints at global routing (worst -0.397 ns) began
+       at ``u_scrub.waiting``.
+     - High
+     - ``scrub_valid`` is a register of its own, loaded with the next values
+       of the enable and of ``waiting``, and the flow places it at its loads
+       in MATCH (``PLACE_AT_LOADS``), so that the wire from the channel lies
+       ahead of it.
+     - ``make miter`` on the patch. Bench runs of Rev B, coverage and
+       mutants. Path classes of runs grt-revb-r5 to grt-revb-r7 in their
+       record.
+   * - T2
+     - MATCH arbitrates on the recovery engine's state decoded in the engine,
+       at the east end of the bar. 271 failing endpoints at global routing
+       began at ``u_recovery.state``, whose decode then ran 600 um west to
+       the arbitration.
+     - High
+     - The engine's next state is computed apart from its register, and
+       two registers loaded with it (``probe_q`` and ``write_q``) give the
+       operation's valid and kind. They are placed at MATCH like T1. The
+       request fields still decode the state register in the engine.
+     - As T1.

@@ -1,5 +1,5 @@
 Rev B of the directory slice: the background scrubber, as a patch to the
-frozen Rev A RTL in rtl/. Generated with git diff --no-index between rtl/
+frozen Rev A RTL in rtl/. Generated with git diff between rtl/
 and the edited copy; eco/revb.mk applies it (make revb-rtl).
 
 diff --git a/rtl/dir_blt.sv b/rtl/dir_blt.sv
@@ -308,6 +308,133 @@ index d5b995f..ff17805 100644
    typedef struct packed {
      logic                   valid;
      logic [1:0]             kind;
+diff --git a/rtl/dir_recovery.sv b/rtl/dir_recovery.sv
+index 4c9bc4a..9a88ec0 100644
+--- a/rtl/dir_recovery.sv
++++ b/rtl/dir_recovery.sv
+@@ -54,6 +54,9 @@ module dir_recovery
+   } engine_state_t;
+ 
+   engine_state_t          state;
++  engine_state_t          state_next;
++  logic                   probe_q;
++  logic                   write_q;
+   logic [ENTRY_WIDTH-1:0] fifo_entry [HOLD_DEPTH];
+   logic [SET_WIDTH-1:0]   fifo_set   [HOLD_DEPTH];
+   logic [1:0]             fifo_read;
+@@ -109,55 +112,75 @@ module dir_recovery
+   assign collecting      = state == COLLECT;
+   assign recovery_active = state != IDLE || fifo_count != 3'd0;
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
+-    if (!rst_n) begin
+-      state     <= IDLE;
+-      write_way <= '0;
+-    end else begin
+-      case (state)
+-        IDLE: begin
+-          if (fifo_count != 3'd0) begin
+-            state <= WAIT;
+-          end
++  always_comb begin
++    state_next = state;
++    case (state)
++      IDLE: begin
++        if (fifo_count != 3'd0) begin
++          state_next = WAIT;
+         end
+-        WAIT: begin
+-          if (!compare_busy && !set_active) begin
+-            state <= PROBE;
+-          end
++      end
++      WAIT: begin
++        if (!compare_busy && !set_active) begin
++          state_next = PROBE;
+         end
+-        PROBE: begin
+-          if (operation_taken) begin
+-            state <= COLLECT;
+-          end
++      end
++      PROBE: begin
++        if (operation_taken) begin
++          state_next = COLLECT;
+         end
+-        COLLECT: begin
+-          if (&last_seen) begin
+-            state     <= WRITE;
+-            write_way <= '0;
+-          end
++      end
++      COLLECT: begin
++        if (&last_seen) begin
++          state_next = WRITE;
+         end
+-        WRITE: begin
+-          if (operation_taken) begin
+-            write_way <= write_way + 3'd1;
+-            if (write_way == 3'd7) begin
+-              state <= RELEASE;
+-            end
+-          end
++      end
++      WRITE: begin
++        if (operation_taken && write_way == 3'd7) begin
++          state_next = RELEASE;
+         end
+-        default: begin
+-          if (!compare_busy) begin
+-            state <= IDLE;
+-          end
++      end
++      default: begin
++        if (!compare_busy) begin
++          state_next = IDLE;
+         end
+-      endcase
++      end
++    endcase
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      state     <= IDLE;
++      write_way <= '0;
++    end else begin
++      state <= state_next;
++      if (state == COLLECT && &last_seen) begin
++        write_way <= '0;
++      end else if (state == WRITE && operation_taken) begin
++        write_way <= write_way + 3'd1;
++      end
++    end
++  end
++
++  // The states that MATCH arbitrates on also stand in registers of their
++  // own, loaded with the next state and placed at MATCH, so that the wire
++  // from the engine lies ahead of a register (path report of run
++  // grt-revb-r4).
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      probe_q <= 1'b0;
++      write_q <= 1'b0;
++    end else begin
++      probe_q <= state_next == PROBE;
++      write_q <= state_next == WRITE;
+     end
+   end
+ 
+   // Recovery probe and rebuild writes, which carry their entry in the
+   // request fields
+   always_comb begin
+-    operation_valid   = state == PROBE || state == WRITE;
+-    operation_kind    = state == PROBE ? ITEM_RECOVER_PROBE : ITEM_REBUILD_WRITE;
++    operation_valid   = probe_q || write_q;
++    operation_kind    = probe_q ? ITEM_RECOVER_PROBE : ITEM_REBUILD_WRITE;
+     operation_entry   = fifo_entry[fifo_read];
+     operation_request = '0;
+     operation_request.line[SET_WIDTH-1:0] = recovery_set;
 diff --git a/rtl/dir_registers.sv b/rtl/dir_registers.sv
 index 9651ae1..0b6046e 100644
 --- a/rtl/dir_registers.sv
@@ -360,10 +487,10 @@ index 9651ae1..0b6046e 100644
    assign count_clear[1] = register_write && (access_address == ADDRESS_UNCORRECTABLE_COUNT);
 diff --git a/rtl/dir_scrub.sv b/rtl/dir_scrub.sv
 new file mode 100644
-index 0000000..81d08e2
+index 0000000..ab574c0
 --- /dev/null
 +++ b/rtl/dir_scrub.sv
-@@ -0,0 +1,179 @@
+@@ -0,0 +1,196 @@
 +// ----------------------------------------------------------------------------
 +// dir_scrub.sv  Background scrubber: walk, interval and logs
 +// ----------------------------------------------------------------------------
@@ -410,9 +537,11 @@ index 0000000..81d08e2
 +  localparam logic [15:0] COUNT_LIMIT                 = 16'hFFFF;
 +
 +  logic        enable;
++  logic        enable_next;
 +  logic [23:0] interval;
 +  logic [23:0] wait_count;
 +  logic        waiting;
++  logic        waiting_next;
 +  logic        in_flight;
 +  logic        pass_end;
 +  logic [2:0]  count_clear;
@@ -422,15 +551,15 @@ index 0000000..81d08e2
 +  logic [11:0] last_uncorrectable;
 +
 +  // Configuration
++  assign enable_next = register_write && register_address == OFFSET_CONTROL ? register_write_data[0] : enable;
++
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      enable   <= 1'b0;
 +      interval <= INTERVAL_RESET;
-+    end else if (register_write) begin
-+      if (register_address == OFFSET_CONTROL) begin
-+        enable <= register_write_data[0];
-+      end
-+      if (register_address == OFFSET_INTERVAL) begin
++    end else begin
++      enable <= enable_next;
++      if (register_write && register_address == OFFSET_INTERVAL) begin
 +        interval <= register_write_data[23:0];
 +      end
 +    end
@@ -438,27 +567,32 @@ index 0000000..81d08e2
 +
 +  // Interval and issue. The count starts again from the result of each
 +  // scrub, so at most one scrub is in the pipeline.
++  always_comb begin
++    waiting_next = waiting;
++    if (!enable) begin
++      waiting_next = 1'b0;
++    end else if (!result_valid && init_done && !waiting && !in_flight && wait_count == 24'd0) begin
++      waiting_next = 1'b1;
++    end
++    if (scrub_taken) begin
++      waiting_next = 1'b0;
++    end
++  end
++
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      wait_count <= INTERVAL_RESET;
 +      waiting    <= 1'b0;
 +      in_flight  <= 1'b0;
 +    end else begin
-+      if (!enable) begin
++      waiting <= waiting_next;
++      if (!enable || result_valid) begin
 +        wait_count <= interval;
-+        waiting    <= 1'b0;
-+      end else if (result_valid) begin
-+        wait_count <= interval;
-+      end else if (init_done && !waiting && !in_flight) begin
-+        if (wait_count == 24'd0) begin
-+          waiting <= 1'b1;
-+        end else begin
-+          wait_count <= wait_count - 24'd1;
-+        end
++      end else if (init_done && !waiting && !in_flight && wait_count != 24'd0) begin
++        wait_count <= wait_count - 24'd1;
 +      end
 +
 +      if (scrub_taken) begin
-+        waiting   <= 1'b0;
 +        in_flight <= 1'b1;
 +      end
 +      if (result_valid) begin
@@ -467,7 +601,17 @@ index 0000000..81d08e2
 +    end
 +  end
 +
-+  assign scrub_valid = enable && waiting;
++  // The request to MATCH comes from a register of its own, loaded with the
++  // next enable and waiting and placed at MATCH, so that the wire from the
++  // scrubber's channel lies ahead of a register (path report of run
++  // grt-revb-r4).
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      scrub_valid <= 1'b0;
++    end else begin
++      scrub_valid <= enable_next && waiting_next;
++    end
++  end
 +
 +  // Walk over the sets
 +  assign pass_end = result_valid && !result_repeat && scrub_set == 8'hFF;
