@@ -425,11 +425,13 @@ give them.
        at ``u_scrub.waiting``.
      - High
      - ``scrub_valid`` is a register of its own, loaded with the next values
-       of the enable and of ``waiting``, and the flow places it at its loads
-       in MATCH (``PLACE_AT_LOADS``), so that the wire from the channel lies
-       ahead of it.
+       of the enable and of ``waiting``, so that the wire from the channel
+       can lie ahead of it, and the flow moves it to its loads after global
+       placement (``PLACE_AT_LOADS``). The move looks only at its first
+       loads, and in runs grt-revb-r7 and grt-revb-r8 the register stayed
+       in the channel, so the fault remains open.
      - ``make miter`` on the patch. Bench runs of Rev B, coverage and
-       mutants. Path classes of runs grt-revb-r5 to grt-revb-r7 in their
+       mutants. Path classes of runs grt-revb-r5 to grt-revb-r8 in their
        record.
    * - T2
      - MATCH arbitrates on the recovery engine's state decoded in the engine,
@@ -439,6 +441,9 @@ give them.
      - High
      - The engine's next state is computed apart from its register, and
        two registers loaded with it (``probe_q`` and ``write_q``) give the
-       operation's valid and kind. They are placed at MATCH like T1. The
-       request fields still decode the state register in the engine.
+       operation's valid and kind, moved to their loads like T1. The
+       request fields still decode the state register in the engine. No
+       failing path starts at ``u_recovery.state`` in grt-revb-r8, but 846
+       start at ``write_q``, which stayed 540 um east of MATCH, so the
+       fault remains open.
      - As T1.

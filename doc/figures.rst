@@ -42,7 +42,10 @@ SRAM clock lead, slow corner         at most 0.3 ns                0.254 ns     
 =======
 
 The table gives Rev B's figures. Rev B is Rev A's RTL with the scrubber
-patch, laid out in Rev A's outline with Rev A's pins.
+patch, laid out in Rev A's outline with Rev A's pins. The figures are
+those of release 1.1 (commit 8de9bb7). The patch and flow settings of Rev B
+have changed since, and its later runs stop at global routing, whose
+figures are in the record of runs grt-revb-r5 to grt-revb-r8.
 
 ===================================  ============================  ====================================  ==============
 Target                               Specification                 Rev B                                 Run

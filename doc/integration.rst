@@ -17,7 +17,9 @@ route-r12 (Rev A) and route-revb-r9 (Rev B), which ``make signoff`` built
 from a clean checkout through the skew and resize stages and ran through
 sign-off. Rev A is signed off; Rev B is not, because it misses setup at
 the slow corner and the clock skew limit, as *Directory slice figures*
-states.
+states. These are the figures and views of release 1.1. Rev B's patch and
+flow settings have changed since, and the repository's Rev B has not been
+routed again, so Rev B's views for the chip remain those of release 1.1.
 
 1 Block
 =======

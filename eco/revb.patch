@@ -309,7 +309,7 @@ index d5b995f..ff17805 100644
      logic                   valid;
      logic [1:0]             kind;
 diff --git a/rtl/dir_recovery.sv b/rtl/dir_recovery.sv
-index 4c9bc4a..9a88ec0 100644
+index 4c9bc4a..884c605 100644
 --- a/rtl/dir_recovery.sv
 +++ b/rtl/dir_recovery.sv
 @@ -54,6 +54,9 @@ module dir_recovery
@@ -317,8 +317,8 @@ index 4c9bc4a..9a88ec0 100644
  
    engine_state_t          state;
 +  engine_state_t          state_next;
-+  logic                   probe_q;
-+  logic                   write_q;
++  (* keep *) logic        probe_q;
++  (* keep *) logic        write_q;
    logic [ENTRY_WIDTH-1:0] fifo_entry [HOLD_DEPTH];
    logic [SET_WIDTH-1:0]   fifo_set   [HOLD_DEPTH];
    logic [1:0]             fifo_read;
@@ -412,9 +412,9 @@ index 4c9bc4a..9a88ec0 100644
 +  end
 +
 +  // The states that MATCH arbitrates on also stand in registers of their
-+  // own, loaded with the next state and placed at MATCH, so that the wire
-+  // from the engine lies ahead of a register (path report of run
-+  // grt-revb-r4).
++  // own, loaded with the next state, so that the wire from the engine can
++  // lie ahead of a register (path report of run grt-revb-r4). Synthesis
++  // would remove probe_q as a decode of the state without the keep.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      probe_q <= 1'b0;
@@ -487,10 +487,10 @@ index 9651ae1..0b6046e 100644
    assign count_clear[1] = register_write && (access_address == ADDRESS_UNCORRECTABLE_COUNT);
 diff --git a/rtl/dir_scrub.sv b/rtl/dir_scrub.sv
 new file mode 100644
-index 0000000..ab574c0
+index 0000000..fba4b48
 --- /dev/null
 +++ b/rtl/dir_scrub.sv
-@@ -0,0 +1,196 @@
+@@ -0,0 +1,195 @@
 +// ----------------------------------------------------------------------------
 +// dir_scrub.sv  Background scrubber: walk, interval and logs
 +// ----------------------------------------------------------------------------
@@ -602,9 +602,8 @@ index 0000000..ab574c0
 +  end
 +
 +  // The request to MATCH comes from a register of its own, loaded with the
-+  // next enable and waiting and placed at MATCH, so that the wire from the
-+  // scrubber's channel lies ahead of a register (path report of run
-+  // grt-revb-r4).
++  // next enable and waiting, so that the wire from the scrubber's channel
++  // can lie ahead of a register (path report of run grt-revb-r4).
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      scrub_valid <= 1'b0;

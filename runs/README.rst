@@ -100,6 +100,17 @@ route-revb-r8   7432add  skew         --        --         --       DPL-0036  n/
 route-r11       0cbe1fe  resize       -0.002    -0.003     0.020    0         0      --              route-r9.rst
 route-r12       9c1a734  resize       -0.019    -0.077     0.020    0         0      961,120         route-r9.rst
 route-revb-r9   9c1a734  resize       -0.440    -57.5      0.019    0         0      1,013,500       route-r9.rst
+place-r21       74e9f26  placement    -0.005    -0.005     -0.566   n/m       n/m    867,534         estimate-r1.rst
+cts-r12         74e9f26  clock tree   -0.111    -0.8       0.048    n/m       n/m    --              estimate-r1.rst
+grt-r12         74e9f26  global       -0.132    -0.6       0.044    0         n/m    --              estimate-r1.rst
+route-r13       74e9f26  detailed     -0.805    -124.8     0.009    0         0      --              estimate-r1.rst
+place-revb-r5   --       placement    -0.224    -1.9       -0.590   n/m       n/m    888,207         grt-revb-r5.rst
+cts-revb-r5     --       clock tree   -0.326    -20.0      0.050    n/m       n/m    --              grt-revb-r5.rst
+grt-revb-r5     --       global       -0.999    -36.3      0.036    2         n/m    --              grt-revb-r5.rst
+grt-revb-r6     --       global       -0.553    -62.9      0.050    2         n/m    --              grt-revb-r5.rst
+place-revb-r7   abcc4ab  placement    -1.055    -321.2     -0.551   n/m       n/m    909,537         grt-revb-r5.rst
+cts-revb-r7     abcc4ab  clock tree   -1.261    -567.7     0.049    n/m       n/m    --              grt-revb-r5.rst
+grt-revb-r7     abcc4ab  global       -1.275    -272.3     0.049    0         n/m    --              grt-revb-r5.rst
 ==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
