@@ -111,6 +111,12 @@ grt-revb-r6     --       global       -0.553    -62.9      0.050    2         n/
 place-revb-r7   abcc4ab  placement    -1.055    -321.2     -0.551   n/m       n/m    909,537         grt-revb-r5.rst
 cts-revb-r7     abcc4ab  clock tree   -1.261    -567.7     0.049    n/m       n/m    --              grt-revb-r5.rst
 grt-revb-r7     abcc4ab  global       -1.275    -272.3     0.049    0         n/m    --              grt-revb-r5.rst
+place-revb-r8   7a209f3  placement    -0.568    -179.3     -0.565   n/m       n/m    903,415         grt-revb-r5.rst
+cts-revb-r8     7a209f3  clock tree   -0.850    -405.1     0.051    n/m       n/m    --              grt-revb-r5.rst
+grt-revb-r8     7a209f3  global       -0.690    -338.5     0.049    0         n/m    --              grt-revb-r5.rst
+place-revb-r9   --       placement    -0.631    -363.3     --       n/m       n/m    --              grt-revb-r5.rst
+cts-revb-r9     --       clock tree   -0.879    -458.1     0.050    n/m       n/m    --              grt-revb-r5.rst
+grt-revb-r9     --       global       -0.956    -636.6     0.050    0         n/m    --              grt-revb-r5.rst
 ==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
@@ -155,3 +161,17 @@ Route-r9 to route-r12, route-revb-r8 and route-revb-r9 are the skew stage
 databases, in the same clone; their figures are the flow's extraction, and
 sign-off's are in their record (route-r12: setup +0.011 ns, SIGNOFF PASS;
 route-revb-r9: -0.423 ns). Route-revb-r8 stopped in the legaliser.
+Place-r21 to route-r13 were built by make in a clean clone of commit
+74e9f26 at seven threads and repeated place-r20, cts-r11, grt-r11 and
+route-r6 to the last digit; route-r13's row gives the flow's extraction at
+the start of the ECO stage, and its later stages are in the record of run
+estimate-r1. Place-revb-r5 to grt-revb-r9 were built at seven threads in
+folders of their own, with Rev B's pins from that clone's floorplan; runs
+marked -- used a patch or setting that was not committed as run (the
+record says which). From place-revb-r7 on, the figures are those of the
+corrected estimate of record estimate-r1, which reads the slow corner's
+extraction where the earlier estimate read about 0.67 ns better, so they
+are not comparable with the rows above them. Grt-revb-r8's patch was
+committed with its comments reworded, and ``make miter`` proved the
+committed text.
+
