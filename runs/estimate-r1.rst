@@ -121,3 +121,19 @@ whose placement is denser. Its own check is Rev B's comparison after
 routing, in the record of its runs. The clock nets were not fitted on
 their own: under the fitted layers their estimate is within 10% above
 25 fF, and 1.3 to 1.6 times the extraction below it.
+
+5 Rev A's later stages
+======================
+
+The same clone then built Rev A's later stages at 74e9f26 (``make gds``).
+Each repeated the figures of route-r8 to route-r12 (record
+``runs/route-r9.rst``): the ECO rounds' estimates of -0.374, -0.361 and
+-0.268 ns (3,061 s, 1,951 s and 1,657 s), the skew stage's passes at
+-0.046 ns with 205 buffers added and 2 tree buffers removed (928 s), the
+resize round at +0.031 ns (514 s), and the final database at -0.019 ns
+(TNS -0.077 ns) and hold +0.020 ns in the flow's extraction. The stage
+scripts of later commits read Rev A's settings as before: with
+``ESTIMATE_RC``, ``PLACE_AT_LOADS`` and ``GRT_CHAIN_LIMIT`` unset, the
+placement, clock tree and global routing stages of commit a386711 gave
+place-r21's, cts-r12's and grt-r12's figures to the last digit in a folder
+of their own. The later stages were not run again at that commit.

@@ -154,3 +154,6 @@ register, of the BLT payloads' clock-gate enables (at +0.13 ns in
 grt-revb-r7, not failing) and of the lane results were not changed. The
 register moves look only at the first loads; a move that follows the
 fan-out to the registers that it reaches was not tried.
+
+.. image:: place-revb-r8.png
+   :alt: Placed Rev B, run place-revb-r8
