@@ -117,6 +117,7 @@ grt-revb-r8     7a209f3  global       -0.690    -338.5     0.049    0         n/
 place-revb-r9   --       placement    -0.631    -363.3     --       n/m       n/m    --              grt-revb-r5.rst
 cts-revb-r9     --       clock tree   -0.879    -458.1     0.050    n/m       n/m    --              grt-revb-r5.rst
 grt-revb-r9     --       global       -0.956    -636.6     0.050    0         n/m    --              grt-revb-r5.rst
+place-revb-r10  --       placement    -0.900    -454.3     -0.565   n/m       n/m    --              grt-revb-r5.rst
 ==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL

@@ -143,6 +143,17 @@ also differ more between each other than the changes explain (grt-revb-r8
 and grt-revb-r9 differ by one register), since global placement moves
 whole regions for a small change of the netlist.
 
+Place-revb-r10 tried the move that follows the fan-out: each register
+went to the mean position of the cells that it reaches through four
+levels of logic, which put ``write_q`` at MATCH (x 780) and
+``scrub_valid`` beside it. Placement read -0.900 ns (TNS -454.3 ns)
+against place-revb-r8's -0.568 ns (TNS -179.3 ns): the repair of the
+placed design buffered ``write_q``'s net from a repeater at x 1313, beside
+the gates of the operation's valid and kind that global placement had left
+by the engine, so every path from ``write_q`` now crossed the bar twice.
+The run was stopped after placement, and the scripts keep the move to the
+first loads.
+
 5 What was not done
 ===================
 
@@ -153,7 +164,7 @@ extraction. The classes of the PRT macros' read data into the replay
 register, of the BLT payloads' clock-gate enables (at +0.13 ns in
 grt-revb-r7, not failing) and of the lane results were not changed. The
 register moves look only at the first loads; a move that follows the
-fan-out to the registers that it reaches was not tried.
+fan-out with the gates that the register drives was not tried.
 
 .. image:: place-revb-r8.png
    :alt: Placed Rev B, run place-revb-r8
