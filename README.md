@@ -19,22 +19,28 @@ the TopMetal1 straps, and the Metal5 wiring that crosses the ways.
 
 ## Targets and results
 
-Rev A's figures come from run route-r12 and Rev B's from run route-revb-r9
-(record `runs/route-r9.rst`): the skew stage (the clock arrival ECO) and the
-resize stage (one more sizing round) on the ECO stage's databases of
-route-r8 and route-revb-r7, whose stages up to detailed routing were built
-by make from a clean clone of commit 13bd766 (records `runs/route-r6.rst`
-and `runs/route-r7.rst`). Rev A's skew stage ran at commit 0cbe1fe and its
-resize stage at 9c1a734; Rev B's at the same commits. `make signoff
-SIGNOFF_OPTIONS=--record` then ran in that clone at commit b0345eb, with
-every stage up to date, and gave **SIGNOFF PASS for `dir_slice`** (28
-checks passed) and SIGNOFF OPEN for `dir_slice_revb` (slack alone open),
-and wrote `runs/signoff.csv`. Placement and routing figures not changed by
-the ECO stages (cell count, utilization, density, overflow) are from
-route-r6's and route-revb-r4's stages. Rev B is Rev A's RTL with
-`eco/revb.patch`, laid out in Rev A's outline with Rev A's pins. A CI run
-of commit 144e91b from a clean clone with an empty HOME passed in 23
-minutes; the later commits change documents only.
+The table gives release 1.1 (tag `release-1.1`, commit 8de9bb7). Rev A's
+figures come from run route-r12 and Rev B's from route-revb-r9 (record
+`runs/route-r9.rst`), built by make from a clean clone of commit 13bd766 up
+to detailed routing, with the skew stage at 0cbe1fe and the resize stage at
+9c1a734; `make signoff SIGNOFF_OPTIONS=--record` at b0345eb gave **SIGNOFF
+PASS for `dir_slice`** and SIGNOFF OPEN for `dir_slice_revb` (slack alone
+open), and wrote `runs/signoff.csv`. Cell count, utilization, density and
+overflow are from route-r6's and route-revb-r4's stages. Rev B is Rev A's
+RTL with `eco/revb.patch`, laid out in Rev A's outline with Rev A's pins.
+The flow runs at seven threads (`NUM_THREADS`), the count of every recorded
+run, so `make signoff` with no options repeats them.
+
+Since release 1.1, Rev B's patch and flow settings have changed (below), so
+the repository's Rev B is no longer route-revb-r9's: its figures stop at
+global routing, in record `runs/grt-revb-r5.rst`. Rev A's RTL, settings and
+results are unchanged. Rebuilt by `make gds` from a clean clone of commit
+74e9f26 at seven threads (run route-r13, record `runs/estimate-r1.rst`),
+every stage repeated route-r12's figures to the last digit, and `signoff
+run` with the configuration of commit b0c0bd2 gave **SIGNOFF PASS for
+`dir_slice`** on it (30 checks passed, setup +0.0107 ns, hold +0.0436 ns,
+90.6 mW). At later commits Rev A's placement, clock tree and global routing
+were run again and gave the same figures; its later stages were not.
 
 | Target | Specification | Rev A | Rev B | Run |
 |---|---|---|---|---|
@@ -54,110 +60,88 @@ minutes; the later commits change documents only.
 | SRAM clock lead | at most 0.3 ns early | 0.254 ns (slow corner) | 0.198 ns | make measure, route-r12; route-revb-r9 |
 | Power, workload | | 90.6 mW | 107.1 mW | sign-off, route-r12; route-revb-r9 |
 | Static IR drop | within 3% on each rail | 0.17% | 0.18% | sign-off, route-r12; route-revb-r9 |
-| Sequential miter, scrubber disabled | proved | | proved (ABC dprove, 411 s, at commit 9e57bf0; the RTL and the patch are unchanged since) | make miter |
+| Sequential miter, scrubber disabled | proved | | proved (ABC dprove, 411 s, at commit 9e57bf0), and the patch of this commit in 404 s | make miter |
 | Coverage | 90% of lines and branches | 99.34%, 98.46% | 99.56%, 98.85% | sign-off |
 | Mutants | within the bars | 29 of 30, 19 of 20 in control logic | 29 of 30, 20 of 20 | sign-off |
 
+
 ## Status
 
-Rev A (`dir_slice`) is signed off: `make signoff` from a clean checkout
-gives SIGNOFF PASS for it (route-r12, setup +0.011 ns, hold +0.044 ns).
-Its own checks pass but for the measurement's starting utilization
-(52.06%) and region density at placement, which stand in
-`signoff/pending` after three attempts each, and the four-state check on
-the RTL, which waits for a simulator that compiles it. Rev B (`dir_slice_revb`) is not signed off:
-it misses setup by 0.423 ns, and its skew stage placed some clock buffers
-far from their registers, so its clock skew at the slow corner reads
-0.803 ns against 0.6 ns.
+Rev A (`dir_slice`) is signed off (route-r12 and its rebuild route-r13,
+setup +0.011 ns, hold +0.044 ns). Its own checks pass but for the measurement's starting
+utilization, 52.06% against 50% +-1, and the region density at placement,
+which stand in `signoff/pending` after three attempts each, and the
+four-state check on the RTL, which waits for a simulator that compiles it.
 
-### Release 1.1
+Rev B (`dir_slice_revb`) is not signed off. Its best routed database,
+route-revb-r9, misses setup by 0.423 ns and the clock skew limit at the
+slow corner (0.803 ns against 0.6 ns). The global-routing estimate of the
+old flow read both levels about 0.67 ns better than sign-off, so every
+repair before extraction worked on figures that were too good. With the
+estimate corrected, Rev B reads -0.690 ns at global routing (grt-revb-r8,
+TNS -338.5 ns), and is not routed until that estimate reaches 0 ns.
 
-Release 1.1 is the commit that carries this section (tag `release-1.1`):
-both revisions built by `make signoff` from a clean checkout through the
-skew and resize stages to GDS, their hand-off views built by `make
-handoff` with the hand-off check passing every row (GDS, netlists with and
-without supplies, abstract LEF, Liberty at three corners each in its own
-session, SPEF at three corners, the SDC of both modes), and the sequential
-miter between them proved. Rev A is signed off; Rev B is not, and the
-integration notes give the open items that the top must allow for.
-Release 1.0 (tag `release-1.0`, route-r8 and route-revb-r7) is replaced.
+Closed since release 1.1:
 
-Closed:
-
-- Rev A's setup at the slow corner: the skew stage clocks the endpoints of
-  failing paths later and their startpoints earlier on the routed
-  database, within the skew window, and moves the early SRAMs and
-  recovery registers up; the resize stage then sizes what the balanced
-  paths leave (record `runs/route-r9.rst`). Route-r8's -0.276 ns on 31
-  endpoints became +0.011 ns.
-- The SRAM clocks' lead: at most 0.3 ns at every corner on both levels
-  (Rev A 0.254 ns at the slow corner, from 0.386 ns).
-- The specification, the interface document, the design review table and
-  the protocol models, including the scrubber of Rev B (`make model`).
-- Review row R22: a miss to a full set closes the set and is served after
-  at most 2 x (`BLT_ENTRIES` + 127) other transaction ends of its set
-  (interface, section 4.3).
-- Synthesis repeats in every folder and on another machine (records
-  `runs/synth-repeat.rst`, `runs/grt-r4.rst`); the clean-checkout build of
-  route-r6 repeated place-r19 to grt-r10 and Rev B's runs to the last
-  digit.
-- The floorplan with the ways turned along the north edge routes with no
-  overflow, no router violation, no DRC marker, LVS clean and no antenna
-  violation, for both levels.
-- `make signoff` from a clean checkout builds both levels to GDS, runs
-  `signoff run` on each, the own checks of both levels with their bad
-  inputs, and the hand-off views of both revisions; at b0345eb it took
-  29 minutes with every stage built.
-- Capacitance: the ECO stage buffers each way output over 54 fF, and every
-  pin is within its limit (Rev A's worst way read data 53.1 fF of 64).
-- The flow's extraction takes sign-off's corners: the slow corner's RC is
-  the kit's nominal scaled by 1.07 and the fast corner's by 0.93, measured
-  against sign-off on route-r6 (-0.805 ns against -0.803 ns). The final
-  reports, `make measure` and the hand-off SPEF use them. On route-r12 the
-  flow reads setup 0.03 ns more pessimistically than sign-off.
-- Rev B: the scrubber as a patch in `eco/`, its testbench patch, twelve
-  bench runs covering every test of both revisions, coverage and mutants,
-  and its layout in Rev A's outline and pins.
-- `make miter` proves Rev B with the scrubber disabled equal to Rev A at
-  every port and SRAM input, from reset, for every input sequence, and
-  `make miter-bad` sees a counterexample for a bad patch (record
-  `runs/miter-r1.rst`; run again at commit 9e57bf0 with the same results).
+- The 0.67 ns between the global-routing estimate and sign-off (record
+  `runs/estimate-r1.rst`). On one placement of Rev A, the estimate lost
+  0.265 ns per path on average against the slow corner's extraction,
+  0.18 ns of it in cell delay behind long nets, whose capacitance the
+  kit's flow values put at 0.65 to 0.78 of the extraction: they give
+  Metal5, where the long east-west runs lie, 0.086 fF/um against an
+  extracted 0.181. `make estimate-compare` compares the two views term by
+  term, and `make estimate-rc` fits the layer capacitance to the
+  extraction (`flow/estimate_rc.tcl`). With the fit and a slow-corner
+  factor of 1.2, the estimate of grt-r12 reads -0.736 ns against the
+  extraction's -0.805 ns (before: -0.132 ns). Rev B takes it; Rev A keeps
+  the kit's values, so that make rebuilds its signed-off database.
+- Rev B's patch gives the scrubber's request and the recovery engine's
+  arbitration states registers of their own, loaded with their next
+  values (review rows T1 and T2), and `make miter` proves it. No failing
+  path starts at the engine's state or the scrubber's `waiting` any
+  longer, though the new registers themselves stayed far from MATCH.
+- The setup repair on the global routes no longer leaves chains of
+  dozens of buffers in one spot (`GRT_CHAIN_LIMIT`, Rev B).
+- The flow's thread count is pinned at seven, in the Makefile and in CI.
 
 Open:
 
-- Rev B's setup at the slow corner: -0.423 ns (438 endpoints, TNS
-  -32.9 ns, from -0.634 ns on 1,134). Its worst paths run from PRT
-  macro 1's read data to `match_lines`, and from `prt_write_ram` to PRT
-  macro 0's write enable, whose launching register the skew stage could
-  not clock earlier: the net ahead of its leaf buffer already drives eight
-  buffers, the cells' fanout limit.
-- Rev B's clock skew at the slow corner, 0.803 ns against 0.6 ns (typical
-  0.568 ns, fast 0.426 ns): the legaliser found no site near some of the
-  skew stage's 915 buffers in the crowded BLT region by the PRT macros,
-  and the stage then put them on the nearest free sites, some hundreds of
-  um from their registers. The stage times its new nets without wires, so
-  those wires were not seen. Rev B's workload power is 107.1 mW, against
-  89.6 mW before its skew and resize stages, which added 915 clock
-  buffers and the resize round's hold buffers.
-- Starting utilization of Rev A 52.06% against 50% +-2: the floorplan check
-  in CI reports it as a miss listed in `signoff/pending`.
-- Region density at placement over 65% in the bar and lane channel 0 (and
-  channel 2 in Rev B).
-- `make own-checks`, run by `make signoff` on both levels: scan-check and
-  every bad input pass; x-check passes on the synthesized and final
-  netlists and fails on the RTL (below); measure fails on Rev A's starting
-  utilization (52.06% against its 50% +-1) and the densities of the bar
-  and channel 0 (Rev B: channel 2 too, and its skew at the slow corner).
-  Rev A's clock insertion, skew and SRAM lead meet at every corner.
+- Rev B's setup (row `dir_slice_revb:slack` of `signoff/pending`): best
+  routed -0.423 ns (route-revb-r9); -0.690 ns at global routing on the
+  corrected estimate (grt-revb-r8). Its worst paths run from
+  `prt_write_busy` to PRT macro 0's write enable, from the recovery
+  engine's `write_q` and from `match_select[0]` (the replay's valid)
+  through the match and allocate to the BLT's list heads, and in
+  grt-revb-r7 from `prt_write_ram` through about 30 cells of the replay's
+  slot choice. Moving the new arbitration registers to their first loads
+  after global placement (`PLACE_AT_LOADS`) did not bring them to MATCH,
+  so review rows T1 and T2 stay open.
+- Rev B's clock skew at the slow corner in route-revb-r9, 0.803 ns against
+  0.6 ns, and its workload power of 107.1 mW against 89.6 mW before its
+  skew and resize stages.
+- Starting utilization of Rev A, 52.06% against 50% +-1, and region
+  density at placement over 65% in the bar and lane channel 0 (and
+  channel 2 in Rev B), each listed in `signoff/pending`.
 - The four-state check cannot run on the RTL, which Icarus 13 does not
-  compile.
+  compile; it passes on the synthesized and final netlists.
 - Mutants that survive: the write clock of way 3 inverted, and a release
   term of BLT entry 22 that only victims use (design review table). No
   port-level test can see either.
 - Review row R21 (a request for a victim line holds the skid buffer).
 - The legalisation and rerouting block of `flow/skew.tcl` repeats that of
-  `flow/eco.tcl`; joining them changes the ECO stage's script and so
-  builds its rounds again, which this release did not do.
+  `flow/eco.tcl`.
+- The estimate's fast-corner factor (0.93) is the extraction's and was not
+  measured against hold, and the layer fit was made on Rev A's database
+  alone.
+
+Release 1.1 (tag `release-1.1`) holds both revisions built by `make
+signoff` from a clean checkout to GDS, their hand-off views with the
+hand-off check passing every row, and the miter proved. Its closed items
+are listed in that commit's README: Rev A's setup by the skew and resize
+stages, the SRAM clock lead, the documents and models, review row R22,
+repeatable synthesis, the turned-way floorplan, `make signoff`, the way
+outputs' capacitance, the flow's corner RC, Rev B's patch, bench,
+coverage, mutants and layout, and the miter.
 
 ## Using the repository
 
@@ -178,10 +162,14 @@ four-state check Icarus Verilog (`iverilog`).
 | `make own-checks` | `scan-check`, `x-check` and `measure` with their `-bad` cases, on the final database |
 | `make bench` | All bench runs under Verilator |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `skew`, `resize`, `final`, `gds` | One flow stage each, from the previous stage's database (`skew`: the clock arrival ECO; `resize`: one more sizing round after it) |
+| `make estimate-compare` | The global-route estimate of a placement against its extraction, term by term (`COMPARE_OUT`, default `build/flow/estimate`) |
+| `make estimate-rc` | The estimate's layer capacitance fitted to that extraction, written to `flow/estimate_rc.tcl` |
 | `make model` | The Murphi models (outside CI, about 9 minutes) |
 
-`.ci/run` runs `make ci` (about 20 minutes). `BLT_ENTRIES` (24 to 40) sets
-the busy-line table and defaults to 24. Build results go to `build/`.
+`.ci/run` runs `make ci` (about 25 minutes). `NUM_THREADS` is 7, the count
+of the recorded runs, whose results repeat only at the same count.
+`BLT_ENTRIES` (24 to 40) sets the busy-line table and defaults to 24. Build
+results go to `build/`.
 
 ## Documents
 
