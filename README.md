@@ -64,14 +64,15 @@ were run again and gave the same figures; its later stages were not.
 | Coverage | 90% of lines and branches | 99.34%, 98.46% | 99.56%, 98.85% | sign-off |
 | Mutants | within the bars | 29 of 30, 19 of 20 in control logic | 29 of 30, 20 of 20 | sign-off |
 
-
 ## Status
 
 Rev A (`dir_slice`) is signed off (route-r12 and its rebuild route-r13,
-setup +0.011 ns, hold +0.044 ns). Its own checks pass but for the measurement's starting
-utilization, 52.06% against 50% +-1, and the region density at placement,
-which stand in `signoff/pending` after three attempts each, and the
-four-state check on the RTL, which waits for a simulator that compiles it.
+setup +0.011 ns, hold +0.044 ns). Its own checks pass but for the
+measurement's starting utilization, 52.06% against 50% +-1, and the region
+density at placement, which stand in `signoff/pending` after three
+attempts each, and the four-state check on the RTL, which waits for a
+simulator that compiles it. The own checks were not run again on
+route-r13.
 
 Rev B (`dir_slice_revb`) is not signed off. Its best routed database,
 route-revb-r9, misses setup by 0.423 ns and the clock skew limit at the
@@ -83,8 +84,8 @@ TNS -338.5 ns), and is not routed until that estimate reaches 0 ns.
 
 Closed since release 1.1:
 
-- The 0.67 ns between the global-routing estimate and sign-off (record
-  `runs/estimate-r1.rst`). On one placement of Rev A, the estimate lost
+- The 0.67 ns between the global-routing estimate and sign-off, on Rev A's
+  placement (record `runs/estimate-r1.rst`). There the estimate lost
   0.265 ns per path on average against the slow corner's extraction,
   0.18 ns of it in cell delay behind long nets, whose capacitance the
   kit's flow values put at 0.65 to 0.78 of the extraction: they give
