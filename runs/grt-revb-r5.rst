@@ -154,6 +154,12 @@ by the engine, so every path from ``write_q`` now crossed the bar twice.
 The run was stopped after placement, and the scripts keep the move to the
 first loads.
 
+A CI run of commit b0c0bd2, whose patch is grt-revb-r8's, from a clean
+clone with an empty HOME passed in 22 minutes 41 seconds: Rev B's bench
+runs, line and branch coverage of 99.57% and 98.86%, and mutants with 29
+of 30 caught, 20 of 20 in control logic (the survivor is the inverted write
+clock of way 3, as before).
+
 5 What was not done
 ===================
 

@@ -98,7 +98,8 @@ Closed since release 1.1:
   the kit's values, so that make rebuilds its signed-off database.
 - Rev B's patch gives the scrubber's request and the recovery engine's
   arbitration states registers of their own, loaded with their next
-  values (review rows T1 and T2), and `make miter` proves it. No failing
+  values (review rows T1 and T2), `make miter` proves it, and its bench,
+  coverage (99.57%, 98.86%) and mutants (29 of 30, 20 of 20) pass. No failing
   path starts at the engine's state or the scrubber's `waiting` any
   longer, though the new registers themselves stayed far from MATCH.
 - The setup repair on the global routes no longer leaves chains of
