@@ -118,6 +118,8 @@ place-revb-r9   --       placement    -0.631    -363.3     --       n/m       n/
 cts-revb-r9     --       clock tree   -0.879    -458.1     0.050    n/m       n/m    --              grt-revb-r5.rst
 grt-revb-r9     --       global       -0.956    -636.6     0.050    0         n/m    --              grt-revb-r5.rst
 place-revb-r10  --       placement    -0.900    -454.3     -0.565   n/m       n/m    --              grt-revb-r5.rst
+place-revb-r11  --       placement    -0.566    -141.0     -0.574   n/m       n/m    --              grt-revb-r5.rst
+cts-revb-r11    --       clock tree   -0.943    -575.8     0.047    n/m       n/m    --              grt-revb-r5.rst
 ==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL

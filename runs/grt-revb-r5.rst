@@ -154,6 +154,19 @@ by the engine, so every path from ``write_q`` now crossed the bar twice.
 The run was stopped after placement, and the scripts keep the move to the
 first loads.
 
+Place-revb-r11 made the operation's valid itself a register
+(``operation_valid_q``, loaded with the next state, beside ``probe_q`` for
+the kind), so that no gate stands between the register and MATCH. ``make
+miter`` proved it (377 s). Placement read -0.566 ns (TNS -141.0 ns), the
+best of these runs, but the clock tree stage read -0.943 ns (TNS
+-575.8 ns) against cts-revb-r8's -0.850 ns (TNS -405.1 ns), now with
+``scrub_valid`` at the head of the worst paths to the BLT's list heads, so
+the run was stopped there and the patch was not changed. Across runs r7 to
+r11 the worst class moves between the control registers of the units that
+stand far from MATCH (the scrubber, the recovery engine, the PRT's staging)
+as global placement moves, and every one of them feeds the one-cycle match
+and allocate.
+
 A CI run of commit b0c0bd2, whose patch is grt-revb-r8's, from a clean
 clone with an empty HOME passed in 22 minutes 41 seconds: Rev B's bench
 runs, line and branch coverage of 99.57% and 98.86%, and mutants with 29
