@@ -117,7 +117,9 @@ Open:
   grt-revb-r7 from `prt_write_ram` through about 30 cells of the replay's
   slot choice. Moving the new arbitration registers to their first loads
   after global placement (`PLACE_AT_LOADS`) did not bring them to MATCH,
-  so review rows T1 and T2 stay open.
+  and two further variants were worse and were stopped, so review rows T1
+  and T2 stay open. The worst class moves between the control registers
+  of the units that stand far from MATCH as global placement moves.
 - Rev B's clock skew at the slow corner in route-revb-r9, 0.803 ns against
   0.6 ns, and its workload power of 107.1 mW against 89.6 mW before its
   skew and resize stages.
