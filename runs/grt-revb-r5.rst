@@ -1,5 +1,5 @@
 ===================================================================
-Runs grt-revb-r5 to route-revb-r10: Rev B's paths at their causes
+Runs place-revb-r5 to place-revb-r11: Rev B's paths at their causes
 ===================================================================
 
 Rev B missed setup by 0.423 ns after the ECO, skew and resize stages of
@@ -136,12 +136,13 @@ Grt-revb-r9's own register for the match line's mask made every stage
 worse, so it was dropped. In grt-revb-r8 the worst path runs from
 ``prt_write_busy`` to PRT macro 0's ``A_MEN`` (-0.690 ns), and 846 of the
 failing endpoints among the 3,000 worst still start at
-``u_recovery.write_q``, which global placement put at x 1332 and the move
-to its loads left near there: its first gate stands at MATCH (x 792), and
-0.4 ns of buffered wire lie between. The placement figures of these runs
-also differ more between each other than the changes explain (grt-revb-r8
-and grt-revb-r9 differ by one register), since global placement moves
-whole regions for a small change of the netlist.
+``u_recovery.write_q``. Its loads after global placement were the gates of
+the operation's valid and kind, and their mean left it at x 1332, 540 um
+east of the first gate of the arbitration (x 792), with 0.4 ns of buffered
+wire between. The placement figures of these runs also differ more between
+each other than the changes explain (grt-revb-r8 and grt-revb-r9 differ by
+one register), since global placement moves whole regions for a small
+change of the netlist.
 
 Place-revb-r10 tried the move that follows the fan-out: each register
 went to the mean position of the cells that it reaches through four
