@@ -32,9 +32,9 @@ Extraction, nominal rules                   -0.587         --
 Extraction at the slow corner's RC (1.07)   -0.805         -124.8
 ==========================================  =============  ==================================
 
-Of the 1,000 worst endpoints of each view, 286 have the same worst path in
-the estimate and in the extraction at the slow corner's RC. Over those
-paths the slack falls by 0.265 ns on average. The launch clock arrives
+Of the 1,000 worst endpoints of each view, 286 have a worst path from the
+same startpoint in the estimate and in the extraction at the slow corner's
+RC. Over those paths the slack falls by 0.265 ns on average. The launch clock arrives
 0.220 ns later and the capture clock 0.178 ns later, so the clock tree
 costs 0.04 ns. The data path grows by 0.234 ns, of which only 0.053 ns is
 wire delay and 0.181 ns is cell delay, from the larger loads that the
@@ -89,7 +89,8 @@ Resistance stays the kit's, since wire delay explains little of the loss.
 
 The estimate with the fitted layers was timed again on grt-r12's
 database, with the slow corner's RC scaled by the factors in the table.
-The mean is over the endpoints whose worst path is the same in both views.
+The mean is over the endpoints whose worst path has the same startpoint in
+both views.
 
 =============  ===============  =============  ==================================
 Slow factor    Estimate WNS     Estimate TNS   Mean slack, extraction less
