@@ -170,7 +170,9 @@ four-state check Icarus Verilog (`iverilog`).
 | `make estimate-rc` | The estimate's layer capacitance fitted to that extraction, written to `flow/estimate_rc.tcl` |
 | `make model` | The Murphi models (outside CI, about 9 minutes) |
 
-`.ci/run` runs `make ci` (about 25 minutes). `NUM_THREADS` is 7, the count
+`.ci/run` runs `make ci` (about 20 minutes; a run of commit c702ca8 from a
+clean clone with an empty HOME passed in 18 minutes, and the later commits
+change documents only). `NUM_THREADS` is 7, the count
 of the recorded runs, whose results repeat only at the same count.
 `BLT_ENTRIES` (24 to 40) sets the busy-line table and defaults to 24. Build
 results go to `build/`.
