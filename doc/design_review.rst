@@ -406,7 +406,7 @@ grt-revb-r4, repeated at seven threads in this form), and two changes of the
 scrubber patch followed. Each keeps every cycle at the ports and the SRAM
 inputs while scrubbing is disabled, which ``make miter`` proves, and was
 reviewed in the same way against the paths that it moves. Rows T1 and T2
-give them.
+give them; row T3 followed from the path classes of run grt-revb-r8.
 
 .. list-table::
    :header-rows: 1
@@ -447,3 +447,30 @@ give them.
        start at ``write_q``, which stayed 540 um east of MATCH, so the
        fault remains open.
      - As T1.
+   * - T3
+     - The scrubber's set entered MATCH through a multiplexer ahead of the
+       line that the busy-line table compares, selected by
+       ``select_scrub``, which waits for the recovery engine's operation,
+       the replay and the skid buffer. Every compare, allocation and
+       list-head update therefore started at ``write_q``: in run
+       grt-revb-r8, 846 of 1,142 failing endpoints (TNS -289 of -340 ns,
+       worst -0.686 ns) began there, their paths running from the engine
+       to the multiplexer's select (1.1 ns) and through about 30 cells to
+       the list heads.
+     - The line that the table compares is Rev A's (the replay or the skid
+       buffer). The scrub's set goes only to the directory read address,
+       through the multiplexer, and to compares of its own: the table
+       gives a hold match of the scrub's set (``scrub_hold_match``), from
+       which MATCH takes the hold hit and entry of a scrub, and the park
+       test compares the scrub's set itself. While a scrub is chosen, the
+       table's line compares and the append target taken from them now see
+       the request's line, and no append is made in such a cycle; every
+       other value that MATCH passes on is unchanged (read from the RTL,
+       not proved: the miter holds Rev B to Rev A with scrubbing
+       disabled, and the bench runs the scrubber). In run grt-revb-r12 no
+       failing endpoint starts at
+       ``write_q`` or ``scrub_valid``, and the worst slack at global
+       routing went from -0.690 to -0.591 ns (TNS -338.5 to -112.3 ns).
+     - ``make miter`` on the patch (proved in 497 s). Bench runs of Rev B,
+       coverage and mutants in CI. Path classes of runs grt-revb-r8 and
+       grt-revb-r12 in the record of grt-revb-r12.

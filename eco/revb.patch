@@ -3,10 +3,19 @@ frozen Rev A RTL in rtl/. Generated with git diff between rtl/
 and the edited copy; eco/revb.mk applies it (make revb-rtl).
 
 diff --git a/rtl/dir_blt.sv b/rtl/dir_blt.sv
-index 91756cf..43fcff9 100644
+index 91756cf..b421d08 100644
 --- a/rtl/dir_blt.sv
 +++ b/rtl/dir_blt.sv
-@@ -61,6 +61,7 @@ module dir_blt
+@@ -15,6 +15,8 @@ module dir_blt
+   input  logic [LINE_WIDTH-1:0]  match_line,
+   output logic [ENTRIES-1:0]     line_match,
+   output logic [ENTRIES-1:0]     hold_match,
++  input  logic [SET_WIDTH-1:0]   scrub_set,
++  output logic [ENTRIES-1:0]     scrub_hold_match,
+   output logic [ENTRIES-1:0]     victim,
+   output logic [ENTRIES-1:0]     hold,
+   output logic [ENTRIES-1:0]     hold_release,
+@@ -61,6 +63,7 @@ module dir_blt
    input  logic                   victim_valid,
    input  logic [LINE_WIDTH-1:0]  victim_line,
    input  logic [2:0]             victim_way,
@@ -14,7 +23,22 @@ index 91756cf..43fcff9 100644
    input  logic                   acks_valid,
    input  logic [ENTRY_WIDTH-1:0] acks_entry,
    input  logic [3:0]             acks_count,
-@@ -332,19 +333,20 @@ module dir_blt
+@@ -164,6 +167,14 @@ module dir_blt
+     end
+   end
+ 
++  // The scrub's set has a hold compare of its own, so that the line that
++  // the request compares see does not wait for the choice of the scrub
++  always_comb begin
++    for (int e = 0; e < ENTRIES; e++) begin
++      scrub_hold_match[e] = busy[e] && is_hold[e] && request[e].line[SET_WIDTH-1:0] == scrub_set;
++    end
++  end
++
+   // The recovery engine tests its set only while DECIDE does not mark, so
+   // its own compares keep DECIDE's late mark strobe off the engine's state
+   always_comb begin
+@@ -332,19 +343,20 @@ module dir_blt
            acks[e]           <= 4'd0;
          end
  
@@ -199,10 +223,10 @@ index 7e3a93d..5529c4e 100644
  
  endmodule
 diff --git a/rtl/dir_match.sv b/rtl/dir_match.sv
-index a94031d..1448039 100644
+index a94031d..a41a63c 100644
 --- a/rtl/dir_match.sv
 +++ b/rtl/dir_match.sv
-@@ -25,6 +25,12 @@ module dir_match
+@@ -25,6 +25,13 @@ module dir_match
    input  logic [ENTRY_WIDTH-1:0] operation_entry,
    output logic                   operation_taken,
  
@@ -211,11 +235,12 @@ index a94031d..1448039 100644
 +  input  logic [SET_WIDTH-1:0]   scrub_set,
 +  input  logic [2:0]             scrub_way,
 +  output logic                   scrub_taken,
++  input  logic [ENTRIES-1:0]     scrub_hold_match,
 +
    // New requests from the skid buffer, all zeros while a replay is valid
    input  logic                   new_valid,
    input  request_t               new_request,
-@@ -71,6 +77,7 @@ module dir_match
+@@ -71,6 +78,7 @@ module dir_match
    // Directory read, speculative
    output logic                   read_enable,
    output logic [SET_WIDTH-1:0]   read_set,
@@ -223,30 +248,57 @@ index a94031d..1448039 100644
  
    // Stages behind MATCH
    input  logic [2:0]             spares,
-@@ -93,6 +100,9 @@ module dir_match
+@@ -93,6 +101,10 @@ module dir_match
    logic                   select_replay;
    logic                   select_operation;
    logic                   select_new;
 +  logic                   select_scrub;
 +  request_t               scrub_request;
-+  logic                   item_spare;
++  logic                   scrub_hold_hit;
++  logic [ENTRY_WIDTH-1:0] scrub_hold_index;
    logic                   line_hit;
    logic                   line_victim;
    logic [ENTRY_WIDTH-1:0] line_index;
-@@ -121,8 +131,10 @@ module dir_match
+@@ -121,23 +133,32 @@ module dir_match
    assign select_replay    = replay_valid;
    assign select_operation = !replay_valid && operation_valid;
    assign select_new       = !replay_valid && !operation_valid && new_valid;
--  assign match_line       = (replay_request.line & {LINE_WIDTH{replay_valid}}) | new_request.line;
--  assign read_enable      = replay_valid || (!operation_valid && new_valid);
 +  assign select_scrub     = !replay_valid && !operation_valid && !new_valid && scrub_valid;
-+  assign match_line       = select_scrub ? {{TAG_WIDTH{1'b0}}, scrub_set} : (replay_request.line & {LINE_WIDTH{replay_valid}}) | new_request.line;
++  // The line that the busy-line table compares is the request's alone; the
++  // scrub's set goes only to the directory read and to compares of its own,
++  // so that the choice of the scrub, which waits for the recovery engine's
++  // operation, stays off the compares (path report of run grt-revb-r8).
+   assign match_line       = (replay_request.line & {LINE_WIDTH{replay_valid}}) | new_request.line;
+-  assign read_enable      = replay_valid || (!operation_valid && new_valid);
+-  assign read_set         = match_line[SET_WIDTH-1:0];
 +  assign request_read     = replay_valid || (!operation_valid && new_valid);
 +  assign read_enable      = request_read || select_scrub;
-   assign read_set         = match_line[SET_WIDTH-1:0];
++  assign read_set         = select_scrub ? scrub_set : match_line[SET_WIDTH-1:0];
  
    // Match summary
-@@ -172,6 +184,16 @@ module dir_match
+   always_comb begin
+-    line_index  = '0;
+-    hold_index  = '0;
++    line_index       = '0;
++    hold_index       = '0;
++    scrub_hold_index = '0;
+     for (int e = 0; e < ENTRIES; e++) begin
+-      line_index = line_index | (ENTRY_WIDTH'(e) & {ENTRY_WIDTH{line_match[e]}});
+-      hold_index = hold_index | (ENTRY_WIDTH'(e) & {ENTRY_WIDTH{hold_match[e]}});
++      line_index       = line_index | (ENTRY_WIDTH'(e) & {ENTRY_WIDTH{line_match[e]}});
++      hold_index       = hold_index | (ENTRY_WIDTH'(e) & {ENTRY_WIDTH{hold_match[e]}});
++      scrub_hold_index = scrub_hold_index | (ENTRY_WIDTH'(e) & {ENTRY_WIDTH{scrub_hold_match[e]}});
+     end
+   end
+ 
+   assign line_hit    = |line_match;
+   assign line_victim = |(line_match & victim);
+   assign hold_hit    = |hold_match;
++  assign scrub_hold_hit = |scrub_hold_match;
+ 
+   always_comb begin
+     replay_held = 1'b0;
+@@ -172,6 +193,16 @@ module dir_match
    // Operations
    assign operation_taken = select_operation && (operation_kind != ITEM_RECOVER_PROBE || probe_ok);
  
@@ -263,11 +315,7 @@ index a94031d..1448039 100644
    // Busy-line table commands
    assign alloc_valid       = new_allocate || hold_allocate;
    assign alloc_request     = (replay_request & {$bits(request_t){replay_valid}}) | new_request;
-@@ -199,16 +221,17 @@ module dir_match
-   // Item entering READ
-   assign item_request = own_admit || hold_allocate || new_allocate;
-   assign item_probe   = item_request || (operation_taken && operation_kind == ITEM_RECOVER_PROBE);
-+  assign item_spare   = item_request || scrub_taken;
+@@ -202,13 +233,14 @@ module dir_match
  
    always_comb begin
      match_item            = '0;
@@ -279,10 +327,12 @@ index a94031d..1448039 100644
 +    match_item.request    = select_operation ? operation_request : (select_scrub ? scrub_request : alloc_request);
      match_item.entry      = select_operation ? operation_entry : (own_admit ? replay_entry : free_low);
 -    match_item.hold_hit   = item_request && hold_hit;
-+    match_item.hold_hit   = item_spare && hold_hit;
-     match_item.hold_entry = hold_index;
+-    match_item.hold_entry = hold_index;
 -    match_item.park       = item_request && mark_valid && match_line[SET_WIDTH-1:0] == mark_set;
-+    match_item.park       = item_spare && mark_valid && match_line[SET_WIDTH-1:0] == mark_set;
++    match_item.hold_hit   = (item_request && hold_hit) || (scrub_taken && scrub_hold_hit);
++    match_item.hold_entry = select_scrub ? scrub_hold_index : hold_index;
++    match_item.park       = mark_valid && ((item_request && match_line[SET_WIDTH-1:0] == mark_set) ||
++                                           (scrub_taken && scrub_set == mark_set));
    end
  
    // Probe and grant queue slots, reserved here and returned after the port;
@@ -687,7 +737,7 @@ index 0000000..fba4b48
 +
 +endmodule
 diff --git a/rtl/dir_slice.sv b/rtl/dir_slice.sv
-index b25d185..717748d 100644
+index b25d185..29876c2 100644
 --- a/rtl/dir_slice.sv
 +++ b/rtl/dir_slice.sv
 @@ -1,5 +1,5 @@
@@ -697,7 +747,15 @@ index b25d185..717748d 100644
  // ----------------------------------------------------------------------------
  
  module dir_slice
-@@ -136,6 +136,7 @@ module dir_slice
+@@ -80,6 +80,7 @@ module dir_slice
+   logic [2:0]             match_select;
+   logic [ENTRIES-1:0]     line_match;
+   logic [ENTRIES-1:0]     hold_match;
++  logic [ENTRIES-1:0]     scrub_hold_match;
+   logic [ENTRIES-1:0]     victim;
+   logic [ENTRIES-1:0]     hold;
+   logic [ENTRIES-1:0]     hold_release;
+@@ -136,6 +137,7 @@ module dir_slice
    // Pipeline
    logic                   read_enable;
    logic [SET_WIDTH-1:0]   read_set;
@@ -705,7 +763,7 @@ index b25d185..717748d 100644
    stage_t                 match_item;
    logic                   read_valid;
    logic [LINE_WIDTH-1:0]  read_line;
-@@ -165,6 +166,7 @@ module dir_slice
+@@ -165,6 +167,7 @@ module dir_slice
    logic                   victim_valid;
    logic [LINE_WIDTH-1:0]  victim_line;
    logic [2:0]             victim_way;
@@ -713,7 +771,7 @@ index b25d185..717748d 100644
    logic                   rehold_valid;
    logic                   set_hold_valid;
    logic [ENTRY_WIDTH-1:0] set_hold_entry;
-@@ -258,6 +260,20 @@ module dir_slice
+@@ -258,6 +261,20 @@ module dir_slice
    logic                   inject_corrected;
    logic                   inject_uncorrectable;
  
@@ -734,18 +792,19 @@ index b25d185..717748d 100644
    // ----------------------------------------------------------------------------
    // Resets and initialization
    // ----------------------------------------------------------------------------
-@@ -356,6 +372,10 @@ module dir_slice
+@@ -356,6 +373,11 @@ module dir_slice
      .operation_request   (operation_request),
      .operation_entry     (operation_entry),
      .operation_taken     (operation_taken),
 +    .scrub_valid         (scrub_valid),
 +    .scrub_set           (scrub_set),
++    .scrub_hold_match    (scrub_hold_match),
 +    .scrub_way           (scrub_way),
 +    .scrub_taken         (scrub_taken),
      .new_valid           (new_valid),
      .new_request         (new_request),
      .new_taken           (new_taken),
-@@ -395,6 +415,7 @@ module dir_slice
+@@ -395,6 +417,7 @@ module dir_slice
      .link_to             (link_to),
      .read_enable         (read_enable),
      .read_set            (read_set),
@@ -753,7 +812,16 @@ index b25d185..717748d 100644
      .spares              (spares),
      .mark_valid          (mark_valid),
      .mark_set            (mark_set),
-@@ -467,6 +488,7 @@ module dir_slice
+@@ -425,6 +448,8 @@ module dir_slice
+     .match_line          (match_line),
+     .line_match          (line_match),
+     .hold_match          (hold_match),
++    .scrub_set           (scrub_set),
++    .scrub_hold_match    (scrub_hold_match),
+     .victim              (victim),
+     .hold                (hold),
+     .hold_release        (hold_release),
+@@ -467,6 +492,7 @@ module dir_slice
      .victim_valid        (victim_valid),
      .victim_line         (victim_line),
      .victim_way          (victim_way),
@@ -761,7 +829,7 @@ index b25d185..717748d 100644
      .acks_valid          (acks_valid),
      .acks_entry          (acks_entry),
      .acks_count          (acks_count),
-@@ -591,7 +613,7 @@ module dir_slice
+@@ -591,7 +617,7 @@ module dir_slice
      .check_line          (check_line),
      .read_is_request     (read_is_request),
      .read_line           (read_line),
@@ -770,7 +838,7 @@ index b25d185..717748d 100644
      .match_select        (match_select),
      .match_lines         (match_lines),
      .free_high           (free_high),
-@@ -614,6 +636,7 @@ module dir_slice
+@@ -614,6 +640,7 @@ module dir_slice
      .victim_valid        (victim_valid),
      .victim_line         (victim_line),
      .victim_way          (victim_way),
@@ -778,7 +846,7 @@ index b25d185..717748d 100644
      .rehold_valid        (rehold_valid),
      .set_hold_valid      (set_hold_valid),
      .set_hold_entry      (set_hold_entry),
-@@ -642,7 +665,13 @@ module dir_slice
+@@ -642,7 +669,13 @@ module dir_slice
      .uncorrectable_way   (uncorrectable_way),
      .opcode_error        (opcode_error),
      .opcode_error_entry  (opcode_error_entry),
@@ -793,7 +861,7 @@ index b25d185..717748d 100644
    );
  
    // ----------------------------------------------------------------------------
-@@ -820,7 +849,33 @@ module dir_slice
+@@ -820,7 +853,33 @@ module dir_slice
      .inject_set           (inject_set),
      .inject_way           (inject_way),
      .inject_mask          (inject_mask),

@@ -273,6 +273,15 @@ COMPARE_PATHS ?= 300
 COMPARE_SOURCES ?= grt nominal rcx
 export COMPARE_SDC COMPARE_OUT COMPARE_PATHS
 
+# Failing endpoints of the global routing stage's database by class, on its
+# global-route estimate (flow/path_classes.py), for COMPARE_PATHS endpoints
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(COMPARE_OUT)
+	COMPARE_SOURCE=grt COMPARE_DB=$(COMPARE_GRT_DB) STAGE_CORNERS="slow fast" \
+	  $(OPENROAD) -log $(COMPARE_OUT)/grt.log flow/estimate_compare.tcl > /dev/null
+	python3 flow/path_classes.py $(COMPARE_OUT)/grt_paths.json | tee $(COMPARE_OUT)/classes.txt
+
 .PHONY: estimate-compare
 estimate-compare:
 	@mkdir -p $(COMPARE_OUT)
