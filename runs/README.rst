@@ -120,6 +120,9 @@ grt-revb-r9     --       global       -0.956    -636.6     0.050    0         n/
 place-revb-r10  --       placement    -0.900    -454.3     -0.565   n/m       n/m    --              grt-revb-r5.rst
 place-revb-r11  --       placement    -0.566    -141.0     -0.574   n/m       n/m    --              grt-revb-r5.rst
 cts-revb-r11    --       clock tree   -0.943    -575.8     0.047    n/m       n/m    --              grt-revb-r5.rst
+place-revb-r12  19a3076  placement    -0.337    -21.6      -0.605   n/m       n/m    911,693         grt-revb-r12.rst
+cts-revb-r12    19a3076  clock tree   -0.549    -130.0     0.046    n/m       n/m    --              grt-revb-r12.rst
+grt-revb-r12    19a3076  global       -0.591    -112.3     0.043    0         n/m    --              grt-revb-r12.rst
 ==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
@@ -176,5 +179,7 @@ corrected estimate of record estimate-r1, which reads the slow corner's
 extraction where the earlier estimate read about 0.67 ns better, so they
 are not comparable with the rows above them. Grt-revb-r8's patch was
 committed with its comments reworded, and ``make miter`` proved the
-committed text.
+committed text. Place-revb-r12 to grt-revb-r12 were built at seven threads
+from the patch of 19a3076 in a work tree of that commit, with Rev B's pins
+from Rev A's floorplan database of the same clean build.
 
