@@ -406,7 +406,8 @@ grt-revb-r4, repeated at seven threads in this form), and two changes of the
 scrubber patch followed. Each keeps every cycle at the ports and the SRAM
 inputs while scrubbing is disabled, which ``make miter`` proves, and was
 reviewed in the same way against the paths that it moves. Rows T1 and T2
-give them; row T3 followed from the path classes of run grt-revb-r8.
+give them; rows T3 and T4 followed from the path classes of runs
+grt-revb-r8 and grt-revb-r12.
 
 .. list-table::
    :header-rows: 1
@@ -474,3 +475,25 @@ give them; row T3 followed from the path classes of run grt-revb-r8.
      - ``make miter`` on the patch (proved in 497 s). Bench runs of Rev B,
        coverage and mutants in CI. Path classes of runs grt-revb-r8 and
        grt-revb-r12 in the record of grt-revb-r12.
+   * - T4
+     - The replay's choice of the next list head to read is one cycle from
+       its registers to the PRT macros' enables and addresses: eligibility
+       of the 24 entries, the round robin, and the selected entry's head.
+       The staged PRT write makes the list heads in the RAM that it writes
+       ineligible, and its registers stand by the macros' control pins,
+       560 um from the eligibility gates, so in run grt-revb-r12 the worst
+       path (-0.591 ns) ran from ``prt_write_ram`` over 0.87 ns of wire
+       into the round robin and through about 30 cells to ``A_MEN``, and
+       the 29 endpoints of that class all started there.
+     - The choice is made for each case of the staged write (none, a write
+       to RAM 0, a write to RAM 1), each with its own round robin, index,
+       own-request and hold flags and list head, and the write's
+       registers select among the three only at the end. The table now
+       gives the replay unit every entry's list head, and the unit takes
+       the selected one itself. Synthesis gives 885 more logic cells. In
+       run grt-revb-r13 no failing endpoint starts at ``prt_write_ram``
+       or ``prt_write_busy``, and global routing reads -0.225 ns (TNS
+       -4.7 ns), from -0.591 ns (TNS -112.3 ns).
+     - ``make miter`` on the patch (proved in 487 s). Bench runs of Rev B,
+       coverage and mutants in CI. Path classes of runs grt-revb-r12 and
+       grt-revb-r13 in the record of grt-revb-r13.
