@@ -45,7 +45,9 @@ The table gives Rev B's figures. Rev B is Rev A's RTL with the scrubber
 patch, laid out in Rev A's outline with Rev A's pins. The figures are
 those of release 1.1 (commit 8de9bb7). The patch and flow settings of Rev B
 have changed since, and its later runs stop at global routing, whose
-figures are in the record of runs grt-revb-r5 to grt-revb-r8.
+figures are in the records of runs grt-revb-r5 to grt-revb-r8,
+grt-revb-r12 and grt-revb-r13 (-0.225 ns on the corrected estimate with
+the patch of commit 15e6db6).
 
 ===================================  ============================  ====================================  ==============
 Target                               Specification                 Rev B                                 Run

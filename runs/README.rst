@@ -123,6 +123,10 @@ cts-revb-r11    --       clock tree   -0.943    -575.8     0.047    n/m       n/
 place-revb-r12  19a3076  placement    -0.337    -21.6      -0.605   n/m       n/m    911,693         grt-revb-r12.rst
 cts-revb-r12    19a3076  clock tree   -0.549    -130.0     0.046    n/m       n/m    --              grt-revb-r12.rst
 grt-revb-r12    19a3076  global       -0.591    -112.3     0.043    0         n/m    --              grt-revb-r12.rst
+route-revb-r10  19a3076  detailed     -0.595    -70.9      0.020    0         0      --              grt-revb-r12.rst
+place-revb-r13  15e6db6  placement    -0.190    -6.3       -0.590   n/m       n/m    917,983         grt-revb-r13.rst
+cts-revb-r13    15e6db6  clock tree   -0.296    -30.9      0.051    n/m       n/m    --              grt-revb-r13.rst
+grt-revb-r13    15e6db6  global       -0.225    -4.7       0.051    1         n/m    --              grt-revb-r13.rst
 ==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
@@ -181,5 +185,9 @@ are not comparable with the rows above them. Grt-revb-r8's patch was
 committed with its comments reworded, and ``make miter`` proved the
 committed text. Place-revb-r12 to grt-revb-r12 were built at seven threads
 from the patch of 19a3076 in a work tree of that commit, with Rev B's pins
-from Rev A's floorplan database of the same clean build.
+from Rev A's floorplan database of the same clean build; place-revb-r13 to
+grt-revb-r13 in the same way from the patch of 15e6db6. Route-revb-r10's
+row gives the ECO stage's extraction of the routed database; its ECO
+rounds and the first pass of its skew stage are in its record, and it
+was stopped there.
 

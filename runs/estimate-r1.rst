@@ -138,3 +138,17 @@ scripts of later commits read Rev A's settings as before: with
 placement, clock tree and global routing stages of commit a386711 gave
 place-r21's, cts-r12's and grt-r12's figures to the last digit in a folder
 of their own. The later stages were not run again at that commit.
+
+A clean clone of commit e21d8f9 (Rev B's review row T3) built Rev A again
+with ``make gds`` at seven threads: its synthesized netlist and its
+placement and global routing databases are byte for byte those of the
+clean build of 74e9f26 (same md5 sums; placement -0.005 ns, global
+routing -0.132 ns and TNS -0.598 ns). It was stopped in detailed routing
+to free its threads for Rev B. The stage scripts that Rev A reads after
+global routing (``routing.tcl``, ``detail_route.tcl``, ``extraction.tcl``,
+``eco_extract.tcl``, ``eco.tcl``, ``skew_plan.tcl``, ``skew.tcl``,
+``final.tcl``) did not change between the two commits; the changes that
+Rev A's earlier stages read are the estimate's hook in ``platform.tcl``
+and the Rev B options of ``place.tcl`` and ``global_route.tcl``, all off
+in Rev A's settings, as the identical databases show. The later stages
+were not run at e21d8f9.

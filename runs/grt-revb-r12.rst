@@ -117,9 +117,8 @@ on the same estimate the signed-off Rev A reads -0.736 ns and TNS
 -211.8 ns at this stage, worse than grt-revb-r12 in both, and its classes
 are the ones left here; the estimate's slow factor of 1.2 was chosen to
 match the worst slack and gives 1.7 times the extraction's TNS; and no
-further class has a change ready that a global routing run could judge
-before the session's end. The routed run is route-revb-r10, whose record
-gives its outcome.
+further class had a change ready that a global routing run could judge
+at the time. The routed run is route-revb-r10 (section 7).
 
 A route of grt-revb-r8's database was started to check the estimate's fit
 on a Rev B extraction, and stopped after 40 minutes, in its first
@@ -136,3 +135,55 @@ as a possible lever: synthesis maps with ``abc -D 7500``. Targets of 5,000,
 since the target only drives ABC's sizing after a delay-oriented mapping.
 The target is not a lever for the class, and the trial went no further
 than synthesis.
+
+7 Route-revb-r10: routing and the ECO stage
+===========================================
+
+Grt-revb-r12's database was routed by ``make gds`` with Rev B's settings
+(4,232 s; no router violations after the last pass; nine antenna
+violations, repaired and routed again). The ECO stage's extraction at the
+slow corner's RC read -0.595 ns (TNS -70.9 ns), the global-route
+estimate's -0.591 ns (TNS -112.3 ns) within 0.004 ns. The ECO rounds did
+not converge on the PRT class:
+
+=======  ========================  ==========================
+Round    Extracted at its start    Estimate after its repair
+=======  ========================  ==========================
+1        -0.595 / -70.9            -0.558 / -25.6
+2        -0.727 / -29.4            -0.666 / -33.2
+3        -0.665 / -38.7            -0.679 / -43.9
+=======  ========================  ==========================
+
+Setup WNS / TNS in ns at the slow corner. Each round left
+``prt_write_ram`` to PRT macro 0's ``A_MEN`` the worst path, which sizing
+could not shorten. The skew stage started at -0.685 ns and its first pass
+reached -0.515 ns (178 sinks clocked later, 13 earlier); the run was
+stopped there, since grt-revb-r13 had removed the class at its cause
+(review row T4) and its routing needed the threads. Route-revb-r10 has no
+final database. It confirms that this class has to be removed before
+routing, as the rule for Rev B's routing said.
+
+Estimate against extraction on Rev B
+------------------------------------
+
+The layer fit of record estimate-r1 was made on Rev A alone.
+``make estimate-compare`` on grt-revb-r12's global routing database and
+route-revb-r10's routed database (300 worst endpoints of each view, 261
+with the same startpoint in both) gives:
+
+==========================================  ==============
+View                                        Setup WNS (ns)
+==========================================  ==============
+Global-route estimate, fitted layers, 1.2   -0.591
+Extraction, nominal rules                   -0.409
+Extraction at the slow corner's RC          -0.595
+==========================================  ==============
+
+Over the 261 paths the extraction at the slow corner's RC reads 0.097 ns
+better than the estimate on average (Rev A: 0.071 ns), the launch clock
+0.179 ns and the capture clock 0.156 ns earlier, and the data path
+0.090 ns faster. The eight worst endpoints agree within 0.1 ns, the two
+worst within 0.007 ns. Signal nets of 50 fF and more are extracted at
+0.89 to 0.91 of their estimate, and nets under 10 fF at 0.75. The fit
+therefore holds on Rev B's denser placement, slightly pessimistic. Its
+fast-corner factor was not measured against hold.

@@ -33,14 +33,17 @@ run, so `make signoff` with no options repeats them.
 
 Since release 1.1, Rev B's patch and flow settings have changed (below), so
 the repository's Rev B is no longer route-revb-r9's: its figures stop at
-global routing, in record `runs/grt-revb-r5.rst`. Rev A's RTL, settings and
-results are unchanged. Rebuilt by `make gds` from a clean clone of commit
+global routing, run grt-revb-r13 (record `runs/grt-revb-r13.rst`, commit
+15e6db6). Rev A's RTL, settings and results are unchanged. Rebuilt by `make gds` from a clean clone of commit
 74e9f26 at seven threads (run route-r13, record `runs/estimate-r1.rst`),
 every stage repeated route-r12's figures to the last digit, and `signoff
 run` with the configuration of commit b0c0bd2 gave **SIGNOFF PASS for
 `dir_slice`** on it (30 checks passed, setup +0.0107 ns, hold +0.0436 ns,
 90.6 mW). At later commits Rev A's placement, clock tree and global routing
-were run again and gave the same figures; its later stages were not.
+were run again and gave the same figures; at commit e21d8f9 a clean clone
+gave byte-identical netlist, placement and global routing databases
+(record `runs/estimate-r1.rst`). Its later stages were not run again; their
+scripts and settings are unchanged since 74e9f26.
 
 | Target | Specification | Rev A | Rev B | Run |
 |---|---|---|---|---|
@@ -75,14 +78,35 @@ simulator that compiles it. The own checks were not run again on
 route-r13.
 
 Rev B (`dir_slice_revb`) is not signed off. Its best routed database,
-route-revb-r9, misses setup by 0.423 ns and the clock skew limit at the
-slow corner (0.803 ns against 0.6 ns). The global-routing estimate of the
-old flow read both levels about 0.67 ns better than sign-off, so every
-repair before extraction worked on figures that were too good. With the
-estimate corrected, Rev B reads -0.690 ns at global routing (grt-revb-r8,
-TNS -338.5 ns), and is not routed until that estimate reaches 0 ns.
+route-revb-r9 (patch of release 1.1), misses setup by 0.423 ns and the
+clock skew limit at the slow corner (0.803 ns against 0.6 ns). The
+global-routing estimate of the old flow read both levels about 0.67 ns
+better than sign-off; corrected, it reads Rev B's extraction within
+0.004 ns (route-revb-r10). Two changes of the patch at the causes of its
+worst classes (review rows T3 and T4) took Rev B from -0.690 ns (TNS
+-338.5 ns) to -0.225 ns (TNS -4.7 ns) at global routing on that estimate
+(grt-revb-r13), better than Rev A's own -0.736 ns on the same estimate
+before its ECO stages. Its routing and later stages (route-revb-r11) had
+not finished at this commit, so Rev B has no routed figure with this
+patch.
 
 Closed since release 1.1:
+
+- Rev B's largest failing class at global routing, 846 endpoints from the
+  recovery engine's `write_q` (TNS -289 ns): the scrubber's set no longer
+  enters the busy-line table's line compare through a select that waits
+  for the engine; it has a hold compare of its own (review row T3, run
+  grt-revb-r12, record `runs/grt-revb-r12.rst`).
+- Rev B's PRT class, from the staged PRT write through the replay's
+  list-head choice to the PRT macros (-0.591 ns), which three ECO rounds
+  could not shorten (route-revb-r10): the choice is made for each case of
+  the staged write and selected at the end (review row T4, run
+  grt-revb-r13). Both changes are proved by `make miter` (497 s and
+  487 s), and Rev B's bench, coverage (99.57%, 98.86%) and mutants (29 of
+  30, 20 of 20) pass on T3's patch in a CI run of e21d8f9.
+- The estimate's layer fit checked on a Rev B extraction (route-revb-r10):
+  worst slack within 0.004 ns, the extraction 0.097 ns better on average
+  over 261 paths (record `runs/grt-revb-r12.rst`).
 
 - The 0.67 ns between the global-routing estimate and sign-off, on Rev A's
   placement (record `runs/estimate-r1.rst`). There the estimate lost
@@ -109,17 +133,15 @@ Closed since release 1.1:
 Open:
 
 - Rev B's setup (row `dir_slice_revb:slack` of `signoff/pending`): best
-  routed -0.423 ns (route-revb-r9); -0.690 ns at global routing on the
-  corrected estimate (grt-revb-r8). Its worst paths run from
-  `prt_write_busy` to PRT macro 0's write enable, from the recovery
-  engine's `write_q` and from `match_select[0]` (the replay's valid)
-  through the match and allocate to the BLT's list heads, and in
-  grt-revb-r7 from `prt_write_ram` through about 30 cells of the replay's
-  slot choice. Moving the new arbitration registers to their first loads
-  after global placement (`PLACE_AT_LOADS`) did not bring them to MATCH,
-  and two further variants were worse and were stopped, so review rows T1
-  and T2 stay open. The worst class moves between the control registers
-  of the units that stand far from MATCH as global placement moves.
+  routed -0.423 ns (route-revb-r9, release 1.1's patch); -0.225 ns at
+  global routing with this commit's patch (grt-revb-r13, one gcell of
+  overflow), not yet routed to the end. Its worst class is MATCH's
+  one-cycle decision from the replay's and the skid buffer's selects to
+  the entries' list heads, a path of Rev A's too. Grt-revb-r12 and
+  grt-revb-r13 were routed although they did not meet the rule of zero
+  overflow and 0 ns on the corrected estimate; their records give the
+  reasons. Review rows T1 and T2 stay open (their registers stayed far
+  from MATCH), though no failing path starts at them any longer.
 - Rev B's clock skew at the slow corner in route-revb-r9, 0.803 ns against
   0.6 ns, and its workload power of 107.1 mW against 89.6 mW before its
   skew and resize stages.
@@ -135,8 +157,7 @@ Open:
 - The legalisation and rerouting block of `flow/skew.tcl` repeats that of
   `flow/eco.tcl`.
 - The estimate's fast-corner factor (0.93) is the extraction's and was not
-  measured against hold, and the layer fit was made on Rev A's database
-  alone.
+  measured against hold.
 
 Release 1.1 (tag `release-1.1`) holds both revisions built by `make
 signoff` from a clean checkout to GDS, their hand-off views with the
@@ -167,6 +188,7 @@ four-state check Icarus Verilog (`iverilog`).
 | `make bench` | All bench runs under Verilator |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `skew`, `resize`, `final`, `gds` | One flow stage each, from the previous stage's database (`skew`: the clock arrival ECO; `resize`: one more sizing round after it) |
 | `make estimate-compare` | The global-route estimate of a placement against its extraction, term by term (`COMPARE_OUT`, default `build/flow/estimate`) |
+| `make path-classes` | The failing setup endpoints of a global routing database by class of startpoint and endpoint, on its estimate (`COMPARE_GRT_DB`, `COMPARE_PATHS`) |
 | `make estimate-rc` | The estimate's layer capacitance fitted to that extraction, written to `flow/estimate_rc.tcl` |
 | `make model` | The Murphi models (outside CI, about 9 minutes) |
 
