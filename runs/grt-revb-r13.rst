@@ -43,6 +43,12 @@ selected one. Review row T4 gives the change. ``make miter`` proved the
 patch in 487 s. Synthesis gives 46,308 cells (36,050 logic cells, 885
 more than grt-revb-r12).
 
+.. image:: place-revb-r13.png
+
+The picture is the placed database of place-revb-r13 (the flow's image
+stage): the eight ways turned in the north band over the lane channels,
+the bar of logic below, and the two PRT macros along the south edge.
+
 3 Figures by stage
 ==================
 
