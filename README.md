@@ -102,8 +102,11 @@ Closed since release 1.1:
   could not shorten (route-revb-r10): the choice is made for each case of
   the staged write and selected at the end (review row T4, run
   grt-revb-r13). Both changes are proved by `make miter` (497 s and
-  487 s), and Rev B's bench, coverage (99.57%, 98.86%) and mutants (29 of
-  30, 20 of 20) pass on T3's patch in a CI run of e21d8f9.
+  487 s), and `make miter-bad` still gives its counterexample. Rev B's
+  bench passes on both patches; coverage is 99.58% of lines and 98.88% of
+  branches and mutants 29 of 30 and 19 of 20 in control logic on T4's
+  patch (CI run of 15e6db6), 99.57%, 98.86%, 29 of 30 and 20 of 20 on
+  T3's (CI run of e21d8f9).
 - The estimate's layer fit checked on a Rev B extraction (route-revb-r10):
   worst slack within 0.004 ns, the extraction 0.097 ns better on average
   over 261 paths (record `runs/grt-revb-r12.rst`).
@@ -152,7 +155,14 @@ Open:
   compile; it passes on the synthesized and final netlists.
 - Mutants that survive: the write clock of way 3 inverted, and a release
   term of BLT entry 22 that only victims use (design review table). No
-  port-level test can see either.
+  port-level test can see either. The draw of Rev B on 15e6db6's netlist
+  has a new control survivor: `victim_hold` stuck at 0 where it sets
+  `is_victim`, so that the set hold of a scrub is also marked as a victim.
+  By reading the RTL, the flag is read only through line matches, which
+  leave holds out, and at a victim's last acknowledge, which a scrub's
+  hold never gets since no request runs on it; so no bench run can see
+  it. This is not proved: sign-off's own proof did not decide it, and no
+  new test was written.
 - Review row R21 (a request for a victim line holds the skid buffer).
 - The legalisation and rerouting block of `flow/skew.tcl` repeats that of
   `flow/eco.tcl`.
