@@ -74,8 +74,12 @@ setup +0.011 ns, hold +0.044 ns). Its own checks pass but for the
 measurement's starting utilization, 52.06% against 50% +-1, and the region
 density at placement, which stand in `signoff/pending` after three
 attempts each, and the four-state check on the RTL, which waits for a
-simulator that compiles it. The own checks were not run again on
-route-r13.
+simulator that compiles it. Run again on route-r13 (`make own-checks` in
+the clean clone of 74e9f26, whose check scripts are this commit's), they
+gave the same: the scan check, the four-state check on the synthesized
+and final netlists and the three bad inputs pass, and the measurement
+passes 30 of its 33 figures, with the clock figures of route-r12 at every
+corner.
 
 Rev B (`dir_slice_revb`) is not signed off. Its best routed database,
 route-revb-r9 (patch of release 1.1), misses setup by 0.423 ns and the
