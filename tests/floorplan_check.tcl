@@ -71,8 +71,18 @@ set utilization [expr {100 * $cell_area / ($width * $height - $macro_area)}]
 # A revision built in another's outline sets its own plan on make's command
 # line, which reaches the check through the environment.
 set planned [expr {100 * ([info exists ::env(PLAN_UTILIZATION)] ? $::env(PLAN_UTILIZATION) : [setting PLAN_UTILIZATION])}]
+# The tolerance is the measurement's (tests/measure/targets.mk), so that the
+# project states one figure.
+set tolerance ""
+set handle [open tests/measure/targets.mk]
+foreach line [split [read $handle] "\n"] {
+    regexp {^\s*UTILIZATION_TOLERANCE\s*\??=\s*([0-9.]+)} $line -> tolerance
+}
+close $handle
+if {$tolerance eq ""} { error "no UTILIZATION_TOLERANCE in tests/measure/targets.mk" }
 puts [format "starting utilization %.2f%%, core %.2f x %.2f um" $utilization $width $height]
-check {abs($utilization - $planned) <= 2.0} [format "starting utilization %.2f%% is not %.0f%% +-2" $utilization $planned] \
+check {abs($utilization - $planned) <= $tolerance} \
+    [format "starting utilization %.2f%% is not %.0f%% +-%s" $utilization $planned $tolerance] \
     [expr {$::env(PIN_SOURCE) eq "" ? "floorplan-utilization" : "revb-floorplan-utilization"}]
 check {abs($width - [setting CORE_WIDTH]) < 0.01 && abs($height - [setting CORE_HEIGHT]) < 0.01} \
     [format "core %.2f x %.2f um is not the fixed outline" $width $height]
