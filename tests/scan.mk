@@ -87,7 +87,8 @@ scan-check:
 # ----------------------------------------------------------------------------
 
 # A moved scan input must break the trace, and a flop whose scan enable is
-# tied low must fail the shift. Each must fail with the check's own verdict,
+# tied low must fail the shift. The trace reports a moved input as a broken
+# chain or, where the move skips part of a chain, as flops in no chain. Each must fail with the check's own verdict,
 # not for want of a netlist or a tool.
 scan-check-bad:
 	@mkdir -p $(SCAN_DIR)
@@ -100,7 +101,7 @@ scan-check-bad:
 	    echo "SCAN CHECK BAD FAIL the check passed the $$fault netlist ($(SCAN_DIR)/$$fault.log)"; exit 1; \
 	  fi; \
 	done
-	@grep -q 'SCAN CHECK FAIL trace: chain' $(SCAN_DIR)/moved.log \
+	@grep -q -E 'SCAN CHECK FAIL trace: (chain [0-9]+: |[0-9]+ scan flops in no chain)' $(SCAN_DIR)/moved.log \
 	  || { echo "SCAN CHECK BAD FAIL moved scan input not found by the trace ($(SCAN_DIR)/moved.log)"; exit 1; }
 	@grep -q 'SCAN CHECK FAIL shift: [0-9]* mismatches' $(SCAN_DIR)/stuck.log \
 	  || { echo "SCAN CHECK BAD FAIL tied scan enable not found by the shift ($(SCAN_DIR)/stuck.log)"; exit 1; }
