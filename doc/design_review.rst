@@ -458,6 +458,7 @@ grt-revb-r8 and grt-revb-r12.
        worst -0.686 ns) began there, their paths running from the engine
        to the multiplexer's select (1.1 ns) and through about 30 cells to
        the list heads.
+     - High
      - The line that the table compares is Rev A's (the replay or the skid
        buffer). The scrub's set goes only to the directory read address,
        through the multiplexer, and to compares of its own: the table
@@ -485,6 +486,7 @@ grt-revb-r8 and grt-revb-r12.
        path (-0.591 ns) ran from ``prt_write_ram`` over 0.87 ns of wire
        into the round robin and through about 30 cells to ``A_MEN``, and
        the 29 endpoints of that class all started there.
+     - High
      - The choice is made for each case of the staged write (none, a write
        to RAM 0, a write to RAM 1), each with its own round robin, index,
        own-request and hold flags and list head, and the write's
@@ -493,7 +495,12 @@ grt-revb-r8 and grt-revb-r12.
        the selected one itself. Synthesis gives 885 more logic cells. In
        run grt-revb-r13 no failing endpoint starts at ``prt_write_ram``
        or ``prt_write_busy``, and global routing reads -0.225 ns (TNS
-       -4.7 ns), from -0.591 ns (TNS -112.3 ns).
+       -4.7 ns), from -0.591 ns (TNS -112.3 ns). Routed to the end (run
+       route-revb-r11), Rev B reads -0.0866 ns at sign-off on 14
+       endpoints, all from PRT macro 1's read data to ``replay_request``
+       and ``match_lines``; the replay's decision into the macro's enable
+       has +0.156 ns there, so the fault is closed at global routing but
+       the macro stays held on both sides.
      - ``make miter`` on the patch (proved in 487 s). Bench runs of Rev B,
        coverage and mutants in CI. Path classes of runs grt-revb-r12 and
        grt-revb-r13 in the record of grt-revb-r13.

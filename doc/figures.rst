@@ -43,33 +43,33 @@ SRAM clock lead, slow corner         at most 0.3 ns                0.254 ns     
 
 The table gives Rev B's figures. Rev B is Rev A's RTL with the scrubber
 patch, laid out in Rev A's outline with Rev A's pins. The figures are
-those of release 1.1 (commit 8de9bb7). The patch and flow settings of Rev B
-have changed since, and its later runs stop at global routing, whose
-figures are in the records of runs grt-revb-r5 to grt-revb-r8,
-grt-revb-r12 and grt-revb-r13 (-0.225 ns on the corrected estimate with
-the patch of commit 15e6db6).
+those of run route-revb-r11 (patch and settings of commit 15e6db6, built
+by make from a clean clone of ac84fc8), with ``signoff run`` of commit
+a0e23b1: every group passes but ``slack``. Release 1.1 (commit 8de9bb7)
+held run route-revb-r9, at -0.423 ns on 438 endpoints and 0.803 ns of
+skew at the slow corner.
 
 ===================================  ============================  ====================================  ==============
 Target                               Specification                 Rev B                                 Run
 ===================================  ============================  ====================================  ==============
 Throughput, non-conflicting          1000 per 1000 cycles          1000, also at the fastest scrubbing   sign-off bench
 Latency to probe or grant            at most 6 cycles              6                                     sign-off bench
-Logic cells                          about 33,500                  35,135                                place-revb-r4
-Starting utilization                 about 54%                     53.22%                                place-revb-r4
-Die and pins                         Rev A's                       Rev A's, frozen check passes          route-revb-r4
-Region density at placement          at most 65%                   bar 66.5%, channels 37.1 to 71.3%     place-revb-r4
-Global routing overflow              none                          0                                     grt-revb-r4
-Router violations, DRC, LVS          clean                         0, pass, pass                         route-revb-r9
-Antenna violations                   none                          0                                     route-revb-r9
-Setup, slow corner                   slack at least 0              -0.423 ns, 438 endpoints              route-revb-r9
-Hold, fast corner                    slack at least 0              +0.020 ns                             route-revb-r9
-Capacitance, slew, fanout            within the limits             within                                route-revb-r9
-Clock insertion, skew, slow corner   at most 3.0 ns, 0.6 ns        2.690 ns, 0.803 ns (over)             route-revb-r9
-Power on the workload                                              107.1 mW                              route-revb-r9
-Static IR drop                       at most 3% on each rail       0.18%                                 route-revb-r9
-Line and branch coverage             at least 90%                  99.56%, 98.85%                        sign-off
-Mutants caught                       85% and 70% (control)         29 of 30, 20 of 20                    sign-off
-SRAM clock lead, slow corner         at most 0.3 ns                0.198 ns                              route-revb-r9
+Logic cells                          about 33,500                  36,050                                grt-revb-r13
+Starting utilization                 about 54%                     53.91%                                place-revb-r14
+Die and pins                         Rev A's                       Rev A's, frozen check passes          route-revb-r11
+Region density at placement          at most 65%                   bar 68.1%, channels 41.1 to 75.6%     place-revb-r14
+Global routing overflow              none                          1 gcell, one track over               grt-revb-r14
+Router violations, DRC, LVS          clean                         0, pass, pass                         route-revb-r11
+Antenna violations                   none                          0                                     route-revb-r11
+Setup, slow corner                   slack at least 0              -0.087 ns, 14 endpoints               route-revb-r11
+Hold, fast corner                    slack at least 0              +0.061 ns                             route-revb-r11
+Capacitance, slew, fanout            within the limits             within                                route-revb-r11
+Clock insertion, skew, slow corner   at most 3.0 ns, 0.6 ns        2.318 ns, 0.493 ns                    route-revb-r11
+Power on the workload                                              90.0 mW                               route-revb-r11
+Static IR drop                       at most 3% on each rail       0.21%                                 route-revb-r11
+Line and branch coverage             at least 90%                  99.58%, 98.88%                        sign-off
+Mutants caught                       85% and 70% (control)         29 of 30, 19 of 20                    sign-off
+SRAM clock lead, slow corner         at most 0.3 ns                0.211 ns                              route-revb-r11
 Miter against Rev A                  proved, scrubber disabled     proved                                make miter
 ===================================  ============================  ====================================  ==============
 
@@ -87,3 +87,7 @@ every stage up to date: SIGNOFF PASS for Rev A, SIGNOFF OPEN for Rev B
 place-revb-r4. The miter was proved at commit 9e57bf0, and the RTL and the
 scrubber patch have not changed since. The runs are described in the run
 table and in the records of runs route-r6, route-r7 and route-r9.
+Rev B's run route-revb-r11 and Rev A's route-r14 were built by make at
+seven threads in clean clones of commit ac84fc8, side by side, Rev B with
+Rev A's pins from route-r14's floorplan database; ``signoff run`` of
+commit a0e23b1 ran on both. Its record is ``runs/route-revb-r11.rst``.

@@ -441,4 +441,7 @@ sign-off). Rev B's is not: it misses setup at the slow corner by 0.423 ns
 on 438 endpoints, and its clock skew at the slow corner is 0.803 ns
 against 0.6 ns. Rev B's views serve to start the integration of the second
 revision, and their timing figures will change when those misses are
-closed.
+closed. Rev B's later run route-revb-r11 (*Directory slice figures*)
+misses setup by 0.0866 ns on 14 endpoints and meets the skew limit
+(0.493 ns); its views have not been built, so the views of route-revb-r9
+stand.

@@ -127,6 +127,14 @@ route-revb-r10  19a3076  detailed     -0.595    -70.9      0.020    0         0 
 place-revb-r13  15e6db6  placement    -0.190    -6.3       -0.590   n/m       n/m    917,983         grt-revb-r13.rst
 cts-revb-r13    15e6db6  clock tree   -0.296    -30.9      0.051    n/m       n/m    --              grt-revb-r13.rst
 grt-revb-r13    15e6db6  global       -0.225    -4.7       0.051    1         n/m    --              grt-revb-r13.rst
+place-r22       ac84fc8  placement    -0.005    -0.005     -0.566   n/m       n/m    867,534         route-revb-r11.rst
+cts-r13         ac84fc8  clock tree   -0.111    -0.8       0.048    n/m       n/m    --              route-revb-r11.rst
+grt-r13         ac84fc8  global       -0.132    -0.6       0.044    0         n/m    --              route-revb-r11.rst
+route-r14       ac84fc8  final        -0.019    -0.077     0.020    0         0      --              route-revb-r11.rst
+place-revb-r14  ac84fc8  placement    -0.190    -6.3       -0.590   n/m       n/m    917,983         route-revb-r11.rst
+cts-revb-r14    ac84fc8  clock tree   -0.296    -30.9      0.051    n/m       n/m    --              route-revb-r11.rst
+grt-revb-r14    ac84fc8  global       -0.225    -4.7       0.051    1         n/m    --              route-revb-r11.rst
+route-revb-r11  ac84fc8  final        -0.115    -1.1       0.034    1         0      1,005,500       route-revb-r11.rst
 ==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
@@ -189,5 +197,12 @@ from Rev A's floorplan database of the same clean build; place-revb-r13 to
 grt-revb-r13 in the same way from the patch of 15e6db6. Route-revb-r10's
 row gives the ECO stage's extraction of the routed database; its ECO
 rounds and the first pass of its skew stage are in its record, and it
-was stopped there.
+was stopped there. Place-r22 to route-r14 and place-revb-r14 to
+route-revb-r11 were built by make at seven threads in clean clones of
+commit ac84fc8, whose flow and patch are 15e6db6's, Rev B's with Rev A's
+pins from place-r22's floorplan; they repeated place-r21 to grt-r12 and
+place-revb-r13 to grt-revb-r13 to the last digit. Route-revb-r11's row
+gives its final stage (overflow is that of its global routing), and its
+sign-off figures are in its record; route-r14's row gives Rev A's final
+stage.
 

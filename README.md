@@ -19,58 +19,51 @@ the TopMetal1 straps, and the Metal5 wiring that crosses the ways.
 
 ## Targets and results
 
-The table gives release 1.1 (tag `release-1.1`, commit 8de9bb7). Rev A's
-figures come from run route-r12 and Rev B's from route-revb-r9 (record
-`runs/route-r9.rst`), built by make from a clean clone of commit 13bd766 up
-to detailed routing, with the skew stage at 0cbe1fe and the resize stage at
-9c1a734; `make signoff SIGNOFF_OPTIONS=--record` at b0345eb gave **SIGNOFF
-PASS for `dir_slice`** and SIGNOFF OPEN for `dir_slice_revb` (slack alone
-open), and wrote `runs/signoff.csv`. Cell count, utilization, density and
-overflow are from route-r6's and route-revb-r4's stages. Rev B is Rev A's
-RTL with `eco/revb.patch`, laid out in Rev A's outline with Rev A's pins.
-The flow runs at seven threads (`NUM_THREADS`), the count of every recorded
-run, so `make signoff` with no options repeats them.
-
-Since release 1.1, Rev B's patch and flow settings have changed (below), so
-the repository's Rev B is no longer route-revb-r9's: its figures stop at
-global routing, run grt-revb-r13 (record `runs/grt-revb-r13.rst`, commit
-15e6db6). Rev A's RTL, settings and results are unchanged. Rebuilt by `make gds` from a clean clone of commit
-74e9f26 at seven threads (run route-r13, record `runs/estimate-r1.rst`),
-every stage repeated route-r12's figures to the last digit, and `signoff
-run` with the configuration of commit b0c0bd2 gave **SIGNOFF PASS for
-`dir_slice`** on it (30 checks passed, setup +0.0107 ns, hold +0.0436 ns,
-90.6 mW). At later commits Rev A's placement, clock tree and global routing
-were run again and gave the same figures; at commit e21d8f9 a clean clone
-gave byte-identical netlist, placement and global routing databases
-(record `runs/estimate-r1.rst`). Its later stages were not run again; their
-scripts and settings are unchanged since 74e9f26.
+The table gives Rev A's figures from run route-r12 of release 1.1 (tag
+`release-1.1`, commit 8de9bb7; `make signoff SIGNOFF_OPTIONS=--record` at
+b0345eb gave **SIGNOFF PASS for `dir_slice`** and wrote `runs/signoff.csv`)
+and Rev B's from run route-revb-r11 (record `runs/route-revb-r11.rst`).
+Rev B is Rev A's RTL with `eco/revb.patch`, laid out in Rev A's outline
+with Rev A's pins. Both levels were built again from clean clones of commit
+ac84fc8 by make at seven threads (runs route-r14 and route-revb-r11; the
+flow and the patch are those of 15e6db6, and later commits change checks
+and documents only), and `signoff run` of commit a0e23b1 ran on both.
+On route-r14 it gives **SIGNOFF PASS for `dir_slice`** again (30 checks
+passed, setup +0.0107 ns, hold +0.0436 ns, 90.62 mW, route-r12's figures).
+Rev B gives SIGNOFF OPEN: every group passes but `slack`,
+setup -0.0866 ns at the slow corner on 14 of 13,525 endpoints (TNS
+-0.572 ns), against release 1.1's -0.423 ns on 438. The flow runs at seven
+threads (`NUM_THREADS`), the count of every recorded run, so `make
+signoff` with no options repeats them. Rev A's cell count, utilization,
+density and overflow are from route-r6's stages, Rev B's from
+place-revb-r14 and grt-revb-r14.
 
 | Target | Specification | Rev A | Rev B | Run |
 |---|---|---|---|---|
 | Throughput, non-conflicting requests | 1000 per 1000 cycles | 1000 | 1000, and 1000 with the fastest scrubbing | sign-off bench |
 | Latency to probe or grant | at most 6 cycles | 6 | 6 | sign-off bench |
-| Cell count | about 31,000 (Rev B about 33,500) | 34,082 logic cells | 35,135 logic cells | synthesis, place-r20; place-revb-r4 |
-| Starting utilization | 50% (Rev B about 54%) | 52.06% | 53.22% | place-r20; place-revb-r4 |
+| Cell count | about 31,000 (Rev B about 33,500) | 34,082 logic cells | 36,050 logic cells | synthesis, place-r20; grt-revb-r13 |
+| Starting utilization | 50% (Rev B about 54%) | 52.06% | 53.91% | place-r20; place-revb-r14 |
 | Outline | about 3:2, long side east-west, fixed at RTL freeze | die 1879.20 x 1258.74 um (2,365,424 um2), core 1863.84 x 1243.62 um | the same | floorplan |
-| Region density at placement | at most 65% | bar 65.7%, channels 36.2% to 72.0% | bar 66.5%, channels 37.1% to 71.3% | place-r20; place-revb-r4 |
-| Global routing | no overflow | 0 | 0 | grt-r11; grt-revb-r4 |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | sign-off, route-r12; route-revb-r9 |
-| Antennas | none over the ratio | none | none | sign-off, route-r12; route-revb-r9 |
-| Setup, slow corner, extracted, 5% OCV | slack >= 0 | +0.011 ns | -0.423 ns (438 endpoints, TNS -32.9 ns) | sign-off, route-r12; route-revb-r9 |
-| Hold, every corner | slack >= 0 | +0.044 ns | +0.020 ns | sign-off, route-r12; route-revb-r9 |
-| Capacitance, slew, fanout, port buffers | within the limits | within the limits (way read data up to 53.1 fF of 64); ports buffered | within the limits | sign-off, route-r12; route-revb-r9 |
-| Clock insertion, skew | at most 3.0 ns, within 0.6 ns | 2.401 ns, 0.535 ns (slow corner) | 2.690 ns, 0.803 ns (slow corner, over the limit) | make measure, route-r12; route-revb-r9 |
-| SRAM clock lead | at most 0.3 ns early | 0.254 ns (slow corner) | 0.198 ns | make measure, route-r12; route-revb-r9 |
-| Power, workload | | 90.6 mW | 107.1 mW | sign-off, route-r12; route-revb-r9 |
-| Static IR drop | within 3% on each rail | 0.17% | 0.18% | sign-off, route-r12; route-revb-r9 |
-| Sequential miter, scrubber disabled | proved | | proved (ABC dprove, 411 s, at commit 9e57bf0), and the patch of this commit in 404 s | make miter |
-| Coverage | 90% of lines and branches | 99.34%, 98.46% | 99.56%, 98.85% | sign-off |
-| Mutants | within the bars | 29 of 30, 19 of 20 in control logic | 29 of 30, 20 of 20 | sign-off |
+| Region density at placement | at most 65% | bar 65.7%, channels 36.2% to 72.0% | bar 68.1%, channels 41.1% to 75.6% | place-r20; place-revb-r14 |
+| Global routing | no overflow | 0 | 1 gcell of Metal5, one track over | grt-r11; grt-revb-r14 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | sign-off, route-r12; route-revb-r11 |
+| Antennas | none over the ratio | none | none | sign-off, route-r12; route-revb-r11 |
+| Setup, slow corner, extracted, 5% OCV | slack >= 0 | +0.011 ns | -0.087 ns (14 endpoints, TNS -0.572 ns) | sign-off, route-r12; route-revb-r11 |
+| Hold, every corner | slack >= 0 | +0.044 ns | +0.061 ns | sign-off, route-r12; route-revb-r11 |
+| Capacitance, slew, fanout, port buffers | within the limits | within the limits (way read data up to 53.1 fF of 64); ports buffered | within the limits | sign-off, route-r12; route-revb-r11 |
+| Clock insertion, skew | at most 3.0 ns, within 0.6 ns | 2.401 ns, 0.535 ns (slow corner) | 2.318 ns, 0.493 ns (slow corner) | make measure, route-r12; route-revb-r11 |
+| SRAM clock lead | at most 0.3 ns early | 0.254 ns (slow corner) | 0.211 ns (slow corner) | make measure, route-r12; route-revb-r11 |
+| Power, workload | | 90.6 mW | 90.0 mW | sign-off, route-r12; route-revb-r11 |
+| Static IR drop | within 3% on each rail | 0.17% | 0.21% | sign-off, route-r12; route-revb-r11 |
+| Sequential miter, scrubber disabled | proved | | proved (ABC dprove, 411 s, at commit 9e57bf0), and the patch of 15e6db6, this commit's, in 487 s | make miter |
+| Coverage | 90% of lines and branches | 99.34%, 98.46% | 99.58%, 98.88% | sign-off, CI run of d18cc8b |
+| Mutants | within the bars | 29 of 30, 19 of 20 in control logic | 29 of 30, 19 of 20 in control logic | sign-off, CI run of d18cc8b |
 
 ## Status
 
-Rev A (`dir_slice`) is signed off (route-r12 and its rebuild route-r13,
-setup +0.011 ns, hold +0.044 ns). Its own checks pass but for the
+Rev A (`dir_slice`) is signed off (route-r12 and its rebuilds route-r13
+and route-r14, setup +0.011 ns, hold +0.044 ns). Its own checks pass but for the
 measurement's starting utilization, 52.06% against 50% +-1, and the region
 density at placement, which stand in `signoff/pending` after three
 attempts each, and the four-state check on the RTL, which waits for a
@@ -79,22 +72,45 @@ the clean clone of 74e9f26, whose check scripts are this commit's), they
 gave the same: the scan check, the four-state check on the synthesized
 and final netlists and the three bad inputs pass, and the measurement
 passes 30 of its 33 figures, with the clock figures of route-r12 at every
-corner.
+corner. They were not run on route-r14.
 
 Rev B (`dir_slice_revb`) is not signed off. Its best routed database,
-route-revb-r9 (patch of release 1.1), misses setup by 0.423 ns and the
-clock skew limit at the slow corner (0.803 ns against 0.6 ns). The
-global-routing estimate of the old flow read both levels about 0.67 ns
-better than sign-off; corrected, it reads Rev B's extraction within
-0.004 ns (route-revb-r10). Two changes of the patch at the causes of its
-worst classes (review rows T3 and T4) took Rev B from -0.690 ns (TNS
--338.5 ns) to -0.225 ns (TNS -4.7 ns) at global routing on that estimate
-(grt-revb-r13), better than Rev A's own -0.736 ns on the same estimate
-before its ECO stages. Its routing and later stages (route-revb-r11) had
-not finished at this commit, so Rev B has no routed figure with this
-patch.
+route-revb-r11 (this commit's patch and settings), passes every sign-off
+group but `slack`: setup misses by 0.0866 ns at the slow corner on 14
+endpoints (TNS -0.572 ns), all from PRT macro 1's read data to the
+replay's `replay_request` and `match_lines` registers. The macro is held
+on both sides: its read takes 5.45 ns of the 7.5 ns period and the
+registers stand 0.66 ns of repeated wire from its read pins, while its
+enable path from the replay's decision has only 0.156 ns (the flow's
+figure), so no clock edit at the macro closes both (record
+`runs/route-revb-r11.rst`). Its clock now meets every limit (skew
+0.493 ns at the slow corner, from 0.803 ns in route-revb-r9), and its
+workload power is 90.0 mW (route-revb-r7 89.6 mW, route-revb-r9
+107.1 mW). Its own checks on route-revb-r11 (`make own-checks` with Rev
+B's settings in its clone): the scan check passes (eight chains, 976
+shifts), and its bad inputs are rejected (run again after this commit's
+change of the bad-input rule, which the first run failed); the four-state
+check passes on the synthesized and final netlists and rejects its bad
+input, and cannot build the RTL; the measurement passes 30 of its 33
+figures, failing the three region densities listed in `signoff/pending`,
+and rejects its bad targets.
 
 Closed since release 1.1:
+
+- Rev B routed with review rows T3 and T4 (run route-revb-r11): setup at
+  sign-off from -0.423 ns on 438 endpoints (route-revb-r9) to -0.0866 ns
+  on 14, hold +0.061 ns, and the clock skew at the slow corner within the
+  limit (0.493 ns); the corrected estimate read its extraction within
+  0.04 ns (global routing -0.225 ns, routed -0.187 ns).
+- Both levels rebuilt by make from clean clones of ac84fc8 at seven
+  threads repeated the recorded placement and global routing figures to
+  the last digit (route-r14, route-revb-r11), and Rev B's first ECO round
+  as well.
+- One tolerance for the starting utilization, the measurement's: the
+  floorplan check reads it from the measurement's targets (+-1). Rev B's
+  53.91% meets it.
+- The scan check's bad input accepts the trace's verdict of flops in no
+  chain, which Rev B's final netlist gives for the moved scan input.
 
 - Rev B's largest failing class at global routing, 846 endpoints from the
   recovery engine's `write_q` (TNS -289 ns): the scrubber's set no longer
@@ -139,22 +155,30 @@ Closed since release 1.1:
 
 Open:
 
-- Rev B's setup (row `dir_slice_revb:slack` of `signoff/pending`): best
-  routed -0.423 ns (route-revb-r9, release 1.1's patch); -0.225 ns at
-  global routing with this commit's patch (grt-revb-r13, one gcell of
-  overflow), not yet routed to the end. Its worst class is MATCH's
-  one-cycle decision from the replay's and the skid buffer's selects to
-  the entries' list heads, a path of Rev A's too. Grt-revb-r12 and
+- Rev B's setup (row `dir_slice_revb:slack` of `signoff/pending`):
+  -0.0866 ns on 14 endpoints at sign-off (route-revb-r11), from PRT macro
+  1's read data to `replay_request` and `match_lines`. The next change is
+  the read registers at the PRT macros' midpoint, or a shorter decision
+  into the macros' enable; neither was tried. Grt-revb-r12 and
   grt-revb-r13 were routed although they did not meet the rule of zero
   overflow and 0 ns on the corrected estimate; their records give the
   reasons. Review rows T1 and T2 stay open (their registers stayed far
   from MATCH), though no failing path starts at them any longer.
-- Rev B's clock skew at the slow corner in route-revb-r9, 0.803 ns against
-  0.6 ns, and its workload power of 107.1 mW against 89.6 mW before its
-  skew and resize stages.
+- Release 1.2 is not marked: Rev B misses setup, and its remaining class
+  has not had an attempt at its cause. `make signoff` with no options was
+  not run in one piece on a clean checkout at this commit: the levels were
+  built side by side by `make gds` in two clean clones of ac84fc8, Rev B
+  with `PIN_SOURCE` set to Rev A's floorplan database (the pins do not
+  move after the floorplan), and `signoff run` then ran on both; `make
+  signoff` builds Rev B only after Rev A's final stage, which would take
+  about nine hours at seven threads here (side by side, Rev A took 4.9
+  hours to GDS and Rev B 3.7).
+- The hand-off views were not built again for route-r14 and
+  route-revb-r11; those of release 1.1 (route-r12, route-revb-r9) stand.
 - Starting utilization of Rev A, 52.06% against 50% +-1, and region
   density at placement over 65% in the bar and lane channel 0 (and
-  channel 2 in Rev B), each listed in `signoff/pending`.
+  channel 2 in Rev B, route-revb-r11: bar 68.1%, channels 75.6% and
+  72.1%), each listed in `signoff/pending`.
 - The four-state check cannot run on the RTL, which Icarus 13 does not
   compile; it passes on the synthesized and final netlists.
 - Mutants that survive: the write clock of way 3 inverted, and a release
@@ -206,9 +230,9 @@ four-state check Icarus Verilog (`iverilog`).
 | `make estimate-rc` | The estimate's layer capacitance fitted to that extraction, written to `flow/estimate_rc.tcl` |
 | `make model` | The Murphi models (outside CI, about 9 minutes) |
 
-`.ci/run` runs `make ci` (about 20 minutes; a run of commit c702ca8 from a
-clean clone with an empty HOME passed in 18 minutes, and the later commits
-change documents only). `NUM_THREADS` is 7, the count
+`.ci/run` runs `make ci` (about 20 to 30 minutes; a run of commit d18cc8b
+from a clean clone with an empty HOME passed in 28 minutes, and the later
+commits change a check outside CI and documents only). `NUM_THREADS` is 7, the count
 of the recorded runs, whose results repeat only at the same count.
 `BLT_ENTRIES` (24 to 40) sets the busy-line table and defaults to 24. Build
 results go to `build/`.
