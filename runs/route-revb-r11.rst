@@ -127,8 +127,13 @@ slow corner on 14 of 13,525 endpoints (TNS -0.572 ns), from
 ``u_prt.g_ram[1]``'s ``A_DOUT[12]`` to ``replay_request[12]``; hold
 +0.061 ns; workload power 90.04 mW (route-revb-r7: 89.6 mW, route-revb-r9:
 107.1 mW); DRC, LVS, antennas, IR drop, gate-level simulation, the
-electrical limits and the frozen outline and pins pass. The run table and
-the README give the run and its commit.
+electrical limits and the frozen outline and pins pass. That first run
+also failed the ``record`` group, which compared the figures that release
+1.1 recorded for route-revb-r9 (setup -0.423 ns, 107.1 mW); a second run
+with ``--record`` (``-j 14``) gave the same checks and SIGNOFF OPEN with
+``slack`` alone open, and wrote route-revb-r11's figures into
+``runs/signoff.csv``. Its check lines are in
+``runs/route-revb-r11-signoff.txt``.
 
 6 Rev A's rebuild, route-r14
 ============================

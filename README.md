@@ -32,7 +32,11 @@ On route-r14 it gives **SIGNOFF PASS for `dir_slice`** again (30 checks
 passed, setup +0.0107 ns, hold +0.0436 ns, 90.62 mW, route-r12's figures).
 Rev B gives SIGNOFF OPEN: every group passes but `slack`,
 setup -0.0866 ns at the slow corner on 14 of 13,525 endpoints (TNS
--0.572 ns), against release 1.1's -0.423 ns on 438. The flow runs at seven
+-0.572 ns), against release 1.1's -0.423 ns on 438. Its first run also
+failed the `record` group, which compared release 1.1's recorded figures;
+a second run with `--record` wrote route-revb-r11's figures into
+`runs/signoff.csv` (check lines in `runs/route-revb-r11-signoff.txt` and
+`runs/route-r14-signoff.txt`). The flow runs at seven
 threads (`NUM_THREADS`), the count of every recorded run, so `make
 signoff` with no options repeats them. Rev A's cell count, utilization,
 density and overflow are from route-r6's stages, Rev B's from
