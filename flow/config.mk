@@ -250,6 +250,20 @@ SKEW_MAX_PATHS    = 200
 # extraction and -0.0008 ns at sign-off on one endpoint.
 RESIZE_ROUND      = 4
 RESIZE_SETUP_MARGIN = 0.03
+# The clock arrival closing after the sizing round (flow/skew_close.tcl),
+# set by a level that needs it (SKEW_CLOSE non-empty): it extracts as ECO
+# round CLOSE_ROUND, takes the skew stage's margins, stages, passes and
+# window, the narrow cells of CLOSE_BUFFERS (fastest first), and keeps each
+# new cell within CLOSE_MAX_DISTANCE um of the pins that it drives. A
+# register's data input is padded for hold only where its setup slack
+# exceeds CLOSE_PAD_SETUP ns.
+SKEW_CLOSE         ?=
+CLOSE_ROUND         = 5
+CLOSE_BUFFERS       = sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 \
+                      sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+CLOSE_MAX_DISTANCE  = 50
+CLOSE_PAD_SETUP     = 1.0
+export CLOSE_ROUND CLOSE_BUFFERS CLOSE_MAX_DISTANCE CLOSE_PAD_SETUP
 export SKEW_CLOCK SKEW_SRAM_LEAD SKEW_WINDOW SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_MIN_DELAY SKEW_MAX_STAGES SKEW_BUFFERS SKEW_OVERSHOOT SKEW_PASSES SKEW_MAX_PATHS
 
 # ----------------------------------------------------------------------------

@@ -60,6 +60,7 @@ ECO_SETTINGS       = ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_OPTIO
 SKEW_SETTINGS      = SKEW_CLOCK SKEW_SRAM_LEAD SKEW_WINDOW SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_MIN_DELAY SKEW_MAX_STAGES SKEW_BUFFERS SKEW_OVERSHOOT SKEW_PASSES SKEW_MAX_PATHS \
                      DONT_USE_CELLS RCX_RULES RC_SCALE \
                      DRT_END_ITERATION ANTENNA_ROUNDS FILL_CELLS ROUTE_ADJUSTMENTS GRT_TOP_LAYER SIGNAL_LAYERS CLOCK_LAYERS
+CLOSE_SETTINGS     = CLOSE_ROUND CLOSE_BUFFERS CLOSE_MAX_DISTANCE CLOSE_PAD_SETUP SKEW_CLOCK SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_MAX_STAGES SKEW_PASSES SKEW_MAX_PATHS
 FINAL_SETTINGS     = RCX_RULES RC_SCALE
 
 $(FLOW_DIR)/synth.stamp: FORCE
@@ -101,8 +102,10 @@ $(FLOW_DIR)/eco.stamp: FORCE
 $(FLOW_DIR)/skew.stamp: FORCE
 	$(call stamp,$(PLATFORM_FILES) flow/routing.tcl flow/extraction.tcl flow/eco.tcl flow/skew_plan.tcl flow/skew.tcl,$(SKEW_SETTINGS))
 
+# The closing's scripts and settings count only where it is set, so that
+# a level without it keeps its stamp.
 $(FLOW_DIR)/resize.stamp: FORCE
-	$(call stamp,$(PLATFORM_FILES) flow/routing.tcl flow/extraction.tcl flow/eco_extract.tcl flow/eco.tcl,$(ECO_SETTINGS) RESIZE_ROUND RESIZE_SETUP_MARGIN)
+	$(call stamp,$(PLATFORM_FILES) flow/routing.tcl flow/extraction.tcl flow/eco_extract.tcl flow/eco.tcl $(if $(SKEW_CLOSE),flow/skew.tcl flow/skew_close.tcl),$(ECO_SETTINGS) RESIZE_ROUND RESIZE_SETUP_MARGIN $(if $(SKEW_CLOSE),SKEW_CLOSE $(CLOSE_SETTINGS)))
 
 $(FLOW_DIR)/final.stamp: FORCE
 	$(call stamp,$(PLATFORM_FILES) flow/extraction.tcl flow/final.tcl,$(FINAL_SETTINGS))
@@ -188,16 +191,32 @@ $(FLOW_DIR)/6_4_skew.odb: $(FLOW_DIR)/6_3_eco.odb $(FLOW_DIR)/skew.stamp
 # margin of RESIZE_SETUP_MARGIN: the clock edits leave loops of paths
 # balanced at a few tens of ps under zero, which sizing reaches (runs
 # route-r10 and route-r11).
+#
+# Where SKEW_CLOSE is set (Rev B), the sizing round writes
+# 6_5_resize_sized.odb, and the clock arrival closing (flow/skew_close.tcl)
+# then clocks the registers at the ends of the remaining misses later, on
+# that database's own extraction (round CLOSE_ROUND), and writes the
+# stage's database.
+RESIZE_SIZED = $(if $(SKEW_CLOSE),$(FLOW_DIR)/6_5_resize_sized.odb,$(FLOW_DIR)/6_5_resize.odb)
+
 resize: $(FLOW_DIR)/6_5_resize.odb
 $(FLOW_DIR)/6_5_resize.odb: $(FLOW_DIR)/6_4_skew.odb $(FLOW_DIR)/resize.stamp
 	@rm -f $(FLOW_DIR)/6_5_resize.time
 	ECO_IN=$(FLOW_DIR)/6_4_skew.odb ECO_ROUND=$(RESIZE_ROUND) STAGE_CORNERS="slow fast" \
 	  $(OPENROAD) -log $(FLOW_DIR)/6_5_resize_extract.log flow/eco_extract.tcl
-	ECO_IN=$(FLOW_DIR)/6_4_skew.odb ECO_ROUND=$(RESIZE_ROUND) ECO_OUT=$@ STAGE_CORNERS="slow fast" \
+	ECO_IN=$(FLOW_DIR)/6_4_skew.odb ECO_ROUND=$(RESIZE_ROUND) ECO_OUT=$(RESIZE_SIZED) STAGE_CORNERS="slow fast" \
 	ECO_SETUP_MARGIN=$(RESIZE_SETUP_MARGIN) \
 	  /usr/bin/time -f "resize %e s" -o $(FLOW_DIR)/6_5_resize.time \
 	  $(OPENROAD) -log $(FLOW_DIR)/6_5_resize.log flow/eco.tcl
 	@tail -n 8 $(FLOW_DIR)/6_3_eco_rounds.txt
+ifneq ($(SKEW_CLOSE),)
+	ECO_IN=$(RESIZE_SIZED) ECO_ROUND=$(CLOSE_ROUND) STAGE_CORNERS="slow fast" \
+	  $(OPENROAD) -log $(FLOW_DIR)/6_5_close_extract.log flow/eco_extract.tcl
+	CLOSE_IN=$(RESIZE_SIZED) CLOSE_OUT=$@ STAGE_CORNERS="slow fast" \
+	  /usr/bin/time -f "close %e s" -a -o $(FLOW_DIR)/6_5_resize.time \
+	  $(OPENROAD) -log $(FLOW_DIR)/6_5_close.log flow/skew_close.tcl
+	@cat $(FLOW_DIR)/6_5_close.txt
+endif
 
 final: $(FLOW_DIR)/6_final.odb
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_5_resize.odb $(FLOW_DIR)/final.stamp
