@@ -21,9 +21,9 @@
 # still gains 5 ps. The wire that the buffer's input adds to the net ahead
 # of it is not estimated. A register held back by hold at one of its data
 # inputs, whose setup slack exceeds CLOSE_PAD_SETUP, first gets a delay
-# cell in front of that input (a scan input, as a rule). SKEW_PASSES passes
-# run, so that a register whose launched paths come under the margin can be
-# clocked later in turn.
+# cell in front of that input (a scan input, as a rule), kept only where the
+# register then gains. SKEW_PASSES passes run, so that a register whose
+# launched paths come under the margin can be clocked later in turn.
 #
 # Unlike the skew stage, this one moves no clock pin up the tree, leaves
 # the SRAMs alone, and takes narrow cells only: the bar's rows leave few
@@ -177,7 +177,7 @@ proc close_later {inst top} {
 # The data input of a register with the worst hold slack at the fast
 # corner, where its setup slack exceeds CLOSE_PAD_SETUP, gets the slowest
 # cell of CLOSE_BUFFERS that keeps its setup slack there, placed as above;
-# returns 1 where one was added.
+# returns the cell, or "" where none was added.
 proc pad_hold {inst} {
     set worst ""
     set worst_hold 1e9
@@ -188,8 +188,8 @@ proc pad_hold {inst} {
         set hold [get_property [sta_pin $iterm] slack_min]
         if {[string is double -strict $hold] && $hold < $worst_hold} { set worst $iterm; set worst_hold $hold }
     }
-    if {$worst eq "" || $worst_hold >= $::env(SKEW_HOLD_MARGIN) + 0.05} { return 0 }
-    if {[get_property [sta_pin $worst] slack_max] < $::env(CLOSE_PAD_SETUP)} { return 0 }
+    if {$worst eq "" || $worst_hold >= $::env(SKEW_HOLD_MARGIN) + 0.05} { return "" }
+    if {[get_property [sta_pin $worst] slack_max] < $::env(CLOSE_PAD_SETUP)} { return "" }
     set net [$worst getNet]
     set cell [odb::dbInst_create $::block [lindex $::masters end] close_pad_$::count]
     set pad_net [odb::dbNet_create $::block close_pad_net_$::count]
@@ -206,13 +206,22 @@ proc pad_hold {inst} {
         if {[get_property [sta_pin $worst] slack_max] >= $::env(CLOSE_PAD_SETUP)} break
     }
     if {[place_new $cell] eq "" || [get_property [sta_pin $worst] slack_max] < $::env(CLOSE_PAD_SETUP)} {
-        $worst disconnect
-        $worst connect $net
-        odb::dbInst_destroy $cell
-        odb::dbNet_destroy $pad_net
-        return 0
+        unpad $cell
+        return ""
     }
-    return 1
+    return $cell
+}
+
+# A pad cell taken out, its input net joined to the pin again
+proc unpad {cell} {
+    set net [[$cell findITerm A] getNet]
+    set pad_net [[$cell findITerm X] getNet]
+    foreach iterm [loads_of $pad_net] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $pad_net
 }
 set distances {}
 set pads 0
@@ -244,10 +253,18 @@ for {set pass 1} {$pass <= $::env(SKEW_PASSES)} {incr pass} {
         }
         lassign [close_later $inst $top_late] n why
         set padded ""
-        if {$n == 0 && [pad_hold $inst]} {
-            incr pads
-            set padded ", input padded for hold"
-            lassign [close_later $inst $top_late] n why
+        if {$n == 0} {
+            # A pad for hold is kept only where the register then gains
+            set pad [pad_hold $inst]
+            if {$pad ne ""} {
+                lassign [close_later $inst $top_late] n why
+                if {$n > 0} {
+                    incr pads
+                    set padded ", input padded for hold"
+                } else {
+                    unpad $pad
+                }
+            }
         }
         if {$n > 0} {
             incr later
