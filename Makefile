@@ -59,7 +59,21 @@ OWN_CHECKS = scan-check scan-check-bad x-check x-check-bad measure measure-bad
 # the figures of runs/signoff.csv
 SIGNOFF_OPTIONS ?=
 
-signoff: gds revb-gds revb-tb
+# Both layouts, side by side once Rev A's floorplan (which gives Rev B its
+# pins) is built; Rev B's make takes that database as it stands (-o), so
+# that the two makes never run the same rule. Each has its log under build/.
+.PHONY: layouts
+layouts:
+	$(MAKE) --no-print-directory floorplan
+	status=0; \
+	$(MAKE) --no-print-directory gds > build/layout-dir_slice.log 2>&1 & rev_a=$$!; \
+	$(MAKE) --no-print-directory -o $(FLOW_DIR)/2_floorplan.odb revb-gds revb-tb \
+	  > build/layout-dir_slice_revb.log 2>&1 & rev_b=$$!; \
+	wait $$rev_a || { status=1; tail -n 20 build/layout-dir_slice.log; }; \
+	wait $$rev_b || { status=1; tail -n 20 build/layout-dir_slice_revb.log; }; \
+	exit $$status
+
+signoff: layouts
 	status=0; \
 	signoff run signoff/dir_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) > build/signoff-dir_slice.log 2>&1 & rev_a=$$!; \
 	signoff run signoff/dir_slice_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) > build/signoff-dir_slice_revb.log 2>&1 & rev_b=$$!; \

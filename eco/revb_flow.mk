@@ -4,8 +4,10 @@
 
 REVB_FLOW_DIR ?= build/flow-revb
 
-# Rev A's final database gives the pins; the outline and grid are the same
-# settings.
+# Rev A's floorplan database gives the pins, which no later stage of Rev A
+# moves (runs route-r14 and route-revb-r11 took them from there, and the
+# floorplan's stamp reads the pin listing alone), so that Rev B's flow can
+# run beside Rev A's; the outline and grid are the same settings.
 # Rev B's ECO rounds push no neighbours aside: its second round with
 # pushes moved 2,486 cells, and the incremental global route overflowed
 # (GRT-0116, run route-revb-r6).
@@ -16,7 +18,7 @@ REVB_FLOW_DIR ?= build/flow-revb
 # (flow/skew_close.tcl), which clocks the registers at the ends of the
 # last setup misses later.
 REVB_SETTINGS  = FLOW_DIR=$(REVB_FLOW_DIR) RTL_FILE_LIST=$(REVB_DIR)/rtl/files.f \
-                 PIN_SOURCE=$(FLOW_DIR)/6_final.odb PLAN_UTILIZATION=0.54 ECO_MAX_SHIFT=0 \
+                 PIN_SOURCE=$(FLOW_DIR)/2_floorplan.odb PLAN_UTILIZATION=0.54 ECO_MAX_SHIFT=0 \
                  ESTIMATE_RC=flow/estimate_rc.tcl GRT_CHAIN_LIMIT=4 \
                  PLACE_AT_LOADS='scrub_valid* u_recovery.probe_q* u_recovery.write_q*' SKEW_CLOSE=1
 
@@ -27,5 +29,5 @@ REVB_STAGES    = synth floorplan pdn place cts grt route eco skew resize final g
 revb-synth: revb-rtl
 	$(MAKE) --no-print-directory synth $(REVB_SETTINGS)
 
-$(addprefix revb-,$(filter-out synth,$(REVB_STAGES))): revb-%: revb-rtl $(FLOW_DIR)/6_final.odb
+$(addprefix revb-,$(filter-out synth,$(REVB_STAGES))): revb-%: revb-rtl $(FLOW_DIR)/2_floorplan.odb
 	$(MAKE) --no-print-directory $* $(REVB_SETTINGS)
