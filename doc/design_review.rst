@@ -500,7 +500,11 @@ grt-revb-r8 and grt-revb-r12.
        endpoints, all from PRT macro 1's read data to ``replay_request``
        and ``match_lines``; the replay's decision into the macro's enable
        has +0.156 ns there, so the fault is closed at global routing but
-       the macro stays held on both sides.
+       the macro stays held on both sides. Run route-revb-r12 clocks the
+       read registers later instead (the resize stage's clock arrival
+       closing, where the paths that they launch have the room) and
+       Rev B then reads +0.0435 ns at sign-off (SIGNOFF PASS), with
+       the macro's clock unchanged.
      - ``make miter`` on the patch (proved in 487 s). Bench runs of Rev B,
        coverage and mutants in CI. Path classes of runs grt-revb-r12 and
        grt-revb-r13 in the record of grt-revb-r13.

@@ -7,8 +7,9 @@ pins: Rev A (level ``dir_slice``) and Rev B (level ``dir_slice_revb``),
 which adds the background scrubber. This note gives the measured figures
 of each revision against its targets, with the run and the commit that
 each comes from. The runs are described in the run table and the records
-under ``runs/``. Rev A is signed off (SIGNOFF PASS); Rev B is not, and its
-misses are listed in ``signoff/pending`` with their causes.
+under ``runs/``. Both revisions are signed off (SIGNOFF PASS); the misses of
+the project's own checks are listed in ``signoff/pending`` with their
+causes.
 
 1 Rev A
 =======
@@ -43,11 +44,13 @@ SRAM clock lead, slow corner         at most 0.3 ns                0.254 ns     
 
 The table gives Rev B's figures. Rev B is Rev A's RTL with the scrubber
 patch, laid out in Rev A's outline with Rev A's pins. The figures are
-those of run route-revb-r11 (patch and settings of commit 15e6db6, built
-by make from a clean clone of ac84fc8), with ``signoff run`` of commit
-a0e23b1: every group passes but ``slack``. Release 1.1 (commit 8de9bb7)
-held run route-revb-r9, at -0.423 ns on 438 endpoints and 0.803 ns of
-skew at the slow corner.
+those of run route-revb-r12: route-revb-r11 (patch and settings of commit
+15e6db6, built by make from a clean clone of ac84fc8) with its resize
+stage and the stages after it built again at commit 2d3f605, whose resize
+stage ends with the clock arrival closing. ``signoff run`` of commit
+3f5db95 gives SIGNOFF PASS (30 checks passed). Release 1.1 (commit 8de9bb7) held run
+route-revb-r9, at -0.423 ns on 438 endpoints and 0.803 ns of skew at the
+slow corner.
 
 ===================================  ============================  ====================================  ==============
 Target                               Specification                 Rev B                                 Run
@@ -56,20 +59,20 @@ Throughput, non-conflicting          1000 per 1000 cycles          1000, also at
 Latency to probe or grant            at most 6 cycles              6                                     sign-off bench
 Logic cells                          about 33,500                  36,050                                grt-revb-r13
 Starting utilization                 about 54%                     53.91%                                place-revb-r14
-Die and pins                         Rev A's                       Rev A's, frozen check passes          route-revb-r11
+Die and pins                         Rev A's                       Rev A's, frozen check passes          route-revb-r12
 Region density at placement          at most 65%                   bar 68.1%, channels 41.1 to 75.6%     place-revb-r14
 Global routing overflow              none                          1 gcell, one track over               grt-revb-r14
-Router violations, DRC, LVS          clean                         0, pass, pass                         route-revb-r11
-Antenna violations                   none                          0                                     route-revb-r11
-Setup, slow corner                   slack at least 0              -0.087 ns, 14 endpoints               route-revb-r11
-Hold, fast corner                    slack at least 0              +0.061 ns                             route-revb-r11
-Capacitance, slew, fanout            within the limits             within                                route-revb-r11
-Clock insertion, skew, slow corner   at most 3.0 ns, 0.6 ns        2.318 ns, 0.493 ns                    route-revb-r11
-Power on the workload                                              90.0 mW                               route-revb-r11
-Static IR drop                       at most 3% on each rail       0.21%                                 route-revb-r11
+Router violations, DRC, LVS          clean                         0, pass, pass                         route-revb-r12
+Antenna violations                   none                          0                                     route-revb-r12
+Setup, slow corner                   slack at least 0              +0.043 ns                             route-revb-r12
+Hold, fast corner                    slack at least 0              +0.049 ns                             route-revb-r12
+Capacitance, slew, fanout            within the limits             within                                route-revb-r12
+Clock insertion, skew, slow corner   at most 3.0 ns, 0.6 ns        2.318 ns, 0.493 ns                    route-revb-r12
+Power on the workload                                              90.3 mW                               route-revb-r12
+Static IR drop                       at most 3% on each rail       0.21%                                 route-revb-r12
 Line and branch coverage             at least 90%                  99.58%, 98.88%                        sign-off
 Mutants caught                       85% and 70% (control)         29 of 30, 19 of 20                    sign-off
-SRAM clock lead, slow corner         at most 0.3 ns                0.211 ns                              route-revb-r11
+SRAM clock lead, slow corner         at most 0.3 ns                0.212 ns                              route-revb-r12
 Miter against Rev A                  proved, scrubber disabled     proved                                make miter
 ===================================  ============================  ====================================  ==============
 
@@ -91,3 +94,7 @@ Rev B's run route-revb-r11 and Rev A's route-r14 were built by make at
 seven threads in clean clones of commit ac84fc8, side by side, Rev B with
 Rev A's pins from route-r14's floorplan database; ``signoff run`` of
 commit a0e23b1 ran on both. Its record is ``runs/route-revb-r11.rst``.
+Run route-revb-r12 rebuilt route-revb-r11's resize stage, with the clock
+arrival closing, and its final stage in the same clone at commit 2d3f605
+(record ``runs/route-revb-r12.rst``); ``signoff run`` of commit 3f5db95
+ran on it and on Rev A's route-r14, which gives SIGNOFF PASS again.

@@ -434,14 +434,12 @@ gds                  KLayout reads the GDS, with the top cell ``dir_slice`` at t
 11 Status
 =========
 
-``make signoff`` built the views of both revisions from route-r12 and
-route-revb-r9 (release 1.1), with no failing row in the hand-off check.
-Rev A's database is signed off (setup +0.011 ns, hold +0.044 ns at
-sign-off). Rev B's is not: it misses setup at the slow corner by 0.423 ns
-on 438 endpoints, and its clock skew at the slow corner is 0.803 ns
-against 0.6 ns. Rev B's views serve to start the integration of the second
-revision, and their timing figures will change when those misses are
-closed. Rev B's later run route-revb-r11 (*Directory slice figures*)
-misses setup by 0.0866 ns on 14 endpoints and meets the skew limit
-(0.493 ns); its views have not been built, so the views of route-revb-r9
-stand.
+``make handoff`` built the views of both revisions again from Rev A's
+run route-r14 (a rebuild of route-r12, the same figures) and Rev B's run
+route-revb-r12, with no failing row in the hand-off check on either
+(14 rows each), and ``make handoff-check-bad`` rejects a fast library
+written with the slow corner loaded. Both databases are signed off
+(SIGNOFF PASS): Rev A at setup +0.011 ns and hold +0.044 ns, Rev B at
+setup +0.043 ns and hold +0.049 ns at sign-off (*Directory slice
+figures*). The views were built in a clean clone of commit ac2542c; a
+release that marks them has not been made.

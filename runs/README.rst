@@ -135,6 +135,7 @@ place-revb-r14  ac84fc8  placement    -0.190    -6.3       -0.590   n/m       n/
 cts-revb-r14    ac84fc8  clock tree   -0.296    -30.9      0.051    n/m       n/m    --              route-revb-r11.rst
 grt-revb-r14    ac84fc8  global       -0.225    -4.7       0.051    1         n/m    --              route-revb-r11.rst
 route-revb-r11  ac84fc8  final        -0.115    -1.1       0.034    1         0      1,005,500       route-revb-r11.rst
+route-revb-r12  2d3f605  final        +0.019    0.0        0.034    1         0      --              route-revb-r12.rst
 ==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
@@ -204,5 +205,7 @@ pins from place-r22's floorplan; they repeated place-r21 to grt-r12 and
 place-revb-r13 to grt-revb-r13 to the last digit. Route-revb-r11's row
 gives its final stage (overflow is that of its global routing), and its
 sign-off figures are in its record; route-r14's row gives Rev A's final
-stage.
+stage. Route-revb-r12 rebuilt route-revb-r11's resize stage with the clock
+arrival closing, and its final stage, by make in the same clone at commit
+2d3f605; its row gives the final stage.
 

@@ -22,24 +22,25 @@ the TopMetal1 straps, and the Metal5 wiring that crosses the ways.
 The table gives Rev A's figures from run route-r12 of release 1.1 (tag
 `release-1.1`, commit 8de9bb7; `make signoff SIGNOFF_OPTIONS=--record` at
 b0345eb gave **SIGNOFF PASS for `dir_slice`** and wrote `runs/signoff.csv`)
-and Rev B's from run route-revb-r11 (record `runs/route-revb-r11.rst`).
+and Rev B's from run route-revb-r12 (record `runs/route-revb-r12.rst`).
 Rev B is Rev A's RTL with `eco/revb.patch`, laid out in Rev A's outline
 with Rev A's pins. Both levels were built again from clean clones of commit
 ac84fc8 by make at seven threads (runs route-r14 and route-revb-r11; the
-flow and the patch are those of 15e6db6, and later commits change checks
-and documents only), and `signoff run` of commit a0e23b1 ran on both.
-On route-r14 it gives **SIGNOFF PASS for `dir_slice`** again (30 checks
-passed, setup +0.0107 ns, hold +0.0436 ns, 90.62 mW, route-r12's figures).
-Rev B gives SIGNOFF OPEN: every group passes but `slack`,
-setup -0.0866 ns at the slow corner on 14 of 13,525 endpoints (TNS
--0.572 ns), against release 1.1's -0.423 ns on 438. Its first run also
-failed the `record` group, which compared release 1.1's recorded figures;
-a second run with `--record` wrote route-revb-r11's figures into
-`runs/signoff.csv` (check lines in `runs/route-revb-r11-signoff.txt` and
-`runs/route-r14-signoff.txt`). The flow runs at seven
-threads (`NUM_THREADS`), the count of every recorded run, so `make
-signoff` with no options repeats them. Rev A's cell count, utilization,
-density and overflow are from route-r6's stages, Rev B's from
+flow and the patch are those of 15e6db6). Route-revb-r12 then rebuilt Rev
+B's resize stage and the stages after it in the same clone at commit
+2d3f605, with the clock arrival closing that this commit's
+`eco/revb_flow.mk` sets (`flow/skew_close.tcl`), from route-revb-r11's skew
+stage database. `signoff run` ran on both levels in a clean clone of
+3f5db95: **SIGNOFF PASS for `dir_slice_revb`** (30 checks passed, setup
++0.0435 ns, hold +0.0495 ns, 90.34 mW), and **SIGNOFF PASS for
+`dir_slice`** again on route-r14 (30 checks, setup +0.0107 ns, hold
++0.0436 ns, 90.62 mW; that run started at ac2542c, and only
+`signoff/pending`'s Rev B row changed under it). Rev B's run was made
+with `--record`, which wrote its figures into
+`runs/signoff.csv` (check lines in `runs/route-revb-r12-signoff.txt`). The
+flow runs at seven threads (`NUM_THREADS`), the count of every recorded
+run, so `make signoff` with no options repeats them. Rev A's cell count,
+utilization, density and overflow are from route-r6's stages, Rev B's from
 place-revb-r14 and grt-revb-r14.
 
 | Target | Specification | Rev A | Rev B | Run |
@@ -51,16 +52,16 @@ place-revb-r14 and grt-revb-r14.
 | Outline | about 3:2, long side east-west, fixed at RTL freeze | die 1879.20 x 1258.74 um (2,365,424 um2), core 1863.84 x 1243.62 um | the same | floorplan |
 | Region density at placement | at most 65% | bar 65.7%, channels 36.2% to 72.0% | bar 68.1%, channels 41.1% to 75.6% | place-r20; place-revb-r14 |
 | Global routing | no overflow | 0 | 1 gcell of Metal5, one track over | grt-r11; grt-revb-r14 |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | sign-off, route-r12; route-revb-r11 |
-| Antennas | none over the ratio | none | none | sign-off, route-r12; route-revb-r11 |
-| Setup, slow corner, extracted, 5% OCV | slack >= 0 | +0.011 ns | -0.087 ns (14 endpoints, TNS -0.572 ns) | sign-off, route-r12; route-revb-r11 |
-| Hold, every corner | slack >= 0 | +0.044 ns | +0.061 ns | sign-off, route-r12; route-revb-r11 |
-| Capacitance, slew, fanout, port buffers | within the limits | within the limits (way read data up to 53.1 fF of 64); ports buffered | within the limits | sign-off, route-r12; route-revb-r11 |
-| Clock insertion, skew | at most 3.0 ns, within 0.6 ns | 2.401 ns, 0.535 ns (slow corner) | 2.318 ns, 0.493 ns (slow corner) | make measure, route-r12; route-revb-r11 |
-| SRAM clock lead | at most 0.3 ns early | 0.254 ns (slow corner) | 0.211 ns (slow corner) | make measure, route-r12; route-revb-r11 |
-| Power, workload | | 90.6 mW | 90.0 mW | sign-off, route-r12; route-revb-r11 |
-| Static IR drop | within 3% on each rail | 0.17% | 0.21% | sign-off, route-r12; route-revb-r11 |
-| Sequential miter, scrubber disabled | proved | | proved (ABC dprove, 411 s, at commit 9e57bf0), and the patch of 15e6db6, this commit's, in 487 s | make miter |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | sign-off, route-r12; route-revb-r12 |
+| Antennas | none over the ratio | none | none | sign-off, route-r12; route-revb-r12 |
+| Setup, slow corner, extracted, 5% OCV | slack >= 0 | +0.011 ns | +0.043 ns | sign-off, route-r12; route-revb-r12 |
+| Hold, every corner | slack >= 0 | +0.044 ns | +0.049 ns | sign-off, route-r12; route-revb-r12 |
+| Capacitance, slew, fanout, port buffers | within the limits | within the limits (way read data up to 53.1 fF of 64); ports buffered | within the limits | sign-off, route-r12; route-revb-r12 |
+| Clock insertion, skew | at most 3.0 ns, within 0.6 ns | 2.401 ns, 0.535 ns (slow corner) | 2.318 ns, 0.493 ns (slow corner) | make measure, route-r12; route-revb-r12 |
+| SRAM clock lead | at most 0.3 ns early | 0.254 ns (slow corner) | 0.212 ns (slow corner) | make measure, route-r12; route-revb-r12 |
+| Power, workload | | 90.6 mW | 90.3 mW | sign-off, route-r12; route-revb-r12 |
+| Static IR drop | within 3% on each rail | 0.17% | 0.21% | sign-off, route-r12; route-revb-r12 |
+| Sequential miter, scrubber disabled | proved | | proved (ABC dprove, 411 s, at commit 9e57bf0), and the patch of 15e6db6, this commit's, in 487 s and again in 597 s at ac2542c | make miter |
 | Coverage | 90% of lines and branches | 99.34%, 98.46% | 99.58%, 98.88% | sign-off, CI run of d18cc8b |
 | Mutants | within the bars | 29 of 30, 19 of 20 in control logic | 29 of 30, 19 of 20 in control logic | sign-off, CI run of d18cc8b |
 
@@ -78,29 +79,39 @@ and final netlists and the three bad inputs pass, and the measurement
 passes 30 of its 33 figures, with the clock figures of route-r12 at every
 corner. They were not run on route-r14.
 
-Rev B (`dir_slice_revb`) is not signed off. Its best routed database,
-route-revb-r11 (this commit's patch and settings), passes every sign-off
-group but `slack`: setup misses by 0.0866 ns at the slow corner on 14
-endpoints (TNS -0.572 ns), all from PRT macro 1's read data to the
-replay's `replay_request` and `match_lines` registers. The macro is held
-on both sides: its read takes 5.45 ns of the 7.5 ns period and the
-registers stand 0.66 ns of repeated wire from its read pins, while its
-enable path from the replay's decision has only 0.156 ns (the flow's
-figure), so no clock edit at the macro closes both (record
-`runs/route-revb-r11.rst`). Its clock now meets every limit (skew
-0.493 ns at the slow corner, from 0.803 ns in route-revb-r9), and its
-workload power is 90.0 mW (route-revb-r7 89.6 mW, route-revb-r9
-107.1 mW). Its own checks on route-revb-r11 (`make own-checks` with Rev
-B's settings in its clone): the scan check passes (eight chains, 976
-shifts), and its bad inputs are rejected (run again after this commit's
-change of the bad-input rule, which the first run failed); the four-state
-check passes on the synthesized and final netlists and rejects its bad
-input, and cannot build the RTL; the measurement passes 30 of its 33
-figures, failing the three region densities listed in `signoff/pending`,
+Rev B (`dir_slice_revb`) is signed off on run route-revb-r12: setup
++0.0435 ns at the slow corner, hold +0.0495 ns at the fast corner,
+workload power 90.34 mW (route-revb-r7 89.6 mW, route-revb-r9 107.1 mW),
+static IR drop 0.21%, clock skew 0.468 ns in sign-off's clock group, and
+every other group passing (`signoff run` of 3f5db95 with `--record`, 30
+checks). Its own checks on route-revb-r12 (`make own-checks` with Rev B's
+settings in its clone): the scan check passes (eight chains, 976 shifts,
+with the three new delay cells in them) and rejects its bad input; the
+four-state check passes on the synthesized and final netlists, rejects
+its bad input, and cannot build the RTL; the measurement passes 30 of its
+33 figures (insertion 2.318 ns, skew 0.493 ns and SRAM lead 0.212 ns at
+the slow corner; skew 0.338 ns and 0.254 ns at the typical and fast
+corners), fails the three region densities listed in `signoff/pending`,
 and rejects its bad targets.
 
 Closed since release 1.1:
 
+- Rev B's setup (run route-revb-r12, record `runs/route-revb-r12.rst`):
+  the resize stage of Rev B now ends with a clock arrival closing
+  (`flow/skew_close.tcl`), which clocks the registers at the ends of the
+  last misses later on the routed database, where the paths that they
+  launch have the room: `replay_request` launches paths with 4.4 to
+  5.0 ns of slack, and each `match_lines` register had more slack out
+  than its read path from PRT macro 1 lacked. It added 64 narrow clock
+  buffers, each placed at once on the free site nearest its register (at
+  most 42.1 um away, against a stated limit of 50 um) and timed with an
+  estimated wire, and three delay cells on scan inputs that held two
+  registers back by hold; 88 nets were routed again with no violation.
+  The flow's extraction went from -0.115 ns on 20 endpoints to
+  +0.019 ns, and sign-off reads +0.0435 ns (from -0.0866 ns on 14
+  endpoints), with hold +0.0495 ns and the clock within every limit
+  (skew 0.493 ns, SRAM lead 0.212 ns at the slow corner). Rev A's stamps
+  do not change (`SKEW_CLOSE` unset).
 - Rev B routed with review rows T3 and T4 (run route-revb-r11): setup at
   sign-off from -0.423 ns on 438 endpoints (route-revb-r9) to -0.0866 ns
   on 14, hold +0.061 ns, and the clock skew at the slow corner within the
@@ -159,26 +170,39 @@ Closed since release 1.1:
 
 Open:
 
-- Rev B's setup (row `dir_slice_revb:slack` of `signoff/pending`):
-  -0.0866 ns on 14 endpoints at sign-off (route-revb-r11), from PRT macro
-  1's read data to `replay_request` and `match_lines`. The next change is
-  the read registers at the PRT macros' midpoint, or a shorter decision
-  into the macros' enable; neither was tried. Grt-revb-r12 and
-  grt-revb-r13 were routed although they did not meet the rule of zero
-  overflow and 0 ns on the corrected estimate; their records give the
-  reasons. Review rows T1 and T2 stay open (their registers stayed far
-  from MATCH), though no failing path starts at them any longer.
-- Release 1.2 is not marked: Rev B misses setup, and its remaining class
-  has not had an attempt at its cause. `make signoff` with no options was
-  not run in one piece on a clean checkout at this commit: the levels were
-  built side by side by `make gds` in two clean clones of ac84fc8, Rev B
-  with `PIN_SOURCE` set to Rev A's floorplan database (the pins do not
-  move after the floorplan), and `signoff run` then ran on both; `make
-  signoff` builds Rev B only after Rev A's final stage, which would take
-  about nine hours at seven threads here (side by side, Rev A took 4.9
-  hours to GDS and Rev B 3.7).
-- The hand-off views were not built again for route-r14 and
-  route-revb-r11; those of release 1.1 (route-r12, route-revb-r9) stand.
+- Release 1.2 is not marked. `make signoff` with no options was not run
+  in one piece on a clean checkout at this commit: Rev A's database is
+  route-r14 (make gds in a clean clone of ac84fc8), Rev B's route-revb-r12
+  (route-revb-r11's clone, its last stages at 2d3f605), and `signoff run`
+  ran on them in a clean clone of 3f5db95. `make signoff` now builds the
+  two layouts side by side (target `layouts`; Rev B takes its pins from
+  Rev A's floorplan database, as these runs did), which should take about
+  five hours here instead of nine; that target has not been run.
+  `signoff run --release` was not run.
+- The hand-off views of both levels were built again from route-r14 and
+  route-revb-r12 (`make handoff` in the clean clone of ac2542c, which has
+  this commit's hand-off scripts): the hand-off check passes all 14 rows
+  on each level, and `make handoff-check-bad` rejects the mixed-corner
+  library on its clock-to-output row. `make miter` proved the patch again
+  in 597 s and `make miter-bad` gave its counterexample (same clone).
+- The clock arrival closing does not estimate the wire that a new
+  buffer's input adds to the clock net ahead of it; on its first trial
+  the registers left on such nets read 7 to 15 ps worse before routing
+  than the extraction after it, and on this run the step read
+  +0.006 ns before routing against +0.019 ns extracted. Its new buffers stand up to 42.1 um from
+  their registers, since the rows around the read registers have almost
+  no free sites. Review rows T1 and T2 stay open (their registers stayed
+  far from MATCH), though no failing path starts at them; the PRT read
+  registers were not moved to the macros' midpoint, which the closing
+  made unnecessary for timing.
+- The busy-line table's payload clock gates still drive their 45 flops
+  through two levels of clock buffers, so that the tree clocks each gate
+  0.6 to 0.77 ns before its flops (record `runs/route-r6.rst`); no path
+  through them fails on route-r14 or route-revb-r12, and they were not
+  reworked.
+- Grt-revb-r12 and grt-revb-r13 were routed although they did not meet
+  the rule of zero overflow and 0 ns on the corrected estimate; their
+  records give the reasons.
 - Starting utilization of Rev A, 52.06% against 50% +-1, and region
   density at placement over 65% in the bar and lane channel 0 (and
   channel 2 in Rev B, route-revb-r11: bar 68.1%, channels 75.6% and
@@ -197,7 +221,7 @@ Open:
   new test was written.
 - Review row R21 (a request for a victim line holds the skid buffer).
 - The legalisation and rerouting block of `flow/skew.tcl` repeats that of
-  `flow/eco.tcl`.
+  `flow/eco.tcl`, and `flow/skew_close.tcl` repeats it once more.
 - The estimate's fast-corner factor (0.93) is the extraction's and was not
   measured against hold.
 
@@ -221,14 +245,14 @@ four-state check Icarus Verilog (`iverilog`).
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off groups lock, design, bench, coverage and mutants of both levels, Rev A's flow through placement with its checks, and `signoff run --early` on Rev A's placed database and Rev B's synthesized netlist |
-| `make signoff` | Every stage of both levels to GDS, the full `signoff run` of each (side by side), then the own checks of both levels with their bad inputs and the hand-off views (side by side), each with its log under `build/`; `SIGNOFF_OPTIONS=--record` records the figures in `runs/signoff.csv` |
+| `make signoff` | Every stage of both levels to GDS (target `layouts`: Rev A's floorplan, then both levels' flows side by side), the full `signoff run` of each (side by side), then the own checks of both levels with their bad inputs and the hand-off views (side by side), each with its log under `build/`; `SIGNOFF_OPTIONS=--record` records the figures in `runs/signoff.csv` |
 | `make miter` | The sequential miter of Rev B against Rev A (about 8 minutes); `make miter-bad` runs it on the bad patch |
 | `make handoff` | The hand-off views of both revisions from their final databases |
 | `make revb-rtl`, `revb-tb` | Rev B's RTL and testbench, the patches of `eco/` applied to copies |
 | `make revb-place` and the other `revb-` stages | Rev B's flow in Rev A's outline and pins |
 | `make own-checks` | `scan-check`, `x-check` and `measure` with their `-bad` cases, on the final database |
 | `make bench` | All bench runs under Verilator |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `skew`, `resize`, `final`, `gds` | One flow stage each, from the previous stage's database (`skew`: the clock arrival ECO; `resize`: one more sizing round after it) |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `skew`, `resize`, `final`, `gds` | One flow stage each, from the previous stage's database (`skew`: the clock arrival ECO; `resize`: one more sizing round after it, and with `SKEW_CLOSE` set, as Rev B's settings do, the clock arrival closing of the last misses) |
 | `make estimate-compare` | The global-route estimate of a placement against its extraction, term by term (`COMPARE_OUT`, default `build/flow/estimate`) |
 | `make path-classes` | The failing setup endpoints of a global routing database by class of startpoint and endpoint, on its estimate (`COMPARE_GRT_DB`, `COMPARE_PATHS`) |
 | `make estimate-rc` | The estimate's layer capacitance fitted to that extraction, written to `flow/estimate_rc.tcl` |
