@@ -146,6 +146,12 @@ rows on each; ``make handoff-check-bad`` rejects the mixed-corner library.
 ``make miter`` in the same clone proved the patch in 597 s and ``make
 miter-bad`` gave its counterexample (cycle 16, ``ring_out_data``).
 
+``signoff run --release`` on this database and on Rev A's route-r14, in
+a clean clone of 4b6b352, gives SIGNOFF PASS for each (Rev B 31 checks
+with the ``record`` group now comparing this run's figures, Rev A 30);
+check lines and notes in ``runs/route-revb-r12-release.txt`` and
+``runs/route-r14-release.txt``.
+
 4 What stays open
 =================
 

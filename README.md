@@ -62,8 +62,8 @@ place-revb-r14 and grt-revb-r14.
 | Power, workload | | 90.6 mW | 90.3 mW | sign-off, route-r12; route-revb-r12 |
 | Static IR drop | within 3% on each rail | 0.17% | 0.21% | sign-off, route-r12; route-revb-r12 |
 | Sequential miter, scrubber disabled | proved | | proved (ABC dprove, 411 s, at commit 9e57bf0), and the patch of 15e6db6, this commit's, in 487 s and again in 597 s at ac2542c | make miter |
-| Coverage | 90% of lines and branches | 99.34%, 98.46% | 99.58%, 98.88% | sign-off, CI run of d18cc8b |
-| Mutants | within the bars | 29 of 30, 19 of 20 in control logic | 29 of 30, 19 of 20 in control logic | sign-off, CI run of d18cc8b |
+| Coverage | 90% of lines and branches | 99.34%, 98.46% | 99.58%, 98.88% | sign-off of 3f5db95 (route-r14, route-revb-r12) |
+| Mutants | within the bars | 29 of 30, 19 of 20 in control logic | 29 of 30, 19 of 20 in control logic | sign-off of 3f5db95 (route-r14, route-revb-r12) |
 
 ## Status
 
@@ -77,7 +77,11 @@ the clean clone of 74e9f26, whose check scripts are this commit's), they
 gave the same: the scan check, the four-state check on the synthesized
 and final netlists and the three bad inputs pass, and the measurement
 passes 30 of its 33 figures, with the clock figures of route-r12 at every
-corner. They were not run on route-r14.
+corner. Run on route-r14 (`make own-checks` in the clean clone of 4b6b352)
+they gave the same again: scan check (eight chains, 955 shifts), the
+four-state check on both netlists and the bad inputs pass, and the
+measurement passes 30 of 33 (insertion 2.401 ns, skew 0.535 ns, SRAM lead
+0.254 ns at the slow corner).
 
 Rev B (`dir_slice_revb`) is signed off on run route-revb-r12: setup
 +0.0435 ns at the slow corner, hold +0.0495 ns at the fast corner,
@@ -178,7 +182,10 @@ Open:
   two layouts side by side (target `layouts`; Rev B takes its pins from
   Rev A's floorplan database, as these runs did), which should take about
   five hours here instead of nine; that target has not been run.
-  `signoff run --release` was not run.
+  `signoff run --release` ran on both levels' databases in the clean
+  clone of 4b6b352 and gives SIGNOFF PASS for each (Rev A 30 checks, Rev
+  B 31 with its `record` group compared; check lines and notes in
+  `runs/route-r14-release.txt` and `runs/route-revb-r12-release.txt`).
 - The hand-off views of both levels were built again from route-r14 and
   route-revb-r12 (`make handoff` in the clean clone of ac2542c, which has
   this commit's hand-off scripts): the hand-off check passes all 14 rows
@@ -258,9 +265,9 @@ four-state check Icarus Verilog (`iverilog`).
 | `make estimate-rc` | The estimate's layer capacitance fitted to that extraction, written to `flow/estimate_rc.tcl` |
 | `make model` | The Murphi models (outside CI, about 9 minutes) |
 
-`.ci/run` runs `make ci` (about 20 to 30 minutes; a run of commit d18cc8b
-from a clean clone with an empty HOME passed in 28 minutes, and the later
-commits change a check outside CI and documents only). `NUM_THREADS` is 7, the count
+`.ci/run` runs `make ci` (about 20 to 30 minutes; a run of commit 4b6b352
+from a clean clone with an empty HOME passed in 22 minutes, and the later
+commits change documents only). `NUM_THREADS` is 7, the count
 of the recorded runs, whose results repeat only at the same count.
 `BLT_ENTRIES` (24 to 40) sets the busy-line table and defaults to 24. Build
 results go to `build/`.
