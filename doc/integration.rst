@@ -13,13 +13,14 @@ Inside the block the eight way SRAMs stand turned a quarter turn in a band
 along the north edge, as four pairs that face four lane channels, and the
 two PRT macros lie on the south edge. The logic fills the channels and the
 bar below the band. The figures of the routed block are those of runs
-route-r12 (Rev A) and route-revb-r9 (Rev B), which ``make signoff`` built
-from a clean checkout through the skew and resize stages and ran through
-sign-off. Rev A is signed off; Rev B is not, because it misses setup at
-the slow corner and the clock skew limit, as *Directory slice figures*
-states. These are the figures and views of release 1.1. Rev B's patch and
-flow settings have changed since, and the repository's Rev B has not been
-routed again, so Rev B's views for the chip remain those of release 1.1.
+route-r14 (Rev A, a make rebuild of release 1.1's route-r12 with the same
+figures) and route-revb-r12 (Rev B), and both are signed off (SIGNOFF
+PASS, also with ``signoff run --release``), as *Directory slice figures*
+states. The hand-off views were built from those two databases. Release
+1.1 held route-r12 and route-revb-r9, whose Rev B missed setup and the
+clock skew limit; a release that marks the new databases has not been
+made, since ``make signoff`` has not yet rebuilt them in one piece from a
+clean checkout.
 
 1 Block
 =======
@@ -174,15 +175,24 @@ SRAM pins included, and the SRAM lead the mean over the registers less the
 earliest SRAM pin. The table gives Rev A (route-r12), whose skew stage
 clocked the ways that led by up to 0.386 ns, and the registers of the
 failing paths, later or earlier on the routed database. Rev B
-(route-revb-r9) misses the skew at the slow corner: its insertion is
-2.690 ns, its skew 0.803 ns against 0.6 ns, its SRAM lead 0.198 ns, its
-mean arrival 2.110 ns and its model tree range 1.425 to 2.285 ns, since
-its skew stage put some clock buffers far from their registers; this is an
-open item of Rev B. In Rev A's
+(route-revb-r12) meets every limit; its figures, measured and modelled in
+the same way, are these:
+
+====================  ==============  ==============  ==============  ==============  ================
+Rev B, corner         Insertion       Skew            SRAM lead       Mean arrival    Model tree range
+====================  ==============  ==============  ==============  ==============  ================
+``slow_1p08V_125C``   2.318 ns        0.493 ns        0.212 ns        2.062 ns        1.386 to 1.914 ns
+``typ_1p20V_25C``     1.505 ns        0.338 ns        0.137 ns        1.305 ns        0.911 to 1.289 ns
+``fast_1p32V_m40C``   1.032 ns        0.254 ns        0.084 ns        0.879 ns        0.634 to 0.918 ns
+====================  ==============  ==============  ==============  ==============  ================
+
+Release 1.1's Rev B (route-revb-r9) missed the skew at the slow corner
+(0.803 ns), since its skew stage put some clock buffers far from their
+registers. In Rev A's
 models the ``clk_ring`` tree spans 0.407 to 0.493 ns at the slow corner
 and 0.185 to 0.242 ns at the fast corner, with a mean arrival of 0.696 ns
-at the slow corner (Rev B 0.395 to 0.463 ns, 0.179 to 0.225 ns and
-0.629 ns). The ring ports
+at the slow corner (Rev B, route-revb-r12: 0.414 to 0.471 ns, 0.192 to
+0.226 ns and 0.700 ns). The ring ports
 have 22 ns inside the block, so ``clk_ring`` needs no balancing beyond
 that.
 
@@ -355,9 +365,9 @@ is not in the block's figure. The top must keep its own drop to the block's
 pins, that part included, within the chip's budget less the block's share
 of 3%. Sign-off of route-r12 gives 0.17% (2.01 mV) on ``VDD`` and 0.09%
 (1.11 mV) on ``VSS``, with a workload power of 90.6 mW at the typical
-corner. Rev B's worst rail (route-revb-r9) is ``VSS`` at 0.18% (2.17 mV),
-with 107.1 mW, against 89.6 mW before its skew and resize stages, which
-added 915 clock buffers and the resize round's hold buffers.
+corner. Rev B's sign-off (route-revb-r12) gives 0.21% (2.52 mV) on its
+worst rail, with 90.34 mW; release 1.1's route-revb-r9 gave 0.18% with
+107.1 mW, after a skew stage that had added 915 clock buffers.
 
 10 Hand-off views
 =================
