@@ -225,7 +225,14 @@ Open:
   leave holds out, and at a victim's last acknowledge, which a scrub's
   hold never gets since no request runs on it; so no bench run can see
   it. This is not proved: sign-off's own proof did not decide it, and no
-  new test was written.
+  new test was written. A sequential miter of Rev B against Rev B with
+  that mutant, the scrubber free (`make miter MITER_REVB_RTL=
+  MITER_GOLD_LIST=build/revb/rtl/files.f MITER_REVB_LIST=<mutant
+  copy>/files.f MITER_TIE= MITER_TIMEOUT=2700`, in the clean clone of
+  4b6b352), timed out after 2,700 s with neither a proof nor a
+  counterexample (its BMC reached 23 cycles); the same set-up with a
+  control mutant at the ring's output valid gave a counterexample at
+  cycle 5 in 2 s. The mutant stays undecided.
 - Review row R21 (a request for a victim line holds the skid buffer).
 - The legalisation and rerouting block of `flow/skew.tcl` repeats that of
   `flow/eco.tcl`, and `flow/skew_close.tcl` repeats it once more.
