@@ -226,7 +226,7 @@ Open:
   hold never gets since no request runs on it; so no bench run can see
   it. This is not proved: sign-off's own proof did not decide it, and no
   new test was written. A sequential miter of Rev B against Rev B with
-  that mutant, the scrubber free (`make miter MITER_REVB_RTL=
+  that mutant, the scrubber free (`make miter
   MITER_GOLD_LIST=build/revb/rtl/files.f MITER_REVB_LIST=<mutant
   copy>/files.f MITER_TIE= MITER_TIMEOUT=2700`, in the clean clone of
   4b6b352), timed out after 2,700 s with neither a proof nor a
