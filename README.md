@@ -39,7 +39,7 @@ stage database. `signoff run` ran on both levels in a clean clone of
 with `--record`, which wrote its figures into
 `runs/signoff.csv` (check lines in `runs/route-revb-r12-signoff.txt`). The
 flow runs at seven threads (`NUM_THREADS`), the count of every recorded
-run, so `make signoff` with no options repeats them. Rev A's cell count,
+run, so that `make signoff` with no options runs at that count. Rev A's cell count,
 utilization, density and overflow are from route-r6's stages, Rev B's from
 place-revb-r14 and grt-revb-r14.
 
@@ -116,6 +116,12 @@ Closed since release 1.1:
   endpoints), with hold +0.0495 ns and the clock within every limit
   (skew 0.493 ns, SRAM lead 0.212 ns at the slow corner). Rev A's stamps
   do not change (`SKEW_CLOSE` unset).
+- The hand-off views of both levels were built again from route-r14 and
+  route-revb-r12 (`make handoff` in the clean clone of ac2542c, which has
+  this commit's hand-off scripts): the hand-off check passes all 14 rows
+  on each level, and `make handoff-check-bad` rejects the mixed-corner
+  library on its clock-to-output row. `make miter` proved the patch again
+  in 597 s and `make miter-bad` gave its counterexample (same clone).
 - Rev B routed with review rows T3 and T4 (run route-revb-r11): setup at
   sign-off from -0.423 ns on 438 endpoints (route-revb-r9) to -0.0866 ns
   on 14, hold +0.061 ns, and the clock skew at the slow corner within the
@@ -186,12 +192,6 @@ Open:
   clone of 4b6b352 and gives SIGNOFF PASS for each (Rev A 30 checks, Rev
   B 31 with its `record` group compared; check lines and notes in
   `runs/route-r14-release.txt` and `runs/route-revb-r12-release.txt`).
-- The hand-off views of both levels were built again from route-r14 and
-  route-revb-r12 (`make handoff` in the clean clone of ac2542c, which has
-  this commit's hand-off scripts): the hand-off check passes all 14 rows
-  on each level, and `make handoff-check-bad` rejects the mixed-corner
-  library on its clock-to-output row. `make miter` proved the patch again
-  in 597 s and `make miter-bad` gave its counterexample (same clone).
 - The clock arrival closing does not estimate the wire that a new
   buffer's input adds to the clock net ahead of it; on its first trial
   the registers left on such nets read 7 to 15 ps worse before routing
