@@ -232,7 +232,31 @@ Open:
   4b6b352), timed out after 2,700 s with neither a proof nor a
   counterexample (its BMC reached 23 cycles); the same set-up with a
   control mutant at the ring's output valid gave a counterexample at
-  cycle 5 in 2 s. The mutant stays undecided.
+  cycle 5 in 2 s. `make victim-hold` then states the question as a
+  property of Rev B alone (`tests/victim_hold/victim_hold_check.sv`,
+  bound into the top): it marks each entry that a scrub's set hold takes,
+  until the entry is allocated again, and asserts that neither read of
+  the victim flag meets a marked entry; then the mutant's flag could reach
+  no port. A victim allocation clears the entry's acknowledge count, so a
+  set hold starts with none. The model holds `scan_mode` and `scan_en`
+  low (without that, a counterexample came through the grant queue's
+  storage gates, which the scan mode opens) and leaves every other input
+  and every SRAM read free; the initialization walk's state and the
+  scrubber's enable and interval count are cut free, which only adds
+  behaviours. `make victim-hold` did not decide it: time-out after
+  1,800 s, with pdr at its frame 10 and bmc3 without a counterexample to
+  cycle 17 (run from the working tree that became this commit). The
+  induction step, run by hand from its counterexamples, led to the
+  lemmas that the check asserts with the property (acknowledge counts
+  loaded only into busy unmarked entries, the grants on their way and
+  the grant credit count, the queue's pointers, victims, the pipeline's
+  and the replay unit's entries); `make victim-hold-induction` at depth 3
+  still fails (after 90 s its counterexample sets `bad_pending`), so the set is not inductive, and
+  one of its counterexamples, a closed hold opened while its own replay
+  is on its way, was not settled as unreachable or real. `make
+  victim-hold-bad` removes the hold term from the line compares and gets
+  a counterexample that sets `bad_match` at cycle 8 in 2 s. The mutant
+  stays undecided.
 - Review row R21 (a request for a victim line holds the skid buffer).
 - The legalisation and rerouting block of `flow/skew.tcl` repeats that of
   `flow/eco.tcl`, and `flow/skew_close.tcl` repeats it once more.
@@ -261,6 +285,7 @@ four-state check Icarus Verilog (`iverilog`).
 | `make ci` | The test command: sign-off groups lock, design, bench, coverage and mutants of both levels, Rev A's flow through placement with its checks, and `signoff run --early` on Rev A's placed database and Rev B's synthesized netlist |
 | `make signoff` | Every stage of both levels to GDS (target `layouts`: Rev A's floorplan, then both levels' flows side by side), the full `signoff run` of each (side by side), then the own checks of both levels with their bad inputs and the hand-off views (side by side), each with its log under `build/`; `SIGNOFF_OPTIONS=--record` records the figures in `runs/signoff.csv` |
 | `make miter` | The sequential miter of Rev B against Rev A (about 8 minutes); `make miter-bad` runs it on the bad patch |
+| `make victim-hold` | The property that Rev B's victim flag is never read in a scrub's set hold (ABC pdr and bmc3, 30-minute limit; undecided so far); `make victim-hold-bad` runs it on the bad patch, `make victim-hold-induction` runs the induction step alone and names the assertion that its counterexample breaks |
 | `make handoff` | The hand-off views of both revisions from their final databases |
 | `make revb-rtl`, `revb-tb` | Rev B's RTL and testbench, the patches of `eco/` applied to copies |
 | `make revb-place` and the other `revb-` stages | Rev B's flow in Rev A's outline and pins |
