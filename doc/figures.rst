@@ -48,7 +48,10 @@ those of run route-revb-r12: route-revb-r11 (patch and settings of commit
 15e6db6, built by make from a clean clone of ac84fc8) with its resize
 stage and the stages after it built again at commit 2d3f605, whose resize
 stage ends with the clock arrival closing. ``signoff run`` of commit
-3f5db95 gives SIGNOFF PASS (30 checks passed). Release 1.1 (commit 8de9bb7) held run
+3f5db95 gives SIGNOFF PASS (30 checks passed). Release 1.2 (commit
+3c8a45a) rebuilt both levels by ``make signoff`` from a clean checkout, bit
+for bit the databases of route-r14 and route-revb-r12, with SIGNOFF PASS
+for both (record ``runs/release-1.2.rst``). Release 1.1 (commit 8de9bb7) held run
 route-revb-r9, at -0.423 ns on 438 endpoints and 0.803 ns of skew at the
 slow corner.
 

@@ -136,6 +136,8 @@ cts-revb-r14    ac84fc8  clock tree   -0.296    -30.9      0.051    n/m       n/
 grt-revb-r14    ac84fc8  global       -0.225    -4.7       0.051    1         n/m    --              route-revb-r11.rst
 route-revb-r11  ac84fc8  final        -0.115    -1.1       0.034    1         0      1,005,500       route-revb-r11.rst
 route-revb-r12  2d3f605  final        +0.019    0.0        0.034    1         0      --              route-revb-r12.rst
+route-r15       3c8a45a  final        -0.019    -0.077     0.020    0         0      --              release-1.2.rst
+route-revb-r13  3c8a45a  final        +0.019    0.0        0.034    1         0      --              release-1.2.rst
 ==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
@@ -208,4 +210,8 @@ sign-off figures are in its record; route-r14's row gives Rev A's final
 stage. Route-revb-r12 rebuilt route-revb-r11's resize stage with the clock
 arrival closing, and its final stage, by make in the same clone at commit
 2d3f605; its row gives the final stage.
+Route-r15 and route-revb-r13 are release 1.2's ``make signoff`` with no
+options in a clean clone of commit 3c8a45a at seven threads, the two
+layouts side by side; every stage database of each is bit for bit that
+of route-r14 and route-revb-r12, so their rows repeat those rows.
 

@@ -19,8 +19,15 @@ the TopMetal1 straps, and the Metal5 wiring that crosses the ways.
 
 ## Targets and results
 
-The table gives Rev A's figures from run route-r12 of release 1.1 (tag
-`release-1.1`, commit 8de9bb7; `make signoff SIGNOFF_OPTIONS=--record` at
+Release 1.2 is commit 3c8a45a: `make signoff` with no options, run from a
+clean checkout of that commit with an empty build folder, rebuilt both
+levels bit for bit as runs route-r15 and route-revb-r13 (the databases of
+route-r14 and route-revb-r12 below), gave **SIGNOFF PASS for `dir_slice`
+and for `dir_slice_revb`** with the figures of this table (the sign-off
+`record` group compared them with `runs/signoff.csv`), and ran the own
+checks and the hand-off views (record `runs/release-1.2.rst`). `make
+miter` proved that commit's patch in 585 s. The table gives Rev A's
+figures from run route-r12 of release 1.1 (commit 8de9bb7; `make signoff SIGNOFF_OPTIONS=--record` at
 b0345eb gave **SIGNOFF PASS for `dir_slice`** and wrote `runs/signoff.csv`)
 and Rev B's from run route-revb-r12 (record `runs/route-revb-r12.rst`).
 Rev B is Rev A's RTL with `eco/revb.patch`, laid out in Rev A's outline
@@ -61,14 +68,14 @@ place-revb-r14 and grt-revb-r14.
 | SRAM clock lead | at most 0.3 ns early | 0.254 ns (slow corner) | 0.212 ns (slow corner) | make measure, route-r12; route-revb-r12 |
 | Power, workload | | 90.6 mW | 90.3 mW | sign-off, route-r12; route-revb-r12 |
 | Static IR drop | within 3% on each rail | 0.17% | 0.21% | sign-off, route-r12; route-revb-r12 |
-| Sequential miter, scrubber disabled | proved | | proved (ABC dprove, 411 s, at commit 9e57bf0), and the patch of 15e6db6, this commit's, in 487 s and again in 597 s at ac2542c | make miter |
+| Sequential miter, scrubber disabled | proved | | proved (ABC dprove, 411 s, at commit 9e57bf0), and the patch of 15e6db6, this commit's, in 487 s and again in 597 s at ac2542c and 585 s at 3c8a45a (release 1.2) | make miter |
 | Coverage | 90% of lines and branches | 99.34%, 98.46% | 99.58%, 98.88% | sign-off of 3f5db95 (route-r14, route-revb-r12) |
 | Mutants | within the bars | 29 of 30, 19 of 20 in control logic | 29 of 30, 19 of 20 in control logic | sign-off of 3f5db95 (route-r14, route-revb-r12) |
 
 ## Status
 
-Rev A (`dir_slice`) is signed off (route-r12 and its rebuilds route-r13
-and route-r14, setup +0.011 ns, hold +0.044 ns). Its own checks pass but for the
+Rev A (`dir_slice`) is signed off (route-r12 and its rebuilds route-r13,
+route-r14 and route-r15 of release 1.2, setup +0.011 ns, hold +0.044 ns). Its own checks pass but for the
 measurement's starting utilization, 52.06% against 50% +-1, and the region
 density at placement, which stand in `signoff/pending` after three
 attempts each, and the four-state check on the RTL, which waits for a
@@ -83,7 +90,8 @@ four-state check on both netlists and the bad inputs pass, and the
 measurement passes 30 of 33 (insertion 2.401 ns, skew 0.535 ns, SRAM lead
 0.254 ns at the slow corner).
 
-Rev B (`dir_slice_revb`) is signed off on run route-revb-r12: setup
+Rev B (`dir_slice_revb`) is signed off on run route-revb-r12, which
+release 1.2's `make signoff` rebuilt bit for bit (route-revb-r13): setup
 +0.0435 ns at the slow corner, hold +0.0495 ns at the fast corner,
 workload power 90.34 mW (route-revb-r7 89.6 mW, route-revb-r9 107.1 mW),
 static IR drop 0.21%, clock skew 0.468 ns in sign-off's clock group, and
@@ -100,6 +108,24 @@ and rejects its bad targets.
 
 Closed since release 1.1:
 
+- Release 1.2 (record `runs/release-1.2.rst`): `make signoff` with no
+  options ran in a clean clone of commit 3c8a45a in 5 h 30 min at seven
+  threads, both layouts side by side (target `layouts`). Every stage
+  database of both levels is bit for bit that of route-r14 and
+  route-revb-r12 (their GDS files differ only in their date records).
+  `signoff run` gave SIGNOFF PASS for both levels (30 and
+  31 checks; the `record` group found the figures of
+  `runs/signoff.csv`); the own checks passed or missed only as
+  `signoff/pending` lists (the four-state check on the RTL, the
+  measurement's three figures on each level, which make the target exit
+  with status 2), and the hand-off check passed all 14 rows on each
+  level. `make miter` proved that commit's patch in
+  585 s and `make miter-bad` gave its counterexample (a second clean clone
+  of 3c8a45a). `signoff run --release` gave SIGNOFF PASS on the same
+  databases before (route-r14 and route-revb-r12, clean clone of 4b6b352:
+  Rev A 30 checks, Rev B 31; `runs/route-r14-release.txt`,
+  `runs/route-revb-r12-release.txt`), and Rev B's rows left
+  `signoff/pending` at 3f5db95.
 - Rev B's setup (run route-revb-r12, record `runs/route-revb-r12.rst`):
   the resize stage of Rev B now ends with a clock arrival closing
   (`flow/skew_close.tcl`), which clocks the registers at the ends of the
@@ -180,18 +206,6 @@ Closed since release 1.1:
 
 Open:
 
-- Release 1.2 is not marked. `make signoff` with no options was not run
-  in one piece on a clean checkout at this commit: Rev A's database is
-  route-r14 (make gds in a clean clone of ac84fc8), Rev B's route-revb-r12
-  (route-revb-r11's clone, its last stages at 2d3f605), and `signoff run`
-  ran on them in a clean clone of 3f5db95. `make signoff` now builds the
-  two layouts side by side (target `layouts`; Rev B takes its pins from
-  Rev A's floorplan database, as these runs did), which should take about
-  five hours here instead of nine; that target has not been run.
-  `signoff run --release` ran on both levels' databases in the clean
-  clone of 4b6b352 and gives SIGNOFF PASS for each (Rev A 30 checks, Rev
-  B 31 with its `record` group compared; check lines and notes in
-  `runs/route-r14-release.txt` and `runs/route-revb-r12-release.txt`).
 - The clock arrival closing does not estimate the wire that a new
   buffer's input adds to the clock net ahead of it; on its first trial
   the registers left on such nets read 7 to 15 ps worse before routing
@@ -263,7 +277,7 @@ Open:
 - The estimate's fast-corner factor (0.93) is the extraction's and was not
   measured against hold.
 
-Release 1.1 (tag `release-1.1`) holds both revisions built by `make
+Release 1.1 (commit 8de9bb7) holds both revisions built by `make
 signoff` from a clean checkout to GDS, their hand-off views with the
 hand-off check passing every row, and the miter proved. Its closed items
 are listed in that commit's README: Rev A's setup by the skew and resize
