@@ -297,7 +297,7 @@ four-state check Icarus Verilog (`iverilog`).
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off groups lock, design, bench, coverage and mutants of both levels, Rev A's flow through placement with its checks, and `signoff run --early` on Rev A's placed database and Rev B's synthesized netlist |
-| `make signoff` | Every stage of both levels to GDS (target `layouts`: Rev A's floorplan, then both levels' flows side by side), the full `signoff run` of each (side by side), then the own checks of both levels with their bad inputs and the hand-off views (side by side), each with its log under `build/`; `SIGNOFF_OPTIONS=--record` records the figures in `runs/signoff.csv` |
+| `make signoff` | About 5 h 30 min here (release 1.2): every stage of both levels to GDS (target `layouts`: Rev A's floorplan, then both levels' flows side by side), the full `signoff run` of each (side by side), then the own checks of both levels with their bad inputs and the hand-off views (side by side), each with its log under `build/`; `SIGNOFF_OPTIONS=--record` records the figures in `runs/signoff.csv` |
 | `make miter` | The sequential miter of Rev B against Rev A (about 8 minutes); `make miter-bad` runs it on the bad patch |
 | `make victim-hold` | The property that Rev B's victim flag is never read in a scrub's set hold (ABC pdr and bmc3, 30-minute limit; undecided so far); `make victim-hold-bad` runs it on the bad patch, `make victim-hold-induction` runs the induction step alone and names the assertion that its counterexample breaks |
 | `make handoff` | The hand-off views of both revisions from their final databases |
@@ -311,9 +311,10 @@ four-state check Icarus Verilog (`iverilog`).
 | `make estimate-rc` | The estimate's layer capacitance fitted to that extraction, written to `flow/estimate_rc.tcl` |
 | `make model` | The Murphi models (outside CI, about 9 minutes) |
 
-`.ci/run` runs `make ci` (about 20 to 30 minutes; a run of commit 4b6b352
-from a clean clone with an empty HOME passed in 22 minutes, and the later
-commits change documents only). `NUM_THREADS` is 7, the count
+`.ci/run` runs `make ci` (about 20 to 30 minutes; a run of commit 8a363b9
+from a clean clone with an empty HOME passed in 32 minutes while the
+machine also built release 1.2's layouts, and the later commits change
+documents and run excerpts only). `NUM_THREADS` is 7, the count
 of the recorded runs, whose results repeat only at the same count.
 `BLT_ENTRIES` (24 to 40) sets the busy-line table and defaults to 24. Build
 results go to `build/`.
