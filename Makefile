@@ -18,7 +18,7 @@ all: ci
 # ----------------------------------------------------------------------------
 
 include tb/bench.mk
-include flow/flow.mk flow/handoff.mk flow/unit_area.mk
+include flow/flow.mk flow/activity.mk flow/handoff.mk flow/unit_area.mk
 include tests/scan.mk tests/xcheck.mk tests/measure.mk
 include eco/revb.mk eco/revb_flow.mk tests/miter.mk tests/victim_hold.mk
 

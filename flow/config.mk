@@ -55,6 +55,9 @@ SCAN_ENABLE_PORT  = scan_en
 SYNTH_UNITS       ?= dir_lane
 # Modules whose flops are synchronizer stages and stay out of the chains
 SYNC_MODULES      = dir_sync dir_reset_sync
+# Smallest set of flops with a shared enable that synthesis gives a clock
+# gate of its own; 0 adds no gate
+CLOCK_GATE_MIN   ?= 0
 TIE_HIGH          = sg13g2_tiehi L_HI
 TIE_LOW           = sg13g2_tielo L_LO
 
@@ -152,12 +155,25 @@ export SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH PLACE_AT_LOADS
 CTS_BUFFERS       = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_ROOT_BUFFER   = sg13g2_buf_16
 CTS_CLUSTER_SIZE  = 8
+# Leaf and trunk buffers, and whether the tree may add dummy loads to
+# balance (section 13.3 of the specification). With the tree builder's own
+# choice every level was sg13g2_buf_16, and the tree took 28.3 mW of the
+# 91.0 mW that the workload draws (runs/power-r1.rst); with these cells it
+# took 14.9 mW at the same stage.
+CTS_SINK_BUFFER  ?= sg13g2_buf_4
+CTS_TREE_BUFFER  ?= sg13g2_buf_8
+CTS_DUMMY_LOADS  ?= 0
+# Most registers that one copy of a clock gate drives, where gates are
+# copied to their register groups; 0 copies none. Copies with a tree of
+# their own under each added 4 mW (run cts-p3).
+CTS_GATE_GROUP   ?= 0
 CTS_CLUSTER_DIAMETER = 60
 CTS_BUFFER_DISTANCE  = 300
 # SRAM clock pins join the tree this much ahead of the registers' mean
 SRAM_CLOCK_ADVANCE = 0.20
 HOLD_MARGIN       = 0.05
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+       CTS_SINK_BUFFER CTS_TREE_BUFFER CTS_DUMMY_LOADS CTS_GATE_GROUP \
        CTS_BUFFER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN
 
 # ----------------------------------------------------------------------------

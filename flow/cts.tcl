@@ -14,17 +14,43 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# With CTS_GATE_GROUP set, each gate is copied for every further group of
+# that many registers, and a gate whose group is that small drives it
+# itself: the tree builder would give each such net a root buffer and a
+# level of its own.
+if {$::env(CTS_GATE_GROUP) > 0} {
+    source flow/gates.tcl
+    clone_clock_gates $block $::env(CTS_GATE_GROUP)
+    detailed_placement
+    set gated_nets {}
+    foreach inst [$block getInsts] {
+        if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] - 1 <= $::env(CTS_GATE_GROUP)} { lappend gated_nets [$net getName] }
+    }
+    if {[llength $gated_nets]} { set_cts_config -skip_nets $gated_nets }
+    puts "Gated nets left to their gates: [llength $gated_nets]"
+}
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
 # Clock nets keep the default routing rule. With the tree's wider rule the
 # global router, facing overflow at the SRAM rows, dropped the rule one net
 # at a time and began its iterations again after each.
+set tree_options {}
+if {$::env(CTS_SINK_BUFFER) ne ""} { lappend tree_options -sink_clustering_buffer $::env(CTS_SINK_BUFFER) }
+if {$::env(CTS_TREE_BUFFER) ne ""} { lappend tree_options -tree_buf $::env(CTS_TREE_BUFFER) }
+if {!$::env(CTS_DUMMY_LOADS)} { lappend tree_options -dont_use_dummy_load }
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -balance_levels -obstruction_aware \
-    -apply_ndr none
+    -apply_ndr none {*}$tree_options
 set_propagated_clock [all_clocks]
 repair_clock_nets
 move_off_ways [ord::get_db_block] [plan_regions [ord::get_db_block] $::env(WAY_MASTER)] $::env(WAY_MASTER)

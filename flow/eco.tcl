@@ -27,54 +27,6 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# The global routing stage's layers and capacities (flow/global_route.tcl)
-proc global_route_layers {} {
-    foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    set_routing_layers -signal [lindex [split $::env(SIGNAL_LAYERS) -] 0]-$::env(GRT_TOP_LAYER) \
-        -clock $::env(CLOCK_LAYERS)
-    set_global_routing_layer_adjustment $::env(GRT_TOP_LAYER) 1.0
-}
-
-# Placement and pins of every instance, and the pins of every signal net
-proc snapshot {block} {
-    set state [dict create]
-    foreach inst [$block getInsts] {
-        dict set state inst [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        dict set state net [$net getName] \
-            [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
-    }
-    return $state
-}
-
-# Nets whose pins changed, or that touch a new, resized or moved instance
-proc changed_nets {block before} {
-    set changed {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set name [$net getName]
-        set pins [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
-        if {![dict exists $before net $name] || [dict get $before net $name] ne $pins} {
-            lappend changed $net
-            continue
-        }
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set key [$inst getName]
-            if {![dict exists $before inst $key] ||
-                [dict get $before inst $key] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-                lappend changed $net
-                break
-            }
-        }
-    }
-    return $changed
-}
-
 # A buffer at each such pin, which then drives the net's loads. The
 # resizer's insert_buffer stopped on its own legalisation here (signal 8 in
 # Opendp::pointOffMacro), so the buffer is made and connected in the
@@ -301,31 +253,6 @@ proc pack {items i j x max_shift} {
     return $placed
 }
 
-# How far the legalisation moved the cells that it placed, in um
-proc moves_report {block before} {
-    set moves {}
-    set far_cells {}
-    foreach inst [$block getInsts] {
-        set key [$inst getName]
-        if {![dict exists $before inst $key]} continue
-        lassign [lindex [dict get $before inst $key] 1] x y
-        lassign [$inst getLocation] x2 y2
-        if {$x != $x2 || $y != $y2} {
-            set move [expr {(abs($x2 - $x) + abs($y2 - $y)) / 1000.0}]
-            lappend moves $move
-            if {$move > 10.0} {
-                lappend far_cells [format "    %s (%s) %.2f um" $key [[$inst getMaster] getName] $move]
-            }
-        }
-    }
-    set moves [lsort -real $moves]
-    if {![llength $moves]} { return "legalisation moved no cell" }
-    set far 0
-    foreach move $moves { if {$move > 10.0} { incr far } }
-    return [format "legalisation moved %d cells: median %.2f um, largest %.2f um, %d over 10 um" \
-        [llength $moves] [lindex $moves [expr {[llength $moves] / 2}]] [lindex $moves end] $far]\n[join $far_cells \n]
-}
-
 # The plan that flow/eco_extract.tcl wrote: the slacks at the start of the
 # round, in ns, and the macro outputs to buffer
 set setup_start 0.0
@@ -401,43 +328,13 @@ if {$repaired} {
     report_stage 6_3_eco_${round}_estimate
     # Cells that kept their master stay where they are; only new and resized
     # cells are legalised.
-    set held {}
-    foreach inst [$block getInsts] {
-        set key [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before inst $key] &&
-            [lindex [dict get $before inst $key] 0] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
-    }
-    detailed_placement
-    foreach inst $held { $inst setPlacementStatus PLACED }
+    legalise_new_cells $block $before 1
     puts $report [moves_report $block $before]
-    set nets [changed_nets $block $before]
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts $report "[llength $nets] nets routed again"
-    # Guides for the changed nets; the detailed router keeps the wires that
-    # stand and routes the nets that have none. The incremental route has no
-    # congestion iterations: with 808 changed cells it stopped Rev B on
-    # overflow (GRT-0116), and allowed to leave it, both levels' antenna
-    # rounds then stopped in the detailed router (DRT-0352).
-    global_route -end_incremental -congestion_report_file $out/6_3_eco_${round}_congestion.rpt
-    write_guides $out/6_3_eco_$round.guide
-    set guides [open $out/6_3_eco_$round.guide]
-    set above [regexp -all -line " $::env(GRT_TOP_LAYER)\$" [read $guides]]
-    close $guides
-    if {$above} { error "$above route guides on $::env(GRT_TOP_LAYER), which carries no signals" }
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    # The detailed router takes its layers from the global router's, which
-    # reach TopMetal1 here: left so, it put 41 um of signal wire on
-    # TopMetal1 (run route-r5). The signal layers are set back first.
-    flow_layers
-    set route_options [list -output_drc $out/6_3_eco_${round}_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
-    route_with_antenna_rounds $route_options $::env(ANTENNA_ROUNDS) $out/6_3_eco_${round}_antenna.rpt
+    # The incremental route has no congestion iterations: with 808 changed
+    # cells it stopped Rev B on overflow (GRT-0116), and allowed to leave
+    # it, both levels' antenna rounds then stopped in the detailed router
+    # (DRT-0352).
+    reroute_changed_nets $block $before $out/6_3_eco_$round $report
 } else {
     puts $report "no repair: the margins are met"
 }

@@ -8,7 +8,7 @@ FLOW_EXPORTS = DESIGN_NAME RTL_FILE_LIST FLOW_DIR NUM_THREADS BLT_ENTRIES \
                TECH_LEF STDCELL_LEF SRAM_LEFS STDCELL_SLOW_LIB SRAM_SLOW_LIBS \
                STDCELL_FAST_LIB SRAM_FAST_LIBS \
                DONT_USE_CELLS ABC_DELAY_PS SCAN_FLOP PLAIN_FLOP SCAN_ENABLE_PORT \
-               SYNTH_UNITS SYNC_MODULES TIE_HIGH TIE_LOW FLOW_SDC MODE_SDCS \
+               SYNTH_UNITS SYNC_MODULES CLOCK_GATE_MIN TIE_HIGH TIE_LOW FLOW_SDC MODE_SDCS \
                CORE_WIDTH CORE_HEIGHT DIE_MARGIN_X DIE_MARGIN_Y MACRO_HALO \
                MIN_BAR_HEIGHT MIN_CHANNEL RING_CHANNEL WAY_PATTERN WAY_MASTER PRT_MASTER \
                PIN_LAYER_SIDES PIN_LAYER_TOP PIN_MIN_DISTANCE PIN_SOURCE \
@@ -44,13 +44,14 @@ endef
 PLATFORM_FILES     = flow/platform.tcl $(ESTIMATE_RC)
 
 SYNTH_SETTINGS     = DESIGN_NAME RTL_FILE_LIST BLT_ENTRIES STDCELL_SLOW_LIB SRAM_SLOW_LIBS DONT_USE_CELLS \
-                     ABC_DELAY_PS SCAN_FLOP PLAIN_FLOP SCAN_ENABLE_PORT SYNTH_UNITS SYNC_MODULES TIE_HIGH TIE_LOW
+                     ABC_DELAY_PS SCAN_FLOP PLAIN_FLOP SCAN_ENABLE_PORT SYNTH_UNITS SYNC_MODULES CLOCK_GATE_MIN TIE_HIGH TIE_LOW
 FLOORPLAN_SETTINGS = TECH_LEF STDCELL_LEF SRAM_LEFS FLOW_SDC CORE_WIDTH CORE_HEIGHT DIE_MARGIN_X DIE_MARGIN_Y \
                      MACRO_HALO MIN_BAR_HEIGHT MIN_CHANNEL RING_CHANNEL WAY_PATTERN WAY_MASTER PRT_MASTER \
                      PIN_LAYER_SIDES PIN_LAYER_TOP PIN_MIN_DISTANCE PIN_SOURCE SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT
 PDN_SETTINGS       = RAIL_WIDTH TOP1_WIDTH TOP1_STRAPS_PER_PAIR TOP1_VDD_OFFSET STRAP5_WIDTH STRAP5_OFFSETS WAY_VIA_ROWS
 PLACE_SETTINGS     = PLACE_DENSITY REGION_DENSITY CHANNEL_UNITS SEED_DENSITY_PENALTY SETUP_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH TIE_HIGH TIE_LOW PLACE_AT_LOADS
 CTS_SETTINGS       = STDCELL_FAST_LIB SRAM_FAST_LIBS CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE \
+                     CTS_SINK_BUFFER CTS_TREE_BUFFER CTS_DUMMY_LOADS CTS_GATE_GROUP \
                      CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH
 GRT_SETTINGS       = ROUTE_ADJUSTMENTS GRT_TOP_LAYER WAY_ROUTE_ADJUSTMENTS FILL_CELLS GRT_ITERATIONS \
                      GRT_REPAIR GRT_SETUP_MARGIN GRT_SETUP_OPTIONS GRT_CHAIN_LIMIT HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH
@@ -88,7 +89,7 @@ $(FLOW_DIR)/place.stamp: FORCE
 	$(call stamp,$(PLATFORM_FILES) flow/regions.tcl flow/place.tcl flow/scan.tcl flow/ways.tcl flow/sides.tcl $(CONSTRAINTS),$(PLACE_SETTINGS))
 
 $(FLOW_DIR)/cts.stamp: FORCE
-	$(call stamp,$(PLATFORM_FILES) flow/cts.tcl flow/ways.tcl $(CONSTRAINTS),$(CTS_SETTINGS))
+	$(call stamp,$(PLATFORM_FILES) flow/cts.tcl flow/gates.tcl flow/ways.tcl $(CONSTRAINTS),$(CTS_SETTINGS))
 
 $(FLOW_DIR)/grt.stamp: FORCE
 	$(call stamp,$(PLATFORM_FILES) flow/global_route.tcl flow/ways.tcl flow/chains.tcl flow/congestion_bins.py,$(GRT_SETTINGS))
@@ -100,7 +101,7 @@ $(FLOW_DIR)/eco.stamp: FORCE
 	$(call stamp,$(PLATFORM_FILES) flow/routing.tcl flow/extraction.tcl flow/eco_extract.tcl flow/eco.tcl,$(ECO_SETTINGS))
 
 $(FLOW_DIR)/skew.stamp: FORCE
-	$(call stamp,$(PLATFORM_FILES) flow/routing.tcl flow/extraction.tcl flow/eco.tcl flow/skew_plan.tcl flow/skew.tcl,$(SKEW_SETTINGS))
+	$(call stamp,$(PLATFORM_FILES) flow/routing.tcl flow/extraction.tcl flow/skew_plan.tcl flow/skew.tcl,$(SKEW_SETTINGS))
 
 # The closing's scripts and settings count only where it is set, so that
 # a level without it keeps its stamp.
@@ -329,3 +330,28 @@ estimate-rc:
 	$(MAKE) --no-print-directory estimate-compare ESTIMATE_RC= COMPARE_SOURCES="grt nominal rcx"
 	python3 flow/estimate_rc.py $(COMPARE_OUT) "$(ESTIMATE_SCALE)" $(ESTIMATE_RC_FILE) "$(ESTIMATE_SOURCE)" \
 	  | tee $(COMPARE_OUT)/fit.txt
+
+# ----------------------------------------------------------------------------
+# Workload power
+# ----------------------------------------------------------------------------
+
+# Power of a stage database at the typical corner with the workload's
+# activity, by cell group (flow/power.tcl). The activity is the sign-off
+# power run's, by pin name; buffers that its netlist lacked take their
+# input's activity. Without a SPEF the placement estimate gives the wires.
+POWER_DB       ?= $(FLOW_DIR)/6_1_grt.odb
+POWER_SPEF     ?=
+POWER_ACTIVITY ?= build/signoff/$(DESIGN_NAME)/activity/activity.tcl
+POWER_OUT      ?= $(basename $(POWER_DB))_power.tsv
+POWER_CORNER   ?= typ_1p20V_25C
+POWER_SAIF_SCOPE ?= dir_slice_tb/dut
+POWER_LIBS      = $(STDCELL_DIR)/lib/sg13g2_stdcell_$(POWER_CORNER).lib \
+                  $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_$(subst m40C,m55C,$(POWER_CORNER)).lib)
+
+.PHONY: power
+power:
+	@test -s $(POWER_ACTIVITY) || { echo "no workload activity $(POWER_ACTIVITY)"; exit 1; }
+	POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_OUT=$(POWER_OUT) \
+	  POWER_CORNER=$(POWER_CORNER) POWER_LIBS="$(POWER_LIBS)" POWER_SAIF_SCOPE=$(POWER_SAIF_SCOPE) \
+	  $(OPENROAD) -log $(basename $(POWER_OUT)).log flow/power.tcl > /dev/null
+	python3 flow/power_groups.py $(POWER_OUT) | tee $(basename $(POWER_OUT)).txt

@@ -34,9 +34,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 read_corner_spefs [lmap corner $stage_corners { string cat $out/6_4_skew_$corner.spef }]
 
-# The ECO stage's procedures for the routing layers, the snapshots of
-# placement and nets, and the legalisation report are taken from its
-# script, which defines them ahead of its commands.
+# Procedures of another stage's script, which defines them ahead of its
+# commands (flow/skew_close.tcl takes this stage's so)
 proc source_procs {file names} {
     set source [open $file]
     set text [read $source]
@@ -54,7 +53,6 @@ proc source_procs {file names} {
         if {[info procs ::$name] eq ""} { error "$file defines no procedure $name" }
     }
 }
-source_procs flow/eco.tcl {global_route_layers snapshot changed_nets moves_report}
 
 # ----------------------------------------------------------------------------
 # Timing at a sink
@@ -585,45 +583,21 @@ flush $report
 # ----------------------------------------------------------------------------
 
 remove_fillers
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before inst [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
 # The legaliser failed on Rev B's first run of this stage (DPL-0036: 5 of
 # 1,102 new buffers found no site within 500 sites and 100 rows, with
 # every other cell locked), so where it fails each new buffer is put on
 # the free site nearest to where it stands, and the legaliser checks that.
-if {[catch {detailed_placement} message]} {
+if {[catch {legalise_new_cells $block $before} message]} {
     puts $report "legaliser: $message; the new buffers placed on the nearest free sites"
     set new_cells [lmap inst [$block getInsts] {
         expr {[dict exists $before inst [$inst getName]] ? [continue] : $inst}
     }]
     puts $report [place_on_free_sites $block $new_cells]
-    detailed_placement
+    legalise_new_cells $block $before
 }
-foreach inst $held { $inst setPlacementStatus PLACED }
 puts $report [moves_report $block $before]
-set nets [changed_nets $block $before]
-foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts $report "[llength $nets] nets routed again"
+reroute_changed_nets $block $before $out/6_4_skew $report
 close $report
-global_route -end_incremental -congestion_report_file $out/6_4_skew_congestion.rpt
-write_guides $out/6_4_skew.guide
-set guides [open $out/6_4_skew.guide]
-set above [regexp -all -line " $::env(GRT_TOP_LAYER)\$" [read $guides]]
-close $guides
-if {$above} { error "$above route guides on $::env(GRT_TOP_LAYER), which carries no signals" }
-filler_placement $::env(FILL_CELLS)
-global_connect
-flow_layers
-set route_options [list -output_drc $out/6_4_skew_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
-route_with_antenna_rounds $route_options $::env(ANTENNA_ROUNDS) $out/6_4_skew_antenna.rpt
 check_placement
 
 write_db $::env(SKEW_OUT)

@@ -47,9 +47,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 read_corner_spefs [lmap corner $stage_corners { string cat $out/6_3_eco_$::env(CLOSE_ROUND)_$corner.spef }]
 
-# The skew stage's procedures, and those of the ECO stage that it takes,
-# read from their scripts, which define them ahead of their commands. The
-# reader itself is the skew stage's.
+# The skew stage's procedures, read from its script, which defines them
+# ahead of its commands. The reader itself is the skew stage's.
 set source [open flow/skew.tcl]
 set definition ""
 foreach line [split [read $source] "\n"] {
@@ -62,7 +61,6 @@ if {$definition eq "" || ![info complete $definition]} {
     error "flow/skew.tcl defines no procedure source_procs"
 }
 eval $definition
-source_procs flow/eco.tcl {global_route_layers snapshot changed_nets moves_report}
 source_procs flow/skew.tcl {sta_pin arrival worst shown pin_slack score hold_ok clock_pins one_net_pins
                             front_of driver_of loads_of add_buffer remove_buffer delay_stage move_later
                             place_on_free_sites failing_paths sink_of}
@@ -295,17 +293,9 @@ flush $report
 
 # Every new cell stands on a free site already; the legaliser, with every
 # other cell locked, must leave them there.
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before inst [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
 set new_cells [lmap inst [$block getInsts] { expr {[dict exists $before inst [$inst getName]] ? [continue] : $inst} }]
 set placed [lmap inst $new_cells { list [$inst getName] [$inst getLocation] }]
-detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
+legalise_new_cells $block $before
 set shifted [lmap entry $placed {
     lassign $entry name location
     expr {[[$block findInst $name] getLocation] eq $location ? [continue] : $name}
@@ -318,24 +308,8 @@ foreach inst $new_cells {
     }
 }
 
-set nets [changed_nets $block $before]
-foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts $report "[llength $nets] nets routed again"
+reroute_changed_nets $block $before $out/6_5_close $report
 close $report
-global_route -end_incremental -congestion_report_file $out/6_5_close_congestion.rpt
-write_guides $out/6_5_close.guide
-set guides [open $out/6_5_close.guide]
-set above [regexp -all -line " $::env(GRT_TOP_LAYER)\$" [read $guides]]
-close $guides
-if {$above} { error "$above route guides on $::env(GRT_TOP_LAYER), which carries no signals" }
-filler_placement $::env(FILL_CELLS)
-global_connect
-flow_layers
-set route_options [list -output_drc $out/6_5_close_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
-route_with_antenna_rounds $route_options $::env(ANTENNA_ROUNDS) $out/6_5_close_antenna.rpt
 check_placement
 
 write_db $::env(CLOSE_OUT)
