@@ -508,3 +508,71 @@ grt-revb-r8 and grt-revb-r12.
      - ``make miter`` on the patch (proved in 487 s). Bench runs of Rev B,
        coverage and mutants in CI. Path classes of runs grt-revb-r12 and
        grt-revb-r13 in the record of grt-revb-r13.
+
+Power changes
+=============
+
+The power breakdown of release 1.2 (record *Power r1*) led to the changes
+below. Row P1 changes the flow's clock tree and P2 the RTL of the
+pending-request table, in Rev A's RTL and Rev B's patch alike. P2's
+hazards were worked through the RTL and the specification by the engineer
+who made the change. No reviewer independent of the change has reviewed
+it yet, and that review stays open. Row P3 records a trial that was not
+taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The tree builder chose ``sg13g2_buf_16`` for every level, with 72
+       dummy loads and 37 delay buffers of the same cell: 28.3 mW of
+       Rev A's 91.0 mW on the workload, 17.9 mW of it the buffers' own
+       internal power, while a leaf drives at most eight registers within
+       60 um, about 40 fF.
+     - Medium
+     - Leaves of ``sg13g2_buf_4`` and trunks of ``sg13g2_buf_8``, no dummy
+       loads (section 13.3). At the clock tree stage the tree draws
+       14.9 mW and setup reads -0.094 ns against -0.111 ns.
+     - Runs cts-p2 and route-p4, record *Power r1*. Sign-off's clock
+       checks on the routed database.
+   * - P2
+     - The link table's 896 flops (128 links of 7 bits) hold their value
+       through a multiplexer and take a clock edge in every cycle, 5.4 mW
+       on the workload, which writes no link. Hazards worked: (a) a
+       missed write: the gate's enable is ``link_valid_q``, the register
+       that qualifies the write, so its latch holds the write's own
+       qualifier through the low phase before the writing edge; the
+       write condition stays inside the gated process. (b) Scan shift:
+       the gate's test enable is ``scan_mode``, so the table's flops shift
+       with their chain. (c) Reset: ``link_valid_q`` is 0 in reset and in
+       the first cycle after it, so no edge reaches the table, which has
+       no reset and is read only for slots that a link wrote, as before.
+       (d) Set recovery and the scrubber write no link of their own; a
+       scrub's request queues and links like any other. (e) The gated
+       branch is clocked apart from ``link_from_q`` and ``link_to_q``,
+       which feed it, and from the replay's registers, which read it.
+     - Medium
+     - One clock gate in front of the table (``u_link_gate`` in
+       ``dir_prt``), enable ``link_valid_q``, test enable ``scan_mode``.
+       (e) is left to the flow's hold and setup repair and to sign-off's
+       timing.
+     - The bench's runs that queue requests behind busy lines (coverage
+       reaches the table's write), coverage and mutants in CI,
+       ``make miter`` on the new patch, run p5 at the clock tree stage.
+   * - P3
+     - Synthesis gates on every set of four or more flops with a shared
+       enable (234 gates on 3,955 registers, copied per register group)
+       saved 9.2 mW of register power at the clock tree stage, but the tree
+       builder gave each gated net a root buffer and levels of its own,
+       8 mW more, and the gates' test enable, free in the flow's
+       constraints, fanned out to 567 gates.
+     - Low
+     - Not taken (``CLOCK_GATE_MIN`` = 0). The trial is open for a gated
+       tree planned with its branches.
+     - Runs cts-g1 and cts-g2, record *Power r1*.

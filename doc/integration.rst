@@ -369,6 +369,37 @@ corner. Rev B's sign-off (route-revb-r12) gives 0.21% (2.52 mV) on its
 worst rail, with 90.34 mW; release 1.1's route-revb-r9 gave 0.18% with
 107.1 mW, after a skew stage that had added 915 clock buffers.
 
+The top's power budget takes the block's workload power at each corner
+from the table below. The figures are ``make power`` on release 1.2's
+final databases (runs route-r15 and route-revb-r13) with each corner's
+extracted parasitics from sign-off and sign-off's activity of the workload
+on the final netlist (13,117 ``clk_mem`` cycles at 7.5 ns). At the typical
+corner, which is sign-off's power corner, they read 0.4% above sign-off's
+own 90.62 mW and 90.34 mW. The clock network is the tree, its skew stage
+buffers and the clock gates, and the registers' figure is their own
+internal power with the clock running. Record ``runs/power-r1.rst`` breaks
+the typical corner down further.
+
+========  ===================  =======  ===========  =========  ======  ========  =======
+Level     Corner               Total    Clock        Registers  Macros  Logic     Leakage
+                               (mW)     network      (mW)       (mW)    and       (mW)
+                                        (mW)                            buffers
+                                                                        (mW)
+========  ===================  =======  ===========  =========  ======  ========  =======
+Rev A     slow, 1.08 V, 125 C  74.61    23.99        23.25      19.88   7.49      0.068
+Rev A     typical, 1.20 V      90.98    30.20        28.19      23.62   8.98      0.015
+Rev A     fast, 1.32 V, -40 C  113.87   37.97        33.99      31.18   10.73     0.034
+Rev B     slow, 1.08 V, 125 C  74.40    22.99        23.91      19.88   7.62      0.072
+Rev B     typical, 1.20 V      90.69    28.94        29.00      23.62   9.13      0.016
+Rev B     fast, 1.32 V, -40 C  113.53   36.46        34.97      31.18   10.92     0.036
+========  ===================  =======  ===========  =========  ======  ========  =======
+
+The fast corner draws most, because the cells' internal energy per
+transition is highest at 1.32 V. The SRAMs' fast view is characterized at
+-55 C. These figures are for release 1.2; the main branch's new clock tree
+lowers the clock network's share (record ``runs/power-r1.rst``), and the
+table is made again for the next release.
+
 10 Hand-off views
 =================
 

@@ -678,7 +678,13 @@ it with one response packet once its input is idle. The packet formats and
 registers are given in *Directory slice interface and behaviour*, section 6.
 
 Clock gates, synchronizers and SRAMs are instantiated only through wrappers.
-The clock gate is the kit's ``sg13g2_slgcp_1``.
+The clock gate is the kit's ``sg13g2_slgcp_1``. The RTL has 51 gates: one
+for each BLT entry's payload, each output queue entry, each intake entry and
+each recovery buffer, and one in front of the PRT's link table. Each gate's
+enable is the condition under which its registers load, so a gated register
+takes a clock edge only in the cycles that write it. The link table's gate
+takes ``link_valid_q``, the register that also qualifies the write, so the
+write cycle always gets its edge.
 
 12.2 Resets
 -----------
@@ -855,6 +861,39 @@ inside the skew window, to give the read path margin (section 14.4). The
 clock tree script moves each SRAM clock pin up its branch, one buffer at a
 time, until it arrives at least 0.2 ns before that mean, and undoes a move
 that brings it more than 0.3 ns ahead.
+
+The tree is planned from its leaves up, in the cells of the table below.
+A leaf drives one cluster of at most eight sinks within 60 um, because the
+cells' fanout limit of 8 binds the clock too. Its load is at most eight
+clock pins of 2.9 fF and about 60 um of wire at 0.2 fF/um, about 36 fF,
+which ``sg13g2_buf_4`` drives with a transition of about 60 ps at the
+typical corner, under the clock slew limit of 150 ps. ``sg13g2_buf_16``
+would spend about four times the internal energy a cycle on the same load,
+and its 17 fF input, against 3.7 fF, loads the level above. A trunk buffer
+drives up to eight leaf inputs over up to 300 um, about 90 fF, which
+``sg13g2_buf_8`` drives at about 60 ps. The root at the port is
+``sg13g2_buf_16``. The tree builder balances the branches by wire and by
+its choice among these cells, and adds no dummy loads. The branches behind
+the 50 clock gates and the SRAM clock pins are built by the tree builder
+from the trunk and root cells.
+
+The table gives the tree as built at the clock tree stage of run route-p4
+(``make clock-levels``), for ``clk_mem``, against that of release 1.2.
+
+==================  ======  ==========  ===========  =======  ===========
+Driver              Nets    Mean        Mean net     Sinks    Release 1.2
+                            fanout      length (um)  driven   nets
+==================  ======  ==========  ===========  =======  ===========
+``sg13g2_buf_4``    576     7.2         68.5         4,112    0
+``sg13g2_buf_8``    236     5.2         239.7        1,035    0
+``sg13g2_buf_16``   413     5.1         195.0        1,108    1,217
+Clock gates         50      1.0         11.3         0        50
+==================  ======  ==========  ===========  =======  ===========
+
+The deepest branch has 12 buffer levels below the port. The mean arrival at the
+registers at the slow corner is 2.275 ns at that stage on placement wires
+(release 1.2: 2.090 ns), within the 3.0 ns limit; the routed figures at
+every corner are measured by ``make measure`` on the final database.
 
 ``clk_ring`` enters on the north edge among the ring pins and feeds only the
 ring node and its synchronizers at the north end of channel 1.

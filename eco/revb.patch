@@ -911,7 +911,7 @@ index 0000000..fba4b48
 +
 +endmodule
 diff --git a/rtl/dir_slice.sv b/rtl/dir_slice.sv
-index b25d185..7af2d29 100644
+index 8444c7d..443b09b 100644
 --- a/rtl/dir_slice.sv
 +++ b/rtl/dir_slice.sv
 @@ -1,5 +1,5 @@
@@ -1030,7 +1030,7 @@ index b25d185..7af2d29 100644
      .scan_set            (check_line[SET_WIDTH-1:0]),
      .busy_ways           (check_busy_ways)
    );
-@@ -591,7 +617,7 @@ module dir_slice
+@@ -592,7 +618,7 @@ module dir_slice
      .check_line          (check_line),
      .read_is_request     (read_is_request),
      .read_line           (read_line),
@@ -1039,7 +1039,7 @@ index b25d185..7af2d29 100644
      .match_select        (match_select),
      .match_lines         (match_lines),
      .free_high           (free_high),
-@@ -614,6 +640,7 @@ module dir_slice
+@@ -615,6 +641,7 @@ module dir_slice
      .victim_valid        (victim_valid),
      .victim_line         (victim_line),
      .victim_way          (victim_way),
@@ -1047,7 +1047,7 @@ index b25d185..7af2d29 100644
      .rehold_valid        (rehold_valid),
      .set_hold_valid      (set_hold_valid),
      .set_hold_entry      (set_hold_entry),
-@@ -642,7 +669,13 @@ module dir_slice
+@@ -643,7 +670,13 @@ module dir_slice
      .uncorrectable_way   (uncorrectable_way),
      .opcode_error        (opcode_error),
      .opcode_error_entry  (opcode_error_entry),
@@ -1062,7 +1062,7 @@ index b25d185..7af2d29 100644
    );
  
    // ----------------------------------------------------------------------------
-@@ -820,7 +853,33 @@ module dir_slice
+@@ -821,7 +854,33 @@ module dir_slice
      .inject_set           (inject_set),
      .inject_way           (inject_way),
      .inject_mask          (inject_mask),

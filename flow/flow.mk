@@ -355,3 +355,13 @@ power:
 	  POWER_CORNER=$(POWER_CORNER) POWER_LIBS="$(POWER_LIBS)" POWER_SAIF_SCOPE=$(POWER_SAIF_SCOPE) \
 	  $(OPENROAD) -log $(basename $(POWER_OUT)).log flow/power.tcl > /dev/null
 	python3 flow/power_groups.py $(POWER_OUT) | tee $(basename $(POWER_OUT)).txt
+
+# The clk_mem tree of a stage database by level: nets, their drivers,
+# fanout, length and the sinks that they reach (flow/clock_levels.tcl)
+LEVELS_DB  ?= $(FLOW_DIR)/5_cts.odb
+LEVELS_OUT ?= $(basename $(LEVELS_DB))_clock_levels.txt
+
+.PHONY: clock-levels
+clock-levels:
+	LEVELS_DB=$(LEVELS_DB) LEVELS_OUT=$(LEVELS_OUT) $(OPENROAD) -log $(basename $(LEVELS_OUT)).log flow/clock_levels.tcl > /dev/null
+	@cat $(LEVELS_OUT)

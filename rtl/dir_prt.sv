@@ -7,6 +7,7 @@ module dir_prt
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_mode,
 
   // Slot allocation and release at MATCH
   output logic                  slot_available,
@@ -55,6 +56,7 @@ module dir_prt
   logic                  link_valid_q;
   logic [SLOT_WIDTH-1:0] link_from_q;
   logic [SLOT_WIDTH-1:0] link_to_q;
+  logic                  link_clk;
 
   // Free slot choice, alternating between the RAMs so that a replay read
   // rarely waits for a write. The lowest free slot of a RAM is found in
@@ -133,6 +135,19 @@ module dir_prt
   always_ff @(posedge clk) begin
     link_from_q <= link_from;
     link_to_q   <= link_to;
+  end
+
+  // The link table is clocked only in the cycles that write it. Its 896
+  // flops otherwise take a clock edge in every cycle to keep their value,
+  // and links are written only while requests queue behind a busy line.
+  dir_clock_gate u_link_gate (
+    .clk         (clk),
+    .enable      (link_valid_q),
+    .test_enable (scan_mode),
+    .gated_clk   (link_clk)
+  );
+
+  always_ff @(posedge link_clk) begin
     if (link_valid_q) begin
       next_slot[link_from_q] <= link_to_q;
     end

@@ -503,6 +503,7 @@ module dir_slice
   dir_prt u_prt (
     .clk                (clk_mem),
     .rst_n              (rst_n),
+    .scan_mode          (scan_mode),
     .slot_available     (slot_available),
     .free_slot          (free_slot),
     .slot_take          (slot_take),

@@ -138,6 +138,14 @@ route-revb-r11  ac84fc8  final        -0.115    -1.1       0.034    1         0 
 route-revb-r12  2d3f605  final        +0.019    0.0        0.034    1         0      --              route-revb-r12.rst
 route-r15       3c8a45a  final        -0.019    -0.077     0.020    0         0      --              release-1.2.rst
 route-revb-r13  3c8a45a  final        +0.019    0.0        0.034    1         0      --              release-1.2.rst
+cts-p1          --       clock tree   -0.099    -0.3       0.048    n/m       n/m    --              power-r1.rst
+grt-p1          --       global       -0.143    -0.3       0.050    0         n/m    --              power-r1.rst
+cts-p2          --       clock tree   -0.094    -0.4       0.049    n/m       n/m    --              power-r1.rst
+grt-p2          --       global       -0.199    -0.9       0.050    0         n/m    --              power-r1.rst
+cts-p3          --       clock tree   -0.073    -0.3       0.047    n/m       n/m    --              power-r1.rst
+place-g1        --       placement    +0.006    0.0        -0.575   n/m       n/m    832,588         power-r1.rst
+cts-g1          --       clock tree   -2.134    -177.3     0.040    n/m       n/m    --              power-r1.rst
+cts-g2          --       clock tree   --        --         --       n/m       n/m    --              power-r1.rst
 ==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
@@ -215,3 +223,12 @@ options in a clean clone of commit 3c8a45a at seven threads, the two
 layouts side by side; every stage database of each is bit for bit that
 of route-r14 and route-revb-r12, so their rows repeat those rows.
 
+Runs cts-p1 to cts-g2 started from release 1.2's placement (place-r22's
+database, as rebuilt by route-r15), each in a folder of its own at seven
+threads (cts-g2 at four), with the clock tree stage of f3c4ef3 and the
+settings that record power-r1 gives; the scripts that ran had that
+commit's commands for those settings, and the commit added the options
+that they left off. Place-g1 is a placement of the synthesized netlist
+with ``CLOCK_GATE_MIN = 4``. Cts-g2 was stopped in its repair, so it has
+no figures; cts-p3 and the global routing of cts-g1 were stopped to free
+the machine once their power was read.

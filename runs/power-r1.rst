@@ -1,0 +1,166 @@
+==========================================================================
+Power r1: where release 1.2's workload power goes, and the first trials
+==========================================================================
+
+Release 1.2 draws 90.62 mW (Rev A, run route-r15) and 90.34 mW (Rev B,
+route-revb-r13) on the workload at sign-off's power corner (typical,
+1.20 V, 25 C). This record breaks that down by cell group, then gives the
+clock tree trials that followed at the clock tree stage. Every figure
+here is at the typical corner on the workload run (13,117 ``clk_mem``
+cycles, 11,274 requests).
+
+1 Method
+========
+
+Sign-off's own figures come from ``report.json`` of each level's sign-off
+run in release 1.2's ``make signoff`` (commit 3c8a45a). The breakdown below
+them comes from ``make power`` (``flow/power.tcl``, commit f3c4ef3) on the
+same final databases with sign-off's typical SPEF and sign-off's own
+activity file (the workload simulated on the final netlist). It reads
+91.0 mW for Rev A and 90.7 mW for Rev B, within 0.4% of sign-off's, so the
+groups below add up to sign-off's total within that margin. Sign-off's
+power session defines no clock, so its ``clock_power_mw`` group is the
+timer's, and ``make power`` groups cells by name and master instead.
+
+For the trials, the final netlist's activity does not fit, since the trial
+databases are only placed. ``make activity`` runs the bench's workload on
+the synthesized netlist with zero-delay cell models and writes the
+activity of every net as SAIF, and ``make power`` reads it. Cells that
+the simulated netlist lacks (tree and repair buffers) take the activity of
+the nearest annotated pin upstream, and pins on tie cells are held at their
+level. On release 1.2's own clock tree database this reads 87.3 mW, the
+reference for every trial at that stage.
+
+2 Release 1.2
+=============
+
+Sign-off's groups:
+
+==========================  =========  =========
+Group (mW)                  Rev A      Rev B
+==========================  =========  =========
+Total (``power_mw``)        90.62      90.34
+Clock network               29.77      28.51
+Registers                   28.16      28.97
+Macros                      23.65      23.65
+Combinational               9.03       9.21
+Leakage                     0.015      0.016
+==========================  =========  =========
+
+The groups of ``make power`` on the same databases:
+
+==============================  ===========  ========  ===========  ========
+Group                           Rev A cells  Rev A mW  Rev B cells  Rev B mW
+==============================  ===========  ========  ===========  ========
+Tree leaf buffers (buf_16)      577          15.85     621          16.77
+Other tree buffers (buf_16)     626          9.66      610          9.33
+Tree delay buffers (buf_16)     37           1.09      33           0.99
+Tree dummy loads                355          1.69      355          1.05
+Skew and closing buffers        205          1.76      116          0.65
+Clock gates                     50           0.15      50           0.15
+Registers                       6,334        28.19     6,481        29.00
+Way macros                      8            23.62     8            23.62
+PRT macros                      2            0.002     2            0.002
+Logic                           27,698       3.24      29,519       3.22
+Data buffers and delay cells    12,051       5.74      13,484       5.92
+==============================  ===========  ========  ===========  ========
+
+The clock network is the tree (28.3 mW in Rev A), its skew stage buffers
+(1.8 mW) and the gates. Of the tree's power, 10.3 mW is switching and 17.9
+mW the buffers' own internal power: every leaf and trunk buffer is
+``sg13g2_buf_16``, whose input is 17 fF against 3.7 fF for ``buf_4``. The
+registers' clock pins account for 2.6 mW of the switching. The 72 dummy
+loads and 37 delay buffers of ``buf_16`` balance the tree.
+
+Registers. 2,114 of Rev A's 6,334 registers sit behind one of the RTL's
+50 clock gates. In an average workload cycle 4,326 registers are clocked
+and 277 take a new value, so 94% of clockings load the value that the
+register already holds. The register groups that draw most:
+
+===============================  =========  ======  ============  ============
+Registers (Rev A)                Count      mW      Clocked/cyc   Changed/cyc
+===============================  =========  ======  ============  ============
+PRT links, enable held           948        5.45    948           0.02
+Lane pipeline, no enable         768        4.97    768           103.4
+BLT entries, enable held         1,080      4.00    618           5.6
+BLT entries, no enable           871        2.69    343           20.9
+Lane capture, enable held        256        1.68    256           24.6
+PRT, no enable                   145        0.84    145           0.01
+===============================  =========  ======  ============  ============
+
+Macros. Each way's read port reads in 88.9% of cycles (every request
+reads its set in all eight ways) and draws 2.74 mW; its write port writes
+in 2.4% to 25.2% of cycles and draws up to 0.30 mW. Both ports are enabled
+exactly in the cycles in which they read or write, so the macros' 23.6 mW
+is the function's. The PRT macros are enabled in 0.2% of cycles and draw
+under 1 uW, since the workload never queues.
+
+Logic, 3.2 mW, is lanes 1.19, BLT 0.73, the slice's own logic 0.67,
+DECIDE 0.16 and the rest under 0.15 mW each. Leakage is 15 uW.
+
+So the clock reaching registers is two thirds of the power: the tree
+(29 mW), and the registers' own clocked internal power (27 mW), most of
+which is spent loading unchanged values.
+
+3 Trials at the clock tree stage
+================================
+
+Each trial is release 1.2's placement with a changed clock tree stage, at
+the same placement's estimated wires and the SAIF activity of its own
+netlist. Setup is the stage's own report at the slow corner.
+
+========  =====================================================  ========  =========  ==========  ==========
+Run       Change                                                 Power mW  Tree mW    Registers   Setup ns
+========  =====================================================  ========  =========  ==========  ==========
+cts r15   release 1.2's tree (all ``buf_16``)                    87.3      27.75      27.41       -0.111
+cts-p1    ``buf_4`` leaves, ``buf_8`` trunks, dummy loads        76.2 (1)  16.18      27.91 (1)   -0.099
+cts-p2    ``buf_4`` leaves, ``buf_8`` trunks, no dummy loads     74.2      14.93      27.19       -0.094
+cts-p3    cts-p2, RTL gates copied per 8 registers               78.3      18.05      27.20       -0.073
+cts-g1    cts-p2, synthesis gates on 3,955 registers, copied     74.9      22.91      18.22       -2.134
+cts-g2    cts-g1, copies of 6 registers that drive them alone    open      open       open        open
+========  =====================================================  ========  =========  ==========  ==========
+
+(1) with sign-off's activity of the final netlist, which reads 88.0 mW on
+release 1.2's clock tree database.
+
+cts-p2 takes the tree from 27.75 to 14.93 mW (1,250 cells against 1,597,
+576 of them ``buf_4`` leaves), 13.1 mW or 15% of the total, with setup no
+worse at the stage (-0.094 ns) and at global routing -0.199 ns against
+release 1.2's -0.132 ns, no overflow. It is the flow's setting from commit
+f3c4ef3 (``CTS_SINK_BUFFER``, ``CTS_TREE_BUFFER``, ``CTS_DUMMY_LOADS``).
+
+cts-p3 copies each of the RTL's 50 gates per group of eight registers,
+placed at the group. The tree builder then gives each of the 284 gated
+nets a root buffer and a level of its own, 3.1 mW more than cts-p2.
+
+cts-g1 lets synthesis gate every set of at least four flops with a shared
+enable outside the lanes (``CLOCK_GATE_MIN = 4``, 234 gates on 3,955
+registers, 3,380 fewer logic cells since the hold multiplexers go, cell
+area at placement 832,588 against 867,534 um2). The registers fell from
+27.4 to 18.2 mW, but the 567 gates and copies took 1.4 mW and their trees
+8 mW more than cts-p2's (2,956 tree cells, 2,413 of them ``buf_16`` roots
+and H-tree levels under the gated nets, and 504 delay buffers). Setup at
+the stage read -2.134 ns (TNS -177 ns). Repair had taken it from -3.28 ns
+to -0.273 ns before the hold repair and legalisation: the gates' test
+enable (``scan_mode``, free in the flow's constraints) fans out to 567
+gates across the die, and the gated registers are clocked apart from the
+rest. cts-g2 leaves each gate to drive its group of at
+most six registers itself; it was still repairing when this record was
+written, its start read -4.12 ns on the same test enable paths, and the
+tree builder added 652 delay buffers to balance the gated groups.
+
+4 What follows
+==============
+
+- Rev A and Rev B are built with cts-p2's tree from synthesis (runs
+  route-p4 and route-revb-p4) and taken to sign-off. The estimate from the
+  trials is about 77 mW at sign-off, short of the 72.5 mW and 72.3 mW
+  targets.
+- The registers are the remaining class: 94% of clockings load an
+  unchanged value. Gating them pays only if the gated nets need no tree of
+  their own and the test enable stays off the timed paths. The next trial
+  holds ``scan_mode`` by case analysis in the flow's constraints (it is
+  constant in both modes) and gives the gate copies a planned place in the
+  tree rather than the builder's.
+- This record does not break the combinational power down by pipeline
+  stage, and the trial databases' power is an estimate on placement wires.
