@@ -544,27 +544,32 @@ taken.
    * - P2
      - The link table's 896 flops (128 links of 7 bits) hold their value
        through a multiplexer and take a clock edge in every cycle, 5.4 mW
-       on the workload, which writes no link. Hazards worked: (a) a
-       missed write: the gate's enable is ``link_valid_q``, the register
-       that qualifies the write, so its latch holds the write's own
-       qualifier through the low phase before the writing edge; the
-       write condition stays inside the gated process. (b) Scan shift:
-       the gate's test enable is ``scan_mode``, so the table's flops shift
-       with their chain. (c) Reset: ``link_valid_q`` is 0 in reset and in
-       the first cycle after it, so no edge reaches the table, which has
-       no reset and is read only for slots that a link wrote, as before.
+       on the workload, which writes no link. One gate in front of the
+       whole table (run cts-p5) left the gated branch five levels deeper
+       than the rest, and the tree builder lengthened every other branch to
+       match: 19 levels and a mean register arrival of 2.778 ns against
+       2.275 ns. Hazards worked: (a) a missed write: each group's enable is
+       ``link_valid_q`` and the group's part of ``link_from_q``, registers
+       that also qualify the write, so the latch holds the write's own
+       condition through the low phase before the writing edge; the write
+       condition stays inside the gated process. (b) Scan shift: each
+       gate's test enable is ``scan_mode``, so the table's flops shift with
+       their chains. (c) Reset: ``link_valid_q`` is 0 in reset and in the
+       first cycle after it, so no edge reaches the table, which has no
+       reset and is read only for slots that a link wrote, as before.
        (d) Set recovery and the scrubber write no link of their own; a
        scrub's request queues and links like any other. (e) The gated
-       branch is clocked apart from ``link_from_q`` and ``link_to_q``,
-       which feed it, and from the replay's registers, which read it.
+       branches are clocked apart from ``link_from_q`` and ``link_to_q``,
+       which feed them, and from the replay's registers, which read them.
      - Medium
-     - One clock gate in front of the table (``u_link_gate`` in
-       ``dir_prt``), enable ``link_valid_q``, test enable ``scan_mode``.
-       (e) is left to the flow's hold and setup repair and to sign-off's
+     - Sixteen gates, one for each group of eight links (``g_links`` in
+       ``dir_prt``), 56 flops each like a BLT entry's payload. The tree
+       then has 14 levels and a mean arrival of 2.385 ns (run cts-p6). (e)
+       is left to the flow's hold and setup repair and to sign-off's
        timing.
      - The bench's runs that queue requests behind busy lines (coverage
        reaches the table's write), coverage and mutants in CI,
-       ``make miter`` on the new patch, run p5 at the clock tree stage.
+       ``make miter`` on the new patch, runs cts-p5 and cts-p6.
    * - P3
      - Synthesis gates on every set of four or more flops with a shared
        enable (234 gates on 3,955 registers, copied per register group)

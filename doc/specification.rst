@@ -678,13 +678,15 @@ it with one response packet once its input is idle. The packet formats and
 registers are given in *Directory slice interface and behaviour*, section 6.
 
 Clock gates, synchronizers and SRAMs are instantiated only through wrappers.
-The clock gate is the kit's ``sg13g2_slgcp_1``. The RTL has 51 gates: one
+The clock gate is the kit's ``sg13g2_slgcp_1``. The RTL has 66 gates: one
 for each BLT entry's payload, each output queue entry, each intake entry and
-each recovery buffer, and one in front of the PRT's link table. Each gate's
-enable is the condition under which its registers load, so a gated register
-takes a clock edge only in the cycles that write it. The link table's gate
-takes ``link_valid_q``, the register that also qualifies the write, so the
-write cycle always gets its edge.
+each recovery buffer, and one for each group of eight links of the PRT's
+link table. Each gate's enable is the condition under which its registers
+load, so a gated register takes a clock edge only in the cycles that write
+it. A link group's gate takes ``link_valid_q`` and the group's part of
+``link_from_q``, the registers that also qualify the write, so the write
+cycle always gets its edge. Groups of eight links (56 flops) keep each gated
+branch of the tree as shallow as a BLT payload's (45 flops).
 
 12.2 Resets
 -----------
@@ -874,26 +876,28 @@ drives up to eight leaf inputs over up to 300 um, about 90 fF, which
 ``sg13g2_buf_8`` drives at about 60 ps. The root at the port is
 ``sg13g2_buf_16``. The tree builder balances the branches by wire and by
 its choice among these cells, and adds no dummy loads. The branches behind
-the 50 clock gates and the SRAM clock pins are built by the tree builder
+the clock gates and the SRAM clock pins are built by the tree builder
 from the trunk and root cells.
 
-The table gives the tree as built at the clock tree stage of run route-p4
-(``make clock-levels``), for ``clk_mem``, against that of release 1.2.
+The table gives the tree as built at the clock tree stage of run cts-p6
+(``make clock-levels``), for ``clk_mem``, against that of release 1.2. The
+branches behind the 66 gates hold 3,010 registers.
 
 ==================  ======  ==========  ===========  =======  ===========
 Driver              Nets    Mean        Mean net     Sinks    Release 1.2
                             fanout      length (um)  driven   nets
 ==================  ======  ==========  ===========  =======  ===========
-``sg13g2_buf_4``    576     7.2         68.5         4,112    0
-``sg13g2_buf_8``    236     5.2         239.7        1,035    0
-``sg13g2_buf_16``   413     5.1         195.0        1,108    1,217
-Clock gates         50      1.0         11.3         0        50
+``sg13g2_buf_4``    468     7.0         70.4         3,209    0
+``sg13g2_buf_8``    172     4.8         228.4        630      0
+``sg13g2_buf_16``   653     5.3         150.6        2,409    1,217
+Clock gates         66      1.0         12.4         0        50
 ==================  ======  ==========  ===========  =======  ===========
 
-The deepest branch has 12 buffer levels below the port. The mean arrival at the
-registers at the slow corner is 2.275 ns at that stage on placement wires
-(release 1.2: 2.090 ns), within the 3.0 ns limit; the routed figures at
-every corner are measured by ``make measure`` on the final database.
+The deepest branch has 14 levels of buffers and gates below the port. The
+mean arrival at the registers at the slow corner is 2.385 ns at that stage
+on placement wires (release 1.2: 2.090 ns), within the 3.0 ns limit; the
+routed figures at every corner are measured by ``make measure`` on the
+final database.
 
 ``clk_ring`` enters on the north edge among the ring pins and feeds only the
 ring node and its synchronizers at the north end of channel 1.

@@ -56,7 +56,6 @@ module dir_prt
   logic                  link_valid_q;
   logic [SLOT_WIDTH-1:0] link_from_q;
   logic [SLOT_WIDTH-1:0] link_to_q;
-  logic                  link_clk;
 
   // Free slot choice, alternating between the RAMs so that a replay read
   // rarely waits for a write. The lowest free slot of a RAM is found in
@@ -137,19 +136,33 @@ module dir_prt
     link_to_q   <= link_to;
   end
 
-  // The link table is clocked only in the cycles that write it. Its 896
-  // flops otherwise take a clock edge in every cycle to keep their value,
-  // and links are written only while requests queue behind a busy line.
-  dir_clock_gate u_link_gate (
-    .clk         (clk),
-    .enable      (link_valid_q),
-    .test_enable (scan_mode),
-    .gated_clk   (link_clk)
-  );
+  // The link table is clocked in groups of eight links, each group only in
+  // the cycles that write one of its links. Its 896 flops otherwise take a
+  // clock edge in every cycle to keep their value, and links are written
+  // only while requests queue behind a busy line. Groups of eight keep
+  // each gate's branch of the clock tree as shallow as a BLT payload's.
+  for (genvar group = 0; group < SLOTS / 8; group++) begin : g_links
+    logic                  links_clk;
+    logic                  links_write;
+    logic [SLOT_WIDTH-1:0] links [8];
 
-  always_ff @(posedge link_clk) begin
-    if (link_valid_q) begin
-      next_slot[link_from_q] <= link_to_q;
+    assign links_write = link_valid_q && link_from_q[SLOT_WIDTH-1:3] == (SLOT_WIDTH-3)'(group);
+
+    dir_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (links_write),
+      .test_enable (scan_mode),
+      .gated_clk   (links_clk)
+    );
+
+    always_ff @(posedge links_clk) begin
+      if (links_write) begin
+        links[link_from_q[2:0]] <= link_to_q;
+      end
+    end
+
+    for (genvar index = 0; index < 8; index++) begin : g_link
+      assign next_slot[group*8 + index] = links[index];
     end
   end
 

@@ -131,7 +131,7 @@ f3c4ef3 (``CTS_SINK_BUFFER``, ``CTS_TREE_BUFFER``, ``CTS_DUMMY_LOADS``).
 
 cts-p3 copies each of the RTL's 50 gates per group of eight registers,
 placed at the group. The tree builder then gives each of the 284 gated
-nets a root buffer and a level of its own, 3.1 mW more than cts-p2.
+nets a root buffer and a level of its own, 3.1 mW more tree power than cts-p2 and 4.1 mW more in all.
 
 cts-g1 lets synthesis gate every set of at least four flops with a shared
 enable outside the lanes (``CLOCK_GATE_MIN = 4``, 234 gates on 3,955
@@ -145,22 +145,57 @@ to -0.273 ns before the hold repair and legalisation: the gates' test
 enable (``scan_mode``, free in the flow's constraints) fans out to 567
 gates across the die, and the gated registers are clocked apart from the
 rest. cts-g2 leaves each gate to drive its group of at
-most six registers itself; it was still repairing when this record was
-written, its start read -4.12 ns on the same test enable paths, and the
-tree builder added 652 delay buffers to balance the gated groups.
+most six registers itself; its repair started at -4.12 ns on the same
+test enable paths, the tree builder had added 652 delay buffers to
+balance the gated groups, and it was stopped in its repair.
 
-4 What follows
+4 The link table's clock gates
+===============================
+
+The registers' largest class that the function does not need is the PRT's
+link table: 896 flops clocked in every cycle, 5.4 mW, for links that the
+workload never writes. Two RTL forms were built on cts-p2's tree, each
+from synthesis at the clock tree stage with the SAIF of its own netlist
+(its workload run passes the bench with the same 11,274 requests and
+grants). Cts-p5 ran at four threads, cts-p6 at seven.
+
+========  ==========================================  ========  =======  ==========  ==========  ==========
+Run       Link table                                  Power mW  Tree mW  Registers   Mean clock  Setup ns
+                                                                         mW          arrival ns
+========  ==========================================  ========  =======  ==========  ==========  ==========
+cts-p2    clocked in every cycle                      74.2      14.93    27.19       2.275       -0.094
+cts-p5    one gate, enable ``link_valid_q``           68.2      14.08    22.02       2.778       -0.608
+cts-p6    16 gates of 8 links each                    68.2      14.03    22.04       2.385       -0.390
+========  ==========================================  ========  =======  ==========  ==========  ==========
+
+Both take 5.2 mW off the registers and the tree's leaves that fed the
+table. With one gate, the gated branch of 896 flops stood five levels
+below the gate, and the tree builder lengthened every other branch to
+match it: 19 levels, and the mean arrival 0.5 ns later. Sixteen gates of
+56 flops each, the size of a BLT payload's group, keep the tree at 14
+levels. Cts-p6's RTL is the one committed with this record (design review
+row P2), and its setup at the stage, -0.390 ns (TNS -62.5 ns), is the BLT's
+list-pointer paths from ``match_select`` to ``entry_head``, which its
+placement had at -0.123 ns already; release 1.2's placement read
+-0.005 ns, so the new netlist placed less well there.
+
+Against release 1.2's 87.3 mW at the same stage, cts-p6 reads 19.1 mW
+(21.9%) less. Release 1.2 gained 3.3 mW from that stage to sign-off
+(90.6 mW), in routed wires and the skew stage's buffers, so cts-p6 points
+to about 71.5 mW at sign-off, just within Rev A's 72.5 mW.
+
+5 What follows
 ==============
 
-- Rev A and Rev B are built with cts-p2's tree from synthesis (runs
-  route-p4 and route-revb-p4) and taken to sign-off. The estimate from the
-  trials is about 77 mW at sign-off, short of the 72.5 mW and 72.3 mW
-  targets.
-- The registers are the remaining class: 94% of clockings load an
-  unchanged value. Gating them pays only if the gated nets need no tree of
-  their own and the test enable stays off the timed paths. The next trial
-  holds ``scan_mode`` by case analysis in the flow's constraints (it is
-  constant in both modes) and gives the gate copies a planned place in the
-  tree rather than the builder's.
+- Rev A with cts-p2's tree alone (run route-p4) and Rev B with cts-p6's
+  RTL and tree (route-revb-p6) are routed and taken to sign-off. Rev A
+  with cts-p6's RTL needs the same, and ``make signoff`` then releases
+  both.
+- The gated branches are built by the tree builder from ``buf_16`` and
+  ``buf_8`` (2,409 and 630 of the sinks); smaller cells there are the
+  next step for the tree.
+- The registers stay the largest class: 3,423 clockings a cycle for 277
+  changes. The BLT's list pointers and ways (about 1,000 flops, 4.0 mW)
+  load rarely, but their enables come late from MATCH and DECIDE.
 - This record does not break the combinational power down by pipeline
   stage, and the trial databases' power is an estimate on placement wires.

@@ -22,8 +22,8 @@ Release 1.2 is commit 3c8a45a: one `make signoff` with no options from a
 clean checkout gave SIGNOFF PASS for both levels (runs route-r15 and
 route-revb-r13, record `runs/release-1.2.rst`, figures in
 `runs/signoff.csv`). The table gives that release's figures. The main
-branch has since changed the clock tree for power (record
-`runs/power-r1.rst`), and is not yet signed off.
+branch has since changed the clock tree and the PRT's clock gating for
+power (record `runs/power-r1.rst`), and is not yet signed off.
 
 | Target | Specification | Rev A | Rev B | Run |
 |---|---|---|---|---|
@@ -48,8 +48,9 @@ branch has since changed the clock tree for power (record
 
 Closed:
 
-- Both levels signed off at release 1.2 (commit 3c8a45a), with the miter
-  proved and the hand-off views built and checked.
+- Both levels signed off at release 1.2 (commit 3c8a45a, tag
+  `release-1.2`), with the miter proved and the hand-off views built and
+  checked.
 - Where the power goes (record `runs/power-r1.rst`): the clock tree, all
   of `sg13g2_buf_16`, draws 28.3 mW of Rev A's 91.0 mW and the registers
   28.2 mW, 94% of their clockings loading an unchanged value; the way
@@ -57,17 +58,27 @@ Closed:
   power at each corner.
 - The clock tree takes `buf_4` leaves and `buf_8` trunks without dummy
   loads: 14.9 mW against 27.8 mW at the clock tree stage (run cts-p2).
+- The PRT's link table, 896 flops that the workload never writes, is
+  clocked through 16 gates, one for each group of eight links (design
+  review row P2). With the new tree, Rev A reads 68.2 mW at the clock
+  tree stage against release 1.2's 87.3 mW (run cts-p6). `make miter`
+  proves Rev B's patch on this RTL and `make miter-bad` still gives its
+  counterexample.
 - The legalisation and rerouting tail of the three ECO stages is one
   procedure (`flow/routing.tcl`).
 
 Open:
 
-- Workload power: both levels are being rebuilt with the new tree (runs
-  route-p4 and route-revb-p4); the trials point to about 77 mW, short of
-  the targets. Gating the registers cost as much in tree buffers as it
-  saved at the clock tree stage (runs cts-g1, cts-g2), and copying the
-  RTL's gates per register group cost 3.1 mW (cts-p3). Release 1.3 waits
-  for both levels to meet their targets at sign-off.
+- Workload power at sign-off: the main branch is not yet routed and
+  signed off. Runs route-p4 (Rev A, new tree, old link table) and
+  route-revb-p6 (Rev B, this RTL) are being routed; cts-p6 points to about
+  71.5 mW for Rev A, just within its target. Release 1.3 comes from one
+  `make signoff` once both levels meet their targets. Gating the
+  registers in synthesis cost as much in tree buffers as it saved (runs
+  cts-g1, cts-g2), and copying the RTL's gates per register group cost
+  4.1 mW (cts-p3); neither is used.
+- P2 was worked through by the engineer who made it; an independent
+  review of it is open.
 - Starting utilization and region density at placement, listed in
   `signoff/pending` after three attempts each.
 - The four-state check cannot run on the RTL, which Icarus 13 does not
