@@ -539,8 +539,8 @@ taken.
      - Leaves of ``sg13g2_buf_4`` and trunks of ``sg13g2_buf_8``, no dummy
        loads (section 13.3). At the clock tree stage the tree draws
        14.9 mW and setup reads -0.094 ns against -0.111 ns.
-     - Runs cts-p2 and route-p4, record *Power r1*. Sign-off's clock
-       checks on the routed database.
+     - Runs cts-p2 and cts-p6, record *Power r1*. Sign-off's clock
+       checks on the routed database of the next release.
    * - P2
      - The link table's 896 flops (128 links of 7 bits) hold their value
        through a multiplexer and take a clock edge in every cycle, 5.4 mW

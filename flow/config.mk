@@ -167,13 +167,18 @@ CTS_DUMMY_LOADS  ?= 0
 # copied to their register groups; 0 copies none. Copies with a tree of
 # their own under each added 4 mW (run cts-p3).
 CTS_GATE_GROUP   ?= 0
+# Tree buffers sized to their loads after the tree is built: each cell with
+# the most load in pF that it takes, smallest first; empty keeps the tree
+# builder's cells. The wire's capacitance per um counts into the load.
+CTS_BUFFER_LOADS ?=
+CTS_WIRE_CAPACITANCE = 0.0002
 CTS_CLUSTER_DIAMETER = 60
 CTS_BUFFER_DISTANCE  = 300
 # SRAM clock pins join the tree this much ahead of the registers' mean
 SRAM_CLOCK_ADVANCE = 0.20
 HOLD_MARGIN       = 0.05
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-       CTS_SINK_BUFFER CTS_TREE_BUFFER CTS_DUMMY_LOADS CTS_GATE_GROUP \
+       CTS_SINK_BUFFER CTS_TREE_BUFFER CTS_DUMMY_LOADS CTS_GATE_GROUP CTS_BUFFER_LOADS CTS_WIRE_CAPACITANCE \
        CTS_BUFFER_DISTANCE SRAM_CLOCK_ADVANCE HOLD_MARGIN
 
 # ----------------------------------------------------------------------------

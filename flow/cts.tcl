@@ -58,6 +58,80 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Tree buffers sized to their loads
+# ----------------------------------------------------------------------------
+
+# The tree builder keeps sg13g2_buf_16 for the gated branches and the SRAM
+# clocks, whatever they drive. With CTS_BUFFER_LOADS set (cells, each with
+# the most load in pF that it takes), a tree buffer becomes the first of
+# those cells that takes its load where that cell is smaller, the deepest
+# levels first, so that a buffer is sized to the inputs of the cells that
+# it drives as they will stand. The load is the pins' capacitance and the net's half-perimeter at
+# CTS_WIRE_CAPACITANCE pF/um.
+proc tree_levels {block root} {
+    set levels {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set level {}
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set output [$inst findITerm [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]]
+                if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+                if {[regexp {^(clkbuf|delaybuf)_} [$inst getName]]} { lappend level $inst }
+                lappend next [$output getNet]
+            }
+        }
+        lappend levels $level
+        set nets $next
+    }
+    return $levels
+}
+
+proc net_load {net} {
+    set load 0.0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$iterm isOutputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        set pin [lindex [get_lib_pins -quiet */$master/[[$iterm getMTerm] getName]] 0]
+        if {$pin ne ""} { set load [expr {$load + [get_property $pin capacitance]}] }
+    }
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($unit)}]
+    return [expr {$load + $length * $::env(CTS_WIRE_CAPACITANCE)}]
+}
+
+if {[llength $::env(CTS_BUFFER_LOADS)]} {
+    set db [ord::get_db]
+    set resized 0
+    foreach level [lreverse [tree_levels $block [[$block findBTerm clk_mem] getNet]]] {
+        foreach inst $level {
+            set net [[$inst findITerm X] getNet]
+            set load [net_load $net]
+            set chosen [lindex $::env(CTS_BUFFERS) end]
+            foreach {cell limit} $::env(CTS_BUFFER_LOADS) {
+                if {$load <= $limit} { set chosen $cell; break }
+            }
+            set current [[$inst getMaster] getName]
+            if {[lsearch $::env(CTS_BUFFERS) $chosen] < [lsearch $::env(CTS_BUFFERS) $current]} {
+                $inst swapMaster [$db findMaster $chosen]
+                incr resized
+            }
+        }
+    }
+    puts "Tree buffers resized to their loads: $resized"
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Early SRAM clocks
 # ----------------------------------------------------------------------------
 
@@ -75,11 +149,14 @@ proc clk_mem_latency {pin} {
 proc register_mean {} {
     set total 0.0
     set count 0
+    set ::register_spread [list 1.0 0.0]
     foreach pin [sta::all_registers -clock_pins -clock clk_mem] {
         set latency [clk_mem_latency $pin]
         if {$latency eq ""} continue
         set total [expr {$total + $latency}]
         incr count
+        lassign $::register_spread low high
+        set ::register_spread [list [expr {min($low, $latency)}] [expr {max($high, $latency)}]]
     }
     return [expr {$total / $count}]
 }
@@ -167,6 +244,7 @@ report_stage 5_cts
 set report [open $out/5_cts.txt a]
 set mean [register_mean]
 puts $report [format "register_mean_ns     %.3f" [expr {$mean * 1e9}]]
+puts $report [format "register_spread_ns   %.3f" [expr {([lindex $::register_spread 1] - [lindex $::register_spread 0]) * 1e9}]]
 foreach iterm $sram_pins {
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     puts $report [format "%-44s %.3f" $name [expr {([clk_mem_latency [sta::find_pin $name]] - $mean) * 1e9}]]

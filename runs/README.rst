@@ -146,6 +146,18 @@ cts-p3          --       clock tree   -0.073    -0.3       0.047    n/m       n/
 place-g1        --       placement    +0.006    0.0        -0.575   n/m       n/m    832,588         power-r1.rst
 cts-g1          --       clock tree   -2.134    -177.3     0.040    n/m       n/m    --              power-r1.rst
 cts-g2          --       clock tree   --        --         --       n/m       n/m    --              power-r1.rst
+place-p4        f3c4ef3  placement    -0.005    -0.005     -0.566   n/m       n/m    867,534         power-r1.rst
+cts-p4          f3c4ef3  clock tree   -0.094    -0.4       0.049    n/m       n/m    --              power-r1.rst
+grt-p4          f3c4ef3  global       -0.199    -0.9       0.050    0         n/m    --              power-r1.rst
+place-p5        8f02ba5  placement    -0.450    -41.4      -0.550   n/m       n/m    867,786         power-r1.rst
+cts-p5          8f02ba5  clock tree   -0.608    -253.4     0.049    n/m       n/m    --              power-r1.rst
+place-revb-p5   8f02ba5  placement    -0.427    -12.4      -0.575   n/m       n/m    --              power-r1.rst
+cts-revb-p5     8f02ba5  clock tree   -0.683    -61.7      0.049    n/m       n/m    --              power-r1.rst
+place-p6        57946c9  placement    -0.123    -5.4       -0.583   n/m       n/m    869,932         power-r1.rst
+cts-p6          57946c9  clock tree   -0.390    -62.5      0.050    n/m       n/m    --              power-r1.rst
+grt-p6          57946c9  global       -0.679    -36.4      0.049    1         n/m    --              power-r1.rst
+place-revb-p6   57946c9  placement    -0.444    -42.1      -0.577   n/m       n/m    922,902         power-r1.rst
+cts-p7          --       clock tree   -0.499    -78.7      0.050    n/m       n/m    --              power-r1.rst
 ==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
@@ -232,3 +244,14 @@ that they left off. Place-g1 is a placement of the synthesized netlist
 with ``CLOCK_GATE_MIN = 4``. Cts-g2 was stopped in its repair, so it has
 no figures; cts-p3 and the global routing of cts-g1 were stopped to free
 the machine once their power was read.
+Place-p4 to grt-p4 were built by make from synthesis at seven threads
+with the flow of f3c4ef3 and repeated cts-p2 and grt-p2 to the last digit;
+route-p4 continued from them to the end of detailed routing and was
+stopped there when the RTL changed. Place-p5 and cts-p5 ran at four threads, and
+their Rev B runs at seven with Rev A's pins from place-p5's floorplan;
+both were stopped at the clock tree stage once cts-p6 was chosen.
+Place-p6 to grt-p6 ran at seven threads from synthesis, and Rev B's p6
+runs with Rev A's pins from place-p6's floorplan. Cts-p7 is cts-p6's
+placement with the tree buffers sized to their loads (``CTS_BUFFER_LOADS``
+of ``sg13g2_buf_4`` up to 45 fF and ``sg13g2_buf_8`` up to 90 fF), run
+before the option was limited to making buffers smaller.

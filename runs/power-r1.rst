@@ -184,16 +184,43 @@ Against release 1.2's 87.3 mW at the same stage, cts-p6 reads 19.1 mW
 (90.6 mW), in routed wires and the skew stage's buffers, so cts-p6 points
 to about 71.5 mW at sign-off, just within Rev A's 72.5 mW.
 
+One trial then sized the tree buffers of cts-p6 to their loads after the
+tree was built (``CTS_BUFFER_LOADS``, deepest levels first), on cts-p6's
+placement and its SAIF:
+
+========  =================================================  ========  =======  ==========  ==========  ==========
+Run       Sizing                                             Power mW  Tree mW  Mean clock  Spread ns   Setup ns
+                                                                                arrival ns
+========  =================================================  ========  =======  ==========  ==========  ==========
+cts-p6    none                                               68.2      14.03    2.385       --          -0.390
+cts-p7    ``buf_4`` up to 45 fF, ``buf_8`` up to 90 fF       65.0      10.88    2.600       0.897       -0.499
+========  =================================================  ========  =======  ==========  ==========  ==========
+
+Cts-p7 changed 670 buffers (the tree went from 468 ``buf_4``, 180 ``buf_8``
+and 670 ``buf_16`` to 905, 325 and 88) and took 3.2 mW more off the tree,
+but the registers' clock arrivals then spread over 0.897 ns at the slow
+corner (the skew limit is 0.6 ns), and setup lost 0.11 ns. It ran before
+the option was limited to making a buffer smaller, so some of its changes
+may have made a leaf larger. The option is off in the flow; its saving
+needs a tree balanced for the smaller cells, not cells changed after
+balancing. A second trial with ``buf_8`` alone was overwritten by an
+earlier process of the same folder and has no valid figures. The spread
+was not reported for cts-p6, whose stage ran before the report had that
+line.
+
 5 What follows
 ==============
 
-- Rev A with cts-p2's tree alone (run route-p4) and Rev B with cts-p6's
-  RTL and tree (route-revb-p6) are routed and taken to sign-off. Rev A
-  with cts-p6's RTL needs the same, and ``make signoff`` then releases
-  both.
+- Both levels with cts-p6's RTL and tree are routed (runs route-p6 and
+  route-revb-p6). Setup at global routing reads -0.679 ns on Rev A
+  (grt-p6, TNS -36.4 ns), from the PRT macros' enables and the BLT's list
+  pointers, against release 1.2's -0.132 ns, so closure at sign-off is not
+  yet shown; ``make signoff`` releases both once it is. Route-p4 (cts-p2's
+  tree on release 1.2's RTL) reached the end of detailed routing and was
+  left there when the RTL changed.
 - The gated branches are built by the tree builder from ``buf_16`` and
-  ``buf_8`` (2,409 and 630 of the sinks); smaller cells there are the
-  next step for the tree.
+  ``buf_8`` (2,409 and 630 of the sinks); smaller cells there, balanced
+  as they are placed, are the next step for the tree (cts-p7).
 - The registers stay the largest class: 3,423 clockings a cycle for 277
   changes. The BLT's list pointers and ways (about 1,000 flops, 4.0 mW)
   load rarely, but their enables come late from MATCH and DECIDE.

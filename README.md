@@ -70,9 +70,10 @@ Closed:
 Open:
 
 - Workload power at sign-off: the main branch is not yet routed and
-  signed off. Runs route-p4 (Rev A, new tree, old link table) and
-  route-revb-p6 (Rev B, this RTL) are being routed; cts-p6 points to about
-  71.5 mW for Rev A, just within its target. Release 1.3 comes from one
+  signed off. Runs route-p6 (Rev A) and route-revb-p6 (Rev B), with
+  this RTL and tree, are being routed; cts-p6 points to about 71.5 mW for
+  Rev A, just within its target, and its setup at global routing reads
+  -0.679 ns against release 1.2's -0.132 ns. Release 1.3 comes from one
   `make signoff` once both levels meet their targets. Gating the
   registers in synthesis cost as much in tree buffers as it saved (runs
   cts-g1, cts-g2), and copying the RTL's gates per register group cost
