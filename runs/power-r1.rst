@@ -179,6 +179,12 @@ list-pointer paths from ``match_select`` to ``entry_head``, which its
 placement had at -0.123 ns already; release 1.2's placement read
 -0.005 ns, so the new netlist placed less well there.
 
+.. figure:: place-p6.png
+   :width: 600
+
+   Placement of run place-p6, from which cts-p6 built its tree: the ways
+   in their band along the north edge, the PRT macros on the south edge.
+
 Against release 1.2's 87.3 mW at the same stage, cts-p6 reads 19.1 mW
 (21.9%) less. Release 1.2 gained 3.3 mW from that stage to sign-off
 (90.6 mW), in routed wires and the skew stage's buffers, so cts-p6 points
