@@ -515,9 +515,9 @@ Power changes
 The power breakdown of release 1.2 (record *Power r1*) led to the changes
 below. Row P1 changes the flow's clock tree and P2 the RTL of the
 pending-request table, in Rev A's RTL and Rev B's patch alike. P2's
-hazards were worked through the RTL and the specification by the engineer
-who made the change. No reviewer independent of the change has reviewed
-it yet, and that review stays open. Row P3 records a trial that was not
+hazards were worked through the RTL and the specification together with
+the change. No review independent of the change has been made yet, and
+that review stays open. Row P3 records a trial that was not
 taken.
 
 .. list-table::

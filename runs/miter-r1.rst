@@ -123,6 +123,18 @@ were run once more::
     MITER BAD PASS the proof rejected tests/cases/revb_bad_miter.patch: counterexample from ABC dprove after 2 s, cycle 16: ring_out_data differs in bit 4 (Rev A 0x00, Rev B 0x10)
     MITER PASS proof: Rev B equals Rev A at every port and SRAM pin, proved by ABC dprove in 387 s
 
+The PRT's link table clock gates changed Rev A's RTL (design review row
+P2), so the patch was made again on it (hunk offsets of ``dir_slice.sv``
+only) and the bad patch with ``tests/miter/bad_patch.sh``. Both targets
+ran on the working tree that became commit 8f02ba5 (one gate for the whole
+table), and again on that of 57946c9 (a gate for each group of eight
+links), each in a folder of its own::
+
+    MITER PASS proof: Rev B equals Rev A at every port and SRAM pin, proved by ABC dprove in 608 s (8f02ba5)
+    MITER BAD PASS the proof rejected tests/cases/revb_bad_miter.patch: counterexample from ABC dprove after 4 s, cycle 16: ring_out_data differs in bit 4 (Rev A 0x00, Rev B 0x10)
+    MITER PASS proof: Rev B equals Rev A at every port and SRAM pin, proved by ABC dprove in 506 s (57946c9)
+    MITER BAD PASS the proof rejected tests/cases/revb_bad_miter.patch: counterexample from ABC dprove after 2 s, cycle 16: ring_out_data differs in bit 4 (Rev A 0x00, Rev B 0x10)
+
 5 Not checked
 =============
 

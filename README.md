@@ -78,8 +78,8 @@ Open:
   registers in synthesis cost as much in tree buffers as it saved (runs
   cts-g1, cts-g2), and copying the RTL's gates per register group cost
   4.1 mW (cts-p3); neither is used.
-- P2 was worked through by the engineer who made it; an independent
-  review of it is open.
+- Review row P2 gives the hazards worked through with the change; no
+  review independent of the change has been made yet.
 - Starting utilization and region density at placement, listed in
   `signoff/pending` after three attempts each.
 - The four-state check cannot run on the RTL, which Icarus 13 does not
