@@ -18,9 +18,10 @@ them comes from ``make power`` (``flow/power.tcl``, commit f3c4ef3) on the
 same final databases with sign-off's typical SPEF and sign-off's own
 activity file (the workload simulated on the final netlist). It reads
 91.0 mW for Rev A and 90.7 mW for Rev B, within 0.4% of sign-off's, so the
-groups below add up to sign-off's total within that margin. Sign-off's
-power session defines no clock, so its ``clock_power_mw`` group is the
-timer's, and ``make power`` groups cells by name and master instead.
+groups below add up to sign-off's total within that margin. ``make power``
+groups cells by name and master, so its clock network (30.2 mW in Rev A)
+and sign-off's ``clock_power_mw`` (29.77 mW) do not count quite the same
+cells.
 
 For the trials, the final netlist's activity does not fit, since the trial
 databases are only placed. ``make activity`` runs the bench's workload on
@@ -80,7 +81,7 @@ register already holds. The register groups that draw most:
 ===============================  =========  ======  ============  ============
 Registers (Rev A)                Count      mW      Clocked/cyc   Changed/cyc
 ===============================  =========  ======  ============  ============
-PRT links, enable held           948        5.45    948           0.02
+PRT links and write stage, held  948        5.45    948           0.02
 Lane pipeline, no enable         768        4.97    768           103.4
 BLT entries, enable held         1,080      4.00    618           5.6
 BLT entries, no enable           871        2.69    343           20.9
