@@ -215,6 +215,14 @@ earlier process of the same folder and has no valid figures. The spread
 was not reported for cts-p6, whose stage ran before the report had that
 line.
 
+The ECO stages' legalisation and rerouting, which ``flow/eco.tcl``,
+``flow/skew.tcl`` and ``flow/skew_close.tcl`` each repeated, are now
+procedures of ``flow/routing.tcl``. Run resize-r16 ran the resize stage with
+them on route-r15's skew stage database and wrote route-r15's resize
+database bit for bit (round 4: setup from -0.026 to +0.031 ns before
+routing, 25 cells legalised, 98 nets routed again, 678 s). The skew stage
+and the clock arrival closing were not run with them in this record.
+
 5 What follows
 ==============
 

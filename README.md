@@ -64,8 +64,10 @@ Closed:
   tree stage against release 1.2's 87.3 mW (run cts-p6). `make miter`
   proves Rev B's patch on this RTL and `make miter-bad` still gives its
   counterexample.
-- The legalisation and rerouting tail of the three ECO stages is one
-  procedure (`flow/routing.tcl`).
+- The legalisation and rerouting tail of the three ECO stages is one pair
+  of procedures (`flow/routing.tcl`). Run on route-r15's skew stage
+  database, the resize stage with them wrote a database bit for bit that of
+  release 1.2 (run resize-r16).
 
 Open:
 
