@@ -191,6 +191,27 @@ Against release 1.2's 87.3 mW at the same stage, cts-p6 reads 19.1 mW
 (90.6 mW), in routed wires and the skew stage's buffers, so cts-p6 points
 to about 71.5 mW at sign-off, just within Rev A's 72.5 mW.
 
+Rev B was built the same way from synthesis (run cts-revb-p6, Rev A's pins
+from place-p6's floorplan), with the SAIF of its own netlist under Rev B's
+bench, and compared with release 1.2's Rev B clock tree database
+(route-revb-r13's) on its own netlist's SAIF:
+
+==============  ========  =======  ==========  ==========  ==========
+Run             Power mW  Tree mW  Registers   Mean clock  Setup ns
+                                   mW          arrival ns
+==============  ========  =======  ==========  ==========  ==========
+cts-revb-r14    88.3      27.69    28.23       --          -0.296
+cts-revb-p6     69.3      13.99    22.82       2.455       -0.713
+==============  ========  =======  ==========  ==========  ==========
+
+That is 19.0 mW (21.5%) less. Release 1.2's Rev B gained 2.0 mW from that
+stage to sign-off, so cts-revb-p6 points to about 71.3 mW, within Rev B's
+72.3 mW by about 1 mW. Its placement read -0.444 ns against -0.190 ns, and
+the clock tree stage -0.713 ns (TNS -66.9 ns) against -0.296 ns. Its first
+clock tree run stopped at its last command when the stage's script was
+edited under it (the tool reads a script as it runs it), and it was run
+again with the same result.
+
 One trial then sized the tree buffers of cts-p6 to their loads after the
 tree was built (``CTS_BUFFER_LOADS``, deepest levels first), on cts-p6's
 placement and its SAIF:
