@@ -61,7 +61,8 @@ Closed:
 - The PRT's link table, 896 flops that the workload never writes, is
   clocked through 16 gates, one for each group of eight links (design
   review row P2). With the new tree, Rev A reads 68.2 mW at the clock
-  tree stage against release 1.2's 87.3 mW (run cts-p6). `make miter`
+  tree stage against release 1.2's 87.3 mW (run cts-p6), and Rev B
+  69.3 mW against 88.3 mW (cts-revb-p6). `make miter`
   proves Rev B's patch on this RTL and `make miter-bad` still gives its
   counterexample.
 - The legalisation and rerouting tail of the three ECO stages is one pair
@@ -73,9 +74,10 @@ Open:
 
 - Workload power at sign-off: the main branch is not yet routed and
   signed off. Runs route-p6 (Rev A) and route-revb-p6 (Rev B), with
-  this RTL and tree, are being routed; cts-p6 points to about 71.5 mW for
-  Rev A, just within its target, and its setup at global routing reads
-  -0.679 ns against release 1.2's -0.132 ns. Release 1.3 comes from one
+  this RTL and tree, are being routed; the clock tree stage points to about
+  71.5 mW for Rev A and 71.3 mW for Rev B, each within its target by about
+  1 mW, and Rev A's setup at global routing reads -0.679 ns against
+  release 1.2's -0.132 ns. Release 1.3 comes from one
   `make signoff` once both levels meet their targets. Gating the
   registers in synthesis cost as much in tree buffers as it saved (runs
   cts-g1, cts-g2), and copying the RTL's gates per register group cost
