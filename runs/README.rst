@@ -159,6 +159,7 @@ grt-p6          57946c9  global       -0.679    -36.4      0.049    1         n/
 place-revb-p6   57946c9  placement    -0.444    -42.1      -0.577   n/m       n/m    922,902         power-r1.rst
 cts-revb-p6     57946c9  clock tree   -0.713    -66.9      0.050    n/m       n/m    --              power-r1.rst
 cts-p7          --       clock tree   -0.499    -78.7      0.050    n/m       n/m    --              power-r1.rst
+skew-r16        f3c4ef3  skew         +0.000    0.0        0.020    0         0      --              power-r1.rst
 resize-r16      f3c4ef3  resize       +0.031    0.0        0.020    0         0      --              power-r1.rst
 ==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
@@ -257,9 +258,9 @@ runs with Rev A's pins from place-p6's floorplan. Cts-p7 is cts-p6's
 placement with the tree buffers sized to their loads (``CTS_BUFFER_LOADS``
 of ``sg13g2_buf_4`` up to 45 fF and ``sg13g2_buf_8`` up to 90 fF), run
 before the option was limited to making buffers smaller.
-Resize-r16 ran the resize stage alone (``make resize`` with its input
-held) on route-r15's skew stage database at seven threads, with the ECO
-scripts of f3c4ef3, whose legalisation and rerouting are procedures of
-``flow/routing.tcl``; its database is bit for bit route-r15's resize stage
-database (``md5sum``), and its row gives the stage's own estimate before
-routing.
+Skew-r16 and resize-r16 ran the skew and resize stages alone (``make skew``
+and ``make resize`` with their inputs held) on route-r15's ECO and skew
+stage databases at seven threads, with the ECO scripts of f3c4ef3, whose
+legalisation and rerouting are procedures of ``flow/routing.tcl``; each
+database is bit for bit route-r15's of the same stage (``md5sum``), and
+each row gives the stage's own estimate before routing.

@@ -238,11 +238,13 @@ line.
 
 The ECO stages' legalisation and rerouting, which ``flow/eco.tcl``,
 ``flow/skew.tcl`` and ``flow/skew_close.tcl`` each repeated, are now
-procedures of ``flow/routing.tcl``. Run resize-r16 ran the resize stage with
-them on route-r15's skew stage database and wrote route-r15's resize
-database bit for bit (round 4: setup from -0.026 to +0.031 ns before
-routing, 25 cells legalised, 98 nets routed again, 678 s). The skew stage
-and the clock arrival closing were not run with them in this record.
+procedures of ``flow/routing.tcl``. Run skew-r16 ran the skew stage with
+them on route-r15's ECO stage database and wrote route-r15's skew
+database bit for bit (205 buffers added, 278 nets routed again, 1,189 s),
+and run resize-r16 ran the resize stage on route-r15's skew database and
+wrote its resize database bit for bit (round 4: setup from -0.026 to
++0.031 ns before routing, 25 cells legalised, 98 nets routed again,
+678 s).
 
 5 What follows
 ==============

@@ -66,9 +66,9 @@ Closed:
   proves Rev B's patch on this RTL and `make miter-bad` still gives its
   counterexample.
 - The legalisation and rerouting tail of the three ECO stages is one pair
-  of procedures (`flow/routing.tcl`). Run on route-r15's skew stage
-  database, the resize stage with them wrote a database bit for bit that of
-  release 1.2 (run resize-r16).
+  of procedures (`flow/routing.tcl`). Run on release 1.2's databases,
+  the skew and resize stages with them wrote databases bit for bit those of
+  release 1.2 (runs skew-r16 and resize-r16).
 
 Open:
 
