@@ -119,6 +119,7 @@ four-state check Icarus Verilog (`iverilog`).
 | `make estimate-rc` | The estimate's layer capacitance fitted to that extraction, written to `flow/estimate_rc.tcl` |
 | `make power` | A stage database's workload power by cell group and unit (`POWER_DB`, `POWER_SPEF`, `POWER_ACTIVITY`: sign-off's activity file or a SAIF) |
 | `make activity` | The workload run on a synthesized netlist, written as SAIF for `make power` |
+| `make clock-levels` | The `clk_mem` tree of a stage database by level (`LEVELS_DB`) |
 | `make model` | The Murphi models (outside CI, about 9 minutes) |
 
 `.ci/run` runs `make ci` (about 20 to 30 minutes). `NUM_THREADS` is 7, the count
