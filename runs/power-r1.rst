@@ -246,16 +246,36 @@ wrote its resize database bit for bit (round 4: setup from -0.026 to
 +0.031 ns before routing, 25 cells legalised, 98 nets routed again,
 678 s).
 
+Both levels were taken to global routing with the new RTL and tree. The
+worst class on each is the PRT macros' enables from the replay's choice of
+the next list head, the class that review row T4 restructured in Rev B:
+
+=============  ========  =========  ====================================================
+Run            WNS ns    TNS ns     Worst path
+=============  ========  =========  ====================================================
+grt-r13        -0.132    -0.6       release 1.2's Rev A
+grt-p6         -0.679    -36.4      ``prt_write_ram`` to PRT macro 1's ``A_MEN``
+grt-revb-r14   -0.225    -4.7       release 1.2's Rev B
+grt-revb-p6    -1.003    -92.5      ``u_blt.closed[1]`` to PRT macro 0's ``A_MEN``
+=============  ========  =========  ====================================================
+
+The netlists differ from release 1.2's in the link table's clocking (16
+gated branches) and the tree, yet this class lost 0.5 to 0.8 ns; the
+placements have not yet been compared to find where its cells went. Neither
+reads as nearly met, so Rev B's detailed routing was stopped at its start.
+Rev A's (run route-p6) went on, to learn how far the ECO rounds take it:
+its first round started at -0.846 ns (TNS -386 ns) on the extraction,
+against release 1.2's -0.805 ns.
+
 5 What follows
 ==============
 
-- Both levels with cts-p6's RTL and tree are routed (runs route-p6 and
-  route-revb-p6). Setup at global routing reads -0.679 ns on Rev A
-  (grt-p6, TNS -36.4 ns), from the PRT macros' enables and the BLT's list
-  pointers, against release 1.2's -0.132 ns, so closure at sign-off is not
-  yet shown; ``make signoff`` releases both once it is. Route-p4 (cts-p2's
-  tree on release 1.2's RTL) reached the end of detailed routing and was
-  left there when the RTL changed.
+- The PRT control class at global routing comes first: placing the
+  replay's logic and the PRT macros' control together again (a region or
+  the T4 structure in Rev A as well), then routing both levels and taking
+  them to sign-off; ``make signoff`` releases both once they meet timing
+  and power. Route-p4 (cts-p2's tree on release 1.2's RTL) reached the end
+  of detailed routing and was left there when the RTL changed.
 - The gated branches are built by the tree builder from ``buf_16`` and
   ``buf_8`` (2,409 and 630 of the sinks); smaller cells there, balanced
   as they are placed, are the next step for the tree (cts-p7).

@@ -73,11 +73,12 @@ Closed:
 Open:
 
 - Workload power at sign-off: the main branch is not yet routed and
-  signed off. Runs route-p6 (Rev A) and route-revb-p6 (Rev B), with
-  this RTL and tree, are being routed; the clock tree stage points to about
-  71.5 mW for Rev A and 71.3 mW for Rev B, each within its target by about
-  1 mW, and Rev A's setup at global routing reads -0.679 ns against
-  release 1.2's -0.132 ns. Release 1.3 comes from one
+  signed off. The clock tree stage points to about 71.5 mW for Rev A and
+  71.3 mW for Rev B, each within its target by about 1 mW, but setup at
+  global routing reads -0.679 ns on Rev A and -1.003 ns on Rev B (release
+  1.2: -0.132 and -0.225 ns), on the PRT macros' enables from the replay's
+  choice of list head. Rev A's layout (run route-p6) was in its ECO
+  rounds at this commit. Release 1.3 comes from one
   `make signoff` once both levels meet their targets. Gating the
   registers in synthesis cost as much in tree buffers as it saved (runs
   cts-g1, cts-g2), and copying the RTL's gates per register group cost
