@@ -260,9 +260,14 @@ grt-revb-p6    -1.003    -92.5      ``u_blt.closed[1]`` to PRT macro 0's ``A_MEN
 =============  ========  =========  ====================================================
 
 The netlists differ from release 1.2's in the link table's clocking (16
-gated branches) and the tree, yet this class lost 0.5 to 0.8 ns; the
-placements have not yet been compared to find where its cells went. Neither
-reads as nearly met, so Rev B's detailed routing was stopped at its start.
+gated branches) and the tree, yet this class lost 0.5 to 0.8 ns. In Rev A's placements the staged
+write's register ``prt_write_ram``, where grt-p6's worst path starts, moved
+from (931, 191) um, beside the PRT macros' control pins, to (392, 508) um,
+while the replay's cells stayed about where they were (mean x 1135 against
+996 um) and the link table's flops too (mean (331, 963) against
+(359, 987) um). Placing that register at its loads, as Rev B's settings do
+for the recovery engine's (``PLACE_AT_LOADS``), is the first thing to try.
+Neither level reads as nearly met, so Rev B's detailed routing was stopped at its start.
 Rev A's (run route-p6) went on, to learn how far the ECO rounds take it:
 its first round started at -0.846 ns (TNS -386 ns) on the extraction,
 against release 1.2's -0.805 ns.
