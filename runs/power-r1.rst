@@ -265,8 +265,15 @@ write's register ``prt_write_ram``, where grt-p6's worst path starts, moved
 from (931, 191) um, beside the PRT macros' control pins, to (392, 508) um,
 while the replay's cells stayed about where they were (mean x 1135 against
 996 um) and the link table's flops too (mean (331, 963) against
-(359, 987) um). Placing that register at its loads, as Rev B's settings do
-for the recovery engine's (``PLACE_AT_LOADS``), is the first thing to try.
+(359, 987) um). Its output there drives a scan input of ``g_lane[0].u_lane.captured[11]``
+beside it and two repair buffers, one of them a ``buf_16`` that carries it
+to the replay's logic; in release 1.2 it drove the replay's
+``issue_slot_q[3]`` and a ``nand2b`` beside it directly. Placing that
+register at its loads (``PLACE_AT_LOADS``, run place-p9) left it at
+(408, 508) um, since the loads that the move sees are those buffers, and
+the clock tree stage's repair started from -1.086 ns. A placement that
+looks through the repair buffers to the replay's logic, or a place for the
+register beside the PRT macros' control pins, is the next thing to try.
 Neither level reads as nearly met, so Rev B's detailed routing was stopped at its start.
 Rev A's (run route-p6) went on, to learn how far the ECO rounds take it:
 its first round started at -0.846 ns (TNS -386 ns) on the extraction,
