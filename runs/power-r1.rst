@@ -271,7 +271,8 @@ to the replay's logic; in release 1.2 it drove the replay's
 ``issue_slot_q[3]`` and a ``nand2b`` beside it directly. Placing that
 register at its loads (``PLACE_AT_LOADS``, run place-p9) left it at
 (408, 508) um, since the loads that the move sees are those buffers, and
-the clock tree stage's repair started from -1.086 ns. A placement that
+its clock tree stage read as cts-p6's (-0.390 ns, TNS -62.6 ns, register
+arrivals spread over 0.548 ns). A placement that
 looks through the repair buffers to the replay's logic, or a place for the
 register beside the PRT macros' control pins, is the next thing to try.
 Neither level reads as nearly met, so Rev B's detailed routing was stopped at its start.
