@@ -160,8 +160,8 @@ place-revb-p6   57946c9  placement    -0.444    -42.1      -0.577   n/m       n/
 cts-revb-p6     57946c9  clock tree   -0.713    -66.9      0.050    n/m       n/m    --              power-r1.rst
 grt-revb-p6     57946c9  global       -1.003    -92.5      0.048    0         n/m    --              power-r1.rst
 cts-p7          --       clock tree   -0.499    -78.7      0.050    n/m       n/m    --              power-r1.rst
-place-p9        47c5f1d  placement    -0.123    -5.4       -0.583   n/m       n/m    --              power-r1.rst
-cts-p9          47c5f1d  clock tree   -0.390    -62.6      0.050    n/m       n/m    --              power-r1.rst
+place-p9        733362e  placement    -0.123    -5.4       -0.583   n/m       n/m    --              power-r1.rst
+cts-p9          733362e  clock tree   -0.390    -62.6      0.050    n/m       n/m    --              power-r1.rst
 skew-r16        f3c4ef3  skew         +0.000    0.0        0.020    0         0      --              power-r1.rst
 resize-r16      f3c4ef3  resize       +0.031    0.0        0.020    0         0      --              power-r1.rst
 ==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
