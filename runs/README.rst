@@ -164,7 +164,7 @@ place-p9        733362e  placement    -0.123    -5.4       -0.583   n/m       n/
 cts-p9          733362e  clock tree   -0.390    -62.6      0.050    n/m       n/m    --              power-r1.rst
 skew-r16        f3c4ef3  skew         +0.000    0.0        0.020    0         0      --              power-r1.rst
 resize-r16      f3c4ef3  resize       +0.031    0.0        0.020    0         0      --              power-r1.rst
-resize-revb-r14 e2d5c14  resize       +0.019    0.0        0.034    1         0      --              power-r1.rst
+close-revb-r14  e2d5c14  resize       +0.019    0.0        0.034    1         0      --              power-r1.rst
 ==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
@@ -271,7 +271,7 @@ each row gives the stage's own estimate before routing.
 Place-p9 and cts-p9 are place-p6's synthesis and floorplan placed again
 with ``PLACE_AT_LOADS = prt_write_ram*``, at seven threads; their global
 routing was stopped, since the move had left the register where it was.
-Resize-revb-r14 ran Rev B's resize stage with its clock arrival closing
+Close-revb-r14 ran Rev B's resize stage with its clock arrival closing
 (Rev B's settings, input held) on route-revb-r13's skew stage database at
 seven threads, with the scripts of e2d5c14 (the ECO scripts are
 f3c4ef3's); its sized and final databases are bit for bit route-revb-r13's

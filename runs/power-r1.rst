@@ -244,7 +244,7 @@ database bit for bit (205 buffers added, 278 nets routed again, 1,189 s),
 and run resize-r16 ran the resize stage on route-r15's skew database and
 wrote its resize database bit for bit (round 4: setup from -0.026 to
 +0.031 ns before routing, 25 cells legalised, 98 nets routed again,
-678 s). Run resize-revb-r14 ran Rev B's resize stage and its clock arrival
+678 s). Run close-revb-r14 ran Rev B's resize stage and its clock arrival
 closing on route-revb-r13's skew database and wrote both of its databases
 bit for bit (closing: 67 new cells, none moved by the legaliser, 88 nets
 routed again).

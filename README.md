@@ -69,7 +69,7 @@ Closed:
   of procedures (`flow/routing.tcl`). Run on release 1.2's databases,
   the skew and resize stages with them, and Rev B's resize stage with its
   clock arrival closing, wrote databases bit for bit those of release 1.2
-  (runs skew-r16, resize-r16 and resize-revb-r14).
+  (runs skew-r16, resize-r16 and close-revb-r14).
 
 Open:
 
