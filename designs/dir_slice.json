@@ -71,12 +71,12 @@
       "+test=random +seed=3",
       "+test=ecc+rearm_replay",
       "+test=conflicts+starvation",
-      "+test=tables",
+      "+test=tables+probe_mix",
       "+test=protocol",
       "+test=reset_mem",
       "+test=reset_ring",
       "+test=reset_sweep",
-      "+test=model_cases"
+      "+test=model_cases+recovery_cases"
     ]
   },
   "spec": "doc/specification.rst",

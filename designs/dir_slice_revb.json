@@ -72,10 +72,10 @@
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=ecc+rearm_replay",
-      "+test=conflicts+starvation+tables",
+      "+test=conflicts+starvation+tables+probe_mix",
       "+test=protocol",
       "+test=reset_mem+reset_ring+reset_sweep",
-      "+test=model_cases",
+      "+test=model_cases+recovery_cases",
       "+test=scrub_correct+scrub_interval+scrub_logs",
       "+test=scrub_recovery+scrub_reset+scrub_traffic"
     ]

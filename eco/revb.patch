@@ -3,7 +3,7 @@ frozen Rev A RTL in rtl/. Generated with git diff between rtl/
 and the edited copy; eco/revb.mk applies it (make revb-rtl).
 
 diff --git a/rtl/dir_blt.sv b/rtl/dir_blt.sv
-index 91756cf..079a08c 100644
+index 8841d52..7607376 100644
 --- a/rtl/dir_blt.sv
 +++ b/rtl/dir_blt.sv
 @@ -15,6 +15,8 @@ module dir_blt
@@ -23,7 +23,7 @@ index 91756cf..079a08c 100644
    input  logic                   acks_valid,
    input  logic [ENTRY_WIDTH-1:0] acks_entry,
    input  logic [3:0]             acks_count,
-@@ -97,7 +100,7 @@ module dir_blt
+@@ -103,7 +106,7 @@ module dir_blt
    output logic [ENTRIES-1:0]     head_ram,
    input  logic                   replay_select_valid,
    input  logic [ENTRIES-1:0]     replay_select,
@@ -32,7 +32,7 @@ index 91756cf..079a08c 100644
  
    // Busy ways of the CHECK set
    input  logic [SET_WIDTH-1:0]   scan_set,
-@@ -164,6 +167,14 @@ module dir_blt
+@@ -172,6 +175,14 @@ module dir_blt
      end
    end
  
@@ -47,7 +47,7 @@ index 91756cf..079a08c 100644
    // The recovery engine tests its set only while DECIDE does not mark, so
    // its own compares keep DECIDE's late mark strobe off the engine's state
    always_comb begin
-@@ -332,19 +343,20 @@ module dir_blt
+@@ -352,19 +363,20 @@ module dir_blt
            acks[e]           <= 4'd0;
          end
  
@@ -74,7 +74,7 @@ index 91756cf..079a08c 100644
            list_valid[e]     <= 1'b0;
            acks[e]           <= 4'd0;
          end
-@@ -588,12 +600,11 @@ module dir_blt
+@@ -621,12 +633,11 @@ module dir_blt
    // while a request runs on its entry, since a released request for that
    // line would take a second entry.
    always_comb begin
@@ -246,7 +246,7 @@ index 7e3a93d..5529c4e 100644
  
  endmodule
 diff --git a/rtl/dir_match.sv b/rtl/dir_match.sv
-index a94031d..a41a63c 100644
+index b1d2d88..7e3f4cb 100644
 --- a/rtl/dir_match.sv
 +++ b/rtl/dir_match.sv
 @@ -25,6 +25,13 @@ module dir_match
@@ -382,10 +382,10 @@ index d5b995f..ff17805 100644
      logic                   valid;
      logic [1:0]             kind;
 diff --git a/rtl/dir_recovery.sv b/rtl/dir_recovery.sv
-index 4c9bc4a..884c605 100644
+index 4e2c569..c54991f 100644
 --- a/rtl/dir_recovery.sv
 +++ b/rtl/dir_recovery.sv
-@@ -54,6 +54,9 @@ module dir_recovery
+@@ -61,6 +61,9 @@ module dir_recovery
    } engine_state_t;
  
    engine_state_t          state;
@@ -395,8 +395,8 @@ index 4c9bc4a..884c605 100644
    logic [ENTRY_WIDTH-1:0] fifo_entry [HOLD_DEPTH];
    logic [SET_WIDTH-1:0]   fifo_set   [HOLD_DEPTH];
    logic [1:0]             fifo_read;
-@@ -109,55 +112,75 @@ module dir_recovery
-   assign collecting      = state == COLLECT;
+@@ -117,55 +120,75 @@ module dir_recovery
+   assign core_last       = last_seen;
    assign recovery_active = state != IDLE || fifo_count != 3'd0;
  
 -  always_ff @(posedge clk or negedge rst_n) begin
@@ -911,7 +911,7 @@ index 0000000..fba4b48
 +
 +endmodule
 diff --git a/rtl/dir_slice.sv b/rtl/dir_slice.sv
-index 8444c7d..443b09b 100644
+index 0117df9..139bd6c 100644
 --- a/rtl/dir_slice.sv
 +++ b/rtl/dir_slice.sv
 @@ -1,5 +1,5 @@
@@ -954,7 +954,7 @@ index 8444c7d..443b09b 100644
    logic                   rehold_valid;
    logic                   set_hold_valid;
    logic [ENTRY_WIDTH-1:0] set_hold_entry;
-@@ -258,6 +261,20 @@ module dir_slice
+@@ -263,6 +266,20 @@ module dir_slice
    logic                   inject_corrected;
    logic                   inject_uncorrectable;
  
@@ -975,7 +975,7 @@ index 8444c7d..443b09b 100644
    // ----------------------------------------------------------------------------
    // Resets and initialization
    // ----------------------------------------------------------------------------
-@@ -324,7 +341,7 @@ module dir_slice
+@@ -329,7 +346,7 @@ module dir_slice
      .hold              (hold_release),
      .select_valid      (replay_select_valid),
      .select            (replay_select),
@@ -984,7 +984,7 @@ index 8444c7d..443b09b 100644
      .self_read_valid   (self_read_valid),
      .self_read_entry   (self_read_entry),
      .self_read_request (read_request),
-@@ -356,6 +373,11 @@ module dir_slice
+@@ -361,6 +378,11 @@ module dir_slice
      .operation_request   (operation_request),
      .operation_entry     (operation_entry),
      .operation_taken     (operation_taken),
@@ -996,7 +996,7 @@ index 8444c7d..443b09b 100644
      .new_valid           (new_valid),
      .new_request         (new_request),
      .new_taken           (new_taken),
-@@ -395,6 +417,7 @@ module dir_slice
+@@ -400,6 +422,7 @@ module dir_slice
      .link_to             (link_to),
      .read_enable         (read_enable),
      .read_set            (read_set),
@@ -1004,7 +1004,7 @@ index 8444c7d..443b09b 100644
      .spares              (spares),
      .mark_valid          (mark_valid),
      .mark_set            (mark_set),
-@@ -425,6 +448,8 @@ module dir_slice
+@@ -430,6 +453,8 @@ module dir_slice
      .match_line          (match_line),
      .line_match          (line_match),
      .hold_match          (hold_match),
@@ -1013,7 +1013,7 @@ index 8444c7d..443b09b 100644
      .victim              (victim),
      .hold                (hold),
      .hold_release        (hold_release),
-@@ -467,6 +492,7 @@ module dir_slice
+@@ -472,6 +497,7 @@ module dir_slice
      .victim_valid        (victim_valid),
      .victim_line         (victim_line),
      .victim_way          (victim_way),
@@ -1021,7 +1021,7 @@ index 8444c7d..443b09b 100644
      .acks_valid          (acks_valid),
      .acks_entry          (acks_entry),
      .acks_count          (acks_count),
-@@ -495,7 +521,7 @@ module dir_slice
+@@ -504,7 +530,7 @@ module dir_slice
      .head_ram            (head_ram),
      .replay_select_valid (replay_select_valid),
      .replay_select       (replay_select),
@@ -1030,7 +1030,7 @@ index 8444c7d..443b09b 100644
      .scan_set            (check_line[SET_WIDTH-1:0]),
      .busy_ways           (check_busy_ways)
    );
-@@ -592,7 +618,7 @@ module dir_slice
+@@ -601,7 +627,7 @@ module dir_slice
      .check_line          (check_line),
      .read_is_request     (read_is_request),
      .read_line           (read_line),
@@ -1039,7 +1039,7 @@ index 8444c7d..443b09b 100644
      .match_select        (match_select),
      .match_lines         (match_lines),
      .free_high           (free_high),
-@@ -615,6 +641,7 @@ module dir_slice
+@@ -624,6 +650,7 @@ module dir_slice
      .victim_valid        (victim_valid),
      .victim_line         (victim_line),
      .victim_way          (victim_way),
@@ -1047,7 +1047,7 @@ index 8444c7d..443b09b 100644
      .rehold_valid        (rehold_valid),
      .set_hold_valid      (set_hold_valid),
      .set_hold_entry      (set_hold_entry),
-@@ -643,7 +670,13 @@ module dir_slice
+@@ -652,7 +679,13 @@ module dir_slice
      .uncorrectable_way   (uncorrectable_way),
      .opcode_error        (opcode_error),
      .opcode_error_entry  (opcode_error_entry),
@@ -1062,7 +1062,7 @@ index 8444c7d..443b09b 100644
    );
  
    // ----------------------------------------------------------------------------
-@@ -821,7 +854,33 @@ module dir_slice
+@@ -836,7 +869,33 @@ module dir_slice
      .inject_set           (inject_set),
      .inject_way           (inject_way),
      .inject_mask          (inject_mask),

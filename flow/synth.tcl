@@ -98,14 +98,14 @@ opt_clean -purge
 # Each set of at least CLOCK_GATE_MIN flops that share a clock and an enable
 # gets one gate and loses its hold multiplexer, so that its flops are
 # clocked only in the cycles that load them. The gates' test enable is
-# scan_mode, as in the RTL's own gates, so that every chain shifts. The
-# lanes have no scan_mode port and keep their enables, which are high in
-# most cycles of the workload.
+# scan_en, as in the RTL's own gates, so that every chain shifts and the
+# enables are seen in capture. The lanes have no scan_en port and keep their
+# enables, which are high in most cycles of the workload.
 set gate_minimum $::env(CLOCK_GATE_MIN)
 if {$gate_minimum > 0} {
     set rtl_gates [selected $top/t:sg13g2_slgcp_1]
     clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size $gate_minimum $top
-    set test_enable scan_mode
+    set test_enable scan_en
     if {![llength [selected $top/w:$test_enable]]} { error "no $test_enable port in $top" }
     set added 0
     set gates [selected $top/t:sg13g2_slgcp_1]

@@ -9,7 +9,7 @@ module dir_blt
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   scan_mode,
+  input  logic                   scan_en,
 
   // Match
   input  logic [LINE_WIDTH-1:0]  match_line,
@@ -75,6 +75,12 @@ module dir_blt
   input  logic                   release_held,
   output logic                   set_active,
 
+  // Ways of the recovery set placed by the rebuild
+  input  logic                   rebuild_clear,
+  input  logic                   rebuild_valid,
+  input  logic [TAG_WIDTH-1:0]   rebuild_tag,
+  input  logic [2:0]             rebuild_way,
+
   // Replies and grants
   input  logic                   ack_valid,
   input  logic [ENTRY_WIDTH-1:0] ack_entry,
@@ -133,6 +139,8 @@ module dir_blt
   logic [ENTRIES-1:0]     set_equal;
   logic [ENTRIES-1:0]     compare_equal;
   logic [ENTRIES-1:0]     recovery_equal;
+  logic [ENTRIES-1:0]     rebuild_here;
+  logic [ENTRIES-1:0]     rehold_here;
   logic [ENTRIES-1:0]     scan_equal;
   logic [ENTRIES-1:0]     decide_member;
   logic [ENTRIES-1:0]     decide_select;
@@ -169,6 +177,16 @@ module dir_blt
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       recovery_equal[e] = request[e].line[SET_WIDTH-1:0] == recovery_set;
+    end
+  end
+
+  // A rebuild write of a tag places the line of a busy entry of the set: a
+  // line entry, or a set hold whose own request waits. Nothing of the set is
+  // decided while it is rebuilt.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      rebuild_here[e] = rebuild_valid && busy[e] && !is_victim[e] && (!is_hold[e] || self_pending[e]) &&
+                        recovery_equal[e] && request[e].line[LINE_WIDTH-1:SET_WIDTH] == rebuild_tag;
     end
   end
 
@@ -222,13 +240,15 @@ module dir_blt
     end
   end
 
-  // Transaction ends
+  // Transaction ends. A set hold that DECIDE re-arms in this cycle stays,
+  // whatever else would free it.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      line_end[e]   = transfer_valid && transfer_entry == ENTRY_WIDTH'(e);
-      victim_end[e] = ack_valid && ack_entry == ENTRY_WIDTH'(e) && is_victim[e] && acks[e] == 4'd1;
-      hold_end[e]   = busy[e] && is_hold[e] && !held_flag[e] && !closed[e] && !decided[e] && !in_transit[e] && !self_pending[e] && !list_valid[e] && !(append_valid && append_target[e]);
-      freeing[e]    = (line_end[e] && !list_valid[e] && !(append_valid && append_target[e]) && !closed[e]) || victim_end[e] || hold_end[e];
+      rehold_here[e] = rehold_valid && set_hold_entry == ENTRY_WIDTH'(e);
+      line_end[e]    = transfer_valid && transfer_entry == ENTRY_WIDTH'(e);
+      victim_end[e]  = ack_valid && ack_entry == ENTRY_WIDTH'(e) && is_victim[e] && acks[e] == 4'd1;
+      hold_end[e]    = busy[e] && is_hold[e] && !held_flag[e] && !closed[e] && !decided[e] && !in_transit[e] && !self_pending[e] && !list_valid[e] && !(append_valid && append_target[e]) && !rehold_here[e];
+      freeing[e]     = (line_end[e] && !list_valid[e] && !(append_valid && append_target[e]) && !closed[e] && !rehold_here[e]) || victim_end[e] || hold_end[e];
     end
   end
 
@@ -356,9 +376,11 @@ module dir_blt
           self_pending[e]   <= 1'b0;
         end
 
-        // Self request of a hold taken
+        // Self request of a hold taken; its line's way is then guarded by
+        // the request itself
         if (hold_self_valid && hold_self_entry == ENTRY_WIDTH'(e)) begin
           self_pending[e] <= 1'b0;
+          way_valid[e]    <= 1'b0;
         end
 
         // List of the entry
@@ -427,6 +449,14 @@ module dir_blt
           held_flag[e] <= 1'b0;
         end
 
+        // Ways placed by the rebuild
+        if (rebuild_clear && recovery_equal[e]) begin
+          way_valid[e] <= 1'b0;
+        end
+        if (rebuild_here[e]) begin
+          way_valid[e] <= 1'b1;
+        end
+
         // Acknowledges, loaded one cycle after DECIDE
         if (acks_valid && acks_entry == ENTRY_WIDTH'(e)) begin
           acks[e] <= acks_count;
@@ -450,7 +480,7 @@ module dir_blt
         end
         if (line_end[e]) begin
           decided[e] <= 1'b0;
-          if (list_valid[e] || append_here || closed[e]) begin
+          if (list_valid[e] || append_here || closed[e] || rehold_here[e]) begin
             replay_pending[e] <= !is_hold[e];
             self_pending[e]   <= 1'b0;
           end else begin
@@ -481,6 +511,9 @@ module dir_blt
       if (victim_here[e]) begin
         entry_way <= victim_way;
       end
+      if (rebuild_here[e]) begin
+        entry_way <= rebuild_way;
+      end
       if (decide_here && decide_normal) begin
         entry_way          <= decide_way;
         entry_grant_kind   <= decide_grant_kind;
@@ -507,7 +540,7 @@ module dir_blt
     dir_clock_gate u_payload_gate (
       .clk         (clk),
       .enable      (payload_load),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (payload_clk)
     );
 

@@ -7,7 +7,7 @@ module dir_intake
 (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  scan_mode,
+  input  logic                  scan_en,
   input  logic                  init_done,
 
   // West edge
@@ -67,7 +67,7 @@ module dir_intake
     dir_clock_gate u_gate (
       .clk         (clk),
       .enable      (l2_req_ready && write_pointer == 1'(i)),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 

@@ -155,7 +155,7 @@ module dir_match
   assign own_ok   = free_count >= (ENTRY_WIDTH + 1)'(spares) + (ENTRY_WIDTH + 1)'(1);
   assign alloc_ok = free_count >= (ENTRY_WIDTH + 1)'(spares) + (ENTRY_WIDTH + 1)'(3);
   assign probe_ok = probe_used < 4'(PROBE_CAPACITY);
-  assign grant_ok = grant_used < 4'(GRANT_CAPACITY - 1);
+  assign grant_ok = grant_used < 4'(GRANT_CAPACITY);
 
   // Replays. A hold that was closed after its release was selected keeps
   // the request on its list.
@@ -226,6 +226,11 @@ module dir_match
     end
   end
 
-  assign grant_arbiter_space = grant_used < 4'(GRANT_CAPACITY);
+  // The arbiter moves a grant whose acknowledges are in only while a place
+  // is left for MATCH beside it, so that a grant that waited for its
+  // acknowledges never stops MATCH. It stays in its entry until then; every
+  // probed request leaves its own cycle at the port free, so the grants
+  // waiting there always get out.
+  assign grant_arbiter_space = grant_used < 4'(GRANT_CAPACITY - 1);
 
 endmodule

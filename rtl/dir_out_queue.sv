@@ -9,7 +9,7 @@ module dir_out_queue
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_mode,
+  input  logic             scan_en,
 
   // Two inputs per cycle, first before second
   input  logic             first_valid,
@@ -61,7 +61,7 @@ module dir_out_queue
     dir_clock_gate u_gate (
       .clk         (clk),
       .enable      (write_first || write_second),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (storage_clk)
     );
 

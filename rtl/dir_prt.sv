@@ -7,7 +7,7 @@ module dir_prt
 (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  scan_mode,
+  input  logic                  scan_en,
 
   // Slot allocation and release at MATCH
   output logic                  slot_available,
@@ -151,7 +151,7 @@ module dir_prt
     dir_clock_gate u_gate (
       .clk         (clk),
       .enable      (links_write),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (links_clk)
     );
 

@@ -7,7 +7,7 @@ module dir_recovery
 (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   scan_mode,
+  input  logic                   scan_en,
 
   // Holds found at DECIDE
   input  logic                   hold_push,
@@ -28,9 +28,16 @@ module dir_recovery
   output logic [ENTRY_WIDTH-1:0] operation_entry,
   input  logic                   operation_taken,
 
+  // Ways of the busy lines of the set, placed again by the rebuild
+  output logic                   rebuild_clear,
+  output logic                   rebuild_valid,
+  output logic [TAG_WIDTH-1:0]   rebuild_tag,
+  output logic [2:0]             rebuild_way,
+
   // Reports
   output logic                   collecting,
   output logic [ENTRY_WIDTH-1:0] collect_entry,
+  output logic [CORES-1:0]       core_last,
   input  logic                   report_valid,
   input  logic [2:0]             report_core,
   input  logic [TAG_WIDTH-1:0]   report_tag,
@@ -107,6 +114,7 @@ module dir_recovery
   assign release_held    = fifo_pop;
   assign recovery_done   = fifo_pop;
   assign collecting      = state == COLLECT;
+  assign core_last       = last_seen;
   assign recovery_active = state != IDLE || fifo_count != 3'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -169,6 +177,15 @@ module dir_recovery
     operation_request.core = write_way;
   end
 
+  // The rebuild writes the reported tags into ways 0 upward, in the order
+  // their reports came, so a busy line of the set can change its way. The
+  // probe clears the ways that the busy-line table records for the set, and
+  // each write of a tag gives its line's entry the way written.
+  assign rebuild_clear = state == PROBE && operation_taken;
+  assign rebuild_valid = state == WRITE && operation_taken && 4'(write_way) < tag_count;
+  assign rebuild_tag   = buffer_tag[write_way];
+  assign rebuild_way   = write_way;
+
   // Report merge by tag
   assign report_holds = report_valid && (report_state == STATE_SHARED || report_state == STATE_EXCLUSIVE);
   assign report_bit   = CORES'(1) << report_core;
@@ -222,7 +239,7 @@ module dir_recovery
     dir_clock_gate u_gate (
       .clk         (clk),
       .enable      (allocate_here || merge_here),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (buffer_clk)
     );
 

@@ -24,6 +24,7 @@ module dir_reply
   // Reports
   input  logic                   collecting,
   input  logic [ENTRY_WIDTH-1:0] collect_entry,
+  input  logic [CORES-1:0]       core_last,
   output logic                   report_valid,
   output logic [2:0]             report_core,
   output logic [TAG_WIDTH-1:0]   report_tag,
@@ -66,6 +67,7 @@ module dir_reply
   logic                   is_report;
   logic                   stray_ack;
   logic                   stray_report;
+  logic                   report_open;
   logic                   reserved_kind;
   logic [ENTRIES-1:0]     upper;
   logic [ENTRIES-1:0]     upper_below [LEVELS+1];
@@ -109,14 +111,16 @@ module dir_reply
   assign is_report     = captured_valid && kind == REPLY_REPORT;
   assign reserved_kind = captured_valid && kind != REPLY_ACK && kind != REPLY_REPORT;
   assign stray_ack     = is_ack && !entry_waits;
-  assign stray_report  = is_report && !(collecting && entry == collect_entry);
+  // A core's reports are merged up to its last; a later one is stray
+  assign report_open   = collecting && entry == collect_entry && !core_last[core];
+  assign stray_report  = is_report && !report_open;
 
   // Acknowledge counting by entry index
   assign ack_valid = is_ack && entry_waits;
   assign ack_entry = entry;
 
   // Reports to the rebuild buffer
-  assign report_valid = is_report && collecting && entry == collect_entry;
+  assign report_valid = is_report && report_open;
   assign report_core  = core;
   assign report_tag   = captured[26:11];
   assign report_state = captured[28:27];

@@ -206,6 +206,11 @@ module dir_slice
   logic                   operation_taken;
   logic                   collecting;
   logic [ENTRY_WIDTH-1:0] collect_entry;
+  logic [CORES-1:0]       core_last;
+  logic                   rebuild_clear;
+  logic                   rebuild_valid;
+  logic [TAG_WIDTH-1:0]   rebuild_tag;
+  logic [2:0]             rebuild_way;
   logic                   report_valid;
   logic [2:0]             report_core;
   logic [TAG_WIDTH-1:0]   report_tag;
@@ -291,7 +296,7 @@ module dir_slice
   dir_intake u_intake (
     .clk              (clk_mem),
     .rst_n            (rst_n),
-    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
     .init_done        (init_done),
     .l2_req_valid     (l2_req_valid),
     .l2_req_data      (l2_req_data),
@@ -421,7 +426,7 @@ module dir_slice
   dir_blt #(.ENTRIES(ENTRIES)) u_blt (
     .clk                 (clk_mem),
     .rst_n               (rst_n),
-    .scan_mode            (scan_mode),
+    .scan_en              (scan_en),
     .match_line          (match_line),
     .line_match          (line_match),
     .hold_match          (hold_match),
@@ -478,6 +483,10 @@ module dir_slice
     .mark_held           (mark_valid),
     .release_held        (release_held),
     .set_active          (set_active),
+    .rebuild_clear       (rebuild_clear),
+    .rebuild_valid       (rebuild_valid),
+    .rebuild_tag         (rebuild_tag),
+    .rebuild_way         (rebuild_way),
     .ack_valid           (ack_valid),
     .ack_entry           (ack_entry),
     .waits_ack           (waits_ack),
@@ -503,7 +512,7 @@ module dir_slice
   dir_prt u_prt (
     .clk                (clk_mem),
     .rst_n              (rst_n),
-    .scan_mode          (scan_mode),
+    .scan_en            (scan_en),
     .slot_available     (slot_available),
     .free_slot          (free_slot),
     .slot_take          (slot_take),
@@ -653,7 +662,7 @@ module dir_slice
   dir_recovery u_recovery (
     .clk               (clk_mem),
     .rst_n             (rst_n),
-    .scan_mode          (scan_mode),
+    .scan_en            (scan_en),
     .hold_push         (mark_valid),
     .hold_push_entry   (mark_hold_entry),
     .hold_push_set     (mark_set),
@@ -667,8 +676,13 @@ module dir_slice
     .operation_request (operation_request),
     .operation_entry   (operation_entry),
     .operation_taken   (operation_taken),
+    .rebuild_clear     (rebuild_clear),
+    .rebuild_valid     (rebuild_valid),
+    .rebuild_tag       (rebuild_tag),
+    .rebuild_way       (rebuild_way),
     .collecting        (collecting),
     .collect_entry     (collect_entry),
+    .core_last         (core_last),
     .report_valid      (report_valid),
     .report_core       (report_core),
     .report_tag        (report_tag),
@@ -692,6 +706,7 @@ module dir_slice
     .ack_entry           (ack_entry),
     .collecting          (collecting),
     .collect_entry       (collect_entry),
+    .core_last           (core_last),
     .report_valid        (report_valid),
     .report_core         (report_core),
     .report_tag          (report_tag),
@@ -738,7 +753,7 @@ module dir_slice
   dir_out_queue #(.WIDTH($bits(probe_t))) u_probe_queue (
     .clk           (clk_mem),
     .rst_n         (rst_n),
-    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
     .first_valid   (out_probe_valid),
     .first_data    (out_probe),
     .second_valid  (1'b0),
@@ -753,7 +768,7 @@ module dir_slice
   dir_out_queue #(.WIDTH($bits(grant_t))) u_grant_queue (
     .clk           (clk_mem),
     .rst_n         (rst_n),
-    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
     .first_valid   (out_grant_valid),
     .first_data    (out_grant),
     .second_valid  (arbiter_grant_valid),

@@ -26,12 +26,12 @@ BENCH_RUNS    := +test=workload \
                  +test=random,+seed=3 \
                  +test=ecc+rearm_replay \
                  +test=conflicts+starvation \
-                 +test=tables \
+                 +test=tables+probe_mix \
                  +test=protocol \
                  +test=reset_mem \
                  +test=reset_ring \
                  +test=reset_sweep \
-                 +test=model_cases
+                 +test=model_cases+recovery_cases
 
 BENCH_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
                  -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique

@@ -2979,6 +2979,288 @@ module dir_slice_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Set recovery: busy lines after a rebuild, a re-arm as the hold frees, and reports after a core's last
+  // ---------------------------------------------------------------------------
+
+  // Waits for the next RECOVER probe after the count given
+  task automatic wait_recover(int count, string what);
+    int waited;
+    waited = 0;
+    while (env.recover_probes <= count && waited < 4000) begin
+      @(cycle_done);
+      waited++;
+    end
+    if (env.recover_probes <= count) begin
+      env.fail({what, ": no RECOVER probe"});
+    end
+  endtask
+
+  // A line with requests queued on it keeps its way protected after the rebuild moves it: V is reported first,
+  // so the rebuild writes it into way 0, and the released miss F must take another victim while the probe link
+  // is stopped. Requests of the set that arrive from the rebuild on keep the pending table's write port busy,
+  // so the set hold's own request F replays ahead of R1 on V's list. R1 then gets SHARED from the entry shared
+  // by cores 4 and 5.
+  task automatic case_busy_line_rebuild(int set, int base);
+    int lines[8];
+    int tag_t;
+    int tag_r1;
+    int tag_r2;
+    int tag_w;
+    int tag_f;
+    int held[$];
+    int recovered;
+    for (int w = 0; w < WAYS; w++) begin
+      lines[w] = make_line(base + w, set);
+      void'(push(OP_READ_UNIQUE, w, lines[w]));
+      settle("fill of the set, one line a way");
+    end
+
+    // T downgrades core 4's V and waits; R1 and R2 queue on V
+    env.core_hold[4] = 1;
+    tag_t  = push(OP_READ_SHARED, 5, lines[4]);
+    wait_probes(env.probes_total + 1, "downgrade of V");
+    tag_r1 = push(OP_READ_SHARED, 6, lines[4]);
+    tag_r2 = push(OP_READ_UNIQUE, 7, lines[4]);
+    wait_accepted(tag_r2);
+
+    // Way 2 written with two bits inverted
+    inject(set, 2, 32'h2200_0000);
+    tag_w = push(OP_READ_SHARED, 3, lines[2]);
+    wait_done(tag_w, "write of the flipped way");
+    expect_fired("write of the flipped way");
+    cycles(20);
+
+    // F finds the uncorrectable way and holds the set; three more requests join the hold
+    recovered = env.recover_probes;
+    tag_f = push(OP_READ_SHARED, 6, make_line(base + 'h10, set));
+    for (int i = 1; i <= 3; i++) begin
+      held.push_back(push(OP_READ_SHARED, i - 1, make_line(base + 'h10 + i, set)));
+    end
+    wait_accepted(held[2]);
+    cycles(10);
+
+    // Cores 4 and 5 report at once, the others 10 to 35 cycles later, so V is rebuilt into way 0
+    for (int c = 0; c < CORES; c++) begin
+      env.core_delay_min[c] = c == 4 || c == 5 ? 1 : 10;
+      env.core_delay_max[c] = c == 4 || c == 5 ? 1 : 35;
+    end
+    env.core_hold[4] = 0;
+    wait_done(tag_t, "downgrade of V acknowledged");
+    wait_recover(recovered, "busy line moved by the rebuild");
+    while (env.recovery_active) begin
+      @(cycle_done);
+    end
+    env.probe_ready_mode = READY_LOW;
+    for (int i = 0; i < 40; i++) begin
+      void'(push(OP_READ_SHARED, 7, lines[7]));
+    end
+    cycles(150);
+    if (!env.grant_cycle_of.exists(tag_r1)) begin
+      env.fail("busy line moved by the rebuild: R1 was not granted while the probe link was stopped");
+    end
+    env.probe_ready_mode = READY_HIGH;
+    set_delays(1, 4);
+    settle("busy line moved by the rebuild");
+    if (env.recover_probes != recovered + 1) begin
+      env.fail($sformatf("busy line moved by the rebuild: %0d RECOVER probes, expected 1",
+                         env.recover_probes - recovered));
+    end
+    evict_all("evictions after the busy line moved by the rebuild");
+  endtask
+
+  // A released request re-arms the set hold in the cycle in which the hold's list ends. The set holds seven
+  // lines, so the rebuild leaves way 7 invalid. The held list is lead EVICTs of absent lines, which write nothing,
+  // then W, a miss that takes way 7 and writes it with two bits inverted, then Z, the last. Line L keeps its own held list: P, whose downgrade the owner acknowledges when the test lets it, and X,
+  // which replays once P is granted and is the first request after W to read the set. The acknowledge is swept
+  // over the cycles around W, so that X re-arms the hold as Z leaves its list. Requests of the set that follow
+  // W's grant must be held by the re-armed hold. The set must be recovered twice, and the directory must stay
+  // exact.
+  task automatic case_rearm_at_release(int set, int base, int lead, int delay);
+    int     lines[8];
+    int     tags[$];
+    int     tag_p;
+    int     tag_x;
+    int     recovered;
+    int     uncorrectable;
+    int     recoveries;
+    longint rebuilt;
+    logic [31:0] count;
+    string  what;
+    what = $sformatf("re-arm with %0d requests ahead of W, X %0d cycles after the rebuild", lead, delay);
+    for (int w = 0; w < WAYS; w++) begin
+      lines[w] = make_line(base + w, set);
+    end
+    for (int w = 0; w < WAYS - 1; w++) begin
+      void'(push(OP_READ_SHARED, 0, lines[w]));
+      void'(push(OP_READ_SHARED, 2, lines[w]));
+    end
+    settle("fill of the re-armed set");
+    ring.read(REG_UNCORRECTABLE_COUNT, count);
+    uncorrectable = count[15:0];
+    ring.read(REG_RECOVERY_COUNT, count);
+    recoveries = count[15:0];
+
+    // L busy with an invalidation that core 0 holds, P and X queued on L, then way 6 flipped
+    env.core_hold[0] = 1;
+    void'(push(OP_READ_UNIQUE, 5, lines[5]));
+    wait_probes(env.probes_total + 1, "invalidation of L");
+    tag_p = push(OP_READ_SHARED, 4, lines[5]);
+    tag_x = push(OP_READ_SHARED, 5, lines[5]);
+    wait_accepted(tag_x);
+    inject(set, 6, 32'h0000_0180);
+    wait_done(push(OP_READ_SHARED, 1, lines[6]), "write of the flipped way 6");
+    expect_fired("flipped way 6");
+
+    // The hold, its list, and a recovery whose reports core 1 holds back
+    ring.write(REG_INJECT_MASK, 32'h0000_0C00);
+    env.core_hold[1] = 1;
+    recovered = env.recover_probes;
+    tags.push_back(push(OP_READ_SHARED, 2, lines[0]));
+    wait_accepted(tags[0]);
+    cycles(10);
+    for (int i = 0; i < lead; i++) begin
+      tags.push_back(push(OP_EVICT, 4, make_line(base + 'h100 + i, set)));
+    end
+    tags.push_back(push(OP_READ_SHARED, 3, lines[7]));
+    tags.push_back(push(OP_EVICT, 4, make_line(base + 'h200, set)));
+    wait_accepted(tags[$]);
+    env.core_hold[0] = 0;
+    wait_recover(recovered, what);
+    cycles(10);
+    env.core_hold[1] = 0;
+    while (env.recovery_active) begin
+      @(cycle_done);
+    end
+    rebuilt = env.cycle;
+    env.core_hold[5] = 1;
+
+    // Armed once the rebuild has written the set, before W's update; P's downgrade answered delay cycles after
+    // the rebuild
+    cycles(12);
+    ring.write(REG_INJECT_TARGET, 32'h8000_0700 | set);
+    while (env.cycle < rebuilt + delay) begin
+      @(cycle_done);
+    end
+    env.core_hold[5] = 0;
+
+    // Requests of the set from W's grant on, which the re-armed hold must hold
+    wait_done(tags[$-1], "W");
+    for (int i = 0; i < 6; i++) begin
+      void'(push(OP_READ_SHARED, 6, lines[i]));
+    end
+    settle(what);
+    expect_fired(what);
+    if (env.recover_probes != recovered + 2) begin
+      env.fail($sformatf("%s: %0d RECOVER probes, expected 2", what, env.recover_probes - recovered));
+    end
+    expect_reg(REG_UNCORRECTABLE_COUNT, uncorrectable + 2, 32'h0000_FFFF);
+    expect_reg(REG_RECOVERY_COUNT, recoveries + 2, 32'h0000_FFFF);
+    evict_all("evictions after the re-arm");
+  endtask
+
+  // A REPORT after the core's last is dropped and logged as protocol error 2, and its tag gets no entry
+  task automatic case_report_after_last(int set);
+    int line_x;
+    int tag_e;
+    int tag_r;
+    int recovered;
+    line_x = make_line('h0F20, set);
+    inject(set, 0, 32'h8000_2000);
+    void'(push(OP_READ_UNIQUE, 1, line_x));
+    settle("flipped entry of the report case");
+    expect_fired("flipped entry of the report case");
+    for (int c = 0; c < CORES; c++) begin
+      env.core_hold[c] = c != 3;
+    end
+    recovered = env.recover_probes;
+    tag_e = push(OP_EVICT, 1, line_x);
+    wait_recover(recovered, "report after the last");
+    cycles(20);
+    env.send_reply(reply_word(3, REPLY_REPORT, env.recovery_entry, 'h4321, STATE_SHARED, 1));
+    cycles(20);
+    for (int c = 0; c < CORES; c++) begin
+      env.core_hold[c] = 0;
+    end
+    settle("report after the last");
+    expect_protocol_log();
+    tag_r = push(OP_READ_SHARED, 5, make_line('h4321, set));
+    wait_done(tag_r, "read of the tag of the late report");
+    if (env.grant_kind_of.exists(tag_r) && env.grant_kind_of[tag_r] != GRANT_EXCLUSIVE) begin
+      env.fail($sformatf("read of the tag of the late report got %s, expected EXCLUSIVE",
+                         grant_name(env.grant_kind_of[tag_r])));
+    end
+    evict_all("evictions after the report case");
+  endtask
+
+  task automatic test_recovery_cases();
+    set_delays(1, 4);
+    env.grant_ready_mode = READY_HIGH;
+    env.probe_ready_mode = READY_HIGH;
+    case_busy_line_rebuild('h5A, 'h3100);
+    case_report_after_last('h6B);
+    for (int delay = 404; delay < 416; delay++) begin
+      case_rearm_at_release('h70 + delay - 404, 'h3200 + 16 * (delay - 404), 99, delay);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Throughput with a random share of probed requests
+  // ---------------------------------------------------------------------------
+
+  // 1000 requests to 1000 lines, each held exclusive by one core; a random share percent of them from another
+  // core, so that they probe the owner, which acknowledges in the next cycle
+  task automatic probe_mix_window(int share, int round);
+    int     lines[$];
+    int     owners[$];
+    int     tags[$];
+    int     core;
+    int     op;
+    int     cycles_used;
+    int     probed;
+    for (int i = 0; i < 1000; i++) begin
+      lines.push_back(make_line('h4000 + 'h400 * round + i / SETS, i % SETS));
+      owners.push_back(rng.range(0, CORES - 1));
+      void'(push(OP_READ_UNIQUE, owners[i], lines[i]));
+    end
+    settle("probe mix preload");
+
+    set_delays(1, 1);
+    env.accept_log.delete();
+    env.log_accepts = 1;
+    probed = 0;
+    for (int i = 0; i < 1000; i++) begin
+      if (rng.chance(share)) begin
+        core = (owners[i] + rng.range(1, CORES - 1)) % CORES;
+        op   = rng.chance(50) ? OP_READ_SHARED : OP_READ_UNIQUE;
+        probed++;
+      end else begin
+        core = owners[i];
+        op   = OP_READ_SHARED;
+      end
+      tags.push_back(push(op, core, lines[i]));
+    end
+    settle("probe mix window");
+    env.log_accepts = 0;
+    cycles_used = env.accept_log.size() == 0 ? 0 : int'(env.accept_log[$] - env.accept_log[0]) + 1;
+    $display("probe mix, %0d of 1000 requests probed: accepted in %0d cycles", probed, cycles_used);
+    if (env.accept_log.size() != 1000 || cycles_used != 1000) begin
+      env.fail($sformatf("probe mix with %0d of 1000 requests probed: %0d requests accepted in %0d cycles, goal 1000",
+                         probed, env.accept_log.size(), cycles_used));
+    end
+    set_delays(1, 4);
+    evict_all("probe mix evictions");
+  endtask
+
+  task automatic test_probe_mix();
+    int shares[5] = '{10, 30, 50, 10, 30};
+    env.grant_ready_mode = READY_HIGH;
+    env.probe_ready_mode = READY_HIGH;
+    foreach (shares[i]) begin
+      probe_mix_window(shares[i], i);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
 
@@ -2997,6 +3279,8 @@ module dir_slice_tb;
       "model_cases":  return 1000.0;
       "rearm_replay": return 2000.0;
       "starvation":   return 600.0;
+      "recovery_cases": return 1000.0;
+      "probe_mix":    return 600.0;
       default:        return 300.0;
     endcase
   endfunction
@@ -3028,6 +3312,8 @@ module dir_slice_tb;
       "model_cases":  test_model_cases();
       "rearm_replay": test_rearm_replay();
       "starvation":   test_starvation();
+      "recovery_cases": test_recovery_cases();
+      "probe_mix":    test_probe_mix();
       default:        env.fail({"unknown test ", name});
     endcase
     final_checks();
