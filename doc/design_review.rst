@@ -553,8 +553,8 @@ taken.
        that also qualify the write, so the latch holds the write's own
        condition through the low phase before the writing edge; the write
        condition stays inside the gated process. (b) Scan shift: each
-       gate's test enable is ``scan_mode``, so the table's flops shift with
-       their chains. (c) Reset: ``link_valid_q`` is 0 in reset and in the
+       gate's test enable is ``scan_en`` (row D5), so the table's flops
+       shift with their chains. (c) Reset: ``link_valid_q`` is 0 in reset and in the
        first cycle after it, so no edge reaches the table, which has no
        reset and is read only for slots that a link wrote, as before.
        (d) Set recovery and the scrubber write no link of their own; a
@@ -581,3 +581,92 @@ taken.
      - Not taken (``CLOCK_GATE_MIN`` = 0). The trial is open for a gated
        tree planned with its branches.
      - Runs cts-g1 and cts-g2, record *Power r1*.
+
+Defects after release 1.2
+=========================
+
+Rows D1 to D5 are faults of the RTL found after release 1.2, each with a
+case that fails at the ports and a cause traced through the RTL. Each is
+mended in Rev A's RTL and in Rev B's patch alike, and each case is a test of
+the bench that fails on the RTL of release 1.2's successor before the mend
+(commit d8c1c3d) and passes after it, on both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A line V with requests queued on its entry is moved by a rebuild from
+       way 4 to way 0, since the rebuild writes the reported tags in the
+       order their reports came. The entry still records way 4, so DECIDE
+       masks way 4 and the released miss F takes way 0, line V, as its
+       victim, while V's queued READ_SHARED R1 is admitted on its own
+       entry without the victim-line check. R1 is granted EXCLUSIVE before
+       the BACK_INVALIDATE of V has left the port, and two cores keep
+       shared copies that the directory no longer lists.
+     - High
+     - The RECOVER probe clears the ways that the BLT records for the set,
+       and each rebuild write of a tag records its way in the busy entry of
+       that line: a line entry, or a set hold whose own request waits. The
+       hold's way is cleared again when its own request leaves it
+       (section 9.1, step 6; section 8, rule 2).
+     - Bench test ``recovery_cases``, case ``case_busy_line_rebuild``: the
+       scoreboard's grant and coherence checks on R1.
+   * - D2
+     - A released request of a draining set hold reaches DECIDE, finds an
+       uncorrectable entry and re-arms the hold in the cycle in which the
+       hold's list has just ended. ``hold_end`` frees the hold in that
+       cycle, so the re-arm marks a free entry, the set is queued with it,
+       and no set hold is in place. Later requests of the set are decided
+       or start a second hold of the set, the set is recovered three times
+       for two errors, and a RECOVER can race a transaction of its set.
+     - High
+     - A hold that DECIDE re-arms in the cycle neither ends by
+       ``hold_end`` nor frees at the end of a transaction run on it
+       (``rehold_here`` in ``dir_blt``). A new hold of a set always takes
+       the request's own entry, which is not ending, so it needs no such
+       term (section 9.2).
+     - Bench test ``recovery_cases``, cases ``case_rearm_at_release``: a
+       sweep of the acknowledge that lets X replay, twelve cycles wide,
+       whose fifth and sixth steps meet the hold's end on the RTL of
+       d8c1c3d; two recoveries, the error counts and the scoreboard.
+   * - D3
+     - A REPORT that follows its core's last is merged into the rebuild:
+       no protocol error is counted, and its tag gets an entry shared by
+       that core.
+     - Medium
+     - The reply collector takes a report only from a core whose last flag
+       has not been seen in this recovery; a later one is stray, protocol
+       error 2 with the reply's entry and core (section 9.1, step 5).
+     - Bench test ``recovery_cases``, case ``case_report_after_last``.
+   * - D4
+     - 1000 requests to 1000 lines, a random 10% of them probing the owner,
+       are accepted in 1019 to 1026 cycles, and at 30% in 1103 to 1107.
+       MATCH admitted a request only while eight of the nine grant places
+       were not all reserved, and an acknowledged grant that falls due with
+       a grant of a request without probes leaves the grant port one grant
+       behind until the next probed request's empty slot.
+     - Medium
+     - MATCH may take all nine grant places, and the grant arbiter moves an
+       acknowledged grant only while at least two are free; such a grant
+       waits in its entry until then (section 4.2). The derivation of
+       section 4.2 is corrected.
+     - Bench test ``probe_mix`` (random shares of 10, 30 and 50%, twice
+       with new draws of 10 and 30%), and the workload's windows.
+   * - D5
+     - Every clock gate's test enable was ``scan_mode``, which is high in
+       capture too, so the registers behind the 66 gates loaded their
+       inputs on every capture clock, whatever their enables, and a stuck
+       enable changed no captured bit.
+     - Medium
+     - The test enable is ``scan_en``, in the RTL's gates and in those
+       that synthesis may add (section 12.3).
+     - The scan check's capture cycle: a gated register whose enable is
+       low must hold its value (``make scan-check``), and its bad input, a
+       netlist with the test enables tied to ``scan_mode``
+       (``make scan-check-bad``).

@@ -112,8 +112,10 @@ with the database.
 3 Timing budgets
 ================
 
-Every data and valid input is captured in a flop before it drives logic, and
-every output comes from a flop. The ready inputs ``l2_grant_ready`` and
+Every data and valid input is captured in a flop before it drives logic,
+except ``ring_in_valid`` and ``ring_in_data``, which pass through logic into
+the ``ring_out`` register so that a byte is passed on one ``clk_ring`` cycle
+later. Every output comes from a flop. The ready inputs ``l2_grant_ready`` and
 ``net_probe_ready`` drive only the load enable of an output register and the
 pop of a queue beside the pins. No path runs from an input to an output
 within one cycle. The block is timed with the external delays in the table,
@@ -297,7 +299,10 @@ Chains   Clock in shift  Rev A flops   Rev B flops   Content
 =======  ==============  ============  ============  ==============================
 
 Both clocks run at 25 MHz (40 ns) in shift mode, with ``scan_en`` and
-``scan_mode`` high. The clock gates are open while the chains shift. Each
+``scan_mode`` high. Every clock gate's test enable is ``scan_en``: the gates
+are open while the chains shift, and in a capture cycle (``scan_en`` low,
+``scan_mode`` high) each gate follows its enable, so a gated register whose
+enable is low keeps its value. Each
 chain stays in one clock domain, so no lockup latch is needed. The SRAMs
 are not on the chains, and their BIST ports are tied off.
 

@@ -12,7 +12,10 @@ of every field.
 =======
 
 The slice has the ports listed below. Every data and valid input is captured
-in a register before it drives logic, and every output comes from a register.
+in a register before it drives logic, except ``ring_in_valid`` and
+``ring_in_data``, which pass through logic (packet head, address, hop count
+less one) into the ``ring_out`` register, so that a byte is passed on one
+``clk_ring`` cycle later (section 6.1). Every output comes from a register.
 A ready input drives only the load enable of its output register, the pop of
 its queue and a register that records the transfer.
 
@@ -40,7 +43,7 @@ Port                          Dir    Width  Clock        Function
 ``ring_out_valid``            out    1      clk_ring     Ring byte valid, to downstream
 ``ring_out_data``             out    8      clk_ring     Ring byte, to downstream
 ``scan_en``                   in     1      --           Scan shift enable; opens the clock gates
-``scan_mode``                 in     1      --           Test mode: clock gates open, resets from pins
+``scan_mode``                 in     1      --           Test mode: resets from the pins
 ``scan_in``                   in     8      --           Scan chain inputs
 ``scan_out``                  out    8      --           Scan chain outputs
 ============================  =====  =====  ===========  ==========================================
@@ -228,7 +231,11 @@ set with a busy line, the slice accepts one request in every cycle, so 1000
 requests in 1000 cycles. A request that meets no busy line, no full queue and
 no stall reaches its probe or grant port in six cycles: if it is accepted at
 the rising edge that ends cycle 0, its probe or grant is valid in cycle 6.
-Its grant follows its probe only after the acknowledges.
+Its grant follows its probe only after the acknowledges. Six cycles hold for
+a request whose own line is neither busy nor a victim in flight, whose set
+is neither under recovery nor closed, that finds a way if it needs one, and
+that meets no full queue or table, no stall and no other probe or grant
+waiting for its port. Other busy lines of its set do not delay it.
 
 At least ``BLT_ENTRIES`` - 5 distinct lines can be busy from new requests at
 once. The pending-request table holds 128 requests that wait on busy lines.
@@ -312,14 +319,17 @@ same way. The steps below are visible at the ports.
    (protocol error 2).
 4. When every core's last report is in, the slice rewrites all eight ways.
    Each reported tag gets an entry: exclusive with that core if one core
-   reported it exclusive, else shared with every reporting core. The other
-   ways are written invalid.
+   reported it exclusive, else shared with every reporting core. Which way
+   each tag takes is free. The other ways are written invalid.
 5. The held requests are then handled in acceptance order for each line.
 
 Two reports of one tag that are both exclusive, or exclusive and shared, are
 logged (protocol error 5) and the entry is written shared with every
-reporting core. More than eight distinct tags are logged (protocol error 3)
-and only the first eight are kept. Recoveries of different sets follow one
+reporting core: each report of a tag already reported counts as one error 5
+when it is exclusive, or when the one earlier report of that tag was
+exclusive. More than eight distinct tags are logged, each report of a tag
+beyond the first eight as one protocol error 3, and only the first eight are
+kept. Recoveries of different sets follow one
 another in the order that they were found.
 
 6 Register ring
@@ -349,7 +359,7 @@ Byte     Response
 =======  ===========================================================
 0        bit 7: 1; bits 1:0 status: 0 done, 1 slice in reset
 1        Byte 1 of the request
-2 to 5   Read only: data, least significant byte first
+2 to 5   Read only: data, least significant byte first; free with status 1
 =======  ===========================================================
 
 Every request that a node takes is answered by one response, which the node
@@ -375,8 +385,11 @@ Address  Name                    Access  Reset       Fields
 0x01     CONTROL                 RW      0x00000001  0: write back corrected entries
 0x02     STATUS                  RO      0           0: initialization done; 1: recovery active;
                                                      13:8: busy-line entries in use, victims
-                                                     and set holds included; 23:16: pending
-                                                     requests
+                                                     and set holds included; 23:16: requests
+                                                     waiting in the pending-request table
+                                                     on busy lines and set holds, held ones
+                                                     included (not the own request of a set
+                                                     hold or of a parked entry)
 0x03     CORRECTED_COUNT         RC      0           15:0: passes that corrected an entry
 0x04     UNCORRECTABLE_COUNT     RC      0           15:0: recoveries started or re-armed
 0x05     RECOVERY_COUNT          RC      0           15:0: set recoveries completed
@@ -392,7 +405,9 @@ Address  Name                    Access  Reset       Fields
 RC registers are read-only, and a write of any value clears them. Counters
 stop at 0xFFFF. A LAST register is overwritten by each new event. A reply
 error and a reserved opcode in the same cycle count as two protocol errors,
-and LAST_PROTOCOL_ERROR then holds the reserved opcode.
+and LAST_PROTOCOL_ERROR then holds the reserved opcode. Its entry and core
+are those of the reply for codes 1, 2, 3, 5 and 6; for code 4 the core is the
+requester's and the entry is free.
 
 With CONTROL bit 0 set, a request that corrected an entry and writes no other
 way of its set writes the corrected entry back. CORRECTED_COUNT counts each
@@ -409,7 +424,9 @@ INJECT_MASK bit positions name those fields.
 
 While INJECT_TARGET bit 31 is set, the next write of any kind (update, write
 back, initialization or rebuild) to that set and way stores the entry with
-the bits of INJECT_MASK inverted, and bit 31 then clears. One inverted bit is
+the bits of INJECT_MASK inverted, and bit 31 then clears. A request whose
+outcome leaves its entry unchanged (section 3) writes nothing, so it does not
+take an armed injection. One inverted bit is
 corrected on every later read and two are uncorrectable. Three or more may
 be corrected to a wrong entry or found uncorrectable, as SEC-DED allows. The request
 exactly one stage behind the write still uses the entry as computed before the
@@ -440,7 +457,11 @@ Reset              Effect
                    low from assertion until initialization ends. A ring request in
                    progress is answered with status 1. After release, the slice
                    writes an invalid entry to every set of every way (256 cycles)
-                   and then raises ``l2_req_ready`` and ``net_reply_ready``.
+                   and then raises ``l2_req_ready`` and ``net_reply_ready``, at
+                   the 259th rising edge of ``clk_mem`` after the release (the
+                   257th in test mode, where the resets come from the pins), so
+                   the first request can be accepted at the next edge. A release
+                   close to an edge can add one.
 ``rst_ring_n``     Clears the ring node alone. ``ring_out_valid`` is low from assertion
                    until one cycle after release. The node samples ``ring_in`` again
                    from the third rising edge of ``clk_ring`` at which ``rst_ring_n``

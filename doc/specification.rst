@@ -213,18 +213,31 @@ The probe queue at the east edge and the grant queue at the west edge have
 eight entries each, which with the output register makes nine places. A
 request needs at most one of each, reserves both at MATCH and returns what it
 does not use at OUT. A used place returns one cycle after its transfer at the
-port. At one request per cycle with ready high, a reservation is therefore
-counted for at most six cycles, so nine places cover every reservation in
-flight, and
-non-conflicting traffic runs at one request per cycle whatever share of it
-sends probes. MATCH reserves at most eight of the nine grant places, so a
-grant whose acknowledges are complete always finds one.
+port. At one request per cycle with ready high, a grant sent at OUT holds its
+place for at most six cycles, and a probe likewise, so nine places cover the
+requests in flight.
+
+A probed request returns its grant place at OUT, and its grant needs a place
+again once its acknowledges are complete. Such a grant can fall due in the
+same cycle as the grant of a request that sends none, and at one request per
+cycle the grant port then has no idle cycle in which the queue could drain:
+only the empty grant slot of a later probed request drains it. The queue
+therefore grows with every such meeting until the next probed request, by a
+number that depends on the mix. MATCH may take every grant place, and the
+grant arbiter moves a grant whose acknowledges are complete only while at
+least two places are free, so that MATCH always finds one beside it. A grant
+that finds no place waits in its BLT entry, and the grant port sends one grant
+in every cycle until the waiting grants are out. Non-conflicting traffic so
+runs at one request per cycle whatever share of it sends probes, and a probed
+request's grant can leave the port some cycles after its last acknowledge.
 
 ``l2_grant_ready`` and ``net_probe_ready`` drive only the load enable of their
 output register and the pop of their queue, which are placed beside the pins.
 A captured ready would be one cycle late, and the link could then send only in
-every other cycle. Every data and valid input is still captured in a flop
-before it drives logic, and every output comes from a flop.
+every other cycle. Every other data and valid input is still captured in a
+flop before it drives logic, but for the ring inputs, which pass through
+logic into the ``ring_out`` register (section 6.1 of *Directory slice
+interface and behaviour*), and every output comes from a flop.
 
 4.3 Replies and grants
 ----------------------
@@ -404,7 +417,8 @@ of its set. With no invalid way it takes a victim, under three rules.
 2. A way is never chosen as victim while its line is busy. DECIDE masks the
    ways that the BLT records for the set, the ways taken by the requests
    ahead of it, and the ways whose tags match the lines of the three requests
-   behind it (in CHECK, READ and MATCH).
+   behind it (in CHECK, READ and MATCH). A rebuild can move a busy line to
+   another way, so it records the way anew (section 9.1, step 6).
 3. The victim line gets its own BLT entry at DECIDE from the spare, and its
    BACK_INVALIDATE is sent to every core in its presence vector. No request
    queues on a victim entry, so it always ends with its last acknowledge. A
@@ -543,11 +557,16 @@ reports of the cores. The sequence is as follows.
    the index of the set hold's entry.
 5. Each core reports every line of the set that it holds, one reply each, and
    flags the last one. The engine merges the reports by tag into an
-   eight-entry rebuild buffer of tag, state and presence.
+   eight-entry rebuild buffer of tag, state and presence. A report that
+   follows its core's last is dropped and logged (section 9.3).
 6. When the last flags of all eight cores are in, the engine writes all eight
-   ways, one per cycle, through the pipeline and the DECIDE update path. It
-   then counts the recovery, clears the held marks of the set, and takes the
-   set off the hold queue (section 9.2).
+   ways, one per cycle, through the pipeline and the DECIDE update path. The
+   tags go into ways 0 upward in the order their reports came, so a line can
+   change its way. The RECOVER probe clears the ways that the BLT records
+   for the set, and each write of a tag records its way in the entry of that
+   line, if the line is busy: a line entry, or a set hold whose own request
+   still waits. The engine then counts the recovery, clears the held marks of
+   the set, and takes the set off the hold queue (section 9.2).
 
 A rebuild must not race an invalidation in flight into a stale entry. Step 3
 ends every transaction of the set before the probe is sent, no request of
@@ -585,7 +604,9 @@ closed (section 8.1) releases nothing until it opens, also after a recovery.
 A request of the set that passes DECIDE while its set hold still drains, and
 finds an uncorrectable entry, re-arms the hold. The hold and every entry of
 the set are marked held again, the set is queued again, and the request
-parks in its own entry.
+parks in its own entry. A hold that is re-armed in the cycle in which its
+list ends, or in which a transaction run on it ends, stays in place, so the
+set is held and queued once.
 
 9.3 Errors
 ----------
@@ -593,7 +614,8 @@ parks in its own entry.
 UNCORRECTABLE_COUNT counts each set hold started or re-armed, and
 LAST_UNCORRECTABLE logs its set and lowest uncorrectable way. A request that
 is parked on an existing hold is not counted. A REPORT for a set that is not
-under recovery, more than eight distinct tags in one rebuild, and
+under recovery, a REPORT that follows its core's last, more than eight
+distinct tags in one rebuild, and
 conflicting reports of one tag are protocol errors. They are counted and
 logged, and are resolved as *Directory slice interface and behaviour*,
 section 5, states.
@@ -735,8 +757,10 @@ shift     40 ns        40 ns         ``scan_en`` = 1, ``scan_mode`` = 1
 Every flop is on one of eight scan chains. Chains 0 to 6 are clocked by
 ``clk_mem`` and chain 7 by ``clk_ring``, so no chain crosses a clock domain.
 In test mode every reset comes from its pin, bypassing the reset
-synchronizers. The test enable of each clock gate is driven by ``scan_en`` or
-``scan_mode``, so the gates are open while the chains shift. The scan ports
+synchronizers. The test enable of each clock gate, in the RTL and among
+those that synthesis may add, is ``scan_en``: the gates are open while the
+chains shift and follow their enables in capture, where a stuck enable then
+shows in the captured bits of its registers. The scan ports
 are in the RTL from the start, with ``scan_out`` held low until scan is
 inserted.
 
