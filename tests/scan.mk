@@ -36,8 +36,8 @@ SCAN_BINARY       = $(SCAN_RUN_DIR)/obj/Vscan_tb
 SCAN_VERILATOR    = verilator --binary --timing --timescale 1ns/1ps -j $(SCAN_THREADS) \
                     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
                     -DFUNCTIONAL --x-initial unique --x-assign unique \
-                    --top-module scan_tb --Mdir $(SCAN_RUN_DIR)/obj
-SCAN_TRACE_ENV    = SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_RUN_DIR)/chains.txt \
+                    --top-module scan_tb --Mdir $(SCAN_RUN_DIR)/obj -I$(SCAN_RUN_DIR)
+SCAN_TRACE_ENV    = SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_RUN_DIR)/chains.txt SCAN_GATES=$(SCAN_RUN_DIR)/gates.svh \
                     SCAN_CLOCKS="$(SCAN_CLOCKS)" SCAN_TOP=$(SCAN_TOP) SCAN_LIBERTY=$(SCAN_LIBERTY) \
                     SCAN_TECH_LEF=$(SCAN_TECH_LEF) SCAN_CELL_LEFS="$(SCAN_CELL_LEFS)"
 
@@ -49,7 +49,7 @@ SCAN_TRACE_ENV    = SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_RUN_DIR)/cha
 
 scan-check:
 	@mkdir -p $(SCAN_RUN_DIR)
-	@rm -f $(SCAN_RUN_DIR)/chains.txt $(SCAN_RUN_DIR)/shift.log
+	@rm -f $(SCAN_RUN_DIR)/chains.txt $(SCAN_RUN_DIR)/gates.svh $(SCAN_RUN_DIR)/shift.log
 	@test -s $(SCAN_NETLIST) || { echo "SCAN CHECK FAIL no netlist $(SCAN_NETLIST)"; exit 1; }
 
 	@$(SCAN_TRACE_ENV) timeout 300 openroad -no_init -no_splash -exit -threads 1 \
@@ -62,7 +62,7 @@ scan-check:
 	  -p "read_liberty -ignore_miss_func $(SCAN_LIBERTY); write_verilog -noattr $(SCAN_CELLS)" > /dev/null 2>&1 \
 	  || { echo "SCAN CHECK FAIL no cell models from $(SCAN_LIBERTY) ($(SCAN_DIR)/cells.log)"; exit 1; }
 
-	@cat $(SCAN_SOURCES) | md5sum > $(SCAN_RUN_DIR)/sources.md5.new
+	@cat $(SCAN_SOURCES) $(SCAN_RUN_DIR)/gates.svh | md5sum > $(SCAN_RUN_DIR)/sources.md5.new
 	@if cmp -s $(SCAN_RUN_DIR)/sources.md5.new $(SCAN_RUN_DIR)/sources.md5 && test -x $(SCAN_BINARY); then \
 	  rm $(SCAN_RUN_DIR)/sources.md5.new; \
 	else \
@@ -86,14 +86,15 @@ scan-check:
 # Bad inputs
 # ----------------------------------------------------------------------------
 
-# A moved scan input must break the trace, and a flop whose scan enable is
-# tied low must fail the shift. The trace reports a moved input as a broken
+# A moved scan input must break the trace, a flop whose scan enable is tied
+# low must fail the shift, and clock gates whose test enable is scan_mode
+# must fail the capture. The trace reports a moved input as a broken
 # chain or, where the move skips part of a chain, as flops in no chain. Each must fail with the check's own verdict,
 # not for want of a netlist or a tool.
 scan-check-bad:
 	@mkdir -p $(SCAN_DIR)
 	@test -s $(SCAN_NETLIST) || { echo "SCAN CHECK BAD FAIL no netlist $(SCAN_NETLIST)"; exit 1; }
-	@for fault in moved stuck; do \
+	@for fault in moved stuck gated; do \
 	  tclsh tests/scan/break_chain.tcl $$fault $(SCAN_NETLIST) $(SCAN_DIR)/$$fault.v > $(SCAN_DIR)/$$fault.txt \
 	    || { echo "SCAN CHECK BAD FAIL no $$fault netlist"; exit 1; }; \
 	  if $(MAKE) --no-print-directory -f $(SCAN_MAKEFILE) scan-check SCAN_NETLIST=$(SCAN_DIR)/$$fault.v \
@@ -105,4 +106,6 @@ scan-check-bad:
 	  || { echo "SCAN CHECK BAD FAIL moved scan input not found by the trace ($(SCAN_DIR)/moved.log)"; exit 1; }
 	@grep -q 'SCAN CHECK FAIL shift: [0-9]* mismatches' $(SCAN_DIR)/stuck.log \
 	  || { echo "SCAN CHECK BAD FAIL tied scan enable not found by the shift ($(SCAN_DIR)/stuck.log)"; exit 1; }
-	@echo "SCAN CHECK BAD PASS the check rejected both broken netlists: $$(grep -h -o 'SCAN CHECK FAIL.*' $(SCAN_DIR)/moved.log $(SCAN_DIR)/stuck.log | sed 's/ (.*//' | paste -sd ';' -)"
+	@grep -q 'SCAN CHECK FAIL shift: capture: [0-9]* of [0-9]* flops behind closed clock gates changed' $(SCAN_DIR)/gated.log \
+	  || { echo "SCAN CHECK BAD FAIL gates open in capture not found by the capture ($(SCAN_DIR)/gated.log)"; exit 1; }
+	@echo "SCAN CHECK BAD PASS the check rejected the three broken netlists: $$(grep -h -o 'SCAN CHECK FAIL.*' $(SCAN_DIR)/moved.log $(SCAN_DIR)/stuck.log $(SCAN_DIR)/gated.log | sed 's/ (.*//' | paste -sd ';' -)"

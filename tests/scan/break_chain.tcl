@@ -3,14 +3,37 @@
 # ----------------------------------------------------------------------------
 
 lassign $argv fault source copy
-if {$fault ni {moved stuck} || $copy eq ""} {
-    puts stderr "usage: tclsh break_chain.tcl moved|stuck NETLIST COPY"
+if {$fault ni {moved stuck gated} || $copy eq ""} {
+    puts stderr "usage: tclsh break_chain.tcl moved|stuck|gated NETLIST COPY"
     exit 1
 }
 
 set handle [open $source]
 set text [read $handle]
 close $handle
+
+# Every clock gate's test enable tied to scan_mode, as before the gates took
+# scan_en: the chains still shift, but the gates stay open in capture, so
+# only the capture test can find it.
+if {$fault eq "gated"} {
+    set gates [regexp -all -inline -indices {sg13g2_slgcp_1\s[^;]*;} $text]
+    if {![llength $gates]} {
+        puts stderr "no clock gate in $source"
+        exit 1
+    }
+    set changed 0
+    foreach range [lreverse $gates] {
+        lassign $range first last
+        set cell [string range $text $first $last]
+        if {[regsub {\.SCE\([^()]*\)} $cell {.SCE(scan_mode)} cell]} { incr changed }
+        set text [string replace $text $first $last $cell]
+    }
+    set handle [open $copy w]
+    puts -nonewline $handle $text
+    close $handle
+    puts "$copy: SCE of $changed of [llength $gates] clock gates tied to scan_mode"
+    exit [expr {$changed == [llength $gates] ? 0 : 1}]
+}
 
 # A moved SCD must break the trace; a scan enable tied low leaves the trace
 # whole, so that only the shift simulation can find it.

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// scan_tb.sv  Shift of random patterns through every scan chain
+// scan_tb.sv  Shift of random patterns through every scan chain, and a capture
 // ----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -162,7 +162,77 @@ module scan_tb;
         if (step < shifts) scan_in[k] = pattern[k][step];
       end
     end
+    if (!ring) mem_shift_edges = mem_edges;
     finished++;
+  endtask
+
+  // Clock gates of the clk_mem chains and the flops behind them, written by
+  // the chain trace
+  `include "gates.svh"
+
+  // Capture: after the shift, flop d of chain k (counted from scan_out)
+  // holds the bit fed in at shifts - length + d, moved on by the clk_mem
+  // edges that pass while the ring domain ends its shift, which repeat the
+  // last bit. One clk_mem edge with scan_en low captures; a flop whose gate's
+  // enable is low before that edge must keep its bit, which the shift out
+  // then shows at step d.
+  int  mem_edges;
+  int  mem_shift_edges;
+  int  capture_checked;
+  int  capture_held_wrong;
+  int  capture_closed;
+  int  capture_loaded;
+
+  always @(posedge clk_mem) mem_edges++;
+
+  task automatic capture_test();
+    bit closed [GATES];
+    bit captured [CHAINS][MAX_SHIFTS];
+    int longest_mem;
+    int extra;
+    longest_mem = 0;
+    for (int k = 0; k < CHAINS; k++) begin
+      if (!on_ring[k] && length[k] > longest_mem) longest_mem = length[k];
+    end
+    @(negedge clk_mem);
+    extra   = mem_edges - mem_shift_edges;
+    scan_en = 1'b0;
+    #(SHIFT_PERIOD / 4);
+    capture_closed = 0;
+    for (int g = 0; g < GATES; g++) begin
+      closed[g] = !gate_enable[g];
+      if (closed[g]) capture_closed++;
+    end
+    @(negedge clk_mem);
+    scan_en = 1'b1;
+    for (int step = 0; step < longest_mem; step++) begin
+      if (step > 0) @(negedge clk_mem);
+      for (int k = 0; k < CHAINS; k++) begin
+        if (!on_ring[k] && step < length[k]) captured[k][step] = scan_out[k];
+      end
+    end
+    capture_checked    = 0;
+    capture_held_wrong = 0;
+    capture_loaded     = 0;
+    for (int i = 0; i < GATED; i++) begin
+      int  k;
+      int  d;
+      bit  loaded;
+      k      = gated_chain[i];
+      d      = gated_position[i];
+      loaded = pattern[k][shifts - length[k] + d + extra < shifts ? shifts - length[k] + d + extra : shifts - 1];
+      if (closed[gated_gate[i]]) begin
+        capture_checked++;
+        if (captured[k][d] !== loaded) begin
+          if (capture_held_wrong < 4)
+            $display("chain %0d position %0d: gate %0d closed, flop changed from %b to %b", k, d, gated_gate[i],
+                     loaded, captured[k][d]);
+          capture_held_wrong++;
+        end
+      end else if (captured[k][d] !== loaded) begin
+        capture_loaded++;
+      end
+    end
   endtask
 
   initial begin
@@ -174,6 +244,7 @@ module scan_tb;
       shift_domain(1'b0);
       shift_domain(1'b1);
     join
+    capture_test();
 
     total_compared   = 0;
     total_mismatches = 0;
@@ -185,7 +256,13 @@ module scan_tb;
     end
     if (finished != 2 || total_compared == 0 || total_mismatches != 0)
       $fatal(1, "SCAN SHIFT FAIL %0d mismatches in %0d bits over %0d shifts", total_mismatches, total_compared, shifts);
-    $display("SCAN SHIFT PASS %0d chains, %0d shifts, %0d bits compared", CHAINS, shifts, total_compared);
+    $display("capture: %0d of %0d clock gates closed, %0d flops behind them checked, %0d changed; %0d flops behind open gates changed",
+             capture_closed, GATES, capture_checked, capture_held_wrong, capture_loaded);
+    if (capture_checked == 0 || capture_held_wrong != 0)
+      $fatal(1, "SCAN SHIFT FAIL capture: %0d of %0d flops behind closed clock gates changed", capture_held_wrong,
+             capture_checked);
+    $display("SCAN SHIFT PASS %0d chains, %0d shifts, %0d bits compared; capture held %0d gated flops", CHAINS, shifts,
+             total_compared, capture_checked);
     $finish;
   end
 
