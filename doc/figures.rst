@@ -7,9 +7,11 @@ pins: Rev A (level ``dir_slice``) and Rev B (level ``dir_slice_revb``),
 which adds the background scrubber. This note gives the measured figures
 of each revision against its targets, with the run and the commit that
 each comes from. The runs are described in the run table and the records
-under ``runs/``. Both revisions are signed off (SIGNOFF PASS); the misses of
-the project's own checks are listed in ``signoff/pending`` with their
-causes.
+under ``runs/``. Both revisions pass the sign-off command (SIGNOFF PASS).
+The project's own checks miss the starting utilization and the region
+density at placement, and the four-state check cannot run on the RTL; these
+misses stand in ``signoff/pending`` with their figures and causes, so the
+design is not signed off.
 
 1 Rev A
 =======

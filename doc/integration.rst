@@ -14,9 +14,11 @@ along the north edge, as four pairs that face four lane channels, and the
 two PRT macros lie on the south edge. The logic fills the channels and the
 bar below the band. The figures of the routed block are those of runs
 route-r14 (Rev A, a make rebuild of release 1.1's route-r12 with the same
-figures) and route-revb-r12 (Rev B), and both are signed off (SIGNOFF
-PASS, also with ``signoff run --release``), as *Directory slice figures*
-states. The hand-off views were built from those two databases. Release
+figures) and route-revb-r12 (Rev B). Both pass the sign-off command
+(SIGNOFF PASS, also with ``signoff run --release``), but the project's own
+checks keep listed misses (starting utilization, region density and the
+four-state check of the RTL), so the design is not signed off, as
+*Directory slice figures* states. The hand-off views were built from those two databases. Release
 1.1 held route-r12 and route-revb-r9, whose Rev B missed setup and the
 clock skew limit; a release that marks the new databases has not been
 made, since ``make signoff`` has not yet rebuilt them in one piece from a
@@ -484,8 +486,9 @@ gds                  KLayout reads the GDS, with the top cell ``dir_slice`` at t
 run route-r14 (a rebuild of route-r12, the same figures) and Rev B's run
 route-revb-r12, with no failing row in the hand-off check on either
 (14 rows each), and ``make handoff-check-bad`` rejects a fast library
-written with the slow corner loaded. Both databases are signed off
-(SIGNOFF PASS): Rev A at setup +0.011 ns and hold +0.044 ns, Rev B at
-setup +0.043 ns and hold +0.049 ns at sign-off (*Directory slice
-figures*). The views were built in a clean clone of commit ac2542c; a
+written with the slow corner loaded. Both databases pass the sign-off
+command (SIGNOFF PASS): Rev A at setup +0.011 ns and hold +0.044 ns, Rev B
+at setup +0.043 ns and hold +0.049 ns at sign-off (*Directory slice
+figures*). The own checks' listed misses stand, so the design is not
+signed off. The views were built in a clean clone of commit ac2542c; a
 release that marks them has not been made.

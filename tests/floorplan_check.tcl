@@ -21,30 +21,12 @@ foreach file $files {
 }
 proc setting {name} { return [dict get $::settings $name] }
 
-# A failed item whose key stands in signoff/pending is reported as a listed
-# miss and does not fail the check; a listed key whose item passes fails it,
-# so that the list stays exact.
-set failures {}
-set listed_misses {}
-set pending_keys {}
-if {[file exists signoff/pending]} {
-    set handle [open signoff/pending]
-    foreach line [split [read $handle] "\n"] {
-        if {[regexp {^([a-z][a-z0-9-]*)\s} $line -> key]} { lappend pending_keys $key }
-    }
-    close $handle
-}
+# Items are judged by their keys against signoff/pending (tests/pending.tcl)
+source tests/pending.tcl
+pending::load
 proc check {condition message {key ""}} {
     set met [uplevel 1 [list expr $condition]]
-    if {$key ne "" && $key in $::pending_keys} {
-        if {$met} {
-            lappend ::failures "$key is listed in signoff/pending, but the check passes: remove the row"
-        } else {
-            lappend ::listed_misses "$key: $message"
-        }
-    } elseif {!$met} {
-        lappend ::failures $message
-    }
+    pending::judge $met $message $key
 }
 
 # ----------------------------------------------------------------------------
@@ -116,7 +98,7 @@ foreach macro $macros {
     set inner [list [expr {[lindex $keepout 0] + 1}] [expr {[lindex $keepout 1] + 1}] \
                     [expr {[lindex $keepout 2] - 1}] [expr {[lindex $keepout 3] - 1}]]
     foreach row [$block getRows] {
-        if {[overlaps [box [$row getBBox]] $inner]} { lappend failures "row [$row getName] enters the keep-out of [$macro getName]"; break }
+        if {[overlaps [box [$row getBBox]] $inner]} { lappend pending::failures "row [$row getName] enters the keep-out of [$macro getName]"; break }
     }
     set covered 0
     foreach blockage $blockages {
@@ -132,7 +114,7 @@ foreach inst [$block getInsts] {
     foreach macro $macros {
         lassign [box [$macro getBBox]] x0 y0 x1 y1
         if {[overlaps $cell [list [expr {$x0 - $halo + 1}] [expr {$y0 - $halo + 1}] [expr {$x1 + $halo - 1}] [expr {$y1 + $halo - 1}]]]} {
-            lappend failures "cell [$inst getName] lies in the keep-out of [$macro getName]"
+            lappend pending::failures "cell [$inst getName] lies in the keep-out of [$macro getName]"
         }
     }
 }
@@ -232,7 +214,7 @@ foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
     set pins [$bterm getBPins]
-    if {![llength $pins]} { lappend failures "port $name has no pin"; continue }
+    if {![llength $pins]} { lappend pending::failures "port $name has no pin"; continue }
     set shape [lindex [[lindex $pins 0] getBoxes] 0]
     set layer [[$shape getTechLayer] getName]
     set cx [expr {([$shape xMin] + [$shape xMax]) / 2}]
@@ -306,7 +288,8 @@ check {$scan > 0} "no scan flop in the design"
 # Verdict
 # ----------------------------------------------------------------------------
 
-foreach miss $listed_misses { puts "MISS (listed in signoff/pending) $miss" }
-foreach failure [lrange $failures 0 49] { puts "FAIL $failure" }
-if {[llength $failures]} { error "floorplan check: [llength $failures] failure(s)" }
-puts "floorplan check passed[expr {[llength $listed_misses] ? " but for [llength $listed_misses] miss(es) listed in signoff/pending" : ""}]"
+pending::close_check floorplan-
+foreach miss $pending::misses { puts "MISS (listed in signoff/pending) $miss" }
+foreach failure [lrange $pending::failures 0 49] { puts "FAIL $failure" }
+if {[llength $pending::failures]} { error "floorplan check: [llength $pending::failures] failure(s)" }
+puts "floorplan check passed[expr {[llength $pending::misses] ? " but for [llength $pending::misses] miss(es) listed in signoff/pending" : ""}]"

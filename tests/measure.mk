@@ -26,7 +26,7 @@ measure:
 	  $(MEASURE_OPENROAD) -log $(MEASURE_DIR)/measure.log tests/measure_targets.tcl
 
 # The measurement must reject a skew limit that no tree meets, and say so in
-# the skew row of every corner.
+# the skew row of every corner, whatever rows signoff/pending lists.
 measure-bad:
 	@mkdir -p $(MEASURE_DIR)/bad
 	@if MEASURE_DIR=$(MEASURE_DIR)/bad FLOORPLAN_DB=$(FLOORPLAN_DB) PLACE_DB=$(PLACE_DB) FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(FINAL_SPEF) \
@@ -35,7 +35,7 @@ measure-bad:
 	  echo "target measurement passed a bad input"; exit 1; \
 	fi
 	@rows=$$(grep -c '^clk_mem skew ' $(MEASURE_DIR)/bad/measure_targets.txt || true); \
-	failures=$$(grep -c '^clk_mem skew .* FAIL$$' $(MEASURE_DIR)/bad/measure_targets.txt || true); \
+	failures=$$(grep -c '^clk_mem skew .* FAIL  *measure-[ab]-clk-mem-skew-' $(MEASURE_DIR)/bad/measure_targets.txt || true); \
 	if [ "$$rows" -eq 0 ] || [ "$$failures" -ne "$$rows" ]; then \
 	  echo "target measurement failed, but not on the skew of every corner"; exit 1; \
 	fi

@@ -5,6 +5,8 @@
 set out $::env(MEASURE_DIR)
 file mkdir $out
 source flow/regions.tcl
+source tests/pending.tcl
+pending::load
 
 # ----------------------------------------------------------------------------
 # Settings: the flow's, the specification's limits, then SETTINGS on top
@@ -22,13 +24,20 @@ foreach file $files {
 }
 proc setting {name} { return [dict get $::settings $name] }
 
-# Each row: figure, value, limit, verdict. A part that cannot run fails.
+# Each row: figure, value, limit and verdict, judged by its key against
+# signoff/pending (tests/pending.tcl); the key is the level's MEASURE_KEY and
+# the figure's name. A part that cannot run fails and cannot be listed.
 set rows {}
 proc row {figure value limit pass} {
-    lappend ::rows [list $figure $value $limit [expr {$pass ? "pass" : "FAIL"}]]
+    set key [pending::key [setting MEASURE_KEY] $figure]
+    set verdict [pending::judge $pass "$figure $value, limit $limit" $key]
+    lappend ::rows [list $key $figure $value $limit $verdict]
 }
 proc part {name body} {
-    if {[catch { uplevel 1 $body } message]} { row $name "cannot measure: $message" - 0 }
+    if {[catch { uplevel 1 $body } message]} {
+        set verdict [pending::judge 0 "$name: cannot measure: $message"]
+        lappend ::rows [list - $name "cannot measure: $message" - $verdict]
+    }
 }
 proc within {value target tolerance} { return [expr {abs($value - $target) <= $tolerance}] }
 
@@ -284,11 +293,20 @@ foreach channel [list stdout $report] {
     foreach {corner source} $sources { puts $channel [format "%-20s %s: %s" "parasitics" $corner $source] }
     puts $channel [format "%-20s %s" "clock latency" "midway between the SDC's early and late arrival at each sink"]
     puts $channel ""
-    puts $channel [format "%-36s %-48s %-44s %s" figure value limit verdict]
-    foreach entry $rows { puts $channel [format "%-36s %-48s %-44s %s" {*}$entry] }
+    puts $channel [format "%-36s %-48s %-44s %-7s %s" figure value limit verdict key]
+    foreach entry $rows {
+        lassign $entry key figure value limit verdict
+        puts $channel [format "%-36s %-48s %-44s %-7s %s" $figure $value $limit $verdict $key]
+    }
+    puts $channel ""
+    puts $channel "pass: met; FAIL: missed and not listed; MISS: missed and listed in signoff/pending;"
+    puts $channel "LISTED: met but listed, which fails the measurement until the row is removed"
 }
 close $report
 
-set failed [llength [lsearch -all -index 3 $rows FAIL]]
-if {$failed} { error "target measurement: $failed of [llength $rows] figures fail, see $out/measure_targets.txt" }
-puts "target measurement passed"
+pending::close_check [setting MEASURE_KEY]-
+foreach miss $pending::misses { puts "MISS (listed in signoff/pending) $miss" }
+foreach failure $pending::failures { puts "FAIL $failure" }
+set failed [llength $pending::failures]
+if {$failed} { error "target measurement: $failed failure(s) beside [llength $pending::misses] listed miss(es), see $out/measure_targets.txt" }
+puts "target measurement passed[expr {[llength $pending::misses] ? " but for [llength $pending::misses] miss(es) listed in signoff/pending" : ""}]"

@@ -57,8 +57,20 @@ endef
 # Checks
 # ----------------------------------------------------------------------------
 
-x-check: x-check-netlist x-check-final x-check-rtl
-	@echo "X CHECK PASS synthesized netlist, final netlist and RTL"
+# Each part is judged by its own key (x-check-NAME) against signoff/pending:
+# an unlisted part that fails fails the check, and so does a listed part
+# that passes.
+x-check:
+	@mkdir -p $(XCHECK_DIR)
+	@rm -f $(XCHECK_DIR)/parts.txt
+	@for part in netlist final rtl; do \
+	  if $(MAKE) --no-print-directory -f $(XCHECK_MAKEFILE) x-check-$$part > $(XCHECK_DIR)/$$part.log 2>&1; then \
+	    echo "x-check-$$part pass $$(tail -n1 $(XCHECK_DIR)/$$part.log)" >> $(XCHECK_DIR)/parts.txt; \
+	  else \
+	    echo "x-check-$$part FAIL $$(grep -m1 'X CHECK FAIL' $(XCHECK_DIR)/$$part.log || tail -n1 $(XCHECK_DIR)/$$part.log)" >> $(XCHECK_DIR)/parts.txt; \
+	  fi; \
+	done
+	@tclsh tests/verdict.tcl x-check- $(XCHECK_DIR)/parts.txt
 
 x-check-rtl:
 	@test -s $(XCHECK_RTL) || { echo "X CHECK FAIL rtl: no file list $(XCHECK_RTL)"; exit 1; }

@@ -50,3 +50,6 @@ INSERTION_DELAY_NS        = 3.0
 CLOCK_SKEW_NS             = 0.6
 SRAM_CLOCK_LEAD_NS        = 0.3
 CORNER_TIMEOUT_S          = 3600
+
+# Keys of this level's rows in signoff/pending: MEASURE_KEY and the figure
+MEASURE_KEY               = measure-a

@@ -6,3 +6,6 @@
 # specification, section 16).
 UTILIZATION_PCT           = 54.0
 LOGIC_CELLS               = 33500
+
+# Keys of Rev B's rows in signoff/pending
+MEASURE_KEY               = measure-b
