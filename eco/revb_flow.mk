@@ -20,7 +20,8 @@ REVB_FLOW_DIR ?= build/flow-revb
 REVB_SETTINGS  = FLOW_DIR=$(REVB_FLOW_DIR) RTL_FILE_LIST=$(REVB_DIR)/rtl/files.f \
                  PIN_SOURCE=$(FLOW_DIR)/2_floorplan.odb PLAN_UTILIZATION=0.54 ECO_MAX_SHIFT=0 \
                  ESTIMATE_RC=flow/estimate_rc.tcl GRT_CHAIN_LIMIT=4 \
-                 PLACE_AT_LOADS='scrub_valid* u_recovery.probe_q* u_recovery.write_q*' SKEW_CLOSE=1
+                 PLACE_AT_LOADS='scrub_valid* u_recovery.probe_q* u_recovery.write_q* u_prt.write_slot_q* u_prt.write_valid_q*' \
+                 SKEW_CLOSE=1
 
 REVB_STAGES    = synth floorplan pdn place cts grt route eco skew resize final gds flow-checks floorplan-check
 

@@ -134,8 +134,10 @@ CHANNEL_UNITS     ?=
 SEED_DENSITY_PENALTY = 0.1
 SETUP_MARGIN      = 0.0
 # Instances, by name pattern, moved to the mean position of their loads
-# after global placement; empty moves none
-PLACE_AT_LOADS   ?=
+# after global placement. The PRT's write registers drive only the PRT
+# macros on the south edge, but the placer left them beside MATCH, which
+# loads them (runs grt-p6 and route-r17).
+PLACE_AT_LOADS   ?= u_prt.write_slot_q* u_prt.write_valid_q*
 # Percent of the library's 2.5 ns slew limit that repair holds back, and the
 # longest wire in um that it leaves without a repeater
 SLEW_MARGIN       = 70

@@ -37,7 +37,26 @@ if {[llength $::env(CHANNEL_UNITS)]} {
 
 # Each instance named by PLACE_AT_LOADS is moved to the mean position of the
 # cells that its outputs drive, and legalised with the rest below. The
-# placer leaves such a register beside the logic of its inputs.
+# placer leaves such a register beside the logic of its inputs. Buffers of
+# synthesis stand in front of some loads, so the loads are followed through
+# them (run place-p9 moved prt_write_ram onto its own buffer).
+proc net_sinks {net} {
+    set sinks {}
+    foreach load [$net getITerms] {
+        if {[$load getIoType] ne "INPUT"} continue
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        if {[string match sg13g2_buf_* [$master getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} { lappend sinks {*}[net_sinks [$iterm getNet]] }
+            }
+        } else {
+            lappend sinks $inst
+        }
+    }
+    return $sinks
+}
+
 proc place_at_loads {block patterns} {
     set moved 0
     foreach inst [$block getInsts] {
@@ -49,9 +68,8 @@ proc place_at_loads {block patterns} {
         set count 0
         foreach iterm [$inst getITerms] {
             if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
-            foreach load [[$iterm getNet] getITerms] {
-                if {[$load getIoType] ne "INPUT"} continue
-                set box [[$load getInst] getBBox]
+            foreach load [net_sinks [$iterm getNet]] {
+                set box [$load getBBox]
                 set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
                 set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
                 incr count
@@ -59,6 +77,7 @@ proc place_at_loads {block patterns} {
         }
         if {!$count} continue
         $inst setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
+        puts [format "%s placed at the mean of %d loads" $name $count]
         incr moved
     }
     return $moved

@@ -185,8 +185,28 @@ module dir_prt
     end
   end
 
-  assign write_busy = write_valid_q;
-  assign write_ram  = write_slot_q[SLOT_WIDTH-1];
+  // The replay arbiter and the RAMs lie far apart, so the arbiter reads a
+  // copy of the write's valid and RAM of its own. The copy is stored
+  // inverted, since synthesis merges registers of equal input.
+  logic replay_idle_q;
+  logic replay_other_ram_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replay_idle_q <= 1'b1;
+    end else begin
+      replay_idle_q <= !slot_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_take) begin
+      replay_other_ram_q <= !free_slot[SLOT_WIDTH-1];
+    end
+  end
+
+  assign write_busy = !replay_idle_q;
+  assign write_ram  = !replay_other_ram_q;
 
   for (genvar ram = 0; ram < 2; ram++) begin : g_ram
     logic       write_here;
