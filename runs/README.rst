@@ -165,6 +165,17 @@ cts-p9          733362e  clock tree   -0.390    -62.6      0.050    n/m       n/
 skew-r16        f3c4ef3  skew         +0.000    0.0        0.020    0         0      --              power-r1.rst
 resize-r16      f3c4ef3  resize       +0.031    0.0        0.020    0         0      --              power-r1.rst
 close-revb-r14  e2d5c14  resize       +0.019    0.0        0.034    1         0      --              power-r1.rst
+place-r21       97c0f64  placement    -0.319    -18.6      -0.591   n/m       n/m    893,969         grt-r21.rst
+cts-r21         97c0f64  clock tree   -0.426    -9.2       0.051    n/m       n/m    --              grt-r21.rst
+grt-r21         97c0f64  global       -1.880    -80.2      0.045    0         n/m    --              grt-r21.rst
+place-revb-r15  97c0f64  placement    -0.692    -158.5     -0.568   n/m       n/m    941,888         grt-r21.rst
+cts-revb-r15    97c0f64  clock tree   -0.863    -614.8     0.049    n/m       n/m    --              grt-r21.rst
+place-r22       97c0f64  placement    -0.347    -17.4      -0.591   n/m       n/m    894,336         grt-r21.rst
+place-r23       214ab3d  placement    -0.231    -12.0      -0.592   n/m       n/m    890,384         grt-r21.rst
+cts-r23         214ab3d  clock tree   -0.471    -88.4      0.049    n/m       n/m    --              grt-r21.rst
+grt-r23         214ab3d  global       -0.330    -47.2      0.041    1         n/m    --              grt-r21.rst
+place-revb-r16  214ab3d  placement    -0.816    -10.8      -0.575   n/m       n/m    938,224         grt-r21.rst
+cts-revb-r16    214ab3d  clock tree   -0.866    -179.9     0.047    n/m       n/m    --              grt-r21.rst
 ==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
@@ -276,3 +287,12 @@ Close-revb-r14 ran Rev B's resize stage with its clock arrival closing
 seven threads, with the scripts of e2d5c14 (the ECO scripts are
 f3c4ef3's); its sized and final databases are bit for bit route-revb-r13's
 (``md5sum``), so its row repeats route-revb-r13's.
+Place-r21 to grt-r21 and Rev B's place-revb-r15 and cts-revb-r15 are
+``make layouts`` of the working tree that became 97c0f64, at seven
+threads, stopped at detailed routing and at global routing. Place-r22 is
+place-r21's synthesis and floorplan placed with ``PLACE_AT_LOADS =
+prt_write_ram*`` and loads followed through buffers; its global routing
+was stopped. Place-r23 to grt-r23 ran from synthesis at seven threads
+with the working tree of 214ab3d, and place-revb-r16 and cts-revb-r16 with
+Rev A's pins from place-r21's floorplan.
+

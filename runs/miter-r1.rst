@@ -135,6 +135,15 @@ links), each in a folder of its own::
     MITER PASS proof: Rev B equals Rev A at every port and SRAM pin, proved by ABC dprove in 506 s (57946c9)
     MITER BAD PASS the proof rejected tests/cases/revb_bad_miter.patch: counterexample from ABC dprove after 2 s, cycle 16: ring_out_data differs in bit 4 (Rev A 0x00, Rev B 0x10)
 
+The mends of design review rows D1 to D5 changed Rev A's RTL again, so the
+patch was made again on it (hunk offsets only, commit 97c0f64) and the bad
+patch with its generator. The proof ran on the working tree of 97c0f64 and
+on that of 214ab3d (the PRT's replay copies), the bad patch on 97c0f64::
+
+    MITER PASS proof: Rev B equals Rev A at every port and SRAM pin, proved by ABC dprove in 826 s (97c0f64)
+    MITER BAD PASS the proof rejected tests/cases/revb_bad_miter.patch: counterexample from ABC dprove after 4 s, cycle 16: ring_out_data differs in bit 4 (Rev A 0x00, Rev B 0x10)
+    MITER PASS proof: Rev B equals Rev A at every port and SRAM pin, proved by ABC dprove in 795 s (214ab3d)
+
 5 Not checked
 =============
 

@@ -19,11 +19,18 @@ pending-table macros on the south edge.
 ## Targets and results
 
 Release 1.2 is commit 3c8a45a: one `make signoff` with no options from a
-clean checkout gave SIGNOFF PASS for both levels (runs route-r15 and
-route-revb-r13, record `runs/release-1.2.rst`, figures in
-`runs/signoff.csv`). The table gives that release's figures. The main
-branch has since changed the clock tree and the PRT's clock gating for
-power (record `runs/power-r1.rst`), and is not yet signed off.
+clean checkout gave SIGNOFF PASS from the sign-off command for both levels
+(runs route-r15 and route-revb-r13, record `runs/release-1.2.rst`, figures
+in `runs/signoff.csv`). The project's own checks keep listed misses in
+`signoff/pending` (starting utilization, region density at placement, the
+four-state check of the RTL), so the design is not signed off. The table
+gives release 1.2's figures.
+
+Since then the main branch has changed the clock tree and the PRT's clock
+gating for power (record `runs/power-r1.rst`), mended five RTL defects
+(commit 97c0f64, design review rows D1 to D5) and given the PRT's replay
+arbiter copies of its own of the write registers (214ab3d). It is not laid
+out and signed off again yet (record `runs/grt-r21.rst`).
 
 | Target | Specification | Rev A | Rev B | Run |
 |---|---|---|---|---|
@@ -39,7 +46,7 @@ power (record `runs/power-r1.rst`), and is not yet signed off.
 | Clock insertion, skew, slow corner | at most 3.0 ns, within 0.6 ns | 2.401 ns, 0.535 ns | 2.318 ns, 0.493 ns | make measure, route-r12; route-revb-r12 |
 | SRAM clock lead | at most 0.3 ns early | 0.254 ns | 0.212 ns | make measure, route-r12; route-revb-r12 |
 | Static IR drop | within 3% on each rail | 0.17% | 0.21% | sign-off, route-r15; route-revb-r13 |
-| Workload power, typical corner | release 1.3 target: 72.5 mW (Rev B 72.3 mW) | 90.62 mW (open) | 90.34 mW (open) | sign-off, route-r15; route-revb-r13 |
+| Workload power, typical corner | | 90.62 mW | 90.34 mW | sign-off, route-r15; route-revb-r13 |
 | Sequential miter, scrubber disabled | proved | | proved in 585 s | make miter, release 1.2 |
 | Coverage, lines and branches | 90% | 99.34%, 98.46% | 99.58%, 98.88% | sign-off of 3f5db95 |
 | Mutants | within the bars | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off of 3f5db95 |
@@ -48,53 +55,42 @@ power (record `runs/power-r1.rst`), and is not yet signed off.
 
 Closed:
 
-- Both levels signed off at release 1.2 (commit 3c8a45a, tag
-  `release-1.2`), with the miter proved and the hand-off views built and
-  checked.
-- Where the power goes (record `runs/power-r1.rst`): the clock tree, all
-  of `sg13g2_buf_16`, draws 28.3 mW of Rev A's 91.0 mW and the registers
-  28.2 mW, 94% of their clockings loading an unchanged value; the way
-  macros' 23.6 mW is their reads. The integration notes give the block's
-  power at each corner.
-- The clock tree takes `buf_4` leaves and `buf_8` trunks without dummy
-  loads: 14.9 mW against 27.8 mW at the clock tree stage (run cts-p2).
-- The PRT's link table, 896 flops that the workload never writes, is
-  clocked through 16 gates, one for each group of eight links (design
-  review row P2). With the new tree, Rev A reads 68.2 mW at the clock
-  tree stage against release 1.2's 87.3 mW (run cts-p6), and Rev B
-  69.3 mW against 88.3 mW (cts-revb-p6). `make miter`
-  proves Rev B's patch on this RTL and `make miter-bad` still gives its
-  counterexample.
-- The legalisation and rerouting tail of the three ECO stages is one pair
-  of procedures (`flow/routing.tcl`). Run on release 1.2's databases,
-  the skew and resize stages with them, and Rev B's resize stage with its
-  clock arrival closing, wrote databases bit for bit those of release 1.2
-  (runs skew-r16, resize-r16 and close-revb-r14).
+- Release 1.2 passes the sign-off command on both levels (commit 3c8a45a,
+  tag `release-1.2`), with the miter proved and the hand-off views built
+  and checked.
+- Five RTL defects mended in Rev A's RTL and Rev B's patch (97c0f64): a
+  busy line moved by a rebuild could be taken as a victim (D1), a re-arm
+  in the cycle in which the hold's list ended freed the hold (D2), a
+  report after a core's last was merged (D3), random shares of probed
+  requests slowed acceptance below one per cycle (D4), and the clock gates'
+  test enable was `scan_mode` (D5). Each case fails on the RTL before the
+  mend and passes after it, on both revisions (bench tests
+  `recovery_cases` and `probe_mix`, and the scan check's capture cycle).
+  `make miter` proves the new patch (795 s at 214ab3d) and `make miter-bad`
+  gives its counterexample.
+- The own checks judge each item by its own key against `signoff/pending`
+  (`tests/pending.tcl`).
+- Where the power goes (record `runs/power-r1.rst`), and the block's power
+  at each corner in the integration notes.
 
 Open:
 
-- Workload power at sign-off: the main branch is not yet routed and
-  signed off. The clock tree stage points to about 71.5 mW for Rev A and
-  71.3 mW for Rev B, each within its target by about 1 mW, but setup at
-  global routing reads -0.679 ns on Rev A and -1.003 ns on Rev B (release
-  1.2: -0.132 and -0.225 ns), on the PRT macros' enables from the replay's
-  choice of list head. Rev A's layout (run route-p6) was in its ECO
-  rounds at this commit. Release 1.3 comes from one
-  `make signoff` once both levels meet their targets. Gating the
-  registers in synthesis cost as much in tree buffers as it saved (runs
-  cts-g1, cts-g2), and copying the RTL's gates per register group cost
-  4.1 mW (cts-p3); neither is used.
-- Review row P2 gives the hazards worked through with the change; no
-  review independent of the change has been made yet.
-- Starting utilization and region density at placement, listed in
-  `signoff/pending` after three attempts each.
-- The four-state check cannot run on the RTL, which Icarus 13 does not
-  compile; it passes on both netlists.
-- Rev B's `victim_hold` mutant survives and its property stays undecided
-  (`make victim-hold`); review rows T1, T2 and R21 stay open; the clock
-  arrival closing does not estimate the wire ahead of a new buffer; the
-  estimate's fast-corner factor was not measured against hold. The
-  history to release 1.2, with the reasons, is in `runs/history.rst`.
+- Layout and sign-off of the main branch, and with it the hand-off views
+  and the release. At global routing, run grt-r23 (214ab3d) reads
+  -0.330 ns, on MATCH's appends into the busy-line entries' list pointers,
+  against release 1.2's -0.132 ns; its detailed routing was not finished.
+  Rev B's clock tree stage (cts-revb-r16) reads -0.866 ns, on the replay's
+  choice of list head into the PRT macros.
+- Logic cells (+14.6% on Rev A, +12.9% on Rev B, mostly the rebuild's tag
+  compares of row D1) and lane channel 1's density are new listed misses,
+  beside starting utilization and the other densities; the four-state
+  check cannot run on the RTL, which Icarus 13 does not compile. The own
+  checks have not run on a final database of the main branch.
+- Workload power at sign-off for release 1.3 (targets 72.5 and 72.3 mW)
+  waits for the layout. Rev B's `victim_hold` mutant survives and its
+  property stays undecided (`make victim-hold`); review rows T1, T2, R21
+  and the independent review of P2 stay open. The history to release 1.2
+  is in `runs/history.rst`.
 
 ## Using the repository
 
@@ -113,7 +109,7 @@ four-state check Icarus Verilog (`iverilog`).
 | `make handoff` | The hand-off views of both revisions from their final databases |
 | `make revb-rtl`, `revb-tb` | Rev B's RTL and testbench, the patches of `eco/` applied to copies |
 | `make revb-place` and the other `revb-` stages | Rev B's flow in Rev A's outline and pins |
-| `make own-checks` | `scan-check`, `x-check` and `measure` with their `-bad` cases, on the final database |
+| `make own-checks` | `scan-check` (chains shifted, and one capture in which gated registers with a low enable hold), `x-check` and `measure` with their `-bad` cases, on the final database, each item judged by its key against `signoff/pending` |
 | `make bench` | All bench runs under Verilator |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `skew`, `resize`, `final`, `gds` | One flow stage each, from the previous stage's database (`skew`: the clock arrival ECO; `resize`: one more sizing round after it, and with `SKEW_CLOSE` set, as Rev B's settings do, the clock arrival closing of the last misses) |
 | `make estimate-compare` | The global-route estimate of a placement against its extraction, term by term (`COMPARE_OUT`, default `build/flow/estimate`) |
