@@ -23,7 +23,8 @@ proc plan_regions {block way_master} {
     return $regions
 }
 
-# Cell area and free row area inside each region, in um2
+# Cell area and free row area inside each region, in um2. Filler cells
+# are no logic and stay out.
 proc region_density {block regions} {
     set dbu [[$block getTech] getDbUnitsPerMicron]
     set result {}
@@ -40,7 +41,7 @@ proc region_density {block regions} {
             }
             foreach inst [$block getInsts] {
                 set master [$inst getMaster]
-                if {[$master isBlock] || ![$inst isPlaced]} continue
+                if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || ![$inst isPlaced]} continue
                 lassign [$inst getLocation] x y
                 set cx [expr {$x + [$master getWidth] / 2}]
                 set cy [expr {$y + [$master getHeight] / 2}]

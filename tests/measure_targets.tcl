@@ -206,29 +206,8 @@ part "region density" {
     set placed_db [odb::dbDatabase_create]
     odb::read_db $placed_db $::env(PLACE_DB)
     set placed [[$placed_db getChip] getBlock]
-    set cells {}
-    foreach inst [$placed getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || ![$inst isPlaced]} continue
-        set bbox [$inst getBBox]
-        lappend cells [expr {([$bbox xMin] + [$bbox xMax]) / 2}] [expr {([$bbox yMin] + [$bbox yMax]) / 2}] \
-            [expr {double([$master getWidth]) * [$master getHeight]}]
-    }
-    foreach {name boxes} [plan_regions $placed [setting WAY_MASTER]] {
-        set free 0.0
-        set used 0.0
-        foreach box $boxes {
-            lassign $box x0 y0 x1 y1
-            foreach site_row [$placed getRows] {
-                set rect [$site_row getBBox]
-                set width  [expr {min($x1, [$rect xMax]) - max($x0, [$rect xMin])}]
-                set height [expr {min($y1, [$rect yMax]) - max($y0, [$rect yMin])}]
-                if {$width > 0 && $height > 0} { set free [expr {$free + double($width) * $height}] }
-            }
-            foreach {cx cy area} $cells {
-                if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} { set used [expr {$used + $area}] }
-            }
-        }
+    foreach {name figures} [region_density $placed [plan_regions $placed [setting WAY_MASTER]]] {
+        lassign $figures used free
         set density [expr {$free > 0 ? 100 * $used / $free : 100.0}]
         row "density $name" [format "%.1f%%" $density] "[setting REGION_DENSITY_PCT]%" \
             [expr {$density <= [setting REGION_DENSITY_PCT]}]
