@@ -634,7 +634,9 @@ the bench that fails on the RTL of release 1.2's successor before the mend
      - Bench test ``recovery_cases``, cases ``case_rearm_at_release``: a
        sweep of the acknowledge that lets X replay, twelve cycles wide,
        whose fifth and sixth steps meet the hold's end on the RTL of
-       d8c1c3d; two recoveries, the error counts and the scoreboard.
+       d8c1c3d; two recoveries, the error counts and the scoreboard. The
+       ports do not show the hold's end, so a change of the pipeline's
+       timing can move the race out of the sweep without a failure.
    * - D3
      - A REPORT that follows its core's last is merged into the rebuild:
        no protocol error is counted, and its tag gets an entry shared by
