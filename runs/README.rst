@@ -176,6 +176,7 @@ cts-r23         214ab3d  clock tree   -0.471    -88.4      0.049    n/m       n/
 grt-r23         214ab3d  global       -0.330    -47.2      0.041    1         n/m    --              grt-r21.rst
 place-revb-r16  214ab3d  placement    -0.816    -10.8      -0.575   n/m       n/m    938,224         grt-r21.rst
 cts-revb-r16    214ab3d  clock tree   -0.866    -179.9     0.047    n/m       n/m    --              grt-r21.rst
+grt-revb-r16    214ab3d  global       -0.975    -249.9     -0.093   8         n/m    --              grt-r21.rst
 ==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
@@ -294,5 +295,7 @@ place-r21's synthesis and floorplan placed with ``PLACE_AT_LOADS =
 prt_write_ram*`` and loads followed through buffers; its global routing
 was stopped. Place-r23 to grt-r23 ran from synthesis at seven threads
 with the working tree of 214ab3d, and place-revb-r16 and cts-revb-r16 with
-Rev A's pins from place-r21's floorplan.
+Rev A's pins from place-r21's floorplan; grt-revb-r16 stopped with
+GRT-0232 after its design repair, and its row gives the first routing
+before repair.
 

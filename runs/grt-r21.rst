@@ -71,6 +71,7 @@ cts-r23         clock tree   -0.471    -88.4      0.049    n/m
 grt-r23         global       -0.330    -47.2      0.041    1
 place-revb-r16  placement    -0.816    -10.8      -0.575   n/m       938,224
 cts-revb-r16    clock tree   -0.866    -179.9     0.047    n/m
+grt-revb-r16    global       -0.975    -249.9     -0.093   8         failed
 ==============  ===========  ========  =========  =======  ========  ===========
 
 Grt-r23 no longer has a PRT path among its worst. They now run from
@@ -88,13 +89,27 @@ grt-revb-p6::
   hold[1]$_DFF_PN0_/Q          u_prt.g_ram[0].u_ram.u_ram/A_MEN             -0.87
   match_lines[31]$_DFF_P_/Q    replay_heads[109]$_DFFE_PP_/D                -0.80
 
+Grt-revb-r16 failed. Its first routing kept 8 overflows after the extra
+iterations (Metal4 4, Metal5 3, Metal3 1), its figures above are those of
+that routing before repair, and after repair_design had added 397 buffers
+the router stopped::
+
+  [INFO RSZ-0038] Inserted 397 buffers in 386 nets.
+  [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Rev B's lane channels 0 and 2 hold 74.7% and 75.3% of their row area at
+placement (record of place-revb-r16 in ``signoff/pending``), against
+72.1% to 75.6% for the Rev B of release 1.2, which routed.
+
 3 Not done
 ==========
 
 Grt-r21, cts-revb-r15 and place-r22's global routing were stopped once
-their cause was known. Grt-r23 went on into detailed routing when this
-record was written, and Rev B's trial into global routing; neither has an
-extracted or signed-off figure, and no workload power was measured. The
+their cause was known. Grt-r23 went on into detailed routing (route-r23),
+which had not ended when this record was written (1,169 violations after
+its third optimization pass); no run has an extracted or signed-off
+figure, and no workload power was measured. The congestion of
+grt-revb-r16 was not looked at on its map. The
 own checks ran on placed databases standing in for final ones (no clock
 corners): every placement row of both levels is met or listed in
 ``signoff/pending``. The placement picture of place-r23 is

@@ -80,7 +80,9 @@ Open:
   -0.330 ns, on MATCH's appends into the busy-line entries' list pointers,
   against release 1.2's -0.132 ns; its detailed routing was not finished.
   Rev B's clock tree stage (cts-revb-r16) reads -0.866 ns, on the replay's
-  choice of list head into the PRT macros.
+  choice of list head into the PRT macros, and its global routing
+  (grt-revb-r16) kept 8 overflows and stopped with congestion too high
+  after repair.
 - Logic cells (+14.6% on Rev A, +12.9% on Rev B, mostly the rebuild's tag
   compares of row D1) and lane channel 1's density are new listed misses,
   beside starting utilization and the other densities; the four-state
