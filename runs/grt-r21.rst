@@ -106,9 +106,10 @@ placement (record of place-revb-r16 in ``signoff/pending``), against
 
 Grt-r21, cts-revb-r15 and place-r22's global routing were stopped once
 their cause was known. Grt-r23 went on into detailed routing (route-r23),
-which had not ended when this record was written (1,169 violations after
-its third optimization pass); no run has an extracted or signed-off
-figure, and no workload power was measured. The congestion of
+which reached 0 violations after 11 optimization passes (about 100 minutes
+beside other runs) and was in its antenna check when this record was
+written; no run has an extracted
+or signed-off figure, and no workload power was measured. The congestion of
 grt-revb-r16 was not looked at on its map. The
 own checks ran on placed databases standing in for final ones (no clock
 corners): every placement row of both levels is met or listed in

@@ -78,7 +78,8 @@ Open:
 - Layout and sign-off of the main branch, and with it the hand-off views
   and the release. At global routing, run grt-r23 (214ab3d) reads
   -0.330 ns, on MATCH's appends into the busy-line entries' list pointers,
-  against release 1.2's -0.132 ns; its detailed routing was not finished.
+  against release 1.2's -0.132 ns; its detailed routing reached 0
+  violations, and no extracted figure was taken.
   Rev B's clock tree stage (cts-revb-r16) reads -0.866 ns, on the replay's
   choice of list head into the PRT macros, and its global routing
   (grt-revb-r16) kept 8 overflows and stopped with congestion too high
