@@ -274,13 +274,15 @@ SKEW_MAX_PATHS    = 200
 RESIZE_ROUND      = 4
 RESIZE_SETUP_MARGIN = 0.03
 # The clock arrival closing after the sizing round (flow/skew_close.tcl),
-# set by a level that needs it (SKEW_CLOSE non-empty): it extracts as ECO
+# on where SKEW_CLOSE is non-empty, as on both levels since the RTL mends of
+# design review rows D1 to D5 left Rev A at -0.330 ns at global routing
+# (run grt-r23), against -0.132 ns for release 1.2: it extracts as ECO
 # round CLOSE_ROUND, takes the skew stage's margins, stages, passes and
 # window, the narrow cells of CLOSE_BUFFERS (fastest first), and keeps each
 # new cell within CLOSE_MAX_DISTANCE um of the pins that it drives. A
 # register's data input is padded for hold only where its setup slack
 # exceeds CLOSE_PAD_SETUP ns.
-SKEW_CLOSE         ?=
+SKEW_CLOSE         ?= 1
 CLOSE_ROUND         = 5
 CLOSE_BUFFERS       = sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 \
                       sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1

@@ -193,7 +193,7 @@ $(FLOW_DIR)/6_4_skew.odb: $(FLOW_DIR)/6_3_eco.odb $(FLOW_DIR)/skew.stamp
 # balanced at a few tens of ps under zero, which sizing reaches (runs
 # route-r10 and route-r11).
 #
-# Where SKEW_CLOSE is set (Rev B), the sizing round writes
+# Where SKEW_CLOSE is set (both levels), the sizing round writes
 # 6_5_resize_sized.odb, and the clock arrival closing (flow/skew_close.tcl)
 # then clocks the registers at the ends of the remaining misses later, on
 # that database's own extraction (round CLOSE_ROUND), and writes the

@@ -114,7 +114,7 @@ four-state check Icarus Verilog (`iverilog`).
 | `make revb-place` and the other `revb-` stages | Rev B's flow in Rev A's outline and pins |
 | `make own-checks` | `scan-check` (chains shifted, and one capture in which gated registers with a low enable hold), `x-check` and `measure` with their `-bad` cases, on the final database, each item judged by its key against `signoff/pending` |
 | `make bench` | All bench runs under Verilator |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `skew`, `resize`, `final`, `gds` | One flow stage each, from the previous stage's database (`skew`: the clock arrival ECO; `resize`: one more sizing round after it, and with `SKEW_CLOSE` set, as Rev B's settings do, the clock arrival closing of the last misses) |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `skew`, `resize`, `final`, `gds` | One flow stage each, from the previous stage's database (`skew`: the clock arrival ECO; `resize`: one more sizing round after it, and with `SKEW_CLOSE` set, as it is by default, the clock arrival closing of the last misses) |
 | `make estimate-compare` | The global-route estimate of a placement against its extraction, term by term (`COMPARE_OUT`, default `build/flow/estimate`) |
 | `make path-classes` | The failing setup endpoints of a global routing database by class of startpoint and endpoint, on its estimate (`COMPARE_GRT_DB`, `COMPARE_PATHS`) |
 | `make estimate-rc` | The estimate's layer capacitance fitted to that extraction, written to `flow/estimate_rc.tcl` |
