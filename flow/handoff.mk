@@ -103,7 +103,7 @@ $(HANDOFF_DIR)/$(1)/check.txt: $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/
                                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef) \
                                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib) \
                                $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc) \
-                               $(HANDOFF_DIR)/$(1)/pins.rst flow/handoff_check.tcl flow/handoff_check_lef.tcl
+                               $(HANDOFF_DIR)/$(1)/pins.rst flow/handoff_check.tcl flow/handoff_check_lef.tcl flow/handoff_rows.tcl
 	@( $$(call handoff_check,$(1),$(2),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib),$(HANDOFF_DIR)/$(1)/log/check) )
 	@cd $(HANDOFF_DIR)/$(1)/log && for file in *.time; do printf '%-22s %8s s\n' $$$${file%.time} $$$$(cat $$$$file); done | tee times.txt
 	@mv $(HANDOFF_DIR)/$(1)/log/check.txt $$@

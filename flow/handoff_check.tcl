@@ -8,14 +8,7 @@ set cell    $::env(HANDOFF_CELL)
 set corners $::env(HANDOFF_CORNERS)
 set libs    $::env(HANDOFF_LIBS)
 
-# Each row: verdict, item, detail. A part that cannot run fails.
-set rows {}
-proc row {item pass detail} {
-    lappend ::rows [format "%-5s %-26s %s" [expr {$pass ? "pass" : "FAIL"}] $item $detail]
-}
-proc part {item body} {
-    if {[catch { uplevel 1 $body } message]} { row $item 0 "cannot check: $message" }
-}
+source flow/handoff_rows.tcl
 
 # STA reports a name that matches nothing, or a pin that a cell lacks, only
 # as a warning, so every warning while reading counts as a fault.

@@ -6,14 +6,7 @@ set out   $::env(HANDOFF_OUT)
 set level $::env(HANDOFF_LEVEL)
 set cell  $::env(HANDOFF_CELL)
 
-# Each row: verdict, item, detail. A part that cannot run fails.
-set rows {}
-proc row {item pass detail} {
-    lappend ::rows [format "%-5s %-26s %s" [expr {$pass ? "pass" : "FAIL"}] $item $detail]
-}
-proc part {item body} {
-    if {[catch { uplevel 1 $body } message]} { row $item 0 "cannot check: $message" }
-}
+source flow/handoff_rows.tcl
 
 # ----------------------------------------------------------------------------
 # Final database

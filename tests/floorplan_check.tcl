@@ -9,17 +9,8 @@ source flow/regions.tcl
 # Settings: the flow's own, then any file named in SETTINGS on top
 # ----------------------------------------------------------------------------
 
-set settings [dict create]
-set files    [list flow/config.mk]
-if {[info exists ::env(SETTINGS)] && $::env(SETTINGS) ne ""} { lappend files $::env(SETTINGS) }
-foreach file $files {
-    set handle [open $file]
-    foreach line [split [read $handle] "\n"] {
-        if {[regexp {^\s*(\w+)\s*\??=\s*([^#]*)} $line -> name value]} { dict set settings $name [string trim $value] }
-    }
-    close $handle
-}
-proc setting {name} { return [dict get $::settings $name] }
+source tests/settings.tcl
+read_settings [list flow/config.mk]
 
 # Items are judged by their keys against signoff/pending (tests/pending.tcl)
 source tests/pending.tcl

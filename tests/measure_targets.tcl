@@ -12,17 +12,8 @@ pending::load
 # Settings: the flow's, the specification's limits, then SETTINGS on top
 # ----------------------------------------------------------------------------
 
-set settings [dict create]
-set files    [list flow/config.mk tests/measure/targets.mk]
-if {[info exists ::env(SETTINGS)] && $::env(SETTINGS) ne ""} { lappend files $::env(SETTINGS) }
-foreach file $files {
-    set handle [open $file]
-    foreach line [split [read $handle] "\n"] {
-        if {[regexp {^\s*(\w+)\s*\??=\s*([^#]*)} $line -> name value]} { dict set settings $name [string trim $value] }
-    }
-    close $handle
-}
-proc setting {name} { return [dict get $::settings $name] }
+source tests/settings.tcl
+read_settings [list flow/config.mk tests/measure/targets.mk]
 
 # Each row: figure, value, limit and verdict, judged by its key against
 # signoff/pending (tests/pending.tcl); the key is the level's MEASURE_KEY and
