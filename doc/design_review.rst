@@ -635,8 +635,15 @@ the bench that fails on the RTL of release 1.2's successor before the mend
        sweep of the acknowledge that lets X replay, twelve cycles wide,
        whose fifth and sixth steps meet the hold's end on the RTL of
        d8c1c3d; two recoveries, the error counts and the scoreboard. The
-       ports do not show the hold's end, so a change of the pipeline's
-       timing can move the race out of the sweep without a failure.
+       ports do not show the hold's end, but the second RECOVER's entry
+       shows its side: the first hold's entry where X re-armed that hold,
+       another where X started a new one after it had freed. The test
+       fails unless some step re-arms the first hold and a later one
+       starts a new hold (steps 3 to 6 and 7 to 12 at 97c0f64's RTL); with
+       X one cycle later at each step, the last re-arm is then the one in
+       the cycle in which the hold frees. The test does not check that
+       step size. Moved by twelve cycles either way
+       (``+rearm_sweep_start`` 380 or 420), the sweep fails.
    * - D3
      - A REPORT that follows its core's last is merged into the rebuild:
        no protocol error is counted, and its tag gets an entry shared by

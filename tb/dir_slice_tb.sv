@@ -3074,8 +3074,9 @@ module dir_slice_tb;
   // which replays once P is granted and is the first request after W to read the set. The acknowledge is swept
   // over the cycles around W, so that X re-arms the hold as Z leaves its list. Requests of the set that follow
   // W's grant must be held by the re-armed hold. The set must be recovered twice, and the directory must stay
-  // exact.
-  task automatic case_rearm_at_release(int set, int base, int lead, int delay);
+  // exact. same_entry tells whether the second RECOVER names the entry of the first: X re-armed the hold that
+  // was still in place, rather than starting a new hold on L's entry after the first had freed.
+  task automatic case_rearm_at_release(int set, int base, int lead, int delay, output bit same_entry);
     int     lines[8];
     int     tags[$];
     int     tag_p;
@@ -3083,6 +3084,7 @@ module dir_slice_tb;
     int     recovered;
     int     uncorrectable;
     int     recoveries;
+    int     first_entry;
     longint rebuilt;
     logic [31:0] count;
     string  what;
@@ -3126,6 +3128,7 @@ module dir_slice_tb;
     wait_accepted(tags[$]);
     env.core_hold[0] = 0;
     wait_recover(recovered, what);
+    first_entry = env.recovery_entry;
     cycles(10);
     env.core_hold[1] = 0;
     while (env.recovery_active) begin
@@ -3153,6 +3156,7 @@ module dir_slice_tb;
     if (env.recover_probes != recovered + 2) begin
       env.fail($sformatf("%s: %0d RECOVER probes, expected 2", what, env.recover_probes - recovered));
     end
+    same_entry = env.recovery_entry == first_entry;
     expect_reg(REG_UNCORRECTABLE_COUNT, uncorrectable + 2, 32'h0000_FFFF);
     expect_reg(REG_RECOVERY_COUNT, recoveries + 2, 32'h0000_FFFF);
     evict_all("evictions after the re-arm");
@@ -3198,8 +3202,35 @@ module dir_slice_tb;
     env.probe_ready_mode = READY_HIGH;
     case_busy_line_rebuild('h5A, 'h3100);
     case_report_after_last('h6B);
-    for (int delay = 404; delay < 416; delay++) begin
-      case_rearm_at_release('h70 + delay - 404, 'h3200 + 16 * (delay - 404), 99, delay);
+    // The sweep must reach both sides of the hold's release, so that, with X one cycle later at each step, one
+    // of its delays re-arms the hold in the cycle in which it frees: some delays re-arm the first hold, and a
+    // later one starts a new hold
+    // (+rearm_sweep_start moves the sweep, for the check's bad input)
+    begin
+      bit same_entry;
+      int re_armed;
+      int new_hold;
+      int start;
+      start    = 404;
+      re_armed = 0;
+      new_hold = 0;
+      void'($value$plusargs("rearm_sweep_start=%d", start));
+      for (int delay = start; delay < start + 12; delay++) begin
+        case_rearm_at_release('h70 + delay - start, 'h3200 + 16 * (delay - start), 99, delay, same_entry);
+        if (same_entry) begin
+          re_armed++;
+          $display("re-arm sweep: delay %0d, second RECOVER on the first hold's entry", delay);
+        end else begin
+          if (re_armed > 0) begin
+            new_hold++;
+          end
+          $display("re-arm sweep: delay %0d, second RECOVER on another entry", delay);
+        end
+      end
+      if (re_armed == 0 || new_hold == 0) begin
+        env.fail($sformatf("re-arm sweep: %0d delays re-armed the first hold and %0d later ones started a new hold; the sweep must reach both sides of the hold's release",
+                           re_armed, new_hold));
+      end
     end
   endtask
 
