@@ -639,7 +639,7 @@ the bench that fails on the RTL of release 1.2's successor before the mend
        shows its side: the first hold's entry where X re-armed that hold,
        another where X started a new one after it had freed. The test
        fails unless some step re-arms the first hold and a later one
-       starts a new hold (steps 3 to 6 and 7 to 12 at 97c0f64's RTL); with
+       starts a new hold (steps 3 to 6 and 7 to 12 on the RTL of 214ab3d); with
        X one cycle later at each step, the last re-arm is then the one in
        the cycle in which the hold frees. The test does not check that
        step size. Moved by twelve cycles either way
