@@ -15,17 +15,10 @@ REVB_FLOW_DIR ?= build/flow-revb
 # extraction (record runs/estimate-r1.rst), its arbitration registers are
 # placed at MATCH, and chains of repair buffers are removed at global
 # routing.
-# Rev B's global routing holds back less of Metal4 and Metal5, which it
-# uses to a quarter (run grt-revb-r16: 25.4% and 28.5%, against 61% on
-# Metal3): with Rev A's adjustments its first routing kept 8 overflows at
-# single cells, above the PRT and in the bar, and the incremental route
-# after repair stopped (GRT-0232); with 0.1 and 0.05 the same placement
-# routes with none.
 REVB_SETTINGS  = FLOW_DIR=$(REVB_FLOW_DIR) RTL_FILE_LIST=$(REVB_DIR)/rtl/files.f \
                  PIN_SOURCE=$(FLOW_DIR)/2_floorplan.odb PLAN_UTILIZATION=0.54 ECO_MAX_SHIFT=0 \
                  ESTIMATE_RC=flow/estimate_rc.tcl GRT_CHAIN_LIMIT=4 \
-                 PLACE_AT_LOADS='scrub_valid* u_recovery.probe_q* u_recovery.write_q* u_prt.write_slot_q* u_prt.write_valid_q*' \
-                 ROUTE_ADJUSTMENTS='Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.05'
+                 PLACE_AT_LOADS='scrub_valid* u_recovery.probe_q* u_recovery.write_q* u_prt.write_slot_q* u_prt.write_valid_q*'
 
 REVB_STAGES    = synth floorplan pdn place cts grt route eco skew resize final gds flow-checks floorplan-check
 

@@ -189,8 +189,14 @@ export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
 
 # Share of each layer's tracks that global routing leaves free. Metal4 and
 # Metal5 carry the long vertical and horizontal runs between the bar and
-# the channels, and hold back less (run grt-r7).
-ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15
+# the channels, and hold back less (run grt-r7). Both levels use them to a
+# quarter and Metal3 to 60% (runs grt-r24 and grt-revb-r16): at 0.15 on
+# both, Rev B's first routing kept 8 overflows at single cells and its
+# incremental route after repair stopped (GRT-0232), and Rev A's kept one,
+# under lane 3, which the detailed router cleared but which stopped the
+# incremental route of Rev A's first ECO round (GRT-0116, run route-r24).
+# At 0.1 and 0.05 the same placements route with none.
+ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.05
 # Layer above the signal layers that global routing is given with no capacity
 GRT_TOP_LAYER     = TopMetal1
 # Capacity held back over the ways, by layer; empty keeps the values above
