@@ -177,6 +177,13 @@ grt-r23         214ab3d  global       -0.330    -47.2      0.041    1         n/
 place-revb-r16  214ab3d  placement    -0.816    -10.8      -0.575   n/m       n/m    938,224         grt-r21.rst
 cts-revb-r16    214ab3d  clock tree   -0.866    -179.9     0.047    n/m       n/m    --              grt-r21.rst
 grt-revb-r16    214ab3d  global       -0.975    -249.9     -0.093   8         n/m    --              grt-r21.rst
+place-r24       1555632  placement    -0.231    -12.0      -0.592   n/m       n/m    890,384         route-r24.rst
+cts-r24         1555632  clock tree   -0.471    -88.4      0.049    n/m       n/m    --              route-r24.rst
+grt-r24         213003b  global       -0.330    -47.2      0.041    1         n/m    --              route-r24.rst
+route-r24       213003b  detailed     -0.935    -394.6     0.024    --        0      --              route-r24.rst
+place-revb-r17  2161553  placement    -0.816    -10.8      -0.575   n/m       n/m    938,224         route-r24.rst
+cts-revb-r17    2161553  clock tree   -0.866    -179.9     0.047    n/m       n/m    --              route-r24.rst
+grt-revb-r17    2161553  global       -0.762    -61.4      0.050    0         n/m    --              route-r24.rst
 ==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
@@ -298,4 +305,8 @@ with the working tree of 214ab3d, and place-revb-r16 and cts-revb-r16 with
 Rev A's pins from place-r21's floorplan; grt-revb-r16 stopped with
 GRT-0232 after its design repair, and its row gives the first routing
 before repair.
+Place-r24 to route-r24 and place-revb-r17 onwards are make layouts of
+both levels in a clean clone of main (record route-r24.rst); route-r24's
+row is the flow's extraction at the start of the ECO stage, whose first
+round stopped (GRT-0116).
 

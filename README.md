@@ -29,8 +29,11 @@ gives release 1.2's figures.
 Since then the main branch has changed the clock tree and the PRT's clock
 gating for power (record `runs/power-r1.rst`), mended five RTL defects
 (commit 97c0f64, design review rows D1 to D5) and given the PRT's replay
-arbiter copies of its own of the write registers (214ab3d). It is not laid
-out and signed off again yet (record `runs/grt-r21.rst`).
+arbiter copies of its own of the write registers (214ab3d). It is not
+signed off again yet: make laid out both levels in a clean clone (record
+`runs/route-r24.rst`), Rev A's first ECO round stopped on an overflow that
+its global routing had left (mended for the next run in 91488df), and the
+table below keeps release 1.2's figures.
 
 | Target | Specification | Rev A | Rev B | Run |
 |---|---|---|---|---|
@@ -76,14 +79,17 @@ Closed:
 Open:
 
 - Layout and sign-off of the main branch, and with it the hand-off views
-  and the release. At global routing, run grt-r23 (214ab3d) reads
-  -0.330 ns, on MATCH's appends into the busy-line entries' list pointers,
-  against release 1.2's -0.132 ns; its detailed routing reached 0
-  violations, and no extracted figure was taken.
-  Rev B's clock tree stage (cts-revb-r16) reads -0.866 ns, on the replay's
-  choice of list head into the PRT macros, and its global routing
-  (grt-revb-r16) kept 8 overflows and stopped with congestion too high
-  after repair.
+  and the release (record `runs/route-r24.rst`). Rev A's routed database
+  (route-r24, 0 router violations) reads -0.935 ns on the flow's
+  extraction, led by the busy-line entries' payload clock-gate enables;
+  its first ECO round stopped (GRT-0116) on the one overflow that its
+  global routing had left, and Rev A must be laid out again from global
+  routing with the adjustments of 91488df. Rev B routed with no overflow
+  and no router violation (route-revb-r17, 10,939 s of detailed routing)
+  and reads -0.836 ns and a fast-corner hold of -0.029 ns on the flow's
+  extraction before its ECO rounds. Detailed routing took 2 h 6 min (Rev
+  A) and 3 h 2 min (Rev B) side by side, against 65 and 78 minutes for
+  release 1.2, so `make signoff` no longer fits in 5 h 30 min.
 - Logic cells (+14.6% on Rev A, +12.9% on Rev B, mostly the rebuild's tag
   compares of row D1) and lane channel 1's density are new listed misses,
   beside starting utilization and the other densities; the four-state
