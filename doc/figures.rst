@@ -13,6 +13,11 @@ density at placement, and the four-state check cannot run on the RTL; these
 misses stand in ``signoff/pending`` with their figures and causes, so the
 design is not signed off.
 
+The tables give release 1.2's figures. The main branch has mended five RTL
+defects since (design review rows D1 to D5) and is not signed off: its
+layouts (record ``runs/route-r24.rst``) have no final database yet, and
+their placement figures stand in ``signoff/pending``.
+
 1 Rev A
 =======
 

@@ -20,9 +20,11 @@ checks keep listed misses (starting utilization, region density and the
 four-state check of the RTL), so the design is not signed off, as
 *Directory slice figures* states. The hand-off views were built from those two databases. Release
 1.1 held route-r12 and route-revb-r9, whose Rev B missed setup and the
-clock skew limit; a release that marks the new databases has not been
-made, since ``make signoff`` has not yet rebuilt them in one piece from a
-clean checkout.
+clock skew limit; release 1.2 (commit 3c8a45a) rebuilt route-r14 and
+route-revb-r12 bit for bit by ``make signoff`` from a clean checkout
+(record ``runs/release-1.2.rst``). These figures and views are release 1.2's; the main
+branch's RTL, with the mends of design review rows D1 to D5, has no final
+database yet (record ``runs/route-r24.rst``).
 
 1 Block
 =======
