@@ -34,6 +34,8 @@ route-r24       detailed     -0.935    -394.6     0.024    --        0      7,58
 place-revb-r17  placement    -0.816    -10.8      -0.575   n/m       n/m    366
 cts-revb-r17    clock tree   -0.866    -179.9     0.047    n/m       n/m    1,361
 grt-revb-r17    global       -0.762    -61.4      0.050    0         n/m    2,098
+route-revb-r17  detailed     -0.836    -81.3      -0.029   --        0      10,939
+eco-revb-r17    ECO round 1  -0.936    -71.8      0.023    --        n/m    2,285
 ==============  ===========  ========  =========  =======  ========  =====  ===========
 
 Route-r24's row is the flow's extraction of the routed database at the
@@ -46,6 +48,15 @@ extraction, then the lanes' results into the entries' way flags::
   admit_entry[4]$_DFFE_PP_/Q   u_blt.g_entry[6].u_payload_gate.u_gate/GATE   -0.94
   g_lane[7].u_lane.result[2]   u_blt.way_valid[13]$_DFF_PN0_/D               -0.81
   u_replay.issue_from_list_q   match_lines[51]$_DFFE_PP_/D                   -0.74
+
+Route-revb-r17's row is likewise the extraction at the start of the ECO
+stage, and eco-revb-r17's the extraction at the start of the second
+round. Rev B's worst paths run from the busy-line table's hold flags into
+the PRT macros' enable and address (the replay's choice of list head) and
+from DECIDE's stage register into its own update entry::
+
+  hold[1]$_DFF_PN0_/Q          u_prt.g_ram[0].u_ram.u_ram/A_MEN              -0.94
+  stage_decide[47]$_DFF_P_/Q   u_decide.update_entry_q[11]$_DFF_P_/D         -0.73
 
 The estimate at global routing read the same database 0.6 ns better, as
 it did for release 1.2 (grt-r11 -0.132 ns, route-r6 -0.805 ns), since
@@ -109,10 +120,60 @@ adjustments of section 2 it leaves no overflow (Metal4 19.8% used,
 Metal5 21.5%); with 0.5 and 0.4 on Metal2 and Metal3 it leaves 3. Commit
 91488df gives both levels 0.1 and 0.05 on Metal4 and Metal5.
 
-4 Not done
+4 Rev B's ECO rounds
+===================
+
+Rev B's rounds move no neighbour (``ECO_MAX_SHIFT`` 0), and a resize
+without room is undone. In round 2 the resizer's own estimate reached
+-0.436 ns after its first pass, but undoing the resizes without room (46,
+35 and 31 in its three passes; 64, 18 and 10 in round 1) left -0.780 ns,
+and round 1 ended its passes at -0.924 ns: the bar has no room beside the
+cells that the repair would size. Round 1
+rerouted 674 nets (2,285 s, most of it detailed routing) and its
+extraction read -0.936 ns, worse than its start; the fast corner's hold
+miss was repaired (+0.023 ns). Round 2 stopped in its incremental global
+route with GRT-0116, as Rev A's first round had, although Rev B's global
+routing had left no overflow. Repeated with congestion allowed (four
+threads instead of seven), the round's route reported congestion
+(GRT-0115) but no overflow marker, so its cell was not found. The make of
+Rev B stopped there.
+
+5 Rev A with the fitted layer RC
+================================
+
+Trial place-r25 onwards builds Rev A in a folder of its own from
+route-r24's synthesis with the adjustments of 91488df and with
+``ESTIMATE_RC = flow/estimate_rc.tcl``, the layer capacitance fitted to
+Rev A's own extraction that Rev B's settings name (record
+``runs/estimate-r1.rst``): record estimate-r1 kept Rev A on the kit's
+values only so that make would rebuild its signed-off database, which the
+mended RTL no longer has. Its estimates read worse by design (slow corner
+RC at 1.2), and its repair works on them:
+
+==============  ===========  ========  =========  =======  ========  ===========
+Run             Stage        WNS (ns)  TNS (ns)   Hold     Overflow  Time (s)
+==============  ===========  ========  =========  =======  ========  ===========
+place-r25       placement    -0.737    -275.6     -0.571   n/m       451
+cts-r25         clock tree   -0.881    -411.1     0.048    n/m       1,451
+grt-r25         global       -0.732    -289.0     0.046    0         1,208
+==============  ===========  ========  =========  =======  ========  ===========
+
+Place-r25 has 55,918 cells and 906,322 um2 of cell area, against
+place-r24's 54,814 and 890,384. Grt-r25's first routing left no overflow
+(Metal2 56.9%, Metal3 58.2%, Metal4 19.7%, Metal5 21.6%), and its worst
+paths run from MATCH's candidate select into the busy-line entries' list
+pointers and the PRT's link registers::
+
+  match_select[2]$_DFF_PN0_/Q  u_blt.g_entry[19].entry_head[4]$_DFFE_PP_/D   -0.73
+  match_select[2]$_DFF_PN0_/Q  u_prt.link_from_q[0]$_DFF_P_/D                -0.69
+
+6 Not done
 ==========
 
-Rev A was not laid out again from global routing with the new
-adjustments in this record, so no Rev A database past detailed routing
-exists, and neither level has a final database, a sign-off run or the own
-checks on a final database from these runs.
+Neither level has a final database, a sign-off run, hand-off views or
+the own checks on a final database from these runs. Route-r25 was in its
+detailed routing when this record was written. The cause of Rev B's
+second GRT-0116 was not found, and the ECO rounds' incremental route has
+no remedy yet for an overflow that they meet. Why Rev B's repair finds no
+room (its bar holds 69% of its row area at placement) and the two path
+classes above were not worked on.
