@@ -121,7 +121,7 @@ Metal5 21.5%); with 0.5 and 0.4 on Metal2 and Metal3 it leaves 3. Commit
 91488df gives both levels 0.1 and 0.05 on Metal4 and Metal5.
 
 4 Rev B's ECO rounds
-===================
+====================
 
 Rev B's rounds move no neighbour (``ECO_MAX_SHIFT`` 0), and a resize
 without room is undone. In round 2 the resizer's own estimate reached
