@@ -87,9 +87,14 @@ Open:
   routing with the adjustments of 91488df. Rev B routed with no overflow
   and no router violation (route-revb-r17, 10,939 s of detailed routing)
   and reads -0.836 ns and a fast-corner hold of -0.029 ns on the flow's
-  extraction before its ECO rounds. Detailed routing took 2 h 6 min (Rev
-  A) and 3 h 2 min (Rev B) side by side, against 65 and 78 minutes for
-  release 1.2, so `make signoff` no longer fits in 5 h 30 min.
+  extraction before its ECO rounds; its first round read -0.936 ns after
+  it, since its resizes find no room in the bar, and its second stopped
+  (GRT-0116) for a cause not yet found. Detailed routing took 2 h 6 min
+  (Rev A) and 3 h 2 min (Rev B) side by side, against 65 and 78 minutes
+  for release 1.2, so `make signoff` no longer fits in 5 h 30 min.
+- The re-arm sweep of `recovery_cases` checks that it reaches both sides
+  of the hold's release, but assumes that each step moves the re-arm by
+  one cycle (design review D2).
 - Logic cells (+14.6% on Rev A, +12.9% on Rev B, mostly the rebuild's tag
   compares of row D1) and lane channel 1's density are new listed misses,
   beside starting utilization and the other densities; the four-state
@@ -112,7 +117,7 @@ four-state check Icarus Verilog (`iverilog`).
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off groups lock, design, bench, coverage and mutants of both levels, Rev A's flow through placement with its checks, and `signoff run --early` on Rev A's placed database and Rev B's synthesized netlist |
-| `make signoff` | About 5 h 30 min here (release 1.2): every stage of both levels to GDS (target `layouts`: Rev A's floorplan, then both levels' flows side by side), the full `signoff run` of each (side by side), then the own checks of both levels with their bad inputs and the hand-off views (side by side), each with its log under `build/`; `SIGNOFF_OPTIONS=--record` records the figures in `runs/signoff.csv` |
+| `make signoff` | About 5 h 30 min here for release 1.2, more now (see Status): every stage of both levels to GDS (target `layouts`: Rev A's floorplan, then both levels' flows side by side), the full `signoff run` of each (side by side), then the own checks of both levels with their bad inputs and the hand-off views (side by side), each with its log under `build/`; `SIGNOFF_OPTIONS=--record` records the figures in `runs/signoff.csv` |
 | `make miter` | The sequential miter of Rev B against Rev A (about 8 minutes); `make miter-bad` runs it on the bad patch |
 | `make victim-hold` | The property that Rev B's victim flag is never read in a scrub's set hold (ABC pdr and bmc3, 30-minute limit; undecided so far); `make victim-hold-bad` runs it on the bad patch, `make victim-hold-induction` runs the induction step alone and names the assertion that its counterexample breaks |
 | `make handoff` | The hand-off views of both revisions from their final databases |
