@@ -11,13 +11,11 @@ REVB_FLOW_DIR ?= build/flow-revb
 # Rev B's ECO rounds push no neighbours aside: its second round with
 # pushes moved 2,486 cells, and the incremental global route overflowed
 # (GRT-0116, run route-revb-r6).
-# Rev B's estimates before extraction take the layer RC fitted to Rev A's
-# extraction (record runs/estimate-r1.rst), its arbitration registers are
-# placed at MATCH, and chains of repair buffers are removed at global
-# routing.
+# Rev B's arbitration registers are placed at MATCH, and chains of repair
+# buffers are removed at global routing.
 REVB_SETTINGS  = FLOW_DIR=$(REVB_FLOW_DIR) RTL_FILE_LIST=$(REVB_DIR)/rtl/files.f \
                  PIN_SOURCE=$(FLOW_DIR)/2_floorplan.odb PLAN_UTILIZATION=0.54 ECO_MAX_SHIFT=0 \
-                 ESTIMATE_RC=flow/estimate_rc.tcl GRT_CHAIN_LIMIT=4 \
+                 GRT_CHAIN_LIMIT=4 \
                  PLACE_AT_LOADS='scrub_valid* u_recovery.probe_q* u_recovery.write_q* u_prt.write_slot_q* u_prt.write_valid_q*'
 
 REVB_STAGES    = synth floorplan pdn place cts grt route eco skew resize final gds flow-checks floorplan-check

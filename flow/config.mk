@@ -203,8 +203,14 @@ GRT_TOP_LAYER     = TopMetal1
 WAY_ROUTE_ADJUSTMENTS ?=
 RCX_RULES         = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 # Layer and wire RC by corner for the estimates before extraction, as a
-# file of set_layer_rc and set_wire_rc commands; empty keeps the kit's
-ESTIMATE_RC       ?=
+# file of set_layer_rc and set_wire_rc commands; empty keeps the kit's.
+# Both levels take the layer capacitance fitted to Rev A's extraction
+# (record runs/estimate-r1.rst). With it Rev A's global routing read
+# -0.732 ns and the extraction of its routed database -0.721 ns (trial
+# grt-r25 and route-r25), where with the kit's values they read -0.330 and
+# -0.935 ns (grt-r24, route-r24): placement and repair then work on the
+# delays that the layout will have (record runs/route-r24.rst).
+ESTIMATE_RC       ?= flow/estimate_rc.tcl
 # Factor on the extracted resistance and capacitances of each corner, for
 # sign-off's maximum RC at the slow corner and minimum at the fast one
 # (flow/extraction.tcl). On route-r6's routed database sign-off read setup

@@ -184,6 +184,12 @@ route-r24       213003b  detailed     -0.935    -394.6     0.024    --        0 
 place-revb-r17  2161553  placement    -0.816    -10.8      -0.575   n/m       n/m    938,224         route-r24.rst
 cts-revb-r17    2161553  clock tree   -0.866    -179.9     0.047    n/m       n/m    --              route-r24.rst
 grt-revb-r17    2161553  global       -0.762    -61.4      0.050    0         n/m    --              route-r24.rst
+route-revb-r17  2161553  detailed     -0.836    -81.3      -0.029   --        0      --              route-r24.rst
+eco-revb-r17    2161553  ECO round 1  -0.936    -71.8      0.023    --        n/m    --              route-r24.rst
+place-r25       91488df  placement    -0.737    -275.6     -0.571   n/m       n/m    906,322         route-r24.rst
+cts-r25         91488df  clock tree   -0.881    -411.1     0.048    n/m       n/m    --              route-r24.rst
+grt-r25         91488df  global       -0.732    -289.0     0.046    0         n/m    --              route-r24.rst
+route-r25       91488df  detailed     -0.721    -282.7     -0.008   --        0      --              route-r24.rst
 ==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
@@ -308,5 +314,9 @@ before repair.
 Place-r24 to route-r24 and place-revb-r17 onwards are make layouts of
 both levels in a clean clone of main (record route-r24.rst); route-r24's
 row is the flow's extraction at the start of the ECO stage, whose first
-round stopped (GRT-0116).
+round stopped (GRT-0116); route-revb-r17's likewise, and eco-revb-r17's
+the extraction after Rev B's first round. Place-r25 to route-r25 are a
+trial in a folder of their own from route-r24's synthesis, with the
+settings of 91488df and ``ESTIMATE_RC = flow/estimate_rc.tcl`` given on
+make's command line, which the next commit made the default.
 

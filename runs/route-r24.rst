@@ -156,6 +156,7 @@ Run             Stage        WNS (ns)  TNS (ns)   Hold     Overflow  Time (s)
 place-r25       placement    -0.737    -275.6     -0.571   n/m       451
 cts-r25         clock tree   -0.881    -411.1     0.048    n/m       1,451
 grt-r25         global       -0.732    -289.0     0.046    0         1,208
+route-r25       detailed     -0.721    -282.7     -0.008   --        5,881
 ==============  ===========  ========  =========  =======  ========  ===========
 
 Place-r25 has 55,918 cells and 906,322 um2 of cell area, against
@@ -167,12 +168,25 @@ pointers and the PRT's link registers::
   match_select[2]$_DFF_PN0_/Q  u_blt.g_entry[19].entry_head[4]$_DFFE_PP_/D   -0.73
   match_select[2]$_DFF_PN0_/Q  u_prt.link_from_q[0]$_DFF_P_/D                -0.69
 
+Route-r25 ended with no router violation and no antenna violation after
+5,881 s of detailed routing (beside other runs), and its row is the
+flow's extraction at the start of the ECO stage: -0.721 ns, within
+0.011 ns of grt-r25's estimate, against route-r24's -0.935 ns and TNS
+-394.6 ns on the kit's values. The same class leads; the payload
+clock-gate enables, route-r24's worst, are no longer among the first ten.
+Commit of this record makes the fitted values the default of both levels
+(``ESTIMATE_RC`` in ``flow/config.mk``). Its placement holds more in the
+bar and channels (68.0%, 73.6% and 70.0% against 66.9%, 72.0% and 69.4%),
+which ``signoff/pending`` now gives; the floorplan check and its bad
+input, the flow checks, the grid check's bad input and ``signoff run
+--early`` were run on place-r25 and pass as before.
+
 6 Not done
 ==========
 
 Neither level has a final database, a sign-off run, hand-off views or
-the own checks on a final database from these runs. Route-r25 was in its
-detailed routing when this record was written. The cause of Rev B's
+the own checks on a final database from these runs. Route-r25's ECO stage
+was running when this record was written. The cause of Rev B's
 second GRT-0116 was not found, and the ECO rounds' incremental route has
 no remedy yet for an overflow that they meet. Why Rev B's repair finds no
 room (its bar holds 69% of its row area at placement) and the two path
