@@ -174,7 +174,7 @@ flow's extraction at the start of the ECO stage: -0.721 ns, within
 0.011 ns of grt-r25's estimate, against route-r24's -0.935 ns and TNS
 -394.6 ns on the kit's values. The same class leads; the payload
 clock-gate enables, route-r24's worst, are no longer among the first ten.
-Commit of this record makes the fitted values the default of both levels
+Commit 805fb4c makes the fitted values the default of both levels
 (``ESTIMATE_RC`` in ``flow/config.mk``). Its placement holds more in the
 bar and channels (68.0%, 73.6% and 70.0% against 66.9%, 72.0% and 69.4%),
 which ``signoff/pending`` now gives; the floorplan check and its bad

@@ -83,8 +83,10 @@ Open:
   (route-r24, 0 router violations) reads -0.935 ns on the flow's
   extraction, led by the busy-line entries' payload clock-gate enables;
   its first ECO round stopped (GRT-0116) on the one overflow that its
-  global routing had left, and Rev A must be laid out again from global
-  routing with the adjustments of 91488df. Rev B routed with no overflow
+  global routing had left. Trial route-r25, with the routing adjustments
+  of 91488df and the estimates' layer capacitance fitted to the
+  extraction (both now the default), routed with no overflow and reads
+  -0.721 ns extracted; Rev A must be laid out again from placement. Rev B routed with no overflow
   and no router violation (route-revb-r17, 10,939 s of detailed routing)
   and reads -0.836 ns and a fast-corner hold of -0.029 ns on the flow's
   extraction before its ECO rounds; its first round read -0.936 ns after
