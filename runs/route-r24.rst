@@ -114,6 +114,11 @@ with one change:
   global routes restored from the database, and the incremental route
   judges every cell that its nets touch, so no round can pass while the
   restored routes keep that overflow.
+- The round with congestion allowed run to its end: the detailed router
+  reached 0 violations, the antenna check found 2 nets, and the router
+  then refused the antenna round's guides (DRT-0352, input route guides
+  congested), as the comment in ``flow/eco.tcl`` records for an earlier
+  run. Allowing the overflow is no remedy.
 
 Grt-r24's first routing was repeated on its clock tree database: with the
 adjustments of section 2 it leaves no overflow (Metal4 19.8% used,
