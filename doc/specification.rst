@@ -158,7 +158,12 @@ Cycle  Stage   Work
 The register stands near the middle of the BLT region, not at the west pins
 (section 13.2). ``l2_req_ready`` is driven from a register, so it falls one
 cycle after the intake decides to stop, and a two-entry skid buffer takes the
-requests that arrive in that cycle and the next.
+requests that arrive in that cycle and the next. The request that MATCH takes
+next is held in a register of its own, loaded in each cycle with the skid
+buffer entry that the read pointer will name, or from the pins when that
+entry loads in the same cycle, and cleared while a replay holds MATCH. Its
+address therefore drives the BLT compares with no select in front of them,
+and MATCH's late decision only picks one of the two values prepared for it.
 
 **MATCH.** One operation enters the pipeline per cycle. Replays have
 priority, then the recovery probe and rebuild writes, then new requests from

@@ -26,6 +26,9 @@ module dir_intake
 );
 
   request_t   entry [2];
+  request_t   pin_request;
+  request_t   head_next [2];
+  request_t   head;
   logic       write_pointer;
   logic       read_pointer;
   logic       read_first;
@@ -59,6 +62,14 @@ module dir_intake
     end
   end
 
+  // Request fields at the pins
+  always_comb begin
+    pin_request.opcode = l2_req_data[1:0];
+    pin_request.core   = l2_req_data[4:2];
+    pin_request.l2_tag = l2_req_data[23:8];
+    pin_request.line   = l2_req_data[47:24];
+  end
+
   // Capture flops at the pins; the free entry loads whenever ready is high
   for (genvar i = 0; i < 2; i++) begin : g_entry
     logic     entry_clk;
@@ -72,10 +83,7 @@ module dir_intake
     );
 
     always_ff @(posedge entry_clk) begin
-      captured.opcode <= l2_req_data[1:0];
-      captured.core   <= l2_req_data[4:2];
-      captured.l2_tag <= l2_req_data[23:8];
-      captured.line   <= l2_req_data[47:24];
+      captured <= pin_request;
     end
 
     assign entry[i] = captured;
@@ -83,13 +91,31 @@ module dir_intake
 
   assign new_valid = count != 2'd0;
 
-  // The read pointer is kept again as two one-hot selects, so that the
-  // request mux does not wait for a decode and its fan-out tree. Both are
-  // low while a replay holds MATCH, so that MATCH merges the two sources
-  // with an OR.
-  assign new_request = (entry[0] & {$bits(request_t){read_first}}) | (entry[1] & {$bits(request_t){read_second}});
+  // MATCH's request is registered: in each cycle the register takes the
+  // entry that the read pointer names after this edge, from the pins where
+  // that entry loads now, so that it always equals that entry masked by
+  // its one-hot select. It is all zeros while a replay holds MATCH, so that
+  // MATCH merges the two sources with an OR, and no select stands between
+  // the register and MATCH's compares. Both outcomes of MATCH are made
+  // ahead, and new_taken, which MATCH decides late, only selects one.
+  for (genvar i = 0; i < 2; i++) begin : g_next
+    // i = 0: the read pointer stays; i = 1: it moves on
+    logic next_entry;
 
-  // Both lines and their selects, for compares made ahead of the mux
+    assign next_entry = read_pointer ^ 1'(i);
+    assign head_next[i] = replay_next ? '0 :
+                          (l2_req_ready && write_pointer == next_entry) ? pin_request : entry[next_entry];
+  end
+
+  always_ff @(posedge clk) begin
+    head <= head_next[new_taken];
+  end
+
+  assign new_request = head;
+
+  // Both lines and their one-hot selects (the read pointer kept again, so
+  // that no decode stands in front of the selects), for DECIDE's compares
+  // made ahead of the mux
   assign stored_line[0] = entry[0].line;
   assign stored_line[1] = entry[1].line;
   assign stored_select  = {read_second, read_first};
