@@ -246,7 +246,7 @@ index 7e3a93d..5529c4e 100644
  
  endmodule
 diff --git a/rtl/dir_match.sv b/rtl/dir_match.sv
-index b1d2d88..7e3f4cb 100644
+index 5f0e593..0037638 100644
 --- a/rtl/dir_match.sv
 +++ b/rtl/dir_match.sv
 @@ -25,6 +25,13 @@ module dir_match
@@ -291,7 +291,7 @@ index b1d2d88..7e3f4cb 100644
 +  // scrub's set goes only to the directory read and to compares of its own,
 +  // so that the choice of the scrub, which waits for the recovery engine's
 +  // operation, stays off the compares (path report of run grt-revb-r8).
-   assign match_line       = (replay_request.line & {LINE_WIDTH{replay_valid}}) | new_request.line;
+   assign match_line       = replay_request.line | new_request.line;
 -  assign read_enable      = replay_valid || (!operation_valid && new_valid);
 -  assign read_set         = match_line[SET_WIDTH-1:0];
 +  assign request_read     = replay_valid || (!operation_valid && new_valid);
@@ -337,7 +337,7 @@ index b1d2d88..7e3f4cb 100644
 +
    // Busy-line table commands
    assign alloc_valid       = new_allocate || hold_allocate;
-   assign alloc_request     = (replay_request & {$bits(request_t){replay_valid}}) | new_request;
+   assign alloc_request     = replay_request | new_request;
 @@ -202,13 +233,14 @@ module dir_match
  
    always_comb begin
@@ -559,7 +559,7 @@ index 9651ae1..0b6046e 100644
    assign count_clear[0] = register_write && (access_address == ADDRESS_CORRECTED_COUNT);
    assign count_clear[1] = register_write && (access_address == ADDRESS_UNCORRECTABLE_COUNT);
 diff --git a/rtl/dir_replay.sv b/rtl/dir_replay.sv
-index 358b528..17cbdc9 100644
+index ff40e85..e287b37 100644
 --- a/rtl/dir_replay.sv
 +++ b/rtl/dir_replay.sv
 @@ -17,7 +17,7 @@ module dir_replay

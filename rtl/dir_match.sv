@@ -10,7 +10,7 @@ module dir_match
   input  logic                   clk,
   input  logic                   rst_n,
 
-  // Replay register
+  // Replay register, whose request is all zeros while it is not valid
   input  logic                   replay_valid,
   input  logic [ENTRY_WIDTH-1:0] replay_entry,
   input  logic                   replay_hold,
@@ -121,7 +121,7 @@ module dir_match
   assign select_replay    = replay_valid;
   assign select_operation = !replay_valid && operation_valid;
   assign select_new       = !replay_valid && !operation_valid && new_valid;
-  assign match_line       = (replay_request.line & {LINE_WIDTH{replay_valid}}) | new_request.line;
+  assign match_line       = replay_request.line | new_request.line;
   assign read_enable      = replay_valid || (!operation_valid && new_valid);
   assign read_set         = match_line[SET_WIDTH-1:0];
 
@@ -174,7 +174,7 @@ module dir_match
 
   // Busy-line table commands
   assign alloc_valid       = new_allocate || hold_allocate;
-  assign alloc_request     = (replay_request & {$bits(request_t){replay_valid}}) | new_request;
+  assign alloc_request     = replay_request | new_request;
   assign append_valid      = new_enqueue || hold_relink;
   assign append_target     = new_enqueue_hold ? hold_match : line_match;
   assign append_slot       = hold_relink ? replay_slot : free_slot;

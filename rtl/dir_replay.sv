@@ -140,7 +140,18 @@ module dir_replay
       replay_hold      <= issue_hold_q;
       replay_from_list <= issue_from_list_q;
       replay_slot      <= issue_slot_q;
-      replay_request   <= issue_from_list_q ? read_payload : self_read_request;
+    end
+  end
+
+  // The request is clear while no replay is valid, so that MATCH merges it
+  // with the new request by an OR alone
+  always_ff @(posedge clk) begin
+    if (!issue_valid_q) begin
+      replay_request <= '0;
+    end else if (issue_from_list_q) begin
+      replay_request <= read_payload;
+    end else begin
+      replay_request <= self_read_request;
     end
   end
 
