@@ -35,12 +35,18 @@ module dir_intake
   logic       read_second;
   logic [1:0] count;
   logic [1:0] count_next;
+  logic [1:0] count_held;
+  logic [1:0] count_pushed;
   logic       push;
 
   // The registered ready promises room for one request in the next cycle,
-  // so it stays high while at most one entry is held after this edge.
-  assign push       = l2_req_valid && l2_req_ready;
-  assign count_next = count + 2'(push) - 2'(new_taken);
+  // so it stays high while at most one entry is held after this edge. The
+  // L2 valid arrives late, so the count is prepared for both values of the
+  // push and the valid only selects.
+  assign push         = l2_req_valid && l2_req_ready;
+  assign count_held   = count - 2'(new_taken);
+  assign count_pushed = count + 2'd1 - 2'(new_taken);
+  assign count_next   = push ? count_pushed : count_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -52,7 +58,7 @@ module dir_intake
       count            <= 2'd0;
       request_accepted <= 1'b0;
     end else begin
-      l2_req_ready     <= init_done && count_next <= 2'd1;
+      l2_req_ready     <= init_done && (push ? count_pushed <= 2'd1 : count_held <= 2'd1);
       write_pointer    <= write_pointer ^ push;
       read_pointer     <= read_pointer ^ new_taken;
       read_first       <= !replay_next && read_pointer == new_taken;
