@@ -190,6 +190,22 @@ place-r25       91488df  placement    -0.737    -275.6     -0.571   n/m       n/
 cts-r25         91488df  clock tree   -0.881    -411.1     0.048    n/m       n/m    --              route-r24.rst
 grt-r25         91488df  global       -0.732    -289.0     0.046    0         n/m    --              route-r24.rst
 route-r25       91488df  detailed     -0.721    -282.7     -0.008   --        0      --              route-r24.rst
+eco-r25         5422313  ECO round 1  -0.728    -242.0     0.030    --        0      --              route-r26.rst
+place-r26a      --       placement    -0.585    -183.1     -0.592   n/m       n/m    904,527         route-r26.rst
+place-r26       3a116d8  placement    -0.249    -16.3      -0.596   n/m       n/m    914,320         route-r26.rst
+cts-r26         3a116d8  clock tree   -0.493    -231.4     0.047    n/m       n/m    --              route-r26.rst
+grt-r26         3a116d8  global       -0.187    -15.2      0.050    0         n/m    --              route-r26.rst
+place-revb-r18  3a116d8  placement    -0.281    -1.6       -0.594   n/m       n/m    941,055         route-r26.rst
+cts-revb-r18    3a116d8  clock tree   -1.158    -30.0      0.047    n/m       n/m    --              route-r26.rst
+place-r27       0fe3beb  placement    -0.195    -0.2       -0.514   n/m       n/m    911,934         route-r26.rst
+cts-r27         0fe3beb  clock tree   -0.533    -60.2      0.047    n/m       n/m    --              route-r26.rst
+grt-r27         0fe3beb  global       -0.379    -22.5      0.050    0         n/m    --              route-r26.rst
+place-revb-r19  0fe3beb  placement    failed    --         --       n/m       n/m    --              route-r26.rst
+place-r28       ae6e215  placement    -0.616    -3.6       -0.583   n/m       n/m    909,708         route-r26.rst
+cts-r28         ae6e215  clock tree   -0.684    -66.7      0.048    n/m       n/m    --              route-r26.rst
+grt-r28         ae6e215  global       -0.749    -6.6       0.050    0         n/m    --              route-r26.rst
+place-revb-r20  ae6e215  placement    -1.127    -6.9       -0.565   n/m       n/m    937,651         route-r26.rst
+cts-revb-r20    ae6e215  clock tree   -0.655    -89.8      0.049    n/m       n/m    --              route-r26.rst
 ==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
@@ -319,4 +335,14 @@ the extraction after Rev B's first round. Place-r25 to route-r25 are a
 trial in a folder of their own from route-r24's synthesis, with the
 settings of 91488df and ``ESTIMATE_RC = flow/estimate_rc.tcl`` given on
 make's command line, which the next commit made the default.
+Eco-r25 is route-r25's first ECO round, run by make in a clean clone of
+5422313 into which route-r25's stage outputs were copied with their
+dates; every stamp up to detailed routing matched the clone's own. Its
+row is the extraction at the start of round 2, which stopped (GRT-0116).
+The runs r26 to r28 and place-revb-r18 to r20 are trials in clean clones
+whose stage inputs are those of the commits named, each at seven threads
+beside other runs; place-r26a
+was a first form of 3a116d8's register that did not land, and
+place-revb-r19's global placement did not converge (GPL-1010, then
+DPL-0036 on 1,783 instances).
 

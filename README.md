@@ -28,12 +28,13 @@ gives release 1.2's figures.
 
 Since then the main branch has changed the clock tree and the PRT's clock
 gating for power (record `runs/power-r1.rst`), mended five RTL defects
-(commit 97c0f64, design review rows D1 to D5) and given the PRT's replay
-arbiter copies of its own of the write registers (214ab3d). It is not
-signed off again yet: make laid out both levels in a clean clone (record
-`runs/route-r24.rst`), Rev A's first ECO round stopped on an overflow that
-its global routing had left (mended for the next run in 91488df), and the
-table below keeps release 1.2's figures.
+(commit 97c0f64, design review rows D1 to D5), given the PRT's replay
+arbiter copies of its own of the write registers (214ab3d), and taken
+MATCH's selects off its compares: the new request and the replay request
+now come from registers that are clear when not in use, and the L2 valid
+only selects the registered ready (3a116d8, 0fe3beb and ae6e215, record
+`runs/route-r26.rst`). It is not signed off again yet, and the table
+below keeps release 1.2's figures.
 
 | Target | Specification | Rev A | Rev B | Run |
 |---|---|---|---|---|
@@ -79,29 +80,35 @@ Closed:
 Open:
 
 - Layout and sign-off of the main branch, and with it the hand-off views
-  and the release (record `runs/route-r24.rst`). Rev A's routed database
-  (route-r24, 0 router violations) reads -0.935 ns on the flow's
-  extraction, led by the busy-line entries' payload clock-gate enables;
-  its first ECO round stopped (GRT-0116) on the one overflow that its
-  global routing had left. Trial route-r25, with the routing adjustments
-  of 91488df and the estimates' layer capacitance fitted to the
-  extraction (both now the default), routed with no overflow and reads
-  -0.721 ns extracted; Rev A must be laid out again from placement. Rev B routed with no overflow
-  and no router violation (route-revb-r17, 10,939 s of detailed routing)
-  and reads -0.836 ns and a fast-corner hold of -0.029 ns on the flow's
-  extraction before its ECO rounds; its first round read -0.936 ns after
-  it, since its resizes find no room in the bar, and its second stopped
-  (GRT-0116) for a cause not yet found. Detailed routing took 2 h 6 min
-  (Rev A) and 3 h 2 min (Rev B) side by side, against 65 and 78 minutes
-  for release 1.2, so `make signoff` no longer fits in 5 h 30 min.
+  and the release (records `runs/route-r24.rst` and `runs/route-r26.rst`).
+  No level of the current RTL has been routed to its end. Before the
+  request registers, Rev A's global routing read -0.732 ns (grt-r25), and
+  746 of its 970 failing endpoints started at one select flop of MATCH;
+  with the new request register it read -0.187 ns (grt-r26). The later
+  trials move by tenths of a nanosecond from run to run, and are led by
+  the L2 valid into the ready (grt-r27, -0.379 ns, mended in ae6e215), the
+  replay arbiter's choice of list head (place-r28, -0.616 ns) and, in
+  Rev B, `closed_set` into lane 4's results (place-revb-r20, -1.127 ns).
+  Grt-r28, of the current RTL, reads -0.749 ns (TNS -6.6 ns) with no
+  overflow, led by that arbiter class.
+- The ECO stage's second round stops in its incremental global route
+  (GRT-0116) on both levels: two units of overflow on one Metal2 cell in
+  Rev A (eco-r25), not moved by a lower adjustment, whose cell was not
+  found. Rev B's ECO rounds find no room to size in its bar, and one of
+  its three placements of this RTL failed to converge (place-revb-r19,
+  GPL-1010 and DPL-0036). Detailed routing took 2 h 6 min (Rev A) and
+  3 h 2 min (Rev B) side by side in route-r24, and Rev A's first ECO round
+  66 min in eco-r25, so `make signoff` no longer fits in 5 h 30 min.
 - The re-arm sweep of `recovery_cases` checks that it reaches both sides
   of the hold's release, but assumes that each step moves the re-arm by
   one cycle (design review D2).
-- Logic cells (+14.6% on Rev A, +12.9% on Rev B, mostly the rebuild's tag
-  compares of row D1) and lane channel 1's density are new listed misses,
-  beside starting utilization and the other densities; the four-state
-  check cannot run on the RTL, which Icarus 13 does not compile. The own
-  checks have not run on a final database of the main branch.
+- Logic cells (+19.5% on Rev A, +16.3% on Rev B, the rebuild's tag
+  compares of row D1 and the request registers), Rev B's starting
+  utilization (55.16% against 54% +-1) and lane channel 1's density are
+  listed misses, beside Rev A's starting utilization and the other
+  densities; the four-state check cannot run on the RTL, which Icarus 13
+  does not compile. The own checks have not run on a final database of
+  the main branch.
 - Workload power at sign-off for release 1.3 (targets 72.5 and 72.3 mW)
   waits for the layout. Rev B's `victim_hold` mutant survives and its
   property stays undecided (`make victim-hold`); review rows T1, T2, R21
