@@ -112,6 +112,7 @@ cts-revb-r18    3a116d8  clock tree   -1.158    -30.0      0.047    n/m       --
 place-revb-r19  0fe3beb  placement    failed    --         --       n/m       --
 place-revb-r20  ae6e215  placement    -1.127    -6.9       -0.565   n/m       937,651
 cts-revb-r20    ae6e215  clock tree   -0.655    -89.8      0.049    n/m       --
+grt-revb-r20    ae6e215  global       -0.503    -3.1       0.050    0         --
 ==============  =======  ===========  ========  =========  =======  ========  ==============
 
 Place-r28's layout is in ``runs/place-r28.png``. The placements move by tenths of a nanosecond from one RTL change to the
@@ -181,5 +182,15 @@ DECIDE's update entry into itself at -0.19 ns::
   u_prt.replay_other_ram_q$_DFFE_PP_/Q  u_prt.g_ram[0].u_ram.u_ram/A_MEN  -0.75
   l2_req_valid (input)                  l2_req_ready$_DFF_PN0_/D          -0.21
 
-Route-r28 (``make gds`` on from grt-r28) and Rev B's global routing of
-ae6e215 were running when this record was written.
+Grt-revb-r20 reads -0.503 ns (TNS -3.1 ns) with no overflow, the best
+global routing of Rev B so far (grt-revb-r17: -0.762 ns, TNS -61.4 ns),
+and it is led by the same arbiter, from the busy-line table's closed and
+list flags::
+
+  u_blt.closed[1]$_DFFE_PN0P_/Q      u_prt.g_ram[0].u_ram.u_ram/A_MEN   -0.50
+  u_blt.list_valid[2]$_DFFE_PN0P_/Q  u_replay.issue_slot_q[5]$_DFFE_PP_/D  -0.29
+
+The replay arbiter's one-cycle path from the entries' flags through the
+round robin and the list head's select into the PRT macros therefore
+leads both levels. Route-r28 (``make gds`` on from grt-r28) was running
+when this record was written.

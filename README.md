@@ -85,12 +85,13 @@ Open:
   request registers, Rev A's global routing read -0.732 ns (grt-r25), and
   746 of its 970 failing endpoints started at one select flop of MATCH;
   with the new request register it read -0.187 ns (grt-r26). The later
-  trials move by tenths of a nanosecond from run to run, and are led by
-  the L2 valid into the ready (grt-r27, -0.379 ns, mended in ae6e215), the
-  replay arbiter's choice of list head (place-r28, -0.616 ns) and, in
-  Rev B, `closed_set` into lane 4's results (place-revb-r20, -1.127 ns).
-  Grt-r28, of the current RTL, reads -0.749 ns (TNS -6.6 ns) with no
-  overflow, led by that arbiter class.
+  trials move by tenths of a nanosecond from run to run, and were led by
+  the L2 valid into the ready (grt-r27, -0.379 ns, mended in ae6e215) and,
+  in Rev B's placements, by `closed_set` into lane 4's results
+  (place-revb-r20, -1.127 ns). Grt-r28 and grt-revb-r20, of the current
+  RTL, read -0.749 ns (TNS -6.6 ns) and -0.503 ns (TNS -3.1 ns) with no
+  overflow, both led by the replay arbiter's path from the entries' flags
+  into the PRT macros.
 - The ECO stage's second round stops in its incremental global route
   (GRT-0116) on both levels: two units of overflow on one Metal2 cell in
   Rev A (eco-r25), not moved by a lower adjustment, whose cell was not
