@@ -106,6 +106,7 @@ grt-r27         0fe3beb  global       -0.379    -22.5      0.050    0         --
 place-r28       ae6e215  placement    -0.616    -3.6       -0.583   n/m       909,708
 cts-r28         ae6e215  clock tree   -0.684    -66.7      0.048    n/m       --
 grt-r28         ae6e215  global       -0.749    -6.6       0.050    0         --
+route-r28       ae6e215  detailed     -0.782    -17.8      -0.065   --        --
 place-revb-r17  2161553  placement    -0.816    -10.8      -0.575   n/m       938,224
 place-revb-r18  3a116d8  placement    -0.281    -1.6       -0.594   n/m       941,055
 cts-revb-r18    3a116d8  clock tree   -1.158    -30.0      0.047    n/m       --
@@ -171,7 +172,7 @@ from the RTL and not traced.
 5 Not done
 ==========
 
-No level of these RTL states was routed to its end. The ECO rounds' second
+No level of these RTL states reached a final database. The ECO rounds' second
 incremental route still stops on an overflow of two units whose cell was
 not found. Rev B's placement is near its limit: one of three placements
 failed. The replay arbiter class and Rev B's ``closed_set`` class were not
@@ -192,5 +193,20 @@ list flags::
 
 The replay arbiter's one-cycle path from the entries' flags through the
 round robin and the list head's select into the PRT macros therefore
-leads both levels. Route-r28 (``make gds`` on from grt-r28) was running
-when this record was written.
+leads both levels. In grt-r28 it holds 7.3 ns of data: buffers on the
+flop's fan-out to the 24 entries' eligibility, the round robin's prefix
+levels, and three levels of ``a221oi`` and ``nand4`` for the head's 24-way
+select and the enable, with the macro clocked 0.33 ns before the flop
+(the SRAM clock lead).
+
+Route-r28 is ``make gds`` on from grt-r28 in the same clone. Its detailed
+routing ended with no router violation and no antenna violation after
+4,116 s (route-r25: 5,881 s), and its row is the flow's extraction at the
+start of the ECO stage: -0.782 ns, within 0.033 ns of grt-r28, with a
+fast-corner hold miss of -0.065 ns for the ECO round to repair. The same
+arbiter class leads, then a lane's result into the entries' payloads::
+
+  u_prt.replay_other_ram_q$_DFFE_PP_/Q     u_prt.g_ram[1].u_ram.u_ram/A_ADDR[5]      -0.78
+  g_lane[5].u_lane.result[14]$_DFF_P_/Q    u_blt.g_entry[14].payload[36]$_DFF_P_/D   -0.33
+
+Its ECO stage was running when this record was written.

@@ -81,7 +81,7 @@ Open:
 
 - Layout and sign-off of the main branch, and with it the hand-off views
   and the release (records `runs/route-r24.rst` and `runs/route-r26.rst`).
-  No level of the current RTL has been routed to its end. Before the
+  No level of the current RTL has a final database. Before the
   request registers, Rev A's global routing read -0.732 ns (grt-r25), and
   746 of its 970 failing endpoints started at one select flop of MATCH;
   with the new request register it read -0.187 ns (grt-r26). The later
@@ -91,7 +91,9 @@ Open:
   (place-revb-r20, -1.127 ns). Grt-r28 and grt-revb-r20, of the current
   RTL, read -0.749 ns (TNS -6.6 ns) and -0.503 ns (TNS -3.1 ns) with no
   overflow, both led by the replay arbiter's path from the entries' flags
-  into the PRT macros.
+  into the PRT macros. Route-r28 routed with no router or antenna
+  violation in 4,116 s and reads -0.782 ns (TNS -17.8 ns) on the flow's
+  extraction before its ECO stage.
 - The ECO stage's second round stops in its incremental global route
   (GRT-0116) on both levels: two units of overflow on one Metal2 cell in
   Rev A (eco-r25), not moved by a lower adjustment, whose cell was not
