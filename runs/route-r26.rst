@@ -107,6 +107,7 @@ place-r28       ae6e215  placement    -0.616    -3.6       -0.583   n/m       90
 cts-r28         ae6e215  clock tree   -0.684    -66.7      0.048    n/m       --
 grt-r28         ae6e215  global       -0.749    -6.6       0.050    0         --
 route-r28       ae6e215  detailed     -0.782    -17.8      -0.065   --        --
+eco-r28         ae6e215  ECO round 1  -0.706    -5.2       0.027    --        --
 place-revb-r17  2161553  placement    -0.816    -10.8      -0.575   n/m       938,224
 place-revb-r18  3a116d8  placement    -0.281    -1.6       -0.594   n/m       941,055
 cts-revb-r18    3a116d8  clock tree   -1.158    -30.0      0.047    n/m       --
@@ -172,10 +173,10 @@ from the RTL and not traced.
 5 Not done
 ==========
 
-No level of these RTL states reached a final database. The ECO rounds' second
-incremental route still stops on an overflow of two units whose cell was
-not found. Rev B's placement is near its limit: one of three placements
-failed. The replay arbiter class and Rev B's ``closed_set`` class were not
+No level of these RTL states reached a final database. The cause of
+eco-r25's stop in its second incremental route (two units of overflow)
+was not found; eco-r28's second round passed it with fewer nets. Rev B's
+placement is near its limit: one of three placements failed. The replay arbiter class and Rev B's ``closed_set`` class were not
 worked on. Grt-r28 is led by the replay arbiter's class (-0.749 ns into
 PRT macro 0's enable), with the L2 valid into the ready at -0.21 ns and
 DECIDE's update entry into itself at -0.19 ns::
@@ -209,4 +210,11 @@ arbiter class leads, then a lane's result into the entries' payloads::
   u_prt.replay_other_ram_q$_DFFE_PP_/Q     u_prt.g_ram[1].u_ram.u_ram/A_ADDR[5]      -0.78
   g_lane[5].u_lane.result[14]$_DFF_P_/Q    u_blt.g_entry[14].payload[36]$_DFF_P_/D   -0.33
 
-Its ECO stage was running when this record was written.
+Its first ECO round resized cells in three passes (estimate -0.716 ns),
+moved 286 cells by up to 4.80 um and routed 987 nets again in 1,414 s,
+with no router or antenna violation; eco-r28's row is the extraction at
+the start of round 2 (-0.706 ns, TNS -5.2 ns, hold repaired to
++0.027 ns). Round 2 routed 263 nets again, and its incremental global
+route passed, where eco-r25's second round, with 2,151 nets, had stopped:
+the rounds of this RTL change a fifth of the nets that route-r25's did.
+Round 2 was in detailed routing when this record was written.

@@ -94,14 +94,18 @@ Open:
   into the PRT macros. Route-r28 routed with no router or antenna
   violation in 4,116 s and reads -0.782 ns (TNS -17.8 ns) on the flow's
   extraction before its ECO stage.
-- The ECO stage's second round stops in its incremental global route
-  (GRT-0116) on both levels: two units of overflow on one Metal2 cell in
-  Rev A (eco-r25), not moved by a lower adjustment, whose cell was not
-  found. Rev B's ECO rounds find no room to size in its bar, and one of
-  its three placements of this RTL failed to converge (place-revb-r19,
-  GPL-1010 and DPL-0036). Detailed routing took 2 h 6 min (Rev A) and
-  3 h 2 min (Rev B) side by side in route-r24, and Rev A's first ECO round
-  66 min in eco-r25, so `make signoff` no longer fits in 5 h 30 min.
+- The ECO stage stopped in its incremental global route (GRT-0116) in
+  route-r24's first round and in the second rounds of route-r25 and
+  route-revb-r17: two units of overflow on one Metal2 cell in Rev A
+  (eco-r25), not moved by a lower adjustment, whose cell was not found.
+  Route-r28's rounds change a fifth as many nets (987 and 263), and its
+  second round's incremental route passed. Rev B's ECO rounds find no
+  room to size in its bar, and one of its three placements of this RTL
+  failed to converge (place-revb-r19, GPL-1010 and DPL-0036).
+- Detailed routing took 2 h 6 min (Rev A) and 3 h 2 min (Rev B) side by
+  side in route-r24, and 69 min for route-r28; an ECO round took 66 min
+  in eco-r25 and 24 min in eco-r28. A `make signoff` of both levels has
+  not been timed on the current RTL, and did not fit in 5 h 30 min before.
 - The re-arm sweep of `recovery_cases` checks that it reaches both sides
   of the hold's release, but assumes that each step moves the re-arm by
   one cycle (design review D2).
