@@ -108,6 +108,7 @@ cts-r28         ae6e215  clock tree   -0.684    -66.7      0.048    n/m       --
 grt-r28         ae6e215  global       -0.749    -6.6       0.050    0         --
 route-r28       ae6e215  detailed     -0.782    -17.8      -0.065   --        --
 eco-r28         ae6e215  ECO round 1  -0.706    -5.2       0.027    --        --
+eco-r28b        ae6e215  ECO round 2  -0.659    -4.1       0.028    --        --
 place-revb-r17  2161553  placement    -0.816    -10.8      -0.575   n/m       938,224
 place-revb-r18  3a116d8  placement    -0.281    -1.6       -0.594   n/m       941,055
 cts-revb-r18    3a116d8  clock tree   -1.158    -30.0      0.047    n/m       --
@@ -175,7 +176,7 @@ from the RTL and not traced.
 
 No level of these RTL states reached a final database. The cause of
 eco-r25's stop in its second incremental route (two units of overflow)
-was not found; eco-r28's second round passed it with fewer nets. Rev B's
+was not found; eco-r28's rounds passed it with fewer nets. Rev B's
 placement is near its limit: one of three placements failed. The replay arbiter class and Rev B's ``closed_set`` class were not
 worked on. Grt-r28 is led by the replay arbiter's class (-0.749 ns into
 PRT macro 0's enable), with the L2 valid into the ready at -0.21 ns and
@@ -217,4 +218,8 @@ the start of round 2 (-0.706 ns, TNS -5.2 ns, hold repaired to
 +0.027 ns). Round 2 routed 263 nets again, and its incremental global
 route passed, where eco-r25's second round, with 2,151 nets, had stopped:
 the rounds of this RTL change a fifth of the nets that route-r25's did.
-Round 2 was in detailed routing when this record was written.
+Round 2 took 487 s and round 3 435 s (151 nets), each with no router or
+antenna violation; eco-r28b's row is the extraction at the start of
+round 3 (-0.659 ns, TNS -4.1 ns). The sizing rounds gain little on the
+arbiter class. The make had gone on to the clock arrival stage when this
+record was written.

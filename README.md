@@ -98,8 +98,8 @@ Open:
   route-r24's first round and in the second rounds of route-r25 and
   route-revb-r17: two units of overflow on one Metal2 cell in Rev A
   (eco-r25), not moved by a lower adjustment, whose cell was not found.
-  Route-r28's rounds change a fifth as many nets (987 and 263), and its
-  second round's incremental route passed. Rev B's ECO rounds find no
+  Route-r28's rounds change a fifth as many nets (987, 263 and 151), and
+  all three passed (eco-r28b, -0.659 ns before its third round). Rev B's ECO rounds find no
   room to size in its bar, and one of its three placements of this RTL
   failed to converge (place-revb-r19, GPL-1010 and DPL-0036).
 - Detailed routing took 2 h 6 min (Rev A) and 3 h 2 min (Rev B) side by
