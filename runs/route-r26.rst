@@ -109,6 +109,7 @@ grt-r28         ae6e215  global       -0.749    -6.6       0.050    0         --
 route-r28       ae6e215  detailed     -0.782    -17.8      -0.065   --        --
 eco-r28         ae6e215  ECO round 1  -0.706    -5.2       0.027    --        --
 eco-r28b        ae6e215  ECO round 2  -0.659    -4.1       0.028    --        --
+skew-r28        ae6e215  clock ECO    -0.415    -9.6       0.015    --        --
 place-revb-r17  2161553  placement    -0.816    -10.8      -0.575   n/m       938,224
 place-revb-r18  3a116d8  placement    -0.281    -1.6       -0.594   n/m       941,055
 cts-revb-r18    3a116d8  clock tree   -1.158    -30.0      0.047    n/m       --
@@ -221,5 +222,12 @@ the rounds of this RTL change a fifth of the nets that route-r25's did.
 Round 2 took 487 s and round 3 435 s (151 nets), each with no router or
 antenna violation; eco-r28b's row is the extraction at the start of
 round 3 (-0.659 ns, TNS -4.1 ns). The sizing rounds gain little on the
-arbiter class. The make had gone on to the clock arrival stage when this
-record was written.
+arbiter class. The clock arrival stage then clocked 291 registers and 5
+SRAM clock pins later or earlier with 370 buffers (estimate -0.388 ns
+before routing), routed 480 nets again with no router or antenna
+violation in 1,259 s, and skew-r28's row is its extraction at the start
+of the resize round: -0.415 ns, TNS -9.6 ns, fast hold +0.015 ns, led by
+the arbiter (``u_blt.closed[15]`` into ``issue_slot``, -0.41 ns) and by
+the PRT macros' read data into MATCH's lines and the replay request
+(-0.31 ns). The resize round had routed its 805 nets' guides and was in
+detailed routing when this record was written (estimate -0.317 ns).

@@ -99,7 +99,8 @@ Open:
   route-revb-r17: two units of overflow on one Metal2 cell in Rev A
   (eco-r25), not moved by a lower adjustment, whose cell was not found.
   Route-r28's rounds change a fifth as many nets (987, 263 and 151), and
-  all three passed (eco-r28b, -0.659 ns before its third round). Rev B's ECO rounds find no
+  all three passed (eco-r28b, -0.659 ns before its third round); its
+  clock arrival stage then read -0.415 ns extracted (skew-r28). Rev B's ECO rounds find no
   room to size in its bar, and one of its three placements of this RTL
   failed to converge (place-revb-r19, GPL-1010 and DPL-0036).
 - Detailed routing took 2 h 6 min (Rev A) and 3 h 2 min (Rev B) side by
