@@ -585,11 +585,12 @@ taken.
 Defects after release 1.2
 =========================
 
-Rows D1 to D5 are faults of the RTL found after release 1.2, each with a
+Rows D1 to D8 are faults of the RTL found after release 1.2, each with a
 case that fails at the ports and a cause traced through the RTL. Each is
 mended in Rev A's RTL and in Rev B's patch alike, and each case is a test of
-the bench that fails on the RTL of release 1.2's successor before the mend
-(commit d8c1c3d) and passes after it, on both revisions.
+the bench that fails before the mend and passes after it, on both
+revisions: rows D1 to D5 on the RTL of commit d8c1c3d, rows D6 to D8, which
+D1 to D5's mends left, on the RTL of commit ae6e215.
 
 .. list-table::
    :header-rows: 1
@@ -679,3 +680,44 @@ the bench that fails on the RTL of release 1.2's successor before the mend
        low must hold its value (``make scan-check``), and its bad input, a
        netlist with the test enables tied to ``scan_mode``
        (``make scan-check-bad``).
+   * - D6
+     - With D4's mend, 1000 requests of which a random 10 to 50% probe the
+       owner were still accepted in 1001 cycles in some mixes. A place
+       returns to MATCH's count one cycle after its transfer. In a cycle in
+       which the arbiter moves a grant and MATCH takes a request while no
+       grant left in the cycle before, the count goes from seven to nine,
+       and in the next cycle MATCH finds no place although a grant leaves.
+     - Medium
+     - MATCH and the grant arbiter count the places that return in the
+       cycle (the registered transfer and DECIDE's release) as free, for
+       the probe places too; both terms come from flops (section 4.2).
+     - Bench test ``probe_mix``: seven random mixes of 10, 20, 30 and 50%.
+       Before the mend the 30% mix took 1001 cycles.
+   * - D7
+     - A probed request whose owner acknowledges while the grant port is
+       stopped waits for a place, and behind it a stream of requests
+       without probes keeps the count at eight or nine once the port is
+       ready again: one request taken and one grant sent in every cycle.
+       The grant waited for as long as the stream lasted (3000 cycles in
+       the test).
+     - Medium
+     - Once a grant has waited 128 cycles for a place, MATCH takes no new
+       request until the arbiter has moved it (section 4.2).
+     - Bench test ``probe_mix``, part ``grant_wait_stream``: the grant
+       must leave within 144 cycles of the port's ready while the stream
+       goes on. It left after 135.
+   * - D8
+     - A read R that closed a set waits for a way, takes one as a victim
+       and writes an uncorrectable entry there, while its transaction runs
+       on the set's hold entry. A replayed request then finds that entry
+       and re-arms the hold. When R's grant is transferred, the end of the
+       transaction freed the hold entry although it was held, so the next
+       request of the set started a second hold, and the set was recovered
+       twice for one error.
+     - High
+     - A hold entry that is held is kept at the end of a transaction run
+       on it and by ``hold_end``, however long before the re-arm or the new
+       hold came (``hold_kept`` in ``dir_blt``, section 9.2).
+     - Bench test ``recovery_cases``, cases
+       ``case_rearm_during_transaction`` on two sets and ways: one
+       RECOVER, the error counts and the scoreboard.

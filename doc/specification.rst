@@ -217,10 +217,12 @@ into the BLT entry in this cycle, before the probe can reach its port.
 The probe queue at the east edge and the grant queue at the west edge have
 eight entries each, which with the output register makes nine places. A
 request needs at most one of each, reserves both at MATCH and returns what it
-does not use at OUT. A used place returns one cycle after its transfer at the
-port. At one request per cycle with ready high, a grant sent at OUT holds its
-place for at most six cycles, and a probe likewise, so nine places cover the
-requests in flight.
+does not use at OUT. A used place returns to the count one cycle after its
+transfer at the port, and MATCH counts the places that return in the current
+cycle (the registered transfer and DECIDE's release) as free, because an
+admitted request needs its place only at OUT. At one request per cycle with
+ready high, a grant sent at OUT holds its place for at most six cycles, and a
+probe likewise, so nine places cover the requests in flight.
 
 A probed request returns its grant place at OUT, and its grant needs a place
 again once its acknowledges are complete. Such a grant can fall due in the
@@ -230,11 +232,21 @@ only the empty grant slot of a later probed request drains it. The queue
 therefore grows with every such meeting until the next probed request, by a
 number that depends on the mix. MATCH may take every grant place, and the
 grant arbiter moves a grant whose acknowledges are complete only while at
-least two places are free, so that MATCH always finds one beside it. A grant
-that finds no place waits in its BLT entry, and the grant port sends one grant
-in every cycle until the waiting grants are out. Non-conflicting traffic so
-runs at one request per cycle whatever share of it sends probes, and a probed
-request's grant can leave the port some cycles after its last acknowledge.
+least two places are free, counting those that return in the cycle, so that
+MATCH always finds one beside it. A grant that finds no place waits in its
+BLT entry until the empty slot of a later probed request drains the queue.
+Non-conflicting traffic so runs at one request per cycle whatever share of it
+sends probes, and a probed request's grant can leave the port some cycles
+after its last acknowledge.
+
+A stream of requests that send no probe leaves no empty slot, so it could
+hold a waiting grant back for as long as it lasts. Once a grant has waited
+128 cycles for a place, MATCH therefore takes no new request until the
+arbiter has moved it. Replays are not stopped, since they are bounded by the
+BLT. The figure of one request per cycle holds while no grant waits that
+long. A wait ends at the next probed request's empty slot, so it needs a
+long run of requests without a probe while the places are full, which the
+random mixes of 10 to 50% in the bench's ``probe_mix`` test never reach.
 
 ``l2_grant_ready`` and ``net_probe_ready`` drive only the load enable of their
 output register and the pop of their queue, which are placed beside the pins.
@@ -609,9 +621,11 @@ closed (section 8.1) releases nothing until it opens, also after a recovery.
 A request of the set that passes DECIDE while its set hold still drains, and
 finds an uncorrectable entry, re-arms the hold. The hold and every entry of
 the set are marked held again, the set is queued again, and the request
-parks in its own entry. A hold that is re-armed in the cycle in which its
-list ends, or in which a transaction run on it ends, stays in place, so the
-set is held and queued once.
+parks in its own entry. A hold entry stays in place while it is held,
+whether it was started or re-armed in an earlier cycle or is re-armed in this
+one, so neither the end of its list nor the end of a transaction run on it
+(the read that closed the set) frees it. The set is then held and queued once,
+and the hold ends only after the release of section 9.1.
 
 9.3 Errors
 ----------

@@ -3,7 +3,7 @@ frozen Rev A RTL in rtl/. Generated with git diff between rtl/
 and the edited copy; eco/revb.mk applies it (make revb-rtl).
 
 diff --git a/rtl/dir_blt.sv b/rtl/dir_blt.sv
-index 8841d52..7607376 100644
+index 61c2bf8..6dc4d66 100644
 --- a/rtl/dir_blt.sv
 +++ b/rtl/dir_blt.sv
 @@ -15,6 +15,8 @@ module dir_blt
@@ -32,7 +32,7 @@ index 8841d52..7607376 100644
  
    // Busy ways of the CHECK set
    input  logic [SET_WIDTH-1:0]   scan_set,
-@@ -172,6 +175,14 @@ module dir_blt
+@@ -173,6 +176,14 @@ module dir_blt
      end
    end
  
@@ -47,7 +47,7 @@ index 8841d52..7607376 100644
    // The recovery engine tests its set only while DECIDE does not mark, so
    // its own compares keep DECIDE's late mark strobe off the engine's state
    always_comb begin
-@@ -352,19 +363,20 @@ module dir_blt
+@@ -356,19 +367,20 @@ module dir_blt
            acks[e]           <= 4'd0;
          end
  
@@ -74,7 +74,7 @@ index 8841d52..7607376 100644
            list_valid[e]     <= 1'b0;
            acks[e]           <= 4'd0;
          end
-@@ -621,12 +633,11 @@ module dir_blt
+@@ -625,12 +637,11 @@ module dir_blt
    // while a request runs on its entry, since a released request for that
    // line would take a second entry.
    always_comb begin
@@ -246,7 +246,7 @@ index 7e3a93d..5529c4e 100644
  
  endmodule
 diff --git a/rtl/dir_match.sv b/rtl/dir_match.sv
-index 5f0e593..0037638 100644
+index 20e6b0e..0d77463 100644
 --- a/rtl/dir_match.sv
 +++ b/rtl/dir_match.sv
 @@ -25,6 +25,13 @@ module dir_match
@@ -271,7 +271,7 @@ index 5f0e593..0037638 100644
  
    // Stages behind MATCH
    input  logic [2:0]             spares,
-@@ -93,6 +101,10 @@ module dir_match
+@@ -95,6 +103,10 @@ module dir_match
    logic                   select_replay;
    logic                   select_operation;
    logic                   select_new;
@@ -282,7 +282,7 @@ index 5f0e593..0037638 100644
    logic                   line_hit;
    logic                   line_victim;
    logic [ENTRY_WIDTH-1:0] line_index;
-@@ -121,23 +133,32 @@ module dir_match
+@@ -127,23 +139,32 @@ module dir_match
    assign select_replay    = replay_valid;
    assign select_operation = !replay_valid && operation_valid;
    assign select_new       = !replay_valid && !operation_valid && new_valid;
@@ -321,7 +321,7 @@ index 5f0e593..0037638 100644
  
    always_comb begin
      replay_held = 1'b0;
-@@ -172,6 +193,16 @@ module dir_match
+@@ -178,6 +199,16 @@ module dir_match
    // Operations
    assign operation_taken = select_operation && (operation_kind != ITEM_RECOVER_PROBE || probe_ok);
  
@@ -338,7 +338,7 @@ index 5f0e593..0037638 100644
    // Busy-line table commands
    assign alloc_valid       = new_allocate || hold_allocate;
    assign alloc_request     = replay_request | new_request;
-@@ -202,13 +233,14 @@ module dir_match
+@@ -208,13 +239,14 @@ module dir_match
  
    always_comb begin
      match_item            = '0;
@@ -911,7 +911,7 @@ index 0000000..fba4b48
 +
 +endmodule
 diff --git a/rtl/dir_slice.sv b/rtl/dir_slice.sv
-index 0117df9..139bd6c 100644
+index 8648166..a627263 100644
 --- a/rtl/dir_slice.sv
 +++ b/rtl/dir_slice.sv
 @@ -1,5 +1,5 @@
@@ -1004,7 +1004,7 @@ index 0117df9..139bd6c 100644
      .spares              (spares),
      .mark_valid          (mark_valid),
      .mark_set            (mark_set),
-@@ -430,6 +453,8 @@ module dir_slice
+@@ -431,6 +454,8 @@ module dir_slice
      .match_line          (match_line),
      .line_match          (line_match),
      .hold_match          (hold_match),
@@ -1013,7 +1013,7 @@ index 0117df9..139bd6c 100644
      .victim              (victim),
      .hold                (hold),
      .hold_release        (hold_release),
-@@ -472,6 +497,7 @@ module dir_slice
+@@ -473,6 +498,7 @@ module dir_slice
      .victim_valid        (victim_valid),
      .victim_line         (victim_line),
      .victim_way          (victim_way),
@@ -1021,7 +1021,7 @@ index 0117df9..139bd6c 100644
      .acks_valid          (acks_valid),
      .acks_entry          (acks_entry),
      .acks_count          (acks_count),
-@@ -504,7 +530,7 @@ module dir_slice
+@@ -505,7 +531,7 @@ module dir_slice
      .head_ram            (head_ram),
      .replay_select_valid (replay_select_valid),
      .replay_select       (replay_select),
@@ -1030,7 +1030,7 @@ index 0117df9..139bd6c 100644
      .scan_set            (check_line[SET_WIDTH-1:0]),
      .busy_ways           (check_busy_ways)
    );
-@@ -601,7 +627,7 @@ module dir_slice
+@@ -602,7 +628,7 @@ module dir_slice
      .check_line          (check_line),
      .read_is_request     (read_is_request),
      .read_line           (read_line),
@@ -1039,7 +1039,7 @@ index 0117df9..139bd6c 100644
      .match_select        (match_select),
      .match_lines         (match_lines),
      .free_high           (free_high),
-@@ -624,6 +650,7 @@ module dir_slice
+@@ -625,6 +651,7 @@ module dir_slice
      .victim_valid        (victim_valid),
      .victim_line         (victim_line),
      .victim_way          (victim_way),
@@ -1047,7 +1047,7 @@ index 0117df9..139bd6c 100644
      .rehold_valid        (rehold_valid),
      .set_hold_valid      (set_hold_valid),
      .set_hold_entry      (set_hold_entry),
-@@ -652,7 +679,13 @@ module dir_slice
+@@ -653,7 +680,13 @@ module dir_slice
      .uncorrectable_way   (uncorrectable_way),
      .opcode_error        (opcode_error),
      .opcode_error_entry  (opcode_error_entry),
@@ -1062,7 +1062,7 @@ index 0117df9..139bd6c 100644
    );
  
    // ----------------------------------------------------------------------------
-@@ -836,7 +869,33 @@ module dir_slice
+@@ -837,7 +870,33 @@ module dir_slice
      .inject_set           (inject_set),
      .inject_way           (inject_way),
      .inject_mask          (inject_mask),

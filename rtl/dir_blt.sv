@@ -141,6 +141,7 @@ module dir_blt
   logic [ENTRIES-1:0]     recovery_equal;
   logic [ENTRIES-1:0]     rebuild_here;
   logic [ENTRIES-1:0]     rehold_here;
+  logic [ENTRIES-1:0]     hold_kept;
   logic [ENTRIES-1:0]     scan_equal;
   logic [ENTRIES-1:0]     decide_member;
   logic [ENTRIES-1:0]     decide_select;
@@ -240,15 +241,18 @@ module dir_blt
     end
   end
 
-  // Transaction ends. A set hold that DECIDE re-arms in this cycle stays,
-  // whatever else would free it.
+  // Transaction ends. A set hold that is held, or that DECIDE re-arms in
+  // this cycle, stays whatever else would free it: a read that closed the
+  // set may still run its transaction on the hold entry when a request of
+  // the set re-arms it.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       rehold_here[e] = rehold_valid && set_hold_entry == ENTRY_WIDTH'(e);
+      hold_kept[e]   = rehold_here[e] || (is_hold[e] && held_flag[e]);
       line_end[e]    = transfer_valid && transfer_entry == ENTRY_WIDTH'(e);
       victim_end[e]  = ack_valid && ack_entry == ENTRY_WIDTH'(e) && is_victim[e] && acks[e] == 4'd1;
       hold_end[e]    = busy[e] && is_hold[e] && !held_flag[e] && !closed[e] && !decided[e] && !in_transit[e] && !self_pending[e] && !list_valid[e] && !(append_valid && append_target[e]) && !rehold_here[e];
-      freeing[e]     = (line_end[e] && !list_valid[e] && !(append_valid && append_target[e]) && !closed[e] && !rehold_here[e]) || victim_end[e] || hold_end[e];
+      freeing[e]     = (line_end[e] && !list_valid[e] && !(append_valid && append_target[e]) && !closed[e] && !hold_kept[e]) || victim_end[e] || hold_end[e];
     end
   end
 
@@ -480,7 +484,7 @@ module dir_blt
         end
         if (line_end[e]) begin
           decided[e] <= 1'b0;
-          if (list_valid[e] || append_here || closed[e] || rehold_here[e]) begin
+          if (list_valid[e] || append_here || closed[e] || hold_kept[e]) begin
             replay_pending[e] <= !is_hold[e];
             self_pending[e]   <= 1'b0;
           end else begin

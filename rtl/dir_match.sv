@@ -84,11 +84,13 @@ module dir_match
   input  logic                   grant_release,
   input  logic                   grant_transfer,
   input  logic                   grant_arbiter_take,
+  input  logic                   grant_waiting,
   output logic                   grant_arbiter_space
 );
 
   localparam int PROBE_CAPACITY = QUEUE_DEPTH + 1;
   localparam int GRANT_CAPACITY = QUEUE_DEPTH + 1;
+  localparam int GRANT_PATIENCE = 128;
 
   logic                   select_replay;
   logic                   select_operation;
@@ -102,6 +104,8 @@ module dir_match
   logic                   alloc_ok;
   logic                   probe_ok;
   logic                   grant_ok;
+  logic                   grant_yield;
+  logic [7:0]             grant_wait_count;
   logic                   replay_held;
   logic                   replay_open;
   logic                   own_admit;
@@ -115,7 +119,9 @@ module dir_match
   logic [3:0]             probe_used;
   logic [3:0]             grant_used;
   logic [3:0]             probe_returned;
+  logic [3:0]             probe_left;
   logic [3:0]             grant_returned;
+  logic [3:0]             grant_left;
 
   // Candidate
   assign select_replay    = replay_valid;
@@ -154,8 +160,8 @@ module dir_match
   // and new allocations leave one more free for the victims of replays.
   assign own_ok   = free_count >= (ENTRY_WIDTH + 1)'(spares) + (ENTRY_WIDTH + 1)'(1);
   assign alloc_ok = free_count >= (ENTRY_WIDTH + 1)'(spares) + (ENTRY_WIDTH + 1)'(3);
-  assign probe_ok = probe_used < 4'(PROBE_CAPACITY);
-  assign grant_ok = grant_used < 4'(GRANT_CAPACITY);
+  assign probe_ok = probe_left < 4'(PROBE_CAPACITY);
+  assign grant_ok = grant_left < 4'(GRANT_CAPACITY);
 
   // Replays. A hold that was closed after its release was selected keeps
   // the request on its list.
@@ -166,7 +172,7 @@ module dir_match
   // New requests
   assign new_enqueue_hold = select_new && hold_hit && slot_available;
   assign new_enqueue      = new_enqueue_hold || (select_new && !hold_hit && line_hit && !line_victim && slot_available);
-  assign new_allocate     = select_new && !hold_hit && !line_hit && alloc_ok && probe_ok && grant_ok;
+  assign new_allocate     = select_new && !hold_hit && !line_hit && alloc_ok && probe_ok && grant_ok && !grant_yield;
   assign new_taken        = new_enqueue || new_allocate;
 
   // Operations
@@ -226,11 +232,30 @@ module dir_match
     end
   end
 
+  // Places that return in this cycle count at once, because an admitted
+  // request needs its place only at OUT and a moved grant one cycle later.
+  // The returns come from flops.
+  assign probe_left = probe_used - 4'(probe_release) - 4'(probe_transfer);
+  assign grant_left = grant_used - 4'(grant_release) - 4'(grant_transfer);
+
   // The arbiter moves a grant whose acknowledges are in only while a place
-  // is left for MATCH beside it, so that a grant that waited for its
-  // acknowledges never stops MATCH. It stays in its entry until then; every
-  // probed request leaves its own cycle at the port free, so the grants
-  // waiting there always get out.
-  assign grant_arbiter_space = grant_used < 4'(GRANT_CAPACITY - 1);
+  // is left for MATCH beside it
+  assign grant_arbiter_space = grant_left < 4'(GRANT_CAPACITY - 1);
+
+  // A stream of new requests can keep every place in use. Once a waiting
+  // grant has found no place for GRANT_PATIENCE cycles, new requests stop
+  // until the arbiter has moved it. Replays are bounded and go on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_wait_count <= '0;
+      grant_yield      <= 1'b0;
+    end else if (!grant_waiting || grant_arbiter_take) begin
+      grant_wait_count <= '0;
+      grant_yield      <= 1'b0;
+    end else if (grant_wait_count != 8'(GRANT_PATIENCE)) begin
+      grant_wait_count <= grant_wait_count + 8'd1;
+      grant_yield      <= grant_wait_count == 8'(GRANT_PATIENCE - 1);
+    end
+  end
 
 endmodule

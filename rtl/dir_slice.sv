@@ -409,6 +409,7 @@ module dir_slice
     .grant_release       (grant_release),
     .grant_transfer      (grant_transfer),
     .grant_arbiter_take  (grant_take),
+    .grant_waiting       (|grant_pending),
     .grant_arbiter_space (grant_space)
   );
 

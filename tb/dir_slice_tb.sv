@@ -3196,12 +3196,90 @@ module dir_slice_tb;
     evict_all("evictions after the report case");
   endtask
 
+  // A set hold re-armed while the read that closed the set still runs its transaction on the hold entry. Set S
+  // holds line i in way i, exclusive by core i, and every line has a read from another core whose downgrade
+  // waits. Q queues on line j, R waits for a way and closes S, so that R's entry is the hold. Line w's grant
+  // lets R take way w, whose write stores an uncorrectable entry; line j's grant then replays Q, which finds it
+  // and re-arms the hold. R's grant must not free the hold, so the three reads of S that follow are held until
+  // the rebuild, and S is recovered once.
+  task automatic case_rearm_during_transaction(int set, int base, int w, int j);
+    int          lines[8];
+    int          tag_q;
+    int          tag_r;
+    int          recovered;
+    int          uncorrectable;
+    int          recoveries;
+    logic [31:0] count;
+    for (int i = 0; i < WAYS; i++) begin
+      lines[i] = make_line(base + i, set);
+      void'(push(OP_READ_UNIQUE, i, lines[i]));
+      settle("fill of the set, line i in way i");
+    end
+    ring.read(REG_UNCORRECTABLE_COUNT, count);
+    uncorrectable = count[15:0];
+    ring.read(REG_RECOVERY_COUNT, count);
+    recoveries = count[15:0];
+    recovered = env.recover_probes;
+
+    // Every line downgraded and waiting, Q behind line j, R closing the set
+    for (int c = 0; c < CORES; c++) begin
+      env.core_hold[c] = 1;
+    end
+    for (int i = 0; i < WAYS; i++) begin
+      void'(push(OP_READ_SHARED, (i + 1) % CORES, lines[i]));
+    end
+    wait_probes(env.probes_total + WAYS, "downgrades of the set");
+    tag_q = push(OP_READ_SHARED, (j + 2) % CORES, lines[j]);
+    wait_accepted(tag_q);
+    cycles(20);
+    tag_r = push(OP_READ_SHARED, 6, make_line(base + 'h10, set));
+    wait_accepted(tag_r);
+    cycles(20);
+    inject(set, w, 32'h0000_0300);
+
+    // Line w's grant, then line j's, one transfer each
+    env.grant_ready_mode = READY_LOW;
+    env.core_hold[w] = 0;
+    cycles(10);
+    env.core_hold[j] = 0;
+    cycles(10);
+    env.grant_ready_mode = READY_HIGH;
+    cycles(1);
+    env.grant_ready_mode = READY_LOW;
+    cycles(20);
+    env.grant_ready_mode = READY_HIGH;
+    cycles(1);
+    env.grant_ready_mode = READY_LOW;
+    cycles(30);
+    env.grant_ready_mode = READY_HIGH;
+    wait_done(tag_r, "grant of the read that closed the set");
+    cycles(5);
+    for (int i = 0; i < 3; i++) begin
+      void'(push(OP_READ_SHARED, 2 * i + 1, make_line(base + 'h20 + i, set)));
+    end
+    cycles(40);
+    for (int c = 0; c < CORES; c++) begin
+      env.core_hold[c] = 0;
+    end
+    settle("re-arm during the closing read's transaction");
+    expect_fired("re-arm during the closing read's transaction");
+    if (env.recover_probes != recovered + 1) begin
+      env.fail($sformatf("re-arm during the closing read's transaction: %0d RECOVER probes, expected 1",
+                         env.recover_probes - recovered));
+    end
+    expect_reg(REG_UNCORRECTABLE_COUNT, uncorrectable + 1, 32'h0000_FFFF);
+    expect_reg(REG_RECOVERY_COUNT, recoveries + 1, 32'h0000_FFFF);
+    evict_all("evictions after the re-arm during the closing read's transaction");
+  endtask
+
   task automatic test_recovery_cases();
     set_delays(1, 4);
     env.grant_ready_mode = READY_HIGH;
     env.probe_ready_mode = READY_HIGH;
     case_busy_line_rebuild('h5A, 'h3100);
     case_report_after_last('h6B);
+    case_rearm_during_transaction('hB5, 'h3300, 0, 3);
+    case_rearm_during_transaction('hC6, 'h3400, 5, 2);
     // The sweep must reach both sides of the hold's release, so that, with X one cycle later at each step, one
     // of its delays re-arms the hold in the cycle in which it frees: some delays re-arm the first hold, and a
     // later one starts a new hold
@@ -3282,13 +3360,62 @@ module dir_slice_tb;
     evict_all("probe mix evictions");
   endtask
 
+  // Every line of the directory held exclusive by one core, then P, a probed read of one line whose owner holds
+  // back its acknowledge while the grant port is stopped, and behind it a stream of owners' reads of the other
+  // lines in rotation. Once the owner has acknowledged and the port is ready again, P's grant must leave within
+  // the bound of the specification while the stream goes on at one request per cycle.
+  task automatic grant_wait_stream();
+    int     lines[$];
+    int     owners[$];
+    int     tag_p;
+    int     last;
+    longint ready_cycle;
+    longint waited;
+    for (int i = 0; i < SETS * WAYS; i++) begin
+      lines.push_back(make_line('h6000 + i / SETS, i % SETS));
+      owners.push_back((i + i / SETS) % CORES);
+      void'(push(OP_READ_UNIQUE, owners[i], lines[i]));
+    end
+    settle("grant wait preload");
+
+    set_delays(1, 1);
+    env.grant_ready_mode = READY_LOW;
+    env.core_hold[owners[0]] = 1;
+    tag_p = push(OP_READ_SHARED, (owners[0] + 1) % CORES, lines[0]);
+    for (int r = 0; r < 3000; r++) begin
+      last = push(OP_READ_SHARED, owners[1 + r % (SETS * WAYS - 1)], lines[1 + r % (SETS * WAYS - 1)]);
+    end
+    wait_accepted(tag_p);
+    cycles(40);
+    env.core_hold[owners[0]] = 0;
+    cycles(4);
+    env.grant_ready_mode = READY_HIGH;
+    ready_cycle = env.cycle;
+    wait_done(tag_p, "grant of a probed read behind a stream", 6000);
+    if (env.grant_cycle_of.exists(tag_p)) begin
+      waited = env.grant_cycle_of[tag_p] - ready_cycle;
+      $display("grant wait: P granted %0d cycles after the grant port was ready again", waited);
+      if (waited > GRANT_WAIT_LIMIT) begin
+        env.fail($sformatf("grant of a probed read behind a stream left %0d cycles after the grant port was ready, limit %0d",
+                           waited, GRANT_WAIT_LIMIT));
+      end
+      if (done(last)) begin
+        env.fail("grant wait: the stream ended before P's grant, so it did not test the wait");
+      end
+    end
+    settle("grant wait stream");
+    set_delays(1, 4);
+    evict_all("grant wait evictions");
+  endtask
+
   task automatic test_probe_mix();
-    int shares[5] = '{10, 30, 50, 10, 30};
+    int shares[7] = '{10, 20, 30, 50, 30, 50, 20};
     env.grant_ready_mode = READY_HIGH;
     env.probe_ready_mode = READY_HIGH;
     foreach (shares[i]) begin
       probe_mix_window(shares[i], i);
     end
+    grant_wait_stream();
   endtask
 
   // ---------------------------------------------------------------------------

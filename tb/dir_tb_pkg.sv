@@ -10,6 +10,10 @@ package dir_tb_pkg;
   localparam int WAYS        = 8;
   localparam int BLT_ENTRIES = 24;
 
+  // A grant that waits 128 cycles for a place stops new requests, and then
+  // leaves within a few cycles
+  localparam int GRANT_WAIT_LIMIT = 128 + 16;
+
   // Request opcodes
   localparam int OP_READ_SHARED = 0;
   localparam int OP_READ_UNIQUE = 1;
