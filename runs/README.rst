@@ -208,6 +208,8 @@ route-r28       ae6e215  detailed     -0.782    -17.8      -0.065   --        0 
 eco-r28         ae6e215  ECO round 1  -0.706    -5.2       0.027    --        0      --              route-r26.rst
 eco-r28b        ae6e215  ECO round 2  -0.659    -4.1       0.028    --        0      --              route-r26.rst
 skew-r28        ae6e215  clock ECO    -0.415    -9.6       0.015    --        0      --              route-r26.rst
+resize-r28      ae6e215  resize       -0.364    -7.0       0.027    --        0      --              final-r28.rst
+final-r28       ae6e215  final        -0.368    -6.6       0.026    --        0      --              final-r28.rst
 place-revb-r20  ae6e215  placement    -1.127    -6.9       -0.565   n/m       n/m    937,651         route-r26.rst
 cts-revb-r20    ae6e215  clock tree   -0.655    -89.8      0.049    n/m       n/m    --              route-r26.rst
 grt-revb-r20    ae6e215  global       -0.503    -3.1       0.050    0         n/m    --              route-r26.rst

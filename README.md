@@ -33,8 +33,9 @@ arbiter copies of its own of the write registers (214ab3d), and taken
 MATCH's selects off its compares: the new request and the replay request
 now come from registers that are clear when not in use, and the L2 valid
 only selects the registered ready (3a116d8, 0fe3beb and ae6e215, record
-`runs/route-r26.rst`). It is not signed off again yet, and the table
-below keeps release 1.2's figures.
+`runs/route-r26.rst`), and mended three more faults of the grant places and
+the set hold (ce6b402, design review rows D6 to D8). It is not signed off
+again yet, and the table below keeps release 1.2's figures.
 
 | Target | Specification | Rev A | Rev B | Run |
 |---|---|---|---|---|
@@ -72,41 +73,50 @@ Closed:
   `recovery_cases` and `probe_mix`, and the scan check's capture cycle).
   `make miter` proves the new patch (795 s at 214ab3d) and `make miter-bad`
   gives its counterexample.
+- Three more faults mended in Rev A's RTL and Rev B's patch (ce6b402):
+  MATCH and the grant arbiter now count the queue places that return in
+  the cycle, so random mixes of probed requests run at 1000 requests in
+  1000 cycles (D6); a grant that has waited 128 cycles for a place stops
+  new requests until it is moved, so a stream cannot hold it back (D7);
+  and a held set hold is kept when the transaction of the read that closed
+  the set ends (D8). Each case fails on the RTL of ae6e215 and passes
+  after the mend, on both revisions (bench tests `probe_mix` and
+  `recovery_cases`). `make miter` proves the new patch (432 s) and
+  `make miter-bad` gives its counterexample.
 - The own checks judge each item by its own key against `signoff/pending`
-  (`tests/pending.tcl`).
+  (`tests/pending.tcl`). On final-r28, the final database of ae6e215's RTL,
+  `make own-checks` passed: scan and four-state checks, and every clock
+  figure at every corner within its limit, beside the listed misses
+  (record `runs/final-r28.rst`).
 - Where the power goes (record `runs/power-r1.rst`), and the block's power
   at each corner in the integration notes.
 
 Open:
 
 - Layout and sign-off of the main branch, and with it the hand-off views
-  and the release (records `runs/route-r24.rst` and `runs/route-r26.rst`).
-  No level of the current RTL has a final database. Before the
-  request registers, Rev A's global routing read -0.732 ns (grt-r25), and
-  746 of its 970 failing endpoints started at one select flop of MATCH;
-  with the new request register it read -0.187 ns (grt-r26). The later
-  trials move by tenths of a nanosecond from run to run, and were led by
-  the L2 valid into the ready (grt-r27, -0.379 ns, mended in ae6e215) and,
-  in Rev B's placements, by `closed_set` into lane 4's results
-  (place-revb-r20, -1.127 ns). Grt-r28 and grt-revb-r20, of the current
-  RTL, read -0.749 ns (TNS -6.6 ns) and -0.503 ns (TNS -3.1 ns) with no
-  overflow, both led by the replay arbiter's path from the entries' flags
-  into the PRT macros. Route-r28 routed with no router or antenna
-  violation in 4,116 s and reads -0.782 ns (TNS -17.8 ns) on the flow's
-  extraction before its ECO stage.
+  and the release (records `runs/route-r24.rst`, `runs/route-r26.rst` and
+  `runs/final-r28.rst`). No level of ce6b402's RTL has a final database
+  yet. The RTL before it (ae6e215) reached one in Rev A only, final-r28,
+  which misses setup by 0.368 ns (TNS -6.6 ns) at the slow corner on the
+  flow's extraction, with hold met. Two classes fail there: the replay
+  arbiter's one-cycle path from the entries' flags through the round robin
+  and the list head's select into the PRT macros, and the second PRT
+  macro's read data into MATCH's lines and the replay request. The last
+  rounds gained little on either, and the clock arrival closing found the
+  worst capture flops at the top of the clock window. Placement figures
+  move by tenths of a nanosecond from run to run.
 - The ECO stage stopped in its incremental global route (GRT-0116) in
   route-r24's first round and in the second rounds of route-r25 and
-  route-revb-r17: two units of overflow on one Metal2 cell in Rev A
-  (eco-r25), not moved by a lower adjustment, whose cell was not found.
-  Route-r28's rounds change a fifth as many nets (987, 263 and 151), and
-  all three passed (eco-r28b, -0.659 ns before its third round); its
-  clock arrival stage then read -0.415 ns extracted (skew-r28). Rev B's ECO rounds find no
-  room to size in its bar, and one of its three placements of this RTL
-  failed to converge (place-revb-r19, GPL-1010 and DPL-0036).
+  route-revb-r17 (two units of overflow on one Metal2 cell in Rev A, whose
+  cell was not found). Route-r28's rounds changed a fifth as many nets
+  and all passed. Rev B's ECO rounds found no room to size in its bar, and
+  one of its placements of ae6e215 failed to converge (place-revb-r19,
+  GPL-1010 and DPL-0036).
 - Detailed routing took 2 h 6 min (Rev A) and 3 h 2 min (Rev B) side by
   side in route-r24, and 69 min for route-r28; an ECO round took 66 min
-  in eco-r25 and 24 min in eco-r28. A `make signoff` of both levels has
-  not been timed on the current RTL, and did not fit in 5 h 30 min before.
+  in eco-r25 and 24 min in eco-r28, and the resize and closing rounds of
+  final-r28 19 and 10 min. A `make signoff` of both levels has not been
+  timed on the current RTL, and did not fit in 5 h 30 min before.
 - The re-arm sweep of `recovery_cases` checks that it reaches both sides
   of the hold's release, but assumes that each step moves the re-arm by
   one cycle (design review D2).
@@ -115,8 +125,7 @@ Open:
   utilization (55.16% against 54% +-1) and lane channel 1's density are
   listed misses, beside Rev A's starting utilization and the other
   densities; the four-state check cannot run on the RTL, which Icarus 13
-  does not compile. The own checks have not run on a final database of
-  the main branch.
+  does not compile.
 - Workload power at sign-off for release 1.3 (targets 72.5 and 72.3 mW)
   waits for the layout. Rev B's `victim_hold` mutant survives and its
   property stays undecided (`make victim-hold`); review rows T1, T2, R21
