@@ -507,7 +507,31 @@ grt-revb-r8 and grt-revb-r12.
        the macro's clock unchanged.
      - ``make miter`` on the patch (proved in 487 s). Bench runs of Rev B,
        coverage and mutants in CI. Path classes of runs grt-revb-r12 and
-       grt-revb-r13 in the record of grt-revb-r13.
+       grt-revb-r13 in the record of grt-revb-r13. Replaced by row T5.
+   * - T5
+     - In both revisions the replay's path from the entries' flags
+       through the round robin and the chosen entry's list head into the
+       PRT macros' address and enable led global routing: run final-r28
+       ended at -0.368 ns with it worst (``u_blt.closed[15]`` into
+       ``issue_slot_q``), and runs grt-r29 and grt-revb-r21 began with it
+       (-0.406 and -0.435 ns).
+     - High
+     - The round robin chooses one cycle ahead of the issue, into a
+       one-hot register, and the choice issues in the next cycle if the
+       entry is still a candidate and its list head's macro is not being
+       written; otherwise the entry is chosen again. The entry chosen
+       last is left out of the next choice. The macros' address and
+       enable then start at that register, and the flags reach only the
+       issue's validity. A replay reaches MATCH one cycle later than
+       before, so the bound of a waiting read (specification 8.2,
+       interface 4.3) is t + 10. Rev A's RTL and Rev B's alike: the
+       patch drops T4's three cases and takes Rev A's unit.
+     - ``make miter`` (proved in 602 s). Bench runs of both revisions;
+       the re-arm sweep of row D2 moved with the replay's latency (see
+       there). Trial grt-r30a (Rev A, four threads): no failing endpoint
+       of the class, 82 failing endpoints with TNS -3.1 ns, worst the
+       L2 valid into the ready (-0.54 ns), the next -0.12 ns. Not
+       routed yet.
 
 Power changes
 =============
@@ -640,11 +664,13 @@ D1 to D5's mends left, on the RTL of commit ae6e215.
        shows its side: the first hold's entry where X re-armed that hold,
        another where X started a new one after it had freed. The test
        fails unless some step re-arms the first hold and a later one
-       starts a new hold (steps 3 to 6 and 7 to 12 on the RTL of 214ab3d); with
-       X one cycle later at each step, the last re-arm is then the one in
-       the cycle in which the hold frees. The test does not check that
-       step size. Moved by twelve cycles either way
-       (``+rearm_sweep_start`` 380 or 420), the sweep fails.
+       starts a new hold; with X one cycle later at each step, the last
+       re-arm is then the one in the cycle in which the hold frees. The
+       test does not check that step size. The sweep starts at delay 502,
+       since the replay's choice ahead of its issue (row T5) moved the
+       hold's release by about 100 cycles: steps 6 to 8 re-arm the first
+       hold. Moved by twelve cycles either way (``+rearm_sweep_start``
+       490 or 514), the sweep fails.
    * - D3
      - A REPORT that follows its core's last is merged into the rebuild:
        no protocol error is counted, and its tag gets an entry shared by

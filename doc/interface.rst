@@ -290,7 +290,7 @@ Wait in cycles            Take a read that closes a set in which no request was 
                           grant transfer, or acknowledge reply for a BACK_INVALIDATE, of the
                           requests to the set accepted by the edge that ends cycle 3 + d. If that
                           transfer is at the edge that ends cycle t, the read's grant is valid
-                          in cycle t + 9 at the latest.
+                          in cycle t + 10 at the latest.
 Recovery                  An uncorrectable entry found in the set while it is closed starts a
                           recovery (section 5), which adds its own duration but no request to
                           wait for. The set stays closed through the recovery.

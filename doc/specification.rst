@@ -381,10 +381,13 @@ list head of a replay.
 The payload is written one cycle after MATCH from a write register, and the
 link one cycle after MATCH from a link register, which a list read in that
 cycle bypasses. Free slots are taken from the two macros in turn. The write
-has its macro first. A replay whose list head lies in the macro being written
-waits one cycle, and any other replay reads in the same cycle. The read data
-go straight from the macro pins into the replay register, and a replay
-reaches MATCH two cycles after it was selected. A slot is freed when its
+has its macro first. The replay arbiter chooses an entry one cycle ahead of
+its issue, so that the macros' address and enable come from the chosen
+entry's register and not from the entries' flags. The choice issues if the
+entry is still a candidate. A replay whose list head lies in the macro being
+written waits, and its entry is chosen again. The entry that issues is left
+out of the next choice. The read data go straight from the macro pins into
+the replay register, and a replay reaches MATCH two cycles after its issue. A slot is freed when its
 request leaves the list at MATCH.
 
 A full PRT keeps a new request that would be enqueued in the skid buffer, and
@@ -513,9 +516,10 @@ transactions in a cycle. One may come from a held request at MATCH. At least
 five masks therefore belong to transactions that end later, so the miss is
 always woken again, and after the last end it finds a free way. A miss that is the only
 waiting one, with every ready high and no other traffic, has its grant at
-the port 9 cycles after that last end. The end reaches the BLT one cycle
-after its transfer, the replay is selected in the next cycle and reaches
-MATCH two cycles later, and MATCH to the port takes five. The figures at the
+the port 10 cycles after that last end. The end reaches the BLT one cycle
+after its transfer, the replay is chosen in the next cycle, issues one cycle
+later and reaches MATCH two cycles after that, and MATCH to the port takes
+five. The figures at the
 ports are given in *Directory slice interface and behaviour*, section 4.3.
 
 The close keeps the rules of the slice, as the table shows.

@@ -1,9 +1,5 @@
-Rev B of the directory slice: the background scrubber, as a patch to the
-frozen Rev A RTL in rtl/. Generated with git diff between rtl/
-and the edited copy; eco/revb.mk applies it (make revb-rtl).
-
 diff --git a/rtl/dir_blt.sv b/rtl/dir_blt.sv
-index 61c2bf8..6dc4d66 100644
+index 61c2bf8..c268b83 100644
 --- a/rtl/dir_blt.sv
 +++ b/rtl/dir_blt.sv
 @@ -15,6 +15,8 @@ module dir_blt
@@ -23,15 +19,6 @@ index 61c2bf8..6dc4d66 100644
    input  logic                   acks_valid,
    input  logic [ENTRY_WIDTH-1:0] acks_entry,
    input  logic [3:0]             acks_count,
-@@ -103,7 +106,7 @@ module dir_blt
-   output logic [ENTRIES-1:0]     head_ram,
-   input  logic                   replay_select_valid,
-   input  logic [ENTRIES-1:0]     replay_select,
--  output logic [SLOT_WIDTH-1:0]  replay_head,
-+  output logic [SLOT_WIDTH-1:0]  replay_heads [ENTRIES],
- 
-   // Busy ways of the CHECK set
-   input  logic [SET_WIDTH-1:0]   scan_set,
 @@ -173,6 +176,14 @@ module dir_blt
      end
    end
@@ -74,20 +61,6 @@ index 61c2bf8..6dc4d66 100644
            list_valid[e]     <= 1'b0;
            acks[e]           <= 4'd0;
          end
-@@ -625,12 +637,11 @@ module dir_blt
-   // while a request runs on its entry, since a released request for that
-   // line would take a second entry.
-   always_comb begin
--    replay_head = '0;
-     for (int e = 0; e < ENTRIES; e++) begin
-       replay_candidate[e] = busy[e] && !held_flag[e] && !in_transit[e] && (hold_release[e] ? (self_pending[e] || list_valid[e]) && !decided[e] : replay_pending[e] && !wait_end[e]);
-       replay_self[e]      = self_pending[e];
-       head_ram[e]         = head[e][SLOT_WIDTH-1];
--      replay_head         = replay_head | (head[e] & {SLOT_WIDTH{replay_select[e]}});
-+      replay_heads[e]     = head[e];
-     end
-   end
- 
 diff --git a/rtl/dir_decide.sv b/rtl/dir_decide.sv
 index 7e3a93d..5529c4e 100644
 --- a/rtl/dir_decide.sv
@@ -558,157 +531,6 @@ index 9651ae1..0b6046e 100644
    // Error counters
    assign count_clear[0] = register_write && (access_address == ADDRESS_CORRECTED_COUNT);
    assign count_clear[1] = register_write && (access_address == ADDRESS_UNCORRECTABLE_COUNT);
-diff --git a/rtl/dir_replay.sv b/rtl/dir_replay.sv
-index ff40e85..e287b37 100644
---- a/rtl/dir_replay.sv
-+++ b/rtl/dir_replay.sv
-@@ -17,7 +17,7 @@ module dir_replay
-   input  logic [ENTRIES-1:0]     hold,
-   output logic                   select_valid,
-   output logic [ENTRIES-1:0]     select,
--  input  logic [SLOT_WIDTH-1:0]  head,
-+  input  logic [SLOT_WIDTH-1:0]  heads [ENTRIES],
-   output logic                   self_read_valid,
-   output logic [ENTRY_WIDTH-1:0] self_read_entry,
-   input  request_t               self_read_request,
-@@ -41,29 +41,46 @@ module dir_replay
- 
-   localparam int LEVELS = $clog2(ENTRIES);
- 
--  logic [ENTRIES-1:0]     eligible;
--  logic [ENTRIES-1:0]     upper_below [LEVELS+1];
--  logic [ENTRIES-1:0]     any_below   [LEVELS+1];
--  logic [ENTRIES-1:0]     upper;
--  logic [ENTRIES-1:0]     upper_first;
--  logic [ENTRIES-1:0]     any_first;
-+  // The staged PRT write blocks the list heads in the RAM that it writes.
-+  // The choice is made for each case of the write (none, RAM 0, RAM 1), and
-+  // the write's registers, which stand by the macros' pins, select among
-+  // the three only at the end (path report of run grt-revb-r12).
-+  localparam int CASES = 3;
-+
-+  logic [ENTRIES-1:0]     eligible    [CASES];
-+  logic [ENTRIES-1:0]     upper_below [CASES][LEVELS+1];
-+  logic [ENTRIES-1:0]     any_below   [CASES][LEVELS+1];
-+  logic [ENTRIES-1:0]     upper       [CASES];
-+  logic [ENTRIES-1:0]     upper_first [CASES];
-+  logic [ENTRIES-1:0]     any_first   [CASES];
-+  logic [ENTRIES-1:0]     case_select [CASES];
-+  logic [ENTRIES-1:0]     case_above  [CASES];
-+  logic                   case_valid  [CASES];
-+  logic [ENTRY_WIDTH-1:0] case_index  [CASES];
-+  logic                   case_self   [CASES];
-+  logic                   case_hold   [CASES];
-+  logic [SLOT_WIDTH-1:0]  case_head   [CASES];
-+  logic [1:0]             write_case;
-   logic [ENTRIES-1:0]     above;
-   logic [ENTRIES-1:0]     above_q;
--  logic                   upper_valid;
-   logic [ENTRY_WIDTH-1:0] index;
-   logic                   selected_self;
-   logic                   selected_hold;
-+  logic [SLOT_WIDTH-1:0]  head;
-   logic                   issue_valid_q;
-   logic [ENTRY_WIDTH-1:0] issue_entry_q;
-   logic                   issue_hold_q;
-   logic                   issue_from_list_q;
-   logic [SLOT_WIDTH-1:0]  issue_slot_q;
- 
--  // A list head in the RAM that is being written waits a cycle
-+  // A list head in the RAM that is being written waits a cycle: case 0 has
-+  // no write, case 1 a write to RAM 0 and case 2 a write to RAM 1.
-   always_comb begin
--    for (int e = 0; e < ENTRIES; e++) begin
--      eligible[e] = candidate[e] && (self_pending[e] || !(write_busy && head_ram[e] == write_ram));
--      upper[e]    = eligible[e] && above_q[e];
-+    for (int c = 0; c < CASES; c++) begin
-+      for (int e = 0; e < ENTRIES; e++) begin
-+        eligible[c][e] = candidate[e] && (self_pending[e] || c == 0 || head_ram[e] != (c == 2));
-+        upper[c][e]    = eligible[c][e] && above_q[e];
-+      end
-     end
-   end
- 
-@@ -71,32 +88,59 @@ module dir_replay
-   // a lower entry is pending is a prefix OR in log2(ENTRIES) levels, not a
-   // chain through every entry.
-   always_comb begin
--    upper_below[0] = upper << 1;
--    any_below[0]   = eligible << 1;
--    for (int level = 1; level <= LEVELS; level++) begin
--      upper_below[level] = upper_below[level-1] | (upper_below[level-1] << (1 << (level - 1)));
--      any_below[level]   = any_below[level-1] | (any_below[level-1] << (1 << (level - 1)));
-+    for (int c = 0; c < CASES; c++) begin
-+      upper_below[c][0] = upper[c] << 1;
-+      any_below[c][0]   = eligible[c] << 1;
-+      for (int level = 1; level <= LEVELS; level++) begin
-+        upper_below[c][level] = upper_below[c][level-1] | (upper_below[c][level-1] << (1 << (level - 1)));
-+        any_below[c][level]   = any_below[c][level-1] | (any_below[c][level-1] << (1 << (level - 1)));
-+      end
-+      upper_first[c] = upper[c] & ~upper_below[c][LEVELS];
-+      any_first[c]   = eligible[c] & ~any_below[c][LEVELS];
-+      case_select[c] = |upper[c] ? upper_first[c] : any_first[c];
-+      case_valid[c]  = |eligible[c];
-+      // Entries above the one selected, the start of the next round
-+      case_above[c]  = |upper[c] ? upper_below[c][LEVELS] : any_below[c][LEVELS];
-     end
-   end
- 
--  assign upper_first  = upper & ~upper_below[LEVELS];
--  assign any_first    = eligible & ~any_below[LEVELS];
--  assign upper_valid  = |upper;
--  assign select       = upper_valid ? upper_first : any_first;
--  assign select_valid = |eligible;
-+  // Issue of each case: RAM read of the list head, or the entry's own request
-+  always_comb begin
-+    for (int c = 0; c < CASES; c++) begin
-+      case_index[c] = '0;
-+      case_self[c]  = 1'b0;
-+      case_hold[c]  = 1'b0;
-+      case_head[c]  = '0;
-+      for (int e = 0; e < ENTRIES; e++) begin
-+        case_index[c] = case_index[c] | (ENTRY_WIDTH'(e) & {ENTRY_WIDTH{case_select[c][e]}});
-+        case_self[c]  = case_self[c] || (case_select[c][e] && self_pending[e]);
-+        case_hold[c]  = case_hold[c] || (case_select[c][e] && hold[e]);
-+        case_head[c]  = case_head[c] | (heads[e] & {SLOT_WIDTH{case_select[c][e]}});
-+      end
-+    end
-+  end
- 
--  // Entries above the one selected, the start of the next round
--  assign above = upper_valid ? upper_below[LEVELS] : any_below[LEVELS];
-+  // The write's case selects the choice
-+  assign write_case    = !write_busy ? 2'd0 : (write_ram ? 2'd2 : 2'd1);
- 
--  // Issue: RAM read of the list head, or the entry's own request
-   always_comb begin
--    index         = '0;
--    selected_self = 1'b0;
--    selected_hold = 1'b0;
--    for (int e = 0; e < ENTRIES; e++) begin
--      index         = index | (ENTRY_WIDTH'(e) & {ENTRY_WIDTH{select[e]}});
--      selected_self = selected_self || (select[e] && self_pending[e]);
--      selected_hold = selected_hold || (select[e] && hold[e]);
-+    select        = case_select[0];
-+    select_valid  = case_valid[0];
-+    above         = case_above[0];
-+    index         = case_index[0];
-+    selected_self = case_self[0];
-+    selected_hold = case_hold[0];
-+    head          = case_head[0];
-+    for (int c = 1; c < CASES; c++) begin
-+      if (write_case == 2'(c)) begin
-+        select        = case_select[c];
-+        select_valid  = case_valid[c];
-+        above         = case_above[c];
-+        index         = case_index[c];
-+        selected_self = case_self[c];
-+        selected_hold = case_hold[c];
-+        head          = case_head[c];
-+      end
-     end
-   end
- 
 diff --git a/rtl/dir_scrub.sv b/rtl/dir_scrub.sv
 new file mode 100644
 index 0000000..fba4b48
@@ -911,7 +733,7 @@ index 0000000..fba4b48
 +
 +endmodule
 diff --git a/rtl/dir_slice.sv b/rtl/dir_slice.sv
-index 8648166..a627263 100644
+index 8648166..bde978f 100644
 --- a/rtl/dir_slice.sv
 +++ b/rtl/dir_slice.sv
 @@ -1,5 +1,5 @@
@@ -921,15 +743,6 @@ index 8648166..a627263 100644
  // ----------------------------------------------------------------------------
  
  module dir_slice
-@@ -58,7 +58,7 @@ module dir_slice
-   // Replay
-   logic                   replay_select_valid;
-   logic [ENTRIES-1:0]     replay_select;
--  logic [SLOT_WIDTH-1:0]  replay_head;
-+  logic [SLOT_WIDTH-1:0]  replay_heads [ENTRIES];
-   logic                   self_read_valid;
-   logic [ENTRY_WIDTH-1:0] self_read_entry;
-   logic                   prt_read_valid;
 @@ -80,6 +80,7 @@ module dir_slice
    logic [2:0]             match_select;
    logic [ENTRIES-1:0]     line_match;
@@ -975,15 +788,6 @@ index 8648166..a627263 100644
    // ----------------------------------------------------------------------------
    // Resets and initialization
    // ----------------------------------------------------------------------------
-@@ -329,7 +346,7 @@ module dir_slice
-     .hold              (hold_release),
-     .select_valid      (replay_select_valid),
-     .select            (replay_select),
--    .head              (replay_head),
-+    .heads             (replay_heads),
-     .self_read_valid   (self_read_valid),
-     .self_read_entry   (self_read_entry),
-     .self_read_request (read_request),
 @@ -361,6 +378,11 @@ module dir_slice
      .operation_request   (operation_request),
      .operation_entry     (operation_entry),
@@ -1021,15 +825,6 @@ index 8648166..a627263 100644
      .acks_valid          (acks_valid),
      .acks_entry          (acks_entry),
      .acks_count          (acks_count),
-@@ -505,7 +531,7 @@ module dir_slice
-     .head_ram            (head_ram),
-     .replay_select_valid (replay_select_valid),
-     .replay_select       (replay_select),
--    .replay_head         (replay_head),
-+    .replay_heads        (replay_heads),
-     .scan_set            (check_line[SET_WIDTH-1:0]),
-     .busy_ways           (check_busy_ways)
-   );
 @@ -602,7 +628,7 @@ module dir_slice
      .check_line          (check_line),
      .read_is_request     (read_is_request),

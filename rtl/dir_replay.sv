@@ -47,27 +47,37 @@ module dir_replay
   logic [ENTRIES-1:0]     upper;
   logic [ENTRIES-1:0]     upper_first;
   logic [ENTRIES-1:0]     any_first;
+  logic [ENTRIES-1:0]     choice;
+  logic                   choice_valid;
   logic [ENTRIES-1:0]     above;
   logic [ENTRIES-1:0]     above_q;
   logic                   upper_valid;
-  logic [ENTRY_WIDTH-1:0] index;
-  logic                   selected_self;
-  logic                   selected_hold;
+  logic [ENTRIES-1:0]     choice_q;
+  logic                   choice_valid_q;
+  logic [ENTRY_WIDTH-1:0] choice_index;
+  logic [ENTRY_WIDTH-1:0] choice_index_q;
+  logic                   chosen_candidate;
+  logic                   chosen_self;
+  logic                   chosen_hold;
+  logic                   chosen_head_ram;
+  logic                   issue;
   logic                   issue_valid_q;
   logic [ENTRY_WIDTH-1:0] issue_entry_q;
   logic                   issue_hold_q;
   logic                   issue_from_list_q;
   logic [SLOT_WIDTH-1:0]  issue_slot_q;
 
-  // A list head in the RAM that is being written waits a cycle
+  // The round robin chooses one cycle ahead of the issue, so that the RAM
+  // read starts from a register and not from the entries' flags. The entry
+  // chosen last is left out, since it issues now.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      eligible[e] = candidate[e] && (self_pending[e] || !(write_busy && head_ram[e] == write_ram));
+      eligible[e] = candidate[e] && !(choice_valid_q && choice_q[e]);
       upper[e]    = eligible[e] && above_q[e];
     end
   end
 
-  // Round robin from the entry after the last one served, one-hot. Whether
+  // Round robin from the entry after the last one chosen, one-hot. Whether
   // a lower entry is pending is a prefix OR in log2(ENTRIES) levels, not a
   // chain through every entry.
   always_comb begin
@@ -82,51 +92,79 @@ module dir_replay
   assign upper_first  = upper & ~upper_below[LEVELS];
   assign any_first    = eligible & ~any_below[LEVELS];
   assign upper_valid  = |upper;
-  assign select       = upper_valid ? upper_first : any_first;
-  assign select_valid = |eligible;
+  assign choice       = upper_valid ? upper_first : any_first;
+  assign choice_valid = |eligible;
 
-  // Entries above the one selected, the start of the next round
+  // Entries above the one chosen, the start of the next round
   assign above = upper_valid ? upper_below[LEVELS] : any_below[LEVELS];
 
-  // Issue: RAM read of the list head, or the entry's own request
-  always_comb begin
-    index         = '0;
-    selected_self = 1'b0;
-    selected_hold = 1'b0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      index         = index | (ENTRY_WIDTH'(e) & {ENTRY_WIDTH{select[e]}});
-      selected_self = selected_self || (select[e] && self_pending[e]);
-      selected_hold = selected_hold || (select[e] && hold[e]);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      above_q        <= '0;
+      choice_q       <= '0;
+      choice_valid_q <= 1'b0;
+    end else begin
+      if (choice_valid) begin
+        above_q <= above;
+      end
+      choice_q       <= choice;
+      choice_valid_q <= choice_valid;
     end
   end
 
-  assign read_valid = select_valid && !selected_self;
-  assign read_slot  = head;
+  always_comb begin
+    choice_index = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      choice_index = choice_index | (ENTRY_WIDTH'(e) & {ENTRY_WIDTH{choice[e]}});
+    end
+  end
 
-  // An entry's own request is read from the table one cycle after selection,
-  // when the RAM data of a list head arrive
+  always_ff @(posedge clk) begin
+    choice_index_q <= choice_index;
+  end
+
+  // Issue of the chosen entry while it is still a candidate: RAM read of
+  // the list head, or the entry's own request. A list head in the RAM that
+  // is being written waits, and the entry is chosen again.
+  always_comb begin
+    chosen_candidate = 1'b0;
+    chosen_self      = 1'b0;
+    chosen_hold      = 1'b0;
+    chosen_head_ram  = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      chosen_candidate = chosen_candidate || (choice_q[e] && candidate[e]);
+      chosen_self      = chosen_self || (choice_q[e] && self_pending[e]);
+      chosen_hold      = chosen_hold || (choice_q[e] && hold[e]);
+      chosen_head_ram  = chosen_head_ram || (choice_q[e] && head_ram[e]);
+    end
+  end
+
+  assign issue        = choice_valid_q && chosen_candidate && (chosen_self || !(write_busy && chosen_head_ram == write_ram));
+  assign select_valid = issue;
+  assign select       = choice_q;
+  assign read_valid   = issue && !chosen_self;
+  assign read_slot    = head;
+
+  // An entry's own request is read from the table one cycle after the
+  // issue, when the RAM data of a list head arrive
   assign self_read_valid = issue_valid_q && !issue_from_list_q;
   assign self_read_entry = issue_entry_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      above_q       <= '0;
       issue_valid_q <= 1'b0;
       replay_valid  <= 1'b0;
     end else begin
-      if (select_valid) begin
-        above_q <= above;
-      end
-      issue_valid_q <= select_valid;
+      issue_valid_q <= issue;
       replay_valid  <= issue_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (select_valid) begin
-      issue_entry_q     <= index;
-      issue_hold_q      <= selected_hold;
-      issue_from_list_q <= !selected_self;
+    if (issue) begin
+      issue_entry_q     <= choice_index_q;
+      issue_hold_q      <= chosen_hold;
+      issue_from_list_q <= !chosen_self;
       issue_slot_q      <= head;
     end
   end

@@ -1622,7 +1622,7 @@ module dir_slice_tb;
           end
         end
 
-        // With M the only waiting read, its grant is valid within 9 cycles of the last end of a request that is not held
+        // With M the only waiting read, its grant is valid within 10 cycles of the last end of a request that is not held
         if (waiting.size() == 1) begin
           last_end = -1;
           foreach (env.accept_of[t]) begin
@@ -1634,8 +1634,8 @@ module dir_slice_tb;
           end
           $display("%s: last end that it waited for at cycle t, grant valid in cycle t + %0d", what,
                    env.grant_valid_of[readers[0]] - last_end + 1);
-          if (env.grant_valid_of[readers[0]] > last_end + 8) begin
-            env.fail($sformatf("%s: grant valid in cycle t + %0d after the last end t that it waited for, at most t + 9",
+          if (env.grant_valid_of[readers[0]] > last_end + 9) begin
+            env.fail($sformatf("%s: grant valid in cycle t + %0d after the last end t that it waited for, at most t + 10",
                                what, env.grant_valid_of[readers[0]] - last_end + 1));
           end
         end
@@ -1846,8 +1846,8 @@ module dir_slice_tb;
       end
       $display("set %02h: last end that the read waited for at cycle t, grant valid in cycle t + %0d", set,
                env.grant_valid_of[tag_m] - last_end + 1);
-      if (env.grant_valid_of[tag_m] > last_end + 8) begin
-        env.fail($sformatf("set %02h: grant valid in cycle t + %0d after the last end t that it waited for, at most t + 9",
+      if (env.grant_valid_of[tag_m] > last_end + 9) begin
+        env.fail($sformatf("set %02h: grant valid in cycle t + %0d after the last end t that it waited for, at most t + 10",
                            set, env.grant_valid_of[tag_m] - last_end + 1));
       end
       foreach (held_tags[i]) begin
@@ -3289,7 +3289,7 @@ module dir_slice_tb;
       int re_armed;
       int new_hold;
       int start;
-      start    = 404;
+      start    = 502;
       re_armed = 0;
       new_hold = 0;
       void'($value$plusargs("rearm_sweep_start=%d", start));

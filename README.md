@@ -33,9 +33,11 @@ arbiter copies of its own of the write registers (214ab3d), and taken
 MATCH's selects off its compares: the new request and the replay request
 now come from registers that are clear when not in use, and the L2 valid
 only selects the registered ready (3a116d8, 0fe3beb and ae6e215, record
-`runs/route-r26.rst`), and mended three more faults of the grant places and
-the set hold (ce6b402, design review rows D6 to D8). It is not signed off
-again yet, and the table below keeps release 1.2's figures.
+`runs/route-r26.rst`), mended three more faults of the grant places and
+the set hold (ce6b402, design review rows D6 to D8), and moved the replay
+arbiter's choice one cycle ahead of its issue, so that the PRT macros'
+address and enable start at a register (design review row T5). It is not
+signed off again yet, and the table below keeps release 1.2's figures.
 
 | Target | Specification | Rev A | Rev B | Run |
 |---|---|---|---|---|
@@ -95,8 +97,12 @@ Open:
 
 - Layout and sign-off of the main branch, and with it the hand-off views
   and the release (records `runs/route-r24.rst`, `runs/route-r26.rst` and
-  `runs/final-r28.rst`). No level of ce6b402's RTL has a final database
-  yet. The RTL before it (ae6e215) reached one in Rev A only, final-r28,
+  `runs/final-r28.rst`). No level of the current RTL has a final
+  database. The replay arbiter's change was judged at global routing only
+  (trial grt-r30a, Rev A at four threads: the class is gone, 82 failing
+  endpoints, TNS -3.1 ns, worst the L2 valid into the ready at
+  -0.54 ns and the next at -0.12 ns). The RTL of ae6e215 reached a final
+  database in Rev A only, final-r28,
   which misses setup by 0.368 ns (TNS -6.6 ns) at the slow corner on the
   flow's extraction, with hold met. Two classes fail there: the replay
   arbiter's one-cycle path from the entries' flags through the round robin
