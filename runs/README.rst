@@ -213,6 +213,19 @@ final-r28       ae6e215  final        -0.368    -6.6       0.026    --        0 
 place-revb-r20  ae6e215  placement    -1.127    -6.9       -0.565   n/m       n/m    937,651         route-r26.rst
 cts-revb-r20    ae6e215  clock tree   -0.655    -89.8      0.049    n/m       n/m    --              route-r26.rst
 grt-revb-r20    ae6e215  global       -0.503    -3.1       0.050    0         n/m    --              route-r26.rst
+place-r29       ce6b402  placement    -0.421    -37.4      -0.549   n/m       n/m    912,821         route-r29.rst
+cts-r29         ce6b402  clock tree   -0.825    -201.6     0.051    n/m       n/m    --              route-r29.rst
+grt-r29         ce6b402  global       -0.406    -76.1      0.049    0         n/m    --              route-r29.rst
+route-r29       ce6b402  detailed     -0.512    -125.6     0.006    --        2      --              route-r29.rst
+place-revb-r21  ce6b402  placement    -0.051    -0.1       -0.566   n/m       n/m    950,659         route-r29.rst
+cts-revb-r21    ce6b402  clock tree   -0.222    -4.6       0.050    n/m       n/m    --              route-r29.rst
+grt-revb-r21    ce6b402  global       -0.435    -3.1       0.050    0         n/m    --              route-r29.rst
+route-revb-r21  ce6b402  detailed     -0.532    -20.4      -0.008   --        1      --              route-r29.rst
+eco-revb-r21    ce6b402  ECO round 2  -0.569    -6.1       0.021    --        0      --              route-r29.rst
+eco-revb-r21b   ce6b402  ECO round 3  -0.530    -5.4       0.021    --        0      --              route-r29.rst
+place-r30a      caeb639  placement    -0.198    -0.3       -0.584   n/m       n/m    --              route-r29.rst
+cts-r30a        caeb639  clock tree   -0.618    -4.2       0.047    n/m       n/m    --              route-r29.rst
+grt-r30a        caeb639  global       -0.541    -3.1       0.050    0         n/m    --              route-r29.rst
 ==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
@@ -352,4 +365,8 @@ beside other runs; place-r26a
 was a first form of 3a116d8's register that did not land, and
 place-revb-r19's global placement did not converge (GPL-1010, then
 DPL-0036 on 1,783 instances).
-
+Place-r29 to route-r29 and place-revb-r21 onwards are ``make layouts`` of
+ce6b402 in a clean clone at seven threads; the rows of detailed routing
+are the flow's extraction at the start of the ECO stage, and each ECO row
+the extraction at the start of the next round. Place-r30a to grt-r30a are
+a trial of caeb639 at four threads in a folder of its own.
