@@ -532,6 +532,22 @@ grt-revb-r8 and grt-revb-r12.
        of the class, 82 failing endpoints with TNS -3.1 ns, worst the
        L2 valid into the ready (-0.54 ns), the next -0.12 ns. Not
        routed yet.
+   * - T6
+     - With T5 in place, the L2 valid into ``l2_req_ready`` led the clock
+       tree and global routing of run r30 (-0.62 and -0.54 ns). Synthesis
+       had folded the ready's select into the skid buffer's count, which
+       stands beside MATCH, so the valid ran from the west pins to
+       x = 1013 um and the result back to the ready register at
+       x = 294 um.
+     - Medium
+     - The ready's next value is prepared for both values of the push,
+       and the select by the valid stands in a unit of its own
+       (``dir_ready``, mapped apart by ``SYNTH_UNITS``), a NAND and a
+       multiplexer beside the register.
+     - Bench runs of both revisions, ``make miter`` (proved in 733 s).
+       Trial r31a (Rev A): placement +0.001 ns with no failing endpoint,
+       clock tree -0.261 ns (TNS -1.3 ns) against -0.618 ns (TNS -4.2 ns)
+       in r30, with no path of the class.
 
 Power changes
 =============

@@ -158,7 +158,11 @@ Cycle  Stage   Work
 The register stands near the middle of the BLT region, not at the west pins
 (section 13.2). ``l2_req_ready`` is driven from a register, so it falls one
 cycle after the intake decides to stop, and a two-entry skid buffer takes the
-requests that arrive in that cycle and the next. The request that MATCH takes
+requests that arrive in that cycle and the next. The ready's next value is
+prepared beside MATCH for both values of the push, and ``l2_req_valid`` only
+selects one at the ready register, which synthesis maps as a unit of its own
+(``dir_ready``) so that the select is not folded into the skid buffer's
+count beside MATCH. The request that MATCH takes
 next is held in a register of its own, loaded in each cycle with the skid
 buffer entry that the read pointer will name, or from the pins when that
 entry loads in the same cycle, and cleared while a replay holds MATCH. Its

@@ -1,3 +1,7 @@
+Rev B of the directory slice: the background scrubber, as a patch to the
+frozen Rev A RTL in rtl/. Generated with git diff between rtl/
+and the edited copy; eco/revb.mk applies it (make revb-rtl).
+
 diff --git a/rtl/dir_blt.sv b/rtl/dir_blt.sv
 index 61c2bf8..c268b83 100644
 --- a/rtl/dir_blt.sv
@@ -943,10 +947,10 @@ index ae9f558..861885a 100644
  
  endmodule
 diff --git a/rtl/files.f b/rtl/files.f
-index 4ae54d3..881e23d 100644
+index a075ed8..2ed1b79 100644
 --- a/rtl/files.f
 +++ b/rtl/files.f
-@@ -21,4 +21,5 @@ rtl/dir_out_queue.sv
+@@ -22,4 +22,5 @@ rtl/dir_out_queue.sv
  rtl/dir_reply.sv
  rtl/dir_recovery.sv
  rtl/dir_error_merge.sv

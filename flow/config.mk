@@ -52,7 +52,7 @@ SCAN_ENABLE_PORT  = scan_en
 # (221 flops in lane 0, 120 in each other lane), whose outputs then crossed
 # the die to every lane: setup -1.004 ns at global routing in run grt-r9,
 # -0.132 ns with the lanes mapped on their own in run grt-r10.
-SYNTH_UNITS       ?= dir_lane
+SYNTH_UNITS       ?= dir_lane dir_ready
 # Modules whose flops are synchronizer stages and stay out of the chains
 SYNC_MODULES      = dir_sync dir_reset_sync
 # Smallest set of flops with a shared enable that synthesis gives a clock

@@ -38,19 +38,33 @@ module dir_intake
   logic [1:0] count_held;
   logic [1:0] count_pushed;
   logic       push;
+  logic       ready_held;
+  logic       ready_pushed;
 
   // The registered ready promises room for one request in the next cycle,
   // so it stays high while at most one entry is held after this edge. The
-  // L2 valid arrives late, so the count is prepared for both values of the
-  // push and the valid only selects.
+  // L2 valid arrives late, so the count and the ready are prepared for both
+  // values of the push and the valid only selects.
   assign push         = l2_req_valid && l2_req_ready;
   assign count_held   = count - 2'(new_taken);
   assign count_pushed = count + 2'd1 - 2'(new_taken);
   assign count_next   = push ? count_pushed : count_held;
+  assign ready_held   = init_done && count_held <= 2'd1;
+  assign ready_pushed = init_done && count_pushed <= 2'd1;
+
+  // The ready's select is a synthesis unit of its own, so that synthesis
+  // cannot fold it into the count, which stands beside MATCH
+  dir_ready u_ready (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .valid        (l2_req_valid),
+    .ready_held   (ready_held),
+    .ready_pushed (ready_pushed),
+    .ready        (l2_req_ready)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      l2_req_ready     <= 1'b0;
       write_pointer    <= 1'b0;
       read_pointer     <= 1'b0;
       read_first       <= 1'b1;
@@ -58,7 +72,6 @@ module dir_intake
       count            <= 2'd0;
       request_accepted <= 1'b0;
     end else begin
-      l2_req_ready     <= init_done && (push ? count_pushed <= 2'd1 : count_held <= 2'd1);
       write_pointer    <= write_pointer ^ push;
       read_pointer     <= read_pointer ^ new_taken;
       read_first       <= !replay_next && read_pointer == new_taken;

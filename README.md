@@ -36,8 +36,9 @@ only selects the registered ready (3a116d8, 0fe3beb and ae6e215, record
 `runs/route-r26.rst`), mended three more faults of the grant places and
 the set hold (ce6b402, design review rows D6 to D8), and moved the replay
 arbiter's choice one cycle ahead of its issue, so that the PRT macros'
-address and enable start at a register (design review row T5). It is not
-signed off again yet, and the table below keeps release 1.2's figures.
+address and enable start at a register, and kept the L2 valid's select of
+the ready beside the ready register (design review rows T5 and T6). It is
+not signed off again yet, and the table below keeps release 1.2's figures.
 
 | Target | Specification | Rev A | Rev B | Run |
 |---|---|---|---|---|
