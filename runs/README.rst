@@ -223,9 +223,17 @@ grt-revb-r21    ce6b402  global       -0.435    -3.1       0.050    0         n/
 route-revb-r21  ce6b402  detailed     -0.532    -20.4      -0.008   --        1      --              route-r29.rst
 eco-revb-r21    ce6b402  ECO round 2  -0.569    -6.1       0.021    --        0      --              route-r29.rst
 eco-revb-r21b   ce6b402  ECO round 3  -0.530    -5.4       0.021    --        0      --              route-r29.rst
+skew-revb-r21   ce6b402  clock ECO    -0.262    -3.8       0.019    --        0      --              route-r29.rst
+close-revb-r21  ce6b402  resize       -0.248    -2.8       0.022    --        0      --              route-r29.rst
+final-revb-r21  ce6b402  final        -0.249    -2.7       0.022    --        0      --              route-r29.rst
 place-r30a      caeb639  placement    -0.198    -0.3       -0.584   n/m       n/m    --              route-r29.rst
 cts-r30a        caeb639  clock tree   -0.618    -4.2       0.047    n/m       n/m    --              route-r29.rst
 grt-r30a        caeb639  global       -0.541    -3.1       0.050    0         n/m    --              route-r29.rst
+place-revb-r22  caeb639  placement    -0.450    -156.5     n/m      n/m       n/m    --              route-r29.rst
+grt-revb-r22    caeb639  global       -0.367    -40.4      0.051    0         n/m    --              route-r29.rst
+place-r31a      9db290d  placement    0.001     0.0        -0.560   n/m       n/m    --              route-r29.rst
+cts-r31a        9db290d  clock tree   -0.261    -1.3       0.046    n/m       n/m    --              route-r29.rst
+grt-r31a        9db290d  global       -0.042    -0.04      0.051    0         n/m    --              route-r29.rst
 ==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
@@ -369,4 +377,7 @@ Place-r29 to route-r29 and place-revb-r21 onwards are ``make layouts`` of
 ce6b402 in a clean clone at seven threads; the rows of detailed routing
 are the flow's extraction at the start of the ECO stage, and each ECO row
 the extraction at the start of the next round. Place-r30a to grt-r30a are
-a trial of caeb639 at four threads in a folder of its own.
+a trial of caeb639 at four threads in a folder of its own, whose figures
+``make layouts`` of caeb639 (r30) repeated at seven threads;
+place-revb-r22 and grt-revb-r22 are r30's Rev B. Place-r31a onwards are
+9db290d's working tree in the trial's folder at seven threads.

@@ -37,6 +37,16 @@ levels are led by the replay arbiter into the PRT macros, as in grt-r28::
   u_prt.replay_other_ram_q$_DFFE_PP_/Q   u_prt.g_ram[1].u_ram.u_ram/A_ADDR[4]   -0.41   (grt-r29)
   hold[1]$_DFF_PN0_/Q                    u_prt.g_ram[0].u_ram.u_ram/A_MEN       -0.44   (grt-revb-r21)
 
+Rev B ran on to its final database:
+
+==============  ===========  ========  =========  =======  ========
+Run             Stage        WNS (ns)  TNS (ns)   Hold     Time (s)
+==============  ===========  ========  =========  =======  ========
+skew-revb-r21   clock ECO    -0.262    -3.8       0.019    1,444
+close-revb-r21  resize       -0.248    -2.8       0.022    1,018
+final-revb-r21  final        -0.249    -2.7       0.022    570 + 75
+==============  ===========  ========  =========  =======  ========
+
 Detailed routing ended with two Metal5 shorts in Rev A and one in Rev B,
 all beside the PRT macros (for example between
 ``u_prt.g_ram[1].u_ram.read_data[18]`` and a repair net at x = 1198.8,
@@ -73,3 +83,69 @@ placer put beside MATCH at x = 1013 to 1085 um; the path runs there and
 back to ``l2_req_ready`` at x = 294 um. The same class led grt-r27 and was
 absent from grt-r28 and grt-r29. The rest fail by 0.12 ns or less, from
 the recovery mark's set into the BLT.
+
+3 Sign-off of final-revb-r21
+============================
+
+``signoff run signoff/dir_slice_revb.toml -j 8`` ran on final-revb-r21 in
+the clone (excerpt ``runs/final-revb-r21-signoff.txt``, picture
+``runs/final-revb-r21.png``). It failed on three checks and passed the
+other 27, DRC, LVS, antennas, routing, the power grid and static IR drop
+among them::
+
+  FAIL  slack        38 of 39 items passed, 1980 s
+  FAIL  record       12 of 17 items passed, 0 s
+  SIGNOFF FAIL dir_slice_revb (not signed off): 27 passed; failed: frozen, slack, record
+
+Setup misses by 0.218 ns at the slow corner on 26 of 13,639 endpoints
+(TNS -1.84 ns), every one from PRT macro 1's read data into the replay
+request (``match_lines``), the class that the closing round left in
+final-r28. Hold is met (+0.050 ns). The frozen check could not start,
+since Rev A's final database of this run was not built when it ran. The
+record check compares with the figures of release 1.2: workload power is
+now 72.4 mW (90.3 mW recorded), static IR drop 0.086%.
+
+4 Ce6b402's RTL left behind
+===========================
+
+Run r30 (``make layouts`` of caeb639, niced beside r29) placed Rev A bit
+for bit like trial r30a and CI (``md5sum`` of the placed database) and was
+stopped in Rev A's detailed routing once T6 had landed. Its Rev B ran to
+global routing:
+
+==============  ===========  ========  =========  =======  ========
+Run             Stage        WNS (ns)  TNS (ns)   Hold     Overflow
+==============  ===========  ========  =========  =======  ========
+place-revb-r22  placement    -0.450    -156.5     n/m      n/m
+grt-revb-r22    global       -0.367    -40.4      0.051    0
+==============  ===========  ========  =========  =======  ========
+
+Grt-revb-r22 has no path of the arbiter's class; a lane's result into the
+BLT's way flags and the recovery mark's set lead it.
+
+Trial r31a is 9db290d's Rev A (the ready's select in its own unit, design
+review row T6), at seven threads in the trial's folder:
+
+==============  ===========  ========  =========  =======  ========
+Run             Stage        WNS (ns)  TNS (ns)   Hold     Overflow
+==============  ===========  ========  =========  =======  ========
+place-r31a      placement    +0.001    0.0        -0.560   n/m
+cts-r31a        clock tree   -0.261    -1.3       0.046    n/m
+grt-r31a        global       -0.042    -0.04      0.051    0
+==============  ===========  ========  =========  =======  ========
+
+Global routing has one failing endpoint::
+
+  mark_set[3]$_DFF_P_/Q   u_blt.g_entry[6].payload[44]$_DFF_P_/D   -0.04
+
+so ``make gds`` went on from it into detailed routing, with 9db290d's
+Rev B placed beside it.
+
+5 Not done
+==========
+
+Rev A's r29 ran on at a lower priority and had not reached its final
+database when this record was written, so no sign-off run of Rev A of
+ce6b402 exists and Rev B's frozen check did not run. The own checks did
+not run on final-revb-r21. Run r31 had not routed when this record was
+written.

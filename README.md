@@ -97,21 +97,21 @@ Closed:
 Open:
 
 - Layout and sign-off of the main branch, and with it the hand-off views
-  and the release (records `runs/route-r24.rst`, `runs/route-r26.rst` and
-  `runs/final-r28.rst`). No level of the current RTL has a final
-  database. The replay arbiter's change was judged at global routing only
-  (trial grt-r30a, Rev A at four threads: the class is gone, 82 failing
-  endpoints, TNS -3.1 ns, worst the L2 valid into the ready at
-  -0.54 ns and the next at -0.12 ns). The RTL of ae6e215 reached a final
-  database in Rev A only, final-r28,
-  which misses setup by 0.368 ns (TNS -6.6 ns) at the slow corner on the
-  flow's extraction, with hold met. Two classes fail there: the replay
-  arbiter's one-cycle path from the entries' flags through the round robin
-  and the list head's select into the PRT macros, and the second PRT
-  macro's read data into MATCH's lines and the replay request. The last
-  rounds gained little on either, and the clock arrival closing found the
-  worst capture flops at the top of the clock window. Placement figures
-  move by tenths of a nanosecond from run to run.
+  and the release (records `runs/route-r26.rst`, `runs/final-r28.rst` and
+  `runs/route-r29.rst`). No level of the current RTL (9db290d) has a final
+  database. Its Rev A reached global routing in trial r31a with one failing
+  endpoint at -0.042 ns and no overflow, and went on into detailed routing;
+  its Rev B has not been placed yet.
+- The last final databases are of earlier RTL. Final-revb-r21 (Rev B of
+  ce6b402, the mends of D6 to D8) failed the sign-off command only on
+  setup, by 0.218 ns on 26 endpoints, all from PRT macro 1's read data into
+  the replay request, on the record of release 1.2's figures, and on the
+  frozen check, which needs Rev A's final database of the same run and
+  could not start. DRC, LVS, antennas, the power grid, static IR drop
+  (0.086%) and hold (+0.050 ns) passed, and workload power read 72.4 mW
+  (`runs/final-revb-r21-signoff.txt`). Final-r28 (Rev A of ae6e215) ends
+  at -0.368 ns on the flow's extraction, led by the replay arbiter, which
+  design review row T5 has since taken off the PRT macros' pins.
 - The ECO stage stopped in its incremental global route (GRT-0116) in
   route-r24's first round and in the second rounds of route-r25 and
   route-revb-r17 (two units of overflow on one Metal2 cell in Rev A, whose
@@ -134,9 +134,16 @@ Open:
   densities; the four-state check cannot run on the RTL, which Icarus 13
   does not compile.
 - Workload power at sign-off for release 1.3 (targets 72.5 and 72.3 mW)
-  waits for the layout. Rev B's `victim_hold` mutant survives and its
-  property stays undecided (`make victim-hold`); review rows T1, T2, R21
-  and the independent review of P2 stay open. The history to release 1.2
+  waits for the layout; final-revb-r21 read 72.4 mW. The sign-off groups
+  of the current RTL catch 29 of 30 mutants on both levels and 19 of 20
+  (Rev A) and 20 of 20 (Rev B) control mutants. Two survive: a way
+  macro's write clock inverted (both levels), which the lanes' forwarding
+  of newer updates hides at the ports, and Rev A's `busy[22]` stuck at 0
+  in the release of held marks, which changes only the mark of a free
+  entry, never read and set again at allocation. Both are equivalent by
+  this reasoning, which no proof backs. Rev B's `victim_hold` property
+  stays undecided (`make victim-hold`); review rows T1, T2, R21 and the
+  independent review of P2 stay open. The history to release 1.2
   is in `runs/history.rst`.
 
 ## Using the repository
