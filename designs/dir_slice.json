@@ -12,6 +12,7 @@
     "rtl/dir_ring_node.sv",
     "rtl/dir_registers.sv",
     "rtl/dir_init.sv",
+    "rtl/dir_ready.sv",
     "rtl/dir_intake.sv",
     "rtl/dir_blt.sv",
     "rtl/dir_prt.sv",

@@ -12,6 +12,7 @@
     "build/revb/rtl/dir_ring_node.sv",
     "build/revb/rtl/dir_registers.sv",
     "build/revb/rtl/dir_init.sv",
+    "build/revb/rtl/dir_ready.sv",
     "build/revb/rtl/dir_intake.sv",
     "build/revb/rtl/dir_blt.sv",
     "build/revb/rtl/dir_prt.sv",
