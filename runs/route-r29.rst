@@ -105,6 +105,30 @@ since Rev A's final database of this run was not built when it ran. The
 record check compares with the figures of release 1.2: workload power is
 now 72.4 mW (90.3 mW recorded), static IR drop 0.086%.
 
+The own checks ran on final-revb-r21 afterwards, each target with Rev B's
+settings as ``make signoff`` passes them::
+
+  PASS  scan-check
+  PASS  scan-check-bad
+  PASS  x-check
+  PASS  x-check-bad
+  FAIL  measure
+  PASS  measure-bad
+
+``make measure`` failed on one row that ``signoff/pending`` does not list,
+the clock skew at the slow corner::
+
+  clk_mem insertion slow_1p08V_125C    2.991 ns     3.0 ns        pass
+  clk_mem skew slow_1p08V_125C         0.882 ns     0.6 ns        FAIL    measure-b-clk-mem-skew-slow-1p08v-125c
+
+The earliest and the latest register are both PRT link registers
+(``u_prt.next_slot[285]`` at 2.109 ns, ``u_prt.next_slot[254]`` at
+2.991 ns), behind the PRT's clock gates. The skew is 0.521 ns at the
+typical and 0.322 ns at the fast corner, and the SRAM clock lead 0.285 ns
+at most. The other rows failed only where listed. The scan check shifted
+eight chains (983 shifts, 1,352 bits), and the four-state check passed on
+both netlists with its RTL part listed.
+
 4 Ce6b402's RTL left behind
 ===========================
 
@@ -146,6 +170,5 @@ Rev B placed beside it.
 
 Rev A's r29 ran on at a lower priority and had not reached its final
 database when this record was written, so no sign-off run of Rev A of
-ce6b402 exists and Rev B's frozen check did not run. The own checks did
-not run on final-revb-r21. Run r31 had not routed when this record was
-written.
+ce6b402 exists and Rev B's frozen check did not run. Run r31 had not
+routed when this record was written.

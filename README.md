@@ -109,7 +109,10 @@ Open:
   frozen check, which needs Rev A's final database of the same run and
   could not start. DRC, LVS, antennas, the power grid, static IR drop
   (0.086%) and hold (+0.050 ns) passed, and workload power read 72.4 mW
-  (`runs/final-revb-r21-signoff.txt`). Final-r28 (Rev A of ae6e215) ends
+  (`runs/final-revb-r21-signoff.txt`). Its own checks passed but for
+  `make measure`, which failed on an unlisted row: the clock skew at the
+  slow corner is 0.882 ns against 0.6 ns, between two PRT link registers
+  behind the PRT's clock gates, with insertion at 2.991 ns. Final-r28 (Rev A of ae6e215) ends
   at -0.368 ns on the flow's extraction, led by the replay arbiter, which
   design review row T5 has since taken off the PRT macros' pins.
 - The ECO stage stopped in its incremental global route (GRT-0116) in
