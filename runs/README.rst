@@ -234,6 +234,10 @@ grt-revb-r22    caeb639  global       -0.367    -40.4      0.051    0         n/
 place-r31a      9db290d  placement    0.001     0.0        -0.560   n/m       n/m    --              route-r29.rst
 cts-r31a        9db290d  clock tree   -0.261    -1.3       0.046    n/m       n/m    --              route-r29.rst
 grt-r31a        9db290d  global       -0.042    -0.04      0.051    0         n/m    --              route-r29.rst
+route-r31a      9db290d  detailed     -0.112    -0.7       0.020    --        0      --              route-r29.rst
+place-revb-r23  9db290d  placement    -0.493    -1.4       -0.561   n/m       n/m    --              route-r29.rst
+cts-revb-r23    9db290d  clock tree   -0.788    -2.2       0.050    n/m       n/m    --              route-r29.rst
+grt-revb-r23    9db290d  global       +0.022    0.0        0.050    0         n/m    --              route-r29.rst
 ==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
@@ -380,4 +384,6 @@ the extraction at the start of the next round. Place-r30a to grt-r30a are
 a trial of caeb639 at four threads in a folder of its own, whose figures
 ``make layouts`` of caeb639 (r30) repeated at seven threads;
 place-revb-r22 and grt-revb-r22 are r30's Rev B. Place-r31a onwards are
-9db290d's working tree in the trial's folder at seven threads.
+9db290d's working tree in the trial's folder at seven threads, whose
+placement CI's run of 267a150 repeated bit for bit; place-revb-r23 to
+grt-revb-r23 are its Rev B, niced beside it.

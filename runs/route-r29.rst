@@ -163,12 +163,31 @@ Global routing has one failing endpoint::
   mark_set[3]$_DFF_P_/Q   u_blt.g_entry[6].payload[44]$_DFF_P_/D   -0.04
 
 so ``make gds`` went on from it into detailed routing, with 9db290d's
-Rev B placed beside it.
+Rev B placed beside it (run revb-r23, niced, Rev A's pins from r31a's
+floorplan):
+
+==============  ===========  ========  =========  =======  ========  =====  ========
+Run             Stage        WNS (ns)  TNS (ns)   Hold     Overflow  DRC    Time (s)
+==============  ===========  ========  =========  =======  ========  =====  ========
+route-r31a      detailed     -0.112    -0.7       0.020    --        0      4,673
+place-revb-r23  placement    -0.493    -1.4       -0.561   n/m       n/m    583
+cts-revb-r23    clock tree   -0.788    -2.2       0.050    n/m       n/m    1,744
+grt-revb-r23    global       +0.022    0.0        0.050    0         n/m    1,526
+==============  ===========  ========  =========  =======  ========  =====  ========
+
+Route-r31a routed with no router or antenna violation, and its row is
+the flow's extraction at the start of the ECO stage, led by the grant
+arbiter's pending flags into its grant register and the replay request
+(-0.11 ns) and DECIDE's update entry into the BLT payloads (-0.08 ns).
+Grt-revb-r23 meets setup at global routing with no overflow. Its
+placement holds 64.05% of the core's free area.
 
 5 Not done
 ==========
 
 Rev A's r29 ran on at a lower priority and had not reached its final
 database when this record was written, so no sign-off run of Rev A of
-ce6b402 exists and Rev B's frozen check did not run. Run r31 had not
-routed when this record was written.
+ce6b402 exists and Rev B's frozen check did not run; r29 was stopped in
+its clock arrival stage, with r30's Rev B in detailed routing, to leave
+the machine to r31a's ECO stage. Revb-r23 was not routed, since its
+detailed routing would not have ended in the session.

@@ -99,9 +99,12 @@ Open:
 - Layout and sign-off of the main branch, and with it the hand-off views
   and the release (records `runs/route-r26.rst`, `runs/final-r28.rst` and
   `runs/route-r29.rst`). No level of the current RTL (9db290d) has a final
-  database. Its Rev A reached global routing in trial r31a with one failing
-  endpoint at -0.042 ns and no overflow, and went on into detailed routing;
-  its Rev B has not been placed yet.
+  database. Its Rev A (trial r31a, whose placement CI repeats bit for
+  bit) reached global routing with one failing endpoint at -0.042 ns and
+  no overflow, and detailed routing with no router or antenna violation
+  at -0.112 ns (TNS -0.7 ns) on the flow's extraction; its ECO stage was
+  running at this writing. Its Rev B (revb-r23) meets setup at global
+  routing (+0.022 ns, no overflow) and was not routed.
 - The last final databases are of earlier RTL. Final-revb-r21 (Rev B of
   ce6b402, the mends of D6 to D8) failed the sign-off command only on
   setup, by 0.218 ns on 26 endpoints, all from PRT macro 1's read data into
