@@ -13,10 +13,11 @@ density at placement, and the four-state check cannot run on the RTL; these
 misses stand in ``signoff/pending`` with their figures and causes, so the
 design is not signed off.
 
-The tables give release 1.2's figures. The main branch has mended five RTL
-defects since (design review rows D1 to D5) and is not signed off: its
-layouts (record ``runs/route-r24.rst``) have no final database yet, and
-their placement figures stand in ``signoff/pending``.
+The tables give release 1.2's figures. The main branch has mended eight
+RTL defects since (design review rows D1 to D8) and restructured the replay
+arbiter and the L2 ready (rows T5 and T6), and is not signed off: no level
+of its current RTL has a final database yet (record ``runs/route-r29.rst``),
+and its placement figures stand in ``signoff/pending``.
 
 1 Rev A
 =======

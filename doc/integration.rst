@@ -23,8 +23,9 @@ four-state check of the RTL), so the design is not signed off, as
 clock skew limit; release 1.2 (commit 3c8a45a) rebuilt route-r14 and
 route-revb-r12 bit for bit by ``make signoff`` from a clean checkout
 (record ``runs/release-1.2.rst``). These figures and views are release 1.2's; the main
-branch's RTL, with the mends of design review rows D1 to D5, has no final
-database yet (record ``runs/route-r24.rst``).
+branch's RTL, with the mends of design review rows D1 to D8 and the
+restructures of rows T5 and T6, has no final database yet (record
+``runs/route-r29.rst``).
 
 1 Block
 =======
