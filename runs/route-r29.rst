@@ -182,6 +182,21 @@ arbiter's pending flags into its grant register and the replay request
 Grt-revb-r23 meets setup at global routing with no overflow. Its
 placement holds 64.05% of the core's free area.
 
+Route-r31a's ECO stage then closed setup on the flow's extraction. Round 1
+buffered one way macro's read data pin (61 fF against 54 fF) and resized
+cells (estimate +0.002 ns), and routed 99 nets again in 626 s; round 2
+started at -0.074 ns on one endpoint, routed 2 nets again in 538 s; round 3
+started at +0.001 ns and repaired nothing ("the margins are met"):
+
+==============  ===========  ========  =========  =======  ========
+Run             Stage        WNS (ns)  TNS (ns)   Hold     Time (s)
+==============  ===========  ========  =========  =======  ========
+eco-r31a        ECO round 2  -0.074    -0.07      0.021    626
+eco-r31a-b      ECO round 3  +0.001    0.0        0.021    538
+==============  ===========  ========  =========  =======  ========
+
+The clock arrival stage was running when this record was written.
+
 5 Not done
 ==========
 

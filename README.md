@@ -102,8 +102,10 @@ Open:
   database. Its Rev A (trial r31a, whose placement CI repeats bit for
   bit) reached global routing with one failing endpoint at -0.042 ns and
   no overflow, and detailed routing with no router or antenna violation
-  at -0.112 ns (TNS -0.7 ns) on the flow's extraction; its ECO stage was
-  running at this writing. Its Rev B (revb-r23) meets setup at global
+  at -0.112 ns (TNS -0.7 ns) on the flow's extraction, and its ECO
+  rounds closed setup there (+0.001 ns, hold +0.021 ns, before round 3,
+  which had nothing to repair). Its clock arrival stage was running at
+  this writing, so it has no final database or sign-off run yet. Its Rev B (revb-r23) meets setup at global
   routing (+0.022 ns, no overflow) and was not routed.
 - The last final databases are of earlier RTL. Final-revb-r21 (Rev B of
   ce6b402, the mends of D6 to D8) failed the sign-off command only on
