@@ -237,6 +237,9 @@ grt-r31a        9db290d  global       -0.042    -0.04      0.051    0         n/
 route-r31a      9db290d  detailed     -0.112    -0.7       0.020    --        0      --              route-r29.rst
 eco-r31a        9db290d  ECO round 2  -0.074    -0.07      0.021    --        0      --              route-r29.rst
 eco-r31a-b      9db290d  ECO round 3  +0.001    0.0        0.021    --        0      --              route-r29.rst
+skew-r31a       9db290d  clock ECO    +0.009    0.0        0.020    --        0      --              route-r29.rst
+close-r31a      9db290d  resize       +0.031    0.0        0.031    --        0      --              route-r29.rst
+final-r31a      9db290d  final        +0.031    0.0        0.031    --        0      --              route-r29.rst
 place-revb-r23  9db290d  placement    -0.493    -1.4       -0.561   n/m       n/m    --              route-r29.rst
 cts-revb-r23    9db290d  clock tree   -0.788    -2.2       0.050    n/m       n/m    --              route-r29.rst
 grt-revb-r23    9db290d  global       +0.022    0.0        0.050    0         n/m    --              route-r29.rst

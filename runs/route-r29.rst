@@ -195,7 +195,23 @@ eco-r31a        ECO round 2  -0.074    -0.07      0.021    626
 eco-r31a-b      ECO round 3  +0.001    0.0        0.021    538
 ==============  ===========  ========  =========  =======  ========
 
-The clock arrival stage was running when this record was written.
+The clock arrival stage (760 s), the resize round (586 s) and the
+closing (374 s, nothing under the margin: "0 paths under the margin; 0
+registers later") followed, and r31a has a final database with setup and
+hold met on the flow's extraction:
+
+==============  ===========  ========  =========  =======  ========
+Run             Stage        WNS (ns)  TNS (ns)   Hold     Time (s)
+==============  ===========  ========  =========  =======  ========
+skew-r31a       clock ECO    +0.009    0.0        0.020    760
+close-r31a      resize       +0.031    0.0        0.031    586
+final-r31a      final        +0.031    0.0        0.031    374
+==============  ===========  ========  =========  =======  ========
+
+Its worst paths (+0.03 ns) run from MATCH's lines into the BLT's way
+flags and from DECIDE's stage into the held flags. The sign-off command
+has not run on final-r31a: the session ended before it could
+(picture ``runs/final-r31a.png``).
 
 5 Not done
 ==========

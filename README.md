@@ -98,14 +98,15 @@ Open:
 
 - Layout and sign-off of the main branch, and with it the hand-off views
   and the release (records `runs/route-r26.rst`, `runs/final-r28.rst` and
-  `runs/route-r29.rst`). No level of the current RTL (9db290d) has a final
-  database. Its Rev A (trial r31a, whose placement CI repeats bit for
+  `runs/route-r29.rst`). No level of the current RTL (9db290d) has been
+  signed off. Its Rev A (trial r31a, whose placement CI repeats bit for
   bit) reached global routing with one failing endpoint at -0.042 ns and
   no overflow, and detailed routing with no router or antenna violation
   at -0.112 ns (TNS -0.7 ns) on the flow's extraction, and its ECO
   rounds closed setup there (+0.001 ns, hold +0.021 ns, before round 3,
-  which had nothing to repair). Its clock arrival stage was running at
-  this writing, so it has no final database or sign-off run yet. Its Rev B (revb-r23) meets setup at global
+  which had nothing to repair). Its final database, final-r31a, meets
+  setup (+0.031 ns) and hold (+0.031 ns) on the flow's extraction; the
+  sign-off command and the own checks have not run on it yet. Its Rev B (revb-r23) meets setup at global
   routing (+0.022 ns, no overflow) and was not routed.
 - The last final databases are of earlier RTL. Final-revb-r21 (Rev B of
   ce6b402, the mends of D6 to D8) failed the sign-off command only on
