@@ -209,9 +209,18 @@ final-r31a      final        +0.031    0.0        0.031    374
 ==============  ===========  ========  =========  =======  ========
 
 Its worst paths (+0.03 ns) run from MATCH's lines into the BLT's way
-flags and from DECIDE's stage into the held flags. The sign-off command
-has not run on final-r31a: the session ended before it could
-(picture ``runs/final-r31a.png``).
+flags and from DECIDE's stage into the held flags (picture
+``runs/final-r31a.png``). The sign-off command has not run on it.
+``make measure`` ran on it and failed on one unlisted row, the SRAM clock
+lead at the slow corner, beside the five listed misses::
+
+  clk_mem insertion slow_1p08V_125C    2.803 ns     3.0 ns          pass
+  clk_mem skew slow_1p08V_125C         0.538 ns     0.6 ns          pass
+  clk_mem SRAM lead slow_1p08V_125C    0.320 ns     0.3 ns early    FAIL    measure-a-clk-mem-sram-lead-slow-1p08v-125c
+
+The lead is 0.196 ns at the typical and 0.125 ns at the fast corner, and
+insertion and skew meet their limits at every corner. The scan and
+four-state checks did not run on final-r31a.
 
 5 Not done
 ==========

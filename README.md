@@ -105,8 +105,10 @@ Open:
   at -0.112 ns (TNS -0.7 ns) on the flow's extraction, and its ECO
   rounds closed setup there (+0.001 ns, hold +0.021 ns, before round 3,
   which had nothing to repair). Its final database, final-r31a, meets
-  setup (+0.031 ns) and hold (+0.031 ns) on the flow's extraction; the
-  sign-off command and the own checks have not run on it yet. Its Rev B (revb-r23) meets setup at global
+  setup (+0.031 ns) and hold (+0.031 ns) on the flow's extraction. The
+  sign-off command has not run on it; `make measure` failed there on the
+  slow-corner SRAM clock lead, 0.320 ns against 0.3 ns, with insertion
+  (2.803 ns) and skew (0.538 ns) met. Its Rev B (revb-r23) meets setup at global
   routing (+0.022 ns, no overflow) and was not routed.
 - The last final databases are of earlier RTL. Final-revb-r21 (Rev B of
   ce6b402, the mends of D6 to D8) failed the sign-off command only on
