@@ -270,6 +270,9 @@ export ROUTE_ADJUSTMENTS GRT_TOP_LAYER WAY_ROUTE_ADJUSTMENTS RCX_RULES GRT_ITERA
 # routed skew at the slow corner read 0.624 ns (run route-r10).
 SKEW_CLOCK        = clk_mem
 SKEW_SRAM_LEAD    = 0.27
+# An SRAM's move stops once it is within this of its planned delay, so that
+# its lead ends at most SKEW_SRAM_LEAD plus this at the plan (0.29 ns)
+SKEW_SRAM_TOLERANCE = 0.02
 SKEW_WINDOW       = 0.48
 SKEW_SETUP_MARGIN = 0.03
 SKEW_HOLD_MARGIN  = 0.05
@@ -280,6 +283,9 @@ SKEW_BUFFERS      = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_
 SKEW_OVERSHOOT    = 0.05
 SKEW_PASSES       = 3
 SKEW_MAX_PATHS    = 200
+# The cells' fanout limit (Liberty max_fanout), which the stage restores on
+# any clock tree net over it before its other edits
+CLOCK_FANOUT_LIMIT = 8
 # The round number that the sizing round after the skew stage takes, and
 # its setup margin: with none, route-r11 read -0.002 ns in the flow's
 # extraction and -0.0008 ns at sign-off on one endpoint.
@@ -301,7 +307,7 @@ CLOSE_BUFFERS       = sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 \
 CLOSE_MAX_DISTANCE  = 50
 CLOSE_PAD_SETUP     = 1.0
 export CLOSE_ROUND CLOSE_BUFFERS CLOSE_MAX_DISTANCE CLOSE_PAD_SETUP
-export SKEW_CLOCK SKEW_SRAM_LEAD SKEW_WINDOW SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_MIN_DELAY SKEW_MAX_STAGES SKEW_BUFFERS SKEW_OVERSHOOT SKEW_PASSES SKEW_MAX_PATHS
+export CLOCK_FANOUT_LIMIT SKEW_CLOCK SKEW_SRAM_LEAD SKEW_SRAM_TOLERANCE SKEW_WINDOW SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_MIN_DELAY SKEW_MAX_STAGES SKEW_BUFFERS SKEW_OVERSHOOT SKEW_PASSES SKEW_MAX_PATHS
 
 # ----------------------------------------------------------------------------
 # Fill and GDS

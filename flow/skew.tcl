@@ -415,14 +415,17 @@ foreach line [split [read $plan] "\n"] {
     switch -- [lindex $line 0] {
         sram - register { lappend entries $line }
         window          { set window [lrange $line 1 end] }
+        sram_floor      { set sram_floor [lindex $line 1] }
         default         { error "unparsed plan line: $line" }
     }
 }
 close $plan
 if {[llength $window] != 3} { error "the plan gives no window" }
+if {![info exists sram_floor] || ![string is double -strict $sram_floor]} { error "the plan gives no SRAM floor" }
 lassign $window earliest top ratio
 set floor_late [expr {$earliest * $ratio}]
 set top_late [expr {$top * $ratio}]
+set sram_floor_late [expr {max($floor_late, $sram_floor * $ratio)}]
 
 # The sinks of the clock
 set sinks [dict create]
@@ -438,8 +441,111 @@ global_route -start_incremental
 set report [open $out/6_4_skew.txt w]
 puts $report [format "start: setup %.3f ns (slow), hold %.3f ns (fast); window %.3f to %.3f ns late arrival" \
     [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] $floor_late $top_late]
+
+# ----------------------------------------------------------------------------
+# Clock nets over the cells' fanout limit
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves out a level's buffers where its branches are
+# short, so that a small tree's root can drive more loads than the cells'
+# fanout limit (the Liberty limit of 8): final-r31a's clk_ring root drove
+# 16 branch buffers, which the sign-off command's electrical check failed.
+# Each tree net (driven by a tree buffer, a clock gate or one of this
+# stage's buffers) with more than CLOCK_FANOUT_LIMIT loads gets one buffer
+# of the driver's cell for each group of at most that many loads, the loads
+# grouped in order along the net's longer side; every load of the net thus
+# gains one level, and the branches stay balanced.
+proc split_clock_fanout {block limit} {
+    global masters report
+    set split 0
+    foreach net [$block getNets] {
+        set driver [driver_of $net]
+        if {$driver eq ""} continue
+        set master [[$driver getMaster] getName]
+        set gate [string match *lgcp* $master]
+        if {!$gate && ![regexp {^(clkbuf|delaybuf|skew_buffer)_} [$driver getName]]} continue
+        set loads [loads_of $net]
+        set count [llength $loads]
+        if {$count <= $limit} continue
+        set groups [expr {($count + $limit - 1) / $limit}]
+        if {$groups > $limit} { error "[$net getName] has $count loads, more than one level of buffers can take" }
+        set cell [expr {$gate ? $::env(CTS_TREE_BUFFER) : $master}]
+        set cell_master [[ord::get_db] findMaster $cell]
+        if {$cell_master eq "NULL"} { error "no master $cell" }
+        # Order along the longer side of the loads' bounding box
+        set points {}
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list $iterm $x $y]
+        }
+        set xs [lmap p $points { lindex $p 1 }]
+        set ys [lmap p $points { lindex $p 2 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set points [lsort -integer -index $axis $points]
+        set added {}
+        for {set g 0} {$g < $groups} {incr g} {
+            set first [expr {($g * $count) / $groups}]
+            set last [expr {(($g + 1) * $count) / $groups - 1}]
+            set group [lmap p [lrange $points $first $last] { lindex $p 0 }]
+            set buffer [add_buffer $group]
+            $buffer swapMaster $cell_master
+            lappend added "[$buffer getName] ([llength $group])"
+        }
+        puts $report [format "fanout   %s: %d loads of %s split under %s" [$net getName] $count [$driver getName] [join $added ", "]]
+        incr split
+    }
+    return $split
+}
+set split_nets [split_clock_fanout $block $::env(CLOCK_FANOUT_LIMIT)]
+puts $report [format "clock nets split at the fanout limit of %d: %d; setup %.3f ns (slow), hold %.3f ns (fast)" \
+    $::env(CLOCK_FANOUT_LIMIT) $split_nets [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+flush $report
 set setup_margin $::env(SKEW_SETUP_MARGIN)
 set summary [dict create]
+
+# An SRAM's clock driver, where it is a tree buffer below which every load
+# leads only to SRAM clock pins, is made smaller before any buffer is put
+# in front of the SRAM: a buffer adds more delay than the few hundredths of
+# a ns that the lead asks (final-r31a's PRT macro 1 needed 0.045 ns; a
+# buffer of sg13g2_buf_1 added 0.114 ns once routed, in a trial of this
+# stage, and took setup to -0.094 ns), while the driver's size moves the
+# arrival in finer steps, on nets whose extracted parasitics stay valid.
+# The cell of CTS_BUFFERS whose added delay is nearest the wanted delay,
+# with at most SKEW_OVERSHOOT more and hold kept at the SRAM and over the
+# whole block, is taken. Returns "driver old -> new", or "".
+proc sram_only_tree {net} {
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || ![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} { return 0 }
+        if {![sram_only_tree [$output getNet]]} { return 0 }
+    }
+    return 1
+}
+proc resize_sram_driver {inst pins probe base delay limit} {
+    set net [[lindex $pins 0] getNet]
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^(clkbuf|delaybuf)_} [$driver getName]] || ![sram_only_tree $net]} { return "" }
+    set original [$driver getMaster]
+    set hold_floor [expr {min([sta::worst_slack -corner fast -min], $::env(SKEW_HOLD_MARGIN))}]
+    set best $original
+    set best_gap $delay
+    foreach name $::env(CTS_BUFFERS) {
+        set cell [[ord::get_db] findMaster $name]
+        if {$cell eq "NULL"} { error "no master $name" }
+        $driver swapMaster $cell
+        set now [expr {[arrival $probe] - $base}]
+        if {$now > $delay + $::env(SKEW_OVERSHOOT) || $now > $limit} continue
+        if {![hold_ok $inst] || [sta::worst_slack -corner fast -min] < $hold_floor} continue
+        if {abs($delay - $now) < $best_gap} { set best $cell; set best_gap [expr {abs($delay - $now)}] }
+    }
+    $driver swapMaster $best
+    if {$best eq $original} { return "" }
+    return "[$driver getName] [$original getName] -> [$best getName]"
+}
+
 foreach entry $entries {
     lassign $entry kind name delay limit why
     set pin ""
@@ -455,8 +561,16 @@ foreach entry $entries {
     set hold0 [expr {min([pin_slack $inst INPUT min], [pin_slack $inst OUTPUT min])}]
     set added {}
     set stop "stages"
+    # An SRAM is first clocked later by a smaller driver, where that is a
+    # tree buffer
+    set tolerance 0.01
+    if {$kind eq "sram"} {
+        set resized [resize_sram_driver $inst $pins $probe $base $delay $limit]
+        if {$resized ne ""} { lappend added $resized }
+        set tolerance $::env(SKEW_SRAM_TOLERANCE)
+    }
     while {[llength $added] < $::env(SKEW_MAX_STAGES)} {
-        if {[arrival $probe] - $base >= $delay - 0.01} { set stop "delay"; break }
+        if {[arrival $probe] - $base >= $delay - $tolerance} { set stop "delay"; break }
         # The slowest cell that keeps hold, the launched paths' margin and
         # the limit, and passes what is still wanted by no more than
         # SKEW_OVERSHOOT; else the one that adds least
@@ -467,7 +581,11 @@ foreach entry $entries {
         foreach cell [lreverse $masters] {
             $buffer swapMaster $cell
             set now [expr {[arrival $probe] - $base}]
-            if {![hold_ok $inst] || [pin_slack $inst OUTPUT max] < $setup_margin || $now > $limit} continue
+            if {![hold_ok $inst] || $now > $limit} continue
+            # An SRAM's lead is the specification's limit, so its read
+            # paths may lose setup here; a register's launched paths keep
+            # the margin
+            if {$kind ne "sram" && [pin_slack $inst OUTPUT max] < $setup_margin} continue
             if {$now <= $delay + $::env(SKEW_OVERSHOOT)} { set best $cell; break }
             if {$now < $best_added} { set best $cell; set best_added $now }
         }
@@ -541,7 +659,9 @@ for {set pass 1} {$pass <= $::env(SKEW_PASSES)} {incr pass} {
             if {$in < $out_} {
                 if {[move_later $inst $top_late]} { incr later }
             } elseif {$out_ < $in} {
-                if {[move_earlier $inst $floor_late $top_late]} { incr earlier }
+                # No SRAM earlier than the floor of its lead
+                set floor [expr {[[$inst getMaster] isBlock] ? $sram_floor_late : $floor_late}]
+                if {[move_earlier $inst $floor $top_late]} { incr earlier }
             }
         }
     }

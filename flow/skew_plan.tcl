@@ -14,7 +14,9 @@
 # Each entry names the sink, the delay wanted and the most allowed:
 #  - sram: an SRAM whose clock leads the registers' mean by more than
 #    SKEW_SRAM_LEAD is clocked later by the difference, and at most up to
-#    the mean;
+#    the mean (the lead is a limit of the specification, so flow/skew.tcl
+#    takes this delay whatever the read paths lose, and the passes and
+#    later rounds repair them);
 #  - register, early: a register clocked before that floor is moved up to
 #    it, as far as the paths that it launches keep SKEW_SETUP_MARGIN;
 # The window runs from the earliest sink once these are moved to SKEW_WINDOW
@@ -142,6 +144,9 @@ foreach pin [all_registers -clock $clock_name -clock_pins] {
 }
 set ratio [expr {$late_sum / $mid_sum}]
 puts $plan [list window [format %.4f $earliest] [format %.4f $top] [format %.5f $ratio]]
+# The SRAMs' floor in the same terms: flow/skew.tcl moves no SRAM earlier
+# than this, so that the lead stays within SKEW_SRAM_LEAD of the mean
+puts $plan [list sram_floor [format %.4f $lead_floor]]
 close $plan
 
 # Latency of each register, earliest first, for the record
