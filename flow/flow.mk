@@ -106,7 +106,7 @@ $(FLOW_DIR)/skew.stamp: FORCE
 # The closing's scripts and settings count only where it is set, so that
 # a level without it keeps its stamp.
 $(FLOW_DIR)/resize.stamp: FORCE
-	$(call stamp,$(PLATFORM_FILES) flow/routing.tcl flow/extraction.tcl flow/eco_extract.tcl flow/eco.tcl $(if $(SKEW_CLOSE),flow/skew.tcl flow/skew_close.tcl),$(ECO_SETTINGS) RESIZE_ROUND RESIZE_SETUP_MARGIN $(if $(SKEW_CLOSE),SKEW_CLOSE $(CLOSE_SETTINGS)))
+	$(call stamp,$(PLATFORM_FILES) flow/routing.tcl flow/extraction.tcl flow/eco_extract.tcl flow/eco.tcl $(if $(SKEW_CLOSE),flow/skew.tcl flow/skew_close.tcl),$(ECO_SETTINGS) RESIZE_ROUND RESIZE_SETUP_MARGIN $(if $(filter-out $(ECO_MAX_SHIFT),$(RESIZE_MAX_SHIFT)),RESIZE_MAX_SHIFT) $(if $(SKEW_CLOSE),SKEW_CLOSE $(CLOSE_SETTINGS)))
 
 $(FLOW_DIR)/final.stamp: FORCE
 	$(call stamp,$(PLATFORM_FILES) flow/extraction.tcl flow/final.tcl,$(FINAL_SETTINGS))
@@ -206,7 +206,7 @@ $(FLOW_DIR)/6_5_resize.odb: $(FLOW_DIR)/6_4_skew.odb $(FLOW_DIR)/resize.stamp
 	ECO_IN=$(FLOW_DIR)/6_4_skew.odb ECO_ROUND=$(RESIZE_ROUND) STAGE_CORNERS="slow fast" \
 	  $(OPENROAD) -log $(FLOW_DIR)/6_5_resize_extract.log flow/eco_extract.tcl
 	ECO_IN=$(FLOW_DIR)/6_4_skew.odb ECO_ROUND=$(RESIZE_ROUND) ECO_OUT=$(RESIZE_SIZED) STAGE_CORNERS="slow fast" \
-	ECO_SETUP_MARGIN=$(RESIZE_SETUP_MARGIN) \
+	ECO_SETUP_MARGIN=$(RESIZE_SETUP_MARGIN) ECO_MAX_SHIFT=$(RESIZE_MAX_SHIFT) \
 	  /usr/bin/time -f "resize %e s" -o $(FLOW_DIR)/6_5_resize.time \
 	  $(OPENROAD) -log $(FLOW_DIR)/6_5_resize.log flow/eco.tcl
 	@tail -n 8 $(FLOW_DIR)/6_3_eco_rounds.txt
