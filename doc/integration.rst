@@ -13,19 +13,15 @@ Inside the block the eight way SRAMs stand turned a quarter turn in a band
 along the north edge, as four pairs that face four lane channels, and the
 two PRT macros lie on the south edge. The logic fills the channels and the
 bar below the band. The figures of the routed block are those of runs
-route-r14 (Rev A, a make rebuild of release 1.1's route-r12 with the same
-figures) and route-revb-r12 (Rev B). Both pass the sign-off command
-(SIGNOFF PASS, also with ``signoff run --release``), but the project's own
-checks keep listed misses (starting utilization, region density and the
-four-state check of the RTL), so the design is not signed off, as
-*Directory slice figures* states. The hand-off views were built from those two databases. Release
-1.1 held route-r12 and route-revb-r9, whose Rev B missed setup and the
-clock skew limit; release 1.2 (commit 3c8a45a) rebuilt route-r14 and
-route-revb-r12 bit for bit by ``make signoff`` from a clean checkout
-(record ``runs/release-1.2.rst``). These figures and views are release 1.2's; the main
-branch's RTL, with the mends of design review rows D1 to D8 and the
-restructures of rows T5 and T6, has no final database yet (record
-``runs/route-r29.rst``).
+final-r32b (Rev A) and final-revb-r23 (Rev B), of the current RTL (record
+``runs/route-r32.rst``). Rev A passes the sign-off command (SIGNOFF PASS);
+Rev B fails it on one clock pin's slew (167 ps against 150 ps at the
+typical corner) and passes its other checks. The project's own checks
+keep listed misses (logic cells, starting utilization, region density and
+the four-state check of the RTL), so the design is not signed off, as
+*Directory slice figures* states. The hand-off views were built from those
+two databases. Release 1.2 (commit 3c8a45a, record
+``runs/release-1.2.rst``) holds the last views that a release marks.
 
 1 Block
 =======
@@ -171,35 +167,32 @@ constraints. The range of the tree in the Liberty models leaves both out.
 Corner                Insertion       Skew            SRAM lead       Mean arrival    Model tree range
 ====================  ==============  ==============  ==============  ==============  ================
 Limit                 3.0 ns          0.6 ns          up to 0.3 ns
-``slow_1p08V_125C``   2.401 ns        0.535 ns        0.254 ns        2.170 ns        1.382 to 2.008 ns
-``typ_1p20V_25C``     1.530 ns        0.326 ns        0.156 ns        1.371 ns        0.937 to 1.344 ns
-``fast_1p32V_m40C``   1.035 ns        0.219 ns        0.096 ns        0.924 ns        0.661 to 0.943 ns
+``slow_1p08V_125C``   2.803 ns        0.534 ns        0.295 ns        2.618 ns        1.740 to 2.432 ns
+``typ_1p20V_25C``     1.774 ns        0.323 ns        0.182 ns        1.635 ns        1.154 to 1.578 ns
+``fast_1p32V_m40C``   1.193 ns        0.224 ns        0.118 ns        1.084 ns        0.797 to 1.090 ns
 ====================  ==============  ==============  ==============  ==============  ================
 
 Each sink's latency is taken midway between its early and late arrival.
 Insertion is the latest latency, skew the spread over all sinks with the
 SRAM pins included, and the SRAM lead the mean over the registers less the
-earliest SRAM pin. The table gives Rev A (route-r12), whose skew stage
-clocked the ways that led by up to 0.386 ns, and the registers of the
-failing paths, later or earlier on the routed database. Rev B
-(route-revb-r12) meets every limit; its figures, measured and modelled in
-the same way, are these:
+earliest SRAM pin. The table gives Rev A (final-r32b), whose skew stage
+clocked PRT macro 1, which led by 0.315 ns, later through a smaller
+driver, and the registers of the failing paths later or earlier on the
+routed database. Rev B (final-revb-r23) meets every limit of the table;
+its figures, measured and modelled in the same way, are these:
 
 ====================  ==============  ==============  ==============  ==============  ================
 Rev B, corner         Insertion       Skew            SRAM lead       Mean arrival    Model tree range
 ====================  ==============  ==============  ==============  ==============  ================
-``slow_1p08V_125C``   2.318 ns        0.493 ns        0.212 ns        2.062 ns        1.386 to 1.914 ns
-``typ_1p20V_25C``     1.505 ns        0.338 ns        0.137 ns        1.305 ns        0.911 to 1.289 ns
-``fast_1p32V_m40C``   1.032 ns        0.254 ns        0.084 ns        0.879 ns        0.634 to 0.918 ns
+``slow_1p08V_125C``   2.870 ns        0.579 ns        0.257 ns        2.630 ns        1.766 to 2.430 ns
+``typ_1p20V_25C``     1.808 ns        0.350 ns        0.148 ns        1.638 ns        1.127 to 1.588 ns
+``fast_1p32V_m40C``   1.211 ns        0.260 ns        0.116 ns        1.081 ns        0.763 to 1.094 ns
 ====================  ==============  ==============  ==============  ==============  ================
 
-Release 1.1's Rev B (route-revb-r9) missed the skew at the slow corner
-(0.803 ns), since its skew stage put some clock buffers far from their
-registers. In Rev A's
-models the ``clk_ring`` tree spans 0.407 to 0.493 ns at the slow corner
-and 0.185 to 0.242 ns at the fast corner, with a mean arrival of 0.696 ns
-at the slow corner (Rev B, route-revb-r12: 0.414 to 0.471 ns, 0.192 to
-0.226 ns and 0.700 ns). The ring ports
+In Rev A's models the ``clk_ring`` tree spans 0.380 to 0.477 ns at the
+slow corner and 0.176 to 0.224 ns at the fast corner, with a mean arrival
+of 0.669 ns at the slow corner (Rev B: 0.399 to 0.458 ns, 0.180 to
+0.214 ns and 0.679 ns). The ring ports
 have 22 ns inside the block, so ``clk_ring`` needs no balancing beyond
 that.
 
@@ -373,11 +366,10 @@ those pins adds to it. Sign-off feeds every TopMetal1 strap along its whole
 length, so the drop along the straps between the top's TopMetal2 crossings
 is not in the block's figure. The top must keep its own drop to the block's
 pins, that part included, within the chip's budget less the block's share
-of 3%. Sign-off of route-r12 gives 0.17% (2.01 mV) on ``VDD`` and 0.09%
-(1.11 mV) on ``VSS``, with a workload power of 90.6 mW at the typical
-corner. Rev B's sign-off (route-revb-r12) gives 0.21% (2.52 mV) on its
-worst rail, with 90.34 mW; release 1.1's route-revb-r9 gave 0.18% with
-107.1 mW, after a skew stage that had added 915 clock buffers.
+of 3%. Sign-off of final-r32b gives 0.088% (1.05 mV) on ``VDD`` and
+0.070% (0.84 mV) on ``VSS``, with a workload power of 70.9 mW at the
+typical corner. Rev B's sign-off (final-revb-r23) gives 0.114% (1.37 mV)
+on its worst rail, with 72.9 mW.
 
 The top's power budget takes the block's workload power at each corner
 from the table below. The figures are ``make power`` on release 1.2's
@@ -406,9 +398,11 @@ Rev B     fast, 1.32 V, -40 C  113.53   36.46        34.97      31.18   10.92   
 
 The fast corner draws most, because the cells' internal energy per
 transition is highest at 1.32 V. The SRAMs' fast view is characterized at
--55 C. These figures are for release 1.2; the main branch's new clock tree
-lowers the clock network's share (record ``runs/power-r1.rst``), and the
-table is made again for the next release.
+-55 C. These figures are for release 1.2 and have not been made again for
+final-r32b and final-revb-r23, whose sign-off workload power at the
+typical corner (70.9 and 72.9 mW) is lower; record ``runs/power-r1.rst``
+gives the clock tree cells that the main branch changed for power, on an
+earlier database.
 
 10 Hand-off views
 =================
@@ -485,13 +479,12 @@ gds                  KLayout reads the GDS, with the top cell ``dir_slice`` at t
 11 Status
 =========
 
-``make handoff`` built the views of both revisions again from Rev A's
-run route-r14 (a rebuild of route-r12, the same figures) and Rev B's run
-route-revb-r12, with no failing row in the hand-off check on either
-(14 rows each), and ``make handoff-check-bad`` rejects a fast library
-written with the slow corner loaded. Both databases pass the sign-off
-command (SIGNOFF PASS): Rev A at setup +0.011 ns and hold +0.044 ns, Rev B
-at setup +0.043 ns and hold +0.049 ns at sign-off (*Directory slice
-figures*). The own checks' listed misses stand, so the design is not
-signed off. The views were built in a clean clone of commit ac2542c; a
-release that marks them has not been made.
+``make handoff-dir_slice`` and ``make handoff-dir_slice_revb`` built the
+views of both revisions from final-r32b and final-revb-r23, with no
+failing row in the hand-off check on either (14 rows each), and ``make
+handoff-check-bad`` rejects a fast library written with the slow corner
+loaded. Rev A passes the sign-off command (SIGNOFF PASS, setup +0.048 ns,
+hold +0.063 ns); Rev B fails it on one clock pin's slew and meets setup
+(+0.014 ns) and hold (+0.059 ns) (*Directory slice figures*). The own
+checks' listed misses stand, so the design is not signed off, and no
+release marks these views.

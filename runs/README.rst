@@ -243,6 +243,16 @@ final-r31a      9db290d  final        +0.031    0.0        0.031    --        0 
 place-revb-r23  9db290d  placement    -0.493    -1.4       -0.561   n/m       n/m    --              route-r29.rst
 cts-revb-r23    9db290d  clock tree   -0.788    -2.2       0.050    n/m       n/m    --              route-r29.rst
 grt-revb-r23    9db290d  global       +0.022    0.0        0.050    0         n/m    --              route-r29.rst
+skew-r32a       --       clock ECO    -0.094    -0.2       0.031    --        0      --              route-r32.rst
+skew-r32b       efdd9f5  clock ECO    +0.004    0.0        0.020    --        0      --              route-r32.rst
+close-r32b      efdd9f5  resize       +0.003    0.0        0.031    --        0      --              route-r32.rst
+final-r32b      efdd9f5  final        +0.030    0.0        0.031    --        0      971,867         route-r32.rst
+route-revb-r23  9db290d  detailed     -0.235    -21.6      0.006    --        0      --              route-r32.rst
+eco-revb-r23    efdd9f5  ECO round 2  -0.154    -2.0       0.029    --        0      --              route-r32.rst
+eco-revb-r23b   efdd9f5  ECO round 3  -0.157    -1.8       0.029    --        0      --              route-r32.rst
+skew-revb-r23   efdd9f5  clock ECO    -0.121    -1.4       0.008    --        0      --              route-r32.rst
+close-revb-r23  c24be3a  resize       +0.021    0.0        0.024    --        0      --              route-r32.rst
+final-revb-r23  c24be3a  final        +0.022    0.0        0.024    --        0      996,220         route-r32.rst
 ==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
@@ -392,3 +402,12 @@ place-revb-r22 and grt-revb-r22 are r30's Rev B. Place-r31a onwards are
 9db290d's working tree in the trial's folder at seven threads, whose
 placement CI's run of 267a150 repeated bit for bit; place-revb-r23 to
 grt-revb-r23 are its Rev B, niced beside it.
+Skew-r32a (a trial of the skew stage that clocked an SRAM later by a
+buffer, its row the final extraction) and r32b are run again from
+route-r31a's ECO database; revb-r23 goes on from grt-revb-r23. Their
+stages after detailed routing ran in one build folder, into which the
+earlier stages were copied with matching stamps, driven by make from a
+working tree of efdd9f5's content and, from revb-r23's sizing round on,
+from the project's checkout at c24be3a;
+each row is the extraction at the start of the next step, and the final
+rows' cell areas are sign-off's.
