@@ -251,7 +251,7 @@ ECO_MAX_SHIFT     = 4.8
 # get a buffer at the pin (the macros' limit is 64 fF), and its cell
 ECO_MACRO_OUTPUT_CAP    = 54
 ECO_MACRO_OUTPUT_BUFFER = sg13g2_buf_8
-export RESIZE_MAX_SHIFT ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_OPTIONS ECO_REPAIR_PASSES ECO_MAX_SHIFT ECO_MACRO_OUTPUT_CAP ECO_MACRO_OUTPUT_BUFFER RC_SCALE
+export ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_OPTIONS ECO_REPAIR_PASSES ECO_MAX_SHIFT ECO_MACRO_OUTPUT_CAP ECO_MACRO_OUTPUT_BUFFER RC_SCALE
 export ROUTE_ADJUSTMENTS GRT_TOP_LAYER WAY_ROUTE_ADJUSTMENTS RCX_RULES GRT_ITERATIONS DRT_END_ITERATION ANTENNA_ROUNDS
 
 # Clock arrival ECO on the routed database (flow/skew_plan.tcl and
@@ -297,6 +297,7 @@ RESIZE_SETUP_MARGIN = 0.03
 # fanout tree of sg13g2_buf_1 into the lanes, for want of room (run
 # revb-r23, -0.121 ns before and after the round)
 RESIZE_MAX_SHIFT ?= $(ECO_MAX_SHIFT)
+export RESIZE_MAX_SHIFT
 # The clock arrival closing after the sizing round (flow/skew_close.tcl),
 # on where SKEW_CLOSE is non-empty, as on both levels since the RTL mends of
 # design review rows D1 to D5 left Rev A at -0.330 ns at global routing
