@@ -275,7 +275,38 @@ pdn-check-bad: $(FLOW_DIR)/2_floorplan.odb
 	  || { echo "grid check failed for another reason ($(FLOW_DIR)/pdn_bad/3_pdn.out)"; exit 1; }
 	@echo "grid check rejected the bad strap offset, as it must"
 
-flow-ci: flow-checks floorplan-check floorplan-check-bad pdn-check-bad
+# Every setting that a stage reads, set for the level that the make is for.
+# Those of OPTIONAL_SETTINGS may be empty, as each one's comment in
+# flow/config.mk says; any other empty setting fails here rather than
+# hours later in the stage that reads it.
+OPTIONAL_SETTINGS = CHANNEL_UNITS CTS_BUFFER_LOADS PIN_SOURCE WAY_ROUTE_ADJUSTMENTS
+STAGE_SETTINGS    = $(sort $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) \
+                    $(CTS_SETTINGS) $(GRT_SETTINGS) $(ECO_SETTINGS) $(SKEW_SETTINGS) $(CLOSE_SETTINGS) \
+                    $(FINAL_SETTINGS) RESIZE_ROUND RESIZE_SETUP_MARGIN RESIZE_MAX_SHIFT SKEW_CLOSE)
+EMPTY_SETTINGS    = $(strip $(foreach name,$(filter-out $(OPTIONAL_SETTINGS),$(STAGE_SETTINGS)),$(if $(strip $($(name))),,$(name))))
+
+.PHONY: settings-check settings-check-bad revb-settings-check
+settings-check:
+	@if [ -n "$(EMPTY_SETTINGS)" ]; then \
+	  echo "settings check failed ($(FLOW_DIR)): empty: $(EMPTY_SETTINGS)"; exit 1; \
+	fi
+	@echo "settings check passed ($(FLOW_DIR)): $(words $(STAGE_SETTINGS)) settings, empty only where allowed: $(filter $(OPTIONAL_SETTINGS),$(foreach name,$(STAGE_SETTINGS),$(if $(strip $($(name))),,$(name))))"
+
+# Rev B's settings, without the floorplan that its stages need
+revb-settings-check:
+	$(MAKE) --no-print-directory settings-check $(REVB_SETTINGS)
+
+# A stage setting left empty must fail the check.
+settings-check-bad:
+	@mkdir -p $(dir $(FLOW_DIR))
+	@if $(MAKE) --no-print-directory settings-check RESIZE_MAX_SHIFT= > $(FLOW_DIR)-settings-bad.out 2>&1; then \
+	  echo "settings check passed an empty RESIZE_MAX_SHIFT"; exit 1; \
+	fi
+	@grep -q "empty: RESIZE_MAX_SHIFT" $(FLOW_DIR)-settings-bad.out \
+	  || { echo "settings check failed for another reason ($(FLOW_DIR)-settings-bad.out)"; exit 1; }
+	@echo "settings check rejected the empty RESIZE_MAX_SHIFT, as it must"
+
+flow-ci: settings-check settings-check-bad revb-settings-check flow-checks floorplan-check floorplan-check-bad pdn-check-bad
 
 # ----------------------------------------------------------------------------
 # Estimate against extraction
