@@ -33,6 +33,11 @@ FAST_CORNER       = fast_1p32V_m40C
 SRAM_FAST_CORNER  = fast_1p32V_m55C
 STDCELL_FAST_LIB  = $(STDCELL_DIR)/lib/sg13g2_stdcell_$(FAST_CORNER).lib
 SRAM_FAST_LIBS    = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_$(SRAM_FAST_CORNER).lib)
+# The typical corner, where the sign-off command limits the clock pins'
+# slew: loaded by the stages that move clock pins and by the final stage
+TYP_CORNER        = typ_1p20V_25C
+STDCELL_TYP_LIB   = $(STDCELL_DIR)/lib/sg13g2_stdcell_$(TYP_CORNER).lib
+SRAM_TYP_LIBS     = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_$(TYP_CORNER).lib)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -286,6 +291,13 @@ SKEW_MAX_PATHS    = 200
 # The cells' fanout limit (Liberty max_fanout), which the stage restores on
 # any clock tree net over it before its other edits
 CLOCK_FANOUT_LIMIT = 8
+# The sign-off command's limit on a clock pin's slew at the typical corner,
+# in ns, and the part of it that the skew stage and the closing hold back
+# for the wire that routing adds to a pin that they move (flow/clock_slew.tcl):
+# Rev B's final database of run route-revb-r23 read 166.98 ps at one
+# register's clock pin, which these stages then checked at no corner.
+CLOCK_SLEW_LIMIT  = 0.150
+CLOCK_SLEW_MARGIN = 0.015
 # The round number that the sizing round after the skew stage takes, and
 # its setup margin: with none, route-r11 read -0.002 ns in the flow's
 # extraction and -0.0008 ns at sign-off on one endpoint.
@@ -314,6 +326,7 @@ CLOSE_BUFFERS       = sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 \
 CLOSE_MAX_DISTANCE  = 50
 CLOSE_PAD_SETUP     = 1.0
 export CLOSE_ROUND CLOSE_BUFFERS CLOSE_MAX_DISTANCE CLOSE_PAD_SETUP
+export STDCELL_TYP_LIB SRAM_TYP_LIBS CLOCK_SLEW_LIMIT CLOCK_SLEW_MARGIN
 export CLOCK_FANOUT_LIMIT SKEW_CLOCK SKEW_SRAM_LEAD SKEW_SRAM_TOLERANCE SKEW_WINDOW SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_MIN_DELAY SKEW_MAX_STAGES SKEW_BUFFERS SKEW_OVERSHOOT SKEW_PASSES SKEW_MAX_PATHS
 
 # ----------------------------------------------------------------------------

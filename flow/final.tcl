@@ -28,3 +28,10 @@ write_sdc     $out/6_final.sdc
 # One SPEF for each corner, 6_final_CORNER.spef (flow/extraction.tcl)
 read_corner_spefs [write_corner_spefs $out/6_final $stage_corners]
 report_stage 6_final
+
+# The clock pins' slew at the typical corner, where the sign-off command
+# limits it
+source flow/clock_slew.tcl
+set report [open $out/6_final.txt a]
+puts $report [clock_slew_line]
+close $report

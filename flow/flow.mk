@@ -58,11 +58,11 @@ GRT_SETTINGS       = ROUTE_ADJUSTMENTS GRT_TOP_LAYER WAY_ROUTE_ADJUSTMENTS FILL_
 ECO_SETTINGS       = ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_OPTIONS ECO_REPAIR_PASSES ECO_MAX_SHIFT ECO_MACRO_OUTPUT_CAP ECO_MACRO_OUTPUT_BUFFER \
                      DONT_USE_CELLS RCX_RULES RC_SCALE \
                      DRT_END_ITERATION ANTENNA_ROUNDS FILL_CELLS ROUTE_ADJUSTMENTS GRT_TOP_LAYER GRT_ITERATIONS SIGNAL_LAYERS CLOCK_LAYERS
-SKEW_SETTINGS      = CLOCK_FANOUT_LIMIT CTS_TREE_BUFFER CTS_BUFFERS SKEW_CLOCK SKEW_SRAM_LEAD SKEW_SRAM_TOLERANCE SKEW_WINDOW SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_MIN_DELAY SKEW_MAX_STAGES SKEW_BUFFERS SKEW_OVERSHOOT SKEW_PASSES SKEW_MAX_PATHS \
+SKEW_SETTINGS      = STDCELL_TYP_LIB SRAM_TYP_LIBS CLOCK_SLEW_LIMIT CLOCK_SLEW_MARGIN CLOCK_FANOUT_LIMIT CTS_TREE_BUFFER CTS_BUFFERS SKEW_CLOCK SKEW_SRAM_LEAD SKEW_SRAM_TOLERANCE SKEW_WINDOW SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_MIN_DELAY SKEW_MAX_STAGES SKEW_BUFFERS SKEW_OVERSHOOT SKEW_PASSES SKEW_MAX_PATHS \
                      DONT_USE_CELLS RCX_RULES RC_SCALE \
                      DRT_END_ITERATION ANTENNA_ROUNDS FILL_CELLS ROUTE_ADJUSTMENTS GRT_TOP_LAYER SIGNAL_LAYERS CLOCK_LAYERS
-CLOSE_SETTINGS     = CLOSE_ROUND CLOSE_BUFFERS CLOSE_MAX_DISTANCE CLOSE_PAD_SETUP SKEW_CLOCK SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_MAX_STAGES SKEW_PASSES SKEW_MAX_PATHS
-FINAL_SETTINGS     = RCX_RULES RC_SCALE
+CLOSE_SETTINGS     = STDCELL_TYP_LIB SRAM_TYP_LIBS CLOCK_SLEW_LIMIT CLOCK_SLEW_MARGIN CTS_BUFFERS CLOSE_ROUND CLOSE_BUFFERS CLOSE_MAX_DISTANCE CLOSE_PAD_SETUP SKEW_CLOCK SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_MAX_STAGES SKEW_PASSES SKEW_MAX_PATHS
+FINAL_SETTINGS     = RCX_RULES RC_SCALE STDCELL_TYP_LIB SRAM_TYP_LIBS CLOCK_SLEW_LIMIT
 
 $(FLOW_DIR)/synth.stamp: FORCE
 	$(call stamp,flow/synth.tcl flow/flop_map.v $(RTL_FILE_LIST) $(RTL_SOURCES),$(SYNTH_SETTINGS))
@@ -101,15 +101,15 @@ $(FLOW_DIR)/eco.stamp: FORCE
 	$(call stamp,$(PLATFORM_FILES) flow/routing.tcl flow/extraction.tcl flow/eco_extract.tcl flow/eco.tcl,$(ECO_SETTINGS))
 
 $(FLOW_DIR)/skew.stamp: FORCE
-	$(call stamp,$(PLATFORM_FILES) flow/routing.tcl flow/extraction.tcl flow/skew_plan.tcl flow/skew.tcl,$(SKEW_SETTINGS))
+	$(call stamp,$(PLATFORM_FILES) flow/routing.tcl flow/extraction.tcl flow/skew_plan.tcl flow/skew.tcl flow/clock_slew.tcl,$(SKEW_SETTINGS))
 
 # The closing's scripts and settings count only where it is set, so that
 # a level without it keeps its stamp.
 $(FLOW_DIR)/resize.stamp: FORCE
-	$(call stamp,$(PLATFORM_FILES) flow/routing.tcl flow/extraction.tcl flow/eco_extract.tcl flow/eco.tcl $(if $(SKEW_CLOSE),flow/skew.tcl flow/skew_close.tcl),$(ECO_SETTINGS) RESIZE_ROUND RESIZE_SETUP_MARGIN $(if $(filter-out $(ECO_MAX_SHIFT),$(RESIZE_MAX_SHIFT)),RESIZE_MAX_SHIFT) $(if $(SKEW_CLOSE),SKEW_CLOSE $(CLOSE_SETTINGS)))
+	$(call stamp,$(PLATFORM_FILES) flow/routing.tcl flow/extraction.tcl flow/eco_extract.tcl flow/eco.tcl $(if $(SKEW_CLOSE),flow/skew.tcl flow/skew_close.tcl flow/clock_slew.tcl),$(ECO_SETTINGS) RESIZE_ROUND RESIZE_SETUP_MARGIN $(if $(filter-out $(ECO_MAX_SHIFT),$(RESIZE_MAX_SHIFT)),RESIZE_MAX_SHIFT) $(if $(SKEW_CLOSE),SKEW_CLOSE $(CLOSE_SETTINGS)))
 
 $(FLOW_DIR)/final.stamp: FORCE
-	$(call stamp,$(PLATFORM_FILES) flow/extraction.tcl flow/final.tcl,$(FINAL_SETTINGS))
+	$(call stamp,$(PLATFORM_FILES) flow/extraction.tcl flow/final.tcl flow/clock_slew.tcl,$(FINAL_SETTINGS))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -176,13 +176,14 @@ $(FLOW_DIR)/6_3_eco.odb: $(FLOW_DIR)/6_2_route.odb $(FLOW_DIR)/eco.stamp
 	@cat $(FLOW_DIR)/6_3_eco_rounds.txt
 
 # The clock arrival ECO: a plan at the slow corner alone, then the edits and
-# the routing of the changed nets with both corners loaded
+# the routing of the changed nets with the slow, fast and typical corners
+# loaded (the last for the clock pins' slew)
 skew: $(FLOW_DIR)/6_4_skew.odb
 $(FLOW_DIR)/6_4_skew.odb: $(FLOW_DIR)/6_3_eco.odb $(FLOW_DIR)/skew.stamp
 	@rm -f $(FLOW_DIR)/6_4_skew.time
 	SKEW_IN=$(FLOW_DIR)/6_3_eco.odb \
 	  $(OPENROAD) -log $(FLOW_DIR)/6_4_skew_plan.log flow/skew_plan.tcl
-	SKEW_IN=$(FLOW_DIR)/6_3_eco.odb SKEW_OUT=$@ STAGE_CORNERS="slow fast" \
+	SKEW_IN=$(FLOW_DIR)/6_3_eco.odb SKEW_OUT=$@ STAGE_CORNERS="slow fast typ" \
 	  /usr/bin/time -f "skew %e s" -o $(FLOW_DIR)/6_4_skew.time \
 	  $(OPENROAD) -log $(FLOW_DIR)/6_4_skew.log flow/skew.tcl
 	@tail -n 12 $(FLOW_DIR)/6_4_skew.txt
@@ -211,9 +212,9 @@ $(FLOW_DIR)/6_5_resize.odb: $(FLOW_DIR)/6_4_skew.odb $(FLOW_DIR)/resize.stamp
 	  $(OPENROAD) -log $(FLOW_DIR)/6_5_resize.log flow/eco.tcl
 	@tail -n 8 $(FLOW_DIR)/6_3_eco_rounds.txt
 ifneq ($(SKEW_CLOSE),)
-	ECO_IN=$(RESIZE_SIZED) ECO_ROUND=$(CLOSE_ROUND) STAGE_CORNERS="slow fast" \
+	ECO_IN=$(RESIZE_SIZED) ECO_ROUND=$(CLOSE_ROUND) STAGE_CORNERS="slow fast typ" \
 	  $(OPENROAD) -log $(FLOW_DIR)/6_5_close_extract.log flow/eco_extract.tcl
-	CLOSE_IN=$(RESIZE_SIZED) CLOSE_OUT=$@ STAGE_CORNERS="slow fast" \
+	CLOSE_IN=$(RESIZE_SIZED) CLOSE_OUT=$@ STAGE_CORNERS="slow fast typ" \
 	  /usr/bin/time -f "close %e s" -a -o $(FLOW_DIR)/6_5_resize.time \
 	  $(OPENROAD) -log $(FLOW_DIR)/6_5_close.log flow/skew_close.tcl
 	@cat $(FLOW_DIR)/6_5_close.txt
@@ -222,7 +223,7 @@ endif
 final: $(FLOW_DIR)/6_final.odb
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_5_resize.odb $(FLOW_DIR)/final.stamp
 	/usr/bin/time -f "final %e s" -o $(FLOW_DIR)/6_final.time \
-	  env STAGE_CORNERS="slow fast" $(OPENROAD) -log $(FLOW_DIR)/6_final.log flow/final.tcl
+	  env STAGE_CORNERS="slow fast typ" $(OPENROAD) -log $(FLOW_DIR)/6_final.log flow/final.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final $(OPENROAD) \
 	  -log $(FLOW_DIR)/6_final_image.log flow/image.tcl
 

@@ -18,9 +18,11 @@
 #    where it raises the worse of the two slacks (in and out) by at least
 #    5 ps. Each buffer is the cell of SKEW_BUFFERS that raises it most.
 # Every edit keeps hold at the sink's inputs and outputs at
-# SKEW_HOLD_MARGIN or above (with the fast corner loaded), and the sink's
-# arrival in the plan's window. The new cells alone are then legalised, and
-# the changed nets routed again, as in the ECO stage (flow/eco.tcl).
+# SKEW_HOLD_MARGIN or above (with the fast corner loaded), the sink's
+# arrival in the plan's window, and the clock pins that it touches within
+# the clock slew limit at the typical corner (flow/clock_slew.tcl). The new
+# cells alone are then legalised, and the changed nets routed again, as in
+# the ECO stage (flow/eco.tcl).
 
 set out $::env(FLOW_DIR)
 
@@ -33,6 +35,7 @@ read_sdc $out/6_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 read_corner_spefs [lmap corner $stage_corners { string cat $out/6_4_skew_$corner.spef }]
+source flow/clock_slew.tcl
 
 # Procedures of another stage's script, which defines them ahead of its
 # commands (flow/skew_close.tcl takes this stage's so)
@@ -212,11 +215,13 @@ proc move_pins {iterms net} {
 # hold kept and the probe's arrival at most top; kept only where the score
 # rises by 5 ps or more. The cells are tried fastest first, and the search
 # stops at the first that scores lower than the one before it or breaks
-# hold or the window, since a slower cell only moves further. Returns the
-# buffer, or "" with nothing changed.
+# hold or the window, since a slower cell only moves further; a cell that
+# misses the clock slew is passed over. Returns the buffer, or "" with
+# nothing changed.
 proc delay_stage {inst front probe top} {
     global masters
     set before [score $inst]
+    set slew0 [slew_before [list [[lindex $front 0] getNet]]]
     set buffer [add_buffer $front]
     set best ""
     set best_score $before
@@ -224,6 +229,9 @@ proc delay_stage {inst front probe top} {
     foreach cell $masters {
         $buffer swapMaster $cell
         if {[arrival $probe] > $top || ![hold_ok $inst]} break
+        # A stronger cell loads the net ahead more, a weaker one drives its
+        # own net slower: either can miss the slew where the other does not
+        if {![slew_ok [buffer_nets $buffer] $slew0]} continue
         set now [score $inst]
         if {$now < $last} break
         set last $now
@@ -370,9 +378,17 @@ proc move_earlier {inst floor top} {
     set undo {}
     set best_undo 0
     for {set level 1} {$level <= 3} {incr level} {
+        set nets [list [[lindex $pins 0] getNet]]
+        set driver [driver_of [lindex $nets 0]]
+        if {$driver ne "" && [$driver findITerm A] ne "NULL" && [[$driver findITerm A] getNet] ne "NULL"} {
+            lappend nets [[$driver findITerm A] getNet]
+        }
+        set slew0 [slew_before $nets]
         set from [retap $pins]
         if {$from eq ""} break
         lappend undo [list retap $pins $from]
+        # The net ahead must keep the clock slew with the pins on it
+        if {![slew_ok [list [[lindex $pins 0] getNet]] $slew0]} break
         if {[arrival $probe] < $floor || ![hold_ok $inst]} {
             # Too early, or hold broken: buffers back first
             set buffer [delay_stage $inst [front_of $pins] $probe $top]
@@ -441,6 +457,7 @@ global_route -start_incremental
 set report [open $out/6_4_skew.txt w]
 puts $report [format "start: setup %.3f ns (slow), hold %.3f ns (fast); window %.3f to %.3f ns late arrival" \
     [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] $floor_late $top_late]
+puts $report "start: [clock_slew_line]"
 
 # ----------------------------------------------------------------------------
 # Clock nets over the cells' fanout limit
@@ -492,7 +509,9 @@ proc split_clock_fanout {block limit} {
             $buffer swapMaster $cell_master
             lappend added "[$buffer getName] ([llength $group])"
         }
-        puts $report [format "fanout   %s: %d loads of %s split under %s" [$net getName] $count [$driver getName] [join $added ", "]]
+        lassign [slew_worst [list $net]] slew where
+        puts $report [format "fanout   %s: %d loads of %s split under %s; typical clock slew below %.1f ps at %s" \
+            [$net getName] $count [$driver getName] [join $added ", "] [expr {$slew * 1000}] $where]
         incr split
     }
     return $split
@@ -512,8 +531,9 @@ set summary [dict create]
 # stage, and took setup to -0.094 ns), while the driver's size moves the
 # arrival in finer steps, on nets whose extracted parasitics stay valid.
 # The cell of CTS_BUFFERS whose added delay is nearest the wanted delay,
-# with at most SKEW_OVERSHOOT more and hold kept at the SRAM and over the
-# whole block, is taken. Returns "driver old -> new", or "".
+# with at most SKEW_OVERSHOOT more, hold kept at the SRAM and over the
+# whole block, and the clock slew kept below it, is taken. Returns
+# "driver old -> new", or "".
 proc sram_only_tree {net} {
     foreach iterm [loads_of $net] {
         set inst [$iterm getInst]
@@ -530,6 +550,7 @@ proc resize_sram_driver {inst pins probe base delay limit} {
     if {$driver eq "" || ![regexp {^(clkbuf|delaybuf)_} [$driver getName]] || ![sram_only_tree $net]} { return "" }
     set original [$driver getMaster]
     set hold_floor [expr {min([sta::worst_slack -corner fast -min], $::env(SKEW_HOLD_MARGIN))}]
+    set slew0 [slew_before [list [[$driver findITerm X] getNet]]]
     set best $original
     set best_gap $delay
     foreach name $::env(CTS_BUFFERS) {
@@ -539,6 +560,7 @@ proc resize_sram_driver {inst pins probe base delay limit} {
         set now [expr {[arrival $probe] - $base}]
         if {$now > $delay + $::env(SKEW_OVERSHOOT) || $now > $limit} continue
         if {![hold_ok $inst] || [sta::worst_slack -corner fast -min] < $hold_floor} continue
+        if {![slew_ok [list [[$driver findITerm X] getNet]] $slew0]} continue
         if {abs($delay - $now) < $best_gap} { set best $cell; set best_gap [expr {abs($delay - $now)}] }
     }
     $driver swapMaster $best
@@ -575,6 +597,7 @@ foreach entry $entries {
         # the limit, and passes what is still wanted by no more than
         # SKEW_OVERSHOOT; else the one that adds least
         set front [front_of $pins]
+        set slew0 [slew_before [list [[lindex $front 0] getNet]]]
         set buffer [add_buffer $front]
         set best ""
         set best_added 1e9
@@ -582,6 +605,7 @@ foreach entry $entries {
             $buffer swapMaster $cell
             set now [expr {[arrival $probe] - $base}]
             if {![hold_ok $inst] || $now > $limit} continue
+            if {![slew_ok [buffer_nets $buffer] $slew0]} continue
             # An SRAM's lead is the specification's limit, so its read
             # paths may lose setup here; a register's launched paths keep
             # the margin
@@ -665,8 +689,8 @@ for {set pass 1} {$pass <= $::env(SKEW_PASSES)} {incr pass} {
             }
         }
     }
-    puts $report [format "pass %d: %d paths under the margin taken; %d sinks later, %d earlier, %d SRAMs with a clock net per port left; setup %.3f ns, hold %.3f ns" \
-        $pass [llength $paths] $later $earlier $split [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+    puts $report [format "pass %d: %d paths under the margin taken; %d sinks later, %d earlier, %d SRAMs with a clock net per port left; setup %.3f ns, hold %.3f ns; %d trials refused for clock slew so far" \
+        $pass [llength $paths] $later $earlier $split [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] $::slew_refused]
     flush $report
     if {$later + $earlier == 0} break
 }
@@ -696,6 +720,7 @@ foreach inst [$block getInsts] {
 dict for {key n} $summary { puts $report "$n entries, $key" }
 puts $report [format "edited: setup %.3f ns (slow), hold %.3f ns (fast), %d buffers added, %d without load removed, before routing" \
     [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] $added $removed]
+puts $report "edited: [clock_slew_line], before routing"
 flush $report
 
 # ----------------------------------------------------------------------------

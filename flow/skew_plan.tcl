@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 # Reads the ECO stage's database (SKEW_IN), extracts it, and writes for
-# flow/skew.tcl the SPEF of each corner (6_4_skew_CORNER.spef) and the plan
+# flow/skew.tcl the SPEF of each of its corners (6_4_skew_CORNER.spef:
+# slow, fast and typical) and the plan
 # 6_4_skew_plan.txt: how much later some sinks of SKEW_CLOCK should be
 # clocked at the slow corner, and the window that every sink should stay
 # in. The session loads the slow corner alone, so
@@ -34,7 +35,7 @@ read_sdc $out/6_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-set spefs [write_corner_spefs $out/6_4_skew {slow fast}]
+set spefs [write_corner_spefs $out/6_4_skew {slow fast typ}]
 read_spef [lindex $spefs 0]
 report_wns
 
