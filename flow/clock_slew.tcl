@@ -13,10 +13,16 @@
 # loads drive, has a typical slew within CLOCK_SLEW_LIMIT less
 # CLOCK_SLEW_MARGIN, or no higher than before the edit (the clock tree
 # builder leaves some leaf nets above that, such as the pending table's
-# link clocks, whose registers an edit may still move off them). Edits are timed before their wires are routed: a pin
-# moved onto a net is not in that net's parasitics until it is routed, so
-# its own branch of wire is not counted, and the margin stands for it; the
-# net's annotated loads give the slew that the net's own wire makes.
+# link clocks, whose registers an edit may still move off them).
+#
+# This check does not hold the limit after routing. Edits are timed before
+# their wires are routed: a pin moved onto a net is not in that net's
+# parasitics, and the net's wire as routed again is not known. In run
+# route-revb-r25 the skew stage moved stage_decide[6] and check_line[20]
+# (and a buffer of its own) from leaf nets onto the trunk net
+# clknet_5_3_0_clk_mem_regs, whose loads span about 300 um; it read a
+# worst clock pin slew of 106.1 ps before routing, and the closing stage's
+# extraction of the routed result 171.5 ps at stage_decide[6].
 proc typ_slew {iterm} {
     set worst 0.0
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]

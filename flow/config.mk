@@ -293,9 +293,8 @@ SKEW_MAX_PATHS    = 200
 CLOCK_FANOUT_LIMIT = 8
 # The sign-off command's limit on a clock pin's slew at the typical corner,
 # in ns, and the part of it that the skew stage and the closing hold back
-# for the wire that routing adds to a pin that they move (flow/clock_slew.tcl):
-# Rev B's final database of run route-revb-r23 read 166.98 ps at one
-# register's clock pin, which these stages then checked at no corner.
+# for the wire that routing adds to a pin that they move (flow/clock_slew.tcl,
+# which says how far this holds).
 CLOCK_SLEW_LIMIT  = 0.150
 CLOCK_SLEW_MARGIN = 0.015
 # The round number that the sizing round after the skew stage takes, and

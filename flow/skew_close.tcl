@@ -27,9 +27,8 @@
 # register then gains. SKEW_PASSES passes run, so that a register whose
 # launched paths come under the margin can be clocked later in turn.
 #
-# Before these, each clock net with a pin over the clock slew limit (less
-# its margin) on the stage's extraction gets a larger driver
-# (repair_clock_slew below): the skew stage times its edits before routing.
+# The report gives the worst clock pin slew at the typical corner on the
+# stage's extraction, the first of the skew stage's edits as routed.
 #
 # Unlike the skew stage, this one moves no clock pin up the tree, leaves
 # the SRAMs alone, and takes narrow cells only: the bar's rows leave few
@@ -231,65 +230,11 @@ proc unpad {cell} {
 set distances {}
 set pads 0
 
-# Clock pins over the slew limit on this stage's extraction, which is the
-# first of the skew stage's edits as routed: the driver of each such pin's
-# net takes a larger cell of CTS_BUFFERS, the first that brings every load
-# of the net (and one level below) within CLOCK_SLEW_LIMIT less
-# CLOCK_SLEW_MARGIN, else the largest, each kept only where hold over the
-# block stays at SKEW_HOLD_MARGIN and setup at SKEW_SETUP_MARGIN (or at
-# their values before, where lower). Returns one line for each net.
-proc repair_clock_slew {} {
-    set budget [expr {$::env(CLOCK_SLEW_LIMIT) - $::env(CLOCK_SLEW_MARGIN)}]
-    set nets {}
-    foreach pin [all_registers -clock_pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {[typ_slew $iterm] > $budget} { lappend nets [[$iterm getNet] getName] }
-    }
-    set lines {}
-    foreach name [lsort -unique $nets] {
-        set net [$::block findNet $name]
-        set slew0 [lindex [slew_worst [list $net]] 0]
-        set driver [driver_of $net]
-        set at [expr {$driver eq "" ? -1 : [lsearch -exact $::env(CTS_BUFFERS) [[$driver getMaster] getName]]}]
-        if {$at < 0} {
-            lappend lines [format "  %-40s %.1f ps, left: its driver is no cell of CTS_BUFFERS" $name [expr {$slew0 * 1000}]]
-            continue
-        }
-        set original [$driver getMaster]
-        set hold_floor [expr {min([sta::worst_slack -corner fast -min], $::env(SKEW_HOLD_MARGIN))}]
-        set setup_floor [expr {min([sta::worst_slack -corner slow -max], $::env(SKEW_SETUP_MARGIN))}]
-        set best $original
-        foreach cell_name [lrange $::env(CTS_BUFFERS) [expr {$at + 1}] end] {
-            set cell [[ord::get_db] findMaster $cell_name]
-            if {$cell eq "NULL"} { error "no master $cell_name" }
-            $driver swapMaster $cell
-            if {[sta::worst_slack -corner fast -min] < $hold_floor || [sta::worst_slack -corner slow -max] < $setup_floor} continue
-            set best $cell
-            if {[lindex [slew_worst [list $net]] 0] <= $budget} break
-        }
-        $driver swapMaster $best
-        lassign [slew_worst [list $net]] slew where
-        if {$best eq $original} {
-            lappend lines [format "  %-40s %.1f ps at %s, left: no larger cell of CTS_BUFFERS than its driver's (%s) keeps the margins" \
-                $name [expr {$slew0 * 1000}] $where [$original getName]]
-            continue
-        }
-        lappend ::slew_resized [$driver getName]
-        lappend lines [format "  %-40s %.1f -> %.1f ps (worst at %s), driver %s %s -> %s" $name \
-            [expr {$slew0 * 1000}] [expr {$slew * 1000}] $where [$driver getName] [$original getName] [$best getName]]
-    }
-    return $lines
-}
-set slew_resized {}
 
 set report [open $out/6_5_close.txt w]
 puts $report [format "start: setup %.3f ns (slow), hold %.3f ns (fast); window top %.3f ns late arrival" \
     [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] $top_late]
 puts $report "start: [clock_slew_line], extracted"
-set lines [repair_clock_slew]
-puts $report "clock nets with a pin over the slew limit less the margin: [llength $lines]; [llength $slew_resized] drivers resized"
-foreach line $lines { puts $report $line }
-if {[llength $lines]} { puts $report "after: [clock_slew_line]" }
 flush $report
 set setup_margin $::env(SKEW_SETUP_MARGIN)
 set moved {}
@@ -357,11 +302,10 @@ flush $report
 # ----------------------------------------------------------------------------
 
 # Every new cell stands on a free site already; the legaliser, with every
-# other cell locked but the resized clock drivers, must leave them there.
+# other cell locked, must leave them there.
 set new_cells [lmap inst [$block getInsts] { expr {[dict exists $before inst [$inst getName]] ? [continue] : $inst} }]
 set placed [lmap inst $new_cells { list [$inst getName] [$inst getLocation] }]
-legalise_new_cells $block $before [llength $slew_resized]
-if {[llength $slew_resized]} { puts $report [moves_report $block $before] }
+legalise_new_cells $block $before
 set shifted [lmap entry $placed {
     lassign $entry name location
     expr {[[$block findInst $name] getLocation] eq $location ? [continue] : $name}
