@@ -625,12 +625,14 @@ taken.
 Defects after release 1.2
 =========================
 
-Rows D1 to D8 are faults of the RTL found after release 1.2, each with a
-case that fails at the ports and a cause traced through the RTL. Each is
-mended in Rev A's RTL and in Rev B's patch alike, and each case is a test of
-the bench that fails before the mend and passes after it, on both
+Rows D1 to D10 are faults of the RTL found after release 1.2, each with a
+case that fails at the ports and a cause traced through the RTL. D1 to D8
+are mended in Rev A's RTL and in Rev B's patch alike, and each case is a
+test of the bench that fails before the mend and passes after it, on both
 revisions: rows D1 to D5 on the RTL of commit d8c1c3d, rows D6 to D8, which
-D1 to D5's mends left, on the RTL of commit ae6e215.
+D1 to D5's mends left, on the RTL of commit ae6e215. D9 and D10 are open:
+the RTL of the signed-off layouts has them, and their cases are not yet
+tests of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -763,3 +765,42 @@ D1 to D5's mends left, on the RTL of commit ae6e215.
      - Bench test ``recovery_cases``, cases
        ``case_rearm_during_transaction`` on two sets and ways: one
        RECOVER, the error counts and the scoreboard.
+   * - D9
+     - 1000 requests to 1000 lines (line i in set i mod 256), each held
+       exclusive by one core, with every ready high: the first k are
+       READ_SHARED or READ_UNIQUE by another core, so each probes the
+       owner, which acknowledges in the next cycle, and the rest are
+       READ_SHARED by the owners, with no probe. With k = 4, 6, 8 or 12
+       the 1000 were accepted in 1002 to 1004 cycles (k = 2: 1000). The
+       first grants, acknowledged while the stream's grants hold every
+       place, wait in their BLT entries for as long as the stream lasts;
+       after 128 cycles D7's patience stops new requests until the
+       arbiter has moved one. Interface 4.2 gives one request per cycle
+       without that exception.
+     - Medium
+     - Open. A mend tried outside the tree, not laid out: while a grant
+       has waited 128 cycles, DECIDE makes the grants that it would send
+       at once wait in their BLT entries as acknowledged ones, so that the
+       arbiter moves a waiting grant into the place that each leaves and
+       MATCH goes on taking one request per cycle.
+     - A bench window run outside the tree on the current RTL, with the
+       first 2, 4, 6, 8 and 12 requests probed (not yet in the bench).
+   * - D10
+     - Twelve lines kept busy by held acknowledges, and line L held by
+       core 7: T, a read of L whose DOWNGRADE core 7 holds back, and Q, a
+       read of L queued behind T; then a stream of 100 reads of the busy
+       lines, queued at one per cycle, and core 7 acknowledges 20 to 27
+       cycles into it. For half of the start offsets Q's grant was valid
+       79 to 85 cycles after T's grant transfer, just after the stream,
+       instead of 9 or 10. The replay arbiter leaves the entry chosen in
+       the last cycle out of the next choice whether or not it issued, so
+       a lone candidate whose list head waits for its macro is chosen
+       every other cycle, and each of its tries meets a write to its own
+       macro while the stream enqueues one request per cycle.
+     - Medium
+     - Open. A mend tried outside the tree, not laid out: the choice
+       leaves out only an entry that issues, which each entry's own flags
+       tell, since the choice register is one-hot; with it Q's grant was
+       valid 9 or 10 cycles after T's transfer at every offset.
+     - A bench case run outside the tree on the current RTL, start
+       offsets 20 to 27 (not yet in the bench).

@@ -389,8 +389,11 @@ has its macro first. The replay arbiter chooses an entry one cycle ahead of
 its issue, so that the macros' address and enable come from the chosen
 entry's register and not from the entries' flags. The choice issues if the
 entry is still a candidate. A replay whose list head lies in the macro being
-written waits, and its entry is chosen again. The entry that issues is left
-out of the next choice. The read data go straight from the macro pins into
+written waits, and its entry is chosen again. The entry chosen in the last
+cycle is left out of the next choice, whether it issued or waited, so a lone
+entry whose list head waits for its macro is chosen every other cycle; while
+enqueues arrive at one per cycle, each of its tries can meet a write to its
+own macro (design review row D10, open). The read data go straight from the macro pins into
 the replay register, and a replay reaches MATCH two cycles after its issue. A slot is freed when its
 request leaves the list at MATCH.
 
