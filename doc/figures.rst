@@ -11,14 +11,20 @@ under ``runs/``.
 
 The figures are those of the current RTL (9db290d's: the mends of design
 review rows D1 to D8 and the restructures of rows T5 and T6). Rev A's run
-final-r32b (flow of commit efdd9f5) passes the sign-off command (SIGNOFF
-PASS). Rev B's run final-revb-r23 (flow of commit c24be3a) fails it on one
-clock pin's slew, and passes its other 29 checks. The project's own checks
-miss the logic cell count, Rev A's starting utilization and the region
-density at placement, and the four-state check cannot run on the RTL;
-these misses stand in ``signoff/pending`` with their figures and causes,
-so the design is not signed off. Record ``runs/route-r32.rst`` describes
-both runs; release 1.2's figures are in ``runs/release-1.2.rst``.
+final-r34 (flow of commit b27aa60, from a clean clone) passes the sign-off
+command (SIGNOFF PASS) with the figures of the earlier run final-r32b.
+Rev B's run final-revb-r23 (flow of commit c24be3a) fails it on one clock
+pin's slew, and passes its other 29 checks; run route-revb-r25 repeated
+its layout through the skew stage and read that pin at 171.5 ps on the
+flow's extraction. The project's own checks miss the logic cell count,
+Rev A's starting utilization and the region density at placement, and the
+four-state check cannot run on the RTL; these misses stand in
+``signoff/pending`` with their figures and causes, so the design is not
+signed off. Records ``runs/route-r32.rst`` and ``runs/route-r34.rst``
+describe the runs; release 1.2's figures are in ``runs/release-1.2.rst``.
+Design review rows D9 and D10 are open faults of the RTL of both
+revisions; D9 costs the throughput figure two to four cycles in 1000
+where a few probed requests lead a long run of requests without probes.
 
 1 Rev A
 =======
@@ -26,7 +32,7 @@ both runs; release 1.2's figures are in ``runs/release-1.2.rst``.
 ===================================  ============================  ====================================  ==============
 Target                               Specification                 Rev A                                 Run
 ===================================  ============================  ====================================  ==============
-Throughput, non-conflicting          1000 per 1000 cycles          1000                                  sign-off bench
+Throughput, non-conflicting          1000 per 1000 cycles          1000 (D9: 1002 to 1004, open)         sign-off bench
 Latency to probe or grant            at most 6 cycles              6                                     sign-off bench
 Logic cells at the floorplan         about 31,000                  37,250                                final-r32b
 Starting utilization                 50%                           53.47%                                final-r32b
@@ -67,6 +73,7 @@ Antenna violations                   none                          0            
 Setup, slow corner                   slack at least 0              +0.014 ns                             final-revb-r23
 Hold, fast corner                    slack at least 0              +0.059 ns                             final-revb-r23
 Clock slew, typical corner           at most 150 ps                167 ps at one pin (fails)             final-revb-r23
+                                                                   171.5 ps there, flow's extraction     close-revb-r25
 Clock insertion, skew, slow corner   at most 3.0 ns, 0.6 ns        2.870 ns, 0.579 ns                    final-revb-r23
 SRAM clock lead, slow corner         at most 0.3 ns                0.257 ns                              final-revb-r23
 Power on the workload                                              72.9 mW                               final-revb-r23
@@ -91,3 +98,9 @@ at both commits. The sign-off and clock figures come from ``signoff run``
 and ``make measure`` on those final databases; the sign-off runs'
 outputs are ``runs/final-r32b-signoff.txt`` and
 ``runs/final-revb-r23-signoff.txt``.
+
+Route-r34 and route-revb-r25 were built in a clean clone at seven threads:
+6adca19 through both ECO stages, then ``make layouts`` of b27aa60 from the
+skew plan on (record ``runs/route-r34.rst``). Final-r34's sign-off output
+is ``runs/route-r34-signoff.txt``; its own checks ran by ``make
+own-checks`` in the clone.

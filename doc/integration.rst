@@ -14,9 +14,10 @@ along the north edge, as four pairs that face four lane channels, and the
 two PRT macros lie on the south edge. The logic fills the channels and the
 bar below the band. The figures of the routed block are those of runs
 final-r32b (Rev A) and final-revb-r23 (Rev B), of the current RTL (record
-``runs/route-r32.rst``). Rev A passes the sign-off command (SIGNOFF PASS);
-Rev B fails it on one clock pin's slew (167 ps against 150 ps at the
-typical corner) and passes its other checks. The project's own checks
+``runs/route-r32.rst``); run final-r34 (record ``runs/route-r34.rst``)
+rebuilt Rev A from a clean clone with the same figures. Rev A passes the
+sign-off command (SIGNOFF PASS); Rev B fails it on one clock pin's slew
+(167 ps against 150 ps at the typical corner) and passes its other checks. The project's own checks
 keep listed misses (logic cells, starting utilization, region density and
 the four-state check of the RTL), so the design is not signed off, as
 *Directory slice figures* states. The hand-off views were built from those
@@ -482,9 +483,11 @@ gds                  KLayout reads the GDS, with the top cell ``dir_slice`` at t
 ``make handoff-dir_slice`` and ``make handoff-dir_slice_revb`` built the
 views of both revisions from final-r32b and final-revb-r23, with no
 failing row in the hand-off check on either (14 rows each), and ``make
+handoff-dir_slice`` built Rev A's again from final-r34 with none, and ``make
 handoff-check-bad`` rejects a fast library written with the slow corner
 loaded. Rev A passes the sign-off command (SIGNOFF PASS, setup +0.048 ns,
-hold +0.063 ns); Rev B fails it on one clock pin's slew and meets setup
-(+0.014 ns) and hold (+0.059 ns) (*Directory slice figures*). The own
+hold +0.063 ns; final-r32b, and final-r34 again); Rev B fails it on one
+clock pin's slew and meets setup (+0.014 ns) and hold (+0.059 ns)
+(*Directory slice figures*). The own
 checks' listed misses stand, so the design is not signed off, and no
 release marks these views.

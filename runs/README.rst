@@ -253,6 +253,18 @@ eco-revb-r23b   efdd9f5  ECO round 3  -0.157    -1.8       0.029    --        0 
 skew-revb-r23   efdd9f5  clock ECO    -0.121    -1.4       0.008    --        0      --              route-r32.rst
 close-revb-r23  c24be3a  resize       +0.021    0.0        0.024    --        0      --              route-r32.rst
 final-revb-r23  c24be3a  final        +0.022    0.0        0.024    --        0      996,220         route-r32.rst
+place-r34       6adca19  placement    +0.001    0.0        -0.560   n/m       n/m    --              route-r34.rst
+cts-r34         6adca19  clock tree   -0.261    -1.3       0.046    n/m       n/m    --              route-r34.rst
+grt-r34         6adca19  global       -0.042    -0.04      0.051    0         n/m    --              route-r34.rst
+eco-r34         6adca19  ECO round 3  +0.001    0.0        0.021    --        0      --              route-r34.rst
+skew-r34        b27aa60  clock ECO    +0.004    n/m        0.020    --        0      --              route-r34.rst
+close-r34       b27aa60  resize       +0.003    n/m        0.031    --        0      --              route-r34.rst
+final-r34       b27aa60  final        +0.030    0.0        0.031    --        0      --              route-r34.rst
+grt-revb-r25    6adca19  global       +0.022    0.0        0.050    0         n/m    --              route-r34.rst
+eco-revb-r25    6adca19  ECO round 3  -0.157    n/m        0.029    --        0      --              route-r34.rst
+skew-revb-r25   b27aa60  clock ECO    -0.121    n/m        0.008    --        0      --              route-r34.rst
+close-revb-r25  b27aa60  resize       +0.021    n/m        0.024    --        0      --              route-r34.rst
+final-revb-r25  b27aa60  final        -0.002    -0.007     -0.056   --        0      --              route-r34.rst
 ==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
@@ -411,3 +423,11 @@ working tree of efdd9f5's content and, from revb-r23's sizing round on,
 from the project's checkout at c24be3a;
 each row is the extraction at the start of the next step, and the final
 rows' cell areas are sign-off's.
+Place-r34 and place-revb-r25 onwards are clean clones at seven threads:
+6adca19 through the ECO stage, then b27aa60's ``make layouts`` from the
+skew plan on. Each row after detailed routing is the flow's extraction at
+the start of the next step (the final rows: the final extraction, hold at
+the fast corner); n/m where that step's report gives no TNS. Every figure
+of r34 equals r31a's and r32b's, and revb-r25's through its skew stage
+equal revb-r23's; final-revb-r25 has the closing stage's clock driver
+resize that a759e29 takes out (record ``runs/route-r34.rst``).

@@ -20,110 +20,106 @@ pending-table macros on the south edge.
 
 Rev A of the current RTL (9db290d's, with the mends of design review rows
 D1 to D8 and the restructures of rows T5 and T6) passes the sign-off
-command: run final-r32b, SIGNOFF PASS with `--record` (record
-`runs/route-r32.rst`, output `runs/final-r32b-signoff.txt`, figures in
-`runs/signoff.csv`), and its own checks pass beside the listed misses.
-Rev B of the same RTL (final-revb-r23) fails the sign-off command on one
-item: the clock slew at one register's clock pin, 167 ps against 150 ps at
-the typical corner (`runs/final-revb-r23-signoff.txt`). Both databases were
-built stage by stage from the committed flows of efdd9f5 (Rev A) and
-c24be3a (Rev B), in a build folder into which earlier stages of the same
-inputs were copied (the record says which); no `make signoff` from a clean
-checkout has repeated them, and no release has been made since release 1.2
-(commit 3c8a45a, whose figures `runs/release-1.2.rst` keeps). The
-project's own checks keep listed misses in `signoff/pending` (starting
-utilization, logic cells, region density at placement, the four-state
-check of the RTL), so the design is not signed off.
+command from a clean clone: run final-r34 (flow of b27aa60), SIGNOFF PASS with `--record` (28 checks; the lock is
+N/A outside the project's home)
+(record `runs/route-r34.rst`, output `runs/route-r34-signoff.txt`, figures
+in `runs/signoff.csv`), with every figure of final-r32b and route-r33, and
+its own checks and hand-off views pass beside the listed misses. Rev B of
+the same RTL fails the clock slew limit at one register's clock pin,
+`stage_decide[6]`: 166.98 ps against 150 ps at the typical corner in
+sign-off of final-revb-r23 (`runs/final-revb-r23-signoff.txt`), 171.5 ps
+on the flow's extraction after the skew stage and its sizing round in run
+route-revb-r25, which
+repeats final-revb-r23's layout through that stage (see Status). So `make
+signoff` of main does not pass for Rev B, and `runs/signoff.csv` still
+holds Rev B's figures of release 1.2 (commit 3c8a45a, whose figures
+`runs/release-1.2.rst` keeps), against which Rev B's record check fails.
+The project's own checks keep listed misses in `signoff/pending`
+(starting utilization, logic cells, region density at placement, the
+four-state check of the RTL), so the design is not signed off, and no
+release has been made since release 1.2.
 
 | Target | Specification | Rev A | Rev B | Run |
 |---|---|---|---|---|
-| Throughput, non-conflicting requests | 1000 per 1000 cycles | 1000 | 1000 | sign-off bench |
+| Throughput, non-conflicting requests | 1000 per 1000 cycles | 1000; 1002 to 1004 where the first 4 to 12 are probed (D9, open) | the same RTL | sign-off bench; a case outside the bench |
 | Latency to probe or grant | at most 6 cycles | 6 | 6 | sign-off bench |
-| Logic cells at the floorplan | about 31,000 (Rev B about 33,500) | 37,250 (listed miss) | 37,285 (listed miss) | make measure, final-r32b; final-revb-r23 |
-| Starting utilization | 50% (Rev B about 54%) | 53.47% (listed miss) | 54.84% | make measure, final-r32b; final-revb-r23 |
+| Logic cells at the floorplan | about 31,000 (Rev B about 33,500) | 37,250 (listed miss) | 37,285 (listed miss) | make measure, final-r34 (as final-r32b); final-revb-r23 |
+| Starting utilization | 50% (Rev B about 54%) | 53.47% (listed miss) | 54.84% | make measure, final-r34 (as final-r32b); final-revb-r23 |
 | Outline | about 3:2, long side east-west | die 1879.20 x 1258.74 um | the same (frozen check passes) | floorplan |
-| Region density at placement | at most 65% | bar 67.8%, channels up to 71.3% (listed miss) | bar 68.2%, channels up to 74.7% (listed miss) | make measure, final-r32b; final-revb-r23 |
-| Routing, DRC, LVS, antennas | clean | clean | clean | sign-off, final-r32b; final-revb-r23 |
-| Setup, slow corner, extracted, 5% OCV | slack >= 0 | +0.048 ns | +0.014 ns | sign-off, final-r32b; final-revb-r23 |
-| Hold, every corner | slack >= 0 | +0.063 ns | +0.059 ns | sign-off, final-r32b; final-revb-r23 |
-| Clock slew at the sinks | at most 150 ps (sign-off, typical corner) | met | 167 ps at one pin (fails) | sign-off, final-r32b; final-revb-r23 |
-| Clock insertion, skew, slow corner | at most 3.0 ns, within 0.6 ns | 2.803 ns, 0.534 ns | 2.870 ns, 0.579 ns | make measure, final-r32b; final-revb-r23 |
-| SRAM clock lead, slow corner | at most 0.3 ns early | 0.295 ns | 0.257 ns | make measure, final-r32b; final-revb-r23 |
-| Static IR drop | within 3% on each rail | 0.088% | 0.114% | sign-off, final-r32b; final-revb-r23 |
-| Workload power, typical corner | | 70.89 mW | 72.88 mW | sign-off, final-r32b; final-revb-r23 |
+| Region density at placement | at most 65% | bar 67.8%, channels up to 71.3% (listed miss) | bar 68.2%, channels up to 74.7% (listed miss) | make measure, final-r34 (as final-r32b); final-revb-r23 |
+| Routing, DRC, LVS, antennas | clean | clean | clean | sign-off, final-r34 (as final-r32b); final-revb-r23 |
+| Setup, slow corner, extracted, 5% OCV | slack >= 0 | +0.048 ns | +0.014 ns | sign-off, final-r34 (as final-r32b); final-revb-r23 |
+| Hold, every corner | slack >= 0 | +0.063 ns | +0.059 ns | sign-off, final-r34 (as final-r32b); final-revb-r23 |
+| Clock slew at the sinks | at most 150 ps (sign-off, typical corner) | met (109.4 ps at worst on the flow's extraction) | 167 ps at one pin (fails); 171.5 ps there on the flow's extraction of route-revb-r25 | sign-off, final-r34; final-revb-r23 |
+| Clock insertion, skew, slow corner | at most 3.0 ns, within 0.6 ns | 2.803 ns, 0.534 ns | 2.870 ns, 0.579 ns | make measure, final-r34 (as final-r32b); final-revb-r23 |
+| SRAM clock lead, slow corner | at most 0.3 ns early | 0.295 ns | 0.257 ns | make measure, final-r34 (as final-r32b); final-revb-r23 |
+| Static IR drop | within 3% on each rail | 0.088% | 0.114% | sign-off, final-r34 (as final-r32b); final-revb-r23 |
+| Workload power, typical corner | | 70.89 mW | 72.88 mW | sign-off, final-r34 (as final-r32b); final-revb-r23 |
 | Sequential miter, scrubber disabled | proved | | proved in 557 s | make miter, c24be3a |
-| Coverage, lines and branches | 90% | 99.37%, 97.93% | 99.59%, 98.56% | sign-off, final-r32b; final-revb-r23 |
-| Mutants | within the bars | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 | sign-off, final-r32b; final-revb-r23 |
+| Coverage, lines and branches | 90% | 99.37%, 97.93% | 99.59%, 98.56% | sign-off, final-r34 (as final-r32b); final-revb-r23 |
+| Mutants | within the bars | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 | sign-off, final-r34 (as final-r32b); final-revb-r23 |
 
 ## Status
 
 Closed:
 
-- Five RTL defects mended in Rev A's RTL and Rev B's patch (97c0f64): a
-  busy line moved by a rebuild could be taken as a victim (D1), a re-arm
-  in the cycle in which the hold's list ended freed the hold (D2), a
-  report after a core's last was merged (D3), random shares of probed
-  requests slowed acceptance below one per cycle (D4), and the clock gates'
-  test enable was `scan_mode` (D5). Three more (ce6b402): MATCH and the
-  grant arbiter count the queue places that return in the cycle (D6), a
-  grant that has waited 128 cycles for a place stops new requests until it
-  is moved (D7), and a held set hold is kept when the transaction of the
-  read that closed the set ends (D8). Each case fails on the RTL before its
-  mend and passes after it, on both revisions (bench tests `probe_mix` and
-  `recovery_cases`, and the scan check's capture cycle).
-- `make miter` proves Rev B's patch of the current RTL equal to Rev A with
-  scrubbing disabled (557 s, c24be3a), and `make miter-bad` gives its
-  counterexample.
-- Rev A of the current RTL is signed off by the sign-off command
-  (final-r32b, above), and `make own-checks` passed on it: the scan and
-  four-state checks and every clock figure at every corner, each with its
-  bad input. Its hand-off views were built with no failing row in the
-  hand-off check, and `make handoff-check-bad` rejects a mixed-corner
-  library.
-- The skew stage now keeps the SRAM clock lead within the specification
-  (final-r31a had read 0.320 ns) by clocking an SRAM later through a
-  smaller driver where that is a tree buffer, and splits any clock tree
-  net over the cells' fanout limit (final-r31a's `clk_ring` root drove 16
-  loads), commit efdd9f5.
+- `make signoff` no longer stops in Rev A's sizing round after the skew
+  stage: the flow exported `RESIZE_MAX_SHIFT` empty (d101533), and `make
+  ci` now checks that every setting that a stage reads is set, for both
+  levels, with a bad input that must fail (938eada).
+- Rev A of the current RTL is signed off from a clean clone (final-r34,
+  above; route-r33 of d101533 gave the same figures), `make own-checks`
+  passed on it (the scan and four-state checks and every clock figure at
+  every corner, each with its bad input), and `make handoff-dir_slice`
+  built its views with no failing row.
+- The skew, closing and final stages load the typical corner and report
+  the worst clock pin slew, and the skew and closing stages refuse an edit
+  that takes a touched clock pin over 135 ps before routing (b27aa60).
+- Eight RTL defects mended in Rev A's RTL and Rev B's patch, design review
+  rows D1 to D8 (97c0f64, ce6b402), each with a bench test that fails
+  before the mend, on both revisions. `make miter` proves Rev B's patch of
+  the current RTL equal to Rev A with scrubbing disabled (557 s, c24be3a),
+  and `make miter-bad` gives its counterexample.
 
 Open:
 
-- Rev B (final-revb-r23) fails the sign-off command's clocks check on one
-  pin: `stage_decide[6]`'s clock pin hangs on a trunk net whose loads span
-  about 300 um, most likely taken there by the skew stage's moves of a pin
-  up the tree, and its slew is 167 ps against 150 ps at the typical
-  corner. The stage checks hold and its window at a
-  moved pin but not the clock slew limit; it must, and Rev B's skew stage
-  onward and its sign-off must run again. Every other check of Rev B's
-  sign-off passed, including setup, hold and the frozen check against
-  final-r32b, and its own checks passed (see the record for the order in
-  which they ran). Its skew at the slow corner, 0.579 ns, is 21 ps inside
-  the limit.
-- No `make signoff` from a clean checkout has repeated the two final
-  databases, and no release has been made since release 1.2. A `make
-  signoff` of both levels took about 5 h 30 min for release 1.2, and its
-  stages took longer on the current RTL (detailed routing of Rev B
-  6,265 s, its three ECO rounds 3,054 s).
-- Logic cells (+20.2% on Rev A, +11.3% on Rev B, the rebuild's tag
-  compares of row D1 and MATCH's request registers), Rev A's starting
+- Rev B fails the sign-off command's clock slew limit at
+  `stage_decide[6]`'s clock pin. The skew stage moves that register,
+  `check_line[20]` and one of its own buffers from leaf nets up onto the
+  trunk net `clknet_5_3_0_clk_mem_regs`, whose loads span about 300 um;
+  its check before routing read 106.1 ps at worst and could not see the
+  trunk's new wire, which took the pin to 171.5 ps (route-revb-r25,
+  record `runs/route-r34.rst`). A repair in the closing stage (a larger
+  driver for the trunk) made it 248.3 ps and broke hold, and was taken
+  out (a759e29). The skew stage must judge such a move on the net as it
+  will be routed, then Rev B's skew stage onward and its sign-off must
+  run again; until a recorded passing run, Rev B's record check fails
+  against release 1.2's figures. The rows of `signoff/pending` for this
+  pin make Rev B's verdict SIGNOFF OPEN at best.
+- Design review rows D9 and D10 are open faults of the RTL of both
+  levels: with a few probed requests ahead of a long run of requests
+  without probes, D7's patience loses two to four cycles in 1000 (the
+  table's throughput row), and a lone replay whose list head waits for
+  its macro is tried only every other cycle, so beside a stream of
+  enqueues it can wait about 80 cycles. Their cases were run outside the
+  bench; mends were tried there and are not in the RTL or laid out. The
+  comment above the replay choice in `rtl/dir_replay.sv`, that the entry
+  chosen last issues, does not hold when that entry waits for its macro.
+- Logic cells (+20.2% on Rev A, +11.3% on Rev B), Rev A's starting
   utilization and the region densities are listed misses; the four-state
   check cannot run on the RTL, which Icarus 13 does not compile.
 - The power table of the integration notes is release 1.2's; `make power`
   has not been run on the new databases, whose sign-off workload power is
   given above.
-- The sign-off groups of the current RTL catch 29 of 30 mutants on both
-  levels and 19 of 20 (Rev A) and 20 of 20 (Rev B) control mutants. Two
-  survive: a way macro's write clock inverted (both levels), which the
-  lanes' forwarding of newer updates hides at the ports, and Rev A's
-  `busy[22]` stuck at 0 in the release of held marks, which changes only
-  the mark of a free entry, never read and set again at allocation. Both
-  are equivalent by this reasoning, which no proof backs.
-- The re-arm sweep of `recovery_cases` checks that it reaches both sides
-  of the hold's release, but assumes that each step moves the re-arm by
-  one cycle (design review D2).
-- Rev B's `victim_hold` property stays undecided (`make victim-hold`);
-  review rows T1, T2, R21 and the independent review of P2 stay open. The
-  history to release 1.2 is in `runs/history.rst`.
+- Two mutants survive on the sign-off groups (a way macro's write clock
+  inverted on both levels, and Rev A's `busy[22]` stuck at 0 in the
+  release of held marks); both are judged equivalent by reasoning that no
+  proof backs.
+- The re-arm sweep of `recovery_cases` assumes that each step moves the
+  re-arm by one cycle (design review D2). Rev B's `victim_hold` property
+  stays undecided (`make victim-hold`); review rows T1, T2, R21 and the
+  independent review of P2 stay open. The history to release 1.2 is in
+  `runs/history.rst`.
 
 ## Using the repository
 
@@ -136,7 +132,7 @@ four-state check Icarus Verilog (`iverilog`).
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off groups lock, design, bench, coverage and mutants of both levels, the settings check of both levels (every setting that a stage reads is set; `settings-check-bad` must reject an empty one), Rev A's flow through placement with its checks, and `signoff run --early` on Rev A's placed database and Rev B's synthesized netlist |
-| `make signoff` | About 5 h 30 min here for release 1.2, more now (see Status): every stage of both levels to GDS (target `layouts`: Rev A's floorplan, then both levels' flows side by side), the full `signoff run` of each (side by side), then the own checks of both levels with their bad inputs and the hand-off views (side by side), each with its log under `build/`; `SIGNOFF_OPTIONS=--record` records the figures in `runs/signoff.csv` |
+| `make signoff` | About 5 h here at seven threads a level, side by side (route-r34's stages: Rev A's layout 2 h 40 min, Rev B's 4 h 10 min; then the sign-off runs, about 45 min for Rev B, and the own checks): every stage of both levels to GDS (target `layouts`: Rev A's floorplan, then both levels' flows side by side), the full `signoff run` of each (side by side), then the own checks of both levels with their bad inputs and the hand-off views (side by side), each with its log under `build/`; `SIGNOFF_OPTIONS=--record` records the figures in `runs/signoff.csv` |
 | `make miter` | The sequential miter of Rev B against Rev A (about 8 minutes); `make miter-bad` runs it on the bad patch |
 | `make victim-hold` | The property that Rev B's victim flag is never read in a scrub's set hold (ABC pdr and bmc3, 30-minute limit; undecided so far); `make victim-hold-bad` runs it on the bad patch, `make victim-hold-induction` runs the induction step alone and names the assertion that its counterexample breaks |
 | `make handoff` | The hand-off views of both revisions from their final databases |
