@@ -56,6 +56,7 @@ module dir_blt
   input  logic                   decide_way_valid,
   input  logic [2:0]             decide_way,
   input  logic                   decide_grant_wait,
+  input  logic                   decide_grant_ready,
   input  logic [1:0]             decide_grant_kind,
   input  logic                   decide_grant_source,
   input  logic                   victim_valid,
@@ -409,6 +410,7 @@ module dir_blt
             way_valid[e]   <= decide_way_valid;
             acks[e]        <= 4'd0;
             grant_wait[e]  <= decide_grant_wait;
+            grant_ready[e] <= decide_grant_ready;
             way_wait[e]    <= 1'b0;
           end
           if (decide_park || decide_retry) begin

@@ -41,6 +41,7 @@ module dir_decide
   output logic                   decide_way_valid,
   output logic [2:0]             decide_way,
   output logic                   decide_grant_wait,
+  output logic                   decide_grant_ready,
   output logic [1:0]             decide_grant_kind,
   output logic                   decide_grant_source,
   output logic                   victim_valid,
@@ -68,6 +69,7 @@ module dir_decide
   output logic [3:0]             acks_count,
   output logic                   probe_release,
   output logic                   grant_release,
+  input  logic                   grant_defer,
 
   // Events
   output logic                   corrected_event,
@@ -438,6 +440,9 @@ module dir_decide
   assign decide_way_valid    = take_way_valid;
   assign decide_way          = take_way;
   assign decide_grant_wait   = grant_later;
+  // A grant that would be sent at once waits in its BLT entry, as an
+  // acknowledged one, while MATCH reports a grant that has waited too long
+  assign decide_grant_ready  = grant_now && grant_defer;
   assign decide_grant_kind   = grant_kind;
   assign decide_grant_source = grant_source;
   assign victim_valid        = normal && evict_victim;
@@ -480,9 +485,9 @@ module dir_decide
       update_valid_q      <= is_write_item || ((normal && update_valid) || writeback);
       ahead_valid_q       <= normal && take_way_valid;
       out_probe_valid     <= is_probe_item || (normal && probe_valid);
-      out_grant_valid     <= normal && grant_now;
+      out_grant_valid     <= normal && grant_now && !grant_defer;
       probe_release       <= is_request && !(normal && probe_valid);
-      grant_release       <= is_request && !(normal && grant_now);
+      grant_release       <= is_request && !(normal && grant_now && !grant_defer);
       corrected_event     <= is_request && |corrected_ways;
       uncorrectable_event <= create || rehold;
       opcode_error        <= normal && request.opcode == OP_RESERVED;

@@ -85,7 +85,8 @@ module dir_match
   input  logic                   grant_transfer,
   input  logic                   grant_arbiter_take,
   input  logic                   grant_waiting,
-  output logic                   grant_arbiter_space
+  output logic                   grant_arbiter_space,
+  output logic                   grant_defer
 );
 
   localparam int PROBE_CAPACITY = QUEUE_DEPTH + 1;
@@ -172,7 +173,7 @@ module dir_match
   // New requests
   assign new_enqueue_hold = select_new && hold_hit && slot_available;
   assign new_enqueue      = new_enqueue_hold || (select_new && !hold_hit && line_hit && !line_victim && slot_available);
-  assign new_allocate     = select_new && !hold_hit && !line_hit && alloc_ok && probe_ok && grant_ok && !grant_yield;
+  assign new_allocate     = select_new && !hold_hit && !line_hit && alloc_ok && probe_ok && grant_ok;
   assign new_taken        = new_enqueue || new_allocate;
 
   // Operations
@@ -242,9 +243,12 @@ module dir_match
   // is left for MATCH beside it
   assign grant_arbiter_space = grant_left < 4'(GRANT_CAPACITY - 1);
 
-  // A stream of new requests can keep every place in use. Once a waiting
-  // grant has found no place for GRANT_PATIENCE cycles, new requests stop
-  // until the arbiter has moved it. Replays are bounded and go on.
+  // A stream of requests without probes can keep every place in use. Once
+  // a waiting grant has found no place for GRANT_PATIENCE cycles, DECIDE
+  // makes the grants that it would send at once wait in their BLT entries
+  // instead, until the arbiter has moved a waiting grant into the place
+  // that each leaves: the wait passes on to later grants, and requests are
+  // still taken at one per cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grant_wait_count <= '0;
@@ -257,5 +261,7 @@ module dir_match
       grant_yield      <= grant_wait_count == 8'(GRANT_PATIENCE - 1);
     end
   end
+
+  assign grant_defer = grant_yield;
 
 endmodule

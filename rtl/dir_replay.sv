@@ -69,10 +69,13 @@ module dir_replay
 
   // The round robin chooses one cycle ahead of the issue, so that the RAM
   // read starts from a register and not from the entries' flags. The entry
-  // chosen last is left out, since it issues now.
+  // chosen last is left out where it issues now; one whose list head waits
+  // for its macro is chosen again. choice_q is one-hot, so each entry's own
+  // flags tell whether it issues.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      eligible[e] = candidate[e] && !(choice_valid_q && choice_q[e]);
+      eligible[e] = candidate[e] &&
+                    !(choice_q[e] && (self_pending[e] || !(write_busy && head_ram[e] == write_ram)));
       upper[e]    = eligible[e] && above_q[e];
     end
   end

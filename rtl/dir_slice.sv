@@ -160,6 +160,8 @@ module dir_slice
   logic                   decide_way_valid;
   logic [2:0]             decide_way;
   logic                   decide_grant_wait;
+  logic                   decide_grant_ready;
+  logic                   grant_defer;
   logic [1:0]             decide_grant_kind;
   logic                   decide_grant_source;
   logic                   victim_valid;
@@ -410,7 +412,8 @@ module dir_slice
     .grant_transfer      (grant_transfer),
     .grant_arbiter_take  (grant_take),
     .grant_waiting       (|grant_pending),
-    .grant_arbiter_space (grant_space)
+    .grant_arbiter_space (grant_space),
+    .grant_defer         (grant_defer)
   );
 
   // The comparator bank on the entries' sets serves DECIDE's hold marking
@@ -468,6 +471,7 @@ module dir_slice
     .decide_way_valid    (decide_way_valid),
     .decide_way          (decide_way),
     .decide_grant_wait   (decide_grant_wait),
+    .decide_grant_ready  (decide_grant_ready),
     .decide_grant_kind   (decide_grant_kind),
     .decide_grant_source (decide_grant_source),
     .victim_valid        (victim_valid),
@@ -620,6 +624,7 @@ module dir_slice
     .decide_way_valid    (decide_way_valid),
     .decide_way          (decide_way),
     .decide_grant_wait   (decide_grant_wait),
+    .decide_grant_ready  (decide_grant_ready),
     .decide_grant_kind   (decide_grant_kind),
     .decide_grant_source (decide_grant_source),
     .victim_valid        (victim_valid),
@@ -645,6 +650,7 @@ module dir_slice
     .acks_count          (acks_count),
     .probe_release       (probe_release),
     .grant_release       (grant_release),
+    .grant_defer         (grant_defer),
     .corrected_event     (corrected_event),
     .corrected_set       (corrected_set),
     .corrected_way       (corrected_way),

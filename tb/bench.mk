@@ -25,7 +25,7 @@ BENCH_RUNS    := +test=workload \
                  +test=random,+seed=2 \
                  +test=random,+seed=3 \
                  +test=ecc+rearm_replay \
-                 +test=conflicts+starvation \
+                 +test=conflicts+starvation+replay_stream \
                  +test=tables+probe_mix \
                  +test=protocol \
                  +test=reset_mem \

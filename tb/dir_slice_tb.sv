@@ -3360,6 +3360,48 @@ module dir_slice_tb;
     evict_all("probe mix evictions");
   endtask
 
+  // 1000 requests to 1000 lines, line i in set i mod 256, each held exclusive by one core: the first probed of
+  // them from another core (a READ_SHARED or a READ_UNIQUE, so that each sends a DOWNGRADE or an INVALIDATE to
+  // the owner, which acknowledges in the next cycle), the rest READ_SHARED by their owners, with no probe. Every
+  // ready is high, so the 1000 must be accepted in 1000 cycles however many of the first are probed.
+  task automatic probe_head_window(int probed, int round);
+    int lines[$];
+    int owners[$];
+    int core;
+    int op;
+    int cycles_used;
+    for (int i = 0; i < 1000; i++) begin
+      lines.push_back(make_line('h7000 + 'h400 * round + i / SETS, i % SETS));
+      owners.push_back(rng.range(0, CORES - 1));
+      void'(push(OP_READ_UNIQUE, owners[i], lines[i]));
+    end
+    settle("probed head preload");
+
+    set_delays(1, 1);
+    env.accept_log.delete();
+    env.log_accepts = 1;
+    for (int i = 0; i < 1000; i++) begin
+      if (i < probed) begin
+        core = (owners[i] + 1 + i % (CORES - 1)) % CORES;
+        op   = i % 2 == 0 ? OP_READ_SHARED : OP_READ_UNIQUE;
+      end else begin
+        core = owners[i];
+        op   = OP_READ_SHARED;
+      end
+      void'(push(op, core, lines[i]));
+    end
+    settle("probed head window");
+    env.log_accepts = 0;
+    cycles_used = env.accept_log.size() == 0 ? 0 : int'(env.accept_log[$] - env.accept_log[0]) + 1;
+    $display("probed head, first %0d of 1000 requests probed: accepted in %0d cycles", probed, cycles_used);
+    if (env.accept_log.size() != 1000 || cycles_used != 1000) begin
+      env.fail($sformatf("probed head with the first %0d of 1000 requests probed: %0d requests accepted in %0d cycles, goal 1000",
+                         probed, env.accept_log.size(), cycles_used));
+    end
+    set_delays(1, 4);
+    evict_all("probed head evictions");
+  endtask
+
   // Every line of the directory held exclusive by one core, then P, a probed read of one line whose owner holds
   // back its acknowledge while the grant port is stopped, and behind it a stream of owners' reads of the other
   // lines in rotation. Once the owner has acknowledged and the port is ready again, P's grant must leave within
@@ -3408,12 +3450,81 @@ module dir_slice_tb;
     evict_all("grant wait evictions");
   endtask
 
+  // Twelve busy lines B0 to B11, whose owners among cores 0 to 6 hold back their acknowledges, and line L, held
+  // exclusive by core 7: T, a read of L whose DOWNGRADE core 7 holds back, and Q, a read of L queued behind T. 40
+  // cycles later a stream of 100 reads of B0 to B11 in rotation is queued at one per cycle, and offset cycles
+  // into it core 7 acknowledges. Q's replay waits at most the one cycle in which its macro is written, so its
+  // grant must be valid by cycle t + 11, where T's grant is transferred at the edge that ends cycle t.
+  task automatic replay_beside_stream(int offset, int round);
+    int     blines[12];
+    int     bowners[12];
+    int     line_l;
+    int     tag_t;
+    int     tag_q;
+    longint t;
+    longint waited;
+    for (int i = 0; i < 12; i++) begin
+      blines[i]  = make_line('h7800 + round, i);
+      bowners[i] = i % 7;
+      void'(push(OP_READ_UNIQUE, bowners[i], blines[i]));
+    end
+    line_l = make_line('h7800 + round, 40);
+    void'(push(OP_READ_UNIQUE, 7, line_l));
+    settle("replay stream preload");
+
+    set_delays(1, 1);
+    for (int c = 0; c < CORES; c++) begin
+      env.core_hold[c] = 1;
+    end
+    for (int i = 0; i < 12; i++) begin
+      void'(push(OP_READ_SHARED, (bowners[i] + 1) % 7, blines[i]));
+    end
+    tag_t = push(OP_READ_SHARED, 0, line_l);
+    tag_q = push(OP_READ_SHARED, 1, line_l);
+    wait_accepted(tag_q);
+    cycles(40);
+    for (int r = 0; r < 100; r++) begin
+      void'(push(OP_READ_SHARED, (bowners[r % 12] + 2) % 7, blines[r % 12]));
+    end
+    cycles(offset);
+    env.core_hold[7] = 0;
+    wait_done(tag_t, "replay stream: T");
+    wait_done(tag_q, "replay stream: Q");
+    if (env.grant_cycle_of.exists(tag_t) && env.grant_valid_of.exists(tag_q)) begin
+      t      = env.grant_cycle_of[tag_t];
+      waited = env.grant_valid_of[tag_q] - t;
+      $display("replay beside a stream, acknowledge %0d cycles into it: Q's grant valid in cycle t + %0d", offset, waited);
+      if (waited > 11) begin
+        env.fail($sformatf("replay beside a stream, acknowledge %0d cycles into it: Q's grant valid in cycle t + %0d, limit t + 11",
+                           offset, waited));
+      end
+    end
+    for (int c = 0; c < CORES; c++) begin
+      env.core_hold[c] = 0;
+    end
+    settle("replay stream");
+    set_delays(1, 4);
+    evict_all("replay stream evictions");
+  endtask
+
+  task automatic test_replay_stream();
+    env.grant_ready_mode = READY_HIGH;
+    env.probe_ready_mode = READY_HIGH;
+    for (int offset = 20; offset < 28; offset++) begin
+      replay_beside_stream(offset, offset - 20);
+    end
+  endtask
+
   task automatic test_probe_mix();
     int shares[7] = '{10, 20, 30, 50, 30, 50, 20};
+    int heads[5]  = '{2, 4, 6, 8, 12};
     env.grant_ready_mode = READY_HIGH;
     env.probe_ready_mode = READY_HIGH;
     foreach (shares[i]) begin
       probe_mix_window(shares[i], i);
+    end
+    foreach (heads[i]) begin
+      probe_head_window(heads[i], i);
     end
     grant_wait_stream();
   endtask
@@ -3472,6 +3583,7 @@ module dir_slice_tb;
       "starvation":   test_starvation();
       "recovery_cases": test_recovery_cases();
       "probe_mix":    test_probe_mix();
+      "replay_stream": test_replay_stream();
       default:        env.fail({"unknown test ", name});
     endcase
     final_checks();
