@@ -15,14 +15,12 @@
 # builder leaves some leaf nets above that, such as the pending table's
 # link clocks, whose registers an edit may still move off them).
 #
-# This check does not hold the limit after routing. Edits are timed before
-# their wires are routed: a pin moved onto a net is not in that net's
-# parasitics, and the net's wire as routed again is not known. In run
-# route-revb-r25 the skew stage moved stage_decide[6] and check_line[20]
-# (and a buffer of its own) from leaf nets onto the trunk net
-# clknet_5_3_0_clk_mem_regs, whose loads span about 300 um; it read a
-# worst clock pin slew of 106.1 ps before routing, and the closing stage's
-# extraction of the routed result 171.5 ps at stage_decide[6].
+# Edits are timed before their wires are routed: a pin moved onto a net is
+# not in that net's parasitics, and the net's wire as routed again is not
+# known. The skew stage therefore keeps a move of pins up the tree only
+# onto a net that keeps them near its other pins and stays compact
+# (retap_ok in flow/skew.tcl); the closing stage moves no pin up the tree
+# and keeps each new buffer within CLOSE_MAX_DISTANCE of its loads.
 proc typ_slew {iterm} {
     set worst 0.0
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]

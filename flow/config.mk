@@ -288,6 +288,14 @@ SKEW_BUFFERS      = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_
 SKEW_OVERSHOOT    = 0.05
 SKEW_PASSES       = 3
 SKEW_MAX_PATHS    = 200
+# A move of clock pins up the tree (a retap) is kept only where each moved
+# pin lies within SKEW_RETAP_BRANCH um of a pin that stays on the net that
+# takes it, and that net's pins within a half-perimeter of SKEW_RETAP_SPAN
+# um (flow/skew.tcl says why): at global routing of run route-r35, 84% of
+# the registers lay within 60 um of a pin of the net ahead of their leaf
+# net, and for 75% that net spanned 400 um or less with the register on it.
+SKEW_RETAP_BRANCH = 60
+SKEW_RETAP_SPAN   = 400
 # The cells' fanout limit (Liberty max_fanout), which the stage restores on
 # any clock tree net over it before its other edits
 CLOCK_FANOUT_LIMIT = 8
@@ -326,7 +334,7 @@ CLOSE_MAX_DISTANCE  = 50
 CLOSE_PAD_SETUP     = 1.0
 export CLOSE_ROUND CLOSE_BUFFERS CLOSE_MAX_DISTANCE CLOSE_PAD_SETUP
 export STDCELL_TYP_LIB SRAM_TYP_LIBS CLOCK_SLEW_LIMIT CLOCK_SLEW_MARGIN
-export CLOCK_FANOUT_LIMIT SKEW_CLOCK SKEW_SRAM_LEAD SKEW_SRAM_TOLERANCE SKEW_WINDOW SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_MIN_DELAY SKEW_MAX_STAGES SKEW_BUFFERS SKEW_OVERSHOOT SKEW_PASSES SKEW_MAX_PATHS
+export SKEW_RETAP_BRANCH SKEW_RETAP_SPAN CLOCK_FANOUT_LIMIT SKEW_CLOCK SKEW_SRAM_LEAD SKEW_SRAM_TOLERANCE SKEW_WINDOW SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_MIN_DELAY SKEW_MAX_STAGES SKEW_BUFFERS SKEW_OVERSHOOT SKEW_PASSES SKEW_MAX_PATHS
 
 # ----------------------------------------------------------------------------
 # Fill and GDS

@@ -20,7 +20,9 @@
 # Every edit keeps hold at the sink's inputs and outputs at
 # SKEW_HOLD_MARGIN or above (with the fast corner loaded), the sink's
 # arrival in the plan's window, and the clock pins that it touches within
-# the clock slew limit at the typical corner (flow/clock_slew.tcl). The new
+# the clock slew limit at the typical corner (flow/clock_slew.tcl); a move
+# up the tree is kept only onto a net that keeps the moved pins near its
+# other pins and stays compact (retap_ok). The new
 # cells alone are then legalised, and the changed nets routed again, as in
 # the ECO stage (flow/eco.tcl).
 
@@ -265,6 +267,84 @@ proc retap {front} {
     return $net
 }
 
+# A retap is timed before routing: the pins that it moves are not in the
+# net's parasitics, so the estimate puts them at the driver, and the stage
+# then routes the whole net again with them. On route-revb-r25 retaps onto
+# the trunk net clknet_5_3_0_clk_mem_regs (one sg13g2_buf_8; its four tree
+# buffers spanned 180 um at global routing, its loads about 435 um after
+# the stage) read 106.1 ps at worst before routing, and the closing
+# stage's extraction read 171.5 ps at a moved register. A retap is
+# therefore kept only where the net that takes the pins keeps them close
+# to its wire as it stands: each moved pin within SKEW_RETAP_BRANCH um of
+# a pin that stays on the net (its driver or a load that was on it
+# before, leaving out a tree buffer that the move leaves without load,
+# which the stage removes), the half-perimeter of the net's pins within
+# SKEW_RETAP_SPAN um, and each load that was on the net before, timed on
+# its routed parasitics with the moved pins' load, within the clock slew
+# limit less its margin at the typical corner, since a moved pin joins
+# the wire among them.
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    return [list $x $y]
+}
+
+proc net_span {net} {
+    set x0 1e18
+    set y0 1e18
+    set x1 -1e18
+    set y1 -1e18
+    foreach iterm [$net getITerms] {
+        lassign [pin_xy $iterm] x y
+        set x0 [expr {min($x0, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set x1 [expr {max($x1, $x)}]
+        set y1 [expr {max($y1, $y)}]
+    }
+    return [expr {($x1 - $x0 + $y1 - $y0) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc retap_ok {net moved from} {
+    set unit [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    # The pins that stay on the net
+    set left_driver [driver_of $from]
+    if {[llength [loads_of $from]]} { set left_driver "" }
+    set stays {}
+    foreach iterm [$net getITerms] {
+        if {$iterm in $moved} continue
+        if {$left_driver ne "" && [$iterm getInst] eq $left_driver} continue
+        lappend stays $iterm
+    }
+    foreach iterm $moved {
+        lassign [pin_xy $iterm] x y
+        set near 1e18
+        foreach other $stays {
+            lassign [pin_xy $other] ox oy
+            set near [expr {min($near, (abs($x - $ox) + abs($y - $oy)) / $unit)}]
+        }
+        if {$near > $::env(SKEW_RETAP_BRANCH)} {
+            incr ::retap_refused_branch
+            return 0
+        }
+    }
+    if {[net_span $net] > $::env(SKEW_RETAP_SPAN)} {
+        incr ::retap_refused_span
+        return 0
+    }
+    set limit [expr {$::env(CLOCK_SLEW_LIMIT) - $::env(CLOCK_SLEW_MARGIN)}]
+    foreach iterm $stays {
+        if {![$iterm isInputSignal]} continue
+        if {[typ_slew $iterm] > $limit} {
+            incr ::retap_refused_slew
+            return 0
+        }
+    }
+    return 1
+}
+set retap_refused_branch 0
+set retap_refused_span 0
+set retap_refused_slew 0
+
 # Each cell of cells put on the free stretch of row nearest to where it
 # stands (rows within 40 of its own), in the site grid, with every other
 # placed cell, macro and blockage taken as occupied; returns a summary.
@@ -387,8 +467,10 @@ proc move_earlier {inst floor top} {
         set from [retap $pins]
         if {$from eq ""} break
         lappend undo [list retap $pins $from]
-        # The net ahead must keep the clock slew with the pins on it
+        # The net ahead must keep the clock slew with the pins on it, and
+        # stay compact enough that its wire, routed again, keeps it too
         if {![slew_ok [list [[lindex $pins 0] getNet]] $slew0]} break
+        if {![retap_ok [[lindex $pins 0] getNet] $pins $from]} break
         if {[arrival $probe] < $floor || ![hold_ok $inst]} {
             # Too early, or hold broken: buffers back first
             set buffer [delay_stage $inst [front_of $pins] $probe $top]
@@ -689,8 +771,9 @@ for {set pass 1} {$pass <= $::env(SKEW_PASSES)} {incr pass} {
             }
         }
     }
-    puts $report [format "pass %d: %d paths under the margin taken; %d sinks later, %d earlier, %d SRAMs with a clock net per port left; setup %.3f ns, hold %.3f ns; %d trials refused for clock slew so far" \
-        $pass [llength $paths] $later $earlier $split [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] $::slew_refused]
+    puts $report [format "pass %d: %d paths under the margin taken; %d sinks later, %d earlier, %d SRAMs with a clock net per port left; setup %.3f ns, hold %.3f ns; %d trials refused for clock slew; retaps refused for branch, span and slew of the net ahead: %d, %d, %d so far" \
+        $pass [llength $paths] $later $earlier $split [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] $::slew_refused \
+        $::retap_refused_branch $::retap_refused_span $::retap_refused_slew]
     flush $report
     if {$later + $earlier == 0} break
 }
