@@ -626,13 +626,12 @@ Defects after release 1.2
 =========================
 
 Rows D1 to D10 are faults of the RTL found after release 1.2, each with a
-case that fails at the ports and a cause traced through the RTL. D1 to D8
+case that fails at the ports and a cause traced through the RTL. All ten
 are mended in Rev A's RTL and in Rev B's patch alike, and each case is a
 test of the bench that fails before the mend and passes after it, on both
-revisions: rows D1 to D5 on the RTL of commit d8c1c3d, rows D6 to D8, which
-D1 to D5's mends left, on the RTL of commit ae6e215. D9 and D10 are open:
-the RTL of the signed-off layouts has them, and their cases are not yet
-tests of the bench.
+revisions: rows D1 to D5 on the RTL of commit d8c1c3d, rows D6 to D8,
+which D1 to D5's mends left, on the RTL of commit ae6e215, and rows D9 and
+D10 on the RTL of commit 4484910 (mended in commit 14c9e8d).
 
 .. list-table::
    :header-rows: 1
@@ -745,11 +744,14 @@ tests of the bench.
        The grant waited for as long as the stream lasted (3000 cycles in
        the test).
      - Medium
-     - Once a grant has waited 128 cycles for a place, MATCH takes no new
-       request until the arbiter has moved it (section 4.2).
+     - Once a grant has waited 128 cycles for a place, DECIDE makes the
+       grants that it would send at once wait in their BLT entries as
+       acknowledged ones, so that the arbiter moves a waiting grant into
+       each place that one of them leaves (section 4.2; this replaced a
+       stop of new requests, row D9).
      - Bench test ``probe_mix``, part ``grant_wait_stream``: the grant
        must leave within 144 cycles of the port's ready while the stream
-       goes on. It left after 135.
+       goes on. It left after 133 (135 with the stop of row D9's cause).
    * - D8
      - A read R that closed a set waits for a way, takes one as a victim
        and writes an uncorrectable entry there, while its transaction runs
@@ -773,34 +775,37 @@ tests of the bench.
        READ_SHARED by the owners, with no probe. With k = 4, 6, 8 or 12
        the 1000 were accepted in 1002 to 1004 cycles (k = 2: 1000). The
        first grants, acknowledged while the stream's grants hold every
-       place, wait in their BLT entries for as long as the stream lasts;
-       after 128 cycles D7's patience stops new requests until the
-       arbiter has moved one. Interface 4.2 gives one request per cycle
-       without that exception.
+       place, waited in their BLT entries for as long as the stream
+       lasted; after 128 cycles D7's patience stopped new requests until
+       the arbiter had moved one.
      - Medium
-     - Open. A mend tried outside the tree, not laid out: while a grant
-       has waited 128 cycles, DECIDE makes the grants that it would send
-       at once wait in their BLT entries as acknowledged ones, so that the
-       arbiter moves a waiting grant into the place that each leaves and
-       MATCH goes on taking one request per cycle.
-     - A bench window run outside the tree on the current RTL, with the
-       first 2, 4, 6, 8 and 12 requests probed (not yet in the bench).
+     - MATCH no longer stops new requests. While a grant has waited 128
+       cycles (``grant_defer``), DECIDE makes the grants that it would
+       send at once wait in their BLT entries as acknowledged ones
+       (``decide_grant_ready``), so that the arbiter moves a waiting grant
+       into the place that each leaves; the wait passes on to later
+       grants (section 4.2).
+     - Bench test ``probe_mix``, part ``probe_head_window``: k = 2, 4, 6,
+       8 and 12 must each take 1000 cycles. Before the mend k = 4 took
+       1002 and k = 6, 8 and 12 took 1004; after it all take 1000, and
+       D7's grant leaves after 133 cycles.
    * - D10
      - Twelve lines kept busy by held acknowledges, and line L held by
        core 7: T, a read of L whose DOWNGRADE core 7 holds back, and Q, a
        read of L queued behind T; then a stream of 100 reads of the busy
        lines, queued at one per cycle, and core 7 acknowledges 20 to 27
        cycles into it. For half of the start offsets Q's grant was valid
-       79 to 85 cycles after T's grant transfer, just after the stream,
-       instead of 9 or 10. The replay arbiter leaves the entry chosen in
-       the last cycle out of the next choice whether or not it issued, so
-       a lone candidate whose list head waits for its macro is chosen
-       every other cycle, and each of its tries meets a write to its own
-       macro while the stream enqueues one request per cycle.
+       79 to 85 cycles after T's grant transfer, just after the stream.
+       The replay arbiter left the entry chosen in the last cycle out of
+       the next choice whether or not it issued, so a lone candidate
+       whose list head waited for its macro was chosen every other cycle,
+       and each of its tries met a write to its own macro while the
+       stream enqueued one request per cycle.
      - Medium
-     - Open. A mend tried outside the tree, not laid out: the choice
-       leaves out only an entry that issues, which each entry's own flags
-       tell, since the choice register is one-hot; with it Q's grant was
-       valid 9 or 10 cycles after T's transfer at every offset.
-     - A bench case run outside the tree on the current RTL, start
-       offsets 20 to 27 (not yet in the bench).
+     - The choice leaves out only an entry that issues, which each
+       entry's own flags tell, since the choice register is one-hot; an
+       entry whose list head waits for its macro is chosen again
+       (section 5).
+     - Bench test ``replay_stream``, start offsets 20 to 27: Q's grant
+       must be valid by t + 11. Before the mend it was valid at t + 79 to
+       t + 85 for the even offsets; after it at t + 9 or t + 10 for all.

@@ -228,12 +228,9 @@ acknowledge.
 
 With every ready high and requests to lines that are neither busy nor in one
 set with a busy line, the slice accepts one request in every cycle, so 1000
-requests in 1000 cycles, while no acknowledged grant has waited 128 cycles
-for a place in the grant queue (*Directory slice specification*, section
-4.2). That can happen where a long run of requests without probes follows a
-few probed ones: with the first 4 to 12 of 1000 such requests probed, the
-current RTL takes 1002 to 1004 cycles (design review row D9, open). A request that meets no busy line, no full queue and
-no stall reaches its probe or grant port in six cycles: if it is accepted at
+requests in 1000 cycles (*Directory slice specification*, section 4.2). A
+request that meets no busy line, no full queue and no stall reaches its
+probe or grant port in six cycles: if it is accepted at
 the rising edge that ends cycle 0, its probe or grant is valid in cycle 6.
 Its grant follows its probe only after the acknowledges. Six cycles hold for
 a request whose own line is neither busy nor a victim in flight, whose set

@@ -245,12 +245,11 @@ after its last acknowledge.
 
 A stream of requests that send no probe leaves no empty slot, so it could
 hold a waiting grant back for as long as it lasts. Once a grant has waited
-128 cycles for a place, MATCH therefore takes no new request until the
-arbiter has moved it. Replays are not stopped, since they are bounded by the
-BLT. The figure of one request per cycle holds while no grant waits that
-long. A wait ends at the next probed request's empty slot, so it needs a
-long run of requests without a probe while the places are full, which the
-random mixes of 10 to 50% in the bench's ``probe_mix`` test never reach.
+128 cycles for a place, DECIDE therefore makes each grant that it would send
+at once wait in its BLT entry as an acknowledged one, so that the arbiter
+moves a waiting grant into each place that one of them leaves. The wait
+passes on to later grants, each of which is again bounded, and MATCH goes on
+taking one request per cycle.
 
 ``l2_grant_ready`` and ``net_probe_ready`` drive only the load enable of their
 output register and the pop of their queue, which are placed beside the pins.
@@ -389,11 +388,9 @@ has its macro first. The replay arbiter chooses an entry one cycle ahead of
 its issue, so that the macros' address and enable come from the chosen
 entry's register and not from the entries' flags. The choice issues if the
 entry is still a candidate. A replay whose list head lies in the macro being
-written waits, and its entry is chosen again. The entry chosen in the last
-cycle is left out of the next choice, whether it issued or waited, so a lone
-entry whose list head waits for its macro is chosen every other cycle; while
-enqueues arrive at one per cycle, each of its tries can meet a write to its
-own macro (design review row D10, open). The read data go straight from the macro pins into
+written waits, and its entry is chosen again. The entry that issues is left
+out of the next choice. Since the macros are written in turn, a replay that
+waits for its macro issues one cycle later. The read data go straight from the macro pins into
 the replay register, and a replay reaches MATCH two cycles after its issue. A slot is freed when its
 request leaves the list at MATCH.
 

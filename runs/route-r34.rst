@@ -105,8 +105,14 @@ of the flow without the repair (a759e29) was made.
 
 ``signoff run signoff/dir_slice.toml -j 8 --record`` on final-r34, in the
 clone (outside the project's home, so the lock check was N/A), read
-SIGNOFF_RESULT; its output is ``runs/route-r34-signoff.txt``.
-OWN_RESULT
+SIGNOFF PASS, 28 checks passed (lock, frozen, rebuilt, levels, faults and
+record not applicable; record wrote its 15 figures without comparing
+them): setup +0.048 ns, hold +0.063 ns, workload power 70.89 mW, IR drop
+0.088%, coverage 99.37% of lines and 97.93% of branches, mutants 29 of 30
+and 19 of 20. Its output is ``runs/route-r34-signoff.txt``. ``make
+own-checks`` passed its six checks on final-r34 (the scan check, the
+four-state check and ``make measure``, each with its bad input), and ``make handoff-dir_slice``
+built its views with 14 rows and none failing.
 
 5 Open
 ======

@@ -10,8 +10,8 @@ package dir_tb_pkg;
   localparam int WAYS        = 8;
   localparam int BLT_ENTRIES = 24;
 
-  // A grant that waits 128 cycles for a place stops new requests, and then
-  // leaves within a few cycles
+  // Once a grant has waited 128 cycles for a place, grants decided after it
+  // wait in its stead, and it leaves within a few cycles
   localparam int GRANT_WAIT_LIMIT = 128 + 16;
 
   // Request opcodes
