@@ -3,7 +3,7 @@ frozen Rev A RTL in rtl/. Generated with git diff between rtl/
 and the edited copy; eco/revb.mk applies it (make revb-rtl).
 
 diff --git a/rtl/dir_blt.sv b/rtl/dir_blt.sv
-index 25962c1..d5f65c8 100644
+index da38ca7..7817cbd 100644
 --- a/rtl/dir_blt.sv
 +++ b/rtl/dir_blt.sv
 @@ -15,6 +15,8 @@ module dir_blt
@@ -15,7 +15,7 @@ index 25962c1..d5f65c8 100644
    output logic [ENTRIES-1:0]     victim,
    output logic [ENTRIES-1:0]     hold,
    output logic [ENTRIES-1:0]     hold_release,
-@@ -62,6 +64,7 @@ module dir_blt
+@@ -63,6 +65,7 @@ module dir_blt
    input  logic                   victim_valid,
    input  logic [LINE_WIDTH-1:0]  victim_line,
    input  logic [2:0]             victim_way,
@@ -23,7 +23,7 @@ index 25962c1..d5f65c8 100644
    input  logic                   acks_valid,
    input  logic [ENTRY_WIDTH-1:0] acks_entry,
    input  logic [3:0]             acks_count,
-@@ -174,6 +177,14 @@ module dir_blt
+@@ -175,6 +178,14 @@ module dir_blt
      end
    end
  
@@ -38,7 +38,7 @@ index 25962c1..d5f65c8 100644
    // The recovery engine tests its set only while DECIDE does not mark, so
    // its own compares keep DECIDE's late mark strobe off the engine's state
    always_comb begin
-@@ -357,19 +368,20 @@ module dir_blt
+@@ -358,19 +369,20 @@ module dir_blt
            acks[e]           <= 4'd0;
          end
  
@@ -66,10 +66,10 @@ index 25962c1..d5f65c8 100644
            acks[e]           <= 4'd0;
          end
 diff --git a/rtl/dir_decide.sv b/rtl/dir_decide.sv
-index 4c16651..57af31a 100644
+index 578c702..d825b98 100644
 --- a/rtl/dir_decide.sv
 +++ b/rtl/dir_decide.sv
-@@ -47,6 +47,7 @@ module dir_decide
+@@ -46,6 +46,7 @@ module dir_decide
    output logic                   victim_valid,
    output logic [LINE_WIDTH-1:0]  victim_line,
    output logic [2:0]             victim_way,
@@ -77,7 +77,7 @@ index 4c16651..57af31a 100644
    output logic                   rehold_valid,
    output logic                   set_hold_valid,
    output logic [ENTRY_WIDTH-1:0] set_hold_entry,
-@@ -80,7 +81,15 @@ module dir_decide
+@@ -81,7 +82,15 @@ module dir_decide
    output logic [2:0]             uncorrectable_way,
    output logic                   opcode_error,
    output logic [ENTRY_WIDTH-1:0] opcode_error_entry,
@@ -94,7 +94,7 @@ index 4c16651..57af31a 100644
  );
  
    request_t             request;
-@@ -90,6 +99,7 @@ module dir_decide
+@@ -91,6 +100,7 @@ module dir_decide
    logic                 is_request;
    logic                 is_probe_item;
    logic                 is_write_item;
@@ -102,7 +102,7 @@ index 4c16651..57af31a 100644
  
    lane_result_t         way_result [WAYS];
    logic [WAYS-1:0]      forwarded;
-@@ -160,6 +170,15 @@ module dir_decide
+@@ -161,6 +171,15 @@ module dir_decide
    logic                 evict_victim;
    logic                 writeback;
  
@@ -118,7 +118,7 @@ index 4c16651..57af31a 100644
    // Item fields
    assign request       = stage_decide.request;
    assign set           = request.line[SET_WIDTH-1:0];
-@@ -168,6 +187,7 @@ module dir_decide
+@@ -169,6 +188,7 @@ module dir_decide
    assign is_request    = stage_decide.valid && stage_decide.kind == ITEM_REQUEST;
    assign is_probe_item = stage_decide.valid && stage_decide.kind == ITEM_RECOVER_PROBE;
    assign is_write_item = stage_decide.valid && stage_decide.kind == ITEM_REBUILD_WRITE;
@@ -126,7 +126,7 @@ index 4c16651..57af31a 100644
  
    assign update = '{valid: update_valid_q, set: update_set_q, way: update_way_q, entry: update_entry_q};
  
-@@ -428,6 +448,27 @@ module dir_decide
+@@ -429,6 +449,27 @@ module dir_decide
    // Corrected entry written back when the request writes no way
    assign writeback = (normal || way_retry) && !update_valid && correct_writeback && |corrected_ways;
  
@@ -154,8 +154,8 @@ index 4c16651..57af31a 100644
    // Busy-line table commands
    assign decide_valid        = is_request;
    assign decide_entry        = stage_decide.entry;
-@@ -445,15 +486,16 @@ module dir_decide
-   assign decide_grant_ready  = grant_now && grant_defer;
+@@ -443,15 +484,16 @@ module dir_decide
+   assign decide_grant_wait   = grant_later;
    assign decide_grant_kind   = grant_kind;
    assign decide_grant_source = grant_source;
 -  assign victim_valid        = normal && evict_victim;
@@ -174,7 +174,7 @@ index 4c16651..57af31a 100644
  
    // The requests behind in READ and CHECK take a new closed hold one cycle
    // later, off the DECIDE path
-@@ -481,17 +523,19 @@ module dir_decide
+@@ -486,8 +528,9 @@ module dir_decide
        uncorrectable_event <= 1'b0;
        opcode_error        <= 1'b0;
        closed_q            <= 1'b0;
@@ -185,6 +185,7 @@ index 4c16651..57af31a 100644
        ahead_valid_q       <= normal && take_way_valid;
        out_probe_valid     <= is_probe_item || (normal && probe_valid);
        out_grant_valid     <= normal && grant_now && !grant_defer;
+@@ -495,9 +538,10 @@ module dir_decide
        probe_release       <= is_request && !(normal && probe_valid);
        grant_release       <= is_request && !(normal && grant_now && !grant_defer);
        corrected_event     <= is_request && |corrected_ways;
@@ -196,7 +197,7 @@ index 4c16651..57af31a 100644
      end
    end
  
-@@ -502,9 +546,9 @@ module dir_decide
+@@ -508,9 +552,9 @@ module dir_decide
        update_entry_q.tag      <= tag;
        update_entry_q.state    <= request.opcode;
        update_entry_q.presence <= request.l2_tag[CORES-1:0];
@@ -209,7 +210,7 @@ index 4c16651..57af31a 100644
      end else begin
        update_way_q   <= update_way;
        update_entry_q <= update_entry;
-@@ -534,6 +578,12 @@ module dir_decide
+@@ -540,6 +584,12 @@ module dir_decide
      uncorrectable_way  <= bad_first;
      opcode_error_entry <= stage_decide.entry;
      opcode_error_core  <= request.core;
@@ -737,7 +738,7 @@ index 0000000..fba4b48
 +
 +endmodule
 diff --git a/rtl/dir_slice.sv b/rtl/dir_slice.sv
-index 43b87fc..054a5f8 100644
+index 614c8ff..3bacc12 100644
 --- a/rtl/dir_slice.sv
 +++ b/rtl/dir_slice.sv
 @@ -1,5 +1,5 @@
@@ -763,7 +764,7 @@ index 43b87fc..054a5f8 100644
    stage_t                 match_item;
    logic                   read_valid;
    logic [LINE_WIDTH-1:0]  read_line;
-@@ -167,6 +169,7 @@ module dir_slice
+@@ -168,6 +170,7 @@ module dir_slice
    logic                   victim_valid;
    logic [LINE_WIDTH-1:0]  victim_line;
    logic [2:0]             victim_way;
@@ -771,7 +772,7 @@ index 43b87fc..054a5f8 100644
    logic                   rehold_valid;
    logic                   set_hold_valid;
    logic [ENTRY_WIDTH-1:0] set_hold_entry;
-@@ -265,6 +268,20 @@ module dir_slice
+@@ -266,6 +269,20 @@ module dir_slice
    logic                   inject_corrected;
    logic                   inject_uncorrectable;
  
@@ -792,7 +793,7 @@ index 43b87fc..054a5f8 100644
    // ----------------------------------------------------------------------------
    // Resets and initialization
    // ----------------------------------------------------------------------------
-@@ -363,6 +380,11 @@ module dir_slice
+@@ -364,6 +381,11 @@ module dir_slice
      .operation_request   (operation_request),
      .operation_entry     (operation_entry),
      .operation_taken     (operation_taken),
@@ -804,7 +805,7 @@ index 43b87fc..054a5f8 100644
      .new_valid           (new_valid),
      .new_request         (new_request),
      .new_taken           (new_taken),
-@@ -402,6 +424,7 @@ module dir_slice
+@@ -403,6 +425,7 @@ module dir_slice
      .link_to             (link_to),
      .read_enable         (read_enable),
      .read_set            (read_set),
@@ -812,7 +813,7 @@ index 43b87fc..054a5f8 100644
      .spares              (spares),
      .mark_valid          (mark_valid),
      .mark_set            (mark_set),
-@@ -434,6 +457,8 @@ module dir_slice
+@@ -435,6 +458,8 @@ module dir_slice
      .match_line          (match_line),
      .line_match          (line_match),
      .hold_match          (hold_match),
@@ -821,7 +822,7 @@ index 43b87fc..054a5f8 100644
      .victim              (victim),
      .hold                (hold),
      .hold_release        (hold_release),
-@@ -477,6 +502,7 @@ module dir_slice
+@@ -479,6 +504,7 @@ module dir_slice
      .victim_valid        (victim_valid),
      .victim_line         (victim_line),
      .victim_way          (victim_way),
@@ -829,7 +830,7 @@ index 43b87fc..054a5f8 100644
      .acks_valid          (acks_valid),
      .acks_entry          (acks_entry),
      .acks_count          (acks_count),
-@@ -606,7 +632,7 @@ module dir_slice
+@@ -608,7 +634,7 @@ module dir_slice
      .check_line          (check_line),
      .read_is_request     (read_is_request),
      .read_line           (read_line),
@@ -838,7 +839,7 @@ index 43b87fc..054a5f8 100644
      .match_select        (match_select),
      .match_lines         (match_lines),
      .free_high           (free_high),
-@@ -630,6 +656,7 @@ module dir_slice
+@@ -633,6 +659,7 @@ module dir_slice
      .victim_valid        (victim_valid),
      .victim_line         (victim_line),
      .victim_way          (victim_way),
@@ -846,7 +847,7 @@ index 43b87fc..054a5f8 100644
      .rehold_valid        (rehold_valid),
      .set_hold_valid      (set_hold_valid),
      .set_hold_entry      (set_hold_entry),
-@@ -659,7 +686,13 @@ module dir_slice
+@@ -662,7 +689,13 @@ module dir_slice
      .uncorrectable_way   (uncorrectable_way),
      .opcode_error        (opcode_error),
      .opcode_error_entry  (opcode_error_entry),
@@ -861,7 +862,7 @@ index 43b87fc..054a5f8 100644
    );
  
    // ----------------------------------------------------------------------------
-@@ -843,7 +876,33 @@ module dir_slice
+@@ -846,7 +879,33 @@ module dir_slice
      .inject_set           (inject_set),
      .inject_way           (inject_way),
      .inject_mask          (inject_mask),

@@ -157,7 +157,11 @@ $(FLOW_DIR)/6_2_route.odb: $(FLOW_DIR)/6_1_grt.odb $(FLOW_DIR)/route.stamp
 	  $(OPENROAD) -log $(FLOW_DIR)/6_2_route.log flow/detail_route.tcl
 
 # ECO_ROUNDS rounds, each extracting its input in a session of its own and
-# repairing it; a round that finds the margins met ends the stage.
+# repairing it; a round that finds the margins met ends the stage. A round
+# after the first whose incremental global route overflows (GRT-0116, which
+# stopped Rev A's third round in run route-r35 with six cells changed) is
+# discarded and ends the stage with the round before it; the rounds'
+# report says so.
 eco: $(FLOW_DIR)/6_3_eco.odb
 $(FLOW_DIR)/6_3_eco.odb: $(FLOW_DIR)/6_2_route.odb $(FLOW_DIR)/eco.stamp
 	@rm -f $(FLOW_DIR)/6_3_eco_*.odb $(FLOW_DIR)/6_3_eco.time
@@ -166,9 +170,16 @@ $(FLOW_DIR)/6_3_eco.odb: $(FLOW_DIR)/6_2_route.odb $(FLOW_DIR)/eco.stamp
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  ECO_IN=$$in ECO_ROUND=$$round STAGE_CORNERS="slow fast" \
 	    $(OPENROAD) -log $(FLOW_DIR)/6_3_eco_$${round}_extract.log flow/eco_extract.tcl || exit 1; \
-	  ECO_IN=$$in ECO_ROUND=$$round ECO_OUT=$(FLOW_DIR)/6_3_eco_$$round.odb STAGE_CORNERS="slow fast" \
+	  if ! ECO_IN=$$in ECO_ROUND=$$round ECO_OUT=$(FLOW_DIR)/6_3_eco_$$round.odb STAGE_CORNERS="slow fast" \
 	    /usr/bin/time -f "eco round $$round %e s" -a -o $(FLOW_DIR)/6_3_eco.time \
-	    $(OPENROAD) -log $(FLOW_DIR)/6_3_eco_$$round.log flow/eco.tcl || exit 1; \
+	    $(OPENROAD) -log $(FLOW_DIR)/6_3_eco_$$round.log flow/eco.tcl; then \
+	    if [ $$round -gt 1 ] && grep -q 'GRT-0116' $(FLOW_DIR)/6_3_eco_$$round.log; then \
+	      echo "round $$round discarded: its incremental global route overflowed (GRT-0116); the stage keeps round $$((round - 1))" \
+	        >> $(FLOW_DIR)/6_3_eco_rounds.txt; \
+	      break; \
+	    fi; \
+	    exit 1; \
+	  fi; \
 	  in=$(FLOW_DIR)/6_3_eco_$$round.odb; \
 	  if tail -n1 $(FLOW_DIR)/6_3_eco_rounds.txt | grep -q '^no repair'; then break; fi; \
 	done; \

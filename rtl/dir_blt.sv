@@ -56,7 +56,8 @@ module dir_blt
   input  logic                   decide_way_valid,
   input  logic [2:0]             decide_way,
   input  logic                   decide_grant_wait,
-  input  logic                   decide_grant_ready,
+  input  logic                   grant_deferred,
+  input  logic [ENTRY_WIDTH-1:0] grant_deferred_entry,
   input  logic [1:0]             decide_grant_kind,
   input  logic                   decide_grant_source,
   input  logic                   victim_valid,
@@ -410,7 +411,6 @@ module dir_blt
             way_valid[e]   <= decide_way_valid;
             acks[e]        <= 4'd0;
             grant_wait[e]  <= decide_grant_wait;
-            grant_ready[e] <= decide_grant_ready;
             way_wait[e]    <= 1'b0;
           end
           if (decide_park || decide_retry) begin
@@ -466,6 +466,10 @@ module dir_blt
         // Acknowledges, loaded one cycle after DECIDE
         if (acks_valid && acks_entry == ENTRY_WIDTH'(e)) begin
           acks[e] <= acks_count;
+        end
+        // A grant that DECIDE deferred, marked one cycle after it
+        if (grant_deferred && grant_deferred_entry == ENTRY_WIDTH'(e)) begin
+          grant_ready[e] <= 1'b1;
         end
         if (ack_here) begin
           acks[e] <= acks[e] - 4'd1;

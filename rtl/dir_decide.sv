@@ -41,7 +41,6 @@ module dir_decide
   output logic                   decide_way_valid,
   output logic [2:0]             decide_way,
   output logic                   decide_grant_wait,
-  output logic                   decide_grant_ready,
   output logic [1:0]             decide_grant_kind,
   output logic                   decide_grant_source,
   output logic                   victim_valid,
@@ -70,6 +69,8 @@ module dir_decide
   output logic                   probe_release,
   output logic                   grant_release,
   input  logic                   grant_defer,
+  output logic                   grant_deferred,
+  output logic [ENTRY_WIDTH-1:0] grant_deferred_entry,
 
   // Events
   output logic                   corrected_event,
@@ -440,9 +441,6 @@ module dir_decide
   assign decide_way_valid    = take_way_valid;
   assign decide_way          = take_way;
   assign decide_grant_wait   = grant_later;
-  // A grant that would be sent at once waits in its BLT entry, as an
-  // acknowledged one, while MATCH reports a grant that has waited too long
-  assign decide_grant_ready  = grant_now && grant_defer;
   assign decide_grant_kind   = grant_kind;
   assign decide_grant_source = grant_source;
   assign victim_valid        = normal && evict_victim;
@@ -461,6 +459,12 @@ module dir_decide
   assign closed_set          = update_set_q;
   assign closed_entry        = out_grant.entry;
 
+  // A grant that would be sent at once waits in its BLT entry, as an
+  // acknowledged one, while MATCH reports a grant that has waited too long.
+  // Its entry is marked one cycle after DECIDE, from registers, to keep
+  // DECIDE's grant decision off the entries' flags.
+  assign grant_deferred_entry = out_grant.entry;
+
   // Acknowledges to expect, counted from the registered probe. The first
   // reply can arrive three cycles after the port, so the count is loaded one
   // cycle after DECIDE to keep the adder off the DECIDE path.
@@ -475,6 +479,7 @@ module dir_decide
       ahead_valid_q       <= 1'b0;
       out_probe_valid     <= 1'b0;
       out_grant_valid     <= 1'b0;
+      grant_deferred      <= 1'b0;
       probe_release       <= 1'b0;
       grant_release       <= 1'b0;
       corrected_event     <= 1'b0;
@@ -486,6 +491,7 @@ module dir_decide
       ahead_valid_q       <= normal && take_way_valid;
       out_probe_valid     <= is_probe_item || (normal && probe_valid);
       out_grant_valid     <= normal && grant_now && !grant_defer;
+      grant_deferred      <= normal && grant_now && grant_defer;
       probe_release       <= is_request && !(normal && probe_valid);
       grant_release       <= is_request && !(normal && grant_now && !grant_defer);
       corrected_event     <= is_request && |corrected_ways;

@@ -160,7 +160,8 @@ module dir_slice
   logic                   decide_way_valid;
   logic [2:0]             decide_way;
   logic                   decide_grant_wait;
-  logic                   decide_grant_ready;
+  logic                   grant_deferred;
+  logic [ENTRY_WIDTH-1:0] grant_deferred_entry;
   logic                   grant_defer;
   logic [1:0]             decide_grant_kind;
   logic                   decide_grant_source;
@@ -471,7 +472,8 @@ module dir_slice
     .decide_way_valid    (decide_way_valid),
     .decide_way          (decide_way),
     .decide_grant_wait   (decide_grant_wait),
-    .decide_grant_ready  (decide_grant_ready),
+    .grant_deferred      (grant_deferred),
+    .grant_deferred_entry (grant_deferred_entry),
     .decide_grant_kind   (decide_grant_kind),
     .decide_grant_source (decide_grant_source),
     .victim_valid        (victim_valid),
@@ -624,7 +626,8 @@ module dir_slice
     .decide_way_valid    (decide_way_valid),
     .decide_way          (decide_way),
     .decide_grant_wait   (decide_grant_wait),
-    .decide_grant_ready  (decide_grant_ready),
+    .grant_deferred      (grant_deferred),
+    .grant_deferred_entry (grant_deferred_entry),
     .decide_grant_kind   (decide_grant_kind),
     .decide_grant_source (decide_grant_source),
     .victim_valid        (victim_valid),
