@@ -631,7 +631,7 @@ are mended in Rev A's RTL and in Rev B's patch alike, and each case is a
 test of the bench that fails before the mend and passes after it, on both
 revisions: rows D1 to D5 on the RTL of commit d8c1c3d, rows D6 to D8,
 which D1 to D5's mends left, on the RTL of commit ae6e215, and rows D9 and
-D10 on the RTL of commit 4484910 (mended in commit 14c9e8d).
+D10 on the RTL of commit 4484910 (mended in commits 14c9e8d and 2a023c3).
 
 .. list-table::
    :header-rows: 1
@@ -782,8 +782,9 @@ D10 on the RTL of commit 4484910 (mended in commit 14c9e8d).
      - MATCH no longer stops new requests. While a grant has waited 128
        cycles (``grant_defer``), DECIDE makes the grants that it would
        send at once wait in their BLT entries as acknowledged ones
-       (``decide_grant_ready``), so that the arbiter moves a waiting grant
-       into the place that each leaves; the wait passes on to later
+       (``grant_deferred``, which marks the entry one cycle after the
+       decision, from registers), so that the arbiter moves a waiting
+       grant into the place that each leaves; the wait passes on to later
        grants (section 4.2).
      - Bench test ``probe_mix``, part ``probe_head_window``: k = 2, 4, 6,
        8 and 12 must each take 1000 cycles. Before the mend k = 4 took
