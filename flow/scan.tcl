@@ -4,8 +4,13 @@
 
 # Chains 0 to 6 take the clk_mem flops in seven equal runs and chain 7 the
 # clk_ring flops. Each run follows the rows in a serpentine, so that shift
-# wires stay short; synchronizer stages are plain flops and stay out.
+# wires stay short; synchronizer stages are plain flops and stay out. Every
+# drive strength of the scan flop counts, since the timing-driven global
+# placement may already have resized one: in run route-revb-r27 it left
+# init_done as sg13g2_sdfrbpq_2 off the chains, with its scan input
+# undriven, which the sign-off command's structure check failed.
 proc stitch_chains {block scan_master} {
+    set family [regsub {_[0-9]+$} $scan_master ""]
     set domain [dict create]
     foreach clock {clk_mem clk_ring} {
         foreach cell [all_registers -cells -clock $clock] { dict lappend domain [[sta::sta_to_db_inst $cell] getName] $clock }
@@ -13,7 +18,7 @@ proc stitch_chains {block scan_master} {
     set mem  {}
     set ring {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $scan_master} continue
+        if {[regsub {_[0-9]+$} [[$inst getMaster] getName] ""] ne $family} continue
         set clocks [expr {[dict exists $domain [$inst getName]] ? [dict get $domain [$inst getName]] : {}}]
         switch -- $clocks {
             clk_mem  { lappend mem  $inst }
