@@ -19,10 +19,8 @@
 # not in that net's parasitics, and the net's wire as routed again is not
 # known. The skew stage therefore keeps a move of pins up the tree only
 # onto a net that keeps them near its other pins and stays compact
-# (retap_ok in flow/skew.tcl), and both stages keep a buffer in front of
-# clock pins only on a compact net ahead whose other loads keep their
-# margin (net_ahead_ok); the closing stage moves no pin up the tree and
-# keeps each new buffer within CLOSE_MAX_DISTANCE of its loads.
+# (retap_ok in flow/skew.tcl); the closing stage moves no pin up the tree
+# and keeps each new buffer within CLOSE_MAX_DISTANCE of its loads.
 proc typ_slew {iterm} {
     set worst 0.0
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]

@@ -291,11 +291,9 @@ SKEW_MAX_PATHS    = 200
 # A move of clock pins up the tree (a retap) is kept only where each moved
 # pin lies within SKEW_RETAP_BRANCH um of a pin that stays on the net that
 # takes it, and that net's pins within a half-perimeter of SKEW_RETAP_SPAN
-# um (flow/skew.tcl says why); a buffer put in front of clock pins is kept
-# only where the net ahead of it keeps that span. At global routing of run
-# route-r35, 84% of the registers lay within 60 um of a pin of the net
-# ahead of their leaf net, and for 75% that net spanned 400 um or less
-# with the register on it.
+# um (flow/skew.tcl says why): at global routing of run route-r35, 84% of
+# the registers lay within 60 um of a pin of the net ahead of their leaf
+# net, and for 75% that net spanned 400 um or less with the register on it.
 SKEW_RETAP_BRANCH = 60
 SKEW_RETAP_SPAN   = 400
 # The cells' fanout limit (Liberty max_fanout), which the stage restores on

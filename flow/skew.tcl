@@ -22,8 +22,7 @@
 # arrival in the plan's window, and the clock pins that it touches within
 # the clock slew limit at the typical corner (flow/clock_slew.tcl); a move
 # up the tree is kept only onto a net that keeps the moved pins near its
-# other pins and stays compact (retap_ok), and a buffer only on a compact
-# net ahead (net_ahead_ok). The new
+# other pins and stays compact (retap_ok). The new
 # cells alone are then legalised, and the changed nets routed again, as in
 # the ECO stage (flow/eco.tcl).
 
@@ -226,10 +225,6 @@ proc delay_stage {inst front probe top} {
     set before [score $inst]
     set slew0 [slew_before [list [[lindex $front 0] getNet]]]
     set buffer [add_buffer $front]
-    if {![net_ahead_ok [[$buffer findITerm A] getNet] [list [$buffer findITerm A]]]} {
-        remove_buffer $buffer $front
-        return ""
-    }
     set best ""
     set best_score $before
     set last -1e9
@@ -349,33 +344,6 @@ proc retap_ok {net moved from} {
 set retap_refused_branch 0
 set retap_refused_span 0
 set retap_refused_slew 0
-
-# A buffer put in front of clock pins changes the net ahead of it in the
-# same way: the net is routed again with the buffer's input in place of
-# the pins. On route-revb-r27 the plan's buffer in front of an SRAM's
-# B_CLK on the macro net delaynet_11_clk_mem (its pins over about 850 um)
-# took the other SRAM clock pins of that net from 138.3 ps to 155 to
-# 163 ps once routed. A buffer is therefore kept only where the net ahead
-# spans at most SKEW_RETAP_SPAN um and each of its other loads has a
-# typical slew within the limit less its margin, timed with the buffer's
-# input on the net.
-proc net_ahead_ok {net moved} {
-    if {[net_span $net] > $::env(SKEW_RETAP_SPAN)} {
-        incr ::buffer_refused_span
-        return 0
-    }
-    set limit [expr {$::env(CLOCK_SLEW_LIMIT) - $::env(CLOCK_SLEW_MARGIN)}]
-    foreach iterm [loads_of $net] {
-        if {$iterm in $moved} continue
-        if {[typ_slew $iterm] > $limit} {
-            incr ::buffer_refused_slew
-            return 0
-        }
-    }
-    return 1
-}
-set buffer_refused_span 0
-set buffer_refused_slew 0
 
 # Each cell of cells put on the free stretch of row nearest to where it
 # stands (rows within 40 of its own), in the site grid, with every other
@@ -713,11 +681,6 @@ foreach entry $entries {
         set front [front_of $pins]
         set slew0 [slew_before [list [[lindex $front 0] getNet]]]
         set buffer [add_buffer $front]
-        if {![net_ahead_ok [[$buffer findITerm A] getNet] [list [$buffer findITerm A]]]} {
-            remove_buffer $buffer $front
-            set stop "net ahead"
-            break
-        }
         set best ""
         set best_added 1e9
         foreach cell [lreverse $masters] {
@@ -808,9 +771,9 @@ for {set pass 1} {$pass <= $::env(SKEW_PASSES)} {incr pass} {
             }
         }
     }
-    puts $report [format "pass %d: %d paths under the margin taken; %d sinks later, %d earlier, %d SRAMs with a clock net per port left; setup %.3f ns, hold %.3f ns; %d trials refused for clock slew; retaps refused for branch, span and slew of the net ahead: %d, %d, %d; buffers for span and slew of the net ahead: %d, %d so far" \
+    puts $report [format "pass %d: %d paths under the margin taken; %d sinks later, %d earlier, %d SRAMs with a clock net per port left; setup %.3f ns, hold %.3f ns; %d trials refused for clock slew; retaps refused for branch, span and slew of the net ahead: %d, %d, %d so far" \
         $pass [llength $paths] $later $earlier $split [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] $::slew_refused \
-        $::retap_refused_branch $::retap_refused_span $::retap_refused_slew $::buffer_refused_span $::buffer_refused_slew]
+        $::retap_refused_branch $::retap_refused_span $::retap_refused_slew]
     flush $report
     if {$later + $earlier == 0} break
 }

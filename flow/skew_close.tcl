@@ -68,10 +68,8 @@ if {$definition eq "" || ![info complete $definition]} {
 eval $definition
 source_procs flow/skew.tcl {sta_pin arrival worst shown pin_slack score hold_ok clock_pins one_net_pins
                             front_of driver_of loads_of add_buffer remove_buffer delay_stage move_later
-                            place_on_free_sites failing_paths sink_of pin_xy net_span net_ahead_ok}
+                            place_on_free_sites failing_paths sink_of}
 source flow/clock_slew.tcl
-set buffer_refused_span 0
-set buffer_refused_slew 0
 
 set masters {}
 foreach name $::env(CLOSE_BUFFERS) {
@@ -296,7 +294,7 @@ set distances [lsort -real $distances]
 puts $report [format "edited: setup %.3f ns (slow), hold %.3f ns (fast), %d clock buffers added (%s um from their loads at most), %d inputs padded, estimated wires, before routing" \
     [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] $added \
     [expr {$added ? [format %.2f [lindex $distances end]] : "-"}] $pads]
-puts $report "edited: [clock_slew_line], estimated wires; $slew_refused trials refused for clock slew; $buffer_refused_span buffers for the span and $buffer_refused_slew for the slew of the net ahead"
+puts $report "edited: [clock_slew_line], estimated wires; $slew_refused trials refused for clock slew"
 flush $report
 
 # ----------------------------------------------------------------------------
