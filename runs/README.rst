@@ -265,8 +265,27 @@ eco-revb-r25    6adca19  ECO round 3  -0.157    n/m        0.029    --        0 
 skew-revb-r25   b27aa60  clock ECO    -0.121    n/m        0.008    --        0      --              route-r34.rst
 close-revb-r25  b27aa60  resize       +0.021    n/m        0.024    --        0      --              route-r34.rst
 final-revb-r25  b27aa60  final        -0.002    -0.007     -0.056   --        0      --              route-r34.rst
+grt-r35         14c9e8d  global       -0.167    -3.040     0.050    0         n/m    --              route-r35.rst
+route-r35       14c9e8d  detailed     -0.373    -9.644     n/m      --        n/m    --              route-r35.rst
+grt-revb-r26    14c9e8d  global       -0.107    -0.223     0.050    0         n/m    --              route-r35.rst
+route-revb-r26  14c9e8d  detailed     -0.210    n/m        n/m      --        n/m    --              route-r35.rst
+place-r36       2a023c3  placement    -0.302    -6.814     -0.585   n/m       n/m    --              route-r35.rst
+cts-r36         2a023c3  clock tree   -0.466    -24.694    0.050    n/m       n/m    --              route-r35.rst
+grt-r36         2a023c3  global       -0.055    -0.133     0.050    0         n/m    --              route-r35.rst
+eco-r36         2a023c3  ECO round 3  -0.125    n/m        0.054    --        0      --              route-r35.rst
+final-r36       2a023c3  final        +0.022    0.0        0.022    --        0      983,470         route-r35.rst
+final-r36b      b2cf1ec  final        +0.032    0.0        0.021    --        0      983,218         route-r35.rst
+place-revb-r27  2a023c3  placement    -0.246    -3.450     -0.601   n/m       n/m    --              route-r35.rst
+cts-revb-r27    2a023c3  clock tree   -0.303    -8.305     0.050    n/m       n/m    --              route-r35.rst
+grt-revb-r27    2a023c3  global       -0.017    -0.040     0.051    0         n/m    --              route-r35.rst
+eco-revb-r27    2a023c3  ECO round 3  -0.066    n/m        0.025    --        0      --              route-r35.rst
+final-revb-r27  2a023c3  final        +0.033    0.0        0.025    --        0      993,651         route-r35.rst
 ==============  =======  ===========  ========  =========  =======  ========  =====  ==============  ===============
 
+Runs grt-r35 to final-revb-r27 are described in their record; final-r36b
+is Rev A's skew stage onward again on eco-r36's database with the flow of
+b2cf1ec, which was reverted. Their final figures are the flow's
+extraction; the sign-off figures are in the record.
 Runs place-r1 and place-r3 to place-r8 were intermediate states of the RTL
 that were not committed; run place-r9 has the logic of place-r8. Run cts-r0
 was a trial tree on the placed database of place-r10 before the RTL change

@@ -1,19 +1,19 @@
 name,figure,value
 dir_slice,bench_requests_per_kcycle,1000
 dir_slice,bench_uncontended_latency_cycles,6
-dir_slice,cell_area_um2,971867
+dir_slice,cell_area_um2,983470
 dir_slice,core_area_um2,2.31791e+06
 dir_slice,die_area_um2,2.36542e+06
-dir_slice,excepted_endpoints,2994
+dir_slice,excepted_endpoints,2996
 dir_slice,exceptions,10
-dir_slice,hold_slack_ns,0.063148
+dir_slice,hold_slack_ns,0.048968
 dir_slice,max_delays_ns,7.5
 dir_slice,period_ns,7.5
-dir_slice,power_mw,70.8853
-dir_slice,setup_slack_ns,0.048094
-dir_slice,synth_cells,47659
-dir_slice,timed_endpoints,29152
-dir_slice,wire_length_um,4.00394e+06
+dir_slice,power_mw,70.9777
+dir_slice,setup_slack_ns,0.030147
+dir_slice,synth_cells,47607
+dir_slice,timed_endpoints,29158
+dir_slice,wire_length_um,4.03111e+06
 dir_slice_revb,bench_requests_per_kcycle,1000
 dir_slice_revb,bench_uncontended_latency_cycles,6
 dir_slice_revb,cell_area_um2,1.00643e+06

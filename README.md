@@ -10,7 +10,7 @@ two-port way macros, two pending-table macros and a register ring at 25 MHz.
 Rev A is level `dir_slice`; Rev B, which adds a background scrubber in the
 same outline, is level `dir_slice_revb`.
 
-![Routed Rev A, final-r32b (9db290d's RTL, flow of efdd9f5)](runs/final-r32b.png)
+![Routed Rev A, final-r36 (2a023c3's RTL and flow)](runs/final-r36.png)
 
 The ways stand turned in a band along the north edge, two around each of
 four lane channels that open into the bar of logic below, with the
@@ -18,94 +18,100 @@ pending-table macros on the south edge.
 
 ## Targets and results
 
-Rev A of the current RTL (9db290d's, with the mends of design review rows
-D1 to D8 and the restructures of rows T5 and T6) passes the sign-off
-command from a clean clone: run final-r34 (flow of b27aa60), SIGNOFF PASS with `--record` (28 checks; the lock is
-N/A outside the project's home)
-(record `runs/route-r34.rst`, output `runs/route-r34-signoff.txt`, figures
-in `runs/signoff.csv`), with every figure of final-r32b and route-r33, and
-its own checks and hand-off views pass beside the listed misses. Rev B of
-the same RTL fails the clock slew limit at one register's clock pin,
-`stage_decide[6]`: 166.98 ps against 150 ps at the typical corner in
-sign-off of final-revb-r23 (`runs/final-revb-r23-signoff.txt`), 171.5 ps
-on the flow's extraction after the skew stage and its sizing round in run
-route-revb-r25, which
-repeats final-revb-r23's layout through that stage (see Status). So `make
-signoff` of main does not pass for Rev B, and `runs/signoff.csv` still
-holds Rev B's figures of release 1.2 (commit 3c8a45a, whose figures
-`runs/release-1.2.rst` keeps), against which Rev B's record check fails.
-The project's own checks keep listed misses in `signoff/pending`
-(starting utilization, logic cells, region density at placement, the
-four-state check of the RTL), so the design is not signed off, and no
-release has been made since release 1.2.
+The RTL is that of 2a023c3: the mends of design review rows D1 to D10 and
+the restructures of rows T5 and T6. Both levels were laid out by `make
+signoff SIGNOFF_OPTIONS=--record` in a clean clone of 2a023c3 with an empty
+`HOME` (runs route-r36 and route-revb-r27); the record is
+`runs/route-r35.rst`. Main's flow differs from 2a023c3's only in the scan
+stitching (05f638b), which gives Rev A the same chains.
+
+- Rev A passes the sign-off command: final-r36, SIGNOFF PASS (28 checks;
+  the lock is N/A outside the project's home; output
+  `runs/route-r36-signoff.txt`, figures recorded in `runs/signoff.csv`).
+  Its own checks fail one item pair: `make measure` on final-r36 reads the
+  clock insertion at the slow corner 3.008 ns against 3.0 ns and the skew
+  0.634 ns against 0.6 ns (see Status).
+- Rev B is not signed off: route-revb-r27 reads SIGNOFF FAIL (output
+  `runs/route-revb-r27-signoff.txt`). Its clock slew now passes (82.25 ps
+  at worst at the sign-off's clock pins; the check asked for the removal of
+  the two pending rows, which 05f638b removes), and so does every timing,
+  power, layout and verification check, but the structure and constrained
+  checks fail at one register, `init_done`, which the placement stage's
+  scan stitching left off the chains. The stitching is mended in 05f638b
+  and not yet laid out. `runs/signoff.csv` holds Rev B's figures of
+  release 1.2 until a passing run is recorded, so Rev B's record check
+  fails against them.
+- `make signoff` of main therefore does not pass. The project's own checks
+  keep listed misses in `signoff/pending` (starting utilization, logic
+  cells, region density at placement, the four-state check of the RTL), so
+  the design is not signed off, and no release has been made since
+  release 1.2.
 
 | Target | Specification | Rev A | Rev B | Run |
 |---|---|---|---|---|
-| Throughput, non-conflicting requests | 1000 per 1000 cycles | 1000; 1002 to 1004 where the first 4 to 12 are probed (D9, open) | the same RTL | sign-off bench; a case outside the bench |
+| Throughput, non-conflicting requests | 1000 per 1000 cycles | 1000, also where the first 2 to 12 are probed | 1000, also at the fastest scrubbing | sign-off bench; bench test `probe_mix` |
 | Latency to probe or grant | at most 6 cycles | 6 | 6 | sign-off bench |
-| Logic cells at the floorplan | about 31,000 (Rev B about 33,500) | 37,250 (listed miss) | 37,285 (listed miss) | make measure, final-r34 (as final-r32b); final-revb-r23 |
-| Starting utilization | 50% (Rev B about 54%) | 53.47% (listed miss) | 54.84% | make measure, final-r34 (as final-r32b); final-revb-r23 |
+| Logic cells at the floorplan | about 31,000 (Rev B about 33,500) | 37,211 (listed miss) | 38,457 (listed miss) | make measure, final-r36; final-revb-r27 |
+| Starting utilization | 50% (Rev B about 54%) | 53.62% (listed miss) | 54.89% | make measure, final-r36; final-revb-r27 |
 | Outline | about 3:2, long side east-west | die 1879.20 x 1258.74 um | the same (frozen check passes) | floorplan |
-| Region density at placement | at most 65% | bar 67.8%, channels up to 71.3% (listed miss) | bar 68.2%, channels up to 74.7% (listed miss) | make measure, final-r34 (as final-r32b); final-revb-r23 |
-| Routing, DRC, LVS, antennas | clean | clean | clean | sign-off, final-r34 (as final-r32b); final-revb-r23 |
-| Setup, slow corner, extracted, 5% OCV | slack >= 0 | +0.048 ns | +0.014 ns | sign-off, final-r34 (as final-r32b); final-revb-r23 |
-| Hold, every corner | slack >= 0 | +0.063 ns | +0.059 ns | sign-off, final-r34 (as final-r32b); final-revb-r23 |
-| Clock slew at the sinks | at most 150 ps (sign-off, typical corner) | met (109.4 ps at worst on the flow's extraction) | 167 ps at one pin (fails); 171.5 ps there on the flow's extraction of route-revb-r25 | sign-off, final-r34; final-revb-r23 |
-| Clock insertion, skew, slow corner | at most 3.0 ns, within 0.6 ns | 2.803 ns, 0.534 ns | 2.870 ns, 0.579 ns | make measure, final-r34 (as final-r32b); final-revb-r23 |
-| SRAM clock lead, slow corner | at most 0.3 ns early | 0.295 ns | 0.257 ns | make measure, final-r34 (as final-r32b); final-revb-r23 |
-| Static IR drop | within 3% on each rail | 0.088% | 0.114% | sign-off, final-r34 (as final-r32b); final-revb-r23 |
-| Workload power, typical corner | | 70.89 mW | 72.88 mW | sign-off, final-r34 (as final-r32b); final-revb-r23 |
-| Sequential miter, scrubber disabled | proved | | proved in 557 s | make miter, c24be3a |
-| Coverage, lines and branches | 90% | 99.37%, 97.93% | 99.59%, 98.56% | sign-off, final-r34 (as final-r32b); final-revb-r23 |
-| Mutants | within the bars | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 | sign-off, final-r34 (as final-r32b); final-revb-r23 |
+| Region density at placement | at most 65% | bar 68.0%, channels up to 71.8% (listed miss) | bar 68.3%, channels up to 73.5% (listed miss) | make measure, final-r36; final-revb-r27 |
+| Routing, DRC, LVS, antennas | clean | clean | clean | sign-off, final-r36; final-revb-r27 |
+| Setup, slow corner, extracted, 5% OCV | slack >= 0 | +0.030 ns | +0.032 ns | sign-off, final-r36; final-revb-r27 |
+| Hold, every corner | slack >= 0 | +0.049 ns | +0.050 ns | sign-off, final-r36; final-revb-r27 |
+| Clock slew at the sinks | at most 150 ps (sign-off, typical corner) | 69.1 ps | 82.25 ps; three SRAM clock pins 155 to 163 ps on the flow's extraction | sign-off, final-r36; final-revb-r27 |
+| Clock insertion, skew, slow corner | at most 3.0 ns, within 0.6 ns | 3.008 ns, 0.634 ns (fail) | 2.574 ns, 0.588 ns | make measure, final-r36; final-revb-r27 |
+| SRAM clock lead, slow corner | at most 0.3 ns early | 0.263 ns | 0.290 ns | make measure, final-r36; final-revb-r27 |
+| Static IR drop | within 3% on each rail | 0.148% | 0.080% | sign-off, final-r36; final-revb-r27 |
+| Workload power, typical corner | | 70.98 mW | 72.21 mW | sign-off, final-r36; final-revb-r27 |
+| Sequential miter, scrubber disabled | proved | | proved in 451 s | make miter, 2a023c3 |
+| Coverage, lines and branches | 90% | 99.38%, 97.93% | 99.59%, 98.56% | sign-off, final-r36; final-revb-r27 |
+| Mutants | within the bars | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 | sign-off, final-r36; final-revb-r27 |
 
 ## Status
 
 Closed:
 
-- `make signoff` no longer stops in Rev A's sizing round after the skew
-  stage: the flow exported `RESIZE_MAX_SHIFT` empty (d101533), and `make
-  ci` now checks that every setting that a stage reads is set, for both
-  levels, with a bad input that must fail (938eada).
-- Rev A of the current RTL is signed off from a clean clone (final-r34,
-  above; route-r33 of d101533 gave the same figures), `make own-checks`
-  passed on it (the scan and four-state checks and every clock figure at
-  every corner, each with its bad input), and `make handoff-dir_slice`
-  built its views with no failing row.
-- The skew, closing and final stages load the typical corner and report
-  the worst clock pin slew, and the skew and closing stages refuse an edit
-  that takes a touched clock pin over 135 ps before routing (b27aa60).
-- Eight RTL defects mended in Rev A's RTL and Rev B's patch, design review
-  rows D1 to D8 (97c0f64, ce6b402), each with a bench test that fails
-  before the mend, on both revisions. `make miter` proves Rev B's patch of
-  the current RTL equal to Rev A with scrubbing disabled (557 s, c24be3a),
-  and `make miter-bad` gives its counterexample.
+- Design review rows D9 and D10 are mended in Rev A's RTL and Rev B's
+  patch (14c9e8d, with 2a023c3, which marks a deferred grant's entry one
+  cycle after DECIDE from registers). Bench tests `probe_mix`
+  (`probe_head_window`) and `replay_stream` fail before the mends and pass
+  after them on both revisions (`runs/d9-d10-tests.txt`): 1000 requests
+  in 1000 cycles with the first 2 to 12 probed, D7's grant after 133
+  cycles against 144, and a lone replay's grant by t + 10. `make miter`
+  proves Rev B equal to Rev A with scrubbing disabled (451 s) and `make
+  miter-bad` gives its counterexample.
+- Rev B's clock slew: the skew stage keeps a move of clock pins up the
+  tree only onto a net that keeps them near its pins and stays compact
+  (82b2d17); route-revb-r27, laid out with it, passes the sign-off
+  command's clocks check.
+- Rev A of the current RTL passes the sign-off command (final-r36), its
+  scan and four-state checks pass with their bad inputs, and `make
+  handoff` built its 14 rows on final-r36 with none failing.
 
 Open:
 
-- Rev B fails the sign-off command's clock slew limit at
-  `stage_decide[6]`'s clock pin. The skew stage moves that register,
-  `check_line[20]` and one of its own buffers from leaf nets up onto the
-  trunk net `clknet_5_3_0_clk_mem_regs`, whose loads span about 300 um;
-  its check before routing read 106.1 ps at worst and could not see the
-  trunk's new wire, which took the pin to 171.5 ps (route-revb-r25,
-  record `runs/route-r34.rst`). A repair in the closing stage (a larger
-  driver for the trunk) made it 248.3 ps and broke hold, and was taken
-  out (a759e29). The skew stage must judge such a move on the net as it
-  will be routed, then Rev B's skew stage onward and its sign-off must
-  run again; until a recorded passing run, Rev B's record check fails
-  against release 1.2's figures. The rows of `signoff/pending` for this
-  pin make Rev B's verdict SIGNOFF OPEN at best.
-- Design review rows D9 and D10 are open faults of the RTL of both
-  levels: with a few probed requests ahead of a long run of requests
-  without probes, D7's patience loses two to four cycles in 1000 (the
-  table's throughput row), and a lone replay whose list head waits for
-  its macro is tried only every other cycle, so beside a stream of
-  enqueues it can wait about 80 cycles. Their cases were run outside the
-  bench; mends were tried there and are not in the RTL or laid out. The
-  comment above the replay choice in `rtl/dir_replay.sv`, that the entry
-  chosen last issues, does not hold when that entry waits for its macro.
-- Logic cells (+20.2% on Rev A, +11.3% on Rev B), Rev A's starting
+- Rev B is not signed off: the placement stage's scan stitching took only
+  `SCAN_FLOP`'s own master, and the timing-driven global placement had
+  already resized `init_done` to sg13g2_sdfrbpq_2, so its scan input was
+  left undriven (sign-off checks structure and constrained, own check
+  `scan-check`, and the hand-off's SDC rows fail at that pin). 05f638b
+  takes the whole family; Rev B's placement stage with it chains all 6,551
+  scan flops, but Rev B has not been laid out again with it, and its
+  sign-off must run again with `--record`.
+- Rev B's SRAM clock pins: in route-revb-r27 the skew stage's plan put a
+  buffer in front of one SRAM's clock pin on an 855 um macro clock net,
+  and the net as routed again took three other SRAM clock pins from
+  138.3 ps to 155.2 to 163.0 ps on the flow's typical extraction. The
+  sign-off command's clock slew figure (82.25 ps) does not count them and
+  its electrical check passes them. A rule that refused such buffers
+  (b2cf1ec, laid out on Rev A as run route-r36b) left Rev A's SRAM clock
+  lead at 0.428 ns against 0.3 ns and was reverted.
+- Rev A's clock insertion and skew at the slow corner (3.008 ns and
+  0.634 ns on final-r36, against 3.0 and 0.6 ns): this run's tree came
+  out about 0.4 ns later than Rev B's (register mean 2.793 ns against
+  2.385 ns after the tree), and the skew stage's window (2.582 to
+  3.091 ns of late arrival) is not capped at the insertion limit.
+- Logic cells (+20.0% on Rev A, +14.8% on Rev B), Rev A's starting
   utilization and the region densities are listed misses; the four-state
   check cannot run on the RTL, which Icarus 13 does not compile.
 - The power table of the integration notes is release 1.2's; `make power`
@@ -132,7 +138,7 @@ four-state check Icarus Verilog (`iverilog`).
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off groups lock, design, bench, coverage and mutants of both levels, the settings check of both levels (every setting that a stage reads is set; `settings-check-bad` must reject an empty one), Rev A's flow through placement with its checks, and `signoff run --early` on Rev A's placed database and Rev B's synthesized netlist |
-| `make signoff` | About 5 h here at seven threads a level, side by side (route-r34's stages: Rev A's layout 2 h 40 min, Rev B's 4 h 10 min; then the sign-off runs, about 45 min for Rev B, and the own checks): every stage of both levels to GDS (target `layouts`: Rev A's floorplan, then both levels' flows side by side), the full `signoff run` of each (side by side), then the own checks of both levels with their bad inputs and the hand-off views (side by side), each with its log under `build/`; `SIGNOFF_OPTIONS=--record` records the figures in `runs/signoff.csv` |
+| `make signoff` | About 4 h 15 min here at seven threads a level, side by side (route-r36: Rev A's layout 3 h 40 min, Rev B's 2 h 40 min, then the sign-off runs, about 30 min, and the own checks): every stage of both levels to GDS (target `layouts`: Rev A's floorplan, then both levels' flows side by side), the full `signoff run` of each (side by side), then the own checks of both levels with their bad inputs and the hand-off views (side by side), each with its log under `build/`; `SIGNOFF_OPTIONS=--record` records the figures in `runs/signoff.csv` |
 | `make miter` | The sequential miter of Rev B against Rev A (about 8 minutes); `make miter-bad` runs it on the bad patch |
 | `make victim-hold` | The property that Rev B's victim flag is never read in a scrub's set hold (ABC pdr and bmc3, 30-minute limit; undecided so far); `make victim-hold-bad` runs it on the bad patch, `make victim-hold-induction` runs the induction step alone and names the assertion that its counterexample breaks |
 | `make handoff` | The hand-off views of both revisions from their final databases |
