@@ -84,8 +84,8 @@ with an empty ``HOME`` from 16:25 to 20:37 (4 h 12 min). Stage times, Rev A
 1,187 and 1,199 s, global routing 849 and 417 s, detailed routing 4,471 and
 4,336 s, ECO rounds 2,200, 485 and 458 s and 551, 544 and 475 s, skew stage
 625 and 629 s, sizing round 1,312 and 475 s, closing 401 and 292 s,
-final stage 70 and 71 s (Rev A's later stages ran beside other runs of this
-session). Rev B's layout ended at 19:05, Rev A's at 19:54.
+final stage 70 and 71 s (Rev A's later stages ran beside other runs on the
+machine). Rev B's layout ended at 19:05, Rev A's at 19:54.
 
 =======================================  ===============  ===============
 Flow figure (setup / hold, ns)           Rev A            Rev B
